@@ -1,0 +1,153 @@
+// Owner clear, drain and force export
+
+module pfe_export
+  import pfe_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
+
+  input  logic                                    step_complete,
+  input  logic                                    pipeline_empty,
+  output logic                                    clearing,
+  output logic                                    credit_start,
+  output logic                                    draining,
+  output logic                                    drain_done,
+
+  output logic [6:0]                              service_row,
+  output logic                                    service_clear,
+  output logic [OWNER_BANKS-1:0]                  service_read,
+  input  logic [OWNER_BANKS-1:0][EXPORT_BITS-1:0] bank_word,
+
+  output logic                                    export_valid,
+  output logic [EXPORT_BITS-1:0]                  export_data,
+  input  logic                                    export_ready
+);
+
+  localparam int PLACES = 3;
+
+  logic [6:0]                   clear_row;
+  logic [9:0]                   drain_index;
+  logic                         reading;
+  logic                         all_read;
+  logic                         read_pending;
+  logic [2:0]                   pending_bank;
+  logic [EXPORT_BITS-1:0]       arriving;
+  logic [PLACES-1:0]             held_valid;
+  logic [PLACES-1:0][EXPORT_BITS-1:0] held;
+  logic [2:0]                   held_count;
+  logic                         depart;
+  logic [PLACES-1:0]             shifted_valid;
+  logic [PLACES-1:0]             next_valid;
+  logic [PLACES-1:0]             load;
+  logic [PLACES-1:0]             load_clk;
+  logic [PLACES-1:0]             take_arrival;
+
+  // zero every owner row after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_row <= 7'd0;
+      credit_start <= 1'b0;
+    end else begin
+      credit_start <= clearing && (clear_row == 7'd127);
+      if (clearing) begin
+        clear_row <= clear_row + 7'd1;
+        if (clear_row == 7'd127) begin
+          clearing <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // start the drain once every lane ended its step and nothing is in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+    end else if (drain_done) begin
+      draining <= 1'b0;
+    end else if (step_complete && pipeline_empty && !clearing) begin
+      draining <= 1'b1;
+    end
+  end
+
+  // Read ahead only while the three export places can take every word in
+  // flight, so that no decision waits on export_ready.
+  assign held_count = 3'(held_valid[0]) + 3'(held_valid[1]) + 3'(held_valid[2]);
+  assign reading = draining && !all_read && ((held_count + 3'(read_pending)) <= 3'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_index <= 10'd0;
+      all_read <= 1'b0;
+      read_pending <= 1'b0;
+      pending_bank <= 3'd0;
+    end else begin
+      read_pending <= reading;
+      pending_bank <= drain_index[2:0];
+      if (drain_done) begin
+        all_read <= 1'b0;
+      end else if (reading) begin
+        drain_index <= drain_index + 10'd1;
+        if (drain_index == 10'd1023) begin
+          all_read <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign service_row = clearing ? clear_row : drain_index[9:3];
+  assign service_clear = clearing;
+
+  for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_read
+    assign service_read[b] = reading && (drain_index[2:0] == 3'(b));
+  end
+
+  // end the drain when the last word has left
+  assign drain_done = draining && all_read && !read_pending && (held_valid == '0);
+
+  // queue words, place 0 drives the port
+  assign arriving = bank_word[pending_bank];
+  assign depart = held_valid[0] && export_ready;
+
+  // shift on departure, then fill the first free place
+  assign shifted_valid = depart ? {1'b0, held_valid[PLACES-1:1]} : held_valid;
+  assign take_arrival = read_pending ? (~shifted_valid & (shifted_valid + PLACES'(1))) : '0;
+  assign next_valid = shifted_valid | take_arrival;
+  assign load = (depart ? {1'b0, held_valid[PLACES-1:1]} : '0) | take_arrival;
+
+  for (genvar i = 0; i < PLACES; i++) begin : g_place
+    logic [EXPORT_BITS-1:0] word;
+
+    pfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk[i])
+    );
+
+    if (i < PLACES - 1) begin : g_shift
+      always_ff @(posedge load_clk[i]) begin
+        word <= take_arrival[i] ? arriving : held[i+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge load_clk[i]) begin
+        word <= arriving;
+      end
+    end
+
+    assign held[i] = word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= next_valid;
+    end
+  end
+
+  assign export_valid = held_valid[0];
+  assign export_data = held[0];
+
+endmodule

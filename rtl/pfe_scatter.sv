@@ -1,0 +1,213 @@
+// Scatter crossbar to the owner banks
+
+module pfe_scatter
+  import pfe_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  input  logic [TILES-1:0]                      tile_valid,
+  input  logic [TILES-1:0][OWNER_BITS-1:0]      tile_owner,
+  input  logic [TILES-1:0][FORCE_BITS-1:0]      tile_force_x,
+  input  logic [TILES-1:0][FORCE_BITS-1:0]      tile_force_y,
+  input  logic [TILES-1:0][FORCE_BITS-1:0]      tile_force_z,
+  input  logic [TILES-1:0][COUNT_BITS-1:0]      tile_count,
+  output logic [TILES-1:0]                      tile_ready,
+
+  output logic [OWNER_BANKS-1:0]                bank_valid,
+  output logic [OWNER_BANKS-1:0][6:0]           bank_row,
+  output logic [OWNER_BANKS-1:0][FORCE_BITS-1:0] bank_force_x,
+  output logic [OWNER_BANKS-1:0][FORCE_BITS-1:0] bank_force_y,
+  output logic [OWNER_BANKS-1:0][FORCE_BITS-1:0] bank_force_z,
+  output logic [OWNER_BANKS-1:0][COUNT_BITS-1:0] bank_count,
+
+  output logic                                  stall,
+  output logic                                  empty
+);
+
+  // record layout: count, force z, force y, force x, owner
+  localparam int WIDTH = COUNT_BITS + 3 * FORCE_BITS + OWNER_BITS;
+
+  logic [TILES-1:0][WIDTH-1:0]            arrival;
+  logic [TILES-1:0][1:0]                  held_valid;
+  logic [TILES-1:0][1:0][WIDTH-1:0]       held;
+  logic [TILES-1:0][2:0]                  offer_valid;
+  logic [TILES-1:0][2:0][WIDTH-1:0]       offer;
+  logic [TILES-1:0][2:0][2:0]             offer_bank;
+  logic [OWNER_BANKS-1:0][TILES-1:0]      request;
+  logic [OWNER_BANKS-1:0][TILES-1:0]      grant;
+  logic [TILES-1:0][OWNER_BANKS-1:0]      granted;
+  logic [TILES-1:0][2:0]                  send;
+  logic [TILES-1:0][WIDTH-1:0]            sent;
+  logic [TILES-1:0][2:0]                  sent_bank;
+  logic [OWNER_BANKS-1:0][TILES-1:0]      accept;
+  logic [OWNER_BANKS-1:0][2:0]            bank_pointer;
+  logic [OWNER_BANKS-1:0][2:0]            next_pointer;
+  logic [OWNER_BANKS-1:0][WIDTH-1:0]      bank_record;
+  logic [TILES-1:0][1:0]                  load;
+  logic [TILES-1:0][1:0]                  load_clk;
+
+  // Pick the first request at or after the pointer, wrapping around.
+  function automatic logic [TILES-1:0] round_robin(
+    input logic [TILES-1:0] request_mask,
+    input logic [2:0]       pointer
+  );
+    logic [TILES-1:0] upper;
+    logic [TILES-1:0] pool;
+    upper = request_mask & (TILES'('1) << pointer);
+    pool = (upper != '0) ? upper : request_mask;
+    return pool & (~pool + TILES'(1));
+  endfunction
+
+  // offer the held records and the arrival, oldest first
+  for (genvar t = 0; t < TILES; t++) begin : g_offer
+    assign arrival[t] = {tile_count[t], tile_force_z[t], tile_force_y[t], tile_force_x[t], tile_owner[t]};
+
+    assign offer_valid[t] = {tile_valid[t] && tile_ready[t], held_valid[t]};
+    assign offer[t][0] = held[t][0];
+    assign offer[t][1] = held[t][1];
+    assign offer[t][2] = arrival[t];
+
+    for (genvar j = 0; j < 3; j++) begin : g_bank_of
+      assign offer_bank[t][j] = offer[t][j][2:0];
+    end
+
+    for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_request
+      assign request[b][t] = (offer_valid[t][0] && (offer_bank[t][0] == 3'(b)))
+                          || (offer_valid[t][1] && (offer_bank[t][1] == 3'(b)))
+                          || (offer_valid[t][2] && (offer_bank[t][2] == 3'(b)));
+    end
+  end
+
+  // grant one tile per bank
+  for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_grant
+    assign grant[b] = round_robin(request[b], bank_pointer[b]);
+
+    for (genvar t = 0; t < TILES; t++) begin : g_transpose
+      assign granted[t][b] = grant[b][t];
+    end
+  end
+
+  // accept the oldest granted record of each tile
+  for (genvar t = 0; t < TILES; t++) begin : g_accept
+    logic [2:0] wins;
+
+    for (genvar j = 0; j < 3; j++) begin : g_win
+      assign wins[j] = offer_valid[t][j] && granted[t][offer_bank[t][j]];
+    end
+
+    assign send[t][0] = wins[0];
+    assign send[t][1] = wins[1] && !wins[0];
+    assign send[t][2] = wins[2] && !wins[1] && !wins[0];
+
+    always_comb begin
+      sent[t] = '0;
+      for (int j = 0; j < 3; j++) begin
+        sent[t] = sent[t] | (offer[t][j] & {WIDTH{send[t][j]}});
+      end
+    end
+
+    assign sent_bank[t] = sent[t][2:0];
+
+    for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_confirm
+      assign accept[b][t] = grant[b][t] && (send[t] != 3'b000) && (sent_bank[t] == 3'(b));
+    end
+  end
+
+  // route accepted records to the banks
+  for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_route
+    always_comb begin
+      bank_record[b] = '0;
+      next_pointer[b] = bank_pointer[b];
+      for (int t = 0; t < TILES; t++) begin
+        bank_record[b] = bank_record[b] | (sent[t] & {WIDTH{accept[b][t]}});
+        if (accept[b][t]) begin
+          next_pointer[b] = 3'(t + 1);
+        end
+      end
+    end
+
+    assign bank_valid[b] = (accept[b] != '0);
+    assign bank_row[b] = bank_record[b][OWNER_BITS-1:3];
+    assign bank_force_x[b] = bank_record[b][OWNER_BITS +: FORCE_BITS];
+    assign bank_force_y[b] = bank_record[b][OWNER_BITS + FORCE_BITS +: FORCE_BITS];
+    assign bank_force_z[b] = bank_record[b][OWNER_BITS + 2 * FORCE_BITS +: FORCE_BITS];
+    assign bank_count[b] = bank_record[b][OWNER_BITS + 3 * FORCE_BITS +: COUNT_BITS];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_pointer[b] <= 3'd0;
+      end else begin
+        bank_pointer[b] <= next_pointer[b];
+      end
+    end
+  end
+
+  // keep what was not sent, oldest in place 0
+  for (genvar t = 0; t < TILES; t++) begin : g_buffer
+    logic [2:0] keep;
+    logic [1:0] next_valid;
+    logic       first_from_second;
+    logic       first_from_arrival;
+    logic       second_from_arrival;
+
+    assign keep = offer_valid[t] & ~send[t];
+
+    // Both places can never be full while an arrival is offered, because
+    // the ready register only admits a record when one place is free.
+    assign first_from_second = !keep[0] && keep[1];
+    assign first_from_arrival = !keep[0] && !keep[1] && keep[2];
+    assign second_from_arrival = keep[2] && (keep[0] || keep[1]);
+
+    assign next_valid[0] = keep[0] || keep[1] || keep[2];
+    assign next_valid[1] = (keep[0] && keep[1]) || second_from_arrival;
+
+    assign load[t][0] = first_from_second || first_from_arrival;
+    assign load[t][1] = second_from_arrival;
+
+    for (genvar j = 0; j < 2; j++) begin : g_place
+      pfe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load[t][j]),
+        .test_enable (scan_en),
+        .gated_clk   (load_clk[t][j])
+      );
+    end
+
+    logic [WIDTH-1:0] first;
+    logic [WIDTH-1:0] second;
+
+    always_ff @(posedge load_clk[t][0]) begin
+      first <= first_from_second ? second : arrival[t];
+    end
+
+    always_ff @(posedge load_clk[t][1]) begin
+      second <= arrival[t];
+    end
+
+    assign held[t][0] = first;
+    assign held[t][1] = second;
+
+    // register ready from the occupancy after this cycle's choice
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[t] <= 2'b00;
+        tile_ready[t] <= 1'b1;
+      end else begin
+        held_valid[t] <= next_valid;
+        tile_ready[t] <= !next_valid[1];
+      end
+    end
+  end
+
+  assign stall = ((tile_valid & ~tile_ready) != '0);
+
+  always_comb begin
+    empty = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      empty = empty && (held_valid[t] == 2'b00);
+    end
+  end
+
+endmodule

@@ -1,0 +1,488 @@
+// Quena-PFE top level
+
+module quena_pfe
+  import pfe_pkg::*;
+(
+  input  logic                            core_clk,
+  input  logic                            core_rst_n,
+  input  logic                            ring_clk,
+  input  logic                            ring_rst_n,
+
+  input  logic [LANES-1:0]                lane_valid,
+  input  logic [LANES*RECORD_BITS-1:0]    lane_data,
+  output logic [LANES-1:0]                lane_credit,
+
+  output logic                            export_valid,
+  output logic [EXPORT_BITS-1:0]          export_data,
+  input  logic                            export_ready,
+
+  input  logic                            ring_in_valid,
+  input  logic [31:0]                     ring_in_data,
+  output logic                            ring_out_valid,
+  output logic [31:0]                     ring_out_data,
+
+  input  logic                            scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [TOP_SCAN_CHAINS-1:0]      scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [TOP_SCAN_CHAINS-1:0]      scan_out
+);
+
+  logic                                   core_reset_n;
+  logic                                   ring_reset_n;
+
+  logic [LANES-1:0]                       head_valid;
+  logic [LANES-1:0][RECORD_BITS-1:0]      head_record;
+  logic [LANES-1:0]                       head_leave;
+
+  logic [LANES-1:0]                       issue_valid;
+  logic [LANES-1:0][RECORD_BITS-1:0]      issue_record;
+  logic [LANES-1:0][3:0]                  issue_bank;
+  logic [COEFF_BANKS-1:0]                 bank_read;
+  logic [COEFF_BANKS-1:0][7:0]            bank_address;
+  logic [LANES-1:0]                       step_done;
+  logic [3:0]                             pair_events;
+  logic [3:0]                             flush_events;
+  logic [3:0]                             drop_events;
+  logic [3:0]                             conflict_events;
+
+  logic [TILES-1:0]                       tile_in_valid;
+  logic [TILES-1:0][RECORD_BITS-1:0]      tile_in_record;
+  logic [TILES-1:0][COEFF_BITS-1:0]       tile_in_coeff;
+  logic [TILES-1:0]                       tile_in_ready;
+  logic [TILES-1:0]                       tile_out_valid;
+  logic [TILES-1:0][OWNER_BITS-1:0]       tile_out_owner;
+  logic [TILES-1:0][FORCE_BITS-1:0]       tile_out_force_x;
+  logic [TILES-1:0][FORCE_BITS-1:0]       tile_out_force_y;
+  logic [TILES-1:0][FORCE_BITS-1:0]       tile_out_force_z;
+  logic [TILES-1:0][COUNT_BITS-1:0]       tile_out_count;
+  logic [TILES-1:0]                       tile_out_ready;
+  logic [TILES-1:0]                       tile_idle;
+
+  logic [OWNER_BANKS-1:0]                 bank_valid;
+  logic [OWNER_BANKS-1:0][6:0]            bank_row;
+  logic [OWNER_BANKS-1:0][FORCE_BITS-1:0] bank_force_x;
+  logic [OWNER_BANKS-1:0][FORCE_BITS-1:0] bank_force_y;
+  logic [OWNER_BANKS-1:0][FORCE_BITS-1:0] bank_force_z;
+  logic [OWNER_BANKS-1:0][COUNT_BITS-1:0] bank_count;
+  logic [OWNER_BANKS-1:0][EXPORT_BITS-1:0] bank_word;
+  logic [OWNER_BANKS-1:0]                 bank_empty;
+  logic [6:0]                             service_row;
+  logic                                   service_clear;
+  logic [OWNER_BANKS-1:0]                 service_read;
+
+  logic                                   gather_empty;
+  logic                                   scatter_empty;
+  logic                                   scatter_stall;
+  logic                                   pipeline_empty;
+  logic                                   step_complete;
+  logic                                   step_active;
+  logic                                   clearing;
+  logic                                   credit_start;
+  logic                                   draining;
+  logic                                   drain_done;
+
+  logic                                   run;
+  logic [BOX_BITS-1:0]                    box_x;
+  logic [BOX_BITS-1:0]                    box_y;
+  logic [BOX_BITS-1:0]                    box_z;
+  logic                                   coeff_write;
+  logic [3:0]                             coeff_write_bank;
+  logic [7:0]                             coeff_write_address;
+  logic [COEFF_BITS-1:0]                  coeff_write_data;
+
+  logic                                   request;
+  logic                                   request_write;
+  logic [15:0]                            request_address;
+  logic [31:0]                            request_data;
+  logic                                   acknowledge;
+  logic [1:0]                             response_status;
+  logic [31:0]                            response_data;
+  logic                                   core_ready;
+
+  // Tile chains are brought out by the flow.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Chains of the top are stitched by the flow.
+  assign scan_out = '0;
+
+  // synchronize both resets
+  pfe_reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (core_reset_n)
+  );
+
+  pfe_reset_sync u_ring_reset (
+    .clk       (ring_clk),
+    .rst_n_in  (ring_rst_n),
+    .rst_n_out (ring_reset_n)
+  );
+
+  // lane queues on the west edge
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    pfe_lane_queue u_lane_queue (
+      .clk          (core_clk),
+      .rst_n        (core_reset_n),
+      .scan_en      (scan_en),
+      .credit_start (credit_start),
+      .lane_valid   (lane_valid[k]),
+      .lane_data    (lane_data[k*RECORD_BITS +: RECORD_BITS]),
+      .lane_credit  (lane_credit[k]),
+      .head_valid   (head_valid[k]),
+      .head_record  (head_record[k]),
+      .head_leave   (head_leave[k])
+    );
+  end
+
+  // dispatch at the west end of the coefficient band
+  pfe_dispatch u_dispatch (
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .run             (run),
+    .hold            (clearing || draining),
+    .drain_done      (drain_done),
+    .head_valid      (head_valid),
+    .head_record     (head_record),
+    .head_leave      (head_leave),
+    .tile_ready      (tile_in_ready),
+    .issue_valid     (issue_valid),
+    .issue_record    (issue_record),
+    .issue_bank      (issue_bank),
+    .bank_read       (bank_read),
+    .bank_address    (bank_address),
+    .step_done       (step_done),
+    .pair_events     (pair_events),
+    .flush_events    (flush_events),
+    .drop_events     (drop_events),
+    .conflict_events (conflict_events)
+  );
+
+  // coefficient banks and read stage in the band
+  pfe_gather u_gather (
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
+    .issue_valid         (issue_valid),
+    .issue_record        (issue_record),
+    .issue_bank          (issue_bank),
+    .bank_read           (bank_read),
+    .bank_address        (bank_address),
+    .coeff_write         (coeff_write),
+    .coeff_write_bank    (coeff_write_bank),
+    .coeff_write_address (coeff_write_address),
+    .coeff_write_data    (coeff_write_data),
+    .tile_valid          (tile_in_valid),
+    .tile_record         (tile_in_record),
+    .tile_coeff          (tile_in_coeff),
+    .empty               (gather_empty)
+  );
+
+  // force tiles, north row 0 to 3, south row 4 to 7
+  pfe_tile u_tile0 (
+    .core_clk    (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .scan_in     ('0),
+    .scan_out    (tile_scan_out[0]),
+    .box_x       (box_x),
+    .box_y       (box_y),
+    .box_z       (box_z),
+    .in_valid    (tile_in_valid[0]),
+    .in_record   (tile_in_record[0]),
+    .in_coeff    (tile_in_coeff[0]),
+    .in_ready    (tile_in_ready[0]),
+    .out_valid   (tile_out_valid[0]),
+    .out_owner   (tile_out_owner[0]),
+    .out_force_x (tile_out_force_x[0]),
+    .out_force_y (tile_out_force_y[0]),
+    .out_force_z (tile_out_force_z[0]),
+    .out_count   (tile_out_count[0]),
+    .out_ready   (tile_out_ready[0]),
+    .idle        (tile_idle[0])
+  );
+
+  pfe_tile u_tile1 (
+    .core_clk    (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .scan_in     ('0),
+    .scan_out    (tile_scan_out[1]),
+    .box_x       (box_x),
+    .box_y       (box_y),
+    .box_z       (box_z),
+    .in_valid    (tile_in_valid[1]),
+    .in_record   (tile_in_record[1]),
+    .in_coeff    (tile_in_coeff[1]),
+    .in_ready    (tile_in_ready[1]),
+    .out_valid   (tile_out_valid[1]),
+    .out_owner   (tile_out_owner[1]),
+    .out_force_x (tile_out_force_x[1]),
+    .out_force_y (tile_out_force_y[1]),
+    .out_force_z (tile_out_force_z[1]),
+    .out_count   (tile_out_count[1]),
+    .out_ready   (tile_out_ready[1]),
+    .idle        (tile_idle[1])
+  );
+
+  pfe_tile u_tile2 (
+    .core_clk    (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .scan_in     ('0),
+    .scan_out    (tile_scan_out[2]),
+    .box_x       (box_x),
+    .box_y       (box_y),
+    .box_z       (box_z),
+    .in_valid    (tile_in_valid[2]),
+    .in_record   (tile_in_record[2]),
+    .in_coeff    (tile_in_coeff[2]),
+    .in_ready    (tile_in_ready[2]),
+    .out_valid   (tile_out_valid[2]),
+    .out_owner   (tile_out_owner[2]),
+    .out_force_x (tile_out_force_x[2]),
+    .out_force_y (tile_out_force_y[2]),
+    .out_force_z (tile_out_force_z[2]),
+    .out_count   (tile_out_count[2]),
+    .out_ready   (tile_out_ready[2]),
+    .idle        (tile_idle[2])
+  );
+
+  pfe_tile u_tile3 (
+    .core_clk    (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .scan_in     ('0),
+    .scan_out    (tile_scan_out[3]),
+    .box_x       (box_x),
+    .box_y       (box_y),
+    .box_z       (box_z),
+    .in_valid    (tile_in_valid[3]),
+    .in_record   (tile_in_record[3]),
+    .in_coeff    (tile_in_coeff[3]),
+    .in_ready    (tile_in_ready[3]),
+    .out_valid   (tile_out_valid[3]),
+    .out_owner   (tile_out_owner[3]),
+    .out_force_x (tile_out_force_x[3]),
+    .out_force_y (tile_out_force_y[3]),
+    .out_force_z (tile_out_force_z[3]),
+    .out_count   (tile_out_count[3]),
+    .out_ready   (tile_out_ready[3]),
+    .idle        (tile_idle[3])
+  );
+
+  pfe_tile u_tile4 (
+    .core_clk    (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .scan_in     ('0),
+    .scan_out    (tile_scan_out[4]),
+    .box_x       (box_x),
+    .box_y       (box_y),
+    .box_z       (box_z),
+    .in_valid    (tile_in_valid[4]),
+    .in_record   (tile_in_record[4]),
+    .in_coeff    (tile_in_coeff[4]),
+    .in_ready    (tile_in_ready[4]),
+    .out_valid   (tile_out_valid[4]),
+    .out_owner   (tile_out_owner[4]),
+    .out_force_x (tile_out_force_x[4]),
+    .out_force_y (tile_out_force_y[4]),
+    .out_force_z (tile_out_force_z[4]),
+    .out_count   (tile_out_count[4]),
+    .out_ready   (tile_out_ready[4]),
+    .idle        (tile_idle[4])
+  );
+
+  pfe_tile u_tile5 (
+    .core_clk    (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .scan_in     ('0),
+    .scan_out    (tile_scan_out[5]),
+    .box_x       (box_x),
+    .box_y       (box_y),
+    .box_z       (box_z),
+    .in_valid    (tile_in_valid[5]),
+    .in_record   (tile_in_record[5]),
+    .in_coeff    (tile_in_coeff[5]),
+    .in_ready    (tile_in_ready[5]),
+    .out_valid   (tile_out_valid[5]),
+    .out_owner   (tile_out_owner[5]),
+    .out_force_x (tile_out_force_x[5]),
+    .out_force_y (tile_out_force_y[5]),
+    .out_force_z (tile_out_force_z[5]),
+    .out_count   (tile_out_count[5]),
+    .out_ready   (tile_out_ready[5]),
+    .idle        (tile_idle[5])
+  );
+
+  pfe_tile u_tile6 (
+    .core_clk    (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .scan_in     ('0),
+    .scan_out    (tile_scan_out[6]),
+    .box_x       (box_x),
+    .box_y       (box_y),
+    .box_z       (box_z),
+    .in_valid    (tile_in_valid[6]),
+    .in_record   (tile_in_record[6]),
+    .in_coeff    (tile_in_coeff[6]),
+    .in_ready    (tile_in_ready[6]),
+    .out_valid   (tile_out_valid[6]),
+    .out_owner   (tile_out_owner[6]),
+    .out_force_x (tile_out_force_x[6]),
+    .out_force_y (tile_out_force_y[6]),
+    .out_force_z (tile_out_force_z[6]),
+    .out_count   (tile_out_count[6]),
+    .out_ready   (tile_out_ready[6]),
+    .idle        (tile_idle[6])
+  );
+
+  pfe_tile u_tile7 (
+    .core_clk    (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .scan_in     ('0),
+    .scan_out    (tile_scan_out[7]),
+    .box_x       (box_x),
+    .box_y       (box_y),
+    .box_z       (box_z),
+    .in_valid    (tile_in_valid[7]),
+    .in_record   (tile_in_record[7]),
+    .in_coeff    (tile_in_coeff[7]),
+    .in_ready    (tile_in_ready[7]),
+    .out_valid   (tile_out_valid[7]),
+    .out_owner   (tile_out_owner[7]),
+    .out_force_x (tile_out_force_x[7]),
+    .out_force_y (tile_out_force_y[7]),
+    .out_force_z (tile_out_force_z[7]),
+    .out_count   (tile_out_count[7]),
+    .out_ready   (tile_out_ready[7]),
+    .idle        (tile_idle[7])
+  );
+
+  // scatter, owner banks and export on the east side
+  pfe_scatter u_scatter (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
+    .tile_valid   (tile_out_valid),
+    .tile_owner   (tile_out_owner),
+    .tile_force_x (tile_out_force_x),
+    .tile_force_y (tile_out_force_y),
+    .tile_force_z (tile_out_force_z),
+    .tile_count   (tile_out_count),
+    .tile_ready   (tile_out_ready),
+    .bank_valid   (bank_valid),
+    .bank_row     (bank_row),
+    .bank_force_x (bank_force_x),
+    .bank_force_y (bank_force_y),
+    .bank_force_z (bank_force_z),
+    .bank_count   (bank_count),
+    .stall        (scatter_stall),
+    .empty        (scatter_empty)
+  );
+
+  for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_owner
+    pfe_owner_bank u_owner_bank (
+      .clk           (core_clk),
+      .rst_n         (core_reset_n),
+      .scan_en       (scan_en),
+      .in_valid      (bank_valid[b]),
+      .in_row        (bank_row[b]),
+      .in_force_x    (bank_force_x[b]),
+      .in_force_y    (bank_force_y[b]),
+      .in_force_z    (bank_force_z[b]),
+      .in_count      (bank_count[b]),
+      .service_row   (service_row),
+      .service_clear (service_clear),
+      .service_read  (service_read[b]),
+      .read_word     (bank_word[b]),
+      .empty         (bank_empty[b])
+    );
+  end
+
+  // everything after the lane queues is empty
+  assign pipeline_empty = (issue_valid == '0)
+                       && gather_empty
+                       && (tile_idle == '1)
+                       && scatter_empty
+                       && (bank_empty == '1);
+
+  assign step_complete = (step_done == '1);
+  assign step_active = (step_done != '0);
+
+  pfe_export u_export (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
+    .step_complete  (step_complete),
+    .pipeline_empty (pipeline_empty),
+    .clearing       (clearing),
+    .credit_start   (credit_start),
+    .draining       (draining),
+    .drain_done     (drain_done),
+    .service_row    (service_row),
+    .service_clear  (service_clear),
+    .service_read   (service_read),
+    .bank_word      (bank_word),
+    .export_valid   (export_valid),
+    .export_data    (export_data),
+    .export_ready   (export_ready)
+  );
+
+  // register ring on the north edge
+  pfe_ring_node u_ring_node (
+    .clk             (ring_clk),
+    .rst_n           (ring_reset_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .request         (request),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .acknowledge     (acknowledge),
+    .response_status (response_status),
+    .response_data   (response_data),
+    .core_ready      (core_ready)
+  );
+
+  pfe_registers u_registers (
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
+    .request             (request),
+    .request_write       (request_write),
+    .request_address     (request_address),
+    .request_data        (request_data),
+    .acknowledge         (acknowledge),
+    .response_status     (response_status),
+    .response_data       (response_data),
+    .core_ready          (core_ready),
+    .pipeline_empty      (pipeline_empty),
+    .clearing            (clearing),
+    .draining            (draining),
+    .step_active         (step_active),
+    .step_complete       (step_complete),
+    .pair_events         (pair_events),
+    .flush_events        (flush_events),
+    .drop_events         (drop_events),
+    .conflict_events     (conflict_events),
+    .scatter_stall       (scatter_stall),
+    .run                 (run),
+    .box_x               (box_x),
+    .box_y               (box_y),
+    .box_z               (box_z),
+    .coeff_write         (coeff_write),
+    .coeff_write_bank    (coeff_write_bank),
+    .coeff_write_address (coeff_write_address),
+    .coeff_write_data    (coeff_write_data)
+  );
+
+endmodule
