@@ -1,0 +1,1472 @@
+`timescale 1ns/1ps
+
+// Quena-PFE top-level testbench
+
+module quena_pfe_tb;
+
+  // engine constants
+  localparam int LANES = 8;
+  localparam int CREDITS = 6;
+  localparam int HOME = 1024;
+  localparam int CLEAR_CYCLES = 128;
+  localparam logic [31:0] ENGINE_ID = 32'h51E0_0001;
+
+  // case storage
+  localparam int MAX_RECORDS = 65536;
+  localparam int MAX_COEFFS = 4096;
+  localparam int MAX_WORDS = 8192;
+  localparam int META_WORDS = 64;
+
+  // case description fields
+  localparam int META_SLOTS = 0;
+  localparam int META_BOX = 1;
+  localparam int META_COEFFS = 4;
+  localparam int META_STEPS = 5;
+  localparam int META_PAIRS = 6;
+  localparam int META_FLUSHES = 7;
+  localparam int META_DROPPED = 8;
+  localparam int META_CONFLICTS = 9;
+  localparam int META_STALLS = 10;
+  localparam int META_RECORDS = 11;
+  localparam int META_STEP_PAIRS = 12;
+  localparam int META_MEASURED = 13;
+  localparam int META_LANE_COUNT = 16;
+  localparam int META_LANE_START = 24;
+  localparam int META_LANE_BEFORE = 32;
+
+  // counter expectations
+  localparam int EXPECT_ANY = 0;
+  localparam int EXPECT_ZERO = 1;
+  localparam int EXPECT_NONZERO = 2;
+
+  // registers
+  localparam logic [15:0] REG_CONTROL = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0001;
+  localparam logic [15:0] REG_SLOTS = 16'h0002;
+  localparam logic [15:0] REG_ID = 16'h0003;
+  localparam logic [15:0] REG_BOX_X = 16'h0004;
+  localparam logic [15:0] REG_COEFF_HIGH = 16'h0008;
+  localparam logic [15:0] REG_PAIRS = 16'h0010;
+  localparam logic [15:0] REG_FLUSHES = 16'h0011;
+  localparam logic [15:0] REG_DROPPED = 16'h0012;
+  localparam logic [15:0] REG_CONFLICTS = 16'h0013;
+  localparam logic [15:0] REG_SCATTER_STALLS = 16'h0014;
+  localparam logic [15:0] REG_CYCLES = 16'h0015;
+  localparam logic [15:0] REG_COEFF_BASE = 16'h1000;
+
+  // ring status codes
+  localparam logic [1:0] RING_DONE = 2'b01;
+  localparam logic [1:0] RING_REFUSED = 2'b10;
+  localparam logic [1:0] RING_NO_RESPONSE = 2'b11;
+  localparam int RING_DELAY = 6;
+
+  // ring word kinds
+  localparam int WORD_PLAIN = 0;
+  localparam int WORD_ACTED = 1;
+  localparam int WORD_PASSED = 2;
+  localparam int WORD_READ = 3;
+
+  // status bits
+  localparam int STATUS_IDLE = 0;
+  localparam int STATUS_CLEARING = 1;
+  localparam int STATUS_DRAINING = 2;
+  localparam int STATUS_STEP = 3;
+
+  // ports
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic [LANES-1:0] lane_valid;
+  logic [128*LANES-1:0] lane_data;
+  wire [LANES-1:0] lane_credit;
+  wire export_valid;
+  wire [127:0] export_data;
+  logic export_ready;
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  wire ring_out_valid;
+  wire [31:0] ring_out_data;
+  logic scan_en;
+
+  quena_pfe dut (
+    .core_clk (core_clk),
+    .ring_clk (ring_clk),
+    .core_rst_n (core_rst_n),
+    .ring_rst_n (ring_rst_n),
+    .lane_valid (lane_valid),
+    .lane_data (lane_data),
+    .lane_credit (lane_credit),
+    .export_valid (export_valid),
+    .export_data (export_data),
+    .export_ready (export_ready),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en (scan_en),
+    .scan_in ('0),
+    .scan_out ()
+  );
+
+  // run options
+  string test_name;
+  int seed;
+  real period_ns;
+  real ring_period_ns;
+  real ring_phase_ns;
+  bit core_clock_stopped;
+
+  // case data
+  logic [31:0] meta [0:META_WORDS-1];
+  logic [127:0] lane_memory [0:MAX_RECORDS-1];
+  logic [47:0] coeff_memory [0:MAX_COEFFS-1];
+  logic [127:0] export_memory [0:MAX_WORDS-1];
+  string case_name;
+
+  // result bookkeeping
+  int failures;
+  int checks;
+  int printed_failures;
+  bit finished = 1'b0;
+
+  // cycle counters
+  longint cycle;
+  longint ring_cycle;
+  longint last_progress;
+
+  // reset bookkeeping
+  int core_reset_low;
+  int ring_reset_low;
+  longint core_release_cycle;
+  longint ring_release_cycle;
+  bit judging;
+  bit junk_in_reset;
+  longint junk_until_cycle;
+  int ring_resets;
+
+  // neighbour-list model
+  int lane_next [LANES];
+  int lane_stop [LANES];
+  int lane_credits [LANES];
+  int lane_outstanding [LANES];
+  logic [2:0] credit_history [LANES];
+  int lane_reaction [LANES];
+  int lane_gap_percent [LANES];
+  int credit_pulses [LANES];
+  int records_sent [LANES];
+  longint first_pulse_cycle [LANES];
+  longint last_pulse_cycle [LANES];
+  int starved_cycles [LANES];
+  longint lane_first_send [LANES];
+  longint lane_last_credit [LANES];
+  int eos_pulse_target [LANES];
+  bit lane_eos_sent [LANES];
+  longint eos_cycle [LANES];
+  bit lanes_enabled;
+  bit lane_junk;
+  bit credit_timing_checked;
+  int clear_latency;
+
+  // sustained-rate measurement
+  longint first_send_cycle;
+  longint pairs_sent_step0;
+
+  // export checker
+  int export_count;
+  int export_expected;
+  int export_ready_percent;
+  bit export_hold;
+  longint step_done_cycle [0:7];
+
+  // ring bookkeeping
+  typedef struct {
+    logic [31:0] word;
+    longint sent;
+    int kind;
+  } ring_word_t;
+  ring_word_t ring_expect [$];
+  int ring_outputs;
+  logic [1:0] ring_last_status;
+  logic [31:0] ring_last_data;
+  longint ring_header_core_cycle;
+  longint ring_status_core_cycle;
+
+  // random numbers
+  logic [31:0] random_state;
+
+  // Draw a random word
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  // Report a failed check
+  function automatic void fail(string message);
+    failures = failures + 1;
+    if (printed_failures < 40 && !finished) begin
+      $display("BENCH FAIL [%0t] %s", $time, message);
+      printed_failures = printed_failures + 1;
+    end
+  endfunction
+
+  // Report a passed check
+  function automatic void pass(string message);
+    checks = checks + 1;
+    $display("  ok: %s", message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (condition) begin
+      pass(message);
+    end else begin
+      fail(message);
+    end
+  endfunction
+
+  // Close the run
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("checks passed: %0d, failures: %0d", checks, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failed checks", failures);
+    end
+    $finish;
+    forever begin
+      #(1000.0);
+    end
+  endtask
+
+  // Start the clocks
+  initial begin
+    core_clk = 1'b0;
+    core_clock_stopped = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.9375;
+    end
+    #(period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      if (!core_clock_stopped) begin
+        core_clk = ~core_clk;
+      end
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    ring_period_ns = 10.0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    ring_phase_ns = 0.25 + real'((seed * 7919) % 9500) / 1000.0;
+    #(ring_phase_ns);
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Count cycles
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  // Load a case
+  task automatic load_case(string name);
+    string path;
+    case_name = name;
+    for (int i = 0; i < META_WORDS; i++) begin
+      meta[i] = 32'd0;
+    end
+    path = {"tests/cases/", name, ".meta.hex"};
+    $readmemh(path, meta);
+    if (meta[META_STEPS] === 32'd0 || $isunknown(meta[META_STEPS])) begin
+      fail({"case ", name, " could not be read from ", path});
+      finish_run();
+    end
+    path = {"tests/cases/", name, ".lanes.hex"};
+    $readmemh(path, lane_memory, 0, int'(meta[META_RECORDS]) - 1);
+    if (meta[META_COEFFS] != 0) begin
+      path = {"tests/cases/", name, ".coeff.hex"};
+      $readmemh(path, coeff_memory, 0, int'(meta[META_COEFFS]) - 1);
+    end
+    path = {"tests/cases/", name, ".export.hex"};
+    $readmemh(path, export_memory, 0, int'(meta[META_STEPS]) * HOME - 1);
+    for (int k = 0; k < LANES; k++) begin
+      lane_next[k] = int'(meta[META_LANE_START + k]);
+      lane_stop[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_COUNT + k]);
+    end
+    export_count = 0;
+    export_expected = int'(meta[META_STEPS]) * HOME;
+    $display("case %s: %0d steps, %0d records, %0d coefficient entries, box %0d %0d %0d, %0d slots",
+             name, meta[META_STEPS], meta[META_RECORDS], meta[META_COEFFS],
+             meta[META_BOX], meta[META_BOX + 1], meta[META_BOX + 2], meta[META_SLOTS]);
+  endtask
+
+  // Initialise the bench state
+  initial begin
+    failures = 0;
+    checks = 0;
+    printed_failures = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    last_progress = 0;
+    core_reset_low = 0;
+    ring_reset_low = 0;
+    core_release_cycle = 0;
+    ring_release_cycle = 0;
+    judging = 1'b0;
+    junk_in_reset = 1'b0;
+    junk_until_cycle = 0;
+    ring_resets = 0;
+    lanes_enabled = 1'b0;
+    lane_junk = 1'b0;
+    credit_timing_checked = 1'b1;
+    clear_latency = -1;
+    first_send_cycle = -1;
+    pairs_sent_step0 = 0;
+    export_count = 0;
+    export_expected = 0;
+    export_ready_percent = 100;
+    export_hold = 1'b0;
+    ring_outputs = 0;
+    ring_last_status = 2'b00;
+    ring_last_data = 32'd0;
+    ring_header_core_cycle = 0;
+    ring_status_core_cycle = 0;
+    for (int s = 0; s < 8; s++) begin
+      step_done_cycle[s] = -1;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      lane_next[k] = 0;
+      lane_stop[k] = 0;
+      lane_credits[k] = 0;
+      lane_outstanding[k] = 0;
+      credit_history[k] = 3'b000;
+      lane_reaction[k] = 2;
+      lane_gap_percent[k] = 0;
+      credit_pulses[k] = 0;
+      records_sent[k] = 0;
+      first_pulse_cycle[k] = -1;
+      last_pulse_cycle[k] = -1;
+      starved_cycles[k] = 0;
+      lane_first_send[k] = -1;
+      lane_last_credit[k] = -1;
+      eos_pulse_target[k] = -1;
+      eos_cycle[k] = -1;
+      lane_eos_sent[k] = 1'b0;
+    end
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    lane_valid = '0;
+    lane_data = '0;
+    export_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 32'd0;
+    scan_en = 1'b0;
+  end
+
+  // Model the neighbour-list unit on each lane
+  task automatic lane_tick();
+    logic [2:0] history;
+    logic [127:0] record;
+    logic [31:0] junk;
+    bit send;
+    for (int k = 0; k < LANES; k++) begin
+      history = {credit_history[k][1:0], lane_credit[k]};
+      if (!core_rst_n) begin
+        credit_history[k] = 3'b000;
+        lane_credits[k] = 0;
+        lane_outstanding[k] = 0;
+        credit_pulses[k] = 0;
+      end else begin
+        credit_history[k] = history;
+        if (lane_credit[k] === 1'b1) begin
+          credit_pulses[k] = credit_pulses[k] + 1;
+          lane_outstanding[k] = lane_outstanding[k] + 1;
+          last_pulse_cycle[k] = cycle;
+          lane_last_credit[k] = cycle;
+          last_progress = cycle;
+          if (credit_pulses[k] == 1) begin
+            first_pulse_cycle[k] = cycle;
+            if (k == 0) begin
+              clear_latency = int'(cycle - core_release_cycle);
+            end
+            if (cycle - core_release_cycle < CLEAR_CYCLES) begin
+              fail($sformatf("lane %0d: first credit %0d cycles after core reset release, before the %0d-cycle owner clear",
+                             k, cycle - core_release_cycle, CLEAR_CYCLES));
+            end
+            if (cycle - core_release_cycle > CLEAR_CYCLES + 12) begin
+              fail($sformatf("lane %0d: first credit %0d cycles after core reset release, later than the clear allows",
+                             k, cycle - core_release_cycle));
+            end
+          end
+          if (credit_pulses[k] <= CREDITS && first_pulse_cycle[k] >= 0
+              && cycle != first_pulse_cycle[k] + credit_pulses[k] - 1) begin
+            fail($sformatf("lane %0d: initial credit pulse %0d in cycle %0d, not consecutive after the first in cycle %0d",
+                           k, credit_pulses[k], cycle, first_pulse_cycle[k]));
+          end
+          if (lane_outstanding[k] > CREDITS) begin
+            fail($sformatf("lane %0d: %0d credits held, more than the %0d queue places", k,
+                           lane_outstanding[k], CREDITS));
+          end
+          if (credit_pulses[k] == eos_pulse_target[k]) begin
+            eos_cycle[k] = cycle;
+          end
+        end else if (lane_credit[k] !== 1'b0 && judging) begin
+          fail($sformatf("lane %0d: lane_credit is unknown", k));
+        end
+        if (history[lane_reaction[k]] === 1'b1) begin
+          lane_credits[k] = lane_credits[k] + 1;
+        end
+      end
+      send = 1'b0;
+      if (core_rst_n && lanes_enabled && lane_next[k] < lane_stop[k]) begin
+        if (lane_credits[k] > 0) begin
+          send = (random_below(100) >= lane_gap_percent[k]);
+        end else begin
+          starved_cycles[k] = starved_cycles[k] + 1;
+        end
+      end
+      if (send) begin
+        record = lane_memory[lane_next[k]];
+        lane_valid[k] = 1'b1;
+        lane_data[128*k +: 128] = record;
+        lane_next[k] = lane_next[k] + 1;
+        lane_credits[k] = lane_credits[k] - 1;
+        lane_outstanding[k] = lane_outstanding[k] - 1;
+        records_sent[k] = records_sent[k] + 1;
+        last_progress = cycle;
+        if (lane_outstanding[k] < 0) begin
+          fail($sformatf("lane %0d: the bench sent without a credit", k));
+        end
+        if (lane_first_send[k] < 0) begin
+          lane_first_send[k] = cycle;
+        end
+        if (first_send_cycle < 0) begin
+          first_send_cycle = cycle;
+        end
+        if (record[126:125] == 2'b00 && !lane_eos_sent[k] && eos_pulse_target[k] >= 0
+            && int'(record[124:121]) < int'(meta[META_SLOTS])) begin
+          pairs_sent_step0 = pairs_sent_step0 + 1;
+        end
+        if (record[126:125] == 2'b10) begin
+          lane_eos_sent[k] = 1'b1;
+        end
+      end else if ((junk_in_reset && (!core_rst_n || cycle < junk_until_cycle)) || lane_junk) begin
+        junk = random_word();
+        lane_valid[k] = lane_junk ? 1'b0 : junk[0];
+        lane_data[128*k +: 128] = {random_word(), random_word(), random_word(), random_word()};
+      end else begin
+        lane_valid[k] = 1'b0;
+      end
+    end
+  endtask
+
+  // Check and take exported words
+  task automatic export_tick();
+    logic [127:0] expected;
+    int index;
+    if (export_hold) begin
+      export_ready = 1'b0;
+    end else if (export_ready_percent >= 100) begin
+      export_ready = 1'b1;
+    end else begin
+      export_ready = (random_below(100) < export_ready_percent);
+    end
+    if (!judging) begin
+      return;
+    end
+    if (export_valid === 1'b1 && export_ready) begin
+      last_progress = cycle;
+      index = export_count;
+      if (index >= export_expected) begin
+        fail($sformatf("export word beyond the %0d expected words: %h", export_expected, export_data));
+      end else begin
+        expected = export_memory[index];
+        if (export_data !== expected) begin
+          fail($sformatf("export step %0d home %0d: got count %0d fz %h fy %h fx %h, expected count %0d fz %h fy %h fx %h",
+                         index / HOME, index % HOME, export_data[127:96], export_data[95:64],
+                         export_data[63:32], export_data[31:0], expected[127:96], expected[95:64],
+                         expected[63:32], expected[31:0]));
+        end
+      end
+      export_count = export_count + 1;
+      if (export_count % HOME == 0 && export_count / HOME <= 8) begin
+        step_done_cycle[export_count / HOME - 1] = cycle;
+        $display("[%0t] step %0d exported: %0d words", $time, export_count / HOME - 1, HOME);
+      end
+    end else if (export_valid !== 1'b0 && export_valid !== 1'b1) begin
+      fail("export_valid is unknown after reset");
+    end
+  endtask
+
+  // Watch the ports during core reset
+  task automatic core_reset_tick();
+    if (!core_rst_n) begin
+      core_reset_low = core_reset_low + 1;
+      if (core_reset_low >= 5) begin
+        judging = 1'b1;
+        if (lane_credit !== '0) begin
+          fail($sformatf("lane_credit is %b during core reset", lane_credit));
+        end
+        if (export_valid !== 1'b0) begin
+          fail("export_valid is high during core reset");
+        end
+      end
+    end else begin
+      core_reset_low = 0;
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    core_reset_tick();
+    lane_tick();
+    export_tick();
+    if (judging && cycle - last_progress > 30000) begin
+      fail($sformatf("watchdog: nothing moved on any port for %0d core cycles", cycle - last_progress));
+      finish_run();
+    end
+  end
+
+  // Check every ring word against what was sent six cycles before
+  always @(negedge ring_clk) begin
+    ring_word_t entry;
+    logic [31:0] word;
+    if (!ring_rst_n) begin
+      ring_reset_low = ring_reset_low + 1;
+      ring_expect.delete();
+      if (ring_reset_low >= 5 && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid is high during ring reset");
+      end
+    end else begin
+      ring_reset_low = 0;
+      if (ring_out_valid === 1'b1) begin
+        last_progress = cycle;
+        word = ring_out_data;
+        if (ring_expect.size() == 0) begin
+          fail($sformatf("ring word %h came out with nothing sent", word));
+        end else begin
+          entry = ring_expect.pop_front();
+          if (ring_cycle - entry.sent != RING_DELAY) begin
+            fail($sformatf("ring word %h came out %0d ring cycles after it was sent, not %0d", word,
+                           ring_cycle - entry.sent, RING_DELAY));
+          end
+          case (entry.kind)
+            WORD_PLAIN: begin
+              if (word !== entry.word) begin
+                fail($sformatf("ring word %h came out as %h", entry.word, word));
+              end
+            end
+            WORD_PASSED: begin
+              if (word !== {entry.word[31:29], entry.word[28:24] - 5'd1, entry.word[23:0]}) begin
+                fail($sformatf("ring header %h for another node came out as %h, not with its hop count lowered",
+                               entry.word, word));
+              end
+            end
+            WORD_ACTED: begin
+              if (word[31:29] !== entry.word[31:29] || word[28:24] !== 5'd31 || word[21:0] !== entry.word[21:0]) begin
+                fail($sformatf("ring header %h came out as %h, not with hop count 31 and the same fields", entry.word,
+                               word));
+              end
+              if (word[23:22] === 2'b00) begin
+                fail($sformatf("ring header %h came out with no status", entry.word));
+              end
+              ring_last_status = word[23:22];
+              ring_status_core_cycle = cycle;
+            end
+            default: begin
+              ring_last_data = word;
+            end
+          endcase
+        end
+        ring_outputs = ring_outputs + 1;
+      end else if (judging && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid is unknown after reset");
+      end
+    end
+  end
+
+  // Send one ring word
+  task automatic ring_send(logic [31:0] word, int kind);
+    ring_word_t entry;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = word;
+    entry.word = word;
+    entry.sent = ring_cycle;
+    entry.kind = kind;
+    ring_expect.push_back(entry);
+  endtask
+
+  // Run one ring transaction and return its status and data word
+  task automatic ring_access(input bit read, input logic [15:0] address, input logic [31:0] data,
+                             input int hop, output logic [1:0] status, output logic [31:0] value,
+                             output bit lost);
+    logic [31:0] header;
+    int outputs;
+    int resets;
+    int waited;
+    header = {1'b1, 1'b0, read, 5'(hop), 2'b00, 6'b000000, address};
+    outputs = ring_outputs;
+    resets = ring_resets;
+    ring_header_core_cycle = cycle;
+    ring_send(header, hop == 0 ? WORD_ACTED : WORD_PASSED);
+    ring_send(data, (hop == 0 && read) ? WORD_READ : WORD_PLAIN);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = random_word();
+    waited = 0;
+    while (ring_outputs < outputs + 2 && waited < 3 * RING_DELAY && resets == ring_resets) begin
+      @(negedge ring_clk);
+      waited = waited + 1;
+    end
+    lost = (resets != ring_resets);
+    status = ring_last_status;
+    value = ring_last_data;
+    if (!lost && ring_outputs < outputs + 2) begin
+      fail($sformatf("ring transaction %h did not come back within %0d ring cycles", header, 3 * RING_DELAY));
+      lost = 1'b1;
+    end
+    if (hop != 0) begin
+      status = 2'b00;
+    end
+  endtask
+
+  // Read a register and expect it done
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    logic [1:0] status;
+    bit lost;
+    ring_access(1'b1, address, random_word(), 0, status, value, lost);
+    if (status !== RING_DONE) begin
+      fail($sformatf("read of register %h ended with status %b, not done", address, status));
+    end
+  endtask
+
+  // Write a register and expect a status
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] status;
+    logic [31:0] value;
+    bit lost;
+    ring_access(1'b0, address, data, 0, status, value, lost);
+    if (status !== expected) begin
+      fail($sformatf("write of %h to register %h ended with status %b, not %b", data, address, status, expected));
+    end
+  endtask
+
+  // Wait for a register bit
+  task automatic wait_status(int bit_index, logic value, int limit);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    reg_read(REG_STATUS, status);
+    while (status[bit_index] !== value && tries < limit) begin
+      reg_read(REG_STATUS, status);
+      tries = tries + 1;
+    end
+    if (status[bit_index] !== value) begin
+      fail($sformatf("STATUS bit %0d did not become %b (STATUS %h)", bit_index, value, status));
+    end
+  endtask
+
+  // Wait core cycles
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  // Assert the core reset for a number of core cycles
+  task automatic core_reset(int length);
+    core_rst_n = 1'b0;
+    lanes_enabled = lanes_enabled;
+    core_cycles(length);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    junk_until_cycle = cycle + CLEAR_CYCLES - 8;
+    for (int k = 0; k < LANES; k++) begin
+      first_pulse_cycle[k] = -1;
+      lane_first_send[k] = -1;
+    end
+  endtask
+
+  // Assert the ring reset for a number of ring cycles
+  task automatic ring_reset(int length);
+    ring_rst_n = 1'b0;
+    ring_resets = ring_resets + 1;
+    ring_cycles(length);
+    ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
+    ring_in_valid = 1'b0;
+  endtask
+
+  // Wait until the first ring cycle after the ring reset synchronizer releases
+  task automatic ring_after_reset();
+    while (ring_cycle < ring_release_cycle + 3) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  // Wait for the six initial credits on every lane
+  task automatic wait_credits();
+    int waited;
+    waited = 0;
+    while (waited < CLEAR_CYCLES + 60) begin
+      bit all;
+      all = 1'b1;
+      for (int k = 0; k < LANES; k++) begin
+        if (credit_pulses[k] < CREDITS) begin
+          all = 1'b0;
+        end
+      end
+      if (all) begin
+        break;
+      end
+      core_cycles(1);
+      waited = waited + 1;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (credit_pulses[k] < CREDITS) begin
+        fail($sformatf("lane %0d: only %0d initial credits within %0d cycles of the core reset release", k,
+                       credit_pulses[k], waited));
+      end
+    end
+  endtask
+
+  // Bring both domains out of reset
+  task automatic power_up();
+    $display("[%0t] power-up: both resets asserted", $time);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    junk_in_reset = 1'b1;
+    core_cycles(24);
+    ring_cycles(6);
+    ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
+    core_cycles(1 + random_below(8));
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    junk_until_cycle = cycle + CLEAR_CYCLES - 8;
+    wait_credits();
+    check(1'b1, $sformatf("credits arrived %0d cycles after the core reset release, six in a row on every lane",
+                           clear_latency));
+    ring_after_reset();
+  endtask
+
+  // Load box lengths and coefficient entries
+  task automatic configure();
+    logic [1:0] high;
+    logic [47:0] item;
+    logic [31:0] value;
+    int count;
+    reg_write(REG_BOX_X, meta[META_BOX], RING_DONE);
+    reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
+    reg_write(REG_BOX_X + 16'd2, meta[META_BOX + 2], RING_DONE);
+    high = 2'bxx;
+    count = int'(meta[META_COEFFS]);
+    for (int i = 0; i < count; i++) begin
+      item = coeff_memory[i];
+      if (item[33:32] !== high) begin
+        high = item[33:32];
+        reg_write(REG_COEFF_HIGH, {30'd0, high}, RING_DONE);
+      end
+      reg_write(REG_COEFF_BASE | {4'd0, item[45:34]}, item[31:0], RING_DONE);
+    end
+    reg_read(REG_BOX_X, value);
+    check(value[19:0] == meta[META_BOX][19:0], $sformatf("box and %0d coefficient entries loaded", count));
+  endtask
+
+  // Start or stop dispatch
+  task automatic set_run(bit run);
+    reg_write(REG_CONTROL, {31'd0, run}, RING_DONE);
+  endtask
+
+  // Wait until a number of steps were exported
+  task automatic wait_steps(int steps, int limit);
+    longint start;
+    start = cycle;
+    while (export_count < steps * HOME && cycle - start < limit) begin
+      core_cycles(16);
+    end
+    if (export_count < steps * HOME) begin
+      fail($sformatf("only %0d of %0d export words within %0d cycles", export_count, steps * HOME, limit));
+      finish_run();
+    end
+  endtask
+
+  // Check that every lane sent its records and holds all its credits again
+  task automatic check_lanes_settled();
+    bit settled;
+    core_cycles(40);
+    settled = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_next[k] != lane_stop[k]) begin
+        fail($sformatf("lane %0d: %0d records not sent", k, lane_stop[k] - lane_next[k]));
+        settled = 1'b0;
+      end
+      if (lane_outstanding[k] != CREDITS) begin
+        fail($sformatf("lane %0d: %0d credits back at the end, not %0d", k, lane_outstanding[k], CREDITS));
+        settled = 1'b0;
+      end
+    end
+    check(settled, "every lane sent its records and got all six credits back");
+    check(export_count == export_expected,
+          $sformatf("%0d of %0d expected export words arrived and matched the model", export_count,
+                    export_expected));
+  endtask
+
+  // Compare the record counters with the case
+  task automatic check_counters();
+    logic [31:0] value;
+    reg_read(REG_PAIRS, value);
+    check(value == meta[META_PAIRS], $sformatf("PAIRS %0d, expected %0d", value, meta[META_PAIRS]));
+    reg_read(REG_FLUSHES, value);
+    check(value == meta[META_FLUSHES], $sformatf("FLUSHES %0d, expected %0d", value, meta[META_FLUSHES]));
+    reg_read(REG_DROPPED, value);
+    check(value == meta[META_DROPPED], $sformatf("DROPPED %0d, expected %0d", value, meta[META_DROPPED]));
+    reg_read(REG_CONFLICTS, value);
+    if (meta[META_CONFLICTS] == EXPECT_ZERO) begin
+      check(value == 0, $sformatf("CONFLICTS %0d, expected 0 with shared reads only", value));
+    end else if (meta[META_CONFLICTS] == EXPECT_NONZERO) begin
+      check(value != 0, $sformatf("CONFLICTS %0d, expected some with colliding banks", value));
+    end else begin
+      $display("  CONFLICTS %0d", value);
+    end
+    reg_read(REG_SCATTER_STALLS, value);
+    if (meta[META_STALLS] == EXPECT_ZERO) begin
+      check(value == 0, $sformatf("SCATTER_STALLS %0d, expected 0 with one owner bank per tile", value));
+    end else if (meta[META_STALLS] == EXPECT_NONZERO) begin
+      check(value != 0, $sformatf("SCATTER_STALLS %0d, expected some with tiles meeting on a bank", value));
+    end else begin
+      $display("  SCATTER_STALLS %0d", value);
+    end
+  endtask
+
+  // Check that the engine is idle with run 0
+  task automatic check_idle();
+    logic [31:0] value;
+    wait_status(STATUS_IDLE, 1'b1, 4);
+    reg_read(REG_STATUS, value);
+    check(value[3:0] == 4'b0001, $sformatf("STATUS %h reads idle, not clearing, not draining, no step", value));
+  endtask
+
+  // Count expected end-of-step positions for the rate figures
+  task automatic mark_first_step();
+    for (int k = 0; k < LANES; k++) begin
+      eos_pulse_target[k] = -1;
+      eos_cycle[k] = -1;
+      lane_eos_sent[k] = 1'b0;
+      for (int i = lane_next[k]; i < lane_stop[k]; i++) begin
+        if (lane_memory[i][126:125] == 2'b10) begin
+          eos_pulse_target[k] = CREDITS + i - lane_next[k] + 1;
+          break;
+        end
+      end
+    end
+    first_send_cycle = -1;
+    pairs_sent_step0 = 0;
+  endtask
+
+  // Run a case from power-up through its steps
+  task automatic run_case(string name, int limit);
+    load_case(name);
+    power_up();
+    configure();
+    set_run(1'b1);
+    mark_first_step();
+    lanes_enabled = 1'b1;
+    wait_steps(int'(meta[META_STEPS]), limit);
+    check_lanes_settled();
+    set_run(1'b0);
+    check_counters();
+    check_idle();
+  endtask
+
+  // Pick the reaction time and gaps of every lane
+  task automatic randomize_lanes(int max_gap);
+    for (int k = 0; k < LANES; k++) begin
+      lane_reaction[k] = random_below(3);
+      lane_gap_percent[k] = random_below(max_gap + 1);
+      $display("lane %0d: reacts to credits after %0d cycles, gap %0d%%", k, lane_reaction[k],
+               lane_gap_percent[k]);
+    end
+  endtask
+
+  task automatic set_reaction(int cycles);
+    for (int k = 0; k < LANES; k++) begin
+      lane_reaction[k] = cycles;
+      lane_gap_percent[k] = 0;
+    end
+  endtask
+
+  // Sustained membrane workload
+  task automatic test_workload();
+    longint last_eos;
+    longint pair_cycles;
+    longint step_cycles;
+    longint start_cycle;
+    start_cycle = cycle;
+    set_reaction(2);
+    run_case("workload", 200000);
+    last_eos = -1;
+    for (int k = 0; k < LANES; k++) begin
+      if (eos_cycle[k] < 0) begin
+        fail($sformatf("lane %0d: the credit of its end-of-step record was not seen", k));
+      end
+      if (eos_cycle[k] > last_eos) begin
+        last_eos = eos_cycle[k];
+      end
+    end
+    check(pairs_sent_step0 == longint'(meta[META_STEP_PAIRS]),
+          $sformatf("%0d pair records sent in the first step, expected %0d", pairs_sent_step0,
+                    meta[META_STEP_PAIRS]));
+    pair_cycles = last_eos - first_send_cycle + 1;
+    step_cycles = step_done_cycle[0] - first_send_cycle + 1;
+    $display("first lane record in cycle %0d, last end-of-step record taken in cycle %0d, step exported in cycle %0d",
+             first_send_cycle, last_eos, step_done_cycle[0]);
+    $display("FIGURE sustained_pairs_per_cycle %0.2f", real'(pairs_sent_step0) / real'(pair_cycles));
+    $display("FIGURE drain_cycles %0d", step_done_cycle[0] - last_eos);
+    $display("FIGURE step_pairs_per_cycle %0.2f", real'(pairs_sent_step0) / real'(step_cycles));
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+  endtask
+
+  // Random traffic with gaps, back-pressure and a pause
+  task automatic test_random();
+    logic [31:0] pairs_first;
+    logic [31:0] pairs_second;
+    logic [31:0] cycles_before;
+    logic [31:0] cycles_after;
+    randomize_lanes(60);
+    export_ready_percent = 40 + random_below(50);
+    lane_junk = 1'b1;
+    $display("export ready %0d%% of cycles", export_ready_percent);
+    load_case("random");
+    power_up();
+    configure();
+    set_run(1'b1);
+    lanes_enabled = 1'b1;
+    core_cycles(300 + random_below(300));
+
+    // Pause dispatch and see that nothing is dispatched or counted
+    set_run(1'b0);
+    core_cycles(64);
+    reg_read(REG_PAIRS, pairs_first);
+    reg_read(REG_CYCLES, cycles_before);
+    core_cycles(200);
+    reg_read(REG_PAIRS, pairs_second);
+    reg_read(REG_CYCLES, cycles_after);
+    check(pairs_first == pairs_second && pairs_first != 0, $sformatf("PAIRS holds at %0d while run is 0", pairs_first));
+    check(cycles_before == cycles_after, $sformatf("CYCLES holds at %0d while run is 0", cycles_before));
+    set_run(1'b1);
+    wait_steps(int'(meta[META_STEPS]), 200000);
+    check_lanes_settled();
+    set_run(1'b0);
+    check_counters();
+    check_idle();
+  endtask
+
+  // Restraints beside pairs of the same types
+  task automatic test_restraint();
+    set_reaction(0);
+    run_case("restraint", 60000);
+  endtask
+
+  // Slots, flushes and dropped records
+  task automatic test_slots();
+    logic [31:0] value;
+    set_reaction(1);
+    load_case("slots");
+    power_up();
+    reg_read(REG_SLOTS, value);
+    check(value == meta[META_SLOTS], $sformatf("SLOTS reads %0d, the case assumes %0d", value, meta[META_SLOTS]));
+    configure();
+    set_run(1'b1);
+    lanes_enabled = 1'b1;
+    wait_steps(int'(meta[META_STEPS]), 60000);
+    check_lanes_settled();
+    set_run(1'b0);
+    check_counters();
+    check_idle();
+  endtask
+
+  // Same owner row in every cycle and every other cycle
+  task automatic test_owner_row();
+    set_reaction(0);
+    run_case("owner_row", 60000);
+  endtask
+
+  // Blocked scatter head with a following record for an idle bank
+  task automatic test_scatter();
+    int records;
+    longint span;
+    set_reaction(2);
+    lane_reaction[0] = 0;
+    load_case("scatter");
+    power_up();
+    configure();
+    set_run(1'b1);
+    mark_first_step();
+    for (int k = 0; k < LANES; k++) begin
+      starved_cycles[k] = 0;
+    end
+    lanes_enabled = 1'b1;
+    wait_steps(int'(meta[META_STEPS]), 60000);
+    records = int'(meta[META_MEASURED]);
+    span = eos_cycle[0] - lane_first_send[0] + 1;
+    $display("lane 0: %0d records before its end-of-step record in %0d cycles, %0d cycles without credit",
+             records, span, starved_cycles[0]);
+    check(span <= records + 12,
+          $sformatf("lane 0 passed a blocked head at full rate: %0d records took %0d cycles", records, span));
+    check_lanes_settled();
+    set_run(1'b0);
+    check_counters();
+    check_idle();
+  endtask
+
+  // Ring registers, status codes and hop counts
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] box [3];
+    logic [1:0] status;
+    bit lost;
+    logic [31:0] counts [6];
+    longint run_start;
+    longint run_stop;
+    longint low;
+    longint high;
+    set_reaction(1);
+    load_case("ring");
+    power_up();
+
+    // Read the constant registers
+    reg_read(REG_ID, value);
+    check(value == ENGINE_ID, $sformatf("ID reads %h", value));
+    reg_read(REG_SLOTS, value);
+    check(value == meta[META_SLOTS], $sformatf("SLOTS reads %0d", value));
+    reg_read(REG_CONTROL, value);
+    check(value[0] == 1'b0, $sformatf("CONTROL reads %h after reset", value));
+    reg_read(REG_STATUS, value);
+    check(value[3:0] == 4'b0001, $sformatf("STATUS reads %h after the clear", value));
+    reg_read(REG_BOX_X, value);
+    check(value[19:0] == 20'd0, $sformatf("BOX_X reads %h after reset", value));
+
+    // Write and read back every writable register
+    for (int i = 0; i < 3; i++) begin
+      box[i] = random_word();
+      reg_write(REG_BOX_X + 16'(i), box[i], RING_DONE);
+      reg_read(REG_BOX_X + 16'(i), value);
+      check(value[19:0] == box[i][19:0], $sformatf("box register %0d holds %h", i, value));
+    end
+    reg_write(REG_COEFF_HIGH, 32'hFFFF_FFFE, RING_DONE);
+    reg_read(REG_COEFF_HIGH, value);
+    check(value[1:0] == 2'b10, $sformatf("COEFF_HIGH holds %h", value));
+    reg_write(REG_CONTROL, 32'd1, RING_DONE);
+    reg_read(REG_CONTROL, value);
+    check(value[0] == 1'b1, $sformatf("CONTROL holds run 1 (%h)", value));
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_IDLE] == 1'b0, $sformatf("STATUS %h is not idle while run is 1", value));
+
+    // Refuse loads while running
+    reg_write(REG_BOX_X, 32'h12345, RING_REFUSED);
+    reg_write(REG_COEFF_BASE | 16'h0123, 32'hDEAD_BEEF, RING_REFUSED);
+    reg_write(REG_CONTROL, 32'd0, RING_DONE);
+    wait_status(STATUS_IDLE, 1'b1, 4);
+    check(1'b1, "a stop after two refused loads went through and the engine became idle");
+    reg_read(REG_BOX_X, value);
+    check(value[19:0] == box[0][19:0], $sformatf("a refused box write changed nothing (BOX_X %h)", value));
+
+    // Read and write unknown addresses
+    for (int i = 0; i < 6; i++) begin
+      logic [15:0] address;
+      address = (i == 0) ? 16'h0007 : (i == 1) ? 16'h0009 : (i == 2) ? 16'h0016 : (i == 3) ? 16'h0fff :
+                (i == 4) ? 16'h2000 : 16'hffff;
+      reg_write(address, 32'hFFFF_FFFF, RING_DONE);
+      reg_read(address, value);
+      check(value == 32'd0, $sformatf("unknown address %h reads 0 after a write", address));
+    end
+
+    // Pass headers meant for later nodes
+    for (int hop = 1; hop < 32; hop = hop + 5) begin
+      ring_access(1'b0, REG_CONTROL, 32'd1, hop, status, value, lost);
+      ring_access(1'b1, REG_ID, 32'h0BAD_F00D, hop, status, value, lost);
+    end
+    reg_read(REG_CONTROL, value);
+    check(value[0] == 1'b0, "headers with a hop count left the registers alone and passed with hop - 1");
+
+    // Count a step and check every counter
+    configure();
+    reg_write(REG_CYCLES, 32'd0, RING_DONE);
+    run_start = cycle;
+    set_run(1'b1);
+    run_stop = ring_status_core_cycle;
+    lanes_enabled = 1'b1;
+    wait_steps(int'(meta[META_STEPS]), 60000);
+    check_lanes_settled();
+    low = cycle;
+    set_run(1'b0);
+    high = ring_status_core_cycle;
+    check_counters();
+    reg_read(REG_CYCLES, value);
+    check(longint'(value) >= low - run_stop && longint'(value) <= high - run_start,
+          $sformatf("CYCLES %0d lies within %0d..%0d", value, low - run_stop, high - run_start));
+
+    // Clear each counter alone
+    for (int i = 0; i < 6; i++) begin
+      reg_read(REG_PAIRS + 16'(i), counts[i]);
+    end
+    for (int i = 0; i < 6; i++) begin
+      reg_write(REG_PAIRS + 16'(i), random_word(), RING_DONE);
+      for (int j = 0; j < 6; j++) begin
+        reg_read(REG_PAIRS + 16'(j), value);
+        if (j <= i) begin
+          check(value == 32'd0, $sformatf("counter %h reads 0 after its clear", REG_PAIRS + 16'(j)));
+        end else if (value != counts[j]) begin
+          fail($sformatf("counter %h changed from %0d to %0d when counter %h was cleared", REG_PAIRS + 16'(j),
+                         counts[j], value, REG_PAIRS + 16'(i)));
+        end
+      end
+    end
+
+    // Show a step in progress and a held drain
+    set_run(1'b1);
+    core_cycles(10);
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_STEP] == 1'b0, $sformatf("STATUS %h shows no step before any end-of-step record", value));
+    export_hold = 1'b1;
+    load_case("ring");
+    lane_stop[0] = lane_next[0];
+    lanes_enabled = 1'b1;
+    core_cycles(400);
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_STEP] == 1'b1 && value[STATUS_DRAINING] == 1'b0,
+          $sformatf("STATUS %h shows a step in progress while lane 0 has sent nothing", value));
+    lane_stop[0] = int'(meta[META_LANE_START] + meta[META_LANE_COUNT]);
+    core_cycles(400);
+    set_run(1'b0);
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_DRAINING] == 1'b1 && value[STATUS_IDLE] == 1'b0,
+          $sformatf("STATUS %h shows a drain held by export_ready while run is 0", value));
+    reg_write(REG_COEFF_BASE | 16'h0ABC, 32'h1, RING_REFUSED);
+    reg_write(REG_BOX_X + 16'd1, 32'h1, RING_REFUSED);
+    check(1'b1, "loads are refused during a drain with run 0");
+    export_hold = 1'b0;
+    wait_steps(int'(meta[META_STEPS]), 60000);
+    check_idle();
+    reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
+    reg_write(REG_COEFF_BASE | 16'h0ABC, 32'h1, RING_DONE);
+    check(1'b1, "loads are accepted once idle");
+
+    // Stop the core clock to see a transaction go unanswered
+    core_clock_stopped = 1'b1;
+    ring_access(1'b1, REG_ID, 32'd0, 0, status, value, lost);
+    check(status == RING_NO_RESPONSE, $sformatf("a read with the core clock stopped ends with status %b", status));
+    core_clock_stopped = 1'b0;
+    ring_cycles(4);
+    reg_read(REG_ID, value);
+    check(value == ENGINE_ID, "the ring answers again once the core clock runs");
+    ring_access(1'b1, REG_STATUS, 32'd0, 0, status, value, lost);
+    check(status == RING_DONE && value[0] == 1'b1, $sformatf("STATUS %h after the stopped clock", value));
+  endtask
+
+  // Core reset alone in mid-traffic, then a full step
+  task automatic test_core_reset();
+    logic [1:0] status;
+    logic [31:0] value;
+    bit lost;
+    set_reaction(1);
+    load_case("core_reset");
+    power_up();
+    configure();
+    for (int k = 0; k < LANES; k++) begin
+      lane_stop[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_BEFORE + k]);
+    end
+    set_run(1'b1);
+    lanes_enabled = 1'b1;
+    core_cycles(250 + random_below(100));
+    $display("[%0t] core reset in mid-traffic, %0d records sent on lane 0", $time, records_sent[0]);
+    junk_in_reset = 1'b1;
+    core_rst_n = 1'b0;
+    ring_cycles(6);
+
+    // Expect refusals while the core is in reset
+    ring_access(1'b1, REG_ID, 32'd0, 0, status, value, lost);
+    check(status == RING_REFUSED, $sformatf("a read during core reset ends with status %b", status));
+    ring_access(1'b0, REG_CONTROL, 32'd1, 0, status, value, lost);
+    check(status == RING_REFUSED, $sformatf("a write during core reset ends with status %b", status));
+    core_cycles(3);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    junk_until_cycle = cycle + CLEAR_CYCLES - 8;
+    for (int k = 0; k < LANES; k++) begin
+      first_pulse_cycle[k] = -1;
+      lane_first_send[k] = -1;
+      lane_next[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_BEFORE + k]);
+      lane_stop[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_COUNT + k]);
+    end
+    set_reaction(0);
+
+    // Read STATUS during the owner clear
+    ring_cycles(4);
+    ring_access(1'b1, REG_STATUS, 32'd0, 0, status, value, lost);
+    if (ring_status_core_cycle - core_release_cycle < CLEAR_CYCLES) begin
+      check(status == RING_DONE && value[STATUS_CLEARING] == 1'b1 && value[STATUS_IDLE] == 1'b0,
+            $sformatf("STATUS %h (status %b) shows the clear %0d cycles after the core reset", value, status,
+                      ring_status_core_cycle - core_release_cycle));
+    end else begin
+      $display("  STATUS read came back %0d cycles after the core reset, too late to see the clear",
+               ring_status_core_cycle - core_release_cycle);
+    end
+    wait_credits();
+    check(1'b1, $sformatf("credits returned %0d cycles after the core reset, six in a row on every lane",
+                           clear_latency));
+    core_cycles(4);
+    for (int k = 0; k < LANES; k++) begin
+      check(lane_first_send[k] == first_pulse_cycle[k],
+            $sformatf("lane %0d sent its first record in the cycle of its first credit (%0d, credit %0d)", k,
+                      lane_first_send[k], first_pulse_cycle[k]));
+    end
+
+    // Expect reset registers and kept coefficients
+    reg_read(REG_CONTROL, value);
+    check(value[0] == 1'b0, "CONTROL is 0 after the core reset");
+    reg_read(REG_BOX_X, value);
+    check(value[19:0] == 20'd0, "BOX_X is 0 after the core reset");
+    reg_read(REG_PAIRS, value);
+    check(value == 32'd0, "PAIRS is 0 after the core reset");
+    reg_read(REG_STATUS, value);
+    check(value[3:0] == 4'b0001, $sformatf("STATUS %h: idle with records queued", value));
+    reg_write(REG_BOX_X, meta[META_BOX], RING_DONE);
+    reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
+    reg_write(REG_BOX_X + 16'd2, meta[META_BOX + 2], RING_DONE);
+    set_run(1'b1);
+    wait_steps(int'(meta[META_STEPS]), 60000);
+    check_lanes_settled();
+    set_run(1'b0);
+    check_counters();
+    check_idle();
+  endtask
+
+  // Ring reset alone in mid-transaction while traffic runs
+  task automatic test_ring_reset();
+    logic [1:0] status;
+    logic [31:0] value;
+    bit lost;
+    set_reaction(1);
+    load_case("ring_reset");
+    power_up();
+    configure();
+    set_run(1'b1);
+    lanes_enabled = 1'b1;
+    core_cycles(200);
+    for (int round = 0; round < 6; round++) begin
+      fork
+        begin
+          ring_access(1'b1, REG_PAIRS, 32'd0, 0, status, value, lost);
+        end
+        begin
+          ring_cycles(1 + round);
+          $display("[%0t] ring reset %0d ring cycles into a transaction", $time, round + 1);
+          ring_reset(6 + random_below(3));
+        end
+      join
+      check(lost, "the transaction in flight was forgotten by the ring reset");
+      ring_after_reset();
+      reg_read(REG_CONTROL, value);
+      check(value[0] == 1'b1, "the first ring access after the ring reset reads CONTROL still 1");
+      reg_read(REG_BOX_X + 16'd2, value);
+      check(value == meta[META_BOX + 2], "the box lengths survived the ring reset");
+    end
+    wait_steps(int'(meta[META_STEPS]), 60000);
+    check_lanes_settled();
+    set_run(1'b0);
+    check_counters();
+    check_idle();
+  endtask
+
+  // Resets at their minimum lengths at every phase of a transfer
+  task automatic test_reset_min();
+    logic [1:0] status;
+    logic [31:0] value;
+    bit lost;
+    int kind;
+    int offset;
+    set_reaction(0);
+    load_case("reset_min");
+    power_up();
+    configure();
+    for (int k = 0; k < LANES; k++) begin
+      lane_stop[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_BEFORE + k]);
+    end
+    set_run(1'b1);
+    lanes_enabled = 1'b1;
+    core_cycles(100);
+    for (int round = 0; round < 24; round++) begin
+      kind = round % 3;
+      offset = (round / 3) * 9 + random_below(9);
+      fork
+        begin
+          if (round % 2 == 0) begin
+            ring_access(1'b1, REG_ID, 32'd0, 0, status, value, lost);
+          end else begin
+            ring_access(1'b0, REG_COEFF_HIGH, 32'd0, 0, status, value, lost);
+          end
+        end
+        begin
+          core_cycles(offset);
+          case (kind)
+            0: begin
+              $display("[%0t] core reset of 8 cycles, %0d core cycles into a transaction", $time, offset);
+              core_reset(8);
+            end
+            1: begin
+              $display("[%0t] ring reset of 4 cycles, %0d core cycles into a transaction", $time, offset);
+              ring_reset(4);
+            end
+            default: begin
+              $display("[%0t] both resets at their minimum, %0d core cycles into a transaction", $time, offset);
+              fork
+                core_reset(8);
+                ring_reset(4);
+              join
+            end
+          endcase
+        end
+      join
+      if (kind != 0) begin
+        ring_after_reset();
+        reg_read(REG_ID, value);
+        check(value == ENGINE_ID, "ID read in the first ring cycle after the ring reset");
+      end
+      if (kind != 1) begin
+        wait_credits();
+        core_cycles(3);
+        reg_read(REG_CONTROL, value);
+        check(value[0] == 1'b0, "CONTROL is 0 after the core reset");
+        wait_status(STATUS_IDLE, 1'b1, 4);
+        reg_write(REG_BOX_X, meta[META_BOX], RING_DONE);
+        reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
+        reg_write(REG_BOX_X + 16'd2, meta[META_BOX + 2], RING_DONE);
+        set_run(1'b1);
+      end else begin
+        reg_read(REG_CONTROL, value);
+        check(value[0] == 1'b1, "CONTROL kept run 1 through the ring reset");
+      end
+      core_cycles(20 + random_below(40));
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_next[k] >= lane_stop[k]) begin
+          lane_next[k] = int'(meta[META_LANE_START + k]);
+        end
+      end
+    end
+
+    // Finish with both resets and one full step
+    lanes_enabled = 1'b0;
+    fork
+      core_reset(8);
+      ring_reset(4);
+    join
+    ring_after_reset();
+    reg_read(REG_ID, value);
+    check(value == ENGINE_ID, "ID read in the first ring cycle after both resets");
+    for (int k = 0; k < LANES; k++) begin
+      lane_next[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_BEFORE + k]);
+      lane_stop[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_COUNT + k]);
+    end
+    lanes_enabled = 1'b1;
+    wait_credits();
+    reg_write(REG_BOX_X, meta[META_BOX], RING_DONE);
+    reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
+    reg_write(REG_BOX_X + 16'd2, meta[META_BOX + 2], RING_DONE);
+    set_run(1'b1);
+    wait_steps(int'(meta[META_STEPS]), 60000);
+    check_lanes_settled();
+    set_run(1'b0);
+    check_counters();
+    check_idle();
+  endtask
+
+  // Load coefficients with the lane queues full
+  task automatic test_load_stopped();
+    logic [31:0] value;
+    set_reaction(0);
+    load_case("load_stopped");
+    power_up();
+    lanes_enabled = 1'b1;
+    core_cycles(40);
+    for (int k = 0; k < LANES; k++) begin
+      check(lane_credits[k] == 0 && records_sent[k] == CREDITS,
+            $sformatf("lane %0d filled its queue with %0d records while stopped", k, records_sent[k]));
+    end
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_IDLE] == 1'b1, $sformatf("STATUS %h is idle with the lane queues full", value));
+    configure();
+    set_run(1'b1);
+    wait_steps(int'(meta[META_STEPS]), 60000);
+    check_lanes_settled();
+    set_run(1'b0);
+    check_counters();
+    check_idle();
+  endtask
+
+  // Stop a run that never ends
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
+      limit_us = 400;
+    end
+    #(real'(limit_us) * 1000.0);
+    fail($sformatf("watchdog: the run took more than %0d us", limit_us));
+    finish_run();
+  end
+
+  // Pick and run the test
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+    if (random_state == 0) begin
+      random_state = 32'h1234_5678;
+    end
+    #(0.01);
+    $display("test %s, seed %0d, core_clk period %0.4f ns, ring_clk period %0.1f ns, ring phase %0.3f ns",
+             test_name, seed, period_ns, ring_period_ns, ring_phase_ns);
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "restraint": test_restraint();
+      "slots": test_slots();
+      "owner_row": test_owner_row();
+      "scatter": test_scatter();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "reset_min": test_reset_min();
+      "load_stopped": test_load_stopped();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
