@@ -1,0 +1,29 @@
+include = "signoff/quena_pfe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/quena_pfe/results/asap7/quena_pfe/base/1_2_yosys.v"
+odb = "build/quena_pfe/results/asap7/quena_pfe/base/6_final.odb"
+gds = "build/quena_pfe/results/asap7/quena_pfe/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/quena_pfe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/quena_pfe.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
