@@ -120,6 +120,19 @@ def hash_notes(a, b):
     return (b & 0xF) ^ (((b >> 4) & 3) << 2 | (a & 3))
 
 
+def bit(value, index):
+    return (value >> index) & 1
+
+
+def hash_crc(a, b):
+    # CRC-4 (x^4 + x + 1) of the address {a[1:0], b[5:0]}
+    f0 = bit(b, 0) ^ bit(b, 3) ^ bit(b, 4) ^ bit(a, 0)
+    f1 = bit(b, 0) ^ bit(b, 1) ^ bit(b, 3) ^ bit(b, 5) ^ bit(a, 0) ^ bit(a, 1)
+    f2 = bit(b, 1) ^ bit(b, 2) ^ bit(b, 4) ^ bit(a, 0) ^ bit(a, 1)
+    f3 = bit(b, 2) ^ bit(b, 3) ^ bit(b, 5) ^ bit(a, 1)
+    return f0 | f1 << 1 | f2 << 2 | f3 << 3
+
+
 def coeff_address(code, hash_function=hash_notes):
     a = (code >> 6) & 0x3F
     b = code & 0x3F

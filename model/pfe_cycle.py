@@ -1,0 +1,425 @@
+#!/usr/bin/env python3
+# Engine flow-control cycle model
+
+import argparse
+import collections
+import random
+import sys
+import time
+
+import pfe_arith as arith
+import pfe_workload as workload
+
+LANES = 8
+BANKS = 8
+COEFF_BANKS = 16
+CREDITS = 6
+CREDIT_DELAY = 2
+TILE_STAGES = 18
+SCATTER_DEPTH = 2
+OWNER_PIPELINE = 3
+NO_OUTPUT = "none"
+
+
+# Coefficient bank hashes, each a function F(a[1:0], b) so that a[5:2] = bank ^ F
+
+def hash_xor(a, b):
+    return b & 0xF
+
+
+def hash_multiply(a, b):
+    return ((((a & 3) << 6 | b) * 0xB5) >> 4) & 0xF
+
+
+HASHES = {
+    "notes F": arith.hash_notes,
+    "xor b[3:0]": hash_xor,
+    "multiply": hash_multiply,
+    "crc-4": arith.hash_crc,
+}
+
+
+def tile_outputs(lanes, memory, box, slots, drop_outside=True):
+    """Return per lane, per record: kind and the tile's output record or None."""
+    table = arith.normalize_memory(memory)
+    prepared = []
+    for words in lanes:
+        tile = arith.Tile(box, slots)
+        items = []
+        for word in words:
+            record = arith.decode_record(word)
+            if record.op == arith.OP_END:
+                items.append(("end", None, None))
+                continue
+            if record.op == arith.OP_RESERVED or record.slot >= slots:
+                items.append(("drop", None, None))
+                continue
+            if record.op == arith.OP_FLUSH:
+                items.append(("flush", None, tile.process(word, 0)))
+                continue
+            code = arith.coeff_code(record.type_i, record.type_j, record.restraint)
+            entry = table.get(arith.coeff_address(code), 0)
+            output = tile.process(word, entry)
+            if output is None and not drop_outside:
+                output = (record.owner, 0, 0, 0, 0)
+            items.append(("pair", code, output))
+        prepared.append(items)
+    return prepared
+
+
+class Tile:
+    def __init__(self, stop_lag):
+        self.pipeline = collections.deque([None] * (TILE_STAGES - 1))
+        self.skid = collections.deque()
+        self.output = None
+        self.output_skid = collections.deque()
+        self.stop_lag = stop_lag
+        self.enables = collections.deque([True] * stop_lag)
+
+    @property
+    def in_ready(self):
+        return self.enables[0]
+
+    def idle(self):
+        return (self.output is None and not self.output_skid and not self.skid
+                and all(stage is None for stage in self.pipeline))
+
+    def clock(self, arrival, out_ready):
+        enable = self.enables[0]
+        last = self.pipeline[-1]
+        if last == NO_OUTPUT:
+            last = None
+
+        # Hold the output register unless the scatter is ready
+        if out_ready and self.output_skid:
+            self.output = self.output_skid.popleft()
+        elif out_ready:
+            self.output = last if enable else None
+            last = None
+        if enable and last is not None:
+            self.output_skid.append(last)
+        if len(self.output_skid) > self.stop_lag:
+            raise AssertionError("output skid overrun")
+
+        # Advance the pipeline, taking the skid queue ahead of the arrival
+        if enable:
+            self.pipeline.pop()
+            if self.skid:
+                self.pipeline.appendleft(self.skid.popleft())
+                if arrival is not None:
+                    self.skid.append(arrival)
+            else:
+                self.pipeline.appendleft(arrival)
+        elif arrival is not None:
+            self.skid.append(arrival)
+        if len(self.skid) > 2:
+            raise AssertionError("input skid overrun")
+        self.enables.append(out_ready)
+        self.enables.popleft()
+
+
+class Result:
+    pass
+
+
+def simulate(prepared, hash_function=arith.hash_notes, slots=arith.DEFAULT_SLOTS,
+             stop_lag=1, credits=CREDITS, credit_delay=CREDIT_DELAY, check=None,
+             max_cycles=200000):
+    lanes = len(prepared)
+    position = [0] * lanes
+    credit_count = [0] * lanes
+    credit_pending = [collections.deque() for _ in range(lanes)]
+    queues = [collections.deque() for _ in range(lanes)]
+    arriving = [None] * lanes
+    eos_seen = [False] * lanes
+    issue = [None] * lanes
+    bank_stage = [None] * lanes
+    tiles = [Tile(stop_lag) for _ in range(lanes)]
+    buffers = [[] for _ in range(lanes)]
+    out_ready = [True] * lanes
+    coeff_pointer = [0] * COEFF_BANKS
+    bank_pointer = [0] * BANKS
+    owner_pipeline = collections.deque([0] * OWNER_PIPELINE)
+    words = [[0, 0, 0, 0] for _ in range(arith.HOME_BEADS)]
+    counters = collections.Counter()
+    first_record = None
+    last_eos = None
+    drain_start = None
+    cycle = 0
+
+    # Return the initial credits one per cycle after the owner clear
+    for lane in range(lanes):
+        for index in range(credits):
+            credit_pending[lane].append(index + 1 + credit_delay)
+
+    while True:
+        if cycle > max_cycles:
+            raise RuntimeError("no progress")
+
+        # Neighbour-list unit sends while it holds credits
+        for lane in range(lanes):
+            pending = credit_pending[lane]
+            while pending and pending[0] <= cycle:
+                pending.popleft()
+                credit_count[lane] += 1
+        sending = [None] * lanes
+        for lane in range(lanes):
+            if credit_count[lane] and position[lane] < len(prepared[lane]):
+                sending[lane] = prepared[lane][position[lane]]
+                position[lane] += 1
+                credit_count[lane] -= 1
+                if first_record is None:
+                    first_record = cycle
+
+        # Dispatch heads, with per-bank round-robin and shared reads
+        issued = [None] * lanes
+        requests = collections.defaultdict(list)
+        left = []
+        for lane in range(lanes):
+            if eos_seen[lane] or not queues[lane] or drain_start is not None:
+                continue
+            kind, code, output = queues[lane][0]
+            if kind in ("end", "drop"):
+                queues[lane].popleft()
+                left.append(lane)
+                if kind == "end":
+                    eos_seen[lane] = True
+                    last_eos = cycle
+                else:
+                    counters["dropped"] += 1
+                continue
+            if not tiles[lane].in_ready:
+                counters["tile_wait"] += 1
+                continue
+            if kind == "flush":
+                issued[lane] = queues[lane].popleft()
+                left.append(lane)
+                counters["flushes"] += 1
+                continue
+            bank, address = arith.coeff_address(code, hash_function)
+            requests[bank].append((lane, address))
+        for bank, requesters in requests.items():
+            lanes_asking = [lane for lane, _ in requesters]
+            pointer = coeff_pointer[bank]
+            winner = min(lanes_asking, key=lambda lane: (lane - pointer) % lanes)
+            coeff_pointer[bank] = (winner + 1) % lanes
+            winner_address = dict(requesters)[winner]
+            for lane, address in requesters:
+                if address == winner_address:
+                    issued[lane] = queues[lane].popleft()
+                    left.append(lane)
+                    counters["pairs"] += 1
+                    if lane != winner:
+                        counters["shared"] += 1
+                else:
+                    counters["conflicts"] += 1
+        for lane in range(lanes):
+            if queues[lane] or eos_seen[lane] or drain_start is not None:
+                continue
+            if position[lane] < len(prepared[lane]) or arriving[lane] is not None:
+                counters["starved"] += 1
+        for lane in left:
+            credit_pending[lane].append(cycle + 1 + credit_delay)
+
+        # Scatter: one request-grant-accept round
+        candidates = []
+        for lane in range(lanes):
+            entries = list(buffers[lane])
+            tile = tiles[lane]
+            if tile.output is not None and out_ready[lane]:
+                entries.append(tile.output)
+            elif tile.output is not None:
+                counters["held"] += 1
+            candidates.append(entries)
+        if any(tile.output is not None and not out_ready[lane]
+               for lane, tile in enumerate(tiles)):
+            counters["scatter_stalls"] += 1
+        grants = {}
+        for bank in range(BANKS):
+            asking = [lane for lane in range(lanes)
+                      if any(entry[0] % BANKS == bank for entry in candidates[lane])]
+            if asking:
+                pointer = bank_pointer[bank]
+                grants[bank] = min(asking, key=lambda lane: (lane - pointer) % lanes)
+        written = 0
+        for lane in range(lanes):
+            for index, entry in enumerate(candidates[lane]):
+                bank = entry[0] % BANKS
+                if grants.get(bank) == lane:
+                    bank_pointer[bank] = (lane + 1) % lanes
+                    del candidates[lane][index]
+                    word = words[entry[0]]
+                    for field in range(4):
+                        word[field] = (word[field] + entry[field + 1]) & arith.MASK32
+                    written += 1
+                    break
+            if len(candidates[lane]) > SCATTER_DEPTH:
+                raise AssertionError("scatter buffer overrun")
+        owner_pipeline.append(written)
+        owner_pipeline.popleft()
+        counters["scatter_writes"] += written
+
+        # Clock the tiles and registers
+        for lane in range(lanes):
+            incoming = bank_stage[lane]
+            if incoming is not None:
+                incoming = incoming[2] if incoming[2] is not None else NO_OUTPUT
+            tiles[lane].clock(incoming, out_ready[lane])
+            bank_stage[lane] = issue[lane]
+            issue[lane] = issued[lane]
+            buffers[lane] = candidates[lane]
+            out_ready[lane] = len(candidates[lane]) < SCATTER_DEPTH
+            if arriving[lane] is not None:
+                queues[lane].append(arriving[lane])
+                if len(queues[lane]) > credits:
+                    raise AssertionError("lane queue overrun")
+            arriving[lane] = sending[lane]
+        cycle += 1
+
+        # Start the drain once everything after dispatch is empty
+        if drain_start is None and all(eos_seen):
+            empty = (all(entry is None for entry in issue + bank_stage)
+                     and all(tile.idle() for tile in tiles)
+                     and not any(buffers) and not any(owner_pipeline))
+            if empty:
+                drain_start = cycle
+                break
+
+    result = Result()
+    result.counters = counters
+    result.first_record = first_record
+    result.last_eos = last_eos
+    result.pair_phase = last_eos - first_record + 1
+    result.drain_start = drain_start
+    result.drain_end = drain_start + arith.HOME_BEADS
+    result.drain = result.drain_end - last_eos - 1
+    result.step = result.drain_end - first_record
+    result.sustained = counters["pairs"] / result.pair_phase
+    result.whole_step = counters["pairs"] / result.step
+    result.words = [tuple(word) for word in words]
+    if check is not None and result.words != check:
+        mismatches = sum(a != b for a, b in zip(result.words, check))
+        raise AssertionError(f"{mismatches} owner words differ from the arithmetic model")
+    return result
+
+
+def renumber(prepared, mapping):
+    """Return the prepared lanes with pair types renumbered through mapping."""
+    renumbered = []
+    for items in prepared:
+        lane = []
+        for kind, code, output in items:
+            if kind == "pair" and (code >> 6) < arith.FIRST_RESTRAINT_TYPE:
+                code = arith.coeff_code(mapping[code >> 6], mapping[code & 0x3F], 0)
+            lane.append((kind, code, output))
+        renumbered.append(lane)
+    return renumbered
+
+
+def numberings(count, seed):
+    """Return the consecutive numbering and count random ones of the membrane types."""
+    names = sorted(workload.TYPES, key=workload.TYPES.get)
+    result = [("consecutive", {workload.TYPES[name]: index for index, name in enumerate(names)})]
+    generator = random.Random(seed)
+    for index in range(count):
+        ids = generator.sample(range(arith.FIRST_RESTRAINT_TYPE), len(names))
+        result.append((f"random {index}", {workload.TYPES[name]: ids[position]
+                                           for position, name in enumerate(names)}))
+    return result
+
+
+def prepare(name, seed, slots, drop_outside=True):
+    lanes, memory, box = workload.WORKLOADS[name](seed, slots)
+    prepared = tile_outputs(lanes, memory, box, slots, drop_outside)
+    expected = None
+    if drop_outside:
+        expected, _ = arith.engine_step(lanes, memory, box, slots)
+    return prepared, expected
+
+
+def report(seed, slots, count):
+    rows = []
+    hash_rows = []
+    variants = []
+    for name in workload.WORKLOADS:
+        started = time.time()
+        prepared, expected = prepare(name, seed, slots)
+        cases = [(name, prepared)]
+        if name == "membrane":
+            for label, mapping in numberings(count, seed):
+                cases.append((f"{name} {label}", renumber(prepared, mapping)))
+        for hash_name, function in HASHES.items():
+            for case, lanes in cases:
+                result = simulate(lanes, function, slots, check=expected)
+                hash_rows.append((case, hash_name, result))
+                if case == name:
+                    rows.append((name, hash_name, result))
+        if name == "membrane":
+            for hash_name in ("notes F", "crc-4"):
+                function = HASHES[hash_name]
+                result = simulate(prepared, function, slots, stop_lag=2, check=expected)
+                variants.append((f"{hash_name}, tile stops two cycles after its buffer fills",
+                                 result))
+            unfiltered, _ = prepare(name, seed, slots, drop_outside=False)
+            for hash_name in ("notes F", "crc-4"):
+                variants.append((f"{hash_name}, no cutoff drop",
+                                 simulate(unfiltered, HASHES[hash_name], slots)))
+        print(f"  ran {name} in {time.time() - started:.1f} s", flush=True)
+    return rows, hash_rows, variants
+
+
+def print_report(rows, hash_rows, variants):
+    print()
+    print(f"{'workload':<15}{'hash':<12}{'pairs':>7}{'flushes':>8}{'phase':>7}"
+          f"{'pairs/cycle':>12}{'drain':>7}{'step':>7}{'step rate':>10}{'conflicts':>10}"
+          f"{'stalls':>8}")
+    for name, hash_name, result in rows:
+        counters = result.counters
+        print(f"{name:<15}{hash_name:<12}{counters['pairs']:>7}{counters['flushes']:>8}"
+              f"{result.pair_phase:>7}{result.sustained:>12.2f}{result.drain:>7}"
+              f"{result.step:>7}{result.whole_step:>10.2f}{counters['conflicts']:>10}"
+              f"{counters['scatter_stalls']:>8}")
+
+    # Summarize each hash over the renumbered membrane types
+    print()
+    print(f"{'case':<30}{'hash':<12}{'conflicts/pair':>15}{'pairs/cycle':>12}{'lowest':>8}")
+    summary = collections.OrderedDict()
+    for case, hash_name, result in hash_rows:
+        if case.startswith("membrane random"):
+            case = "membrane random numberings"
+        summary.setdefault((case, hash_name), []).append(result)
+    for (case, hash_name), results in summary.items():
+        conflicts = sum(r.counters["conflicts"] for r in results) / \
+            sum(r.counters["pairs"] for r in results)
+        rate = sum(r.sustained for r in results) / len(results)
+        lowest = min(r.sustained for r in results)
+        print(f"{case:<30}{hash_name:<12}{conflicts:>15.4f}{rate:>12.2f}{lowest:>8.2f}")
+    print()
+    for label, result in variants:
+        print(f"membrane, {label}: {result.sustained:.2f} pairs a cycle")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", action="store_true")
+    parser.add_argument("--workload", default="membrane", choices=list(workload.WORKLOADS))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--numberings", type=int, default=8)
+    parser.add_argument("--slots", type=int, default=arith.DEFAULT_SLOTS)
+    parser.add_argument("--hash", default="notes F", choices=list(HASHES))
+    parser.add_argument("--stop-lag", type=int, default=1)
+    arguments = parser.parse_args()
+    if arguments.report:
+        print_report(*report(arguments.seed, arguments.slots, arguments.numberings))
+        return 0
+    prepared, expected = prepare(arguments.workload, arguments.seed, arguments.slots)
+    result = simulate(prepared, HASHES[arguments.hash], arguments.slots, arguments.stop_lag,
+                      check=expected)
+    print(f"{arguments.workload}: {result.sustained:.2f} pairs a cycle over "
+          f"{result.pair_phase} cycles, drain {result.drain}, step rate "
+          f"{result.whole_step:.2f}, counters {dict(result.counters)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
