@@ -30,6 +30,8 @@ module quena_pfe_tb;
   localparam int META_RECORDS = 11;
   localparam int META_STEP_PAIRS = 12;
   localparam int META_MEASURED = 13;
+  localparam int META_STEP_FLUSHES = 14;
+  localparam int META_STEP_DROPPED = 15;
   localparam int META_LANE_COUNT = 16;
   localparam int META_LANE_START = 24;
   localparam int META_LANE_BEFORE = 32;
@@ -834,14 +836,20 @@ module quena_pfe_tb;
   endtask
 
   // Compare the record counters with the case
-  task automatic check_counters();
+  task automatic check_counters(bit first_step = 1'b0);
     logic [31:0] value;
+    logic [31:0] pairs;
+    logic [31:0] flushes;
+    logic [31:0] dropped;
+    pairs = first_step ? meta[META_STEP_PAIRS] : meta[META_PAIRS];
+    flushes = first_step ? meta[META_STEP_FLUSHES] : meta[META_FLUSHES];
+    dropped = first_step ? meta[META_STEP_DROPPED] : meta[META_DROPPED];
     reg_read(REG_PAIRS, value);
-    check(value == meta[META_PAIRS], $sformatf("PAIRS %0d, expected %0d", value, meta[META_PAIRS]));
+    check(value == pairs, $sformatf("PAIRS %0d, expected %0d", value, pairs));
     reg_read(REG_FLUSHES, value);
-    check(value == meta[META_FLUSHES], $sformatf("FLUSHES %0d, expected %0d", value, meta[META_FLUSHES]));
+    check(value == flushes, $sformatf("FLUSHES %0d, expected %0d", value, flushes));
     reg_read(REG_DROPPED, value);
-    check(value == meta[META_DROPPED], $sformatf("DROPPED %0d, expected %0d", value, meta[META_DROPPED]));
+    check(value == dropped, $sformatf("DROPPED %0d, expected %0d", value, dropped));
     reg_read(REG_CONFLICTS, value);
     if (meta[META_CONFLICTS] == EXPECT_ZERO) begin
       check(value == 0, $sformatf("CONFLICTS %0d, expected 0 with shared reads only", value));
@@ -866,6 +874,18 @@ module quena_pfe_tb;
     wait_status(STATUS_IDLE, 1'b1, 4);
     reg_read(REG_STATUS, value);
     check(value[3:0] == 4'b0001, $sformatf("STATUS %h reads idle, not clearing, not draining, no step", value));
+  endtask
+
+  // Hold every lane after its first end-of-step record
+  task automatic stop_after_first_step();
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = lane_next[k]; i < lane_stop[k]; i++) begin
+        if (lane_memory[i][126:125] == 2'b10) begin
+          lane_stop[k] = i + 1;
+          break;
+        end
+      end
+    end
   endtask
 
   // Count expected end-of-step positions for the rate figures
@@ -1114,16 +1134,17 @@ module quena_pfe_tb;
     // Count a step and check every counter
     configure();
     reg_write(REG_CYCLES, 32'd0, RING_DONE);
+    stop_after_first_step();
     run_start = cycle;
     set_run(1'b1);
     run_stop = ring_status_core_cycle;
     lanes_enabled = 1'b1;
-    wait_steps(int'(meta[META_STEPS]), 60000);
-    check_lanes_settled();
+    wait_steps(1, 60000);
+    core_cycles(40);
     low = cycle;
     set_run(1'b0);
     high = ring_status_core_cycle;
-    check_counters();
+    check_counters(1'b1);
     reg_read(REG_CYCLES, value);
     check(longint'(value) >= low - run_stop && longint'(value) <= high - run_start,
           $sformatf("CYCLES %0d lies within %0d..%0d", value, low - run_stop, high - run_start));
@@ -1151,13 +1172,13 @@ module quena_pfe_tb;
     reg_read(REG_STATUS, value);
     check(value[STATUS_STEP] == 1'b0, $sformatf("STATUS %h shows no step before any end-of-step record", value));
     export_hold = 1'b1;
-    load_case("ring");
-    lane_stop[0] = lane_next[0];
-    lanes_enabled = 1'b1;
+    for (int k = 1; k < LANES; k++) begin
+      lane_stop[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_COUNT + k]);
+    end
     core_cycles(400);
     reg_read(REG_STATUS, value);
     check(value[STATUS_STEP] == 1'b1 && value[STATUS_DRAINING] == 1'b0,
-          $sformatf("STATUS %h shows a step in progress while lane 0 has sent nothing", value));
+          $sformatf("STATUS %h shows a step in progress while lane 0 holds its records", value));
     lane_stop[0] = int'(meta[META_LANE_START] + meta[META_LANE_COUNT]);
     core_cycles(400);
     set_run(1'b0);
@@ -1169,6 +1190,7 @@ module quena_pfe_tb;
     check(1'b1, "loads are refused during a drain with run 0");
     export_hold = 1'b0;
     wait_steps(int'(meta[META_STEPS]), 60000);
+    check_lanes_settled();
     check_idle();
     reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
     reg_write(REG_COEFF_BASE | 16'h0ABC, 32'h1, RING_DONE);

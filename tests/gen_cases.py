@@ -35,6 +35,8 @@ META_STALLS = 10
 META_RECORDS = 11
 META_STEP_PAIRS = 12
 META_MEASURED = 13
+META_STEP_FLUSHES = 14
+META_STEP_DROPPED = 15
 META_LANE_COUNT = 16
 META_LANE_START = 24
 META_LANE_BEFORE = 32
@@ -182,21 +184,21 @@ class Case:
         remaining = [lane[self.before[k]:] for k, lane in enumerate(self.lanes)]
         words = []
         totals = {"pairs": 0, "flushes": 0, "dropped": 0}
-        step_pairs = None
+        step_counters = None
         for _ in range(self.steps):
             export, counters, remaining = engine.step(remaining)
             words.extend(export)
-            if step_pairs is None:
-                step_pairs = counters["pairs"]
+            if step_counters is None:
+                step_counters = dict(counters)
             for key in totals:
                 totals[key] += counters[key]
         for k, lane in enumerate(remaining):
             if lane:
                 raise SystemExit(f"gen_cases: case {self.name} lane {k} has {len(lane)} records after its last step")
-        return words, totals, step_pairs
+        return words, totals, step_counters
 
     def write(self):
-        words, totals, step_pairs = self.expected()
+        words, totals, step_counters = self.expected()
         meta = [0] * META_WORDS
         meta[META_SLOTS] = SLOTS
         meta[META_BOX:META_BOX + 3] = list(self.box)
@@ -215,7 +217,9 @@ class Case:
         meta[META_DROPPED] = totals["dropped"]
         meta[META_CONFLICTS] = self.conflicts
         meta[META_STALLS] = self.stalls
-        meta[META_STEP_PAIRS] = step_pairs
+        meta[META_STEP_PAIRS] = step_counters["pairs"]
+        meta[META_STEP_FLUSHES] = step_counters["flushes"]
+        meta[META_STEP_DROPPED] = step_counters["dropped"]
         meta[META_MEASURED] = self.measured
         records = []
         for k, lane in enumerate(self.lanes):
@@ -430,10 +434,11 @@ def case_scatter():
 
 def case_ring():
     case = Case("ring", box_units((7.5, 9.0, 10.5)), 707)
-    for k in range(LANES):
-        case.lanes[k].extend(random_step(case, k, 60, drop_rate=0.05))
-        case.lanes[k].append(case.end())
-    case.steps = 1
+    for _ in range(2):
+        for k in range(LANES):
+            case.lanes[k].extend(random_step(case, k, 60, drop_rate=0.05))
+            case.lanes[k].append(case.end())
+    case.steps = 2
     return case
 
 
