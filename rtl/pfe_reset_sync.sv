@@ -3,7 +3,8 @@
 module pfe_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic port_enable
 );
 
   logic [1:0] assert_stage;
@@ -25,5 +26,9 @@ module pfe_reset_sync (
   end
 
   assign rst_n_out = release_stage[1];
+
+  // Output ports are gated from the asynchronous stages, so they fall as
+  // soon as the reset input falls, not once the distributed reset arrives.
+  assign port_enable = assert_stage[1];
 
 endmodule

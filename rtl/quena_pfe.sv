@@ -30,6 +30,11 @@ module quena_pfe
 
   logic                                   core_reset_n;
   logic                                   ring_reset_n;
+  logic                                   core_port_enable;
+  logic                                   ring_port_enable;
+  logic [LANES-1:0]                       lane_credit_pulse;
+  logic                                   export_offer;
+  logic                                   ring_out_offer;
 
   logic [LANES-1:0]                       head_valid;
   logic [LANES-1:0][RECORD_BITS-1:0]      head_record;
@@ -110,16 +115,23 @@ module quena_pfe
 
   // synchronize both resets
   pfe_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .rst_n_out (core_reset_n)
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .rst_n_out   (core_reset_n),
+    .port_enable (core_port_enable)
   );
 
   pfe_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (ring_reset_n)
+    .clk         (ring_clk),
+    .rst_n_in    (ring_rst_n),
+    .rst_n_out   (ring_reset_n),
+    .port_enable (ring_port_enable)
   );
+
+  // hold every outgoing transfer low from the start of a reset
+  assign lane_credit = lane_credit_pulse & {LANES{core_port_enable}};
+  assign export_valid = export_offer && core_port_enable;
+  assign ring_out_valid = ring_out_offer && ring_port_enable;
 
   // lane queues on the west edge
   for (genvar k = 0; k < LANES; k++) begin : g_lane
@@ -130,7 +142,7 @@ module quena_pfe
       .credit_start (credit_start),
       .lane_valid   (lane_valid[k]),
       .lane_data    (lane_data[k*RECORD_BITS +: RECORD_BITS]),
-      .lane_credit  (lane_credit[k]),
+      .lane_credit  (lane_credit_pulse[k]),
       .head_valid   (head_valid[k]),
       .head_record  (head_record[k]),
       .head_leave   (head_leave[k])
@@ -431,7 +443,7 @@ module quena_pfe
     .service_clear  (service_clear),
     .service_read   (service_read),
     .bank_word      (bank_word),
-    .export_valid   (export_valid),
+    .export_valid   (export_offer),
     .export_data    (export_data),
     .export_ready   (export_ready)
   );
@@ -442,7 +454,7 @@ module quena_pfe
     .rst_n           (ring_reset_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
+    .ring_out_valid  (ring_out_offer),
     .ring_out_data   (ring_out_data),
     .request         (request),
     .request_write   (request_write),
