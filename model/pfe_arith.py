@@ -116,7 +116,7 @@ def coeff_code(type_i, type_j, restraint):
     return ((a & 0x3F) << 6) | (b & 0x3F)
 
 
-def hash_notes(a, b):
+def hash_fold(a, b):
     return (b & 0xF) ^ (((b >> 4) & 3) << 2 | (a & 3))
 
 
@@ -133,7 +133,7 @@ def hash_crc(a, b):
     return f0 | f1 << 1 | f2 << 2 | f3 << 3
 
 
-def coeff_address(code, hash_function=hash_notes):
+def coeff_address(code, hash_function=hash_fold):
     a = (code >> 6) & 0x3F
     b = code & 0x3F
     address = ((a & 3) << 6) | b
@@ -141,19 +141,19 @@ def coeff_address(code, hash_function=hash_notes):
     return bank, address
 
 
-def coeff_code_of(bank, address, hash_function=hash_notes):
+def coeff_code_of(bank, address, hash_function=hash_fold):
     low = (address >> 6) & 3
     b = address & 0x3F
     high = bank ^ hash_function(low, b)
     return (((high << 2) | low) << 6) | b
 
 
-def record_address(record, hash_function=hash_notes):
+def record_address(record, hash_function=hash_fold):
     return coeff_address(coeff_code(record.type_i, record.type_j, record.restraint),
                          hash_function)
 
 
-def normalize_memory(memory, hash_function=hash_notes):
+def normalize_memory(memory, hash_function=hash_fold):
     table = {}
     for key, entry in memory.items():
         if isinstance(key, tuple):
@@ -322,7 +322,7 @@ class Tile:
 # Engine
 
 class Engine:
-    def __init__(self, memory, box, slots=DEFAULT_SLOTS, hash_function=hash_notes):
+    def __init__(self, memory, box, slots=DEFAULT_SLOTS, hash_function=hash_fold):
         self.memory = normalize_memory(memory, hash_function)
         self.hash_function = hash_function
         self.box = box
@@ -369,7 +369,7 @@ class Engine:
             word[field] = (word[field] + output[field + 1]) & MASK32
 
 
-def engine_step(lanes, memory, box, slots=DEFAULT_SLOTS, hash_function=hash_notes):
+def engine_step(lanes, memory, box, slots=DEFAULT_SLOTS, hash_function=hash_fold):
     engine = Engine(memory, box, slots, hash_function)
     export, counters, _ = engine.step(lanes)
     return export, counters

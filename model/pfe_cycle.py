@@ -32,7 +32,7 @@ def hash_multiply(a, b):
 
 
 HASHES = {
-    "notes F": arith.hash_notes,
+    "fold": arith.hash_fold,
     "xor b[3:0]": hash_xor,
     "multiply": hash_multiply,
     "crc-4": arith.hash_crc,
@@ -68,8 +68,8 @@ def tile_outputs(lanes, memory, box, slots, drop_outside=True):
 
 
 class Tile:
-    def __init__(self, stop_lag):
-        self.pipeline = collections.deque([None] * (TILE_STAGES - 1))
+    def __init__(self, stop_lag, stages=TILE_STAGES):
+        self.pipeline = collections.deque([None] * (stages - 1))
         self.skid = collections.deque()
         self.output = None
         self.output_skid = collections.deque()
@@ -122,19 +122,18 @@ class Result:
     pass
 
 
-def simulate(prepared, hash_function=arith.hash_notes, slots=arith.DEFAULT_SLOTS,
+def simulate(prepared, hash_function=arith.hash_fold, slots=arith.DEFAULT_SLOTS,
              stop_lag=1, credits=CREDITS, credit_delay=CREDIT_DELAY, check=None,
-             max_cycles=200000):
+             max_cycles=200000, tile_stages=TILE_STAGES):
     lanes = len(prepared)
     position = [0] * lanes
     credit_count = [0] * lanes
     credit_pending = [collections.deque() for _ in range(lanes)]
     queues = [collections.deque() for _ in range(lanes)]
-    arriving = [None] * lanes
     eos_seen = [False] * lanes
     issue = [None] * lanes
     bank_stage = [None] * lanes
-    tiles = [Tile(stop_lag) for _ in range(lanes)]
+    tiles = [Tile(stop_lag, tile_stages) for _ in range(lanes)]
     buffers = [[] for _ in range(lanes)]
     out_ready = [True] * lanes
     coeff_pointer = [0] * COEFF_BANKS
@@ -145,6 +144,7 @@ def simulate(prepared, hash_function=arith.hash_notes, slots=arith.DEFAULT_SLOTS
     first_record = None
     last_eos = None
     drain_start = None
+    first_write = None
     cycle = 0
 
     # Return the initial credits one per cycle after the owner clear
@@ -216,7 +216,7 @@ def simulate(prepared, hash_function=arith.hash_notes, slots=arith.DEFAULT_SLOTS
         for lane in range(lanes):
             if queues[lane] or eos_seen[lane] or drain_start is not None:
                 continue
-            if position[lane] < len(prepared[lane]) or arriving[lane] is not None:
+            if position[lane] < len(prepared[lane]):
                 counters["starved"] += 1
         for lane in left:
             credit_pending[lane].append(cycle + 1 + credit_delay)
@@ -255,6 +255,8 @@ def simulate(prepared, hash_function=arith.hash_notes, slots=arith.DEFAULT_SLOTS
                     break
             if len(candidates[lane]) > SCATTER_DEPTH:
                 raise AssertionError("scatter buffer overrun")
+        if written and first_write is None:
+            first_write = cycle
         owner_pipeline.append(written)
         owner_pipeline.popleft()
         counters["scatter_writes"] += written
@@ -269,11 +271,10 @@ def simulate(prepared, hash_function=arith.hash_notes, slots=arith.DEFAULT_SLOTS
             issue[lane] = issued[lane]
             buffers[lane] = candidates[lane]
             out_ready[lane] = len(candidates[lane]) < SCATTER_DEPTH
-            if arriving[lane] is not None:
-                queues[lane].append(arriving[lane])
+            if sending[lane] is not None:
+                queues[lane].append(sending[lane])
                 if len(queues[lane]) > credits:
                     raise AssertionError("lane queue overrun")
-            arriving[lane] = sending[lane]
         cycle += 1
 
         # Start the drain once everything after dispatch is empty
@@ -288,6 +289,7 @@ def simulate(prepared, hash_function=arith.hash_notes, slots=arith.DEFAULT_SLOTS
     result = Result()
     result.counters = counters
     result.first_record = first_record
+    result.first_write = first_write
     result.last_eos = last_eos
     result.pair_phase = last_eos - first_record + 1
     result.drain_start = drain_start
@@ -328,6 +330,16 @@ def numberings(count, seed):
     return result
 
 
+def check_latency(tile_stages=TILE_STAGES):
+    output = (5, 1, 2, 3, 1)
+    prepared = [[("pair", arith.coeff_code(1, 1, 0), output), ("end", None, None)]]
+    prepared += [[("end", None, None)] for _ in range(LANES - 1)]
+    result = simulate(prepared, tile_stages=tile_stages)
+    edge = result.first_write - result.first_record + 1
+    print(f"latency: a lone pair reaches the owner-bank input at edge {edge}", flush=True)
+    return edge == 22
+
+
 def prepare(name, seed, slots, drop_outside=True):
     lanes, memory, box = workload.WORKLOADS[name](seed, slots)
     prepared = tile_outputs(lanes, memory, box, slots, drop_outside)
@@ -355,13 +367,13 @@ def report(seed, slots, count):
                 if case == name:
                     rows.append((name, hash_name, result))
         if name == "membrane":
-            for hash_name in ("notes F", "crc-4"):
+            for hash_name in ("fold", "crc-4"):
                 function = HASHES[hash_name]
                 result = simulate(prepared, function, slots, stop_lag=2, check=expected)
                 variants.append((f"{hash_name}, tile stops two cycles after its buffer fills",
                                  result))
             unfiltered, _ = prepare(name, seed, slots, drop_outside=False)
-            for hash_name in ("notes F", "crc-4"):
+            for hash_name in ("fold", "crc-4"):
                 variants.append((f"{hash_name}, no cutoff drop",
                                  simulate(unfiltered, HASHES[hash_name], slots)))
         print(f"  ran {name} in {time.time() - started:.1f} s", flush=True)
@@ -372,13 +384,13 @@ def print_report(rows, hash_rows, variants):
     print()
     print(f"{'workload':<15}{'hash':<12}{'pairs':>7}{'flushes':>8}{'phase':>7}"
           f"{'pairs/cycle':>12}{'drain':>7}{'step':>7}{'step rate':>10}{'conflicts':>10}"
-          f"{'stalls':>8}")
+          f"{'not ready':>10}{'stalls':>8}")
     for name, hash_name, result in rows:
         counters = result.counters
         print(f"{name:<15}{hash_name:<12}{counters['pairs']:>7}{counters['flushes']:>8}"
               f"{result.pair_phase:>7}{result.sustained:>12.2f}{result.drain:>7}"
               f"{result.step:>7}{result.whole_step:>10.2f}{counters['conflicts']:>10}"
-              f"{counters['scatter_stalls']:>8}")
+              f"{counters['tile_wait']:>10}{counters['scatter_stalls']:>8}")
 
     # Summarize each hash over the renumbered membrane types
     print()
@@ -406,13 +418,34 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--numberings", type=int, default=8)
     parser.add_argument("--slots", type=int, default=arith.DEFAULT_SLOTS)
-    parser.add_argument("--hash", default="notes F", choices=list(HASHES))
+    parser.add_argument("--hash", default="fold", choices=list(HASHES))
     parser.add_argument("--stop-lag", type=int, default=1)
+    parser.add_argument("--inject", action="store_true")
     arguments = parser.parse_args()
+    if not check_latency():
+        print("latency check failed")
+        return 1
     if arguments.report:
         print_report(*report(arguments.seed, arguments.slots, arguments.numberings))
         return 0
     prepared, expected = prepare(arguments.workload, arguments.seed, arguments.slots)
+
+    # Corrupt the tile depth and one tile output, which the checks must catch
+    if arguments.inject:
+        if check_latency(TILE_STAGES + 1):
+            print("latency check accepted a deeper tile")
+            return 1
+        print("latency check rejects a deeper tile")
+        index = next(index for index, item in enumerate(prepared[0]) if item[2] is not None)
+        kind, code, output = prepared[0][index]
+        prepared[0][index] = (kind, code, (output[0], output[1] ^ 1) + output[2:])
+        try:
+            simulate(prepared, HASHES[arguments.hash], arguments.slots, check=expected)
+        except AssertionError as error:
+            print(f"check rejects a corrupted output: {error}")
+            return 0
+        print("check accepted a corrupted output")
+        return 1
     result = simulate(prepared, HASHES[arguments.hash], arguments.slots, arguments.stop_lag,
                       check=expected)
     print(f"{arguments.workload}: {result.sustained:.2f} pairs a cycle over "

@@ -219,7 +219,7 @@ def check_rounding(fault):
 
 def check_address(fault):
     failures = []
-    hash_function = (lambda a, b: (a >> 2) & 0xF) if fault else arith.hash_notes
+    hash_function = (lambda a, b: (a >> 2) & 0xF) if fault else arith.hash_fold
     places = set()
     for code in range(4096):
         bank, address = arith.coeff_address(code, hash_function)
