@@ -138,9 +138,6 @@ The worst routed setup slack of every internal tile stage must lie within
    * - T18
      - Output register
 
-A record captured into T1 at edge n is in the output register at edge n + 17
-when nothing stops the tile.
-
 
 Flow control and margins
 ========================
@@ -1028,6 +1025,8 @@ Two plain flops follow them, and their output is distributed as the
 synchronous reset of the domain, so both edges of the distributed reset leave
 a clocked flop and are timed as ordinary paths.
 The tile receives the core domain's distributed reset on its port ``rst_n``.
+Valid bits and other control state run on the free-running clock.
+Where a flop behind a clock gate needs a reset, the reset opens its gate.
 
 .. list-table:: Minimum length of ``core_rst_n``
    :header-rows: 1
@@ -1043,9 +1042,11 @@ The tile receives the core domain's distributed reset on its port ``rst_n``.
    * - One register stage in the reset tree, allowed at each tile port if
        the tree cannot reach every flop in one cycle
      - 1
-   * - The pipeline-enable registers are reset, so every clock gate opens
+   * - Every flop with a synchronous reset on the free-running clock takes
+       it
      - 1
-   * - Every flop takes its synchronous reset, gated ones included
+   * - A flop that needs a reset behind a clock gate takes it one edge
+       later, after the reset has opened its gate
      - 1
    * - Margin, so that a change of the reset tree does not change this
        specification
