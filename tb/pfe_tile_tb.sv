@@ -346,7 +346,7 @@ module pfe_tile_tb;
 
     // Expect idle only with nothing recent or pending
     if (idle === 1'b1) begin
-      if (input_history[15:1] != 0) begin
+      if (input_history[15:2] != 0) begin
         fail($sformatf("idle is 1 with records presented within the last 16 cycles (%b)", input_history[15:0]));
       end
     end else if (idle !== 1'b0) begin

@@ -152,7 +152,7 @@ module quena_pfe_tb;
   int lane_stop [LANES];
   int lane_credits [LANES];
   int lane_outstanding [LANES];
-  logic [2:0] credit_history [LANES];
+  logic [4:0] credit_history [LANES];
   int lane_reaction [LANES];
   int lane_gap_percent [LANES];
   int credit_pulses [LANES];
@@ -360,8 +360,8 @@ module quena_pfe_tb;
       lane_stop[k] = 0;
       lane_credits[k] = 0;
       lane_outstanding[k] = 0;
-      credit_history[k] = 3'b000;
-      lane_reaction[k] = 2;
+      credit_history[k] = 5'b00000;
+      lane_reaction[k] = 3;
       lane_gap_percent[k] = 0;
       credit_pulses[k] = 0;
       records_sent[k] = 0;
@@ -385,15 +385,17 @@ module quena_pfe_tb;
   end
 
   // Model the neighbour-list unit on each lane
+  // A credit pulse seen in cycle c lets the lane send in cycle c + lane_reaction[k]. Three cycles are the
+  // neighbour-list unit's capture edge and its two-cycle reaction, the slowest that six credits must sustain.
   task automatic lane_tick();
-    logic [2:0] history;
+    logic [4:0] history;
     logic [127:0] record;
     logic [31:0] junk;
     bit send;
     for (int k = 0; k < LANES; k++) begin
-      history = {credit_history[k][1:0], lane_credit[k]};
+      history = {credit_history[k][3:0], lane_credit[k]};
       if (!core_rst_n) begin
-        credit_history[k] = 3'b000;
+        credit_history[k] = 5'b00000;
         lane_credits[k] = 0;
         lane_outstanding[k] = 0;
         credit_pulses[k] = 0;
@@ -923,7 +925,7 @@ module quena_pfe_tb;
   // Pick the reaction time and gaps of every lane
   task automatic randomize_lanes(int max_gap);
     for (int k = 0; k < LANES; k++) begin
-      lane_reaction[k] = random_below(3);
+      lane_reaction[k] = random_below(5);
       lane_gap_percent[k] = random_below(max_gap + 1);
       $display("lane %0d: reacts to credits after %0d cycles, gap %0d%%", k, lane_reaction[k],
                lane_gap_percent[k]);
@@ -944,7 +946,7 @@ module quena_pfe_tb;
     longint step_cycles;
     longint start_cycle;
     start_cycle = cycle;
-    set_reaction(2);
+    set_reaction(3);
     run_case("workload", 200000);
     last_eos = -1;
     for (int k = 0; k < LANES; k++) begin
@@ -1037,7 +1039,7 @@ module quena_pfe_tb;
   task automatic test_scatter();
     int records;
     longint span;
-    set_reaction(2);
+    set_reaction(3);
     lane_reaction[0] = 0;
     load_case("scatter");
     power_up();
