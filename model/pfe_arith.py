@@ -133,7 +133,12 @@ def hash_crc(a, b):
     return f0 | f1 << 1 | f2 << 2 | f3 << 3
 
 
-def coeff_address(code, hash_function=hash_fold):
+# Bank hash of the coefficient memory
+BANK_HASH = hash_fold
+
+
+def coeff_address(code, hash_function=None):
+    hash_function = hash_function or BANK_HASH
     a = (code >> 6) & 0x3F
     b = code & 0x3F
     address = ((a & 3) << 6) | b
@@ -141,19 +146,20 @@ def coeff_address(code, hash_function=hash_fold):
     return bank, address
 
 
-def coeff_code_of(bank, address, hash_function=hash_fold):
+def coeff_code_of(bank, address, hash_function=None):
+    hash_function = hash_function or BANK_HASH
     low = (address >> 6) & 3
     b = address & 0x3F
     high = bank ^ hash_function(low, b)
     return (((high << 2) | low) << 6) | b
 
 
-def record_address(record, hash_function=hash_fold):
+def record_address(record, hash_function=None):
     return coeff_address(coeff_code(record.type_i, record.type_j, record.restraint),
                          hash_function)
 
 
-def normalize_memory(memory, hash_function=hash_fold):
+def normalize_memory(memory, hash_function=None):
     table = {}
     for key, entry in memory.items():
         if isinstance(key, tuple):
@@ -322,7 +328,7 @@ class Tile:
 # Engine
 
 class Engine:
-    def __init__(self, memory, box, slots=DEFAULT_SLOTS, hash_function=hash_fold):
+    def __init__(self, memory, box, slots=DEFAULT_SLOTS, hash_function=None):
         self.memory = normalize_memory(memory, hash_function)
         self.hash_function = hash_function
         self.box = box
@@ -369,7 +375,7 @@ class Engine:
             word[field] = (word[field] + output[field + 1]) & MASK32
 
 
-def engine_step(lanes, memory, box, slots=DEFAULT_SLOTS, hash_function=hash_fold):
+def engine_step(lanes, memory, box, slots=DEFAULT_SLOTS, hash_function=None):
     engine = Engine(memory, box, slots, hash_function)
     export, counters, _ = engine.step(lanes)
     return export, counters

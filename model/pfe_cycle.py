@@ -122,7 +122,7 @@ class Result:
     pass
 
 
-def simulate(prepared, hash_function=arith.hash_fold, slots=arith.DEFAULT_SLOTS,
+def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
              stop_lag=1, credits=CREDITS, credit_delay=CREDIT_DELAY, check=None,
              max_cycles=200000, tile_stages=TILE_STAGES):
     lanes = len(prepared)

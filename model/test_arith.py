@@ -219,7 +219,7 @@ def check_rounding(fault):
 
 def check_address(fault):
     failures = []
-    hash_function = (lambda a, b: (a >> 2) & 0xF) if fault else arith.hash_fold
+    hash_function = (lambda a, b: (a >> 2) & 0xF) if fault else arith.BANK_HASH
     places = set()
     for code in range(4096):
         bank, address = arith.coeff_address(code, hash_function)
