@@ -160,13 +160,13 @@ credit can leave it.
    * - Step
      - Cycles
    * - The credit register takes the pulse at the edge where the record
-       leaves the queue. The pulse crosses the die within its 65% output
+       leaves the queue. The pulse crosses the die within its output
        budget and is captured by the neighbour-list unit at the next edge.
      - 1
    * - Reaction time assumed for the neighbour-list unit, from the edge that
        captures the credit to the edge that launches the record
      - 2
-   * - The record crosses the die within its 65% input budget into the lane
+   * - The record crosses the die within its input budget into the lane
        queue entry.
      - 1
    * - Dispatch can issue the record at the next edge.
