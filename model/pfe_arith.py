@@ -134,7 +134,7 @@ def hash_crc(a, b):
 
 
 # Bank hash of the coefficient memory
-BANK_HASH = hash_fold
+BANK_HASH = hash_crc
 
 
 def coeff_address(code, hash_function=None):
