@@ -262,7 +262,15 @@ pair's entry.
    * - Address (8 bits)
      - ``{a[1:0], b[5:0]}``
    * - Bank (4 bits)
-     - ``a[5:2] ^ F``, with ``F = b[3:0] ^ {b[5:4], a[1:0]}``
+     - ``a[5:2] ^ F``, with F the CRC-4 (x^4 + x + 1) of the address
+   * - F[0]
+     - ``b[0] ^ b[3] ^ b[4] ^ a[0]``
+   * - F[1]
+     - ``b[0] ^ b[1] ^ b[3] ^ b[5] ^ a[0] ^ a[1]``
+   * - F[2]
+     - ``b[1] ^ b[2] ^ b[4] ^ a[0] ^ a[1]``
+   * - F[3]
+     - ``b[2] ^ b[3] ^ b[5] ^ a[1]``
    * - Inverse
      - ``a[5:2] = bank ^ F``, and F depends only on the address bits
 
@@ -272,30 +280,26 @@ of the Throughput section, and the table keeps its figures.
 
 .. list-table:: Hash candidates on the membrane workload
    :header-rows: 1
-   :widths: 22 38 20 20
+   :widths: 18 42 20 20
 
    * - Candidate
      - F
      - Conflicts per pair
      - Pairs a cycle
-   * - Chosen
+   * - CRC-4, chosen
+     - As above
+     - *model run*
+     - 6.68
+   * - Fold
      - ``b[3:0] ^ {b[5:4], a[1:0]}``
      - *model run*
-     - *model run*
-   * - None
-     - 0, so the bank is ``a[5:2]``
-     - *model run*
-     - *model run*
+     - 5.69
    * - Low bits
      - ``b[3:0]``
      - *model run*
      - *model run*
-   * - High bits
-     - ``b[5:2]``
-     - *model run*
-     - *model run*
    * - Multiplicative
-     - bits 7 to 4 of ``{a[1:0], b} × 0x9D``
+     - bits 7 to 4 of ``{a[1:0], b} × 0xB5``
      - *model run*
      - *model run*
 
