@@ -1,0 +1,128 @@
+// Tile pipeline enables, output register and idle
+
+module pfe_tile_control
+  import pfe_pkg::*;
+#(
+  parameter int STAGES = 17
+) (
+  input  logic                    core_clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  output logic                    in_ready,
+  output logic                    input_enable,
+  output logic                    slot_enable,
+  output logic [STAGES:1]         stage_clk,
+
+  input  logic                    queue_empty,
+  input  logic                    t1_valid,
+  output logic                    t15_valid,
+  input  logic                    t16_emit,
+
+  input  logic [OWNER_BITS-1:0]   t17_owner,
+  input  logic [2:0][FORCE_BITS-1:0] t17_force,
+  input  logic [COUNT_BITS-1:0]   t17_count,
+
+  output logic                    out_valid,
+  output logic [OWNER_BITS-1:0]   out_owner,
+  output logic [2:0][FORCE_BITS-1:0] out_force,
+  output logic [COUNT_BITS-1:0]   out_count,
+  input  logic                    out_ready,
+  output logic                    idle
+);
+
+  localparam int RECORD_BITS_OUT = OWNER_BITS + 3 * FORCE_BITS + COUNT_BITS;
+
+  logic [STAGES:1]            stage_enable;
+  logic [STAGES-1:2]          stage_valid;
+  logic                       t17_valid;
+  logic [RECORD_BITS_OUT-1:0] t17_record;
+  logic                       skid_valid;
+  logic [RECORD_BITS_OUT-1:0] skid_record;
+  logic [RECORD_BITS_OUT-1:0] out_record;
+
+  // Load one enable register per stage group from the output ready
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+      stage_enable <= '0;
+    end else begin
+      in_ready <= out_ready;
+      stage_enable <= {STAGES{out_ready}};
+    end
+  end
+
+  assign input_enable = stage_enable[1];
+  assign slot_enable = stage_enable[STAGES - 1];
+
+  // Gate each stage group
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_gate
+    pfe_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (stage_enable[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  // Advance the stage valids with their stages
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      t17_valid <= 1'b0;
+    end else begin
+      if (stage_enable[2]) begin
+        stage_valid[2] <= t1_valid;
+      end
+      for (int stage = 3; stage < STAGES; stage++) begin
+        if (stage_enable[stage]) begin
+          stage_valid[stage] <= stage_valid[stage - 1];
+        end
+      end
+      if (stage_enable[STAGES]) begin
+        t17_valid <= stage_valid[STAGES - 1] & t16_emit;
+      end
+    end
+  end
+
+  assign t15_valid = stage_valid[STAGES - 2];
+
+  assign t17_record = {t17_owner, t17_force, t17_count};
+
+  // Catch the record that passes while the enables lag the output ready
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (out_ready) begin
+      skid_valid <= 1'b0;
+    end else if (stage_enable[STAGES]) begin
+      skid_valid <= t17_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!out_ready && stage_enable[STAGES]) begin
+      skid_record <= t17_record;
+    end
+  end
+
+  // Hold the output register while the output ready is low
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_ready) begin
+      out_valid <= skid_valid | (stage_enable[STAGES] & t17_valid);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (out_ready) begin
+      out_record <= skid_valid ? skid_record : t17_record;
+    end
+  end
+
+  assign {out_owner, out_force, out_count} = out_record;
+
+  assign idle = queue_empty & ~t1_valid & ~(|stage_valid) & ~t17_valid & ~skid_valid & ~out_valid;
+
+endmodule

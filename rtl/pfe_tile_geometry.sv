@@ -1,0 +1,219 @@
+// Tile geometry: distance, box scaling, r squared and cutoff
+
+module pfe_tile_geometry
+  import pfe_pkg::*;
+(
+  input  logic                core_clk,
+  input  logic [6:2]          stage_clk,
+  input  logic [BOX_BITS-1:0] box_x,
+  input  logic [BOX_BITS-1:0] box_y,
+  input  logic [BOX_BITS-1:0] box_z,
+
+  input  logic [2:0][15:0]    t1_position_i,
+  input  logic [2:0][15:0]    t1_position_j,
+
+  output logic [2:0][12:0]    t4_distance,
+  output logic [25:0]         t6_r2,
+  output logic                t6_inside
+);
+
+  localparam int TREE_ROWS = 24;
+  localparam int TREE_WIDTH = 36;
+
+  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
+
+  // Add rows in carry-save form until target rows remain
+  function automatic tree_t compress(input tree_t rows, input int count, input int target);
+    tree_t current;
+    tree_t next;
+    int    groups;
+    current = rows;
+    while (count > target) begin
+      groups = count / 3;
+      next = '0;
+      for (int group = 0; group < groups; group++) begin
+        next[2 * group] = current[3 * group] ^ current[3 * group + 1] ^ current[3 * group + 2];
+        next[2 * group + 1] = ((current[3 * group] & current[3 * group + 1])
+                              | (current[3 * group] & current[3 * group + 2])
+                              | (current[3 * group + 1] & current[3 * group + 2])) << 1;
+      end
+      for (int rest = 3 * groups; rest < count; rest++) begin
+        next[rest - groups] = current[rest];
+      end
+      current = next;
+      count = count - groups;
+    end
+    return current;
+  endfunction
+
+  // Recode a multiplier bit triple as negate, one and two
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[2] = bits[2];
+    booth_digit[1] = bits[1] ^ bits[0];
+    booth_digit[0] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+  endfunction
+
+  // Lay out a folded square of root plus the correction for a negated root
+  function automatic logic [7:0][25:0] square_rows(input logic [11:0] root, input logic negated);
+    logic [11:0][25:0] single;
+    logic [25:0]       correction;
+    for (int i = 0; i < 12; i++) begin
+      single[i] = '0;
+      single[i][2 * i] = root[i];
+      for (int j = i + 1; j < 12; j++) begin
+        single[i][i + j + 1] = root[i] & root[j];
+      end
+    end
+    correction = negated ? 26'({root, 1'b1}) : '0;
+    square_rows[0] = single[0] | single[11];
+    square_rows[1] = single[1] | single[10];
+    square_rows[2] = single[2] | single[9];
+    square_rows[3] = single[3] | single[8];
+    square_rows[4] = single[4];
+    square_rows[5] = single[5];
+    square_rows[6] = single[6];
+    square_rows[7] = single[7] | correction;
+  endfunction
+
+  logic [2:0][BOX_BITS-1:0] box;
+  logic [2:0][7:0][2:0]     t2_digit;
+  logic [2:0][1:0][35:0]    t3_rows;
+  logic                     t4_saturated;
+  logic [2:0]               axis_saturated;
+  logic [3:0][25:0]         t5_rows_next;
+  logic [3:0][25:0]         t5_rows;
+  logic [25:0]              r2_next;
+  logic                     t5_saturated;
+
+  // Register the box lengths, which stay static while records are in flight
+  always_ff @(posedge core_clk) begin
+    box <= {box_z, box_y, box_x};
+  end
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+    logic [15:0] difference;
+    logic [16:0] difference_ext;
+    logic [7:0][2:0] digit;
+    tree_t       box_rows;
+    /* verilator lint_off UNUSEDSIGNAL */
+    tree_t       box_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [35:0] product;
+    logic [19:0] quotient;
+    logic        tie;
+    logic signed [19:0] rounded;
+    logic [12:0] distance;
+    logic        saturated;
+
+    // Take the wrapped difference and recode it
+    assign difference = t1_position_i[axis] - t1_position_j[axis];
+    assign difference_ext = {difference, 1'b0};
+
+    for (genvar k = 0; k < 8; k++) begin : g_digit
+      assign digit[k] = booth_digit(difference_ext[2 * k +: 3]);
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+      t2_digit[axis] <= digit;
+    end
+
+    // Form the box-scaled partial products with the rounding constant
+    always_comb begin
+      logic [21:0] magnitude;
+      logic [21:0] partial;
+      box_rows = '0;
+      for (int k = 0; k < 8; k++) begin
+        magnitude = t2_digit[axis][k][1] ? {2'b00, box[axis]}
+                  : t2_digit[axis][k][0] ? {1'b0, box[axis], 1'b0} : '0;
+        partial = magnitude ^ {22{t2_digit[axis][k][2]}};
+        box_rows[k] = 36'({{14{partial[21]}}, partial} << (2 * k));
+        if (k > 0) begin
+          box_rows[k][2 * k - 2] = t2_digit[axis][k - 1][2];
+        end
+      end
+      box_rows[8][14] = t2_digit[axis][7][2];
+      box_rows[8][15] = 1'b1;
+    end
+
+    assign box_sum = compress(box_rows, 9, 2);
+
+    always_ff @(posedge stage_clk[3]) begin
+      t3_rows[axis][0] <= box_sum[0];
+      t3_rows[axis][1] <= box_sum[1];
+    end
+
+    // Round half to even and saturate the distance
+    assign product = t3_rows[axis][0] + t3_rows[axis][1];
+    assign quotient = product[35:16];
+    assign tie = product[15:0] == '0;
+    assign rounded = {quotient[19:1], quotient[0] & ~tie};
+
+    always_comb begin
+      saturated = 1'b1;
+      if (rounded > 20'sd4095) begin
+        distance = 13'd4095;
+      end else if (rounded < -20'sd4095) begin
+        distance = -13'd4095;
+      end else begin
+        distance = rounded[12:0];
+        saturated = 1'b0;
+      end
+    end
+
+    assign axis_saturated[axis] = saturated;
+
+    always_ff @(posedge stage_clk[4]) begin
+      t4_distance[axis] <= distance;
+    end
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    t4_saturated <= |axis_saturated;
+  end
+
+  // Square the distance magnitudes and reduce to four rows
+  always_comb begin
+    tree_t rows;
+    /* verilator lint_off UNUSEDSIGNAL */
+    tree_t sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0][25:0] square;
+    rows = '0;
+    for (int axis = 0; axis < 3; axis++) begin
+      square = square_rows(t4_distance[axis][12] ? ~t4_distance[axis][11:0] : t4_distance[axis][11:0],
+                           t4_distance[axis][12]);
+      for (int row = 0; row < 8; row++) begin
+        rows[8 * axis + row] = 36'(square[row]);
+      end
+    end
+    sum = compress(rows, 24, 4);
+    for (int row = 0; row < 4; row++) begin
+      t5_rows_next[row] = sum[row][25:0];
+    end
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    t5_rows <= t5_rows_next;
+    t5_saturated <= t4_saturated;
+  end
+
+  // Add r squared and compare with the cutoff
+  always_comb begin
+    tree_t rows;
+    /* verilator lint_off UNUSEDSIGNAL */
+    tree_t sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    rows = '0;
+    for (int row = 0; row < 4; row++) begin
+      rows[row] = 36'(t5_rows[row]);
+    end
+    sum = compress(rows, 4, 2);
+    r2_next = sum[0][25:0] + sum[1][25:0];
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    t6_r2 <= r2_next;
+    t6_inside <= (r2_next[25:24] == 2'b00) & ~t5_saturated;
+  end
+
+endmodule

@@ -1,0 +1,150 @@
+// Tile quadratic interpolation of the basis functions
+
+module pfe_tile_interp
+  import pfe_pkg::*;
+(
+  input  logic [11:9]           stage_clk,
+
+  input  logic [2:0][23:0]      t8_c0,
+  input  logic [2:0][24:0]      t8_c1,
+  input  logic [2:0][21:0]      t8_c2,
+  input  logic [6:0][2:0]       t8_fraction_digit,
+  input  logic [6:0][2:0]       t8_square_digit,
+
+  output logic [2:0][23:0]      t11_basis
+);
+
+  localparam int TREE_ROWS = 8;
+  localparam int TREE_WIDTH = 37;
+
+  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
+
+  // Add rows in carry-save form until target rows remain
+  function automatic tree_t compress(input tree_t rows, input int count, input int target);
+    tree_t current;
+    tree_t next;
+    int    groups;
+    current = rows;
+    while (count > target) begin
+      groups = count / 3;
+      next = '0;
+      for (int group = 0; group < groups; group++) begin
+        next[2 * group] = current[3 * group] ^ current[3 * group + 1] ^ current[3 * group + 2];
+        next[2 * group + 1] = ((current[3 * group] & current[3 * group + 1])
+                              | (current[3 * group] & current[3 * group + 2])
+                              | (current[3 * group + 1] & current[3 * group + 2])) << 1;
+      end
+      for (int rest = 3 * groups; rest < count; rest++) begin
+        next[rest - groups] = current[rest];
+      end
+      current = next;
+      count = count - groups;
+    end
+    return current;
+  endfunction
+
+  logic [2:0][1:0][36:0] t9_linear_rows;
+  logic [2:0][1:0][33:0] t9_square_rows;
+  logic [2:0][23:0]      t9_c0;
+  logic [2:0][24:0]      t10_linear;
+  logic [2:0][21:0]      t10_square;
+  logic [2:0][23:0]      t10_c0;
+
+  for (genvar basis = 0; basis < 3; basis++) begin : g_basis
+    tree_t linear_rows;
+    tree_t square_rows;
+    /* verilator lint_off UNUSEDSIGNAL */
+    tree_t linear_sum;
+    tree_t square_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [36:0] linear_product;
+    logic [24:0] linear_quotient;
+    logic        linear_tie;
+    logic [33:0] square_product;
+    logic [21:0] square_quotient;
+    logic        square_tie;
+    logic signed [26:0] value;
+    logic [23:0] basis_value;
+
+    // Form c1 times the fraction with the rounding constant
+    always_comb begin
+      logic [25:0] magnitude;
+      logic [25:0] partial;
+      linear_rows = '0;
+      for (int k = 0; k < 7; k++) begin
+        magnitude = t8_fraction_digit[k][1] ? {t8_c1[basis][24], t8_c1[basis]}
+                  : t8_fraction_digit[k][0] ? {t8_c1[basis], 1'b0} : '0;
+        partial = magnitude ^ {26{t8_fraction_digit[k][2]}};
+        linear_rows[k] = 37'({{11{partial[25]}}, partial} << (2 * k));
+        if (k > 0) begin
+          linear_rows[k][2 * k - 2] = t8_fraction_digit[k - 1][2];
+        end
+      end
+      linear_rows[7][12] = t8_fraction_digit[6][2];
+      linear_rows[7][11] = 1'b1;
+    end
+
+    // Form c2 times the fraction squared with the rounding constant
+    always_comb begin
+      logic [22:0] magnitude;
+      logic [22:0] partial;
+      square_rows = '0;
+      for (int k = 0; k < 7; k++) begin
+        magnitude = t8_square_digit[k][1] ? {t8_c2[basis][21], t8_c2[basis]}
+                  : t8_square_digit[k][0] ? {t8_c2[basis], 1'b0} : '0;
+        partial = magnitude ^ {23{t8_square_digit[k][2]}};
+        square_rows[k] = 37'({{14{partial[22]}}, partial} << (2 * k));
+        if (k > 0) begin
+          square_rows[k][2 * k - 2] = t8_square_digit[k - 1][2];
+        end
+      end
+      square_rows[7][12] = t8_square_digit[6][2];
+      square_rows[7][11] = 1'b1;
+    end
+
+    assign linear_sum = compress(linear_rows, 8, 2);
+    assign square_sum = compress(square_rows, 8, 2);
+
+    always_ff @(posedge stage_clk[9]) begin
+      t9_linear_rows[basis][0] <= linear_sum[0];
+      t9_linear_rows[basis][1] <= linear_sum[1];
+      t9_square_rows[basis][0] <= square_sum[0][33:0];
+      t9_square_rows[basis][1] <= square_sum[1][33:0];
+      t9_c0[basis] <= t8_c0[basis];
+    end
+
+    // Round both products half to even
+    assign linear_product = t9_linear_rows[basis][0] + t9_linear_rows[basis][1];
+    assign linear_quotient = linear_product[36:12];
+    assign linear_tie = linear_product[11:0] == '0;
+    assign square_product = t9_square_rows[basis][0] + t9_square_rows[basis][1];
+    assign square_quotient = square_product[33:12];
+    assign square_tie = square_product[11:0] == '0;
+
+    always_ff @(posedge stage_clk[10]) begin
+      t10_linear[basis] <= {linear_quotient[24:1], linear_quotient[0] & ~linear_tie};
+      t10_square[basis] <= {square_quotient[21:1], square_quotient[0] & ~square_tie};
+      t10_c0[basis] <= t9_c0[basis];
+    end
+
+    // Sum the terms and saturate to the table range
+    assign value = $signed({3'b000, t10_c0[basis]})
+                 + $signed({{2{t10_linear[basis][24]}}, t10_linear[basis]})
+                 + $signed({{5{t10_square[basis][21]}}, t10_square[basis]});
+
+    always_comb begin
+      if (value < 0) begin
+        basis_value = '0;
+      end else if (value > 27'sd16777215) begin
+        basis_value = '1;
+      end else begin
+        basis_value = value[23:0];
+      end
+    end
+
+    always_ff @(posedge stage_clk[11]) begin
+      t11_basis[basis] <= basis_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,229 @@
+// Tile scaling by the pair coefficients or the restraint term
+
+module pfe_tile_scale
+  import pfe_pkg::*;
+(
+  input  logic [13:2]           stage_clk,
+
+  input  logic [COEFF_BITS-1:0] t1_coeff,
+  input  logic                  t1_restraint,
+  input  logic                  t1_sign_i,
+  input  logic                  t1_sign_j,
+  input  logic [25:0]           t6_r2,
+  input  logic [2:0][23:0]      t11_basis,
+
+  output logic [29:0]           t13_scaled
+);
+
+  localparam int TREE_ROWS = 20;
+  localparam int TREE_WIDTH = 47;
+  localparam int STORED_ROWS = 3;
+
+  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
+
+  // Add rows in carry-save form until target rows remain
+  function automatic tree_t compress(input tree_t rows, input int count, input int target);
+    tree_t current;
+    tree_t next;
+    int    groups;
+    current = rows;
+    while (count > target) begin
+      groups = count / 3;
+      next = '0;
+      for (int group = 0; group < groups; group++) begin
+        next[2 * group] = current[3 * group] ^ current[3 * group + 1] ^ current[3 * group + 2];
+        next[2 * group + 1] = ((current[3 * group] & current[3 * group + 1])
+                              | (current[3 * group] & current[3 * group + 2])
+                              | (current[3 * group + 1] & current[3 * group + 2])) << 1;
+      end
+      for (int rest = 3 * groups; rest < count; rest++) begin
+        next[rest - groups] = current[rest];
+      end
+      current = next;
+      count = count - groups;
+    end
+    return current;
+  endfunction
+
+  // Recode a multiplier bit triple as negate, one and two
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[2] = bits[2];
+    booth_digit[1] = bits[1] ^ bits[0];
+    booth_digit[0] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+  endfunction
+
+  localparam int EARLY_BITS = COEFF_BITS + 2;
+  localparam int LATE_BITS = 12 + 24 + 1;
+
+  logic [EARLY_BITS-1:0]      early_in;
+  logic [LATE_BITS-1:0]       late;
+  logic [11:0]                multiplier;
+  logic [21:0]                r0_squared;
+  logic                       restraint;
+  logic                       charge_negative;
+  logic signed [27:0]         delta;
+  logic signed [24:0]         delta_quotient;
+  logic [23:0]                delta_rounded;
+  logic [23:0]                auxiliary;
+  logic [14:0]                c12_ext;
+  logic [14:0]                c6_ext;
+  logic [12:0]                cc_ext;
+  logic [6:0][2:0]            c12_digit;
+  logic [6:0][2:0]            c6_digit;
+  logic [5:0][2:0]            cc_digit;
+  logic [6:0][2:0]            t11_c12_digit;
+  logic [6:0][2:0]            t11_c6_digit;
+  logic [5:0][2:0]            t11_cc_digit;
+  logic [23:0]                t11_auxiliary;
+  logic                       t11_restraint;
+  tree_t                      rows;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tree_t                      stored_sum;
+  tree_t                      final_sum;
+  logic [46:0]                accumulator;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [STORED_ROWS-1:0][46:0] t12_rows;
+  logic [29:0]                quotient;
+  logic                       tie;
+
+  // Carry the coefficient entry to r squared
+  assign early_in = {t1_sign_i ^ t1_sign_j, t1_restraint, t1_coeff};
+
+  for (genvar stage = 2; stage <= 6; stage++) begin : g_early
+    logic [EARLY_BITS-1:0] value;
+    if (stage == 2) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        value <= early_in;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage]) begin
+        value <= g_early[stage - 1].value;
+      end
+    end
+  end
+
+  assign {charge_negative, restraint, multiplier, r0_squared} = g_early[6].value;
+
+  // Form the restraint term from r0 squared and r squared
+  assign delta = $signed({2'b00, r0_squared, 4'b0100}) - $signed({2'b00, t6_r2});
+  assign delta_quotient = delta[27:3];
+
+  always_comb begin
+    if (delta_quotient > 25'sd8388607) begin
+      delta_rounded = 24'h7FFFFF;
+    end else begin
+      delta_rounded = {delta_quotient[23:1], delta_quotient[0] & ~(delta[2:0] == 3'b000)};
+    end
+  end
+
+  assign auxiliary = restraint ? delta_rounded : {1'b0, charge_negative, r0_squared};
+
+  for (genvar stage = 7; stage <= 10; stage++) begin : g_late
+    logic [LATE_BITS-1:0] value;
+    if (stage == 7) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        value <= {restraint, multiplier, auxiliary};
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage]) begin
+        value <= g_late[stage - 1].value;
+      end
+    end
+  end
+
+  assign late = g_late[10].value;
+
+  // Recode C12 or k, minus C6, and the signed Coulomb scale
+  assign c12_ext = {2'b00, late[35:24], 1'b0};
+  assign c6_ext = {2'b00, late[21:10], 1'b0};
+  assign cc_ext = {2'b00, late[9:0], 1'b0};
+
+  for (genvar k = 0; k < 7; k++) begin : g_c12_digit
+    assign c12_digit[k] = booth_digit(c12_ext[2 * k +: 3]);
+  end
+
+  for (genvar k = 0; k < 7; k++) begin : g_c6_digit
+    assign c6_digit[k] = late[36] ? 3'b000 : booth_digit(c6_ext[2 * k +: 3]) ^ 3'b100;
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_cc_digit
+    assign cc_digit[k] = late[36] ? 3'b000 : booth_digit(cc_ext[2 * k +: 3]) ^ {late[22], 2'b00};
+  end
+
+  always_ff @(posedge stage_clk[11]) begin
+    t11_c12_digit <= c12_digit;
+    t11_c6_digit <= c6_digit;
+    t11_cc_digit <= cc_digit;
+    t11_auxiliary <= late[23:0];
+    t11_restraint <= late[36];
+  end
+
+  // Form the scaled partial products with the rounding constant
+  always_comb begin
+    logic [24:0] operand;
+    logic [25:0] magnitude;
+    logic [25:0] partial;
+    rows = '0;
+    operand = t11_restraint ? {t11_auxiliary[23], t11_auxiliary} : {1'b0, t11_basis[0]};
+    for (int k = 0; k < 7; k++) begin
+      magnitude = t11_c12_digit[k][1] ? {operand[24], operand}
+                : t11_c12_digit[k][0] ? {operand, 1'b0} : '0;
+      partial = magnitude ^ {26{t11_c12_digit[k][2]}};
+      rows[k] = 47'({{21{partial[25]}}, partial} << (2 * k + 9));
+      if (k > 0) begin
+        rows[k][2 * k + 7] = t11_c12_digit[k - 1][2];
+      end
+    end
+    operand = {1'b0, t11_basis[1]};
+    for (int k = 0; k < 7; k++) begin
+      magnitude = t11_c6_digit[k][1] ? {operand[24], operand}
+                : t11_c6_digit[k][0] ? {operand, 1'b0} : '0;
+      partial = magnitude ^ {26{t11_c6_digit[k][2]}};
+      rows[7 + k] = 47'({{21{partial[25]}}, partial} << (2 * k + 6));
+      if (k > 0) begin
+        rows[7 + k][2 * k + 4] = t11_c6_digit[k - 1][2];
+      end
+    end
+    operand = {1'b0, t11_basis[2]};
+    for (int k = 0; k < 6; k++) begin
+      magnitude = t11_cc_digit[k][1] ? {operand[24], operand}
+                : t11_cc_digit[k][0] ? {operand, 1'b0} : '0;
+      partial = magnitude ^ {26{t11_cc_digit[k][2]}};
+      rows[14 + k] = 47'({{21{partial[25]}}, partial} << (2 * k));
+      if (k > 0) begin
+        rows[14 + k][2 * k - 2] = t11_cc_digit[k - 1][2];
+      end
+    end
+    // Use free low bits of the C12 rows for the last negate bits and the rounding constant
+    rows[1][10] = t11_cc_digit[5][2];
+    rows[4][16] = 1'b1;
+    rows[5][18] = t11_c6_digit[6][2];
+  end
+
+  assign stored_sum = compress(rows, TREE_ROWS, STORED_ROWS);
+
+  always_ff @(posedge stage_clk[12]) begin
+    for (int row = 0; row < STORED_ROWS; row++) begin
+      t12_rows[row] <= stored_sum[row];
+    end
+  end
+
+  // Add, then round half to even
+  always_comb begin
+    tree_t partial_rows;
+    partial_rows = '0;
+    for (int row = 0; row < STORED_ROWS; row++) begin
+      partial_rows[row] = t12_rows[row];
+    end
+    final_sum = compress(partial_rows, STORED_ROWS, 2);
+  end
+
+  assign accumulator = final_sum[0] + final_sum[1];
+  assign quotient = accumulator[46:17];
+  assign tie = accumulator[16:0] == '0;
+
+  always_ff @(posedge stage_clk[13]) begin
+    t13_scaled <= {quotient[29:1], quotient[0] & ~tie};
+  end
+
+endmodule

@@ -1,0 +1,143 @@
+// Tile table read: segment, fraction and fraction squared
+
+module pfe_tile_table
+  import pfe_pkg::*;
+(
+  input  logic [8:7]            stage_clk,
+
+  input  logic [23:5]           t6_r2,
+
+  output logic [2:0][23:0]      t8_c0,
+  output logic [2:0][24:0]      t8_c1,
+  output logic [2:0][21:0]      t8_c2,
+  output logic [6:0][2:0]       t8_fraction_digit,
+  output logic [6:0][2:0]       t8_square_digit
+);
+
+  localparam int TREE_ROWS = 8;
+  localparam int TREE_WIDTH = 24;
+
+  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
+
+  // Add rows in carry-save form until target rows remain
+  function automatic tree_t compress(input tree_t rows, input int count, input int target);
+    tree_t current;
+    tree_t next;
+    int    groups;
+    current = rows;
+    while (count > target) begin
+      groups = count / 3;
+      next = '0;
+      for (int group = 0; group < groups; group++) begin
+        next[2 * group] = current[3 * group] ^ current[3 * group + 1] ^ current[3 * group + 2];
+        next[2 * group + 1] = ((current[3 * group] & current[3 * group + 1])
+                              | (current[3 * group] & current[3 * group + 2])
+                              | (current[3 * group + 1] & current[3 * group + 2])) << 1;
+      end
+      for (int rest = 3 * groups; rest < count; rest++) begin
+        next[rest - groups] = current[rest];
+      end
+      current = next;
+      count = count - groups;
+    end
+    return current;
+  endfunction
+
+  // Recode a multiplier bit triple as negate, one and two
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[2] = bits[2];
+    booth_digit[1] = bits[1] ^ bits[0];
+    booth_digit[0] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+  endfunction
+
+  logic [11:0]          fraction;
+  logic [14:0]          fraction_ext;
+  logic [6:0][2:0]      fraction_digit;
+  tree_t                square_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tree_t                square_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]           t7_segment;
+  logic [6:0][2:0]      t7_fraction_digit;
+  logic [1:0][23:0]     t7_square_rows;
+  logic [23:0]          square;
+  logic [11:0]          square_quotient;
+  logic                 square_tie;
+  logic [11:0]          square_rounded;
+  logic [14:0]          square_ext;
+  logic [6:0][2:0]      square_digit;
+  logic [2:0][23:0]     c0;
+  logic [2:0][24:0]     c1;
+  logic [2:0][21:0]     c2;
+
+  // Split r squared into segment and fraction
+  assign fraction = t6_r2[16:5];
+  assign fraction_ext = {2'b00, fraction, 1'b0};
+
+  for (genvar k = 0; k < 7; k++) begin : g_fraction_digit
+    assign fraction_digit[k] = booth_digit(fraction_ext[2 * k +: 3]);
+  end
+
+  // Lay out the folded square of the fraction with the rounding constant
+  always_comb begin
+    logic [11:0][23:0] single;
+    for (int i = 0; i < 12; i++) begin
+      single[i] = '0;
+      single[i][2 * i] = fraction[i];
+      for (int j = i + 1; j < 12; j++) begin
+        single[i][i + j + 1] = fraction[i] & fraction[j];
+      end
+    end
+    square_rows[0] = single[0] | single[11];
+    square_rows[1] = single[1] | single[10];
+    square_rows[2] = single[2] | single[9];
+    square_rows[3] = single[3] | single[8];
+    square_rows[4] = single[4];
+    square_rows[5] = single[5];
+    square_rows[6] = single[6];
+    square_rows[7] = single[7] | 24'h000800;
+  end
+
+  assign square_sum = compress(square_rows, 8, 2);
+
+  always_ff @(posedge stage_clk[7]) begin
+    t7_segment <= t6_r2[23:17];
+    t7_fraction_digit <= fraction_digit;
+    t7_square_rows[0] <= square_sum[0];
+    t7_square_rows[1] <= square_sum[1];
+  end
+
+  // Round the fraction squared half to even and recode it
+  assign square = t7_square_rows[0] + t7_square_rows[1];
+  assign square_quotient = square[23:12];
+  assign square_tie = square[11:0] == '0;
+  assign square_rounded = {square_quotient[11:1], square_quotient[0] & ~square_tie};
+  assign square_ext = {2'b00, square_rounded, 1'b0};
+
+  for (genvar k = 0; k < 7; k++) begin : g_square_digit
+    assign square_digit[k] = booth_digit(square_ext[2 * k +: 3]);
+  end
+
+  // Read the three basis tables
+  pfe_tile_table_rom u_rom (
+    .segment (t7_segment),
+    .c0_12   (c0[0]),
+    .c1_12   (c1[0]),
+    .c2_12   (c2[0]),
+    .c0_6    (c0[1]),
+    .c1_6    (c1[1]),
+    .c2_6    (c2[1]),
+    .c0_c    (c0[2]),
+    .c1_c    (c1[2]),
+    .c2_c    (c2[2])
+  );
+
+  always_ff @(posedge stage_clk[8]) begin
+    t8_c0 <= c0;
+    t8_c1 <= c1;
+    t8_c2 <= c2;
+    t8_fraction_digit <= t7_fraction_digit;
+    t8_square_digit <= square_digit;
+  end
+
+endmodule

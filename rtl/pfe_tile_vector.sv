@@ -1,0 +1,145 @@
+// Tile force vector from the scaled term and the distance
+
+module pfe_tile_vector
+  import pfe_pkg::*;
+(
+  input  logic [15:5]           stage_clk,
+
+  input  logic [2:0][12:0]      t4_distance,
+  input  logic [29:0]           t13_scaled,
+
+  output logic [2:0][21:0]      t15_force
+);
+
+  localparam int TREE_ROWS = 8;
+  localparam int TREE_WIDTH = 36;
+
+  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
+
+  // Add rows in carry-save form until target rows remain
+  function automatic tree_t compress(input tree_t rows, input int count, input int target);
+    tree_t current;
+    tree_t next;
+    int    groups;
+    current = rows;
+    while (count > target) begin
+      groups = count / 3;
+      next = '0;
+      for (int group = 0; group < groups; group++) begin
+        next[2 * group] = current[3 * group] ^ current[3 * group + 1] ^ current[3 * group + 2];
+        next[2 * group + 1] = ((current[3 * group] & current[3 * group + 1])
+                              | (current[3 * group] & current[3 * group + 2])
+                              | (current[3 * group + 1] & current[3 * group + 2])) << 1;
+      end
+      for (int rest = 3 * groups; rest < count; rest++) begin
+        next[rest - groups] = current[rest];
+      end
+      current = next;
+      count = count - groups;
+    end
+    return current;
+  endfunction
+
+  // Recode a multiplier bit triple as negate, one and two
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[2] = bits[2];
+    booth_digit[1] = bits[1] ^ bits[0];
+    booth_digit[0] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+  endfunction
+
+  logic [2:0][12:0]      distance;
+  logic [2:0][6:0][2:0]  t13_digit;
+  logic [23:0]           scaled;
+  logic [2:0][1:0][35:0] t14_rows;
+
+  // Carry the distance to the scaled term
+  for (genvar stage = 5; stage <= 12; stage++) begin : g_distance
+    logic [2:0][12:0] value;
+    if (stage == 5) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        value <= t4_distance;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage]) begin
+        value <= g_distance[stage - 1].value;
+      end
+    end
+  end
+
+  assign distance = g_distance[12].value;
+
+  // Recode the distance as the multiplier
+  for (genvar axis = 0; axis < 3; axis++) begin : g_recode
+    logic [14:0] distance_ext;
+    assign distance_ext = {distance[axis][12], distance[axis], 1'b0};
+    for (genvar k = 0; k < 7; k++) begin : g_digit
+      always_ff @(posedge stage_clk[13]) begin
+        t13_digit[axis][k] <= booth_digit(distance_ext[2 * k +: 3]);
+      end
+    end
+  end
+
+  // Saturate the scaled term
+  always_comb begin
+    if ($signed(t13_scaled) > 30'sd8388607) begin
+      scaled = 24'h7FFFFF;
+    end else if ($signed(t13_scaled) < -30'sd8388607) begin
+      scaled = 24'h800001;
+    end else begin
+      scaled = t13_scaled[23:0];
+    end
+  end
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+    tree_t rows;
+    /* verilator lint_off UNUSEDSIGNAL */
+    tree_t sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [35:0] product;
+    logic [23:0] quotient;
+    logic        tie;
+    logic signed [23:0] rounded;
+
+    // Form the force partial products with the rounding constant
+    always_comb begin
+      logic [24:0] magnitude;
+      logic [24:0] partial;
+      rows = '0;
+      for (int k = 0; k < 7; k++) begin
+        magnitude = t13_digit[axis][k][1] ? {scaled[23], scaled}
+                  : t13_digit[axis][k][0] ? {scaled, 1'b0} : '0;
+        partial = magnitude ^ {25{t13_digit[axis][k][2]}};
+        rows[k] = 36'({{11{partial[24]}}, partial} << (2 * k));
+        if (k > 0) begin
+          rows[k][2 * k - 2] = t13_digit[axis][k - 1][2];
+        end
+      end
+      rows[7][12] = t13_digit[axis][6][2];
+      rows[7][11] = 1'b1;
+    end
+
+    assign sum = compress(rows, 8, 2);
+
+    always_ff @(posedge stage_clk[14]) begin
+      t14_rows[axis][0] <= sum[0];
+      t14_rows[axis][1] <= sum[1];
+    end
+
+    // Round half to even and clamp the component
+    assign product = t14_rows[axis][0] + t14_rows[axis][1];
+    assign quotient = product[35:12];
+    assign tie = product[11:0] == '0;
+    assign rounded = {quotient[23:1], quotient[0] & ~tie};
+
+    always_ff @(posedge stage_clk[15]) begin
+      if (rounded > 24'sd2097151) begin
+        t15_force[axis] <= 22'h1FFFFF;
+      end else if (rounded < -24'sd2097151) begin
+        t15_force[axis] <= 22'h200001;
+      end else begin
+        t15_force[axis] <= rounded[21:0];
+      end
+    end
+  end
+
+endmodule
