@@ -1,0 +1,180 @@
+=======================
+Quena-PFE design review
+=======================
+
+The plan of Quena-PFE was reviewed against its requirements before any
+design work, by working concrete cases through it.
+Each finding below came with a case that fails, and the plan was fixed
+before the specification was written.
+Findings O1 to B5 are from the review, and R1 to R5 from a second reading of
+the fixed plan.
+Runs marked *not yet run* are named in the run table when they have been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A bond between two beads of type 5 read the (5, 5) pair entry and used
+       its C12 and C6 as restraint constants.
+     - serious
+     - A restraint carries its class in the type fields with bead i's type at
+       48 or above and is not reordered, so the 12-bit code is a bijection
+       over pair entries and restraint classes.
+     - top bench run restraint
+   * - O2
+     - Tile 0's buffered head waited for bank 3 while the next record, for
+       idle bank 5, arrived. It was buffered, reached bank 5 a cycle late,
+       and the full buffer froze the tile.
+     - serious
+     - An arriving record competes in its arrival cycle whenever every
+       record ahead of it is blocked, and the registered ready follows the
+       occupancy after the choice.
+     - top bench run scatter
+   * - O3
+     - With 35 listed pairs per home bead, a step of 1,024 beads spends about
+       5,100 cycles on pairs and 1,046 on the drain, 5.7 pairs a cycle over
+       the step, which the throughput figure hid.
+     - serious
+     - The sustained rate is defined over the pair phase with flushes and
+       conflicts, and the drain time and the whole-step rate are reported
+       beside it.
+     - top bench run workload, reference model
+   * - O4
+     - A flushed slot added 1 to the owner-bank count for many pairs.
+     - minor
+     - The tile output record carries a contribution count.
+     - top bench run workload, top bench run random
+   * - O5
+     - A record read at edge 24 for the row written at edge 24 got neither the
+       macro's new word nor the add register's, which held another row's sum.
+     - minor
+     - The sum stage forwards from the two older updates in flight, newest
+       first, and a register keeps the written sum one more cycle.
+     - top bench run owner_row
+   * - L1
+     - A core reset in mid-step left partial sums in the owner banks, which
+       the next step exported. Scan shift wrote them at random.
+     - serious
+     - After every core reset the engine zeros every owner-bank row before it
+       returns credits. The coefficient banks are reloaded after scan.
+     - top bench run core_reset
+   * - L2
+     - With six implicit credits, a neighbour-list unit released two cycles
+       before the engine sent a record into a lane still in reset. The record
+       was lost and the lane ran on five credits from then on.
+     - serious
+     - The unit starts with no credits, ``lane_credit`` is low during reset,
+       and each lane gets six pulses after the reset and the clear.
+     - top bench run reset_min, top bench run core_reset
+   * - L3
+     - ``in_ready`` waited for an empty skid queue, so a stop of one cycle
+       cost three input cycles.
+     - serious
+     - ``in_ready`` is the pipeline enable alone, and the skid queue drains
+       ahead of new arrivals.
+     - tile bench run backpressure, top bench run scatter
+   * - L4
+     - With ``SLOTS`` at 8, a record for slot 9 summed into slot 1.
+     - minor
+     - A pair or flush whose slot is not below ``SLOTS`` is dropped and
+       counted with its credit returned, and ``SLOTS`` is readable.
+     - top bench run slots
+   * - L5
+     - Saturating slot and bank sums gave results that depended on the order
+       of the pairs.
+     - minor
+     - Sums wrap modulo 2^32, each pair's components are clamped, and r²
+       saturates before the cutoff compare.
+     - tile bench run extreme, top bench run random
+   * - L6
+     - A box-length or coefficient write could reach pairs in flight or meet
+       a dispatch read.
+     - minor
+     - Such writes are performed only while ``STATUS.idle`` is 1, as fixed
+       by R2.
+     - top bench run load_stopped, top bench run ring
+   * - B1
+     - A west strip of 12 um gave 3,000 um², and the lane queues alone need
+       about 2,240 um² before selects, dispatch and buffers.
+     - serious
+     - The west and east sides are logic regions sized from their cells,
+       25 um on the west, and channels are only the gaps between hard
+       blocks. The top is planned at 30,000 cells.
+     - trial synthesis count, floorplan check (*not yet run*)
+   * - B2
+     - East of tile 3 the north strip had 432 nets for 328 usable tracks,
+       and the band between tiles 0 and 1 stood at 98%.
+     - serious
+     - Records and tile outputs are assigned to the band and the strips from
+       a per-cut track table, may climb over a tile on M7, and no channel
+       exceeds 80% at any cut.
+     - top global route congestion map, floorplan check (*not yet run*)
+   * - B3
+     - At a 50 um bump pitch with one source point per bump, the top's drop
+       read 2.3 to 3.4% against a 2% share.
+     - serious
+     - The drop is shared as 0.5% in the tile and 2.5% at the top, each bump
+       is modelled as source points under its 16 um pad, and the mesh over
+       the owner banks is denser.
+     - sign-off IR drop at both levels (*not yet run*)
+   * - B4
+     - The macro pins lie on a long edge, and the band's upright macros left
+       a gap wider than 12 um between pin edges.
+     - minor
+     - Replaced by the fix of R4.
+     - floorplan check (*not yet run*)
+   * - B5
+     - With ``scan_en`` held at 1 no edge passed the clock gates, so the flow
+       timed no shift path and repaired no shift hold.
+     - minor
+     - The flow leaves ``scan_en`` free with the scan ports in a second SDC,
+       and only the sign-off ``shift`` mode holds it.
+     - sign-off shift-mode timing at the fast corner (*not yet run*)
+   * - R1
+     - After a reset the unit filled every lane queue with its six records
+       while ``run`` was 0. The status bit required empty lane queues, so it
+       never rose and the coefficient load waited forever.
+     - serious
+     - Stopped means that dispatch takes nothing. ``STATUS.idle`` needs
+       everything after dispatch empty, and the lane queues may hold
+       records.
+     - top bench run load_stopped
+   * - R2
+     - A table write sent while running was held by the node. The ring has
+       no back-pressure, so the stop that would have made the engine idle
+       could not pass the held write.
+     - serious
+     - A table or box write is never held. It is refused at once with
+       status 10 unless ``STATUS.idle`` is 1.
+     - top bench run ring, top bench run load_stopped
+   * - R3
+     - An end-of-step record with 15 in its unused slot field failed the slot
+       check and was dropped, so the step never ended and no drain started.
+     - serious
+     - The slot check applies only to pair and flush records, and an end of
+       step is recognised by its op alone.
+     - top bench run slots
+   * - R4
+     - The plan turned the coefficient macros, and a FinFET process allows
+       no turned macros.
+     - serious
+     - Macros are upright or mirrored only. The 16 coefficient macros stand
+       in one row as eight facing pairs with logic columns of at most 12 um
+       between pin edges.
+     - floorplan check (*not yet run*)
+   * - R5
+     - The synchronizer's asynchronously asserted output drove flops that
+       use it as a synchronous reset, so the assertion reached them at an
+       untimed point of the cycle and could reset them in different cycles.
+     - serious
+     - Two plain flops follow each synchronizer, both edges of the
+       distributed reset are timed, and the minimum reset lengths include
+       them.
+     - top bench run reset_min, top bench run core_reset, top bench run
+       ring_reset
