@@ -178,8 +178,8 @@ Six credits per lane cover this round trip with one to spare, so a lane
 sustains one record a cycle.
 The spare credit lets a neighbour-list unit that needs three cycles to react
 still sustain the full rate.
-A seventh credit would buy nothing, because the dispatch takes at most one
-record of a lane per cycle.
+More credits would buy nothing at this reaction time, because dispatch takes
+at most one record of a lane per cycle.
 
 Tile input skid queue
 ---------------------
@@ -500,8 +500,8 @@ The LSB of a basis is ``G_lsb × 2^(a - 17) / C_lsb``, with C_lsb the LSB of
 its coefficient, so that step 10 scales every term to the same LSB.
 The accuracy column was computed by evaluating the generated tables through
 steps 7 to 9 at every 31st value of r² above the given distance.
-Below the saturation distance a basis is held at 2^24 - 1, which is far
-inside any bead's excluded volume.
+Below the saturation distance a basis is held at 2^24 - 1, which lies inside
+the excluded volume of the beads.
 
 Each table has 128 segments over r² in [0, rc²).
 Segment s covers r² from s × 2^17 to (s + 1) × 2^17 u², and ``x = t / 4096``
@@ -523,7 +523,7 @@ of the last end-of-step record, so flushes, conflicts and stalls count against
 it.
 The target is 6 pairs a cycle on the membrane workload (6.4 G pairs/s), with a
 peak of 8.
-The drain follows the pair phase and takes at least 1,024 cycles.
+The drain follows the pair phase.
 The whole-step rate divides the same pairs by the pair phase plus the drain.
 A neighbour list carries a Verlet buffer, so about a third of its pairs lie
 beyond the cutoff and send nothing to the scatter.
@@ -598,10 +598,10 @@ domain.
      - 30,000 (20,000 in the requirements)
      - *trial synthesis*
    * - Top scanned flops
-     - about 14,100 on ``core_clk`` and 350 on ``ring_clk``
+     - about 14,400 on ``core_clk`` and 330 on ``ring_clk``
      - *trial synthesis*
    * - Top scan chains (``TOP_SCAN_CHAINS``)
-     - 24 on ``core_clk`` and 1 on ``ring_clk``
+     - 24 or 25 on ``core_clk`` and 1 on ``ring_clk``
      - *trial synthesis*
 
 The top's flops are counted from its registers.
