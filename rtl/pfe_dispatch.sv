@@ -97,9 +97,13 @@ module pfe_dispatch
     assign type_a = (!restraint && (type_j < type_i)) ? type_j : type_i;
     assign type_b = (!restraint && (type_j < type_i)) ? type_i : type_j;
 
-    // hash the type code into bank and address
+    // Hash the type code into bank and address. The bank folds in the CRC-4
+    // (x^4 + x + 1) of the address, so a[5:2] can still be recovered.
     assign lane_address[k] = {type_a[1:0], type_b};
-    assign lane_bank[k] = type_a[5:2] ^ type_b[3:0] ^ {type_b[5:4], type_a[1:0]};
+    assign lane_bank[k][0] = type_a[2] ^ type_b[0] ^ type_b[3] ^ type_b[4] ^ type_a[0];
+    assign lane_bank[k][1] = type_a[3] ^ type_b[0] ^ type_b[1] ^ type_b[3] ^ type_b[5] ^ type_a[0] ^ type_a[1];
+    assign lane_bank[k][2] = type_a[4] ^ type_b[1] ^ type_b[2] ^ type_b[4] ^ type_a[0] ^ type_a[1];
+    assign lane_bank[k][3] = type_a[5] ^ type_b[2] ^ type_b[3] ^ type_b[5] ^ type_a[1];
   end
 
   // arbitrate each bank and share the winner's entry
