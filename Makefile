@@ -1,0 +1,82 @@
+# Quena-PFE build
+
+PROJECT_DIR := $(CURDIR)
+BUILD := $(PROJECT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list goes on make's command line.
+# DFFHQx4 has no scan twin, and without it Yosys maps every flop to DFFHQN, which SDFH replaces.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	PROJECT_DIR=$(PROJECT_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+.PHONY: all tile-synth tile-floorplan tile-gpl tile-place tile-abstract \
+	top-synth top-floorplan top-gpl top-place clean clean-tile clean-top
+
+all: tile-place top-place
+
+# Flow constraints: the mode's SDC, then the scan ports
+$(BUILD)/%/flow.sdc: constraints/%.sdc constraints/%_scan.sdc
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+# Force tile
+tile-synth: $(BUILD)/pfe_tile/flow.sdc
+	$(call orfs,pfe_tile) synth
+
+tile-floorplan: tile-synth
+	$(call orfs,pfe_tile) floorplan
+
+# CI runs this target: it stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply.
+tile-gpl: tile-floorplan
+	$(call orfs,pfe_tile) $(call results,pfe_tile)/3_3_place_gp.odb
+	$(call orfs,pfe_tile) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/check_flow.tcl \
+		RUN_LOG_NAME_STEM=check_gpl CHECK_STAGE=3_3_place_gp
+
+tile-place: tile-gpl
+	$(call orfs,pfe_tile) place
+	$(call orfs,pfe_tile) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/check_flow.tcl \
+		RUN_LOG_NAME_STEM=check_place CHECK_STAGE=3_place
+	$(PYTHON) scripts/check_floorplan.py pfe_tile
+
+# Write the abstract one corner a session, since a session with both gives the fast view the slow clock-to-output.
+tile-abstract: tile-place
+	for corner in slow fast; do \
+		$(call orfs,pfe_tile) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_VIEW=1 || exit 1; \
+	done
+
+# Top level, with the tile as a black box in synthesis and as its abstract from the floorplan on
+top-synth: $(BUILD)/quena_pfe/flow.sdc
+	$(call orfs,quena_pfe) $(call results,quena_pfe)/1_2_yosys.v
+
+top-floorplan: top-synth tile-abstract
+	$(call orfs,quena_pfe) floorplan
+
+top-gpl: top-floorplan
+	$(call orfs,quena_pfe) $(call results,quena_pfe)/3_3_place_gp.odb
+	$(call orfs,quena_pfe) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/check_flow.tcl \
+		RUN_LOG_NAME_STEM=check_gpl CHECK_STAGE=3_3_place_gp
+
+top-place: top-gpl
+	$(call orfs,quena_pfe) place
+	$(call orfs,quena_pfe) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/check_flow.tcl \
+		RUN_LOG_NAME_STEM=check_place CHECK_STAGE=3_place
+	$(PYTHON) scripts/check_floorplan.py quena_pfe
+
+clean: clean-tile clean-top
+
+clean-tile:
+	rm -rf $(BUILD)/pfe_tile
+
+clean-top:
+	rm -rf $(BUILD)/quena_pfe

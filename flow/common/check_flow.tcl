@@ -1,0 +1,126 @@
+# Flow stage checks
+
+# Hold a stage's database to the constraints as committed, to its macros and
+# to its supplies. Any failure stops make: an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set stage $::env(CHECK_STAGE)
+set design $::env(DESIGN_NAME)
+set failures {}
+
+proc fail { message } {
+  global failures
+  lappend failures $message
+  puts "CHECK FAIL: $message"
+}
+
+# Load the stage
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+puts "Checking $design at $stage"
+
+# Read the committed constraints and count every object that matches nothing
+set unmatched {}
+rename ::sta::sta_warn ::sta::sta_warn_unchecked
+proc ::sta::sta_warn { id message } {
+  global unmatched
+  if { [string match "*not found*" $message] } {
+    lappend unmatched "STA-$id $message"
+  }
+  ::sta::sta_warn_unchecked $id $message
+}
+foreach sdc [list $::env(PROJECT_DIR)/constraints/$design.sdc $::env(PROJECT_DIR)/constraints/${design}_scan.sdc] {
+  puts "Reading $sdc"
+  read_sdc $sdc
+}
+rename ::sta::sta_warn {}
+rename ::sta::sta_warn_unchecked ::sta::sta_warn
+foreach message $unmatched {
+  fail "constraint matches nothing: $message"
+}
+
+# Check the timing setup
+puts "check_setup:"
+if { ![check_setup -verbose] } {
+  fail "check_setup reports unconstrained or unclocked logic"
+}
+
+# Check the macros
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set grid [[ord::get_db] getTech]
+set manufacturing [expr { [$grid hasManufacturingGrid] ? [$grid getManufacturingGrid] : 1 }]
+set macros {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  lappend macros $inst
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    fail "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  if { [$inst getOrient] ni {R0 MX MY R180} } {
+    fail "macro $name is turned ([$inst getOrient])"
+  }
+  lassign [$inst getOrigin] x y
+  if { $x % $manufacturing || $y % $manufacturing } {
+    fail "macro $name is off the manufacturing grid"
+  }
+  if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {
+    fail "macro $name lies outside the die"
+  }
+}
+for { set i 0 } { $i < [llength $macros] } { incr i } {
+  set a [[lindex $macros $i] getBBox]
+  for { set j [expr { $i + 1 }] } { $j < [llength $macros] } { incr j } {
+    set b [[lindex $macros $j] getBBox]
+    if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
+      fail "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+    }
+  }
+}
+puts "Macros checked: [llength $macros]"
+
+# Check the supplies
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      incr unconnected
+      if { $unconnected <= 10 } {
+        puts "  unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if { $unconnected } {
+  fail "$unconnected supply pins are on no net"
+}
+foreach net {VDD VSS} {
+  if { [$block findNet $net] == "NULL" } {
+    fail "supply net $net is missing"
+    continue
+  }
+  if { [catch { check_power_grid -net $net -error_file $::env(REPORTS_DIR)/${stage}_$net.rpt } result] || $result == 0 } {
+    fail "supply net $net is not connected through the grid: $result"
+  }
+}
+
+# Check legality once the cells are legalized
+if { $stage != "3_3_place_gp" } {
+  if { [catch { check_placement -verbose } result] } {
+    fail "check_placement: $result"
+  }
+}
+
+if { [llength $failures] } {
+  puts "FLOW CHECK FAIL: [llength $failures] problems at $stage"
+  exit 1
+}
+puts "FLOW CHECK PASS: $stage"

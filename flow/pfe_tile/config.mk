@@ -1,0 +1,51 @@
+# Force tile flow settings
+
+export DESIGN_NAME = pfe_tile
+export PLATFORM = asap7
+
+# Sources and constraints
+export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/flow/common/sources.py pfe_tile)
+$(if $(VERILOG_FILES),,$(error no sources for pfe_tile))
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 937.5
+
+# Synthesis
+# Map at the slow corner with LVT flops and clock buffers, RVT and SLVT for the logic, and no adder cells:
+# the stock full-adder map and RVT first left 8x8 multipliers short of a shorter period than this one.
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/common/synth_canonicalize.tcl
+# The basis-function table is a 128x213 ROM, which maps to logic and has no stored bits.
+export SYNTH_MEMORY_MAX_BITS = 32768
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+# The outline holds the scan netlist at 58% and is fixed, because the top places the tile by it.
+export DIE_AREA = 0 0 102.924 102.87
+export CORE_AREA = 1.08 1.08 101.844 101.79
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pfe_tile/floorplan.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pfe_tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_insert.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:0-11
+export SCAN_MAX_FLOPS = 600
+
+# Placement
+# Cells that placement and repair add get their supplies at once, so each stage's database is complete.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export PLACE_DENSITY = 0.68
+export TNS_END_PERCENT = 100

@@ -1,0 +1,59 @@
+# Quena-PFE top flow settings
+
+export DESIGN_NAME = quena_pfe
+export PLATFORM = asap7
+
+# Sources and constraints
+export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/flow/common/sources.py quena_pfe)
+$(if $(VERILOG_FILES),,$(error no sources for quena_pfe))
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 937.5
+
+# Macros and the hardened tile
+# The tile is a black box in synthesis, and its Liberty stays out of LIB_FILES, so a new abstract does not redo synthesis.
+TILE_RESULTS = $(PROJECT_DIR)/build/pfe_tile/results/asap7/pfe_tile/base
+export SYNTH_BLACKBOXES = pfe_tile
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(TILE_RESULTS)/pfe_tile.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Synthesis
+# Map at the slow corner with LVT flops and clock buffers, RVT and SLVT for the logic, and no adder cells.
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/common/synth_canonicalize.tcl
+
+# Timing corners, with the macros' typical views and the tile's own view at each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/pfe_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/pfe_tile_fast.lib
+
+# Floorplan
+export DIE_AREA = 0 0 470 250
+export CORE_AREA = 1.08 1.08 468.92 248.92
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/quena_pfe/floorplan.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/quena_pfe/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+# The reset synchronizers' four stages and the crossing synchronizers stay plain flops.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_insert.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_EXCLUDE = u_core_reset/* u_ring_reset/* */u_request_sync/* */u_acknowledge_sync/* */u_core_ready_sync/*
+export SCAN_CHAINS = core_clk:0-22 ring_clk:23-23
+export SCAN_MAX_FLOPS = 600
+
+# Placement
+# Cells that placement and repair add get their supplies at once, so each stage's database is complete.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export PLACE_DENSITY = 0.65
+export TNS_END_PERCENT = 100

@@ -1,0 +1,434 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check."""
+
+# Run as: python3 scripts/check_floorplan.py LEVEL [--odb FILE]
+# It starts OpenROAD's Python on itself to read the placed database, and
+# fails when a target is missed or when any input cannot be read.
+
+import fnmatch
+import json
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Floorplan targets of each level
+TARGETS = {
+    "pfe_tile": {
+        "utilization": (0.54, 0.64),
+        "pin_sides": {"*": "south"},
+        "cuts": False,
+    },
+    "quena_pfe": {
+        "utilization": (0.30, 0.75),
+        "pin_sides": {"lane_*": "west", "export_*": "east", "ring_*": "north"},
+        "orientations": {"pfe_tile": {"north": ["R0"], "south": ["MX"]}, "fakeram7_256x34": {"*": ["R0", "MY"]}},
+        "cuts": True,
+    },
+}
+CHANNEL_LIMIT_UM = 12.0
+CUT_LIMIT = 0.80
+CUT_LAYERS = ["M2", "M4", "M6"]
+KEEP_OUT_UM = 1.0
+LEGAL_ORIENTATIONS = ["R0", "MX", "MY", "R180"]
+
+
+def read_settings(level):
+    """Variables of the level's flow configuration and locked limits."""
+    settings = {}
+    with open(os.path.join(ROOT, "flow", level, "config.mk")) as handle:
+        for line in handle:
+            match = re.match(r"^export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    import tomllib
+    with open(os.path.join(ROOT, "signoff", level + ".limits.toml"), "rb") as handle:
+        settings["limits"] = tomllib.load(handle)
+    return settings
+
+
+def outer():
+    if len(sys.argv) < 2 or sys.argv[1] not in TARGETS:
+        sys.exit("usage: check_floorplan.py %s [--odb FILE]" % "|".join(TARGETS))
+    level = sys.argv[1]
+    odb_path = os.path.join(ROOT, "build", level, "results", "asap7", level, "base", "3_place.odb")
+    if "--odb" in sys.argv:
+        odb_path = os.path.abspath(sys.argv[sys.argv.index("--odb") + 1])
+    print("check_floorplan: %s from %s" % (level, odb_path), flush=True)
+    if not os.path.exists(odb_path):
+        print("FLOORPLAN CHECK FAIL: cannot read %s" % odb_path)
+        sys.exit(1)
+    settings = read_settings(level)
+    environment = dict(os.environ, CHECK_LEVEL=level, CHECK_ODB=odb_path, CHECK_SETTINGS=json.dumps(settings))
+    command = ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__)]
+    result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0 or "FLOORPLAN CHECK PASS" not in result.stdout:
+        print("FLOORPLAN CHECK FAIL: the check did not finish (exit %d)" % result.returncode)
+        sys.exit(1)
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def expect(self, condition, message):
+        if not condition:
+            self.failures += 1
+            print("  FAIL " + message)
+        return condition
+
+
+def inner():
+    import odb
+
+    level = os.environ["CHECK_LEVEL"]
+    settings = json.loads(os.environ["CHECK_SETTINGS"])
+    targets = TARGETS[level]
+    check = Check()
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, os.environ["CHECK_ODB"])
+    block = database.getChip().getBlock()
+    unit = float(block.getDbUnitsPerMicron())
+    die = block.getDieArea()
+    core = block.getCoreArea()
+
+    def um(value):
+        return value / unit
+
+    instances = list(block.getInsts())
+    macros = [inst for inst in instances if inst.getMaster().isBlock()]
+
+    # Utilization: cells, taps and macros over the core
+    print("Utilization", flush=True)
+    core_area = um(core.dx()) * um(core.dy())
+    used = 0.0
+    for inst in instances:
+        master = inst.getMaster()
+        if master.isFiller():
+            continue
+        used += um(master.getWidth()) * um(master.getHeight())
+    utilization = used / core_area
+    low, high = targets["utilization"]
+    print("  %.1f%% of %.0f um2 (target %.0f%% to %.0f%%)" % (100 * utilization, core_area, 100 * low, 100 * high))
+    check.expect(low <= utilization <= high, "utilization %.1f%% is outside the target" % (100 * utilization))
+
+    # Routing layers
+    print("Routing layers", flush=True)
+    top_layer = settings["limits"]["routing"]["top_layer"]
+    supply_layer = settings["limits"]["routing"]["top_supply_layer"]
+    print("  flow M%s to %s, limit %s, supply %s" % (settings.get("MIN_ROUTING_LAYER", "?")[1:], settings.get("MAX_ROUTING_LAYER"), top_layer, supply_layer))
+    check.expect(settings.get("MAX_ROUTING_LAYER") == top_layer, "MAX_ROUTING_LAYER is not %s" % top_layer)
+    check.expect(settings.get("MIN_ROUTING_LAYER") == "M2", "MIN_ROUTING_LAYER is not M2")
+    top_level = database.getTech().findLayer(top_layer).getRoutingLevel()
+    supply_level = database.getTech().findLayer(supply_layer).getRoutingLevel()
+
+    # Pins: side and layer
+    print("Pins", flush=True)
+    sides_seen = {}
+    for port in block.getBTerms():
+        name = port.getName()
+        supply = port.getSigType() in ("POWER", "GROUND")
+        pins = list(port.getBPins())
+        if not check.expect(pins, "pin %s is not placed" % name):
+            continue
+        for pin in pins:
+            for shape in pin.getBoxes():
+                layer = shape.getTechLayer()
+                limit = supply_level if supply else top_level
+                check.expect(layer.getRoutingLevel() <= limit, "pin %s is on %s, above the limit" % (name, layer.getName()))
+        if supply:
+            continue
+        box = pins[0].getBBox()
+        side = None
+        if box.yMin() <= die.yMin():
+            side = "south"
+        elif box.yMax() >= die.yMax():
+            side = "north"
+        elif box.xMin() <= die.xMin():
+            side = "west"
+        elif box.xMax() >= die.xMax():
+            side = "east"
+        check.expect(side is not None, "pin %s is not on the die edge" % name)
+        for pattern, wanted in targets["pin_sides"].items():
+            if fnmatch.fnmatchcase(name, pattern):
+                check.expect(side == wanted, "pin %s is on the %s side, not %s" % (name, side, wanted))
+                sides_seen.setdefault(pattern, set()).add(side)
+                break
+    for pattern, wanted in targets["pin_sides"].items():
+        print("  %-10s %s" % (pattern, ", ".join(sorted(sides_seen.get(pattern, {"none"})))))
+        check.expect(pattern in sides_seen, "no pin matches %s" % pattern)
+
+    # Macros: orientation, fixed, and keep-outs free of cells
+    print("Macros", flush=True)
+    rows_y = (um(die.yMin()) + um(die.yMax())) / 2
+    for inst in macros:
+        orient = inst.getOrient()
+        master = inst.getMaster().getName()
+        check.expect(orient in LEGAL_ORIENTATIONS, "macro %s is turned (%s)" % (inst.getName(), orient))
+        check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), "macro %s is not fixed" % inst.getName())
+        wanted = targets.get("orientations", {}).get(master)
+        if wanted:
+            box = inst.getBBox()
+            row = "north" if um(box.yMin() + box.yMax()) / 2 > rows_y else "south"
+            allowed = wanted.get(row, wanted.get("*"))
+            check.expect(orient in allowed, "macro %s (%s row) is %s, not %s" % (inst.getName(), row, orient, "/".join(allowed)))
+    keep_out = int(KEEP_OUT_UM * unit)
+    blocked = 0
+    for inst in macros:
+        box = inst.getBBox()
+        x0, y0, x1, y1 = box.xMin() - keep_out, box.yMin() - keep_out, box.xMax() + keep_out, box.yMax() + keep_out
+        for other in instances:
+            if other.getMaster().isBlock() or not other.isPlaced():
+                continue
+            cell = other.getBBox()
+            if cell.xMin() < x1 and x0 < cell.xMax() and cell.yMin() < y1 and y0 < cell.yMax():
+                blocked += 1
+                if blocked <= 5:
+                    print("  cell %s is inside the keep-out of %s" % (other.getName(), inst.getName()))
+    print("  %d macros, %d cells inside a %.1f um keep-out" % (len(macros), blocked, KEEP_OUT_UM))
+    check.expect(blocked == 0, "%d cells lie in macro keep-outs" % blocked)
+
+    # Scan chains: trace each from scan_in to scan_out
+    print("Scan chains", flush=True)
+    chain_limit = int(settings.get("SCAN_MAX_FLOPS", "600"))
+    excluded = settings.get("SCAN_EXCLUDE", "").split()
+
+    def is_scan(inst):
+        return inst.getMaster().getName().startswith("SDFH")
+
+    def passes(inst):
+        name = inst.getMaster().getName()
+        return name.startswith(("BUF", "HB", "INV", "CKINV"))
+
+    def clock_source(inst):
+        net = inst.findITerm("CLK").getNet()
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = list(net.getBTerms())
+            if ports:
+                return ports[0].getName()
+            driver = None
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    driver = iterm.getInst()
+            if driver is None:
+                return None
+            source = driver.findITerm("CLK") or driver.findITerm("A")
+            net = source.getNet() if source else None
+        return None
+
+    def successors(net):
+        """Scan inputs and scan ports reached from a net through buffers and inverters."""
+        found = []
+        seen = set()
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            if current is None or current.getId() in seen:
+                continue
+            seen.add(current.getId())
+            for port in current.getBTerms():
+                if port.getIoType() == "OUTPUT":
+                    found.append(("port", port.getName()))
+            for iterm in current.getITerms():
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                if is_scan(inst) and pin == "SI":
+                    found.append(("flop", inst))
+                elif passes(inst) and iterm.isInputSignal():
+                    for output in inst.getITerms():
+                        if output.isOutputSignal():
+                            queue.append(output.getNet())
+        return found
+
+    scan_flops = [inst for inst in instances if is_scan(inst)]
+    chained = set()
+    index = 0
+    while True:
+        port = block.findBTerm("scan_in[%d]" % index)
+        if port is None:
+            break
+        net = port.getNet()
+        flops = []
+        domains = set()
+        end = None
+        for _ in range(len(scan_flops) + 1):
+            reached = successors(net)
+            steps = [item for item in reached if item[0] == "flop"]
+            ends = [item for item in reached if item[0] == "port" and item[1].startswith("scan_out")]
+            if ends:
+                end = ends[0][1]
+            if not steps:
+                break
+            if not check.expect(len(steps) == 1, "chain %d forks after %d flops" % (index, len(flops))):
+                break
+            flop = steps[0][1]
+            if flop.getId() in chained:
+                check.expect(False, "chain %d loops back at %s" % (index, flop.getName()))
+                break
+            chained.add(flop.getId())
+            flops.append(flop)
+            domains.add(clock_source(flop))
+            net = flop.findITerm("QN").getNet()
+        print("  chain %2d: %4d flops, clock %s, ends at %s" % (index, len(flops), "/".join(sorted(str(d) for d in domains)), end))
+        check.expect(flops, "chain %d is empty" % index)
+        check.expect(len(flops) <= chain_limit, "chain %d has %d flops, over %d" % (index, len(flops), chain_limit))
+        check.expect(len(domains) == 1 and None not in domains, "chain %d mixes or loses clocks: %s" % (index, domains))
+        check.expect(end == "scan_out[%d]" % index, "chain %d ends at %s" % (index, end))
+        for flop in flops:
+            for pattern in excluded:
+                check.expect(not fnmatch.fnmatchcase(flop.getName(), pattern), "synchronizer flop %s is on chain %d" % (flop.getName(), index))
+        index += 1
+    print("  %d chains hold %d of %d scan flops" % (index, len(chained), len(scan_flops)))
+    check.expect(index > 0, "no scan_in port")
+    check.expect(len(chained) == len(scan_flops), "%d scan flops are on no chain" % (len(scan_flops) - len(chained)))
+
+    if targets["cuts"]:
+        check_channels(block, macros, um, check)
+        check_cuts(database, block, macros, um, check)
+
+    if check.failures:
+        print("FLOORPLAN CHECK FAIL: %d problems in %s" % (check.failures, level))
+        sys.exit(1)
+    print("FLOORPLAN CHECK PASS: %s" % level)
+
+
+def check_channels(block, macros, um, check):
+    """Gaps between facing hard-block edges, and between tile rows and the core's north and south edges."""
+    print("Channels", flush=True)
+    core = block.getCoreArea()
+    tiles = [inst for inst in macros if inst.getMaster().getName() == "pfe_tile"]
+    if not check.expect(tiles, "no tile is placed"):
+        return
+    array_x0 = min(t.getBBox().xMin() for t in tiles)
+    array_x1 = max(t.getBBox().xMax() for t in tiles)
+    widths = []
+
+    # Blocks inside the tile array's span, and the owner-bank block east of it, form channels among themselves
+    def group(inst):
+        box = inst.getBBox()
+        return "array" if box.xMax() <= array_x1 and box.xMin() >= array_x0 else "east"
+
+    boxes = [(inst.getName(), inst.getBBox(), group(inst)) for inst in macros]
+    for name_a, a, group_a in boxes:
+        for name_b, b, group_b in boxes:
+            if group_a != group_b:
+                continue
+            # Facing in x: b east of a, overlapping in y, nothing between
+            if b.xMin() >= a.xMax() and min(a.yMax(), b.yMax()) > max(a.yMin(), b.yMin()):
+                y0, y1 = max(a.yMin(), b.yMin()), min(a.yMax(), b.yMax())
+                between = [c for _, c, _ in boxes if c.xMin() >= a.xMax() and c.xMax() <= b.xMin() and c.yMin() < y1 and y0 < c.yMax()]
+                if not between:
+                    widths.append((um(b.xMin() - a.xMax()), name_a, name_b))
+            # Facing in y: b north of a, overlapping in x, nothing between
+            if b.yMin() >= a.yMax() and min(a.xMax(), b.xMax()) > max(a.xMin(), b.xMin()):
+                x0, x1 = max(a.xMin(), b.xMin()), min(a.xMax(), b.xMax())
+                between = [c for _, c, _ in boxes if c.yMin() >= a.yMax() and c.yMax() <= b.yMin() and c.xMin() < x1 and x0 < c.xMax()]
+                if not between:
+                    widths.append((um(b.yMin() - a.yMax()), name_a, name_b))
+    for tile in tiles:
+        box = tile.getBBox()
+        above = [c for _, c, _ in boxes if c.yMin() >= box.yMax() and c.xMin() < box.xMax() and box.xMin() < c.xMax()]
+        below = [c for _, c, _ in boxes if c.yMax() <= box.yMin() and c.xMin() < box.xMax() and box.xMin() < c.xMax()]
+        if not above:
+            widths.append((um(core.yMax() - box.yMax()), tile.getName(), "north core edge"))
+        if not below:
+            widths.append((um(box.yMin() - core.yMin()), tile.getName(), "south core edge"))
+    widest = max(widths) if widths else (0.0, "-", "-")
+    print("  %d channels, widest %.2f um (%s to %s)" % (len(widths), widest[0], widest[1], widest[2]))
+    for width, name_a, name_b in widths:
+        check.expect(width <= CHANNEL_LIMIT_UM, "channel %s to %s is %.2f um wide" % (name_a, name_b, width))
+
+
+def check_cuts(database, block, macros, um, check):
+    """Nets across each vertical cut of the tile array against free horizontal tracks."""
+    print("Vertical cuts (nets against free tracks on %s)" % "/".join(CUT_LAYERS), flush=True)
+    tiles = sorted((inst for inst in macros if inst.getMaster().getName() == "pfe_tile"), key=lambda t: t.getBBox().xMin())
+    columns = sorted({t.getBBox().xMin() for t in tiles})
+    edges = sorted({t.getBBox().xMax() for t in tiles})
+    cuts = [columns[0]] + [(e + c) // 2 for e, c in zip(edges[:-1], columns[1:])] + [edges[-1]]
+
+    # Layers each block obstructs, from its LEF
+    obstructed = {}
+    for inst in macros:
+        master = inst.getMaster()
+        if master.getName() not in obstructed:
+            layers = {box.getTechLayer().getName() for box in master.getObstructions() if box.getTechLayer()}
+            obstructed[master.getName()] = layers
+
+    # Terminal spans of the signal nets
+    spans = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        xs = []
+        for iterm in net.getITerms():
+            found, x, _ = iterm.getAvgXY()
+            if found:
+                xs.append(x)
+            else:
+                box = iterm.getInst().getBBox()
+                xs.append((box.xMin() + box.xMax()) // 2)
+        for port in net.getBTerms():
+            for pin in port.getBPins():
+                box = pin.getBBox()
+                xs.append((box.xMin() + box.xMax()) // 2)
+        if len(xs) > 1:
+            spans.append((min(xs), max(xs)))
+
+    # Supply wires on the cut layers
+    straps = []
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                layer = wire.getTechLayer()
+                if layer is not None and layer.getName() in CUT_LAYERS and not wire.isVia():
+                    straps.append((layer.getName(), wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax()))
+
+    tracks = {}
+    for grid in block.getTrackGrids():
+        name = grid.getTechLayer().getName()
+        if name in CUT_LAYERS:
+            ys = []
+            for pattern in range(grid.getNumGridPatternsY()):
+                origin, count, step = grid.getGridPatternY(pattern)
+                ys.extend(origin + k * step for k in range(count))
+            tracks[name] = sorted(ys)
+
+    print("  %-10s %6s %6s %6s %6s %6s %6s" % ("cut x um", "nets", "M2", "M4", "M6", "free", "use"))
+    for cut in cuts:
+        crossing = sum(1 for x0, x1 in spans if x0 < cut < x1)
+        blocks_here = [(inst.getBBox(), obstructed[inst.getMaster().getName()]) for inst in macros if inst.getBBox().xMin() <= cut <= inst.getBBox().xMax()]
+        straps_here = [s for s in straps if s[1] <= cut <= s[3]]
+        free = {}
+        for layer in CUT_LAYERS:
+            count = 0
+            for y in tracks.get(layer, []):
+                if any(box.yMin() <= y <= box.yMax() and layer in layers for box, layers in blocks_here):
+                    continue
+                if any(s[0] == layer and s[2] <= y <= s[4] for s in straps_here):
+                    continue
+                count += 1
+            free[layer] = count
+        total = sum(free.values())
+        use = crossing / total if total else float("inf")
+        print("  %-10.1f %6d %6d %6d %6d %6d %5.0f%%" % (um(cut), crossing, free["M2"], free["M4"], free["M6"], total, 100 * use))
+        check.expect(use <= CUT_LIMIT, "cut at %.1f um is %.0f%% full" % (um(cut), 100 * use))
+
+
+if __name__ == "__main__":
+    if "CHECK_LEVEL" in os.environ:
+        try:
+            inner()
+        except Exception as error:
+            print("FLOORPLAN CHECK FAIL: %s: %s" % (type(error).__name__, error))
+            sys.exit(1)
+    else:
+        outer()
