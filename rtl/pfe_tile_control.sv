@@ -42,13 +42,24 @@ module pfe_tile_control
   logic [RECORD_BITS_OUT-1:0] out_record;
 
   // Load one enable register per stage group from the output ready
+  // Keep the copies apart, so that none drives more than its stage group.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
-      stage_enable <= '0;
     end else begin
       in_ready <= out_ready;
-      stage_enable <= {STAGES{out_ready}};
+    end
+  end
+
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_enable
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        stage_enable[stage] <= 1'b0;
+      end else begin
+        stage_enable[stage] <= out_ready;
+      end
     end
   end
 

@@ -17,7 +17,7 @@ module pfe_tile_scale
 
   localparam int TREE_ROWS = 20;
   localparam int TREE_WIDTH = 47;
-  localparam int STORED_ROWS = 3;
+  localparam int STORED_ROWS = 4;
 
   typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
 
