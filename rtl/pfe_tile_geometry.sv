@@ -56,13 +56,15 @@ module pfe_tile_geometry
   // Lay out a folded square of root plus the correction for a negated root
   function automatic logic [7:0][25:0] square_rows(input logic [11:0] root, input logic negated);
     logic [11:0][25:0] single;
+    logic [25:0]       row;
     logic [25:0]       correction;
     for (int i = 0; i < 12; i++) begin
-      single[i] = '0;
-      single[i][2 * i] = root[i];
+      row = '0;
+      row[2 * i] = root[i];
       for (int j = i + 1; j < 12; j++) begin
-        single[i][i + j + 1] = root[i] & root[j];
+        row[i + j + 1] = root[i] & root[j];
       end
+      single[i] = row;
     end
     correction = negated ? 26'({root, 1'b1}) : '0;
     square_rows[0] = single[0] | single[11];
@@ -93,7 +95,7 @@ module pfe_tile_geometry
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
     logic [15:0] difference;
     logic [16:0] difference_ext;
-    logic [7:0][2:0] digit;
+    logic [7:0][2:0] difference_digit;
     tree_t       box_rows;
     /* verilator lint_off UNUSEDSIGNAL */
     tree_t       box_sum;
@@ -110,29 +112,39 @@ module pfe_tile_geometry
     assign difference_ext = {difference, 1'b0};
 
     for (genvar k = 0; k < 8; k++) begin : g_digit
-      assign digit[k] = booth_digit(difference_ext[2 * k +: 3]);
+      assign difference_digit[k] = booth_digit(difference_ext[2 * k +: 3]);
     end
 
     always_ff @(posedge stage_clk[2]) begin
-      t2_digit[axis] <= digit;
+      t2_digit[axis] <= difference_digit;
     end
 
     // Form the box-scaled partial products with the rounding constant
     always_comb begin
-      logic [21:0] magnitude;
-      logic [21:0] partial;
+      logic [7:0][2:0] digits;
+      logic [2:0]      digit;
+      logic [21:0]     magnitude;
+      logic [21:0]     partial;
+      logic [35:0]     row;
+      logic            negate_below;
+      digits = t2_digit[axis];
       box_rows = '0;
+      negate_below = 1'b0;
       for (int k = 0; k < 8; k++) begin
-        magnitude = t2_digit[axis][k][1] ? {2'b00, box[axis]}
-                  : t2_digit[axis][k][0] ? {1'b0, box[axis], 1'b0} : '0;
-        partial = magnitude ^ {22{t2_digit[axis][k][2]}};
-        box_rows[k] = 36'({{14{partial[21]}}, partial} << (2 * k));
+        digit = digits[k];
+        magnitude = digit[1] ? {2'b00, box[axis]} : digit[0] ? {1'b0, box[axis], 1'b0} : '0;
+        partial = magnitude ^ {22{digit[2]}};
+        row = 36'({{14{partial[21]}}, partial} << (2 * k));
         if (k > 0) begin
-          box_rows[k][2 * k - 2] = t2_digit[axis][k - 1][2];
+          row[2 * k - 2] = negate_below;
         end
+        box_rows[k] = row;
+        negate_below = digit[2];
       end
-      box_rows[8][14] = t2_digit[axis][7][2];
-      box_rows[8][15] = 1'b1;
+      row = '0;
+      row[14] = negate_below;
+      row[15] = 1'b1;
+      box_rows[8] = row;
     end
 
     assign box_sum = compress(box_rows, 9, 2);
@@ -176,19 +188,22 @@ module pfe_tile_geometry
     tree_t rows;
     /* verilator lint_off UNUSEDSIGNAL */
     tree_t sum;
+    logic [TREE_WIDTH-1:0] sum_row;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0][25:0] square;
+    logic [12:0] distance;
     rows = '0;
     for (int axis = 0; axis < 3; axis++) begin
-      square = square_rows(t4_distance[axis][12] ? ~t4_distance[axis][11:0] : t4_distance[axis][11:0],
-                           t4_distance[axis][12]);
+      distance = t4_distance[axis];
+      square = square_rows(distance[12] ? ~distance[11:0] : distance[11:0], distance[12]);
       for (int row = 0; row < 8; row++) begin
         rows[8 * axis + row] = 36'(square[row]);
       end
     end
     sum = compress(rows, 24, 4);
     for (int row = 0; row < 4; row++) begin
-      t5_rows_next[row] = sum[row][25:0];
+      sum_row = sum[row];
+      t5_rows_next[row] = sum_row[25:0];
     end
   end
 

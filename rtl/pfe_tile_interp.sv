@@ -68,38 +68,54 @@ module pfe_tile_interp
 
     // Form c1 times the fraction with the rounding constant
     always_comb begin
+      logic [2:0]  digit;
       logic [25:0] magnitude;
       logic [25:0] partial;
+      logic [36:0] row;
+      logic        negate_below;
       linear_rows = '0;
+      negate_below = 1'b0;
       for (int k = 0; k < 7; k++) begin
-        magnitude = t8_fraction_digit[k][1] ? {t8_c1[basis][24], t8_c1[basis]}
-                  : t8_fraction_digit[k][0] ? {t8_c1[basis], 1'b0} : '0;
-        partial = magnitude ^ {26{t8_fraction_digit[k][2]}};
-        linear_rows[k] = 37'({{11{partial[25]}}, partial} << (2 * k));
+        digit = t8_fraction_digit[k];
+        magnitude = digit[1] ? {t8_c1[basis][24], t8_c1[basis]} : digit[0] ? {t8_c1[basis], 1'b0} : '0;
+        partial = magnitude ^ {26{digit[2]}};
+        row = 37'({{11{partial[25]}}, partial} << (2 * k));
         if (k > 0) begin
-          linear_rows[k][2 * k - 2] = t8_fraction_digit[k - 1][2];
+          row[2 * k - 2] = negate_below;
         end
+        linear_rows[k] = row;
+        negate_below = digit[2];
       end
-      linear_rows[7][12] = t8_fraction_digit[6][2];
-      linear_rows[7][11] = 1'b1;
+      row = '0;
+      row[12] = negate_below;
+      row[11] = 1'b1;
+      linear_rows[7] = row;
     end
 
     // Form c2 times the fraction squared with the rounding constant
     always_comb begin
+      logic [2:0]  digit;
       logic [22:0] magnitude;
       logic [22:0] partial;
+      logic [36:0] row;
+      logic        negate_below;
       square_rows = '0;
+      negate_below = 1'b0;
       for (int k = 0; k < 7; k++) begin
-        magnitude = t8_square_digit[k][1] ? {t8_c2[basis][21], t8_c2[basis]}
-                  : t8_square_digit[k][0] ? {t8_c2[basis], 1'b0} : '0;
-        partial = magnitude ^ {23{t8_square_digit[k][2]}};
-        square_rows[k] = 37'({{14{partial[22]}}, partial} << (2 * k));
+        digit = t8_square_digit[k];
+        magnitude = digit[1] ? {t8_c2[basis][21], t8_c2[basis]} : digit[0] ? {t8_c2[basis], 1'b0} : '0;
+        partial = magnitude ^ {23{digit[2]}};
+        row = 37'({{14{partial[22]}}, partial} << (2 * k));
         if (k > 0) begin
-          square_rows[k][2 * k - 2] = t8_square_digit[k - 1][2];
+          row[2 * k - 2] = negate_below;
         end
+        square_rows[k] = row;
+        negate_below = digit[2];
       end
-      square_rows[7][12] = t8_square_digit[6][2];
-      square_rows[7][11] = 1'b1;
+      row = '0;
+      row[12] = negate_below;
+      row[11] = 1'b1;
+      square_rows[7] = row;
     end
 
     assign linear_sum = compress(linear_rows, 8, 2);

@@ -160,44 +160,65 @@ module pfe_tile_scale
 
   // Form the scaled partial products with the rounding constant
   always_comb begin
+    logic [2:0]  digit;
     logic [24:0] operand;
     logic [25:0] magnitude;
     logic [25:0] partial;
+    logic [46:0] row;
+    logic        negate_below;
     rows = '0;
-    operand = t11_restraint ? {t11_auxiliary[23], t11_auxiliary} : {1'b0, t11_basis[0]};
-    for (int k = 0; k < 7; k++) begin
-      magnitude = t11_c12_digit[k][1] ? {operand[24], operand}
-                : t11_c12_digit[k][0] ? {operand, 1'b0} : '0;
-      partial = magnitude ^ {26{t11_c12_digit[k][2]}};
-      rows[k] = 47'({{21{partial[25]}}, partial} << (2 * k + 9));
-      if (k > 0) begin
-        rows[k][2 * k + 7] = t11_c12_digit[k - 1][2];
-      end
-    end
-    operand = {1'b0, t11_basis[1]};
-    for (int k = 0; k < 7; k++) begin
-      magnitude = t11_c6_digit[k][1] ? {operand[24], operand}
-                : t11_c6_digit[k][0] ? {operand, 1'b0} : '0;
-      partial = magnitude ^ {26{t11_c6_digit[k][2]}};
-      rows[7 + k] = 47'({{21{partial[25]}}, partial} << (2 * k + 6));
-      if (k > 0) begin
-        rows[7 + k][2 * k + 4] = t11_c6_digit[k - 1][2];
-      end
-    end
-    operand = {1'b0, t11_basis[2]};
-    for (int k = 0; k < 6; k++) begin
-      magnitude = t11_cc_digit[k][1] ? {operand[24], operand}
-                : t11_cc_digit[k][0] ? {operand, 1'b0} : '0;
-      partial = magnitude ^ {26{t11_cc_digit[k][2]}};
-      rows[14 + k] = 47'({{21{partial[25]}}, partial} << (2 * k));
-      if (k > 0) begin
-        rows[14 + k][2 * k - 2] = t11_cc_digit[k - 1][2];
-      end
-    end
+
     // Use free low bits of the C12 rows for the last negate bits and the rounding constant
-    rows[1][10] = t11_cc_digit[5][2];
-    rows[4][16] = 1'b1;
-    rows[5][18] = t11_c6_digit[6][2];
+    operand = t11_restraint ? {t11_auxiliary[23], t11_auxiliary} : {1'b0, t11_basis[0]};
+    negate_below = 1'b0;
+    for (int k = 0; k < 7; k++) begin
+      digit = t11_c12_digit[k];
+      magnitude = digit[1] ? {operand[24], operand} : digit[0] ? {operand, 1'b0} : '0;
+      partial = magnitude ^ {26{digit[2]}};
+      row = 47'({{21{partial[25]}}, partial} << (2 * k + 9));
+      if (k > 0) begin
+        row[2 * k + 7] = negate_below;
+      end
+      if (k == 1) begin
+        row[10] = t11_cc_digit[5][2];
+      end
+      if (k == 4) begin
+        row[16] = 1'b1;
+      end
+      if (k == 5) begin
+        row[18] = t11_c6_digit[6][2];
+      end
+      rows[k] = row;
+      negate_below = digit[2];
+    end
+
+    operand = {1'b0, t11_basis[1]};
+    negate_below = 1'b0;
+    for (int k = 0; k < 7; k++) begin
+      digit = t11_c6_digit[k];
+      magnitude = digit[1] ? {operand[24], operand} : digit[0] ? {operand, 1'b0} : '0;
+      partial = magnitude ^ {26{digit[2]}};
+      row = 47'({{21{partial[25]}}, partial} << (2 * k + 6));
+      if (k > 0) begin
+        row[2 * k + 4] = negate_below;
+      end
+      rows[7 + k] = row;
+      negate_below = digit[2];
+    end
+
+    operand = {1'b0, t11_basis[2]};
+    negate_below = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      digit = t11_cc_digit[k];
+      magnitude = digit[1] ? {operand[24], operand} : digit[0] ? {operand, 1'b0} : '0;
+      partial = magnitude ^ {26{digit[2]}};
+      row = 47'({{21{partial[25]}}, partial} << (2 * k));
+      if (k > 0) begin
+        row[2 * k - 2] = negate_below;
+      end
+      rows[14 + k] = row;
+      negate_below = digit[2];
+    end
   end
 
   assign stored_sum = compress(rows, TREE_ROWS, STORED_ROWS);

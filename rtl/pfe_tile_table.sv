@@ -81,12 +81,14 @@ module pfe_tile_table
   // Lay out the folded square of the fraction with the rounding constant
   always_comb begin
     logic [11:0][23:0] single;
+    logic [23:0]       row;
     for (int i = 0; i < 12; i++) begin
-      single[i] = '0;
-      single[i][2 * i] = fraction[i];
+      row = '0;
+      row[2 * i] = fraction[i];
       for (int j = i + 1; j < 12; j++) begin
-        single[i][i + j + 1] = fraction[i] & fraction[j];
+        row[i + j + 1] = fraction[i] & fraction[j];
       end
+      single[i] = row;
     end
     square_rows[0] = single[0] | single[11];
     square_rows[1] = single[1] | single[10];

@@ -102,20 +102,30 @@ module pfe_tile_vector
 
     // Form the force partial products with the rounding constant
     always_comb begin
-      logic [24:0] magnitude;
-      logic [24:0] partial;
+      logic [6:0][2:0] digits;
+      logic [2:0]      digit;
+      logic [24:0]     magnitude;
+      logic [24:0]     partial;
+      logic [35:0]     row;
+      logic            negate_below;
+      digits = t13_digit[axis];
       rows = '0;
+      negate_below = 1'b0;
       for (int k = 0; k < 7; k++) begin
-        magnitude = t13_digit[axis][k][1] ? {scaled[23], scaled}
-                  : t13_digit[axis][k][0] ? {scaled, 1'b0} : '0;
-        partial = magnitude ^ {25{t13_digit[axis][k][2]}};
-        rows[k] = 36'({{11{partial[24]}}, partial} << (2 * k));
+        digit = digits[k];
+        magnitude = digit[1] ? {scaled[23], scaled} : digit[0] ? {scaled, 1'b0} : '0;
+        partial = magnitude ^ {25{digit[2]}};
+        row = 36'({{11{partial[24]}}, partial} << (2 * k));
         if (k > 0) begin
-          rows[k][2 * k - 2] = t13_digit[axis][k - 1][2];
+          row[2 * k - 2] = negate_below;
         end
+        rows[k] = row;
+        negate_below = digit[2];
       end
-      rows[7][12] = t13_digit[axis][6][2];
-      rows[7][11] = 1'b1;
+      row = '0;
+      row[12] = negate_below;
+      row[11] = 1'b1;
+      rows[7] = row;
     end
 
     assign sum = compress(rows, 8, 2);
