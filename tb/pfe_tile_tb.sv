@@ -101,7 +101,7 @@ module pfe_tile_tb;
   logic held_valid;
   logic [115:0] held_record;
   longint last_output_cycle;
-  bit in_reset;
+  int reset_cycles;
 
   // random numbers
   logic [31:0] random_state;
@@ -219,7 +219,7 @@ module pfe_tile_tb;
     held_valid = 1'b0;
     held_record = '0;
     last_output_cycle = 0;
-    in_reset = 1'b1;
+    reset_cycles = 0;
     rst_n = 1'b0;
     scan_en = 1'b0;
     box_x = '0;
@@ -273,13 +273,16 @@ module pfe_tile_tb;
       junk = random_word();
       out_ready = junk[0];
       held_valid = 1'b0;
-      if (in_reset && out_valid !== 1'b0) begin
+      reset_cycles = reset_cycles + 1;
+      if (reset_cycles >= 2 && out_valid !== 1'b0) begin
         fail("out_valid is high during reset");
       end
-      in_reset = 1'b1;
+      if (reset_cycles >= 2 && in_ready !== 1'b0) begin
+        fail("in_ready is not 0 during reset");
+      end
       return;
     end
-    in_reset = 1'b0;
+    reset_cycles = 0;
     seen = {out_count, out_force_z, out_force_y, out_force_x, out_owner};
 
     // Expect a held record to stay

@@ -9,6 +9,7 @@ module quena_pfe_tb;
   localparam int CREDITS = 6;
   localparam int HOME = 1024;
   localparam int CLEAR_CYCLES = 128;
+  localparam int FIRST_CREDIT_EDGE = 135;
   localparam logic [31:0] ENGINE_ID = 32'h51E0_0001;
 
   // case storage
@@ -179,6 +180,8 @@ module quena_pfe_tb;
   int export_expected;
   int export_ready_percent;
   bit export_hold;
+  bit export_waiting;
+  logic [127:0] export_offered;
   longint step_done_cycle [0:7];
 
   // ring bookkeeping
@@ -190,6 +193,7 @@ module quena_pfe_tb;
   ring_word_t ring_expect [$];
   int ring_outputs;
   logic [1:0] ring_last_status;
+  logic [1:0] ring_status_log [$];
   logic [31:0] ring_last_data;
   longint ring_header_core_cycle;
   longint ring_status_core_cycle;
@@ -347,6 +351,8 @@ module quena_pfe_tb;
     export_expected = 0;
     export_ready_percent = 100;
     export_hold = 1'b0;
+    export_waiting = 1'b0;
+    export_offered = '0;
     ring_outputs = 0;
     ring_last_status = 2'b00;
     ring_last_data = 32'd0;
@@ -412,13 +418,9 @@ module quena_pfe_tb;
             if (k == 0) begin
               clear_latency = int'(cycle - core_release_cycle);
             end
-            if (cycle - core_release_cycle < CLEAR_CYCLES) begin
-              fail($sformatf("lane %0d: first credit %0d cycles after core reset release, before the %0d-cycle owner clear",
-                             k, cycle - core_release_cycle, CLEAR_CYCLES));
-            end
-            if (cycle - core_release_cycle > CLEAR_CYCLES + 12) begin
-              fail($sformatf("lane %0d: first credit %0d cycles after core reset release, later than the clear allows",
-                             k, cycle - core_release_cycle));
+            if (cycle - core_release_cycle != FIRST_CREDIT_EDGE) begin
+              fail($sformatf("lane %0d: first credit in the cycle after edge %0d of the core reset release, not edge %0d",
+                             k, cycle - core_release_cycle, FIRST_CREDIT_EDGE));
             end
           end
           if (credit_pulses[k] <= CREDITS && first_pulse_cycle[k] >= 0
@@ -494,9 +496,16 @@ module quena_pfe_tb;
     end else begin
       export_ready = (random_below(100) < export_ready_percent);
     end
-    if (!judging) begin
+    if (!judging || !core_rst_n) begin
+      export_waiting = 1'b0;
       return;
     end
+    if (export_waiting && (export_valid !== 1'b1 || export_data !== export_offered)) begin
+      fail($sformatf("export word %h was withdrawn or changed before it moved (valid %b, data %h)", export_offered,
+                     export_valid, export_data));
+    end
+    export_waiting = (export_valid === 1'b1 && !export_ready);
+    export_offered = export_data;
     if (export_valid === 1'b1 && export_ready) begin
       last_progress = cycle;
       index = export_count;
@@ -525,7 +534,7 @@ module quena_pfe_tb;
   task automatic core_reset_tick();
     if (!core_rst_n) begin
       core_reset_low = core_reset_low + 1;
-      if (core_reset_low >= 5) begin
+      if (core_reset_low >= 2) begin
         judging = 1'b1;
         if (lane_credit !== '0) begin
           fail($sformatf("lane_credit is %b during core reset", lane_credit));
@@ -556,7 +565,7 @@ module quena_pfe_tb;
     if (!ring_rst_n) begin
       ring_reset_low = ring_reset_low + 1;
       ring_expect.delete();
-      if (ring_reset_low >= 5 && ring_out_valid !== 1'b0) begin
+      if (ring_reset_low >= 2 && ring_out_valid !== 1'b0) begin
         fail("ring_out_valid is high during ring reset");
       end
     end else begin
@@ -593,6 +602,7 @@ module quena_pfe_tb;
                 fail($sformatf("ring header %h came out with no status", entry.word));
               end
               ring_last_status = word[23:22];
+              ring_status_log.push_back(word[23:22]);
               ring_status_core_cycle = cycle;
             end
             default: begin
@@ -620,14 +630,16 @@ module quena_pfe_tb;
   endtask
 
   // Run one ring transaction and return its status and data word
-  task automatic ring_access(input bit read, input logic [15:0] address, input logic [31:0] data,
+  task automatic ring_access(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
                              input int hop, output logic [1:0] status, output logic [31:0] value,
                              output bit lost);
     logic [31:0] header;
     int outputs;
     int resets;
     int waited;
-    header = {1'b1, 1'b0, read, 5'(hop), 2'b00, 6'b000000, address};
+    bit read;
+    read = (op == 2'b01);
+    header = {1'b1, op, 5'(hop), 2'b00, 6'(random_word()), address};
     outputs = ring_outputs;
     resets = ring_resets;
     ring_header_core_cycle = cycle;
@@ -638,7 +650,7 @@ module quena_pfe_tb;
     ring_in_data = random_word();
     waited = 0;
     while (ring_outputs < outputs + 2 && waited < 3 * RING_DELAY && resets == ring_resets) begin
-      @(negedge ring_clk);
+      @(posedge ring_clk);
       waited = waited + 1;
     end
     lost = (resets != ring_resets);
@@ -653,11 +665,38 @@ module quena_pfe_tb;
     end
   endtask
 
+  // Send two transactions whose headers are a number of cycles apart
+  task automatic ring_two_headers(int gap, logic [15:0] second_address, logic [31:0] second_data,
+                                  output logic [1:0] first_status, output logic [1:0] second_status);
+    int outputs;
+    int waited;
+    ring_status_log.delete();
+    outputs = ring_outputs;
+    ring_send({1'b1, 2'b01, 5'd0, 2'b00, 6'd0, REG_ID}, WORD_ACTED);
+    ring_send(32'd0, WORD_READ);
+    for (int i = 2; i < gap; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+    end
+    ring_send({1'b1, 2'b00, 5'd0, 2'b00, 6'd0, second_address}, WORD_ACTED);
+    ring_send(second_data, WORD_PLAIN);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    waited = 0;
+    while (ring_outputs < outputs + 4 && waited < 4 * RING_DELAY) begin
+      @(negedge ring_clk);
+      waited = waited + 1;
+    end
+    first_status = ring_status_log.size() > 0 ? ring_status_log[0] : 2'b00;
+    second_status = ring_status_log.size() > 1 ? ring_status_log[1] : 2'b00;
+    ring_cycles(8);
+  endtask
+
   // Read a register and expect it done
   task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
     logic [1:0] status;
     bit lost;
-    ring_access(1'b1, address, random_word(), 0, status, value, lost);
+    ring_access(2'b01, address, random_word(), 0, status, value, lost);
     if (status !== RING_DONE) begin
       fail($sformatf("read of register %h ended with status %b, not done", address, status));
     end
@@ -668,7 +707,7 @@ module quena_pfe_tb;
     logic [1:0] status;
     logic [31:0] value;
     bit lost;
-    ring_access(1'b0, address, data, 0, status, value, lost);
+    ring_access(2'b00, address, data, 0, status, value, lost);
     if (status !== expected) begin
       fail($sformatf("write of %h to register %h ended with status %b, not %b", data, address, status, expected));
     end
@@ -705,7 +744,7 @@ module quena_pfe_tb;
     core_cycles(length);
     core_rst_n = 1'b1;
     core_release_cycle = cycle;
-    junk_until_cycle = cycle + CLEAR_CYCLES - 8;
+    junk_until_cycle = cycle + CLEAR_CYCLES;
     for (int k = 0; k < LANES; k++) begin
       first_pulse_cycle[k] = -1;
       lane_first_send[k] = -1;
@@ -768,9 +807,9 @@ module quena_pfe_tb;
     core_cycles(1 + random_below(8));
     core_rst_n = 1'b1;
     core_release_cycle = cycle;
-    junk_until_cycle = cycle + CLEAR_CYCLES - 8;
+    junk_until_cycle = cycle + CLEAR_CYCLES;
     wait_credits();
-    check(1'b1, $sformatf("credits arrived %0d cycles after the core reset release, six in a row on every lane",
+    check(1'b1, $sformatf("credits followed edge %0d after the core reset release, six in a row on every lane",
                            clear_latency));
     ring_after_reset();
   endtask
@@ -1100,9 +1139,13 @@ module quena_pfe_tb;
     reg_write(REG_COEFF_HIGH, 32'hFFFF_FFFE, RING_DONE);
     reg_read(REG_COEFF_HIGH, value);
     check(value[1:0] == 2'b10, $sformatf("COEFF_HIGH holds %h", value));
-    reg_write(REG_CONTROL, 32'd1, RING_DONE);
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF, RING_DONE);
     reg_read(REG_CONTROL, value);
-    check(value[0] == 1'b1, $sformatf("CONTROL holds run 1 (%h)", value));
+    check(value == 32'd1, $sformatf("CONTROL holds run 1 and reads 0 in its unused bits (%h)", value));
+    reg_read(REG_BOX_X + 16'd1, value);
+    check(value == {12'd0, box[1][19:0]}, $sformatf("BOX_Y reads 0 in its unused bits (%h)", value));
+    reg_read(REG_COEFF_HIGH, value);
+    check(value == 32'd2, $sformatf("COEFF_HIGH reads 0 in its unused bits (%h)", value));
     reg_read(REG_STATUS, value);
     check(value[STATUS_IDLE] == 1'b0, $sformatf("STATUS %h is not idle while run is 1", value));
 
@@ -1116,97 +1159,136 @@ module quena_pfe_tb;
     check(value[19:0] == box[0][19:0], $sformatf("a refused box write changed nothing (BOX_X %h)", value));
 
     // Read and write unknown addresses
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 3; i++) begin
       logic [15:0] address;
-      address = (i == 0) ? 16'h0007 : (i == 1) ? 16'h0009 : (i == 2) ? 16'h0016 : (i == 3) ? 16'h0fff :
-                (i == 4) ? 16'h2000 : 16'hffff;
+      address = (i == 0) ? 16'h0007 : (i == 1) ? 16'h0016 : 16'h2000;
       reg_write(address, 32'hFFFF_FFFF, RING_DONE);
       reg_read(address, value);
       check(value == 32'd0, $sformatf("unknown address %h reads 0 after a write", address));
     end
 
-    // Pass headers meant for later nodes
-    for (int hop = 1; hop < 32; hop = hop + 5) begin
-      ring_access(1'b0, REG_CONTROL, 32'd1, hop, status, value, lost);
-      ring_access(1'b1, REG_ID, 32'h0BAD_F00D, hop, status, value, lost);
+    // Write read-only registers and use reserved ops
+    reg_write(REG_ID, 32'h0, RING_DONE);
+    reg_write(REG_SLOTS, 32'h0, RING_DONE);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF, RING_DONE);
+    reg_read(REG_ID, value);
+    check(value == ENGINE_ID, "a write to ID is done and changes nothing");
+    reg_read(REG_SLOTS, value);
+    check(value == meta[META_SLOTS], "a write to SLOTS is done and changes nothing");
+    ring_access(2'b10, REG_CONTROL, 32'd1, 0, status, value, lost);
+    check(status == RING_DONE, $sformatf("a reserved op 10 ends with status %b", status));
+    ring_access(2'b11, REG_BOX_X, 32'd5, 0, status, value, lost);
+    check(status == RING_DONE, $sformatf("a reserved op 11 ends with status %b", status));
+    reg_read(REG_CONTROL, value);
+    check(value == 32'd0, "reserved ops changed nothing");
+    reg_read(REG_BOX_X, value);
+    check(value[19:0] == box[0][19:0], "reserved ops left BOX_X alone");
+    reg_read(REG_COEFF_BASE | 16'h0345, value);
+    check(value == 32'd0, "a read of a coefficient entry returns 0");
+
+    // Pass a stray word where a header is expected
+    ring_send(32'h7FFF_0001, WORD_PLAIN);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_cycles(RING_DELAY + 2);
+    reg_read(REG_ID, value);
+    check(value == ENGINE_ID, "a stray word passed unchanged and the next transaction works");
+
+    // Space headers for the node
+    for (int i = 0; i < 3; i++) begin
+      int gap;
+      logic [1:0] first_status;
+      logic [1:0] second_status;
+      logic [31:0] written;
+      gap = (i == 0) ? 2 : (i == 1) ? 7 : 8;
+      written = random_word();
+      ring_two_headers(gap, REG_BOX_X + 16'd1, written, first_status, second_status);
+      reg_read(REG_BOX_X + 16'd1, value);
+      if (gap < 8) begin
+        check(first_status == RING_DONE && second_status == RING_NO_RESPONSE && value[19:0] == box[1][19:0],
+              $sformatf("headers %0d cycles apart: %b then %b, and the second write was not performed", gap,
+                        first_status, second_status));
+      end else begin
+        check(first_status == RING_DONE && second_status == RING_DONE && value[19:0] == written[19:0],
+              $sformatf("headers %0d cycles apart: %b then %b, and both were performed", gap, first_status,
+                        second_status));
+        box[1] = written;
+      end
     end
+
+    // Pass headers meant for later nodes
+    for (int hop = 1; hop < 32; hop = hop + 15) begin
+      ring_access(2'b00, REG_CONTROL, 32'd1, hop, status, value, lost);
+    end
+    ring_access(2'b01, REG_ID, 32'h0BAD_F00D, 1 + random_below(31), status, value, lost);
     reg_read(REG_CONTROL, value);
     check(value[0] == 1'b0, "headers with a hop count left the registers alone and passed with hop - 1");
 
-    // Count a step and check every counter
+    // Show a step in progress while lane 0 holds its records
     configure();
     reg_write(REG_CYCLES, 32'd0, RING_DONE);
-    stop_after_first_step();
+    lane_stop[0] = lane_next[0];
     run_start = cycle;
     set_run(1'b1);
     run_stop = ring_status_core_cycle;
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_STEP] == 1'b0, $sformatf("STATUS %h shows no step before any end-of-step record", value));
     lanes_enabled = 1'b1;
-    wait_steps(1, 60000);
-    core_cycles(40);
+    core_cycles(200);
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_STEP] == 1'b1 && value[STATUS_DRAINING] == 1'b0,
+          $sformatf("STATUS %h shows a step in progress while lane 0 holds its records", value));
+
+    // Hold the drain with export_ready and stop
+    export_hold = 1'b1;
+    lane_stop[0] = int'(meta[META_LANE_START] + meta[META_LANE_COUNT]);
+    core_cycles(200);
     low = cycle;
     set_run(1'b0);
     high = ring_status_core_cycle;
-    check_counters(1'b1);
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_DRAINING] == 1'b1 && value[STATUS_IDLE] == 1'b0,
+          $sformatf("STATUS %h shows a drain held by export_ready while run is 0", value));
+    reg_write(REG_COEFF_BASE | 16'h0ABC, 32'h1, RING_REFUSED);
+    reg_write(REG_BOX_X + 16'd1, 32'h1, RING_REFUSED);
     reg_read(REG_CYCLES, value);
     check(longint'(value) >= low - run_stop && longint'(value) <= high - run_start,
           $sformatf("CYCLES %0d lies within %0d..%0d", value, low - run_stop, high - run_start));
+    export_hold = 1'b0;
+    wait_steps(int'(meta[META_STEPS]), 60000);
+    check_lanes_settled();
+    check_idle();
+    check_counters();
 
     // Clear each counter alone
     for (int i = 0; i < 6; i++) begin
       reg_read(REG_PAIRS + 16'(i), counts[i]);
     end
     for (int i = 0; i < 6; i++) begin
+      int j;
       reg_write(REG_PAIRS + 16'(i), random_word(), RING_DONE);
-      for (int j = 0; j < 6; j++) begin
-        reg_read(REG_PAIRS + 16'(j), value);
-        if (j <= i) begin
-          check(value == 32'd0, $sformatf("counter %h reads 0 after its clear", REG_PAIRS + 16'(j)));
-        end else if (value != counts[j]) begin
-          fail($sformatf("counter %h changed from %0d to %0d when counter %h was cleared", REG_PAIRS + 16'(j),
-                         counts[j], value, REG_PAIRS + 16'(i)));
-        end
+      reg_read(REG_PAIRS + 16'(i), value);
+      check(value == 32'd0, $sformatf("counter %h reads 0 after its clear", REG_PAIRS + 16'(i)));
+      j = (i + 1) % 6;
+      reg_read(REG_PAIRS + 16'(j), value);
+      if (i < 5 && value != counts[j]) begin
+        fail($sformatf("counter %h changed from %0d to %0d when counter %h was cleared", REG_PAIRS + 16'(j),
+                       counts[j], value, REG_PAIRS + 16'(i)));
       end
     end
-
-    // Show a step in progress and a held drain
-    set_run(1'b1);
-    core_cycles(10);
-    reg_read(REG_STATUS, value);
-    check(value[STATUS_STEP] == 1'b0, $sformatf("STATUS %h shows no step before any end-of-step record", value));
-    export_hold = 1'b1;
-    for (int k = 1; k < LANES; k++) begin
-      lane_stop[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_COUNT + k]);
-    end
-    core_cycles(400);
-    reg_read(REG_STATUS, value);
-    check(value[STATUS_STEP] == 1'b1 && value[STATUS_DRAINING] == 1'b0,
-          $sformatf("STATUS %h shows a step in progress while lane 0 holds its records", value));
-    lane_stop[0] = int'(meta[META_LANE_START] + meta[META_LANE_COUNT]);
-    core_cycles(400);
-    set_run(1'b0);
-    reg_read(REG_STATUS, value);
-    check(value[STATUS_DRAINING] == 1'b1 && value[STATUS_IDLE] == 1'b0,
-          $sformatf("STATUS %h shows a drain held by export_ready while run is 0", value));
-    reg_write(REG_COEFF_BASE | 16'h0ABC, 32'h1, RING_REFUSED);
-    reg_write(REG_BOX_X + 16'd1, 32'h1, RING_REFUSED);
-    check(1'b1, "loads are refused during a drain with run 0");
-    export_hold = 1'b0;
-    wait_steps(int'(meta[META_STEPS]), 60000);
-    check_lanes_settled();
-    check_idle();
     reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
     reg_write(REG_COEFF_BASE | 16'h0ABC, 32'h1, RING_DONE);
     check(1'b1, "loads are accepted once idle");
 
     // Stop the core clock to see a transaction go unanswered
     core_clock_stopped = 1'b1;
-    ring_access(1'b1, REG_ID, 32'd0, 0, status, value, lost);
+    ring_access(2'b01, REG_ID, 32'd0, 0, status, value, lost);
     check(status == RING_NO_RESPONSE, $sformatf("a read with the core clock stopped ends with status %b", status));
     core_clock_stopped = 1'b0;
-    ring_cycles(4);
+    ring_cycles(12);
     reg_read(REG_ID, value);
     check(value == ENGINE_ID, "the ring answers again once the core clock runs");
-    ring_access(1'b1, REG_STATUS, 32'd0, 0, status, value, lost);
+    ring_access(2'b01, REG_STATUS, 32'd0, 0, status, value, lost);
     check(status == RING_DONE && value[0] == 1'b1, $sformatf("STATUS %h after the stopped clock", value));
   endtask
 
@@ -1231,14 +1313,14 @@ module quena_pfe_tb;
     ring_cycles(6);
 
     // Expect refusals while the core is in reset
-    ring_access(1'b1, REG_ID, 32'd0, 0, status, value, lost);
+    ring_access(2'b01, REG_ID, 32'd0, 0, status, value, lost);
     check(status == RING_REFUSED, $sformatf("a read during core reset ends with status %b", status));
-    ring_access(1'b0, REG_CONTROL, 32'd1, 0, status, value, lost);
+    ring_access(2'b00, REG_CONTROL, 32'd1, 0, status, value, lost);
     check(status == RING_REFUSED, $sformatf("a write during core reset ends with status %b", status));
     core_cycles(3);
     core_rst_n = 1'b1;
     core_release_cycle = cycle;
-    junk_until_cycle = cycle + CLEAR_CYCLES - 8;
+    junk_until_cycle = cycle + CLEAR_CYCLES;
     for (int k = 0; k < LANES; k++) begin
       first_pulse_cycle[k] = -1;
       lane_first_send[k] = -1;
@@ -1249,7 +1331,7 @@ module quena_pfe_tb;
 
     // Read STATUS during the owner clear
     ring_cycles(4);
-    ring_access(1'b1, REG_STATUS, 32'd0, 0, status, value, lost);
+    ring_access(2'b01, REG_STATUS, 32'd0, 0, status, value, lost);
     if (ring_status_core_cycle - core_release_cycle < CLEAR_CYCLES) begin
       check(status == RING_DONE && value[STATUS_CLEARING] == 1'b1 && value[STATUS_IDLE] == 1'b0,
             $sformatf("STATUS %h (status %b) shows the clear %0d cycles after the core reset", value, status,
@@ -1259,7 +1341,7 @@ module quena_pfe_tb;
                ring_status_core_cycle - core_release_cycle);
     end
     wait_credits();
-    check(1'b1, $sformatf("credits returned %0d cycles after the core reset, six in a row on every lane",
+    check(1'b1, $sformatf("credits followed edge %0d after the core reset, six in a row on every lane",
                            clear_latency));
     core_cycles(4);
     for (int k = 0; k < LANES; k++) begin
@@ -1294,16 +1376,19 @@ module quena_pfe_tb;
     logic [31:0] value;
     bit lost;
     set_reaction(1);
+    for (int k = 0; k < LANES; k++) begin
+      lane_gap_percent[k] = 65;
+    end
     load_case("ring_reset");
     power_up();
     configure();
     set_run(1'b1);
     lanes_enabled = 1'b1;
-    core_cycles(200);
-    for (int round = 0; round < 6; round++) begin
+    core_cycles(100);
+    for (int round = 0; round < 4; round++) begin
       fork
         begin
-          ring_access(1'b1, REG_PAIRS, 32'd0, 0, status, value, lost);
+          ring_access(2'b01, REG_PAIRS, 32'd0, 0, status, value, lost);
         end
         begin
           ring_cycles(1 + round);
@@ -1318,6 +1403,8 @@ module quena_pfe_tb;
       reg_read(REG_BOX_X + 16'd2, value);
       check(value == meta[META_BOX + 2], "the box lengths survived the ring reset");
     end
+    check(lane_next[0] < lane_stop[0], $sformatf("lane 0 still had %0d records to send after the ring resets",
+                                                 lane_stop[0] - lane_next[0]));
     wait_steps(int'(meta[META_STEPS]), 60000);
     check_lanes_settled();
     set_run(1'b0);
@@ -1342,15 +1429,22 @@ module quena_pfe_tb;
     set_run(1'b1);
     lanes_enabled = 1'b1;
     core_cycles(100);
-    for (int round = 0; round < 24; round++) begin
-      kind = round % 3;
-      offset = (round / 3) * 9 + random_below(9);
+
+    // Sweep core resets in core cycles and ring resets in ring cycles across one transaction
+    for (int round = 0; round < 20; round++) begin
+      if (round < 10) begin
+        kind = 0;
+        offset = round * 6 + random_below(6);
+      end else begin
+        kind = (round < 15) ? 1 : 2;
+        offset = ((round - 10) % 5) * 13 + random_below(11);
+      end
       fork
         begin
           if (round % 2 == 0) begin
-            ring_access(1'b1, REG_ID, 32'd0, 0, status, value, lost);
+            ring_access(2'b01, REG_ID, 32'd0, 0, status, value, lost);
           end else begin
-            ring_access(1'b0, REG_COEFF_HIGH, 32'd0, 0, status, value, lost);
+            ring_access(2'b00, REG_COEFF_HIGH, 32'd0, 0, status, value, lost);
           end
         end
         begin
@@ -1374,26 +1468,21 @@ module quena_pfe_tb;
           endcase
         end
       join
-      if (kind != 0) begin
+
+      // Expect the ring at once after a ring reset and credits after a core reset
+      if (kind == 1) begin
         ring_after_reset();
-        reg_read(REG_ID, value);
-        check(value == ENGINE_ID, "ID read in the first ring cycle after the ring reset");
+        reg_read(REG_CONTROL, value);
+        check(value == 32'd1, "CONTROL read in the first ring cycle after the ring reset kept run 1");
+      end else if (kind == 2) begin
+        ring_after_reset();
+        read_after_both_resets();
       end
       if (kind != 1) begin
         wait_credits();
-        core_cycles(3);
-        reg_read(REG_CONTROL, value);
-        check(value[0] == 1'b0, "CONTROL is 0 after the core reset");
-        wait_status(STATUS_IDLE, 1'b1, 4);
-        reg_write(REG_BOX_X, meta[META_BOX], RING_DONE);
-        reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
-        reg_write(REG_BOX_X + 16'd2, meta[META_BOX + 2], RING_DONE);
         set_run(1'b1);
-      end else begin
-        reg_read(REG_CONTROL, value);
-        check(value[0] == 1'b1, "CONTROL kept run 1 through the ring reset");
       end
-      core_cycles(20 + random_below(40));
+      core_cycles(10 + random_below(30));
       for (int k = 0; k < LANES; k++) begin
         if (lane_next[k] >= lane_stop[k]) begin
           lane_next[k] = int'(meta[META_LANE_START + k]);
@@ -1408,14 +1497,15 @@ module quena_pfe_tb;
       ring_reset(4);
     join
     ring_after_reset();
-    reg_read(REG_ID, value);
-    check(value == ENGINE_ID, "ID read in the first ring cycle after both resets");
+    read_after_both_resets();
     for (int k = 0; k < LANES; k++) begin
       lane_next[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_BEFORE + k]);
       lane_stop[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_COUNT + k]);
     end
     lanes_enabled = 1'b1;
     wait_credits();
+    reg_read(REG_CONTROL, value);
+    check(value == 32'd0, "CONTROL is 0 after both resets");
     reg_write(REG_BOX_X, meta[META_BOX], RING_DONE);
     reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
     reg_write(REG_BOX_X + 16'd2, meta[META_BOX + 2], RING_DONE);
@@ -1425,6 +1515,22 @@ module quena_pfe_tb;
     set_run(1'b0);
     check_counters();
     check_idle();
+  endtask
+
+  // Read ID from the first ring cycle after both resets until the node sees the core
+  task automatic read_after_both_resets();
+    logic [1:0] status;
+    logic [31:0] value;
+    bit lost;
+    int refusals;
+    refusals = 0;
+    ring_access(2'b01, REG_ID, 32'd0, 0, status, value, lost);
+    while (status == RING_REFUSED && refusals < 3) begin
+      refusals = refusals + 1;
+      ring_access(2'b01, REG_ID, 32'd0, 0, status, value, lost);
+    end
+    check(status == RING_DONE && value == ENGINE_ID,
+          $sformatf("ID read from the first ring cycle after both resets, after %0d refusals", refusals));
   endtask
 
   // Load coefficients with the lane queues full

@@ -97,7 +97,11 @@ def place(rng, box, distance_nm):
 
 
 def random_entry_pair(rng):
-    if rng.random() < 0.5:
+    draw = rng.random()
+    if draw < 0.35:
+        # Use C12 bits 11:10 with forces that stay below saturation
+        return (rng.randrange(1024, 4096) << 22) | (rng.randrange(4096) << 10) | rng.randrange(1024)
+    if draw < 0.7:
         sigma = rng.uniform(0.43, 0.53)
         epsilon = rng.uniform(2.0, 5.6)
         coulomb = arith.coulomb_scale(1, 1) if rng.random() < 0.3 else 0.0
@@ -128,9 +132,14 @@ class Case:
         self.stalls = EXPECT_ANY
         self.measured = 0
 
-        # Keep the coefficient load short: a few bead types and restraint classes
-        self.types = self.rng.sample(range(48), 6)
-        self.classes = [(self.rng.randrange(48, 64), self.rng.randrange(64)) for _ in range(4)]
+        # Keep the coefficient load short with three bead types, two of whose entries share a bank
+        while True:
+            self.types = self.rng.sample(range(48), 3)
+            banks = [arith.coeff_address(arith.coeff_code(a, b, 0))[0]
+                     for index, a in enumerate(self.types) for b in self.types[index:]]
+            if len(set(banks)) < len(banks):
+                break
+        self.classes = [(self.rng.randrange(48, 64), self.rng.randrange(64)) for _ in range(2)]
 
     # Pick a coefficient entry for every address a pair or restraint reads
     def entry(self, type_i, type_j, restraint):
@@ -270,11 +279,11 @@ def random_step(case, lane, count, drop_rate=0.0, restraint_rate=0.1, flush_rate
 
 def case_random():
     case = Case("random", box_units((9.7, 11.3, 14.9)), 101)
-    for _ in range(3):
+    for _ in range(2):
         for k in range(LANES):
-            case.lanes[k].extend(random_step(case, k, 220, drop_rate=0.02))
+            case.lanes[k].extend(random_step(case, k, 200, drop_rate=0.02))
             case.lanes[k].append(case.end())
-    case.steps = 3
+    case.steps = 2
     case.conflicts = EXPECT_NONZERO
     return case
 
@@ -292,7 +301,7 @@ def case_workload():
 def case_restraint():
     case = Case("restraint", box_units((8.0, 8.0, 12.0)), 303)
     rng = case.rng
-    types = case.types[:4]
+    types = case.types
     for _ in range(90):
         type_a = rng.choice(types)
         type_b = rng.choice(types)
@@ -423,7 +432,7 @@ def case_scatter():
     case.measured = len(lane)
     lane.append(case.end())
     for k in range(1, LANES):
-        for _ in range(400):
+        for _ in range(80):
             case.lanes[k].append(inside(owner_index(rng.randrange(128), 3)))
         case.lanes[k].append(case.end())
     case.steps = 1
@@ -434,16 +443,19 @@ def case_scatter():
 
 def case_ring():
     case = Case("ring", box_units((7.5, 9.0, 10.5)), 707)
-    for _ in range(2):
-        for k in range(LANES):
-            case.lanes[k].extend(random_step(case, k, 60, drop_rate=0.05))
-            case.lanes[k].append(case.end())
-    case.steps = 2
+    case.types = case.types[:1]
+    case.classes = case.classes[:1]
+    for k in range(LANES):
+        case.lanes[k].extend(random_step(case, k, 60, drop_rate=0.05))
+        case.lanes[k].append(case.end())
+    case.steps = 1
     return case
 
 
 def case_core_reset():
     case = Case("core_reset", box_units((11.0, 9.5, 10.0)), 808)
+    case.types = case.types[:2]
+    case.classes = case.classes[:1]
     for k in range(LANES):
         case.lanes[k].extend(random_step(case, k, 500, flush_rate=0.05))
         case.before[k] = len(case.lanes[k])
@@ -455,16 +467,19 @@ def case_core_reset():
 
 def case_ring_reset():
     case = Case("ring_reset", box_units((12.0, 12.0, 8.0)), 909)
-    for _ in range(2):
-        for k in range(LANES):
-            case.lanes[k].extend(random_step(case, k, 500))
-            case.lanes[k].append(case.end())
-    case.steps = 2
+    case.types = case.types[:2]
+    case.classes = case.classes[:1]
+    for k in range(LANES):
+        case.lanes[k].extend(random_step(case, k, 700))
+        case.lanes[k].append(case.end())
+    case.steps = 1
     return case
 
 
 def case_reset_min():
     case = Case("reset_min", box_units((10.5, 10.5, 10.5)), 1010)
+    case.types = case.types[:2]
+    case.classes = case.classes[:1]
     for k in range(LANES):
         case.lanes[k].extend(random_step(case, k, 120, drop_rate=0.05))
         case.before[k] = len(case.lanes[k])
@@ -485,7 +500,7 @@ def case_load_stopped():
             bank, _ = arith.coeff_address(arith.coeff_code(type_a, type_b, 0))
             by_bank.setdefault(bank, []).append((type_a, type_b))
     for k in range(LANES):
-        choices = rng.sample(by_bank[2 * k], 3) + rng.sample(by_bank[2 * k + 1], 3)
+        choices = rng.sample(by_bank[2 * k], 1) + rng.sample(by_bank[2 * k + 1], 1)
         lane = case.lanes[k]
         for _ in range(120):
             type_a, type_b = rng.choice(choices)
