@@ -63,7 +63,9 @@ module pfe_tile
   logic [6:0][2:0]            t8_fraction_digit;
   logic [6:0][2:0]            t8_square_digit;
   logic [2:0][23:0]           t11_basis;
-  logic [29:0]                t13_scaled;
+  logic [23:0]                t13_scaled;
+  logic                       t13_above;
+  logic                       t13_below;
   logic [2:0][21:0]           t15_force;
   logic                       t16_emit;
   logic [OWNER_BITS-1:0]      t17_owner;
@@ -167,13 +169,17 @@ module pfe_tile
     .t1_sign_j    (t1_sign_j),
     .t6_r2        (t6_r2),
     .t11_basis    (t11_basis),
-    .t13_scaled   (t13_scaled)
+    .t13_scaled   (t13_scaled),
+    .t13_above    (t13_above),
+    .t13_below    (t13_below)
   );
 
   pfe_tile_vector u_vector (
     .stage_clk   (stage_clk[15:5]),
     .t4_distance (t4_distance),
     .t13_scaled  (t13_scaled),
+    .t13_above   (t13_above),
+    .t13_below   (t13_below),
     .t15_force   (t15_force)
   );
 

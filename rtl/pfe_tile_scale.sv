@@ -12,7 +12,9 @@ module pfe_tile_scale
   input  logic [25:0]           t6_r2,
   input  logic [2:0][23:0]      t11_basis,
 
-  output logic [29:0]           t13_scaled
+  output logic [23:0]           t13_scaled,
+  output logic                  t13_above,
+  output logic                  t13_below
 );
 
   localparam int TREE_ROWS = 20;
@@ -81,9 +83,11 @@ module pfe_tile_scale
   tree_t                      stored_sum;
   tree_t                      final_sum;
   logic [46:0]                accumulator;
+  logic [46:0]                above_check;
+  logic [46:0]                below_check;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [STORED_ROWS-1:0][46:0] t12_rows;
-  logic [29:0]                quotient;
+  logic [23:0]                quotient;
   logic                       tie;
 
   // Carry the coefficient entry to r squared
@@ -240,11 +244,20 @@ module pfe_tile_scale
   end
 
   assign accumulator = final_sum[0] + final_sum[1];
-  assign quotient = accumulator[46:17];
+  assign quotient = accumulator[40:17];
   assign tie = accumulator[16:0] == '0;
 
+  // Compare with the saturation limits beside the sum rather than after it
+  // The rows carry the rounding constant, so the scaled term is at least 2^23
+  // when their sum is at least 2^40, and at most -(2^23 - 1) when it lies
+  // below -(2^40 - 2^18).
+  assign above_check = final_sum[0] + final_sum[1] - 47'h0100_0000_0000;
+  assign below_check = final_sum[0] + final_sum[1] + 47'h00FF_FFFC_0000;
+
   always_ff @(posedge stage_clk[13]) begin
-    t13_scaled <= {quotient[29:1], quotient[0] & ~tie};
+    t13_scaled <= {quotient[23:1], quotient[0] & ~tie};
+    t13_above <= ~above_check[46];
+    t13_below <= below_check[46];
   end
 
 endmodule

@@ -6,7 +6,9 @@ module pfe_tile_vector
   input  logic [15:5]           stage_clk,
 
   input  logic [2:0][12:0]      t4_distance,
-  input  logic [29:0]           t13_scaled,
+  input  logic [23:0]           t13_scaled,
+  input  logic                  t13_above,
+  input  logic                  t13_below,
 
   output logic [2:0][21:0]      t15_force
 );
@@ -81,9 +83,9 @@ module pfe_tile_vector
 
   // Saturate the scaled term
   always_comb begin
-    if ($signed(t13_scaled) > 30'sd8388607) begin
+    if (t13_above) begin
       scaled = 24'h7FFFFF;
-    end else if ($signed(t13_scaled) < -30'sd8388607) begin
+    end else if (t13_below) begin
       scaled = 24'h800001;
     end else begin
       scaled = t13_scaled[23:0];
