@@ -1,4 +1,4 @@
-// Dispatch and issue register
+// Dispatch with head and issue registers
 
 module pfe_dispatch
   import pfe_pkg::*;
@@ -11,9 +11,9 @@ module pfe_dispatch
   input  logic                                  hold,
   input  logic                                  drain_done,
 
-  input  logic [LANES-1:0]                      head_valid,
-  input  logic [LANES-1:0][RECORD_BITS-1:0]     head_record,
-  output logic [LANES-1:0]                      head_leave,
+  input  logic [LANES-1:0]                      queue_valid,
+  input  logic [LANES-1:0][RECORD_BITS-1:0]     queue_record,
+  output logic [LANES-1:0]                      queue_take,
   input  logic [LANES-1:0]                      tile_ready,
 
   output logic [LANES-1:0]                      issue_valid,
@@ -22,6 +22,7 @@ module pfe_dispatch
   output logic [COEFF_BANKS-1:0]                bank_read,
   output logic [COEFF_BANKS-1:0][7:0]           bank_address,
 
+  output logic                                  empty,
   output logic [LANES-1:0]                      step_done,
   output logic [3:0]                            pair_events,
   output logic [3:0]                            flush_events,
@@ -29,35 +30,43 @@ module pfe_dispatch
   output logic [3:0]                            conflict_events
 );
 
-  logic [LANES-1:0]                   active;
-  logic [LANES-1:0]                   end_head;
-  logic [LANES-1:0]                   drop_head;
-  logic [LANES-1:0]                   flush_head;
-  logic [LANES-1:0]                   pair_request;
-  logic [LANES-1:0][3:0]              lane_bank;
-  logic [LANES-1:0][7:0]              lane_address;
-  logic [COEFF_BANKS-1:0][LANES-1:0]  bank_request;
-  logic [COEFF_BANKS-1:0][LANES-1:0]  bank_winner;
-  logic [COEFF_BANKS-1:0][LANES-1:0]  bank_share;
-  logic [COEFF_BANKS-1:0][7:0]        winner_address;
-  logic [COEFF_BANKS-1:0][2:0]        bank_pointer;
-  logic [COEFF_BANKS-1:0][2:0]        next_pointer;
-  logic [LANES-1:0]                   pair_grant;
-  logic [LANES-1:0]                   conflict;
-  logic [LANES-1:0]                   issue;
-  logic [LANES-1:0]                   issue_clk;
+  // head record classes
+  localparam int PAIR = 0;
+  localparam int FLUSH = 1;
+  localparam int FINISH = 2;
+  localparam int DROP = 3;
 
-  // Pick the first request at or after the pointer, wrapping around.
-  function automatic logic [LANES-1:0] round_robin(
-    input logic [LANES-1:0] request,
-    input logic [2:0]       pointer
-  );
-    logic [LANES-1:0] upper;
-    logic [LANES-1:0] pool;
-    upper = request & (LANES'('1) << pointer);
-    pool = (upper != '0) ? upper : request;
-    return pool & (~pool + LANES'(1));
-  endfunction
+  logic [LANES-1:0][3:0]                 arriving_class;
+  logic [LANES-1:0][3:0]                 arriving_bank;
+  logic [LANES-1:0][7:0]                 arriving_address;
+
+  logic [LANES-1:0]                      head_valid;
+  logic [LANES-1:0][RECORD_BITS-1:0]     head_record;
+  logic [LANES-1:0][3:0]                 head_class;
+  logic [LANES-1:0][3:0]                 head_bank;
+  logic [LANES-1:0][7:0]                 head_address;
+  logic [LANES-1:0]                      head_clk;
+  logic [LANES-1:0]                      head_free;
+
+  logic [LANES-1:0][COEFF_BANKS-1:0]     head_bank_select;
+  logic [LANES-1:0][LANES-1:0]           same_bank;
+  logic [LANES-1:0][LANES-1:0]           same_entry;
+  logic [COEFF_BANKS-1:0][LANES-1:0]     bank_upper;
+  logic [LANES-1:0][LANES-1:0]           upper_of;
+  logic [LANES-1:0][LANES-1:0]           ahead;
+
+  logic [LANES-1:0]                      active;
+  logic [LANES-1:0]                      finish;
+  logic [LANES-1:0]                      drop;
+  logic [LANES-1:0]                      flush;
+  logic [LANES-1:0]                      request;
+  logic [LANES-1:0]                      blocked;
+  logic [LANES-1:0]                      win;
+  logic [LANES-1:0]                      grant;
+  logic [LANES-1:0]                      conflict;
+  logic [LANES-1:0]                      issue;
+  logic [LANES-1:0]                      depart;
+  logic [LANES-1:0]                      issue_clk;
 
   // count set bits of a lane mask
   function automatic logic [3:0] population(input logic [LANES-1:0] mask);
@@ -69,93 +78,170 @@ module pfe_dispatch
     return total;
   endfunction
 
-  // classify each head
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
+  // classify and hash each queue head as it moves up
+  for (genvar k = 0; k < LANES; k++) begin : g_hash
     logic [1:0] op;
-    logic [3:0] slot;
     logic       slot_bad;
     logic [5:0] type_i;
     logic [5:0] type_j;
     logic [5:0] type_a;
     logic [5:0] type_b;
-    logic       restraint;
+    logic       swap;
 
-    assign op = head_record[k][REC_OP +: 2];
-    assign slot = head_record[k][REC_SLOT +: 4];
-    assign slot_bad = (slot >= 4'(TILE_SLOTS));
-    assign type_i = head_record[k][REC_TYPE_I +: 6];
-    assign type_j = head_record[k][REC_TYPE_J +: 6];
-    assign restraint = head_record[k][REC_RESTRAINT];
+    assign op = queue_record[k][REC_OP +: 2];
+    assign slot_bad = (queue_record[k][REC_SLOT +: 4] >= 4'(TILE_SLOTS));
+    assign type_i = queue_record[k][REC_TYPE_I +: 6];
+    assign type_j = queue_record[k][REC_TYPE_J +: 6];
 
-    assign active[k] = run && !hold && !step_done[k] && head_valid[k];
-    assign end_head[k] = active[k] && (op == OP_END);
-    assign drop_head[k] = active[k] && ((op == OP_RESERVED) || (!op[1] && slot_bad));
-    assign flush_head[k] = active[k] && (op == OP_FLUSH) && !slot_bad && tile_ready[k];
-    assign pair_request[k] = active[k] && (op == OP_PAIR) && !slot_bad && tile_ready[k];
+    assign arriving_class[k][PAIR] = (op == OP_PAIR) && !slot_bad;
+    assign arriving_class[k][FLUSH] = (op == OP_FLUSH) && !slot_bad;
+    assign arriving_class[k][FINISH] = (op == OP_END);
+    assign arriving_class[k][DROP] = (op == OP_RESERVED) || (!op[1] && slot_bad);
 
     // order a pair's types, keep a restraint's class as sent
-    assign type_a = (!restraint && (type_j < type_i)) ? type_j : type_i;
-    assign type_b = (!restraint && (type_j < type_i)) ? type_i : type_j;
+    assign swap = !queue_record[k][REC_RESTRAINT] && (type_j < type_i);
+    assign type_a = swap ? type_j : type_i;
+    assign type_b = swap ? type_i : type_j;
 
-    // Hash the type code into bank and address. The bank folds in the CRC-4
-    // (x^4 + x + 1) of the address, so a[5:2] can still be recovered.
-    assign lane_address[k] = {type_a[1:0], type_b};
-    assign lane_bank[k][0] = type_a[2] ^ type_b[0] ^ type_b[3] ^ type_b[4] ^ type_a[0];
-    assign lane_bank[k][1] = type_a[3] ^ type_b[0] ^ type_b[1] ^ type_b[3] ^ type_b[5] ^ type_a[0] ^ type_a[1];
-    assign lane_bank[k][2] = type_a[4] ^ type_b[1] ^ type_b[2] ^ type_b[4] ^ type_a[0] ^ type_a[1];
-    assign lane_bank[k][3] = type_a[5] ^ type_b[2] ^ type_b[3] ^ type_b[5] ^ type_a[1];
+    // The bank folds in the CRC-4 (x^4 + x + 1) of the address, so a[5:2]
+    // can still be recovered from bank and address.
+    assign arriving_address[k] = {type_a[1:0], type_b};
+    assign arriving_bank[k][0] = type_a[2] ^ type_b[0] ^ type_b[3] ^ type_b[4] ^ type_a[0];
+    assign arriving_bank[k][1] = type_a[3] ^ type_b[0] ^ type_b[1] ^ type_b[3] ^ type_b[5] ^ type_a[0] ^ type_a[1];
+    assign arriving_bank[k][2] = type_a[4] ^ type_b[1] ^ type_b[2] ^ type_b[4] ^ type_a[0] ^ type_a[1];
+    assign arriving_bank[k][3] = type_a[5] ^ type_b[2] ^ type_b[3] ^ type_b[5] ^ type_a[1];
   end
 
-  // arbitrate each bank and share the winner's entry
-  for (genvar b = 0; b < COEFF_BANKS; b++) begin : g_bank
-    for (genvar k = 0; k < LANES; k++) begin : g_request
-      assign bank_request[b][k] = pair_request[k] && (lane_bank[k] == 4'(b));
+  // load the head register whenever it is free
+  assign head_free = ~head_valid | depart;
+  assign queue_take = queue_valid & head_free;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_head
+    pfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_take[k]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk[k])
+    );
+
+    logic [RECORD_BITS-1:0] record;
+    logic [3:0]             class_bits;
+    logic [3:0]             bank;
+    logic [7:0]             address;
+
+    always_ff @(posedge head_clk[k]) begin
+      record <= queue_record[k];
+      class_bits <= arriving_class[k];
+      bank <= arriving_bank[k];
+      address <= arriving_address[k];
     end
 
-    assign bank_winner[b] = round_robin(bank_request[b], bank_pointer[b]);
+    assign head_record[k] = record;
+    assign head_class[k] = class_bits;
+    assign head_bank[k] = bank;
+    assign head_address[k] = address;
+
+    for (genvar b = 0; b < COEFF_BANKS; b++) begin : g_select
+      assign head_bank_select[k][b] = (head_bank[k] == 4'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+    end else begin
+      head_valid <= queue_valid | (head_valid & ~depart);
+    end
+  end
+
+  // Compare heads pairwise and look up each head's bank priority. These
+  // come from registers only, so they settle while the tile ready lines and
+  // the run state are still on their way.
+  for (genvar k = 0; k < LANES; k++) begin : g_compare
+    for (genvar j = 0; j < LANES; j++) begin : g_other
+      assign same_bank[k][j] = (head_bank[k] == head_bank[j]);
+      assign same_entry[k][j] = same_bank[k][j] && (head_address[k] == head_address[j]);
+    end
 
     always_comb begin
-      winner_address[b] = '0;
-      next_pointer[b] = bank_pointer[b];
+      upper_of[k] = '0;
+      for (int b = 0; b < COEFF_BANKS; b++) begin
+        upper_of[k] = upper_of[k] | (bank_upper[b] & {LANES{head_bank_select[k][b]}});
+      end
+    end
+
+    // Lane j is ahead of lane k in k's bank when only j is at or after the
+    // bank's pointer, or when both are on the same side and j is lower.
+    for (genvar j = 0; j < LANES; j++) begin : g_ahead
+      if (j == k) begin : g_self
+        assign ahead[k][j] = 1'b0;
+      end else begin : g_pair
+        assign ahead[k][j] = same_bank[k][j]
+                          && ((upper_of[k][j] && !upper_of[k][k])
+                          || ((upper_of[k][j] == upper_of[k][k]) && (j < k)));
+      end
+    end
+  end
+
+  // decide what each head does this cycle
+  assign active = head_valid & ~step_done & {LANES{run && !hold}};
+
+  for (genvar k = 0; k < LANES; k++) begin : g_decide
+    assign finish[k] = active[k] && head_class[k][FINISH];
+    assign drop[k] = active[k] && head_class[k][DROP];
+    assign flush[k] = active[k] && head_class[k][FLUSH] && tile_ready[k];
+    assign request[k] = active[k] && head_class[k][PAIR] && tile_ready[k];
+  end
+
+  // grant each bank's first request, and every head that reads its entry
+  for (genvar k = 0; k < LANES; k++) begin : g_grant
+    assign blocked[k] = ((request & ahead[k]) != '0);
+    assign win[k] = request[k] && !blocked[k];
+    assign grant[k] = request[k] && ((win & same_entry[k]) != '0);
+  end
+
+  assign conflict = request & ~grant;
+  assign issue = grant | flush;
+  assign depart = issue | drop | finish;
+
+  // move each bank's pointer past its winner and load its address
+  for (genvar b = 0; b < COEFF_BANKS; b++) begin : g_bank
+    logic [LANES-1:0] bank_win;
+    logic [LANES-1:0] next_upper;
+    logic [7:0]       address;
+
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      assign bank_win[k] = win[k] && head_bank_select[k][b];
+    end
+
+    always_comb begin
+      next_upper = '0;
+      address = '0;
       for (int k = 0; k < LANES; k++) begin
-        if (bank_winner[b][k]) begin
-          winner_address[b] = winner_address[b] | lane_address[k];
-          next_pointer[b] = 3'(k + 1);
+        address = address | (head_address[k] & {8{bank_win[k]}});
+        for (int j = k + 1; j < LANES; j++) begin
+          next_upper[j] = next_upper[j] | bank_win[k];
         end
       end
     end
 
-    for (genvar k = 0; k < LANES; k++) begin : g_share
-      assign bank_share[b][k] = bank_request[b][k] && (lane_address[k] == winner_address[b]);
-    end
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        bank_pointer[b] <= 3'd0;
+        bank_upper[b] <= '1;
         bank_read[b] <= 1'b0;
       end else begin
-        bank_pointer[b] <= next_pointer[b];
-        bank_read[b] <= (bank_request[b] != '0);
+        if (bank_win != '0) begin
+          bank_upper[b] <= next_upper;
+        end
+        bank_read[b] <= (bank_win != '0);
       end
     end
 
-    // The address is loaded every cycle, since the bank ignores it unless read.
+    // The address loads every cycle, since the bank ignores it unless read.
     always_ff @(posedge clk) begin
-      bank_address[b] <= winner_address[b];
+      bank_address[b] <= address;
     end
   end
-
-  // grant lanes and count losers
-  always_comb begin
-    pair_grant = '0;
-    for (int b = 0; b < COEFF_BANKS; b++) begin
-      pair_grant = pair_grant | bank_share[b];
-    end
-  end
-
-  assign conflict = pair_request & ~pair_grant;
-  assign issue = pair_grant | flush_head;
-  assign head_leave = issue | drop_head | end_head;
 
   // load the issue register
   for (genvar k = 0; k < LANES; k++) begin : g_issue
@@ -166,10 +252,16 @@ module pfe_dispatch
       .gated_clk   (issue_clk[k])
     );
 
+    logic [RECORD_BITS-1:0] record;
+    logic [3:0]             bank;
+
     always_ff @(posedge issue_clk[k]) begin
-      issue_record[k] <= head_record[k];
-      issue_bank[k] <= lane_bank[k];
+      record <= head_record[k];
+      bank <= head_bank[k];
     end
+
+    assign issue_record[k] = record;
+    assign issue_bank[k] = bank;
   end
 
   always_ff @(posedge clk) begin
@@ -180,6 +272,9 @@ module pfe_dispatch
     end
   end
 
+  // Records waiting in the head registers are not in flight.
+  assign empty = (issue_valid == '0);
+
   // mark lanes that delivered their end of step
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,7 +282,7 @@ module pfe_dispatch
     end else if (drain_done) begin
       step_done <= '0;
     end else begin
-      step_done <= step_done | end_head;
+      step_done <= step_done | finish;
     end
   end
 
@@ -199,9 +294,9 @@ module pfe_dispatch
       drop_events <= 4'd0;
       conflict_events <= 4'd0;
     end else begin
-      pair_events <= population(pair_grant);
-      flush_events <= population(flush_head);
-      drop_events <= population(drop_head);
+      pair_events <= population(grant);
+      flush_events <= population(flush);
+      drop_events <= population(drop);
       conflict_events <= population(conflict);
     end
   end

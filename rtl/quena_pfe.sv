@@ -45,6 +45,7 @@ module quena_pfe
   logic [LANES-1:0][3:0]                  issue_bank;
   logic [COEFF_BANKS-1:0]                 bank_read;
   logic [COEFF_BANKS-1:0][7:0]            bank_address;
+  logic                                   dispatch_empty;
   logic [LANES-1:0]                       step_done;
   logic [3:0]                             pair_events;
   logic [3:0]                             flush_events;
@@ -157,15 +158,16 @@ module quena_pfe
     .run             (run),
     .hold            (clearing || draining),
     .drain_done      (drain_done),
-    .head_valid      (head_valid),
-    .head_record     (head_record),
-    .head_leave      (head_leave),
+    .queue_valid     (head_valid),
+    .queue_record    (head_record),
+    .queue_take      (head_leave),
     .tile_ready      (tile_in_ready),
     .issue_valid     (issue_valid),
     .issue_record    (issue_record),
     .issue_bank      (issue_bank),
     .bank_read       (bank_read),
     .bank_address    (bank_address),
+    .empty           (dispatch_empty),
     .step_done       (step_done),
     .pair_events     (pair_events),
     .flush_events    (flush_events),
@@ -420,7 +422,7 @@ module quena_pfe
   end
 
   // everything after the lane queues is empty
-  assign pipeline_empty = (issue_valid == '0)
+  assign pipeline_empty = dispatch_empty
                        && gather_empty
                        && (tile_idle == '1)
                        && scatter_empty
