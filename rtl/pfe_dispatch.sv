@@ -89,7 +89,7 @@ module pfe_dispatch
     logic       swap;
 
     assign op = queue_record[k][REC_OP +: 2];
-    assign slot_bad = (queue_record[k][REC_SLOT +: 4] >= 4'(TILE_SLOTS));
+    assign slot_bad = ({1'b0, queue_record[k][REC_SLOT +: 4]} >= 5'(TILE_SLOTS));
     assign type_i = queue_record[k][REC_TYPE_I +: 6];
     assign type_j = queue_record[k][REC_TYPE_J +: 6];
 
