@@ -39,7 +39,11 @@
   "seconds": 20,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=basic"
+   "+test=stream",
+   "+test=backpressure +seed=1",
+   "+test=backpressure +seed=2",
+   "+test=extreme +seed=3",
+   "+test=reset +seed=4"
   ]
  },
  "spec": "doc/plan.rst",

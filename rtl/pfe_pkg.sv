@@ -10,7 +10,7 @@ package pfe_pkg;
   localparam int OWNER_ROWS = 128;
 
   // tile parameters
-  localparam int TILE_SLOTS = 8;
+  localparam int TILE_SLOTS = 4;
   localparam int TILE_SCAN_CHAINS = 12;
   localparam int TOP_SCAN_CHAINS = 24;
 
