@@ -50,10 +50,10 @@ module pfe_export
       clear_row <= 7'd0;
       credit_start <= 1'b0;
     end else begin
-      credit_start <= clearing && (clear_row == 7'd127);
+      credit_start <= clearing && (clear_row == 7'(OWNER_ROWS - 1));
       if (clearing) begin
         clear_row <= clear_row + 7'd1;
-        if (clear_row == 7'd127) begin
+        if (clear_row == 7'(OWNER_ROWS - 1)) begin
           clearing <= 1'b0;
         end
       end

@@ -56,10 +56,16 @@ module pfe_gather
       .gated_clk   (read_clk[k])
     );
 
+    logic [RECORD_BITS-1:0] record;
+    logic [3:0]             bank;
+
     always_ff @(posedge read_clk[k]) begin
-      tile_record[k] <= issue_record[k];
-      read_bank[k] <= issue_bank[k];
+      record <= issue_record[k];
+      bank <= issue_bank[k];
     end
+
+    assign tile_record[k] = record;
+    assign read_bank[k] = bank;
 
     // select the bank's word for the tile input register
     assign tile_coeff[k] = bank_data[read_bank[k]];
