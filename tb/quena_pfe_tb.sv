@@ -174,6 +174,8 @@ module quena_pfe_tb;
   // sustained-rate measurement
   longint first_send_cycle;
   longint pairs_sent_step0;
+  realtime first_send_time;
+  realtime eos_time [LANES];
 
   // export checker
   int export_count;
@@ -347,6 +349,7 @@ module quena_pfe_tb;
     clear_latency = -1;
     first_send_cycle = -1;
     pairs_sent_step0 = 0;
+    first_send_time = 0.0;
     export_count = 0;
     export_expected = 0;
     export_ready_percent = 100;
@@ -378,6 +381,7 @@ module quena_pfe_tb;
       lane_last_credit[k] = -1;
       eos_pulse_target[k] = -1;
       eos_cycle[k] = -1;
+      eos_time[k] = 0.0;
       lane_eos_sent[k] = 1'b0;
     end
     core_rst_n = 1'b0;
@@ -434,6 +438,7 @@ module quena_pfe_tb;
           end
           if (credit_pulses[k] == eos_pulse_target[k]) begin
             eos_cycle[k] = cycle;
+            eos_time[k] = $realtime;
           end
         end else if (lane_credit[k] !== 1'b0 && judging) begin
           fail($sformatf("lane %0d: lane_credit is unknown", k));
@@ -467,6 +472,7 @@ module quena_pfe_tb;
         end
         if (first_send_cycle < 0) begin
           first_send_cycle = cycle;
+          first_send_time = $realtime;
         end
         if (record[126:125] == 2'b00 && !lane_eos_sent[k] && eos_pulse_target[k] >= 0
             && int'(record[124:121]) < int'(meta[META_SLOTS])) begin
@@ -984,16 +990,19 @@ module quena_pfe_tb;
     longint pair_cycles;
     longint step_cycles;
     longint start_cycle;
+    realtime last_eos_time;
     start_cycle = cycle;
     set_reaction(3);
     run_case("workload", 200000);
     last_eos = -1;
+    last_eos_time = 0;
     for (int k = 0; k < LANES; k++) begin
       if (eos_cycle[k] < 0) begin
         fail($sformatf("lane %0d: the credit of its end-of-step record was not seen", k));
       end
       if (eos_cycle[k] > last_eos) begin
         last_eos = eos_cycle[k];
+        last_eos_time = eos_time[k];
       end
     end
     check(pairs_sent_step0 == longint'(meta[META_STEP_PAIRS]),
@@ -1007,6 +1016,8 @@ module quena_pfe_tb;
     $display("FIGURE drain_cycles %0d", step_done_cycle[0] - last_eos);
     $display("FIGURE step_pairs_per_cycle %0.2f", real'(pairs_sent_step0) / real'(step_cycles));
     $display("FIGURE cycles %0d", cycle - start_cycle);
+    $display("FIGURE pair_phase_start_ns %0.1f", first_send_time);
+    $display("FIGURE pair_phase_end_ns %0.1f", last_eos_time);
   endtask
 
   // Random traffic with gaps, back-pressure and a pause
