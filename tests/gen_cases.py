@@ -373,6 +373,9 @@ def case_owner_row():
     c = owner_index(77, 3)
     d = owner_index(127, 3)
 
+    # Load one entry with C12 bits 11:10 set, first after reset, whose forces stay below saturation
+    case.memory[arith.coeff_address(arith.coeff_code(4, 9, 0))] = (0x7A3 << 22) | (0x1F0 << 10) | 0x2C5
+
     def inside(owner, slot=0):
         return case.pair(owner, slot, 4, 9, distance=rng.uniform(0.45, 1.0))
 
@@ -420,6 +423,8 @@ def case_owner_row():
 def case_scatter():
     case = Case("scatter", box_units((10.0, 10.0, 10.0)), 606)
     rng = case.rng
+
+    case.memory[arith.coeff_address(arith.coeff_code(7, 7, 0))] = (0xC21 << 22) | (0x35A << 10) | 0x0F3
 
     def inside(owner):
         return case.pair(owner, 0, 7, 7, distance=rng.uniform(0.5, 1.0))
