@@ -2,6 +2,7 @@
  "top": "pfe_tile",
  "files": [
   "rtl/pfe_pkg.sv",
+  "rtl/pfe_math_pkg.sv",
   "rtl/pfe_clock_gate.sv",
   "rtl/pfe_tile_table_rom.sv",
   "rtl/pfe_tile_input.sv",

@@ -2,6 +2,7 @@
 
 module pfe_tile_geometry
   import pfe_pkg::*;
+  import pfe_math_pkg::*;
 (
   input  logic                core_clk,
   input  logic [6:2]          stage_clk,
@@ -16,42 +17,6 @@ module pfe_tile_geometry
   output logic [25:0]         t6_r2,
   output logic                t6_inside
 );
-
-  localparam int TREE_ROWS = 24;
-  localparam int TREE_WIDTH = 36;
-
-  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
-
-  // Add rows in carry-save form until target rows remain
-  function automatic tree_t compress(input tree_t rows, input int count, input int target);
-    tree_t current;
-    tree_t next;
-    int    groups;
-    current = rows;
-    while (count > target) begin
-      groups = count / 3;
-      next = '0;
-      for (int group = 0; group < groups; group++) begin
-        next[2 * group] = current[3 * group] ^ current[3 * group + 1] ^ current[3 * group + 2];
-        next[2 * group + 1] = ((current[3 * group] & current[3 * group + 1])
-                              | (current[3 * group] & current[3 * group + 2])
-                              | (current[3 * group + 1] & current[3 * group + 2])) << 1;
-      end
-      for (int rest = 3 * groups; rest < count; rest++) begin
-        next[rest - groups] = current[rest];
-      end
-      current = next;
-      count = count - groups;
-    end
-    return current;
-  endfunction
-
-  // Recode a multiplier bit triple as negate, one and two
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    booth_digit[2] = bits[2];
-    booth_digit[1] = bits[1] ^ bits[0];
-    booth_digit[0] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-  endfunction
 
   // Lay out a folded square of root plus the correction for a negated root
   function automatic logic [7:0][25:0] square_rows(input logic [11:0] root, input logic negated);
@@ -96,9 +61,9 @@ module pfe_tile_geometry
     logic [15:0] difference;
     logic [16:0] difference_ext;
     logic [7:0][2:0] difference_digit;
-    tree_t       box_rows;
+    csa_rows_t   box_rows;
     /* verilator lint_off UNUSEDSIGNAL */
-    tree_t       box_sum;
+    csa_rows_t   box_sum;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [35:0] product;
     logic [19:0] quotient;
@@ -138,20 +103,20 @@ module pfe_tile_geometry
         if (k > 0) begin
           row[2 * k - 2] = negate_below;
         end
-        box_rows[k] = row;
+        box_rows[k] = CSA_WIDTH'(row);
         negate_below = digit[2];
       end
       row = '0;
       row[14] = negate_below;
       row[15] = 1'b1;
-      box_rows[8] = row;
+      box_rows[8] = CSA_WIDTH'(row);
     end
 
     assign box_sum = compress(box_rows, 9, 2);
 
     always_ff @(posedge stage_clk[3]) begin
-      t3_rows[axis][0] <= box_sum[0];
-      t3_rows[axis][1] <= box_sum[1];
+      t3_rows[axis][0] <= box_sum[0][35:0];
+      t3_rows[axis][1] <= box_sum[1][35:0];
     end
 
     // Round half to even and saturate the distance
@@ -185,10 +150,10 @@ module pfe_tile_geometry
 
   // Square the distance magnitudes and reduce to four rows
   always_comb begin
-    tree_t rows;
+    csa_rows_t rows;
     /* verilator lint_off UNUSEDSIGNAL */
-    tree_t sum;
-    logic [TREE_WIDTH-1:0] sum_row;
+    csa_rows_t sum;
+    logic [CSA_WIDTH-1:0] sum_row;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0][25:0] square;
     logic [12:0] distance;
@@ -197,7 +162,7 @@ module pfe_tile_geometry
       distance = t4_distance[axis];
       square = square_rows(distance[12] ? ~distance[11:0] : distance[11:0], distance[12]);
       for (int row = 0; row < 8; row++) begin
-        rows[8 * axis + row] = 36'(square[row]);
+        rows[8 * axis + row] = CSA_WIDTH'(square[row]);
       end
     end
     sum = compress(rows, 24, 4);
@@ -214,13 +179,13 @@ module pfe_tile_geometry
 
   // Add r squared and compare with the cutoff
   always_comb begin
-    tree_t rows;
+    csa_rows_t rows;
     /* verilator lint_off UNUSEDSIGNAL */
-    tree_t sum;
+    csa_rows_t sum;
     /* verilator lint_on UNUSEDSIGNAL */
     rows = '0;
     for (int row = 0; row < 4; row++) begin
-      rows[row] = 36'(t5_rows[row]);
+      rows[row] = CSA_WIDTH'(t5_rows[row]);
     end
     sum = compress(rows, 4, 2);
     r2_next = sum[0][25:0] + sum[1][25:0];

@@ -2,6 +2,7 @@
 
 module pfe_tile_interp
   import pfe_pkg::*;
+  import pfe_math_pkg::*;
 (
   input  logic [11:9]           stage_clk,
 
@@ -14,35 +15,6 @@ module pfe_tile_interp
   output logic [2:0][23:0]      t11_basis
 );
 
-  localparam int TREE_ROWS = 8;
-  localparam int TREE_WIDTH = 37;
-
-  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
-
-  // Add rows in carry-save form until target rows remain
-  function automatic tree_t compress(input tree_t rows, input int count, input int target);
-    tree_t current;
-    tree_t next;
-    int    groups;
-    current = rows;
-    while (count > target) begin
-      groups = count / 3;
-      next = '0;
-      for (int group = 0; group < groups; group++) begin
-        next[2 * group] = current[3 * group] ^ current[3 * group + 1] ^ current[3 * group + 2];
-        next[2 * group + 1] = ((current[3 * group] & current[3 * group + 1])
-                              | (current[3 * group] & current[3 * group + 2])
-                              | (current[3 * group + 1] & current[3 * group + 2])) << 1;
-      end
-      for (int rest = 3 * groups; rest < count; rest++) begin
-        next[rest - groups] = current[rest];
-      end
-      current = next;
-      count = count - groups;
-    end
-    return current;
-  endfunction
-
   logic [2:0][1:0][36:0] t9_linear_rows;
   logic [2:0][1:0][33:0] t9_square_rows;
   logic [2:0][23:0]      t9_c0;
@@ -51,11 +23,11 @@ module pfe_tile_interp
   logic [2:0][23:0]      t10_c0;
 
   for (genvar basis = 0; basis < 3; basis++) begin : g_basis
-    tree_t linear_rows;
-    tree_t square_rows;
+    csa_rows_t linear_rows;
+    csa_rows_t square_rows;
     /* verilator lint_off UNUSEDSIGNAL */
-    tree_t linear_sum;
-    tree_t square_sum;
+    csa_rows_t linear_sum;
+    csa_rows_t square_sum;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [36:0] linear_product;
     logic [24:0] linear_quotient;
@@ -83,13 +55,13 @@ module pfe_tile_interp
         if (k > 0) begin
           row[2 * k - 2] = negate_below;
         end
-        linear_rows[k] = row;
+        linear_rows[k] = CSA_WIDTH'(row);
         negate_below = digit[2];
       end
       row = '0;
       row[12] = negate_below;
       row[11] = 1'b1;
-      linear_rows[7] = row;
+      linear_rows[7] = CSA_WIDTH'(row);
     end
 
     // Form c2 times the fraction squared with the rounding constant
@@ -109,21 +81,21 @@ module pfe_tile_interp
         if (k > 0) begin
           row[2 * k - 2] = negate_below;
         end
-        square_rows[k] = row;
+        square_rows[k] = CSA_WIDTH'(row);
         negate_below = digit[2];
       end
       row = '0;
       row[12] = negate_below;
       row[11] = 1'b1;
-      square_rows[7] = row;
+      square_rows[7] = CSA_WIDTH'(row);
     end
 
     assign linear_sum = compress(linear_rows, 8, 2);
     assign square_sum = compress(square_rows, 8, 2);
 
     always_ff @(posedge stage_clk[9]) begin
-      t9_linear_rows[basis][0] <= linear_sum[0];
-      t9_linear_rows[basis][1] <= linear_sum[1];
+      t9_linear_rows[basis][0] <= linear_sum[0][36:0];
+      t9_linear_rows[basis][1] <= linear_sum[1][36:0];
       t9_square_rows[basis][0] <= square_sum[0][33:0];
       t9_square_rows[basis][1] <= square_sum[1][33:0];
       t9_c0[basis] <= t8_c0[basis];

@@ -2,6 +2,7 @@
 
 module pfe_tile_scale
   import pfe_pkg::*;
+  import pfe_math_pkg::*;
 (
   input  logic [13:2]           stage_clk,
 
@@ -17,42 +18,8 @@ module pfe_tile_scale
   output logic                  t13_below
 );
 
-  localparam int TREE_ROWS = 20;
-  localparam int TREE_WIDTH = 47;
+  localparam int PRODUCT_ROWS = 20;
   localparam int STORED_ROWS = 4;
-
-  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
-
-  // Add rows in carry-save form until target rows remain
-  function automatic tree_t compress(input tree_t rows, input int count, input int target);
-    tree_t current;
-    tree_t next;
-    int    groups;
-    current = rows;
-    while (count > target) begin
-      groups = count / 3;
-      next = '0;
-      for (int group = 0; group < groups; group++) begin
-        next[2 * group] = current[3 * group] ^ current[3 * group + 1] ^ current[3 * group + 2];
-        next[2 * group + 1] = ((current[3 * group] & current[3 * group + 1])
-                              | (current[3 * group] & current[3 * group + 2])
-                              | (current[3 * group + 1] & current[3 * group + 2])) << 1;
-      end
-      for (int rest = 3 * groups; rest < count; rest++) begin
-        next[rest - groups] = current[rest];
-      end
-      current = next;
-      count = count - groups;
-    end
-    return current;
-  endfunction
-
-  // Recode a multiplier bit triple as negate, one and two
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    booth_digit[2] = bits[2];
-    booth_digit[1] = bits[1] ^ bits[0];
-    booth_digit[0] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-  endfunction
 
   localparam int EARLY_BITS = COEFF_BITS + 2;
   localparam int LATE_BITS = 12 + 24 + 1;
@@ -78,10 +45,10 @@ module pfe_tile_scale
   logic [5:0][2:0]            t11_cc_digit;
   logic [23:0]                t11_auxiliary;
   logic                       t11_restraint;
-  tree_t                      rows;
+  csa_rows_t                  rows;
   /* verilator lint_off UNUSEDSIGNAL */
-  tree_t                      stored_sum;
-  tree_t                      final_sum;
+  csa_rows_t                  stored_sum;
+  csa_rows_t                  final_sum;
   logic [46:0]                accumulator;
   logic [46:0]                above_check;
   logic [46:0]                below_check;
@@ -225,7 +192,7 @@ module pfe_tile_scale
     end
   end
 
-  assign stored_sum = compress(rows, TREE_ROWS, STORED_ROWS);
+  assign stored_sum = compress(rows, PRODUCT_ROWS, STORED_ROWS);
 
   always_ff @(posedge stage_clk[12]) begin
     for (int row = 0; row < STORED_ROWS; row++) begin
@@ -235,7 +202,7 @@ module pfe_tile_scale
 
   // Add, then round half to even
   always_comb begin
-    tree_t partial_rows;
+    csa_rows_t partial_rows;
     partial_rows = '0;
     for (int row = 0; row < STORED_ROWS; row++) begin
       partial_rows[row] = t12_rows[row];

@@ -2,6 +2,7 @@
 
 module pfe_tile_table
   import pfe_pkg::*;
+  import pfe_math_pkg::*;
 (
   input  logic [8:7]            stage_clk,
 
@@ -14,48 +15,12 @@ module pfe_tile_table
   output logic [6:0][2:0]       t8_square_digit
 );
 
-  localparam int TREE_ROWS = 8;
-  localparam int TREE_WIDTH = 24;
-
-  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
-
-  // Add rows in carry-save form until target rows remain
-  function automatic tree_t compress(input tree_t rows, input int count, input int target);
-    tree_t current;
-    tree_t next;
-    int    groups;
-    current = rows;
-    while (count > target) begin
-      groups = count / 3;
-      next = '0;
-      for (int group = 0; group < groups; group++) begin
-        next[2 * group] = current[3 * group] ^ current[3 * group + 1] ^ current[3 * group + 2];
-        next[2 * group + 1] = ((current[3 * group] & current[3 * group + 1])
-                              | (current[3 * group] & current[3 * group + 2])
-                              | (current[3 * group + 1] & current[3 * group + 2])) << 1;
-      end
-      for (int rest = 3 * groups; rest < count; rest++) begin
-        next[rest - groups] = current[rest];
-      end
-      current = next;
-      count = count - groups;
-    end
-    return current;
-  endfunction
-
-  // Recode a multiplier bit triple as negate, one and two
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    booth_digit[2] = bits[2];
-    booth_digit[1] = bits[1] ^ bits[0];
-    booth_digit[0] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-  endfunction
-
   logic [11:0]          fraction;
   logic [14:0]          fraction_ext;
   logic [6:0][2:0]      fraction_digit;
-  tree_t                square_rows;
+  csa_rows_t            square_rows;
   /* verilator lint_off UNUSEDSIGNAL */
-  tree_t                square_sum;
+  csa_rows_t            square_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [6:0]           t7_segment;
   logic [6:0][2:0]      t7_fraction_digit;
@@ -90,14 +55,15 @@ module pfe_tile_table
       end
       single[i] = row;
     end
-    square_rows[0] = single[0] | single[11];
-    square_rows[1] = single[1] | single[10];
-    square_rows[2] = single[2] | single[9];
-    square_rows[3] = single[3] | single[8];
-    square_rows[4] = single[4];
-    square_rows[5] = single[5];
-    square_rows[6] = single[6];
-    square_rows[7] = single[7] | 24'h000800;
+    square_rows = '0;
+    square_rows[0] = CSA_WIDTH'(single[0] | single[11]);
+    square_rows[1] = CSA_WIDTH'(single[1] | single[10]);
+    square_rows[2] = CSA_WIDTH'(single[2] | single[9]);
+    square_rows[3] = CSA_WIDTH'(single[3] | single[8]);
+    square_rows[4] = CSA_WIDTH'(single[4]);
+    square_rows[5] = CSA_WIDTH'(single[5]);
+    square_rows[6] = CSA_WIDTH'(single[6]);
+    square_rows[7] = CSA_WIDTH'(single[7] | 24'h000800);
   end
 
   assign square_sum = compress(square_rows, 8, 2);
@@ -105,8 +71,8 @@ module pfe_tile_table
   always_ff @(posedge stage_clk[7]) begin
     t7_segment <= t6_r2[23:17];
     t7_fraction_digit <= fraction_digit;
-    t7_square_rows[0] <= square_sum[0];
-    t7_square_rows[1] <= square_sum[1];
+    t7_square_rows[0] <= square_sum[0][23:0];
+    t7_square_rows[1] <= square_sum[1][23:0];
   end
 
   // Round the fraction squared half to even and recode it

@@ -2,6 +2,7 @@
 
 module pfe_tile_vector
   import pfe_pkg::*;
+  import pfe_math_pkg::*;
 (
   input  logic [15:5]           stage_clk,
 
@@ -12,42 +13,6 @@ module pfe_tile_vector
 
   output logic [2:0][21:0]      t15_force
 );
-
-  localparam int TREE_ROWS = 8;
-  localparam int TREE_WIDTH = 36;
-
-  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_t;
-
-  // Add rows in carry-save form until target rows remain
-  function automatic tree_t compress(input tree_t rows, input int count, input int target);
-    tree_t current;
-    tree_t next;
-    int    groups;
-    current = rows;
-    while (count > target) begin
-      groups = count / 3;
-      next = '0;
-      for (int group = 0; group < groups; group++) begin
-        next[2 * group] = current[3 * group] ^ current[3 * group + 1] ^ current[3 * group + 2];
-        next[2 * group + 1] = ((current[3 * group] & current[3 * group + 1])
-                              | (current[3 * group] & current[3 * group + 2])
-                              | (current[3 * group + 1] & current[3 * group + 2])) << 1;
-      end
-      for (int rest = 3 * groups; rest < count; rest++) begin
-        next[rest - groups] = current[rest];
-      end
-      current = next;
-      count = count - groups;
-    end
-    return current;
-  endfunction
-
-  // Recode a multiplier bit triple as negate, one and two
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    booth_digit[2] = bits[2];
-    booth_digit[1] = bits[1] ^ bits[0];
-    booth_digit[0] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-  endfunction
 
   logic [2:0][12:0]      distance;
   logic [2:0][6:0][2:0]  t13_digit;
@@ -93,9 +58,9 @@ module pfe_tile_vector
   end
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-    tree_t rows;
+    csa_rows_t rows;
     /* verilator lint_off UNUSEDSIGNAL */
-    tree_t sum;
+    csa_rows_t sum;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [35:0] product;
     logic [23:0] quotient;
@@ -121,20 +86,20 @@ module pfe_tile_vector
         if (k > 0) begin
           row[2 * k - 2] = negate_below;
         end
-        rows[k] = row;
+        rows[k] = CSA_WIDTH'(row);
         negate_below = digit[2];
       end
       row = '0;
       row[12] = negate_below;
       row[11] = 1'b1;
-      rows[7] = row;
+      rows[7] = CSA_WIDTH'(row);
     end
 
     assign sum = compress(rows, 8, 2);
 
     always_ff @(posedge stage_clk[14]) begin
-      t14_rows[axis][0] <= sum[0];
-      t14_rows[axis][1] <= sum[1];
+      t14_rows[axis][0] <= sum[0][35:0];
+      t14_rows[axis][1] <= sum[1][35:0];
     end
 
     // Round half to even and clamp the component
