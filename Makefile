@@ -6,6 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON ?= python3
 
+# Sources come from the checkout, or from a snapshot folder given as SOURCE_ROOT
+SOURCE_ROOT ?=
+
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes on make's command line.
 # DFFHQx4 has no scan twin, and without it Yosys maps every flop to DFFHQN, which SDFH replaces.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -15,6 +18,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(BUILD)/$(1) \
 	PROJECT_DIR=$(PROJECT_DIR) \
 	NUM_CORES=$(NUM_CORES) \
+	SOURCE_ROOT=$(SOURCE_ROOT) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -32,6 +36,12 @@ $(BUILD)/%/flow.sdc: constraints/%.sdc constraints/%_scan.sdc
 # Force tile
 tile-synth: $(BUILD)/pfe_tile/flow.sdc
 	$(call orfs,pfe_tile) synth
+
+# Bring constraint edits to the floorplan without a new synthesis, which reads only the clock period
+%-constraints: $(BUILD)/%/flow.sdc
+	cp $< $(call results,$*)/1_2_yosys.sdc
+	touch $(call results,$*)/clock_period.txt $(call results,$*)/1_1_yosys_canonicalize.rtlil \
+		$(call results,$*)/1_2_yosys.v $(call results,$*)/1_2_yosys.sdc
 
 tile-floorplan: tile-synth
 	$(call orfs,pfe_tile) floorplan

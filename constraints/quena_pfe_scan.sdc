@@ -2,7 +2,7 @@
 
 # Scan enable and chains
 # The last chain holds the ring_clk flops and the others the core_clk flops, so each chain's ports are timed to its own clock.
-# scan_en reaches every scan flop and clock gate, so it gets half the core period for its tree.
+# scan_en reaches every scan flop and clock gate, so 70% of the core period is left for its tree.
 # Chain ends connect to the tester's pins at the die edge: 40% outside each way.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
@@ -15,7 +15,7 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_clock -max [expr {0.50 * $scan_period}] [get_ports scan_en]
+set_input_delay {*}$core_clock -max [expr {0.30 * $scan_period}] [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$core_clock -max [expr {0.40 * $scan_period}] $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in

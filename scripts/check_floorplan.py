@@ -65,6 +65,8 @@ def outer():
     command = ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__)]
     result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     print(result.stdout, end="")
+    if "FLOORPLAN CHECK FAIL" in result.stdout:
+        sys.exit(1)
     if result.returncode != 0 or "FLOORPLAN CHECK PASS" not in result.stdout:
         print("FLOORPLAN CHECK FAIL: the check did not finish (exit %d)" % result.returncode)
         sys.exit(1)

@@ -102,6 +102,15 @@ foreach inst [$block getInsts] {
 if { $unconnected } {
   fail "$unconnected supply pins are on no net"
 }
+# Judge the grid with its fixed cells only until the cells are legalized, since a cell off its row misses its rails.
+# The database is not written back.
+if { $stage == "3_3_place_gp" } {
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus NONE
+    }
+  }
+}
 foreach net {VDD VSS} {
   if { [$block findNet $net] == "NULL" } {
     fail "supply net $net is missing"

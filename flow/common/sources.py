@@ -29,6 +29,9 @@ def fallback(level):
 def main():
     level = sys.argv[1]
     root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    # A second argument names a snapshot of the sources, such as an exported commit
+    if len(sys.argv) > 2 and sys.argv[2]:
+        root = os.path.abspath(sys.argv[2])
     os.chdir(root)
     path = design_file(level)
     if os.path.exists(path):

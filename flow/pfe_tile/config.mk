@@ -4,7 +4,7 @@ export DESIGN_NAME = pfe_tile
 export PLATFORM = asap7
 
 # Sources and constraints
-export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/flow/common/sources.py pfe_tile)
+export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/flow/common/sources.py pfe_tile $(SOURCE_ROOT))
 $(if $(VERILOG_FILES),,$(error no sources for pfe_tile))
 export SDC_FILE = $(WORK_HOME)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
@@ -29,9 +29,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
-# The outline holds the scan netlist at 58% and is fixed, because the top places the tile by it.
-export DIE_AREA = 0 0 102.924 102.87
-export CORE_AREA = 1.08 1.08 101.844 101.79
+# The outline holds the placed scan netlist at 58% (1,795 sites by 359 rows) and is fixed, because the top places the tile by it.
+export DIE_AREA = 0 0 99.09 99.09
+export CORE_AREA = 1.08 1.08 98.01 98.01
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pfe_tile/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pfe_tile/pdn.tcl
 export MIN_ROUTING_LAYER = M2

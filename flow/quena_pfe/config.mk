@@ -4,7 +4,7 @@ export DESIGN_NAME = quena_pfe
 export PLATFORM = asap7
 
 # Sources and constraints
-export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/flow/common/sources.py quena_pfe)
+export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/flow/common/sources.py quena_pfe $(SOURCE_ROOT))
 $(if $(VERILOG_FILES),,$(error no sources for quena_pfe))
 export SDC_FILE = $(WORK_HOME)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
@@ -36,12 +36,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/pfe_tile_fast.lib
 
 # Floorplan
-export DIE_AREA = 0 0 470 250
-export CORE_AREA = 1.08 1.08 468.92 248.92
+# The outline follows from the tile: four tiles and three 4.32 um channels wide, with the west lane region
+# and the east owner-bank region beside them, and two tile rows, the band and two strips high.
+# Rows stop 1.08 um short of every macro, which is the macros' keep-out.
+export DIE_AREA = 0 0 538.596 289.98
+export CORE_AREA = 1.08 1.08 537.516 288.9
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/quena_pfe/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/quena_pfe/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
 
 # Scan
 # The reset synchronizers' four stages and the crossing synchronizers stay plain flops.

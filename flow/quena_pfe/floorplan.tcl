@@ -24,7 +24,6 @@ set core_y1 [expr { [$core yMax] / double($dbu) }]
 # Margins in um
 set west_width 28.0
 set tile_gap 4.32
-set edge_gap 10.0
 set band_gap 10.0
 set pin_column 10.0
 set pair_gap 4.32
@@ -67,10 +66,10 @@ lassign [master_size pfe_tile] tile_w tile_h
 lassign [master_size fakeram7_256x34] bank_w bank_h
 lassign [master_size fakeregfile_128x64] owner_w owner_h
 
-# Check the core height against the stack of rows, band and strips
-set stack [expr { 2 * $edge_gap + 2 * $tile_h + 2 * $band_gap + $bank_h }]
-if { abs($stack - ($core_y1 - $core_y0)) > 0.5 } {
-  utl::error FLW 842 "core height [expr { $core_y1 - $core_y0 }] um does not fit the stack of $stack um"
+# Give the north and south strips what the core height leaves beside the rows and the band
+set edge_gap [expr { ($core_y1 - $core_y0 - 2 * $tile_h - 2 * $band_gap - $bank_h) / 2 }]
+if { $edge_gap <= 0 || $edge_gap > 12.0 } {
+  utl::error FLW 842 "the core height leaves strips of $edge_gap um beside the tile rows"
 }
 
 # Place the tiles
