@@ -77,6 +77,8 @@ module pfe_tile_control
   end
 
   // Advance the stage valids with their stages
+  // Every reset flop of the tile stays on core_clk, because the enables reset
+  // to 0 and so close the stage gates for as long as rst_n is low.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
