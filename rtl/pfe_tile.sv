@@ -60,8 +60,8 @@ module pfe_tile
   logic [2:0][23:0]           t8_c0;
   logic [2:0][24:0]           t8_c1;
   logic [2:0][21:0]           t8_c2;
-  logic [6:0][2:0]            t8_fraction_digit;
-  logic [6:0][2:0]            t8_square_digit;
+  logic [1:0][6:0][2:0]       t8_fraction_digit;
+  logic [1:0][6:0][2:0]       t8_square_digit;
   logic [2:0][23:0]           t11_basis;
   logic [23:0]                t13_scaled;
   logic                       t13_above;

@@ -9,8 +9,8 @@ module pfe_tile_interp
   input  logic [2:0][23:0]      t8_c0,
   input  logic [2:0][24:0]      t8_c1,
   input  logic [2:0][21:0]      t8_c2,
-  input  logic [6:0][2:0]       t8_fraction_digit,
-  input  logic [6:0][2:0]       t8_square_digit,
+  input  logic [1:0][6:0][2:0]  t8_fraction_digit,
+  input  logic [1:0][6:0][2:0]  t8_square_digit,
 
   output logic [2:0][23:0]      t11_basis
 );
@@ -23,6 +23,9 @@ module pfe_tile_interp
   logic [2:0][23:0]      t10_c0;
 
   for (genvar basis = 0; basis < 3; basis++) begin : g_basis
+    // Read the digits of the 12 and 6 bases from copy 0, the Coulomb basis from copy 1
+    localparam int DIGIT_COPY = basis == 2 ? 1 : 0;
+
     csa_rows_t linear_rows;
     csa_rows_t square_rows;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -48,7 +51,7 @@ module pfe_tile_interp
       linear_rows = '0;
       negate_below = 1'b0;
       for (int k = 0; k < 7; k++) begin
-        digit = t8_fraction_digit[k];
+        digit = t8_fraction_digit[DIGIT_COPY][k];
         magnitude = digit[1] ? {t8_c1[basis][24], t8_c1[basis]} : digit[0] ? {t8_c1[basis], 1'b0} : '0;
         partial = magnitude ^ {26{digit[2]}};
         row = 37'({{11{partial[25]}}, partial} << (2 * k));
@@ -74,7 +77,7 @@ module pfe_tile_interp
       square_rows = '0;
       negate_below = 1'b0;
       for (int k = 0; k < 7; k++) begin
-        digit = t8_square_digit[k];
+        digit = t8_square_digit[DIGIT_COPY][k];
         magnitude = digit[1] ? {t8_c2[basis][21], t8_c2[basis]} : digit[0] ? {t8_c2[basis], 1'b0} : '0;
         partial = magnitude ^ {23{digit[2]}};
         row = 37'({{14{partial[22]}}, partial} << (2 * k));

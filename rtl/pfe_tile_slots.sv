@@ -26,13 +26,14 @@ module pfe_tile_slots
 );
 
   localparam int TAG_BITS = OWNER_BITS + SLOT_BITS + 1;
+  localparam int HALF_BITS = 3 * FORCE_BITS / 2;
 
   logic [OWNER_BITS-1:0]              owner;
   logic [SLOT_BITS-1:0]               slot;
   logic                               flush;
   logic                               restraint;
   logic                               contributes;
-  logic [SLOTS-1:0]                   t15_select;
+  logic [1:0][SLOTS-1:0]              t15_select;
   logic [OWNER_BITS-1:0]              t15_owner;
   logic                               t15_flush;
   logic                               t15_contributes;
@@ -94,11 +95,19 @@ module pfe_tile_slots
 
   assign contributes = g_contributes[14].value;
 
-  // Decode the slot ahead of the read
-  always_ff @(posedge stage_clk[15]) begin
-    for (int index = 0; index < SLOTS; index++) begin
-      t15_select[index] <= slot == SLOT_BITS'(index);
+  // Decode the slot ahead of the read, in two copies that synthesis must keep
+  // Each select bit gates 106 read bits, so copy 0 selects force bits 47:0 and
+  // the count, and copy 1 force bits 95:48 and the slot write.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_select_copy
+    (* keep *)
+    always_ff @(posedge stage_clk[15]) begin
+      for (int index = 0; index < SLOTS; index++) begin
+        t15_select[copy][index] <= slot == SLOT_BITS'(index);
+      end
     end
+  end
+
+  always_ff @(posedge stage_clk[15]) begin
     t15_owner <= owner;
     t15_flush <= flush;
     t15_contributes <= contributes;
@@ -109,8 +118,8 @@ module pfe_tile_slots
     read_force = '0;
     read_count = '0;
     for (int index = 0; index < SLOTS; index++) begin
-      read_force = read_force | (slot_force[index] & {3 * FORCE_BITS{t15_select[index]}});
-      read_count = read_count | (slot_count[index] & {COUNT_BITS{t15_select[index]}});
+      read_force = read_force | (slot_force[index] & {{HALF_BITS{t15_select[1][index]}}, {HALF_BITS{t15_select[0][index]}}});
+      read_count = read_count | (slot_count[index] & {COUNT_BITS{t15_select[0][index]}});
     end
   end
 
@@ -124,7 +133,7 @@ module pfe_tile_slots
   // Accumulate or clear the selected slot
   for (genvar index = 0; index < SLOTS; index++) begin : g_slot
     logic write;
-    assign write = stage_enable & t15_valid & t15_select[index] & (t15_flush | t15_contributes);
+    assign write = stage_enable & t15_valid & t15_select[1][index] & (t15_flush | t15_contributes);
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin

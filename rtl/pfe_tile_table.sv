@@ -11,8 +11,8 @@ module pfe_tile_table
   output logic [2:0][23:0]      t8_c0,
   output logic [2:0][24:0]      t8_c1,
   output logic [2:0][21:0]      t8_c2,
-  output logic [6:0][2:0]       t8_fraction_digit,
-  output logic [6:0][2:0]       t8_square_digit
+  output logic [1:0][6:0][2:0]  t8_fraction_digit,
+  output logic [1:0][6:0][2:0]  t8_square_digit
 );
 
   logic [11:0]          fraction;
@@ -104,8 +104,17 @@ module pfe_tile_table
     t8_c0 <= c0;
     t8_c1 <= c1;
     t8_c2 <= c2;
-    t8_fraction_digit <= t7_fraction_digit;
-    t8_square_digit <= square_digit;
+  end
+
+  // Register two copies of the recoded fraction and fraction squared
+  // Each digit drives the partial products of all three bases, about 78 loads,
+  // so the interpolation splits them over two copies that synthesis must keep.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_digit_copy
+    (* keep *)
+    always_ff @(posedge stage_clk[8]) begin
+      t8_fraction_digit[copy] <= t7_fraction_digit;
+      t8_square_digit[copy] <= square_digit;
+    end
   end
 
 endmodule
