@@ -36,11 +36,13 @@ module quena_pfe_tb;
   localparam int META_LANE_COUNT = 16;
   localparam int META_LANE_START = 24;
   localparam int META_LANE_BEFORE = 32;
+  localparam int META_CONFLICT_COUNT = 40;
 
   // counter expectations
   localparam int EXPECT_ANY = 0;
   localparam int EXPECT_ZERO = 1;
   localparam int EXPECT_NONZERO = 2;
+  localparam int EXPECT_EXACT = 3;
 
   // registers
   localparam logic [15:0] REG_CONTROL = 16'h0000;
@@ -165,6 +167,7 @@ module quena_pfe_tb;
   longint lane_last_credit [LANES];
   int eos_pulse_target [LANES];
   bit lane_eos_sent [LANES];
+  int extra_sends [LANES];
   longint eos_cycle [LANES];
   bit lanes_enabled;
   bit lane_junk;
@@ -383,6 +386,7 @@ module quena_pfe_tb;
       eos_cycle[k] = -1;
       eos_time[k] = 0.0;
       lane_eos_sent[k] = 1'b0;
+      extra_sends[k] = 0;
     end
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -481,6 +485,10 @@ module quena_pfe_tb;
         if (record[126:125] == 2'b10) begin
           lane_eos_sent[k] = 1'b1;
         end
+      end else if (core_rst_n && extra_sends[k] > 0) begin
+        lane_valid[k] = 1'b1;
+        lane_data[128*k +: 128] = lane_memory[int'(meta[META_LANE_START + k])];
+        extra_sends[k] = extra_sends[k] - 1;
       end else if ((junk_in_reset && (!core_rst_n || cycle < junk_until_cycle)) || lane_junk) begin
         junk = random_word();
         lane_valid[k] = lane_junk ? 1'b0 : junk[0];
@@ -698,6 +706,26 @@ module quena_pfe_tb;
     ring_cycles(8);
   endtask
 
+  // Send a write whose data word comes one cycle late and looks like a header
+  task automatic ring_late_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] status);
+    int outputs;
+    int waited;
+    outputs = ring_outputs;
+    ring_send({1'b1, 2'b00, 5'd0, 2'b00, 6'd0, address}, WORD_ACTED);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_send(data, WORD_PLAIN);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    waited = 0;
+    while (ring_outputs < outputs + 2 && waited < 3 * RING_DELAY) begin
+      @(posedge ring_clk);
+      waited = waited + 1;
+    end
+    status = ring_last_status;
+    ring_cycles(8);
+  endtask
+
   // Read a register and expect it done
   task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
     logic [1:0] status;
@@ -902,6 +930,9 @@ module quena_pfe_tb;
       check(value == 0, $sformatf("CONFLICTS %0d, expected 0 with shared reads only", value));
     end else if (meta[META_CONFLICTS] == EXPECT_NONZERO) begin
       check(value != 0, $sformatf("CONFLICTS %0d, expected some with colliding banks", value));
+    end else if (meta[META_CONFLICTS] == EXPECT_EXACT) begin
+      check(value == meta[META_CONFLICT_COUNT], $sformatf("CONFLICTS %0d, expected %0d from the bank arbitration",
+                                                          value, meta[META_CONFLICT_COUNT]));
     end else begin
       $display("  CONFLICTS %0d", value);
     end
@@ -1225,6 +1256,19 @@ module quena_pfe_tb;
                         second_status));
         box[1] = written;
       end
+    end
+
+    // Send a data word a cycle late
+    begin
+      logic [31:0] late;
+      late = {1'b1, 2'b00, 5'd0, 2'b00, 6'd0, REG_ID};
+      ring_late_write(REG_BOX_X + 16'd2, late, status);
+      reg_read(REG_BOX_X + 16'd2, value);
+      check((status == RING_DONE || status == RING_NO_RESPONSE)
+            && (value[19:0] == box[2][19:0] || value[19:0] == late[19:0]),
+            $sformatf("a late data word that looks like a header passed unchanged, status %b, BOX_Z %h", status,
+                      value));
+      box[2] = value;
     end
 
     // Pass headers meant for later nodes
@@ -1558,6 +1602,12 @@ module quena_pfe_tb;
     end
     reg_read(REG_STATUS, value);
     check(value[STATUS_IDLE] == 1'b1, $sformatf("STATUS %h is idle with the lane queues full", value));
+
+    // Send one more record on every lane without a credit, which the full queue must lose
+    for (int k = 0; k < LANES; k++) begin
+      extra_sends[k] = 1;
+    end
+    core_cycles(4);
     configure();
     set_run(1'b1);
     wait_steps(int'(meta[META_STEPS]), 60000);

@@ -21,6 +21,7 @@ META_WORDS = 64
 EXPECT_ANY = 0
 EXPECT_ZERO = 1
 EXPECT_NONZERO = 2
+EXPECT_EXACT = 3
 
 # Case description fields
 META_SLOTS = 0
@@ -40,6 +41,7 @@ META_STEP_DROPPED = 15
 META_LANE_COUNT = 16
 META_LANE_START = 24
 META_LANE_BEFORE = 32
+META_CONFLICT_COUNT = 40
 
 # Tile case fields
 TILE_SLOTS_FIELD = 0
@@ -131,6 +133,7 @@ class Case:
         self.conflicts = EXPECT_ANY
         self.stalls = EXPECT_ANY
         self.measured = 0
+        self.conflict_count = 0
 
         # Keep the coefficient load short with three bead types, two of whose entries share a bank
         while True:
@@ -230,6 +233,7 @@ class Case:
         meta[META_STEP_FLUSHES] = step_counters["flushes"]
         meta[META_STEP_DROPPED] = step_counters["dropped"]
         meta[META_MEASURED] = self.measured
+        meta[META_CONFLICT_COUNT] = self.conflict_count
         records = []
         for k, lane in enumerate(self.lanes):
             meta[META_LANE_START + k] = len(records)
@@ -301,8 +305,8 @@ def case_workload():
 def case_restraint():
     case = Case("restraint", box_units((8.0, 8.0, 12.0)), 303)
     rng = case.rng
-    types = case.types
-    for _ in range(90):
+    types = case.types[:2]
+    for _ in range(60):
         type_a = rng.choice(types)
         type_b = rng.choice(types)
         for k in range(LANES):
@@ -319,12 +323,61 @@ def case_restraint():
                 word = case.pair(owner, slot, 48 + (type_b & 15), type_a, restraint=1,
                                  distance=rng.choice((0.0, 0.3, 2.5, 20.0)))
             case.lanes[k].append(word)
+
+    # Read two entries of complementary addresses in every bank
+    walk = address_walk()
+    for type_i, type_j, restraint in walk:
+        address = arith.coeff_address(arith.coeff_code(type_i, type_j, restraint))
+        if restraint:
+            case.memory[address] = (rng.randrange(1, 300) << 22) | rng.randrange(1 << 22)
+        else:
+            case.memory[address] = (rng.randrange(4096) << 22) | (rng.randrange(4096) << 10) | rng.randrange(1024)
+    uses = walk * 4
+    rng.shuffle(uses)
+    for row in range(len(uses) // LANES):
+        for k in range(LANES):
+            type_i, type_j, restraint = uses[row * LANES + k]
+            distance = rng.uniform(0.2, 1.3) if restraint else rng.uniform(0.7, 1.05)
+            case.lanes[k].append(case.pair(rng.randrange(HOME), rng.randrange(SLOTS), type_i, type_j,
+                                           distance=distance, restraint=restraint))
     for k in range(LANES):
         for slot in range(SLOTS):
             case.lanes[k].append(case.flush(rng.randrange(HOME), slot))
         case.lanes[k].append(case.end())
     case.steps = 1
+    check_entries_matter(case, [arith.coeff_address(arith.coeff_code(*code)) for code in walk])
     return case
+
+
+def address_walk():
+    # Pick for every bank two type codes whose addresses are complements
+    by_bank = {}
+    for type_a in range(48):
+        for type_b in range(type_a, 48):
+            bank, address = arith.coeff_address(arith.coeff_code(type_a, type_b, 0))
+            by_bank.setdefault(bank, {})[address] = (type_a, type_b, 0)
+    for type_a in range(48, 64):
+        for type_b in range(64):
+            bank, address = arith.coeff_address(arith.coeff_code(type_a, type_b, 1))
+            by_bank.setdefault(bank, {})[address] = (type_a, type_b, 1)
+    walk = []
+    for bank in range(16):
+        codes = by_bank[bank]
+        address = next(address for address in sorted(codes) if address ^ 0xFF in codes)
+        walk.extend((codes[address], codes[address ^ 0xFF]))
+    return walk
+
+
+def check_entries_matter(case, addresses):
+    # Refuse a case in which a wrong entry at one of these addresses would go unseen
+    words, _, _ = case.expected()
+    for address in addresses:
+        kept = case.memory[address]
+        case.memory[address] = kept ^ 0x2AAAAAAAA
+        changed, _, _ = case.expected()
+        case.memory[address] = kept
+        if changed == words:
+            raise SystemExit(f"gen_cases: case {case.name} does not depend on the entry at {address}")
 
 
 def case_slots():
@@ -498,15 +551,17 @@ def case_load_stopped():
     case = Case("load_stopped", box_units((9.0, 10.0, 11.0)), 1111)
     rng = case.rng
 
-    # Give each lane its own two coefficient banks and its own owner bank
+    # Give each lane its own coefficient bank and owner bank after a first record in a common bank
     by_bank = {}
     for type_a in range(48):
         for type_b in range(type_a, 48):
             bank, _ = arith.coeff_address(arith.coeff_code(type_a, type_b, 0))
             by_bank.setdefault(bank, []).append((type_a, type_b))
+    common = rng.sample(by_bank[15], LANES)
     for k in range(LANES):
-        choices = rng.sample(by_bank[2 * k], 1) + rng.sample(by_bank[2 * k + 1], 1)
+        choices = rng.sample(by_bank[k], 2)
         lane = case.lanes[k]
+        lane.append(case.pair(owner_index(rng.randrange(128), k), 0, *common[k], distance=0.8))
         for _ in range(120):
             type_a, type_b = rng.choice(choices)
             if rng.random() < 0.5:
@@ -519,7 +574,10 @@ def case_load_stopped():
             lane.append(case.flush(owner_index(rng.randrange(128), k), slot))
         lane.append(case.end())
     case.steps = 1
-    case.conflicts = EXPECT_ZERO
+
+    # Expect the eight first records to meet in one bank: 7 + 6 + ... + 1 lost lane-cycles
+    case.conflicts = EXPECT_EXACT
+    case.conflict_count = LANES * (LANES - 1) // 2
     case.stalls = EXPECT_ZERO
     return case
 
