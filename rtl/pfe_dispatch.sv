@@ -30,6 +30,12 @@ module pfe_dispatch
   output logic [3:0]                            conflict_events
 );
 
+  // The types and the reserved bit stay behind, since the head already
+  // holds their bank and address and the tile does not use them.
+  localparam logic [RECORD_BITS-1:0] TILE_FIELDS = ~((RECORD_BITS'(6'h3F) << REC_TYPE_I)
+                                                   | (RECORD_BITS'(6'h3F) << REC_TYPE_J)
+                                                   | (RECORD_BITS'(1) << 127));
+
   // head record classes
   localparam int PAIR = 0;
   localparam int FLUSH = 1;
@@ -112,9 +118,11 @@ module pfe_dispatch
     assign arriving_bank[k][3] = type_a[5] ^ type_b[2] ^ type_b[3] ^ type_b[5] ^ type_a[1];
   end
 
-  // load the head register whenever it is free
+  // Take a queue head only while dispatch runs and the lane has not ended
+  // its step, so that a stopped or finished lane keeps its records, and
+  // their credits, in the queue.
   assign head_free = ~head_valid | depart;
-  assign queue_take = queue_valid & head_free;
+  assign queue_take = queue_valid & head_free & ~step_done & ~finish & {LANES{run && !hold}};
 
   for (genvar k = 0; k < LANES; k++) begin : g_head
     pfe_clock_gate u_gate (
@@ -130,7 +138,7 @@ module pfe_dispatch
     logic [7:0]             address;
 
     always_ff @(posedge head_clk[k]) begin
-      record <= queue_record[k];
+      record <= queue_record[k] & TILE_FIELDS;
       class_bits <= arriving_class[k];
       bank <= arriving_bank[k];
       address <= arriving_address[k];
@@ -150,7 +158,7 @@ module pfe_dispatch
     if (!rst_n) begin
       head_valid <= '0;
     end else begin
-      head_valid <= queue_valid | (head_valid & ~depart);
+      head_valid <= queue_take | (head_valid & ~depart);
     end
   end
 

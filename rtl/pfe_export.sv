@@ -27,6 +27,7 @@ module pfe_export
   localparam int PLACES = 3;
 
   logic [6:0]                   clear_row;
+  logic                         clear_ended;
   logic [9:0]                   drain_index;
   logic                         reading;
   logic                         all_read;
@@ -43,14 +44,16 @@ module pfe_export
   logic [PLACES-1:0]             load_clk;
   logic [PLACES-1:0]             take_arrival;
 
-  // zero every owner row after reset
+  // zero every owner row after reset, then open the lanes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_row <= 7'd0;
+      clear_ended <= 1'b0;
       credit_start <= 1'b0;
     end else begin
-      credit_start <= clearing && (clear_row == 7'(OWNER_ROWS - 1));
+      clear_ended <= clearing && (clear_row == 7'(OWNER_ROWS - 1));
+      credit_start <= clear_ended;
       if (clearing) begin
         clear_row <= clear_row + 7'd1;
         if (clear_row == 7'(OWNER_ROWS - 1)) begin
@@ -103,8 +106,8 @@ module pfe_export
     assign service_read[b] = reading && (drain_index[2:0] == 3'(b));
   end
 
-  // end the drain when the last word has left
-  assign drain_done = draining && all_read && !read_pending && (held_valid == '0);
+  // end the drain as the last word leaves
+  assign drain_done = draining && all_read && !read_pending && (held_valid[PLACES-1:1] == '0) && depart;
 
   // queue words, place 0 drives the port
   assign arriving = bank_word[pending_bank];

@@ -22,6 +22,7 @@ module pfe_ring_node
 );
 
   localparam int LAST = RING_DELAY - 1;
+  localparam int SPACING = 8;
 
   logic [RING_DELAY-1:0]   line_valid;
   logic [31:0]             line_data [RING_DELAY];
@@ -40,6 +41,7 @@ module pfe_ring_node
   logic [1:0]              fixed_status;
   logic [31:0]             entry_data;
   logic                    busy;
+  logic [2:0]              spacing_count;
   logic                    active;
   logic                    active_write;
   logic                    answered;
@@ -76,6 +78,20 @@ module pfe_ring_node
   assign acted = is_header && (hop == 5'd0);
   assign busy = request || acknowledge_seen;
 
+  // Count the cycles since the last header addressed to this node. A header
+  // sooner than SPACING cycles after it is not performed, which keeps the
+  // outcome independent of the clock ratio as long as the handshake of the
+  // earlier transaction fits in that time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spacing_count <= '0;
+    end else if (acted) begin
+      spacing_count <= 3'(SPACING - 1);
+    end else if (spacing_count != '0) begin
+      spacing_count <= spacing_count - 3'd1;
+    end
+  end
+
   // Settle the status of a header at once where the core cannot take it. A
   // second header that arrives while a transaction is open is not performed.
   always_comb begin
@@ -83,7 +99,7 @@ module pfe_ring_node
     fixed_status = RING_DONE;
     if (!core_ready_seen) begin
       fixed_status = RING_REFUSED;
-    end else if (active || busy) begin
+    end else if (active || busy || (spacing_count != '0)) begin
       fixed_status = RING_NO_RESPONSE;
     end else if (header_op[1] == 1'b0) begin
       live = 1'b1;
