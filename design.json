@@ -65,7 +65,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=restraint",
+   "+test=slots",
+   "+test=ring +seed=3",
+   "+test=owner_row",
+   "+test=scatter",
+   "+test=core_reset +seed=4",
+   "+test=ring_reset +seed=5",
+   "+test=reset_min +seed=6",
+   "+test=load_stopped"
   ]
  },
  "spec": "doc/plan.rst",
