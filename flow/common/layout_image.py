@@ -2,7 +2,7 @@
 
 # Run as: openroad -python -exit flow/common/layout_image.py ODB PNG [WIDTH]
 # Draws every placed cell in the colour of its top-level unit (cells that the
-# flow added are one unit), the macros in grey with a dark outline, and the
+# flow added are one unit, taps in light grey), the macros in grey with a dark outline, and the
 # signal pins in red, to a PNG of WIDTH pixels.
 
 import struct
@@ -76,6 +76,9 @@ def main():
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.isFiller() or not inst.isPlaced():
+            continue
+        if master.getType().startswith(("CORE_WELLTAP", "ENDCAP")):
+            fill(inst.getBBox(), (225, 225, 225))
             continue
         unit = unit_of(inst.getName())
         if unit not in colours:

@@ -24,6 +24,6 @@ log_cmd estimate_parasitics -placement
 
 # Write the views
 set_clock_latency -source 0 [all_clocks]
-log_cmd write_timing_model -scene $corner $::env(RESULTS_DIR)/${design}_$corner.lib
+log_cmd write_timing_model -scene $corner -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
 log_cmd write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 puts "Abstract of $design from $stage at the $corner corner"

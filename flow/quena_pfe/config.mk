@@ -39,8 +39,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/
 # The outline follows from the tile: four tiles and three 4.32 um channels wide, with the west lane region
 # and the east owner-bank region beside them, and two tile rows, the band and two strips high.
 # Rows stop 1.08 um short of every macro, which is the macros' keep-out.
-export DIE_AREA = 0 0 538.596 289.98
-export CORE_AREA = 1.08 1.08 537.516 288.9
+export DIE_AREA = 0 0 523.26 282.42
+export CORE_AREA = 1.08 1.08 522.18 281.34
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/quena_pfe/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/quena_pfe/pdn.tcl
 export MIN_ROUTING_LAYER = M2

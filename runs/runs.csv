@@ -1,0 +1,5 @@
+run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
+001-tile-first-synthesis,synth,,,,,,5240
+002-top-first-synthesis,synth,,,,,,9950
+003-tile-placement (outline for 8 slots),3_place,-4.02,-62.2,0.22,0.10,,5463
+003-tile-placement,3_place,33.10,0,0.12,0.10,,5455
