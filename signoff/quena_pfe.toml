@@ -9,11 +9,11 @@ gds = "build/quena_pfe/results/asap7/quena_pfe/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/quena_pfe.sdc"]
+sdc = ["constraints/quena_pfe.sdc", "constraints/quena_pfe_scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/quena_pfe.sdc"]
+sdc = ["constraints/quena_pfe.sdc", "constraints/quena_pfe_scan.sdc"]
 
 [[macro]]
 name = "fakeram7_256x34"
