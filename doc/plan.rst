@@ -62,81 +62,123 @@ edge at which the lane port is registered.
      - Work before the edge
    * - 1
      - Lane queue entry
-     - The port is registered into lane k's queue at the west edge.
+     - The port is written into one of the six entries of lane k's queue at
+       the west edge.
    * - 2
-     - Issue register
-     - Dispatch hashes the types, grants each bank by round robin, shares
-       reads of one entry and loads the issue register, the bank select and
-       each bank's address register.
+     - Head register
+     - The oldest record of the queue moves into the lane's head register,
+       which also takes its class (pair, flush, end of step or drop), its
+       coefficient bank and its address. The lane's credit is sent from
+       this edge.
    * - 3
+     - Issue register
+     - Each bank grants one requesting head by round robin, heads that want
+       the winner's entry share its read, and the issue register takes the
+       record and its bank. Each bank's address register is loaded.
+   * - 4
      - Bank and read stage
      - Each coefficient macro captures its address. The record and its bank
-       select move to the read-stage register beside tile k.
-   * - 4
+       move to the read-stage register of lane k.
+   * - 5
      - Tile T1
-     - The word of the selected bank is chosen for each lane and captured
+     - The word of the selected bank is chosen for the lane and captured
        with the record at the tile input.
-   * - 5 to 21
+   * - 6 to 22
      - Tile T2 to T18
      - The tile stages below.
-   * - 22
+   * - 23
      - Owner-bank input
      - The record crosses the scatter, passing its buffer when nothing ahead
        of it can go, and is registered at its owner bank. Both macros of the
        bank capture the row address at the same edge.
-   * - 23
+   * - 24
      - Sum register
      - Old sum plus force, with forwarding from the two older updates of the
        same row that are still in flight. The newest match wins.
-   * - 24
+   * - 25
      - Macro write
      - The macros write the row. A register keeps the written sum one more
        cycle for forwarding.
 
-A pair therefore reaches its owner-bank write 24 cycles after the lane port,
+A pair therefore reaches its owner-bank write 25 cycles after the lane port,
 within the 28 allowed, and spends exactly 18 cycles in the tile, which is the
 tile's limit.
+Dispatch takes two edges because hashing, bank arbitration, the shared-read
+compare and the queue pointers in one cycle measured about 2.0 ns at the slow
+corner.
+The hash is done before the head register, so the issue cycle starts from
+registered banks and addresses, and the compares between heads settle while
+the tiles' ``in_ready`` lines are still on their way.
+
 No stage can be added to the tile, so its stages are balanced instead.
-Every multiply takes two stages.
+Every multiply takes two stages, as Booth-recoded partial products reduced
+by carry-save adders in the first and the carry-propagate add in the second.
 The worst routed setup slack of every internal tile stage must lie within
 150 ps of the other stages'.
 
 .. list-table:: Tile stages
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 90
 
    * - Stage
-     - Work
+     - Work before the edge
    * - T1
-     - Input register: record and coefficient entry
+     - Input register, fed from the two-record skid queue. It keeps only the
+       fields that the tile uses. The box lengths pass one register inside
+       the tile.
    * - T2
-     - Wrapped differences, record decode
-   * - T3, T4
-     - Box-scale multiply
+     - Wrapped differences, and Booth recoding of each difference
+   * - T3
+     - Box multiply, first half: partial products and the rounding constant,
+       reduced to two rows per axis
+   * - T4
+     - Box multiply, second half: add, round by 2^16, clamp the distance to
+       ±4,095 and flag saturation
    * - T5
-     - Round, saturate, magnitudes
-   * - T6, T7
-     - Three squares in one carry-save tree, then the r² adder and the cutoff
-       compare
+     - Squares of the three distances, reduced to four rows
+   * - T6
+     - Last reduction and the add that give r², then the cutoff compare
+   * - T7
+     - Segment register, recoding of t, and t × t reduced to two rows. For a
+       restraint, dp is formed here and carried in place of C6 and Cc.
    * - T8
-     - Segment and fraction, table read, first half of t × t
+     - Table read, and tt rounded and recoded
    * - T9
-     - Table output register, tt
+     - c1 × t and c2 × tt for the three bases, reduced to two rows each
    * - T10
-     - Partial products of c1 × t and c2 × tt
+     - Adds and rounding of both products
    * - T11
-     - Interpolation sum and saturation
-   * - T12, T13
-     - Scale multiply (C12 × h12, C6 × h6, Cc × hc, or k × dp), sum, round,
-       saturate g
-   * - T14, T15
-     - Force-vector multiply, round, clamp
+     - Interpolation sum and saturation to [0, 2^24 - 1], and recoding of
+       C12 or k, of -C6 and of ±Cc (C6 and Cc are zero for a restraint)
+   * - T12
+     - Scale multiply, first half: 20 partial-product rows reduced to four.
+       A restraint uses the C12 rows with dp as the operand.
+   * - T13
+     - Four rows to two, the 47-bit add and the rounding by 2^17, with the
+       saturation compares of g beside the add. Recoding of the distances.
+   * - T14
+     - Vector multiply, first half: g saturated from the two compares,
+       partial products per axis reduced to two rows
+   * - T15
+     - Add, round by 2^12 and clamp to ±(2^21 - 1), giving F. The slot
+       number is decoded.
    * - T16
-     - Slot accumulate
+     - Slot read, F and 1 added to the sums and the count and written back,
+       or the slot cleared by a flush
    * - T17
-     - Output record select
+     - Output record: -F sign-extended for a pair, or the slot's sums and
+       count for a flush
    * - T18
-     - Output register
+     - Output register, held by ``out_ready``, and the one-record output
+       skid register
+
+Stages T1 to T17 each have their own clock gate and pipeline-enable
+register, and ``in_ready`` is one more copy of the enable.
+The recoded t, the recoded tt and the one-hot slot select are kept in two
+copies each, so that no copy drives more than 58 loads.
+Every flop with a reset (valid bits, skid queue, slots, output valid and
+enable registers) is clocked by ``core_clk`` directly, never through a gate,
+so a reset acts while the gates are closed.
 
 
 Flow control and margins
@@ -160,7 +202,7 @@ credit can leave it.
    * - Step
      - Cycles
    * - The credit register takes the pulse at the edge where the record
-       leaves the queue. The pulse crosses the die within its output
+       moves from the queue into the head register. The pulse crosses the die within its output
        budget and is captured by the neighbour-list unit at the next edge.
      - 1
    * - Reaction time assumed for the neighbour-list unit, from the edge that
@@ -169,7 +211,7 @@ credit can leave it.
    * - The record crosses the die within its input budget into the lane
        queue entry.
      - 1
-   * - Dispatch can issue the record at the next edge.
+   * - The head register can take the record at the next edge.
      - 1
    * - Round trip
      - 5
@@ -178,15 +220,17 @@ Six credits per lane cover this round trip with one to spare, so a lane
 sustains one record a cycle.
 The spare credit lets a neighbour-list unit that needs three cycles to react
 still sustain the full rate.
-More credits would buy nothing at this reaction time, because dispatch takes
-at most one record of a lane per cycle.
+More credits would buy nothing at this reaction time, because the head
+register takes at most one record of a lane per cycle.
+The head register is not counted as a queue entry, so a stopped lane can
+hold seven records, six in its queue and one in its head register.
 
 Tile input skid queue
 ---------------------
 
 ``in_ready`` is the tile's pipeline enable, a register.
 Dispatch issues a record for tile k only in a cycle in which ``in_ready`` is
-1, and the record reaches the tile two edges later (edge 2 to edge 4).
+1, and the record reaches the tile two edges later (edge 3 to edge 5).
 When the enable falls, the records issued in the two cycles before are still
 on their way, so the tile input holds a two-record skid queue.
 The queue drains ahead of new arrivals.
@@ -213,8 +257,10 @@ An arriving record competes for its bank in its arrival cycle whenever every
 record ahead of it is blocked, and goes straight through if it wins.
 Each bank takes at most one record a cycle by round robin over the tiles, and
 each buffer sends at most one record a cycle, oldest first.
+This is one round of request, grant and accept, in which each bank grants
+one tile and each tile accepts its oldest granted record.
 The ready line is registered from the occupancy after the choice of the
-cycle, so the scatter promises to take the next record before it knows
+cycle, and is 1 while at most one place is full, so the scatter promises to take the next record before it knows
 whether a waiting record will leave.
 One place holds the waiting record and the other holds the record that the
 promise admits.
@@ -223,7 +269,7 @@ With one place the tile would stop in every cycle after a lost bank.
 Owner-bank forwarding
 ---------------------
 
-The macros of an owner bank are read at edge 22 and written at edge 24.
+The macros of an owner bank are read at edge 23 and written at edge 25.
 A record read at edge n misses the update registered at edge n, which is
 written at n + 1, and the update written at edge n itself, because a read and
 a write of one row at the same edge return the old word.
@@ -275,33 +321,50 @@ pair's entry.
      - ``a[5:2] = bank ^ F``, and F depends only on the address bits
 
 A plain XOR of the two types lands every pair of equal types in bank 0.
-The reference model chose F by running each candidate below on the workloads
-of the Throughput section, and the table keeps its figures.
+The reference model chose F by running each candidate below on the membrane
+workload of the Throughput section, with the workload's own type numbers,
+with the eight types numbered 0 to 7, and with eight random numberings.
+The figures come from ``python3 model/pfe_cycle.py --report`` (seed 1).
 
 .. list-table:: Hash candidates on the membrane workload
    :header-rows: 1
-   :widths: 18 42 20 20
+   :widths: 16 30 14 12 14 14
 
    * - Candidate
      - F
      - Conflicts per pair
      - Pairs a cycle
+     - Pairs a cycle, types 0 to 7
+     - Lowest of 8 random numberings
    * - CRC-4, chosen
      - As above
-     - *model run*
+     - 0.043
      - 6.68
+     - 6.42
+     - 4.67
    * - Fold
      - ``b[3:0] ^ {b[5:4], a[1:0]}``
-     - *model run*
+     - 0.196
      - 5.69
+     - 4.33
+     - 4.88
    * - Low bits
      - ``b[3:0]``
-     - *model run*
-     - *model run*
+     - 0.252
+     - 5.78
+     - 4.96
+     - 4.64
    * - Multiplicative
      - bits 7 to 4 of ``{a[1:0], b} × 0xB5``
-     - *model run*
-     - *model run*
+     - 0.130
+     - 5.94
+     - 6.57
+     - 5.18
+
+The CRC-4 is best on the workload's own numbering but no better than the
+others on an unlucky one.
+A force field whose type numbers give a low rate can be renumbered, since
+the types are only indices into the coefficient banks.
 
 
 Arithmetic
@@ -540,160 +603,226 @@ beyond the cutoff and send nothing to the scatter.
      - Whole-step pairs a cycle
    * - Membrane
      - reference model
-     - *model run*
-     - *model run*
-     - *model run*
-     - *model run*
+     - 6.68
+     - 5,685
+     - 1,046
+     - 5.65
    * - Random owners
      - reference model
-     - *model run*
-     - *model run*
-     - *model run*
-     - *model run*
+     - 6.60
+     - 5,758
+     - 1,046
+     - 5.59
    * - Random types
      - reference model
-     - *model run*
-     - *model run*
-     - *model run*
-     - *model run*
+     - 6.03
+     - 6,302
+     - 1,046
+     - 5.17
    * - Membrane
      - top bench run workload
-     - *bench run*
-     - *bench run*
-     - *bench run*
-     - *bench run*
+     - 6.68
+     - 5,685
+     - 1,048
+     - 5.64
+
+The model rows come from ``python3 model/pfe_cycle.py --report`` (seed 1,
+CRC-4 hash).
+That command models 8 slots, and with ``--slots 4`` it prints the same
+figures.
+Each workload is one step of 38,004 pair records (720 of them restraints)
+and 1,024 flushes for 1,024 home beads.
+The membrane workload is a box of 3.58 by 3.58 by 9.26 nm with 40 lipids of
+12 beads and 544 water and ion beads of 8 types, listed to 1.253 nm, so that
+a third of its pairs lie beyond the cutoff.
+Random owners gives the beads their owner indices in a random permutation,
+and random types draws every bead's type uniformly from the 48 pair types.
+The model keeps the pipeline of 24 edges that the plan first had, one fewer
+than the RTL, and the bench's figures on the RTL differ from it only by 2
+cycles of drain.
+
+The model also measured the margins of the membrane rate.
+Without the drop of pairs beyond the cutoff it falls to 5.24.
+A tile that stopped two cycles after its scatter buffer filled would give
+6.69, and with the fold hash 5.66.
 
 The bench prints the sustained rate as ``FIGURE sustained_pairs_per_cycle``,
-and its run gives the switching activity for power analysis.
+with ``drain_cycles`` and ``step_pairs_per_cycle`` beside it, and its run
+gives the switching activity for power analysis.
 
 
 Sizes
 =====
 
-The cell counts of the requirements are estimates until trial synthesis.
-The number of resident slots is the tile parameter ``SLOTS``.
-It is planned at 8 and set after the first synthesis to bring the tile
-nearest 27,000 cells, within the accepted range of 4 to 16.
-Scan chains hold at most 600 flops, so each level's chain count is its
-scanned flops divided by 600, rounded up, counted separately per clock
-domain.
+The cell counts of the requirements were estimates, and the first syntheses
+showed them to be low.
+The tile synthesized to about 39,400 cells at four slots against the
+estimate of 27,000, and the top's own logic to about 68,000 cells against
+20,000.
+The planned sizes locked in the sign-off limits are these estimates, so they
+sit below the measured sizes.
+The locked cell limits are twice the estimates (54,000 and 40,000), and
+sign-off takes a synthesized netlist of up to 1.5 times the limit, buffers
+and ties aside, which is 81,000 cells for the tile and 60,000 for the top.
+The tile is well within that.
+The top, at about 63,000 cells without its buffers, is over it by about 3,000
+cells, most of them in the scatter's crossbar and in the dispatch.
+
+``SLOTS`` was planned at 8 and is set to 4, the value within the accepted
+range of 4 to 16 that brings the tile nearest 27,000 cells.
+The slot array costs about 470 cells and 110 flops a slot, so the tile is
+about 37,500 cells plus 470 a slot.
+Scan chains hold at most 600 flops, so each level needs at least its scanned
+flops divided by 600, rounded up, per clock domain.
 
 .. list-table:: Sizes
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Item
      - Planned
      - Measured
+     - Run
    * - Tile cells
      - 27,000
-     - *trial synthesis*
+     - 39,366 (41,562 at 8 slots)
+     - Tile first synthesis
+   * - Tile flops
+     -
+     - 4,349 (4,797 at 8 slots)
+     - Tile first synthesis
+   * - Tile cell area
+     -
+     - 5,240 um²
+     - Tile first synthesis
+   * - Tile clock gates
+     -
+     - 17
+     - Tile first synthesis
    * - ``SLOTS``
      - 8
-     - *trial synthesis*
+     - 4
+     - Tile first synthesis
    * - Tile scan chains (``TILE_SCAN_CHAINS``)
      - 12
-     - *trial synthesis*
+     - 12 chains of at most 363 flops, 8 needed
+     - Tile placement
+   * - Tile utilization
+     - 58%
+     - 58.1% (38,944 cells placed)
+     - Tile placement
    * - Top cells, tiles excluded
-     - 30,000 (20,000 in the requirements)
-     - *trial synthesis*
-   * - Top scanned flops
+     - 20,000
+     - about 68,000
+     - Top first synthesis
+   * - Top flops
      - about 14,400 on ``core_clk`` and 330 on ``ring_clk``
-     - *trial synthesis*
+     - 15,971, about 15,600 of them scanned on ``core_clk``
+     - Top first synthesis
+   * - Top cell area, macros excluded
+     -
+     - 9,950 um²
+     - Top first synthesis
    * - Top scan chains (``TOP_SCAN_CHAINS``)
      - 24 or 25 on ``core_clk`` and 1 on ``ring_clk``
-     - *trial synthesis*
+     - 27 on ``core_clk`` and 1 on ``ring_clk`` needed
+     - Top first synthesis
 
-The top's flops are counted from its registers.
-The lane queues hold 6,144 of them, and the owner-bank pipelines and the
-scatter buffers most of the rest.
+The runs are recorded under the same titles in the run records.
+The largest units of the top are the scatter (15,500 cells), the dispatch
+(9,700) and the gather (9,000).
+Each owner bank has about 2,000 cells and each lane queue about 1,500.
+The lane queues hold 6,144 of the top's flops.
+``TOP_SCAN_CHAINS`` is still 24, so the top's scan stitching stops until it
+is raised to 28.
 
 
 Floorplan
 =========
 
-The die is a rectangle of 475 by 250 um, fixed at RTL freeze.
+The die is a rectangle of 523.26 by 282.42 um, with the core 1.08 um inside
+each edge.
+It follows from the tile's outline, which the first syntheses fixed, and
+stays fixed from RTL freeze.
 The tiles stand in two rows of four with the coefficient band between them.
-The lane queues fill a logic region along the west edge, and the scatter,
-owner banks and export fill a logic region along the east edge.
+The lane queues have a logic region along the west edge, and the scatter,
+owner banks and export a logic region along the east edge.
+The floorplan script ``flow/quena_pfe/floorplan.tcl`` finds the blocks by
+master and derives every position below from the core, the block sizes and
+a few margins.
 
-.. list-table:: Regions (x and y in um from the south-west corner)
+.. list-table:: Regions (x and y in um from the south-west corner of the die)
    :header-rows: 1
-   :widths: 22 16 16 46
+   :widths: 22 18 18 42
 
    * - Region
      - x
      - y
      - Contents
    * - West region
-     - 0 to 25
-     - 0 to 250
-     - Lane queues, lane pins on the west edge, ring node at its north end
+     - 1.08 to 29.09
+     - 1.08 to 281.34
+     - Lane queues, with the lane pins on the west edge
    * - South strip
-     - 28 to 386
-     - 0 to 12
-     - Records of tiles 6 and 7, outputs of tiles 4, 6 and 7
+     - 29.09 to 438.40
+     - 1.08 to 11.12
+     - Channel south of the south tile row
    * - South tile row
-     - 28 to 386
-     - 12 to 97
+     - 29.09 to 438.40
+     - 11.12 to 110.21
      - Tiles 4 to 7, west to east, mirrored (MX)
    * - Band
-     - 25 to 389
-     - 97 to 153
-     - Dispatch, core-side registers, 16 coefficient macros, read stages
-       and gather
+     - 29.09 to 438.40
+     - 110.21 to 172.21
+     - Dispatch and registers at the west end, then the 16 coefficient
+       macros, read stages and gather
    * - North tile row
-     - 28 to 386
-     - 153 to 238
+     - 29.09 to 438.40
+     - 172.21 to 271.30
      - Tiles 0 to 3, west to east, upright (R0)
    * - North strip
-     - 28 to 386
-     - 238 to 250
-     - Records of tiles 2 and 3, outputs of tiles 0, 2 and 3
+     - 29.09 to 438.40
+     - 271.30 to 281.34
+     - Channel north of the north tile row
    * - East region
-     - 389 to 475
-     - 0 to 250
-     - Scatter, owner banks, drain and export, export pins on the east edge
-
-The floorplan script snaps every edge to the 0.27 um row and the 0.054 um
-site, rounding channels down.
+     - 438.40 to 522.18
+     - 1.08 to 281.34
+     - Scatter, owner banks, drain and export, with the export pins on the
+       east edge
 
 Tiles
 -----
 
-The tile outline is 85 by 85 um, the plan's estimate for 27,000 cells at an
-average of 0.155 um² each and the tile utilization of 58% at RTL freeze.
-The first synthesis fixes it.
-Tile column c (0 to 3) starts at x = 28 + 91c, so neighbouring tiles are 6 um
-apart.
-The gaps carry the top's M7 power straps and its vertical links between the
-band and the strips.
+The tile's core is 96.93 by 96.93 um and its die 99.09 um square, sized for
+the tile at four slots and 58% utilization after the scan flops replace the
+plain ones.
+Tile column c (0 to 3) starts about 29.09 + 103.41c um from the west edge, so
+neighbouring tiles are 4.32 um apart.
+The north row is upright and the south row mirrored (MX).
 
-The tile routes on M1 to M6 and keeps every signal pin on M5, on its two
-horizontal edges.
-Mirroring the south row puts every tile's input edge on the band.
+The tile routes on M1 to M6 and keeps every signal pin on M5 on its south
+edge, which faces the band in the north row and, mirrored, in the south row.
+The pins run west to east in the order of the data flow.
 
-.. list-table:: Tile pin placement (upright tile)
+.. list-table:: Tile pins on the south edge, west to east
    :header-rows: 1
    :widths: 30 70
 
-   * - Edge
+   * - Group
      - Pins
-   * - South edge, west half
-     - ``in_valid``, ``in_record``, ``in_coeff``, ``in_ready``, ``box_x``,
-       ``box_y``, ``box_z``
-   * - South edge, middle
-     - ``core_clk``, ``rst_n``, ``scan_en``, ``idle``
-   * - North edge, west half
-     - ``scan_in``, ``scan_out``
-   * - North edge, east half
-     - ``out_valid``, ``out_owner``, ``out_force_x``, ``out_force_y``,
-       ``out_force_z``, ``out_count``, ``out_ready``
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+   * - Inputs
+     - ``box_x``, ``box_y``, ``box_z``, ``in_valid``, ``in_record``,
+       ``in_coeff``, ``in_ready``
+   * - Clock and reset
+     - ``core_clk``, ``rst_n``
+   * - Outputs
+     - ``out_ready``, ``out_valid``, ``out_owner``, ``out_count``,
+       ``out_force_x``, ``out_force_y``, ``out_force_z``, ``idle``
 
-Inputs in the west half and outputs in the east half mean that a tile's own
-records and outputs never cross a vertical line through its middle.
 The tile ignores the type and reserved bits of ``in_record``, and the top
-ties them off at the tile, so 13 record bits never cross the die.
+zeros them in the head register.
 
 Coefficient band
 ----------------
@@ -703,63 +832,27 @@ macros (8.93 by 42 um) stand upright in one row as eight facing pairs.
 The kit puts every signal pin of the macro on its west edge on M4.
 The left macro of each pair is therefore mirrored (MY) and the right one is
 upright (R0), so that their pin edges face each other across a logic column
-of 11.88 um (220 sites).
-Pair p (0 to 7) holds banks 2p and 2p + 1 and starts at x = 64 + 40.5p, so
-the back edges of neighbouring pairs are 10.76 um apart.
-The macros sit at y = 104 to 146, 7 um from each tile row.
+of 10 um.
+Pair p (0 to 7) holds banks 2p and 2p + 1 and starts at x = 107.18 + 32.18p,
+so the back edges of neighbouring pairs are 4.32 um apart and the row is
+centred under the tile array.
+The macros sit at y = 120.24 to 162.24, 10 um from each tile row.
+The band's west end, 78 um long, is left for the dispatch with its head and
+issue registers and for the core side of the register ring.
 
-The logic columns hold the address drivers and the gather's select gates of
-their two banks.
-The dispatch, with its issue registers and each bank's address register, and
-the core side of the register ring fill the band's west end from x = 25 to
-64.
-The read-stage register of tile k sits in the band beside tile k's input
-pins.
+East region
+-----------
 
-The gather is an AND-OR chain per tile along the band.
-Each logic column gates the word of its banks with the tile's bank select,
-and the chain carries one 34-bit partial result per tile toward the tile's
-input pins.
-Across any vertical line, each tile therefore needs at most 34 data nets and
-its 4 select nets.
-
-The band height is 42 um of macro plus the margins that the band's worst cut
-needs.
-That cut (between tile columns 0 and 1, below) carries 796 nets in the band.
-At 80% it needs 995 usable tracks, of which M6 over the macros gives 492, so
-the margins must give 503 tracks, which is 13.1 um at 38.5 tracks per um.
-The margins are therefore 7 um on each side, and the band is 56 um high.
-
-Strips, regions and die
------------------------
-
-The north and south strips are 12 um high, the channel limit.
-Their worst cut carries 360 nets, which needs 450 usable tracks or 11.7 um.
-
-The die height follows as two strips, two tile rows and the band,
-12 + 85 + 56 + 85 + 12 = 250 um.
-
-The west region is 25 um wide.
-Its 6,144 queue flops are scan flops of 0.365 um² (``SDFHx1``), which with the
-queue selects come to about 2,600 um².
-That is 42% of the region, and the rest carries the port buffers and the
-fan-out of every data pin to six entries.
-The ring node sits at the region's north end, next to the ring pins.
-
-The east region is 86 um wide.
-Its 16 ``fakeregfile_128x64`` macros (8.36 by 33.6 um) form eight facing
-pairs, one pair per owner bank, macro 0 mirrored (MY) on the west side of
-the pair and macro 1 upright on the east side, with the bank's sum logic in
-an 11.88 um column between them.
+The 16 ``fakeregfile_128x64`` macros (8.36 by 33.6 um) form eight facing
+pairs, one pair per owner bank, macro 0 mirrored (MY) on the west side of the
+pair and macro 1 upright on the east side, with the bank's sum logic in a
+10 um column between them.
 The pairs stand in two columns of four, banks 0 to 3 in the west column and
-4 to 7 in the east column from south to north, 3 um apart vertically and
-4 um apart between the columns.
-The block is 61.2 by 143.4 um and centred on the band's height.
-A 14 um column west of it holds the scatter buffers and crossbar, and a
-10.8 um column east of it holds the drain buffer and the export pins.
-
-Together with the 3 um halos beside the tile rows, the die width is
-25 + 3 + 4 × 85 + 3 × 6 + 3 + 86 = 475 um.
+4 to 7 in the east column from south to north, 4.32 um apart both ways.
+The block is 57.76 by 147.36 um, from x = 458.40 to 516.16 and y = 67.54 to
+214.90, centred on the die's height.
+The 20 um column west of it is left for the scatter, and the 6 um east of it
+for the drain and the export register.
 
 Channels
 --------
@@ -777,19 +870,19 @@ from their cells, and are not channels.
    * - Channel
      - Width (um)
    * - North and south strips
-     - 12
+     - 10.04
    * - Band macros to either tile row
-     - 7
+     - 10
    * - Pin edges of a coefficient pair (logic column)
-     - 11.88
+     - 10
    * - Back edges of neighbouring coefficient pairs
-     - 10.76
+     - 4.32
    * - Neighbouring tile columns
-     - 6
+     - 4.32
    * - Pin edges of an owner pair (logic column)
-     - 11.88
+     - 10
    * - Owner pairs, vertically and between the two columns
-     - 3 and 4
+     - 4.32
 
 Tracks across vertical cuts
 ---------------------------
@@ -797,122 +890,17 @@ Tracks across vertical cuts
 The tiles own M1 to M6, and the top routes only vertically on M7 above them.
 All east-west wiring of the top therefore runs in the band and the strips on
 M2, M4 and M6.
-A tile's records and outputs may climb over a tile on M7 to reach the band or
-a strip.
+Every tile's records and outputs enter and leave on its band edge, so they
+all run east-west in the band.
 
-Each cut is a vertical line through a tile column, taken at the column's
-edge, where the tile's own input or output pins are all on one side.
-You count the nets that cross the cut in each channel and divide them by the
-usable tracks of that channel, and no channel may exceed 80%.
-The track grid is the kit's, from ``make_tracks.tcl`` and the technology LEF.
-
-.. list-table:: Usable tracks per um of channel height
-   :header-rows: 1
-   :widths: 12 26 18 14 16
-
-   * - Layer
-     - Track grid
-     - Signal tracks per um
-     - Counted
-     - Usable per um
-   * - M2
-     - 7 tracks per 0.27 um row, one on the rail
-     - 22.2
-     - 50%
-     - 11.1
-   * - M4
-     - 0.048 um pitch
-     - 20.8
-     - 75%
-     - 15.6
-   * - M6
-     - 0.064 um pitch
-     - 15.6
-     - 75%
-     - 11.7
-   * - All three
-     -
-     -
-     -
-     - 38.5
-
-M2 counts at half because placed cells use it for pin access.
-M4 and M6 count at three quarters because straps, vias and pin access take
-the rest.
-The macros block M1 to M4, so over a macro only M6 counts.
-A strip therefore offers 461 usable tracks.
-The band offers 1,030 where a cut crosses a macro and 2,153 where it does not,
-and the table uses 1,030 for every cut within the macro row.
-
-.. list-table:: Net groups
-   :header-rows: 1
-   :widths: 22 10 68
-
-   * - Group
-     - Nets
-     - Contents
-   * - Record Rk
-     - 121
-     - Record bits that the tile uses (115), valid, bank select (4), and
-       ``in_ready`` back, from the issue register to tile k's read stage
-   * - Output Ok
-     - 118
-     - ``out_valid``, owner (10), forces (96), count (10), and
-       ``out_ready`` back
-   * - Gather
-     - 38 per tile
-     - Partial word (34) and bank select (4), wherever banks lie on both
-       sides of the cut
-   * - Bank address
-     - 10 per bank, 34 shared
-     - Address, read enable and write enable of every bank beyond the cut,
-       and the shared write data
-   * - Box
-     - 60
-     - ``box_x``, ``box_y``, ``box_z`` to the tiles beyond the cut
-   * - Control
-     - 16
-     - Resets, ``scan_en``, tile idle lines, stall, drain and credit control
-
-Records of tiles 0, 1, 4 and 5 run in the band.
-Records of tiles 2 and 3 climb over tile 0 to the north strip and drop over
-their own tile to the band, and records of tiles 6 and 7 do the same in the
-south.
-Outputs of tiles 1 and 5 climb over their own tile to the band.
-Outputs of tiles 0, 2 and 3 run in the north strip and outputs of tiles 4, 6
-and 7 in the south strip.
-
-.. list-table:: Nets and utilization per cut
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - Cut
-     - North strip (461)
-     - Band
-     - South strip (461)
-   * - West edge of column 0
-     - 0
-     - 1,056 of 2,153 (49%), lane queue heads into the dispatch
-     - 0
-   * - Columns 0 and 1
-     - R2, R3, O0: 360 (78%)
-     - R1, R5, gather 304, 14 banks 174, box, control: 796 of 1,030 (77%)
-     - R6, R7, O4: 360 (78%)
-   * - Columns 1 and 2
-     - R2, R3, O0: 360 (78%)
-     - O1, O5, gather 304, 9 banks 124, box, control: 740 of 1,030 (72%)
-     - R6, R7, O4: 360 (78%)
-   * - Columns 2 and 3
-     - R3, O0, O2: 357 (77%)
-     - O1, O5, gather 304, 4 banks 74, box, control: 690 of 1,030 (67%)
-     - R7, O4, O6: 357 (77%)
-   * - East edge of column 3
-     - O0, O2, O3: 354 (77%)
-     - O1, O5, control: 252 of 2,153 (12%)
-     - O4, O6, O7: 354 (77%)
-
-M7 over a tile has 1,328 tracks and carries at most 242 of these nets.
-The CI floorplan check holds the placed design to this table.
+Each cut is a vertical line at the west edge of tile column 0, midway
+between neighbouring columns, or at the east edge of column 3.
+At each cut, the nets whose pins lie on both sides are counted against the
+free M2, M4 and M6 tracks that cross it, leaving out tracks under a macro
+that blocks their layer and tracks under a supply strap.
+No cut may use more than 80% of its free tracks.
+The CI floorplan check, ``scripts/check_floorplan.py``, counts the cuts on the
+placed top, and its figures for the top are *not yet run*.
 
 Top-level pins
 --------------
@@ -923,22 +911,26 @@ Top-level pins
 
    * - Edge
      - Ports
-     - Layers
+     - Layer
    * - West
-     - ``lane_valid``, ``lane_data``, ``lane_credit`` (lane 0 at the north
-       end), and ``core_clk``, ``core_rst_n``, ``scan_en`` at the band's
-       height
-     - M4 and M6
+     - ``lane_valid``, ``lane_data`` and ``lane_credit`` of each lane in
+       turn, lane 0 at the south end, with ``core_clk`` and ``core_rst_n``
+       between lanes 3 and 4
+     - M4
    * - North
-     - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
-       ``ring_out_data``, ``ring_clk``, ``ring_rst_n`` above the west region
-     - M5 and M7
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
+       ``ring_out_valid``, ``ring_out_data`` above the east region
+     - M5
    * - East
-     - ``export_valid``, ``export_data``, ``export_ready``
-     - M4 and M6
+     - ``export_valid``, ``export_ready``, ``export_data``, above and below
+       the owner-bank block
+     - M4
    * - South
-     - ``scan_in``, ``scan_out``
-     - M5 and M7
+     - ``scan_en``, ``scan_in``, ``scan_out`` below the east region
+     - M5
+
+Pins keep 2 um from each corner and sit on tracks clear of the supply
+straps of their layer.
 
 
 Power grid
@@ -972,13 +964,14 @@ drops add.
    * - M1, M2
      - Rails on every row boundary, in the tile and in the top's logic
    * - M5, M6
-     - Tile straps. The tile's M6 straps are its power pins. Each macro also
-       gets M5 and M6 straps over it that tie its M4 pins to the M7 straps.
+     - Straps on a 5.4 um pitch, in the tile and in the top's logic. The
+       tile's M6 straps are its power pins. The top's M5 straps pass over
+       the SRAMs and take their M4 supply pins.
    * - M7
-     - Top straps where there is no tile, in the regions, the band, the
-       strips and the gaps between tiles
+     - Top straps on a 10.8 um pitch over the whole die. Over a tile they
+       cross its M6 pins and join them to M8.
    * - M8, M9
-     - Top mesh over the whole die, denser over the owner-bank block
+     - Top mesh on a 21.6 um pitch over the whole die
 
 Power enters on M9 from bumps.
 Each rail has its bumps on a 50 um grid, and the VSS grid is offset from the
@@ -987,8 +980,11 @@ The IR analysis models each bump as source points on the M9 straps that run
 under its pad of 16 by 16 um.
 It counts each ``fakeram7_256x34`` at 2.0 mW and each ``fakeregfile_128x64``
 at 2.5 mW, and the logic at the activity of the bench's workload run.
-The owner-bank macros alone draw 40 mW over the block of 61.2 by 143.4 um,
-which is why the mesh over it is denser.
+The owner-bank macros alone draw 40 mW over their block of 57.76 by 147.36
+um, about 4.7 W/mm².
+Finding B3 of the Quena-PFE design review asks for a denser mesh over that
+block, which the grid does not have yet.
+The static drop at both levels is *not yet run*.
 
 
 Clocks and scan
@@ -1030,7 +1026,8 @@ synchronous reset of the domain, so both edges of the distributed reset leave
 a clocked flop and are timed as ordinary paths.
 The tile receives the core domain's distributed reset on its port ``rst_n``.
 Valid bits and other control state run on the free-running clock.
-Where a flop behind a clock gate needs a reset, the reset opens its gate.
+No flop with a reset sits behind a clock gate, so a reset acts while the
+gates are closed.
 
 .. list-table:: Minimum length of ``core_rst_n``
    :header-rows: 1
@@ -1049,12 +1046,9 @@ Where a flop behind a clock gate needs a reset, the reset opens its gate.
    * - Every flop with a synchronous reset on the free-running clock takes
        it
      - 1
-   * - A flop that needs a reset behind a clock gate takes it one edge
-       later, after the reset has opened its gate
-     - 1
    * - Margin, so that a change of the reset tree does not change this
        specification
-     - 2
+     - 3
    * - Minimum length
      - 8
 
