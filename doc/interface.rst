@@ -204,19 +204,24 @@ Counting the first rising edge of ``core_clk`` at which ``core_rst_n`` is
 high as edge 1, every ``lane_credit`` bit is 1 in the six cycles that follow
 edges 135 to 140.
 After that, lane k gets one credit back for each record that leaves its
-queue, whether the record was dispatched, dropped or consumed as an end of
-step.
+queue for the lane's head register, before dispatch has decided whether the
+record is issued, dropped or consumed as an end of step.
 Each pulse lasts one cycle and is high in the cycle after the edge at which
 the record leaves the queue, or later while the initial credits are still
-being sent.
+being sent or another credit of the lane is owed.
 
 A record sent without a credit is lost when the lane's queue is full.
 
 Dispatch
 --------
 
-Dispatch looks at the head of every lane queue in every cycle while
-``CONTROL.run`` is 1 and neither the owner clear nor the drain is running.
+Each lane has a head register after its queue.
+A lane's oldest record moves from the queue into the head register while
+``CONTROL.run`` is 1, neither the owner clear nor the drain is running, the
+lane has not ended its step, and the head register is empty or its record
+leaves in the same cycle.
+Under the same conditions dispatch acts on the record in the head register
+as the table below gives.
 Records of one lane leave in order.
 Lanes are independent of each other, except where they meet at a coefficient
 bank.
@@ -344,7 +349,8 @@ Every tile port is synchronous to ``core_clk``.
    * - ``in_ready``
      - out
      - 1
-     - Pipeline enable, registered. 0 during reset.
+     - Pipeline enable, registered. 0 from the first edge of reset and in
+       the first cycle after it, then ``out_ready`` of the cycle before.
    * - ``out_valid``
      - out
      - 1
@@ -372,7 +378,7 @@ Every tile port is synchronous to ``core_clk``.
      - out
      - 1
      - No record in the skid queue, the pipeline, the output skid register or
-       the output register. Slots may hold sums.
+       the output register. Slots may hold sums. 1 during reset.
 
 Only pair and flush records reach a tile.
 ``in_valid`` may be 1 in cycle n only if ``in_ready`` was 1 in cycle n - 2,
@@ -380,6 +386,10 @@ and the tile takes every record presented under that rule.
 A record taken into T1 with nothing stopping the tile reaches the output
 register 17 cycles later.
 A record is never lost or duplicated.
+``idle`` is formed from the tile's registers only, so it is still 1 in the
+cycle in which a record arrives on ``in_valid`` and falls one cycle later.
+The top therefore counts the records on their way to a tile as in flight
+itself.
 
 Records in the tile
 -------------------
@@ -529,8 +539,12 @@ In every other case the data word leaves unchanged.
        answer before the header left the node.
 
 The node serves one transaction at a time.
-Headers addressed to it must be at least 8 ``ring_clk`` cycles apart.
-A header that comes sooner leaves with status 11 and is not performed.
+Headers addressed to it must be at least 8 ``ring_clk`` cycles apart,
+counted from the previous header addressed to it whatever that header's
+status.
+A header that comes sooner, or while the previous transaction is still open,
+leaves with status 11 and is not performed.
+Status 10 for a core domain in reset takes precedence over status 11.
 A transaction whose data word comes later than the cycle after its header
 can leave with status 11, and its write may or may not have been performed.
 
@@ -631,11 +645,12 @@ Unused bits read as 0 and are ignored on a write.
 The counters are 32 bits wide and wrap.
 A write of any value to a counter clears it.
 
-``STATUS.idle`` is 1 when ``run`` is 0, nothing is in flight after the lane
-queues (issue register, bank read stage, tiles, scatter, owner-bank
+``STATUS.idle`` is 1 when ``run`` is 0, nothing is in flight after the head
+registers (issue register, bank read stage, tiles, scatter, owner-bank
 pipelines), the owner clear and the drain are not running, and not every lane
 has consumed its end of step.
-The lane queues may still hold records while ``idle`` is 1.
+The lane queues and head registers may still hold records while ``idle`` is
+1, so a stopped lane can hold seven records.
 
 
 Where requests meet
@@ -677,9 +692,9 @@ Where requests meet
        meets a dispatch read and never delays a following write to
        ``CONTROL``.
    * - Stop (``run`` set to 0) with records in flight
-     - Dispatch takes no more heads. Records already dispatched finish, and
+     - Dispatch issues nothing more. Records already issued finish, and
        ``idle`` rises when they have left the owner-bank pipelines. Queued
-       records stay in the lanes.
+       records and the records in the head registers stay in the lanes.
    * - Drain and the lanes
      - Lanes keep their queued records until the drain ends, whatever
        ``run`` is.
@@ -728,8 +743,11 @@ No port takes a transfer while the logic behind it is in reset.
        request that it had already handed to the core domain is performed
        at most once. The core domain keeps its registers and its traffic.
    * - Both together
-     - Each domain as above. After both have ended, the node refuses
-       headers until it sees the core domain out of reset.
+     - Each domain as above. After both have ended, the first ring access
+       may be refused with status 10 until the node sees the core domain
+       out of reset, which is at most 4 ``ring_clk`` cycles after
+       ``core_rst_n`` rises. Repeat a refused access. The top bench run
+       reset_min repeats its first access and allows at most 3 refusals.
 
 After a ring reset the first word that the node takes is the one at the
 fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
