@@ -8,6 +8,9 @@ of the hardened force tile ``pfe_tile``.
 It connects to the neighbour-list unit through eight credit-controlled pair
 lanes, to the force consumer through the export port, and to the control
 processor through the register ring.
+The engine is a rectangle of 523.26 by 282.42 um, with the lane pins on its
+west edge, the export pins on its east edge, the ring pins on its north edge
+and the scan pins on its south edge.
 These notes cover what you need to connect, constrain, test and power it.
 What the ports do is specified in the Quena-PFE interface document, and the
 floorplan, power grid, clocks and resets in the Quena-PFE plan.
@@ -103,7 +106,9 @@ initial credit.
 Tie ``lane_valid`` low while the unit itself is in reset.
 
 A core reset alone leaves the ring passing words, and the engine's node
-refuses accesses until the core domain is out of reset.
+refuses accesses with status 10 until the core domain is out of reset.
+After power-up, with both resets released, the first access can still be
+refused for a few ring cycles, so repeat it until it is done.
 A ring reset alone leaves the engine's traffic running.
 
 
@@ -131,7 +136,8 @@ load follows the same sequence over the ring:
 Check the status of every write.
 Status 10 means that the write was refused and changed nothing, and you
 repeat it after step 2.
-Space the headers for the engine's node as the interface document requires.
+Send the headers for the engine's node at least 8 ``ring_clk`` cycles apart.
+A header that comes sooner returns status 11 and is not performed.
 The bank and address of each type pair and the entry formats are in the plan
 and the interface document.
 
@@ -147,6 +153,8 @@ engine exports the 1,024 owner-bank words in home-index order and clears
 them.
 Keep ``export_ready`` high where you can, because the drain delays the next
 step.
+With ``export_ready`` held high the drain took 1,048 cycles in the bench's
+workload run, against a pair phase of 5,685 cycles at 6.68 pairs a cycle.
 The lanes can already queue records of the next step during the drain.
 
 
@@ -185,5 +193,6 @@ Every figure that rests on either is an estimate.
    * - Owner-bank function in simulation and equivalence
      - The project's own model of ``fakeregfile_128x64`` stands for the
        macro.
-   * - Cell counts and die size before trial synthesis
-     - They come from the plan's sizing.
+   * - Cell counts
+     - They come from the first syntheses, before placement, clock tree and
+       repair add their buffers.
