@@ -106,7 +106,8 @@ Runs marked *not yet run* are named in the run table when they have been run.
      - The west and east sides are logic regions sized from their cells,
        25 um on the west, and channels are only the gaps between hard
        blocks. The top is planned at 30,000 cells.
-     - trial synthesis count, floorplan check (*not yet run*)
+     - top first synthesis (about 68,000 cells), floorplan check (*not yet
+       run*)
    * - B2
      - East of tile 3 the north strip had 432 nets for 328 usable tracks,
        and the band between tiles 0 and 1 stood at 98%.
@@ -121,7 +122,8 @@ Runs marked *not yet run* are named in the run table when they have been run.
      - serious
      - The drop is shared as 0.5% in the tile and 2.5% at the top, each bump
        is modelled as source points under its 16 um pad, and the mesh over
-       the owner banks is denser.
+       the owner banks is denser. The grid as built is not yet denser
+       there.
      - sign-off IR drop at both levels (*not yet run*)
    * - B4
      - The macro pins lie on a long edge, and the band's upright macros left
@@ -178,3 +180,34 @@ Runs marked *not yet run* are named in the run table when they have been run.
        them.
      - top bench run reset_min, top bench run core_reset, top bench run
        ring_reset
+
+Changes since the review
+========================
+
+The design as built departs from the reviewed plan in the ways below.
+None of them has had its own review yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Change
+     - Reason
+     - Covered by
+   * - Dispatch is split into a head register and an issue register, so a
+       pair reaches its owner-bank write at edge 25 instead of 24 (limit
+       28), and a credit returns when a record enters the head register.
+     - Dispatch in one cycle measured about 2.0 ns at the slow corner.
+     - top bench run workload, top bench run reset_min
+   * - Every tile pin is on the tile's band edge, so all records and tile
+       outputs run in the band and none in the strips. The 80% rule is
+       checked per cut on the placed top instead of the table that the B2
+       fix assigned.
+     - Chosen in the tile floorplan, so that every tile connects to the
+       band alone.
+     - floorplan check (*not yet run*)
+   * - The tile is 99.09 um square and the die 523.26 by 282.42 um, against
+       85 um and 475 by 250 um planned. ``SLOTS`` is 4.
+     - The first syntheses measured the tile at about 39,400 cells and the
+       top at about 68,000, against estimates of 27,000 and 20,000.
+     - tile placement, floorplan check (*not yet run*)
