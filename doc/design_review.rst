@@ -106,8 +106,8 @@ Runs marked *not yet run* are named in the run table when they have been run.
      - The west and east sides are logic regions sized from their cells,
        25 um on the west, and channels are only the gaps between hard
        blocks. The top is planned at 30,000 cells.
-     - top first synthesis (about 68,000 cells), floorplan check (*not yet
-       run*)
+     - top first synthesis (about 68,000 cells), floorplan check
+       (*not yet run*)
    * - B2
      - East of tile 3 the north strip had 432 nets for 328 usable tracks,
        and the band between tiles 0 and 1 stood at 98%.
