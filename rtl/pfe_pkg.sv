@@ -12,7 +12,7 @@ package pfe_pkg;
   // tile parameters
   localparam int TILE_SLOTS = 4;
   localparam int TILE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 24;
+  localparam int TOP_SCAN_CHAINS = 28;
 
   // record and word widths
   localparam int RECORD_BITS = 128;
