@@ -130,6 +130,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
     credit_count = [0] * lanes
     credit_pending = [collections.deque() for _ in range(lanes)]
     queues = [collections.deque() for _ in range(lanes)]
+    heads = [None] * lanes
     eos_seen = [False] * lanes
     issue = [None] * lanes
     bank_stage = [None] * lanes
@@ -176,12 +177,11 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
         requests = collections.defaultdict(list)
         left = []
         for lane in range(lanes):
-            if eos_seen[lane] or not queues[lane] or drain_start is not None:
+            if eos_seen[lane] or heads[lane] is None or drain_start is not None:
                 continue
-            kind, code, output = queues[lane][0]
+            kind, code, output = heads[lane]
             if kind in ("end", "drop"):
-                queues[lane].popleft()
-                left.append(lane)
+                heads[lane] = None
                 if kind == "end":
                     eos_seen[lane] = True
                     last_eos = cycle
@@ -192,8 +192,8 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
                 counters["tile_wait"] += 1
                 continue
             if kind == "flush":
-                issued[lane] = queues[lane].popleft()
-                left.append(lane)
+                issued[lane] = heads[lane]
+                heads[lane] = None
                 counters["flushes"] += 1
                 continue
             bank, address = arith.coeff_address(code, hash_function)
@@ -206,18 +206,26 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
             winner_address = dict(requesters)[winner]
             for lane, address in requesters:
                 if address == winner_address:
-                    issued[lane] = queues[lane].popleft()
-                    left.append(lane)
+                    issued[lane] = heads[lane]
+                    heads[lane] = None
                     counters["pairs"] += 1
                     if lane != winner:
                         counters["shared"] += 1
                 else:
                     counters["conflicts"] += 1
         for lane in range(lanes):
-            if queues[lane] or eos_seen[lane] or drain_start is not None:
+            if heads[lane] is not None or queues[lane] or eos_seen[lane] or drain_start is not None:
                 continue
             if position[lane] < len(prepared[lane]):
                 counters["starved"] += 1
+
+        # Refill the head registers; a lane's credit returns as its record moves up
+        for lane in range(lanes):
+            if eos_seen[lane] or drain_start is not None:
+                continue
+            if heads[lane] is None and queues[lane]:
+                heads[lane] = queues[lane].popleft()
+                left.append(lane)
         for lane in left:
             credit_pending[lane].append(cycle + 1 + credit_delay)
 
@@ -280,6 +288,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
         # Start the drain once everything after dispatch is empty
         if drain_start is None and all(eos_seen):
             empty = (all(entry is None for entry in issue + bank_stage)
+                     and all(head is None for head in heads)
                      and all(tile.idle() for tile in tiles)
                      and not any(buffers) and not any(owner_pipeline))
             if empty:
@@ -337,7 +346,7 @@ def check_latency(tile_stages=TILE_STAGES):
     result = simulate(prepared, tile_stages=tile_stages)
     edge = result.first_write - result.first_record + 1
     print(f"latency: a lone pair reaches the owner-bank input at edge {edge}", flush=True)
-    return edge == 22
+    return edge == 23
 
 
 def prepare(name, seed, slots, drop_outside=True):
