@@ -8,6 +8,8 @@ Each finding below came with a case that fails, and the plan was fixed
 before the specification was written.
 Findings O1 to B5 are from the review, and R1 to R5 from a second reading of
 the fixed plan.
+Findings C1 to C6 come from the review of the later changes, in the last
+section.
 Runs marked *not yet run* are named in the run table when they have been run.
 
 .. list-table::
@@ -185,7 +187,7 @@ Changes since the review
 ========================
 
 The design as built departs from the reviewed plan in the ways below.
-None of them has had its own review yet.
+Their review follows in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +213,146 @@ None of them has had its own review yet.
      - The first syntheses measured the tile at about 39,400 cells and the
        top at about 68,000, against estimates of 27,000 and 20,000.
      - tile placement, floorplan check (*not yet run*)
+
+Review of the changes
+=====================
+
+The three changes were reviewed like the plan, against the requirements and
+the plan alone, by working concrete cases through them.
+The fixes below are proposed and are not yet in the plan.
+Track counts use the ASAP7 pitches of M2 (0.036 um), M4 (0.048 um), M5
+(0.048 um) and M6 (0.064 um), with an M2 rail at every 0.27 um row.
+Figures that use the SRAM read time of 218 ps rest on the typical-only macro
+model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix proposed
+     - Covered by
+   * - C1
+     - With every tile pin on the band edge, at least about 1,280 nets cross
+       the cut between tile columns 0 and 1, most of them the records of six
+       tiles (696) and the outputs of two (236), and about 1,385 cross the
+       middle cut. Macros block M2 and M4 over 42 of the band's 62 um, so
+       the band offers at most 1,864 tracks at either cut, and the middle
+       cut is at 74% before the straps take their share. If each lane's
+       coefficient word is selected beside its tile, all 16 bank words run
+       the band and the two cuts reach 91% and 89%. Counted as the plan
+       defines the rule, the cut line also collects about 1,210 tracks in
+       the strips, where no net runs, and about 12,700 in the gaps between
+       tiles, which end at a tile on either side. The 91% case then reads
+       11% and passes.
+     - serious
+     - Count a track only where it continues past the blocks on both sides
+       of the cut, which leaves M2 and M4 in the band's two channels and M6
+       over the band. Put a per-cut table back in the plan, with the
+       gather's wiring stated so that no cut carries more 34-bit words each
+       way than the fewer of the banks behind it and the lanes ahead. Widen the
+       band's channels to 12 um and remove the strips, which no longer
+       carry a net. The middle cut then falls to about 66% and the die to
+       266.34 um in height.
+     - floorplan check counting the band alone, top global route congestion
+       map (*not yet run*)
+   * - C2
+     - The coefficient row is 253 um long and centred under the 409 um tile
+       array, so at the band's east end tiles 3 and 7 face each other
+       across 62 um for 78 um with no block between them. By the plan's own
+       definition this is a channel of 62 um against the limit of 12 um.
+       The plan exempts only the band's west end, and it assigns nothing to
+       the east end (4,842 um²). The west end, too, is 78 um long because
+       the row is centred, not because the dispatch needs it.
+     - serious
+     - Make the band's east end a logic region and state what it holds, for
+       example the read stages of lanes 3 and 7 and the scatter's input
+       buffers, which every tile output passes on its way east. Size both
+       ends from their cells, and let the floorplan check measure the gap
+       between facing tile edges.
+     - floorplan check (*not yet run*)
+   * - C3
+     - Lane 0 holds an end of step with a pair behind it. At the edge that
+       consumes the end of step, the Dispatch section of the Quena-PFE
+       interface lets the pair move into the head register, because the lane
+       has not yet ended its step and the head's record leaves in that
+       cycle, and its credit follows in the next cycle. The reference model
+       keeps the pair in the queue until the drain has ended, and it starts
+       the drain only with every head register empty. A design that moved
+       the pair as the text allows and started the drain as the model does
+       would never drain, and a bench cannot tell from the interface when
+       the credit is due.
+     - minor
+     - State in the interface that no record moves into the head register
+       in the cycle that consumes the lane's end of step, and that the
+       record behind it moves, with its credit, once the drain has ended.
+     - top bench case with a record queued behind an end of step (*not yet
+       run*)
+   * - C4
+     - ``core_rst_n`` falls while lane 0 runs at full rate. By the plan's
+       section Resets, dispatch takes the distributed reset at the third
+       edge after the fall, so at the first two it still moves records into
+       the head register and loads the credit register. ``lane_credit`` is
+       then 1 in two cycles after the fall, where the interface requires it
+       low, and the plan gives nothing that forces it low. A unit that drops
+       its credits at the fall then holds 8, while the lane keeps only its 6
+       queue entries with ``run`` at 0 after the reset, so 2 records are
+       lost.
+     - minor
+     - Gate ``lane_credit`` and ``export_valid`` with the asynchronously
+       asserted output of the core domain's synchronizer, and
+       ``ring_out_valid`` with the ring domain's, and say so in the plan's
+       section Resets. If the design already does this, only the plan needs
+       the sentence.
+     - check of ``lane_credit`` in the cycles after the fall in top bench
+       run core_reset (*not yet run*)
+   * - C5
+     - The tile is 99.09 um wide, which is 2,064.375 M5 pitches, so at the
+       column pitch of 103.41 um the tile pins meet the top's M5 tracks in
+       one column at most. With column 0 on track, columns 1, 2 and 3 are
+       0.018, 0.036 and 0.006 um off. The top reaches each of their 370 pins
+       with an off-track M5 wire that leaves less than the 0.024 um spacing
+       to the neighbouring track.
+     - minor
+     - Make the column pitch a multiple of 0.432 um, the common multiple of
+       the 0.054 um site and the M5 pitch, for example 103.68 um with gaps
+       of 4.59 um. Let the floorplan check test every tile pin against the
+       top's M5 tracks.
+     - floorplan check, top detailed route DRC (*not yet run*)
+   * - C6
+     - Each owner bank measured about 2,000 cells, about 293 um² at the
+       top's average cell area of 0.146 um². The plan puts the bank's sum
+       logic in the 10 um column between its two macros, 336 um², which
+       fills the column to 87%, against the 58% at which the tile is
+       placed.
+     - minor
+     - Widen the owner logic columns to 12 um (403 um²) and move each bank's
+       input register into the scatter column, which brings the column to
+       about 62%, or state that the bank logic spreads into the scatter
+       column and check its density at placement.
+     - top placement density map (*not yet run*)
+
+These parts of the changes held when worked through:
+
+- A pair reaches its owner-bank write at edge 25, within the 28 allowed, and
+  spends the allowed 18 cycles in the tile. The credit loop is 5 cycles at
+  the stated reaction of 2 cycles, so six credits leave one spare. The
+  reference model's own loop is one cycle shorter, and with the loop set to
+  reactions of 2 and 3 cycles it gives the same 6.68 pairs a cycle on the
+  membrane workload and 6.03 on random types. At 4 cycles it gives 6.29 and
+  5.83.
+- A stopped lane holds seven records and its queue never overruns.
+  ``STATUS.idle`` rises while the head registers hold records, the drain
+  start needs nothing from them apart from case C3, and a core reset clears
+  them with the queues.
+- The tile's 370 signal pins use about a fifth of the M5 tracks on its band
+  edge, and the 1,042 pins on the west edge about a fifth of the M4 tracks
+  there. Every listed channel is within 12 um.
+- Across the tile boundary the longest paths are the coefficient word, about
+  300 um from bank 0 to tile 3 after the SRAM read, the tile output, about
+  490 um to the farthest owner bank, and ``in_ready``, about 300 um to the
+  band's west end and up to 150 um back to a lane queue. Each fits the
+  937.5 ps cycle by estimate, but the plan does not split these paths
+  between the tile and the top.
