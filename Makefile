@@ -60,7 +60,7 @@ tile-place: tile-gpl
 
 # Write the abstract one corner a session, since a session with both gives the fast view the slow clock-to-output.
 tile-abstract: tile-place
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		$(call orfs,pfe_tile) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_abstract.tcl \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_VIEW=1 || exit 1; \
 	done

@@ -9,6 +9,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set core_period [expr {$mode eq "shift" ? 10000.0 : 937.5}]
 set ring_period 10000.0
+set crossing_bound 937.5
 
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -40,10 +41,10 @@ set_load 10 [all_outputs]
 # The ring node and the register block exchange a request and an acknowledge
 # toggle through two-flop synchronizers, with address and data held stable
 # until the toggle has crossed. Bound every path between the two clocks to one
-# core period, so the held words settle before the synchronized toggle can use
-# them, and drop the hold check, which has no meaning between unrelated clocks.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# core period in every mode, so the held words settle before the synchronized
+# toggle can use them, and drop the hold check, which has no meaning between unrelated clocks.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Drop hold between the unrelated clocks, whose setup side the bounds above keep.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
@@ -52,7 +53,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Both resets are asserted asynchronously and released through their reset
 # synchronizers, so bound them to one core period instead of timing them to a
 # clock, and drop their hold check for the same reason.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Drop hold on the asynchronous resets, which the bound above keeps on the setup side.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

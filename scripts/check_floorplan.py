@@ -351,9 +351,10 @@ def check_cuts(database, block, macros, um, check):
     """Nets across each vertical cut of the tile array against free horizontal tracks."""
     print("Vertical cuts (nets against free tracks on %s)" % "/".join(CUT_LAYERS), flush=True)
     tiles = sorted((inst for inst in macros if inst.getMaster().getName() == "pfe_tile"), key=lambda t: t.getBBox().xMin())
-    columns = sorted({t.getBBox().xMin() for t in tiles})
-    edges = sorted({t.getBBox().xMax() for t in tiles})
-    cuts = [columns[0]] + [(e + c) // 2 for e, c in zip(edges[:-1], columns[1:])] + [edges[-1]]
+    # Cut through each tile column, just inside the array's ends and at every column's centre
+    columns = sorted({(t.getBBox().xMin(), t.getBBox().xMax()) for t in tiles})
+    inside = int(1.0 * block.getDbUnitsPerMicron())
+    cuts = [columns[0][0] + inside] + [(x0 + x1) // 2 for x0, x1 in columns] + [columns[-1][1] - inside]
 
     # Layers each block obstructs, from its LEF
     obstructed = {}

@@ -33,7 +33,8 @@ proc ::sta::sta_warn { id message } {
   }
   ::sta::sta_warn_unchecked $id $message
 }
-foreach sdc [list $::env(PROJECT_DIR)/constraints/$design.sdc $::env(PROJECT_DIR)/constraints/${design}_scan.sdc] {
+set constraints [expr { [env_var_exists_and_non_empty CONSTRAINTS_DIR] ? $::env(CONSTRAINTS_DIR) : "$::env(PROJECT_DIR)/constraints" }]
+foreach sdc [list $constraints/$design.sdc $constraints/${design}_scan.sdc] {
   puts "Reading $sdc"
   read_sdc $sdc
 }
@@ -44,9 +45,20 @@ foreach message $unmatched {
 }
 
 # Check the timing setup
+# Inputs in ASYNC_INPUTS are bounded by set_max_delay alone and need no input delay.
 puts "check_setup:"
-if { ![check_setup -verbose] } {
-  fail "check_setup reports unconstrained or unclocked logic"
+set async_inputs [env_var_or_empty ASYNC_INPUTS]
+foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+  set objects {}
+  foreach object [lrange $error 1 end] {
+    if { [string match "*input ports missing set_input_delay*" [lindex $error 0]] && $object in $async_inputs } {
+      continue
+    }
+    lappend objects $object
+  }
+  if { [llength $objects] } {
+    fail "check_setup: [lindex $error 0] [lrange $objects 0 9]"
+  }
 }
 
 # Check the macros

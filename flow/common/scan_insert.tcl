@@ -35,9 +35,13 @@ proc insert_scan_flops { } {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
 
-    # Replace it under the same name
+    # Replace it under the same name, in the same fence
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $scan_master $name]
+    if { $region != "NULL" } {
+      $region addInst $scan
+    }
     dict for {pin net} $nets {
       if { $net != "NULL" } {
         [$scan findITerm $pin] connect $net

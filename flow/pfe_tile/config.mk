@@ -27,6 +27,8 @@ export SYNTH_MEMORY_MAX_BITS = 32768
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical corner serves only the abstract, for sign-off's power and drop at the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Floorplan
 # The outline holds the placed scan netlist at 58% (1,795 sites by 359 rows) and is fixed, because the top places the tile by it.

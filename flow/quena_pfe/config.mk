@@ -53,8 +53,12 @@ export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_insert.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_EXCLUDE = u_core_reset/* u_ring_reset/* */u_request_sync/* */u_acknowledge_sync/* */u_core_ready_sync/*
-export SCAN_CHAINS = core_clk:0-22 ring_clk:23-23
+export SCAN_CHAINS = core_clk:0-26 ring_clk:27-27
 export SCAN_MAX_FLOPS = 600
+
+# Stage checks
+# The asynchronous resets are bounded by set_max_delay alone, without an input delay.
+export ASYNC_INPUTS = core_rst_n ring_rst_n
 
 # Placement
 # Cells that placement and repair add get their supplies at once, so each stage's database is complete.

@@ -125,6 +125,49 @@ for { set lane 0 } { $lane < 8 } { incr lane } {
 }
 spread_pins $lane_pins west [free_tracks [expr { $core_y0 + 2.0 }] [expr { $core_y1 - 2.0 }] 0.012 0.048 {}] M4
 
+# Fence each lane queue beside its own pins
+# The lane inputs arrive with 65% of the period spent outside, so a queue's
+# entries must sit next to its pins, and not next to the dispatch, which a
+# whole cycle of wire separates from the queue's head. Each queue gets the
+# slice of the west region that its pins span. Other cells may use the slice.
+set region_x1 [expr { $array_x0 - 1.08 }]
+set spans {}
+for { set lane 0 } { $lane < 8 } { incr lane } {
+  set ys {}
+  foreach name [list lane_valid\[$lane\] lane_credit\[$lane\]] {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  lappend spans [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Split the west region between neighbouring lanes, on a row boundary
+set row_height [expr { int(0.27 * $dbu) }]
+set bounds [list [$core yMin]]
+for { set lane 1 } { $lane < 8 } { incr lane } {
+  set middle [expr { ([lindex $spans [expr { $lane - 1 }] 1] + [lindex $spans $lane 0]) / 2 }]
+  lappend bounds [expr { [$core yMin] + (($middle - [$core yMin]) / $row_height) * $row_height }]
+}
+lappend bounds [$core yMax]
+for { set lane 0 } { $lane < 8 } { incr lane } {
+  set y0 [lindex $bounds $lane]
+  set y1 [lindex $bounds [expr { $lane + 1 }]]
+  set region [odb::dbRegion_create $block lane_$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] $y0 [expr { int($region_x1 * $dbu) }] $y1
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [string first "g_lane\\\[$lane\\\].u_lane_queue/" [$inst getName]] == 0 } {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if { $members == 0 } {
+    utl::error FLW 844 "lane queue $lane has no cells to fence"
+  }
+  puts "Lane $lane: $members cells fenced from y [expr { $y0 / double($dbu) }] to [expr { $y1 / double($dbu) }] um"
+}
+
 # Export pins on the east edge, above and below the owner banks
 set export_pins [ordered_pins {export_valid export_ready export_data*}]
 set owner_span [list [list [expr { $owners_y0 - 2.0 }] [expr { $owners_y0 + $owners_h + 2.0 }]]]
