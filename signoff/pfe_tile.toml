@@ -53,3 +53,8 @@ input_pct = [0, 40]
 [[timing.port]]
 name = ["scan_out*"]
 output_pct = [0, 40]
+
+[[coverage.exclude]]
+module = "pfe_tile_scale"
+text = ["if (delta_quotient > 25'sd8388607) begin"]
+reason = "the restraint term's upper clamp: the largest delta, 16 * (2^22 - 1) + 4, divided by 8 is 2^23 - 2, below the clamp, so no input reaches it"

@@ -27,3 +27,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+[[coverage.exclude]]
+module = "pfe_tile_scale"
+text = ["if (delta_quotient > 25'sd8388607) begin"]
+reason = "the restraint term's upper clamp: the largest delta, 16 * (2^22 - 1) + 4, divided by 8 is 2^23 - 2, below the clamp, so no input reaches it"
