@@ -857,11 +857,11 @@ module quena_pfe_tb;
     reg_write(REG_BOX_X, meta[META_BOX], RING_DONE);
     reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
     reg_write(REG_BOX_X + 16'd2, meta[META_BOX + 2], RING_DONE);
-    high = 2'bxx;
+    high = 2'b00;
     count = int'(meta[META_COEFFS]);
     for (int i = 0; i < count; i++) begin
       item = coeff_memory[i];
-      if (item[33:32] !== high) begin
+      if (i == 0 || item[33:32] != high) begin
         high = item[33:32];
         reg_write(REG_COEFF_HIGH, {30'd0, high}, RING_DONE);
       end
