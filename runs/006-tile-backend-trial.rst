@@ -55,14 +55,14 @@ Diagnosis and what follows
 Figures
 -------
 
-=========================== ============= =============
-figure                      after tree    at global route
-=========================== ============= =============
-setup WNS, slow corner      -10.2 ps      -588.2 ps
-hold WNS (margin 20 ps)     -173.2 ps     -57.8 ps
-hold buffers                295           not reached
-area growth from placement  +11.6%        not reached
-overflow                    0 (first GRT) congestion error
-=========================== ============= =============
+=============================== ============== ===============================
+figure                          after the tree at global route
+=============================== ============== ===============================
+setup WNS, slow corner          one endpoint   -588.2 ps, -10.2 ps after repair
+hold WNS (margin 20 ps)         -173.2 ps      -57.8 ps after repair
+hold buffers                    295            none added
+area growth from placement      +11.6%         +13.4%
+overflow                        none           congestion error (GRT-0232)
+=============================== ============== ===============================
 
 Detailed routing, GDS and sign-off were not reached.
