@@ -163,6 +163,8 @@ module quena_pfe_tb;
   longint first_pulse_cycle [LANES];
   longint last_pulse_cycle [LANES];
   int starved_cycles [LANES];
+  int wait_run [LANES];
+  int longest_wait [LANES];
   longint lane_first_send [LANES];
   longint lane_last_credit [LANES];
   int eos_pulse_target [LANES];
@@ -380,6 +382,8 @@ module quena_pfe_tb;
       first_pulse_cycle[k] = -1;
       last_pulse_cycle[k] = -1;
       starved_cycles[k] = 0;
+      wait_run[k] = 0;
+      longest_wait[k] = 0;
       lane_first_send[k] = -1;
       lane_last_credit[k] = -1;
       eos_pulse_target[k] = -1;
@@ -449,6 +453,18 @@ module quena_pfe_tb;
         end
         if (history[lane_reaction[k]] === 1'b1) begin
           lane_credits[k] = lane_credits[k] + 1;
+        end
+
+        // Time how long queued records wait for the head register
+        if (credit_pulses[k] >= CREDITS) begin
+          if (lane_credit[k] === 1'b1 || lane_outstanding[k] >= CREDITS) begin
+            wait_run[k] = 0;
+          end else begin
+            wait_run[k] = wait_run[k] + 1;
+            if (wait_run[k] > longest_wait[k]) begin
+              longest_wait[k] = wait_run[k];
+            end
+          end
         end
       end
       send = 1'b0;
@@ -1129,9 +1145,20 @@ module quena_pfe_tb;
     mark_first_step();
     for (int k = 0; k < LANES; k++) begin
       starved_cycles[k] = 0;
+      wait_run[k] = 0;
+      longest_wait[k] = 0;
     end
     lanes_enabled = 1'b1;
     wait_steps(int'(meta[META_STEPS]), 60000);
+
+    // Check that no lane starves at an owner bank
+    // Round robin serves a waiting tile within eight cycles, and each record that the tile hands to the scatter
+    // lets one more record of its lane into the head register. Two cycles are added as margin.
+    for (int k = 0; k < LANES; k++) begin
+      check(longest_wait[k] <= LANES + 2,
+            $sformatf("lane %0d: queued records waited at most %0d cycles for a credit (limit %0d)", k,
+                      longest_wait[k], LANES + 2));
+    end
     records = int'(meta[META_MEASURED]);
     span = eos_cycle[0] - lane_first_send[0] + 1;
     $display("lane 0: %0d records before its end-of-step record in %0d cycles, %0d cycles without credit",

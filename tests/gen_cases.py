@@ -98,6 +98,52 @@ def place(rng, box, distance_nm):
     return fractions_i, fractions_j
 
 
+def distances_for(r2_low, r2_high):
+    # Find whole distances whose r2 lies in [r2_low, r2_high)
+    for first in range(min(math.isqrt(r2_high - 1), 4095), 0, -1):
+        rest = r2_low - first * first
+        second = math.isqrt(max(rest - 1, 0)) + 1 if rest > 0 else 0
+        if second <= first and first * first + second * second < r2_high:
+            return [first, second, 0]
+    raise SystemExit(f"gen_cases: no distances for r2 in [{r2_low}, {r2_high})")
+
+
+def fraction_offset(distance, length):
+    # Pick a fraction difference that the box multiply turns into this distance exactly
+    guess = round(distance * 65536 / length)
+    for offset in sorted(range(guess - 3, guess + 4), key=lambda value: abs(value - guess)):
+        if -32768 <= offset < 32768 and arith.rhe(offset * length, 16) == distance:
+            return offset
+    raise SystemExit(f"gen_cases: distance {distance} u cannot be reached in a box of {length} u")
+
+
+def placed_pair(rng, box, distances, type_i, type_j, owner, slot, restraint=0):
+    # Place two beads at given whole distances in a random axis order with random signs
+    order = rng.sample(range(3), 3)
+    fi = [rng.randrange(65536) for _ in range(3)]
+    fj = [0, 0, 0]
+    for axis in range(3):
+        distance = distances[order[axis]] * rng.choice((1, -1))
+        fj[axis] = (fi[axis] - fraction_offset(distance, box[axis])) & 0xFFFF
+    return arith.pair_record(fi[0], fi[1], fi[2], type_i, rng.getrandbits(1), fj[0], fj[1], fj[2], type_j,
+                             rng.getrandbits(1), owner, slot, restraint)
+
+
+def table_targets(rng):
+    # Give r2 values whose fraction squared sits one above a rounding tie, in h12 segments that the tie moves
+    targets = []
+    for segment in (14, 15, 16, 18, 20):
+        for fraction in (1023, 3071):
+            low = (segment << 17) | (fraction << 5)
+            targets.append(("tie", low, low + 32))
+
+    # Give r2 values where h6 of segment 8 is clamped at 2^24 - 1
+    for _ in range(2):
+        low = (1 << 20) + 32 * rng.randrange(1, 1500)
+        targets.append(("clamp", low, low + 32))
+    return targets
+
+
 def random_entry_pair(rng):
     draw = rng.random()
     if draw < 0.35:
@@ -283,13 +329,60 @@ def random_step(case, lane, count, drop_rate=0.0, restraint_rate=0.1, flush_rate
 
 def case_random():
     case = Case("random", box_units((9.7, 11.3, 14.9)), 101)
-    for _ in range(2):
+    rng = case.rng
+
+    # Give the table pairs their own types: a small C12 keeps g below saturation, C6 alone meets the h6 clamp
+    spare = [value for value in range(48) if value not in case.types]
+    tie_types = (spare[0], spare[1])
+    clamp_types = (spare[2], spare[2])
+    case.memory[arith.coeff_address(arith.coeff_code(*tie_types, 0))] = 40 << 22
+    case.memory[arith.coeff_address(arith.coeff_code(*clamp_types, 0))] = (100 << 10) | 0x155
+    for step in range(2):
         for k in range(LANES):
-            case.lanes[k].extend(random_step(case, k, 200, drop_rate=0.02))
+            words = random_step(case, k, 200, drop_rate=0.02)
+            if step == 0:
+                for kind, low, high in table_targets(rng):
+                    types = tie_types if kind == "tie" else clamp_types
+                    words.insert(rng.randrange(len(words) + 1),
+                                 placed_pair(rng, case.box, distances_for(low, high), *types,
+                                             rng.randrange(HOME), rng.randrange(SLOTS)))
+            case.lanes[k].extend(words)
             case.lanes[k].append(case.end())
     case.steps = 2
     case.conflicts = EXPECT_NONZERO
+    check_tie_matters(case)
     return case
+
+
+def check_tie_matters(case):
+    # Refuse a case in which one tile's fraction square, one too low at a rounding tie, would go unseen
+    words, _, _ = case.expected()
+    exact = arith.table_value
+
+    def shifted(basis, segment, t, tt):
+        if t in (1023, 3071):
+            tt -= 1
+        return exact(basis, segment, t, tt)
+
+    for lane in range(LANES):
+        engine = arith.Engine(case.memory, case.box, SLOTS)
+        process = engine.tiles[lane].process
+
+        def wrong(word, entry):
+            arith.table_value = shifted
+            try:
+                return process(word, entry)
+            finally:
+                arith.table_value = exact
+
+        engine.tiles[lane].process = wrong
+        remaining = [lane_words[case.before[k]:] for k, lane_words in enumerate(case.lanes)]
+        changed = []
+        for _ in range(case.steps):
+            export, _, remaining = engine.step(remaining)
+            changed.extend(export)
+        if changed == words:
+            raise SystemExit(f"gen_cases: case {case.name} does not show a wrong fraction square on lane {lane}")
 
 
 def case_workload():
@@ -492,6 +585,13 @@ def case_scatter():
     for k in range(1, LANES):
         for _ in range(80):
             case.lanes[k].append(inside(owner_index(rng.randrange(128), 3)))
+
+    # Let seven tiles meet on every other owner bank in turn, so that each bank's round robin serves them all
+    for bank in (0, 1, 2, 4, 5, 6, 7):
+        for k in range(1, LANES):
+            for _ in range(20):
+                case.lanes[k].append(inside(owner_index(rng.randrange(128), bank)))
+    for k in range(1, LANES):
         case.lanes[k].append(case.end())
     case.steps = 1
     case.conflicts = EXPECT_ZERO
@@ -680,6 +780,26 @@ def tile_extreme():
                                  rng.randrange(HOME), rng.randrange(SLOTS), restraint)
         entry = rng.choice((0, (1 << 34) - 1, rng.getrandbits(34), 0xFFF << 22, 0x3FFFFF, 0x3FF))
         case.add(word, entry)
+
+    # Meet the h6 clamp of segment 8 and the fraction-square ties of the h12 segments
+    for kind, low, high in table_targets(rng):
+        entry = (40 << 22) if kind == "tie" else (100 << 10) | 0x155
+        case.add(placed_pair(rng, case.box, distances_for(low, high), rng.randrange(48), rng.randrange(48),
+                             rng.randrange(HOME), rng.randrange(SLOTS)), entry)
+
+    # Sum restraint terms that all end on a rounding tie of g, so that a scale sum off by 32 shows
+    slot = rng.randrange(SLOTS)
+    case.add(helper.flush(rng.randrange(HOME), slot), 0)
+    for k_value, r0sq in ((1, 1000064), (1, 1000192), (3, 1000064), (3, 1000192)):
+        word = arith.pair_record(4000, 0, 0, 48, 0, 0, 0, 0, 0, 0, rng.randrange(HOME), slot, 1)
+        entry = (k_value << 22) | r0sq
+        delta = (r0sq << 4) - 4000 * 4000
+        accumulated = (k_value * arith.rhe(delta, 3)) << 9
+        if accumulated % (1 << 17) != 1 << 16:
+            raise SystemExit("gen_cases: a restraint term of the tie set is not a rounding tie")
+        case.add(word, entry)
+    case.add(helper.flush(rng.randrange(HOME), slot), 0)
+
     for slot in range(SLOTS):
         case.add(helper.flush(rng.randrange(HOME), slot), 0)
     return case
