@@ -478,13 +478,18 @@ module pfe_tile_tb;
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h0101_0101);
     #(0.01);
     $display("tile test %s, seed %0d, core_clk period %0.4f ns", test_name, seed, period_ns);
-    case (test_name)
-      "stream": test_stream();
-      "backpressure": test_backpressure(seed % 2 == 0 ? "stream" : "mixed");
-      "extreme": test_backpressure("extreme");
-      "reset": test_reset();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // Compare strings with == because Icarus cannot run a case on a string
+    if (test_name == "stream") begin
+      test_stream();
+    end else if (test_name == "backpressure") begin
+      test_backpressure(seed % 2 == 0 ? "stream" : "mixed");
+    end else if (test_name == "extreme") begin
+      test_backpressure("extreme");
+    end else if (test_name == "reset") begin
+      test_reset();
+    end else begin
+      fail({"unknown test ", test_name});
+    end
     finish_run();
   end
 

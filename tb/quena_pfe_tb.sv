@@ -192,12 +192,9 @@ module quena_pfe_tb;
   longint step_done_cycle [0:7];
 
   // ring bookkeeping
-  typedef struct {
-    logic [31:0] word;
-    longint sent;
-    int kind;
-  } ring_word_t;
-  ring_word_t ring_expect [$];
+  logic [31:0] ring_expect_word [$];
+  longint ring_expect_sent [$];
+  int ring_expect_kind [$];
   int ring_outputs;
   logic [1:0] ring_last_status;
   logic [1:0] ring_status_log [$];
@@ -590,11 +587,15 @@ module quena_pfe_tb;
 
   // Check every ring word against what was sent six cycles before
   always @(negedge ring_clk) begin
-    ring_word_t entry;
+    logic [31:0] sent_word;
+    longint sent_cycle;
+    int sent_kind;
     logic [31:0] word;
     if (!ring_rst_n) begin
       ring_reset_low = ring_reset_low + 1;
-      ring_expect.delete();
+      ring_expect_word.delete();
+      ring_expect_sent.delete();
+      ring_expect_kind.delete();
       if (ring_reset_low >= 2 && ring_out_valid !== 1'b0) begin
         fail("ring_out_valid is high during ring reset");
       end
@@ -603,33 +604,35 @@ module quena_pfe_tb;
       if (ring_out_valid === 1'b1) begin
         last_progress = cycle;
         word = ring_out_data;
-        if (ring_expect.size() == 0) begin
+        if (ring_expect_word.size() == 0) begin
           fail($sformatf("ring word %h came out with nothing sent", word));
         end else begin
-          entry = ring_expect.pop_front();
-          if (ring_cycle - entry.sent != RING_DELAY) begin
+          sent_word = ring_expect_word.pop_front();
+          sent_cycle = ring_expect_sent.pop_front();
+          sent_kind = ring_expect_kind.pop_front();
+          if (ring_cycle - sent_cycle != RING_DELAY) begin
             fail($sformatf("ring word %h came out %0d ring cycles after it was sent, not %0d", word,
-                           ring_cycle - entry.sent, RING_DELAY));
+                           ring_cycle - sent_cycle, RING_DELAY));
           end
-          case (entry.kind)
+          case (sent_kind)
             WORD_PLAIN: begin
-              if (word !== entry.word) begin
-                fail($sformatf("ring word %h came out as %h", entry.word, word));
+              if (word !== sent_word) begin
+                fail($sformatf("ring word %h came out as %h", sent_word, word));
               end
             end
             WORD_PASSED: begin
-              if (word !== {entry.word[31:29], entry.word[28:24] - 5'd1, entry.word[23:0]}) begin
+              if (word !== {sent_word[31:29], sent_word[28:24] - 5'd1, sent_word[23:0]}) begin
                 fail($sformatf("ring header %h for another node came out as %h, not with its hop count lowered",
-                               entry.word, word));
+                               sent_word, word));
               end
             end
             WORD_ACTED: begin
-              if (word[31:29] !== entry.word[31:29] || word[28:24] !== 5'd31 || word[21:0] !== entry.word[21:0]) begin
-                fail($sformatf("ring header %h came out as %h, not with hop count 31 and the same fields", entry.word,
+              if (word[31:29] !== sent_word[31:29] || word[28:24] !== 5'd31 || word[21:0] !== sent_word[21:0]) begin
+                fail($sformatf("ring header %h came out as %h, not with hop count 31 and the same fields", sent_word,
                                word));
               end
               if (word[23:22] === 2'b00) begin
-                fail($sformatf("ring header %h came out with no status", entry.word));
+                fail($sformatf("ring header %h came out with no status", sent_word));
               end
               ring_last_status = word[23:22];
               ring_status_log.push_back(word[23:22]);
@@ -649,14 +652,12 @@ module quena_pfe_tb;
 
   // Send one ring word
   task automatic ring_send(logic [31:0] word, int kind);
-    ring_word_t entry;
     @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_data = word;
-    entry.word = word;
-    entry.sent = ring_cycle;
-    entry.kind = kind;
-    ring_expect.push_back(entry);
+    ring_expect_word.push_back(word);
+    ring_expect_sent.push_back(ring_cycle);
+    ring_expect_kind.push_back(kind);
   endtask
 
   // Run one ring transaction and return its status and data word
@@ -1670,20 +1671,32 @@ module quena_pfe_tb;
     #(0.01);
     $display("test %s, seed %0d, core_clk period %0.4f ns, ring_clk period %0.1f ns, ring phase %0.3f ns",
              test_name, seed, period_ns, ring_period_ns, ring_phase_ns);
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "restraint": test_restraint();
-      "slots": test_slots();
-      "owner_row": test_owner_row();
-      "scatter": test_scatter();
-      "ring": test_ring();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "reset_min": test_reset_min();
-      "load_stopped": test_load_stopped();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // Compare strings with == because Icarus cannot run a case on a string
+    if (test_name == "workload") begin
+      test_workload();
+    end else if (test_name == "random") begin
+      test_random();
+    end else if (test_name == "restraint") begin
+      test_restraint();
+    end else if (test_name == "slots") begin
+      test_slots();
+    end else if (test_name == "owner_row") begin
+      test_owner_row();
+    end else if (test_name == "scatter") begin
+      test_scatter();
+    end else if (test_name == "ring") begin
+      test_ring();
+    end else if (test_name == "core_reset") begin
+      test_core_reset();
+    end else if (test_name == "ring_reset") begin
+      test_ring_reset();
+    end else if (test_name == "reset_min") begin
+      test_reset_min();
+    end else if (test_name == "load_stopped") begin
+      test_load_stopped();
+    end else begin
+      fail({"unknown test ", test_name});
+    end
     finish_run();
   end
 
