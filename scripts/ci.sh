@@ -39,6 +39,9 @@ export TMPDIR=/tmp
 step model_self_test python3 model/pfe_arith.py --self-test
 step case_files bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
+# Watch the control outputs for unknowns after reset
+step four_state bash scripts/four_state.sh
+
 # Sign off the function of both levels
 step tile_function signoff run signoff/pfe_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_tile_function
 step top_function signoff run signoff/quena_pfe.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top_function
