@@ -819,21 +819,23 @@ module quena_pfe_tb;
     end
   endtask
 
+  // Count the lanes that hold all their initial credits
+  function automatic int lanes_with_credits();
+    int count;
+    count = 0;
+    for (int k = 0; k < LANES; k++) begin
+      if (credit_pulses[k] >= CREDITS) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
   // Wait for the six initial credits on every lane
   task automatic wait_credits();
     int waited;
     waited = 0;
-    while (waited < CLEAR_CYCLES + 60) begin
-      bit all;
-      all = 1'b1;
-      for (int k = 0; k < LANES; k++) begin
-        if (credit_pulses[k] < CREDITS) begin
-          all = 1'b0;
-        end
-      end
-      if (all) begin
-        break;
-      end
+    while (lanes_with_credits() < LANES && waited < CLEAR_CYCLES + 60) begin
       core_cycles(1);
       waited = waited + 1;
     end
@@ -971,15 +973,20 @@ module quena_pfe_tb;
     check(value[3:0] == 4'b0001, $sformatf("STATUS %h reads idle, not clearing, not draining, no step", value));
   endtask
 
+  // Find the next end-of-step record of a lane, or its stop if none
+  function automatic int first_end(int k);
+    int position;
+    position = lane_next[k];
+    while (position < lane_stop[k] && lane_memory[position][126:125] != 2'b10) begin
+      position = position + 1;
+    end
+    return position;
+  endfunction
+
   // Hold every lane after its first end-of-step record
   task automatic stop_after_first_step();
     for (int k = 0; k < LANES; k++) begin
-      for (int i = lane_next[k]; i < lane_stop[k]; i++) begin
-        if (lane_memory[i][126:125] == 2'b10) begin
-          lane_stop[k] = i + 1;
-          break;
-        end
-      end
+      lane_stop[k] = first_end(k) + 1;
     end
   endtask
 
@@ -989,11 +996,8 @@ module quena_pfe_tb;
       eos_pulse_target[k] = -1;
       eos_cycle[k] = -1;
       lane_eos_sent[k] = 1'b0;
-      for (int i = lane_next[k]; i < lane_stop[k]; i++) begin
-        if (lane_memory[i][126:125] == 2'b10) begin
-          eos_pulse_target[k] = CREDITS + i - lane_next[k] + 1;
-          break;
-        end
+      if (first_end(k) < lane_stop[k]) begin
+        eos_pulse_target[k] = CREDITS + first_end(k) - lane_next[k] + 1;
       end
     end
     first_send_cycle = -1;
