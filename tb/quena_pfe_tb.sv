@@ -1187,6 +1187,12 @@ module quena_pfe_tb;
     longint run_stop;
     longint low;
     longint high;
+    int gap;
+    int next;
+    logic [1:0] first_status;
+    logic [1:0] second_status;
+    logic [31:0] written;
+    logic [31:0] late;
     set_reaction(1);
     load_case("ring");
     power_up();
@@ -1270,10 +1276,6 @@ module quena_pfe_tb;
 
     // Space headers for the node
     for (int i = 0; i < 3; i++) begin
-      int gap;
-      logic [1:0] first_status;
-      logic [1:0] second_status;
-      logic [31:0] written;
       gap = (i == 0) ? 2 : (i == 1) ? 7 : 8;
       written = random_word();
       ring_two_headers(gap, REG_BOX_X + 16'd1, written, first_status, second_status);
@@ -1291,17 +1293,14 @@ module quena_pfe_tb;
     end
 
     // Send a data word a cycle late
-    begin
-      logic [31:0] late;
-      late = {1'b1, 2'b00, 5'd0, 2'b00, 6'd0, REG_ID};
-      ring_late_write(REG_BOX_X + 16'd2, late, status);
-      reg_read(REG_BOX_X + 16'd2, value);
-      check((status == RING_DONE || status == RING_NO_RESPONSE)
-            && (value[19:0] == box[2][19:0] || value[19:0] == late[19:0]),
-            $sformatf("a late data word that looks like a header passed unchanged, status %b, BOX_Z %h", status,
-                      value));
-      box[2] = value;
-    end
+    late = {1'b1, 2'b00, 5'd0, 2'b00, 6'd0, REG_ID};
+    ring_late_write(REG_BOX_X + 16'd2, late, status);
+    reg_read(REG_BOX_X + 16'd2, value);
+    check((status == RING_DONE || status == RING_NO_RESPONSE)
+          && (value[19:0] == box[2][19:0] || value[19:0] == late[19:0]),
+          $sformatf("a late data word that looks like a header passed unchanged, status %b, BOX_Z %h", status,
+                    value));
+    box[2] = value;
 
     // Pass headers meant for later nodes
     for (int hop = 1; hop < 32; hop = hop + 15) begin
@@ -1348,19 +1347,20 @@ module quena_pfe_tb;
     check_counters();
 
     // Clear each counter alone
+    // Pass no array element as a task output, which crashes Icarus
     for (int i = 0; i < 6; i++) begin
-      reg_read(REG_PAIRS + 16'(i), counts[i]);
+      reg_read(REG_PAIRS + 16'(i), value);
+      counts[i] = value;
     end
     for (int i = 0; i < 6; i++) begin
-      int j;
       reg_write(REG_PAIRS + 16'(i), random_word(), RING_DONE);
       reg_read(REG_PAIRS + 16'(i), value);
       check(value == 32'd0, $sformatf("counter %h reads 0 after its clear", REG_PAIRS + 16'(i)));
-      j = (i + 1) % 6;
-      reg_read(REG_PAIRS + 16'(j), value);
-      if (i < 5 && value != counts[j]) begin
-        fail($sformatf("counter %h changed from %0d to %0d when counter %h was cleared", REG_PAIRS + 16'(j),
-                       counts[j], value, REG_PAIRS + 16'(i)));
+      next = (i + 1) % 6;
+      reg_read(REG_PAIRS + 16'(next), value);
+      if (i < 5 && value != counts[next]) begin
+        fail($sformatf("counter %h changed from %0d to %0d when counter %h was cleared", REG_PAIRS + 16'(next),
+                       counts[next], value, REG_PAIRS + 16'(i)));
       end
     end
     reg_write(REG_BOX_X + 16'd1, meta[META_BOX + 1], RING_DONE);
