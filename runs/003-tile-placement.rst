@@ -74,3 +74,14 @@ XNOR gates of the interpolation's multipliers. The table module passes a
 constant to the interpolation module, and hierarchical synthesis does not
 propagate it across the boundary. These nets carry no timed path, and
 ``repair_design`` leaves them. A flat synthesis is being compared.
+
+Later commit
+------------
+
+The same flow on commit ecbaa9d, whose tile RTL keeps the Booth digits'
+constant bits inside the interpolation, gave 39,531 synthesized cells
+(5,260 um2, 4,393 flops), 58.3% utilization, setup WNS +65.2 ps and TNS 0
+at the slow corner, hold +0.25 ps with ideal clocks, and no slew violation.
+The worst path is inside the scale stage, ``u_scale/rows[431]`` to
+``u_scale/t12_rows[26]``. Its abstract (LEF, and Liberty at the slow, fast and
+typical corners, one corner a session) feeds the top of run 006.

@@ -30,7 +30,7 @@ A missing database::
 
 Each run exited with status 1. The tile outline sized for eight slots had
 already failed the check on utilization in run 003 (53.8% against 54% to
-64%). A turned macro is shown on the top in run 006.
+64%).
 
 Stage check on bad constraints
 ------------------------------
@@ -46,3 +46,22 @@ pin that does not exist::
     FLOW CHECK FAIL: 3 problems at 3_3_place_gp
 
 The run exited with status 2 through make. The committed constraints pass.
+
+Bad top layout
+--------------
+
+A scratch copy of the placed top of run 006 with coefficient bank 0 turned
+to R90, through the floorplan check::
+
+    FAIL macro u_gather/g_bank\[0\].u_ram/u_macro is turned (R90)
+    FAIL 1032 cells lie in macro keep-outs
+    FAIL channel u_gather/g_bank\[0\].u_ram/u_macro to u_tile0 is 42.00 um wide
+    FLOORPLAN CHECK FAIL: 4 problems in quena_pfe
+
+and, with one flop's VDD pin also cut from its net, through the stage check::
+
+    CHECK FAIL: macro u_gather/g_bank\[0\].u_ram/u_macro is turned (R90)
+    CHECK FAIL: 1 supply pins are on no net
+    CHECK FAIL: supply net VDD is not connected through the grid: PSM-0069
+    CHECK FAIL: check_placement: DPL-0033
+    FLOW CHECK FAIL: 5 problems at 3_scratch_bad

@@ -1,6 +1,11 @@
 run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
-001-tile-first-synthesis,synth,,,,,,5240
+001-tile-first-synthesis (8 slots),synth,,,,,,5537
+001-tile-first-synthesis (4 slots),synth,,,,,,5240
 002-top-first-synthesis,synth,,,,,,9950
 003-tile-placement (outline for 8 slots),3_place,-4.02,-62.2,0.22,0.10,,5463
 003-tile-placement,3_place,33.10,0,0.12,0.10,,5455
+004-tile-hierarchy (flat synthesis),3_place,-10.53,-287.2,-0.03,0.10,,5192
+003-tile-placement (commit ecbaa9d),3_place,65.20,0,0.25,0.10,,5480
+006-top-placement (first floorplan),3_place,-321.7,-1987267,-7.3,0.10,,101762
+006-top-placement (review floorplan),3_place,-337.2,-1136661,-8.1,0.10,,101447
 007-tile-backend-trial,5_1_grt (failed),-10.2,-9034.4,-57.8,GRT-0232,,

@@ -301,42 +301,71 @@ def inner():
 
 
 def check_channels(block, macros, um, check):
-    """Gaps between facing hard-block edges, and between tile rows and the core's north and south edges."""
+    """Gaps between facing hard-block edges, and between tile rows and the core's north and south edges.
+
+    The west and east regions and the band's two ends beyond the coefficient
+    row are logic regions, sized from their cells, and not channels.
+    """
     print("Channels", flush=True)
     core = block.getCoreArea()
     tiles = [inst for inst in macros if inst.getMaster().getName() == "pfe_tile"]
-    if not check.expect(tiles, "no tile is placed"):
+    banks = [inst.getBBox() for inst in macros if inst.getMaster().getName() == "fakeram7_256x34"]
+    if not check.expect(tiles and banks, "no tile or coefficient bank is placed"):
         return
     array_x0 = min(t.getBBox().xMin() for t in tiles)
     array_x1 = max(t.getBBox().xMax() for t in tiles)
+    band_y0 = max(t.getBBox().yMax() for t in tiles if t.getBBox().yMax() <= min(b.yMin() for b in banks))
+    band_y1 = min(t.getBBox().yMin() for t in tiles if t.getBBox().yMin() >= max(b.yMax() for b in banks))
+    row_x0 = min(b.xMin() for b in banks)
+    row_x1 = max(b.xMax() for b in banks)
+
+    # Logic regions: west of the array, east of it, and the band's ends
+    regions = [
+        (core.xMin(), core.yMin(), array_x0, core.yMax()),
+        (array_x1, core.yMin(), core.xMax(), core.yMax()),
+        (array_x0, band_y0, row_x0, band_y1),
+        (row_x1, band_y0, array_x1, band_y1),
+    ]
+    print("  logic regions: band west end %.1f um, band east end %.1f um long" % (um(row_x0 - array_x0), um(array_x1 - row_x1)))
+
+    def in_regions(x0, y0, x1, y1):
+        """Whether the logic regions together hold the rectangle."""
+        cuts = sorted({x0, x1} | {r[0] for r in regions if x0 < r[0] < x1} | {r[2] for r in regions if x0 < r[2] < x1})
+        for left, right in zip(cuts[:-1], cuts[1:]):
+            middle = (left + right) / 2
+            if not any(r[0] <= middle <= r[2] and r[1] <= y0 and y1 <= r[3] for r in regions):
+                return False
+        return True
+
+    def pieces(low, high, covers):
+        spans = [(low, high)]
+        for start, stop in sorted(covers):
+            spans = [piece for left, right in spans for piece in ((left, min(right, start)), (max(left, stop), right)) if piece[1] > piece[0]]
+        return spans
+
+    # A channel's width is the smaller of its gap and of the length over which no block lies between
+    boxes = [(inst.getName(), inst.getBBox()) for inst in macros]
     widths = []
-
-    # Blocks inside the tile array's span, and the owner-bank block east of it, form channels among themselves
-    def group(inst):
-        box = inst.getBBox()
-        return "array" if box.xMax() <= array_x1 and box.xMin() >= array_x0 else "east"
-
-    boxes = [(inst.getName(), inst.getBBox(), group(inst)) for inst in macros]
-    for name_a, a, group_a in boxes:
-        for name_b, b, group_b in boxes:
-            if group_a != group_b:
-                continue
-            # Facing in x: b east of a, overlapping in y, nothing between
+    for name_a, a in boxes:
+        for name_b, b in boxes:
             if b.xMin() >= a.xMax() and min(a.yMax(), b.yMax()) > max(a.yMin(), b.yMin()):
                 y0, y1 = max(a.yMin(), b.yMin()), min(a.yMax(), b.yMax())
-                between = [c for _, c, _ in boxes if c.xMin() >= a.xMax() and c.xMax() <= b.xMin() and c.yMin() < y1 and y0 < c.yMax()]
-                if not between:
-                    widths.append((um(b.xMin() - a.xMax()), name_a, name_b))
-            # Facing in y: b north of a, overlapping in x, nothing between
+                covers = [(c.yMin(), c.yMax()) for _, c in boxes
+                          if c.xMin() >= a.xMax() and c.xMax() <= b.xMin() and c.yMin() < y1 and y0 < c.yMax()]
+                for low, high in pieces(y0, y1, covers):
+                    if not in_regions(a.xMax(), low, b.xMin(), high):
+                        widths.append((um(min(b.xMin() - a.xMax(), high - low)), name_a, name_b))
             if b.yMin() >= a.yMax() and min(a.xMax(), b.xMax()) > max(a.xMin(), b.xMin()):
                 x0, x1 = max(a.xMin(), b.xMin()), min(a.xMax(), b.xMax())
-                between = [c for _, c, _ in boxes if c.yMin() >= a.yMax() and c.yMax() <= b.yMin() and c.xMin() < x1 and x0 < c.xMax()]
-                if not between:
-                    widths.append((um(b.yMin() - a.yMax()), name_a, name_b))
+                covers = [(c.xMin(), c.xMax()) for _, c in boxes
+                          if c.yMin() >= a.yMax() and c.yMax() <= b.yMin() and c.xMin() < x1 and x0 < c.xMax()]
+                for low, high in pieces(x0, x1, covers):
+                    if not in_regions(low, a.yMax(), high, b.yMin()):
+                        widths.append((um(min(b.yMin() - a.yMax(), high - low)), name_a, name_b))
     for tile in tiles:
         box = tile.getBBox()
-        above = [c for _, c, _ in boxes if c.yMin() >= box.yMax() and c.xMin() < box.xMax() and box.xMin() < c.xMax()]
-        below = [c for _, c, _ in boxes if c.yMax() <= box.yMin() and c.xMin() < box.xMax() and box.xMin() < c.xMax()]
+        above = [c for _, c in boxes if c.yMin() >= box.yMax() and c.xMin() < box.xMax() and box.xMin() < c.xMax()]
+        below = [c for _, c in boxes if c.yMax() <= box.yMin() and c.xMin() < box.xMax() and box.xMin() < c.xMax()]
         if not above:
             widths.append((um(core.yMax() - box.yMax()), tile.getName(), "north core edge"))
         if not below:
@@ -345,6 +374,22 @@ def check_channels(block, macros, um, check):
     print("  %d channels, widest %.2f um (%s to %s)" % (len(widths), widest[0], widest[1], widest[2]))
     for width, name_a, name_b in widths:
         check.expect(width <= CHANNEL_LIMIT_UM, "channel %s to %s is %.2f um wide" % (name_a, name_b, width))
+
+    # Tile pins on the top's M5 tracks
+    grid = [g for g in block.getTrackGrids() if g.getTechLayer().getName() == "M5"]
+    if not check.expect(grid, "no M5 tracks"):
+        return
+    origin, count, step = grid[0].getGridPatternX(0)
+    off = 0
+    for tile in tiles:
+        for iterm in tile.getITerms():
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            box = iterm.getBBox()
+            if ((box.xMin() + box.xMax()) // 2 - origin) % step:
+                off += 1
+    print("  tile pins off the top's M5 tracks: %d" % off)
+    check.expect(off == 0, "%d tile pins are off the top's M5 tracks" % off)
 
 
 def check_cuts(database, block, macros, um, check):
@@ -405,10 +450,14 @@ def check_cuts(database, block, macros, um, check):
                 ys.extend(origin + k * step for k in range(count))
             tracks[name] = sorted(ys)
 
+    # A track counts only where it runs past every block of the tile array, so take each block across the array's span
+    array_x0 = columns[0][0]
+    array_x1 = columns[-1][1]
+    blocks_here = [(inst.getBBox(), obstructed[inst.getMaster().getName()]) for inst in macros
+                   if inst.getBBox().xMax() > array_x0 and inst.getBBox().xMin() < array_x1]
     print("  %-10s %6s %6s %6s %6s %6s %6s" % ("cut x um", "nets", "M2", "M4", "M6", "free", "use"))
     for cut in cuts:
         crossing = sum(1 for x0, x1 in spans if x0 < cut < x1)
-        blocks_here = [(inst.getBBox(), obstructed[inst.getMaster().getName()]) for inst in macros if inst.getBBox().xMin() <= cut <= inst.getBBox().xMax()]
         straps_here = [s for s in straps if s[1] <= cut <= s[3]]
         free = {}
         for layer in CUT_LAYERS:

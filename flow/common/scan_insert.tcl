@@ -36,11 +36,11 @@ proc insert_scan_flops { } {
     }
 
     # Replace it under the same name, in the same fence
-    set region [$inst getRegion]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $scan_master $name]
-    if { $region != "NULL" } {
-      $region addInst $scan
+    if { $group != "NULL" } {
+      $group addInst $scan
     }
     dict for {pin net} $nets {
       if { $net != "NULL" } {

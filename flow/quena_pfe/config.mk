@@ -36,11 +36,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/pfe_tile_fast.lib
 
 # Floorplan
-# The outline follows from the tile: four tiles and three 4.32 um channels wide, with the west lane region
-# and the east owner-bank region beside them, and two tile rows, the band and two strips high.
+# The outline follows from the tile: four tile columns at a 103.68 um pitch, with the west lane region and the
+# east owner-bank region beside them, and two tile rows and the band high (978 rows, band channels of 11.94 um).
 # Rows stop 1.08 um short of every macro, which is the macros' keep-out.
-export DIE_AREA = 0 0 523.26 282.42
-export CORE_AREA = 1.08 1.08 522.18 281.34
+export DIE_AREA = 0 0 528.39 266.22
+export CORE_AREA = 1.08 1.08 527.31 265.14
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/quena_pfe/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/quena_pfe/pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -9,6 +9,12 @@
 # pairs (xy left, zc right) with the bank's adders in the column between.
 # Lane pins are on the west edge, export pins on the east edge beside the
 # owner banks, and the ring on the north edge above the east region.
+#
+# The tile rows meet the core's north and south edges, since no top net runs
+# there, and all east-west wiring runs in the band. The coefficient row is
+# centred in the band, which leaves a logic region at each end: the west end
+# holds the dispatch and the east end the scatter's input buffers, which
+# every tile output passes on its way to the owner banks.
 source [file join [file dirname [info script]] grid.tcl]
 source [file join [file dirname [info script]] .. common pins.tcl]
 
@@ -22,13 +28,23 @@ set core_x1 [expr { [$core xMax] / double($dbu) }]
 set core_y1 [expr { [$core yMax] / double($dbu) }]
 
 # Margins in um
-set west_width 28.0
-set tile_gap 4.32
-set band_gap 10.0
+# Blocks stand on a 0.432 um grid in x, the common multiple of the 0.054 um
+# site and the 0.048 um M5 pitch, so every tile's pins meet the top's M5
+# tracks; the column pitch is 103.68 um. Macros with M4 pins stand on the
+# 0.048 um M4 pitch in y. Pairs stand back to back less than two keep-outs
+# apart, so no row is left between them whose rails no strap would reach.
+set column_pitch 103.68
 set pin_column 10.0
-set pair_gap 4.32
+set owner_column 12.0
+set pair_gap 1.9
 set east_gap 20.0
 set owner_row_gap 4.32
+set x_grid 0.432
+set y_grid 0.048
+
+proc on_grid { value grid } {
+  return [expr { round($value / $grid) * $grid }]
+}
 
 # Find the blocks by master, in index order
 proc instances_of { master_name } {
@@ -66,52 +82,56 @@ lassign [master_size pfe_tile] tile_w tile_h
 lassign [master_size fakeram7_256x34] bank_w bank_h
 lassign [master_size fakeregfile_128x64] owner_w owner_h
 
-# Give the north and south strips what the core height leaves beside the rows and the band
-set edge_gap [expr { ($core_y1 - $core_y0 - 2 * $tile_h - 2 * $band_gap - $bank_h) / 2 }]
-if { $edge_gap <= 0 || $edge_gap > 12.0 } {
-  utl::error FLW 842 "the core height leaves strips of $edge_gap um beside the tile rows"
+# Give the band's two channels what the core height leaves beside the rows and the macros
+set band_gap [expr { ($core_y1 - $core_y0 - 2 * $tile_h - $bank_h) / 2 }]
+if { $band_gap <= 2.0 || $band_gap > 12.0 } {
+  utl::error FLW 842 "the core height leaves band channels of $band_gap um"
 }
 
-# Place the tiles
-set array_x0 [expr { $core_x0 + $west_width }]
-set south_y [expr { $core_y0 + $edge_gap }]
-set band_y [expr { $south_y + $tile_h + $band_gap }]
-set north_y [expr { $band_y + $bank_h + $band_gap }]
+# Place the tiles on the grid, the west region beside them sized for the lane queues
+set array_x0 [on_grid [expr { $core_x0 + 28.0 }] $x_grid]
+set south_y $core_y0
+set band_y [on_grid [expr { $south_y + $tile_h + $band_gap }] $y_grid]
+set north_y [expr { $core_y1 - $tile_h }]
 for { set column 0 } { $column < 4 } { incr column } {
-  set x [expr { $array_x0 + $column * ($tile_w + $tile_gap) }]
+  set x [expr { $array_x0 + $column * $column_pitch }]
   place [lindex $tiles $column] $x $north_y R0
   place [lindex $tiles [expr { $column + 4 }]] $x $south_y MX
 }
-set array_x1 [expr { $array_x0 + 4 * $tile_w + 3 * $tile_gap }]
+set array_x1 [expr { $array_x0 + 3 * $column_pitch + $tile_w }]
 
 # Place the coefficient banks, centred under the tile array
 set pair_w [expr { 2 * $bank_w + $pin_column }]
-set pairs_w [expr { 8 * $pair_w + 7 * $pair_gap }]
-set pairs_x0 [expr { ($array_x0 + $array_x1 - $pairs_w) / 2 }]
+set pair_pitch [on_grid [expr { $pair_w + $pair_gap }] $x_grid]
+set pairs_w [expr { 7 * $pair_pitch + $pair_w }]
+set pairs_x0 [on_grid [expr { ($array_x0 + $array_x1 - $pairs_w) / 2 }] $x_grid]
 for { set pair 0 } { $pair < 8 } { incr pair } {
-  set x [expr { $pairs_x0 + $pair * ($pair_w + $pair_gap) }]
+  set x [expr { $pairs_x0 + $pair * $pair_pitch }]
   place [lindex $banks [expr { 2 * $pair }]] $x $band_y MY
-  place [lindex $banks [expr { 2 * $pair + 1 }]] [expr { $x + $bank_w + $pin_column }] $band_y R0
+  place [lindex $banks [expr { 2 * $pair + 1 }]] [on_grid [expr { $x + $bank_w + $pin_column }] $x_grid] $band_y R0
 }
 
 # Place the owner banks at the east edge, two columns of four pairs, centred in height
-set owner_pair_w [expr { 2 * $owner_w + $pin_column }]
-set owners_w [expr { 2 * $owner_pair_w + $pair_gap }]
+set owner_pair_w [expr { 2 * $owner_w + $owner_column }]
+set owner_pair_pitch [on_grid [expr { $owner_pair_w + $pair_gap }] $x_grid]
+set owners_w [expr { $owner_pair_pitch + $owner_pair_w }]
 set owners_h [expr { 4 * $owner_h + 3 * $owner_row_gap }]
-set owners_x0 [expr { $array_x1 + $east_gap }]
-set owners_y0 [expr { ($core_y0 + $core_y1 - $owners_h) / 2 }]
+set owners_x0 [on_grid [expr { $array_x1 + $east_gap }] $x_grid]
+set owners_y0 [on_grid [expr { ($core_y0 + $core_y1 - $owners_h) / 2 }] $y_grid]
 if { $owners_x0 + $owners_w > $core_x1 } {
   utl::error FLW 843 "the owner banks end at [expr { $owners_x0 + $owners_w }] um, beyond the core"
 }
 for { set bank 0 } { $bank < 8 } { incr bank } {
-  set x [expr { $owners_x0 + ($bank / 4) * ($owner_pair_w + $pair_gap) }]
-  set y [expr { $owners_y0 + ($bank % 4) * ($owner_h + $owner_row_gap) }]
+  set x [expr { $owners_x0 + ($bank / 4) * $owner_pair_pitch }]
+  set y [on_grid [expr { $owners_y0 + ($bank % 4) * ($owner_h + $owner_row_gap) }] $y_grid]
   place [lindex $owners [expr { 2 * $bank }]] $x $y MY
-  place [lindex $owners [expr { 2 * $bank + 1 }]] [expr { $x + $owner_w + $pin_column }] $y R0
+  place [lindex $owners [expr { 2 * $bank + 1 }]] [on_grid [expr { $x + $owner_w + $owner_column }] $x_grid] $y R0
 }
 puts "Top blocks: tiles from x $array_x0 to $array_x1 um, banks from $pairs_x0 um, owner banks from $owners_x0 um"
 
 # Lane pins on the west edge, one lane after another from south to north, with the core clock and reset in the middle
+# They span the middle 150 um of the edge, centred on the band, because the lane queues gather at the band's west
+# end beside the dispatch, and a lane input has only 35% of the period inside the top.
 set lane_pins {}
 for { set lane 0 } { $lane < 8 } { incr lane } {
   if { $lane == 4 } {
@@ -123,50 +143,8 @@ for { set lane 0 } { $lane < 8 } { incr lane } {
   }
   lappend lane_pins lane_credit\[$lane\]
 }
-spread_pins $lane_pins west [free_tracks [expr { $core_y0 + 2.0 }] [expr { $core_y1 - 2.0 }] 0.012 0.048 {}] M4
-
-# Fence each lane queue beside its own pins
-# The lane inputs arrive with 65% of the period spent outside, so a queue's
-# entries must sit next to its pins, and not next to the dispatch, which a
-# whole cycle of wire separates from the queue's head. Each queue gets the
-# slice of the west region that its pins span. Other cells may use the slice.
-set region_x1 [expr { $array_x0 - 1.08 }]
-set spans {}
-for { set lane 0 } { $lane < 8 } { incr lane } {
-  set ys {}
-  foreach name [list lane_valid\[$lane\] lane_credit\[$lane\]] {
-    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  lappend spans [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
-}
-
-# Split the west region between neighbouring lanes, on a row boundary
-set row_height [expr { int(0.27 * $dbu) }]
-set bounds [list [$core yMin]]
-for { set lane 1 } { $lane < 8 } { incr lane } {
-  set middle [expr { ([lindex $spans [expr { $lane - 1 }] 1] + [lindex $spans $lane 0]) / 2 }]
-  lappend bounds [expr { [$core yMin] + (($middle - [$core yMin]) / $row_height) * $row_height }]
-}
-lappend bounds [$core yMax]
-for { set lane 0 } { $lane < 8 } { incr lane } {
-  set y0 [lindex $bounds $lane]
-  set y1 [lindex $bounds [expr { $lane + 1 }]]
-  set region [odb::dbRegion_create $block lane_$lane]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$core xMin] $y0 [expr { int($region_x1 * $dbu) }] $y1
-  set members 0
-  foreach inst [$block getInsts] {
-    if { [string first "g_lane\\\[$lane\\\].u_lane_queue/" [$inst getName]] == 0 } {
-      $region addInst $inst
-      incr members
-    }
-  }
-  if { $members == 0 } {
-    utl::error FLW 844 "lane queue $lane has no cells to fence"
-  }
-  puts "Lane $lane: $members cells fenced from y [expr { $y0 / double($dbu) }] to [expr { $y1 / double($dbu) }] um"
-}
+set band_middle [expr { ($core_y0 + $core_y1) / 2 }]
+spread_pins $lane_pins west [free_tracks [expr { $band_middle - 75.0 }] [expr { $band_middle + 75.0 }] 0.012 0.048 {}] M4
 
 # Export pins on the east edge, above and below the owner banks
 set export_pins [ordered_pins {export_valid export_ready export_data*}]
