@@ -49,10 +49,39 @@ CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases 
 
 ## Targets and results
 
-Figures from commit FIGURES_COMMIT unless a row says otherwise.
+Figures from commit 937b49d and the CI run of it unless a row says otherwise. A row's run record names the commit it placed.
 
-TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.68 pairs a cycle (drain 1,048 cycles, whole step 5.64) | top bench run workload, `signoff run signoff/quena_pfe.toml --only bench`; the reference model gives 6.68 too (`python3 model/pfe_cycle.py --report`) |
+| tile input port to output port | at most 18 cycles | 18 cycles, no bubbles | tile bench run stream |
+| lane port to owner-bank write | at most 28 cycles | 25 edges | top pipeline as built (plan, Pipeline); model latency check edge 23 of 25 |
+| tile setup slack after placement, SS, 5% OCV, 28 ps uncertainty | within about 5% of 937.5 ps (no worse than -47 ps) | +65.2 ps, TNS 0 (+33.1 ps on the first RTL) | runs/003-tile-placement.rst, commit ecbaa9d |
+| tile utilization | 58% | 58.3% after placement | runs/003-tile-placement.rst, commit ecbaa9d |
+| tile size, SLOTS set nearest 27,000 cells | planned 27,000 (estimate) | 39,366 cells at SLOTS 4 (39,531 on commit ecbaa9d) | runs/001-tile-first-synthesis.rst |
+| top size of its own | planned 20,000 (estimate); locked 40,000, sign-off allows 60,000 | about 68,000 cells | runs/002-top-first-synthesis.rst |
+| top setup slack after placement | met at sign-off | -352.9 ps before any repair (scan enable and the drain signal lead) | runs/006-top-placement.rst |
+| top channels | at most 12 um | 11.94 um band channels | runs/006-top-placement.rst |
+| per-cut track use | at most about 80% | 79% at the worst cut | runs/006-top-placement.rst |
+| scan chains | at most 600 flops, domains apart | tile 12 chains of at most 367 flops, all on core_clk | floorplan check on the CI placement |
+| function checks | pass | tile: bench, coverage, mutants pass; top: bench, mutants pass | CI (`scripts/ci.sh`) |
+| clock trees, routing, GDS, IR drop, SLVT share, stage balance, fanout, hold at FF, DRC, LVS | sign-off | not yet run to completion | runs/007-tile-backend-trial.rst (a trial stopped at global route) |
 
 ## Status
 
-STATUS
+Closed:
+
+* The specification, interface, integration notes and review table (`doc/`), with the second review's findings C1 to C6.
+* The reference model with its self-test, the table generator, the workloads and the cycle model; the CRC-4 coefficient hash chosen with it.
+* The full-size RTL of both levels: eight tiles, eight lanes, 16 coefficient banks, eight owner banks of two macros each. `SLOTS` is 4.
+* The testbenches: twelve top runs and five tile runs, all passing; coverage and mutants pass at both levels; the four-state Icarus check passes.
+* Constraints by mode for both levels, with written reasons for every exception; `signoff run --early` passes on the placed tile and on the top's netlist.
+* The flow through placement at both levels, with scan stitched by location, clock gates mapped to the ASAP7 ICG, floorplans and power grids written as scripts, and the floorplan check.
+
+Open:
+
+* Sign-off. No level has a clock tree, routing or GDS yet; the first trial past placement stopped at global route (runs/007-tile-backend-trial.rst). The port budgets must be read again after the tree, and scan chains ordered by stage clock.
+* The top's worst paths after placement: the scan enable needs its tree, `u_export/draining` crosses the die in one cycle and needs a register on its way west (an RTL change), and the lane inputs need repair (runs/006-top-placement.rst).
+* The locked planned sizes (27,000 and 20,000 cells) were estimates. The measured sizes are higher, so the top's size check will fail against its locked 40,000 cells until the limit is reconsidered.
+* The denser M8 and M9 mesh over the owner banks (review finding B3) is not built.
+* Two mutants survive, within the bars, and no port pattern found so far catches them: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the two-cycle `in_ready` rule never allows); at the top, the reset of a tile's stage-enable register (the scatter's ready resets to 1, so the stage clock gate stays open during reset, and no record can arrive before the owner clear ends). Only an assertion that no stage clock rises during reset would catch the second.
