@@ -49,7 +49,7 @@ CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases 
 
 ## Targets and results
 
-Figures from commit 937b49d and the CI run of it unless a row says otherwise. A row's run record names the commit it placed.
+Figures come from the run records named in each row and from the CI run of this commit. A row's run record names the commit it placed.
 
 | target | limit | measured | run |
 |---|---|---|---|
