@@ -6,7 +6,7 @@ What ran
 
 The top through detailed placement, on the tile's abstract from run 003's
 flow (placed tile, ideal clock, one corner a session), at the slow and fast
-corners, with scan flops, chains and clock gates in. Two floorplans ran.
+corners, with scan flops, chains and clock gates in. Three floorplans ran.
 
 The first (run 006a in the table) had a 523 by 282 um die with 10 um strips
 north and south of the tile rows, tiles 4.32 um apart, 4.32 um between
@@ -33,44 +33,57 @@ Between two coefficient pairs 4 um apart, the keep-outs left a 1.9 um row
 slice that no M5 strap crossed. Pairs now stand 1.95 um apart, less than two
 keep-outs, so no row remains between them; the owner pairs likewise.
 
+The placer had also left the lane queues where it wanted them, at the band's
+west end beside the dispatch, and not in the slices of the west region that
+had been made for them: an inclusive region without a group is not read by
+global placement. With exclusive fences and groups, global placement first
+failed in detailed placement on 28 buffers toward the dispatch that it had
+left over a tile (DPL-0036), and with 3.24 um strips beside the fences it
+diverged (HPWL from 1.0e6 to 2.2e7 um, overflow held at 0.6 to 0.7). The
+fences were dropped. The third floorplan instead puts the lane pins on the
+middle 150 um of the west edge, centred on the band, where the queues
+gather.
+
 Figures
 -------
 
-====================================== ============= =============
-figure                                 first         second
-====================================== ============= =============
-cells after placement                  96,623        94,113
-utilization (cells, taps, macros)      69.7%         73.1%
-global placement overflow              0.10          0.10
-setup WNS, slow corner                 -321.7 ps     -352.9 ps
-setup TNS                              -1,987 ns     -1,267 ns
-setup TNS without scan_en paths        -443 ns       -206 ns
-hold WNS, fast corner, ideal clocks    -7.3 ps       -7.6 ps
-====================================== ============= =============
+====================================== ============= ============= =============
+figure                                 first         second        third
+====================================== ============= ============= =============
+cells after placement                  96,623        94,113        90,379
+utilization (cells, taps, macros)      69.7%         73.1%         73.0%
+global placement overflow              0.10          0.10          0.10
+setup WNS, slow corner                 -321.7 ps     -352.9 ps     -279.4 ps
+setup TNS                              -1,987 ns     -1,267 ns     -985 ns
+setup TNS without scan_en paths        -443 ns       -206 ns       -145 ns
+hold WNS, fast corner, ideal clocks    -7.3 ps       -7.6 ps       -7.9 ps
+stage checks, floorplan check          chains fail   grid fails    pass
+====================================== ============= ============= =============
 
 Worst paths
 -----------
 
 No timing repair runs before the clock tree, so these are the paths that
-repair must take on, by group (second floorplan, slow corner):
+repair must take on, by group (third floorplan, slow corner):
 
-=============================================== ========== ===========
-start to end                                    endpoints  worst slack
-=============================================== ========== ===========
-scan_en to every scan enable and clock gate     about 15,700 -353 ps
-lane_data to the lane queues                    1,802      -179 ps
-scatter to the owner banks                      604        -75 ps
-export (draining) to the dispatch               320        -263 ps
-export (draining) to the lane queues            104        -353 ps
-lane_valid to the lane queues                   60         -180 ps
-export_ready to the dispatch                    8          -66 ps
-lane queues to lane_credit                      4          -164 ps
-=============================================== ========== ===========
+=============================================== ============ ===========
+start to end                                    endpoints    worst slack
+=============================================== ============ ===========
+scan_en to every scan enable and clock gate     about 15,700 -279 ps
+lane_data to the lane queues                    1,570        -96 ps
+scatter to the owner banks                      760          -69 ps
+export (draining) to the dispatch               320          -235 ps
+export (draining) to the lane queues            104          -271 ps
+lane_valid to the lane queues                   48           -130 ps
+export_ready to the dispatch                    6            -75 ps
+lane queues to lane_credit                      4            -138 ps
+=============================================== ============ ===========
 
 The scan enable has a placement-stage buffer chain of fanout 50 over the
 whole die; it needs a tree, which timing repair after the clock tree builds.
-The lane inputs keep 35% of the period, and placement leaves one wire stage
-of about 200 ps between the west edge and the queue. ``u_export/draining``
+The lane inputs keep 35% of the period; with the pins spread over the whole
+west edge placement left one wire stage of about 200 ps between pin and
+queue (-179 ps), and with the pins beside the band -96 ps. ``u_export/draining``
 crosses the die from the east region to the dispatch and the lane queues in
 one cycle, about 450 um, through deep logic; it is the one group that the
 floorplan cannot fix. The scatter's path to the owner banks fell from
@@ -84,18 +97,18 @@ Congestion by cut
 The floorplan check counts, at each vertical cut through a tile column, the
 nets whose pins lie on both sides against the horizontal tracks that run
 past every block of the tile array: M2 and M4 in the band's two channels
-and M6 over the whole band, less the supply straps (second floorplan)::
+and M6 over the whole band, less the supply straps (third floorplan)::
 
     cut x um     nets     M2     M4     M6   free    use
-    29.9         1217    589    543    954   2086    58%
-    78.5         1633    589    543    954   2086    78%
-    182.2        1536    589    543    954   2086    74%
-    285.8        1642    589    543    954   2086    79%
-    389.5        1423    589    543    954   2086    68%
-    438.1        1489    589    543    954   2086    71%
+    29.9         1133    589    543    954   2086    54%
+    78.5         1439    589    543    954   2086    69%
+    182.2        1562    597    543    954   2094    75%
+    285.8        1447    597    543    954   2094    69%
+    389.5        1401    589    543    954   2086    67%
+    438.1        1474    589    543    954   2086    71%
 
-Every cut is within the 80% target, two of them by one or two points. The
-first floorplan counted the strips and the gaps between tiles as well, which
+Every cut is within the 80% target; the second floorplan had reached 79%
+at two cuts. The first floorplan counted the strips and the gaps between tiles as well, which
 read 24% to 40% for the same nets. Global routing has not been run.
 
 Left open

@@ -9,3 +9,4 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 006-top-placement (first floorplan),3_place,-321.7,-1987267,-7.3,0.10,,101762
 006-top-placement (review floorplan),3_place,-337.2,-1136661,-8.1,0.10,,101447
 007-tile-backend-trial,5_1_grt (failed),-10.2,-9034.4,-57.8,GRT-0232,,
+006-top-placement (third floorplan),3_place,-279.4,-984540,-7.9,0.10,,101381

@@ -60,9 +60,9 @@ Figures come from the run records named in each row and from the CI run of this 
 | tile utilization | 58% | 58.3% after placement | runs/003-tile-placement.rst, commit ecbaa9d |
 | tile size, SLOTS set nearest 27,000 cells | planned 27,000 (estimate) | 39,366 cells at SLOTS 4 (39,531 on commit ecbaa9d) | runs/001-tile-first-synthesis.rst |
 | top size of its own | planned 20,000 (estimate); locked 40,000, sign-off allows 60,000 | about 68,000 cells | runs/002-top-first-synthesis.rst |
-| top setup slack after placement | met at sign-off | -352.9 ps before any repair (scan enable and the drain signal lead) | runs/006-top-placement.rst |
-| top channels | at most 12 um | 11.94 um band channels | runs/006-top-placement.rst |
-| per-cut track use | at most about 80% | 79% at the worst cut | runs/006-top-placement.rst |
+| top setup slack after placement | met at sign-off | -279.4 ps, TNS -985 ns, before any repair (scan enable and the drain signal lead) | runs/006-top-placement.rst |
+| top channels | at most 12 um | 11.94 um band channels, 77 channels checked | runs/006-top-placement.rst |
+| per-cut track use | at most about 80% | 75% at the worst cut | runs/006-top-placement.rst |
 | scan chains | at most 600 flops, domains apart | tile 12 chains of at most 367 flops, all on core_clk | floorplan check on the CI placement |
 | function checks | pass | tile: bench, coverage, mutants pass; top: bench, mutants pass | CI (`scripts/ci.sh`) |
 | clock trees, routing, GDS, IR drop, SLVT share, stage balance, fanout, hold at FF, DRC, LVS | sign-off | not yet run to completion | runs/007-tile-backend-trial.rst (a trial stopped at global route) |
