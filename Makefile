@@ -24,7 +24,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 .PHONY: all tile-synth tile-floorplan tile-gpl tile-place tile-abstract \
-	top-synth top-floorplan top-gpl top-place clean clean-tile clean-top
+	tile-final top-synth top-floorplan top-gpl top-place clean clean-tile clean-top
 
 all: tile-place top-place
 
@@ -58,8 +58,12 @@ tile-place: tile-gpl
 		RUN_LOG_NAME_STEM=check_place CHECK_STAGE=3_place
 	$(PYTHON) scripts/check_floorplan.py pfe_tile
 
+# Clock tree, routing, fill and GDS
+tile-final: tile-place
+	$(call orfs,pfe_tile) finish
+
 # Write the abstract one corner a session, since a session with both gives the fast view the slow clock-to-output.
-tile-abstract: tile-place
+tile-abstract: tile-final
 	for corner in slow fast typical; do \
 		$(call orfs,pfe_tile) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_abstract.tcl \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_VIEW=1 || exit 1; \

@@ -12,7 +12,11 @@ package pfe_pkg;
   // tile parameters
   localparam int TILE_SLOTS = 4;
   localparam int TILE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 28;
+  localparam int TOP_OWN_SCAN_CHAINS = 28;
+
+  // scan ports of the top: the tiles' chains first, then the top's own, the last on ring_clk
+  localparam int TILE_SCAN_PORTS = TILES * TILE_SCAN_CHAINS;
+  localparam int TOP_SCAN_CHAINS = TILE_SCAN_PORTS + TOP_OWN_SCAN_CHAINS;
 
   // record and word widths
   localparam int RECORD_BITS = 128;

@@ -106,13 +106,14 @@ module quena_pfe
   logic [31:0]                            response_data;
   logic                                   core_ready;
 
-  // Tile chains are brought out by the flow.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic                                   dispatch_hold;
 
-  // Chains of the top are stitched by the flow.
-  assign scan_out = '0;
+  // bring the tiles' chains to the first scan ports
+  assign scan_out[TILE_SCAN_PORTS-1:0] = tile_scan_out;
+
+  // Tie the top's own chain ends low. The flow stitches those chains and drives these ports.
+  assign scan_out[TOP_SCAN_CHAINS-1:TILE_SCAN_PORTS] = '0;
 
   // synchronize both resets
   pfe_reset_sync u_core_reset (
@@ -150,13 +151,24 @@ module quena_pfe
     );
   end
 
+  // Register the dispatch hold. Drain and clear come from the east end of the die,
+  // too far from the dispatch for one cycle; a cycle late is safe, since a drain
+  // starts only once every lane has ended its step, and no record comes during the clear.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      dispatch_hold <= 1'b1;
+    end else begin
+      dispatch_hold <= clearing || draining;
+    end
+  end
+
   // dispatch at the west end of the coefficient band
   pfe_dispatch u_dispatch (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .run             (run),
-    .hold            (clearing || draining),
+    .hold            (dispatch_hold),
     .drain_done      (drain_done),
     .queue_valid     (head_valid),
     .queue_record    (head_record),
@@ -200,7 +212,7 @@ module quena_pfe
     .core_clk    (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
-    .scan_in     ('0),
+    .scan_in     (scan_in[0*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[0]),
     .box_x       (box_x),
     .box_y       (box_y),
@@ -223,7 +235,7 @@ module quena_pfe
     .core_clk    (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
-    .scan_in     ('0),
+    .scan_in     (scan_in[1*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[1]),
     .box_x       (box_x),
     .box_y       (box_y),
@@ -246,7 +258,7 @@ module quena_pfe
     .core_clk    (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
-    .scan_in     ('0),
+    .scan_in     (scan_in[2*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[2]),
     .box_x       (box_x),
     .box_y       (box_y),
@@ -269,7 +281,7 @@ module quena_pfe
     .core_clk    (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
-    .scan_in     ('0),
+    .scan_in     (scan_in[3*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[3]),
     .box_x       (box_x),
     .box_y       (box_y),
@@ -292,7 +304,7 @@ module quena_pfe
     .core_clk    (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
-    .scan_in     ('0),
+    .scan_in     (scan_in[4*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[4]),
     .box_x       (box_x),
     .box_y       (box_y),
@@ -315,7 +327,7 @@ module quena_pfe
     .core_clk    (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
-    .scan_in     ('0),
+    .scan_in     (scan_in[5*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[5]),
     .box_x       (box_x),
     .box_y       (box_y),
@@ -338,7 +350,7 @@ module quena_pfe
     .core_clk    (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
-    .scan_in     ('0),
+    .scan_in     (scan_in[6*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[6]),
     .box_x       (box_x),
     .box_y       (box_y),
@@ -361,7 +373,7 @@ module quena_pfe
     .core_clk    (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
-    .scan_in     ('0),
+    .scan_in     (scan_in[7*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[7]),
     .box_x       (box_x),
     .box_y       (box_y),

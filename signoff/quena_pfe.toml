@@ -68,11 +68,11 @@ name = ["scan_en"]
 input_pct = [0, 30]
 
 [[timing.port]]
-name = ["scan_in[27]"]
+name = ["scan_in[123]"]
 input_ns = [0, 4.0]
 
 [[timing.port]]
-name = ["scan_out[27]"]
+name = ["scan_out[123]"]
 output_ns = [0, 4.0]
 
 [[timing.port]]

@@ -2,9 +2,10 @@
 
 # Stitch the scan flops into chains by location, after global placement
 # without pins. Each clock domain gets the chains that SCAN_CHAINS gives it
-# (clock:first-last), and its flops are ordered along a serpentine of
-# horizontal rows, then cut into chains of equal length, so every chain
-# covers one compact area. The chains invert at every stage, because SDFH's
+# (clock:first-last). Its flops are grouped by clock branch, each group is
+# ordered along a serpentine of horizontal rows, and the whole order is cut
+# into chains of equal length, so every chain covers few branches and a
+# compact area. The chains invert at every stage, because SDFH's
 # QN follows the inverse of SI. scan_out[i] loses its RTL tie-off and is
 # driven by a buffer from the chain's last flop.
 source [file join [file dirname [info script]] scan_common.tcl]
@@ -47,6 +48,41 @@ proc serpentine { flops row_height } {
   set ordered {}
   foreach item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
     lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+# Group flops by the clock net at their clock pin, so a chain leaves a branch of the
+# tree (a stage's clock gate) at most once. Shift paths between branches see
+# the branches' skew, which hold repair has to cover, so they are kept few.
+# Branches follow each other by the centre of their flops, in serpentine order.
+proc order_by_branch { flops row_height } {
+  set branches [dict create]
+  foreach inst $flops {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set name [expr { $clock_net == "NULL" ? "" : [$clock_net getName] }]
+    dict lappend branches $name $inst
+  }
+  set keyed {}
+  dict for {name members} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $members]
+    set row [expr { int($sum_y / $count / $row_height) }]
+    set centre [expr { $sum_x / $count }]
+    set along [expr { $row % 2 == 0 ? $centre : -$centre }]
+    lappend keyed [list $row $along $name $members]
+  }
+  set ordered {}
+  foreach item [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 $keyed]]] {
+    lassign $item row along name members
+    puts "Scan stitching: branch [expr { $name eq "" ? "unclocked" : $name }] has [llength $members] flops"
+    lappend ordered {*}[serpentine $members $row_height]
   }
   return $ordered
 }
@@ -122,8 +158,8 @@ proc stitch_scan_chains { } {
       utl::error FLW 815 "$clock needs chains of $length flops, over the limit of $max_flops"
     }
 
-    # Cut the serpentine into chains
-    set ordered [serpentine $flops $row_height]
+    # Cut the serpentine into chains, one clock branch after another
+    set ordered [order_by_branch $flops $row_height]
     set enable [scan_enable_net $block]
     for { set chain 0 } { $chain < $chains } { incr chain } {
       set index [expr { $first + $chain }]

@@ -3,24 +3,35 @@
 # Write the block's Liberty view for the one corner loaded in this session,
 # and its LEF. The constraints are read with ABSTRACT_VIEW set, which leaves
 # out the port drivers, because write_timing_model would add the clock
-# driver's delay to every arc.
+# driver's delay to every arc. From the routed block, the clock is propagated
+# through its tree with the extracted parasitics, so the view carries the
+# block's clock latency for the top's tree.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set stage [expr { [env_var_exists_and_non_empty ABSTRACT_SOURCE] ? $::env(ABSTRACT_SOURCE) : "3_place" }]
+set stage [expr { [env_var_exists_and_non_empty ABSTRACT_SOURCE] ? $::env(ABSTRACT_SOURCE) : "6_final" }]
 set design $::env(DESIGN_NAME)
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   utl::error FLW 831 "write one corner a session, not $corner"
 }
 
-# Load the placed block
+# Load the block
 read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set routed [expr { $stage eq "6_final" }]
+if { $routed } {
+  set ::clock_tree_built 1
+  log_cmd read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 read_sdc $::env(PROJECT_DIR)/constraints/$design.sdc
 read_sdc $::env(PROJECT_DIR)/constraints/${design}_scan.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-log_cmd estimate_parasitics -placement
+if { $routed } {
+  set_propagated_clock [all_clocks]
+} else {
+  log_cmd estimate_parasitics -placement
+}
 
 # Write the views
 set_clock_latency -source 0 [all_clocks]

@@ -51,3 +51,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.68
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The stock repair after the tree would still time the ports from an ideal clock: the project's hook reads the
+# constraints again once the tree exists and repairs then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export PROJECT_SDC = $(WORK_HOME)/flow.sdc
+# Flat timing at the top reads hold inside a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5

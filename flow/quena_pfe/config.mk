@@ -53,7 +53,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_insert.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_EXCLUDE = u_core_reset/* u_ring_reset/* */u_request_sync/* */u_acknowledge_sync/* */u_core_ready_sync/*
-export SCAN_CHAINS = core_clk:0-26 ring_clk:27-27
+export SCAN_CHAINS = core_clk:96-122 ring_clk:123-123
 export SCAN_MAX_FLOPS = 600
 
 # Stage checks
@@ -66,3 +66,21 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.65
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The SRAMs leave the clock before the tree and join the register tree after it. The tiles stay on the
+# tree, which allows for the clock latency inside each tile that the routed tile's view gives.
+export SRAM_MASTERS = fakeram7_256x34 fakeregfile_128x64
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_cts.tcl
+# The stock repair after the tree would still time the ports from an ideal clock: the project's hook reads the
+# constraints again once the tree exists and repairs then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/post_cts.tcl
+export PROJECT_SDC = $(WORK_HOME)/flow.sdc
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
+# GDS
+# The tile's own GDS joins the top's. The SRAM models have no layout in the kit.
+export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
