@@ -109,14 +109,35 @@ Top-level ports
      - in
      - ``TOP_SCAN_CHAINS``
      - both
-     - Scan chain inputs of the top's own flops
+     - Scan chain inputs
    * - ``scan_out``
      - out
      - ``TOP_SCAN_CHAINS``
      - both
-     - Scan chain outputs, stitched by the flow and 0 in the RTL
+     - Scan chain outputs
 
 ``TOP_SCAN_CHAINS`` and the other sizes are set in the package ``pfe_pkg``.
+The scan ports carry the tiles' chains first and then the top's own, so
+that no chain holds more than 600 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+   * - 0 to 95
+     - Chain ``c`` of tile ``t`` on port ``12t + c``, passed straight through
+     - ``core_clk``
+   * - 96 to 122
+     - The top's own ``core_clk`` flops, stitched by the flow
+     - ``core_clk``
+   * - 123
+     - The top's own ``ring_clk`` flops, stitched by the flow
+     - ``ring_clk``
+
+In the RTL, ports 96 to 123 are tied to 0 and the flow drives them from
+the stitched chains.
 
 
 Pair lanes

@@ -725,7 +725,8 @@ flops divided by 600, rounded up, per clock domain.
      - Top first synthesis
    * - Top scan chains (``TOP_SCAN_CHAINS``)
      - 24 or 25 on ``core_clk`` and 1 on ``ring_clk``
-     - 27 on ``core_clk`` and 1 on ``ring_clk`` needed
+     - 27 on ``core_clk`` and 1 on ``ring_clk`` of the top's own, and the
+       tiles' 96 chains passed through, 124 ports in all
      - Top first synthesis
 
 The runs are recorded under the same titles in the run records.
@@ -733,8 +734,9 @@ The largest units of the top are the scatter (15,500 cells), the dispatch
 (9,700) and the gather (9,000).
 Each owner bank has about 2,000 cells and each lane queue about 1,500.
 The lane queues hold 6,144 of the top's flops.
-``TOP_SCAN_CHAINS`` is still 24, so the top's scan stitching stops until it
-is raised to 28.
+The top's own flops need 28 chains of at most 600, and the tiles' chains
+come out on ports of their own, because a tile chain and a top segment
+together would pass 600.
 
 
 Floorplan
