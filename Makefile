@@ -24,7 +24,8 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 .PHONY: all tile-synth tile-floorplan tile-gpl tile-place tile-abstract \
-	tile-final top-synth top-floorplan top-gpl top-place clean clean-tile clean-top
+	tile-final top-synth top-floorplan top-gpl top-place top-final top-abstract views \
+	clean clean-tile clean-top
 
 all: tile-place top-place
 
@@ -86,6 +87,39 @@ top-place: top-gpl
 	$(call orfs,quena_pfe) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/check_flow.tcl \
 		RUN_LOG_NAME_STEM=check_place CHECK_STAGE=3_place
 	$(PYTHON) scripts/check_floorplan.py quena_pfe
+
+top-final: top-place
+	$(call orfs,quena_pfe) finish
+
+top-abstract: top-final
+	for corner in slow fast typical; do \
+		$(call orfs,quena_pfe) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_VIEW=1 || exit 1; \
+	done
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+VIEWS := $(BUILD)/views
+views: tile-abstract top-abstract
+	for level in pfe_tile quena_pfe; do \
+		mkdir -p $(VIEWS)/$$level && \
+		cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.gds $(VIEWS)/$$level/$$level.gds && \
+		cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.v $(VIEWS)/$$level/$$level.v && \
+		cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.spef $(VIEWS)/$$level/$$level.spef && \
+		cp $(BUILD)/$$level/results/asap7/$$level/base/$$level.lef $(VIEWS)/$$level/$$level.lef && \
+		cp $(BUILD)/$$level/results/asap7/$$level/base/$${level}_*.lib $(VIEWS)/$$level/ && \
+		cp $(BUILD)/$$level/flow.sdc $(VIEWS)/$$level/$$level.sdc || exit 1; \
+	done
+	ls -l $(VIEWS)/*
+
+# Sign-off of both levels, tile first, since the top's run reads the tile's, then the project's own checks.
+# Every step runs, and the target fails at the end if any step failed.
+SIGNOFF_CORES ?= $(NUM_CORES)
+signoff: views
+	status=0; \
+	signoff run signoff/pfe_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/quena_pfe.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean: clean-tile clean-top
 

@@ -238,9 +238,11 @@ Dispatch
 
 Each lane has a head register after its queue.
 A lane's oldest record moves from the queue into the head register while
-``CONTROL.run`` is 1, neither the owner clear nor the drain is running, the
-lane has not ended its step, and the head register is empty or its record
-leaves in the same cycle.
+``CONTROL.run`` is 1, neither the owner clear nor the drain was running in
+the previous cycle, the lane has not ended its step, and the head register
+is empty or its record leaves in the same cycle.
+The clear and drain flags reach dispatch one cycle late through a register,
+because they come from the east end of the die.
 Under the same conditions dispatch acts on the record in the head register
 as the table below gives.
 Records of one lane leave in order.
@@ -467,7 +469,7 @@ bank i mod 8, row i / 8, and writes zero to each row as it reads it.
 The drain runs whether ``CONTROL.run`` is 1 or 0.
 It ends when the word of index 1023 has moved on the export port.
 Then every lane's end of step is cleared in the same cycle, and dispatch
-takes the lanes' heads again from the next cycle.
+takes the lanes' heads again one cycle later.
 
 .. list-table:: Export word
    :header-rows: 1

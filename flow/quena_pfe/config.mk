@@ -84,3 +84,6 @@ export SETUP_SLACK_MARGIN = 5
 # The tile's own GDS joins the top's. The SRAM models have no layout in the kit.
 export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_final_report.tcl
