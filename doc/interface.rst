@@ -469,7 +469,7 @@ bank i mod 8, row i / 8, and writes zero to each row as it reads it.
 The drain runs whether ``CONTROL.run`` is 1 or 0.
 It ends when the word of index 1023 has moved on the export port.
 Then every lane's end of step is cleared in the same cycle, and dispatch
-takes the lanes' heads again one cycle later.
+takes the lanes' heads again from the second cycle after it.
 
 .. list-table:: Export word
    :header-rows: 1

@@ -58,3 +58,34 @@ output_pct = [0, 40]
 module = "pfe_tile_scale"
 text = ["if (delta_quotient > 25'sd8388607) begin"]
 reason = "the restraint term's upper clamp: the largest delta, 16 * (2^22 - 1) + 4, divided by 8 is 2^23 - 2, below the clamp, so no input reaches it"
+
+# Power on the stream run, which presents a record in every cycle
+[power]
+workload = "test=stream"
+
+# The top feeds the tile where its M7 straps cross the M6 pins, every 10.8 um
+# along each pin, so the supplies enter at those vias and not along the whole
+# pin. The points are those of the west column of tiles. The other columns
+# see the same pattern shifted along the pins.
+sources.VDD = [
+  ["M6", 7.208, 1.977], ["M6", 18.008, 1.977], ["M6", 28.808, 1.977], ["M6", 39.608, 1.977], ["M6", 50.408, 1.977], ["M6", 61.208, 1.977], ["M6", 72.008, 1.977], ["M6", 82.808, 1.977], ["M6", 93.608, 1.977],
+  ["M6", 7.208, 12.777], ["M6", 18.008, 12.777], ["M6", 28.808, 12.777], ["M6", 39.608, 12.777], ["M6", 50.408, 12.777], ["M6", 61.208, 12.777], ["M6", 72.008, 12.777], ["M6", 82.808, 12.777], ["M6", 93.608, 12.777],
+  ["M6", 7.208, 23.577], ["M6", 18.008, 23.577], ["M6", 28.808, 23.577], ["M6", 39.608, 23.577], ["M6", 50.408, 23.577], ["M6", 61.208, 23.577], ["M6", 72.008, 23.577], ["M6", 82.808, 23.577], ["M6", 93.608, 23.577],
+  ["M6", 7.208, 34.377], ["M6", 18.008, 34.377], ["M6", 28.808, 34.377], ["M6", 39.608, 34.377], ["M6", 50.408, 34.377], ["M6", 61.208, 34.377], ["M6", 72.008, 34.377], ["M6", 82.808, 34.377], ["M6", 93.608, 34.377],
+  ["M6", 7.208, 45.177], ["M6", 18.008, 45.177], ["M6", 28.808, 45.177], ["M6", 39.608, 45.177], ["M6", 50.408, 45.177], ["M6", 61.208, 45.177], ["M6", 72.008, 45.177], ["M6", 82.808, 45.177], ["M6", 93.608, 45.177],
+  ["M6", 7.208, 55.977], ["M6", 18.008, 55.977], ["M6", 28.808, 55.977], ["M6", 39.608, 55.977], ["M6", 50.408, 55.977], ["M6", 61.208, 55.977], ["M6", 72.008, 55.977], ["M6", 82.808, 55.977], ["M6", 93.608, 55.977],
+  ["M6", 7.208, 66.777], ["M6", 18.008, 66.777], ["M6", 28.808, 66.777], ["M6", 39.608, 66.777], ["M6", 50.408, 66.777], ["M6", 61.208, 66.777], ["M6", 72.008, 66.777], ["M6", 82.808, 66.777], ["M6", 93.608, 66.777],
+  ["M6", 7.208, 77.577], ["M6", 18.008, 77.577], ["M6", 28.808, 77.577], ["M6", 39.608, 77.577], ["M6", 50.408, 77.577], ["M6", 61.208, 77.577], ["M6", 72.008, 77.577], ["M6", 82.808, 77.577], ["M6", 93.608, 77.577],
+  ["M6", 7.208, 88.377], ["M6", 18.008, 88.377], ["M6", 28.808, 88.377], ["M6", 39.608, 88.377], ["M6", 50.408, 88.377], ["M6", 61.208, 88.377], ["M6", 72.008, 88.377], ["M6", 82.808, 88.377], ["M6", 93.608, 88.377],
+]
+sources.VSS = [
+  ["M6", 6.536, 1.593], ["M6", 17.336, 1.593], ["M6", 28.136, 1.593], ["M6", 38.936, 1.593], ["M6", 49.736, 1.593], ["M6", 60.536, 1.593], ["M6", 71.336, 1.593], ["M6", 82.136, 1.593], ["M6", 92.936, 1.593],
+  ["M6", 6.536, 12.393], ["M6", 17.336, 12.393], ["M6", 28.136, 12.393], ["M6", 38.936, 12.393], ["M6", 49.736, 12.393], ["M6", 60.536, 12.393], ["M6", 71.336, 12.393], ["M6", 82.136, 12.393], ["M6", 92.936, 12.393],
+  ["M6", 6.536, 23.193], ["M6", 17.336, 23.193], ["M6", 28.136, 23.193], ["M6", 38.936, 23.193], ["M6", 49.736, 23.193], ["M6", 60.536, 23.193], ["M6", 71.336, 23.193], ["M6", 82.136, 23.193], ["M6", 92.936, 23.193],
+  ["M6", 6.536, 33.993], ["M6", 17.336, 33.993], ["M6", 28.136, 33.993], ["M6", 38.936, 33.993], ["M6", 49.736, 33.993], ["M6", 60.536, 33.993], ["M6", 71.336, 33.993], ["M6", 82.136, 33.993], ["M6", 92.936, 33.993],
+  ["M6", 6.536, 44.793], ["M6", 17.336, 44.793], ["M6", 28.136, 44.793], ["M6", 38.936, 44.793], ["M6", 49.736, 44.793], ["M6", 60.536, 44.793], ["M6", 71.336, 44.793], ["M6", 82.136, 44.793], ["M6", 92.936, 44.793],
+  ["M6", 6.536, 55.593], ["M6", 17.336, 55.593], ["M6", 28.136, 55.593], ["M6", 38.936, 55.593], ["M6", 49.736, 55.593], ["M6", 60.536, 55.593], ["M6", 71.336, 55.593], ["M6", 82.136, 55.593], ["M6", 92.936, 55.593],
+  ["M6", 6.536, 66.393], ["M6", 17.336, 66.393], ["M6", 28.136, 66.393], ["M6", 38.936, 66.393], ["M6", 49.736, 66.393], ["M6", 60.536, 66.393], ["M6", 71.336, 66.393], ["M6", 82.136, 66.393], ["M6", 92.936, 66.393],
+  ["M6", 6.536, 77.193], ["M6", 17.336, 77.193], ["M6", 28.136, 77.193], ["M6", 38.936, 77.193], ["M6", 49.736, 77.193], ["M6", 60.536, 77.193], ["M6", 71.336, 77.193], ["M6", 82.136, 77.193], ["M6", 92.936, 77.193],
+  ["M6", 6.536, 87.993], ["M6", 17.336, 87.993], ["M6", 28.136, 87.993], ["M6", 38.936, 87.993], ["M6", 49.736, 87.993], ["M6", 60.536, 87.993], ["M6", 71.336, 87.993], ["M6", 82.136, 87.993], ["M6", 92.936, 87.993],
+]
