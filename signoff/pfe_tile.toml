@@ -59,6 +59,22 @@ module = "pfe_tile_scale"
 text = ["if (delta_quotient > 25'sd8388607) begin"]
 reason = "the restraint term's upper clamp: the largest delta, 16 * (2^22 - 1) + 4, divided by 8 is 2^23 - 2, below the clamp, so no input reaches it"
 
+# Record fields that the tile leaves unread
+[[allow]]
+what = "unread_input"
+names = ["in_record[48]", "in_record[49]", "in_record[50]", "in_record[51]", "in_record[52]", "in_record[53]", "in_record[103]", "in_record[104]", "in_record[105]", "in_record[106]", "in_record[107]", "in_record[108]"]
+reason = "the bead types only select the coefficient entry, which the top reads and sends beside the record"
+
+[[allow]]
+what = "unread_input"
+names = ["in_record[123]", "in_record[124]"]
+reason = "the upper slot bits, since the top drops every record whose slot is not below the tile's 4 slots"
+
+[[allow]]
+what = "unread_input"
+names = ["in_record[126]", "in_record[127]"]
+reason = "the upper op bit and the reserved bit, since only pair and flush records reach a tile"
+
 # Power on the stream run, which presents a record in every cycle
 [power]
 workload = "test=stream"

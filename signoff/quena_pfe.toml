@@ -87,6 +87,12 @@ input_pct = [0, 40]
 name = ["scan_out*"]
 output_pct = [0, 40]
 
+# Reserved lane bits
+[[allow]]
+what = "unread_input"
+names = ["lane_data[127]", "lane_data[255]", "lane_data[383]", "lane_data[511]", "lane_data[639]", "lane_data[767]", "lane_data[895]", "lane_data[1023]"]
+reason = "bit 127 of each lane record is reserved and ignored"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -94,13 +100,6 @@ from = ["core_rst_n", "ring_rst_n"]
 to = ["u_core_reset/*", "u_ring_reset/*"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through the two asynchronous stages of its own reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-to = ["u_core_reset/*", "u_ring_reset/*"]
-modes = ["shift"]
-reason = "the reset synchronizers are not scanned and have no test bypass, so shift leaves them as in func"
 
 # Register ring handshake
 [[crossing]]
