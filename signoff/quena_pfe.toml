@@ -143,7 +143,7 @@ to_ns = "pair_phase_end_ns"
 # array offset by half a pitch in both directions. Each bump is moved to the
 # nearest M9 strap of its rail and drawn as three points along that strap
 # under its 16 um pad, because M9 is thin and one point a bump overstates the
-# drop. The points follow the M9 pitch and offsets in the top's grid.tcl.
+# drop. The points follow the M9 pitch and offsets in flow/quena_pfe/grid.tcl.
 sources.VDD = [
   ["M9", 7.08, 27.11], ["M9", 7.08, 33.11], ["M9", 7.08, 39.11],
   ["M9", 7.08, 77.11], ["M9", 7.08, 83.11], ["M9", 7.08, 89.11],
