@@ -1,6 +1,5 @@
-"""Shared paths and tool runs of the layout and timing checks."""
+# Check helpers
 
-import glob
 import os
 import re
 import subprocess
@@ -59,10 +58,6 @@ def require(path, what):
     if not path or not os.path.exists(path):
         raise CannotRun("missing %s %s" % (what, path))
     return path
-
-
-def tcl_list(items):
-    return "{" + " ".join(items) + "}"
 
 
 def run_tool(command, script, log, label, suffix=".tcl", timeout=3600):
@@ -139,25 +134,6 @@ def main(name, level_of, body):
         status = summary(name, level, False, "interrupted")
     print("  %s took %.0f s" % (name, time.time() - started), flush=True)
     sys.exit(status)
-
-
-def physical_only(master_name):
-    """Fill, decap and tap cells, which carry no logic."""
-    return re.match(r"^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)", master_name) is not None
-
-
-def newest(paths):
-    found = [path for path in paths if os.path.exists(path)]
-    return found[0] if found else paths[0]
-
-
-def kit_globs(pattern):
-    return sorted(glob.glob(os.path.join(PLATFORM, pattern)))
-
-
-def routed(odb_path):
-    """Whether a database has signal wires, from the step that wrote it."""
-    return re.search(r"(^|/)(5_|6_)", os.path.basename(odb_path)) is not None or "final" in os.path.basename(odb_path)
 
 
 def parasitics(level, odb_path, spef_path, placement, folder, netlist_path=None):

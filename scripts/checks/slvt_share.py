@@ -21,6 +21,7 @@ parser.add_argument("--self-test", action="store_true", help="judge against a 1%
 arguments = parser.parse_args()
 
 INNER = r"""
+import re
 import odb
 database = odb.dbDatabase.create()
 odb.read_db(database, %(odb)r)
@@ -33,7 +34,7 @@ for inst in block.getInsts():
         continue
     name = master.getName()
     flavour = name.rsplit("_", 1)[-1]
-    kind = "physical" if %(physical)s else "logic"
+    kind = "physical" if re.match(r"^(FILLER|DECAP|TAPCELL)", name) else "logic"
     area = master.getWidth() * master.getHeight()
     entry = flavours.setdefault((kind, flavour), [0, 0])
     entry[0] += 1
@@ -49,8 +50,7 @@ def body():
     level = arguments.level
     odb = common.require(arguments.odb or common.final(level, "odb"), "database")
     print("slvt_share: %s from %s" % (level, os.path.relpath(odb, common.ROOT)), flush=True)
-    physical = "__import__('re').match(r'^(FILLER|DECAP|TAPCELL)', name)"
-    output = common.openroad_python(INNER % {"odb": odb, "physical": physical},
+    output = common.openroad_python(INNER % {"odb": odb},
                                     os.path.join(common.work("slvt_share", level), "cells.log"), level + " cells")
     logic = {}
     left_out = [0, 0.0]
