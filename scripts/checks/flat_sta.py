@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -38,7 +39,7 @@ arguments = parser.parse_args()
 
 def session(corner, mode, tile_netlist, top_netlist, tile_spef, top_spef, folder):
     """One sta session of one corner and mode; returns its figures."""
-    lines = ["set ::clock_tree_built 1", "set ::SIGNOFF_MODE %s" % mode, "set sta_report_default_digits 1"]
+    lines = ["set ::clock_tree_built %d" % (not arguments.ideal_clocks), "set ::SIGNOFF_MODE %s" % mode, "set sta_report_default_digits 1"]
     lines += ["read_liberty %s" % path for path in common.liberty(corner)]
     lines += [
         "puts \"progress: read Liberty\"",
@@ -79,9 +80,15 @@ def session(corner, mode, tile_netlist, top_netlist, tile_spef, top_spef, folder
         figures[side] = (common.number(worst, "worst slack"), common.number(total, "total negative slack"), int(count))
     if set(figures) != {"max", "min"}:
         raise common.CannotRun("%s %s printed no slack" % (mode, corner))
-    for line in output:
-        if line.startswith("Found") and "unannotated" in line:
-            print("  %s %s: %s" % (mode, corner, line), flush=True)
+
+    # Fail when the parasitics did not attach, as when a tile's net names do not resolve under its instance
+    instances = [int(match.group(1)) for match in map(re.compile(r"progress: linked (\d+) instances").match, output) if match]
+    unannotated = [int(match.group(1)) for match in map(re.compile(r"Found (\d+) unannotated drivers").match, output) if match]
+    if len(instances) != 1 or len(unannotated) != 1:
+        raise common.CannotRun("%s %s printed no instance or annotation count" % (mode, corner))
+    print("  %s %s: %d drivers without parasitics among %d instances" % (mode, corner, unannotated[0], instances[0]), flush=True)
+    if unannotated[0] > 0.05 * instances[0]:
+        raise common.CannotRun("%s %s: %d drivers have no parasitics" % (mode, corner, unannotated[0]))
     paths = [(side, common.number(slack, "path slack"), start, end) for side, slack, start, end in common.records(output, "PATH")]
     return figures, paths
 

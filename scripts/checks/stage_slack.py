@@ -13,13 +13,14 @@ STAGES = 18
 LIMIT_PS = 150.0
 
 parser = argparse.ArgumentParser(
-    usage="stage_slack.py [pfe_tile] [--odb F] [--spef F] [--placement] [--limit PS] [--self-test]",
+    usage="stage_slack.py [pfe_tile] [--odb F] [--spef F] [--placement] [--ideal-clocks] [--limit PS] [--self-test]",
     description="Tabulate the tile's worst setup slack per register stage (slow, func) and fail when the internal "
                 "stages T2..T18 spread by more than the limit.")
 parser.add_argument("level", nargs="?", default="pfe_tile", choices=["pfe_tile"])
 parser.add_argument("--odb", help="default 6_final.odb, or 3_place.odb with --placement")
 parser.add_argument("--spef", help="default 6_final.spef, else extracted from the database")
 parser.add_argument("--placement", action="store_true", help="estimate parasitics from placement instead of a SPEF")
+parser.add_argument("--ideal-clocks", action="store_true", help="keep the clock ideal, for a database without its tree")
 parser.add_argument("--limit", type=float, default=LIMIT_PS, help="largest spread in ps (%.0f)" % LIMIT_PS)
 parser.add_argument("--self-test", action="store_true", help="judge against a 1 ps spread, which must fail")
 arguments = parser.parse_args()
@@ -99,7 +100,7 @@ def body():
     odb = arguments.odb or os.path.join(common.results("pfe_tile"), "3_place.odb" if arguments.placement else "6_final.odb")
     common.require(odb, "database")
     print("stage_slack: pfe_tile from %s, slow corner, func mode" % os.path.relpath(odb, common.ROOT), flush=True)
-    lines = ["set ::clock_tree_built 1", "set ::SIGNOFF_MODE func"]
+    lines = ["set ::clock_tree_built %d" % (not arguments.ideal_clocks), "set ::SIGNOFF_MODE func"]
     lines += ["read_liberty %s" % path for path in common.liberty("slow", macros=False)]
     lines += ["read_db %s" % odb, "puts \"progress: read the database\""]
     if arguments.placement:
@@ -112,9 +113,10 @@ def body():
     lines += [
         "read_sdc %s" % os.path.join(common.ROOT, "constraints", "pfe_tile.sdc"),
         "read_sdc %s" % os.path.join(common.ROOT, "constraints", "pfe_tile_scan.sdc"),
-        "set_propagated_clock [all_clocks]",
+        "" if arguments.ideal_clocks else "set_propagated_clock [all_clocks]",
         "puts \"progress: read constraints\"",
         SOURCE_TCL,
+        "report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > %s" % os.path.join(folder, "worst_paths.rpt"),
         "puts \"progress: done\"", ""]
     output = common.openroad("\n".join(lines), os.path.join(folder, "stage_slack.log"), "pfe_tile timing")
 
@@ -150,8 +152,11 @@ def body():
             if output_ports is None or slack < output_ports[0]:
                 output_ports = (slack, startpoint, endpoint)
             continue
-        instance = endpoint.rsplit("/", 1)[0]
+        instance, pin = endpoint.rsplit("/", 1)
         stage = stages.get(instance, "gate" if "g_gate" in instance else "unmapped")
+        # Scan inputs are shift paths, timed in func mode because scan_en is left free there
+        if pin in ("SI", "SE"):
+            stage = "scan"
         entry = table.setdefault(stage, {})
         if kind not in entry or slack < entry[kind][0]:
             entry[kind] = (slack, startpoint, endpoint)
@@ -162,7 +167,7 @@ def body():
     for stage in stages.values():
         counts[stage] = counts.get(stage, 0) + 1
     print("\n  stage  registers  reg-to-reg slack  from ports      worst reg-to-reg path")
-    order = ["box", "queue"] + list(range(1, STAGES + 1)) + ["enable", "gate", "unmapped"]
+    order = ["box", "queue"] + list(range(1, STAGES + 1)) + ["enable", "gate", "scan", "unmapped"]
     for stage in order:
         if stage not in table and stage not in counts:
             continue
@@ -177,6 +182,7 @@ def body():
             "%s -> %s" % (register[1], register[2]) if register else ""))
     if output_ports:
         print("  %-8s %7s  %13s  %13s   %s -> %s" % ("out", "-", "%.1f ps" % output_ports[0], "-", output_ports[1], output_ports[2]))
+    print("  worst paths in %s" % os.path.relpath(os.path.join(folder, "worst_paths.rpt"), common.ROOT))
     if unmapped:
         print("  %d registers map to no stage, first %s" % (len(unmapped), ", ".join(unmapped[:5])))
 
