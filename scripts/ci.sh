@@ -44,7 +44,7 @@ step four_state bash scripts/four_state.sh
 
 # Sign off the function of both levels
 step tile_function signoff run signoff/pfe_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_tile_function
-step top_function signoff run signoff/quena_pfe.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top_function
+step top_function signoff run signoff/quena_pfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
 
 # Place the tile through global placement with the flow's own stops
 step tile_gpl make tile-gpl NUM_CORES=8
