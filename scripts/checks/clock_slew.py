@@ -69,7 +69,10 @@ def limits(paths):
 
 def measure(level, corner, mode, odb, parasitics_lines, sdc_files, folder):
     lines = ["set ::clock_tree_built 1", "set ::SIGNOFF_MODE %s" % mode]
-    lines += ["read_liberty %s" % path for path in common.liberty(corner, macros=(level == "quena_pfe"))]
+    libraries = common.liberty(corner, macros=(level == "quena_pfe"))
+    if level == "quena_pfe":
+        libraries.append(common.require(os.path.join(common.results("pfe_tile"), "pfe_tile_%s.lib" % corner), "tile Liberty"))
+    lines += ["read_liberty %s" % path for path in libraries]
     lines += ["read_db %s" % odb] + parasitics_lines + ["read_sdc %s" % path for path in sdc_files] + [
         "set_propagated_clock [all_clocks]",
         "puts \"progress: read design and constraints\"",

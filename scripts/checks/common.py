@@ -132,6 +132,9 @@ def main(name, level_of, body):
         status = summary(name, level, False, "cannot run")
     except KeyboardInterrupt:
         status = summary(name, level, False, "interrupted")
+    except Exception as problem:
+        print("  cannot run: %s: %s" % (type(problem).__name__, problem), flush=True)
+        status = summary(name, level, False, "cannot run")
     print("  %s took %.0f s" % (name, time.time() - started), flush=True)
     sys.exit(status)
 
