@@ -4,6 +4,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -60,7 +61,7 @@ def require(path, what):
     return path
 
 
-def run_tool(command, script, log, label, suffix=".tcl", timeout=3600):
+def run_tool(command, script, log, label, suffix=".tcl", timeout=7200):
     """Run openroad or sta on a Tcl script, echo its progress lines and return its output.
 
     Lines that the script prints with the prefix 'progress:' are shown as they come, and the whole output goes to
@@ -76,17 +77,19 @@ def run_tool(command, script, log, label, suffix=".tcl", timeout=3600):
     with open(log, "w") as output:
         process = subprocess.Popen(command + [script_path], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                    stdin=subprocess.DEVNULL, text=True, errors="replace")
+        watchdog = threading.Timer(timeout, process.kill)
+        watchdog.start()
         try:
             for line in process.stdout:
                 output.write(line)
                 lines.append(line.rstrip("\n"))
                 if line.startswith("progress:"):
                     print("  %s: %s (%.0f s)" % (label, line[9:].strip(), time.time() - started), flush=True)
-                if time.time() - started > timeout:
-                    process.kill()
-                    raise CannotRun("%s timed out after %d s" % (label, timeout))
         finally:
             process.wait()
+            watchdog.cancel()
+    if time.time() - started >= timeout:
+        raise CannotRun("%s timed out after %d s" % (label, timeout))
     errors = [line for line in lines if re.match(r"^(\[ERROR|Error|ERROR|Traceback)", line)]
     if process.returncode != 0 or errors or "progress: done" not in lines:
         detail = errors[0] if errors else (lines[-1] if lines else "no output")
