@@ -33,7 +33,8 @@ parser.add_argument("--paths", type=int, default=5, help="worst paths printed pe
 parser.add_argument("--ideal-clocks", action="store_true",
                     help="keep the clocks ideal, for a database placed before its clock tree")
 parser.add_argument("--self-test", action="store_true",
-                    help="add 600 ps of setup uncertainty on core_clk in slow func alone, which must fail")
+                    help="set core_clk's setup uncertainty to its whole period in the first mode and corner alone, "
+                         "which must fail")
 arguments = parser.parse_args()
 
 
@@ -59,7 +60,7 @@ def session(corner, mode, tile_netlist, top_netlist, tile_spef, top_spef, folder
         lines.append("set_propagated_clock [all_clocks]")
     lines += ["report_parasitic_annotation"]
     if arguments.self_test:
-        lines.append("set_clock_uncertainty -setup 600 [get_clocks core_clk]")
+        lines.append("set_clock_uncertainty -setup [get_property [get_clocks core_clk] period] [get_clocks core_clk]")
     lines += [
         "puts \"progress: read constraints, timing\"",
         "foreach side {max min} {",
@@ -94,7 +95,7 @@ def session(corner, mode, tile_netlist, top_netlist, tile_spef, top_spef, folder
 
 
 def body():
-    folder = common.work("flat_sta", "quena_pfe")
+    folder = common.work("flat_sta", "quena_pfe_self_test" if arguments.self_test else "quena_pfe")
     stage = "3_place.odb" if arguments.placement else "6_final.odb"
     tile_odb = arguments.tile_odb or os.path.join(common.results("pfe_tile"), stage)
     top_odb = arguments.top_odb or os.path.join(common.results("quena_pfe"), stage)
@@ -110,7 +111,7 @@ def body():
     corners = arguments.corners.split(",")
     modes = arguments.modes.split(",")
     if arguments.self_test:
-        corners, modes = ["slow"], ["func"]
+        corners, modes = corners[:1], modes[:1]
     runs = [(corner, mode) for mode in modes for corner in corners]
     jobs = max(1, min(arguments.jobs, common.THREADS_LIMIT))
     results = {}
