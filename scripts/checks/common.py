@@ -1,4 +1,4 @@
-# Check helpers
+# Shared routines of the checks
 
 import os
 import re
@@ -103,7 +103,7 @@ def openroad(script, log, label, threads=1):
 
 
 def sta(script, log, label):
-    return run_tool(["sta", "-no_splash", "-exit"], script, log, label)
+    return run_tool(["sta", "-no_splash", "-exit", "-threads", "1"], script, log, label)
 
 
 def records(lines, tag):

@@ -28,7 +28,7 @@ parser.add_argument("--tile-spef")
 parser.add_argument("--top-spef")
 parser.add_argument("--modes", default="func,shift")
 parser.add_argument("--corners", default="slow,fast")
-parser.add_argument("--jobs", type=int, default=1, help="sessions at once, at most %d" % common.THREADS_LIMIT)
+parser.add_argument("--jobs", type=int, default=2, help="sessions at once, at most %d" % common.THREADS_LIMIT)
 parser.add_argument("--paths", type=int, default=5, help="worst paths printed per session")
 parser.add_argument("--ideal-clocks", action="store_true",
                     help="keep the clocks ideal, for a database placed before its clock tree")
