@@ -261,8 +261,7 @@ def trace_chain(level, index, tiles=None):
             for flop in reversed(inner.flops):
                 members.append((f"{name}/{flop}", clock))
             chain.inversions += inner.inversions
-            if inner.errors:
-                chain.errors.append(f"tile chain {inner.index} is broken")
+            chain.errors.extend(f"tile chain {inner.index}: {error}" for error in inner.errors)
             if set(inner.clocks) != {"core_clk"}:
                 chain.errors.append(f"tile chain {inner.index} is clocked by "
                                     f"{', '.join(sorted(map(str, set(inner.clocks))))}, not core_clk alone")
@@ -333,6 +332,21 @@ def clock_gate_model(master):
     return (f"module {master} (GCLK, ENA, SE, CLK);\n  output GCLK;\n  input ENA, SE, CLK;\n"
             "  reg enable;\n  always @* if (!CLK) enable = ENA | SE;\n"
             "  assign GCLK = CLK & enable;\nendmodule\n")
+
+
+def macro_stub(module, macro, ports):
+    widths = {}
+    for master, _, connections in module.instances:
+        if master == macro:
+            for pin, bits in connections.items():
+                widths[pin] = max(widths.get(pin, 1), len(bits))
+    lines = [f"module {macro} ({', '.join(ports)});"]
+    for pin, (direction, _, _) in ports.items():
+        width = widths.get(pin, 1)
+        lines.append(f"  {direction} {'' if width == 1 else f'[{width - 1}:0] '}{pin};")
+        if direction == "output":
+            lines.append(f"  assign {pin} = '0;")
+    return "\n".join(lines) + "\nendmodule\n"
 
 
 def stub_unmodelled(level, extra):
@@ -478,6 +492,97 @@ def check_structure(level_name, level, tile_level, tiles, port_map, reports):
     return chains
 
 
+# Scan cone
+SCAN_PINS_OF_TILE = re.compile(r"core_clk|scan_en|scan_in(\[\d+\])?|scan_out(\[\d+\])?")
+
+
+def verilog_net(module, net):
+    if net.startswith("1'b"):
+        return net
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", net)
+    if match and (match.group(1) in module.wires or
+                  (match.group(1) in module.ports and module.ports[match.group(1)][1] is not None)):
+        return net
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", net):
+        return net
+    return "\\" + net + " "
+
+
+def write_cone(level, path):
+    """Write the part of the netlist that scan shifting depends on, with D and ENA tied low."""
+    module = level.module
+    kept = set()
+    kept_assigns = set()
+    needed = [bit for port in module.ports if module.ports[port][0] != "input" for bit in module.port_bits(port)]
+    seen = set()
+    while needed:
+        net = needed.pop()
+        if net in seen or net.startswith("1'b"):
+            continue
+        seen.add(net)
+        driver = level.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            continue
+        if driver[0] == "assign":
+            kept_assigns.add(net)
+            needed.append(driver[1])
+            continue
+        name = driver[1]
+        if name in kept:
+            continue
+        kept.add(name)
+        master = level.masters[name]
+        for pin_bit, source in level.pins[name].items():
+            if is_scan_flop(master) and pin_bit == "D" or master.startswith("ICG") and pin_bit == "ENA":
+                continue
+            if master == "pfe_tile" and not SCAN_PINS_OF_TILE.fullmatch(pin_bit):
+                continue
+            needed.append(source)
+
+    lines = [f"module {module.name} ({', '.join(module.port_order)});"]
+    for name in module.port_order:
+        direction, msb, lsb = module.ports[name]
+        lines.append(f"  {direction} {'' if msb is None else f'[{msb}:{lsb}] '}{name};")
+    declared = set()
+    body = []
+    for master, name, connections in module.instances:
+        if name not in kept:
+            continue
+        pins = []
+        for pin, bits in connections.items():
+            if is_scan_flop(master) and pin == "D" or master.startswith("ICG") and pin == "ENA":
+                bits = ["1'b0"]
+            elif master == "pfe_tile" and not SCAN_PINS_OF_TILE.fullmatch(pin):
+                continue
+            for bit in bits:
+                declared.add(bit)
+            written = [verilog_net(module, bit) for bit in bits]
+            pins.append(f".{pin}({written[0] if len(written) == 1 else '{' + ', '.join(written) + '}'})")
+        body.append(f"  {master} {verilog_net(module, name)} ({', '.join(pins)});")
+    for left, right in module.assigns:
+        for target, source in zip(left, right):
+            if target in kept_assigns:
+                declared.update((target, source))
+                body.append(f"  assign {verilog_net(module, target)} = {verilog_net(module, source)};")
+    port_bits = {bit for port in module.ports for bit in module.port_bits(port)}
+    buses = set()
+    for net in sorted(declared - port_bits):
+        if net.startswith("1'b"):
+            continue
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", net)
+        if match and match.group(1) in module.wires:
+            buses.add(match.group(1))
+            continue
+        lines.append(f"  wire {verilog_net(module, net)};")
+    for bus in sorted(buses):
+        msb, lsb = module.wires[bus]
+        lines.append(f"  wire [{msb}:{lsb}] {bus};")
+    lines.extend(body)
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+    return {level.masters[name] for name in kept}, len(kept)
+
+
 # Testbench and simulation
 def write_testbench(work, level, width, cycles):
     ports = []
@@ -507,10 +612,10 @@ module scan_shift_tb;
   // Sample scan_out before each rising edge, so bit k of a chain of length L is seen at cycle k + L
   initial begin
     $readmemh("pattern.hex", pattern);
-    output_file = $fopen("scan_out.hex", "w");
+    output_file = $fopen("scan_out.txt", "w");
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       scan_in = pattern[cycle];
-      #2 $fdisplay(output_file, "%h", scan_out);
+      #2 $fdisplay(output_file, "%b", scan_out);
       #3 {rise}
       #5 {fall}
     end
@@ -551,20 +656,18 @@ def simulate(work, sources, simulator, cycles, width, timeout, threads):
         run(["iverilog", "-g2012", "-o", "scan_shift.vvp", "-s", "scan_shift_tb"] + [str(s) for s in sources],
             work, timeout, work / "build.log", "build")
         run(["vvp", "-n", "scan_shift.vvp"], work, timeout, work / "run.log", "simulate")
-    output = work / "scan_out.hex"
+    output = work / "scan_out.txt"
     if not output.is_file():
-        raise CheckError("the simulation wrote no scan_out.hex")
+        raise CheckError("the simulation wrote no scan_out.txt")
     lines = output.read_text().split()
-    if len(lines) != cycles:
-        raise CheckError(f"the simulation wrote {len(lines)} cycles of scan_out, expected {cycles}")
+    if len(lines) != cycles or any(len(line) != width for line in lines):
+        raise CheckError(f"the simulation wrote {len(lines)} cycles of scan_out, expected {cycles} of {width} bits")
     return lines
 
 
-def bit_of(hex_word, index):
-    digit = hex_word[-1 - index // 4]
-    if digit in "xXzZ":
-        return None
-    return (int(digit, 16) >> (index % 4)) & 1
+def bit_of(word, index):
+    bit = word[-1 - index]
+    return int(bit) if bit in "01" else None
 
 
 def observed_shift(sent, seen, longest):
@@ -593,6 +696,10 @@ def main():
                         help="break chain INDEX in a copy of the netlist first, to see the check fail")
     parser.add_argument("--break-mode", choices=["cut", "swap", "enable"], default="cut",
                         help="cut: tie one SI low, swap: swap two neighbours' SI, enable: tie one SE low")
+    parser.add_argument("--cone", dest="cone", action="store_true", default=None,
+                        help="simulate only the scan cone (default for quena_pfe)")
+    parser.add_argument("--full", dest="cone", action="store_false",
+                        help="simulate the whole netlist (default for pfe_tile)")
     parser.add_argument("--work", type=Path, help="default: build/scan_shift/LEVEL")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each of build and run")
     parser.add_argument("--threads", type=int, default=3)
@@ -704,24 +811,32 @@ def check(level_name, paths, arguments, work, reports_of):
             if master.startswith("ICG") and cells[master] is CLOCK_GATE_PORTS:
                 extra[master] = clock_gate_model(master)
         stub_unmodelled(checked, extra)
-    sources = [work / "scan_shift_tb.sv", paths["netlist"], models]
-    if tile_level is not None:
-        sources.append(paths["tile_netlist"])
-    if level_name == "quena_pfe":
-        used = {master for master in level.masters.values()}
-        for macro, model in MACRO_MODELS.items():
-            if macro not in used:
+    cone = arguments.cone if arguments.cone is not None else level_name == "quena_pfe"
+    simulated = {"netlist": paths["netlist"], "tile_netlist": paths["tile_netlist"]}
+    used = set(level.masters.values())
+    if cone:
+        used = set()
+        for key, checked in (("netlist", level), ("tile_netlist", tile_level)):
+            if checked is None:
                 continue
-            if arguments.macro_stubs:
-                outputs = [f"  output [{max(msb, 0)}:{max(lsb, 0)}] {pin};" if msb is not None else f"  output {pin};"
-                           for pin, (direction, msb, lsb) in macro_ports[macro].items() if direction == "output"]
-                extra[macro] = (f"module {macro} ({', '.join(macro_ports[macro])});\n"
-                                + "\n".join(f"  {direction} {pin};" for pin, (direction, msb, lsb)
-                                            in macro_ports[macro].items() if direction != "output")
-                                + "\n" + "\n".join(outputs) + "\n"
-                                + "\n".join(f"  assign {pin} = '0;" for pin, (direction, _, _)
-                                            in macro_ports[macro].items() if direction == "output")
-                                + "\nendmodule\n")
+            simulated[key] = work / f"{checked.name}_scan_cone.v"
+            masters, count = write_cone(checked, simulated[key])
+            used |= masters
+            say(f"{checked.name}: simulating the scan cone, {count} of {len(checked.masters)} instances, "
+                f"with SDFH D and ICG ENA tied low ({simulated[key].name})")
+    else:
+        say(f"{level_name}: simulating the whole netlist")
+    sources = [work / "scan_shift_tb.sv", simulated["netlist"], models]
+    if tile_level is not None:
+        sources.append(simulated["tile_netlist"])
+    if level_name == "quena_pfe":
+        for macro, model in MACRO_MODELS.items():
+            if macro not in level.masters.values():
+                continue
+            if macro not in used:
+                say(f"{macro}: outside the scan cone, not simulated")
+            elif arguments.macro_stubs:
+                extra[macro] = macro_stub(level.module, macro, macro_ports[macro])
                 say(f"{macro}: black-box stub written by this check (outputs held low), contents not simulated")
             else:
                 sources.append(model)
