@@ -12,7 +12,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-import netlist  # noqa: E402
+import netlist
 
 PROJECT = Path(__file__).resolve().parents[2]
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -55,7 +55,6 @@ def is_flop(master):
 
 
 def repeater(master):
-    """Return the inversion of a one-input repeater, or None for any other cell."""
     if re.match(r"(BUF|HB)\w*_ASAP7_75t_", master):
         return 0
     if re.match(r"(INV|CKINV)\w*_ASAP7_75t_", master):
@@ -70,7 +69,11 @@ def read_port_map(package):
     text = package.read_text()
     values = {}
     for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
-        values[name] = int(eval(expression, {"__builtins__": {}}, dict(values)))
+        if re.fullmatch(r"[\w\s+*()-]+", expression):
+            try:
+                values[name] = int(eval(expression, {"__builtins__": {}}, dict(values)))
+            except (NameError, SyntaxError, TypeError, ValueError):
+                pass
     for name in ("TILES", "TILE_SCAN_CHAINS", "TILE_SCAN_PORTS", "TOP_OWN_SCAN_CHAINS", "TOP_SCAN_CHAINS"):
         if name not in values:
             raise CheckError(f"{package} sets no {name}")
@@ -104,7 +107,6 @@ def cell_models():
 
 
 class Level:
-    """One flat netlist with its drivers, pin connections and traces."""
 
     def __init__(self, module, cells, macros):
         self.module = module
@@ -143,7 +145,7 @@ class Level:
                 self.drivers[target] = ("assign", source)
 
     def trace(self, net, through_gates=False):
-        """Follow a net back through repeaters to its source; return the source and the inversions."""
+        # Follow the net back through buffers and inverters, and through clock gates for a clock
         inversions = 0
         seen = set()
         while True:
@@ -211,7 +213,7 @@ def enable_error(level, name, pin="SE"):
 
 
 def trace_chain(level, index, tiles=None):
-    """Walk chain INDEX back from scan_out to scan_in."""
+    # Walk the chain back from scan_out to scan_in
     chain = Chain(index)
     net = f"scan_out[{index}]"
     members = []
@@ -364,7 +366,6 @@ CLOCK_GATE_PORTS = {"GCLK": ("output", None, None), "ENA": ("input", None, None)
 
 
 def analyse(level_name, paths, port_map, cells, macro_ports):
-    """Read the netlists and trace every chain; return the chains, the levels and the problems."""
     say(f"reading {paths['netlist']}")
     if not paths["netlist"].is_file():
         raise CheckError(f"netlist {paths['netlist']} is missing")
@@ -406,7 +407,6 @@ def analyse(level_name, paths, port_map, cells, macro_ports):
 
 
 def check_structure(level_name, level, tile_level, tiles, port_map, reports):
-    """Trace, compare with the flow's report and apply the rules; return chains with their errors."""
     if level_name == "pfe_tile":
         width = port_map["TILE_SCAN_CHAINS"]
         expected = {index: ("core_clk", None) for index in range(width)}
@@ -509,7 +509,9 @@ def verilog_net(module, net):
 
 
 def write_cone(level, path):
-    """Write the part of the netlist that scan shifting depends on, with D and ENA tied low."""
+    # Keep the fan-in of scan_out, less the D pins of scan flops and the ENA pins of clock gates.
+    # Both are tied low, because scan_en at 1 masks them, and every flop's and gate's SE is
+    # checked to come from scan_en. A flop whose SE stays low then loads 0 and fails the shift.
     module = level.module
     kept = set()
     kept_assigns = set()
@@ -671,7 +673,6 @@ def bit_of(word, index):
 
 
 def observed_shift(sent, seen, longest):
-    """Find the delay and polarity that explain what the chain delivered, if any."""
     for delay in range(0, longest + 1):
         for inversion in (0, 1):
             if all(seen[j] == sent[j - delay] ^ inversion for j in range(delay, len(seen))):
@@ -733,7 +734,6 @@ def main():
 
 
 def break_netlist(path, work, flops, mode):
-    """Write a copy of the netlist with one chain broken at its middle flop."""
     text = path.read_text()
     middle = len(flops) // 2
     targets = flops[middle:middle + 2] if mode == "swap" else flops[middle:middle + 1]
