@@ -99,7 +99,10 @@ def cell_models():
     script.write_text("".join(f"read_liberty -ignore_miss_func -ignore_miss_dir {path}\n" for path in libraries)
                       + f"write_verilog -noattr {models}.tmp\n")
     say(f"cell models: reading {len(libraries)} Liberty files with Yosys")
-    result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True, timeout=300)
+    try:
+        result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True, timeout=300)
+    except subprocess.TimeoutExpired:
+        raise CheckError("Yosys timed out reading the Liberty files")
     if result.returncode != 0:
         raise CheckError(f"Yosys could not read the Liberty files:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
     os.replace(f"{models}.tmp", models)
@@ -471,6 +474,12 @@ def check_structure(level_name, level, tile_level, tiles, port_map, reports):
             chain.errors.extend(f"report: {error}" for error in compare_report(chain, own_report.get(index)))
         chain.errors.extend(check_rules(chain, clock))
         chains[index] = chain
+        clocks = "/".join(sorted(set(map(str, chain.clocks)))) or "no clock"
+        say(f"traced chain {index}: {chain.length} flops on {clocks}, "
+            f"{'inverted' if chain.inverted else 'true'}, "
+            f"{len(chain.errors)} problems" if chain.errors else
+            f"traced chain {index}: {chain.length} flops on {clocks}, "
+            f"{'inverted' if chain.inverted else 'true'}, as reported")
 
     # The report must list no chain beyond the netlist's own
     own_indices = {index for index, (_, through) in expected.items() if through is None}
