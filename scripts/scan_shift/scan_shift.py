@@ -6,6 +6,7 @@ import fnmatch
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -655,6 +656,10 @@ def run(command, cwd, timeout, log, what):
 
 
 def simulate(work, sources, simulator, cycles, width, timeout, threads):
+    # Remove the last run's build, which Verilator would otherwise reuse
+    shutil.rmtree(work / "verilated", ignore_errors=True)
+    for old in ("scan_shift.vvp", "scan_out.txt"):
+        (work / old).unlink(missing_ok=True)
     if simulator == "verilator":
         command = ["verilator", "--binary", "--timing", "-j", str(threads), "--threads", "1",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
