@@ -143,10 +143,12 @@ def main(name, level_of, body):
 
 
 def parasitics(level, odb_path, spef_path, placement, folder, netlist_path=None):
-    """The level's SPEF: the one given, the flow's, one extracted from the routed database, or a placement estimate.
+    """The level's SPEF: the one given, a placement estimate, the flow's, or one extracted from the routed database.
 
     Returns (netlist, spef, source). With placement, the netlist is also written from the database.
     """
+    if spef_path:
+        return require(netlist_path, "netlist") if netlist_path else None, require(spef_path, "SPEF"), os.path.relpath(spef_path, ROOT)
     if placement:
         require(odb_path, "database")
         netlist = os.path.join(folder, level + "_placed.v")
@@ -167,8 +169,6 @@ def parasitics(level, odb_path, spef_path, placement, folder, netlist_path=None)
             openroad(script, os.path.join(folder, level + "_estimate.log"), level + " estimate")
         return netlist, spef, "placement estimate from %s" % os.path.relpath(odb_path, ROOT)
     netlist = require(netlist_path, "netlist") if netlist_path else None
-    if spef_path:
-        return netlist, require(spef_path, "SPEF"), os.path.relpath(spef_path, ROOT)
     flow_spef = final(level, "spef")
     if os.path.exists(flow_spef):
         return netlist, flow_spef, os.path.relpath(flow_spef, ROOT)
