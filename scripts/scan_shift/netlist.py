@@ -26,7 +26,7 @@ def tokens(text):
         yield kind, value
 
 
-def constant_bits(text, width=None):
+def constant_bits(text):
     if "'" not in text:
         size, base, digits = 32, "d", text
     else:
@@ -228,8 +228,8 @@ DECLARATION = re.compile(
     r"\b(input|output|inout)\s+(?:(?:wire|reg|logic|signed)\s+)*(\[[^\]]*\]\s*)?([\w\s,]+?)(?=[;,)]\s*(?:input|output|inout|\)|;|$)|;)")
 
 
+# Read only the port declarations of behavioural models, whose bodies the parser does not handle
 def model_ports(text):
-    """Read the port directions of behavioural models, which this reader cannot parse whole."""
     result = {}
     for match in MODEL.finditer(text):
         ports = {}
@@ -246,8 +246,8 @@ def model_ports(text):
     return result
 
 
+# Name each connected bit, msb first, by the pin bit it reaches
 def pin_bits(ports, pin, connected):
-    """Name each bit of a connection, msb first, by the pin bit it reaches."""
     direction, msb, lsb = ports[pin]
     if msb is None and len(connected) == 1:
         return [pin]
