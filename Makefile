@@ -121,6 +121,30 @@ signoff: views
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
+# The project's own checks on the final views of both levels. Each prints a CHECK line; every check runs,
+# and the target fails at the end if any failed.
+OWN_CHECKS := \
+	"scripts/scan_shift/scan_shift.py pfe_tile" \
+	"scripts/scan_shift/scan_shift.py quena_pfe" \
+	"scripts/checks/flat_sta.py quena_pfe" \
+	"scripts/checks/stage_slack.py pfe_tile" \
+	"scripts/checks/fanout.py pfe_tile" \
+	"scripts/checks/slvt_share.py pfe_tile" \
+	"scripts/checks/slvt_share.py quena_pfe" \
+	"scripts/checks/utilization.py pfe_tile" \
+	"scripts/checks/channels.py quena_pfe" \
+	"scripts/checks/clock_slew.py pfe_tile" \
+	"scripts/checks/clock_slew.py quena_pfe"
+checks:
+	mkdir -p $(BUILD)/checks
+	status=0; \
+	sh scripts/four_state.sh || status=1; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; \
+		$(PYTHON) $$check || status=1; \
+	done; \
+	exit $$status
+
 clean: clean-tile clean-top
 
 clean-tile:

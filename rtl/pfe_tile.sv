@@ -35,9 +35,10 @@ module pfe_tile
 );
 
   localparam int STAGES = 17;
+  localparam int INPUT_ENABLE_COPIES = 5;
   localparam int SLOT_BITS = SLOTS > 1 ? $clog2(SLOTS) : 1;
 
-  logic                       input_enable;
+  logic [INPUT_ENABLE_COPIES-1:0] input_enable;
   logic                       slot_enable;
   logic [STAGES:1]            stage_clk;
   logic                       t15_valid;
@@ -60,8 +61,8 @@ module pfe_tile
   logic [2:0][23:0]           t8_c0;
   logic [2:0][24:0]           t8_c1;
   logic [2:0][21:0]           t8_c2;
-  logic [1:0][6:0][2:0]       t8_fraction_digit;
-  logic [1:0][6:0][2:0]       t8_square_digit;
+  logic [2:0][6:0][2:0]       t8_fraction_digit;
+  logic [2:0][6:0][2:0]       t8_square_digit;
   logic [2:0][23:0]           t11_basis;
   logic [23:0]                t13_scaled;
   logic                       t13_above;
@@ -77,7 +78,8 @@ module pfe_tile
   assign scan_out = '0;
 
   pfe_tile_control #(
-    .STAGES (STAGES)
+    .STAGES              (STAGES),
+    .INPUT_ENABLE_COPIES (INPUT_ENABLE_COPIES)
   ) u_control (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
@@ -106,7 +108,8 @@ module pfe_tile
   assign out_force_z = out_force[2];
 
   pfe_tile_input #(
-    .SLOT_BITS (SLOT_BITS)
+    .SLOT_BITS     (SLOT_BITS),
+    .ENABLE_COPIES (INPUT_ENABLE_COPIES)
   ) u_input (
     .core_clk      (core_clk),
     .rst_n         (rst_n),

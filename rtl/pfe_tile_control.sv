@@ -3,14 +3,15 @@
 module pfe_tile_control
   import pfe_pkg::*;
 #(
-  parameter int STAGES = 17
+  parameter int STAGES = 17,
+  parameter int INPUT_ENABLE_COPIES = 5
 ) (
   input  logic                    core_clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
 
   output logic                    in_ready,
-  output logic                    input_enable,
+  output logic [INPUT_ENABLE_COPIES-1:0] input_enable,
   output logic                    slot_enable,
   output logic [STAGES:1]         stage_clk,
 
@@ -63,7 +64,18 @@ module pfe_tile_control
     end
   end
 
-  assign input_enable = stage_enable[1];
+  // Give the input queue copies of the first stage's enable, one for each slice of the queue
+  for (genvar copy = 0; copy < INPUT_ENABLE_COPIES; copy++) begin : g_input_enable
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        input_enable[copy] <= 1'b0;
+      end else begin
+        input_enable[copy] <= out_ready;
+      end
+    end
+  end
+
   assign slot_enable = stage_enable[STAGES - 1];
 
   // Gate each stage group

@@ -3,11 +3,12 @@
 module pfe_tile_input
   import pfe_pkg::*;
 #(
-  parameter int SLOT_BITS = 3
+  parameter int SLOT_BITS = 3,
+  parameter int ENABLE_COPIES = 5
 ) (
   input  logic                         core_clk,
   input  logic                         rst_n,
-  input  logic                         enable,
+  input  logic [ENABLE_COPIES-1:0]     enable,
   input  logic                         stage_clk,
 
   input  logic                         in_valid,
@@ -28,6 +29,7 @@ module pfe_tile_input
 );
 
   localparam int PAYLOAD_BITS = 96 + 2 + OWNER_BITS + 1 + SLOT_BITS + 1 + COEFF_BITS;
+  localparam int SLICE_BITS = (PAYLOAD_BITS + ENABLE_COPIES - 1) / ENABLE_COPIES;
 
   logic [PAYLOAD_BITS-1:0] arrival;
   logic [PAYLOAD_BITS-1:0] head;
@@ -35,9 +37,6 @@ module pfe_tile_input
   logic [PAYLOAD_BITS-1:0] t1_payload;
   logic                    head_valid;
   logic                    tail_valid;
-  logic                    head_load;
-  logic                    tail_load;
-  logic                    head_from_tail;
 
   // Keep the fields the tile uses
   assign arrival = {
@@ -57,26 +56,37 @@ module pfe_tile_input
   };
 
   // Queue arrivals while stopped or behind queued records
-  assign head_from_tail = enable & tail_valid;
-  assign head_load = head_from_tail | (in_valid & (enable ? head_valid & ~tail_valid : ~head_valid));
-  assign tail_load = in_valid & (enable ? tail_valid : head_valid);
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else begin
-      head_valid <= enable ? tail_valid | (head_valid & in_valid) : head_valid | in_valid;
-      tail_valid <= enable ? tail_valid & in_valid : tail_valid | (head_valid & in_valid);
+      head_valid <= enable[0] ? tail_valid | (head_valid & in_valid) : head_valid | in_valid;
+      tail_valid <= enable[0] ? tail_valid & in_valid : tail_valid | (head_valid & in_valid);
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (head_load) begin
-      head <= head_from_tail ? tail : arrival;
-    end
-    if (tail_load) begin
-      tail <= arrival;
+  // Load each slice of the queue under its own copy of the enable.
+  // One enable would reach about 290 gates, two for every queue bit.
+  for (genvar copy = 0; copy < ENABLE_COPIES; copy++) begin : g_slice
+    localparam int LOW = copy * SLICE_BITS;
+    localparam int HIGH = (LOW + SLICE_BITS < PAYLOAD_BITS ? LOW + SLICE_BITS : PAYLOAD_BITS) - 1;
+
+    logic head_load;
+    logic tail_load;
+    logic head_from_tail;
+
+    assign head_from_tail = enable[copy] & tail_valid;
+    assign head_load = head_from_tail | (in_valid & (enable[copy] ? head_valid & ~tail_valid : ~head_valid));
+    assign tail_load = in_valid & (enable[copy] ? tail_valid : head_valid);
+
+    always_ff @(posedge core_clk) begin
+      if (head_load) begin
+        head[HIGH:LOW] <= head_from_tail ? tail[HIGH:LOW] : arrival[HIGH:LOW];
+      end
+      if (tail_load) begin
+        tail[HIGH:LOW] <= arrival[HIGH:LOW];
+      end
     end
   end
 
@@ -86,7 +96,7 @@ module pfe_tile_input
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       t1_valid <= 1'b0;
-    end else if (enable) begin
+    end else if (enable[0]) begin
       t1_valid <= head_valid | in_valid;
     end
   end

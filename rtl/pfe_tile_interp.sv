@@ -9,8 +9,8 @@ module pfe_tile_interp
   input  logic [2:0][23:0]      t8_c0,
   input  logic [2:0][24:0]      t8_c1,
   input  logic [2:0][21:0]      t8_c2,
-  input  logic [1:0][6:0][2:0]  t8_fraction_digit,
-  input  logic [1:0][6:0][2:0]  t8_square_digit,
+  input  logic [2:0][6:0][2:0]  t8_fraction_digit,
+  input  logic [2:0][6:0][2:0]  t8_square_digit,
 
   output logic [2:0][23:0]      t11_basis
 );
@@ -23,8 +23,8 @@ module pfe_tile_interp
   logic [2:0][23:0]      t10_c0;
 
   for (genvar basis = 0; basis < 3; basis++) begin : g_basis
-    // Read the digits of the 12 and 6 bases from copy 0, the Coulomb basis from copy 1
-    localparam int DIGIT_COPY = basis == 2 ? 1 : 0;
+    // Read the digits from the basis's own copy
+    localparam int DIGIT_COPY = basis;
 
     csa_rows_t linear_rows;
     csa_rows_t square_rows;

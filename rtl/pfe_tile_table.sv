@@ -11,8 +11,8 @@ module pfe_tile_table
   output logic [2:0][23:0]      t8_c0,
   output logic [2:0][24:0]      t8_c1,
   output logic [2:0][21:0]      t8_c2,
-  output logic [1:0][6:0][2:0]  t8_fraction_digit,
-  output logic [1:0][6:0][2:0]  t8_square_digit
+  output logic [2:0][6:0][2:0]  t8_fraction_digit,
+  output logic [2:0][6:0][2:0]  t8_square_digit
 );
 
   logic [11:0]          fraction;
@@ -22,7 +22,7 @@ module pfe_tile_table
   /* verilator lint_off UNUSEDSIGNAL */
   csa_rows_t            square_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [6:0]           t7_segment;
+  logic [17:0][6:0]     t7_segment;
   logic [6:0][2:0]      t7_fraction_digit;
   logic [1:0][23:0]     t7_square_rows;
   logic [23:0]          square;
@@ -68,8 +68,16 @@ module pfe_tile_table
 
   assign square_sum = compress(square_rows, 8, 2);
 
+  // Register one copy of the segment for each part of the table read.
+  // The segment decodes into every table bit, about 590 loads in all, so synthesis must keep the copies apart.
+  for (genvar copy = 0; copy < 18; copy++) begin : g_segment_copy
+    (* keep *)
+    always_ff @(posedge stage_clk[7]) begin
+      t7_segment[copy] <= t6_r2[23:17];
+    end
+  end
+
   always_ff @(posedge stage_clk[7]) begin
-    t7_segment <= t6_r2[23:17];
     t7_fraction_digit <= fraction_digit;
     t7_square_rows[0] <= square_sum[0][23:0];
     t7_square_rows[1] <= square_sum[1][23:0];
@@ -106,10 +114,10 @@ module pfe_tile_table
     t8_c2 <= c2;
   end
 
-  // Register two copies of the recoded fraction and fraction squared
-  // Each digit drives the partial products of all three bases, about 78 loads,
-  // so the interpolation splits them over two copies that synthesis must keep.
-  for (genvar copy = 0; copy < 2; copy++) begin : g_digit_copy
+  // Register a copy of the recoded fraction and fraction squared for each basis
+  // Each digit drives the partial products of all three bases, about 100 loads,
+  // so the interpolation splits them over three copies that synthesis must keep.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_digit_copy
     (* keep *)
     always_ff @(posedge stage_clk[8]) begin
       t8_fraction_digit[copy] <= t7_fraction_digit;

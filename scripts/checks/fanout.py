@@ -19,10 +19,11 @@ GROUPS = {
 parser = argparse.ArgumentParser(
     usage="fanout.py [pfe_tile] [--odb F] [--limit N] [--self-test]",
     description="Count the loads of the tile's pipeline-enable and interpolation registers, directly and through "
-                "buffers, and fail when a register drives more than the limit directly.")
+                "buffers, and fail when a register drives more than the limit through its buffers, since a buffer "
+                "tree does not take the place of a cloned register.")
 parser.add_argument("level", nargs="?", default="pfe_tile", choices=["pfe_tile"])
 parser.add_argument("--odb", help="default 6_final.odb")
-parser.add_argument("--limit", type=int, default=LIMIT, help="most direct loads of a register (%d)" % LIMIT)
+parser.add_argument("--limit", type=int, default=LIMIT, help="most loads of a register through buffers (%d)" % LIMIT)
 parser.add_argument("--self-test", action="store_true", help="judge against a limit of 2 loads, which must fail")
 arguments = parser.parse_args()
 
@@ -94,7 +95,7 @@ def body():
             continue
         direct = max(entries)
         buffered = max(entries, key=lambda entry: entry[1])
-        failing = [entry for entry in entries if entry[0] > limit]
+        failing = [entry for entry in entries if entry[1] > limit]
         if group in GROUPS:
             over += [(group,) + entry for entry in failing]
         print("  %s: %d registers, most direct loads %d (%s), most through buffers %d (%s), %s"
@@ -103,10 +104,10 @@ def body():
     for group, direct, buffered, pin in sorted(over, key=lambda entry: -entry[1])[:10]:
         print("  over the limit: %s %s drives %d loads (%d through buffers)" % (group, pin, direct, buffered))
     judged = [entry for group in GROUPS for entry in loads[group]]
-    worst = max(judged)
+    worst = max(judged, key=lambda entry: entry[1])
     return common.summary("fanout", "pfe_tile", not over,
-                          "worst %d direct loads on %s (%d through buffers), limit %d, %d registers over"
-                          % (worst[0], worst[2], worst[1], limit, len(over)))
+                          "worst %d loads through buffers on %s (%d direct), limit %d, %d registers over"
+                          % (worst[1], worst[2], worst[0], limit, len(over)))
 
 
 common.main("fanout", lambda: "pfe_tile", body)

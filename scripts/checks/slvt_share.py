@@ -12,11 +12,11 @@ LIMIT = 32.0
 
 parser = argparse.ArgumentParser(
     usage="slvt_share.py pfe_tile|quena_pfe [--odb F] [--limit PERCENT] [--self-test]",
-    description="Measure the SLVT share of a level's standard cells by area and by count, and fail when the area "
-                "share is over the limit. Fill, decap and tap cells are left out.")
+    description="Measure the SLVT share of a level's standard cells by area and by count, and fail when the share "
+                "by count is over the limit. Fill, decap and tap cells are left out.")
 parser.add_argument("level", choices=common.LEVELS)
 parser.add_argument("--odb", help="default 6_final.odb of the level")
-parser.add_argument("--limit", type=float, default=LIMIT, help="largest SLVT area share in percent (%.0f)" % LIMIT)
+parser.add_argument("--limit", type=float, default=LIMIT, help="largest SLVT share of cells by count in percent (%.0f)" % LIMIT)
 parser.add_argument("--self-test", action="store_true", help="judge against a 1%% limit, which must fail")
 arguments = parser.parse_args()
 
@@ -81,8 +81,8 @@ def body():
     by_area = 100.0 * area / total_area
     by_count = 100.0 * count / total_count
     limit = 1.0 if arguments.self_test else arguments.limit
-    return common.summary("slvt_share", level, by_area <= limit,
-                          "SLVT %.1f%% by area (limit %.0f%%), %.1f%% by count" % (by_area, limit, by_count))
+    return common.summary("slvt_share", level, by_count <= limit,
+                          "SLVT %.1f%% of cells by count (limit %.0f%%), %.1f%% by area" % (by_count, limit, by_area))
 
 
 common.main("slvt_share", lambda: arguments.level, body)
