@@ -60,4 +60,5 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export PROJECT_SDC = $(WORK_HOME)/flow.sdc
 # Flat timing at the top reads hold inside a block a few ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 5
+# Sign-off's extraction read the input paths 10 ps worse than the flow's with a 5 ps margin.
+export SETUP_SLACK_MARGIN = 20

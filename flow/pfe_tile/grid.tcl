@@ -1,11 +1,13 @@
 # Tile power grid dimensions
 
 # Straps in um: VDD at the offset from the core edge, VSS one width and spacing further
+# The tile draws about 3.3 W/mm2. With M5 straps every 5.4 um and M6 every 10.8 um, sign-off read its own
+# drop as 0.92% against its 0.5% share, so both pitches are halved.
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m6_offset 0.513

@@ -78,7 +78,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/post_cts.tcl
 export PROJECT_SDC = $(WORK_HOME)/flow.sdc
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 15
 
 # GDS
 # The tile's own GDS joins the top's. The SRAM models have no layout in the kit.
