@@ -10,3 +10,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 006-top-placement (review floorplan),3_place,-337.2,-1136661,-8.1,0.10,,101447
 007-tile-backend-trial,5_1_grt (failed),-10.2,-9034.4,-57.8,GRT-0232,,
 006-top-placement (third floorplan),3_place,-279.4,-984540,-7.9,0.10,,101381
+008-tile-first-routed-pass,6_final,3.4,0,0.6,0,0,5875
+008-tile-first-routed-pass (sign-off),signoff,-6.6,-49.5,9.7,,0,5875
