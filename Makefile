@@ -112,12 +112,13 @@ views: tile-abstract top-abstract
 	ls -l $(VIEWS)/*
 
 # Sign-off of both levels, tile first, since the top's run reads the tile's, then the project's own checks.
-# Every step runs, and the target fails at the end if any step failed.
+# Every step runs, and the target fails at the end if any step failed. Each run writes its figures to
+# runs/signoff.csv, which the record check of later runs compares with once it is committed.
 SIGNOFF_CORES ?= $(NUM_CORES)
 signoff: views
 	status=0; \
-	signoff run signoff/pfe_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/quena_pfe.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/pfe_tile.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/quena_pfe.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
