@@ -248,6 +248,26 @@ def inner():
                             queue.append(output.getNet())
         return found
 
+    def block_inputs(net):
+        """Input pins of hardened blocks reached from a net through buffers and inverters."""
+        found = []
+        seen = set()
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            if current is None or current.getId() in seen:
+                continue
+            seen.add(current.getId())
+            for iterm in current.getITerms():
+                inst = iterm.getInst()
+                if inst.getMaster().isBlock() and iterm.isInputSignal():
+                    found.append(iterm)
+                elif passes(inst) and iterm.isInputSignal():
+                    for output in inst.getITerms():
+                        if output.isOutputSignal():
+                            queue.append(output.getNet())
+        return found
+
     scan_flops = [inst for inst in instances if is_scan(inst)]
     chained = set()
     index = 0
@@ -256,6 +276,22 @@ def inner():
         if port is None:
             break
         net = port.getNet()
+
+        # A chain of a hardened block passes straight through its pins, behind port buffers
+        blocks = block_inputs(net)
+        if blocks:
+            inst = blocks[0].getInst()
+            pin_in = blocks[0].getMTerm().getName()
+            pin_out = pin_in.replace("scan_in", "scan_out")
+            out_iterm = inst.findITerm(pin_out)
+            reached = successors(out_iterm.getNet()) if out_iterm and out_iterm.getNet() else []
+            ports = [item[1] for item in reached if item[0] == "port"]
+            print("  chain %2d: through %s %s" % (index, inst.getName(), pin_in))
+            check.expect(len(blocks) == 1 and pin_in.startswith("scan_in"), "chain %d enters %s at %s" % (index, inst.getName(), pin_in))
+            check.expect(ports == ["scan_out[%d]" % index], "%s %s reaches %s, not scan_out[%d]" % (inst.getName(), pin_out, ports, index))
+            index += 1
+            continue
+
         flops = []
         domains = set()
         end = None

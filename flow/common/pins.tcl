@@ -75,7 +75,8 @@ proc spread_pins { names side tracks layer } {
     utl::error FLW 823 "$count pins need more than the [llength $tracks] free tracks on the $side side"
   }
   set step [expr { $count > 1 ? double([llength $tracks] - 1) / ($count - 1) : 0 }]
-  set size [expr { $side in {north south} ? {0.024 0.192} : {0.192 0.024} }]
+  set width [expr { $layer eq "M7" ? 0.032 : 0.024 }]
+  set size [expr { $side in {north south} ? [list $width 0.192] : [list 0.192 $width] }]
   for { set i 0 } { $i < $count } { incr i } {
     set track [lindex $tracks [expr { int(round($i * $step)) }]]
     switch $side {

@@ -71,6 +71,11 @@ export TNS_END_PERCENT = 100
 # The SRAMs leave the clock before the tree and join the register tree after it. The tiles stay on the
 # tree, which allows for the clock latency inside each tile that the routed tile's view gives.
 export SRAM_MASTERS = fakeram7_256x34 fakeregfile_128x64
+# Only about 980 registers are clocked without a gate, spread over the die; smaller clusters keep each
+# leaf short (with the defaults a leaf carried 440 fF and took 300 ps).
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 10
+export CTS_BUF_DISTANCE = 60
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_cts.tcl
 # The stock repair after the tree would still time the ports from an ideal clock: the project's hook reads the
 # constraints again once the tree exists and repairs then.

@@ -151,11 +151,46 @@ set export_pins [ordered_pins {export_valid export_ready export_data*}]
 set owner_span [list [list [expr { $owners_y0 - 2.0 }] [expr { $owners_y0 + $owners_h + 2.0 }]]]
 spread_pins $export_pins east [free_tracks [expr { $core_y0 + 2.0 }] [expr { $core_y1 - 2.0 }] 0.012 0.048 $owner_span] M4
 
-# Ring pins on the north edge and scan pins on the south edge, over the east region
+# Ring pins on the north edge, over the east region
 set m5_straps [strap_intervals $core_x0 $core_x1 [expr { $core_x0 + $m5_offset }] $m5_pitch \
   [expr { 2 * $m5_width + $m5_spacing }] 0.1]
 set east_tracks [free_tracks [expr { $array_x1 + 2.0 }] [expr { $core_x1 - 2.0 }] 0.012 0.048 $m5_straps]
 spread_pins [ordered_pins {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*}] north $east_tracks M5
-spread_pins [ordered_pins {scan_en scan_in* scan_out*}] south $east_tracks M5
 
-check_all_pins_ordered [concat $lane_pins $export_pins [ordered_pins {ring_* scan_*}]]
+# Tile chain pins on M7 over each tile's own column, on the edge that its row touches
+# From the east region, the 192 chain ends filled the last vertical cut to 84%.
+set m7_straps [strap_intervals $core_x0 $core_x1 [expr { $core_x0 + $m7_offset }] $m7_pitch \
+  [expr { 2 * $m7_width + $m7_spacing }] 0.1]
+if { ![regexp {:(\d+)-} [lindex $::env(SCAN_CHAINS) 0] -> tile_ports] } {
+  utl::error FLW 844 "SCAN_CHAINS gives no first chain of the top's own"
+}
+set chains_per_tile [expr { $tile_ports / 8 }]
+set tile_scan_pins {}
+for { set tile 0 } { $tile < 8 } { incr tile } {
+  set column [expr { $tile % 4 }]
+  set x [expr { $array_x0 + $column * $column_pitch }]
+  set tracks [free_tracks [expr { $x + 2.0 }] [expr { $x + $tile_w - 2.0 }] 0.016 0.064 $m7_straps]
+  set names {}
+  for { set chain 0 } { $chain < $chains_per_tile } { incr chain } {
+    set port [expr { $tile * $chains_per_tile + $chain }]
+    lappend names scan_in\[$port\] scan_out\[$port\]
+  }
+  spread_pins $names [expr { $tile < 4 ? "north" : "south" }] $tracks M7
+  lappend tile_scan_pins {*}$names
+}
+
+# The top's own scan pins on the south edge, over the east region
+set own_scan_pins [list scan_en]
+foreach port [ordered_pins {scan_in*}] {
+  if { [lsearch -exact $tile_scan_pins $port] < 0 } {
+    lappend own_scan_pins $port
+  }
+}
+foreach port [ordered_pins {scan_out*}] {
+  if { [lsearch -exact $tile_scan_pins $port] < 0 } {
+    lappend own_scan_pins $port
+  }
+}
+spread_pins $own_scan_pins south $east_tracks M5
+
+check_all_pins_ordered [concat $lane_pins $export_pins [ordered_pins {ring_*}] $tile_scan_pins $own_scan_pins]
