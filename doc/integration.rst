@@ -21,6 +21,11 @@ Hand-off views
 
 The repository's Makefile builds these views for each level from a clean
 checkout with the installed tools.
+``make views`` writes them to ``build/views/pfe_tile`` and
+``build/views/quena_pfe``, one Liberty file for each of the slow, fast and
+typical corners, each written in a session of its own.
+``make signoff`` builds the views, runs the sign-off command on both levels
+and then the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +53,8 @@ checkout with the installed tools.
      - ``func`` and ``shift`` constraints with the port budgets
      - ``func`` and ``shift`` constraints with the port budgets
 
-At the floorplan freeze you also receive the table of routed setup slack per
-tile stage.
+You also receive the table of routed setup slack per tile stage, which
+``scripts/checks/stage_slack.py pfe_tile`` prints.
 
 
 Clocks and port budgets
