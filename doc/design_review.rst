@@ -108,8 +108,8 @@ Runs marked *not yet run* are named in the run table when they have been run.
      - The west and east sides are logic regions sized from their cells,
        25 um on the west, and channels are only the gaps between hard
        blocks. The top is planned at 30,000 cells.
-     - top first synthesis (about 68,000 cells), floorplan check
-       (*not yet run*)
+     - top first synthesis (about 68,000 cells), floorplan check in runs
+       006 and 009
    * - B2
      - East of tile 3 the north strip had 432 nets for 328 usable tracks,
        and the band between tiles 0 and 1 stood at 98%.
@@ -117,7 +117,8 @@ Runs marked *not yet run* are named in the run table when they have been run.
      - Records and tile outputs are assigned to the band and the strips from
        a per-cut track table, may climb over a tile on M7, and no channel
        exceeds 80% at any cut.
-     - top global route congestion map, floorplan check (*not yet run*)
+     - floorplan check per cut in run 009 (worst cut 76%); the top's
+       global route congestion map is not yet reached
    * - B3
      - At a 50 um bump pitch with one source point per bump, the top's drop
        read 2.3 to 3.4% against a 2% share.
@@ -126,20 +127,22 @@ Runs marked *not yet run* are named in the run table when they have been run.
        is modelled as source points under its 16 um pad, and the mesh over
        the owner banks is denser. The grid as built is not yet denser
        there.
-     - sign-off IR drop at both levels (*not yet run*)
+     - tile sign-off IR drop in runs 008 (0.92%) and 009 (0.58%, open);
+       the top's drop is not yet reached
    * - B4
      - The macro pins lie on a long edge, and the band's upright macros left
        a gap wider than 12 um between pin edges.
      - minor
      - Replaced by the fix of R4.
-     - floorplan check (*not yet run*)
+     - floorplan check in runs 006 and 009
    * - B5
      - With ``scan_en`` held at 1 no edge passed the clock gates, so the flow
        timed no shift path and repaired no shift hold.
      - minor
      - The flow leaves ``scan_en`` free with the scan ports in a second SDC,
        and only the sign-off ``shift`` mode holds it.
-     - sign-off shift-mode timing at the fast corner (*not yet run*)
+     - tile sign-off in shift mode at the fast corner in run 009 (hold
+       +11.4 ps); the top's is not yet reached
    * - R1
      - After a reset the unit filled every lane queue with its six records
        while ``run`` was 0. The status bit required empty lane queues, so it
@@ -171,7 +174,7 @@ Runs marked *not yet run* are named in the run table when they have been run.
      - Macros are upright or mirrored only. The 16 coefficient macros stand
        in one row as eight facing pairs with logic columns of at most 12 um
        between pin edges.
-     - floorplan check (*not yet run*)
+     - floorplan check in runs 006 and 009
    * - R5
      - The synchronizer's asynchronously asserted output drove flops that
        use it as a synchronous reset, so the assertion reached them at an
@@ -207,12 +210,12 @@ Their review follows in the next section.
        fix assigned.
      - Chosen in the tile floorplan, so that every tile connects to the
        band alone.
-     - floorplan check (*not yet run*)
+     - floorplan check in runs 006 and 009
    * - The tile is 99.09 um square and the die 523.26 by 282.42 um, against
        85 um and 475 by 250 um planned. ``SLOTS`` is 4.
      - The first syntheses measured the tile at about 39,400 cells and the
        top at about 68,000, against estimates of 27,000 and 20,000.
-     - tile placement, floorplan check (*not yet run*)
+     - tile placement, floorplan check in run 009
 
 Review of the changes
 =====================
@@ -256,8 +259,8 @@ model and are estimates.
        band's channels to 12 um and remove the strips, which no longer
        carry a net. The middle cut then falls to about 66% and the die to
        266.34 um in height.
-     - floorplan check counting the band alone, top global route congestion
-       map (*not yet run*)
+     - floorplan check counting the band alone in run 009; the top's global
+       route congestion map is not yet reached
    * - C2
      - The coefficient row is 253 um long and centred under the 409 um tile
        array, so at the band's east end tiles 3 and 7 face each other
@@ -272,7 +275,7 @@ model and are estimates.
        buffers, which every tile output passes on its way east. Size both
        ends from their cells, and let the floorplan check measure the gap
        between facing tile edges.
-     - floorplan check (*not yet run*)
+     - floorplan check in runs 006 and 009
    * - C3
      - Lane 0 holds an end of step with a pair behind it. At the edge that
        consumes the end of step, the Dispatch section of the Quena-PFE
@@ -320,7 +323,8 @@ model and are estimates.
        the 0.054 um site and the M5 pitch, for example 103.68 um with gaps
        of 4.59 um. Let the floorplan check test every tile pin against the
        top's M5 tracks.
-     - floorplan check, top detailed route DRC (*not yet run*)
+     - floorplan check in run 009 (no tile pin off the top's M5 tracks);
+       the top's detailed route DRC is not yet reached
    * - C6
      - Each owner bank measured about 2,000 cells, about 293 um² at the
        top's average cell area of 0.146 um². The plan puts the bank's sum
@@ -332,7 +336,8 @@ model and are estimates.
        input register into the scatter column, which brings the column to
        about 62%, or state that the bank logic spreads into the scatter
        column and check its density at placement.
-     - top placement density map (*not yet run*)
+     - top placement picture of run 009 (``runs/quena_pfe_cts_009.png``); no
+       density map was made
 
 These parts of the changes held when worked through:
 

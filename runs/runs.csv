@@ -12,3 +12,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 006-top-placement (third floorplan),3_place,-279.4,-984540,-7.9,0.10,,101381
 008-tile-first-routed-pass,6_final,3.4,0,0.6,0,0,5875
 008-tile-first-routed-pass (sign-off),signoff,-6.6,-49.5,9.7,,0,5875
+009-first-make-signoff (tile),6_final,30.4,0,11.4,0,0,6031
+009-first-make-signoff (top),4_cts,-422.1,-2678041,-125.7,,,
