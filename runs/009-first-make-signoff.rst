@@ -132,6 +132,10 @@ What follows
   and hanging them on a trunk point early by their latency, is the next
   trial.
 * The scan enable needs an input delay on ``ring_clk`` for the ring flops,
-  instead of the core-to-ring crossing bound.
+  instead of the core-to-ring crossing bound. A false path from ``core_clk``
+  through ``scan_en`` to ``ring_clk`` was tried: sign-off's exceptions check
+  fails it on the synthesized netlist, where no scan path exists yet, so it
+  was left out, and the change must come with the scan ports' constraints
+  split by stage.
 * The tile needs a slew margin and a denser grid near its clock roots, the
   stage balance, and more segment copies.
