@@ -83,7 +83,7 @@ Figures come from the runs named in each row. Run 009 is `make signoff` on the c
 | stage balance | every internal stage within 150 ps | spread 289 ps (T10 77 ps to T17 367 ps): **miss** | `scripts/checks/stage_slack.py`, run 009 |
 | fanout of enable and interpolation registers | at most 64 loads | 98 through buffers (591 before cloning): **miss** | `scripts/checks/fanout.py`, run 009 (run 008) |
 | SLVT share | at most 32% of cells | tile 21.8% | `scripts/checks/slvt_share.py`, run 009 |
-| scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops) shift; top 124 chains (96 through the tiles, 27 on core_clk of at most 570, one on ring_clk) traced on the placed top | scan shift check, run 009; floorplan check |
+| scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops) shift; top 124 chains (96 through the tiles, 27 on core_clk of at most 570, one on ring_clk) shift on the netlist after the top's clock tree | scan shift check, run 009; floorplan check |
 | tile power, stream workload | none | 33.5 mW | sign-off, run 009 |
 | top size of its own | locked 40,000, sign-off allows 60,000 | 60,829 cells: **miss**, the limit misstates the design | sign-off size check |
 | top channels | at most 12 um | 10.08 um widest between tiles, band channels 11.94 um | floorplan check and `channels.py`, run 009 placement |
@@ -100,7 +100,7 @@ Closed:
 * The reference model, the table generator, the workloads and the cycle model.
 * The full-size RTL of both levels, frozen at commit fd6d79e: after it, the RTL changed no further (run record 009).
 * The testbenches: twelve top runs and five tile runs, all passing; coverage and mutants pass at both levels; the four-state check passes.
-* Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and the placed top.
+* Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and of the top after its clock tree.
 * The tile from RTL to GDS with the post-tree repair, and its whole sign-off run in both modes (run 009): setup, hold, clocks, DRC, LVS, routing, equivalence, gate-level simulation and power pass.
 * The flow and the Makefile targets for both levels to GDS, the hand-off views and `make signoff`.
 
@@ -111,5 +111,5 @@ Open, each with its figure in `signoff/pending`:
 * Stage balance (289 ps against 150 ps) and fanout (98 against 64). The segment register needs more copies.
 * The top's size check: 60,829 cells against 60,000. The locked 40,000 is twice the requirement's estimate of 20,000 cells, so the limit misstates the design as measured, and the item stays open.
 * The denser M8 and M9 mesh over the owner banks (review finding B3) is not built.
-* Flat timing across the hierarchy, the top's scan shift simulation on the routed netlist, SLVT share and channels of the routed top, and the top's sign-off wait for the top's GDS.
+* Flat timing across the hierarchy, the top's scan shift simulation on the routed netlist (it passes after the clock tree), SLVT share and channels of the routed top, and the top's sign-off wait for the top's GDS.
 * Two mutants survive, within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of a tile's stage-enable register (no port shows it).
