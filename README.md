@@ -4,7 +4,7 @@ Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It take
 
 ![Routed force tile](runs/pfe_tile_routed_009.png)
 
-The design is **not signed off**. The tile is routed to GDS and has had a whole sign-off run, which fails on static IR drop and on 8 pins' slew. The top has not reached GDS: its first pass with the routed tile stopped in global routing (see Status). The RTL is frozen (run record 009).
+The design is **not signed off**. The tile is routed to GDS and its whole sign-off run ends SIGNOFF OPEN: it fails only on static IR drop and on 8 pins' slew, both on the pending list. The top has not reached GDS: its first pass with the routed tile stopped in global routing (see Status). The RTL is frozen (run record 009).
 
 ## Documents
 
@@ -73,6 +73,7 @@ Figures come from the runs named in each row. Run 009 is `make signoff` on the c
 | sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.68 pairs a cycle (drain 1,048 cycles, whole step 5.64) | top bench run workload, CI of this commit; the model gives 6.68 too |
 | tile input port to output port | at most 18 cycles | 18 cycles | tile bench run stream |
 | lane port to owner-bank write | at most 28 cycles | 25 edges | top pipeline as built (plan, Pipeline) |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (24 checks pass; ir and electrical open) | `signoff run signoff/pfe_tile.toml --record`, run 009 |
 | tile setup slack, routed, SS, 5% OCV | not negative | +30.4 ps (func), +3,655 ps (shift) | sign-off, run 009 |
 | tile hold slack, routed, FF | not negative | +11.4 ps in both modes | sign-off, run 009 |
 | tile clock skew, latency | sign-off's clocks check | 45.7 ps skew, 261 ps latency; passes | sign-off, run 009 |
@@ -82,11 +83,11 @@ Figures come from the runs named in each row. Run 009 is `make signoff` on the c
 | tile utilization | 58% at RTL freeze | 59.3% placed, 64.2% routed, in the 99.09 um outline; a 100.44 um outline gives 58% | `scripts/checks/utilization.py`, run 009 |
 | stage balance | every internal stage within 150 ps | spread 289 ps (T10 77 ps to T17 367 ps): **miss** | `scripts/checks/stage_slack.py`, run 009 |
 | fanout of enable and interpolation registers | at most 64 loads | 98 through buffers (591 before cloning): **miss** | `scripts/checks/fanout.py`, run 009 (run 008) |
-| SLVT share | at most 32% of cells | tile 21.8% | `scripts/checks/slvt_share.py`, run 009 |
+| SLVT share | at most 32% of cells | tile 21.8% routed; top 15.1% after its clock tree | `scripts/checks/slvt_share.py`, run 009 |
 | scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops) shift; top 124 chains (96 through the tiles, 27 on core_clk of at most 570, one on ring_clk) shift on the netlist after the top's clock tree | scan shift check, run 009; floorplan check |
 | tile power, stream workload | none | 33.5 mW | sign-off, run 009 |
 | top size of its own | locked 40,000, sign-off allows 60,000 | 60,829 cells: **miss**, the limit misstates the design | sign-off size check |
-| top channels | at most 12 um | 10.08 um widest between tiles, band channels 11.94 um | floorplan check and `channels.py`, run 009 placement |
+| top channels | at most 12 um | 11.96 um widest (band strip), 10.08 um between tiles | `channels.py` after the top's clock tree and the floorplan check, run 009 |
 | per-cut track use | at most about 80% | 76% at the worst cut with the tiles' chain pins on M7 (84% with them in the east region) | floorplan check, run 009 |
 | top setup and hold, routed | not negative | not reached; after the tree and repair: setup -422 ps (scan enable to ring flops), hold -125.7 ps after 13,289 hold buffers | run 009 (clock-tree stage) |
 | top IR drop, DRC, LVS, power | sign-off | not reached | run 009 |
