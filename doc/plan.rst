@@ -685,8 +685,8 @@ flops divided by 600, rounded up, per clock domain.
      - Run
    * - Tile cells
      - 27,000
-     - 39,366 (41,562 at 8 slots)
-     - Tile first synthesis
+     - 40,629 at RTL freeze (39,366 first, 41,562 at 8 slots)
+     - First make signoff (tile first synthesis)
    * - Tile flops
      -
      - 4,349 (4,797 at 8 slots)
@@ -705,16 +705,17 @@ flops divided by 600, rounded up, per clock domain.
      - Tile first synthesis
    * - Tile scan chains (``TILE_SCAN_CHAINS``)
      - 12
-     - 12 chains of at most 363 flops, 8 needed
-     - Tile placement
+     - 12 chains of at most 380 flops (4,555 scan flops), 8 needed
+     - First make signoff
    * - Tile utilization
      - 58%
-     - 58.1% (38,944 cells placed)
-     - Tile placement
+     - 59.3% placed at RTL freeze in the 99.09 um outline; a 100.44 um
+       outline gives 58%
+     - First make signoff
    * - Top cells, tiles excluded
      - 20,000
-     - about 68,000
-     - Top first synthesis
+     - about 68,000, 60,829 as sign-off counts them
+     - Top first synthesis, sign-off size check
    * - Top flops
      - about 14,400 on ``core_clk`` and 330 on ``ring_clk``
      - 15,971, about 15,600 of them scanned on ``core_clk``
