@@ -665,8 +665,8 @@ The locked cell limits are twice the estimates (54,000 and 40,000), and
 sign-off takes a synthesized netlist of up to 1.5 times the limit, buffers
 and ties aside, which is 81,000 cells for the tile and 60,000 for the top.
 The tile is well within that.
-The top, at about 63,000 cells without its buffers, is over it by about 3,000
-cells, most of them in the scatter's crossbar and in the dispatch.
+The top, at 60,829 cells as sign-off counts them, is over it by 829 cells,
+and the item stands on the pending list.
 
 ``SLOTS`` was planned at 8 and is set to 4, the value within the accepted
 range of 4 to 16 that brings the tile nearest 27,000 cells.
