@@ -120,6 +120,8 @@ write data, after 13,289 hold buffers (RSZ-0064)::
     final |  1 |   404 |  21 | 32 | 0 | +0.0% | -422.097 | ... | 16708 | u_ring_node/line_data\[5\]\[14\]$_DFF_P_/SE
     final |  0 | 13289 |      |    |   | +0.9% | -125.666 | -110374.625 | g_owner[3].u_owner_bank/u_ram_xy/u_macro/wdata_in[7]
 
+``signoff run --early`` on that stage's database passes placement, sdc,
+constrained and exceptions (86,819 timed endpoints, 7 exceptions).
 The picture ``quena_pfe_cts_009.png`` shows that stage. The scan shift
 simulation of that stage's netlist (written from ``4_cts.odb``) with the
 routed tile's netlist passes all 124 chains (``009/quena_pfe_scan_shift.txt``). Global routing then

@@ -90,6 +90,7 @@ Figures come from the runs named in each row. Run 009 is `make signoff` on the c
 | top channels | at most 12 um | 11.96 um widest (band strip), 10.08 um between tiles | `channels.py` after the top's clock tree and the floorplan check, run 009 |
 | per-cut track use | at most about 80% | 76% at the worst cut with the tiles' chain pins on M7 (84% with them in the east region) | floorplan check, run 009 |
 | top setup and hold, routed | not negative | not reached; after the tree and repair: setup -422 ps (scan enable to ring flops), hold -125.7 ps after 13,289 hold buffers | run 009 (clock-tree stage) |
+| top constraints and placement | sign-off's early checks | placement, sdc, constrained and exceptions pass after the clock tree | `signoff run --early` on the top's clock-tree database, run 009 |
 | top IR drop, DRC, LVS, power | sign-off | not reached | run 009 |
 | function checks | pass | bench, coverage (at least 99.7% of lines and branches at both levels) and mutants pass at both levels | CI |
 
