@@ -18,8 +18,9 @@ stage up to date, since no tile input had changed, and rebuilt the top from
 its floorplan. The tile's sign-off was run beside it with
 ``signoff run signoff/pfe_tile.toml --record``.
 
-When this record was written, the top was in global routing, still removing
-overflow (extra iteration 12 of 30). Its GDS, its sign-off and the checks
+When this record was last brought up to date, the top was in global routing,
+still removing overflow (extra iteration 23 of 30, about four minutes each),
+an hour and a half after its clock tree stage ended. Its GDS, its sign-off and the checks
 that need it were not reached.
 
 RTL freeze

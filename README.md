@@ -108,7 +108,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-* The top has not reached GDS. Its first pass with the routed tile (run 009) left setup at -422 ps and hold at -125.7 ps after the clock tree, with 13,289 hold buffers, and global routing was still removing overflow when this commit landed. The top's registers are mostly behind clock gates, and the tree builder put the gates with the tiles on a macro tree that it balanced against the register tree with delay buffers, so the gated and ungated branches and the SRAMs are far apart. Own buffers for the SRAMs took the SRAMs' hold from -710 to -176 ps before repair in a trial of run 009. The scan enable still reaches the ring flops through the 937.5 ps crossing bound (-422 ps).
+* The top has not reached GDS. Its first pass with the routed tile (run 009) left setup at -422 ps and hold at -125.7 ps after the clock tree, with 13,289 hold buffers, and global routing was still removing overflow (extra iteration 23 of 30) when this commit landed. The top's registers are mostly behind clock gates, and the tree builder put the gates with the tiles on a macro tree that it balanced against the register tree with delay buffers, so the gated and ungated branches and the SRAMs are far apart. Own buffers for the SRAMs took the SRAMs' hold from -710 to -176 ps before repair in a trial of run 009. The scan enable still reaches the ring flops through the 937.5 ps crossing bound (-422 ps).
 * The tile's static IR drop (0.58% against 0.5%) and 8 pins' slew (320.8 ps against 320 ps). Both need a tile run or an ECO.
 * Stage balance (289 ps against 150 ps) and fanout (98 against 64). The segment register needs more copies.
 * The top's size check: 60,829 cells against 60,000. The locked 40,000 is twice the requirement's estimate of 20,000 cells, so the limit misstates the design as measured, and the item stays open.
