@@ -2,7 +2,6 @@
 
 # Scan enable and chains
 # The last chain holds the ring_clk flops and the others the core_clk flops, so each chain's ports are timed to its own clock.
-# scan_en reaches every scan flop and clock gate, so 70% of the core period is left for its tree.
 # Chain ends connect to the tester's pins at the die edge: 40% outside each way.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
@@ -15,8 +14,12 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_clock -max [expr {0.30 * $scan_period}] [get_ports scan_en]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+# Bound scan_en like the resets, by one core period without an input delay, and drop its hold check. The tester
+# changes it only while the clocks are stopped, and it reaches flops of both clocks, so a budget on either clock
+# made a crossing of its paths to the other: with the core_clk budget the ring flops missed by 422 ps.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
+# Drop hold on scan_en, which the bound above keeps on the setup side.
+set_false_path -hold -from [get_ports scan_en]
 set_input_delay {*}$core_clock -max [expr {0.40 * $scan_period}] $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
 set_output_delay {*}$core_clock -max [expr {0.40 * $scan_period}] $core_scan_out

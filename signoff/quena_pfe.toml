@@ -68,10 +68,6 @@ output_ns = [0, 4.0]
 
 # Scan ports: the last chain is on ring_clk, the others on core_clk
 [[timing.port]]
-name = ["scan_en"]
-input_pct = [0, 30]
-
-[[timing.port]]
 name = ["scan_in[123]"]
 input_ns = [0, 4.0]
 
