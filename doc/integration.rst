@@ -91,6 +91,10 @@ Hold is also met at the fast corner.
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
 In functional operation ``scan_en`` must be 0.
+Change ``scan_en`` only while both clocks are stopped.
+The top bounds its path from the pin to every scan flop, clock gate and tile
+to one core period (937.5 ps) without a clock budget, and checks no hold on
+it, like the resets.
 
 
 Resets and credits

@@ -1017,6 +1017,12 @@ The flow's constraints leave ``scan_en`` free and put the scan ports in a
 second SDC file, so that the flow times the shift paths and repairs their
 hold.
 Only the sign-off ``shift`` mode holds ``scan_en`` at 1 by case analysis.
+At the top, ``scan_en`` reaches flops of both clocks, so it has no clock
+budget there and is bounded like the resets, by one core period with no hold
+check.
+A ``core_clk`` budget, which counts from the core registers' clock arrival,
+held its paths to the ``ring_clk`` flops to the core-to-ring bound, which they
+missed by 422 ps after the clock tree in run 009.
 
 
 Resets
