@@ -36,6 +36,7 @@ export DIE_AREA = 0 0 99.09 99.09
 export CORE_AREA = 1.08 1.08 98.01 98.01
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pfe_tile/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pfe_tile/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pfe_tile/pdn_trim.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
