@@ -4,22 +4,30 @@
 # tiles, clocking them well before the registers around them. Take their clock
 # pins off the clock before the tree is built, and clock each through a
 # buffer on a nearby register leaf afterwards, so each SRAM is clocked with its neighbours.
-proc sram_clock_pins { } {
+proc master_clock_pins { masters names } {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [lsearch -exact $::env(SRAM_MASTERS) [[$inst getMaster] getName]] < 0 } {
+    if { [lsearch -exact $masters [[$inst getMaster] getName]] < 0 } {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if { [lsearch -exact {clk rclk wclk} [[$iterm getMTerm] getName]] >= 0 } {
+      if { [lsearch -exact $names [[$iterm getMTerm] getName]] >= 0 } {
         lappend pins $iterm
       }
     }
   }
   if { [llength $pins] == 0 } {
-    utl::error FLW 851 "no SRAM clock pin found among $::env(SRAM_MASTERS)"
+    utl::error FLW 851 "no clock pin named $names found among $masters"
   }
   return $pins
+}
+
+proc sram_clock_pins { } {
+  return [master_clock_pins $::env(SRAM_MASTERS) {clk rclk wclk}]
+}
+
+proc tile_clock_pins { } {
+  return [master_clock_pins $::env(TILE_MASTERS) {core_clk}]
 }
 
 # Follow a clock net up through buffers to its port
@@ -50,8 +58,16 @@ proc pin_name { iterm } {
 }
 
 proc detach_sram_clocks { } {
+  detach_clock_pins [sram_clock_pins] SRAM
+}
+
+proc detach_tile_clocks { } {
+  detach_clock_pins [tile_clock_pins] Tile
+}
+
+proc detach_clock_pins { pins kind } {
   set count 0
-  foreach iterm [sram_clock_pins] {
+  foreach iterm $pins {
     if { [$iterm getNet] == "NULL" } {
       utl::error FLW 852 "[pin_name $iterm] has no clock"
     }
@@ -59,11 +75,11 @@ proc detach_sram_clocks { } {
     if { $root eq "" } {
       utl::error FLW 854 "the clock of [pin_name $iterm] comes from no port through buffers"
     }
-    dict set ::sram_clock_roots [pin_name $iterm] $root
+    dict set ::detached_clock_roots [pin_name $iterm] $root
     $iterm disconnect
     incr count
   }
-  puts "SRAM clocks: $count clock pins taken off the tree"
+  puts "$kind clocks: $count clock pins taken off the tree"
 }
 
 # Leaf nets: clock nets driven by a tree buffer that reach the clock pins of
@@ -125,7 +141,7 @@ proc attach_sram_clocks { } {
     if { [$iterm getNet] != "NULL" } {
       continue
     }
-    if { ![info exists ::sram_clock_roots] || ![dict exists $::sram_clock_roots [pin_name $iterm]] } {
+    if { ![info exists ::detached_clock_roots] || ![dict exists $::detached_clock_roots [pin_name $iterm]] } {
       utl::error FLW 855 "[pin_name $iterm] was not taken off a clock in this session"
     }
     dict lappend pins_of [[$iterm getInst] getName] $iterm
@@ -135,7 +151,7 @@ proc attach_sram_clocks { } {
   set index 0
   set taken [dict create]
   dict for {name iterms} $pins_of {
-    set root [dict get $::sram_clock_roots [pin_name [lindex $iterms 0]]]
+    set root [dict get $::detached_clock_roots [pin_name [lindex $iterms 0]]]
     lassign [[lindex $iterms 0] getAvgXY] found x y
 
     # Aim at the mean arrival of the registers within 40 um
@@ -204,4 +220,143 @@ proc attach_sram_clocks { } {
     incr index
   }
   puts "SRAM clocks: $count clock pins on $index buffers of their own"
+}
+
+# The tile's own clock latency: the rising max_clock_tree_path of its slow timing view
+proc tile_clock_latency { } {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if { [file tail $lib] ne "$::env(TILE_MASTERS)_slow.lib" } {
+      continue
+    }
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency] } {
+      utl::error FLW 861 "no max_clock_tree_path rise in $lib"
+    }
+    return $latency
+  }
+  utl::error FLW 862 "no slow view of $::env(TILE_MASTERS) among the slow libraries"
+}
+
+# Nets of the tree that a port drives through buffers only, with the arrival at their driver
+proc tree_nets { root } {
+  set nets {}
+  set block [ord::get_db_block]
+  set port [$block findBTerm $root]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    utl::error FLW 863 "no net on clock port $root"
+  }
+  set box [$port getBBox]
+  lappend nets [list [$port getNet] 0.0 [$box xMin] [$box yMin]]
+  foreach inst [$block getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    # Skip the buffers added for other tiles and SRAMs
+    if { [string match tile_clkbuf_* [$inst getName]] || [string match sram_clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if { $net == "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    if { [clock_root $net] ne $root } {
+      continue
+    }
+    set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/Y"]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend nets [list $net [get_property $pin arrival_max_rise] $x $y]
+  }
+  return $nets
+}
+
+# Join each tile's clock pin to the tree through a buffer of its own beside the
+# tile, on the tree net whose arrival, plus the buffer and the tile's own
+# latency, comes nearest the mean arrival of the registers within 120 um of the
+# tile. With the tiles on the tree, the tree builder put them and the clock
+# gates on one tree and the plain registers on another behind delay buffers,
+# and clocked gated and plain registers hundreds of picoseconds apart.
+proc attach_tile_clocks { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_delay 25.0
+  set latency [tile_clock_latency]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set leaves [clock_leaves]
+  set index 0
+  foreach iterm [tile_clock_pins] {
+    if { [$iterm getNet] != "NULL" } {
+      continue
+    }
+    if { ![info exists ::detached_clock_roots] || ![dict exists $::detached_clock_roots [pin_name $iterm]] } {
+      utl::error FLW 864 "[pin_name $iterm] was not taken off a clock in this session"
+    }
+    set root [dict get $::detached_clock_roots [pin_name $iterm]]
+    set tile [$iterm getInst]
+    set box [$tile getBBox]
+    set centre_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set centre_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+
+    set sum 0.0
+    set registers 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_x leaf_y net leaf_root inst
+      if { [string match ICG* [[$inst getMaster] getName]] || ($leaf_root ne "" && $leaf_root ne $root) } {
+        continue
+      }
+      if { abs($leaf_x - $centre_x) + abs($leaf_y - $centre_y) > 120 * $dbu } {
+        continue
+      }
+      set sum [expr { $sum + [clock_arrival $inst] }]
+      incr registers
+    }
+    if { $registers == 0 } {
+      utl::error FLW 865 "no register of $root within 120 um of [$tile getName]"
+    }
+    set target [expr { $sum / $registers }]
+
+    # The buffer stands just outside the tile's edge nearest its clock pin
+    set x $pin_x
+    if { $pin_y - [$box yMin] < [$box yMax] - $pin_y } {
+      set y [expr { [$box yMin] - 2 * $dbu }]
+    } else {
+      set y [expr { [$box yMax] + 1 * $dbu }]
+    }
+
+    set best ""
+    foreach candidate [tree_nets $root] {
+      lassign $candidate net arrival net_x net_y
+      set distance [expr { double(abs($net_x - $x) + abs($net_y - $y)) / $dbu }]
+      set cost [expr { abs($arrival + $buffer_delay + $latency - $target) + 0.5 * $distance }]
+      if { $best eq "" || $cost < $best_cost } {
+        set best $net
+        set best_cost $cost
+        set best_arrival $arrival
+        set best_distance $distance
+      }
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TILE_CLOCK_BUFFER)] tile_clkbuf_$index]
+    set net [odb::dbNet_create $block tile_clknet_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    puts [format "Tile clocks: %s on tile_clkbuf_%d from %s, %.1f um away, arrival there %.0f ps, tile latency %.0f ps, registers around at %.0f ps" \
+      [$tile getName] $index [$best getName] $best_distance $best_arrival $latency $target]
+    incr index
+  }
+  if { $index == 0 } {
+    utl::error FLW 866 "no tile clock pin was joined to the tree"
+  }
+  puts "Tile clocks: $index tiles on buffers of their own"
 }
