@@ -211,7 +211,7 @@ Their review follows in the next section.
      - Chosen in the tile floorplan, so that every tile connects to the
        band alone.
      - floorplan check in runs 006 and 009
-   * - The tile is 99.09 um square and the die 523.26 by 282.42 um, against
+   * - The tile is 99.09 um square and the die 528.39 by 289.98 um, against
        85 um and 475 by 250 um planned. ``SLOTS`` is 4.
      - The first syntheses measured the tile at about 39,400 cells and the
        top at about 68,000, against estimates of 27,000 and 20,000.
@@ -259,8 +259,10 @@ model and are estimates.
        band's channels to 12 um and remove the strips, which no longer
        carry a net. The middle cut then falls to about 66% and the die to
        266.34 um in height.
-     - floorplan check counting the band alone in run 009; the top's global
-       route congestion map is not yet reached
+     - floorplan check counting the band alone in run 009. The strips were
+       removed as proposed, but global routing of run 009 then overflowed the
+       band, so run 010 has them back at 11.88 um and its global route
+       judges the fix
    * - C2
      - The coefficient row is 253 um long and centred under the 409 um tile
        array, so at the band's east end tiles 3 and 7 face each other

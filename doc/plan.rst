@@ -743,11 +743,13 @@ together would pass 600.
 Floorplan
 =========
 
-The die is a rectangle of 523.26 by 282.42 um, with the core 1.08 um inside
+The die is a rectangle of 528.39 by 289.98 um, with the core 1.08 um inside
 each edge.
 It follows from the tile's outline, which the first syntheses fixed, and
 stays fixed from RTL freeze.
-The tiles stand in two rows of four with the coefficient band between them.
+The tiles stand in two rows of four with the coefficient band between them
+and a strip of 11.88 um (44 rows) between each row and the core's north or
+south edge.
 The lane queues have a logic region along the west edge, and the scatter,
 owner banks and export a logic region along the east edge.
 The floorplan script ``flow/quena_pfe/floorplan.tcl`` finds the blocks by
@@ -763,33 +765,34 @@ a few margins.
      - y
      - Contents
    * - West region
-     - 1.08 to 29.09
-     - 1.08 to 281.34
+     - 1.08 to 28.94
+     - 1.08 to 288.90
      - Lane queues, with the lane pins on the west edge
    * - South strip
-     - 29.09 to 438.40
-     - 1.08 to 11.12
+     - 28.94 to 439.07
+     - 1.08 to 12.96
      - Channel south of the south tile row
    * - South tile row
-     - 29.09 to 438.40
-     - 11.12 to 110.21
+     - 28.94 to 439.07
+     - 12.96 to 112.05
      - Tiles 4 to 7, west to east, mirrored (MX)
    * - Band
-     - 29.09 to 438.40
-     - 110.21 to 172.21
+     - 28.94 to 439.07
+     - 112.05 to 177.93
      - Dispatch and registers at the west end, then the 16 coefficient
-       macros, read stages and gather
+       macros, read stages and gather, and the scatter's buffers at the
+       east end
    * - North tile row
-     - 29.09 to 438.40
-     - 172.21 to 271.30
+     - 28.94 to 439.07
+     - 177.93 to 277.02
      - Tiles 0 to 3, west to east, upright (R0)
    * - North strip
-     - 29.09 to 438.40
-     - 271.30 to 281.34
+     - 28.94 to 439.07
+     - 277.02 to 288.90
      - Channel north of the north tile row
    * - East region
-     - 438.40 to 522.18
-     - 1.08 to 281.34
+     - 439.07 to 527.31
+     - 1.08 to 288.90
      - Scatter, owner banks, drain and export, with the export pins on the
        east edge
 
@@ -799,8 +802,8 @@ Tiles
 The tile's core is 96.93 by 96.93 um and its die 99.09 um square, sized for
 the tile at four slots and 58% utilization after the scan flops replace the
 plain ones.
-Tile column c (0 to 3) starts about 29.09 + 103.41c um from the west edge, so
-neighbouring tiles are 4.32 um apart.
+Tile column c (0 to 3) starts at 28.94 + 103.68c um from the west edge, so
+neighbouring tiles are 4.59 um apart.
 The north row is upright and the south row mirrored (MX).
 
 The tile routes on M1 to M6 and keeps every signal pin on M5 on its south
@@ -836,11 +839,11 @@ The kit puts every signal pin of the macro on its west edge on M4.
 The left macro of each pair is therefore mirrored (MY) and the right one is
 upright (R0), so that their pin edges face each other across a logic column
 of 10 um.
-Pair p (0 to 7) holds banks 2p and 2p + 1 and starts at x = 107.18 + 32.18p,
-so the back edges of neighbouring pairs are 4.32 um apart and the row is
-centred under the tile array.
-The macros sit at y = 120.24 to 162.24, 10 um from each tile row.
-The band's west end, 78 um long, is left for the dispatch with its head and
+Pair p (0 to 7) holds banks 2p and 2p + 1 and starts at x = 115.78 + 29.81p,
+so the back edges of neighbouring pairs are 1.87 um apart, less than two
+keep-outs, and the row is centred under the tile array.
+The macros sit at y = 123.98 to 165.98, about 11.94 um from each tile row.
+The band's west end, 86.8 um long, is left for the dispatch with its head and
 issue registers and for the core side of the register ring.
 
 East region
@@ -851,11 +854,12 @@ pairs, one pair per owner bank, macro 0 mirrored (MY) on the west side of the
 pair and macro 1 upright on the east side, with the bank's sum logic in a
 10 um column between them.
 The pairs stand in two columns of four, banks 0 to 3 in the west column and
-4 to 7 in the east column from south to north, 4.32 um apart both ways.
-The block is 57.76 by 147.36 um, from x = 458.40 to 516.16 and y = 67.54 to
-214.90, centred on the die's height.
-The 20 um column west of it is left for the scatter, and the 6 um east of it
-for the drain and the export register.
+4 to 7 in the east column from south to north, 4.32 um apart vertically and
+2.01 um apart between the columns, with a 12 um logic column inside each pair.
+The block is 59.34 by 147.36 um, from x = 459.22 to 518.55 and y = 71.33 to
+218.69, centred on the die's height.
+The 20.1 um column west of it is left for the scatter, and the 8.8 um east of
+it for the drain and the export register.
 
 Channels
 --------
@@ -873,19 +877,21 @@ from their cells, and are not channels.
    * - Channel
      - Width (um)
    * - North and south strips
-     - 10.04
+     - 11.88
    * - Band macros to either tile row
-     - 10
+     - 11.93 and 11.95
    * - Pin edges of a coefficient pair (logic column)
-     - 10
+     - 10.08
    * - Back edges of neighbouring coefficient pairs
-     - 4.32
+     - 1.87
    * - Neighbouring tile columns
-     - 4.32
+     - 4.59
    * - Pin edges of an owner pair (logic column)
-     - 10
-   * - Owner pairs, vertically and between the two columns
+     - 12
+   * - Owner pairs, vertically
      - 4.32
+   * - Owner pair columns
+     - 2.01
 
 Tracks across vertical cuts
 ---------------------------
@@ -893,8 +899,8 @@ Tracks across vertical cuts
 The tiles own M1 to M6, and the top routes only vertically on M7 above them.
 All east-west wiring of the top therefore runs in the band and the strips on
 M2, M4 and M6.
-Every tile's records and outputs enter and leave on its band edge, so they
-all run east-west in the band.
+Every tile's records and outputs enter and leave on its band edge.
+A tile's outputs can climb over their own tile on M7 to reach its strip.
 
 Each cut is a vertical line at the west edge of tile column 0, midway
 between neighbouring columns, or at the east edge of column 3.
@@ -903,7 +909,14 @@ free M2, M4 and M6 tracks that cross it, leaving out tracks under a macro
 that blocks their layer and tracks under a supply strap.
 No cut may use more than 80% of its free tracks.
 The CI floorplan check, ``scripts/check_floorplan.py``, counts the cuts on the
-placed top, and its figures for the top are *not yet run*.
+placed top.
+The count leaves out the wiring of the cells placed in the band, which also
+takes M2 and M4 in the channels.
+In run 009 the band alone met the count (76% at the worst cut) but global
+routing overflowed it, 13,000 edges after five congestion iterations and over
+44,000 after twenty, most of them in the tiles' band edges where the router
+spilled over.
+The strips were therefore added back.
 
 Top-level pins
 --------------
@@ -967,9 +980,11 @@ drops add.
    * - M1, M2
      - Rails on every row boundary, in the tile and in the top's logic
    * - M5, M6
-     - Straps on a 5.4 um pitch, in the tile and in the top's logic. The
-       tile's M6 straps are its power pins. The top's M5 straps pass over
-       the SRAMs and take their M4 supply pins.
+     - In the tile, M5 straps on a 2.7 um pitch with a second pair halfway
+       between them, which stops 5.5 um short of the south edge to leave the
+       pin band free, and M6 straps on a 5.4 um pitch, which are the tile's
+       power pins. In the top's logic, M5 and M6 straps on a 5.4 um pitch;
+       the M5 straps pass over the SRAMs and take their M4 supply pins.
    * - M7
      - Top straps on a 10.8 um pitch over the whole die. Over a tile they
        cross its M6 pins and join them to M8.
@@ -983,11 +998,14 @@ The IR analysis models each bump as source points on the M9 straps that run
 under its pad of 16 by 16 um.
 It counts each ``fakeram7_256x34`` at 2.0 mW and each ``fakeregfile_128x64``
 at 2.5 mW, and the logic at the activity of the bench's workload run.
-The owner-bank macros alone draw 40 mW over their block of 57.76 by 147.36
-um, about 4.7 W/mm².
+The owner-bank macros alone draw 40 mW over their block of 59.34 by 147.36
+um, about 4.6 W/mm².
 Finding B3 of the Quena-PFE design review asks for a denser mesh over that
 block, which the grid does not have yet.
-The static drop at both levels is *not yet run*.
+The tile's static drop is 0.36% on both rails with the second M5 pair,
+against 0.58% without it (sign-off of runs 010 and 009).
+Most of the drop was in the M1 and M2 rails on their way to the next via
+stack, so halving the M6 pitch instead gained little (0.56%).
 
 
 Clocks and scan
@@ -995,12 +1013,19 @@ Clocks and scan
 
 Each level has one clock tree from its ``core_clk`` port.
 The tile's tree is built when the tile is hardened.
-The top's tree reaches the top's flops and the eight tile clock pins, and it
-takes each tile's insertion delay from the routed tile's timing view, so that
-the flops on both sides of the tile boundary are balanced.
-At the top the clock pins of the 32 SRAM macros are hung on the register tree
-after the tree is built, at the point whose latency matches the registers
-that feed and take their data.
+The top's tree is built for the top's flops and clock gates alone.
+The tree builder balances the gated and ungated branches against each other,
+but with the tiles on it, it put the tiles and the 115 clock gates on one
+tree and the ungated flops on another behind delay buffers, and clocked the
+two hundreds of picoseconds apart (run 009).
+The clock pins of the eight tiles and the 32 SRAM macros are therefore taken
+off before the tree and hung on it afterwards, each through a buffer of its
+own.
+A tile joins the tree net whose arrival, plus the buffer and the tile's own
+clock latency from the routed tile's timing view (263 ps at the slow corner),
+comes nearest the mean arrival of the top's flops within 120 um.
+An SRAM joins the leaf within 80 um whose arrival, plus its buffer, comes
+nearest the flops within 40 um, with at most two SRAMs on a leaf.
 ``ring_clk`` has a small tree of its own at the top.
 
 Cell flavours are RVT and LVT, with SLVT only where timing needs it, at most

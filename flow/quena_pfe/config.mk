@@ -37,10 +37,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/
 
 # Floorplan
 # The outline follows from the tile: four tile columns at a 103.68 um pitch, with the west lane region and the
-# east owner-bank region beside them, and two tile rows and the band high (978 rows, band channels of 11.94 um).
-# Rows stop 1.08 um short of every macro, which is the macros' keep-out.
-export DIE_AREA = 0 0 528.39 266.22
-export CORE_AREA = 1.08 1.08 527.31 265.14
+# east owner-bank region beside them, and two tile rows, the band and a north and a south strip of 11.88 um
+# high (1066 rows, band channels of 11.94 um). Rows stop 1.08 um short of every macro, the macros' keep-out.
+export DIE_AREA = 0 0 528.39 289.98
+export CORE_AREA = 1.08 1.08 527.31 288.90
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/quena_pfe/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/quena_pfe/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -64,13 +64,21 @@ export ASYNC_INPUTS = core_rst_n ring_rst_n
 # Cells that placement and repair add get their supplies at once, so each stage's database is complete.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
-export PLACE_DENSITY = 0.65
-export TNS_END_PERCENT = 100
+# The top's cells fill about a fifth of the core left beside the macros, but at 0.65 they packed the band's
+# west and middle, whose own wiring then overflowed global routing (run 010: 12,100 edges over capacity in the
+# band after five congestion iterations, with the strips empty), so they are spread to 0.45.
+export PLACE_DENSITY = 0.45
+# Repair works on the worst 5% of the failing endpoints: the top enters repair with about 16,500, and a
+# repair over all of them would have run for hours.
+export TNS_END_PERCENT = 5
 
 # Clock tree
-# The SRAMs leave the clock before the tree and join the register tree after it. The tiles stay on the
-# tree, which allows for the clock latency inside each tile that the routed tile's view gives.
+# The SRAMs and the tiles leave the clock before the tree and join the register tree after it, each
+# through a buffer of its own; a tile joins where the tree's arrival plus the clock latency inside the
+# tile, from the routed tile's view, meets the registers around it.
 export SRAM_MASTERS = fakeram7_256x34 fakeregfile_128x64
+export TILE_MASTERS = pfe_tile
+export TILE_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
 # Only about 980 registers are clocked without a gate, spread over the die; smaller clusters keep each
 # leaf short (with the defaults a leaf carried 440 fF and took 300 ps).
 export CTS_CLUSTER_DIAMETER = 20
@@ -81,9 +89,20 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_cts.tcl
 # constraints again once the tree exists and repairs then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/post_cts.tcl
+export SCAN_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+export SCAN_TREE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
 export PROJECT_SDC = $(WORK_HOME)/flow.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 15
+export REPAIR_TIMING_MAX_ITERATIONS = 200
+
+# Global and detailed route
+# The top is taken to GDS even where global routing leaves overflow, which then stands in the run record and
+# in the detailed router's violations; ten congestion iterations of about four minutes each bound the run, and
+# the detailed router stops after 20 iterations.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/repair_limit.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # GDS
 # The tile's own GDS joins the top's. The SRAM models have no layout in the kit.

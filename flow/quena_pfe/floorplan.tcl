@@ -10,11 +10,14 @@
 # Lane pins are on the west edge, export pins on the east edge beside the
 # owner banks, and the ring on the north edge above the east region.
 #
-# The tile rows meet the core's north and south edges, since no top net runs
-# there, and all east-west wiring runs in the band. The coefficient row is
-# centred in the band, which leaves a logic region at each end: the west end
-# holds the dispatch and the east end the scatter's input buffers, which
-# every tile output passes on its way to the owner banks.
+# A strip of 11.88 um (44 rows) lies between each tile row and the core's
+# north or south edge, and carries east-west wiring beside the band: a tile's
+# outputs may climb over their own tile on M7 to reach it. Without the strips
+# the band alone overflowed in global routing (run 009: 13,000 overflowed
+# edges after five congestion iterations, over 44,000 after twenty). The
+# coefficient row is centred in the band, which leaves a logic region at each
+# end: the west end holds the dispatch and the east end the scatter's input
+# buffers, which every tile output passes on its way to the owner banks.
 source [file join [file dirname [info script]] grid.tcl]
 source [file join [file dirname [info script]] .. common pins.tcl]
 
@@ -82,17 +85,18 @@ lassign [master_size pfe_tile] tile_w tile_h
 lassign [master_size fakeram7_256x34] bank_w bank_h
 lassign [master_size fakeregfile_128x64] owner_w owner_h
 
-# Give the band's two channels what the core height leaves beside the rows and the macros
-set band_gap [expr { ($core_y1 - $core_y0 - 2 * $tile_h - $bank_h) / 2 }]
+# Give the band's two channels what the core height leaves beside the strips, the rows and the macros
+set strip 11.88
+set band_gap [expr { ($core_y1 - $core_y0 - 2 * $strip - 2 * $tile_h - $bank_h) / 2 }]
 if { $band_gap <= 2.0 || $band_gap > 12.0 } {
   utl::error FLW 842 "the core height leaves band channels of $band_gap um"
 }
 
 # Place the tiles on the grid, the west region beside them sized for the lane queues
 set array_x0 [on_grid [expr { $core_x0 + 28.0 }] $x_grid]
-set south_y $core_y0
+set south_y [expr { $core_y0 + $strip }]
 set band_y [on_grid [expr { $south_y + $tile_h + $band_gap }] $y_grid]
-set north_y [expr { $core_y1 - $tile_h }]
+set north_y [expr { $core_y1 - $strip - $tile_h }]
 for { set column 0 } { $column < 4 } { incr column } {
   set x [expr { $array_x0 + $column * $column_pitch }]
   place [lindex $tiles $column] $x $north_y R0
