@@ -98,11 +98,16 @@ export REPAIR_TIMING_MAX_ITERATIONS = 200
 
 # Global and detailed route
 # The top is taken to GDS even where global routing leaves overflow, which then stands in the run record and
-# in the detailed router's violations; ten congestion iterations of about four minutes each bound the run, and
-# the detailed router stops after 20 iterations.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/repair_limit.tcl
+# in the detailed router's violations. Ten congestion iterations bound global routing, and the detailed router
+# stops after two iterations and one antenna pass, since with the band still overflowed (run 010: total overflow
+# 99,802 after global routing) more iterations would not converge within the run time.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+# The repair after global routing is skipped: with the band overflowed, its first incremental re-route ran
+# for over 15 minutes (run 010), and the clock-tree stage has repaired setup and hold already.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # GDS
 # The tile's own GDS joins the top's. The SRAM models have no layout in the kit.
