@@ -117,8 +117,9 @@ Runs marked *not yet run* are named in the run table when they have been run.
      - Records and tile outputs are assigned to the band and the strips from
        a per-cut track table, may climb over a tile on M7, and no channel
        exceeds 80% at any cut.
-     - floorplan check per cut in run 009 (worst cut 76%); the top's
-       global route congestion map is not yet reached
+     - floorplan check per cut in run 009 (worst cut 76%) and run 010
+       (45% with the strips); global routing of run 010 overflows the band
+       (total overflow 99,802), so the finding is open
    * - B3
      - At a 50 um bump pitch with one source point per bump, the top's drop
        read 2.3 to 3.4% against a 2% share.
@@ -261,8 +262,9 @@ model and are estimates.
        266.34 um in height.
      - floorplan check counting the band alone in run 009. The strips were
        removed as proposed, but global routing of run 009 then overflowed the
-       band, so run 010 has them back at 11.88 um and its global route
-       judges the fix
+       band. Run 010 has them back at 11.88 um, and its global routing still
+       overflows the band (total overflow 99,802) with the strips empty, so
+       the finding stays open
    * - C2
      - The coefficient row is 253 um long and centred under the 409 um tile
        array, so at the band's east end tiles 3 and 7 face each other

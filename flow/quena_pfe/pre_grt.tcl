@@ -13,3 +13,19 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Clock nets: wider-spacing rule taken off $cleared nets"
+
+# Skip the incremental route around power recovery, which changes nothing
+# here (RECOVER_POWER is 0 and the repair after routing is skipped). With the
+# band overflowed, that route left no routes behind for the parasitics that
+# follow (EST-0005), and without -allow_congestion it stopped with GRT-0116.
+if { [info commands global_route_stock] eq "" } {
+  rename global_route global_route_stock
+  proc global_route { args } {
+    set incremental [expr { [lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0 }]
+    if { $incremental && $::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0 } {
+      puts "Global route: incremental route skipped, since nothing changed"
+      return
+    }
+    global_route_stock {*}$args
+  }
+}
