@@ -160,3 +160,56 @@ the scan enable (-300 ps on about 9,000 endpoints, before its new tree) and
 tile 3's ready into the dispatch at the band's west end. The hold misses
 that repair leaves are the owner banks' SRAM write data, whose SRAM clock
 buffers joined leaves up to 80 ps later than the registers around them.
+
+Global routing stage
+--------------------
+
+The global routing stage was run six times before it wrote its database.
+The first two ran the stock repair after routing, whose incremental
+re-route of the overflowed band ran for over 15 minutes and was stopped. The
+stock script gives ``-allow_congestion`` to its first route only, so the
+incremental routes then stopped the stage (GRT-0116), and with them skipped,
+antenna repair took the routes away from the parasitics estimate that follows
+(EST-0005). The kit has no antenna rules (the repair found 0 violations), so
+the top now skips antenna repair, the repair after routing and the idle
+incremental routes (``flow/quena_pfe/pre_grt.tcl``, ``config.mk``), and the
+sixth run wrote ``5_1_grt.odb`` in 15.6 minutes.
+
+At global-route parasitics (``010/quena_pfe_grt_timing.txt``):
+
+================================= ==================================
+figure                            run 010b, global route
+================================= ==================================
+setup WNS                         -845.9 ps (``u_tile0`` to an owner-bank SRAM)
+setup TNS                         -5,409 ns
+hold WNS                          -262.6 ps (``scan_in[111]`` into ``u_export``)
+scan enable to ``u_tile1``        -545.5 ps
+owner-bank SRAM clock latency     944.8 ps, against 364.9 ps at ``u_tile1``
+================================= ==================================
+
+The routed clock and data wires detour around the overflowed band, which
+adds about 400 ps to the after-tree figures.
+
+Stage reached
+-------------
+
+Detailed routing was started on ``5_1_grt.odb`` with two iterations; see the
+README for whether it ended before this record landed. The top has no GDS
+from this run, and its whole sign-off, the flat timing and the own checks on
+the routed top were not run.
+
+What follows
+------------
+
+* Move east-west traffic out of the band. The tiles' outputs could leave on
+  their outer edge, where the strips carry them to the east region; the
+  strips now carry nothing. The floorplan check's cut count must then also
+  count the wiring of the cells placed in the band, since at 45% it passed a
+  floorplan that global routing overflows.
+* The far tiles' outputs reach the scatter and the owner banks' SRAMs in
+  one cycle across about 400 um, which misses by about 350 ps after the
+  tree; the tiles' own clock can be hung earlier for them, or the path
+  needs a register.
+* The owner banks' SRAM clock buffers joined leaves up to 80 ps later than
+  their registers, which leaves hold at -200 ps after repair.
+* The tile's slew net needs a repair inside the routing session.

@@ -14,3 +14,7 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 008-tile-first-routed-pass (sign-off),signoff,-6.6,-49.5,9.7,,0,5875
 009-first-make-signoff (tile),6_final,30.4,0,11.4,0,0,6031
 009-first-make-signoff (top),4_cts,-422.1,-2678041,-125.7,,,
+010-top-to-gds (tile sign-off),signoff,22.7,0,10.5,,0,6030
+010-top-to-gds (top with strips at 0.65),5_1_grt (stopped),,,,12117 band edges after 5 iterations,,
+010-top-to-gds (top at 0.45),4_cts,-418.0,-1037840,-200.0,,,
+010-top-to-gds (top at 0.45),5_1_grt,,,,99802,,

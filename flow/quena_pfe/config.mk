@@ -106,6 +106,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The repair after global routing is skipped: with the band overflowed, its first incremental re-route ran
 # for over 15 minutes (run 010), and the clock-tree stage has repaired setup and hold already.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair is skipped too: the kit has no antenna rules (it found 0 violations), and with overflow left
+# it took the routes away from the parasitics estimate that follows (EST-0005, run 010).
+export SKIP_ANTENNA_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 

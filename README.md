@@ -4,7 +4,7 @@ Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It take
 
 ![Routed force tile](runs/pfe_tile_routed_009.png)
 
-The design is **not signed off**. The tile is routed to GDS and its whole sign-off run ends SIGNOFF OPEN: it fails only on static IR drop and on 8 pins' slew, both on the pending list. The top has not reached GDS: its first pass with the routed tile stopped in global routing (see Status). The RTL is frozen (run record 009).
+The design is **not signed off**. The tile is routed to GDS and its whole sign-off run ends SIGNOFF OPEN: it fails only on 8 pins' slew on one constant net, which is on the pending list. The top reached global routing in run 010, where a total overflow of 99,802 in the band between the tile rows stops it from routing clean; it has no GDS and no sign-off run yet (see Status). The RTL is frozen (run record 009).
 
 ## Documents
 
@@ -25,7 +25,7 @@ The design is **not signed off**. The tile is routed to GDS and its whole sign-o
 | `model/` | the bit-exact arithmetic, the table generator, the workloads and the flow-control cycle model |
 | `tests/` | `tests/gen_cases.py` and the cases it generates, the four-state bench, and the scan check's own tests |
 | `constraints/` | SDC by level; each level's file serves both modes (`func`, `shift`), and a second file holds the scan ports |
-| `flow/` | OpenROAD-flow-scripts configurations and the project's hooks: clock-gate map, scan insertion and stitching, floorplans, power grids, the post-tree repair, SRAM clocks, abstracts |
+| `flow/` | OpenROAD-flow-scripts configurations and the project's hooks: clock-gate map, scan insertion and stitching, floorplans, power grids, the post-tree repair, tile and SRAM clocks, the scan enable tree, abstracts |
 | `signoff/` | sign-off configurations, the open items in `signoff/pending`; `*.limits.toml` are the locked limits |
 | `scripts/` | CI steps, the floorplan check, the four-state check, the scan shift simulation (`scripts/scan_shift/`) and the own layout and timing checks (`scripts/checks/`) |
 
@@ -46,7 +46,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It took 18 minutes on commit 65ba480.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It took 17 minutes on commit d13ef09.
 
 ### The project's own checks
 
@@ -66,32 +66,33 @@ Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been 
 
 ## Targets and results
 
-Figures come from the runs named in each row. Run 009 is `make signoff` on the commits it names; its tile was built from commit 5b43833.
+Figures come from the runs named in each row. Run 009 is `make signoff` on the commits it names; its tile was built from commit 5b43833. Run 010 is the development build of commits 746d68e (tile) and 7181af2 (top), not a clean checkout (run record 010).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.68 pairs a cycle (drain 1,048 cycles, whole step 5.64) | top bench run workload, CI of this commit; the model gives 6.68 too |
 | tile input port to output port | at most 18 cycles | 18 cycles | tile bench run stream |
 | lane port to owner-bank write | at most 28 cycles | 25 edges | top pipeline as built (plan, Pipeline) |
-| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (24 checks pass; ir and electrical open) | `signoff run signoff/pfe_tile.toml --record`, run 009 |
-| tile setup slack, routed, SS, 5% OCV | not negative | +30.4 ps (func), +3,655 ps (shift) | sign-off, run 009 |
-| tile hold slack, routed, FF | not negative | +11.4 ps in both modes | sign-off, run 009 |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (25 checks pass; electrical open) | `signoff run signoff/pfe_tile.toml --record`, run 010 |
+| tile setup slack, routed, SS, 5% OCV | not negative | +22.7 ps (func) | sign-off, run 010 (+30.4 ps in run 009) |
+| tile hold slack, routed, FF | not negative | +10.5 ps | sign-off, run 010 |
 | tile clock skew, latency | sign-off's clocks check | 45.7 ps skew, 261 ps latency; passes | sign-off, run 009 |
-| tile DRC, LVS, routing | clean | 0 DRC, LVS traced, 0 router violations | sign-off, run 009 |
-| tile static IR drop | 0.5% share of 3% | 0.58% (VDD), 0.54% (VSS): **miss** | sign-off, run 009 (0.92% in run 008) |
-| tile slew | Liberty's limit | 8 pins at 320.8 ps against 320 ps: **miss** | sign-off, run 009 |
+| tile DRC, LVS, routing | clean | 0 DRC, LVS traced, 0 router violations | sign-off, run 010 |
+| tile static IR drop | 0.5% share of 3% | 0.36% (VDD), 0.36% (VSS) | sign-off, run 010 (0.58% in run 009, 0.92% in run 008) |
+| tile slew | Liberty's limit | 8 pins at 320.6 ps against 320 ps, one inverter on a constant net: **miss** | sign-off, run 010 |
 | tile utilization | 58% at RTL freeze | 59.3% placed, 64.2% routed, in the 99.09 um outline; a 100.44 um outline gives 58% | `scripts/checks/utilization.py`, run 009 |
-| stage balance | every internal stage within 150 ps | spread 289 ps (T10 77 ps to T17 367 ps): **miss** | `scripts/checks/stage_slack.py`, run 009 |
-| fanout of enable and interpolation registers | at most 64 loads | 98 through buffers (591 before cloning): **miss** | `scripts/checks/fanout.py`, run 009 (run 008) |
+| stage balance | every internal stage within 150 ps | spread 289 ps (T10 74.5 ps to T17 363.6 ps): **miss** | `scripts/checks/stage_slack.py`, run 010 |
+| fanout of enable and interpolation registers | at most 64 loads | 98 through buffers (591 before cloning): **miss** | `scripts/checks/fanout.py`, run 010 (run 008) |
 | SLVT share | at most 32% of cells | tile 21.8% routed; top 15.1% after its clock tree | `scripts/checks/slvt_share.py`, run 009 |
 | scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops) shift; top 124 chains (96 through the tiles, 27 on core_clk of at most 570, one on ring_clk) shift on the netlist after the top's clock tree | scan shift check, run 009; floorplan check |
-| tile power, stream workload | none | 33.5 mW | sign-off, run 009 |
+| tile power, stream workload | none | 33.6 mW | sign-off, run 010 |
 | top size of its own | locked 40,000, sign-off allows 60,000 | 60,829 cells: **miss**, the limit misstates the design | sign-off size check |
-| top channels | at most 12 um | 11.96 um widest (band strip), 10.08 um between tiles | `channels.py` after the top's clock tree and the floorplan check, run 009 |
-| per-cut track use | at most about 80% | 76% at the worst cut with the tiles' chain pins on M7 (84% with them in the east region) | floorplan check, run 009 |
-| top setup and hold, routed | not negative | not reached; after the tree and repair: setup -422 ps (scan enable to ring flops), hold -125.7 ps after 13,289 hold buffers | run 009 (clock-tree stage) |
-| top constraints and placement | sign-off's early checks | placement, sdc, constrained and exceptions pass after the clock tree | `signoff run --early` on the top's clock-tree database, run 009 |
-| top IR drop, DRC, LVS, power | sign-off | not reached | run 009 |
+| top channels | at most 12 um | 11.88 um widest (the north and south strips), 11.95 um band channels | floorplan check, run 010 |
+| per-cut track use | at most about 80% | 45% at the worst cut counting the strips (76% in run 009 without them), but see global routing below: the count leaves out the band's own wiring | floorplan check, run 010 |
+| top global routing | no overflow | total overflow 99,802 (M2 41,310, M4 43,997, M6 13,186) in the band, with the strips empty and M7 at 2.4%: **miss** | global route, run 010 |
+| top setup and hold, routed | not negative | not reached. After the tree and repair: setup -418.0 ps, hold -200.0 ps after 11,469 hold buffers; at global-route parasitics: setup -845.9 ps (tile 0 to an owner-bank SRAM), hold -262.6 ps: **miss** | run 010 (clock-tree and global-route stages) |
+| top constraints | sign-off's early checks | lock, exceptions, constrained and sdc pass on the synthesized netlist with the scan enable bound | `signoff run --early`, CI of commit d13ef09 |
+| top IR drop, DRC, LVS, power | sign-off | not reached | run 010 |
 | function checks | pass | bench, coverage (at least 99.7% of lines and branches at both levels) and mutants pass at both levels | CI |
 
 ## Status
@@ -102,16 +103,19 @@ Closed:
 * The reference model, the table generator, the workloads and the cycle model.
 * The full-size RTL of both levels, frozen at commit fd6d79e: after it, the RTL changed no further (run record 009).
 * The testbenches: twelve top runs and five tile runs, all passing; coverage and mutants pass at both levels; the four-state check passes.
-* Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and of the top after its clock tree.
-* The tile from RTL to GDS with the post-tree repair, and its whole sign-off run in both modes (run 009): setup, hold, clocks, DRC, LVS, routing, equivalence, gate-level simulation and power pass.
+* Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and of the top after its clock tree (run 009).
+* The tile from RTL to GDS, and its whole sign-off run in both modes (run 010): setup, hold, clocks, static IR drop (0.36%), DRC, LVS, routing, equivalence, gate-level simulation and power pass.
+* The top's clock tree: the tiles and SRAMs join the tree after it is built, through buffers of their own, and the gated and plain flops are balanced (run 010). The top's scan enable is bounded by one core period and passes the early sign-off.
 * The flow and the Makefile targets for both levels to GDS, the hand-off views and `make signoff`.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top has not reached GDS. Its first pass with the routed tile (run 009) left setup at -422 ps and hold at -125.7 ps after the clock tree, with 13,289 hold buffers, and global routing was still removing overflow (extra iteration 23 of 30) when this commit landed. The top's registers are mostly behind clock gates, and the tree builder put the gates with the tiles on a macro tree that it balanced against the register tree with delay buffers, so the gated and ungated branches and the SRAMs are far apart. Own buffers for the SRAMs took the SRAMs' hold from -710 to -176 ps before repair in a trial of run 009. The scan enable still reaches the ring flops through the 937.5 ps crossing bound (-422 ps).
-* The tile's static IR drop (0.58% against 0.5%) and 8 pins' slew (320.8 ps against 320 ps). Both need a tile run or an ECO.
+* The top has no GDS and no sign-off run. Run 010 saved its database after global routing (`5_1_grt.odb`); a detailed route bounded at two iterations was started on it and did not end before this commit landed.
+* The top's global routing overflows the band (total overflow 99,802 on M2, M4 and M6 in run 010), so its detailed routing is bounded at two iterations and the routed top is not clean. The strips beside the tile rows stayed empty and M7 over the tiles carries 2.4% of its tracks: the band's east-west capacity is what limits the floorplan, and the floorplan check's cut count (45% at the worst cut) does not see it, because it leaves out the band's own wiring. The next floorplan must move east-west traffic out of the band, for example with the tiles' outputs on their outer edge, where the strips would carry them to the east region.
+* The top's setup (-418 ps after the clock tree in run 010) is led by the far tiles' outputs crossing the die to the scatter and owner banks in one cycle, the lane inputs into the lane queues and the scan enable tree; hold (-200 ps) by the owner banks' SRAM write data.
+* The tile's 8 pins' slew (320.6 ps against 320 ps) on one inverter whose input is tied low; it needs a repair inside the routing session or a tie cell in its place.
 * Stage balance (289 ps against 150 ps) and fanout (98 against 64). The segment register needs more copies.
 * The top's size check: 60,829 cells against 60,000. The locked 40,000 is twice the requirement's estimate of 20,000 cells, so the limit misstates the design as measured, and the item stays open.
 * The denser M8 and M9 mesh over the owner banks (review finding B3) is not built.
-* Flat timing across the hierarchy, the top's scan shift simulation on the routed netlist (it passes after the clock tree), SLVT share and channels of the routed top, and the top's sign-off wait for the top's GDS.
+* The top's whole sign-off run, flat timing across the hierarchy and the own checks on the routed top were not run in this pass (run record 010).
 * Two mutants survive, within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of a tile's stage-enable register (no port shows it).
