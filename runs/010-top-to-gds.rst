@@ -193,10 +193,12 @@ adds about 400 ps to the after-tree figures.
 Stage reached
 -------------
 
-Detailed routing was started on ``5_1_grt.odb`` with two iterations; see the
-README for whether it ended before this record landed. The top has no GDS
-from this run, and its whole sign-off, the flat timing and the own checks on
-the routed top were not run.
+Detailed routing was started on ``5_1_grt.odb`` with 13 threads and two
+optimization iterations (``010/quena_pfe_drt.txt``). Its initial route took
+25.9 minutes and left 254,212 violations, and the first optimization
+iteration 83,772. It was stopped during the second, so that the run ended
+before this record landed. The top has no GDS from this run, and its whole
+sign-off, the flat timing and the own checks on the routed top were not run.
 
 What follows
 ------------

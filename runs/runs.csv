@@ -18,3 +18,4 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 010-top-to-gds (top with strips at 0.65),5_1_grt (stopped),,,,12117 band edges after 5 iterations,,
 010-top-to-gds (top at 0.45),4_cts,-418.0,-1037840,-200.0,,,
 010-top-to-gds (top at 0.45),5_1_grt,,,,99802,,
+010-top-to-gds (top at 0.45),5_2_route (stopped),,,,,83772,

@@ -46,7 +46,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It took 17 minutes on commit d13ef09.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It took 21 minutes on commit c88a7e3, beside a detailed route of the top.
 
 ### The project's own checks
 
@@ -110,7 +110,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top has no GDS and no sign-off run. Run 010 saved its database after global routing (`5_1_grt.odb`); a detailed route bounded at two iterations was started on it and did not end before this commit landed.
+* The top has no GDS and no sign-off run. Run 010 saved its database after global routing (`5_1_grt.odb`); a detailed route bounded at two iterations was started on it, left 254,212 violations after its initial route and 83,772 after its first iteration, and was stopped in its second so the run ended before this commit landed.
 * The top's global routing overflows the band (total overflow 99,802 on M2, M4 and M6 in run 010), so its detailed routing is bounded at two iterations and the routed top is not clean. The strips beside the tile rows stayed empty and M7 over the tiles carries 2.4% of its tracks: the band's east-west capacity is what limits the floorplan, and the floorplan check's cut count (45% at the worst cut) does not see it, because it leaves out the band's own wiring. The next floorplan must move east-west traffic out of the band, for example with the tiles' outputs on their outer edge, where the strips would carry them to the east region.
 * The top's setup (-418 ps after the clock tree in run 010) is led by the far tiles' outputs crossing the die to the scatter and owner banks in one cycle, the lane inputs into the lane queues and the scan enable tree; hold (-200 ps) by the owner banks' SRAM write data.
 * The tile's 8 pins' slew (320.6 ps against 320 ps) on one inverter whose input is tied low; it needs a repair inside the routing session or a tie cell in its place.
