@@ -27,3 +27,6 @@ set straps [strap_intervals $core_x0 $core_x1 [expr { $core_x0 + $m5_offset }] $
 set tracks [free_tracks [expr { $core_x0 + 2.0 }] [expr { $core_x1 - 2.0 }] 0.012 0.048 $straps]
 spread_pins $pins south $tracks M5
 puts "Tile pins: [llength $pins] on the south edge over [llength $tracks] free M5 tracks"
+
+# Constants that cross a module boundary become tie cells, ahead of the flow's tie fanout repair
+source [file join [file dirname [info script]] .. common fold_constants.tcl]

@@ -99,8 +99,9 @@ export REPAIR_TIMING_MAX_ITERATIONS = 200
 # Global and detailed route
 # The top is taken to GDS even where global routing leaves overflow, which then stands in the run record and
 # in the detailed router's violations. Ten congestion iterations bound global routing, and the detailed router
-# stops after two iterations and one antenna pass, since with the band still overflowed (run 010: total overflow
-# 99,802 after global routing) more iterations would not converge within the run time.
+# stops after its initial route and first optimization iteration, with one antenna pass: with the band still
+# overflowed (run 010: total overflow 99,802 after global routing) each pass took 26 minutes on 13 threads
+# and left 254,212 and then 83,772 violations, so more passes would not converge within the run time.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The repair after global routing is skipped: with the band overflowed, its first incremental re-route ran
@@ -109,7 +110,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna repair is skipped too: the kit has no antenna rules (it found 0 violations), and with overflow left
 # it took the routes away from the parasitics estimate that follows (EST-0005, run 010).
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 2
+export DETAILED_ROUTE_END_ITERATION = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # GDS

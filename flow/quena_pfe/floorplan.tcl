@@ -198,3 +198,6 @@ foreach port [ordered_pins {scan_out*}] {
 spread_pins $own_scan_pins south $east_tracks M5
 
 check_all_pins_ordered [concat $lane_pins $export_pins [ordered_pins {ring_*}] $tile_scan_pins $own_scan_pins]
+
+# Constants that cross a module boundary become tie cells, ahead of the flow's tie fanout repair
+source [file join [file dirname [info script]] .. common fold_constants.tcl]
