@@ -18,7 +18,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TARGETS = {
     "pfe_tile": {
         "utilization": (0.54, 0.64),
-        "pin_sides": {"*": "south"},
+        "pin_sides": {"out_*": "north", "*": "south"},
         "cuts": False,
     },
     "quena_pfe": {

@@ -1,10 +1,14 @@
 # Force tile floorplan
 
-# Place every signal pin on the south edge, which faces the coefficient band.
-# The south row of tiles is a mirrored copy (MX), so there the same pins face
-# the band from the north. Pins run west to east in the order of the data
-# flow: scan, box lengths, the record and its coefficient, clock and reset,
-# then the outputs toward the scatter at the east end.
+# The inputs sit on the south edge, which faces the coefficient band, and the
+# outputs toward the scatter on the north edge, which faces the top's north or
+# south strip. The south row of tiles is a mirrored copy (MX), so there the
+# inputs face the band from the north and the outputs face the south strip.
+# With every pin on the band's side, the band had to carry the tiles' outputs
+# east beside the records and coefficients, and global routing overflowed it
+# while the strips stayed empty (run 010). Pins run west to east in the order
+# of the data flow: scan, box lengths, the record and its coefficient, clock,
+# reset and idle on the south edge; the output handshake and record on the north.
 source [file join [file dirname [info script]] grid.tcl]
 source [file join [file dirname [info script]] .. common pins.tcl]
 
@@ -15,18 +19,22 @@ set core_x0 [expr { [$core xMin] / double($dbu) }]
 set core_x1 [expr { [$core xMax] / double($dbu) }]
 
 # Order the pins
-set pins [ordered_pins {
+set south_pins [ordered_pins {
   scan_en scan_in* scan_out* box_x* box_y* box_z* in_valid in_record* in_coeff* in_ready
-  core_clk rst_n out_ready out_valid out_owner* out_count* out_force_x* out_force_y* out_force_z* idle
+  core_clk rst_n idle
 }]
-check_all_pins_ordered $pins
+set north_pins [ordered_pins {
+  out_ready out_valid out_owner* out_count* out_force_x* out_force_y* out_force_z*
+}]
+check_all_pins_ordered [concat $south_pins $north_pins]
 
 # Spread them over the M5 tracks clear of the M5 straps, 2 um in from each corner
 set straps [strap_intervals $core_x0 $core_x1 [expr { $core_x0 + $m5_offset }] $m5_pitch \
   [expr { 2 * $m5_width + $m5_spacing }] 0.1]
 set tracks [free_tracks [expr { $core_x0 + 2.0 }] [expr { $core_x1 - 2.0 }] 0.012 0.048 $straps]
-spread_pins $pins south $tracks M5
-puts "Tile pins: [llength $pins] on the south edge over [llength $tracks] free M5 tracks"
+spread_pins $south_pins south $tracks M5
+spread_pins $north_pins north $tracks M5
+puts "Tile pins: [llength $south_pins] on the south edge and [llength $north_pins] on the north edge over [llength $tracks] free M5 tracks"
 
 # Constants that cross a module boundary become tie cells, ahead of the flow's tie fanout repair
 source [file join [file dirname [info script]] .. common fold_constants.tcl]
