@@ -28,13 +28,18 @@ set north_pins [ordered_pins {
 }]
 check_all_pins_ordered [concat $south_pins $north_pins]
 
-# Spread them over the M5 tracks clear of the M5 straps, 2 um in from each corner
-set straps [strap_intervals $core_x0 $core_x1 [expr { $core_x0 + $m5_offset }] $m5_pitch \
-  [expr { 2 * $m5_width + $m5_spacing }] 0.1]
+# Spread them over the M5 tracks clear of the M5 straps, 2 um in from each corner. The inner strap pairs
+# stop short of the south edge, so the south pins may use their tracks; they run to the north edge, where the
+# pins keep clear of them. Cutting them back at the north edge as well raised the tile's static drop from
+# 0.36% to 0.66%, worst at the clock buffers along that edge (run 011).
+set pair_width [expr { 2 * $m5_width + $m5_spacing }]
+set straps [strap_intervals $core_x0 $core_x1 [expr { $core_x0 + $m5_offset }] $m5_pitch $pair_width 0.1]
+set inner [strap_intervals $core_x0 $core_x1 [expr { $core_x0 + $m5_inner_offset }] $m5_pitch $pair_width 0.1]
 set tracks [free_tracks [expr { $core_x0 + 2.0 }] [expr { $core_x1 - 2.0 }] 0.012 0.048 $straps]
+set north_tracks [free_tracks [expr { $core_x0 + 2.0 }] [expr { $core_x1 - 2.0 }] 0.012 0.048 [concat $straps $inner]]
 spread_pins $south_pins south $tracks M5
-spread_pins $north_pins north $tracks M5
-puts "Tile pins: [llength $south_pins] on the south edge and [llength $north_pins] on the north edge over [llength $tracks] free M5 tracks"
+spread_pins $north_pins north $north_tracks M5
+puts "Tile pins: [llength $south_pins] on the south edge over [llength $tracks] free M5 tracks and [llength $north_pins] on the north edge over [llength $north_tracks]"
 
 # Constants that cross a module boundary become tie cells, ahead of the flow's tie fanout repair
 source [file join [file dirname [info script]] .. common fold_constants.tcl]

@@ -15,7 +15,7 @@ set m6_offset 0.513
 # Second M5 pairs halfway between the first
 # At a 2.7 um pitch sign-off still read 0.58%, worst at the stage clock roots. Halving the M6 pitch as
 # well gained only 0.02%, so the drop is in the rails on their way to the next M5 via stack, and these
-# pairs put a stack every 1.35 um. They start one M6 pitch above the south core edge and end as far
-# below the north one, between two rails, so that the M5 tracks of the south and north pins stay free.
+# pairs put a stack every 1.35 um. They start one M6 pitch above the core edge, between two rails,
+# so that the M5 tracks of the south pins stay free.
 set m5_inner_offset [expr { $m5_offset + $m5_pitch / 2 }]
 set m5_inner_start 5.535

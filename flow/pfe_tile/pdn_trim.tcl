@@ -1,9 +1,7 @@
 # Trim the inner M5 straps
 
-# Remove every shape of the inner M5 pairs below their start and above their end, the same distance from
-# the north core edge: strap ends, their via stacks and the stacks' M3 pads. The input pins sit on the south
-# edge and the output pins on the north edge, on M5 tracks clear of the outer pairs only. The outer pairs and
-# the M6 pins are left as pdngen built them.
+# Remove every shape of the inner M5 pairs below their start: strap ends, their via stacks and the
+# stacks' M3 pads. The outer pairs and the M6 pins are left as pdngen built them.
 source [file join [file dirname [info script]] grid.tcl]
 
 set block [ord::get_db_block]
@@ -13,7 +11,6 @@ set origin [expr { [$core xMin] + round(($m5_offset - $m5_pitch / 4) * $dbu) }]
 set pitch [expr { round($m5_pitch * $dbu) }]
 set half [expr { $pitch / 2 }]
 set cut [expr { [$core yMin] + round($m5_inner_start * $dbu) }]
-set end [expr { [$core yMax] - round($m5_inner_start * $dbu) }]
 set m5 [[$block getTech] findLayer M5]
 
 # Remove or shorten each inner shape
@@ -22,7 +19,7 @@ set shortened 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if { ([$box yMin] >= $cut && [$box yMax] <= $end) || [$box getWireShapeType] eq "FOLLOWPIN" } {
+      if { [$box yMin] >= $cut || [$box getWireShapeType] eq "FOLLOWPIN" } {
         continue
       }
       if { [$box isVia] } {
@@ -34,23 +31,22 @@ foreach name {VDD VSS} {
         continue
       }
       set layer [$box getTechLayer]
-      if { ![$box isVia] && $layer eq $m5 && [$box yMax] > $cut && [$box yMin] < $end } {
+      if { ![$box isVia] && $layer eq $m5 && [$box yMax] > $cut } {
         set shape [$box getWireShapeType]
         set x0 [$box xMin]
         set x1 [$box xMax]
-        set y0 [expr { max([$box yMin], $cut) }]
-        set y1 [expr { min([$box yMax], $end) }]
+        set y1 [$box yMax]
         odb::dbSBox_destroy $box
-        odb::dbSBox_create $swire $m5 $x0 $y0 $x1 $y1 $shape
+        odb::dbSBox_create $swire $m5 $x0 $cut $x1 $y1 $shape
         incr shortened
-      } elseif { [$box isVia] || (([$box yMax] <= $cut || [$box yMin] >= $end) && [$layer getName] in {M3 M5}) } {
+      } elseif { [$box isVia] || ([$box yMax] <= $cut && [$layer getName] in {M3 M5}) } {
         odb::dbSBox_destroy $box
         incr removed
       }
     }
   }
 }
-puts "Inner M5 straps: $shortened shortened to run from [expr { $cut / double($dbu) }] to [expr { $end / double($dbu) }] um, $removed shapes removed beyond"
+puts "Inner M5 straps: $shortened shortened to start at [expr { $cut / double($dbu) }] um, $removed shapes removed below"
 if { $shortened == 0 } {
   utl::error FLW 871 "no inner M5 strap reaches above its start"
 }
