@@ -47,10 +47,19 @@ export SCAN_CHAINS = core_clk:0-11
 export SCAN_MAX_FLOPS = 600
 
 # Placement
-# Cells that placement and repair add get their supplies at once, so each stage's database is complete.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+# After global placement the pipeline-enable and interpolation registers that reach more than 56 gate inputs,
+# directly or through repeaters, are cloned by the position of their loads: in run 009 buffer trees carried a
+# segment register copy to 98 inputs against the limit of 64. Cells that placement and repair add get their
+# supplies at once, so each stage's database is complete.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pfe_tile/post_global_place.tcl
+export CLONE_PATTERN = ^u_control/.*(in_ready|stage_enable|input_enable|slot_enable)|^(u_interp/|u_table/|u_slots/.*select)
+export CLONE_MAX_LOADS = 56
+export CLONE_INVERTER = INVx2_ASAP7_75t_R
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.68
+# Repair keeps every slew 10% under its limit in the flow's own estimate: sign-off's extraction read the tile's
+# scan enable leaves up to 2.1% above the flow's (326.7 ps against 320 ps, run 011).
+export SLEW_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Clock tree
