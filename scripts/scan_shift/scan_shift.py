@@ -496,6 +496,27 @@ def check_structure(level_name, level, tile_level, tiles, port_map, reports):
         if checked is None:
             continue
         loose = [name for name, master in checked.masters.items() if is_scan_flop(master) and name not in owned]
+        # A copy of a chained flop with the same master, whose data, scan input, scan enable and clock come from
+        # the same drivers through buffers and inverters only, with the same inversions, holds the flop's value
+        # from the first edge on in every mode, so it needs no place of its own (register cloning).
+        inputs = ("D", "SI", "SE", "CLK")
+
+        def sources(name):
+            pins = checked.pins.get(name, {})
+            if not all(pin in pins for pin in inputs):
+                return None
+            return (checked.masters[name],) + tuple(checked.trace(pins[pin]) for pin in inputs)
+
+        chained = {}
+        for name in owned:
+            key = sources(name)
+            if key is not None:
+                chained.setdefault(key, name)
+        shadows = [name for name in loose if sources(name) in chained]
+        if shadows:
+            say(f"{checked.name}: {len(shadows)} scan flops on no chain copy a chained flop's master, data, "
+                f"scan input, scan enable and clock, first {plain(shadows[0])}")
+        loose = [name for name in loose if name not in set(shadows)]
         if loose:
             checked.problems.append(f"{len(loose)} scan flops of {checked.name} are on no chain, "
                                     f"first {plain(loose[0])}")

@@ -61,7 +61,24 @@ with open(f"{work}/long_tile_chains.txt", "w") as handle:
     handle.write("\n".join(report) + "\n")
 GENERATE
 
+# Write a tile with a copy of a chained flop, as register cloning leaves it, and one whose copy does not shift
+python3 - "$here/pfe_tile.v" "$work" <<'GENERATE'
+import sys
+source, work = sys.argv[1], sys.argv[2]
+text = open(source).read()
+original = " SDFHx1_ASAP7_75t_R \\u_control/count[0]$_DFF_P_  (.CLK(gated_clk),"
+if original not in text or " wire stage0;" not in text:
+    sys.exit("the tile fixture lacks count[0] or its wire")
+for name, enable in (("shadow_tile.v", "enable_net"), ("stuck_shadow_tile.v", "1'b0")):
+    copy = (" SDFHx1_ASAP7_75t_R \\u_control/count[0]$_DFF_P__clone1  (.CLK(gated_clk),\n"
+            f"    .QN(stage0_clone1),\n    .D(logic0),\n    .SE({enable}),\n    .SI(scan_in[0]));\n")
+    changed = text.replace(" wire stage0;", " wire stage0;\n wire stage0_clone1;", 1).replace(original, copy + original, 1)
+    open(f"{work}/{name}", "w").write(changed)
+GENERATE
+
 expect pass tile $check pfe_tile "$here/pfe_tile.v" $tile --work "$work/tile"
+expect pass tile_shadow $check pfe_tile "$work/shadow_tile.v" $tile --work "$work/shadow"
+expect fail tile_stuck_shadow $check pfe_tile "$work/stuck_shadow_tile.v" $tile --work "$work/stuck_shadow"
 expect pass top $check quena_pfe "$here/quena_pfe.v" "$here/pfe_tile.v" $top --work "$work/top"
 expect pass top_icarus $check quena_pfe "$here/quena_pfe.v" "$here/pfe_tile.v" $top --full --simulator icarus \
     --work "$work/top_icarus"
