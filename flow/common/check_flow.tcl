@@ -45,16 +45,37 @@ foreach message $unmatched {
 }
 
 # Check the timing setup
-# Inputs in ASYNC_INPUTS are bounded by set_max_delay alone and need no input delay.
+# Inputs in ASYNC_INPUTS are bounded by set_max_delay alone and need no input delay, and an endpoint that only
+# they reach has no clocked arrival: check_setup counts it unconstrained, though the bound constrains it.
 puts "check_setup:"
 set async_inputs [env_var_or_empty ASYNC_INPUTS]
+set async_endpoints [dict create]
+foreach name $async_inputs {
+  set port [get_ports -quiet $name]
+  if { [llength $port] == 0 } {
+    fail "ASYNC_INPUTS names $name, which is no port"
+    continue
+  }
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    dict set async_endpoints [get_full_name $pin] 1
+  }
+}
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   set objects {}
+  set kind [lindex $error 0]
+  set excused 0
   foreach object [lrange $error 1 end] {
-    if { [string match "*input ports missing set_input_delay*" [lindex $error 0]] && $object in $async_inputs } {
+    if { [string match "*input ports missing set_input_delay*" $kind] && $object in $async_inputs } {
+      continue
+    }
+    if { [string match "*unconstrained endpoints*" $kind] && [dict exists $async_endpoints $object] } {
+      incr excused
       continue
     }
     lappend objects $object
+  }
+  if { $excused } {
+    puts "check_setup: $excused endpoints reached only by the bounded inputs $async_inputs"
   }
   if { [llength $objects] } {
     fail "check_setup: [lindex $error 0] [lrange $objects 0 9]"
