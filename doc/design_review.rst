@@ -205,13 +205,14 @@ Their review follows in the next section.
        28), and a credit returns when a record enters the head register.
      - Dispatch in one cycle measured about 2.0 ns at the slow corner.
      - top bench run workload, top bench run reset_min
-   * - Every tile pin is on the tile's band edge, so all records and tile
-       outputs run in the band and none in the strips. The 80% rule is
-       checked per cut on the placed top instead of the table that the B2
-       fix assigned.
-     - Chosen in the tile floorplan, so that every tile connects to the
-       band alone.
-     - floorplan check in runs 006 and 009
+   * - The tile's inputs are on its band edge and its outputs on its strip
+       edge, so records, coefficients and box lengths run in the band and
+       the tile outputs in the strips. The 80% rule is checked per cut on
+       the placed top instead of the table that the B2 fix assigned.
+     - Every pin was on the band edge until run 010, whose global routing
+       overflowed the band with the strips empty; the outputs moved to the
+       strip edge for run 011.
+     - floorplan check in runs 006, 009 and 011
    * - The tile is 99.09 um square and the die 528.39 by 289.98 um, against
        85 um and 475 by 250 um planned. ``SLOTS`` is 4.
      - The first syntheses measured the tile at about 39,400 cells and the

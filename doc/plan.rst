@@ -806,26 +806,38 @@ Tile column c (0 to 3) starts at 28.94 + 103.68c um from the west edge, so
 neighbouring tiles are 4.59 um apart.
 The north row is upright and the south row mirrored (MX).
 
-The tile routes on M1 to M6 and keeps every signal pin on M5 on its south
-edge, which faces the band in the north row and, mirrored, in the south row.
-The pins run west to east in the order of the data flow.
+The tile routes on M1 to M6 and keeps every signal pin on M5.
+Its inputs sit on its south edge, which faces the band in the north row and,
+mirrored, in the south row.
+Its output record and handshake sit on its north edge, which faces the north
+strip in the north row and, mirrored, the south strip in the south row, so
+that the strips carry the tiles' outputs east to the scatter and the band
+carries only records, coefficients and box lengths.
+With every pin on the band edge, global routing overflowed the band while
+the strips stayed empty (run 010).
+The pins of each edge run west to east in the order of the data flow.
 
-.. list-table:: Tile pins on the south edge, west to east
+.. list-table:: Tile pins, west to east along each edge
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 22 60
 
-   * - Group
+   * - Edge
+     - Group
      - Pins
-   * - Scan
+   * - South
+     - Scan
      - ``scan_en``, ``scan_in``, ``scan_out``
-   * - Inputs
+   * - South
+     - Inputs
      - ``box_x``, ``box_y``, ``box_z``, ``in_valid``, ``in_record``,
        ``in_coeff``, ``in_ready``
-   * - Clock and reset
-     - ``core_clk``, ``rst_n``
-   * - Outputs
+   * - South
+     - Clock, reset and state
+     - ``core_clk``, ``rst_n``, ``idle``
+   * - North
+     - Outputs
      - ``out_ready``, ``out_valid``, ``out_owner``, ``out_count``,
-       ``out_force_x``, ``out_force_y``, ``out_force_z``, ``idle``
+       ``out_force_x``, ``out_force_y``, ``out_force_z``
 
 The tile ignores the type and reserved bits of ``in_record``, and the top
 zeros them in the head register.
@@ -899,8 +911,8 @@ Tracks across vertical cuts
 The tiles own M1 to M6, and the top routes only vertically on M7 above them.
 All east-west wiring of the top therefore runs in the band and the strips on
 M2, M4 and M6.
-Every tile's records and outputs enter and leave on its band edge.
-A tile's outputs can climb over their own tile on M7 to reach its strip.
+Every tile's records enter on its band edge and its outputs leave on its
+strip edge.
 
 Each cut is a vertical line at the west edge of tile column 0, midway
 between neighbouring columns, or at the east edge of column 3.
@@ -982,7 +994,8 @@ drops add.
    * - M5, M6
      - In the tile, M5 straps on a 2.7 um pitch with a second pair halfway
        between them, which stops 5.5 um short of the south edge to leave the
-       pin band free, and M6 straps on a 5.4 um pitch, which are the tile's
+       input pins' band free (the output pins on the north edge keep to
+       tracks clear of both pairs), and M6 straps on a 5.4 um pitch, which are the tile's
        power pins. In the top's logic, M5 and M6 straps on a 5.4 um pitch;
        the M5 straps pass over the SRAMs and take their M4 supply pins.
    * - M7
