@@ -176,6 +176,13 @@ Stages T1 to T17 each have their own clock gate and pipeline-enable
 register, and ``in_ready`` is one more copy of the enable.
 The recoded t, the recoded tt and the one-hot slot select are kept in two
 copies each, so that no copy drives more than 58 loads.
+The segment register has 18 copies in the RTL, one per part of the table
+read; after global placement the flow clones every pipeline-enable and
+interpolation register that still reaches more than 56 gate inputs, directly
+or through repeaters, by the position of its loads
+(``flow/common/clone_registers.tcl``).
+A copy has the register's data, scan input, scan enable and clock, so it
+holds the same value in every mode without a place in a scan chain.
 Every flop with a reset (valid bits, skid queue, slots, output valid and
 enable registers) is clocked by ``core_clk`` directly, never through a gate,
 so a reset acts while the gates are closed.
