@@ -5,5 +5,12 @@ rebuild_scan_enable_tree
 source $::env(PROJECT_DIR)/flow/common/macro_clocks.tcl
 attach_tile_clocks
 attach_sram_clocks
+# The scan enable tree's buffers stand at their groups' centres, and its wires between levels took up to
+# 420 ps with 1.26 ns of slew at global route (run 010), which timing repair of the worst endpoints did not
+# reach. Repair slew, capacitance and fanout on every signal net before timing repair, and break every wire
+# longer than 100 um: at placement parasitics the same wires stayed under the slew limit, so the stock repair
+# alone buffered only 24 nets (run 012).
+estimate_parasitics -placement
+log_cmd repair_design -verbose -max_wire_length 100
 source $::env(PROJECT_DIR)/flow/common/repair_limit.tcl
 source $::env(PROJECT_DIR)/flow/common/post_cts.tcl
