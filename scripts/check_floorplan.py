@@ -268,8 +268,36 @@ def inner():
                             queue.append(output.getNet())
         return found
 
+    def source_of(net):
+        """The driver of a net through buffers and inverters, with the parity of the inverters passed."""
+        inversions = 0
+        seen = set()
+        while net is not None and net.getId() not in seen:
+            seen.add(net.getId())
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if not drivers:
+                return ("ports", tuple(sorted(port.getName() for port in net.getBTerms())), inversions % 2)
+            inst = drivers[0].getInst()
+            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+            if passes(inst) and len(inputs) == 1 and inputs[0].getNet() is not None:
+                inversions += inst.getMaster().getName().startswith(("INV", "CKINV"))
+                net = inputs[0].getNet()
+                continue
+            return ("pin", inst.getName(), drivers[0].getMTerm().getName(), inversions % 2)
+        return ("none",)
+
+    def copy_key(inst):
+        """Master and the sources of data, scan enable and clock: two flops with one key on one scan input net
+        hold the same value from the first edge on in every mode."""
+        key = [inst.getMaster().getName()]
+        for pin in ("D", "SE", "CLK"):
+            iterm = inst.findITerm(pin)
+            key.append(source_of(iterm.getNet()) if iterm is not None and iterm.getNet() is not None else None)
+        return tuple(key)
+
     scan_flops = [inst for inst in instances if is_scan(inst)]
     chained = set()
+    copies = set()
     index = 0
     while True:
         port = block.findBTerm("scan_in[%d]" % index)
@@ -303,6 +331,13 @@ def inner():
                 end = ends[0][1]
             if not steps:
                 break
+            # A register copy made for fanout shares its original's scan input: of flops alike on one scan input
+            # net, the one whose output goes on along the chain is its member, and the others are copies.
+            if len(steps) > 1 and len({copy_key(item[1]) for item in steps}) == 1:
+                onward = [item for item in steps if successors(item[1].findITerm("QN").getNet())]
+                if len(onward) == 1:
+                    copies.update(item[1].getId() for item in steps if item is not onward[0])
+                    steps = onward
             if not check.expect(len(steps) == 1, "chain %d forks after %d flops" % (index, len(flops))):
                 break
             flop = steps[0][1]
@@ -322,9 +357,11 @@ def inner():
             for pattern in excluded:
                 check.expect(not fnmatch.fnmatchcase(flop.getName(), pattern), "synchronizer flop %s is on chain %d" % (flop.getName(), index))
         index += 1
-    print("  %d chains hold %d of %d scan flops" % (index, len(chained), len(scan_flops)))
+    print("  %d chains hold %d of %d scan flops, and %d copies share a chained flop's scan input, data, scan enable "
+          "and clock" % (index, len(chained), len(scan_flops), len(copies)))
     check.expect(index > 0, "no scan_in port")
-    check.expect(len(chained) == len(scan_flops), "%d scan flops are on no chain" % (len(scan_flops) - len(chained)))
+    check.expect(len(chained) + len(copies) == len(scan_flops),
+                 "%d scan flops are on no chain" % (len(scan_flops) - len(chained) - len(copies)))
 
     if targets["cuts"]:
         check_channels(block, macros, um, check)
