@@ -19,3 +19,7 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 010-top-to-gds (top at 0.45),4_cts,-418.0,-1037840,-200.0,,,
 010-top-to-gds (top at 0.45),5_1_grt,,,,99802,,
 010-top-to-gds (top at 0.45),5_2_route (stopped),,,,,83772,
+012-tile-cloning-and-top-trials (tile14 sign-off),signoff,24.7,0,9.5,,0,6093
+012-tile-cloning-and-top-trials (toptrial),5_1_grt,,,,47670,,
+012-tile-cloning-and-top-trials (top13),4_cts,-615.1,-1094111,-168.4,,,
+012-tile-cloning-and-top-trials (top13),5_1_grt,-1027.3,-2902559,,67074,,
