@@ -34,6 +34,8 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/common/synth_canonicalize.tc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/pfe_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/pfe_tile_fast.lib
+# The typical corner serves only the top's own abstract
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/pfe_tile_typical.lib
 
 # Floorplan
 # The outline follows from the tile: four tile columns at a 103.68 um pitch, with the west lane region and the
