@@ -64,11 +64,17 @@ tile-final: tile-place
 	$(call orfs,pfe_tile) finish
 
 # Write the abstract one corner a session, since a session with both gives the fast view the slow clock-to-output.
+# Each view is written again only when the routed block is newer: the top's stages depend on the tile's views,
+# and rewriting them unchanged made make rebuild the top from its synthesis (run 011).
+CORNER_VIEWS := slow fast typical
+views_of = $(foreach corner,$(CORNER_VIEWS),$(call results,$(1))/$(1)_$(corner).lib)
+
+$(call results,pfe_tile)/pfe_tile_%.lib: $(call results,pfe_tile)/6_final.odb
+	$(call orfs,pfe_tile) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_VIEW=1
+
 tile-abstract: tile-final
-	for corner in slow fast typical; do \
-		$(call orfs,pfe_tile) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_VIEW=1 || exit 1; \
-	done
+	$(MAKE) --no-print-directory $(call views_of,pfe_tile)
 
 # Top level, with the tile as a black box in synthesis and as its abstract from the floorplan on
 top-synth: $(BUILD)/quena_pfe/flow.sdc
@@ -91,11 +97,12 @@ top-place: top-gpl
 top-final: top-place
 	$(call orfs,quena_pfe) finish
 
+$(call results,quena_pfe)/quena_pfe_%.lib: $(call results,quena_pfe)/6_final.odb
+	$(call orfs,quena_pfe) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_VIEW=1
+
 top-abstract: top-final
-	for corner in slow fast typical; do \
-		$(call orfs,quena_pfe) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_VIEW=1 || exit 1; \
-	done
+	$(MAKE) --no-print-directory $(call views_of,quena_pfe)
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 VIEWS := $(BUILD)/views
