@@ -119,7 +119,10 @@ Runs marked *not yet run* are named in the run table when they have been run.
        exceeds 80% at any cut.
      - floorplan check per cut in run 009 (worst cut 76%) and run 010
        (45% with the strips); global routing of run 010 overflows the band
-       (total overflow 99,802), so the finding is open
+       (total overflow 99,802). With the tiles' outputs in the strips, the
+       global route of run 011 still overflows the band beside the
+       coefficient macros (total overflow 55,536, congestion report in run
+       record 011), so the finding is open
    * - B3
      - At a 50 um bump pitch with one source point per bump, the top's drop
        read 2.3 to 3.4% against a 2% share.
@@ -128,8 +131,10 @@ Runs marked *not yet run* are named in the run table when they have been run.
        is modelled as source points under its 16 um pad, and the mesh over
        the owner banks is denser. The grid as built is not yet denser
        there.
-     - tile sign-off IR drop in runs 008 (0.92%) and 009 (0.58%, open);
-       the top's drop is not yet reached
+     - tile sign-off IR drop in runs 008 (0.92%), 009 (0.58%), 010
+       (0.36%) and 012 (0.46%); the top's drop in sign-off of run 011
+       (8.31% on VDD and 12.6% on VSS against 2.5%, worst at the owner
+       banks' SRAMs, with the denser mesh there not built; open)
    * - B4
      - The macro pins lie on a long edge, and the band's upright macros left
        a gap wider than 12 um between pin edges.
@@ -142,8 +147,11 @@ Runs marked *not yet run* are named in the run table when they have been run.
      - minor
      - The flow leaves ``scan_en`` free with the scan ports in a second SDC,
        and only the sign-off ``shift`` mode holds it.
-     - tile sign-off in shift mode at the fast corner in run 009 (hold
-       +11.4 ps); the top's is not yet reached
+     - tile sign-off in shift mode at the fast corner in runs 009 (hold
+       +11.4 ps) and 012 (+9.5 ps); the top's in run 011, where flat timing
+       reads shift hold at -154.9 ps at the fast corner (440 endpoints) on
+       the routed top, whose flow repaired hold to -168 ps before routing,
+       so the finding is open for the top
    * - R1
      - After a reset the unit filled every lane queue with its six records
        while ``run`` was 0. The status bit required empty lane queues, so it
@@ -264,8 +272,13 @@ model and are estimates.
      - floorplan check counting the band alone in run 009. The strips were
        removed as proposed, but global routing of run 009 then overflowed the
        band. Run 010 has them back at 11.88 um, and its global routing still
-       overflows the band (total overflow 99,802) with the strips empty, so
-       the finding stays open
+       overflows the band (total overflow 99,802) with the strips empty.
+       Run 011 puts the tiles' outputs in the strips (total overflow
+       55,536), and run 012 counts the nets across the middle cut by
+       source: 1,904, of which 455 are coefficient words, since each lane's
+       select is placed as one cluster near the band's middle. The gather's
+       select in two levels, one for each half of the banks, is the next
+       step; the finding stays open
    * - C2
      - The coefficient row is 253 um long and centred under the 409 um tile
        array, so at the band's east end tiles 3 and 7 face each other
@@ -328,8 +341,10 @@ model and are estimates.
        the 0.054 um site and the M5 pitch, for example 103.68 um with gaps
        of 4.59 um. Let the floorplan check test every tile pin against the
        top's M5 tracks.
-     - floorplan check in run 009 (no tile pin off the top's M5 tracks);
-       the top's detailed route DRC is not yet reached
+     - floorplan check in runs 009 and 011 (no tile pin off the top's M5
+       tracks); the top's sign-off DRC of run 011 fails 19 of 22 rule items,
+       most of them M4 to M6 spacing in the overflowed band, so whether the
+       tile pins route clean is not yet shown
    * - C6
      - Each owner bank measured about 2,000 cells, about 293 um² at the
        top's average cell area of 0.146 um². The plan puts the bank's sum

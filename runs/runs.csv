@@ -23,3 +23,8 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 012-tile-cloning-and-top-trials (toptrial),5_1_grt,,,,47670,,
 012-tile-cloning-and-top-trials (top13),4_cts,-615.1,-1094111,-168.4,,,
 012-tile-cloning-and-top-trials (top13),5_1_grt,-1027.3,-2902559,,67074,,
+011-make-signoff (tile sign-off),signoff,26.0,0,9.9,,0,6074
+011-make-signoff (top),4_cts,-628.8,-1574062,-168.4,,,
+011-make-signoff (top),5_1_grt,-1086.9,-2788395,,55536,,
+011-make-signoff (top),5_2_route,,,,,34172,
+011-make-signoff (top sign-off),signoff,-1048.0,-3069000,-379.3,,34172,14225

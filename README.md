@@ -2,9 +2,9 @@
 
 Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It takes bead pairs on eight 128-bit lanes from the neighbour-list unit, reads the Lennard-Jones and Coulomb coefficients of each pair from 16 coefficient banks, computes the pair force in one of eight hardened force tiles (`pfe_tile`) and adds it into eight owner banks, which you read out through the export port at the end of a step. The top level is `quena_pfe`, with 16 `fakeram7_256x34` and 16 `fakeregfile_128x64` macros, on ASAP7 at 1.0667 GHz (937.5 ps) at the slow corner (SS, 0.63 V, 100 C).
 
-![Routed force tile](runs/pfe_tile_routed_009.png)
+![Routed force tile](runs/pfe_tile_routed_012.png)
 
-The design is **not signed off**. The tile is routed to GDS and its whole sign-off run ends SIGNOFF OPEN: it fails only on 8 pins' slew on one constant net, which is on the pending list. The top reached global routing in run 010, where a total overflow of 99,802 in the band between the tile rows stops it from routing clean; it has no GDS and no sign-off run yet (see Status). The RTL is frozen (run record 009).
+The design is **not signed off**. The tile's whole sign-off run ends SIGNOFF OPEN with 25 checks passing; its one open item is the random part of the RTL comparison, where the sign-off command starts the flow's register copies from values of their own (a `tool:` row, run 012). The top was routed to GDS for the first time in run 011, with 34,172 router violations left in the band between the tile rows, and its sign-off fails on setup (-1,048 ps), hold, slew, clocks, routing and LVS shorts (see Status). `make signoff` from a clean checkout built both levels to GDS in run 011 but did not complete as one run: it stopped twice on faults of the flow, which are fixed, and a third start rebuilt the top because the tile's views were written again; the sign-off command and the own checks were then run by hand on that build. The RTL is frozen (run record 009).
 
 ## Documents
 
@@ -27,7 +27,7 @@ The design is **not signed off**. The tile is routed to GDS and its whole sign-o
 | `constraints/` | SDC by level; each level's file serves both modes (`func`, `shift`), and a second file holds the scan ports |
 | `flow/` | OpenROAD-flow-scripts configurations and the project's hooks: clock-gate map, scan insertion and stitching, floorplans, power grids, the post-tree repair, tile and SRAM clocks, the scan enable tree, abstracts |
 | `signoff/` | sign-off configurations, the open items in `signoff/pending`; `*.limits.toml` are the locked limits |
-| `scripts/` | CI steps, the floorplan check, the four-state check, the scan shift simulation (`scripts/scan_shift/`) and the own layout and timing checks (`scripts/checks/`) |
+| `scripts/` | CI steps, the floorplan check, the four-state check, the scan shift simulation (`scripts/scan_shift/`), the own layout and timing checks (`scripts/checks/`) and reports that judge nothing (`scripts/reports/`: nets across the top's vertical cuts by source) |
 
 ## How to build and test
 
@@ -66,34 +66,37 @@ Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been 
 
 ## Targets and results
 
-Figures come from the runs named in each row. Run 009 is `make signoff` on the commits it names; its tile was built from commit 5b43833. Run 010 is the development build of commits 746d68e (tile) and 7181af2 (top), not a clean checkout (run record 010).
+Figures come from the runs named in each row. Run 011 is `make signoff` from a clean clone of commit b3bcabd, brought to commits 495df94 and 7e67d33 after two stops, which change only the flow's stage check and the top's typical view, with the sign-off command and the own checks run by hand on its build (run record 011). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012). Main's flow is that of run 012 for the tile; for the top it adds the design-rule repair after the tree (commit 8998de9, run 012's trial `top13`), which no full run has used yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.68 pairs a cycle (drain 1,048 cycles, whole step 5.64) | top bench run workload, CI of this commit; the model gives 6.68 too |
 | tile input port to output port | at most 18 cycles | 18 cycles | tile bench run stream |
 | lane port to owner-bank write | at most 28 cycles | 25 edges | top pipeline as built (plan, Pipeline) |
-| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (25 checks pass; electrical open) | `signoff run signoff/pfe_tile.toml --record`, run 010 |
-| tile setup slack, routed, SS, 5% OCV | not negative | +22.7 ps (func) | sign-off, run 010 (+30.4 ps in run 009) |
-| tile hold slack, routed, FF | not negative | +10.5 ps | sign-off, run 010 |
-| tile clock skew, latency | sign-off's clocks check | 45.7 ps skew, 261 ps latency; passes | sign-off, run 009 |
-| tile DRC, LVS, routing | clean | 0 DRC, LVS traced, 0 router violations | sign-off, run 010 |
-| tile static IR drop | 0.5% share of 3% | 0.36% (VDD), 0.36% (VSS) | sign-off, run 010 (0.58% in run 009, 0.92% in run 008) |
-| tile slew | Liberty's limit | 8 pins at 320.6 ps against 320 ps, one inverter on a constant net: **miss** | sign-off, run 010 |
-| tile utilization | 58% at RTL freeze | 59.3% placed, 64.2% routed, in the 99.09 um outline; a 100.44 um outline gives 58% | `scripts/checks/utilization.py`, run 009 |
-| stage balance | every internal stage within 150 ps | spread 289 ps (T10 74.5 ps to T17 363.6 ps): **miss** | `scripts/checks/stage_slack.py`, run 010 |
-| fanout of enable and interpolation registers | at most 64 loads | 98 through buffers (591 before cloning): **miss** | `scripts/checks/fanout.py`, run 010 (run 008) |
-| SLVT share | at most 32% of cells | tile 21.8% routed; top 15.1% after its clock tree | `scripts/checks/slvt_share.py`, run 009 |
-| scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops) shift; top 124 chains (96 through the tiles, 27 on core_clk of at most 570, one on ring_clk) shift on the netlist after the top's clock tree | scan shift check, run 009; floorplan check |
-| tile power, stream workload | none | 33.6 mW | sign-off, run 010 |
-| top size of its own | locked 40,000, sign-off allows 60,000 | 60,829 cells: **miss**, the limit misstates the design | sign-off size check |
-| top channels | at most 12 um | 11.88 um widest (the north and south strips), 11.95 um band channels | floorplan check, run 010 |
-| per-cut track use | at most about 80% | 45% at the worst cut counting the strips (76% in run 009 without them), but see global routing below: the count leaves out the band's own wiring | floorplan check, run 010 |
-| top global routing | no overflow | total overflow 99,802 (M2 41,310, M4 43,997, M6 13,186) in the band, with the strips empty and M7 at 2.4%: **miss** | global route, run 010 |
-| top setup and hold, routed | not negative | not reached. After the tree and repair: setup -418.0 ps, hold -200.0 ps after 11,469 hold buffers; at global-route parasitics: setup -845.9 ps (tile 0 to an owner-bank SRAM), hold -262.6 ps: **miss** | run 010 (clock-tree and global-route stages) |
-| top constraints | sign-off's early checks | lock, exceptions, constrained and sdc pass on the synthesized netlist with the scan enable bound | `signoff run --early`, CI of commit d13ef09 |
-| top IR drop, DRC, LVS, power | sign-off | not reached | run 010 |
-| function checks | pass | bench, coverage (at least 99.7% of lines and branches at both levels) and mutants pass at both levels | CI |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; rtl's random runs open as a `tool:` row | `signoff run signoff/pfe_tile.toml --record`, run 012 (run 011: SIGNOFF FAIL on ir and electrical) |
+| tile setup slack, routed, SS, 5% OCV | not negative | +24.7 ps (func) | sign-off, run 012 |
+| tile hold slack, routed, FF | not negative | +9.5 ps | sign-off, run 012 |
+| tile clock skew, latency | sign-off's clocks check | 45.4 ps skew, 281 ps latency; passes | sign-off, run 012 |
+| tile DRC, LVS, routing | clean | 0 DRC, LVS traced, 0 router violations | sign-off, run 012 |
+| tile static IR drop | 0.5% share of 3% | 0.46% | sign-off, run 012 (0.66% in run 011 with the inner straps cut back at the north edge, 0.36% in run 010) |
+| tile slew | Liberty's and the SDC's limit | met | sign-off, run 012 (run 011: 13 scan-enable pins up to 326.7 ps) |
+| tile utilization | 58% at RTL freeze | 64.9% routed in the 99.09 um outline; a 100.44 um outline gives 58% | `scripts/checks/utilization.py`, run 012; outline from run 009 |
+| stage balance | every internal stage within 150 ps | spread 247.2 ps (T12 107.1 ps to T17 354.2 ps): **miss** | `scripts/checks/stage_slack.py`, run 012 (run 011: 351.8 ps) |
+| fanout of enable and interpolation registers | at most 64 loads | 57 through buffers, with 36 register copies made by placement | `scripts/checks/fanout.py`, run 012 (run 011: 98) |
+| SLVT share | at most 32% of cells | tile 21.4%, top 17.2% | `scripts/checks/slvt_share.py`, runs 012 and 011 |
+| scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops, 36 copies off the chains) shift; top 124 chains (96 through the tiles) shift on the routed netlists | scan shift check, runs 012 and 011; floorplan check |
+| tile power, stream workload | none | 34.4 mW | sign-off, run 012 |
+| top size of its own | locked 40,000, sign-off allows 60,000 | 60,829 cells: **miss**, the limit misstates the design | sign-off size check, run 011 |
+| top channels | at most 12 um | 11.95 um widest | `scripts/checks/channels.py`, run 011 |
+| top global routing | no overflow | total overflow 55,536 (M2 15,906, M4 30,786, M6 7,874) in the band beside the coefficient macros: **miss** | global route, run 011 (99,802 in run 010) |
+| top routing | clean | 34,172 router violations after its first optimization iteration; sign-off's routing check fails on 36 of 40 rules, and LVS finds 621 shorts: **miss** | detailed route and sign-off, run 011 |
+| top setup, routed, SS | not negative | -1,048 ps, tile 0 to owner bank 5 through the scatter; 14,128 of 51,028 endpoints miss: **miss** | sign-off, run 011; flat timing across both levels -1,041.6 ps |
+| top hold, routed | not negative | -379 ps at SS and -336 ps at FF, owner banks' SRAM write data: **miss** | sign-off, run 011 |
+| top clocks and electrical | sign-off | port skew 254 ps against 47 ps, 225 clock pins over 60 ps of slew at TT; 2,503 pins over the 320 ps slew limit and 5 over capacitance: **miss** | sign-off, run 011 |
+| top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 011 |
+| top equivalence and gate-level simulation | sign-off | equiv, rtl and gatesim pass | sign-off, run 011 |
+| top IR drop, power, DRC | sign-off | static drop 8.31% on VDD and 12.6% on VSS against the top's 2.5% share, worst at the owner banks' SRAMs, where the denser mesh is not built: **miss**; power 555.6 mW on the workload (passes); DRC fails 19 of 22 rule items, most of them M4 to M6 spacing in the band: **miss** | sign-off, run 011 |
+| function checks | pass | bench, coverage (at least 99.7% of lines and branches at both levels) and mutants pass at both levels | CI; sign-off, runs 011 and 012 |
 
 ## Status
 
@@ -103,19 +106,20 @@ Closed:
 * The reference model, the table generator, the workloads and the cycle model.
 * The full-size RTL of both levels, frozen at commit fd6d79e: after it, the RTL changed no further (run record 009).
 * The testbenches: twelve top runs and five tile runs, all passing; coverage and mutants pass at both levels; the four-state check passes.
-* Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and of the top after its clock tree (run 009).
-* The tile from RTL to GDS, and its whole sign-off run in both modes (run 010): setup, hold, clocks, static IR drop (0.36%), DRC, LVS, routing, equivalence, gate-level simulation and power pass.
-* The top's clock tree: the tiles and SRAMs join the tree after it is built, through buffers of their own, and the gated and plain flops are balanced (run 010). The top's scan enable is bounded by one core period and passes the early sign-off.
-* The flow and the Makefile targets for both levels to GDS, the hand-off views and `make signoff`.
+* Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and the routed top (run 011).
+* The tile from RTL to GDS with every own check but stage balance met, and its sign-off open on one `tool:` row (run 012): setup, hold, clocks, static drop (0.46%), slew, DRC, LVS, routing, equivalence, gate-level simulation and power pass. Constants that cross a module boundary become tie cells, placement clones registers over 56 loads, and repair keeps slews 10% under the limit.
+* Both levels to GDS by the Makefile's targets, the hand-off views and `make signoff`; the faults that stopped `make signoff` in run 011 are fixed (the stage check's bounded scan enable, the top's typical view, and views that were written again).
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top has no GDS and no sign-off run. Run 010 saved its database after global routing (`5_1_grt.odb`); a detailed route bounded at two iterations was started on it, left 254,212 violations after its initial route and 83,772 after its first iteration, and was stopped in its second so the run ended before this commit landed.
-* The top's global routing overflows the band (total overflow 99,802 on M2, M4 and M6 in run 010), so its detailed routing is bounded at two iterations and the routed top is not clean. The strips beside the tile rows stayed empty and M7 over the tiles carries 2.4% of its tracks: the band's east-west capacity is what limits the floorplan, and the floorplan check's cut count (45% at the worst cut) does not see it, because it leaves out the band's own wiring. The next floorplan must move east-west traffic out of the band, for example with the tiles' outputs on their outer edge, where the strips would carry them to the east region.
-* The top's setup (-418 ps after the clock tree in run 010) is led by the far tiles' outputs crossing the die to the scatter and owner banks in one cycle, the lane inputs into the lane queues and the scan enable tree; hold (-200 ps) by the owner banks' SRAM write data.
-* The tile's 8 pins' slew (320.6 ps against 320 ps) on one inverter whose input is tied low; it needs a repair inside the routing session or a tie cell in its place.
-* Stage balance (289 ps against 150 ps) and fanout (98 against 64). The segment register needs more copies.
+* `make signoff` has not completed as one run from a clean checkout. Run 011 built both levels to GDS with it; the sign-off command and the own checks ran by hand on that build (run record 011).
+* The top's band between the tile rows overflows global routing (55,536), so its detailed route is bounded and leaves 34,172 violations, 621 LVS shorts and a failing routing check. The tiles' outputs now run in the strips; what overflows is the band beside the coefficient macros, where the coefficient words (455 nets at the middle cut), the issue and head records and the box lengths cross together (run 012). The gather's select written in two levels, one per half of the banks, is the next change; it touches the frozen RTL.
+* The top's setup (-1,048 ps) is led by the tiles' outputs, which cross the die to the scatter and into the owner banks' input gates and SRAM addresses in one cycle; with the outputs in the strips the path is longer. It needs a register at the scatter's entry, which also touches the frozen RTL (one more edge, 26 against the limit of 28). Hold (-379 ps) is led by the owner banks' SRAM write data; clock port skew (254 ps) and slew by the owner banks' clock branches.
+* The top's scan-enable tree: its paths to the far gates miss by about 550 to 610 ps at global route; the design-rule repair after the tree (commit 8998de9) took the failing endpoints after the tree from 12,388 to 4,729 in a trial (run 012), but no full run has used it yet.
+* Stage balance in the tile (247.2 ps against 150 ps): T17 holds little logic, and balancing needs logic moved between stages in the RTL.
+* The random part of the tile's RTL comparison starts the register copies from values of their own (a `tool:` row; `equiv` proves the copies and the scan check confirms their drivers).
 * The top's size check: 60,829 cells against 60,000. The locked 40,000 is twice the requirement's estimate of 20,000 cells, so the limit misstates the design as measured, and the item stays open.
 * The denser M8 and M9 mesh over the owner banks (review finding B3) is not built.
-* The top's whole sign-off run, flat timing across the hierarchy and the own checks on the routed top were not run in this pass (run record 010).
 * Two mutants survive, within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of a tile's stage-enable register (no port shows it).
+
+Figures in this file come from runs 011 and 012 on the commits named above; the README itself is of the commit that holds it.
