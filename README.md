@@ -4,7 +4,7 @@ Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It take
 
 ![Routed force tile](runs/pfe_tile_routed_012.png)
 
-The design is **not signed off**. The tile's whole sign-off run ends SIGNOFF OPEN with 25 checks passing; its one open item is the random part of the RTL comparison, where the sign-off command starts the flow's register copies from values of their own (a `tool:` row, run 012). The top was routed to GDS for the first time in run 011, with 34,172 router violations left in the band between the tile rows, and its sign-off fails on setup (-1,048 ps), hold, slew, clocks, routing and LVS shorts (see Status). `make signoff` from a clean checkout built both levels to GDS in run 011 but did not complete as one run: it stopped twice on faults of the flow, which are fixed, and a third start rebuilt the top because the tile's views were written again; the sign-off command and the own checks were then run by hand on that build. The RTL is frozen (run record 009).
+The design is **not signed off**. The tile's whole sign-off run ends SIGNOFF OPEN with 25 checks passing; its one open item is the random part of the RTL comparison, where the sign-off command starts the flow's register copies from values of their own (a `tool:` row, run 012). The top was routed to GDS for the first time in run 011, with 34,172 router violations left in the band between the tile rows, and its sign-off fails on setup (-1,048 ps), hold, slew, clocks, static drop (12.6% on VSS), routing, DRC and LVS shorts (see Status). `make signoff` from a clean checkout built both levels to GDS in run 011 but did not complete as one run: it stopped twice on faults of the flow, which are fixed, and a third start rebuilt the top because the tile's views were written again; the sign-off command and the own checks were then run by hand on that build. The RTL is frozen (run record 009).
 
 ## Documents
 
