@@ -113,13 +113,13 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * `make signoff` has not completed as one run from a clean checkout. Run 011 built both levels to GDS with it; the sign-off command and the own checks ran by hand on that build (run record 011).
-* The top's band between the tile rows overflows global routing (55,536), so its detailed route is bounded and leaves 34,172 violations, 621 LVS shorts and a failing routing check. The tiles' outputs now run in the strips; what overflows is the band beside the coefficient macros, where the coefficient words (455 nets at the middle cut), the issue and head records and the box lengths cross together (run 012). The gather's select written in two levels, one per half of the banks, is the next change; it touches the frozen RTL.
+* The top's band between the tile rows overflows global routing (55,536), so its detailed route is bounded and leaves 34,172 violations, 621 LVS shorts, a failing routing check and 19 of 22 DRC rule items failing. The tiles' outputs now run in the strips; what overflows is the band beside the coefficient macros, where the coefficient words (455 nets at the middle cut), the issue and head records and the box lengths cross together (run 012). The gather's select written in two levels, one per half of the banks, is the next change; it touches the frozen RTL.
 * The top's setup (-1,048 ps) is led by the tiles' outputs, which cross the die to the scatter and into the owner banks' input gates and SRAM addresses in one cycle; with the outputs in the strips the path is longer. It needs a register at the scatter's entry, which also touches the frozen RTL (one more edge, 26 against the limit of 28). Hold (-379 ps) is led by the owner banks' SRAM write data; clock port skew (254 ps) and slew by the owner banks' clock branches.
 * The top's scan-enable tree: its paths to the far gates miss by about 550 to 610 ps at global route; the design-rule repair after the tree (commit 8998de9) took the failing endpoints after the tree from 12,388 to 4,729 in a trial (run 012), but no full run has used it yet.
 * Stage balance in the tile (247.2 ps against 150 ps): T17 holds little logic, and balancing needs logic moved between stages in the RTL.
 * The random part of the tile's RTL comparison starts the register copies from values of their own (a `tool:` row; `equiv` proves the copies and the scan check confirms their drivers).
 * The top's size check: 60,829 cells against 60,000. The locked 40,000 is twice the requirement's estimate of 20,000 cells, so the limit misstates the design as measured, and the item stays open.
-* The denser M8 and M9 mesh over the owner banks (review finding B3) is not built.
+* The denser M8 and M9 mesh over the owner banks (review finding B3) is not built, and the top's static drop reads 8.31% on VDD and 12.6% on VSS against its 2.5% share, worst at the owner banks' SRAMs (run 011).
 * Two mutants survive, within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of a tile's stage-enable register (no port shows it).
 
 Figures in this file come from runs 011 and 012 on the commits named above; the README itself is of the commit that holds it.
