@@ -87,22 +87,31 @@ edge at which the lane port is registered.
      - Tile T2 to T18
      - The tile stages below.
    * - 23
+     - Scatter entry
+     - The tile's output record is registered at the scatter's entry for
+       that tile.
+   * - 24
      - Owner-bank input
      - The record crosses the scatter, passing its buffer when nothing ahead
        of it can go, and is registered at its owner bank. Both macros of the
        bank capture the row address at the same edge.
-   * - 24
+   * - 25
      - Sum register
      - Old sum plus force, with forwarding from the two older updates of the
        same row that are still in flight. The newest match wins.
-   * - 25
+   * - 26
      - Macro write
      - The macros write the row. A register keeps the written sum one more
        cycle for forwarding.
 
-A pair therefore reaches its owner-bank write 25 cycles after the lane port,
+A pair therefore reaches its owner-bank write 26 cycles after the lane port,
 within the 28 allowed, and spends exactly 18 cycles in the tile, which is the
 tile's limit.
+The scatter entry was added after run 011, whose worst setup path ran in one
+cycle from a tile's output register through the scatter's choice to an
+owner-bank input register across the die (-1,048 ps at the slow corner): the
+tile's clock-to-output and the wire to the scatter took about 1.0 ns of its
+2.1 ns.
 Dispatch takes two edges because hashing, bank arbitration, the shared-read
 compare and the queue pointers in one cycle measured about 2.0 ns at the slow
 corner.
@@ -259,24 +268,30 @@ loads, and they drive the tile's clock gates.
 Scatter buffers
 ---------------
 
-Each tile output feeds a two-record buffer in ``pfe_scatter``.
-An arriving record competes for its bank in its arrival cycle whenever every
-record ahead of it is blocked, and goes straight through if it wins.
+Each tile output feeds three places in ``pfe_scatter``: an entry register,
+which takes every record that the tile sends, and a two-record buffer behind
+it.
+The entry record competes for its bank in the cycle after it enters whenever
+every record ahead of it is blocked, and goes straight through if it wins.
+A record that loses stays in the entry until the next record enters, and then
+moves to the buffer behind the records already there.
 Each bank takes at most one record a cycle by round robin over the tiles, and
-each buffer sends at most one record a cycle, oldest first.
+each tile sends at most one record a cycle, oldest first.
 This is one round of request, grant and accept, in which each bank grants
 one tile and each tile accepts its oldest granted record.
-The ready line is registered from the occupancy after the choice of the
-cycle, and is 1 while at most one place is full, so the scatter promises to take the next record before it knows
-whether a waiting record will leave.
-One place holds the waiting record and the other holds the record that the
-promise admits.
-With one place the tile would stop in every cycle after a lost bank.
+The ready line is registered, and is 1 while the records kept after the
+choice of the cycle and the record entering at its edge number at most two.
+The scatter therefore promises to take the next record before it knows
+whether a waiting record will leave: the third place holds the record that
+the promise admits, and no record is ever refused or lost.
+With the entry as a bare pipeline register in front of a two-record buffer,
+the ready line could promise a place only while the buffer was empty, and a
+tile would stop after every lost bank.
 
 Owner-bank forwarding
 ---------------------
 
-The macros of an owner bank are read at edge 23 and written at edge 25.
+The macros of an owner bank are read at edge 24 and written at edge 26.
 A record read at edge n misses the update registered at edge n, which is
 written at n + 1, and the update written at edge n itself, because a read and
 a write of one row at the same edge return the old word.

@@ -30,6 +30,11 @@ module pfe_scatter
   localparam int WIDTH = COUNT_BITS + 3 * FORCE_BITS + OWNER_BITS;
 
   logic [TILES-1:0][WIDTH-1:0]            arrival;
+  logic [TILES-1:0]                       fire;
+  logic [TILES-1:0]                       entry_valid;
+  logic [TILES-1:0]                       entry_kept;
+  logic [TILES-1:0][WIDTH-1:0]            entry;
+  logic [TILES-1:0]                       entry_clk;
   logic [TILES-1:0][1:0]                  held_valid;
   logic [TILES-1:0][1:0][WIDTH-1:0]       held;
   logic [TILES-1:0][2:0]                  offer_valid;
@@ -60,14 +65,40 @@ module pfe_scatter
     return pool & (~pool + TILES'(1));
   endfunction
 
-  // offer the held records and the arrival, oldest first
-  for (genvar t = 0; t < TILES; t++) begin : g_offer
+  // Register each tile's record at the scatter's entry, so that the tile's
+  // output and the wire to the scatter take a cycle of their own. The entry
+  // is the newest of three places: a record that loses its bank stays there
+  // until the next record enters, and then moves to the buffer.
+  for (genvar t = 0; t < TILES; t++) begin : g_entry
     assign arrival[t] = {tile_count[t], tile_force_z[t], tile_force_y[t], tile_force_x[t], tile_owner[t]};
+    assign fire[t] = tile_valid[t] && tile_ready[t];
 
-    assign offer_valid[t] = {tile_valid[t] && tile_ready[t], held_valid[t]};
+    pfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fire[t]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[t])
+    );
+
+    always_ff @(posedge entry_clk[t]) begin
+      entry[t] <= arrival[t];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[t] <= 1'b0;
+      end else begin
+        entry_valid[t] <= fire[t] || entry_kept[t];
+      end
+    end
+  end
+
+  // offer the held records and the entry, oldest first
+  for (genvar t = 0; t < TILES; t++) begin : g_offer
+    assign offer_valid[t] = {entry_valid[t], held_valid[t]};
     assign offer[t][0] = held[t][0];
     assign offer[t][1] = held[t][1];
-    assign offer[t][2] = arrival[t];
+    assign offer[t][2] = entry[t];
 
     for (genvar j = 0; j < 3; j++) begin : g_bank_of
       assign offer_bank[t][j] = offer[t][j][2:0];
@@ -147,24 +178,29 @@ module pfe_scatter
   // keep what was not sent, oldest in place 0
   for (genvar t = 0; t < TILES; t++) begin : g_buffer
     logic [2:0] keep;
+    logic       move;
     logic [1:0] next_valid;
     logic       first_from_second;
-    logic       first_from_arrival;
-    logic       second_from_arrival;
+    logic       first_from_entry;
+    logic       second_from_entry;
 
     assign keep = offer_valid[t] & ~send[t];
+    assign entry_kept[t] = keep[2];
 
-    // Both places can never be full while an arrival is offered, because
-    // the ready register only admits a record when one place is free.
+    // A kept entry record moves to the buffer only when the next record
+    // enters. The ready register admits a record only when the kept records
+    // and the record entering in that cycle number at most two, so three
+    // records are never kept while one enters.
+    assign move = keep[2] && fire[t];
     assign first_from_second = !keep[0] && keep[1];
-    assign first_from_arrival = !keep[0] && !keep[1] && keep[2];
-    assign second_from_arrival = keep[2] && (keep[0] || keep[1]);
+    assign first_from_entry = !keep[0] && !keep[1] && move;
+    assign second_from_entry = move && (keep[0] || keep[1]);
 
-    assign next_valid[0] = keep[0] || keep[1] || keep[2];
-    assign next_valid[1] = (keep[0] && keep[1]) || second_from_arrival;
+    assign next_valid[0] = keep[0] || keep[1] || move;
+    assign next_valid[1] = (keep[0] && keep[1]) || second_from_entry;
 
-    assign load[t][0] = first_from_second || first_from_arrival;
-    assign load[t][1] = second_from_arrival;
+    assign load[t][0] = first_from_second || first_from_entry;
+    assign load[t][1] = second_from_entry;
 
     for (genvar j = 0; j < 2; j++) begin : g_place
       pfe_clock_gate u_gate (
@@ -179,24 +215,27 @@ module pfe_scatter
     logic [WIDTH-1:0] second;
 
     always_ff @(posedge load_clk[t][0]) begin
-      first <= first_from_second ? second : arrival[t];
+      first <= first_from_second ? second : entry[t];
     end
 
     always_ff @(posedge load_clk[t][1]) begin
-      second <= arrival[t];
+      second <= entry[t];
     end
 
     assign held[t][0] = first;
     assign held[t][1] = second;
 
-    // register ready from the occupancy after this cycle's choice
+    // register ready from the records kept after this cycle's choice and
+    // the record entering at this edge: at most two of the three places
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held_valid[t] <= 2'b00;
         tile_ready[t] <= 1'b1;
       end else begin
         held_valid[t] <= next_valid;
-        tile_ready[t] <= !next_valid[1];
+        tile_ready[t] <= !((keep == 3'b111)
+                           || (((keep[0] && keep[1]) || (keep[0] && keep[2]) || (keep[1] && keep[2]))
+                               && fire[t]));
       end
     end
   end
@@ -206,7 +245,7 @@ module pfe_scatter
   always_comb begin
     empty = 1'b1;
     for (int t = 0; t < TILES; t++) begin
-      empty = empty && (held_valid[t] == 2'b00);
+      empty = empty && (held_valid[t] == 2'b00) && !entry_valid[t];
     end
   end
 
