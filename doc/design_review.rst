@@ -226,11 +226,20 @@ Their review follows in the next section.
      - The first syntheses measured the tile at about 39,400 cells and the
        top at about 68,000, against estimates of 27,000 and 20,000.
      - tile placement, floorplan check in run 009
+   * - Each tile's output record is registered at a scatter entry, so a
+       pair reaches its owner-bank write at edge 26 (limit 28). The entry
+       is the newest of three places a tile, and ``out_ready`` is 1 while
+       at most two records are kept.
+     - Run 011's worst setup path ran in one cycle from a tile's output
+       register through the scatter's choice into an owner-bank input
+       (-1,048 ps at the slow corner).
+     - top bench runs, reference model latency check, top placement of run
+       014
 
 Review of the changes
 =====================
 
-The three changes were reviewed like the plan, against the requirements and
+The first three changes were reviewed like the plan, against the requirements and
 the plan alone, by working concrete cases through them.
 The fixes below are proposed and are not yet in the plan.
 Track counts use the ASAP7 pitches of M2 (0.036 um), M4 (0.048 um), M5

@@ -748,9 +748,11 @@ flops divided by 600, rounded up, per clock domain.
      - Top first synthesis
    * - Top scan chains (``TOP_SCAN_CHAINS``)
      - 24 or 25 on ``core_clk`` and 1 on ``ring_clk``
-     - 27 on ``core_clk`` and 1 on ``ring_clk`` of the top's own, and the
-       tiles' 96 chains passed through, 124 ports in all
-     - Top first synthesis
+     - 28 on ``core_clk`` and 1 on ``ring_clk`` of the top's own, and the
+       tiles' 96 chains passed through, 125 ports in all. The scatter entry
+       brought the top's ``core_clk`` scan flops to 16,313, more than 27
+       chains of 600.
+     - Top synthesis of run 014
 
 The runs are recorded under the same titles in the run records.
 The largest units of the top are the scatter (15,500 cells), the dispatch
