@@ -360,28 +360,28 @@ The figures come from ``python3 model/pfe_cycle.py --report`` (seed 1).
      - Lowest of 8 random numberings
    * - CRC-4, chosen
      - As above
-     - 0.043
-     - 6.68
-     - 6.42
+     - 0.044
+     - 6.78
+     - 6.62
      - 4.67
    * - Fold
      - ``b[3:0] ^ {b[5:4], a[1:0]}``
-     - 0.196
-     - 5.69
-     - 4.33
-     - 4.88
+     - 0.195
+     - 5.81
+     - 4.35
+     - 4.91
    * - Low bits
      - ``b[3:0]``
-     - 0.252
-     - 5.78
-     - 4.96
-     - 4.64
+     - 0.262
+     - 5.83
+     - 5.03
+     - 4.69
    * - Multiplicative
      - bits 7 to 4 of ``{a[1:0], b} × 0xB5``
-     - 0.130
-     - 5.94
-     - 6.57
-     - 5.18
+     - 0.127
+     - 6.12
+     - 6.70
+     - 5.19
 
 The CRC-4 is best on the workload's own numbering but no better than the
 others on an unlucky one.
@@ -625,21 +625,21 @@ beyond the cutoff and send nothing to the scatter.
      - Whole-step pairs a cycle
    * - Membrane
      - reference model
-     - 6.68
-     - 5,685
-     - 1,046
-     - 5.65
+     - 6.78
+     - 5,608
+     - 1,047
+     - 5.71
    * - Random owners
      - reference model
-     - 6.60
-     - 5,758
-     - 1,046
-     - 5.59
+     - 6.65
+     - 5,717
+     - 1,047
+     - 5.62
    * - Random types
      - reference model
      - 6.03
-     - 6,302
-     - 1,046
+     - 6,306
+     - 1,047
      - 5.17
    * - Membrane
      - top bench run workload
@@ -659,14 +659,14 @@ The membrane workload is a box of 3.58 by 3.58 by 9.26 nm with 40 lipids of
 a third of its pairs lie beyond the cutoff.
 Random owners gives the beads their owner indices in a random permutation,
 and random types draws every bead's type uniformly from the 48 pair types.
-The model keeps the pipeline of 24 edges that the plan first had, one fewer
-than the RTL, and the bench's figures on the RTL differ from it only by 2
-cycles of drain.
+The model has the same 26 edges from the lane port to the macro write as the
+RTL, with the scatter entry at edge 23 and the owner-bank input at edge 24,
+and the bench's figures on the RTL differ from it only by 2 cycles of drain.
 
 The model also measured the margins of the membrane rate.
-Without the drop of pairs beyond the cutoff it falls to 5.24.
+Without the drop of pairs beyond the cutoff it falls to 5.28.
 A tile that stopped two cycles after its scatter buffer filled would give
-6.69, and with the fold hash 5.66.
+6.76, and with the fold hash 5.84.
 
 The bench prints the sustained rate as ``FIGURE sustained_pairs_per_cycle``,
 with ``drain_cycles`` and ``step_pairs_per_cycle`` beside it, and its run

@@ -17,6 +17,7 @@ CREDITS = 6
 CREDIT_DELAY = 2
 TILE_STAGES = 18
 SCATTER_DEPTH = 2
+SCATTER_PLACES = 3
 OWNER_PIPELINE = 3
 NO_OUTPUT = "none"
 
@@ -124,7 +125,7 @@ class Result:
 
 def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
              stop_lag=1, credits=CREDITS, credit_delay=CREDIT_DELAY, check=None,
-             max_cycles=200000, tile_stages=TILE_STAGES):
+             max_cycles=200000, tile_stages=TILE_STAGES, ready_limit=SCATTER_PLACES - 1):
     lanes = len(prepared)
     position = [0] * lanes
     credit_count = [0] * lanes
@@ -136,6 +137,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
     bank_stage = [None] * lanes
     tiles = [Tile(stop_lag, tile_stages) for _ in range(lanes)]
     buffers = [[] for _ in range(lanes)]
+    entries = [None] * lanes
     out_ready = [True] * lanes
     coeff_pointer = [0] * COEFF_BANKS
     bank_pointer = [0] * BANKS
@@ -229,40 +231,58 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
         for lane in left:
             credit_pending[lane].append(cycle + 1 + credit_delay)
 
-        # Scatter: one request-grant-accept round
+        # Offer each tile's buffer and entry to the banks, oldest first
         candidates = []
         for lane in range(lanes):
-            entries = list(buffers[lane])
-            tile = tiles[lane]
-            if tile.output is not None and out_ready[lane]:
-                entries.append(tile.output)
-            elif tile.output is not None:
+            offered = list(buffers[lane])
+            if entries[lane] is not None:
+                offered.append(entries[lane])
+            candidates.append(offered)
+            if tiles[lane].output is not None and not out_ready[lane]:
                 counters["held"] += 1
-            candidates.append(entries)
         if any(tile.output is not None and not out_ready[lane]
                for lane, tile in enumerate(tiles)):
             counters["scatter_stalls"] += 1
+
+        # Grant one tile a bank by round robin, and let each tile take its oldest grant
         grants = {}
         for bank in range(BANKS):
             asking = [lane for lane in range(lanes)
-                      if any(entry[0] % BANKS == bank for entry in candidates[lane])]
+                      if any(record[0] % BANKS == bank for record in candidates[lane])]
             if asking:
                 pointer = bank_pointer[bank]
                 grants[bank] = min(asking, key=lambda lane: (lane - pointer) % lanes)
         written = 0
+        entry_sent = [False] * lanes
         for lane in range(lanes):
-            for index, entry in enumerate(candidates[lane]):
-                bank = entry[0] % BANKS
+            for index, record in enumerate(candidates[lane]):
+                bank = record[0] % BANKS
                 if grants.get(bank) == lane:
                     bank_pointer[bank] = (lane + 1) % lanes
                     del candidates[lane][index]
-                    word = words[entry[0]]
+                    entry_sent[lane] = entries[lane] is not None and index == len(buffers[lane])
+                    word = words[record[0]]
                     for field in range(4):
-                        word[field] = (word[field] + entry[field + 1]) & arith.MASK32
+                        word[field] = (word[field] + record[field + 1]) & arith.MASK32
                     written += 1
                     break
-            if len(candidates[lane]) > SCATTER_DEPTH:
+
+        # Keep the losers: the entry record stays put until the next record enters
+        arrivals = [None] * lanes
+        ready_next = [True] * lanes
+        for lane in range(lanes):
+            tile = tiles[lane]
+            if tile.output is not None and out_ready[lane]:
+                arrivals[lane] = tile.output
+            kept = candidates[lane]
+            if arrivals[lane] is None and entries[lane] is not None and not entry_sent[lane]:
+                buffers[lane] = kept[:-1]
+            else:
+                buffers[lane] = kept
+                entries[lane] = arrivals[lane]
+            if len(buffers[lane]) > SCATTER_DEPTH:
                 raise AssertionError("scatter buffer overrun")
+            ready_next[lane] = len(kept) + (arrivals[lane] is not None) <= ready_limit
         if written and first_write is None:
             first_write = cycle
         owner_pipeline.append(written)
@@ -275,10 +295,9 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
             if incoming is not None:
                 incoming = incoming[2] if incoming[2] is not None else NO_OUTPUT
             tiles[lane].clock(incoming, out_ready[lane])
+            out_ready[lane] = ready_next[lane]
             bank_stage[lane] = issue[lane]
             issue[lane] = issued[lane]
-            buffers[lane] = candidates[lane]
-            out_ready[lane] = len(candidates[lane]) < SCATTER_DEPTH
             if sending[lane] is not None:
                 queues[lane].append(sending[lane])
                 if len(queues[lane]) > credits:
@@ -290,7 +309,8 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
             empty = (all(entry is None for entry in issue + bank_stage)
                      and all(head is None for head in heads)
                      and all(tile.idle() for tile in tiles)
-                     and not any(buffers) and not any(owner_pipeline))
+                     and not any(buffers) and all(entry is None for entry in entries)
+                     and not any(owner_pipeline))
             if empty:
                 drain_start = cycle
                 break
@@ -346,7 +366,7 @@ def check_latency(tile_stages=TILE_STAGES):
     result = simulate(prepared, tile_stages=tile_stages)
     edge = result.first_write - result.first_record + 1
     print(f"latency: a lone pair reaches the owner-bank input at edge {edge}", flush=True)
-    return edge == 23
+    return edge == 24
 
 
 def prepare(name, seed, slots, drop_outside=True):
@@ -439,12 +459,19 @@ def main():
         return 0
     prepared, expected = prepare(arguments.workload, arguments.seed, arguments.slots)
 
-    # Corrupt the tile depth and one tile output, which the checks must catch
+    # Corrupt the tile depth, the scatter's ready rule and one tile output, which the checks must catch
     if arguments.inject:
         if check_latency(TILE_STAGES + 1):
             print("latency check accepted a deeper tile")
             return 1
         print("latency check rejects a deeper tile")
+        try:
+            simulate(prepared, HASHES[arguments.hash], arguments.slots,
+                     ready_limit=SCATTER_PLACES, check=expected)
+            print("scatter check accepted a ready line that admits a fourth record")
+            return 1
+        except AssertionError as error:
+            print(f"scatter check rejects a ready line that admits a fourth record: {error}")
         index = next(index for index, item in enumerate(prepared[0]) if item[2] is not None)
         kind, code, output = prepared[0][index]
         prepared[0][index] = (kind, code, (output[0], output[1] ^ 1) + output[2:])
