@@ -1137,7 +1137,7 @@ module quena_pfe_tb;
     run_case("owner_row", 60000);
   endtask
 
-  // Blocked scatter head with a following record for an idle bank
+  // Blocked scatter heads, records for idle banks passing them, and seven tiles on one bank
   task automatic test_scatter();
     int records;
     longint span;

@@ -575,6 +575,9 @@ def case_scatter():
     def inside(owner):
         return case.pair(owner, 0, 7, 7, distance=rng.uniform(0.5, 1.0))
 
+    def outside():
+        return case.pair(rng.randrange(HOME), 0, 7, 7, distance=rng.uniform(1.2, 1.5))
+
     lane = case.lanes[0]
     for _ in range(10):
         lane.append(inside(owner_index(rng.randrange(128), 3)))
@@ -591,6 +594,18 @@ def case_scatter():
         for k in range(1, LANES):
             for _ in range(20):
                 case.lanes[k].append(inside(owner_index(rng.randrange(128), bank)))
+
+    # Meet again on bank 4 with gaps from pairs beyond the cutoff, so that a losing record waits in the entry
+    # with nothing behind it and moves to the buffer only when the next record comes.
+    # Lane 7 mixes in records for the idle bank 2, which must pass its blocked bank-4 records in all three places.
+    for k in range(1, LANES):
+        for index in range(60):
+            if rng.random() < 0.3:
+                case.lanes[k].append(outside())
+            elif k == LANES - 1 and index % 3 != 0:
+                case.lanes[k].append(inside(owner_index(rng.randrange(128), 2)))
+            else:
+                case.lanes[k].append(inside(owner_index(rng.randrange(128), 4)))
     for k in range(1, LANES):
         case.lanes[k].append(case.end())
     case.steps = 1
