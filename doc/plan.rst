@@ -643,10 +643,10 @@ beyond the cutoff and send nothing to the scatter.
      - 5.17
    * - Membrane
      - top bench run workload
-     - 6.68
-     - 5,685
-     - 1,048
-     - 5.64
+     - 6.78
+     - 5,608
+     - 1,049
+     - 5.71
 
 The model rows come from ``python3 model/pfe_cycle.py --report`` (seed 1,
 CRC-4 hash).
