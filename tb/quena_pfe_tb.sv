@@ -1379,11 +1379,17 @@ module quena_pfe_tb;
     check(status == RING_DONE && value[0] == 1'b1, $sformatf("STATUS %h after the stopped clock", value));
   endtask
 
-  // Core reset alone in mid-traffic, then a full step
+  // Core reset while the scatter holds the tiles, then a full step
   task automatic test_core_reset();
     logic [1:0] status;
     logic [31:0] value;
     bit lost;
+    int pulses_before [LANES];
+    int window;
+    int window_credits;
+    int lane_window;
+    int held_lanes;
+    bit all_queued;
     set_reaction(1);
     load_case("core_reset");
     power_up();
@@ -1393,8 +1399,43 @@ module quena_pfe_tb;
     end
     set_run(1'b1);
     lanes_enabled = 1'b1;
-    core_cycles(250 + random_below(100));
-    $display("[%0t] core reset in mid-traffic, %0d records sent on lane 0", $time, records_sent[0]);
+    core_cycles(100 + random_below(100));
+
+    // Expect the crowded owner bank, not the coefficient banks, to hold the tiles
+    reg_read(REG_CONFLICTS, value);
+    check(value == 0, $sformatf("CONFLICTS %0d before the reset, with every lane on one coefficient entry", value));
+    reg_read(REG_SCATTER_STALLS, value);
+    check(value != 0, $sformatf("SCATTER_STALLS %0d before the reset, with every lane on owner bank 6", value));
+
+    // Count the credits of the last cycles before the reset
+    // The crowded owner bank takes one record a cycle, so lanes whose tiles it stops get about one credit a
+    // cycle between them, where lanes that nothing holds get one each. Two a cycle is the most allowed.
+    for (int k = 0; k < LANES; k++) begin
+      pulses_before[k] = credit_pulses[k];
+    end
+    window = 48 + random_below(32);
+    core_cycles(window);
+    window_credits = 0;
+    held_lanes = 0;
+    all_queued = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      lane_window = credit_pulses[k] - pulses_before[k];
+      window_credits = window_credits + lane_window;
+      if (lane_window <= window / 4) begin
+        held_lanes = held_lanes + 1;
+      end
+      if (lane_next[k] >= lane_stop[k]) begin
+        all_queued = 1'b0;
+      end
+    end
+    check(window_credits <= 2 * window && held_lanes >= LANES / 2,
+          $sformatf("%0d credits in the %0d cycles before the reset, %0d lanes below a quarter of full rate",
+                    window_credits, window, held_lanes));
+    check(all_queued, "every lane still had records to send when the reset came");
+
+    // Assert the core reset on the held tiles
+    $display("[%0t] core reset with the tiles held by the scatter, %0d records sent on lane 0", $time,
+             records_sent[0]);
     junk_in_reset = 1'b1;
     core_rst_n = 1'b0;
     ring_cycles(6);

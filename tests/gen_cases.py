@@ -627,10 +627,22 @@ def case_ring():
 
 def case_core_reset():
     case = Case("core_reset", box_units((11.0, 9.5, 10.0)), 808)
+    rng = case.rng
     case.types = case.types[:2]
     case.classes = case.classes[:1]
+
+    # Crowd every lane onto owner bank 6 before the reset
+    # All of these pairs share one coefficient entry and lie inside the cutoff, so only the scatter slows them,
+    # and every tile is still held with a full pipeline when the reset comes.
+    crowded = case.types[0]
     for k in range(LANES):
-        case.lanes[k].extend(random_step(case, k, 500, flush_rate=0.05))
+        for _ in range(200):
+            owner = owner_index(rng.randrange(128), 6)
+            if rng.random() < 0.05:
+                case.lanes[k].append(case.flush(owner, rng.randrange(SLOTS)))
+            else:
+                case.lanes[k].append(case.pair(owner, rng.randrange(SLOTS), crowded, crowded,
+                                               distance=rng.uniform(0.4, 1.0)))
         case.before[k] = len(case.lanes[k])
         case.lanes[k].extend(random_step(case, k, 150, drop_rate=0.02))
         case.lanes[k].append(case.end())
