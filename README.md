@@ -120,6 +120,6 @@ Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 * The random part of the tile's RTL comparison starts the register copies from values of their own (a `tool:` row; `equiv` proves the copies and the scan check confirms their drivers).
 * The top's size check: 60,829 cells against 60,000. The locked 40,000 is twice the requirement's estimate of 20,000 cells, so the limit misstates the design as measured, and the item stays open.
 * The denser M8 and M9 mesh over the owner banks (review finding B3) is not built, and the top's static drop reads 8.31% on VDD and 12.6% on VSS against its 2.5% share, worst at the owner banks' SRAMs (run 011).
-* Two mutants survive, within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of a tile's stage-enable register (no port shows it).
+* Mutants survive within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of tile 5's stage-enable register and the reset of tile 3's output skid valid register. The top bench's core_reset run now resets while the scatter holds every tile on one owner bank, with their output skid registers full, and checks the next step's export; the skid survivor still passes it, because the scatter's ready register is reset to 1 at the first reset edge and clears the skid at the second, and every core reset lasts at least two edges. Neither survivor is proved equivalent, since the proof takes the tile's reset as a free input.
 
 Figures in this file come from runs 011 and 012 on the commits named above; the README itself is of the commit that holds it.
