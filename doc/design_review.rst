@@ -226,13 +226,17 @@ Their review follows in the next section.
      - The first syntheses measured the tile at about 39,400 cells and the
        top at about 68,000, against estimates of 27,000 and 20,000.
      - tile placement, floorplan check in run 009
-   * - Each tile's output record is registered at a scatter entry, so a
-       pair reaches its owner-bank write at edge 26 (limit 28). The entry
-       is the newest of three places a tile, and ``out_ready`` is 1 while
-       at most two records are kept.
+   * - Each tile's output record is registered at a scatter entry, and
+       each tile's accepted record and each bank's choice are registered
+       before the record crosses to its bank, so a pair reaches its
+       owner-bank write at edge 27 (limit 28). The entry is the newest of
+       three places a tile, and ``out_ready`` is 1 while at most two records
+       are kept.
      - Run 011's worst setup path ran in one cycle from a tile's output
        register through the scatter's choice into an owner-bank input
-       (-1,048 ps at the slow corner).
+       (-1,048 ps at the slow corner). With the entry alone, the placed top
+       of run 014 still missed by 366 ps from an entry register to an
+       owner-bank SRAM's row address.
      - top bench runs, reference model latency check, top placement of run
        014
 

@@ -129,14 +129,14 @@ that no chain holds more than 600 flops:
    * - 0 to 95
      - Chain ``c`` of tile ``t`` on port ``12t + c``, passed straight through
      - ``core_clk``
-   * - 96 to 123
+   * - 96 to 125
      - The top's own ``core_clk`` flops, stitched by the flow
      - ``core_clk``
-   * - 124
+   * - 126
      - The top's own ``ring_clk`` flops, stitched by the flow
      - ``ring_clk``
 
-In the RTL, ports 96 to 124 are tied to 0 and the flow drives them from
+In the RTL, ports 96 to 126 are tied to 0 and the flow drives them from
 the stitched chains.
 
 

@@ -91,27 +91,35 @@ edge at which the lane port is registered.
      - The tile's output record is registered at the scatter's entry for
        that tile.
    * - 24
-     - Owner-bank input
-     - The record crosses the scatter, passing its buffer when nothing ahead
-       of it can go, and is registered at its owner bank. Both macros of the
-       bank capture the row address at the same edge.
+     - Scatter choice
+     - Each bank chooses one tile and each tile its oldest chosen record,
+       passing its buffer when nothing ahead of it can go. The accepted
+       record of each tile and the choice of each bank are registered.
    * - 25
+     - Owner-bank input
+     - The record crosses to its owner bank and is registered there. Both
+       macros of the bank capture the row address at the same edge.
+   * - 26
      - Sum register
      - Old sum plus force, with forwarding from the two older updates of the
        same row that are still in flight. The newest match wins.
-   * - 26
+   * - 27
      - Macro write
      - The macros write the row. A register keeps the written sum one more
        cycle for forwarding.
 
-A pair therefore reaches its owner-bank write 26 cycles after the lane port,
+A pair therefore reaches its owner-bank write 27 cycles after the lane port,
 within the 28 allowed, and spends exactly 18 cycles in the tile, which is the
 tile's limit.
 The scatter entry was added after run 011, whose worst setup path ran in one
 cycle from a tile's output register through the scatter's choice to an
-owner-bank input register across the die (-1,048 ps at the slow corner): the
-tile's clock-to-output and the wire to the scatter took about 1.0 ns of its
-2.1 ns.
+owner-bank input register across the die (-1,048 ps at the slow corner).
+The tile's clock-to-output and the wire to the scatter took about 1.0 ns of
+its 2.1 ns.
+With the entry alone, the placed top of run 014 still missed by 366 ps from
+an entry register to an owner-bank SRAM's row address, because the choice
+crosses the die twice and the record once more, so the choice is registered
+too.
 Dispatch takes two edges because hashing, bank arbitration, the shared-read
 compare and the queue pointers in one cycle measured about 2.0 ns at the slow
 corner.
@@ -279,6 +287,10 @@ Each bank takes at most one record a cycle by round robin over the tiles, and
 each tile sends at most one record a cycle, oldest first.
 This is one round of request, grant and accept, in which each bank grants
 one tile and each tile accepts its oldest granted record.
+Each tile's accepted record and each bank's choice are registered, and the
+record moves to its bank's input register in the next cycle.
+A record leaves its place when it is accepted, so this register adds one
+cycle of latency and no stall.
 The ready line is registered, and is 1 while the records kept after the
 choice of the cycle and the record entering at its edge number at most two.
 The scatter therefore promises to take the next record before it knows
@@ -291,7 +303,7 @@ tile would stop after every lost bank.
 Owner-bank forwarding
 ---------------------
 
-The macros of an owner bank are read at edge 24 and written at edge 26.
+The macros of an owner bank are read at edge 25 and written at edge 27.
 A record read at edge n misses the update registered at edge n, which is
 written at n + 1, and the update written at edge n itself, because a read and
 a write of one row at the same edge return the old word.
@@ -748,10 +760,10 @@ flops divided by 600, rounded up, per clock domain.
      - Top first synthesis
    * - Top scan chains (``TOP_SCAN_CHAINS``)
      - 24 or 25 on ``core_clk`` and 1 on ``ring_clk``
-     - 28 on ``core_clk`` and 1 on ``ring_clk`` of the top's own, and the
-       tiles' 96 chains passed through, 125 ports in all. The scatter entry
-       brought the top's ``core_clk`` scan flops to 16,313, more than 27
-       chains of 600.
+     - 30 on ``core_clk`` and 1 on ``ring_clk`` of the top's own, and the
+       tiles' 96 chains passed through, 127 ports in all. The scatter's
+       entry and choice registers brought the top's ``core_clk`` scan flops
+       to about 17,300, more than 27 chains of 600.
      - Top synthesis of run 014
 
 The runs are recorded under the same titles in the run records.

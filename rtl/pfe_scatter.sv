@@ -47,6 +47,9 @@ module pfe_scatter
   logic [TILES-1:0][WIDTH-1:0]            sent;
   logic [TILES-1:0][2:0]                  sent_bank;
   logic [OWNER_BANKS-1:0][TILES-1:0]      accept;
+  logic [TILES-1:0][WIDTH-1:0]            sent_record;
+  logic [TILES-1:0]                       sent_clk;
+  logic [OWNER_BANKS-1:0][TILES-1:0]      delivered;
   logic [OWNER_BANKS-1:0][2:0]            bank_pointer;
   logic [OWNER_BANKS-1:0][2:0]            next_pointer;
   logic [OWNER_BANKS-1:0][WIDTH-1:0]      bank_record;
@@ -146,20 +149,44 @@ module pfe_scatter
     end
   end
 
+  // Register each tile's accepted record and each bank's choice, and route
+  // them to the banks in the next cycle. The choice crosses the die twice and
+  // the record once more, which one cycle could not hold (run 014).
+  for (genvar t = 0; t < TILES; t++) begin : g_sent
+    pfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (send[t] != 3'b000),
+      .test_enable (scan_en),
+      .gated_clk   (sent_clk[t])
+    );
+
+    always_ff @(posedge sent_clk[t]) begin
+      sent_record[t] <= sent[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivered <= '0;
+    end else begin
+      delivered <= accept;
+    end
+  end
+
   // route accepted records to the banks
   for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_route
     always_comb begin
       bank_record[b] = '0;
       next_pointer[b] = bank_pointer[b];
       for (int t = 0; t < TILES; t++) begin
-        bank_record[b] = bank_record[b] | (sent[t] & {WIDTH{accept[b][t]}});
+        bank_record[b] = bank_record[b] | (sent_record[t] & {WIDTH{delivered[b][t]}});
         if (accept[b][t]) begin
           next_pointer[b] = 3'(t + 1);
         end
       end
     end
 
-    assign bank_valid[b] = (accept[b] != '0);
+    assign bank_valid[b] = (delivered[b] != '0);
     assign bank_row[b] = bank_record[b][OWNER_BITS-1:3];
     assign bank_force_x[b] = bank_record[b][OWNER_BITS +: FORCE_BITS];
     assign bank_force_y[b] = bank_record[b][OWNER_BITS + FORCE_BITS +: FORCE_BITS];
@@ -247,6 +274,7 @@ module pfe_scatter
     for (int t = 0; t < TILES; t++) begin
       empty = empty && (held_valid[t] == 2'b00) && !entry_valid[t];
     end
+    empty = empty && (delivered == '0);
   end
 
 endmodule

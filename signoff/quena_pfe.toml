@@ -68,11 +68,11 @@ output_ns = [0, 4.0]
 
 # Scan ports: the last chain is on ring_clk, the others on core_clk
 [[timing.port]]
-name = ["scan_in[124]"]
+name = ["scan_in[126]"]
 input_ns = [0, 4.0]
 
 [[timing.port]]
-name = ["scan_out[124]"]
+name = ["scan_out[126]"]
 output_ns = [0, 4.0]
 
 [[timing.port]]
