@@ -121,14 +121,19 @@ proc clock_arrival { inst } {
 
 # Give each SRAM a clock buffer of its own beside its clock pins, on the leaf
 # whose arrival, plus the buffer's delay, comes nearest the mean arrival of the
-# registers around the SRAM, with at most two such buffers a leaf. Joining the
+# registers around the SRAM, with at most four such buffers a leaf. Joining the
 # pins to the nearest register leaf stretched one leaf over every SRAM around
 # it and clocked the owner banks' SRAMs 350 to 750 ps after their registers,
-# which are all behind clock gates.
+# which are all behind clock gates. Leaves within 40 um are tried first, and
+# the buffer is repeated up to three times in series where the leaf is early,
+# which the choice counts in.
+# With two buffers a leaf and an 80 um reach, one owner-bank SRAM took a leaf
+# 66 um away, and its routed clock came 480 ps after its registers' (run 011).
 proc attach_sram_clocks { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer_delay 25.0
+  set leaf_share 4
   set_propagated_clock [all_clocks]
   set leaves [clock_leaves]
   if { [llength $leaves] == 0 } {
@@ -171,52 +176,71 @@ proc attach_sram_clocks { } {
     }
     set target [expr { $registers > 0 ? $sum / $registers : "" }]
 
-    # Pick the leaf of the same clock within 80 um that comes nearest the aim
+    # Pick the leaf of the same clock that comes nearest the aim, within 40 um if any
     set best ""
-    set best_cost 0
-    foreach leaf $leaves {
-      lassign $leaf leaf_x leaf_y net leaf_root inst
-      if { $leaf_root ne $root } {
-        continue
+    foreach reach {40 80} {
+      set best_cost 0
+      foreach leaf $leaves {
+        lassign $leaf leaf_x leaf_y net leaf_root inst
+        if { $leaf_root ne $root } {
+          continue
+        }
+        if { [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $leaf_share } {
+          continue
+        }
+        set distance [expr { double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu }]
+        if { $distance > $reach } {
+          continue
+        }
+        set cost $distance
+        if { $target ne "" } {
+          set arrival [clock_arrival $inst]
+          set stages [expr { max(1, min(3, int(round(($target - $arrival) / $buffer_delay)))) }]
+          set cost [expr { abs($arrival + $stages * $buffer_delay - $target) + 2.0 * $distance }]
+        }
+        if { $best eq "" || $cost < $best_cost } {
+          set best $net
+          set best_cost $cost
+          set best_arrival [clock_arrival $inst]
+          set best_distance $distance
+        }
       }
-      if { [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2 } {
-        continue
-      }
-      set distance [expr { double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu }]
-      if { $distance > 80 } {
-        continue
-      }
-      set cost $distance
-      if { $target ne "" } {
-        set cost [expr { abs([clock_arrival $inst] + $buffer_delay - $target) + 2.0 * $distance }]
-      }
-      if { $best eq "" || $cost < $best_cost } {
-        set best $net
-        set best_cost $cost
-        set best_arrival [clock_arrival $inst]
-        set best_distance $distance
+      if { $best ne "" } {
+        break
       }
     }
     if { $best eq "" } {
       utl::error FLW 856 "no clock leaf of $root within 80 um of $name"
     }
 
+    # Repeat the buffer where the leaf comes early, up to three in series
+    set stages 1
+    if { $target ne "" } {
+      set stages [expr { int(round(($target - $best_arrival) / $buffer_delay)) }]
+      set stages [expr { max(1, min(3, $stages)) }]
+    }
+
     # Copy the leaf's buffer beside the SRAM, on the leaf
     dict incr taken [$best getName]
-    set leaf_buffer [[$best getFirstOutput] getInst]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clkbuf_$index]
-    set net [odb::dbNet_create $block sram_clknet_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
+    set master [[[$best getFirstOutput] getInst] getMaster]
+    set input $best
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      set suffix [expr { $stage == 0 ? "$index" : "${index}_$stage" }]
+      set buffer [odb::dbInst_create $block $master sram_clkbuf_$suffix]
+      set net [odb::dbNet_create $block sram_clknet_$suffix]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+      $buffer setPlacementStatus PLACED
+      set input $net
+    }
     foreach iterm $iterms {
       $iterm connect $net
       incr count
     }
-    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
-    $buffer setPlacementStatus PLACED
-    puts [format "SRAM clocks: %s on sram_clkbuf_%d from %s, %.1f um away, leaf at %.0f ps, registers around at %s ps" \
-      $name $index [$best getName] $best_distance $best_arrival [expr { $target eq "" ? "none" : [format %.0f $target] }]]
+    puts [format "SRAM clocks: %s on sram_clkbuf_%d (%d in series) from %s, %.1f um away, leaf at %.0f ps, registers around at %s ps" \
+      $name $index $stages [$best getName] $best_distance $best_arrival [expr { $target eq "" ? "none" : [format %.0f $target] }]]
     incr index
   }
   puts "SRAM clocks: $count clock pins on $index buffers of their own"
