@@ -639,19 +639,19 @@ beyond the cutoff and send nothing to the scatter.
      - reference model
      - 6.78
      - 5,608
-     - 1,047
+     - 1,048
      - 5.71
    * - Random owners
      - reference model
      - 6.65
      - 5,717
-     - 1,047
+     - 1,048
      - 5.62
    * - Random types
      - reference model
      - 6.03
      - 6,306
-     - 1,047
+     - 1,048
      - 5.17
    * - Membrane
      - top bench run workload
@@ -671,9 +671,10 @@ The membrane workload is a box of 3.58 by 3.58 by 9.26 nm with 40 lipids of
 a third of its pairs lie beyond the cutoff.
 Random owners gives the beads their owner indices in a random permutation,
 and random types draws every bead's type uniformly from the 48 pair types.
-The model has the same 26 edges from the lane port to the macro write as the
-RTL, with the scatter entry at edge 23 and the owner-bank input at edge 24,
-and the bench's figures on the RTL differ from it only by 2 cycles of drain.
+The model has the same 27 edges from the lane port to the macro write as the
+RTL, with the scatter entry at edge 23, the scatter choice at edge 24 and the
+owner-bank input at edge 25, and the bench's figures on the RTL differ from it
+only by 2 cycles of drain.
 
 The model also measured the margins of the membrane rate.
 Without the drop of pairs beyond the cutoff it falls to 5.28.

@@ -141,6 +141,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
     out_ready = [True] * lanes
     coeff_pointer = [0] * COEFF_BANKS
     bank_pointer = [0] * BANKS
+    accepted = []
     owner_pipeline = collections.deque([0] * OWNER_PIPELINE)
     words = [[0, 0, 0, 0] for _ in range(arith.HOME_BEADS)]
     counters = collections.Counter()
@@ -231,6 +232,13 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
         for lane in left:
             credit_pending[lane].append(cycle + 1 + credit_delay)
 
+        # Move the records accepted last cycle into their owner banks
+        written = len(accepted)
+        for record in accepted:
+            word = words[record[0]]
+            for field in range(4):
+                word[field] = (word[field] + record[field + 1]) & arith.MASK32
+
         # Offer each tile's buffer and entry to the banks, oldest first
         candidates = []
         for lane in range(lanes):
@@ -252,7 +260,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
             if asking:
                 pointer = bank_pointer[bank]
                 grants[bank] = min(asking, key=lambda lane: (lane - pointer) % lanes)
-        written = 0
+        chosen = []
         entry_sent = [False] * lanes
         for lane in range(lanes):
             for index, record in enumerate(candidates[lane]):
@@ -261,10 +269,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
                     bank_pointer[bank] = (lane + 1) % lanes
                     del candidates[lane][index]
                     entry_sent[lane] = entries[lane] is not None and index == len(buffers[lane])
-                    word = words[record[0]]
-                    for field in range(4):
-                        word[field] = (word[field] + record[field + 1]) & arith.MASK32
-                    written += 1
+                    chosen.append(record)
                     break
 
         # Keep the losers: the entry record stays put until the next record enters
@@ -290,6 +295,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
         counters["scatter_writes"] += written
 
         # Clock the tiles and registers
+        accepted = chosen
         for lane in range(lanes):
             incoming = bank_stage[lane]
             if incoming is not None:
@@ -310,7 +316,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
                      and all(head is None for head in heads)
                      and all(tile.idle() for tile in tiles)
                      and not any(buffers) and all(entry is None for entry in entries)
-                     and not any(owner_pipeline))
+                     and not accepted and not any(owner_pipeline))
             if empty:
                 drain_start = cycle
                 break
@@ -366,7 +372,7 @@ def check_latency(tile_stages=TILE_STAGES):
     result = simulate(prepared, tile_stages=tile_stages)
     edge = result.first_write - result.first_record + 1
     print(f"latency: a lone pair reaches the owner-bank input at edge {edge}", flush=True)
-    return edge == 24
+    return edge == 25
 
 
 def prepare(name, seed, slots, drop_outside=True):
