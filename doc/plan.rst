@@ -657,7 +657,7 @@ beyond the cutoff and send nothing to the scatter.
      - top bench run workload
      - 6.78
      - 5,608
-     - 1,049
+     - 1,050
      - 5.71
 
 The model rows come from ``python3 model/pfe_cycle.py --report`` (seed 1,
