@@ -239,6 +239,14 @@ Their review follows in the next section.
        owner-bank SRAM's row address.
      - top bench runs, reference model latency check, top placement of run
        014
+   * - Each bank chooses among the pair heads that want it whether or not
+       their tiles are ready, and a chosen head issues only if its tile's
+       ``in_ready`` is 1. A chosen head whose tile is not ready loses its
+       turn and is not counted as a conflict.
+     - In the placed top of run 014, every tile's ``in_ready`` ran through
+       every bank's choice into every lane's head register (-221 ps from
+       tile 3 to lane 7).
+     - top bench runs, top placement of run 014
 
 Review of the changes
 =====================

@@ -693,10 +693,13 @@ Where requests meet
      - The bank grants the first requesting lane at or after its pointer,
        in lane order and wrapping, and the pointer moves to the lane after
        the winner. Lanes that want the winner's entry are served with it.
-       Every other requesting lane keeps its head, waits and adds 1 to
-       ``CONFLICTS`` for each cycle lost.
+       Every other requesting lane keeps its head, waits and, if its tile's
+       ``in_ready`` is 1, adds 1 to ``CONFLICTS`` for each cycle lost.
    * - A pair whose tile has ``in_ready`` at 0
-     - It does not request its bank and is not counted as a conflict.
+     - It still takes part in its bank's choice but is not issued. If it is
+       chosen, the pointer moves past it, and lanes that want another entry
+       of that bank wait for the next cycle. It is not counted as a
+       conflict.
    * - Several tiles' records for one owner bank, in one cycle
      - The bank takes one by round robin over the tiles, with the pointer
        moving past the winner. The others wait in their scatter buffers.

@@ -124,8 +124,18 @@ Dispatch takes two edges because hashing, bank arbitration, the shared-read
 compare and the queue pointers in one cycle measured about 2.0 ns at the slow
 corner.
 The hash is done before the head register, so the issue cycle starts from
-registered banks and addresses, and the compares between heads settle while
-the tiles' ``in_ready`` lines are still on their way.
+registered banks and addresses.
+Each bank chooses among the pair heads that want it whether or not their
+tiles are ready, and a chosen head issues only if its tile's ``in_ready`` is
+1, so each ``in_ready`` line reaches only its own lane's issue and head
+registers.
+When ``in_ready`` also gated the requests, every tile's ready line ran
+through every bank's choice to every lane's head register, and the placed
+top of run 014 missed by 221 ps from tile 3's ``in_ready`` to lane 7's head
+register.
+A chosen head whose tile is not ready loses its turn, which cost the
+membrane workload 0.03 pairs a cycle in the top bench's workload run (6.78
+to 6.75).
 
 No stage can be added to the tile, so its stages are balanced instead.
 Every multiply takes two stages, as Booth-recoded partial products reduced
@@ -655,10 +665,10 @@ beyond the cutoff and send nothing to the scatter.
      - 5.17
    * - Membrane
      - top bench run workload
-     - 6.78
-     - 5,608
+     - 6.75
+     - 5,632
      - 1,050
-     - 5.71
+     - 5.69
 
 The model rows come from ``python3 model/pfe_cycle.py --report`` (seed 1,
 CRC-4 hash).
@@ -764,7 +774,7 @@ flops divided by 600, rounded up, per clock domain.
      - 30 on ``core_clk`` and 1 on ``ring_clk`` of the top's own, and the
        tiles' 96 chains passed through, 127 ports in all. The scatter's
        entry and choice registers brought the top's ``core_clk`` scan flops
-       to about 17,300, more than 27 chains of 600.
+       to 17,281, more than 27 chains of 600.
      - Top synthesis of run 014
 
 The runs are recorded under the same titles in the run records.

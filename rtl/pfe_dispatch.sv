@@ -68,6 +68,7 @@ module pfe_dispatch
   logic [LANES-1:0]                      request;
   logic [LANES-1:0]                      blocked;
   logic [LANES-1:0]                      win;
+  logic [LANES-1:0]                      chosen;
   logic [LANES-1:0]                      grant;
   logic [LANES-1:0]                      conflict;
   logic [LANES-1:0]                      issue;
@@ -163,8 +164,8 @@ module pfe_dispatch
   end
 
   // Compare heads pairwise and look up each head's bank priority. These
-  // come from registers only, so they settle while the tile ready lines and
-  // the run state are still on their way.
+  // come from registers only, so they settle while the run state is still on
+  // its way.
   for (genvar k = 0; k < LANES; k++) begin : g_compare
     for (genvar j = 0; j < LANES; j++) begin : g_other
       assign same_bank[k][j] = (head_bank[k] == head_bank[j]);
@@ -198,17 +199,21 @@ module pfe_dispatch
     assign finish[k] = active[k] && head_class[k][FINISH];
     assign drop[k] = active[k] && head_class[k][DROP];
     assign flush[k] = active[k] && head_class[k][FLUSH] && tile_ready[k];
-    assign request[k] = active[k] && head_class[k][PAIR] && tile_ready[k];
+    assign request[k] = active[k] && head_class[k][PAIR];
   end
 
-  // grant each bank's first request, and every head that reads its entry
+  // Choose each bank's first request, and every head that reads its entry.
+  // Heads take part whether or not their tiles are ready, so that a tile's
+  // in_ready reaches only its own lane's issue and not every bank's choice;
+  // a chosen head whose tile is not ready loses its turn.
   for (genvar k = 0; k < LANES; k++) begin : g_grant
     assign blocked[k] = ((request & ahead[k]) != '0);
     assign win[k] = request[k] && !blocked[k];
-    assign grant[k] = request[k] && ((win & same_entry[k]) != '0);
+    assign chosen[k] = request[k] && ((win & same_entry[k]) != '0);
+    assign grant[k] = chosen[k] && tile_ready[k];
   end
 
-  assign conflict = request & ~grant;
+  assign conflict = request & tile_ready & ~chosen;
   assign issue = grant | flush;
   assign depart = issue | drop | finish;
 

@@ -70,7 +70,7 @@ Figures come from the runs named in each row. Run 011 is `make signoff` from a c
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.78 pairs a cycle (drain 1,050 cycles, whole step 5.71) | top bench run workload, CI of this commit; the model gives 6.78 too |
+| sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.75 pairs a cycle (drain 1,050 cycles, whole step 5.69) | top bench run workload, CI of this commit |
 | tile input port to output port | at most 18 cycles | 18 cycles | tile bench run stream |
 | lane port to owner-bank write | at most 28 cycles | 27 edges | top pipeline as built (plan, Pipeline) |
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; rtl's random runs open as a `tool:` row | `signoff run signoff/pfe_tile.toml --record`, run 012 (run 011: SIGNOFF FAIL on ir and electrical) |
