@@ -382,28 +382,28 @@ The figures come from ``python3 model/pfe_cycle.py --report`` (seed 1).
      - Lowest of 8 random numberings
    * - CRC-4, chosen
      - As above
-     - 0.044
-     - 6.78
-     - 6.62
-     - 4.67
+     - 0.051
+     - 6.75
+     - 6.57
+     - 4.69
    * - Fold
      - ``b[3:0] ^ {b[5:4], a[1:0]}``
-     - 0.195
-     - 5.81
+     - 0.204
+     - 5.76
      - 4.35
-     - 4.91
+     - 4.90
    * - Low bits
      - ``b[3:0]``
-     - 0.262
-     - 5.83
-     - 5.03
-     - 4.69
+     - 0.261
+     - 5.79
+     - 4.99
+     - 4.67
    * - Multiplicative
      - bits 7 to 4 of ``{a[1:0], b} × 0xB5``
-     - 0.127
-     - 6.12
-     - 6.70
-     - 5.19
+     - 0.130
+     - 6.16
+     - 6.66
+     - 5.21
 
 The CRC-4 is best on the workload's own numbering but no better than the
 others on an unlucky one.
@@ -647,22 +647,22 @@ beyond the cutoff and send nothing to the scatter.
      - Whole-step pairs a cycle
    * - Membrane
      - reference model
-     - 6.78
-     - 5,608
+     - 6.75
+     - 5,632
      - 1,048
-     - 5.71
+     - 5.69
    * - Random owners
      - reference model
-     - 6.65
-     - 5,717
+     - 6.68
+     - 5,688
      - 1,048
-     - 5.62
+     - 5.64
    * - Random types
      - reference model
-     - 6.03
-     - 6,306
+     - 5.99
+     - 6,346
      - 1,048
-     - 5.17
+     - 5.14
    * - Membrane
      - top bench run workload
      - 6.75
@@ -687,9 +687,9 @@ owner-bank input at edge 25, and the bench's figures on the RTL differ from it
 only by 2 cycles of drain.
 
 The model also measured the margins of the membrane rate.
-Without the drop of pairs beyond the cutoff it falls to 5.28.
+Without the drop of pairs beyond the cutoff it falls to 5.26.
 A tile that stopped two cycles after its scatter buffer filled would give
-6.76, and with the fold hash 5.84.
+6.75, and with the fold hash 5.76.
 
 The bench prints the sustained rate as ``FIGURE sustained_pairs_per_cycle``,
 with ``drain_cycles`` and ``step_pairs_per_cycle`` beside it, and its run

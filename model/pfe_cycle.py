@@ -68,6 +68,22 @@ def tile_outputs(lanes, memory, box, slots, drop_outside=True):
     return prepared
 
 
+def bank_choice(requesters, pointer, ready, lanes=LANES, stopped_ask=True):
+    """Return one coefficient bank's winner, the lanes it serves and the lanes that conflict.
+
+    requesters holds (lane, address) for every pair head that wants the bank.
+    """
+    if not stopped_ask:
+        requesters = [(lane, address) for lane, address in requesters if ready[lane]]
+    if not requesters:
+        return None, [], []
+    winner = min((lane for lane, _ in requesters), key=lambda lane: (lane - pointer) % lanes)
+    winner_address = dict(requesters)[winner]
+    served = [lane for lane, address in requesters if ready[lane] and address == winner_address]
+    waiting = [lane for lane, address in requesters if ready[lane] and address != winner_address]
+    return winner, served, waiting
+
+
 class Tile:
     def __init__(self, stop_lag, stages=TILE_STAGES):
         self.pipeline = collections.deque([None] * (stages - 1))
@@ -125,7 +141,8 @@ class Result:
 
 def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
              stop_lag=1, credits=CREDITS, credit_delay=CREDIT_DELAY, check=None,
-             max_cycles=200000, tile_stages=TILE_STAGES, ready_limit=SCATTER_PLACES - 1):
+             max_cycles=200000, tile_stages=TILE_STAGES, ready_limit=SCATTER_PLACES - 1,
+             stopped_ask=True):
     lanes = len(prepared)
     position = [0] * lanes
     credit_count = [0] * lanes
@@ -191,31 +208,34 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
                 else:
                     counters["dropped"] += 1
                 continue
-            if not tiles[lane].in_ready:
-                counters["tile_wait"] += 1
-                continue
             if kind == "flush":
+                if not tiles[lane].in_ready:
+                    counters["tile_wait"] += 1
+                    continue
                 issued[lane] = heads[lane]
                 heads[lane] = None
                 counters["flushes"] += 1
                 continue
             bank, address = arith.coeff_address(code, hash_function)
             requests[bank].append((lane, address))
+
+        # Let each bank choose among its pair heads, ready or not
+        ready = [tile.in_ready for tile in tiles]
         for bank, requesters in requests.items():
-            lanes_asking = [lane for lane, _ in requesters]
-            pointer = coeff_pointer[bank]
-            winner = min(lanes_asking, key=lambda lane: (lane - pointer) % lanes)
+            counters["tile_wait"] += sum(not ready[lane] for lane, _ in requesters)
+            winner, served, waiting = bank_choice(requesters, coeff_pointer[bank], ready, lanes,
+                                                  stopped_ask)
+            if winner is None:
+                continue
             coeff_pointer[bank] = (winner + 1) % lanes
-            winner_address = dict(requesters)[winner]
-            for lane, address in requesters:
-                if address == winner_address:
-                    issued[lane] = heads[lane]
-                    heads[lane] = None
-                    counters["pairs"] += 1
-                    if lane != winner:
-                        counters["shared"] += 1
-                else:
-                    counters["conflicts"] += 1
+            for lane in served:
+                issued[lane] = heads[lane]
+                heads[lane] = None
+                counters["pairs"] += 1
+                if lane != winner:
+                    counters["shared"] += 1
+            counters["conflicts"] += len(waiting)
+            counters["lost_turns"] += not ready[winner]
         for lane in range(lanes):
             if heads[lane] is not None or queues[lane] or eos_seen[lane] or drain_start is not None:
                 continue
@@ -375,6 +395,27 @@ def check_latency(tile_stages=TILE_STAGES):
     return edge == 25
 
 
+def check_dispatch(stopped_ask=True):
+    # pointer, (lane, address) requests, stopped lanes, then winner, served and conflicting lanes
+    cases = [
+        (0, [(0, 5), (2, 6)], {0}, (0, [], [2])),
+        (0, [(0, 5), (1, 5), (2, 6), (3, 7)], {0, 3}, (0, [1], [2])),
+        (6, [(1, 4), (6, 4), (7, 9)], {6}, (6, [1], [7])),
+        (3, [(1, 4), (2, 8)], set(), (1, [1], [2])),
+        (0, [(4, 2)], {4}, (4, [], [])),
+    ]
+    failures = 0
+    for pointer, requesters, stopped, expected in cases:
+        ready = [lane not in stopped for lane in range(LANES)]
+        got = bank_choice(requesters, pointer, ready, LANES, stopped_ask)
+        if got != expected:
+            print(f"dispatch: pointer {pointer}, requests {requesters}, stopped "
+                  f"{sorted(stopped)} gave {got}, expected {expected}", flush=True)
+            failures += 1
+    print(f"dispatch: {len(cases) - failures} of {len(cases)} bank choices as specified", flush=True)
+    return failures == 0
+
+
 def prepare(name, seed, slots, drop_outside=True):
     lanes, memory, box = workload.WORKLOADS[name](seed, slots)
     prepared = tile_outputs(lanes, memory, box, slots, drop_outside)
@@ -460,17 +501,25 @@ def main():
     if not check_latency():
         print("latency check failed")
         return 1
+    if not check_dispatch():
+        print("dispatch check failed")
+        return 1
     if arguments.report:
         print_report(*report(arguments.seed, arguments.slots, arguments.numberings))
         return 0
     prepared, expected = prepare(arguments.workload, arguments.seed, arguments.slots)
 
-    # Corrupt the tile depth, the scatter's ready rule and one tile output, which the checks must catch
+    # Corrupt the tile depth, the bank choice, the scatter's ready rule and one tile output,
+    # which the checks must catch
     if arguments.inject:
         if check_latency(TILE_STAGES + 1):
             print("latency check accepted a deeper tile")
             return 1
         print("latency check rejects a deeper tile")
+        if check_dispatch(stopped_ask=False):
+            print("dispatch check accepted a choice among ready heads only")
+            return 1
+        print("dispatch check rejects a choice among ready heads only")
         try:
             simulate(prepared, HASHES[arguments.hash], arguments.slots,
                      ready_limit=SCATTER_PLACES, check=expected)
