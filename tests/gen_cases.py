@@ -386,12 +386,19 @@ def check_tie_matters(case):
 
 
 def case_workload():
+    import pfe_cycle as cycle
     import pfe_workload as workload
     lanes, memory, box = workload.membrane_step(1, slots=SLOTS)
     case = Case("workload", box, 1)
     case.memory = arith.normalize_memory(memory)
     case.lanes = [list(lane) for lane in lanes]
     case.steps = 1
+
+    # Expect the cycle model's conflict count, which follows the bank choice among stopped tiles
+    result = cycle.simulate(cycle.tile_outputs(lanes, memory, box, SLOTS), slots=SLOTS)
+    case.conflicts = EXPECT_EXACT
+    case.conflict_count = result.counters["conflicts"]
+    print(f"gen_cases: workload expects {case.conflict_count} conflicts from the cycle model", flush=True)
     return case
 
 
