@@ -299,18 +299,32 @@ module pfe_dispatch
     end
   end
 
-  // register event counts for the counters
+  // Register each lane's events, then count them a cycle later: the ready
+  // lines come from tiles across the die and leave no time for the count.
+  logic [LANES-1:0] pair_lanes;
+  logic [LANES-1:0] flush_lanes;
+  logic [LANES-1:0] drop_lanes;
+  logic [LANES-1:0] conflict_lanes;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pair_lanes <= '0;
+      flush_lanes <= '0;
+      drop_lanes <= '0;
+      conflict_lanes <= '0;
       pair_events <= 4'd0;
       flush_events <= 4'd0;
       drop_events <= 4'd0;
       conflict_events <= 4'd0;
     end else begin
-      pair_events <= population(grant);
-      flush_events <= population(flush);
-      drop_events <= population(drop);
-      conflict_events <= population(conflict);
+      pair_lanes <= grant;
+      flush_lanes <= flush;
+      drop_lanes <= drop;
+      conflict_lanes <= conflict;
+      pair_events <= population(pair_lanes);
+      flush_events <= population(flush_lanes);
+      drop_events <= population(drop_lanes);
+      conflict_events <= population(conflict_lanes);
     end
   end
 
