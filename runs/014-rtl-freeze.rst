@@ -19,8 +19,8 @@ folder of its own:
   only its own lane's issue.
 
 A fourth change, commit 261a9e6, registers dispatch's per-lane events before
-they are counted. It answers the worst path left in ``top16`` and was not
-placed.
+they are counted. It answers the worst path left in ``top16``, and ``top17``
+placed it at commit 56873d9, whose RTL is that of 261a9e6.
 
 The figures below are each path group's worst setup slack on the placed
 database, with ideal clocks, placement parasitics and the slow corner, as
@@ -28,16 +28,16 @@ reported by OpenSTA's ``find_timing_paths`` from one group of cells to the
 other. They leave out the clock tree, which run 011 showed adds several
 hundred picoseconds on the long paths after routing.
 
-==================================== ========== ========== ========== ==========
-placed worst setup slack, SS         run 011    top14      top15      top16
-==================================== ========== ========== ========== ==========
-tile output to scatter               -577 ps    -54 ps     +68 ps     +66 ps
-tile output to owner bank            -704 ps    none       none       none
-scatter to owner bank                -267 ps    -366 ps    +191 ps    +228 ps
-owner bank to owner bank             -5 ps      -2 ps      +13 ps     +23 ps
-tile ``in_ready`` to dispatch        -281 ps    -245 ps    -221 ps    -93 ps
-gather to tile                       -48 ps     +32 ps     +28 ps     +16 ps
-==================================== ========== ========== ========== ==========
+==================================== ========== ========== ========== ========== ==========
+placed worst setup slack, SS         run 011    top14      top15      top16      top17
+==================================== ========== ========== ========== ========== ==========
+tile output to scatter               -577 ps    -54 ps     +68 ps     +66 ps     +92 ps
+tile output to owner bank            -704 ps    none       none       none       none
+scatter to owner bank                -267 ps    -366 ps    +191 ps    +228 ps    +207 ps
+owner bank to owner bank             -5 ps      -2 ps      +13 ps     +23 ps     +30 ps
+tile ``in_ready`` to dispatch        -281 ps    -245 ps    -221 ps    -93 ps     +92 ps
+gather to tile                       -48 ps     +32 ps     +28 ps     +16 ps     +55 ps
+==================================== ========== ========== ========== ========== ==========
 
 With the entry alone (``top14``), the worst scatter path ran from an entry
 register through the choice to an owner-bank SRAM's row address (-366 ps):
@@ -45,7 +45,9 @@ the choice crosses the die twice and the record once more. With the choice
 registered (``top15``), the scatter meets timing at placement. In ``top16``
 the worst ``in_ready`` path left is tile 3's ready line into dispatch's count
 of flush events (-93 ps), through an eight-lane population count, and lane
-3's head clock gate (-38 ps). Commit 261a9e6 takes the count off that path.
+3's head clock gate (-38 ps). Commit 261a9e6 takes the count off that path,
+and in ``top17`` every group meets timing at placement; the worst setup
+slack left there is -163 ps, on paths from ports.
 
 The three changes cost one edge each at the scatter and none at dispatch: a
 pair reaches its owner-bank write at edge 27, against the limit of 28. The
@@ -124,7 +126,7 @@ Not checked
 
 No trial of the new RTL was routed in detail, so its routed timing and the
 hold at the owner banks' SRAMs with the new clock choice are not known.
-Commit 261a9e6 was checked by the function sign-off only. ``make signoff``
+``make signoff``
 of run 013 ran on commit 138c73b, before these changes.
 
 RTL freeze
