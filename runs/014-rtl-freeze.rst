@@ -47,7 +47,8 @@ the worst ``in_ready`` path left is tile 3's ready line into dispatch's count
 of flush events (-93 ps), through an eight-lane population count, and lane
 3's head clock gate (-38 ps). Commit 261a9e6 takes the count off that path,
 and in ``top17`` every group meets timing at placement; the worst setup
-slack left there is -163 ps, on paths from ports.
+slack left there is -163 ps, on the paths to the ``lane_credit`` and
+``export_valid`` output ports.
 
 The three changes cost one edge each at the scatter and none at dispatch: a
 pair reaches its owner-bank write at edge 27, against the limit of 28. The
