@@ -28,4 +28,7 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 011-make-signoff (top),5_1_grt,-1086.9,-2788395,,55536,,
 011-make-signoff (top),5_2_route,,,,,34172,
 011-make-signoff (top sign-off),signoff,-1048.0,-3069000,-379.3,,34172,14225
+013-make-signoff (top),5_1_grt,-808.2,-2431200,,68609,,
+013-make-signoff (top),5_2_route,,,,,38045,
+013-make-signoff (top sign-off),signoff,-807.5,-2015000,-214.6,,38045,14774
 014-rtl-freeze (top16),5_1_grt,-854.9,-941356,-327.1,41212,,
