@@ -122,7 +122,7 @@ Runs marked *not yet run* are named in the run table when they have been run.
        (total overflow 99,802). With the tiles' outputs in the strips, the
        global route of run 011 still overflows the band beside the
        coefficient macros (total overflow 55,536, congestion report in run
-       record 011), so the finding is open
+       record 011), and so does run 013's (68,609), so the finding is open
    * - B3
      - At a 50 um bump pitch with one source point per bump, the top's drop
        read 2.3 to 3.4% against a 2% share.
@@ -132,9 +132,10 @@ Runs marked *not yet run* are named in the run table when they have been run.
        the owner banks is denser. The grid as built is not yet denser
        there.
      - tile sign-off IR drop in runs 008 (0.92%), 009 (0.58%), 010
-       (0.36%) and 012 (0.46%); the top's drop in sign-off of run 011
-       (8.31% on VDD and 12.6% on VSS against 2.5%, worst at the owner
-       banks' SRAMs, with the denser mesh there not built; open)
+       (0.36%) and 012 (0.46%); the top's drop in sign-off of runs 011
+       and 013 (8.28% on VDD and 12.58% on VSS in run 013 against 2.5%,
+       worst at the owner banks' SRAMs, with the denser mesh there not
+       built; open)
    * - B4
      - The macro pins lie on a long edge, and the band's upright macros left
        a gap wider than 12 um between pin edges.
@@ -148,10 +149,10 @@ Runs marked *not yet run* are named in the run table when they have been run.
      - The flow leaves ``scan_en`` free with the scan ports in a second SDC,
        and only the sign-off ``shift`` mode holds it.
      - tile sign-off in shift mode at the fast corner in runs 009 (hold
-       +11.4 ps) and 012 (+9.5 ps); the top's in run 011, where flat timing
-       reads shift hold at -154.9 ps at the fast corner (440 endpoints) on
-       the routed top, whose flow repaired hold to -168 ps before routing,
-       so the finding is open for the top
+       +11.4 ps) and 012 (+9.5 ps); the top's in runs 011 and 013, where
+       flat timing reads shift hold at -154.9 ps and -93.3 ps at the fast
+       corner (440 and 158 endpoints) on the routed top, so the finding is
+       open for the top
    * - R1
      - After a reset the unit filled every lane queue with its six records
        while ``run`` was 0. The status bit required empty lane queues, so it
