@@ -4,7 +4,7 @@ Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It take
 
 ![Routed force tile](runs/pfe_tile_routed_012.png)
 
-The design is **not signed off**. The tile's whole sign-off run ends SIGNOFF OPEN with 25 checks passing; its one open item is the random part of the RTL comparison, where the sign-off command starts the flow's register copies from values of their own (a `tool:` row, run 012). The top was routed to GDS for the first time in run 011, with 34,172 router violations left in the band between the tile rows, and its sign-off fails on setup (-1,048 ps), hold, slew, clocks, static drop (12.6% on VSS), routing, DRC and LVS shorts (see Status). `make signoff` from a clean checkout built both levels to GDS in run 011 but did not complete as one run: it stopped twice on faults of the flow, which are fixed, and a third start rebuilt the top because the tile's views were written again; the sign-off command and the own checks were then run by hand on that build. The RTL is frozen (run record 009).
+The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min). The tile ends SIGNOFF OPEN with 25 checks passing; its one open item is the random part of the RTL comparison, where the sign-off command starts the flow's register copies from values of their own (a `tool:` row). The top's sign-off fails on setup (-807.5 ps), hold (-214.6 ps), slew, clocks, static drop (12.58% on VSS), routing (global overflow 68,609, 38,045 router violations), DRC and LVS shorts (see Status). After run 013, the top's RTL took its last changes: registers at the scatter's entry and choice, and a dispatch choice that the tiles' ready lines no longer enter (run 014). Every path group of the top meets timing at placement with them, but no whole run of them exists yet. The RTL is frozen at commit 261a9e6 (run record 014).
 
 ## Documents
 
@@ -46,7 +46,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It passed 10 of 10 steps in about 19 minutes on a clean clone of commit 8b38f09 with an empty HOME; the commits after it change the README only.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It passed 10 of 10 steps in about 16 minutes on a clean clone of commit 65e7d09 with an empty HOME; the commits after it change documents only.
 
 ### The project's own checks
 
@@ -66,14 +66,14 @@ Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been 
 
 ## Targets and results
 
-Figures come from the runs named in each row. Run 011 is `make signoff` from a clean clone of commit b3bcabd, brought to commits 495df94 and 7e67d33 after two stops, which change only the flow's stage check and the top's typical view, with the sign-off command and the own checks run by hand on its build (run record 011). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012). Main's flow is that of run 012 for the tile; for the top it adds the design-rule repair after the tree (commit 8998de9, run 012's trial `top13`), which no full run has used yet.
+Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.75 pairs a cycle (drain 1,050 cycles, whole step 5.69) | top bench run workload, CI of this commit |
 | tile input port to output port | at most 18 cycles | 18 cycles | tile bench run stream |
 | lane port to owner-bank write | at most 28 cycles | 27 edges | top pipeline as built (plan, Pipeline) |
-| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; rtl's random runs open as a `tool:` row | `signoff run signoff/pfe_tile.toml --record`, run 012 (run 011: SIGNOFF FAIL on ir and electrical) |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; rtl's random runs open as a `tool:` row | `signoff run signoff/pfe_tile.toml --record`, runs 012 and 013 (run 011: SIGNOFF FAIL on ir and electrical) |
 | tile setup slack, routed, SS, 5% OCV | not negative | +24.7 ps (func) | sign-off, run 012 |
 | tile hold slack, routed, FF | not negative | +9.5 ps | sign-off, run 012 |
 | tile clock skew, latency | sign-off's clocks check | 45.4 ps skew, 281 ps latency; passes | sign-off, run 012 |
@@ -81,45 +81,45 @@ Figures come from the runs named in each row. Run 011 is `make signoff` from a c
 | tile static IR drop | 0.5% share of 3% | 0.46% | sign-off, run 012 (0.66% in run 011 with the inner straps cut back at the north edge, 0.36% in run 010) |
 | tile slew | Liberty's and the SDC's limit | met | sign-off, run 012 (run 011: 13 scan-enable pins up to 326.7 ps) |
 | tile utilization | 58% at RTL freeze | 64.9% routed in the 99.09 um outline; a 100.44 um outline gives 58% | `scripts/checks/utilization.py`, run 012; outline from run 009 |
-| stage balance | every internal stage within 150 ps | spread 247.2 ps (T12 107.1 ps to T17 354.2 ps): **miss** | `scripts/checks/stage_slack.py`, run 012 (run 011: 351.8 ps) |
+| stage balance | every internal stage within 150 ps | spread 247.2 ps (T12 107.1 ps to T17 354.2 ps): **miss** | `scripts/checks/stage_slack.py`, runs 012 and 013 (run 011: 351.8 ps) |
 | fanout of enable and interpolation registers | at most 64 loads | 57 through buffers, with 36 register copies made by placement | `scripts/checks/fanout.py`, run 012 (run 011: 98) |
-| SLVT share | at most 32% of cells | tile 21.4%, top 17.2% | `scripts/checks/slvt_share.py`, runs 012 and 011 |
-| scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops, 36 copies off the chains) shift; top 124 chains (96 through the tiles) shift on the routed netlists | scan shift check, runs 012 and 011; floorplan check |
-| tile power, stream workload | none | 34.4 mW | sign-off, run 012 |
-| top size of its own | locked 40,000, sign-off allows 60,000 | 60,829 cells: **miss**, the limit misstates the design | sign-off size check, run 011 |
-| top channels | at most 12 um | 11.95 um widest | `scripts/checks/channels.py`, run 011 |
-| top global routing | no overflow | total overflow 55,536 (M2 15,906, M4 30,786, M6 7,874) in the band beside the coefficient macros: **miss** | global route, run 011 (99,802 in run 010) |
-| top routing | clean | 34,172 router violations after its first optimization iteration; sign-off's routing check fails on 36 of 40 rules, and LVS finds 621 shorts: **miss** | detailed route and sign-off, run 011 |
-| top setup, routed, SS | not negative | -1,048 ps, tile 0 to owner bank 5 through the scatter; 14,128 of 51,028 endpoints miss: **miss** | sign-off, run 011; flat timing across both levels -1,041.6 ps |
-| top hold, routed | not negative | -379 ps at SS and -336 ps at FF, owner banks' SRAM write data: **miss** | sign-off, run 011 |
-| top clocks and electrical | sign-off | port skew 254 ps against 47 ps, 225 clock pins over 60 ps of slew at TT; 2,503 pins over the 320 ps slew limit and 5 over capacitance: **miss** | sign-off, run 011 |
-| top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 011 |
-| top equivalence and gate-level simulation | sign-off | equiv, rtl and gatesim pass | sign-off, run 011 |
-| top IR drop, power, DRC | sign-off | static drop 8.31% on VDD and 12.6% on VSS against the top's 2.5% share, worst at the owner banks' SRAMs, where the denser mesh is not built: **miss**; power 555.6 mW on the workload (passes); DRC fails 19 of 22 rule items, most of them M4 to M6 spacing in the band: **miss** | sign-off, run 011 |
-| function checks | pass | bench, coverage (at least 99.7% of lines and branches at both levels) and mutants pass at both levels | CI; sign-off, runs 011 and 012 |
+| SLVT share | at most 32% of cells | tile 21.4%, top 16.1% | `scripts/checks/slvt_share.py`, run 013 |
+| scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops, 36 copies off the chains) shift; top 124 chains (96 through the tiles) shift on the routed netlists of run 013; the frozen RTL's top has 127 scan ports, its 30 `core_clk` chains of at most 577 flops stitched in run 014 but not yet routed | scan shift check, runs 012 and 013; floorplan check; stitching log of run 014 |
+| tile power, stream workload | none | 34.4 mW | sign-off, runs 012 and 013 |
+| top size of its own | locked 40,000, sign-off allows 60,000 | 60,829 cells: **miss**, the limit misstates the design | sign-off size check, run 013 |
+| top channels | at most 12 um | 11.95 um widest | `scripts/checks/channels.py`, run 013 |
+| top global routing | no overflow | total overflow 68,609 (M2 19,269, M4 34,062, M6 11,382) in the band beside the coefficient macros: **miss**; 41,212 with the frozen RTL | global route, run 013 (55,536 in run 011); run 014's `top16` |
+| top routing | clean | 38,045 router violations after its first optimization iteration; sign-off's routing check fails on 38 of 42 rules, and LVS finds 691 shorts: **miss** | detailed route and sign-off, run 013 |
+| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address; 12,986 of 51,028 endpoints miss: **miss**. With the frozen RTL every path group meets timing at placement, and global route reads -855 ps (scan enables) | sign-off, run 013; flat timing across both levels -800.9 ps; run 014 |
+| top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss** | sign-off, run 013 |
+| top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss** | sign-off, run 013 |
+| top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
+| top equivalence and gate-level simulation | sign-off | equiv, rtl and gatesim pass | sign-off, run 013 |
+| top IR drop, power, DRC | sign-off | static drop 8.28% on VDD and 12.58% on VSS against the top's 2.5% share, worst at the owner banks' SRAMs, and 2.4 to 6.7% on VDD across the rest of the die in run 011's map: **miss**; power 558.7 mW on the workload (passes); DRC fails 18 of 21 rule items, most of them M4 to M6 spacing in the band: **miss** | sign-off, run 013 |
+| function checks | pass | bench, coverage (at least 99.7% of lines and branches at both levels) and mutants pass at both levels | CI; sign-off, run 013; the frozen RTL's top in run 014 |
 
 ## Status
 
 Closed:
 
 * The specification, interface, integration notes and review table (`doc/`).
-* The reference model, the table generator, the workloads and the cycle model.
-* The full-size RTL of both levels, frozen at commit fd6d79e: after it, the RTL changed no further (run record 009).
-* The testbenches: twelve top runs and five tile runs, all passing; coverage and mutants pass at both levels; the four-state check passes.
-* Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and the routed top (run 011).
-* The tile from RTL to GDS with every own check but stage balance met, and its sign-off open on one `tool:` row (run 012): setup, hold, clocks, static drop (0.46%), slew, DRC, LVS, routing, equivalence, gate-level simulation and power pass. Constants that cross a module boundary become tie cells, placement clones registers over 56 loads, and repair keeps slews 10% under the limit.
-* Both levels to GDS by the Makefile's targets, the hand-off views and `make signoff`; the faults that stopped `make signoff` in run 011 are fixed (the stage check's bounded scan enable, the top's typical view, and views that were written again).
+* The reference model, the table generator, the workloads and the cycle model, which gives the bench's sustained rate and conflict count exactly.
+* The full-size RTL of both levels, frozen at commit 261a9e6 after the changes that runs 011 and 013 called for (run record 014): the scatter's entry and choice registers and a dispatch choice that the tiles' `in_ready` lines no longer enter, each tried in a top placement. A pair reaches its owner-bank write at edge 27 of 28.
+* The testbenches: twelve top runs and five tile runs, all passing; coverage and mutants pass at both levels; the four-state check passes. The top's workload run checks the conflict count exactly.
+* Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and the routed top (run 013).
+* The tile from RTL to GDS with every own check but stage balance met, and its sign-off open on one `tool:` row (runs 012 and 013): setup, hold, clocks, static drop, slew, DRC, LVS, routing, equivalence, gate-level simulation and power pass.
+* `make signoff` from a clean checkout in one run, through both levels' GDS, views, sign-off in both modes and the own checks (run 013).
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* `make signoff` has not completed as one run from a clean checkout. Run 011 built both levels to GDS with it; the sign-off command and the own checks ran by hand on that build (run record 011).
-* The top's band between the tile rows overflows global routing (55,536), so its detailed route is bounded and leaves 34,172 violations, 621 LVS shorts, a failing routing check and 19 of 22 DRC rule items failing. The tiles' outputs now run in the strips; what overflows is the band beside the coefficient macros, where the coefficient words (455 nets at the middle cut), the issue and head records and the box lengths cross together (run 012). The gather's select written in two levels, one per half of the banks, is the next change; it touches the frozen RTL.
-* The top's setup (-1,048 ps) is led by the tiles' outputs, which cross the die to the scatter and into the owner banks' input gates and SRAM addresses in one cycle; with the outputs in the strips the path is longer. It needs a register at the scatter's entry, which also touches the frozen RTL (one more edge, 26 against the limit of 28). Hold (-379 ps) is led by the owner banks' SRAM write data; clock port skew (254 ps) and slew by the owner banks' clock branches.
-* The top's scan-enable tree: its paths to the far gates miss by about 550 to 610 ps at global route; the design-rule repair after the tree (commit 8998de9) took the failing endpoints after the tree from 12,388 to 4,729 in a trial (run 012), but no full run has used it yet.
-* Stage balance in the tile (247.2 ps against 150 ps): T17 holds little logic, and balancing needs logic moved between stages in the RTL.
-* The random part of the tile's RTL comparison starts the register copies from values of their own (a `tool:` row; `equiv` proves the copies and the scan check confirms their drivers).
+* The top's band between the tile rows overflows global routing (68,609 in run 013, 41,212 at global route with the frozen RTL in run 014), so its detailed route is bounded and leaves 38,045 violations, 691 LVS shorts, a failing routing check and 18 of 21 DRC rule items failing. What overflows is the band beside the coefficient macros, where the coefficient words, the issue and head records and the box lengths cross together.
+* The top's timing after the tree. Run 013 (RTL before the freeze) misses setup by 807.5 ps on the scatter path that the frozen RTL registers, and hold by 214.6 ps at the owner banks' SRAM write data. With the frozen RTL every path group meets timing at placement, but at global route the scan-enable tree misses by up to 855 ps and the scatter's choice by 640 ps, lost to the gated branches of the tree and to long wires that the top's global-route stage does not repair (run 014). The SRAM clock choice of commit 4e566ad has not been routed.
+* The top's clocks (port skew 103 ps against 47 ps) and slew (987 pins over the limit, run 013).
+* The top's static drop (8.28% on VDD, 12.58% on VSS, against its 2.5% share): the whole M8 and M9 mesh is short for the top's 3.6 W/mm², not only the owner block, and the denser mesh over the owner banks (review finding B3) is not built.
+* Stage balance in the tile (247.2 ps against 150 ps): T17 holds little logic, and balancing needs logic moved between stages in the tile's RTL.
+* The random part of the tile's RTL comparison starts the register copies from values of their own (a `tool:` row; `equiv` proves the copies and the scan check confirms their drivers), so the top's level check cannot pass either.
 * The top's size check: 60,829 cells against 60,000. The locked 40,000 is twice the requirement's estimate of 20,000 cells, so the limit misstates the design as measured, and the item stays open.
-* The denser M8 and M9 mesh over the owner banks (review finding B3) is not built, and the top's static drop reads 8.31% on VDD and 12.6% on VSS against its 2.5% share, worst at the owner banks' SRAMs (run 011).
-* Mutants survive within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of tile 5's stage-enable register and the reset of tile 3's output skid valid register. The top bench's core_reset run now resets while the scatter holds every tile on one owner bank, with their output skid registers full, and checks the next step's export; the skid survivor still passes it, because the scatter's ready register is reset to 1 at the first reset edge and clears the skid at the second, and every core reset lasts at least two edges. Neither survivor is proved equivalent, since the proof takes the tile's reset as a free input.
+* The gather's coefficient select was not split into two levels: a register there needs a three-place input queue in the tile and a new tile build, and the gather meets timing at placement (run 014).
+* Mutants survive within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of tile 5's stage-enable register and the reset of tile 3's output skid valid register. The top bench's core_reset run resets while the scatter holds every tile on one owner bank, with their output skid registers full, and checks the next step's export; the skid survivor still passes it, because the scatter's ready register is reset to 1 at the first reset edge and clears the skid at the second, and every core reset lasts at least two edges. Neither survivor is proved equivalent, since the proof takes the tile's reset as a free input.
 
-Figures in this file come from runs 011 and 012 on the commits named above; the README itself is of the commit that holds it.
+Figures in this file come from runs 012, 013 and 014 on the commits named above; the README itself is of the commit that holds it.
