@@ -782,7 +782,8 @@ The largest units of the top are the scatter (15,500 cells), the dispatch
 (9,700) and the gather (9,000).
 Each owner bank has about 2,000 cells and each lane queue about 1,500.
 The lane queues hold 6,144 of the top's flops.
-The top's own flops need 28 chains of at most 600, and the tiles' chains
+The top's own ``core_clk`` flops need at least 29 chains of at most 600 (30
+are used), and the tiles' chains
 come out on ports of their own, because a tile chain and a top segment
 together would pass 600.
 
