@@ -31,9 +31,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Floorplan
-# The outline holds the placed scan netlist at 58% (1,795 sites by 359 rows) and is fixed, because the top places the tile by it.
-export DIE_AREA = 0 0 99.09 99.09
-export CORE_AREA = 1.08 1.08 98.01 98.01
+# The outline holds the placed scan netlist of the frozen RTL at 58% (1,820 sites by 364 rows) and is fixed,
+# because the top places the tile by it.
+export DIE_AREA = 0 0 100.44 100.44
+export CORE_AREA = 1.08 1.08 99.36 99.36
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pfe_tile/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pfe_tile/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/pfe_tile/pdn_trim.tcl
