@@ -93,6 +93,7 @@ sources.VDD = [
   ["M6", 7.208, 66.777], ["M6", 18.008, 66.777], ["M6", 28.808, 66.777], ["M6", 39.608, 66.777], ["M6", 50.408, 66.777], ["M6", 61.208, 66.777], ["M6", 72.008, 66.777], ["M6", 82.808, 66.777], ["M6", 93.608, 66.777],
   ["M6", 7.208, 77.577], ["M6", 18.008, 77.577], ["M6", 28.808, 77.577], ["M6", 39.608, 77.577], ["M6", 50.408, 77.577], ["M6", 61.208, 77.577], ["M6", 72.008, 77.577], ["M6", 82.808, 77.577], ["M6", 93.608, 77.577],
   ["M6", 7.208, 88.377], ["M6", 18.008, 88.377], ["M6", 28.808, 88.377], ["M6", 39.608, 88.377], ["M6", 50.408, 88.377], ["M6", 61.208, 88.377], ["M6", 72.008, 88.377], ["M6", 82.808, 88.377], ["M6", 93.608, 88.377],
+  ["M6", 7.208, 99.177], ["M6", 18.008, 99.177], ["M6", 28.808, 99.177], ["M6", 39.608, 99.177], ["M6", 50.408, 99.177], ["M6", 61.208, 99.177], ["M6", 72.008, 99.177], ["M6", 82.808, 99.177], ["M6", 93.608, 99.177],
 ]
 sources.VSS = [
   ["M6", 6.536, 1.593], ["M6", 17.336, 1.593], ["M6", 28.136, 1.593], ["M6", 38.936, 1.593], ["M6", 49.736, 1.593], ["M6", 60.536, 1.593], ["M6", 71.336, 1.593], ["M6", 82.136, 1.593], ["M6", 92.936, 1.593],
@@ -104,4 +105,5 @@ sources.VSS = [
   ["M6", 6.536, 66.393], ["M6", 17.336, 66.393], ["M6", 28.136, 66.393], ["M6", 38.936, 66.393], ["M6", 49.736, 66.393], ["M6", 60.536, 66.393], ["M6", 71.336, 66.393], ["M6", 82.136, 66.393], ["M6", 92.936, 66.393],
   ["M6", 6.536, 77.193], ["M6", 17.336, 77.193], ["M6", 28.136, 77.193], ["M6", 38.936, 77.193], ["M6", 49.736, 77.193], ["M6", 60.536, 77.193], ["M6", 71.336, 77.193], ["M6", 82.136, 77.193], ["M6", 92.936, 77.193],
   ["M6", 6.536, 87.993], ["M6", 17.336, 87.993], ["M6", 28.136, 87.993], ["M6", 38.936, 87.993], ["M6", 49.736, 87.993], ["M6", 60.536, 87.993], ["M6", 71.336, 87.993], ["M6", 82.136, 87.993], ["M6", 92.936, 87.993],
+  ["M6", 6.536, 98.793], ["M6", 17.336, 98.793], ["M6", 28.136, 98.793], ["M6", 38.936, 98.793], ["M6", 49.736, 98.793], ["M6", 60.536, 98.793], ["M6", 71.336, 98.793], ["M6", 82.136, 98.793], ["M6", 92.936, 98.793],
 ]
