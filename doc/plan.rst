@@ -754,9 +754,9 @@ flops divided by 600, rounded up, per clock domain.
      - First make signoff
    * - Tile utilization
      - 58%
-     - 59.3% placed at RTL freeze in the 99.09 um outline; a 100.44 um
-       outline gives 58%
-     - First make signoff
+     - 58.0% of the core in logic cells once placed in the 100.44 um
+       outline (59.6% in the 99.09 um outline of run 013)
+     - Tile outline and register copies
    * - Top cells, tiles excluded
      - 20,000
      - about 68,000, 60,829 as sign-off counts them
@@ -846,9 +846,11 @@ a few margins.
 Tiles
 -----
 
-The tile's core is 96.93 by 96.93 um and its die 99.09 um square, sized for
-the tile at four slots and 58% utilization after the scan flops replace the
-plain ones.
+The tile's die is 100.44 um square, with the core 1.08 um inside each edge
+(98.28 um, 1,820 sites by 364 rows).
+It is sized for the frozen RTL at four slots and 58% utilization after the
+scan flops replace the plain ones, and the placed tile's logic cells fill
+58.0% of the core (run 016, Tile outline and register copies).
 Tile column c (0 to 3) starts at 28.94 + 103.68c um from the west edge, so
 neighbouring tiles are 4.59 um apart.
 The north row is upright and the south row mirrored (MX).

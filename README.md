@@ -66,26 +66,26 @@ Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been 
 
 ## Targets and results
 
-Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too.
+Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.75 pairs a cycle (drain 1,050 cycles, whole step 5.69) | top bench run workload, CI of this commit |
 | tile input port to output port | at most 18 cycles | 18 cycles | tile bench run stream |
 | lane port to owner-bank write | at most 28 cycles | 27 edges | top pipeline as built (plan, Pipeline) |
-| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; rtl's random runs open as a `tool:` row | `signoff run signoff/pfe_tile.toml --record`, runs 012 and 013 (run 011: SIGNOFF FAIL on ir and electrical) |
-| tile setup slack, routed, SS, 5% OCV | not negative | +24.7 ps (func) | sign-off, run 012 |
-| tile hold slack, routed, FF | not negative | +9.5 ps | sign-off, run 012 |
-| tile clock skew, latency | sign-off's clocks check | 45.4 ps skew, 281 ps latency; passes | sign-off, run 012 |
-| tile DRC, LVS, routing | clean | 0 DRC, LVS traced, 0 router violations | sign-off, run 012 |
-| tile static IR drop | 0.5% share of 3% | 0.46% | sign-off, run 012 (0.66% in run 011 with the inner straps cut back at the north edge, 0.36% in run 010) |
-| tile slew | Liberty's and the SDC's limit | met | sign-off, run 012 (run 011: 13 scan-enable pins up to 326.7 ps) |
-| tile utilization | 58% at RTL freeze | 64.9% routed in the 99.09 um outline; a 100.44 um outline gives 58% | `scripts/checks/utilization.py`, run 012; outline from run 009 |
-| stage balance | every internal stage within 150 ps | spread 247.2 ps (T12 107.1 ps to T17 354.2 ps): **miss** | `scripts/checks/stage_slack.py`, runs 012 and 013 (run 011: 351.8 ps) |
-| fanout of enable and interpolation registers | at most 64 loads | 57 through buffers, with 36 register copies made by placement | `scripts/checks/fanout.py`, run 012 (run 011: 98) |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; rtl's random runs open as a `tool:` row | `signoff run signoff/pfe_tile.toml --record`, run 016 (runs 012 and 013: 25 pass, the same row open) |
+| tile setup slack, routed, SS, 5% OCV | not negative | +22.5 ps (func) | sign-off, run 016 (+24.7 ps in run 012) |
+| tile hold slack, routed, FF | not negative | +7.5 ps | sign-off, run 016 (+9.5 ps in run 012) |
+| tile clock skew, latency | sign-off's clocks check | 45.1 ps skew, 283 ps latency; passes | sign-off, run 016 |
+| tile DRC, LVS, routing | clean | 0 DRC, LVS traced, 0 router violations | sign-off, run 016 |
+| tile static IR drop | 0.5% share of 3% | 0.38% | sign-off, run 016 (0.46% in run 012, 0.66% in run 011 with the inner straps cut back at the north edge) |
+| tile slew | Liberty's and the SDC's limit | met | sign-off, run 016 (run 011: 13 scan-enable pins up to 326.7 ps) |
+| tile utilization | 58% at RTL freeze | 58.0% placed and 63.1% routed in the 100.44 um outline (59.6% and 64.9% in the 99.09 um outline of runs 013 and 012) | `scripts/checks/utilization.py`, run 016 |
+| stage balance | every internal stage within 150 ps | spread 270.3 ps (T9 83.6 ps to T17 353.8 ps): **miss** | `scripts/checks/stage_slack.py`, run 016 (247.2 ps in runs 012 and 013) |
+| fanout of enable and interpolation registers | at most 64 loads | 58 through buffers, with 36 register copies made by placement | `scripts/checks/fanout.py`, run 016 (run 011: 98) |
 | SLVT share | at most 32% of cells | tile 21.4%, top 16.1% | `scripts/checks/slvt_share.py`, run 013 |
 | scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops, 36 copies off the chains) shift; top 124 chains (96 through the tiles) shift on the routed netlists of run 013; the frozen RTL's top has 127 scan ports, its 30 `core_clk` chains of at most 577 flops stitched in run 014 but not yet routed | scan shift check, runs 012 and 013; floorplan check; stitching log of run 014 |
-| tile power, stream workload | none | 34.4 mW | sign-off, runs 012 and 013 |
+| tile power, stream workload | none | 34.2 mW | sign-off, run 016 |
 | top size of its own | locked 40,000, sign-off allows 60,000 | 60,829 cells: **miss**, the limit misstates the design | sign-off size check, run 013 |
 | top channels | at most 12 um | 11.95 um widest | `scripts/checks/channels.py`, run 013 |
 | top global routing | no overflow | total overflow 68,609 (M2 19,269, M4 34,062, M6 11,382) in the band beside the coefficient macros: **miss**; 41,212 with the frozen RTL | global route, run 013 (55,536 in run 011); run 014's `top16` |
