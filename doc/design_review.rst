@@ -403,3 +403,106 @@ These parts of the changes held when worked through:
   band's west end and up to 150 um back to a lane queue. Each fits the
   937.5 ps cycle by estimate, but the plan does not split these paths
   between the tile and the top.
+
+Closure findings
+================
+
+Runs 011 to 014 took both levels to GDS and froze the RTL, and reading their
+reports gave the findings below.
+Each names the run where it was seen and the run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - About 1,430 nets cross the band at the placed middle cut, 455 of them
+       coefficient words, because synthesis merged each lane's 16-to-1
+       select near the band's middle. Global routing overflows by 68,609
+       (run 013) and 41,212 (run 014, ``top16``), while the floorplan check
+       read 75% at the worst cut: it counted the band channels' M2 as free
+       through-tracks, ignored the 0.25 layer adjustment and the band cells'
+       own wiring.
+     - serious
+     - The gather selects each lane's word in a chain of OR stages along the
+       coefficient pairs, one module per pair, so one 34-bit word per tile
+       crosses a cut. The box lengths and coefficient writes run in the
+       strips through fixed repeaters, the top's scan ports sit beside their
+       chains' end flops, and the per-cut table counts what global routing
+       offers.
+     - run 018 and run 020; global routing still overflows (open)
+   * - P2
+     - ``scan_en`` was bounded in ``func`` by one core period like a reset,
+       so about 17,000 scan enables needed a 937.5 ps tree (``top16``:
+       -855 ps at global route), while in ``shift`` it was held at 1 and the
+       change between shift and capture was timed nowhere.
+     - serious
+     - ``func`` holds ``scan_en`` at 0 by case analysis; ``shift`` times it
+       as an input on both 10 ns test clocks, at both levels; the flow bounds
+       it by the shift period and builds its tree for 10 ns.
+     - run 017 (early sign-off in both modes at both levels)
+   * - P3
+     - The top's M8 and M9 straps of 1.6 um on a 21.6 um pitch carry 3.6
+       W/mm². Static drop 8.28% on VDD and 12.58% on VSS against the top's
+       2.5% (run 013).
+     - serious
+     - Grid derived from the current and the 17.5 mV share: M8 and M9 of
+       2 um straps on 7.2 um, M7 every 5.4 um east of the tiles, M5 every
+       2.7 um in the top's logic and own M5 straps over the SRAMs.
+     - run 019: sign-off's drop on run 013's layout with the new grid
+       1.46% and 1.60%
+   * - P4
+     - Port skew 103 ps against 47 ps at lane 3's record registers, 155
+       clock pins over 60 ps of slew at the typical corner, an owner-bank
+       SRAM clocked 480 ps late (run 011) and SRAM write-data hold -214.6 ps
+       (run 013).
+     - serious
+     - A written clock plan: root and trunk, port registers balanced to the
+       mean per interface, tiles and SRAM clock pins on their own buffers,
+       sink clusters and buffer sizes for 60 ps; latency and skew reported
+       per group after the tree.
+     - run 017 (open until a routed top)
+   * - P5
+     - The top's global-route stage skipped repair, ``TNS_END_PERCENT`` 5 left
+       95% of failing endpoints unrepaired, and detailed route stopped after
+       one iteration. ``lane_credit`` and ``export_valid`` missed by 163 ps
+       at placement (``top17``).
+     - serious
+     - Repair over every failing endpoint with global-route parasitics,
+       detailed route to zero violations, an ECO stage on the routed
+       database, and the port registers placed at their edges.
+     - open: needs a top that routes without overflow
+   * - P6
+     - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
+       ps (runs 012 and 013).
+     - serious
+     - Logic moved between tile stages without a new stage: slot update at
+       T17, -F at T18, the scaled term's limits at T16, restraint rounding at
+       T11, basis saturation at T12, the scaling add over T13 and T14.
+     - run 015 (placement); routed tile open
+   * - P7
+     - The ``tool:`` row for the tile's random RTL comparison was not shown to
+       be true.
+     - serious
+     - The check's points list two undecided carry-save registers, which
+       start the random runs; the runs then start the 36 register copies
+       from values of their own. Merged copies give 0 differences, renamed
+       copies 79, so the row stays with that evidence.
+     - run 016
+   * - P8
+     - The README and the cut table showed the tile, not the top.
+     - minor
+     - The top's placed, global-routed and routed pictures of each decisive
+       run are committed under ``runs/``.
+     - runs 018 and 020
+   * - P9
+     - Flat timing failed in ``shift`` (-33.9 ps setup, -60.2 ps hold at SS,
+       -93.3 ps hold at FF, run 013).
+     - minor
+     - Rerun after P2 and P4 and fix what remains at its cause.
+     - open: needs a routed top
