@@ -977,6 +977,95 @@ routing overflowed it, 13,000 edges after five congestion iterations and over
 spilled over.
 The strips were therefore added back.
 
+Band demand
+-----------
+
+Every east-west net of the top crosses the vertical cuts in the band or in
+one of the two strips, so the floorplan keeps in the band only the nets that
+must meet the tiles' band edges or the coefficient macros every cycle.
+In the placed top of run 014 about 1,960 nets crossed the middle cut, 1,430
+of them in the band, and global routing of that top overflowed by 41,212
+edges, most of them in the band.
+
+.. list-table:: East-west traffic and where it runs
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Traffic
+     - Nets
+     - Route
+   * - Lane records, valid, ``in_ready`` and ``idle``
+     - 117 a tile
+     - Band, from the dispatch at its west end to each tile's band edge
+   * - Coefficient words
+     - 34 a tile
+     - Band, along the gather chain
+   * - Tile outputs and ``out_ready``
+     - 118 a tile
+     - North strip for tiles 0 to 3 and south strip for tiles 4 to 7, to the
+       scatter at the east end
+   * - Box lengths
+     - 60
+     - North strip, with a repeater above each tile column
+   * - Coefficient write data, address, bank and strobe
+     - 47
+     - South strip, with a repeater below each coefficient pair
+   * - Tile scan chains (ports 0 to 95)
+     - none
+     - Vertical on M7 over the tile's own column
+   * - Top scan chains (ports 96 to 126)
+     - none
+     - Vertical on M7 from the die edge nearest each chain's end flop
+
+The gather is a chain along the eight coefficient pairs.
+Each pair's stage replaces a lane's word with its own bank's word when the
+lane reads that bank, and passes every other word on, so exactly one 34-bit
+word per tile crosses any cut, 272 nets in all instead of the 466 of the
+shared read bus.
+Each pair's stage is a module of its own, and the flow keeps its cells in a
+region around the pair's logic column.
+The dispatch keeps its cells in the band's west end.
+
+The box lengths and coefficient writes change only while the engine is
+stopped, so they can take the long way through a strip.
+After global placement the flow cuts each of these nets at a fixed repeater
+per column in its strip, and each repeater drives its column's pins by a
+vertical drop on M7 across the tile row.
+The drop of a box length reaches both tiles of the column, because the north
+row's band edge and the south row's band edge face the same band.
+
+The cells of the band are spread so that their own wiring fits beside the
+crossing nets.
+A partial placement blockage over the band's channels and logic columns caps
+their density, and the cap is set from the band's local demand in the
+global-routing report, which is the routed usage in the band less the nets
+that cross it.
+
+``lane_credit`` and ``export_valid`` leave the top with about 300 ps after
+their output budget.
+Each lane's credit register and its port gate are placed beside the lane's
+pins on the west edge, and the export offer register and its gate beside
+``export_valid`` on the east edge.
+The core port-enable register that gates both is placed at the middle of the
+die's width, so neither edge is more than about 270 um away.
+
+Per-cut track table
+~~~~~~~~~~~~~~~~~~~
+
+The track table counts what global routing offers, not the raw tracks.
+For each cut and each horizontal layer (M2, M4, M6) it takes the tracks in the
+band and the strips that are free of a macro obstruction on that layer and of
+a supply strap or rail, and multiplies them by one less the flow's layer
+adjustment (0.25 on every layer).
+M2 is counted only at the share that global routing leaves for through wires
+beside placed cells, measured once from a global-routing database.
+The demand at a cut is the nets that cross it plus the local demand of the
+cells placed in the band, in tracks per cell, from the same measurement.
+No cut may use more than 80% of what is offered, and the CI floorplan check
+holds the placed top to this table.
+
+The target at global routing is zero overflow before any detailed route.
+
 Top-level pins
 --------------
 
