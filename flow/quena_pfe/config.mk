@@ -51,9 +51,10 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Scan
-# The reset synchronizers' four stages and the crossing synchronizers stay plain flops.
+# The reset synchronizers' four stages and the crossing synchronizers stay plain flops. The ports of the
+# top's own chains move beside their end flops once the chains are stitched.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_insert.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/quena_pfe/scan_ports.tcl
 export SCAN_EXCLUDE = u_core_reset/* u_ring_reset/* */u_request_sync/* */u_acknowledge_sync/* */u_core_ready_sync/*
 export SCAN_CHAINS = core_clk:96-125 ring_clk:126-126
 export SCAN_MAX_FLOPS = 600
@@ -63,8 +64,10 @@ export SCAN_MAX_FLOPS = 600
 export ASYNC_INPUTS = core_rst_n ring_rst_n scan_en
 
 # Placement
+# After global placement the quasi-static box lengths and coefficient writes are cut at repeaters in the
+# strips, and the port registers and the core reset synchronizer are moved, before repair and legalization.
 # Cells that placement and repair add get their supplies at once, so each stage's database is complete.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/quena_pfe/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 # The top's cells fill about a fifth of the core left beside the macros, but at 0.65 they packed the band's
 # west and middle, whose own wiring then overflowed global routing (run 010: 12,100 edges over capacity in the
