@@ -33,10 +33,10 @@ set core_y1 [expr { [$core yMax] / double($dbu) }]
 # Margins in um
 # Blocks stand on a 0.432 um grid in x, the common multiple of the 0.054 um
 # site and the 0.048 um M5 pitch, so every tile's pins meet the top's M5
-# tracks; the column pitch is 103.68 um. Macros with M4 pins stand on the
-# 0.048 um M4 pitch in y. Pairs stand back to back less than two keep-outs
-# apart, so no row is left between them whose rails no strap would reach.
-set column_pitch 103.68
+# tracks. Macros with M4 pins stand on the 0.048 um M4 pitch in y. Pairs
+# stand back to back less than two keep-outs apart, so no row is left between
+# them whose rails no strap would reach.
+set column_gap 4.5
 set pin_column 10.0
 set owner_column 12.0
 set pair_gap 1.9
@@ -84,6 +84,7 @@ if { [llength $tiles] != 8 || [llength $banks] != 16 || [llength $owners] != 16 
 lassign [master_size pfe_tile] tile_w tile_h
 lassign [master_size fakeram7_256x34] bank_w bank_h
 lassign [master_size fakeregfile_128x64] owner_w owner_h
+set column_pitch [expr { ceil(($tile_w + $column_gap) / $x_grid) * $x_grid }]
 
 # Give the band's two channels what the core height leaves beside the strips, the rows and the macros
 set strip 11.88
@@ -133,6 +134,25 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
 }
 puts "Top blocks: tiles from x $array_x0 to $array_x1 um, banks from $pairs_x0 um, owner banks from $owners_x0 um"
 
+# Fence the dispatch in the band's west end
+# Left free, placement spread the dispatch's head registers along the band, where their records crossed the
+# middle cut a second time beside the issued ones (run 014).
+set dispatch_region [odb::dbRegion_create $block dispatch]
+$dispatch_region setRegionType INCLUSIVE
+odb::dbBox_create $dispatch_region [expr { round($array_x0 * $dbu) }] [expr { round(($south_y + $tile_h) * $dbu) }] \
+  [expr { round(($pairs_x0 - 1.08) * $dbu) }] [expr { round($north_y * $dbu) }]
+set fenced 0
+foreach inst [$block getInsts] {
+  if { [string match u_dispatch/* [$inst getName]] } {
+    $dispatch_region addInst $inst
+    incr fenced
+  }
+}
+if { $fenced == 0 } {
+  utl::error FLW 845 "the dispatch has no cells to fence"
+}
+puts "Dispatch: $fenced cells fenced in the band's west end, x $array_x0 to [expr { $pairs_x0 - 1.08 }] um"
+
 # Lane pins on the west edge, one lane after another from south to north, with the core clock and reset in the middle
 # They span the middle 150 um of the edge, centred on the band, because the lane queues gather at the band's west
 # end beside the dispatch, and a lane input has only 35% of the period inside the top.
@@ -151,7 +171,12 @@ set band_middle [expr { ($core_y0 + $core_y1) / 2 }]
 spread_pins $lane_pins west [free_tracks [expr { $band_middle - 75.0 }] [expr { $band_middle + 75.0 }] 0.012 0.048 {}] M4
 
 # Export pins on the east edge, above and below the owner banks
-set export_pins [ordered_pins {export_valid export_ready export_data*}]
+# The handshake sits in the middle of the order, next to the owner banks, so that export_valid is close to
+# its register in the column east of them.
+set export_data_pins [ordered_pins {export_data*}]
+set half [expr { [llength $export_data_pins] / 2 }]
+set export_pins [concat [lrange $export_data_pins 0 [expr { $half - 1 }]] export_valid export_ready \
+  [lrange $export_data_pins $half end]]
 set owner_span [list [list [expr { $owners_y0 - 2.0 }] [expr { $owners_y0 + $owners_h + 2.0 }]]]
 spread_pins $export_pins east [free_tracks [expr { $core_y0 + 2.0 }] [expr { $core_y1 - 2.0 }] 0.012 0.048 $owner_span] M4
 
