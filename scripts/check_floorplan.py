@@ -31,6 +31,9 @@ TARGETS = {
 CHANNEL_LIMIT_UM = 12.0
 CUT_LIMIT = 0.80
 CUT_LAYERS = ["M2", "M4", "M6"]
+M2_SHARE = 0.5
+LOCAL_TRACKS = 1.0
+LOCAL_WINDOW_UM = 10.0
 KEEP_OUT_UM = 1.0
 LEGAL_ORIENTATIONS = ["R0", "MX", "MY", "R180"]
 
@@ -465,86 +468,167 @@ def check_channels(block, macros, um, check):
     check.expect(off == 0, "%d tile pins are off the top's M5 tracks" % off)
 
 
-def check_cuts(database, block, macros, um, check):
-    """Nets across each vertical cut of the tile array against free horizontal tracks."""
-    print("Vertical cuts (nets against free tracks on %s)" % "/".join(CUT_LAYERS), flush=True)
-    tiles = sorted((inst for inst in macros if inst.getMaster().getName() == "pfe_tile"), key=lambda t: t.getBBox().xMin())
-    # Cut through each tile column, just inside the array's ends and at every column's centre
-    columns = sorted({(t.getBBox().xMin(), t.getBBox().xMax()) for t in tiles})
-    inside = int(1.0 * block.getDbUnitsPerMicron())
-    cuts = [columns[0][0] + inside] + [(x0 + x1) // 2 for x0, x1 in columns] + [columns[-1][1] - inside]
+class CutModel:
+    """Horizontal tracks that global routing offers across vertical cuts of the tile array, and the nets that need them.
 
-    # Layers each block obstructs, from its LEF
-    obstructed = {}
-    for inst in macros:
-        master = inst.getMaster()
-        if master.getName() not in obstructed:
-            layers = {box.getTechLayer().getName() for box in master.getObstructions() if box.getTechLayer()}
-            obstructed[master.getName()] = layers
+    A track counts where no block obstructs its layer and no supply wire of that layer lies on it, times one less
+    the flow's layer adjustment. M2 counts only at the share that
+    routing leaves beside the placed cells. The cells placed in the band add their own wiring, in tracks per um2
+    of cell area per um of band length, measured on a globally routed top (run 018).
+    """
 
-    # Terminal spans of the signal nets
-    spans = []
-    for net in block.getNets():
-        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        xs = []
-        for iterm in net.getITerms():
-            found, x, _ = iterm.getAvgXY()
-            if found:
+    def __init__(self, database, block):
+        self.block = block
+        self.unit = block.getDbUnitsPerMicron()
+        macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+        tiles = [inst for inst in macros if inst.getMaster().getName() == "pfe_tile"]
+        if not tiles:
+            raise RuntimeError("no tile is placed")
+        columns = sorted({(t.getBBox().xMin(), t.getBBox().xMax()) for t in tiles})
+        self.array = (columns[0][0], columns[-1][1])
+        inside = int(1.0 * self.unit)
+        self.cuts = [columns[0][0] + inside]
+        for index, (x0, x1) in enumerate(columns):
+            self.cuts.append((x0 + x1) // 2)
+            if index + 1 < len(columns):
+                self.cuts.append((x1 + columns[index + 1][0]) // 2)
+        self.cuts.append(columns[-1][1] - inside)
+        middle = (block.getDieArea().yMin() + block.getDieArea().yMax()) // 2
+        south = [t.getBBox() for t in tiles if t.getBBox().yMax() <= middle]
+        north = [t.getBBox() for t in tiles if t.getBBox().yMin() >= middle]
+        if not south or not north:
+            raise RuntimeError("the tiles do not stand in a north and a south row")
+        die = block.getDieArea()
+        self.rows = {
+            "south strip": (die.yMin(), min(b.yMin() for b in south)),
+            "band": (max(b.yMax() for b in south), min(b.yMin() for b in north)),
+            "north strip": (max(b.yMax() for b in north), die.yMax()),
+        }
+
+        # Layers each block obstructs, from its LEF, over the x span of the blocks that share its height: a track
+        # that meets a macro row counts at no cut inside the row, since a net on it cannot pass the row
+        self.blocks = []
+        boxes = [(inst.getBBox(), {shape.getTechLayer().getName() for shape in inst.getMaster().getObstructions()
+                                   if shape.getTechLayer()}) for inst in macros]
+        for box, layers in boxes:
+            if box.xMax() > self.array[0] and box.xMin() < self.array[1]:
+                row = [other for other, _ in boxes if other.yMin() < box.yMax() and box.yMin() < other.yMax()]
+                self.blocks.append((min(b.xMin() for b in row), max(b.xMax() for b in row), box.yMin(), box.yMax(), layers))
+
+        # Supply wires on the cut layers
+        self.straps = []
+        for net in block.getNets():
+            if not net.isSpecial():
+                continue
+            for swire in net.getSWires():
+                for wire in swire.getWires():
+                    layer = wire.getTechLayer()
+                    if layer is not None and layer.getName() in CUT_LAYERS and not wire.isVia():
+                        self.straps.append((layer.getName(), wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax()))
+
+        self.tracks = {}
+        for grid in block.getTrackGrids():
+            name = grid.getTechLayer().getName()
+            if name in CUT_LAYERS:
+                ys = []
+                for pattern in range(grid.getNumGridPatternsY()):
+                    origin, count, step = grid.getGridPatternY(pattern)
+                    ys.extend(origin + k * step for k in range(count))
+                self.tracks[name] = sorted(set(ys))
+        missing = [layer for layer in CUT_LAYERS if not self.tracks.get(layer)]
+        if missing:
+            raise RuntimeError("no tracks on %s" % ", ".join(missing))
+        self.adjustment = layer_adjustment()
+
+    def regions(self):
+        return dict(self.rows)
+
+    def offered(self, cut):
+        """Tracks offered across the cut, by region and layer."""
+        straps_here = [s for s in self.straps if s[1] <= cut <= s[3]]
+        offered = {}
+        for region, (low, high) in self.rows.items():
+            for layer in CUT_LAYERS:
+                count = 0
+                for y in self.tracks[layer]:
+                    if y < low or y > high:
+                        continue
+                    if any(x0 <= cut <= x1 and y0 <= y <= y1 and layer in layers for x0, x1, y0, y1, layers in self.blocks):
+                        continue
+                    if any(s[0] == layer and s[2] <= y <= s[4] for s in straps_here):
+                        continue
+                    count += 1
+                share = M2_SHARE if layer == "M2" else 1.0
+                offered[(region, layer)] = count * (1.0 - self.adjustment) * share
+        return offered
+
+    def net_spans(self):
+        """Each signal net's x span over its pins."""
+        spans = {}
+        for net in self.block.getNets():
+            if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            xs = []
+            for iterm in net.getITerms():
+                found, x, _ = iterm.getAvgXY()
+                if not found:
+                    box = iterm.getInst().getBBox()
+                    x = (box.xMin() + box.xMax()) // 2
                 xs.append(x)
-            else:
-                box = iterm.getInst().getBBox()
-                xs.append((box.xMin() + box.xMax()) // 2)
-        for port in net.getBTerms():
-            for pin in port.getBPins():
-                box = pin.getBBox()
-                xs.append((box.xMin() + box.xMax()) // 2)
-        if len(xs) > 1:
-            spans.append((min(xs), max(xs)))
+            for port in net.getBTerms():
+                for pin in port.getBPins():
+                    box = pin.getBBox()
+                    xs.append((box.xMin() + box.xMax()) // 2)
+            if len(xs) > 1:
+                spans[net.getName()] = (min(xs), max(xs))
+        return spans
 
-    # Supply wires on the cut layers
-    straps = []
-    for net in block.getNets():
-        if not net.isSpecial():
-            continue
-        for swire in net.getSWires():
-            for wire in swire.getWires():
-                layer = wire.getTechLayer()
-                if layer is not None and layer.getName() in CUT_LAYERS and not wire.isVia():
-                    straps.append((layer.getName(), wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax()))
+    def band_area_per_um(self, cut):
+        """Cell area in um2 placed in the band within LOCAL_WINDOW_UM of the cut, per um of band length."""
+        if not hasattr(self, "band_cells"):
+            low, high = self.rows["band"]
+            self.band_cells = []
+            for inst in self.block.getInsts():
+                master = inst.getMaster()
+                if master.isBlock() or master.isFiller() or not inst.isPlaced():
+                    continue
+                box = inst.getBBox()
+                if low <= (box.yMin() + box.yMax()) // 2 <= high:
+                    area = master.getWidth() * master.getHeight() / float(self.unit * self.unit)
+                    self.band_cells.append(((box.xMin() + box.xMax()) // 2, area))
+        window = int(LOCAL_WINDOW_UM * self.unit)
+        area = sum(a for x, a in self.band_cells if abs(x - cut) <= window)
+        return area / (2 * LOCAL_WINDOW_UM)
 
-    tracks = {}
-    for grid in block.getTrackGrids():
-        name = grid.getTechLayer().getName()
-        if name in CUT_LAYERS:
-            ys = []
-            for pattern in range(grid.getNumGridPatternsY()):
-                origin, count, step = grid.getGridPatternY(pattern)
-                ys.extend(origin + k * step for k in range(count))
-            tracks[name] = sorted(ys)
 
-    # A track counts only where it runs past every block of the tile array, so take each block across the array's span
-    array_x0 = columns[0][0]
-    array_x1 = columns[-1][1]
-    blocks_here = [(inst.getBBox(), obstructed[inst.getMaster().getName()]) for inst in macros
-                   if inst.getBBox().xMax() > array_x0 and inst.getBBox().xMin() < array_x1]
-    print("  %-10s %6s %6s %6s %6s %6s %6s" % ("cut x um", "nets", "M2", "M4", "M6", "free", "use"))
-    for cut in cuts:
+def layer_adjustment():
+    """The layer adjustment that the platform gives global routing, which must be one value for M2 to M7."""
+    path = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "fastroute.tcl")
+    with open(path) as handle:
+        text = handle.read()
+    values = re.findall(r"set_global_routing_layer_adjustment\s+(\S+)\s+([0-9.]+)", text)
+    if len(values) != 1:
+        raise RuntimeError("%s gives %d layer adjustments, not one" % (path, len(values)))
+    return float(values[0][1])
+
+
+def check_cuts(database, block, macros, um, check):
+    """Nets and band wiring across each vertical cut of the tile array against the tracks that routing offers."""
+    model = CutModel(database, block)
+    print("Vertical cuts (demand against offered tracks on %s, layer adjustment %.2f, M2 share %.2f, "
+          "%.2f tracks per um2/um of band cells)" % ("/".join(CUT_LAYERS), model.adjustment, M2_SHARE, LOCAL_TRACKS), flush=True)
+    spans = list(model.net_spans().values())
+    print("  %-8s %6s %6s %6s %7s %7s %7s %7s %6s" % ("cut um", "nets", "local", "demand", "M2", "M4", "M6", "offered", "use"))
+    for cut in model.cuts:
         crossing = sum(1 for x0, x1 in spans if x0 < cut < x1)
-        straps_here = [s for s in straps if s[1] <= cut <= s[3]]
-        free = {}
-        for layer in CUT_LAYERS:
-            count = 0
-            for y in tracks.get(layer, []):
-                if any(box.yMin() <= y <= box.yMax() and layer in layers for box, layers in blocks_here):
-                    continue
-                if any(s[0] == layer and s[2] <= y <= s[4] for s in straps_here):
-                    continue
-                count += 1
-            free[layer] = count
-        total = sum(free.values())
-        use = crossing / total if total else float("inf")
-        print("  %-10.1f %6d %6d %6d %6d %6d %5.0f%%" % (um(cut), crossing, free["M2"], free["M4"], free["M6"], total, 100 * use))
+        local = LOCAL_TRACKS * model.band_area_per_um(cut)
+        offered = model.offered(cut)
+        by_layer = {layer: sum(v for (region, name), v in offered.items() if name == layer) for layer in CUT_LAYERS}
+        total = sum(by_layer.values())
+        demand = crossing + local
+        use = demand / total if total else float("inf")
+        print("  %-8.1f %6d %6.0f %6.0f %7.0f %7.0f %7.0f %7.0f %5.0f%%" % (
+            um(cut), crossing, local, demand, by_layer["M2"], by_layer["M4"], by_layer["M6"], total, 100 * use))
         check.expect(use <= CUT_LIMIT, "cut at %.1f um is %.0f%% full" % (um(cut), 100 * use))
 
 

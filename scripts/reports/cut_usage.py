@@ -1,0 +1,111 @@
+"""Global-route usage across vertical cuts."""
+
+# Run as: openroad -python -exit scripts/reports/cut_usage.py ODB GUIDES [CUT_UM ...]
+# Reads a globally routed top and its route guides. At each cut it counts, by
+# region (south strip, band, north strip) and horizontal layer, the guides of
+# the nets that cross the cut, and splits them into nets whose pins lie on
+# both sides of it and nets that only pass it (detours and the wiring of the
+# cells around it). It prints the offered tracks of the floorplan check beside
+# them and the cell area placed in the band near the cut. It judges nothing.
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+import odb  # noqa: E402
+
+import check_floorplan  # noqa: E402
+
+LAYERS = check_floorplan.CUT_LAYERS
+
+
+def read_guides(path, cuts):
+    """For each net, the (cut, layer, y) of every guide that runs across a cut."""
+    crossing = {}
+    with open(path) as handle:
+        name = None
+        for line in handle:
+            line = line.strip()
+            if line in ("(", ""):
+                continue
+            if line == ")":
+                name = None
+                continue
+            if name is None:
+                name = line
+                continue
+            x0, y0, x1, y1, layer = line.split()
+            if layer not in LAYERS:
+                continue
+            x0, y0, x1, y1 = int(x0), int(y0), int(x1), int(y1)
+            for cut in cuts:
+                if x0 < cut < x1:
+                    crossing.setdefault(name, []).append((cut, layer, (y0 + y1) // 2))
+    return crossing
+
+
+def main():
+    odb_path, guide_path = sys.argv[1], sys.argv[2]
+    database = odb.dbDatabase.create()
+    odb.read_db(database, odb_path)
+    block = database.getChip().getBlock()
+    unit = block.getDbUnitsPerMicron()
+    model = check_floorplan.CutModel(database, block)
+    # Move each cut onto a routing-cell boundary, where a guide that crosses it spans two cells
+    boundaries = list(block.getGCellGrid().getGridX())
+    wanted = [int(float(value) * unit) for value in sys.argv[3:]] or model.cuts
+    cuts = [min(boundaries, key=lambda x: abs(x - cut)) for cut in wanted]
+    print("Reading guides from %s" % guide_path, flush=True)
+    guides = read_guides(guide_path, cuts)
+    spans = model.net_spans()
+    regions = model.regions()
+
+    def region_of(y):
+        for name, (low, high) in regions.items():
+            if low <= y <= high:
+                return name
+        return "other"
+
+    grid = block.getGCellGrid()
+    tech = database.getTech()
+    rows = list(grid.getGridY())
+
+    def overflow(cut, region, layer):
+        """Routing cells left of the cut in the region whose usage passes their capacity, summed over the excess."""
+        column = boundaries.index(cut) - 1
+        low, high = regions[region]
+        total = 0
+        for index, y in enumerate(rows):
+            if low <= y < high:
+                excess = grid.getUsage(tech.findLayer(layer), column, index) - grid.getCapacity(tech.findLayer(layer), column, index)
+                total += max(0, excess)
+        return total
+
+    print("%-8s %-12s %6s %6s %6s %8s %8s %8s %8s" % ("cut um", "region", "layer", "pins", "passing", "offered", "use",
+                                                      "overflow", "area/um"))
+    for cut in cuts:
+        nets = sum(1 for low, high in spans.values() if low < cut < high)
+        print("%-8.1f %d nets have pins on both sides" % (cut / unit, nets))
+        offered = model.offered(cut)
+        counts = {}
+        for name, items in guides.items():
+            low, high = spans.get(name, (None, None))
+            kind = "pins" if low is not None and low < cut < high else "passing"
+            for item_cut, layer, y in items:
+                if item_cut == cut:
+                    key = (region_of(y), layer, kind)
+                    counts[key] = counts.get(key, 0) + 1
+        density = model.band_area_per_um(cut)
+        for region in regions:
+            for layer in LAYERS:
+                pins = counts.get((region, layer, "pins"), 0)
+                passing = counts.get((region, layer, "passing"), 0)
+                capacity = offered.get((region, layer), 0.0)
+                use = (pins + passing) / capacity if capacity else float("inf")
+                print("%-8.1f %-12s %6s %6d %8d %8.0f %7.0f%% %8d %8.1f" % (
+                    cut / unit, region, layer, pins, passing, capacity, 100 * use, overflow(cut, region, layer),
+                    density if region == "band" else 0.0))
+
+
+main()
