@@ -24,9 +24,19 @@ module pfe_gather
   output logic                                  empty
 );
 
-  logic [COEFF_BANKS-1:0][COEFF_BITS-1:0] bank_data;
-  logic [LANES-1:0][3:0]                  read_bank;
-  logic [LANES-1:0]                       read_clk;
+  localparam int PAIRS = COEFF_BANKS / 2;
+
+  // Tap pair of each lane
+  // A lane's word leaves the row at the pair whose logic column is nearest its
+  // tile's in_coeff pins. The tile's abstract puts them 82.1 to 94.6 um from its
+  // west edge, so tile column c takes its word at x = 117.4 + 103.68c um, and
+  // pair p's column is at 129.7 + 29.81p um: columns 0 to 3 tap pairs 0, 3, 7, 7.
+  localparam logic [3*LANES-1:0] TAP = {3'd7, 3'd7, 3'd3, 3'd0, 3'd7, 3'd7, 3'd3, 3'd0};
+
+  logic [COEFF_BANKS-1:0][COEFF_BITS-1:0]     bank_data;
+  logic [LANES-1:0][3:0]                      read_bank;
+  logic [LANES-1:0]                           read_clk;
+  logic [PAIRS+1:0][LANES-1:0][COEFF_BITS-1:0] chain_word;
 
   // Ring writes reach a bank only while the engine is idle, so they never
   // meet a dispatch read and need no arbitration.
@@ -66,9 +76,27 @@ module pfe_gather
 
     assign tile_record[k] = record;
     assign read_bank[k] = bank;
+    assign tile_coeff[k] = chain_word[TAP[3*k +: 3] + 1][k];
+  end
 
-    // select the bank's word for the tile input register
-    assign tile_coeff[k] = bank_data[read_bank[k]];
+  // Each pair passes every lane's word one pair on toward the lane's tap, with
+  // its own bank's word put in when the lane reads there, so that one word per
+  // lane runs along the row. The zero words beyond the ends are never chosen.
+  assign chain_word[0] = '0;
+  assign chain_word[PAIRS+1] = '0;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    pfe_gather_pair #(
+      .PAIR (p),
+      .TAP  (TAP)
+    ) u_select (
+      .low_word  (bank_data[2*p]),
+      .high_word (bank_data[2*p+1]),
+      .read_bank (read_bank),
+      .west_word (chain_word[p]),
+      .east_word (chain_word[p+2]),
+      .word      (chain_word[p+1])
+    );
   end
 
   always_ff @(posedge clk) begin
