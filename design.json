@@ -21,6 +21,7 @@
   "rtl/pfe_lane_queue.sv",
   "rtl/pfe_dispatch.sv",
   "rtl/pfe_gather_pair.sv",
+  "rtl/pfe_gather_lane.sv",
   "rtl/pfe_gather.sv",
   "rtl/pfe_scatter.sv",
   "rtl/pfe_owner_bank.sv",

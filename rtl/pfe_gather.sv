@@ -35,7 +35,6 @@ module pfe_gather
 
   logic [COEFF_BANKS-1:0][COEFF_BITS-1:0]     bank_data;
   logic [LANES-1:0][3:0]                      read_bank;
-  logic [LANES-1:0]                           read_clk;
   logic [PAIRS+1:0][LANES-1:0][COEFF_BITS-1:0] chain_word;
 
   // Ring writes reach a bank only while the engine is idle, so they never
@@ -57,25 +56,19 @@ module pfe_gather
     );
   end
 
-  // hold each record while its bank reads
+  // Each lane's read stage is a module of its own, which the floorplan can
+  // keep beside its tile's in_record pins as one group.
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    pfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (issue_valid[k]),
-      .test_enable (scan_en),
-      .gated_clk   (read_clk[k])
+    pfe_gather_lane u_read (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .issue_valid  (issue_valid[k]),
+      .issue_record (issue_record[k]),
+      .issue_bank   (issue_bank[k]),
+      .record       (tile_record[k]),
+      .bank         (read_bank[k])
     );
 
-    logic [RECORD_BITS-1:0] record;
-    logic [3:0]             bank;
-
-    always_ff @(posedge read_clk[k]) begin
-      record <= issue_record[k];
-      bank <= issue_bank[k];
-    end
-
-    assign tile_record[k] = record;
-    assign read_bank[k] = bank;
     assign tile_coeff[k] = chain_word[TAP[3*k +: 3] + 1][k];
   end
 
