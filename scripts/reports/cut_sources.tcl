@@ -3,8 +3,9 @@
 # Run as: ODB=path/to/3_place.odb CUTS="150 240 330" openroad -no_init -exit scripts/reports/cut_sources.tcl
 # A net crosses a cut when its pins lie on both sides of it. Its source is the instance that drives it,
 # followed back through buffers and inverters, named by its first two levels of hierarchy without bit
-# indices; sources of fewer than MIN_NETS (default 15) nets at a cut are summed as "other". This is a
-# report for floorplanning, not a check: it judges nothing.
+# indices, and a cell that synthesis left unnamed (_123_) by its module alone; sources of fewer than
+# MIN_NETS (default 15) nets at a cut are summed as "other". This is a report for floorplanning, not a
+# check: it judges nothing.
 if { ![info exists ::env(ODB)] || ![file exists $::env(ODB)] } {
   puts "cut_sources: no database (set ODB)"
   exit 1
@@ -73,6 +74,7 @@ foreach net [$block getNets] {
   set key [join [lrange $parts 0 [expr { [llength $parts] > 1 ? 1 : 0 }]] /]
   regsub -all {\\?\[[0-9]+\\?\]} $key {} key
   regsub {\$.*$} $key {} key
+  regsub {/_[0-9]+_$} $key {} key
   lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $key]
 }
 
