@@ -134,25 +134,6 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
 }
 puts "Top blocks: tiles from x $array_x0 to $array_x1 um, banks from $pairs_x0 um, owner banks from $owners_x0 um"
 
-# Fence the dispatch in the band's west end
-# Left free, placement spread the dispatch's head registers along the band, where their records crossed the
-# middle cut a second time beside the issued ones (run 014).
-set dispatch_region [odb::dbRegion_create $block dispatch]
-$dispatch_region setRegionType INCLUSIVE
-odb::dbBox_create $dispatch_region [expr { round($array_x0 * $dbu) }] [expr { round(($south_y + $tile_h) * $dbu) }] \
-  [expr { round(($pairs_x0 - 1.08) * $dbu) }] [expr { round($north_y * $dbu) }]
-set fenced 0
-foreach inst [$block getInsts] {
-  if { [string match u_dispatch/* [$inst getName]] } {
-    $dispatch_region addInst $inst
-    incr fenced
-  }
-}
-if { $fenced == 0 } {
-  utl::error FLW 845 "the dispatch has no cells to fence"
-}
-puts "Dispatch: $fenced cells fenced in the band's west end, x $array_x0 to [expr { $pairs_x0 - 1.08 }] um"
-
 # Lane pins on the west edge, one lane after another from south to north, with the core clock and reset in the middle
 # They span the middle 150 um of the edge, centred on the band, because the lane queues gather at the band's west
 # end beside the dispatch, and a lane input has only 35% of the period inside the top.
