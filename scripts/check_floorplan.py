@@ -510,10 +510,10 @@ class CutModel:
         self.blocks = []
         boxes = [(inst.getBBox(), {shape.getTechLayer().getName() for shape in inst.getMaster().getObstructions()
                                    if shape.getTechLayer()}) for inst in macros]
+        boxes = [(box, layers) for box, layers in boxes if box.xMax() > self.array[0] and box.xMin() < self.array[1]]
         for box, layers in boxes:
-            if box.xMax() > self.array[0] and box.xMin() < self.array[1]:
-                row = [other for other, _ in boxes if other.yMin() < box.yMax() and box.yMin() < other.yMax()]
-                self.blocks.append((min(b.xMin() for b in row), max(b.xMax() for b in row), box.yMin(), box.yMax(), layers))
+            row = [other for other, _ in boxes if other.yMin() < box.yMax() and box.yMin() < other.yMax()]
+            self.blocks.append((min(b.xMin() for b in row), max(b.xMax() for b in row), box.yMin(), box.yMax(), layers))
 
         # Supply wires on the cut layers
         self.straps = []
@@ -563,24 +563,31 @@ class CutModel:
         return offered
 
     def net_spans(self):
-        """Each signal net's x span over its pins."""
+        """Each signal net's x span over its pins, and whether every pin lies in the band or on its edges."""
+        low, high = self.rows["band"]
+        margin = int(1.0 * self.unit)
         spans = {}
         for net in self.block.getNets():
             if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
                 continue
             xs = []
+            ys = []
             for iterm in net.getITerms():
-                found, x, _ = iterm.getAvgXY()
+                found, x, y = iterm.getAvgXY()
                 if not found:
                     box = iterm.getInst().getBBox()
                     x = (box.xMin() + box.xMax()) // 2
+                    y = (box.yMin() + box.yMax()) // 2
                 xs.append(x)
+                ys.append(y)
             for port in net.getBTerms():
                 for pin in port.getBPins():
                     box = pin.getBBox()
                     xs.append((box.xMin() + box.xMax()) // 2)
+                    ys.append((box.yMin() + box.yMax()) // 2)
             if len(xs) > 1:
-                spans[net.getName()] = (min(xs), max(xs))
+                in_band = all(low - margin <= y <= high + margin for y in ys)
+                spans[net.getName()] = (min(xs), max(xs), in_band)
         return spans
 
     def band_area_per_um(self, cut):
@@ -618,17 +625,26 @@ def check_cuts(database, block, macros, um, check):
     print("Vertical cuts (demand against offered tracks on %s, layer adjustment %.2f, M2 share %.2f, "
           "%.2f tracks per um2/um of band cells)" % ("/".join(CUT_LAYERS), model.adjustment, M2_SHARE, LOCAL_TRACKS), flush=True)
     spans = list(model.net_spans().values())
-    print("  %-8s %6s %6s %6s %7s %7s %7s %7s %6s" % ("cut um", "nets", "local", "demand", "M2", "M4", "M6", "offered", "use"))
+    print("  A band net has every pin in the band or on its edges; the band must hold its band nets and the band cells'")
+    print("  wiring, and the band and strips together every net across the cut.")
+    print("  %-8s %6s %6s %6s %7s %6s %6s %7s %7s %7s %7s %6s" % (
+        "cut um", "band", "local", "demand", "offered", "use", "nets", "demand", "M2", "M4", "M6", "use"))
     for cut in model.cuts:
-        crossing = sum(1 for x0, x1 in spans if x0 < cut < x1)
+        crossing = [in_band for x0, x1, in_band in spans if x0 < cut < x1]
+        band_nets = sum(crossing)
         local = LOCAL_TRACKS * model.band_area_per_um(cut)
         offered = model.offered(cut)
+        band_offered = sum(v for (region, name), v in offered.items() if region == "band")
         by_layer = {layer: sum(v for (region, name), v in offered.items() if name == layer) for layer in CUT_LAYERS}
         total = sum(by_layer.values())
-        demand = crossing + local
+        band_demand = band_nets + local
+        demand = len(crossing) + local
+        band_use = band_demand / band_offered if band_offered else float("inf")
         use = demand / total if total else float("inf")
-        print("  %-8.1f %6d %6.0f %6.0f %7.0f %7.0f %7.0f %7.0f %5.0f%%" % (
-            um(cut), crossing, local, demand, by_layer["M2"], by_layer["M4"], by_layer["M6"], total, 100 * use))
+        print("  %-8.1f %6d %6.0f %6.0f %7.0f %5.0f%% %6d %7.0f %7.0f %7.0f %7.0f %5.0f%%" % (
+            um(cut), band_nets, local, band_demand, band_offered, 100 * band_use, len(crossing), demand,
+            by_layer["M2"], by_layer["M4"], by_layer["M6"], 100 * use))
+        check.expect(band_use <= CUT_LIMIT, "band at the cut at %.1f um is %.0f%% full" % (um(cut), 100 * band_use))
         check.expect(use <= CUT_LIMIT, "cut at %.1f um is %.0f%% full" % (um(cut), 100 * use))
 
 

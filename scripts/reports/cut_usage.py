@@ -85,12 +85,12 @@ def main():
     print("%-8s %-12s %6s %6s %6s %8s %8s %8s %8s" % ("cut um", "region", "layer", "pins", "passing", "offered", "use",
                                                       "overflow", "area/um"))
     for cut in cuts:
-        nets = sum(1 for low, high in spans.values() if low < cut < high)
-        print("%-8.1f %d nets have pins on both sides" % (cut / unit, nets))
+        nets = [in_band for low, high, in_band in spans.values() if low < cut < high]
+        print("%-8.1f %d nets have pins on both sides, %d of them only in the band" % (cut / unit, len(nets), sum(nets)))
         offered = model.offered(cut)
         counts = {}
         for name, items in guides.items():
-            low, high = spans.get(name, (None, None))
+            low, high, _ = spans.get(name, (None, None, None))
             kind = "pins" if low is not None and low < cut < high else "passing"
             for item_cut, layer, y in items:
                 if item_cut == cut:
