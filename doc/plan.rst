@@ -1086,11 +1086,21 @@ Top-level pins
        ``ring_out_valid``, ``ring_out_data`` above the east region
      - M5
    * - East
-     - ``export_valid``, ``export_ready``, ``export_data``, above and below
-       the owner-bank block
+     - ``export_data[63:0]`` below the owner-bank block, then
+       ``export_valid`` and ``export_ready`` beside its ends, then
+       ``export_data[127:64]`` above it
      - M4
+   * - North and south
+     - ``scan_in`` and ``scan_out`` of the tiles' chains (ports 0 to 95)
+       over each tile's own column, on the edge that its row touches
+     - M7
+   * - North and south
+     - ``scan_in`` and ``scan_out`` of the top's own chains (ports 96 to
+       126), each on the free track nearest its chain's end flop, on the
+       nearer edge
+     - M7
    * - South
-     - ``scan_en``, ``scan_in``, ``scan_out`` below the east region
+     - ``scan_en`` below the east region
      - M5
 
 Pins keep 2 um from each corner and sit on tracks clear of the supply
