@@ -956,36 +956,69 @@ Tracks across vertical cuts
 ---------------------------
 
 The tiles own M1 to M6, and the top routes only vertically on M7 above them.
-All east-west wiring of the top therefore runs in the band and the strips on
-M2, M4 and M6.
-Every tile's records enter on its band edge and its outputs leave on its
-strip edge.
+Every east-west wire of the top therefore runs in the band or in one of the
+strips, on M2, M4 and M6, and the floorplan is judged by the tracks that
+cross the vertical cuts of the tile array.
+The cuts lie 1 um inside each end of the array, at the middle of each tile
+column and midway between neighbouring columns.
 
-Each cut is a vertical line at the west edge of tile column 0, midway
-between neighbouring columns, or at the east edge of column 3.
-At each cut, the nets whose pins lie on both sides are counted against the
-free M2, M4 and M6 tracks that cross it, leaving out tracks under a macro
-that blocks their layer and tracks under a supply strap.
-No cut may use more than 80% of its free tracks.
-The CI floorplan check, ``scripts/check_floorplan.py``, counts the cuts on the
-placed top.
-The count leaves out the wiring of the cells placed in the band, which also
-takes M2 and M4 in the channels.
-In run 009 the band alone met the count (76% at the worst cut) but global
-routing overflowed it, 13,000 edges after five congestion iterations and over
-44,000 after twenty, most of them in the tiles' band edges where the router
-spilled over.
-The strips were therefore added back.
+The table counts what global routing offers, not the raw tracks.
+For each horizontal layer it takes the tracks in the band and the strips
+that no macro row obstructs on that layer and that no supply wire covers,
+and multiplies them by 0.75, because the flow's global router derates every
+layer from M2 to M7 by 0.25.
+A track through the coefficient row counts at no cut inside the row, because
+a net on it cannot pass the macros, so over the row only M6 is left.
+M2 counts at half of its derated tracks, because in the band and the strips
+it also carries the cells' own pin access and short connections.
+The demand at a cut is every net with pins on both sides of it.
+The band must also hold its own nets, those whose pins all lie in the band or
+on its edges, within its own tracks, because such a net can leave the band
+only over a tile on M7 and back.
+Neither ratio may pass 80%.
+
+.. list-table:: Offered tracks at a cut inside the coefficient row, present outline
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Region
+     - M2
+     - M4
+     - M6
+     - All
+   * - Band
+     - 204
+     - 373
+     - 692
+     - 1,269
+   * - Each strip
+     - 110
+     - 202
+     - 134 to 136
+     - 446 to 448
+   * - Cut
+     - 424
+     - 777
+     - 962
+     - 2,164
+
+The CI floorplan check, ``scripts/check_floorplan.py``, prints this table with
+the demand at every cut of the placed top and fails at a cut above 80%.
+Its earlier count took the raw tracks, with the band channels' M2 as free
+through-tracks, and compared the whole cut only.
+It read 75% at the worst cut of run 013, whose global routing overflowed by
+68,609 edges.
+On the placed top of run 014 (frozen RTL) the present count gives the band
+99%, 107% and 108% at the cuts 130, 182 and 234 um, and global routing of
+that top overflowed by 41,212 edges, mostly in the band channels beside the
+coefficient macros.
+The figures of run 018 are in its run record.
 
 Band demand
 -----------
 
-Every east-west net of the top crosses the vertical cuts in the band or in
-one of the two strips, so the floorplan keeps in the band only the nets that
-must meet the tiles' band edges or the coefficient macros every cycle.
-In the placed top of run 014 about 1,960 nets crossed the middle cut, 1,430
-of them in the band, and global routing of that top overflowed by 41,212
-edges, most of them in the band.
+The floorplan keeps in the band only the nets that must meet the tiles' band
+edges or the coefficient macros every cycle.
 
 .. list-table:: East-west traffic and where it runs
    :header-rows: 1
@@ -995,11 +1028,14 @@ edges, most of them in the band.
      - Nets
      - Route
    * - Lane records, valid, ``in_ready`` and ``idle``
-     - 117 a tile
+     - about 117 a tile
      - Band, from the dispatch at its west end to each tile's band edge
    * - Coefficient words
-     - 34 a tile
+     - 34 a lane
      - Band, along the gather chain
+   * - Bank addresses and reads, and each lane's bank
+     - 176
+     - Band, from the dispatch to the coefficient row
    * - Tile outputs and ``out_ready``
      - 118 a tile
      - North strip for tiles 0 to 3 and south strip for tiles 4 to 7, to the
@@ -1017,54 +1053,40 @@ edges, most of them in the band.
      - none
      - Vertical on M7 from the die edge nearest each chain's end flop
 
-The gather is a chain along the eight coefficient pairs.
-Each pair's stage replaces a lane's word with its own bank's word when the
-lane reads that bank, and passes every other word on, so exactly one 34-bit
-word per tile crosses any cut, 272 nets in all instead of the 466 of the
-shared read bus.
-Each pair's stage is a module of its own, and the flow keeps its cells in a
-region around the pair's logic column.
-The dispatch keeps its cells in the band's west end.
+The gather selects each lane's word in a chain along the eight coefficient
+pairs.
+Every pair passes each lane's word one pair on towards the lane's tap pair
+(pairs 0, 3, 7 and 7 for tile columns 0 to 3) and puts in its own bank's word
+when the lane reads there, so at most one 34-bit word per lane crosses a cut,
+272 nets, where the shared read bus put 466 across the middle cut.
 
 The box lengths and coefficient writes change only while the engine is
 stopped, so they can take the long way through a strip.
-After global placement the flow cuts each of these nets at a fixed repeater
-per column in its strip, and each repeater drives its column's pins by a
-vertical drop on M7 across the tile row.
-The drop of a box length reaches both tiles of the column, because the north
-row's band edge and the south row's band edge face the same band.
+After global placement the flow cuts each of these nets at a repeater per
+tile column (box lengths) or per coefficient pair (writes) in its strip, and
+each repeater drives its column's pins by a vertical drop on M7 across the
+tile row.
+The drop of a box length reaches both tiles of its column, because both
+rows' band edges face the same band.
 
-The cells of the band are spread so that their own wiring fits beside the
-crossing nets.
-A partial placement blockage over the band's channels and logic columns caps
-their density, and the cap is set from the band's local demand in the
-global-routing report, which is the routed usage in the band less the nets
-that cross it.
+Global placement holds no placement region and no partial blockage, so the
+flow corrects two of its choices after global placement.
+It moved the queues of lanes 3 and 7 towards their tiles along the band,
+where each of their records crossed the band three times, and the flow
+returns every lane-queue cell east of the band's west end to the west region
+beside its lane's pins.
+The cells of the band are otherwise spread at the top's placement density of
+0.45, and their own wiring is the nets with pins on both sides of a cut that
+the table already counts.
 
 ``lane_credit`` and ``export_valid`` leave the top with about 300 ps after
-their output budget.
+their output budgets.
 Each lane's credit register and its port gate are placed beside the lane's
-pins on the west edge, and the export offer register and its gate beside
+pins on the west edge, and the export valid register and its gate beside
 ``export_valid`` on the east edge.
-The core port-enable register that gates both is placed at the middle of the
-die's width, so neither edge is more than about 270 um away.
-
-Per-cut track table
-~~~~~~~~~~~~~~~~~~~
-
-The track table counts what global routing offers, not the raw tracks.
-For each cut and each horizontal layer (M2, M4, M6) it takes the tracks in the
-band and the strips that are free of a macro obstruction on that layer and of
-a supply strap or rail, and multiplies them by one less the flow's layer
-adjustment (0.25 on every layer).
-M2 is counted only at the share that global routing leaves for through wires
-beside placed cells, measured once from a global-routing database.
-The demand at a cut is the nets that cross it plus the local demand of the
-cells placed in the band, in tracks per cell, from the same measurement.
-No cut may use more than 80% of what is offered, and the CI floorplan check
-holds the placed top to this table.
-
-The target at global routing is zero overflow before any detailed route.
+The core reset synchronizer, whose port-enable register gates both, is
+placed at the middle of the die's width in the band's north channel, so
+neither edge is more than about 300 um of wire away.
 
 Top-level pins
 --------------
