@@ -1009,7 +1009,7 @@ through-tracks, and compared the whole cut only.
 It read 75% at the worst cut of run 013, whose global routing overflowed by
 68,609 edges.
 On the placed top of run 014 (frozen RTL) the present count gives the band
-99%, 107% and 108% at the cuts 130, 182 and 234 um, and global routing of
+98%, 106% and 108% at the cuts 130, 182 and 234 um, and global routing of
 that top overflowed by 41,212 edges, mostly in the band channels beside the
 coefficient macros.
 The figures of run 018 are in its run record.

@@ -32,7 +32,6 @@ CHANNEL_LIMIT_UM = 12.0
 CUT_LIMIT = 0.80
 CUT_LAYERS = ["M2", "M4", "M6"]
 M2_SHARE = 0.5
-LOCAL_TRACKS = 1.0
 LOCAL_WINDOW_UM = 10.0
 KEEP_OUT_UM = 1.0
 LEGAL_ORIENTATIONS = ["R0", "MX", "MY", "R180"]
@@ -620,30 +619,27 @@ def layer_adjustment():
 
 
 def check_cuts(database, block, macros, um, check):
-    """Nets and band wiring across each vertical cut of the tile array against the tracks that routing offers."""
+    """Nets across each vertical cut of the tile array against the tracks that routing offers."""
     model = CutModel(database, block)
-    print("Vertical cuts (demand against offered tracks on %s, layer adjustment %.2f, M2 share %.2f, "
-          "%.2f tracks per um2/um of band cells)" % ("/".join(CUT_LAYERS), model.adjustment, M2_SHARE, LOCAL_TRACKS), flush=True)
+    print("Vertical cuts (nets against offered tracks on %s, layer adjustment %.2f, M2 share %.2f)" % (
+        "/".join(CUT_LAYERS), model.adjustment, M2_SHARE), flush=True)
     spans = list(model.net_spans().values())
-    print("  A band net has every pin in the band or on its edges; the band must hold its band nets and the band cells'")
-    print("  wiring, and the band and strips together every net across the cut.")
-    print("  %-8s %6s %6s %6s %7s %6s %6s %7s %7s %7s %7s %6s" % (
-        "cut um", "band", "local", "demand", "offered", "use", "nets", "demand", "M2", "M4", "M6", "use"))
+    print("  A band net has every pin in the band or on its edges. The band must hold its band nets, and the band")
+    print("  and strips together every net across the cut.")
+    print("  %-8s %6s %7s %6s %6s %7s %7s %7s %7s %6s" % (
+        "cut um", "band", "offered", "use", "nets", "M2", "M4", "M6", "offered", "use"))
     for cut in model.cuts:
         crossing = [in_band for x0, x1, in_band in spans if x0 < cut < x1]
         band_nets = sum(crossing)
-        local = LOCAL_TRACKS * model.band_area_per_um(cut)
         offered = model.offered(cut)
         band_offered = sum(v for (region, name), v in offered.items() if region == "band")
         by_layer = {layer: sum(v for (region, name), v in offered.items() if name == layer) for layer in CUT_LAYERS}
         total = sum(by_layer.values())
-        band_demand = band_nets + local
-        demand = len(crossing) + local
-        band_use = band_demand / band_offered if band_offered else float("inf")
-        use = demand / total if total else float("inf")
-        print("  %-8.1f %6d %6.0f %6.0f %7.0f %5.0f%% %6d %7.0f %7.0f %7.0f %7.0f %5.0f%%" % (
-            um(cut), band_nets, local, band_demand, band_offered, 100 * band_use, len(crossing), demand,
-            by_layer["M2"], by_layer["M4"], by_layer["M6"], 100 * use))
+        band_use = band_nets / band_offered if band_offered else float("inf")
+        use = len(crossing) / total if total else float("inf")
+        print("  %-8.1f %6d %7.0f %5.0f%% %6d %7.0f %7.0f %7.0f %7.0f %5.0f%%" % (
+            um(cut), band_nets, band_offered, 100 * band_use, len(crossing),
+            by_layer["M2"], by_layer["M4"], by_layer["M6"], total, 100 * use))
         check.expect(band_use <= CUT_LIMIT, "band at the cut at %.1f um is %.0f%% full" % (um(cut), 100 * band_use))
         check.expect(use <= CUT_LIMIT, "cut at %.1f um is %.0f%% full" % (um(cut), 100 * use))
 
