@@ -1,8 +1,8 @@
 """Global-route congestion picture."""
 
-# Run as: openroad -python -exit scripts/reports/congestion_image.py ODB PNG [WIDTH]
+# Run as: openroad -python -exit scripts/reports/congestion_image.py ODB PNG [WIDTH [LAYER,LAYER...]]
 # Colours each global-routing cell of a globally routed database by the usage
-# of its horizontal layers (M2, M4, M6) over their capacity: white when empty,
+# of its horizontal layers (M2, M4, M6, or the layers given) over their capacity: white when empty,
 # yellow at half, red at full and black where it overflows. The database's
 # usage counts the tracks that the layer adjustment, the supply wires and the
 # obstructions take away, so an empty cell reads about a quarter full. Macros
@@ -53,7 +53,8 @@ def main():
     if grid is None:
         sys.exit("congestion_image: %s holds no global-routing grid" % odb_path)
     tech = database.getTech()
-    layers = [tech.findLayer(name) for name in LAYERS]
+    names = sys.argv[4].split(",") if len(sys.argv) > 4 else LAYERS
+    layers = [tech.findLayer(name) for name in names]
     die = block.getDieArea()
     scale = width / die.dx()
     height = max(1, int(die.dy() * scale))
@@ -93,8 +94,8 @@ def main():
             fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), (190, 190, 190))
 
     write_png(png_path, width, height, pixels)
-    print("Wrote %s: %d x %d pixels, %d of %d routing cells outside the macros over their horizontal capacity"
-          % (png_path, width, height, full, cells))
+    print("Wrote %s: %d x %d pixels, %d of %d routing cells outside the macros over their capacity on %s"
+          % (png_path, width, height, full, cells, "/".join(names)))
 
 
 main()
