@@ -115,6 +115,21 @@ At global route, with the overflow in the parasitics, the worst setup slack
 is -1,751.7 ps (TNS -2,554,250 ps) and the worst hold slack -505.9 ps, against
 -854.9 ps and -327.1 ps in ``top16``; the worst paths were not examined.
 
+The guides of ``band_t4`` (``scripts/reports/cut_usage.py``) give the
+band's routed tracks at the cuts inside the coefficient row:
+
+============ ====== ====== ====== ============== ===============
+cut          M2     M4     M6     band nets      band overflow
+============ ====== ====== ====== ============== ===============
+130.5 um     382    454    401    1,217          0
+182.4 um     341    338    569    1,230          6
+234.3 um     269    265    451    1,005          0
+============ ====== ====== ====== ============== ===============
+
+Global routing carried 67% to 96% of the band's derated M2 tracks there
+without M2 overflow in those columns, so the check's M2 share of one half is
+a margin for the cells' pin access rather than a measured limit.
+
 What is open
 ------------
 
@@ -130,7 +145,7 @@ What is open
   blockage nor a region, and the band's own wiring is counted only as the
   short nets that cross a cut; no blockage pattern was tried.
 * The outline stays at 528.39 by 289.98 um: no tile LEF at 100.44 um existed
-  during this run. The floorplan derives the column pitch from the tile
+  during the trials (it appeared as they ended). The floorplan derives the column pitch from the tile
   (104.976 um for a 100.44 um tile, 4.54 um gaps), so the move needs only
   ``DIE_AREA = 0 0 533.79 292.68`` and ``CORE_AREA = 1.08 1.08 532.71 291.60``.
 * ``lane_credit`` and ``export_valid`` were not timed at placement in these
