@@ -27,22 +27,20 @@ module pfe_gather_pair
     localparam bit FROM_WEST = PAIR > 0 && PAIR <= int'(TAP[3*k +: 3]);
     localparam bit FROM_EAST = PAIR < LAST && PAIR >= int'(TAP[3*k +: 3]);
 
-    logic take_west;
-    logic take_east;
-    logic take_low;
-    logic take_high;
+    logic                  take_low;
+    logic                  take_high;
+    logic [COEFF_BITS-1:0] own_word;
 
-    // take a neighbour's word when the bank lies on its side
-    assign take_west = FROM_WEST && read_bank[k][3:1] < 3'(PAIR);
-    assign take_east = FROM_EAST && read_bank[k][3:1] > 3'(PAIR);
-    assign take_low = !take_west && !take_east && !read_bank[k][0];
-    assign take_high = !take_west && !take_east && read_bank[k][0];
+    // mask this pair's words to the lane's bank
+    assign take_low = read_bank[k] == 4'(2 * PAIR);
+    assign take_high = read_bank[k] == 4'(2 * PAIR + 1);
+    assign own_word = ({COEFF_BITS{take_low}} & low_word) | ({COEFF_BITS{take_high}} & high_word);
 
-    // The selects are one-hot, so the words combine in one AND-OR level.
-    assign word[k] = ({COEFF_BITS{take_low}} & low_word)
-                   | ({COEFF_BITS{take_high}} & high_word)
-                   | ({COEFF_BITS{take_west}} & west_word[k])
-                   | ({COEFF_BITS{take_east}} & east_word[k]);
+    // A neighbour's word is zero unless the lane's bank lies on its side, so
+    // the chain is a plain OR and a word passes one gate per pair.
+    assign word[k] = own_word
+                   | (west_word[k] & {COEFF_BITS{FROM_WEST}})
+                   | (east_word[k] & {COEFF_BITS{FROM_EAST}});
   end
 
 endmodule
