@@ -20,6 +20,7 @@
   "rtl/pfe_sum_ram.sv",
   "rtl/pfe_lane_queue.sv",
   "rtl/pfe_dispatch.sv",
+  "rtl/pfe_gather_mask.sv",
   "rtl/pfe_gather_pair.sv",
   "rtl/pfe_gather_lane.sv",
   "rtl/pfe_gather.sv",

@@ -23,22 +23,26 @@ module pfe_gather_pair
 
   localparam int LAST = COEFF_BANKS / 2 - 1;
 
+  logic [LANES-1:0][COEFF_BITS-1:0] own_word;
+
+  // The masks are a module of their own, so that synthesis maps the chain's
+  // OR apart from them and a word passes one gate per pair.
+  pfe_gather_mask #(
+    .PAIR (PAIR)
+  ) u_mask (
+    .low_word  (low_word),
+    .high_word (high_word),
+    .read_bank (read_bank),
+    .own_word  (own_word)
+  );
+
+  // A neighbour's word is zero unless the lane's bank lies on its side, so
+  // the chain is a plain OR.
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     localparam bit FROM_WEST = PAIR > 0 && PAIR <= int'(TAP[3*k +: 3]);
     localparam bit FROM_EAST = PAIR < LAST && PAIR >= int'(TAP[3*k +: 3]);
 
-    logic                  take_low;
-    logic                  take_high;
-    logic [COEFF_BITS-1:0] own_word;
-
-    // mask this pair's words to the lane's bank
-    assign take_low = read_bank[k] == 4'(2 * PAIR);
-    assign take_high = read_bank[k] == 4'(2 * PAIR + 1);
-    assign own_word = ({COEFF_BITS{take_low}} & low_word) | ({COEFF_BITS{take_high}} & high_word);
-
-    // A neighbour's word is zero unless the lane's bank lies on its side, so
-    // the chain is a plain OR and a word passes one gate per pair.
-    assign word[k] = own_word
+    assign word[k] = own_word[k]
                    | (west_word[k] & {COEFF_BITS{FROM_WEST}})
                    | (east_word[k] & {COEFF_BITS{FROM_EAST}});
   end
