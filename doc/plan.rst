@@ -81,8 +81,9 @@ edge at which the lane port is registered.
        move to the read-stage register of lane k.
    * - 5
      - Tile T1
-     - The word of the selected bank is chosen for the lane and captured
-       with the record at the tile input.
+     - The word of the selected bank runs along the pair chain of the
+       coefficient band to the lane's tap and is captured with the record
+       at the tile input.
    * - 6 to 22
      - Tile T2 to T18
      - The tile stages below.
@@ -904,6 +905,70 @@ keep-outs, and the row is centred under the tile array.
 The macros sit at y = 123.98 to 165.98, about 11.94 um from each tile row.
 The band's west end, 86.8 um long, is left for the dispatch with its head and
 issue registers and for the core side of the register ring.
+
+The coefficient select is built as a chain along the row, so that a bank's
+word never leaves its pair and only one 34-bit word per lane crosses any
+vertical cut.
+Each pair has a select module, ``u_gather/g_pair[p].u_select``, with one
+stage per lane.
+A lane's word leaves the row at its tap, the pair nearest its tile's
+``in_coeff`` pins.
+West of the tap the word moves east from pair 0, and east of the tap it
+moves west from pair 7.
+Each stage masks its two banks' words with the lane's 4-bit bank number and
+ORs the result into the word that comes from the pair before it.
+That word is zero unless the lane's bank lies behind it, so the chain needs
+no select of its own, and a word passes one OR gate per pair.
+The tap's stage ORs in the words from both sides.
+The masks form a module inside each pair's module (``u_mask``), because
+synthesis would otherwise fold the OR into the mask logic and put two gates
+in every stage.
+
+.. list-table:: Taps (x in um from the west edge of the die)
+   :header-rows: 1
+   :widths: 16 12 26 12 34
+
+   * - Tile column
+     - Lanes
+     - ``in_coeff`` pins
+     - Tap
+     - Stages in the chain
+   * - 0
+     - 0 and 4
+     - 111.0 to 123.5
+     - Pair 0
+     - Pairs 7 to 1 toward the tap, and the tap
+   * - 1
+     - 1 and 5
+     - 214.7 to 227.2
+     - Pair 3
+     - Pairs 0 to 2 and 7 to 4 toward the tap, and the tap
+   * - 2
+     - 2 and 6
+     - 318.4 to 330.9
+     - Pair 7
+     - Pairs 0 to 6 toward the tap, and the tap
+   * - 3
+     - 3 and 7
+     - 422.1 to 434.6
+     - Pair 7
+     - Pairs 0 to 6 toward the tap, and the tap
+
+The pins lie 82.1 to 94.6 um from a tile's west edge in the tile's
+abstract, and pair p's logic column is centred at x = 129.7 + 29.81p.
+If you move the tile's pins, derive the taps in ``rtl/pfe_gather.sv`` again.
+
+The chain adds no register, so edge 5 still captures the word at the tile
+input.
+Two kinds of path bound that cycle: the read of an SRAM at the far end of
+the row, whose word passes eight stages, and the lane's bank number, which
+must reach the mask of the pair farthest from the tap before that pair's
+word starts back along the chain.
+Each lane's read-stage registers form a module too,
+``u_gather/g_lane[k].u_read``, which holds the record and the bank number
+during the read, so that the floorplan can keep them together beside the
+tile.
+The bank number's four bits reach every pair.
 
 East region
 -----------
