@@ -1,7 +1,8 @@
 # Force tile constraints
 
 # Select the mode
-set mode func
+# Sign-off names func or shift. The flow names none and runs core_clk at its functional period with scan_en free.
+set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -13,11 +14,6 @@ set core_period [expr {$mode eq "shift" ? 10000.0 : 937.5}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
-
-# Shift mode holds every scan flop on SI and every clock gate open through SE, the way the tester drives the tile.
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

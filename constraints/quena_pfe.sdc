@@ -1,7 +1,8 @@
 # Quena-PFE top constraints
 
 # Select the mode
-set mode func
+# Sign-off names func or shift. The flow names none and runs core_clk at its functional period with scan_en free.
+set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -17,11 +18,6 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
-
-if {$mode eq "shift"} {
-  # Hold scan_en at 1 in shift mode: every scan flop then takes SI and every clock gate stays open, as the tester drives it.
-  set_case_analysis 1 [get_ports scan_en]
-}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -40,14 +36,19 @@ set_load 10 [all_outputs]
 # Clock crossings
 # The ring node and the register block exchange a request and an acknowledge
 # toggle through two-flop synchronizers, with address and data held stable
-# until the toggle has crossed. Bound every path between the two clocks to one
-# core period in every mode, so the held words settle before the synchronized
-# toggle can use them, and drop the hold check, which has no meaning between unrelated clocks.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# until the toggle has crossed. Bound every path from the registers of one
+# clock to the other clock to one core period in every mode, so the held words
+# settle before the synchronized toggle can use them, and drop the hold check,
+# which has no meaning between unrelated clocks. The bounds start at the
+# registers, not at the clocks, so that scan_en, which the tester times against
+# both clocks, is not taken for a crossing (see the scan constraints).
+set ring_registers [all_registers -clock ring_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $ring_registers -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
 # Drop hold between the unrelated clocks, whose setup side the bounds above keep.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks core_clk]
+set_false_path -hold -from $core_registers -to [get_clocks ring_clk]
 
 # Reset inputs
 # Both resets are asserted asynchronously and released through their reset

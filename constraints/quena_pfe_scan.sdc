@@ -1,12 +1,37 @@
 # Quena-PFE top scan ports
 
-# Scan enable and chains
-# The last chain holds the ring_clk flops and the others the core_clk flops, so each chain's ports are timed to its own clock.
-# Chain ends connect to the tester's pins at the die edge: 40% outside each way.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
 set ring_clock [at_mean_arrival ring_clk]
 set scan_period [get_property [get_clocks core_clk] period]
+set shift_period 10000.0
+
+# Scan enable
+# The tester keeps scan_en low through functional operation and changes it only
+# between shift and capture cycles of the 10 ns test clocks, from a pin at the
+# die edge: 40% of the shift period outside, 60% for the tree to every scan flop
+# and clock gate. The tester runs core_clk and ring_clk in phase in shift, so
+# scan_en is timed against both, and its paths into either clock's flops are
+# ordinary paths of the 10 ns tester cycle.
+set scan_enable [get_ports scan_en]
+if {$mode eq "func"} {
+  # Hold scan_en low in func, as the tester does: every flop takes D and every clock gate follows its enable.
+  set_case_analysis 0 $scan_enable
+} else {
+  set_input_delay {*}$core_clock -max [expr {0.40 * $shift_period}] $scan_enable
+  set_input_delay {*}$core_clock -min 0 $scan_enable
+  set_input_delay {*}$ring_clock -max [expr {0.40 * $shift_period}] $scan_enable -add_delay
+  set_input_delay {*}$ring_clock -min 0 $scan_enable -add_delay
+}
+if {$mode eq "flow"} {
+  # Bound scan_en by the shift period, not by one functional period: the flow runs core_clk at 937.5 ps, but
+  # scan_en only changes with the 10 ns test clocks. Hold keeps the input delay's minimum, as in shift.
+  set_max_delay $shift_period -from $scan_enable
+}
+
+# Scan chains
+# The last chain holds the ring_clk flops and the others the core_clk flops, so each chain's ports are timed to its own clock.
+# Chain ends connect to the tester's pins at the die edge: 40% outside each way.
 set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
@@ -14,12 +39,6 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-# Bound scan_en like the resets, by one core period without an input delay, and drop its hold check. The tester
-# changes it only while the clocks are stopped, and it reaches flops of both clocks, so a budget on either clock
-# made a crossing of its paths to the other: with the core_clk budget the ring flops missed by 422 ps.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
-# Drop hold on scan_en, which the bound above keeps on the setup side.
-set_false_path -hold -from [get_ports scan_en]
 set_input_delay {*}$core_clock -max [expr {0.40 * $scan_period}] $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
 set_output_delay {*}$core_clock -max [expr {0.40 * $scan_period}] $core_scan_out

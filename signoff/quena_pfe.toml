@@ -66,6 +66,12 @@ modes = ["shift"]
 input_ns = [0, 4.0]
 output_ns = [0, 4.0]
 
+# Scan enable in shift, against both clocks from the die edge
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0, 40]
+
 # Scan ports: the last chain is on ring_clk, the others on core_clk
 [[timing.port]]
 name = ["scan_in[126]"]
@@ -94,7 +100,6 @@ reason = "bit 127 of each lane record is reserved and ignored"
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 to = ["u_core_reset/*", "u_ring_reset/*"]
-modes = ["func"]
 reason = "each reset is asserted asynchronously and released through the two asynchronous stages of its own reset synchronizer"
 
 # Register ring handshake

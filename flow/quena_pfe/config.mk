@@ -59,8 +59,8 @@ export SCAN_CHAINS = core_clk:96-125 ring_clk:126-126
 export SCAN_MAX_FLOPS = 600
 
 # Stage checks
-# The asynchronous resets and the scan enable are bounded by set_max_delay alone, without an input delay.
-export ASYNC_INPUTS = core_rst_n ring_rst_n scan_en
+# The asynchronous resets are bounded by set_max_delay alone, without an input delay.
+export ASYNC_INPUTS = core_rst_n ring_rst_n
 
 # Placement
 # Cells that placement and repair add get their supplies at once, so each stage's database is complete.
