@@ -89,12 +89,11 @@ Clock uncertainty is 28 ps for setup on ``core_clk``, 300 ps for setup on
 ``ring_clk`` and 8 ps for hold on both.
 Hold is also met at the fast corner.
 
-In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
-In functional operation ``scan_en`` must be 0.
-Change ``scan_en`` only while both clocks are stopped.
-The top bounds its path from the pin to every scan flop, clock gate and tile
-to one core period (937.5 ps) without a clock budget, and checks no hold on
-it, like the resets.
+In functional operation ``scan_en`` must be 0, and the ``func`` mode holds
+it there.
+In ``shift`` mode both clocks run at 10 ns, in phase, and ``scan_en`` is an
+input on both with 40% of the period outside, so you can change it between
+the shift and the capture cycles.
 
 
 Resets and credits

@@ -44,7 +44,8 @@ in the Quena-PFE interface document.
        synchronizer in each domain (see Resets)
    * - Modes
      - ``func``, ``shift``
-     - In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns
+     - In ``shift``, both clocks run at 10 ns and ``scan_en`` switches
+       between shift and capture
 
 
 Pipeline
