@@ -1030,42 +1030,230 @@ drops add.
      - 2.5%
      - 17.5 mV
 
-.. list-table:: Grid layers
+The tile grid has M1 and M2 rails, M5 straps on a 2.7 um pitch with a
+second pair halfway between them, which stops 5.5 um short of the south
+edge to leave the input pins' band free, and M6 straps on a 5.4 um pitch,
+which are the tile's power pins.
+Its static drop is 0.36% on both rails with the second M5 pair, against
+0.58% without it (sign-off of runs 010 and 009).
+Most of that drop was in the M1 and M2 rails on their way to the next via
+stack, so halving the M6 pitch instead gained little (0.56%).
+
+Load
+----
+
+The top draws 558.7 mW on the workload in sign-off (run 013), 0.80 A in each
+rail over a die of 0.153 mm², or 3.6 W/mm² on average.
+Sign-off adds the specification's 2.5 mW for a ``fakeregfile_128x64`` and
+2.0 mW for a ``fakeram7_256x34`` to the power that each macro's Liberty view
+gives on the workload, so it counts 8.4 mW for each owner-bank macro and
+5.0 mW for each coefficient macro.
+These figures rest on typical-only SRAM models and are estimates.
+
+.. list-table:: Load by region, sign-off of run 013
    :header-rows: 1
-   :widths: 16 84
+   :widths: 40 20 20 20
+
+   * - Region
+     - Power
+     - Density
+     - Current
+   * - Whole die
+     - 558.7 mW
+     - 3.6 W/mm²
+     - 5.2 A/mm²
+   * - Tile (99.09 um square)
+     - 34.4 mW
+     - 3.5 W/mm²
+     - 5.0 A/mm²
+   * - Coefficient band, worst 25 um square
+     -
+     - 10 W/mm²
+     - 14 A/mm²
+   * - Owner-bank block (59.34 by 147.36 um)
+     - 142 mW
+     - 16.2 W/mm²
+     - 23 A/mm²
+
+Bumps
+-----
+
+Power enters on M9 from the chip's bumps.
+Each rail has its bumps on a 50 um square grid, the VDD grid centred on the
+die and the VSS grid offset from it by half a pitch in x and y.
+A bump counts only if its 16 um pad lies inside the core.
+Because M9 is thin, the drop analysis models each bump as five feed points
+3.2 um apart along every M9 strap of its rail that lies wholly under the
+pad.
+``scripts/power_sources.py`` writes these points into the sign-off
+configuration from the outline in ``flow/quena_pfe/config.mk`` and the bump
+and M9 dimensions in ``flow/quena_pfe/grid.tcl``.
+You run it again whenever either changes, and it stops if a pad has no strap
+of its rail under it.
+
+Mesh
+----
+
+M8 and M9 carry nothing but power, so their straps are as wide as the rules
+allow (2 um) and 1 um apart, the spacing that the rules give wide straps.
+Each rail's share of a layer is w/P for straps of width w on a pair pitch P,
+so its sheet resistance on M8 and M9 (0.4 ohm a square in sign-off) is
+0.4 P/w ohm a square.
+
+A bump feeds the current of the square around it, I = J p² for a load J and
+a bump pitch p.
+On a sheet of resistance R per square, the drop from a pad of equivalent
+radius a to the far corner of its square is about::
+
+    V = I R (ln(p / (a √π)) - 0.5) / 2π ≈ 0.10 I R
+
+for p = 50 um and a 16 um pad (a ≈ 9 um).
+Of the top's 17.5 mV, 8.5 mV is given to the mesh, 6 mV to the straps, vias
+and rails below it, and 3 mV is kept as margin.
+The die's average load (13 mA a bump) needs R ≤ 6.5 ohm a square, which the
+former mesh (1.6 um straps on a 21.6 um pitch, 5.4 ohm a square) met.
+The owner-bank block, fed by its own bumps, draws 58 mA a bump and needs
+R ≤ 1.4 ohm a square, so P/w ≤ 3.6.
+The mesh is therefore drawn with 2 um straps on a 7.2 um pitch (1.44 ohm a
+square), over the whole die, since no signal uses these layers.
+On the layout of run 013 at sign-off's power, a 10.8 um pitch read 17.6 mV
+on VDD and 19.6 mV on VSS at the owner-bank macros, and a 6.0 um pitch
+gained less than 1 mV over 7.2 um (run 019).
+The pitch also leaves at least one strap of each rail wholly under every
+pad, which needs P ≤ 14 um.
+
+Straps below the mesh
+---------------------
+
+.. list-table:: Grid layers (width, gap and pair pitch in um)
+   :header-rows: 1
+   :widths: 12 26 38 24
 
    * - Layer
-     - Use
+     - Straps
+     - Where
+     - Share of the layer
    * - M1, M2
-     - Rails on every row boundary, in the tile and in the top's logic
-   * - M5, M6
-     - In the tile, M5 straps on a 2.7 um pitch with a second pair halfway
-       between them, which stops 5.5 um short of the south edge to leave the
-       input pins' band free (the output pins on the north edge keep to
-       tracks clear of both pairs), and M6 straps on a 5.4 um pitch, which are the tile's
-       power pins. In the top's logic, M5 and M6 straps on a 5.4 um pitch;
-       the M5 straps pass over the SRAMs and take their M4 supply pins.
+     - 0.018 rails
+     - Every row boundary in the top's logic
+     - Rails only
+   * - M5
+     - 0.12, 0.072, 2.7
+     - The top's logic
+     - 9% of the metal, 18% of the tracks
+   * - M5
+     - 0.12, 0.072, 1.08
+     - Over each owner-bank macro
+     - 22% of the metal, 44% of the tracks
+   * - M5
+     - 0.12, 0.072, 2.16
+     - Over each coefficient macro
+     - 11% of the metal, 22% of the tracks
+   * - M6
+     - 0.288, 0.096, 5.4
+     - The top's logic
+     - 11% of the metal, 16% of the tracks
    * - M7
-     - Top straps on a 10.8 um pitch over the whole die. Over a tile they
-       cross its M6 pins and join them to M8.
+     - 0.544, 0.128, 10.8
+     - Over the tiles, the band and the west region, with one more pair on
+       the centre line of each tile column that has none within 1.3 um
+     - 10 to 12% of the metal, 13 to 15% of the tracks
+   * - M7
+     - 0.544, 0.128, 5.4
+     - East of the tiles
+     - 20% of the metal, 25% of the tracks
    * - M8, M9
-     - Top mesh on a 21.6 um pitch over the whole die
+     - 2.0, 1.0, 7.2
+     - Whole die
+     - 56%, power only
 
-Power enters on M9 from bumps.
-Each rail has its bumps on a 50 um grid, and the VSS grid is offset from the
-VDD grid by half a pitch in x and y.
-The IR analysis models each bump as source points on the M9 straps that run
-under its pad of 16 by 16 um.
-It counts each ``fakeram7_256x34`` at 2.0 mW and each ``fakeregfile_128x64``
-at 2.5 mW, and the logic at the activity of the bench's workload run.
-The owner-bank macros alone draw 40 mW over their block of 59.34 by 147.36
-um, about 4.6 W/mm².
-Finding B3 of the Quena-PFE design review asks for a denser mesh over that
-block, which the grid does not have yet.
-The tile's static drop is 0.36% on both rails with the second M5 pair,
-against 0.58% without it (sign-off of runs 010 and 009).
-Most of the drop was in the M1 and M2 rails on their way to the next via
-stack, so halving the M6 pitch instead gained little (0.56%).
+Each pair starts at its offset from the core edge, VSS first, which is also
+where the pin placement expects it.
+The drop below the mesh follows from the current that each strap, via and
+rail segment carries.
+In the owner-bank block (23 A/mm²):
+
+* M6 straps carry the current of their 5.4 um rows to the nearest M7 strap.
+  With M7 every 10.8 um that drops J P r L² / 2 = 2.4 mV (r = 1.32 ohm/um
+  and L = 5.4 um), so east of the tiles M7 stands every 5.4 um (0.6 mV).
+* A via stack from the M2 rail to M5 is about 20 ohm, and each rail is
+  28 ohm/um (M1 and M2 together).
+  With M5 every 5.4 um, the stack drops 1.4 mV and the rail 1.3 mV; with
+  2.7 um, 0.7 and 0.3 mV.
+  The band's clock buffers (BUFx24, about 70 uA each) stand in clusters, so
+  M5 is on a 2.7 um pitch in all the top's logic, as in the tile.
+* An owner-bank macro draws 12 mA through the V5 arrays where its M5 straps
+  cross the six M6 straps over it. Two straps every 5.4 um gave 12 crossings
+  of 5.9 ohm (5.9 mV), and straps every 1.08 um give 48 (1.5 mV).
+  A coefficient macro (7 mA) has its own straps every 2.16 um.
+
+M6 keeps its 5.4 um pitch, because it is the most congested layer of the
+top's global route (11,382 of overflow in run 013).
+M7 keeps its pitch over the tiles, where the top routes signals vertically.
+
+Sign-off's solver draws each tile's current from the middle of each of its
+M6 pins, so the M7 straps nearest the tile's centre line take the tile's
+49 mA along those pins.
+With the 10.8 um pattern laid from the core edge, that line can fall 5.4 um
+from a strap, and the pins then added about 5 mV (16.4 mV at tile 1 in run
+019, against 11 mV at tile 0, whose centre line falls 1.5 um from a strap).
+The grid therefore adds one M7 pair on the centre line of each tile column
+that has no regular pair within 1.3 um of it, moved aside in 0.128 um steps
+where a scan pin's track lies under it.
+
+The via arrays keep to the deck's cut spacing.
+
+.. list-table:: Via arrays
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cut
+     - Cut pitch
+     - Gap between cuts
+     - Deck's minimum
+   * - V6 (M6 to M7)
+     - 0.08 um
+     - 0.048 um
+     - 0.045 um
+   * - V7 (M7 to M8)
+     - 0.078 um
+     - 0.046 um
+     - 0.045 um
+   * - V8 (M8 to M9)
+     - 0.114 um
+     - 0.074 um
+     - 0.057 um
+
+Drop
+----
+
+.. list-table:: Static drop at 0.7 V, run 019 (estimates)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout and power
+     - Grid
+     - VDD
+     - VSS
+   * - Run 013, sign-off's power
+     - Former
+     - 58.0 mV (8.28%)
+     - 88.1 mV (12.58%)
+   * - Run 013, sign-off's power
+     - This one
+     - 10.3 mV (1.47%)
+     - 11.3 mV (1.61%)
+   * - ``top17`` placed, flat activity
+     - Former
+     - 60.2 mV (8.60%)
+     - 92.8 mV (13.25%)
+   * - ``top17`` placed, flat activity
+     - This one
+     - 10.4 mV (1.49%)
+     - 11.9 mV (1.69%)
+
+The worst points are a tile and an owner-bank macro.
+Run record 019 says how the figures were obtained and what was not checked.
 
 
 Clocks and scan
