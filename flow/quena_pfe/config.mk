@@ -41,8 +41,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULT
 # The outline follows from the tile: four tile columns at a 103.68 um pitch, with the west lane region and the
 # east owner-bank region beside them, and two tile rows, the band and a north and a south strip of 11.88 um
 # high (1066 rows, band channels of 11.94 um). Rows stop 1.08 um short of every macro, the macros' keep-out.
-export DIE_AREA = 0 0 528.39 289.98
-export CORE_AREA = 1.08 1.08 527.31 288.90
+export DIE_AREA = 0 0 533.79 292.68
+export CORE_AREA = 1.08 1.08 532.71 291.60
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/quena_pfe/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/quena_pfe/pdn.tcl
 export MIN_ROUTING_LAYER = M2
