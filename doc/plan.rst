@@ -44,7 +44,8 @@ in the Quena-PFE interface document.
        synchronizer in each domain (see Resets)
    * - Modes
      - ``func``, ``shift``
-     - In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns
+     - In ``shift``, both clocks run at 10 ns and ``scan_en`` switches
+       between shift and capture
 
 
 Pipeline
@@ -81,8 +82,9 @@ edge at which the lane port is registered.
        move to the read-stage register of lane k.
    * - 5
      - Tile T1
-     - The word of the selected bank is chosen for the lane and captured
-       with the record at the tile input.
+     - The word of the selected bank runs along the pair chain of the
+       coefficient band to the lane's tap and is captured with the record
+       at the tile input.
    * - 6 to 22
      - Tile T2 to T18
      - The tile stages below.
@@ -908,6 +910,70 @@ The macros sit at y = 123.98 to 165.98, about 11.94 um from each tile row.
 The band's west end, 86.8 um long, is left for the dispatch with its head and
 issue registers and for the core side of the register ring.
 
+The coefficient select is built as a chain along the row, so that a bank's
+word never leaves its pair and only one 34-bit word per lane crosses any
+vertical cut.
+Each pair has a select module, ``u_gather/g_pair[p].u_select``, with one
+stage per lane.
+A lane's word leaves the row at its tap, the pair nearest its tile's
+``in_coeff`` pins.
+West of the tap the word moves east from pair 0, and east of the tap it
+moves west from pair 7.
+Each stage masks its two banks' words with the lane's 4-bit bank number and
+ORs the result into the word that comes from the pair before it.
+That word is zero unless the lane's bank lies behind it, so the chain needs
+no select of its own, and a word passes one OR gate per pair.
+The tap's stage ORs in the words from both sides.
+The masks form a module inside each pair's module (``u_mask``), because
+synthesis would otherwise fold the OR into the mask logic and put two gates
+in every stage.
+
+.. list-table:: Taps (x in um from the west edge of the die)
+   :header-rows: 1
+   :widths: 16 12 26 12 34
+
+   * - Tile column
+     - Lanes
+     - ``in_coeff`` pins
+     - Tap
+     - Stages in the chain
+   * - 0
+     - 0 and 4
+     - 111.0 to 123.5
+     - Pair 0
+     - Pairs 7 to 1 toward the tap, and the tap
+   * - 1
+     - 1 and 5
+     - 214.7 to 227.2
+     - Pair 3
+     - Pairs 0 to 2 and 7 to 4 toward the tap, and the tap
+   * - 2
+     - 2 and 6
+     - 318.4 to 330.9
+     - Pair 7
+     - Pairs 0 to 6 toward the tap, and the tap
+   * - 3
+     - 3 and 7
+     - 422.1 to 434.6
+     - Pair 7
+     - Pairs 0 to 6 toward the tap, and the tap
+
+The pins lie 82.1 to 94.6 um from a tile's west edge in the tile's
+abstract, and pair p's logic column is centred at x = 129.7 + 29.81p.
+If you move the tile's pins, derive the taps in ``rtl/pfe_gather.sv`` again.
+
+The chain adds no register, so edge 5 still captures the word at the tile
+input.
+Two kinds of path bound that cycle: the read of an SRAM at the far end of
+the row, whose word passes eight stages, and the lane's bank number, which
+must reach the mask of the pair farthest from the tap before that pair's
+word starts back along the chain.
+Each lane's read-stage registers form a module too,
+``u_gather/g_lane[k].u_read``, which holds the record and the bank number
+during the read, so that the floorplan can keep them together beside the
+tile.
+The bank number's four bits reach every pair.
+
 East region
 -----------
 
@@ -959,26 +1025,137 @@ Tracks across vertical cuts
 ---------------------------
 
 The tiles own M1 to M6, and the top routes only vertically on M7 above them.
-All east-west wiring of the top therefore runs in the band and the strips on
-M2, M4 and M6.
-Every tile's records enter on its band edge and its outputs leave on its
-strip edge.
+Every east-west wire of the top therefore runs in the band or in one of the
+strips, on M2, M4 and M6, and the floorplan is judged by the tracks that
+cross the vertical cuts of the tile array.
+The cuts lie 1 um inside each end of the array, at the middle of each tile
+column and midway between neighbouring columns.
 
-Each cut is a vertical line at the west edge of tile column 0, midway
-between neighbouring columns, or at the east edge of column 3.
-At each cut, the nets whose pins lie on both sides are counted against the
-free M2, M4 and M6 tracks that cross it, leaving out tracks under a macro
-that blocks their layer and tracks under a supply strap.
-No cut may use more than 80% of its free tracks.
-The CI floorplan check, ``scripts/check_floorplan.py``, counts the cuts on the
-placed top.
-The count leaves out the wiring of the cells placed in the band, which also
-takes M2 and M4 in the channels.
-In run 009 the band alone met the count (76% at the worst cut) but global
-routing overflowed it, 13,000 edges after five congestion iterations and over
-44,000 after twenty, most of them in the tiles' band edges where the router
-spilled over.
-The strips were therefore added back.
+The table counts what global routing offers, not the raw tracks.
+For each horizontal layer it takes the tracks in the band and the strips
+that no macro row obstructs on that layer and that no supply wire covers,
+and multiplies them by 0.75, because the flow's global router derates every
+layer from M2 to M7 by 0.25.
+A track through the coefficient row counts at no cut inside the row, because
+a net on it cannot pass the macros, so over the row only M6 is left.
+M2 counts at half of its derated tracks, because in the band and the strips
+it also carries the cells' own pin access and short connections.
+The demand at a cut is every net with pins on both sides of it.
+The band must also hold its own nets, those whose pins all lie in the band or
+on its edges, within its own tracks, because such a net can leave the band
+only over a tile on M7 and back.
+Neither ratio may pass 80%.
+
+.. list-table:: Offered tracks at a cut inside the coefficient row, present outline
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Region
+     - M2
+     - M4
+     - M6
+     - All
+   * - Band
+     - 204
+     - 373
+     - 692
+     - 1,269
+   * - Each strip
+     - 110
+     - 202
+     - 134 to 136
+     - 446 to 448
+   * - Cut
+     - 424
+     - 777
+     - 962
+     - 2,164
+
+The CI floorplan check, ``scripts/check_floorplan.py``, prints this table with
+the demand at every cut of the placed top and fails at a cut above 80%.
+Its earlier count took the raw tracks, with the band channels' M2 as free
+through-tracks, and compared the whole cut only.
+It read 75% at the worst cut of run 013, whose global routing overflowed by
+68,609 edges.
+On the placed top of run 014 (frozen RTL) the present count gives the band
+98%, 106% and 108% at the cuts 130, 182 and 234 um, and global routing of
+that top overflowed by 41,212 edges, mostly in the band channels beside the
+coefficient macros.
+The figures of run 018 are in its run record.
+
+Band demand
+-----------
+
+The floorplan keeps in the band only the nets that must meet the tiles' band
+edges or the coefficient macros every cycle.
+
+.. list-table:: East-west traffic and where it runs
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Traffic
+     - Nets
+     - Route
+   * - Lane records, valid, ``in_ready`` and ``idle``
+     - about 117 a tile
+     - Band, from the dispatch at its west end to each tile's band edge
+   * - Coefficient words
+     - 34 a lane
+     - Band, along the gather chain
+   * - Bank addresses and reads, and each lane's bank
+     - 176
+     - Band, from the dispatch to the coefficient row
+   * - Tile outputs and ``out_ready``
+     - 118 a tile
+     - North strip for tiles 0 to 3 and south strip for tiles 4 to 7, to the
+       scatter at the east end
+   * - Box lengths
+     - 60
+     - North strip, with a repeater above each tile column
+   * - Coefficient write data, address, bank and strobe
+     - 47
+     - South strip, with a repeater below each coefficient pair
+   * - Tile scan chains (ports 0 to 95)
+     - none
+     - Vertical on M7 over the tile's own column
+   * - Top scan chains (ports 96 to 126)
+     - none
+     - Vertical on M7 from the die edge nearest each chain's end flop
+
+The gather selects each lane's word in a chain along the eight coefficient
+pairs.
+Every pair passes each lane's word one pair on towards the lane's tap pair
+(pairs 0, 3, 7 and 7 for tile columns 0 to 3) and puts in its own bank's word
+when the lane reads there, so at most one 34-bit word per lane crosses a cut,
+272 nets, where the shared read bus put 466 across the middle cut.
+
+The box lengths and coefficient writes change only while the engine is
+stopped, so they can take the long way through a strip.
+After global placement the flow cuts each of these nets at a repeater per
+tile column (box lengths) or per coefficient pair (writes) in its strip, and
+each repeater drives its column's pins by a vertical drop on M7 across the
+tile row.
+The drop of a box length reaches both tiles of its column, because both
+rows' band edges face the same band.
+
+Global placement holds no placement region and no partial blockage, so the
+flow corrects two of its choices after global placement.
+It moved the queues of lanes 3 and 7 towards their tiles along the band,
+where each of their records crossed the band three times, and the flow
+returns every lane-queue cell east of the band's west end to the west region
+beside its lane's pins.
+The cells of the band are otherwise spread at the top's placement density of
+0.45, and their own wiring is the nets with pins on both sides of a cut that
+the table already counts.
+
+``lane_credit`` and ``export_valid`` leave the top with about 300 ps after
+their output budgets.
+Each lane's credit register and its port gate are placed beside the lane's
+pins on the west edge, and the export valid register and its gate beside
+``export_valid`` on the east edge.
+The core reset synchronizer, whose port-enable register gates both, is
+placed at the middle of the die's width in the band's north channel, so
+neither edge is more than about 300 um of wire away.
 
 Top-level pins
 --------------
@@ -1000,11 +1177,21 @@ Top-level pins
        ``ring_out_valid``, ``ring_out_data`` above the east region
      - M5
    * - East
-     - ``export_valid``, ``export_ready``, ``export_data``, above and below
-       the owner-bank block
+     - ``export_data[63:0]`` below the owner-bank block, then
+       ``export_valid`` and ``export_ready`` beside its ends, then
+       ``export_data[127:64]`` above it
      - M4
+   * - North and south
+     - ``scan_in`` and ``scan_out`` of the tiles' chains (ports 0 to 95)
+       over each tile's own column, on the edge that its row touches
+     - M7
+   * - North and south
+     - ``scan_in`` and ``scan_out`` of the top's own chains (ports 96 to
+       126), each on the free track nearest its chain's end flop, on the
+       nearer edge
+     - M7
    * - South
-     - ``scan_en``, ``scan_in``, ``scan_out`` below the east region
+     - ``scan_en`` below the east region
      - M5
 
 Pins keep 2 um from each corner and sit on tracks clear of the supply
@@ -1033,42 +1220,230 @@ drops add.
      - 2.5%
      - 17.5 mV
 
-.. list-table:: Grid layers
+The tile grid has M1 and M2 rails, M5 straps on a 2.7 um pitch with a
+second pair halfway between them, which stops 5.5 um short of the south
+edge to leave the input pins' band free, and M6 straps on a 5.4 um pitch,
+which are the tile's power pins.
+Its static drop is 0.36% on both rails with the second M5 pair, against
+0.58% without it (sign-off of runs 010 and 009).
+Most of that drop was in the M1 and M2 rails on their way to the next via
+stack, so halving the M6 pitch instead gained little (0.56%).
+
+Load
+----
+
+The top draws 558.7 mW on the workload in sign-off (run 013), 0.80 A in each
+rail over a die of 0.153 mm², or 3.6 W/mm² on average.
+Sign-off adds the specification's 2.5 mW for a ``fakeregfile_128x64`` and
+2.0 mW for a ``fakeram7_256x34`` to the power that each macro's Liberty view
+gives on the workload, so it counts 8.4 mW for each owner-bank macro and
+5.0 mW for each coefficient macro.
+These figures rest on typical-only SRAM models and are estimates.
+
+.. list-table:: Load by region, sign-off of run 013
    :header-rows: 1
-   :widths: 16 84
+   :widths: 40 20 20 20
+
+   * - Region
+     - Power
+     - Density
+     - Current
+   * - Whole die
+     - 558.7 mW
+     - 3.6 W/mm²
+     - 5.2 A/mm²
+   * - Tile (99.09 um square)
+     - 34.4 mW
+     - 3.5 W/mm²
+     - 5.0 A/mm²
+   * - Coefficient band, worst 25 um square
+     -
+     - 10 W/mm²
+     - 14 A/mm²
+   * - Owner-bank block (59.34 by 147.36 um)
+     - 142 mW
+     - 16.2 W/mm²
+     - 23 A/mm²
+
+Bumps
+-----
+
+Power enters on M9 from the chip's bumps.
+Each rail has its bumps on a 50 um square grid, the VDD grid centred on the
+die and the VSS grid offset from it by half a pitch in x and y.
+A bump counts only if its 16 um pad lies inside the core.
+Because M9 is thin, the drop analysis models each bump as five feed points
+3.2 um apart along every M9 strap of its rail that lies wholly under the
+pad.
+``scripts/power_sources.py`` writes these points into the sign-off
+configuration from the outline in ``flow/quena_pfe/config.mk`` and the bump
+and M9 dimensions in ``flow/quena_pfe/grid.tcl``.
+You run it again whenever either changes, and it stops if a pad has no strap
+of its rail under it.
+
+Mesh
+----
+
+M8 and M9 carry nothing but power, so their straps are as wide as the rules
+allow (2 um) and 1 um apart, the spacing that the rules give wide straps.
+Each rail's share of a layer is w/P for straps of width w on a pair pitch P,
+so its sheet resistance on M8 and M9 (0.4 ohm a square in sign-off) is
+0.4 P/w ohm a square.
+
+A bump feeds the current of the square around it, I = J p² for a load J and
+a bump pitch p.
+On a sheet of resistance R per square, the drop from a pad of equivalent
+radius a to the far corner of its square is about::
+
+    V = I R (ln(p / (a √π)) - 0.5) / 2π ≈ 0.10 I R
+
+for p = 50 um and a 16 um pad (a ≈ 9 um).
+Of the top's 17.5 mV, 8.5 mV is given to the mesh, 6 mV to the straps, vias
+and rails below it, and 3 mV is kept as margin.
+The die's average load (13 mA a bump) needs R ≤ 6.5 ohm a square, which the
+former mesh (1.6 um straps on a 21.6 um pitch, 5.4 ohm a square) met.
+The owner-bank block, fed by its own bumps, draws 58 mA a bump and needs
+R ≤ 1.4 ohm a square, so P/w ≤ 3.6.
+The mesh is therefore drawn with 2 um straps on a 7.2 um pitch (1.44 ohm a
+square), over the whole die, since no signal uses these layers.
+On the layout of run 013 at sign-off's power, a 10.8 um pitch read 17.6 mV
+on VDD and 19.6 mV on VSS at the owner-bank macros, and a 6.0 um pitch
+gained less than 1 mV over 7.2 um (run 019).
+The pitch also leaves at least one strap of each rail wholly under every
+pad, which needs P ≤ 14 um.
+
+Straps below the mesh
+---------------------
+
+.. list-table:: Grid layers (width, gap and pair pitch in um)
+   :header-rows: 1
+   :widths: 12 26 38 24
 
    * - Layer
-     - Use
+     - Straps
+     - Where
+     - Share of the layer
    * - M1, M2
-     - Rails on every row boundary, in the tile and in the top's logic
-   * - M5, M6
-     - In the tile, M5 straps on a 2.7 um pitch with a second pair halfway
-       between them, which stops 5.5 um short of the south edge to leave the
-       input pins' band free (the output pins on the north edge keep to
-       tracks clear of both pairs), and M6 straps on a 5.4 um pitch, which are the tile's
-       power pins. In the top's logic, M5 and M6 straps on a 5.4 um pitch;
-       the M5 straps pass over the SRAMs and take their M4 supply pins.
+     - 0.018 rails
+     - Every row boundary in the top's logic
+     - Rails only
+   * - M5
+     - 0.12, 0.072, 2.7
+     - The top's logic
+     - 9% of the metal, 18% of the tracks
+   * - M5
+     - 0.12, 0.072, 1.08
+     - Over each owner-bank macro
+     - 22% of the metal, 44% of the tracks
+   * - M5
+     - 0.12, 0.072, 2.16
+     - Over each coefficient macro
+     - 11% of the metal, 22% of the tracks
+   * - M6
+     - 0.288, 0.096, 5.4
+     - The top's logic
+     - 11% of the metal, 16% of the tracks
    * - M7
-     - Top straps on a 10.8 um pitch over the whole die. Over a tile they
-       cross its M6 pins and join them to M8.
+     - 0.544, 0.128, 10.8
+     - Over the tiles, the band and the west region, with one more pair on
+       the centre line of each tile column that has none within 1.3 um
+     - 10 to 12% of the metal, 13 to 15% of the tracks
+   * - M7
+     - 0.544, 0.128, 5.4
+     - East of the tiles
+     - 20% of the metal, 25% of the tracks
    * - M8, M9
-     - Top mesh on a 21.6 um pitch over the whole die
+     - 2.0, 1.0, 7.2
+     - Whole die
+     - 56%, power only
 
-Power enters on M9 from bumps.
-Each rail has its bumps on a 50 um grid, and the VSS grid is offset from the
-VDD grid by half a pitch in x and y.
-The IR analysis models each bump as source points on the M9 straps that run
-under its pad of 16 by 16 um.
-It counts each ``fakeram7_256x34`` at 2.0 mW and each ``fakeregfile_128x64``
-at 2.5 mW, and the logic at the activity of the bench's workload run.
-The owner-bank macros alone draw 40 mW over their block of 59.34 by 147.36
-um, about 4.6 W/mm².
-Finding B3 of the Quena-PFE design review asks for a denser mesh over that
-block, which the grid does not have yet.
-The tile's static drop is 0.36% on both rails with the second M5 pair,
-against 0.58% without it (sign-off of runs 010 and 009).
-Most of the drop was in the M1 and M2 rails on their way to the next via
-stack, so halving the M6 pitch instead gained little (0.56%).
+Each pair starts at its offset from the core edge, VSS first, which is also
+where the pin placement expects it.
+The drop below the mesh follows from the current that each strap, via and
+rail segment carries.
+In the owner-bank block (23 A/mm²):
+
+* M6 straps carry the current of their 5.4 um rows to the nearest M7 strap.
+  With M7 every 10.8 um that drops J P r L² / 2 = 2.4 mV (r = 1.32 ohm/um
+  and L = 5.4 um), so east of the tiles M7 stands every 5.4 um (0.6 mV).
+* A via stack from the M2 rail to M5 is about 20 ohm, and each rail is
+  28 ohm/um (M1 and M2 together).
+  With M5 every 5.4 um, the stack drops 1.4 mV and the rail 1.3 mV; with
+  2.7 um, 0.7 and 0.3 mV.
+  The band's clock buffers (BUFx24, about 70 uA each) stand in clusters, so
+  M5 is on a 2.7 um pitch in all the top's logic, as in the tile.
+* An owner-bank macro draws 12 mA through the V5 arrays where its M5 straps
+  cross the six M6 straps over it. Two straps every 5.4 um gave 12 crossings
+  of 5.9 ohm (5.9 mV), and straps every 1.08 um give 48 (1.5 mV).
+  A coefficient macro (7 mA) has its own straps every 2.16 um.
+
+M6 keeps its 5.4 um pitch, because it is the most congested layer of the
+top's global route (11,382 of overflow in run 013).
+M7 keeps its pitch over the tiles, where the top routes signals vertically.
+
+Sign-off's solver draws each tile's current from the middle of each of its
+M6 pins, so the M7 straps nearest the tile's centre line take the tile's
+49 mA along those pins.
+With the 10.8 um pattern laid from the core edge, that line can fall 5.4 um
+from a strap, and the pins then added about 5 mV (16.4 mV at tile 1 in run
+019, against 11 mV at tile 0, whose centre line falls 1.5 um from a strap).
+The grid therefore adds one M7 pair on the centre line of each tile column
+that has no regular pair within 1.3 um of it, moved aside in 0.128 um steps
+where a scan pin's track lies under it.
+
+The via arrays keep to the deck's cut spacing.
+
+.. list-table:: Via arrays
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cut
+     - Cut pitch
+     - Gap between cuts
+     - Deck's minimum
+   * - V6 (M6 to M7)
+     - 0.08 um
+     - 0.048 um
+     - 0.045 um
+   * - V7 (M7 to M8)
+     - 0.078 um
+     - 0.046 um
+     - 0.045 um
+   * - V8 (M8 to M9)
+     - 0.114 um
+     - 0.074 um
+     - 0.057 um
+
+Drop
+----
+
+.. list-table:: Static drop at 0.7 V, run 019 (estimates)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout and power
+     - Grid
+     - VDD
+     - VSS
+   * - Run 013, sign-off's power
+     - Former
+     - 58.0 mV (8.28%)
+     - 88.1 mV (12.58%)
+   * - Run 013, sign-off's power
+     - This one
+     - 10.3 mV (1.47%)
+     - 11.3 mV (1.61%)
+   * - ``top17`` placed, flat activity
+     - Former
+     - 60.2 mV (8.60%)
+     - 92.8 mV (13.25%)
+   * - ``top17`` placed, flat activity
+     - This one
+     - 10.4 mV (1.49%)
+     - 11.9 mV (1.69%)
+
+The worst points are a tile and an owner-bank macro.
+Run record 019 says how the figures were obtained and what was not checked.
 
 
 Clocks and scan

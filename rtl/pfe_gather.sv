@@ -24,9 +24,18 @@ module pfe_gather
   output logic                                  empty
 );
 
-  logic [COEFF_BANKS-1:0][COEFF_BITS-1:0] bank_data;
-  logic [LANES-1:0][3:0]                  read_bank;
-  logic [LANES-1:0]                       read_clk;
+  localparam int PAIRS = COEFF_BANKS / 2;
+
+  // Tap pair of each lane
+  // A lane's word leaves the row at the pair whose logic column is nearest its
+  // tile's in_coeff pins. The tile's abstract puts them 82.1 to 94.6 um from its
+  // west edge, so tile column c takes its word at x = 117.4 + 103.68c um, and
+  // pair p's column is at 129.7 + 29.81p um: columns 0 to 3 tap pairs 0, 3, 7, 7.
+  localparam logic [3*LANES-1:0] TAP = {3'd7, 3'd7, 3'd3, 3'd0, 3'd7, 3'd7, 3'd3, 3'd0};
+
+  logic [COEFF_BANKS-1:0][COEFF_BITS-1:0]     bank_data;
+  logic [LANES-1:0][3:0]                      read_bank;
+  logic [PAIRS+1:0][LANES-1:0][COEFF_BITS-1:0] chain_word;
 
   // Ring writes reach a bank only while the engine is idle, so they never
   // meet a dispatch read and need no arbitration.
@@ -47,28 +56,40 @@ module pfe_gather
     );
   end
 
-  // hold each record while its bank reads
+  // Each lane's read stage is a module of its own, which the floorplan can
+  // keep beside its tile's in_record pins as one group.
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    pfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (issue_valid[k]),
-      .test_enable (scan_en),
-      .gated_clk   (read_clk[k])
+    pfe_gather_lane u_read (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .issue_valid  (issue_valid[k]),
+      .issue_record (issue_record[k]),
+      .issue_bank   (issue_bank[k]),
+      .record       (tile_record[k]),
+      .bank         (read_bank[k])
     );
 
-    logic [RECORD_BITS-1:0] record;
-    logic [3:0]             bank;
+    assign tile_coeff[k] = chain_word[TAP[3*k +: 3] + 1][k];
+  end
 
-    always_ff @(posedge read_clk[k]) begin
-      record <= issue_record[k];
-      bank <= issue_bank[k];
-    end
+  // Each pair passes every lane's word one pair on toward the lane's tap, with
+  // its own bank's word put in when the lane reads there, so that one word per
+  // lane runs along the row. The zero words beyond the ends are never chosen.
+  assign chain_word[0] = '0;
+  assign chain_word[PAIRS+1] = '0;
 
-    assign tile_record[k] = record;
-    assign read_bank[k] = bank;
-
-    // select the bank's word for the tile input register
-    assign tile_coeff[k] = bank_data[read_bank[k]];
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    pfe_gather_pair #(
+      .PAIR (p),
+      .TAP  (TAP)
+    ) u_select (
+      .low_word  (bank_data[2*p]),
+      .high_word (bank_data[2*p+1]),
+      .read_bank (read_bank),
+      .west_word (chain_word[p]),
+      .east_word (chain_word[p+2]),
+      .word      (chain_word[p+1])
+    );
   end
 
   always_ff @(posedge clk) begin

@@ -41,8 +41,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULT
 # The outline follows from the tile: four tile columns at a 103.68 um pitch, with the west lane region and the
 # east owner-bank region beside them, and two tile rows, the band and a north and a south strip of 11.88 um
 # high (1066 rows, band channels of 11.94 um). Rows stop 1.08 um short of every macro, the macros' keep-out.
-export DIE_AREA = 0 0 528.39 289.98
-export CORE_AREA = 1.08 1.08 527.31 288.90
+export DIE_AREA = 0 0 533.79 292.68
+export CORE_AREA = 1.08 1.08 532.71 291.60
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/quena_pfe/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/quena_pfe/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -51,20 +51,23 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Scan
-# The reset synchronizers' four stages and the crossing synchronizers stay plain flops.
+# The reset synchronizers' four stages and the crossing synchronizers stay plain flops. The ports of the
+# top's own chains move beside their end flops once the chains are stitched.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_insert.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/quena_pfe/scan_ports.tcl
 export SCAN_EXCLUDE = u_core_reset/* u_ring_reset/* */u_request_sync/* */u_acknowledge_sync/* */u_core_ready_sync/*
 export SCAN_CHAINS = core_clk:96-125 ring_clk:126-126
 export SCAN_MAX_FLOPS = 600
 
 # Stage checks
-# The asynchronous resets and the scan enable are bounded by set_max_delay alone, without an input delay.
-export ASYNC_INPUTS = core_rst_n ring_rst_n scan_en
+# The asynchronous resets are bounded by set_max_delay alone, without an input delay.
+export ASYNC_INPUTS = core_rst_n ring_rst_n
 
 # Placement
+# After global placement the quasi-static box lengths and coefficient writes are cut at repeaters in the
+# strips, and the port registers and the core reset synchronizer are moved, before repair and legalization.
 # Cells that placement and repair add get their supplies at once, so each stage's database is complete.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/quena_pfe/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 # The top's cells fill about a fifth of the core left beside the macros, but at 0.65 they packed the band's
 # west and middle, whose own wiring then overflowed global routing (run 010: 12,100 edges over capacity in the

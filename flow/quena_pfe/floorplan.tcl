@@ -33,10 +33,10 @@ set core_y1 [expr { [$core yMax] / double($dbu) }]
 # Margins in um
 # Blocks stand on a 0.432 um grid in x, the common multiple of the 0.054 um
 # site and the 0.048 um M5 pitch, so every tile's pins meet the top's M5
-# tracks; the column pitch is 103.68 um. Macros with M4 pins stand on the
-# 0.048 um M4 pitch in y. Pairs stand back to back less than two keep-outs
-# apart, so no row is left between them whose rails no strap would reach.
-set column_pitch 103.68
+# tracks. Macros with M4 pins stand on the 0.048 um M4 pitch in y. Pairs
+# stand back to back less than two keep-outs apart, so no row is left between
+# them whose rails no strap would reach.
+set column_gap 4.5
 set pin_column 10.0
 set owner_column 12.0
 set pair_gap 1.9
@@ -84,6 +84,7 @@ if { [llength $tiles] != 8 || [llength $banks] != 16 || [llength $owners] != 16 
 lassign [master_size pfe_tile] tile_w tile_h
 lassign [master_size fakeram7_256x34] bank_w bank_h
 lassign [master_size fakeregfile_128x64] owner_w owner_h
+set column_pitch [expr { ceil(($tile_w + $column_gap) / $x_grid) * $x_grid }]
 
 # Give the band's two channels what the core height leaves beside the strips, the rows and the macros
 set strip 11.88
@@ -151,7 +152,12 @@ set band_middle [expr { ($core_y0 + $core_y1) / 2 }]
 spread_pins $lane_pins west [free_tracks [expr { $band_middle - 75.0 }] [expr { $band_middle + 75.0 }] 0.012 0.048 {}] M4
 
 # Export pins on the east edge, above and below the owner banks
-set export_pins [ordered_pins {export_valid export_ready export_data*}]
+# The handshake sits in the middle of the order, next to the owner banks, so that export_valid is close to
+# its register in the column east of them.
+set export_data_pins [ordered_pins {export_data*}]
+set half [expr { [llength $export_data_pins] / 2 }]
+set export_pins [concat [lrange $export_data_pins 0 [expr { $half - 1 }]] export_valid export_ready \
+  [lrange $export_data_pins $half end]]
 set owner_span [list [list [expr { $owners_y0 - 2.0 }] [expr { $owners_y0 + $owners_h + 2.0 }]]]
 spread_pins $export_pins east [free_tracks [expr { $core_y0 + 2.0 }] [expr { $core_y1 - 2.0 }] 0.012 0.048 $owner_span] M4
 
