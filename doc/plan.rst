@@ -1227,7 +1227,7 @@ The via arrays keep to the deck's cut spacing.
 Drop
 ----
 
-.. list-table:: Static drop at 0.7 V, run 019 (estimates)
+.. list-table:: Static drop at 0.7 V, runs 013 and 019 (estimates)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -1235,14 +1235,14 @@ Drop
      - Grid
      - VDD
      - VSS
-   * - Run 013, sign-off's power
+   * - Run 013, sign-off's drop check
      - Former
      - 58.0 mV (8.28%)
      - 88.1 mV (12.58%)
-   * - Run 013, sign-off's power
+   * - Run 013, sign-off's drop check
      - This one
-     - 10.3 mV (1.47%)
-     - 11.3 mV (1.61%)
+     - 10.2 mV (1.46%)
+     - 11.2 mV (1.60%)
    * - ``top17`` placed, flat activity
      - Former
      - 60.2 mV (8.60%)
