@@ -8,7 +8,7 @@ of the hardened force tile ``pfe_tile``.
 It connects to the neighbour-list unit through eight credit-controlled pair
 lanes, to the force consumer through the export port, and to the control
 processor through the register ring.
-The engine is a rectangle of 528.39 by 289.98 um, with the lane pins on its
+The engine is a rectangle of 533.79 by 292.68 um, with the lane pins on its
 west edge, the export pins on its east edge, the ring pins on its north edge
 and the scan pins on its north and south edges.
 These notes cover what you need to connect, constrain, test and power it.

@@ -793,7 +793,7 @@ together would pass 600.
 Floorplan
 =========
 
-The die is a rectangle of 528.39 by 289.98 um, with the core 1.08 um inside
+The die is a rectangle of 533.79 by 292.68 um, with the core 1.08 um inside
 each edge.
 It follows from the tile's outline, which the first syntheses fixed, and
 stays fixed from RTL freeze.
@@ -816,33 +816,33 @@ a few margins.
      - Contents
    * - West region
      - 1.08 to 28.94
-     - 1.08 to 288.90
+     - 1.08 to 291.60
      - Lane queues, with the lane pins on the west edge
    * - South strip
-     - 28.94 to 439.07
+     - 28.94 to 444.31
      - 1.08 to 12.96
      - Channel south of the south tile row
    * - South tile row
-     - 28.94 to 439.07
-     - 12.96 to 112.05
+     - 28.94 to 444.31
+     - 12.96 to 113.40
      - Tiles 4 to 7, west to east, mirrored (MX)
    * - Band
-     - 28.94 to 439.07
-     - 112.05 to 177.93
+     - 28.94 to 444.31
+     - 113.40 to 179.28
      - Dispatch and registers at the west end, then the 16 coefficient
        macros, read stages and gather, and the scatter's buffers at the
        east end
    * - North tile row
-     - 28.94 to 439.07
-     - 177.93 to 277.02
+     - 28.94 to 444.31
+     - 179.28 to 279.72
      - Tiles 0 to 3, west to east, upright (R0)
    * - North strip
-     - 28.94 to 439.07
-     - 277.02 to 288.90
+     - 28.94 to 444.31
+     - 279.72 to 291.60
      - Channel north of the north tile row
    * - East region
-     - 439.07 to 527.31
-     - 1.08 to 288.90
+     - 444.31 to 532.71
+     - 1.08 to 291.60
      - Scatter, owner banks, drain and export, with the export pins on the
        east edge
 
@@ -854,8 +854,8 @@ The tile's die is 100.44 um square, with the core 1.08 um inside each edge
 It is sized for the frozen RTL at four slots and 58% utilization after the
 scan flops replace the plain ones, and the placed tile's logic cells fill
 58.0% of the core (run 016, Tile outline and register copies).
-Tile column c (0 to 3) starts at 28.94 + 103.68c um from the west edge, so
-neighbouring tiles are 4.59 um apart.
+Tile column c (0 to 3) starts at 28.944 + 104.976c um from the west edge, so
+neighbouring tiles are 4.536 um apart.
 The north row is upright and the south row mirrored (MX).
 
 The tile routes on M1 to M6 and keeps every signal pin on M5.
@@ -903,11 +903,11 @@ The kit puts every signal pin of the macro on its west edge on M4.
 The left macro of each pair is therefore mirrored (MY) and the right one is
 upright (R0), so that their pin edges face each other across a logic column
 of 10 um.
-Pair p (0 to 7) holds banks 2p and 2p + 1 and starts at x = 115.78 + 29.81p,
-so the back edges of neighbouring pairs are 1.87 um apart, less than two
-keep-outs, and the row is centred under the tile array.
-The macros sit at y = 123.98 to 165.98, about 11.94 um from each tile row.
-The band's west end, 86.8 um long, is left for the dispatch with its head and
+Pair p (0 to 7) holds banks 2p and 2p + 1 and starts at x = 118.368 +
+29.808p, so the back edges of neighbouring pairs are 1.87 um apart, less than
+two keep-outs, and the row is centred under the tile array.
+The macros sit at y = 125.33 to 167.33, about 11.94 um from each tile row.
+The band's west end, 89.4 um long, is left for the dispatch with its head and
 issue registers and for the core side of the register ring.
 
 The coefficient select is built as a chain along the row, so that a bank's
@@ -979,15 +979,15 @@ East region
 
 The 16 ``fakeregfile_128x64`` macros (8.36 by 33.6 um) form eight facing
 pairs, one pair per owner bank, macro 0 mirrored (MY) on the west side of the
-pair and macro 1 upright on the east side, with the bank's sum logic in a
-10 um column between them.
+pair and macro 1 upright on the east side, with the bank's sum logic in the
+11.94 um logic column between them.
 The pairs stand in two columns of four, banks 0 to 3 in the west column and
 4 to 7 in the east column from south to north, 4.32 um apart vertically and
-2.01 um apart between the columns, with a 12 um logic column inside each pair.
-The block is 59.34 by 147.36 um, from x = 459.22 to 518.55 and y = 71.33 to
-218.69, centred on the die's height.
-The 20.1 um column west of it is left for the scatter, and the 8.8 um east of
-it for the drain and the export register.
+2.01 um apart between the columns.
+The block is 59.34 by 147.36 um, from x = 464.40 to 523.74 and y = 72.67 to
+220.03, centred on the die's height.
+The 20.09 um column west of it is left for the scatter, and the 8.97 um east
+of it for the drain and the export register.
 
 Channels
 --------
@@ -1013,9 +1013,9 @@ from their cells, and are not channels.
    * - Back edges of neighbouring coefficient pairs
      - 1.87
    * - Neighbouring tile columns
-     - 4.59
+     - 4.54
    * - Pin edges of an owner pair (logic column)
-     - 12
+     - 11.94
    * - Owner pairs, vertically
      - 4.32
    * - Owner pair columns

@@ -38,9 +38,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_RESULTS)/pfe_tile_typical.lib
 
 # Floorplan
-# The outline follows from the tile: four tile columns at a 103.68 um pitch, with the west lane region and the
+# The outline follows from the 100.44 um tile: four tile columns at a 104.976 um pitch, with the west lane region and the
 # east owner-bank region beside them, and two tile rows, the band and a north and a south strip of 11.88 um
-# high (1066 rows, band channels of 11.94 um). Rows stop 1.08 um short of every macro, the macros' keep-out.
+# high (1076 rows, band channels of 11.94 um). Rows stop 1.08 um short of every macro, the macros' keep-out.
 export DIE_AREA = 0 0 533.79 292.68
 export CORE_AREA = 1.08 1.08 532.71 291.60
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/quena_pfe/floorplan.tcl
