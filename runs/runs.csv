@@ -34,3 +34,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 014-rtl-freeze (top16),5_1_grt,-854.9,-941356,-327.1,41212,,
 016-tile-outline-and-copies (tile sign-off),signoff,22.5,0,7.5,0,0,6094
 018-band-demand (band_t4),5_1_grt,-1751.7,-2554250,-505.9,91360,,16962
+020-top-integration-trial (integ_t1),5_1_grt,-1439.4,-1408653,-254.4,77743,,108341
+020-top-integration-trial (integ_t2),5_1_grt,,,,148852,,
