@@ -111,22 +111,85 @@ proc clock_leaves { } {
   return $leaves
 }
 
+# Arrivals are the slow corner's late ones. The early arrival is the fast corner's when both are loaded.
+proc pin_arrival { pin } {
+  return [get_property $pin arrival_max_rise]
+}
+
 proc clock_arrival { inst } {
   set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/CLK"]
   if { [llength $pin] == 0 } {
     utl::error FLW 857 "no timing pin for [$inst getName]/CLK"
   }
-  return [get_property $pin arrival_max_rise]
+  return [pin_arrival $pin]
 }
 
-# Give each SRAM a clock buffer of its own beside its clock pins, on the leaf
-# whose arrival, plus the buffer's delay, comes nearest the mean arrival of the
-# registers around the SRAM, with at most four such buffers a leaf. Joining the
-# pins to the nearest register leaf stretched one leaf over every SRAM around
-# it and clocked the owner banks' SRAMs 350 to 750 ps after their registers,
-# which are all behind clock gates. Leaves within 40 um are tried first, and
-# the buffer is repeated up to three times in series where the leaf is early,
-# which the choice counts in.
+# Move a buffer chain's head to the tree net that brings the arrival at its far pin nearest the target,
+# counting the delay from the net to that pin as measured on the present net
+proc repick_clock_net { first far_pin target extra candidates weight label } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set head [[$first findITerm A] getNet]
+  set driver [$head getFirstOutput]
+  set start 0.0
+  if { $driver != "NULL" } {
+    set start [pin_arrival [get_pins "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]]
+  }
+  set arrival [expr { [pin_arrival $far_pin] + $extra }]
+  set delay [expr { $arrival - $start }]
+  lassign [$first getLocation] x y
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net net_arrival net_x net_y
+    set distance [expr { double(abs($net_x - $x) + abs($net_y - $y)) / $dbu }]
+    if { $distance > 80 } {
+      continue
+    }
+    set cost [expr { abs($net_arrival + $delay - $target) + $weight * $distance }]
+    if { $best eq "" || $cost < $best_cost } {
+      lassign [list $net $cost $net_arrival] best best_cost best_arrival
+    }
+  }
+  if { $best eq "" || $best == $head } {
+    puts [format "%s at %.0f ps against %.0f ps, stays" $label $arrival $target]
+    return
+  }
+  [$first findITerm A] disconnect
+  [$first findITerm A] connect $best
+  puts [format "%s at %.0f ps against %.0f ps, moved from %s to %s, about %.0f ps" $label $arrival $target \
+    [$head getName] [$best getName] [expr { $best_arrival + $delay }]]
+}
+
+# A chain of buffers from a tree net to an SRAM's clock pins
+proc sram_chain { master from stages x y tag iterms } {
+  set block [ord::get_db_block]
+  set input $from
+  set chain {}
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set suffix [expr { $stage == 0 ? $tag : "${tag}_$stage" }]
+    set buffer [odb::dbInst_create $block $master sram_clkbuf_$suffix]
+    set net [odb::dbNet_create $block sram_clknet_$suffix]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+    set input $net
+  }
+  foreach iterm $iterms {
+    $iterm connect $input
+  }
+  return $chain
+}
+
+# Give each SRAM a clock buffer of its own beside its clock pins, on the tree
+# net whose arrival, plus the buffer's delay, comes nearest the mean arrival of
+# the registers around the SRAM, with at most four such buffers a net. Joining
+# the pins to the nearest register leaf stretched one leaf over every SRAM
+# around it and clocked the owner banks' SRAMs 350 to 750 ps after their
+# registers, which are all behind clock gates. Nets within 40 um are tried
+# first, and the buffer is repeated up to three times in series where the net
+# is early, which the choice counts in.
 # With two buffers a leaf and an 80 um reach, one owner-bank SRAM took a leaf
 # 66 um away, and its routed clock came 480 ps after its registers' (run 011).
 proc attach_sram_clocks { } {
@@ -155,6 +218,8 @@ proc attach_sram_clocks { } {
   set count 0
   set index 0
   set taken [dict create]
+  set chains [dict create]
+  set candidates [dict create]
   dict for {name iterms} $pins_of {
     set root [dict get $::detached_clock_roots [pin_name [lindex $iterms 0]]]
     lassign [[lindex $iterms 0] getAvgXY] found x y
@@ -176,32 +241,32 @@ proc attach_sram_clocks { } {
     }
     set target [expr { $registers > 0 ? $sum / $registers : "" }]
 
-    # Pick the leaf of the same clock that comes nearest the aim, within 40 um if any
+    # Pick the tree net of the same clock that comes nearest the aim, within 40 um if any. A register leaf
+    # arrives at the mean already, so an SRAM on it came a buffer late (run 017): nets higher up count too.
+    if { ![dict exists $candidates $root] } {
+      dict set candidates $root [tree_nets $root]
+    }
     set best ""
     foreach reach {40 80} {
       set best_cost 0
-      foreach leaf $leaves {
-        lassign $leaf leaf_x leaf_y net leaf_root inst
-        if { $leaf_root ne $root } {
-          continue
-        }
+      foreach candidate [dict get $candidates $root] {
+        lassign $candidate net arrival net_x net_y
         if { [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $leaf_share } {
           continue
         }
-        set distance [expr { double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu }]
+        set distance [expr { double(abs($net_x - $x) + abs($net_y - $y)) / $dbu }]
         if { $distance > $reach } {
           continue
         }
         set cost $distance
         if { $target ne "" } {
-          set arrival [clock_arrival $inst]
           set stages [expr { max(1, min(3, int(round(($target - $arrival) / $buffer_delay)))) }]
           set cost [expr { abs($arrival + $stages * $buffer_delay - $target) + 2.0 * $distance }]
         }
         if { $best eq "" || $cost < $best_cost } {
           set best $net
           set best_cost $cost
-          set best_arrival [clock_arrival $inst]
+          set best_arrival $arrival
           set best_distance $distance
         }
       }
@@ -210,7 +275,7 @@ proc attach_sram_clocks { } {
       }
     }
     if { $best eq "" } {
-      utl::error FLW 856 "no clock leaf of $root within 80 um of $name"
+      utl::error FLW 856 "no clock net of $root within 80 um of $name"
     }
 
     # Repeat the buffer where the leaf comes early, up to three in series
@@ -220,30 +285,68 @@ proc attach_sram_clocks { } {
       set stages [expr { max(1, min(3, $stages)) }]
     }
 
-    # Copy the leaf's buffer beside the SRAM, on the leaf
+    # Copy the net's buffer beside the SRAM, on the net
     dict incr taken [$best getName]
     set master [[[$best getFirstOutput] getInst] getMaster]
-    set input $best
-    for { set stage 0 } { $stage < $stages } { incr stage } {
-      set suffix [expr { $stage == 0 ? "$index" : "${index}_$stage" }]
-      set buffer [odb::dbInst_create $block $master sram_clkbuf_$suffix]
-      set net [odb::dbNet_create $block sram_clknet_$suffix]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr { int($x) }] [expr { int($y) }]
-      $buffer setPlacementStatus PLACED
-      set input $net
-    }
-    foreach iterm $iterms {
-      $iterm connect $net
-      incr count
-    }
-    puts [format "SRAM clocks: %s on sram_clkbuf_%d (%d in series) from %s, %.1f um away, leaf at %.0f ps, registers around at %s ps" \
+    set chain [sram_chain $master $best $stages $x $y $index $iterms]
+    incr count [llength $iterms]
+    dict set chains $name [list $best $target $chain $iterms $master $x $y]
+    puts [format "SRAM clocks: %s on sram_clkbuf_%d (%d in series) from %s, %.1f um away, net at %.0f ps, registers around at %s ps" \
       $name $index $stages [$best getName] $best_distance $best_arrival [expr { $target eq "" ? "none" : [format %.0f $target] }]]
     incr index
   }
   puts "SRAM clocks: $count clock pins on $index buffers of their own"
+
+  # Choose each SRAM's net and chain again, with the delay from the net to the SRAM as measured. A buffer
+  # driving both clock pins of a register file (25 fF each) took 55 ps against the 25 ps counted above,
+  # and the owner banks' SRAMs came 90 ps after their registers at placement (run 017).
+  for { set pass 0 } { $pass < 2 } { incr pass } {
+    estimate_parasitics -placement
+    dict for {name chain} $chains {
+      lassign $chain leaf target buffers iterms master x y
+      if { $target eq "" } {
+        continue
+      }
+      set root [dict get $::detached_clock_roots [pin_name [lindex $iterms 0]]]
+      set arrival [pin_arrival [get_pins [string map {\\ {}} [pin_name [lindex $iterms 0]]]]]
+      set leaf_arrival 0.0
+      if { [$leaf getFirstOutput] != "NULL" } {
+        set leaf_arrival [pin_arrival [get_pins "[string map {\\ {}} [[[$leaf getFirstOutput] getInst] getName]]/Y"]]
+      }
+      set fixed [expr { $arrival - $leaf_arrival - [llength $buffers] * $buffer_delay }]
+      set best ""
+      foreach candidate [dict get $candidates $root] {
+        lassign $candidate net net_arrival net_x net_y
+        set distance [expr { double(abs($net_x - $x) + abs($net_y - $y)) / $dbu }]
+        if { $distance > 80 } {
+          continue
+        }
+        for { set stages 1 } { $stages <= 3 } { incr stages } {
+          set cost [expr { abs($net_arrival + $fixed + $stages * $buffer_delay - $target) + $distance }]
+          if { $best eq "" || $cost < $best_cost } {
+            lassign [list $net $stages $cost $net_arrival] best best_stages best_cost best_arrival
+          }
+        }
+      }
+      if { $best == $leaf && $best_stages == [llength $buffers] } {
+        puts [format "SRAM clocks: %s at %.0f ps against %.0f ps, stays" $name $arrival $target]
+        continue
+      }
+      set tag "[string map {sram_clkbuf_ {}} [[lindex $buffers 0] getName]]r"
+      foreach iterm $iterms {
+        $iterm disconnect
+      }
+      foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      set buffers [sram_chain $master $best $best_stages $x $y $tag $iterms]
+      dict set chains $name [list $best $target $buffers $iterms $master $x $y]
+      puts [format "SRAM clocks: %s at %.0f ps against %.0f ps, %d in series from %s instead, about %.0f ps" $name $arrival \
+        $target $best_stages [$best getName] [expr { $best_arrival + $fixed + $best_stages * $buffer_delay }]]
+    }
+  }
 }
 
 # The tile's own clock latency: the rising max_clock_tree_path of its slow timing view
@@ -294,7 +397,7 @@ proc tree_nets { root } {
       continue
     }
     lassign [$inst getLocation] x y
-    lappend nets [list $net [get_property $pin arrival_max_rise] $x $y]
+    lappend nets [list $net [pin_arrival $pin] $x $y]
   }
   return $nets
 }
@@ -314,6 +417,7 @@ proc attach_tile_clocks { } {
   estimate_parasitics -placement
   set leaves [clock_leaves]
   set index 0
+  set joined {}
   foreach iterm [tile_clock_pins] {
     if { [$iterm getNet] != "NULL" } {
       continue
@@ -377,10 +481,20 @@ proc attach_tile_clocks { } {
     $buffer setPlacementStatus PLACED
     puts [format "Tile clocks: %s on tile_clkbuf_%d from %s, %.1f um away, arrival there %.0f ps, tile latency %.0f ps, registers around at %.0f ps" \
       [$tile getName] $index [$best getName] $best_distance $best_arrival $latency $target]
+    lappend joined [list $buffer $iterm $target]
     incr index
   }
   if { $index == 0 } {
     utl::error FLW 866 "no tile clock pin was joined to the tree"
   }
   puts "Tile clocks: $index tiles on buffers of their own"
+
+  # Pick each tile's net again with the delay measured from the net to the tile's clock pin
+  estimate_parasitics -placement
+  set candidates [tree_nets $root]
+  foreach tile_join $joined {
+    lassign $tile_join buffer iterm target
+    repick_clock_net $buffer [get_pins [string map {\\ {}} [pin_name $iterm]]] $target $latency \
+      $candidates 0.5 "Tile clocks: [[$iterm getInst] getName]"
+  }
 }

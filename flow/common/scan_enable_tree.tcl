@@ -1,10 +1,12 @@
 # Scan enable tree
 
 # The resizer buffers scan_en for fanout only, and at the top its paths to the
-# 16,000 SE pins took about 1.2 ns against the 937.5 ps bound (run 010). Take
-# its buffers out and build a balanced tree instead: the sinks are split at
-# the median, four ways, until a group has at most 24 pins, and each group
-# gets a buffer at its centre of gravity. Repair then breaks the long wires.
+# 16,000 SE pins took about 1.2 ns with slews far over the limit (run 010). Take
+# its buffers out and build a tree by position instead: the sinks are split at
+# the median, four ways, until a group has at most SCAN_TREE_LEAF_PINS pins, and
+# each group gets a buffer at its centre of gravity. scan_en only has to settle
+# within the shift clock's budget, so the tree is sized for slew, not for speed,
+# and repair then breaks the long wires.
 source $::env(PROJECT_DIR)/flow/common/scan_common.tcl
 
 proc scan_tree_sinks { net sinks_name buffers_name } {
@@ -43,7 +45,7 @@ proc scan_tree_build { sinks depth } {
   set centre_y [expr { int($sum_y / $count) }]
 
   # Split into four groups until a group is small enough
-  if { $count > 24 } {
+  if { $count > $::env(SCAN_TREE_LEAF_PINS) } {
     set by_x [lsort -integer -index 1 $sinks]
     set half [expr { $count / 2 }]
     set loads {}

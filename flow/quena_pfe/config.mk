@@ -75,24 +75,31 @@ export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 5
 
 # Clock tree
-# The SRAMs and the tiles leave the clock before the tree and join the register tree after it, each
-# through a buffer of its own; a tile joins where the tree's arrival plus the clock latency inside the
-# tile, from the routed tile's view, meets the registers around it.
-export SRAM_MASTERS = fakeram7_256x34 fakeregfile_128x64
-export TILE_MASTERS = pfe_tile
-export TILE_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
-# Only about 980 registers are clocked without a gate, spread over the die; smaller clusters keep each
-# leaf short (with the defaults a leaf carried 440 fF and took 300 ps).
+# The tree builder builds the trunk to the 131 clock gates and the tree of the 1,031 ungated registers,
+# which are spread over the die: clusters of at most 10 within 20 um keep each leaf short (with the
+# defaults a leaf carried 440 fF and took 300 ps).
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_CLUSTER_SIZE = 10
 export CTS_BUF_DISTANCE = 60
+# The SRAMs and the tiles leave the clock before the tree and join it after, each through a buffer of its
+# own, at the arrival that matches the registers around them; a tile counts its own latency from its view.
+export SRAM_MASTERS = fakeram7_256x34 fakeregfile_128x64
+export TILE_MASTERS = pfe_tile
+export TILE_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_cts.tcl
+# Each clock gate's branch is built again after the tree, cut four ways at a time down to leaves of at most
+# 12 registers, with a BUFx12f at the centre of each group.
+export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_BRANCH_LEAF_PINS = 12
+# The scan enable tree ends in groups of at most 24 pins (17 at this size), whose slew stays under the
+# 320 ps limit before repair (261 ps, run 017); groups of up to 72 pins reached 674 ps.
+export SCAN_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+export SCAN_TREE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+export SCAN_TREE_LEAF_PINS = 24
 # The stock repair after the tree would still time the ports from an ideal clock: the project's hook reads the
 # constraints again once the tree exists and repairs then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/post_cts.tcl
-export SCAN_TREE_BUFFER = BUFx12f_ASAP7_75t_L
-export SCAN_TREE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
 export PROJECT_SDC = $(WORK_HOME)/flow.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 15

@@ -2,9 +2,15 @@
 
 source $::env(PROJECT_DIR)/flow/common/scan_enable_tree.tcl
 rebuild_scan_enable_tree
-source $::env(PROJECT_DIR)/flow/common/macro_clocks.tcl
+
+# Build the gated branches again and balance the register groups, then hang the tiles and SRAMs on the tree
+source $::env(PROJECT_DIR)/flow/common/clock_branches.tcl
+rebuild_gated_branches core_clk
+balance_register_groups core_clk
 attach_tile_clocks
 attach_sram_clocks
+protect_clock_buffers
+
 # The scan enable tree's buffers stand at their groups' centres, and its wires between levels took up to
 # 420 ps with 1.26 ns of slew at global route (run 010), which timing repair of the worst endpoints did not
 # reach. Repair slew, capacitance and fanout on every signal net before timing repair, and break every wire
@@ -13,4 +19,5 @@ attach_sram_clocks
 estimate_parasitics -placement
 log_cmd repair_design -verbose -max_wire_length 100
 source $::env(PROJECT_DIR)/flow/common/repair_limit.tcl
+
 source $::env(PROJECT_DIR)/flow/common/post_cts.tcl
