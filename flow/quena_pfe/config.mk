@@ -70,9 +70,6 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 # west and middle, whose own wiring then overflowed global routing (run 010: 12,100 edges over capacity in the
 # band after five congestion iterations, with the strips empty), so they are spread to 0.45.
 export PLACE_DENSITY = 0.45
-# Repair works on the worst 5% of the failing endpoints: the top enters repair with about 16,500, and a
-# repair over all of them would have run for hours.
-export TNS_END_PERCENT = 5
 
 # Clock tree
 # The tree builder builds the trunk to the 131 clock gates and the tree of the 1,031 ungated registers,
@@ -101,26 +98,33 @@ export SCAN_TREE_LEAF_PINS = 24
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/post_cts.tcl
 export PROJECT_SDC = $(WORK_HOME)/flow.sdc
+# Repair at global route covers every failing endpoint; TNS_END_PERCENT was 5 while the scan enable, bounded
+# by one core period, made about 16,500 endpoints fail (run 010). The repair after the tree, on placement
+# estimates, works on the worst 5%: over all 2,540 failing endpoints it had not finished setup after 17
+# minutes (run 017), held at the lane queues' clock-gate enables, which sizing cannot mend.
+export TNS_END_PERCENT = 100
+export CTS_TNS_END_PERCENT = 5
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 15
 export REPAIR_TIMING_MAX_ITERATIONS = 200
 
 # Global and detailed route
-# The top is taken to GDS even where global routing leaves overflow, which then stands in the run record and
-# in the detailed router's violations. Ten congestion iterations bound global routing, and the detailed router
-# stops after its initial route and first optimization iteration, with one antenna pass: with the band still
-# overflowed (run 010: total overflow 99,802 after global routing) each pass took 26 minutes on 13 threads
-# and left 254,212 and then 83,772 violations, so more passes would not converge within the run time.
+# Global routing gives up after ten congestion iterations and keeps its overflow, which then stands in the run
+# record and in the detailed router's violations, so the top still reaches GDS while the band overflows.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The repair after global routing is skipped: with the band overflowed, its first incremental re-route ran
-# for over 15 minutes (run 010), and the clock-tree stage has repaired setup and hold already.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair is skipped too: the kit has no antenna rules (it found 0 violations), and with overflow left
+# Repair design and timing again on global-route parasitics, over every failing endpoint: the repair after the
+# tree works on placement estimates, and a scatter path lost about 700 ps between placement and global route
+# that the stage left unrepaired (run 014). With the band still overflowed (total overflow 34,511), the
+# incremental route after the design repair alone ran for over 45 minutes (run 017), so until the band routes
+# this stage takes hours.
+export SKIP_INCREMENTAL_REPAIR = 0
+# Antenna repair is skipped: the kit has no antenna rules (it found 0 violations), and with overflow left
 # it took the routes away from the parasitics estimate that follows (EST-0005, run 010).
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# The detailed router runs its stock 64 iterations, so a routable band converges to no violation. With the
+# band overflowed each iteration took about 26 minutes on 13 threads (run 010), and run 013 stopped it after one.
 
 # GDS
 # The tile's own GDS joins the top's. The SRAM models have no layout in the kit.

@@ -20,4 +20,6 @@ estimate_parasitics -placement
 log_cmd repair_design -verbose -max_wire_length 100
 source $::env(PROJECT_DIR)/flow/common/repair_limit.tcl
 
+# Repair only the worst endpoints here, on placement estimates. The repair at global route covers them all.
+set ::env(TNS_END_PERCENT) $::env(CTS_TNS_END_PERCENT)
 source $::env(PROJECT_DIR)/flow/common/post_cts.tcl
