@@ -1072,43 +1072,216 @@ stack, so halving the M6 pitch instead gained little (0.56%).
 Clocks and scan
 ===============
 
-Each level has one clock tree from its ``core_clk`` port.
+Each level has one clock tree from its ``core_clk`` port, and the top has a
+small tree of its own for ``ring_clk``.
 The tile's tree is built when the tile is hardened.
-The top's tree is built for the top's flops and clock gates alone.
-The tree builder balances the gated and ungated branches against each other,
-but with the tiles on it, it put the tiles and the 115 clock gates on one
-tree and the ungated flops on another behind delay buffers, and clocked the
-two hundreds of picoseconds apart (run 009).
-The clock pins of the eight tiles and the 32 SRAM macros are therefore taken
-off before the tree and hung on it afterwards, each through a buffer of its
-own.
-A tile joins the tree net whose arrival, plus the buffer and the tile's own
-clock latency from the routed tile's timing view (263 ps at the slow corner),
-comes nearest the mean arrival of the top's flops within 120 um.
-An SRAM joins the leaf within 80 um whose arrival, plus its buffer, comes
-nearest the flops within 40 um, with at most two SRAMs on a leaf.
-``ring_clk`` has a small tree of its own at the top.
+At the top, ``core_clk`` enters on the west edge between lanes 3 and 4 and
+reaches four kinds of sinks: 16,288 registers behind 131 clock gates, 1,031
+ungated registers, eight tiles and 32 SRAMs with 48 clock pins.
+Every register of the top is held to the mean arrival of all of them,
+because the port budgets count from that mean and sign-off allows the
+registers at the ports 5% of the period (46.9 ps) from it.
 
-Cell flavours are RVT and LVT, with SLVT only where timing needs it, at most
-32% of the cells at each level.
+Trunk and branches
+------------------
+
+The tree builder builds the trunk from the port to the clock gates and,
+separately, the tree of the ungated registers, in clusters of at most 10
+sinks within 20 um, with 60 um between buffers and ``BUFx24`` LVT buffers
+throughout.
+It then balances the two with chains of delay buffers.
+
+Below each clock gate the flow builds the branch again after the tree.
+The gate's registers are cut four ways, each cut along the longer side of
+the group at the widest gap in its middle half, or at the median where no
+gap is wider than 10 um, until a leaf holds at most 12 registers.
+Each group gets a ``BUFx12f`` at its centre of gravity, so every register of
+a gate sits the same number of buffers below it.
+The tree builder's own branches had placed leaf buffers up to 100 um from
+the scatter's entry registers that they drove, and 519 clock pins came out
+over 60 ps of slew at the typical corner (run 017, placement estimate).
+
+Balance to the mean
+-------------------
+
+Once the branches stand, the flow measures the mean arrival of all
+registers and moves every group that lies more than 12 ps from it: the
+ungated registers as one group below their deepest common buffer, and the
+registers of each clock gate.
+A group's input is hung on the tree net, within 40 um (80 um for the
+ungated tree), whose arrival, with up to three buffers in series, brings
+the group nearest the mean, and delay buffers left without a load are
+removed.
+The port registers need nothing of their own, because every group holds
+its registers near the mean: the lane queues' entries and pointers at the
+west edge, the export registers at the east edge and the scan chain ends
+wherever they lie.
+
+Tiles and SRAMs
+---------------
+
+The tiles and the SRAMs are taken off the clock before the tree and hung on
+it afterwards, each through a buffer of its own.
+With the tiles on the tree, the tree builder put them and the clock gates
+on one macro tree and the ungated registers on another behind delay
+buffers, and clocked the two hundreds of picoseconds apart (run 009).
+The tree builder can take each macro's insertion delay from its Liberty
+view, but it balances the macro tree against the register tree as a whole,
+not each macro against the registers next to it, and it would put the
+SRAMs on the same macro tree as the clock gates, whose pins lie a gate and
+a branch ahead of their registers.
+The hook measures each macro against its own neighbourhood instead.
+
+A tile joins the tree net whose arrival, plus its buffer and the tile's own
+clock latency from the routed tile's slow view (274 ps), comes nearest the
+mean arrival of the top's registers within 120 um.
+An SRAM joins the tree net within 40 um (else 80 um) whose arrival, plus one
+to three buffers, comes nearest the mean of the registers within 40 um, with
+at most four SRAMs on a net.
+Both are then measured, and each tile and SRAM is moved to the net that
+brings it nearest its aim with the delay from the net to its pin as
+measured: a ``BUFx24`` driving both clock pins of a register file (25 fF
+each) takes about 55 ps, not the 25 ps of a lightly loaded buffer.
+
+Arrival by group
+----------------
+
+You can list the arrival of each group with
+``scripts/reports/clock_groups.py``, which reads a database after the tree
+and prints, for each corner, every group's sinks, least, mean and largest
+arrival, its distance from the mean of all registers, and the clock-pin
+slew.
+
+.. list-table:: Arrival after the tree, slow corner, placement estimate (run 017, build ``cons_t3``); the mean of all 17,319 registers is 644 ps
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Group
+     - Sinks
+     - Arrival, ps
+     - Farthest from the mean, ps
+     - Over 46.9 ps
+   * - Ungated registers
+     - 1,031
+     - 599 to 673
+     - 46
+     - 0
+   * - Lane queues (port registers of the eight lanes)
+     - 6,184
+     - 616 to 670
+     - 28
+     - 0
+   * - Export (port registers)
+     - 270
+     - 639 to 666
+     - 22
+     - 0
+   * - Scan chain ends (port registers)
+     - 60
+     - 596 to 688
+     - 48
+     - 1
+   * - Gated registers of the dispatch
+     - 2,000
+     - 609 to 680
+     - 36
+     - 0
+   * - Gated registers of the gather
+     - 1,056
+     - 623 to 770
+     - 126
+     - 153
+   * - Gated registers of the scatter
+     - 3,688
+     - 591 to 732
+     - 88
+     - 158
+   * - Owner-bank SRAM clock pins
+     - 32
+     - 610 to 635
+     - 34
+     - 0
+   * - Coefficient-bank SRAM clock pins
+     - 16
+     - 649 to 680
+     - 36
+     - 0
+   * - Tiles, with their own 274 ps
+     - 8
+     - 650 to 691
+     - 47
+     - 1
+
+At the typical corner no clock pin of the top exceeds 60 ps of slew (57 ps at
+the scatter's entry registers).
+The registers over 46.9 ps lie on no port except one scan chain end: they
+are the gather lanes' bank-select registers, which lie apart from the
+lane's record registers, and scatter registers at the far ends of their
+gates' branches, and hold repair pays for them.
+A clock gate's enable is timed at the gate's clock pin, which comes 120 to
+220 ps ahead of its registers (the gate, the wire to its branch and three
+branch levels), so an enable that comes from a port has that much less
+time: after the tree the enables of lane 3's queue gates, from
+``lane_valid[3]`` through five repeaters, miss by up to 347 ps.
+These figures are estimates at placement, with clock wires on M5's
+resistance, as the flow balances them.
+The global-route estimate of the same build reads the ungated registers,
+whose tree has the longest wires, 63 ps after the mean, and 375 port
+registers beyond 46.9 ps at the slow corner (36 at the typical), much as it
+read the stock tree of run 014 (87 ps).
+The routed sign-off of run 013 read a mean arrival of 753 ps at the slow
+corner, nearer the placement estimate (644 ps) than the global-route one
+(409 ps), but only a routed layout can tell which one the balance must
+follow.
+
+Scan
+----
 
 Every flop is scanned except the stages of ``pfe_reset_sync`` and
 ``pfe_sync``.
 A chain holds at most 600 flops and never mixes ``core_clk`` and
 ``ring_clk`` flops.
-In ``shift`` mode both clocks run at 10 ns.
 Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind ``pfe_clock_gate``, with
 its SE pin driven by ``scan_en``, so shift reaches every flop behind a gate.
-The flow's constraints leave ``scan_en`` free and put the scan ports in a
-second SDC file, so that the flow times the shift paths and repairs their
-hold.
-Only the sign-off ``shift`` mode holds ``scan_en`` at 1 by case analysis.
-At the top, ``scan_en`` reaches flops of both clocks, so it has no clock
-budget there and is bounded like the resets, by one core period with no hold
-check.
-A ``core_clk`` budget, which counts from the core registers' clock arrival,
-held its paths to the ``ring_clk`` flops to the core-to-ring bound, which they
-missed by 422 ps after the clock tree in run 009.
+
+The tester keeps ``scan_en`` low through functional operation and changes
+it only in ``shift`` mode, between the shift and capture cycles of the
+10 ns test clocks, which it runs in phase on ``core_clk`` and ``ring_clk``.
+The constraints follow that.
+
+.. list-table:: ``scan_en`` by mode
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mode
+     - Constraint
+   * - ``func``
+     - Held at 0 by case analysis, so every flop takes D and every clock
+       gate follows its enable.
+   * - ``shift``
+     - An input on both clocks: 40% of the 10 ns period outside at the top
+       (30% at the tile), minimum 0, so shift, capture and the change of
+       ``scan_en`` itself are timed at 100 MHz, hold included.
+   * - flow
+     - The same input delays, bounded by ``set_max_delay`` of one shift
+       period, while ``core_clk`` runs at 937.5 ps, so the flow times and
+       repairs the shift paths without building a 937.5 ps tree for
+       ``scan_en``.
+
+The flow's constraints are the sign-off files read with no mode named.
+The bounds between ``core_clk`` and ``ring_clk`` start at the registers of
+each clock, so the paths of ``scan_en`` into either clock's flops are
+ordinary paths of the tester's cycle, not crossings.
+
+At the top the flow replaces the resizer's buffers on ``scan_en`` by a tree
+built by position: the 17,785 SE pins are split at the median, four ways,
+until a group has at most 24 pins, with a ``BUFx4f`` at each group's centre
+and ``BUFx12f`` above.
+Its slew stays under the 320 ps limit before repair (261 ps), and groups of
+up to 72 pins reached 674 ps (run 017).
+
+Cell flavours are RVT and LVT, with SLVT only where timing needs it, at most
+32% of the cells at each level.
 
 
 Resets

@@ -32,3 +32,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 013-make-signoff (top),5_2_route,,,,,38045,
 013-make-signoff (top sign-off),signoff,-807.5,-2015000,-214.6,,38045,14774
 014-rtl-freeze (top16),5_1_grt,-854.9,-941356,-327.1,41212,,
+017-scan-enable-and-clock-plan (cons_t3),4_1_cts,-345.7,,-64.5,,,
+017-scan-enable-and-clock-plan (cons_t3),5_1_grt,-162.6,,-164.3,34727,,
