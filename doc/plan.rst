@@ -1229,10 +1229,15 @@ The global-route estimate of the same build reads the ungated registers,
 whose tree has the longest wires, 63 ps after the mean, and 375 port
 registers beyond 46.9 ps at the slow corner (36 at the typical), much as it
 read the stock tree of run 014 (87 ps).
-The routed sign-off of run 013 read a mean arrival of 753 ps at the slow
-corner, nearer the placement estimate (644 ps) than the global-route one
-(409 ps), but only a routed layout can tell which one the balance must
-follow.
+On run 013's routed layout the report reads sign-off's port skew (478
+registers beyond 46.9 ps against sign-off's 477, worst 102.9 ps) and clock
+slew (155 pins over 60 ps, 421.6 ps), and on that tree the placement estimate put the ungated
+registers 46 ps after the mean, the global-route estimate 65 ps and the
+routed layout 27 ps, so the flow balances on the placement estimate, the
+nearer of the two.
+The same routed layout also shows what the estimates miss: the gather's
+branches, routed through the overflowed band, reached 424 ps of clock slew
+where the placement estimate read 148 ps.
 
 Scan
 ----

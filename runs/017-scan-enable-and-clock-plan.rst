@@ -149,13 +149,31 @@ finished after 87 minutes when it was stopped, with the band overflowed
 (34,511). Until the band routes, a whole run with these settings does not
 end in useful time.
 
+Which estimate to balance on
+----------------------------
+
+The report was run on run 013's own build at three stages of the same tree
+(slow corner). On the routed layout with its SPEF it reads sign-off's
+figures (478 port registers over against sign-off's 477, the same worst
+102.9 ps and 421.6 ps), and the placement estimate lies nearer to it than the
+global-route one::
+
+    stage, parasitics               mean     ungated from the mean   port registers over 46.9 ps
+    routed, 6_final.spef            752.9    +27 ps                  478, worst 102.9 ps
+    tree stage, placement, M5       559.0    +46 ps                  439, worst 92.7 ps
+    global route, route guides      375.5    +65 ps                  104, worst 125.8 ps
+
+    routed, typical: clock pins over 60 ps 155, worst 421.6 ps (gather; 148.3 ps at the tree stage)
+
+The flow therefore balances on the placement estimate. The routed layout
+also shows what no estimate sees: the gather's branches, routed through
+the overflowed band, reached 424 ps of clock slew.
+
 Open
 ----
 
-* The two estimates disagree by 60 to 90 ps between the ungated tree and
-  the gate branches, and no trial was routed, so which one the balance
-  should follow is not known; the routed sign-off of run 013 read a mean
-  arrival nearer the placement estimate.
+* No trial of the new tree was routed; on run 013's tree the placement
+  estimate read the ungated registers 19 ps later than the routed layout.
 * The enables of the lane queues' clock gates come from ``lane_valid``
   through five repeaters and miss by up to 347 ps after the tree (153 ps
   at global route), since a gate's clock pin comes 120 to 220 ps ahead of
@@ -167,9 +185,9 @@ Not checked
 -----------
 
 No trial was routed in detail, so sign-off's clock checks, slack and slew
-on extracted parasitics are not known for the new tree. The port skew of
-run 013 was measured on a routed layout and the figures above are
-placement or global-route estimates. The flat timing of both levels
+on extracted parasitics are not known for the new tree. The port skew and
+slew of run 013 were measured on a routed layout, and the figures of the
+new tree above are placement or global-route estimates. The flat timing of both levels
 (``checks:flat_sta``) needs routed views of both and was not run. The
 tile's own flow was not run again: only its constraints changed, and its
 early sign-off passes.
