@@ -6,12 +6,11 @@ source $::env(PROJECT_DIR)/flow/common/macro_clocks.tcl
 # Build one clock gate's branch again: the registers are cut four ways, each
 # cut along the longer side of the group at the widest gap in its middle half
 # (anywhere, for the cuts into leaves), or at the median where no gap is wider
-# than 10 um. Every register of the gate
-# is the same number of buffers below it, with leaves of at most
-# CLOCK_BRANCH_LEAF_PINS registers and each buffer at its group's centre of
-# gravity. The tree builder left leaf buffers up to 100 um from the scatter's
-# entry registers that they drove, with 174 ps of slew at those pins at the
-# typical corner (run 017).
+# than 10 um. Every register of the gate is the same number of buffers below
+# it, with leaves of at most CLOCK_BRANCH_LEAF_PINS registers and each buffer
+# at its group's centre of gravity. The tree builder left leaf buffers up to
+# 100 um from the scatter's entry registers that they drove, with 174 ps of
+# slew at those pins at the typical corner (run 017).
 proc branch_split { items { anywhere 0 } } {
   set count [llength $items]
   if { $count < 2 } {
@@ -86,13 +85,13 @@ proc rebuild_gated_branches { root } {
   set block [ord::get_db_block]
   set gates 0
   set removed 0
-  set found {}
+  set clock_gates {}
   foreach inst [$block getInsts] {
     if { [string match ICG* [[$inst getMaster] getName]] } {
-      lappend found $inst
+      lappend clock_gates $inst
     }
   }
-  foreach gate $found {
+  foreach gate $clock_gates {
     set clock_net [[$gate findITerm CLK] getNet]
     set gated_net [[$gate findITerm GCLK] getNet]
     if { $clock_net == "NULL" || $gated_net == "NULL" || [clock_root $clock_net] ne $root } {
@@ -309,9 +308,8 @@ proc remove_idle_clock_buffers { } {
 
 # Balance the register groups of a clock to the mean arrival of all its registers: the ungated registers as
 # one group below their deepest common buffer, and the registers of each clock gate. The tree builder
-# balances the clock gates' pins against the ungated registers, and counts the gated branches below them
-# coarsely: run 016's tree clocked the ungated registers 90 ps after the gated ones, which hold repair
-# then answered with over 13,000 buffers.
+# balances the clock gates' pins against the ungated registers and knows nothing of the branches built
+# again below them: after the rebuild the groups lay from 135 ps before to 86 ps after the mean (run 017).
 proc balance_register_groups { root } {
   global clock_balance_index
   set clock_balance_index 0
