@@ -36,3 +36,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 018-band-demand (band_t4),5_1_grt,-1751.7,-2554250,-505.9,91360,,16962
 020-top-integration-trial (integ_t1),5_1_grt,-1439.4,-1408653,-254.4,77743,,108341
 020-top-integration-trial (integ_t2),5_1_grt,,,,148852,,
+017-scan-enable-and-clock-plan (cons_t3),4_1_cts,-345.7,,-64.5,,,
+017-scan-enable-and-clock-plan (cons_t3),5_1_grt,-162.6,,-164.3,34727,,
