@@ -14,10 +14,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Clock nets: wider-spacing rule taken off $cleared nets"
 
-# Skip the incremental route around power recovery, which changes nothing
-# here (RECOVER_POWER is 0 and the repair after routing is skipped). With the
-# band overflowed, that route left no routes behind for the parasitics that
-# follow (EST-0005), and without -allow_congestion it stopped with GRT-0116.
+# Skip the incremental route when SKIP_INCREMENTAL_REPAIR is set and
+# RECOVER_POWER is 0, since nothing has changed then. With the band
+# overflowed, that route left no routes behind for the parasitics that follow
+# (EST-0005), and without -allow_congestion it stopped with GRT-0116. The
+# flow now repairs at global route, so the route runs.
 if { [info commands global_route_stock] eq "" } {
   rename global_route global_route_stock
   proc global_route { args } {
