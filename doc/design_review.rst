@@ -146,8 +146,9 @@ Runs marked *not yet run* are named in the run table when they have been run.
      - With ``scan_en`` held at 1 no edge passed the clock gates, so the flow
        timed no shift path and repaired no shift hold.
      - minor
-     - The flow leaves ``scan_en`` free with the scan ports in a second SDC,
-       and only the sign-off ``shift`` mode holds it.
+     - The flow leaves ``scan_en`` free with the scan ports in a second SDC.
+       Since run 017 the sign-off ``func`` mode holds it at 0 and ``shift``
+       times it as an input on the 10 ns clocks (finding P2).
      - tile sign-off in shift mode at the fast corner in runs 009 (hold
        +11.4 ps) and 012 (+9.5 ps); the top's in runs 011 and 013, where
        flat timing reads shift hold at -154.9 ps and -93.3 ps at the fast
