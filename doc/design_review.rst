@@ -507,3 +507,120 @@ Each names the run where it was seen and the run that covers its fix.
      - minor
      - Rerun after P2 and P4 and fix what remains at its cause.
      - open: needs a routed top
+
+Review of the band change
+=========================
+
+The band change of finding P1 (the plan's Band demand section, with the
+gather chain, the strip repeaters, the scan ports on M7 and the per-cut
+table) was reviewed against the requirements and the plan alone, by working
+concrete cases through it, before any trial of it was judged.
+Track counts take 0.75 of the free tracks and hold each cut to 80% of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix proposed
+     - Covered by
+   * - Q1
+     - The five cuts fall in logic columns or between pairs, never through a
+       macro. Under bank 1 about 1,209 nets must cross, against 915 to 1,259
+       offered tracks depending on the M2 share, while the cut 5 um away
+       reads about 40%.
+     - serious
+     - Count a cut through each coefficient macro as well, then take at
+       least 300 nets out of the band near pairs 0 and 1 (records of tiles
+       1 and 5 through the strips, or wrapped differences in place of
+       positions).
+     - open; the floorplan check of run 020 counts the coefficient-row cuts
+       at 87% and 91% of the band
+   * - Q2
+     - The traffic table leaves out the bank addresses (144 nets), the lane
+       bank numbers (32) and the ring data (66), and with a single tap the
+       words of tiles in columns 1 and 2 double back (340 nets, not 272).
+     - serious
+     - Add the rows, move the ring pins to the west end of the north edge,
+       and give columns 1 and 2 two half chains that meet at the tile.
+     - open; the gather of run 018 taps column 1 at pair 3, so its words
+       come from both sides
+   * - Q3
+     - The north strip carries 472 nets at the east cut, over its upper
+       bound of 457, and the box lengths and the coefficient writes take
+       the strips' last margin.
+     - serious
+     - Place the scatter's entry registers in the band's east end, fed by
+       M7 drops over tiles 3 and 7, and replace the box and write nets by a
+       narrow write bus with a register at each pair and column.
+     - open; run 020 shows the entry registers spread through both strips
+       and the vertical overflow beside them
+   * - Q4
+     - The per-cut table has no numbers, and its M2 share and local demand
+       come from a global-route report that CI never produces.
+     - serious
+     - Commit the table and its constants, each with the run it came from.
+     - the floorplan check of run 018 offers 0.75 of the free tracks and M2
+       at half; the constants are not yet measured from a routed top
+   * - Q5
+     - The one-cycle gather after the SRAM read has no written budget, and
+       the chain puts up to eight selection levels and about 330 um of wire
+       in it.
+     - serious
+     - One gate per stage, hit bits registered per pair, read stages beside
+       their tiles, and a written budget.
+     - run 018's gather: one OR gate per stage, every SRAM-to-tile path
+       meets at placement by 85 ps, the bank-select path by -4.3 ps; read
+       stages not yet beside their tiles
+   * - Q6
+     - A coefficient write runs about 540 um and a box length about 580 um
+       through the strip repeaters, more than one cycle by run 011's figure,
+       with no written exception, and nothing stops a write during a step.
+     - serious
+     - Level signals with a strobe made at each pair, written multicycle
+       exceptions, and writes held off unless the engine is idle.
+     - open; writes are refused unless the engine is idle (interface
+       document, finding C2), and the paths are timed in one cycle
+   * - Q7
+     - The core port-enable register at the die's middle is about 380 um
+       from lane 0's credit gate, within a 300.5 ps window.
+     - serious
+     - A copy of the register beside each port gate, loaded a cycle later,
+       and the cycle shown in the reset-length table.
+     - open; not timed in run 020
+   * - Q8
+     - The pin table put every scan port below the east region, which tile
+       chains rising on M7 cannot reach, and gave the top's west chains no
+       edge.
+     - serious
+     - Ports over each tile column on the north and south edges, and an
+       edge for every top chain.
+     - run 018 (plan, Top-level pins; the flow places ports 96 to 126 beside
+       their chains' end flops)
+   * - Q9
+     - The older track text contradicted the new counting rule.
+     - minor
+     - Keep the new rule only.
+     - plan, Tracks across vertical cuts (run 018)
+   * - Q10
+     - The band's east end, 65.88 um high, was no declared logic region.
+     - minor
+     - Declare it a logic region for the scatter's entry.
+     - the floorplan check of run 020 lists it as a logic region
+   * - Q11
+     - The SRAM clock rule finds no top flops within 40 um of pairs 2 to 6.
+     - minor
+     - Put the bank address and hit registers in each pair's column.
+     - open
+   * - Q12
+     - 17,281 scan flops need 29 chains of 600, not 28.
+     - minor
+     - Correct the plan.
+     - plan, Sizes
+   * - Q13
+     - The owner-bank column was given as both 10 and 12 um.
+     - minor
+     - State one value.
+     - plan, East region and Channels (11.94 um)
