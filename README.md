@@ -2,9 +2,9 @@
 
 Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It takes bead pairs on eight 128-bit lanes from the neighbour-list unit, reads the Lennard-Jones and Coulomb coefficients of each pair from 16 coefficient banks, computes the pair force in one of eight hardened force tiles (`pfe_tile`) and adds it into eight owner banks, which you read out through the export port at the end of a step. The top level is `quena_pfe`, with 16 `fakeram7_256x34` and 16 `fakeregfile_128x64` macros, on ASAP7 at 1.0667 GHz (937.5 ps) at the slow corner (SS, 0.63 V, 100 C).
 
-![Routed force tile](runs/pfe_tile_routed_012.png)
+![Placed top, run 020: lane queues (west), dispatch and gather in the band, scatter (orange) and owner banks (east)](runs/quena_pfe_placed_020.png)
 
-The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min). The tile ends SIGNOFF OPEN with 25 checks passing; its one open item is the random part of the RTL comparison, where the sign-off command starts the flow's register copies from values of their own (a `tool:` row). The top's sign-off fails on setup (-807.5 ps), hold (-214.6 ps), slew, clocks, static drop (12.58% on VSS), routing (global overflow 68,609, 38,045 router violations), DRC and LVS shorts (see Status). After run 013, the top's RTL took its last changes: registers at the scatter's entry and choice, and a dispatch choice that the tiles' ready lines no longer enter (run 014). Every path group of the top meets timing at placement with them, but no whole run of them exists yet. The RTL is frozen at commit 261a9e6 (run record 014).
+The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016) with its stages rebalanced (run 015), and the top at 533.79 by 292.68 um. The top still overflows global routing (77,743 in run 020, now mostly on the vertical layers beside the scatter's entry registers), so it has not been routed since run 013 and no whole run of this commit exists.
 
 ## Documents
 
@@ -66,7 +66,7 @@ Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been 
 
 ## Targets and results
 
-Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it.
+Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it. Runs 015 and 017 to 020 are trials of the closure changes on branches merged into this commit, each named with its build in its run record: run 015 the tile's stage balance, run 017 the scan-enable constraints and the clock plan (`cons_t3`, the previous outline and RTL), run 018 the band's demand, run 019 the top's grid, and run 020 all of them together at the new outline (`integ_t1`, to global route).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -86,16 +86,18 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | SLVT share | at most 32% of cells | tile 21.4%, top 16.1% | `scripts/checks/slvt_share.py`, run 013 |
 | scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops, 36 copies off the chains) shift; top 124 chains (96 through the tiles) shift on the routed netlists of run 013; the frozen RTL's top has 127 scan ports, its 30 `core_clk` chains of at most 577 flops stitched in run 014 but not yet routed | scan shift check, runs 012 and 013; floorplan check; stitching log of run 014 |
 | tile power, stream workload | none | 34.2 mW | sign-off, run 016 |
-| top size of its own | locked 40,000, sign-off allows 60,000 | 60,829 cells: **miss**, the limit misstates the design | sign-off size check, run 013 |
-| top channels | at most 12 um | 11.95 um widest | `scripts/checks/channels.py`, run 013 |
-| top global routing | no overflow | total overflow 68,609 (M2 19,269, M4 34,062, M6 11,382) in the band beside the coefficient macros: **miss**; 41,212 with the frozen RTL | global route, run 013 (55,536 in run 011); run 014's `top16` |
+| top size of its own | locked 120,000 | 60,829 cells in run 013 (judged then against the old 40,000); about 72,500 at synthesis with the gather chain, not yet judged by sign-off | sign-off size check, run 013; synthesis of run 020 |
+| top channels | at most 12 um | 11.95 um widest; 11.88 um at the new outline | `scripts/checks/channels.py`, run 013; floorplan check, run 020 |
+| top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2 (not yet judged by sign-off) | floorplan, run 020 |
+| tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
+| top global routing | no overflow | total overflow 77,743 (M3 49,639, M5 12,062, M2 9,241), most of it vertical beside the scatter's entry registers in the strips and in the west region: **miss**. The band's horizontal layers fell to M4 2,678 and M6 1,092 with the gather chain | global route, run 020 (68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
 | top routing | clean | 38,045 router violations after its first optimization iteration; sign-off's routing check fails on 38 of 42 rules, and LVS finds 691 shorts: **miss** | detailed route and sign-off, run 013 |
-| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address; 12,986 of 51,028 endpoints miss: **miss**. With the frozen RTL every path group meets timing at placement, and global route reads -855 ps (scan enables) | sign-off, run 013; flat timing across both levels -800.9 ps; run 014 |
-| top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss** | sign-off, run 013 |
-| top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss** | sign-off, run 013 |
+| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers) | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
+| top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss**; -164.3 ps at global route before that stage's repair in run 017 | sign-off, run 013; run 017 |
+| top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After run 017's clock plan, at the tree stage (placement estimate): 1 of 6,481 port registers at 48 ps, clock pins at most 57 ps at TT, not yet routed | sign-off, run 013; `scripts/reports/clock_groups.py`, run 017 |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
 | top equivalence and gate-level simulation | sign-off | equiv, rtl and gatesim pass | sign-off, run 013 |
-| top IR drop, power, DRC | sign-off | static drop 8.28% on VDD and 12.58% on VSS against the top's 2.5% share, worst at the owner banks' SRAMs, and 2.4 to 6.7% on VDD across the rest of the die in run 011's map: **miss**; power 558.7 mW on the workload (passes); DRC fails 18 of 21 rule items, most of them M4 to M6 spacing in the band: **miss** | sign-off, run 013 |
+| top IR drop, power, DRC | sign-off | static drop 8.28% on VDD and 12.58% on VSS against the top's 2.5% share (run 013): **miss**; with the grid of run 019 swapped into run 013's layout, sign-off's drop check reads 1.46% and 1.60%; power 558.7 mW on the workload (passes); DRC fails 18 of 21 rule items, most of them M4 to M6 spacing in the band: **miss** | sign-off, run 013; run 019 |
 | function checks | pass | bench, coverage (at least 99.7% of lines and branches at both levels) and mutants pass at both levels | CI; sign-off, run 013; the frozen RTL's top in run 014 |
 
 ## Status
@@ -112,14 +114,12 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top's band between the tile rows overflows global routing (68,609 in run 013, 41,212 at global route with the frozen RTL in run 014), so its detailed route is bounded and leaves 38,045 violations, 691 LVS shorts, a failing routing check and 18 of 21 DRC rule items failing. What overflows is the band beside the coefficient macros, where the coefficient words, the issue and head records and the box lengths cross together.
-* The top's timing after the tree. Run 013 (RTL before the freeze) misses setup by 807.5 ps on the scatter path that the frozen RTL registers, and hold by 214.6 ps at the owner banks' SRAM write data. With the frozen RTL every path group meets timing at placement, but at global route the scan-enable tree misses by up to 855 ps and the scatter's choice by 640 ps, lost to the gated branches of the tree and to long wires that the top's global-route stage does not repair (run 014). The SRAM clock choice of commit 4e566ad has not been routed.
-* The top's clocks (port skew 103 ps against 47 ps) and slew (987 pins over the limit, run 013).
-* The top's static drop (8.28% on VDD, 12.58% on VSS, against its 2.5% share): the whole M8 and M9 mesh is short for the top's 3.6 W/mm², not only the owner block, and the denser mesh over the owner banks (review finding B3) is not built.
-* Stage balance in the tile (247.2 ps against 150 ps): T17 holds little logic, and balancing needs logic moved between stages in the tile's RTL.
-* The random part of the tile's RTL comparison starts the register copies from values of their own (a `tool:` row; `equiv` proves the copies and the scan check confirms their drivers), so the top's level check cannot pass either.
-* The top's size check: 60,829 cells against 60,000. The locked 40,000 is twice the requirement's estimate of 20,000 cells, so the limit misstates the design as measured, and the item stays open.
-* The gather's coefficient select was not split into two levels: a register there needs a three-place input queue in the tile and a new tile build, and the gather meets timing at placement (run 014).
+* The top overflows global routing: 77,743 in run 020 with every closure change, against 34,727 in run 017's trial on the previous outline without the band's flow changes. The band's horizontal layers improved with the gather chain, but the scatter's nearly 2,900 entry registers spread through both strips over tile columns 2 and 3, so the tile outputs drop twice, and the lane queues of lanes 4 to 7 meet the band through the 27.9 um west region; both overflow M3 and M5. Derating the column gaps doubled the overflow (run 020). The next changes are the scatter's entry in the band's east end or the east region, and fewer records across the band's west cuts (review findings Q1 and Q3). The floorplan check fails the band at 87% and 91% of its offered tracks at the coefficient row's first cuts.
+* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them, because no top has been routed since. Run 017's settings repair every failing endpoint at global route and let the detailed router converge, but with the band overflowed that repair did not finish in 87 minutes.
+* The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
+* The top's size check has not been run against the new limit of 120,000 cells.
+* Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
+* The random part of the tile's RTL comparison (a `tool:` row): the check leaves two carry-save registers undecided, which starts its random runs, and those start the flow's 36 register copies from values of their own. Merged copies give 0 differences, renamed ones 79 (run 016). Declaring the copies in the RTL would take them out of the flow's hands.
 * Mutants survive within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of tile 5's stage-enable register and the reset of tile 3's output skid valid register. The top bench's core_reset run resets while the scatter holds every tile on one owner bank, with their output skid registers full, and checks the next step's export; the skid survivor still passes it, because the scatter's ready register is reset to 1 at the first reset edge and clears the skid at the second, and every core reset lasts at least two edges. Neither survivor is proved equivalent, since the proof takes the tile's reset as a free input.
 
-Figures in this file come from runs 012, 013 and 014 on the commits named above; the README itself is of the commit that holds it.
+Figures in this file come from runs 012 to 020 on the commits named above; the README itself is of the commit that holds it.
