@@ -41,7 +41,7 @@ module pfe_tile
   logic [INPUT_ENABLE_COPIES-1:0] input_enable;
   logic                       slot_enable;
   logic [STAGES:1]            stage_clk;
-  logic                       t15_valid;
+  logic                       t16_valid;
 
   logic                       queue_empty;
   logic                       t1_valid;
@@ -63,12 +63,12 @@ module pfe_tile
   logic [2:0][21:0]           t8_c2;
   logic [2:0][6:0][2:0]       t8_fraction_digit;
   logic [2:0][6:0][2:0]       t8_square_digit;
-  logic [2:0][23:0]           t11_basis;
-  logic [23:0]                t13_scaled;
-  logic                       t13_above;
-  logic                       t13_below;
-  logic [2:0][21:0]           t15_force;
-  logic                       t16_emit;
+  logic [2:0][23:0]           t11_value;
+  logic [2:0][2:0][2:0]       t11_top;
+  logic [2:0][23:0]           t14_scaled;
+  logic [5:0]                 t14_high;
+  logic [2:0][21:0]           t16_force;
+  logic                       t17_emit;
   logic [OWNER_BITS-1:0]      t17_owner;
   logic [2:0][FORCE_BITS-1:0] t17_force;
   logic [COUNT_BITS-1:0]      t17_count;
@@ -90,8 +90,8 @@ module pfe_tile
     .stage_clk    (stage_clk),
     .queue_empty  (queue_empty),
     .t1_valid     (t1_valid),
-    .t15_valid    (t15_valid),
-    .t16_emit     (t16_emit),
+    .t16_valid    (t16_valid),
+    .t17_emit     (t17_emit),
     .t17_owner    (t17_owner),
     .t17_force    (t17_force),
     .t17_count    (t17_count),
@@ -161,29 +161,29 @@ module pfe_tile
     .t8_c2             (t8_c2),
     .t8_fraction_digit (t8_fraction_digit),
     .t8_square_digit   (t8_square_digit),
-    .t11_basis         (t11_basis)
+    .t11_value         (t11_value),
+    .t11_top           (t11_top)
   );
 
   pfe_tile_scale u_scale (
-    .stage_clk    (stage_clk[13:2]),
+    .stage_clk    (stage_clk[14:2]),
     .t1_coeff     (t1_coeff),
     .t1_restraint (t1_restraint),
     .t1_sign_i    (t1_sign_i),
     .t1_sign_j    (t1_sign_j),
     .t6_r2        (t6_r2),
-    .t11_basis    (t11_basis),
-    .t13_scaled   (t13_scaled),
-    .t13_above    (t13_above),
-    .t13_below    (t13_below)
+    .t11_value    (t11_value),
+    .t11_top      (t11_top),
+    .t14_scaled   (t14_scaled),
+    .t14_high     (t14_high)
   );
 
   pfe_tile_vector u_vector (
-    .stage_clk   (stage_clk[15:5]),
+    .stage_clk   (stage_clk[16:5]),
     .t4_distance (t4_distance),
-    .t13_scaled  (t13_scaled),
-    .t13_above   (t13_above),
-    .t13_below   (t13_below),
-    .t15_force   (t15_force)
+    .t14_scaled  (t14_scaled),
+    .t14_high    (t14_high),
+    .t16_force   (t16_force)
   );
 
   pfe_tile_slots #(
@@ -194,14 +194,14 @@ module pfe_tile
     .rst_n           (rst_n),
     .stage_clk       (stage_clk[17:2]),
     .stage_enable    (slot_enable),
-    .t15_valid       (t15_valid),
+    .t16_valid       (t16_valid),
     .t1_owner        (t1_owner),
     .t1_slot         (t1_slot),
     .t1_flush        (t1_flush),
     .t1_restraint    (t1_restraint),
     .t6_inside       (t6_inside),
-    .t15_force       (t15_force),
-    .t16_emit        (t16_emit),
+    .t16_force       (t16_force),
+    .t17_emit        (t17_emit),
     .t17_owner       (t17_owner),
     .t17_force       (t17_force),
     .t17_count       (t17_count)

@@ -17,8 +17,8 @@ module pfe_tile_control
 
   input  logic                    queue_empty,
   input  logic                    t1_valid,
-  output logic                    t15_valid,
-  input  logic                    t16_emit,
+  output logic                    t16_valid,
+  input  logic                    t17_emit,
 
   input  logic [OWNER_BITS-1:0]   t17_owner,
   input  logic [2:0][FORCE_BITS-1:0] t17_force,
@@ -76,7 +76,7 @@ module pfe_tile_control
     end
   end
 
-  assign slot_enable = stage_enable[STAGES - 1];
+  assign slot_enable = stage_enable[STAGES];
 
   // Gate each stage group
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_gate
@@ -105,12 +105,12 @@ module pfe_tile_control
         end
       end
       if (stage_enable[STAGES]) begin
-        t17_valid <= stage_valid[STAGES - 1] & t16_emit;
+        t17_valid <= stage_valid[STAGES - 1] & t17_emit;
       end
     end
   end
 
-  assign t15_valid = stage_valid[STAGES - 2];
+  assign t16_valid = stage_valid[STAGES - 1];
 
   assign t17_record = {t17_owner, t17_force, t17_count};
 

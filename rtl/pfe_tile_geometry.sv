@@ -18,35 +18,12 @@ module pfe_tile_geometry
   output logic                t6_inside
 );
 
-  // Lay out a folded square of root plus the correction for a negated root
-  function automatic logic [7:0][25:0] square_rows(input logic [11:0] root, input logic negated);
-    logic [11:0][25:0] single;
-    logic [25:0]       row;
-    logic [25:0]       correction;
-    for (int i = 0; i < 12; i++) begin
-      row = '0;
-      row[2 * i] = root[i];
-      for (int j = i + 1; j < 12; j++) begin
-        row[i + j + 1] = root[i] & root[j];
-      end
-      single[i] = row;
-    end
-    correction = negated ? 26'({root, 1'b1}) : '0;
-    square_rows[0] = single[0] | single[11];
-    square_rows[1] = single[1] | single[10];
-    square_rows[2] = single[2] | single[9];
-    square_rows[3] = single[3] | single[8];
-    square_rows[4] = single[4];
-    square_rows[5] = single[5];
-    square_rows[6] = single[6];
-    square_rows[7] = single[7] | correction;
-  endfunction
-
   logic [2:0][BOX_BITS-1:0] box;
   logic [2:0][7:0][2:0]     t2_digit;
   logic [2:0][1:0][35:0]    t3_rows;
   logic                     t4_saturated;
   logic [2:0]               axis_saturated;
+  logic [2:0][2:0]          t4_negative;
   logic [3:0][25:0]         t5_rows_next;
   logic [3:0][25:0]         t5_rows;
   logic [25:0]              r2_next;
@@ -61,10 +38,7 @@ module pfe_tile_geometry
     logic [15:0] difference;
     logic [16:0] difference_ext;
     logic [7:0][2:0] difference_digit;
-    csa_rows_t   box_rows;
-    /* verilator lint_off UNUSEDSIGNAL */
-    csa_rows_t   box_sum;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0][35:0] box_rows;
     logic [35:0] product;
     logic [19:0] quotient;
     logic        tie;
@@ -84,39 +58,15 @@ module pfe_tile_geometry
       t2_digit[axis] <= difference_digit;
     end
 
-    // Form the box-scaled partial products with the rounding constant
-    always_comb begin
-      logic [7:0][2:0] digits;
-      logic [2:0]      digit;
-      logic [21:0]     magnitude;
-      logic [21:0]     partial;
-      logic [35:0]     row;
-      logic            negate_below;
-      digits = t2_digit[axis];
-      box_rows = '0;
-      negate_below = 1'b0;
-      for (int k = 0; k < 8; k++) begin
-        digit = digits[k];
-        magnitude = digit[1] ? {2'b00, box[axis]} : digit[0] ? {1'b0, box[axis], 1'b0} : '0;
-        partial = magnitude ^ {22{digit[2]}};
-        row = 36'({{14{partial[21]}}, partial} << (2 * k));
-        if (k > 0) begin
-          row[2 * k - 2] = negate_below;
-        end
-        box_rows[k] = CSA_WIDTH'(row);
-        negate_below = digit[2];
-      end
-      row = '0;
-      row[14] = negate_below;
-      row[15] = 1'b1;
-      box_rows[8] = CSA_WIDTH'(row);
-    end
-
-    assign box_sum = compress(box_rows, 9, 2);
+    // Form the box-scaled partial products, reduced in their own module
+    pfe_tile_box_rows u_rows (
+      .digits (t2_digit[axis]),
+      .box    (box[axis]),
+      .rows   (box_rows)
+    );
 
     always_ff @(posedge stage_clk[3]) begin
-      t3_rows[axis][0] <= box_sum[0][35:0];
-      t3_rows[axis][1] <= box_sum[1][35:0];
+      t3_rows[axis] <= box_rows;
     end
 
     // Round half to even and saturate the distance
@@ -142,35 +92,27 @@ module pfe_tile_geometry
     always_ff @(posedge stage_clk[4]) begin
       t4_distance[axis] <= distance;
     end
+
+    // Register three copies of the sign for the square, two for the halves
+    // of the magnitude and one for the correction
+    for (genvar copy = 0; copy < 3; copy++) begin : g_sign_copy
+      (* keep *)
+      always_ff @(posedge stage_clk[4]) begin
+        t4_negative[axis][copy] <= distance[12];
+      end
+    end
   end
 
   always_ff @(posedge stage_clk[4]) begin
     t4_saturated <= |axis_saturated;
   end
 
-  // Square the distance magnitudes and reduce to four rows
-  always_comb begin
-    csa_rows_t rows;
-    /* verilator lint_off UNUSEDSIGNAL */
-    csa_rows_t sum;
-    logic [CSA_WIDTH-1:0] sum_row;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [7:0][25:0] square;
-    logic [12:0] distance;
-    rows = '0;
-    for (int axis = 0; axis < 3; axis++) begin
-      distance = t4_distance[axis];
-      square = square_rows(distance[12] ? ~distance[11:0] : distance[11:0], distance[12]);
-      for (int row = 0; row < 8; row++) begin
-        rows[8 * axis + row] = CSA_WIDTH'(square[row]);
-      end
-    end
-    sum = compress(rows, 24, 4);
-    for (int row = 0; row < 4; row++) begin
-      sum_row = sum[row];
-      t5_rows_next[row] = sum_row[25:0];
-    end
-  end
+  // Square the distance magnitudes and reduce to four rows in their own module
+  pfe_tile_square_rows u_squares (
+    .distance (t4_distance),
+    .negative (t4_negative),
+    .rows     (t5_rows_next)
+  );
 
   always_ff @(posedge stage_clk[5]) begin
     t5_rows <= t5_rows_next;

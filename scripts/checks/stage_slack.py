@@ -82,8 +82,9 @@ def stage_of(name, source):
     valid = re.match(r"stage_valid\[(\d+)\]", leaf)
     if valid:
         return int(valid.group(1))
+    # The slots are read, summed and written back at T17 on the free clock
     if name.startswith("u_slots/") and re.match(r"slot_(force|count)", leaf):
-        return 16
+        return 17
     if name.startswith("u_control/") and re.match(r"(out|skid)_", leaf):
         return STAGES
     if name.startswith("u_control/") and re.match(r"(in_ready|stage_enable|input_enable|slot_enable)", leaf):
