@@ -6,7 +6,6 @@
   "rtl/pfe_clock_gate.sv",
   "rtl/pfe_tile_table_rom.sv",
   "rtl/pfe_tile_input.sv",
-  "rtl/pfe_tile_box_rows.sv",
   "rtl/pfe_tile_square_rows.sv",
   "rtl/pfe_tile_geometry.sv",
   "rtl/pfe_tile_table.sv",
@@ -15,7 +14,6 @@
   "rtl/pfe_tile_interp.sv",
   "rtl/pfe_tile_scale_rows.sv",
   "rtl/pfe_tile_scale.sv",
-  "rtl/pfe_tile_vector_rows.sv",
   "rtl/pfe_tile_vector.sv",
   "rtl/pfe_tile_slots.sv",
   "rtl/pfe_tile_control.sv",

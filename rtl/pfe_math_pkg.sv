@@ -41,4 +41,16 @@ package pfe_math_pkg;
     booth_digit[0] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
   endfunction
 
+  // Select a Booth partial product from two copies of the digit
+  // The low copy drives the bits below split and the high copy the rest, so
+  // that no digit register reaches every bit of a wide multiplicand.
+  function automatic logic [25:0] booth_partial(input logic [2:0] low, input logic [2:0] high,
+                                                input logic [25:0] once, input logic [25:0] twice, input int split);
+    logic [2:0] digit;
+    for (int position = 0; position < 26; position++) begin
+      digit = position < split ? low : high;
+      booth_partial[position] = (digit[1] ? once[position] : digit[0] && twice[position]) ^ digit[2];
+    end
+  endfunction
+
 endpackage

@@ -61,8 +61,8 @@ module pfe_tile
   logic [2:0][23:0]           t8_c0;
   logic [2:0][24:0]           t8_c1;
   logic [2:0][21:0]           t8_c2;
-  logic [2:0][6:0][2:0]       t8_fraction_digit;
-  logic [2:0][6:0][2:0]       t8_square_digit;
+  logic [5:0][6:0][2:0]       t8_fraction_digit;
+  logic [5:0][6:0][2:0]       t8_square_digit;
   logic [2:0][23:0]           t11_value;
   logic [2:0][2:0][2:0]       t11_top;
   logic [2:0][23:0]           t14_scaled;

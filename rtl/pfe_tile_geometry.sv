@@ -19,9 +19,9 @@ module pfe_tile_geometry
 );
 
   logic [2:0][BOX_BITS-1:0] box;
-  logic [2:0][7:0][2:0]     t2_digit;
+  logic [2:0][1:0][7:0][2:0] t2_digit;
   logic [2:0][1:0][35:0]    t3_rows;
-  logic                     t4_saturated;
+  logic [2:0]               t4_saturated;
   logic [2:0]               axis_saturated;
   logic [2:0][2:0]          t4_negative;
   logic [3:0][25:0]         t5_rows_next;
@@ -39,6 +39,10 @@ module pfe_tile_geometry
     logic [16:0] difference_ext;
     logic [7:0][2:0] difference_digit;
     logic [1:0][35:0] box_rows;
+    csa_rows_t   products;
+    /* verilator lint_off UNUSEDSIGNAL */
+    csa_rows_t   box_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [35:0] product;
     logic [19:0] quotient;
     logic        tie;
@@ -54,16 +58,41 @@ module pfe_tile_geometry
       assign difference_digit[k] = booth_digit(difference_ext[2 * k +: 3]);
     end
 
-    always_ff @(posedge stage_clk[2]) begin
-      t2_digit[axis] <= difference_digit;
+    // Register two copies of the digits, one for each half of the box length
+    for (genvar copy = 0; copy < 2; copy++) begin : g_digit_copy
+      (* keep *)
+      always_ff @(posedge stage_clk[2]) begin
+        t2_digit[axis][copy] <= difference_digit;
+      end
     end
 
-    // Form the box-scaled partial products, reduced in their own module
-    pfe_tile_box_rows u_rows (
-      .digits (t2_digit[axis]),
-      .box    (box[axis]),
-      .rows   (box_rows)
-    );
+    // Form the partial products with the rounding constant
+    always_comb begin
+      logic [2:0]  digit;
+      logic [21:0] partial;
+      logic [35:0] row;
+      logic        negate_below;
+      products = '0;
+      negate_below = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        digit = t2_digit[axis][0][k];
+        partial = 22'(booth_partial(digit, t2_digit[axis][1][k], 26'({2'b00, box[axis]}), 26'({1'b0, box[axis], 1'b0}), 11));
+        row = 36'({{14{partial[21]}}, partial} << (2 * k));
+        if (k > 0) begin
+          row[2 * k - 2] = negate_below;
+        end
+        products[k] = CSA_WIDTH'(row);
+        negate_below = digit[2];
+      end
+      row = '0;
+      row[14] = negate_below;
+      row[15] = 1'b1;
+      products[8] = CSA_WIDTH'(row);
+    end
+
+    assign box_sum = compress(products, 9, 2);
+    assign box_rows[0] = box_sum[0][35:0];
+    assign box_rows[1] = box_sum[1][35:0];
 
     always_ff @(posedge stage_clk[3]) begin
       t3_rows[axis] <= box_rows;
@@ -104,7 +133,7 @@ module pfe_tile_geometry
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    t4_saturated <= |axis_saturated;
+    t4_saturated <= axis_saturated;
   end
 
   // Square the distance magnitudes and reduce to four rows in their own module
@@ -116,7 +145,7 @@ module pfe_tile_geometry
 
   always_ff @(posedge stage_clk[5]) begin
     t5_rows <= t5_rows_next;
-    t5_saturated <= t4_saturated;
+    t5_saturated <= |t4_saturated;
   end
 
   // Add r squared and compare with the cutoff

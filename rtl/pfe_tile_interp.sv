@@ -9,8 +9,8 @@ module pfe_tile_interp
   input  logic [2:0][23:0]      t8_c0,
   input  logic [2:0][24:0]      t8_c1,
   input  logic [2:0][21:0]      t8_c2,
-  input  logic [2:0][6:0][2:0]  t8_fraction_digit,
-  input  logic [2:0][6:0][2:0]  t8_square_digit,
+  input  logic [5:0][6:0][2:0]  t8_fraction_digit,
+  input  logic [5:0][6:0][2:0]  t8_square_digit,
 
   output logic [2:0][23:0]      t11_value,
   output logic [2:0][2:0][2:0]  t11_top
@@ -36,8 +36,8 @@ module pfe_tile_interp
     pfe_tile_interp_rows u_rows (
       .c1             (t8_c1[basis]),
       .c2             (t8_c2[basis]),
-      .fraction_digit (t8_fraction_digit[basis]),
-      .square_digit   (t8_square_digit[basis]),
+      .fraction_digit (t8_fraction_digit[2 * basis +: 2]),
+      .square_digit   (t8_square_digit[2 * basis +: 2]),
       .linear_rows    (linear_rows),
       .square_rows    (square_rows)
     );

@@ -5,8 +5,8 @@ module pfe_tile_interp_rows
 (
   input  logic [24:0]           c1,
   input  logic [21:0]           c2,
-  input  logic [6:0][2:0]       fraction_digit,
-  input  logic [6:0][2:0]       square_digit,
+  input  logic [1:0][6:0][2:0]  fraction_digit,
+  input  logic [1:0][6:0][2:0]  square_digit,
 
   output logic [1:0][36:0]      linear_rows,
   output logic [1:0][33:0]      square_rows
@@ -22,16 +22,14 @@ module pfe_tile_interp_rows
   // Form c1 times the fraction with the rounding constant
   always_comb begin
     logic [2:0]  digit;
-    logic [25:0] magnitude;
     logic [25:0] partial;
     logic [36:0] row;
     logic        negate_below;
     linear_products = '0;
     negate_below = 1'b0;
     for (int k = 0; k < 7; k++) begin
-      digit = fraction_digit[k];
-      magnitude = digit[1] ? {c1[24], c1} : digit[0] ? {c1, 1'b0} : '0;
-      partial = magnitude ^ {26{digit[2]}};
+      digit = fraction_digit[0][k];
+      partial = booth_partial(digit, fraction_digit[1][k], {c1[24], c1}, {c1, 1'b0}, 13);
       row = 37'({{11{partial[25]}}, partial} << (2 * k));
       if (k > 0) begin
         row[2 * k - 2] = negate_below;
@@ -48,16 +46,14 @@ module pfe_tile_interp_rows
   // Form c2 times the fraction squared with the rounding constant
   always_comb begin
     logic [2:0]  digit;
-    logic [22:0] magnitude;
     logic [22:0] partial;
     logic [36:0] row;
     logic        negate_below;
     square_products = '0;
     negate_below = 1'b0;
     for (int k = 0; k < 7; k++) begin
-      digit = square_digit[k];
-      magnitude = digit[1] ? {c2[21], c2} : digit[0] ? {c2, 1'b0} : '0;
-      partial = magnitude ^ {23{digit[2]}};
+      digit = square_digit[0][k];
+      partial = 23'(booth_partial(digit, square_digit[1][k], 26'({c2[21], c2}), 26'({c2, 1'b0}), 12));
       row = 37'({{14{partial[22]}}, partial} << (2 * k));
       if (k > 0) begin
         row[2 * k - 2] = negate_below;

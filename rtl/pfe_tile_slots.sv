@@ -38,10 +38,10 @@ module pfe_tile_slots
   logic [OWNER_BITS-1:0]              t16_owner;
   logic                               t16_flush;
   logic                               t16_contributes;
-  logic [SLOTS-1:0][READ_BITS-1:0]    slot_value;
+  logic [SLOTS-1:0][3*FORCE_BITS-1:0] force_mask;
+  logic [SLOTS-1:0][COUNT_BITS-1:0]   count_mask;
   logic [SLOTS-1:0][2:0][FORCE_BITS-1:0] slot_force;
   logic [SLOTS-1:0][COUNT_BITS-1:0]   slot_count;
-  logic [READ_BITS-1:0]               read_value;
   logic [2:0][FORCE_BITS-1:0]         read_force;
   logic [COUNT_BITS-1:0]              read_count;
   logic [2:0][FORCE_BITS-1:0]         sum_force;
@@ -114,22 +114,25 @@ module pfe_tile_slots
     t16_contributes <= contributes;
   end
 
-  // Read the selected slot
-  for (genvar index = 0; index < SLOTS; index++) begin : g_slot_value
-    assign slot_value[index] = {slot_count[index], slot_force[index]};
-  end
-
-  for (genvar position = 0; position < READ_BITS; position++) begin : g_read
-    logic [SLOTS-1:0] select;
-    logic [SLOTS-1:0] column;
-    assign select = t16_select[position * SELECT_COPIES / READ_BITS];
-    for (genvar index = 0; index < SLOTS; index++) begin : g_column
-      assign column[index] = slot_value[index][position];
+  // Read the selected slot, each select copy gating its own quarter of the read bits
+  for (genvar index = 0; index < SLOTS; index++) begin : g_mask
+    for (genvar position = 0; position < READ_BITS; position++) begin : g_bit
+      if (position < 3 * FORCE_BITS) begin : g_force
+        assign force_mask[index][position] = t16_select[position * SELECT_COPIES / READ_BITS][index];
+      end else begin : g_count
+        assign count_mask[index][position - 3 * FORCE_BITS] = t16_select[position * SELECT_COPIES / READ_BITS][index];
+      end
     end
-    assign read_value[position] = |(column & select);
   end
 
-  assign {read_count, read_force} = read_value;
+  always_comb begin
+    read_force = '0;
+    read_count = '0;
+    for (int index = 0; index < SLOTS; index++) begin
+      read_force = read_force | (slot_force[index] & force_mask[index]);
+      read_count = read_count | (slot_count[index] & count_mask[index]);
+    end
+  end
 
   // Add the force on bead i
   for (genvar axis = 0; axis < 3; axis++) begin : g_sum

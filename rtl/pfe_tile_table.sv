@@ -11,8 +11,8 @@ module pfe_tile_table
   output logic [2:0][23:0]      t8_c0,
   output logic [2:0][24:0]      t8_c1,
   output logic [2:0][21:0]      t8_c2,
-  output logic [2:0][6:0][2:0]  t8_fraction_digit,
-  output logic [2:0][6:0][2:0]  t8_square_digit
+  output logic [5:0][6:0][2:0]  t8_fraction_digit,
+  output logic [5:0][6:0][2:0]  t8_square_digit
 );
 
   logic [11:0]          fraction;
@@ -114,10 +114,11 @@ module pfe_tile_table
     t8_c2 <= c2;
   end
 
-  // Register a copy of the recoded fraction and fraction squared for each basis
+  // Register two copies of the recoded fraction and fraction squared for each basis
   // Each digit drives the partial products of all three bases, about 100 loads,
-  // so the interpolation splits them over three copies that synthesis must keep.
-  for (genvar copy = 0; copy < 3; copy++) begin : g_digit_copy
+  // so the interpolation splits them over six copies that synthesis must keep,
+  // one for each half of a basis's multiplicand.
+  for (genvar copy = 0; copy < 6; copy++) begin : g_digit_copy
     (* keep *)
     always_ff @(posedge stage_clk[8]) begin
       t8_fraction_digit[copy] <= t7_fraction_digit;

@@ -15,7 +15,7 @@ module pfe_tile_vector
 
   logic [2:0][12:0]      distance;
   logic [2:0][12:0]      late_distance;
-  logic [2:0][6:0][2:0]  t14_digit;
+  logic [2:0][1:0][6:0][2:0] t14_digit;
   logic [2:0][1:0][35:0] t15_rows;
   logic                  t15_above;
   logic                  t15_below;
@@ -41,9 +41,13 @@ module pfe_tile_vector
   for (genvar axis = 0; axis < 3; axis++) begin : g_recode
     logic [14:0] distance_ext;
     assign distance_ext = {distance[axis][12], distance[axis], 1'b0};
-    for (genvar k = 0; k < 7; k++) begin : g_digit
-      always_ff @(posedge stage_clk[14]) begin
-        t14_digit[axis][k] <= booth_digit(distance_ext[2 * k +: 3]);
+    // Register two copies of the digits, one for each half of the scaled term
+    for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+      for (genvar k = 0; k < 7; k++) begin : g_digit
+        (* keep *)
+        always_ff @(posedge stage_clk[14]) begin
+          t14_digit[axis][copy][k] <= booth_digit(distance_ext[2 * k +: 3]);
+        end
       end
     end
   end
@@ -62,6 +66,10 @@ module pfe_tile_vector
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
     logic [1:0][35:0] rows;
+    csa_rows_t        products;
+    /* verilator lint_off UNUSEDSIGNAL */
+    csa_rows_t        sum;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [35:0] product;
     logic [23:0] quotient;
     logic        tie;
@@ -69,12 +77,36 @@ module pfe_tile_vector
     logic signed [12:0] limit;
     logic [21:0] limit_force;
 
-    // Form the force partial products, reduced to two rows in their own module
-    pfe_tile_vector_rows u_rows (
-      .scaled (t14_scaled[axis]),
-      .digits (t14_digit[axis]),
-      .rows   (rows)
-    );
+    // Form the partial products with the rounding constant
+    always_comb begin
+      logic [2:0]  digit;
+      logic [24:0] partial;
+      logic [35:0] row;
+      logic        negate_below;
+      products = '0;
+      negate_below = 1'b0;
+      for (int k = 0; k < 7; k++) begin
+        digit = t14_digit[axis][0][k];
+        partial = 25'(booth_partial(digit, t14_digit[axis][1][k], 26'({t14_scaled[axis][23], t14_scaled[axis]}), 26'({t14_scaled[axis], 1'b0}), 12));
+        row = 36'({{11{partial[24]}}, partial} << (2 * k));
+        if (k > 0) begin
+          row[2 * k - 2] = negate_below;
+        end
+        products[k] = CSA_WIDTH'(row);
+        negate_below = digit[2];
+      end
+      row = '0;
+      row[12] = negate_below;
+      row[11] = 1'b1;
+      products[7] = CSA_WIDTH'(row);
+    end
+
+    // Reduce to two rows
+    assign sum = compress(products, 8, 2);
+
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      assign rows[row] = sum[row][35:0];
+    end
 
     always_ff @(posedge stage_clk[15]) begin
       t15_rows[axis] <= rows;
