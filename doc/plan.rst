@@ -138,8 +138,10 @@ membrane workload 0.03 pairs a cycle in the top bench's workload run (6.78
 to 6.75).
 
 No stage can be added to the tile, so its stages are balanced instead.
-Every multiply takes two stages, as Booth-recoded partial products reduced
-by carry-save adders in the first and the carry-propagate add in the second.
+A multiply forms its Booth-recoded partial products and reduces them by
+carry-save adders in one stage, and adds and rounds in the next.
+The scaling multiply takes three stages, because its 47-bit add is split over
+T13 and T14.
 The worst routed setup slack of every internal tile stage must lie within
 150 ps of the other stages'.
 
@@ -160,14 +162,16 @@ The worst routed setup slack of every internal tile stage must lie within
        reduced to two rows per axis
    * - T4
      - Box multiply, second half: add, round by 2^16, clamp the distance to
-       ±4,095 and flag saturation
+       ±4,095 and flag saturation per axis
    * - T5
-     - Squares of the three distances, reduced to four rows
+     - Squares of the three distances, reduced to four rows. The three
+       saturation flags are joined.
    * - T6
      - Last reduction and the add that give r², then the cutoff compare
    * - T7
      - Segment register, recoding of t, and t × t reduced to two rows. For a
-       restraint, dp is formed here and carried in place of C6 and Cc.
+       restraint, delta is formed here and carried, as its quotient by 8 and
+       a sticky bit, in place of C6 and Cc.
    * - T8
      - Table read, and tt rounded and recoded
    * - T9
@@ -175,34 +179,60 @@ The worst routed setup slack of every internal tile stage must lie within
    * - T10
      - Adds and rounding of both products
    * - T11
-     - Interpolation sum and saturation to [0, 2^24 - 1], and recoding of
-       C12 or k, of -C6 and of ±Cc (C6 and Cc are zero for a restraint)
+     - Interpolation sum, whose top three bits are kept for the saturation
+       of T12. Rounding of delta to dp, and recoding of C12 or k, of -C6 and
+       of ±Cc (C6 and Cc are zero for a restraint).
    * - T12
-     - Scale multiply, first half: 20 partial-product rows reduced to four.
-       A restraint uses the C12 rows with dp as the operand.
+     - Saturation of the basis values to [0, 2^24 - 1]. Scale multiply,
+       first part: 20 partial-product rows reduced to five. A restraint uses
+       the C12 rows with dp as the operand.
    * - T13
-     - Four rows to two, the 47-bit add and the rounding by 2^17, with the
-       saturation compares of g beside the add. Recoding of the distances.
+     - Five rows to two, and the add of their low 20 bits, which gives the
+       rounding tie and the carry
    * - T14
-     - Vector multiply, first half: g saturated from the two compares,
-       partial products per axis reduced to two rows
+     - Add of the high bits and the rounding by 2^17, giving the scaled term
+       g without its limits, in one copy per axis. Recoding of the distances.
    * - T15
-     - Add, round by 2^12 and clamp to ±(2^21 - 1), giving F. The slot
-       number is decoded.
+     - Vector multiply, first half: partial products per axis reduced to two
+       rows. The saturation compares of g.
    * - T16
-     - Slot read, F and 1 added to the sums and the count and written back,
-       or the slot cleared by a flush
+     - Add, round by 2^12 and clamp to ±(2^21 - 1), giving F. When g is
+       beyond its limits, F is 2^11 times the distance, clamped, with the
+       sign of the limit. The slot number is decoded.
    * - T17
-     - Output record: -F sign-extended for a pair, or the slot's sums and
-       count for a flush
+     - Slot read, F and 1 added to the sums and the count and written back,
+       or the slot cleared by a flush. The output record takes F for a pair,
+       or the slot's sums and count for a flush.
    * - T18
-     - Output register, held by ``out_ready``, and the one-record output
-       skid register
+     - -F sign-extended for a pair, the output register, held by
+       ``out_ready``, and the one-record output skid register
+
+The limits of g are applied to the force rather than to g, which keeps the
+compare and a select of 72 loads off the vector multiply.
+With g at ±(2^23 - 1), the rounded force is exactly ±2^11 times the distance
+while the distance is below 1,024 in magnitude, and beyond the force clamp
+from 1,024 on, so F follows from the distance alone.
+
+The partial-product arrays of T5, T9 and T12 and the product adds of T10 are
+modules of their own (``pfe_tile_square_rows``, ``pfe_tile_interp_rows``,
+``pfe_tile_scale_rows``, ``pfe_tile_interp_round``).
+Synthesis maps each module for its longest path and then slows the shorter
+paths of the module down to that length to save area.
+An array that shares its module with a longer path is slowed to that path,
+and the fan-out of its digits then comes on top after placement.
+A module of its own costs area, because the array is then mapped for speed, so
+you should keep the other arrays, whose stages have room, inside their
+modules.
 
 Stages T1 to T17 each have their own clock gate and pipeline-enable
 register, and ``in_ready`` is one more copy of the enable.
-The recoded t, the recoded tt and the one-hot slot select are kept in two
-copies each, so that no copy drives more than 58 loads.
+Registers that feed a wide partial-product array or the slot read are kept
+in copies that synthesis must keep.
+The recoded t and tt have two copies per basis, and the Booth digits of the
+box, scaling and force multiplies two, each copy selecting one half of the
+multiplicand.
+The restraint flag, the top bits of each basis sum, the sign of each distance
+and the scaled term have three copies, and the one-hot slot select four.
 The segment register has 18 copies in the RTL, one per part of the table
 read; after global placement the flow clones every pipeline-enable and
 interpolation register that still reaches more than 56 gate inputs, directly

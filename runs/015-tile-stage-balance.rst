@@ -1,0 +1,107 @@
+Tile stage balance
+==================
+
+Cause
+-----
+
+The routed tile of run 013 missed the stage balance by 97 ps:
+``stage_slack.py`` read a spread of 247.2 ps across the internal stages, from
+T12 at 107.1 ps to T17 at 354.2 ps. The worst paths of the tight stages
+showed two causes.
+
+* T17 held only the negation of F and T18 only the skid select, so two stages
+  stayed near 354 ps while the slot update of T16 and the interpolation and
+  scaling stages T9 to T14 sat between 107 ps and 155 ps.
+* The tight stages start on a register that fans out widely: the restraint
+  flag of T12 (12 loads, a buffer to 17 and the operand select to 18), the
+  recoded tt of T9 (one inverter to 14 partial-product gates), the limit
+  flags of g in T14 (a select of 72 loads in front of the force multiply) and
+  the rows of T13, which fed three 47-bit adds. The flow repairs setup timing
+  only below its 20 ps margin, so these nets keep the drivers that synthesis
+  gave them.
+
+Synthesis added a third cause, found in the unplaced netlists during this
+run. ABC maps each module for its longest path and then slows the shorter
+paths of the module to that length to save area, so the stages of one module
+move together. When a trial gave the scaling's T13 a 34-bit add, the other
+stages of ``pfe_tile_scale`` (T7, T12 and T14) lost 78 ps to 85 ps at
+placement.
+
+Moves
+-----
+
+The tile stays 18 cycles from port to port, and the tile bench and the
+top bench pass unchanged.
+
+* The slot update moves from T16 to T17 and the negation of F from T17 to
+  T18, where it runs beside the skid select. The add, rounding and clamp of
+  the force move from T15 to T16, and the scaling's add is split over T13
+  (low 20 bits) and T14 (high bits and rounding).
+* The limits of the scaled term g are applied to the force at T16 instead of
+  to g at T14. With g at ±(2^23 - 1) the force is 2^11 times the distance,
+  clamped, so T16 takes it from the distance, and the compares move to T15
+  beside the force multiply.
+* The restraint term is subtracted at T7 and rounded at T11. The
+  interpolation keeps the top three bits of each basis sum, and the basis
+  saturation moves to T12.
+* The partial-product arrays of T5, T9 and T12 and the product adds of T10
+  are modules of their own. The Booth digits of the box, interpolation,
+  scaling and force multiplies have two copies, the restraint flag, the basis
+  top bits, the distance signs and g three, and the slot select four.
+* ``stage_slack.py`` counts the slot registers, which run on the free clock,
+  in T17.
+
+Results
+-------
+
+Both columns come from the trial script on two threads to ``3_place.odb``,
+read with ``stage_slack.py --placement --ideal-clocks`` (slow corner, func
+mode, placement parasitics): main at 993b865 with the check as it was there,
+and this branch at bacd32f. Each entry is the stage's worst
+register-to-register setup slack.
+
+======= ============= ============
+stage   before (ps)   after (ps)
+======= ============= ============
+T2      250.4         256.3
+T3      254.0         230.2
+T4      278.0         254.4
+T5      203.8         275.7
+T6      321.5         279.4
+T7      215.9         247.1
+T8      318.4         337.9
+T9      140.5         290.9
+T10     174.0         297.2
+T11     150.4         202.8
+T12     172.6         302.0
+T13     148.7         210.7
+T14     184.6         241.0
+T15     320.1         256.8
+T16     220.8         316.5
+T17     359.2         292.3
+T18     415.6         323.5
+spread  275.1         135.1
+======= ============= ============
+
+After the moves the worst stage is T11, from ``t10_c0`` through the
+interpolation sum to the copies of its top bits, and the best is T8, the
+table read. Between trials whose RTL differed elsewhere, a stage of the same
+RTL moved by up to 47 ps at placement, so a spread difference of that size
+between two trials decides nothing.
+
+Synthesis counts 44,248 cells (40,629 before) and 5,810 um² (5,375 um²), and
+the tile has 5,170 registers (4,591). Placed, the logic cells take 64.6% of
+the core against 59.6% before. Run 013 went from 59.6% placed to 64.9%
+routed, so the routed tile will be near the 70% ceiling of
+``utilization.py``. Giving the box and force arrays modules of their own as
+well brought the placed spread to 122.8 ps but the utilization to 68.7%, and
+they were taken back.
+
+What was not checked
+--------------------
+
+The routed spread, the sign-off of the tile and the top level with this tile
+were not run in this record. Two interpolation mutants survived the tile
+bench (a bit of ``t9_linear_rows`` stuck at 1, and a rounding-tie bit stuck
+at 1 in ``pfe_tile_interp_round``); the mutant bars still pass with 28 of 30
+and 19 of 20 caught.
