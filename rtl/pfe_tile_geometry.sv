@@ -19,7 +19,7 @@ module pfe_tile_geometry
 );
 
   logic [2:0][BOX_BITS-1:0] box;
-  logic [2:0][1:0][7:0][2:0] t2_digit;
+  logic [2:0][7:0][2:0]     t2_digit;
   logic [2:0][1:0][35:0]    t3_rows;
   logic [2:0]               t4_saturated;
   logic [2:0]               axis_saturated;
@@ -58,25 +58,23 @@ module pfe_tile_geometry
       assign difference_digit[k] = booth_digit(difference_ext[2 * k +: 3]);
     end
 
-    // Register two copies of the digits, one for each half of the box length
-    for (genvar copy = 0; copy < 2; copy++) begin : g_digit_copy
-      (* keep *)
-      always_ff @(posedge stage_clk[2]) begin
-        t2_digit[axis][copy] <= difference_digit;
-      end
+    always_ff @(posedge stage_clk[2]) begin
+      t2_digit[axis] <= difference_digit;
     end
 
     // Form the partial products with the rounding constant
     always_comb begin
       logic [2:0]  digit;
+      logic [21:0] magnitude;
       logic [21:0] partial;
       logic [35:0] row;
       logic        negate_below;
       products = '0;
       negate_below = 1'b0;
       for (int k = 0; k < 8; k++) begin
-        digit = t2_digit[axis][0][k];
-        partial = 22'(booth_partial(digit, t2_digit[axis][1][k], 26'({2'b00, box[axis]}), 26'({1'b0, box[axis], 1'b0}), 11));
+        digit = t2_digit[axis][k];
+        magnitude = digit[1] ? {2'b00, box[axis]} : digit[0] ? {1'b0, box[axis], 1'b0} : '0;
+        partial = magnitude ^ {22{digit[2]}};
         row = 36'({{14{partial[21]}}, partial} << (2 * k));
         if (k > 0) begin
           row[2 * k - 2] = negate_below;

@@ -42,9 +42,9 @@ module pfe_tile_scale
   logic [6:0][2:0]            c12_digit;
   logic [6:0][2:0]            c6_digit;
   logic [5:0][2:0]            cc_digit;
-  logic [1:0][6:0][2:0]       t11_c12_digit;
-  logic [1:0][6:0][2:0]       t11_c6_digit;
-  logic [1:0][5:0][2:0]       t11_cc_digit;
+  logic [6:0][2:0]            t11_c12_digit;
+  logic [6:0][2:0]            t11_c6_digit;
+  logic [5:0][2:0]            t11_cc_digit;
   logic [23:0]                t11_auxiliary;
   logic [RESTRAINT_COPIES-1:0] t11_restraint;
   logic [STORED_ROWS-1:0][46:0] stored_rows;
@@ -132,17 +132,10 @@ module pfe_tile_scale
   end
 
   always_ff @(posedge stage_clk[11]) begin
+    t11_c12_digit <= c12_digit;
+    t11_c6_digit <= c6_digit;
+    t11_cc_digit <= cc_digit;
     t11_auxiliary <= auxiliary;
-  end
-
-  // Register two copies of the digits, one for each half of the operand
-  for (genvar copy = 0; copy < 2; copy++) begin : g_digit_copy
-    (* keep *)
-    always_ff @(posedge stage_clk[11]) begin
-      t11_c12_digit[copy] <= c12_digit;
-      t11_c6_digit[copy] <= c6_digit;
-      t11_cc_digit[copy] <= cc_digit;
-    end
   end
 
   // Register copies of the restraint flag, each selecting a third of the operand

@@ -10,9 +10,9 @@ module pfe_tile_scale_rows
   input  logic [2:0][2:0][2:0]          top,
   input  logic [23:0]                   auxiliary,
   input  logic [RESTRAINT_COPIES-1:0]   restraint,
-  input  logic [1:0][6:0][2:0]          c12_digit,
-  input  logic [1:0][6:0][2:0]          c6_digit,
-  input  logic [1:0][5:0][2:0]          cc_digit,
+  input  logic [6:0][2:0]               c12_digit,
+  input  logic [6:0][2:0]               c6_digit,
+  input  logic [5:0][2:0]               cc_digit,
 
   output logic [STORED_ROWS-1:0][46:0]  rows
 );
@@ -40,6 +40,7 @@ module pfe_tile_scale_rows
     logic [24:0] operand;
     logic [24:0] restraint_operand;
     logic [24:0] basis_operand;
+    logic [25:0] magnitude;
     logic [25:0] partial;
     logic [46:0] row;
     logic        negate_below;
@@ -53,20 +54,21 @@ module pfe_tile_scale_rows
     end
     negate_below = 1'b0;
     for (int k = 0; k < 7; k++) begin
-      digit = c12_digit[0][k];
-      partial = booth_partial(digit, c12_digit[1][k], {operand[24], operand}, {operand, 1'b0}, 13);
+      digit = c12_digit[k];
+      magnitude = digit[1] ? {operand[24], operand} : digit[0] ? {operand, 1'b0} : '0;
+      partial = magnitude ^ {26{digit[2]}};
       row = 47'({{21{partial[25]}}, partial} << (2 * k + 9));
       if (k > 0) begin
         row[2 * k + 7] = negate_below;
       end
       if (k == 1) begin
-        row[10] = cc_digit[0][5][2];
+        row[10] = cc_digit[5][2];
       end
       if (k == 4) begin
         row[16] = 1'b1;
       end
       if (k == 5) begin
-        row[18] = c6_digit[0][6][2];
+        row[18] = c6_digit[6][2];
       end
       products[k] = row;
       negate_below = digit[2];
@@ -75,8 +77,9 @@ module pfe_tile_scale_rows
     operand = {1'b0, basis[1]};
     negate_below = 1'b0;
     for (int k = 0; k < 7; k++) begin
-      digit = c6_digit[0][k];
-      partial = booth_partial(digit, c6_digit[1][k], {operand[24], operand}, {operand, 1'b0}, 13);
+      digit = c6_digit[k];
+      magnitude = digit[1] ? {operand[24], operand} : digit[0] ? {operand, 1'b0} : '0;
+      partial = magnitude ^ {26{digit[2]}};
       row = 47'({{21{partial[25]}}, partial} << (2 * k + 6));
       if (k > 0) begin
         row[2 * k + 4] = negate_below;
@@ -88,8 +91,9 @@ module pfe_tile_scale_rows
     operand = {1'b0, basis[2]};
     negate_below = 1'b0;
     for (int k = 0; k < 6; k++) begin
-      digit = cc_digit[0][k];
-      partial = booth_partial(digit, cc_digit[1][k], {operand[24], operand}, {operand, 1'b0}, 13);
+      digit = cc_digit[k];
+      magnitude = digit[1] ? {operand[24], operand} : digit[0] ? {operand, 1'b0} : '0;
+      partial = magnitude ^ {26{digit[2]}};
       row = 47'({{21{partial[25]}}, partial} << (2 * k));
       if (k > 0) begin
         row[2 * k - 2] = negate_below;
