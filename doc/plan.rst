@@ -213,24 +213,25 @@ With g at ±(2^23 - 1), the rounded force is exactly ±2^11 times the distance
 while the distance is below 1,024 in magnitude, and beyond the force clamp
 from 1,024 on, so F follows from the distance alone.
 
-The partial-product arrays of T5, T9 and T12 and the product adds of T10 are
-modules of their own (``pfe_tile_square_rows``, ``pfe_tile_interp_rows``,
-``pfe_tile_scale_rows``, ``pfe_tile_interp_round``).
+The partial-product arrays of T5 and T12 and the product adds of T10 are
+modules of their own (``pfe_tile_square_rows``, ``pfe_tile_scale_rows`` and
+``pfe_tile_interp_round``).
 Synthesis maps each module for its longest path and then slows the shorter
 paths of the module down to that length to save area.
 An array that shares its module with a longer path is slowed to that path,
 and the fan-out of its digits then comes on top after placement.
-A module of its own costs area, because the array is then mapped for speed, so
-you should keep the other arrays, whose stages have room, inside their
-modules.
+A module of its own costs area, because the array is then mapped for speed.
+The interpolation's array of T9 gained about 140 ps at placement in a module
+of its own in run 015, but it took the tile to 64.5% at global placement,
+over the 64% of ``scripts/check_floorplan.py``, so it stays in
+``pfe_tile_interp``.
 
 Stages T1 to T17 each have their own clock gate and pipeline-enable
 register, and ``in_ready`` is one more copy of the enable.
 Registers that feed a wide partial-product array or the slot read are kept
 in copies that synthesis must keep.
 The recoded t and tt have two copies per basis, and the Booth digits of the
-box, scaling and force multiplies two, each copy selecting one half of the
-multiplicand.
+force multiply two, each copy selecting one half of the multiplicand.
 The restraint flag, the top bits of each basis sum, the sign of each distance
 and the scaled term have three copies, and the one-hot slot select four.
 The segment register has 18 copies in the RTL, one per part of the table

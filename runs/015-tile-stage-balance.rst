@@ -43,11 +43,11 @@ top bench pass unchanged.
   beside the force multiply.
 * The restraint term is subtracted at T7 and rounded at T11. The
   interpolation keeps the top three bits of each basis sum, and the basis
-  saturation moves to T12.
-* The partial-product arrays of T5, T9 and T12 and the product adds of T10
-  are modules of their own. The Booth digits of the box, interpolation,
-  scaling and force multiplies have two copies, the restraint flag, the basis
-  top bits, the distance signs and g three, and the slot select four.
+  saturation moves to T12, where the scaling reduces its 20 rows to five.
+* The arrays of T5 and T12 and the product adds of T10 are modules of their
+  own. The recoded t and tt and the force multiply's digits have two copies,
+  each for one half of the multiplicand, the restraint flag, the basis top
+  bits, the distance signs and g three, and the slot select four.
 * ``stage_slack.py`` counts the slot registers, which run on the free clock,
   in T17.
 
@@ -57,51 +57,53 @@ Results
 Both columns come from the trial script on two threads to ``3_place.odb``,
 read with ``stage_slack.py --placement --ideal-clocks`` (slow corner, func
 mode, placement parasitics): main at 993b865 with the check as it was there,
-and this branch at bacd32f. Each entry is the stage's worst
+and this branch at d4d6586. Each entry is the stage's worst
 register-to-register setup slack.
 
 ======= ============= ============
 stage   before (ps)   after (ps)
 ======= ============= ============
-T2      250.4         256.3
-T3      254.0         230.2
-T4      278.0         254.4
-T5      203.8         275.7
-T6      321.5         279.4
-T7      215.9         247.1
-T8      318.4         337.9
-T9      140.5         290.9
-T10     174.0         297.2
-T11     150.4         202.8
-T12     172.6         302.0
-T13     148.7         210.7
-T14     184.6         241.0
-T15     320.1         256.8
-T16     220.8         316.5
-T17     359.2         292.3
-T18     415.6         323.5
-spread  275.1         135.1
+T2      250.4         233.2
+T3      254.0         221.4
+T4      278.0         248.7
+T5      203.8         234.8
+T6      321.5         317.8
+T7      215.9         253.3
+T8      318.4         340.4
+T9      140.5         173.3
+T10     174.0         306.1
+T11     150.4         295.1
+T12     172.6         284.1
+T13     148.7         235.9
+T14     184.6         214.8
+T15     320.1         216.7
+T16     220.8         295.4
+T17     359.2         262.1
+T18     415.6         300.4
+spread  275.1         167.2
 ======= ============= ============
 
-After the moves the worst stage is T11, from ``t10_c0`` through the
-interpolation sum to the copies of its top bits, and the best is T8, the
-table read. Between trials whose RTL differed elsewhere, a stage of the same
-RTL moved by up to 47 ps at placement, so a spread difference of that size
-between two trials decides nothing.
+The spread misses 150 ps at placement. The worst stage is T9, whose
+partial-product selects start on the recoded tt, and the best is T8, the
+table read. In a module of its own the interpolation array raised T9 to
+291 ps to 318 ps, and two such trials placed the tile with spreads of
+135.1 ps (commit bacd32f) and 110.2 ps (bacd32f with one register for the
+box and scaling digits and the squares back in ``pfe_tile_geometry``), but
+the tile then took 64.9% and 64.5% of the core at global placement, above
+the 64% that ``check_floorplan.py`` allows, and the array went back into
+``pfe_tile_interp``. Between trials whose RTL differed elsewhere,
+a stage of the same RTL moved by up to 47 ps at placement.
 
-Synthesis counts 44,248 cells (40,629 before) and 5,810 um² (5,375 um²), and
-the tile has 5,170 registers (4,591). Placed, the logic cells take 64.6% of
-the core against 59.6% before. Run 013 went from 59.6% placed to 64.9%
-routed, so the routed tile will be near the 70% ceiling of
-``utilization.py``. Giving the box and force arrays modules of their own as
-well brought the placed spread to 122.8 ps but the utilization to 68.7%, and
-they were taken back.
+Synthesis counts 42,412 cells (40,629 before) and 5,598 um² (5,375 um²), and
+the tile has 5,007 registers (4,591). Placed, the logic cells take 62.3% of
+the core against 59.6% before, and 62.6% at global placement against 60.0%.
 
 What was not checked
 --------------------
 
-The routed spread, the sign-off of the tile and the top level with this tile
-were not run in this record. Two interpolation mutants survived the tile
-bench (a bit of ``t9_linear_rows`` stuck at 1, and a rounding-tie bit stuck
-at 1 in ``pfe_tile_interp_round``); the mutant bars still pass with 28 of 30
-and 19 of 20 caught.
+The sign-off of the tile and the top level with this tile were not run in
+this record. Three interpolation mutants survived the tile bench, a bit of
+``t9_linear_rows`` stuck at 1, a rounding-tie bit stuck at 1 in
+``pfe_tile_interp_round`` and one bit of a copy of the recoded tt stuck at 0
+for the Coulomb basis, so the bench does not reach every partial product of
+each half. The mutant bars still pass with 27 of 30 and 19 of 20 caught.
