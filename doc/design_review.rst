@@ -477,15 +477,16 @@ Each names the run where it was seen and the run that covers its fix.
      - Repair over every failing endpoint with global-route parasitics,
        detailed route to zero violations, an ECO stage on the routed
        database, and the port registers placed at their edges.
-     - open: needs a top that routes without overflow
+     - run 017 gives the settings; open, since with the band overflowed the
+       repair at global route did not finish in 87 minutes
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
        ps (runs 012 and 013).
      - serious
-     - Logic moved between tile stages without a new stage: slot update at
-       T17, -F at T18, the scaled term's limits at T16, restraint rounding at
-       T11, basis saturation at T12, the scaling add over T13 and T14.
-     - run 015 (placement); routed tile open
+     - Logic moved between tile stages without a new stage, as the plan's
+       Tile stages table gives it.
+     - run 015: 167.2 ps at placement with ideal clocks (275.1 ps before);
+       open, since it is still over 150 ps and not yet routed
    * - P7
      - The ``tool:`` row for the tile's random RTL comparison was not shown to
        be true.
