@@ -15,7 +15,9 @@ global route on eight threads, from the commit that merged these branches
 (``integ1``, merged into main as b5467c0), with the floorplan outline and
 the regenerated bump points::
 
-    trial.sh quena_pfe WORKTREE integ_t1 8 tileflow_b/results/asap7/pfe_tile/base -- integ_t1/results/asap7/quena_pfe/base/5_1_grt.odb
+    the Makefile's orfs call for quena_pfe with NUM_CORES=8,
+    TILE_RESULTS=tileflow_b/results/asap7/pfe_tile/base (run 016's tile) and the target
+    integ_t1/results/asap7/quena_pfe/base/5_1_grt.odb
 
 A second trial, ``integ_t2``, reran only global route from the same tree
 with M3 and M5 in the six gaps between tile columns derated to a fifth
