@@ -15,9 +15,9 @@ Four top trials ran from synthesis on four threads, on the tile views of run
 012 (build ``tile14``) and the present outline (528.39 by 289.98 um), each in
 a build folder of its own, with::
 
-    make BUILD=BUILD NUM_CORES=4 top-constraints ... (the Makefile's orfs call with
+    the Makefile's orfs call for quena_pfe with NUM_CORES=4,
     TILE_RESULTS=tile14/results/asap7/pfe_tile/base and the target
-    BUILD/quena_pfe/results/asap7/quena_pfe/base/5_1_grt.odb)
+    BUILD/results/asap7/quena_pfe/base/5_1_grt.odb
 
 * ``band_t1``, frozen RTL: the box lengths and coefficient writes cut at
   repeaters in the strips, the top's scan ports moved beside their chains'
