@@ -94,16 +94,50 @@ the 64% that ``check_floorplan.py`` allows, and the array went back into
 ``pfe_tile_interp``. Between trials whose RTL differed elsewhere,
 a stage of the same RTL moved by up to 47 ps at placement.
 
+The trial went on through the clock tree and detailed routing (0 violations
+left). ``stage_slack.py`` on ``5_route.odb``, with parasitics that it
+extracted from the routed database, reads a spread of 175.8 ps, from T9 at
+129.0 ps to T8 at 304.8 ps, against 247.2 ps from the final SPEF of run 013.
+The routed tile still misses the 150 ps of the plan.
+
+======= ============= ============
+stage   run 013 (ps)  routed (ps)
+======= ============= ============
+T2      207.5         180.5
+T3      198.6         197.8
+T4      259.5         230.8
+T5      167.3         188.4
+T6      287.3         277.4
+T7      161.3         223.6
+T8      313.9         304.8
+T9      109.8         129.0
+T10     132.6         280.6
+T11     126.2         269.9
+T12     107.1         246.0
+T13     154.1         207.9
+T14     113.1         196.3
+T15     274.9         205.0
+T16     144.8         281.1
+T17     354.2         169.5
+T18     353.7         205.5
+spread  247.2         175.8
+======= ============= ============
+
 Synthesis counts 42,412 cells (40,629 before) and 5,598 um² (5,375 um²), and
 the tile has 5,007 registers (4,591). Placed, the logic cells take 62.3% of
 the core against 59.6% before, and 62.6% at global placement against 60.0%.
+Routed, they take 67.6% against 64.9% in run 013, below the ceiling of 70%.
 
 What was not checked
 --------------------
 
-The sign-off of the tile and the top level with this tile were not run in
-this record. Three interpolation mutants survived the tile bench, a bit of
+The routed tile was not filled, written to GDS or signed off, and the top
+level was not built with it. The routed figures come from the check's own
+extraction, not from a final SPEF as in run 013.
+
+Three interpolation mutants survived the tile bench: a bit of
 ``t9_linear_rows`` stuck at 1, a rounding-tie bit stuck at 1 in
-``pfe_tile_interp_round`` and one bit of a copy of the recoded tt stuck at 0
-for the Coulomb basis, so the bench does not reach every partial product of
-each half. The mutant bars still pass with 27 of 30 and 19 of 20 caught.
+``pfe_tile_interp_round``, and one bit of a copy of the recoded tt stuck at 0
+for the Coulomb basis. The bench therefore does not reach every partial
+product of each half. The mutant bars still pass with 27 of 30 and 19 of 20
+caught.
