@@ -485,8 +485,8 @@ Each names the run where it was seen and the run that covers its fix.
      - serious
      - Logic moved between tile stages without a new stage, as the plan's
        Tile stages table gives it.
-     - run 015: 167.2 ps at placement with ideal clocks (275.1 ps before);
-       open, since it is still over 150 ps and not yet routed
+     - run 015: 167.2 ps at placement with ideal clocks (275.1 ps before)
+       and 175.8 ps routed in a trial; open, since it is still over 150 ps
    * - P7
      - The ``tool:`` row for the tile's random RTL comparison was not shown to
        be true.

@@ -81,7 +81,7 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | tile static IR drop | 0.5% share of 3% | 0.38% | sign-off, run 016 (0.46% in run 012, 0.66% in run 011 with the inner straps cut back at the north edge) |
 | tile slew | Liberty's and the SDC's limit | met | sign-off, run 016 (run 011: 13 scan-enable pins up to 326.7 ps) |
 | tile utilization | 58% at RTL freeze | 58.0% placed and 63.1% routed in the 100.44 um outline (59.6% and 64.9% in the 99.09 um outline of runs 013 and 012) | `scripts/checks/utilization.py`, run 016 |
-| stage balance | every internal stage within 150 ps | spread 270.3 ps routed (T9 83.6 ps to T17 353.8 ps): **miss**. This commit's rebalanced tile RTL reads 167.2 ps at placement with ideal clocks (T9 173.3 ps to T8 340.4 ps, 275.1 ps for the RTL before it by the same method), 42,412 cells and 62.3% placed utilization; not yet routed | `scripts/checks/stage_slack.py`, run 016 (247.2 ps in runs 012 and 013); run 015 |
+| stage balance | every internal stage within 150 ps | spread 270.3 ps routed (T9 83.6 ps to T17 353.8 ps): **miss**. This commit's rebalanced tile RTL reads 167.2 ps at placement with ideal clocks (275.1 ps for the RTL before it by the same method) and 175.8 ps routed in a trial (T9 129.0 ps to T8 304.8 ps, the check's own extraction of the routed database, 0 router violations, not signed off), 42,412 cells, 67.6% routed utilization: **miss** | `scripts/checks/stage_slack.py`, run 016 (247.2 ps in runs 012 and 013); run 015 |
 | fanout of enable and interpolation registers | at most 64 loads | 58 through buffers, with 36 register copies made by placement | `scripts/checks/fanout.py`, run 016 (run 011: 98) |
 | SLVT share | at most 32% of cells | tile 21.4%, top 16.1% | `scripts/checks/slvt_share.py`, run 013 |
 | scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops, 36 copies off the chains) shift; top 124 chains (96 through the tiles) shift on the routed netlists of run 013; the frozen RTL's top has 127 scan ports, its 30 `core_clk` chains of at most 577 flops stitched in run 014 but not yet routed | scan shift check, runs 012 and 013; floorplan check; stitching log of run 014 |
@@ -120,7 +120,7 @@ Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 * The top's size check has not been run against the new limit of 120,000 cells.
 * Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
 * The random part of the tile's RTL comparison (a `tool:` row): the check leaves two carry-save registers undecided, which starts its random runs, and those start the flow's 36 register copies from values of their own. Merged copies give 0 differences, renamed ones 79 (run 016). Declaring the copies in the RTL would take them out of the flow's hands.
-* Stage balance in the tile: 167.2 ps at placement after run 015's RTL change, against 150 ps, and 270.3 ps routed before it (run 016); the rebalanced tile has not been routed or signed off, so runs 016's tile figures are of the RTL before it.
+* Stage balance in the tile: 175.8 ps routed in a trial after run 015's RTL change (167.2 ps at placement), against 150 ps, and 270.3 ps routed before it (run 016); T9's interpolation array stays the worst stage, since a module of its own took the tile over the floorplan check's 64% at global placement. The rebalanced tile has not been signed off, so runs 016's tile figures are of the RTL before it.
 * Mutants survive within the bars: in the rebalanced tile, three interpolation mutants (a bit of `t9_linear_rows` stuck at 1, a rounding-tie bit of `pfe_tile_interp_round` stuck at 1, and one bit of a copy of the recoded tt for the Coulomb basis stuck at 0), since the bench does not reach every partial product of each half (run 015); in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of tile 5's stage-enable register and the reset of tile 3's output skid valid register. The top bench's core_reset run resets while the scatter holds every tile on one owner bank, with their output skid registers full, and checks the next step's export; the skid survivor still passes it, because the scatter's ready register is reset to 1 at the first reset edge and clears the skid at the second, and every core reset lasts at least two edges. Neither survivor is proved equivalent, since the proof takes the tile's reset as a free input.
 
 Figures in this file come from runs 012 to 020 on the commits named above; the README itself is of the commit that holds it.
