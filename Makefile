@@ -24,7 +24,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 .PHONY: all tile-synth tile-floorplan tile-gpl tile-place tile-abstract \
-	tile-final top-synth top-floorplan top-gpl top-place top-final top-abstract views \
+	tile-final top-synth top-floorplan top-gpl top-place top-final top-abstract views view-files \
 	clean clean-tile clean-top
 
 all: tile-place top-place
@@ -104,19 +104,45 @@ $(call results,quena_pfe)/quena_pfe_%.lib: $(call results,quena_pfe)/6_final.odb
 top-abstract: top-final
 	$(MAKE) --no-print-directory $(call views_of,quena_pfe)
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of each sign-off mode
 VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
+level_views = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v .spef $(CORNER_VIEWS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+ALL_VIEWS := $(call level_views,pfe_tile) $(call level_views,quena_pfe)
+copy_view = mkdir -p $(@D) && cp $< $@
+
 views: tile-abstract top-abstract
-	for level in pfe_tile quena_pfe; do \
-		mkdir -p $(VIEWS)/$$level && \
-		cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.gds $(VIEWS)/$$level/$$level.gds && \
-		cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.v $(VIEWS)/$$level/$$level.v && \
-		cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.spef $(VIEWS)/$$level/$$level.spef && \
-		cp $(BUILD)/$$level/results/asap7/$$level/base/$$level.lef $(VIEWS)/$$level/$$level.lef && \
-		cp $(BUILD)/$$level/results/asap7/$$level/base/$${level}_*.lib $(VIEWS)/$$level/ && \
-		cp $(BUILD)/$$level/flow.sdc $(VIEWS)/$$level/$$level.sdc || exit 1; \
-	done
-	ls -l $(VIEWS)/*
+	$(MAKE) --no-print-directory view-files
+
+# Collect the views that the levels' targets built. A view that the flow did not write has no rule, so make
+# stops on it, and the loop stops on one that was written empty.
+view-files: $(ALL_VIEWS)
+	for view in $^; do test -s $$view || { echo "views: $$view is empty"; exit 1; }; done
+	ls -l $^
+
+# Tile views
+TILE_VIEW := $(VIEWS)/pfe_tile/pfe_tile
+$(TILE_VIEW).gds $(TILE_VIEW).v $(TILE_VIEW).spef: $(TILE_VIEW).%: $(call results,pfe_tile)/6_final.%
+	$(copy_view)
+
+$(TILE_VIEW).lef $(CORNER_VIEWS:%=$(TILE_VIEW)_%.lib): $(VIEWS)/pfe_tile/%: $(call results,pfe_tile)/%
+	$(copy_view)
+
+$(VIEW_MODES:%=$(TILE_VIEW)_%.sdc): $(TILE_VIEW)_%.sdc: signoff/pfe_tile.toml constraints/pfe_tile.sdc \
+		constraints/pfe_tile_scan.sdc scripts/mode_sdc.py
+	$(PYTHON) scripts/mode_sdc.py pfe_tile $* $@
+
+# Top views
+TOP_VIEW := $(VIEWS)/quena_pfe/quena_pfe
+$(TOP_VIEW).gds $(TOP_VIEW).v $(TOP_VIEW).spef: $(TOP_VIEW).%: $(call results,quena_pfe)/6_final.%
+	$(copy_view)
+
+$(TOP_VIEW).lef $(CORNER_VIEWS:%=$(TOP_VIEW)_%.lib): $(VIEWS)/quena_pfe/%: $(call results,quena_pfe)/%
+	$(copy_view)
+
+$(VIEW_MODES:%=$(TOP_VIEW)_%.sdc): $(TOP_VIEW)_%.sdc: signoff/quena_pfe.toml constraints/quena_pfe.sdc \
+		constraints/quena_pfe_scan.sdc scripts/mode_sdc.py
+	$(PYTHON) scripts/mode_sdc.py quena_pfe $* $@
 
 # Sign-off of both levels, tile first, since the top's run reads the tile's, then the project's own checks.
 # Every step runs, and the target fails at the end if any step failed. Each run writes its figures to
