@@ -30,7 +30,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeregfile_128x64}]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The abstract's Liberty is written without drivers, because write_timing_model would fold the clock driver into every arc.
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Clock crossings
