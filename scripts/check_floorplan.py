@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
 """Floorplan and scan check."""
 
-# Run as: python3 scripts/check_floorplan.py LEVEL [--odb FILE]
-# It starts OpenROAD's Python on itself to read the placed database, and
-# fails when a target is missed or when any input cannot be read.
-
 import fnmatch
 import json
 import os
@@ -63,6 +59,7 @@ def outer():
         print("FLOORPLAN CHECK FAIL: cannot read %s" % odb_path)
         sys.exit(1)
     settings = read_settings(level)
+    # Run this file again in OpenROAD's Python, which reads the database in inner()
     environment = dict(os.environ, CHECK_LEVEL=level, CHECK_ODB=odb_path, CHECK_SETTINGS=json.dumps(settings))
     command = ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__)]
     result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)

@@ -188,7 +188,7 @@ def body():
             continue
         instance, pin = endpoint.rsplit("/", 1)
         stage = stages.get(instance, "gate" if "g_gate" in instance else "unmapped")
-        # Scan inputs are shift paths, timed in func mode because scan_en is left free there
+        # Keep scan inputs and enables apart from the stages
         if pin in ("SI", "SE"):
             stage = "scan"
         entry = table.setdefault(stage, {})

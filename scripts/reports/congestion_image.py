@@ -1,13 +1,5 @@
 """Global-route congestion picture."""
 
-# Run as: openroad -python -exit scripts/reports/congestion_image.py ODB PNG [WIDTH [LAYER,LAYER...]]
-# Colours each global-routing cell of a globally routed database by the usage
-# of its horizontal layers (M2, M4, M6, or the layers given) over their capacity: white when empty,
-# yellow at half, red at full and black where it overflows. The database's
-# usage counts the tracks that the layer adjustment, the supply wires and the
-# obstructions take away, so an empty cell reads about a quarter full. Macros
-# are grey, so their obstructed layers do not show.
-
 import os
 import struct
 import sys
@@ -34,6 +26,7 @@ def write_png(path, width, height, pixels):
         handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
+# White when empty, yellow at half, red at full and black over capacity
 def colour(ratio):
     if ratio > 1.0:
         return (0, 0, 0)
@@ -44,6 +37,7 @@ def colour(ratio):
 
 
 def main():
+    # Read ODB PNG [WIDTH [LAYER,LAYER...]], under openroad -python
     odb_path, png_path = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
     database = odb.dbDatabase.create()
@@ -70,6 +64,8 @@ def main():
             pixels[start:start + (px1 - px0 + 1) * 3] = bytes(rgb) * (px1 - px0 + 1)
 
     # Draw each global-routing cell by its horizontal usage
+    # The usage includes the tracks that the layer adjustment, the supply wires and the obstructions take, so an
+    # empty cell reads about a quarter full.
     xs = list(grid.getGridX()) + [die.xMax()]
     ys = list(grid.getGridY()) + [die.yMax()]
     macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -87,7 +83,7 @@ def main():
                 full += ratio > 1.0
             fill(xs[i], ys[j], xs[i + 1], ys[j + 1], colour(ratio))
 
-    # Grey out the macros
+    # Grey out the macros, whose obstructed layers would read full
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
             box = inst.getBBox()

@@ -1,11 +1,6 @@
-# Nets across vertical cuts of the top, by the register or block that drives them
-#
-# Run as: ODB=path/to/3_place.odb CUTS="150 240 330" openroad -no_init -exit scripts/reports/cut_sources.tcl
-# A net crosses a cut when its pins lie on both sides of it. Its source is the instance that drives it,
-# followed back through buffers and inverters, named by its first two levels of hierarchy without bit
-# indices, and a cell that synthesis left unnamed (_123_) by its module alone; sources of fewer than
-# MIN_NETS (default 15) nets at a cut are summed as "other". This is a report for floorplanning, not a
-# check: it judges nothing.
+# Nets across the top's vertical cuts by source
+
+# Read the database named by ODB, with CUTS in um and MIN_NETS from the environment
 if { ![info exists ::env(ODB)] || ![file exists $::env(ODB)] } {
   puts "cut_sources: no database (set ODB)"
   exit 1
@@ -16,6 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set cuts [expr { [info exists ::env(CUTS)] ? $::env(CUTS) : "150 240 330" }]
 set least [expr { [info exists ::env(MIN_NETS)] ? $::env(MIN_NETS) : 15 }]
 
+# Follow a driver back through buffers and inverters
 proc source_of { inst } {
   for { set step 0 } { $step < 64 } { incr step } {
     if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
@@ -70,6 +66,7 @@ foreach net [$block getNets] {
   if { [llength $xs] < 2 } {
     continue
   }
+  # Name the source by its first two levels of hierarchy, without bit indices or synthesis numbers
   set parts [split $origin /]
   set key [join [lrange $parts 0 [expr { [llength $parts] > 1 ? 1 : 0 }]] /]
   regsub -all {\\?\[[0-9]+\\?\]} $key {} key
@@ -78,6 +75,7 @@ foreach net [$block getNets] {
   lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $key]
 }
 
+# Count the nets whose pins lie on both sides of each cut, with sources of fewer than MIN_NETS as other
 foreach cut $cuts {
   set x [expr { round($cut * $dbu) }]
   array unset count

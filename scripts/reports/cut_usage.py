@@ -1,13 +1,5 @@
 """Global-route usage across vertical cuts."""
 
-# Run as: openroad -python -exit scripts/reports/cut_usage.py ODB GUIDES [CUT_UM ...]
-# Reads a globally routed top and its route guides. At each cut it counts, by
-# region (south strip, band, north strip) and horizontal layer, the guides of
-# the nets that cross the cut, and splits them into nets whose pins lie on
-# both sides of it and nets that only pass it (detours and the wiring of the
-# cells around it). It prints the offered tracks of the floorplan check beside
-# them and the cell area placed in the band near the cut. It judges nothing.
-
 import os
 import sys
 
@@ -46,6 +38,7 @@ def read_guides(path, cuts):
 
 
 def main():
+    # Read ODB GUIDES [CUT_UM ...], under openroad -python
     odb_path, guide_path = sys.argv[1], sys.argv[2]
     database = odb.dbDatabase.create()
     odb.read_db(database, odb_path)
@@ -82,6 +75,7 @@ def main():
                 total += max(0, excess)
         return total
 
+    # Count each cut's guides by region and layer, for nets with pins on both sides and nets that only pass
     print("%-8s %-12s %6s %6s %6s %8s %8s %8s %8s" % ("cut um", "region", "layer", "pins", "passing", "offered", "use",
                                                       "overflow", "area/um"))
     for cut in cuts:
