@@ -1,6 +1,6 @@
-`timescale 1ns/1ps
-
 // Force tile testbench
+
+`timescale 1ns/1ps
 
 module pfe_tile_tb;
 

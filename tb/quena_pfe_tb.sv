@@ -1,6 +1,6 @@
-`timescale 1ns/1ps
-
 // Quena-PFE top-level testbench
+
+`timescale 1ns/1ps
 
 module quena_pfe_tb;
 

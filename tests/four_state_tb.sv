@@ -1,6 +1,6 @@
-`timescale 1ns/1ps
-
 // Four-state run of the top level
+
+`timescale 1ns/1ps
 
 module four_state_tb;
   import pfe_pkg::*;
