@@ -110,14 +110,23 @@ VIEW_MODES := func shift
 level_views = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v .spef $(CORNER_VIEWS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
 ALL_VIEWS := $(call level_views,pfe_tile) $(call level_views,quena_pfe)
 copy_view = mkdir -p $(@D) && cp $< $@
+level_sources = $(addprefix $(call results,$(1))/,6_final.gds 6_final.v 6_final.spef $(1).lef $(CORNER_VIEWS:%=$(1)_%.lib))
+SOURCE_PAIRS := $(foreach level,pfe_tile quena_pfe,\
+	$(foreach source,$(call level_sources,$(level)),$(source):$(call results,$(level))/6_final.odb))
 
 views: tile-abstract top-abstract
 	$(MAKE) --no-print-directory view-files
 
 # Collect the views that the levels' targets built. A view that the flow did not write has no rule, so make
-# stops on it, and the loop stops on one that was written empty.
+# stops on it, and the loops stop on one that was written empty or before its level's routed database.
 view-files: $(ALL_VIEWS)
 	for view in $^; do test -s $$view || { echo "views: $$view is empty"; exit 1; }; done
+	for pair in $(SOURCE_PAIRS); do \
+		source=$${pair%%:*}; database=$${pair#*:}; \
+		if ! test -e $$database || test $$source -ot $$database; then \
+			echo "views: $$source is older than $$database, or that is missing"; exit 1; \
+		fi; \
+	done
 	ls -l $^
 
 # Tile views
