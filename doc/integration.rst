@@ -27,7 +27,8 @@ tools and collects their views in ``build/views/pfe_tile`` and
 ``build/views/quena_pfe``.
 ``make view-files`` collects them from an existing build and writes again
 only a Liberty view that is older than its routed database.
-Either target fails when a view is missing or empty.
+Either target fails when a view is missing, empty or older than its level's
+routed database.
 ``make signoff`` builds the views, runs the sign-off command on both levels
 and then the project's own checks.
 
@@ -135,7 +136,8 @@ and scan ports.
 
 The engine routes its signals on M1 to M7 and its power mesh on M8 and M9
 over the whole outline, so no chip signal can cross an engine.
-Its signal pins lie on M4 (lanes, export), M5 (ring, ``scan_en``) and M7
+Its signal pins lie on M4 (lanes with ``core_clk`` and ``core_rst_n``,
+export), M5 (ring with ``ring_clk`` and ``ring_rst_n``, ``scan_en``) and M7
 (scan chains), as the plan's section Top-level pins shows.
 
 Every engine's ``ID`` register reads 0x51E00001, so you tell the engines
@@ -250,7 +252,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
    * - Resets
      - ``core_rst_n``, ``ring_rst_n``
      - None
-     - At most 937.5 ps to the synchronizer, no hold check
+     - No input delay. At most 937.5 ps from the pin, no hold check.
      - As in ``func``
 
 The lanes' 65% leaves about 300 ps at the engine's west edge, because the
