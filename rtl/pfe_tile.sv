@@ -61,8 +61,8 @@ module pfe_tile
   logic [2:0][23:0]           t8_c0;
   logic [2:0][24:0]           t8_c1;
   logic [2:0][21:0]           t8_c2;
-  logic [5:0][6:0][2:0]       t8_fraction_digit;
-  logic [5:0][6:0][2:0]       t8_square_digit;
+  logic [6:0][2:0]            t7_fraction_digit;
+  logic [1:0][23:0]           t7_square_rows;
   logic [2:0][23:0]           t11_value;
   logic [2:0][2:0][2:0]       t11_top;
   logic [2:0][23:0]           t14_scaled;
@@ -150,17 +150,17 @@ module pfe_tile
     .t8_c0             (t8_c0),
     .t8_c1             (t8_c1),
     .t8_c2             (t8_c2),
-    .t8_fraction_digit (t8_fraction_digit),
-    .t8_square_digit   (t8_square_digit)
+    .t7_fraction_digit (t7_fraction_digit),
+    .t7_square_rows    (t7_square_rows)
   );
 
   pfe_tile_interp u_interp (
-    .stage_clk         (stage_clk[11:9]),
+    .stage_clk         (stage_clk[11:8]),
+    .t7_fraction_digit (t7_fraction_digit),
+    .t7_square_rows    (t7_square_rows),
     .t8_c0             (t8_c0),
     .t8_c1             (t8_c1),
     .t8_c2             (t8_c2),
-    .t8_fraction_digit (t8_fraction_digit),
-    .t8_square_digit   (t8_square_digit),
     .t11_value         (t11_value),
     .t11_top           (t11_top)
   );

@@ -4,24 +4,57 @@ module pfe_tile_interp
   import pfe_pkg::*;
   import pfe_math_pkg::*;
 (
-  input  logic [11:9]           stage_clk,
+  input  logic [11:8]           stage_clk,
 
+  input  logic [6:0][2:0]       t7_fraction_digit,
+  input  logic [1:0][23:0]      t7_square_rows,
   input  logic [2:0][23:0]      t8_c0,
   input  logic [2:0][24:0]      t8_c1,
   input  logic [2:0][21:0]      t8_c2,
-  input  logic [5:0][6:0][2:0]  t8_fraction_digit,
-  input  logic [5:0][6:0][2:0]  t8_square_digit,
 
   output logic [2:0][23:0]      t11_value,
   output logic [2:0][2:0][2:0]  t11_top
 );
 
+  logic [23:0]           fraction_square;
+  logic [11:0]           square_quotient;
+  logic                  square_tie;
+  logic [11:0]           square_rounded;
+  logic [14:0]           square_ext;
+  logic [6:0][2:0]       square_digit;
+  logic [5:0][6:0][2:0]  t8_fraction_digit;
+  logic [5:0][6:0][2:0]  t8_square_digit;
   logic [2:0][1:0][36:0] t9_linear_rows;
   logic [2:0][1:0][33:0] t9_square_rows;
   logic [2:0][23:0]      t9_c0;
   logic [2:0][24:0]      t10_linear;
   logic [2:0][21:0]      t10_square;
   logic [2:0][23:0]      t10_c0;
+
+  // Round the fraction squared half to even and recode it
+  assign fraction_square = t7_square_rows[0] + t7_square_rows[1];
+  assign square_quotient = fraction_square[23:12];
+  assign square_tie = fraction_square[11:0] == '0;
+  assign square_rounded = {square_quotient[11:1], square_quotient[0] & ~square_tie};
+  assign square_ext = {2'b00, square_rounded, 1'b0};
+
+  for (genvar k = 0; k < 7; k++) begin : g_square_digit
+    assign square_digit[k] = booth_digit(square_ext[2 * k +: 3]);
+  end
+
+  // Register two copies of the recoded fraction and fraction squared for each basis
+  // Each digit drives the partial products of all three bases, about 100 loads,
+  // so they are split over six copies that synthesis must keep, one for each
+  // half of a basis's multiplicand. The copies sit in this module, beside their
+  // loads, because across a module boundary synthesis gave each copy two
+  // inverters in series of about 100 ps each (run 021).
+  for (genvar copy = 0; copy < 6; copy++) begin : g_digit_copy
+    (* keep *)
+    always_ff @(posedge stage_clk[8]) begin
+      t8_fraction_digit[copy] <= t7_fraction_digit;
+      t8_square_digit[copy] <= square_digit;
+    end
+  end
 
   for (genvar basis = 0; basis < 3; basis++) begin : g_basis
     logic [1:0][36:0] linear_rows;

@@ -11,8 +11,8 @@ module pfe_tile_table
   output logic [2:0][23:0]      t8_c0,
   output logic [2:0][24:0]      t8_c1,
   output logic [2:0][21:0]      t8_c2,
-  output logic [5:0][6:0][2:0]  t8_fraction_digit,
-  output logic [5:0][6:0][2:0]  t8_square_digit
+  output logic [6:0][2:0]       t7_fraction_digit,
+  output logic [1:0][23:0]      t7_square_rows
 );
 
   logic [11:0]          fraction;
@@ -23,14 +23,6 @@ module pfe_tile_table
   csa_rows_t            square_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [17:0][6:0]     t7_segment;
-  logic [6:0][2:0]      t7_fraction_digit;
-  logic [1:0][23:0]     t7_square_rows;
-  logic [23:0]          square;
-  logic [11:0]          square_quotient;
-  logic                 square_tie;
-  logic [11:0]          square_rounded;
-  logic [14:0]          square_ext;
-  logic [6:0][2:0]      square_digit;
   logic [2:0][23:0]     c0;
   logic [2:0][24:0]     c1;
   logic [2:0][21:0]     c2;
@@ -83,17 +75,6 @@ module pfe_tile_table
     t7_square_rows[1] <= square_sum[1][23:0];
   end
 
-  // Round the fraction squared half to even and recode it
-  assign square = t7_square_rows[0] + t7_square_rows[1];
-  assign square_quotient = square[23:12];
-  assign square_tie = square[11:0] == '0;
-  assign square_rounded = {square_quotient[11:1], square_quotient[0] & ~square_tie};
-  assign square_ext = {2'b00, square_rounded, 1'b0};
-
-  for (genvar k = 0; k < 7; k++) begin : g_square_digit
-    assign square_digit[k] = booth_digit(square_ext[2 * k +: 3]);
-  end
-
   // Read the three basis tables
   pfe_tile_table_rom u_rom (
     .segment (t7_segment),
@@ -112,18 +93,6 @@ module pfe_tile_table
     t8_c0 <= c0;
     t8_c1 <= c1;
     t8_c2 <= c2;
-  end
-
-  // Register two copies of the recoded fraction and fraction squared for each basis
-  // Each digit drives the partial products of all three bases, about 100 loads,
-  // so the interpolation splits them over six copies that synthesis must keep,
-  // one for each half of a basis's multiplicand.
-  for (genvar copy = 0; copy < 6; copy++) begin : g_digit_copy
-    (* keep *)
-    always_ff @(posedge stage_clk[8]) begin
-      t8_fraction_digit[copy] <= t7_fraction_digit;
-      t8_square_digit[copy] <= square_digit;
-    end
   end
 
 endmodule
