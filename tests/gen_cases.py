@@ -834,9 +834,75 @@ def tile_extreme():
         case.add(word, entry)
     case.add(helper.flush(rng.randrange(HOME), slot), 0)
 
+    # Give Coulomb-only pairs whose force shows a wrong c2 product of the Coulomb basis
+    for word, entry in coulomb_targets(case.box):
+        case.add(word, entry)
+
     for slot in range(SLOTS):
         case.add(helper.flush(rng.randrange(HOME), slot), 0)
     return case
+
+
+def coulomb_force_differs(word, entry, box, segment, t, offset):
+    # Compare the model's force with one whose Coulomb c2 product is off by offset at this segment and fraction
+    exact = arith.table_value
+
+    def wrong(basis, wrong_segment, wrong_t, tt):
+        if basis != "c" or (wrong_segment, wrong_t) != (segment, t):
+            return exact(basis, wrong_segment, wrong_t, tt)
+        c0, c1, c2 = arith.TABLES[basis][segment]
+        return arith.sat(c0 + arith.rhe(c1 * t, 12) + arith.rhe(c2 * tt, 12) + offset, 0, arith.H_MAX)
+
+    good = arith.pair_force(word, entry, box)
+    arith.table_value = wrong
+    try:
+        bad = arith.pair_force(word, entry, box)
+    finally:
+        arith.table_value = exact
+    return good[0] and good != bad
+
+
+def coulomb_targets(box):
+    # Find pairs for two faults of the Coulomb basis's c2 product, which a 10-bit scale makes hard to see.
+    # A rounding tie taken as no tie gives one too many. Segment 10 has the only negative c2, so only there
+    # is the top bit of twice c2 set, and a fraction-squared digit of 2 that loses it in its upper copy
+    # moves the product by 2^30, and the rounded product by 2^18.
+    rng = random.Random(1717)
+    found = {"tie": [], "digit": []}
+    for segment in range(10, 48):
+        _, _, c2 = arith.TABLES["c"][segment]
+        for t in range(4096):
+            tt = arith.rhe(t * t, 12)
+            product = c2 * tt
+            kinds = []
+            if product % 4096 == 2048 and (product >> 12) % 2 == 0:
+                kinds.append(("tie", 1))
+            if c2 < 0 and (tt >> 7) & 7 in (3, 4):
+                kinds.append(("digit", 1 << 18 if (tt >> 7) & 7 == 3 else -(1 << 18)))
+            for kind, offset in kinds:
+                if len(found[kind]) >= 3:
+                    continue
+                low = (segment << 17) | (t << 5)
+                try:
+                    distances = distances_for(low, low + 32)
+                except SystemExit:
+                    continue
+                for _ in range(40):
+                    sign_i, sign_j = rng.getrandbits(1), rng.getrandbits(1)
+                    entry = rng.randrange(1, 1024)
+                    word = placed_pair(rng, box, distances, rng.randrange(48), rng.randrange(48),
+                                       rng.randrange(HOME), rng.randrange(SLOTS))
+                    record = arith.decode_record(word)
+                    word = arith.pair_record(record.xi, record.yi, record.zi, record.type_i, sign_i, record.xj,
+                                             record.yj, record.zj, record.type_j, sign_j, record.owner,
+                                             record.slot)
+                    if coulomb_force_differs(word, entry, box, segment, t, offset):
+                        found[kind].append((word, entry))
+                        break
+    for kind, pairs in found.items():
+        if len(pairs) < 3:
+            raise SystemExit(f"gen_cases: only {len(pairs)} Coulomb pairs show the {kind} fault")
+    return found["tie"] + found["digit"]
 
 
 def tile_reset():
