@@ -10,6 +10,7 @@
   "rtl/pfe_tile_geometry.sv",
   "rtl/pfe_tile_table.sv",
   "rtl/pfe_tile_interp_round.sv",
+  "rtl/pfe_tile_interp_rows.sv",
   "rtl/pfe_tile_interp.sv",
   "rtl/pfe_tile_scale_rows.sv",
   "rtl/pfe_tile_scale.sv",

@@ -62,7 +62,7 @@ module pfe_tile
   logic [2:0][24:0]           t8_c1;
   logic [2:0][21:0]           t8_c2;
   logic [6:0][2:0]            t7_fraction_digit;
-  logic [1:0][23:0]           t7_square_rows;
+  logic [6:0][2:0]            square_digit;
   logic [2:0][23:0]           t11_value;
   logic [2:0][2:0][2:0]       t11_top;
   logic [2:0][23:0]           t14_scaled;
@@ -151,13 +151,13 @@ module pfe_tile
     .t8_c1             (t8_c1),
     .t8_c2             (t8_c2),
     .t7_fraction_digit (t7_fraction_digit),
-    .t7_square_rows    (t7_square_rows)
+    .square_digit      (square_digit)
   );
 
   pfe_tile_interp u_interp (
     .stage_clk         (stage_clk[11:8]),
     .t7_fraction_digit (t7_fraction_digit),
-    .t7_square_rows    (t7_square_rows),
+    .square_digit      (square_digit),
     .t8_c0             (t8_c0),
     .t8_c1             (t8_c1),
     .t8_c2             (t8_c2),

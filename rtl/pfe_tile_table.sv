@@ -12,7 +12,7 @@ module pfe_tile_table
   output logic [2:0][24:0]      t8_c1,
   output logic [2:0][21:0]      t8_c2,
   output logic [6:0][2:0]       t7_fraction_digit,
-  output logic [1:0][23:0]      t7_square_rows
+  output logic [6:0][2:0]       square_digit
 );
 
   logic [11:0]          fraction;
@@ -23,6 +23,12 @@ module pfe_tile_table
   csa_rows_t            square_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [17:0][6:0]     t7_segment;
+  logic [1:0][23:0]     t7_square_rows;
+  logic [23:0]          square;
+  logic [11:0]          square_quotient;
+  logic                 square_tie;
+  logic [11:0]          square_rounded;
+  logic [14:0]          square_ext;
   logic [2:0][23:0]     c0;
   logic [2:0][24:0]     c1;
   logic [2:0][21:0]     c2;
@@ -73,6 +79,17 @@ module pfe_tile_table
     t7_fraction_digit <= fraction_digit;
     t7_square_rows[0] <= square_sum[0][23:0];
     t7_square_rows[1] <= square_sum[1][23:0];
+  end
+
+  // Round the fraction squared half to even and recode it
+  assign square = t7_square_rows[0] + t7_square_rows[1];
+  assign square_quotient = square[23:12];
+  assign square_tie = square[11:0] == '0;
+  assign square_rounded = {square_quotient[11:1], square_quotient[0] & ~square_tie};
+  assign square_ext = {2'b00, square_rounded, 1'b0};
+
+  for (genvar k = 0; k < 7; k++) begin : g_square_digit
+    assign square_digit[k] = booth_digit(square_ext[2 * k +: 3]);
   end
 
   // Read the three basis tables
