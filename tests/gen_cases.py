@@ -838,18 +838,22 @@ def tile_extreme():
     for word, entry in coulomb_targets(case.box):
         case.add(word, entry)
 
+    # Give C6-only pairs whose force shows a low bit of the h6 linear product's first T9 row stuck at 1
+    for word, entry in linear_row_targets(case.box):
+        case.add(word, entry)
+
     for slot in range(SLOTS):
         case.add(helper.flush(rng.randrange(HOME), slot), 0)
     return case
 
 
-def coulomb_force_differs(word, entry, box, segment, t, offset):
-    # Compare the model's force with one whose Coulomb c2 product is off by offset at this segment and fraction
+def basis_force_differs(word, entry, box, basis, segment, t, offset):
+    # Compare the model's force with one whose basis sum is off by offset at this segment and fraction
     exact = arith.table_value
 
-    def wrong(basis, wrong_segment, wrong_t, tt):
-        if basis != "c" or (wrong_segment, wrong_t) != (segment, t):
-            return exact(basis, wrong_segment, wrong_t, tt)
+    def wrong(wrong_basis, wrong_segment, wrong_t, tt):
+        if (wrong_basis, wrong_segment, wrong_t) != (basis, segment, t):
+            return exact(wrong_basis, wrong_segment, wrong_t, tt)
         c0, c1, c2 = arith.TABLES[basis][segment]
         return arith.sat(c0 + arith.rhe(c1 * t, 12) + arith.rhe(c2 * tt, 12) + offset, 0, arith.H_MAX)
 
@@ -896,13 +900,99 @@ def coulomb_targets(box):
                     word = arith.pair_record(record.xi, record.yi, record.zi, record.type_i, sign_i, record.xj,
                                              record.yj, record.zj, record.type_j, sign_j, record.owner,
                                              record.slot)
-                    if coulomb_force_differs(word, entry, box, segment, t, offset):
+                    if basis_force_differs(word, entry, box, "c", segment, t, offset):
                         found[kind].append((word, entry))
                         break
     for kind, pairs in found.items():
         if len(pairs) < 3:
             raise SystemExit(f"gen_cases: only {len(pairs)} Coulomb pairs show the {kind} fault")
     return found["tie"] + found["digit"]
+
+
+def booth_digit(bits):
+    negate, high, low = (bits >> 2) & 1, (bits >> 1) & 1, bits & 1
+    return negate, high ^ low, (negate & (1 - high) & (1 - low)) | ((1 - negate) & high & low)
+
+
+def compress_rows(rows, count, target, width=47):
+    # Reduce rows in carry-save form in the grouping of pfe_math_pkg's compress
+    current = list(rows)
+    mask = (1 << width) - 1
+    while count > target:
+        groups = count // 3
+        following = [0] * count
+        for group in range(groups):
+            first, second, third = current[3 * group:3 * group + 3]
+            following[2 * group] = first ^ second ^ third
+            following[2 * group + 1] = (((first & second) | (first & third) | (second & third)) << 1) & mask
+        for rest in range(3 * groups, count):
+            following[rest - groups] = current[rest]
+        current = following
+        count -= groups
+    return current[:target]
+
+
+def linear_rows(c1, t):
+    # Give the two carry-save rows that T9 registers for c1 times the fraction, as the RTL forms them
+    recoded = t << 1
+    once = c1 & ((1 << 25) - 1)
+    once |= ((once >> 24) & 1) << 25
+    twice = (c1 & ((1 << 25) - 1)) << 1
+    rows = []
+    negate_below = 0
+    for k in range(7):
+        negate, one, two = booth_digit((recoded >> (2 * k)) & 7)
+        partial = 0
+        for position in range(26):
+            bit = (once >> position) & 1 if one else two & ((twice >> position) & 1)
+            partial |= (bit ^ negate) << position
+        partial |= ((partial >> 25) & 1) * ((1 << 11) - 1) << 26
+        row = (partial << (2 * k)) & ((1 << 37) - 1)
+        if k > 0:
+            row = (row & ~(1 << (2 * k - 2))) | (negate_below << (2 * k - 2))
+        rows.append(row)
+        negate_below = negate
+    rows.append((negate_below << 12) | (1 << 11))
+    return [row & ((1 << 37) - 1) for row in compress_rows(rows, 8, 2)]
+
+
+def rounded_rows(rows):
+    total = (rows[0] + rows[1]) & ((1 << 37) - 1)
+    value = total >> 12
+    if total & 0xFFF == 0:
+        value &= ~1
+    return value - (1 << 25) if value >> 24 else value
+
+
+def linear_row_targets(box):
+    # Find pairs in which bit 5 of the first T9 row of the h6 linear product is 0 and, set, would change
+    # the rounded product, and whose force shows the h6 value one off; C6 alone and at its largest
+    rng = random.Random(1818)
+    pairs = []
+    for segment in range(60, 128):
+        _, c1, _ = arith.TABLES["6"][segment]
+        for t in range(4096):
+            rows = linear_rows(c1, t)
+            if rows[0] >> 5 & 1:
+                continue
+            offset = rounded_rows([rows[0] | 32, rows[1]]) - rounded_rows(rows)
+            if offset == 0:
+                continue
+            low = (segment << 17) | (t << 5)
+            try:
+                distances = distances_for(low, low + 32)
+            except SystemExit:
+                continue
+            for _ in range(20):
+                word = placed_pair(rng, box, distances, rng.randrange(48), rng.randrange(48), rng.randrange(HOME),
+                                   rng.randrange(SLOTS))
+                entry = 4095 << 10
+                if basis_force_differs(word, entry, box, "6", segment, t, offset):
+                    pairs.append((word, entry))
+                    break
+            if len(pairs) >= 4:
+                return pairs
+    raise SystemExit(f"gen_cases: only {len(pairs)} pairs show a set bit 5 in the first h6 linear row")
 
 
 def tile_reset():
