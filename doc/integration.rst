@@ -54,7 +54,8 @@ and then the project's own checks.
      - ``func`` and ``shift`` constraints with the port budgets
 
 You also receive the table of routed setup slack per tile stage, which
-``scripts/checks/stage_slack.py pfe_tile`` prints.
+``scripts/checks/stage_slack.py pfe_tile`` prints and, with ``--table``,
+writes to ``doc/tile_stage_slack.rst``.
 
 
 Clocks and port budgets

@@ -215,18 +215,27 @@ With g at ±(2^23 - 1), the rounded force is exactly ±2^11 times the distance
 while the distance is below 1,024 in magnitude, and beyond the force clamp
 from 1,024 on, so F follows from the distance alone.
 
-The partial-product arrays of T5 and T12 and the product adds of T10 are
-modules of their own (``pfe_tile_square_rows``, ``pfe_tile_scale_rows`` and
-``pfe_tile_interp_round``).
+The partial-product arrays of T5, T9 and T12 and the product adds of T10
+are modules of their own (``pfe_tile_square_rows``, ``pfe_tile_interp_rows``,
+``pfe_tile_scale_rows`` and ``pfe_tile_interp_round``).
 Synthesis maps each module for its longest path and then slows the shorter
 paths of the module down to that length to save area.
 An array that shares its module with a longer path is slowed to that path,
 and the fan-out of its digits then comes on top after placement.
 A module of its own costs area, because the array is then mapped for speed.
-The interpolation's array of T9 gained about 140 ps at placement in a module
-of its own in run 015, but it took the tile to 64.5% at global placement,
-over the 64% of ``scripts/check_floorplan.py``, so it stays in
-``pfe_tile_interp``.
+A register whose loads lie in another module is also driven badly, because
+synthesis sizes the inverter behind it for a single port load, and the
+module that needs the other polarity adds an inverter of its own.
+Each basis therefore has one ``pfe_tile_interp_rows``, which holds the T9
+array and registers its own two copies of the recoded t and tt at T8.
+With the array in ``pfe_tile_interp`` and the copies in ``pfe_tile_table``,
+T9 was the slowest stage of run 015, and each copy reached its partial
+products through two inverters of about 100 ps each.
+In run 021 the split raised T9 at placement from 173.3 ps to 317.7 ps of
+setup slack, and the tile took 62.4% of the core at global placement, under
+the 64% of ``scripts/check_floorplan.py``.
+The routed tile of run 021 spreads its internal stages by 119.0 ps, from T13
+at 178.2 ps to T6 at 297.1 ps (``doc/tile_stage_slack.rst``).
 
 Stages T1 to T17 each have their own clock gate and pipeline-enable
 register, and ``in_ready`` is one more copy of the enable.
