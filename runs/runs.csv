@@ -38,3 +38,7 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 020-top-integration-trial (integ_t2),5_1_grt,,,,148852,,
 017-scan-enable-and-clock-plan (cons_t3),4_1_cts,-345.7,,-64.5,,,
 017-scan-enable-and-clock-plan (cons_t3),5_1_grt,-162.6,,-164.3,34727,,
+021-tile-final (trial ea0c6dd),3_place,45.0,0,,,,5836
+021-tile-final (trial 5c78f09),3_place,36.0,0,,,,6023
+021-tile-final (tile build),6_final,35.0,0,4.4,0,0,6484
+021-tile-final (tile sign-off),signoff,37.5,0,6.0,0,0,6447

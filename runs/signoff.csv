@@ -1,16 +1,16 @@
 name,figure,value
-pfe_tile,cell_area_um2,6093.71
+pfe_tile,cell_area_um2,6447.01
 pfe_tile,core_area_um2,9658.96
 pfe_tile,die_area_um2,10088.2
 pfe_tile,excepted_endpoints,0
 pfe_tile,exceptions,1
-pfe_tile,hold_slack_ns,0.007476
+pfe_tile,hold_slack_ns,0.006018
 pfe_tile,period_ns,0.9375
-pfe_tile,power_mw,34.2016
-pfe_tile,setup_slack_ns,0.022541
-pfe_tile,synth_cells,40629
-pfe_tile,timed_endpoints,23264
-pfe_tile,wire_length_um,152956
+pfe_tile,power_mw,36.5099
+pfe_tile,setup_slack_ns,0.037454
+pfe_tile,synth_cells,43765
+pfe_tile,timed_endpoints,25429
+pfe_tile,wire_length_um,165949
 quena_pfe,bench_cycles,11442
 quena_pfe,bench_drain_cycles,1048
 quena_pfe,bench_pair_phase_end_ns,9065.8
