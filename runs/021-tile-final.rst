@@ -169,8 +169,11 @@ record arrives in an enabled cycle with both queue entries full. A record
 arrives two cycles after ``in_ready`` was 1, and ``in_ready`` is a copy of
 the input enable, so a search of the queue's states under that rule never
 reaches that case, and no bench that keeps the interface can catch it.
-``four_state.sh``, the top bench (6.75 pairs a cycle) and the scan shift of
-all 12 tile chains pass.
+``four_state.sh`` and the scan shift of all 12 tile chains pass. The top's
+function checks pass too (the bench at 6.75 pairs a cycle), with the two
+reset survivors at tiles 5 and 3 that run 014 found. On this build's global
+placement the flow check, the floorplan check (62.4%) and the tile's early
+sign-off pass, as CI runs them.
 
 What was not checked
 --------------------
