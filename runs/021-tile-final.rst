@@ -12,8 +12,9 @@ NUM_CORES=4 from synthesis to ``3_place.odb``, read with
 change was built to GDS by the Makefile's orfs call for pfe_tile with the
 target ``finish`` (70 minutes, 52 of them in detailed routing), and its
 Liberty views were written one corner a session by the tile-abstract rule
-(``CORNERS=slow``, then ``fast``, then ``typical``). The tile's sign-off and
-its own checks ran on that build at commit df8f069.
+(``CORNERS=slow``, then ``fast``, then ``typical``). The build came from
+commit 5c78f09. The tile's sign-off and its own checks ran on it at commit
+df8f069, which adds only bench cases to that RTL.
 
 Cause
 -----
