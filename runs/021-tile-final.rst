@@ -11,7 +11,8 @@ NUM_CORES=4 from synthesis to ``3_place.odb``, read with
 ``stage_slack.py --placement --ideal-clocks`` as in run 015. The second
 change was built to GDS by the Makefile's orfs call for pfe_tile with the
 target ``finish`` (70 minutes, 52 of them in detailed routing), and its
-Liberty views were written one corner a session by the tile-abstract rule
+Liberty views were written by the tile-abstract rule, each corner in an
+OpenROAD run of its own
 (``CORNERS=slow``, then ``fast``, then ``typical``). The build came from
 commit 5c78f09. The tile's sign-off and its own checks ran on it at commit
 df8f069, which adds only bench cases to that RTL.
