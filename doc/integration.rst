@@ -90,9 +90,10 @@ at 937.5 ps.
 In ``shift``, both clocks run at 10 ns and ``scan_en`` is an input on both.
 
 You also receive the table of routed setup slack per tile stage, which
-``scripts/checks/stage_slack.py pfe_tile --table FILE --run NAME`` writes.
-In the routed trial of run 015 the internal stages of this RTL spread
-175.8 ps (T9 at 129.0 ps, T8 at 304.8 ps) against the limit of 150 ps.
+``scripts/checks/stage_slack.py pfe_tile --table doc/tile_stage_slack.rst
+--run NAME`` writes from the routed tile.
+In run 021 the internal stages spread 119.0 ps (T13 at 178.2 ps, T6 at
+297.1 ps) against the limit of 150 ps.
 
 
 Sixteen engines on one chip
