@@ -15,19 +15,19 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.75 pairs a cycle (drain 1,050 cycles, whole step 5.69) | top bench run workload, CI of this commit |
 | tile input port to output port | at most 18 cycles | 18 cycles | tile bench run stream |
 | lane port to owner-bank write | at most 28 cycles | 27 edges | top pipeline as built (plan, Pipeline) |
-| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; rtl's random runs open as a `tool:` row | `signoff run signoff/pfe_tile.toml --record`, run 016 (runs 012 and 013: 25 pass, the same row open) |
-| tile setup slack, routed, SS, 5% OCV | not negative | +22.5 ps (func) | sign-off, run 016 (+24.7 ps in run 012) |
-| tile hold slack, routed, FF | not negative | +7.5 ps | sign-off, run 016 (+9.5 ps in run 012) |
-| tile clock skew, latency | sign-off's clocks check | 45.1 ps skew, 283 ps latency; passes | sign-off, run 016 |
-| tile DRC, LVS, routing | clean | 0 DRC, LVS traced, 0 router violations | sign-off, run 016 |
-| tile static IR drop | 0.5% share of 3% | 0.38% | sign-off, run 016 (0.46% in run 012, 0.66% in run 011 with the inner straps cut back at the north edge) |
-| tile slew | Liberty's and the SDC's limit | met | sign-off, run 016 (run 011: 13 scan-enable pins up to 326.7 ps) |
-| tile utilization | 58% at RTL freeze | 58.0% placed and 63.1% routed in the 100.44 um outline (59.6% and 64.9% in the 99.09 um outline of runs 013 and 012) | `scripts/checks/utilization.py`, run 016 |
-| stage balance | every internal stage within 150 ps | spread 270.3 ps routed (T9 83.6 ps to T17 353.8 ps): **miss**. This commit's rebalanced tile RTL reads 167.2 ps at placement with ideal clocks (275.1 ps for the RTL before it by the same method) and 175.8 ps routed in a trial (T9 129.0 ps to T8 304.8 ps, the check's own extraction of the routed database, 0 router violations, not signed off), 42,412 cells, 67.6% routed utilization: **miss** | `scripts/checks/stage_slack.py`, run 016 (247.2 ps in runs 012 and 013); run 015 |
-| fanout of enable and interpolation registers | at most 64 loads | 58 through buffers, with 36 register copies made by placement | `scripts/checks/fanout.py`, run 016 (run 011: 98) |
-| SLVT share | at most 32% of cells | tile 21.4%, top 16.1% | `scripts/checks/slvt_share.py`, run 013 |
-| scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains of at most 380 flops (4,555 scan flops, 36 copies off the chains) shift; top 124 chains (96 through the tiles) shift on the routed netlists of run 013; the frozen RTL's top has 127 scan ports, its 30 `core_clk` chains of at most 577 flops stitched in run 014 but not yet routed | scan shift check, runs 012 and 013; floorplan check; stitching log of run 014 |
-| tile power, stream workload | none | 34.2 mW | sign-off, run 016 |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; rtl's random runs open as a `tool:` row | `signoff run signoff/pfe_tile.toml --record`, run 021 (runs 012, 013 and 016: the same row open) |
+| tile setup slack, routed, SS, 5% OCV | not negative | +37.5 ps (func) | sign-off, run 021 (+22.5 ps in run 016) |
+| tile hold slack, routed, FF | not negative | +6.0 ps | sign-off, run 021 (+7.5 ps in run 016) |
+| tile clock skew, latency | sign-off's clocks check | 33.0 ps skew, 281 ps latency; passes | sign-off, run 021 |
+| tile DRC, LVS, routing | clean | 0 DRC, LVS traced, 0 router violations | sign-off, run 021 |
+| tile static IR drop | 0.5% share of 3% | 0.37% | sign-off, run 021 (0.38% in run 016) |
+| tile slew | Liberty's and the SDC's limit | met | sign-off, run 021 |
+| tile utilization | 58% at RTL freeze | 62.4% at global placement and 66.7% routed in the 100.44 um outline with the rebalanced stages (58.0% and 63.1% in run 016, before them) | `scripts/checks/utilization.py`, run 021 |
+| stage balance | every internal stage within 150 ps | spread 119.0 ps routed (T13 178.2 ps to T6 297.1 ps): passes; table in `doc/tile_stage_slack.rst` | `scripts/checks/stage_slack.py`, run 021 (175.8 ps in run 015's trial, 270.3 ps in run 016) |
+| fanout of enable and interpolation registers | at most 64 loads | 58 through buffers, with 33 register copies made by placement | `scripts/checks/fanout.py`, run 021 |
+| SLVT share | at most 32% of cells | tile 31.6%, top 16.1% | `scripts/checks/slvt_share.py`, runs 021 and 013 |
+| scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains shift on the routed netlist of run 021 (at most 380 flops and 4,555 scan flops in run 016); top 124 chains (96 through the tiles) shift on the routed netlists of run 013; the frozen RTL's top has 127 scan ports, its 30 `core_clk` chains of at most 577 flops stitched in run 014 but not yet routed | scan shift check, runs 012 and 013; floorplan check; stitching log of run 014 |
+| tile power, stream workload | none | 36.5 mW | sign-off, run 021 |
 | top size of its own | locked 120,000 | 60,829 cells in run 013 (judged then against the old 40,000); about 72,500 at synthesis with the gather chain, not yet judged by sign-off | sign-off size check, run 013; synthesis of run 020 |
 | top channels | at most 12 um | 11.95 um widest; 11.88 um at the new outline | `scripts/checks/channels.py`, run 013; floorplan check, run 020 |
 | top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2 (not yet judged by sign-off) | floorplan, run 020 |
@@ -51,7 +51,7 @@ Closed:
 * The full-size RTL of both levels, frozen at commit 261a9e6 after the changes that runs 011 and 013 called for (run record 014): the scatter's entry and choice registers and a dispatch choice that the tiles' `in_ready` lines no longer enter, each tried in a top placement. A pair reaches its owner-bank write at edge 27 of 28.
 * The testbenches: twelve top runs and five tile runs, all passing; coverage and mutants pass at both levels; the four-state check passes. The top's workload run checks the conflict count exactly.
 * Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and the routed top (run 013).
-* The tile from RTL to GDS with every own check but stage balance met, and its sign-off open on one `tool:` row (runs 012 and 013): setup, hold, clocks, static drop, slew, DRC, LVS, routing, equivalence, gate-level simulation and power pass.
+* The tile from RTL to GDS with every own check met, stage balance included (119.0 ps routed against 150 ps, run 021), and its sign-off open on one `tool:` row: setup, hold, clocks, static drop, slew, DRC, LVS, routing, equivalence, gate-level simulation and power pass (run 021, as in runs 012, 013 and 016 before the stage rebalance).
 * `make signoff` from a clean checkout in one run, through both levels' GDS, views, sign-off in both modes and the own checks (run 013).
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
@@ -61,9 +61,8 @@ Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
 * Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
-* The random part of the tile's RTL comparison (a `tool:` row): the check leaves two carry-save registers undecided, which starts its random runs, and those start the flow's 36 register copies from values of their own. Merged copies give 0 differences, renamed ones 79 (run 016). Declaring the copies in the RTL would take them out of the flow's hands.
-* Stage balance in the tile: 175.8 ps routed in a trial after run 015's RTL change (167.2 ps at placement), against 150 ps, and 270.3 ps routed before it (run 016); T9's interpolation array stays the worst stage, since a module of its own took the tile over the floorplan check's 64% at global placement. The rebalanced tile has not been signed off, so runs 016's tile figures are of the RTL before it.
-* Mutants survive within the bars: in the rebalanced tile, three interpolation mutants (a bit of `t9_linear_rows` stuck at 1, a rounding-tie bit of `pfe_tile_interp_round` stuck at 1, and one bit of a copy of the recoded tt for the Coulomb basis stuck at 0), since the bench does not reach every partial product of each half (run 015); in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of tile 5's stage-enable register and the reset of tile 3's output skid valid register. The top bench's core_reset run resets while the scatter holds every tile on one owner bank, with their output skid registers full, and checks the next step's export; the skid survivor still passes it, because the scatter's ready register is reset to 1 at the first reset edge and clears the skid at the second, and every core reset lasts at least two edges. Neither survivor is proved equivalent, since the proof takes the tile's reset as a free input.
+* The random part of the tile's RTL comparison (a `tool:` row), tried again with signoff 1.6d in run 021: the random runs start the flow's 33 register copies (all of them `u_table/t7_segment`) from values of their own, which gives 79 cycle-0 differences at `u_table.t8_c0`; with the copies merged into their originals the same layout gives 0. The proof now leaves 97 points to the random runs (2 in run 016). Declaring the copies in the RTL would take them out of the flow's hands.
+* Mutants survive within the bars: in the tile (run 021: 30 of 30 and 19 of 20 caught, the three interpolation survivors of run 015 now caught by model-derived Coulomb-only and C6-only pairs), `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of tile 5's stage-enable register and the reset of tile 3's output skid valid register. The top bench's core_reset run resets while the scatter holds every tile on one owner bank, with their output skid registers full, and checks the next step's export; the skid survivor still passes it, because the scatter's ready register is reset to 1 at the first reset edge and clears the skid at the second, and every core reset lasts at least two edges. Neither survivor is proved equivalent, since the proof takes the tile's reset as a free input.
 
 ## Documents
 
