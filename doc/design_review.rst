@@ -484,9 +484,11 @@ Each names the run where it was seen and the run that covers its fix.
        ps (runs 012 and 013).
      - serious
      - Logic moved between tile stages without a new stage, as the plan's
-       Tile stages table gives it.
-     - run 015: 167.2 ps at placement with ideal clocks (275.1 ps before)
-       and 175.8 ps routed in a trial; open, since it is still over 150 ps
+       Tile stages table gives it, and each basis's T9 array in a module of
+       its own that registers its own digit copies, which had reached their
+       loads through two inverters across a module boundary.
+     - run 015: 175.8 ps routed in a trial; run 021: 119.0 ps routed (T13
+       178.2 ps to T6 297.1 ps), signed off with the tile; closed
    * - P7
      - The ``tool:`` row for the tile's random RTL comparison was not shown to
        be true.
@@ -494,8 +496,11 @@ Each names the run where it was seen and the run that covers its fix.
      - The check's points list two undecided carry-save registers, which
        start the random runs; the runs then start the 36 register copies
        from values of their own. Merged copies give 0 differences, renamed
-       copies 79, so the row stays with that evidence.
-     - run 016
+       copies 79, so the row stays with that evidence. Under signoff 1.6d
+       the 33 copies of run 021 (all segment registers) give 79 cycle-0
+       differences and 0 when merged; the proof leaves 97 points.
+     - runs 016 and 021; open as a ``tool:`` row until the copies are
+       declared in the RTL
    * - P8
      - The README and the cut table showed the tile, not the top.
      - minor
