@@ -53,6 +53,18 @@ proc move_to { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
+# Lift the floorplan's fences
+# They serve global placement only: repair and clock buffers join no group, and legalization would push
+# them out of a fenced region.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  puts "Fence [$group getName]: [llength [$group getInsts]] cells placed, fence lifted"
+  odb::dbGroup_destroy $group
+  if { $region != "NULL" } {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Block edges
 set tiles [instances_of pfe_tile]
 set banks [instances_of fakeram7_256x34]
@@ -214,45 +226,6 @@ puts "Strip repeaters: $count box-length registers, $::strip_repeaters repeaters
 set before $::strip_repeaters
 set count [repeat_registers {u_registers/coeff_write*} $pairs $south_strip_y u_gather/*]
 puts "Strip repeaters: $count coefficient-write registers, [expr { $::strip_repeaters - $before }] repeaters in the south strip"
-
-# Bring each lane queue placed east of the west region back beside its pins
-# Global placement holds no region, and it moved the queues of lanes 3 and 7
-# towards their tiles in the band's north channel, so that their records
-# crossed the band three times: in from the pins, back to the dispatch and out
-# to the tile (run 018). A cell east of the band's west end goes to the west
-# region, in the order of its distance, within 20 um of its lane's pins, and
-# legalization places it from there.
-set west_end [expr { [lindex $pairs 0 0] - [dbu_of 1.08] }]
-set region_x1 [expr { [lindex $columns 0 0] - [dbu_of 1.08] }]
-set region_depth [expr { $region_x1 - [$core xMin] }]
-for { set lane 0 } { $lane < 8 } { incr lane } {
-  set ys {}
-  foreach name [list lane_valid\[$lane\] lane_credit\[$lane\]] {
-    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  set y0 [expr { [tcl::mathfunc::min {*}$ys] - [dbu_of 20.0] }]
-  set y1 [expr { [tcl::mathfunc::max {*}$ys] + [dbu_of 20.0] }]
-  set pattern [string map [list LANE $lane] {g_lane\\\[LANE\\\].u_lane_queue/*}]
-  set cells {}
-  set farthest $west_end
-  foreach inst [$block getInsts] {
-    if { [string match $pattern [$inst getName]] && [lindex [$inst getLocation] 0] > $west_end } {
-      lappend cells $inst
-      set farthest [expr { max($farthest, [lindex [$inst getLocation] 0]) }]
-    }
-  }
-  foreach inst $cells {
-    lassign [$inst getLocation] x y
-    set master [$inst getMaster]
-    set share [expr { double($x - $west_end) / max(1, $farthest - $west_end) }]
-    set new_x [expr { round($region_x1 - [$master getWidth] - $share * ($region_depth - [$master getWidth])) }]
-    set new_y [expr { min(max($y, $y0), $y1 - [$master getHeight]) }]
-    $inst setLocation $new_x $new_y
-    $inst setPlacementStatus PLACED
-  }
-  puts "Lane $lane: [llength $cells] queue cells moved into the west region"
-}
 
 # Path from a port back to a register whose name matches, through at most twelve cells
 proc port_path { port_name register_pattern } {
