@@ -73,6 +73,9 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 # west and middle, whose own wiring then overflowed global routing (run 010: 12,100 edges over capacity in the
 # band after five congestion iterations, with the strips empty), so they are spread to 0.45.
 export PLACE_DENSITY = 0.45
+# Timing-driven placement only estimates its buffers: kept, they join no fence, and the placer put owner-bank
+# buffers up to 130 um west of the east region (run 021).
+export GPL_KEEP_OVERFLOW = 0
 
 # Clock tree
 # The tree builder builds the trunk to the 131 clock gates and the tree of the 1,031 ungated registers,
