@@ -74,7 +74,7 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 # band after five congestion iterations, with the strips empty), so they are spread to 0.45.
 export PLACE_DENSITY = 0.45
 # Timing-driven placement only estimates its buffers: kept, they join no fence, and the placer put owner-bank
-# buffers up to 130 um west of the east region (run 021).
+# buffers up to 130 um west of the east region (run 022).
 export GPL_KEEP_OVERFLOW = 0
 
 # Clock tree
