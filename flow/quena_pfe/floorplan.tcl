@@ -134,10 +134,11 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
 }
 puts "Top blocks: tiles from x $array_x0 to $array_x1 um, banks from $pairs_x0 um, owner banks from $owners_x0 um"
 
-# Fence the lane queues into the west region and the scatter, owner banks and export into the east region
+# Fence the lane queues into the west region, and the scatter, owner banks, export and ring node into the east region
 # Unfenced, global placement spread the scatter's entry registers through both strips over tile columns 2
 # and 3 and the band's east end, and every record then dropped through the gap between those columns to
-# the scatter's choice (run 020: 49,639 overflowed M3 edges). The fences hold for global placement only.
+# the scatter's choice (run 020: 49,639 overflowed M3 edges). The ring node stood in the north strip, whose
+# east end carries the outputs of three tiles, 40 um from its pins (run 022). The fences hold for global placement only.
 proc fence { name x0 y0 x1 y1 pattern } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -161,7 +162,7 @@ proc fence { name x0 y0 x1 y1 pattern } {
 
 set keep_out 1.08
 fence west_region $core_x0 $core_y0 [expr { $array_x0 - $keep_out }] $core_y1 {^g_lane\\?\[[0-9]\\?\]\.u_lane_queue/}
-fence east_region [expr { $array_x1 + $keep_out }] $core_y0 $core_x1 $core_y1 {^(u_scatter|g_owner\\?\[[0-9]\\?\]\.u_owner_bank|u_export)/}
+fence east_region [expr { $array_x1 + $keep_out }] $core_y0 $core_x1 $core_y1 {^(u_scatter|g_owner\\?\[[0-9]\\?\]\.u_owner_bank|u_export|u_ring_node|u_ring_reset)/}
 
 # Lane pins on the west edge, one lane after another from south to north, with the core clock and reset in the middle
 # They span the middle 150 um of the edge, centred on the band, because the lane queues gather at the band's west

@@ -156,7 +156,12 @@ proc strip_repeat { net spans strip_y load_pattern } {
     foreach member $members {
       set sum [expr { $sum + [lindex $member 1] }]
     }
-    set x [um_of [expr { $sum / [llength $members] }]]
+    set x_dbu [expr { $sum / [llength $members] }]
+    set x [um_of $x_dbu]
+    set y $strip_y
+    if { $x_dbu > $::open_band_x } {
+      set y $::band_middle_y
+    }
     set name "strip_repeater_$::strip_repeaters"
     incr ::strip_repeaters
     set repeater [odb::dbInst_create $block $master $name]
@@ -168,7 +173,7 @@ proc strip_repeat { net spans strip_y load_pattern } {
     }
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $branch
-    move_to $repeater $x $strip_y
+    move_to $repeater $x $y
   }
 }
 
@@ -219,8 +224,12 @@ proc repeat_registers { pattern spans strip_y load_pattern } {
 }
 
 # Send the box lengths along the north strip, one repeater above each tile column
+# A column whose pins lie east of the coefficient row gets its repeater in the band, which is nearly empty
+# there, while the north strip carries the outputs of three tile columns (run 022).
+set ::open_band_x [expr { [lindex $pairs end 1] + [dbu_of 1.08] }]
+set ::band_middle_y [um_of [expr { ($band_y0 + $band_y1) / 2 }]]
 set count [repeat_registers {u_registers/box_*} $columns $north_strip_y u_tile*]
-puts "Strip repeaters: $count box-length registers, $::strip_repeaters repeaters in the north strip"
+puts "Strip repeaters: $count box-length registers, $::strip_repeaters repeaters in the north strip or the open band"
 
 # Send the coefficient writes along the south strip, one repeater below each coefficient pair
 set before $::strip_repeaters
