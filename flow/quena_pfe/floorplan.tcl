@@ -41,7 +41,9 @@ set pin_column 10.0
 set owner_column 12.0
 set pair_gap 1.9
 set east_gap 20.0
-set owner_row_gap 4.32
+# Owner pairs stand a full channel apart, so that each bank's adders and its SRAMs' hold buffers can spread out of
+# the logic column: 4.32 um apart, the columns overflowed M3 after the tree (run 022).
+set owner_row_gap 11.88
 set x_grid 0.432
 set y_grid 0.048
 
