@@ -1142,7 +1142,8 @@ edges or the coefficient macros every cycle.
        scatter at the east end
    * - Box lengths
      - 60
-     - North strip, with a repeater above each tile column
+     - North strip, with a repeater above each of tile columns 0 to 2, and
+       in the band for column 3
    * - Coefficient write data, address, bank and strobe
      - 47
      - South strip, with a repeater below each coefficient pair
@@ -1168,13 +1169,22 @@ each repeater drives its column's pins by a vertical drop on M7 across the
 tile row.
 The drop of a box length reaches both tiles of its column, because both
 rows' band edges face the same band.
+Tile column 3's box-length pins lie east of the coefficient row, where the
+band is nearly empty while each strip carries the outputs of three tiles, so
+its repeater stands in the band.
 
-Global placement holds no placement region and no partial blockage, so the
-flow corrects two of its choices after global placement.
-It moved the queues of lanes 3 and 7 towards their tiles along the band,
-where each of their records crossed the band three times, and the flow
-returns every lane-queue cell east of the band's west end to the west region
-beside its lane's pins.
+Global placement holds an EXCLUSIVE region, but neither an INCLUSIVE region
+nor a partial blockage, so the floorplan fences two groups of units for it.
+The lane queues are fenced into the west region, and the scatter, owner
+banks, export and ring node into the east region.
+Unfenced, the queues of lanes 3 and 7 moved towards their tiles along the
+band, and the scatter's entry registers spread through both strips over tile
+columns 2 and 3 and the band's east end, so that every record dropped through
+the gap between those columns to the scatter's choice (run 020).
+The fences hold for global placement alone, because a buffer that repair or
+the clock tree adds joins no group and legalization would push it out.
+For the same reason, timing-driven global placement keeps none of its
+buffers.
 The cells of the band are otherwise spread at the top's placement density of
 0.45, and their own wiring is the nets with pins on both sides of a cut that
 the table already counts.
