@@ -1013,12 +1013,16 @@ pairs, one pair per owner bank, macro 0 mirrored (MY) on the west side of the
 pair and macro 1 upright on the east side, with the bank's sum logic in the
 11.94 um logic column between them.
 The pairs stand in two columns of four, banks 0 to 3 in the west column and
-4 to 7 in the east column from south to north, 4.32 um apart vertically and
+4 to 7 in the east column from south to north, 11.88 um apart vertically and
 2.01 um apart between the columns.
-The block is 59.34 by 147.36 um, from x = 464.40 to 523.74 and y = 72.67 to
-220.03, centred on the die's height.
-The 20.09 um column west of it is left for the scatter, and the 8.97 um east
-of it for the drain and the export register.
+The block is 59.34 by 170.04 um, from x = 464.40 to 523.74 and y = 61.30 to
+231.34, centred on the die's height.
+With the pairs 4.32 um apart, the banks' adders and their SRAMs' hold
+buffers filled the logic columns, and the gaps between the pairs overflowed
+global routing on M4 (run 022).
+The owner banks and the export are fenced into the block and the 8.97 um
+column east of it, and the scatter and the ring node into the 20.09 um
+column west of it and the corners above and below it.
 
 Channels
 --------
@@ -1048,7 +1052,7 @@ from their cells, and are not channels.
    * - Pin edges of an owner pair (logic column)
      - 11.94
    * - Owner pairs, vertically
-     - 4.32
+     - 11.88
    * - Owner pair columns
      - 2.01
 
@@ -1175,8 +1179,9 @@ its repeater stands in the band.
 
 Global placement holds an EXCLUSIVE region, but neither an INCLUSIVE region
 nor a partial blockage, so the floorplan fences two groups of units for it.
-The lane queues are fenced into the west region, and the scatter, owner
-banks, export and ring node into the east region.
+The lane queues are fenced into the west region, the owner banks and the
+export into the owner block, and the scatter and the ring node into the rest
+of the east region.
 Unfenced, the queues of lanes 3 and 7 moved towards their tiles along the
 band, and the scatter's entry registers spread through both strips over tile
 columns 2 and 3 and the band's east end, so that every record dropped through

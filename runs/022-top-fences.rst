@@ -77,28 +77,54 @@ that cross the owner block.
 Figures
 -------
 
-Global route (``GRT-0096``, ten congestion iterations):
+Global route (``GRT-0096``, ten congestion iterations), placed and after the
+tree:
 
-======= ============ ============ ========== ========== ==========
-layer   020 (tree)   020 placed   t3 placed  t3 (tree)  t5 (tree)
-======= ============ ============ ========== ========== ==========
-M2      9,241        870          950        2,210
-M3      49,639       11,598       2,978      4,667
-M4      2,678        1,129        1,136      4,500
-M5      12,062       4,224        951        1,697
-M6      1,092        533          703        3,259
-M7      3,031        762          272        677
-total   77,743       19,116       6,990      17,010
-======= ============ ============ ========== ========== ==========
+======= ======== ======== ======== ======== ======== ======== ========
+layer   020      t3       t4       t5       020      t3       t5
+        placed   placed   placed   placed   tree     tree     tree
+======= ======== ======== ======== ======== ======== ======== ========
+M2      870      950      8,293    466      9,241    2,210    1,076
+M3      11,598   2,978    8,384    1,598    49,639   4,667    5,271
+M4      1,129    1,136    21,444   395      2,678    4,500    2,123
+M5      4,224    951      5,099    520      12,062   1,697    3,011
+M6      533      703      8,694    497      1,092    3,259    2,331
+M7      762      272      2,961    233      3,031    677      1,380
+total   19,116   6,990    54,875   3,709    77,743   17,010   15,192
+======= ======== ======== ======== ======== ======== ======== ========
 
-After the tree of ``fence_t3`` the remaining overflow lies in the owner
-block's logic columns (M3) and the gaps between its pairs (M4), where the
-tree stage's 10,023 hold buffers joined the banks' adders, and at the north
-strip's east end. Worst setup at global route in ``fence_t3`` is -866.8 ps
-(total -1,240.8 ns) on the global-route estimate, and -442.5 ps on the
-placement estimate, spread over the lane credits, the dispatch's clock-gate
-enables, the export, the owner banks' sums and the coefficient banks'
-addresses; the stage's repair was off.
+The tree stage inserted 10,023 hold buffers in ``fence_t3`` and 5,830 in
+``fence_t5``. After the tree of ``fence_t3`` the remaining overflow lay in
+the owner block's logic columns (M3) and the gaps between its pairs (M4),
+and at the north strip's east end; with the wider gaps of ``fence_t5`` the
+horizontal layers are nearly clear, and most of what is left is vertical in
+the owner block's logic columns. There, 1,197 nets of the scatter alone have
+a pin in the west column's logic column and run about 38 um vertically: in
+one fence with the owner banks, global placement put scatter cells between
+the banks' macros. The next trial fences the scatter and the ring node
+apart, in the column west of the owner block and above and below it.
+
+Worst setup at global route, slow corner, without the stage's repair:
+
+============== ================ ================ ==========================
+trial          global-route RC  placement RC     worst endpoints
+============== ================ ================ ==========================
+``fence_t3``   -866.8 ps        -442.5 ps        lane credits, dispatch
+                                                 gate enables, export,
+                                                 owner sums, bank addresses
+``fence_t5``   -790.8 ps        -461.5 ps        dispatch gate enables,
+                                                 owner sums
+============== ================ ================ ==========================
+
+Total negative slack at global route was -1,240.8 ns (``fence_t3``) and
+-1,031.5 ns (``fence_t5``). The owner sums' paths start at a bank's
+``sum_valid`` through an INVx1 that drives 12 loads at 193 ps of slew and an
+AND4x1 that drives 15 at 223 ps: the repair after the tree works on the
+worst 5% of endpoints only, and the stage's own repair was off. The
+dispatch's gated head registers arrive up to 168 ps after the mean of all
+registers, and the lane queues' port registers at the west edge up to
+128 ps after it with 321.5 ps of clock slew (``fence_t3``,
+``scripts/reports/clock_groups.py``).
 
 Not checked
 -----------
