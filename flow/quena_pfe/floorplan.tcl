@@ -136,24 +136,18 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
 }
 puts "Top blocks: tiles from x $array_x0 to $array_x1 um, banks from $pairs_x0 um, owner banks from $owners_x0 um"
 
-# Fence the lane queues into the west region, the owner banks and export into the owner block, and the scatter
-# and ring node into the rest of the east region
+# Fence the lane queues into the west region, and the scatter, owner banks, export and ring node into the east region
 # Unfenced, global placement spread the scatter's entry registers through both strips over tile columns 2
 # and 3 and the band's east end, and every record then dropped through the gap between those columns to
 # the scatter's choice (run 020: 49,639 overflowed M3 edges). The ring node stood in the north strip, whose
-# east end carries the outputs of three tiles, 40 um from its pins, and in one fence with the owner banks the
-# scatter filled their logic columns with its own vertical wiring (run 022). The fences hold for global
-# placement only.
-proc fence { name boxes pattern } {
+# east end carries the outputs of three tiles, 40 um from its pins (run 022). The fences hold for global placement only.
+proc fence { name x0 y0 x1 y1 pattern } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
-      [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
-  }
+  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
@@ -165,20 +159,12 @@ proc fence { name boxes pattern } {
   if { $members == 0 } {
     utl::error FLW 845 "fence $name matches no cell"
   }
-  puts "Fence $name: $members cells in [join $boxes {, }] um"
+  puts "Fence $name: $members cells in x $x0 to $x1 um, y $y0 to $y1 um"
 }
 
 set keep_out 1.08
-set east_x0 [expr { $array_x1 + $keep_out }]
-set block_x0 [expr { $owners_x0 - $keep_out }]
-set block_y0 [expr { $owners_y0 - $keep_out }]
-set block_y1 [expr { $owners_y0 + $owners_h + $keep_out }]
-fence west_region [list [list $core_x0 $core_y0 [expr { $array_x0 - $keep_out }] $core_y1]] \
-  {^g_lane\\?\[[0-9]\\?\]\.u_lane_queue/}
-fence owner_block [list [list $block_x0 $block_y0 $core_x1 $block_y1]] \
-  {^(g_owner\\?\[[0-9]\\?\]\.u_owner_bank|u_export)/}
-fence scatter [list [list $east_x0 $core_y0 $block_x0 $core_y1] [list $block_x0 $core_y0 $core_x1 $block_y0] \
-  [list $block_x0 $block_y1 $core_x1 $core_y1]] {^(u_scatter|u_ring_node|u_ring_reset)/}
+fence west_region $core_x0 $core_y0 [expr { $array_x0 - $keep_out }] $core_y1 {^g_lane\\?\[[0-9]\\?\]\.u_lane_queue/}
+fence east_region [expr { $array_x1 + $keep_out }] $core_y0 $core_x1 $core_y1 {^(u_scatter|g_owner\\?\[[0-9]\\?\]\.u_owner_bank|u_export|u_ring_node|u_ring_reset)/}
 
 # Lane pins on the west edge, one lane after another from south to north, with the core clock and reset in the middle
 # They span the middle 150 um of the edge, centred on the band, because the lane queues gather at the band's west
