@@ -1020,9 +1020,11 @@ The block is 59.34 by 170.04 um, from x = 464.40 to 523.74 and y = 61.30 to
 With the pairs 4.32 um apart, the banks' adders and their SRAMs' hold
 buffers filled the logic columns, and the gaps between the pairs overflowed
 global routing on M4 (run 022).
-The owner banks and the export are fenced into the block and the 8.97 um
-column east of it, and the scatter and the ring node into the 20.09 um
-column west of it and the corners above and below it.
+The scatter, the owner banks, the export and the ring node share one fence,
+the whole east region.
+A fence of several boxes is placed as its bounding box, so a fence for the
+scatter around the block put 4,532 of its cells between the owner macros,
+and global routing of the placed top overflowed four times as much (run 022).
 
 Channels
 --------
@@ -1179,9 +1181,8 @@ its repeater stands in the band.
 
 Global placement holds an EXCLUSIVE region, but neither an INCLUSIVE region
 nor a partial blockage, so the floorplan fences two groups of units for it.
-The lane queues are fenced into the west region, the owner banks and the
-export into the owner block, and the scatter and the ring node into the rest
-of the east region.
+The lane queues are fenced into the west region, and the scatter, owner
+banks, export and ring node into the east region.
 Unfenced, the queues of lanes 3 and 7 moved towards their tiles along the
 band, and the scatter's entry registers spread through both strips over tile
 columns 2 and 3 and the band's east end, so that every record dropped through
