@@ -1022,9 +1022,11 @@ buffers filled the logic columns, and the gaps between the pairs overflowed
 global routing on M4 (run 022).
 The scatter, the owner banks, the export and the ring node share one fence,
 the whole east region.
-A fence of several boxes is placed as its bounding box, so a fence for the
-scatter around the block put 4,532 of its cells between the owner macros,
-and global routing of the placed top overflowed four times as much (run 022).
+With the owner banks and the export fenced into the block and the scatter
+into three boxes around it, global placement put 4,532 of the scatter's
+cells inside the block, outside every box of its fence but inside their
+bounding box, and global routing of the placed top overflowed four times as
+much (run 022).
 
 Channels
 --------

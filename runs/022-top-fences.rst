@@ -38,6 +38,10 @@ tree with the same layer adjustment and congestion iterations (called
   only.
 * ``fence_t5``: as ``fence_t4``, with the owner pairs 11.88 um apart
   vertically in place of 4.32 um. Through the tree to global route.
+* ``fence_t6``: as ``fence_t5``, with three fences in the east region: the
+  owner banks and export in the owner block, the scatter and ring node in
+  the column west of it and in the corners above and below it. Placement
+  only.
 
 Findings
 --------
@@ -101,8 +105,12 @@ horizontal layers are nearly clear, and most of what is left is vertical in
 the owner block's logic columns. There, 1,197 nets of the scatter alone have
 a pin in the west column's logic column and run about 38 um vertically: in
 one fence with the owner banks, global placement put scatter cells between
-the banks' macros. The next trial fences the scatter and the ring node
-apart, in the column west of the owner block and above and below it.
+the banks' macros. Fencing the scatter apart did not keep it out: in
+``fence_t6`` global placement put 4,532 of the scatter's cells (2,879 of
+them the banks' record selects) inside the owner block, outside every box of
+the scatter's fence but inside their bounding box, and the placed top
+overflowed by 16,207, against 3,709 in ``fence_t5``. The floorplan keeps the
+one east fence of ``fence_t5``.
 
 Worst setup at global route, slow corner, without the stage's repair:
 
