@@ -134,6 +134,12 @@ registers, and the lane queues' port registers at the west edge up to
 128 ps after it with 321.5 ps of clock slew (``fence_t3``,
 ``scripts/reports/clock_groups.py``).
 
+Pictures of ``fence_t5``: ``quena_pfe_placed_022.png`` (placed, coloured by
+unit), ``quena_pfe_grt_022_horizontal.png`` and
+``quena_pfe_grt_022_vertical.png`` (usage over capacity after the tree, of
+M2, M4 and M6, and of M3, M5 and M7, by
+``scripts/reports/congestion_image.py``).
+
 Not checked
 -----------
 
