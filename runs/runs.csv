@@ -38,3 +38,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 020-top-integration-trial (integ_t2),5_1_grt,,,,148852,,
 017-scan-enable-and-clock-plan (cons_t3),4_1_cts,-345.7,,-64.5,,,
 017-scan-enable-and-clock-plan (cons_t3),5_1_grt,-162.6,,-164.3,34727,,
+022-top-fences (fence_t3),5_1_grt,-866.8,-1240808,,17010,,108337
+022-top-fences (fence_t5),5_1_grt,-790.8,-1031495,,15192,,108279
