@@ -1022,12 +1022,20 @@ pairs, one pair per owner bank, macro 0 mirrored (MY) on the west side of the
 pair and macro 1 upright on the east side, with the bank's sum logic in the
 11.94 um logic column between them.
 The pairs stand in two columns of four, banks 0 to 3 in the west column and
-4 to 7 in the east column from south to north, 4.32 um apart vertically and
+4 to 7 in the east column from south to north, 11.88 um apart vertically and
 2.01 um apart between the columns.
-The block is 59.34 by 147.36 um, from x = 464.40 to 523.74 and y = 72.67 to
-220.03, centred on the die's height.
-The 20.09 um column west of it is left for the scatter, and the 8.97 um east
-of it for the drain and the export register.
+The block is 59.34 by 170.04 um, from x = 464.40 to 523.74 and y = 61.30 to
+231.34, centred on the die's height.
+With the pairs 4.32 um apart, the banks' adders and their SRAMs' hold
+buffers filled the logic columns, and the gaps between the pairs overflowed
+global routing on M4 (run 022).
+The scatter, the owner banks, the export and the ring node share one fence,
+the whole east region.
+With the owner banks and the export fenced into the block and the scatter
+into three boxes around it, global placement put 4,532 of the scatter's
+cells inside the block, outside every box of its fence but inside their
+bounding box, and global routing of the placed top overflowed four times as
+much (run 022).
 
 Channels
 --------
@@ -1057,7 +1065,7 @@ from their cells, and are not channels.
    * - Pin edges of an owner pair (logic column)
      - 11.94
    * - Owner pairs, vertically
-     - 4.32
+     - 11.88
    * - Owner pair columns
      - 2.01
 
@@ -1151,7 +1159,8 @@ edges or the coefficient macros every cycle.
        scatter at the east end
    * - Box lengths
      - 60
-     - North strip, with a repeater above each tile column
+     - North strip, with a repeater above each of tile columns 0 to 2, and
+       in the band for column 3
    * - Coefficient write data, address, bank and strobe
      - 47
      - South strip, with a repeater below each coefficient pair
@@ -1177,13 +1186,22 @@ each repeater drives its column's pins by a vertical drop on M7 across the
 tile row.
 The drop of a box length reaches both tiles of its column, because both
 rows' band edges face the same band.
+Tile column 3's box-length pins lie east of the coefficient row, where the
+band is nearly empty while each strip carries the outputs of three tiles, so
+its repeater stands in the band.
 
-Global placement holds no placement region and no partial blockage, so the
-flow corrects two of its choices after global placement.
-It moved the queues of lanes 3 and 7 towards their tiles along the band,
-where each of their records crossed the band three times, and the flow
-returns every lane-queue cell east of the band's west end to the west region
-beside its lane's pins.
+Global placement holds an EXCLUSIVE region, but neither an INCLUSIVE region
+nor a partial blockage, so the floorplan fences two groups of units for it.
+The lane queues are fenced into the west region, and the scatter, owner
+banks, export and ring node into the east region.
+Unfenced, the queues of lanes 3 and 7 moved towards their tiles along the
+band, and the scatter's entry registers spread through both strips over tile
+columns 2 and 3 and the band's east end, so that every record dropped through
+the gap between those columns to the scatter's choice (run 020).
+The fences hold for global placement alone, because a buffer that repair or
+the clock tree adds joins no group and legalization would push it out.
+For the same reason, timing-driven global placement keeps none of its
+buffers.
 The cells of the band are otherwise spread at the top's placement density of
 0.45, and their own wiring is the nets with pins on both sides of a cut that
 the table already counts.

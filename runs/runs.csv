@@ -42,3 +42,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 021-tile-final (trial 5c78f09),3_place,36.0,0,,,,6023
 021-tile-final (tile build),6_final,35.0,0,4.4,0,0,6484
 021-tile-final (tile sign-off),signoff,37.5,0,6.0,0,0,6447
+022-top-fences (fence_t3),5_1_grt,-866.8,-1240808,,17010,,108337
+022-top-fences (fence_t5),5_1_grt,-790.8,-1031495,,15192,,108279
