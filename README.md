@@ -2,13 +2,13 @@
 
 Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It takes bead pairs on eight 128-bit lanes from the neighbour-list unit, reads the Lennard-Jones and Coulomb coefficients of each pair from 16 coefficient banks, computes the pair force in one of eight hardened force tiles (`pfe_tile`) and adds it into eight owner banks, which you read out through the export port at the end of a step. The top level is `quena_pfe`, with 16 `fakeram7_256x34` and 16 `fakeregfile_128x64` macros, on ASAP7 at 1.0667 GHz (937.5 ps) at the slow corner (SS, 0.63 V, 100 C).
 
-![Placed top, run 020: lane queues (west), dispatch and gather in the band, scatter (orange) and owner banks (east)](runs/quena_pfe_placed_020.png)
+![Placed top, run 022: lane queues (west), dispatch and gather in the band, scatter and owner banks (east)](runs/quena_pfe_placed_022.png)
 
-The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016), its stages rebalanced in the RTL to a placed spread of 167.2 ps against 150 ps (run 015, not yet routed), and the top at 533.79 by 292.68 um. The top still overflows global routing (77,743 in run 020, now mostly on the vertical layers beside the scatter's entry registers), so it has not been routed since run 013 and no whole run of this commit exists.
+The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016), its stages rebalanced in the RTL and the T9 array given its own digit copies, which meets the stage balance at 119.0 ps routed against 150 ps with the tile signed off OPEN on its one `tool:` row (run 021), and the top at 533.79 by 292.68 um with its west and east regions fenced for global placement (run 022). The top still overflows global routing (15,192 after the tree in run 022, against 77,743 in run 020), so it has not been routed since run 013 and no whole run of this commit exists.
 
 ## Targets and results
 
-Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it. Runs 015 and 017 to 020 are trials of the closure changes on branches merged into this commit, each named with its build in its run record: run 015 the tile's stage balance, run 017 the scan-enable constraints and the clock plan (`cons_t3`, the previous outline and RTL), run 018 the band's demand, run 019 the top's grid, and run 020 all of them together at the new outline (`integ_t1`, to global route).
+Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it. Runs 015 and 017 to 020 are trials of the closure changes on branches merged into this commit, each named with its build in its run record: run 015 the tile's stage balance, run 017 the scan-enable constraints and the clock plan (`cons_t3`, the previous outline and RTL), run 018 the band's demand, run 019 the top's grid, and run 020 all of them together at the new outline (`integ_t1`, to global route). Run 021 is the tile of this commit, built to GDS at commit 5c78f09's RTL and signed off at commit df8f069 (run record 021). Run 022 holds the top trials of the fences (`fence_t2` to `fence_t6`, from run 020's synthesis on run 016's tile views), whose floorplan is this commit's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,11 +30,11 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | tile power, stream workload | none | 36.5 mW | sign-off, run 021 |
 | top size of its own | locked 120,000 | 60,829 cells in run 013 (judged then against the old 40,000); about 72,500 at synthesis with the gather chain, not yet judged by sign-off | sign-off size check, run 013; synthesis of run 020 |
 | top channels | at most 12 um | 11.95 um widest; 11.88 um at the new outline | `scripts/checks/channels.py`, run 013; floorplan check, run 020 |
-| top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2 (not yet judged by sign-off) | floorplan, run 020 |
+| top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2 (not yet judged by sign-off) | floorplan, runs 020 and 022 |
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
-| top global routing | no overflow | total overflow 77,743 (M3 49,639, M5 12,062, M2 9,241), most of it vertical beside the scatter's entry registers in the strips and in the west region: **miss**. The band's horizontal layers fell to M4 2,678 and M6 1,092 with the gather chain | global route, run 020 (68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
+| top global routing | no overflow | total overflow 15,192 after the tree (M3 5,271, M5 3,011, M6 2,331, M4 2,123), most of it vertical in the owner block's logic columns; 3,709 on the placed top before the tree: **miss** | global route without its repair, run 022's `fence_t5` (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
 | top routing | clean | 38,045 router violations after its first optimization iteration; sign-off's routing check fails on 38 of 42 rules, and LVS finds 691 shorts: **miss** | detailed route and sign-off, run 013 |
-| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers) | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
+| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums) | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
 | top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss**; -164.3 ps at global route before that stage's repair in run 017 | sign-off, run 013; run 017 |
 | top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After run 017's clock plan, at the tree stage (placement estimate): 1 of 6,481 port registers at 48 ps, clock pins at most 57 ps at TT, not yet routed | sign-off, run 013; `scripts/reports/clock_groups.py`, run 017 |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
@@ -56,8 +56,8 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top overflows global routing: 77,743 in run 020 with every closure change, against 34,727 in run 017's trial on the previous outline without the band's flow changes. The band's horizontal layers improved with the gather chain, but the scatter's nearly 2,900 entry registers spread through both strips over tile columns 2 and 3, so the tile outputs drop twice, and the lane queues of lanes 4 to 7 meet the band through the 27.9 um west region; both overflow M3 and M5. Derating the column gaps doubled the overflow (run 020). The next changes are the scatter's entry in the band's east end or the east region, and fewer records across the band's west cuts (review findings Q1 and Q3). The floorplan check fails the band at 87% and 91% of its offered tracks at the coefficient row's first cuts.
-* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them, because no top has been routed since. Run 017's settings repair every failing endpoint at global route and let the detailed router converge, but with the band overflowed that repair did not finish in 87 minutes.
+* The top overflows global routing: 15,192 after the tree and 3,709 on the placed top in run 022, against 77,743 in run 020. The floorplan now fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs a channel apart and gives tile column 3's box lengths a repeater in the band. What is left lies mostly in the owner block's logic columns, where the scatter's record selects share the fence with the banks, and at the north strip's east end, which carries the outputs of three tiles (review finding Q3). Neither global route of run 022 ran the stage's repair.
+* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them, because no top has been routed since. Run 017's settings repair every failing endpoint at global route and let the detailed router converge, but with the band overflowed that repair did not finish in 87 minutes. At global route without the stage's repair, run 022 reads -790.8 ps of setup, from the dispatch's clock-gate enables and the owner banks' sums; the dispatch's gated head registers come up to 168 ps after the mean of all registers, and the lane queues' port registers up to 128 ps after it.
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
 * Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
@@ -122,4 +122,4 @@ Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been 
 | `scripts/checks/channels.py quena_pfe` | top channels at most 12 um wide |
 | `scripts/checks/clock_slew.py LEVEL` | clock-pin slew against the SDC's limit, which the SDC does not set (N/A) |
 
-Figures in this file come from runs 012 to 020 on the commits named above; the README itself is of the commit that holds it.
+Figures in this file come from runs 012 to 022 on the commits named above; the README itself is of the commit that holds it.
