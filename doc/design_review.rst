@@ -436,7 +436,9 @@ Each names the run where it was seen and the run that covers its fix.
        strips through fixed repeaters, the top's scan ports sit beside their
        chains' end flops, and the per-cut table counts what global routing
        offers.
-     - run 018 and run 020; global routing still overflows (open)
+     - runs 018, 020 and 022; with the west and east regions fenced for
+       global placement the overflow fell from 77,743 to 15,192 after the
+       tree (3,709 placed); open
    * - P2
      - ``scan_en`` was bounded in ``func`` by one core period like a reset,
        so about 17,000 scan enables needed a 937.5 ps tree (``top16``:
@@ -562,7 +564,10 @@ Track counts take 0.75 of the free tracks and hold each cut to 80% of that.
        M7 drops over tiles 3 and 7, and replace the box and write nets by a
        narrow write bus with a register at each pair and column.
      - open; run 020 shows the entry registers spread through both strips
-       and the vertical overflow beside them
+       and the vertical overflow beside them. Run 022 fences the scatter
+       into the east region: each strip then carries about 400 nets at the
+       cut in tile column 3, 350 of them the outputs of three tiles, while
+       the band there carries 359; column 3's box lengths moved to the band
    * - Q4
      - The per-cut table has no numbers, and its M2 share and local demand
        come from a global-route report that CI never produces.
