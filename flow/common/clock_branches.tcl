@@ -79,11 +79,57 @@ proc branch_build { items levels } {
   return [list [$buffer findITerm A] $x $y]
 }
 
+# Cut a gate's registers into parts no wider or taller than span, at the widest gap along the longer side,
+# or at the middle of that side where no gap is wider than 10 um
+proc gate_parts { items span } {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $items] < 2 || max($width, $height) <= $span } {
+    return [list $items]
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $items]
+  set low [lindex $sorted 0 $axis]
+  set middle [expr { ($low + [lindex $sorted end $axis]) / 2 }]
+  set middle_cut ""
+  set gap_cut ""
+  set widest [expr { 10 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  for { set i 1 } { $i < [llength $sorted] } { incr i } {
+    set position [lindex $sorted $i $axis]
+    if { $middle_cut eq "" && $position > $middle } {
+      set middle_cut $i
+    }
+    set gap [expr { $position - [lindex $sorted [expr { $i - 1 }] $axis] }]
+    if { $gap > $widest } {
+      set widest $gap
+      set gap_cut $i
+    }
+  }
+  set cut [expr { $gap_cut ne "" ? $gap_cut : $middle_cut }]
+  return [concat [gate_parts [lrange $sorted 0 [expr { $cut - 1 }]] $span] \
+    [gate_parts [lrange $sorted $cut end] $span]]
+}
+
+proc part_centre { items } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr { $sum_x + [lindex $item 1] }]
+    set sum_y [expr { $sum_y + [lindex $item 2] }]
+  }
+  return [list [expr { int($sum_x / [llength $items]) }] [expr { int($sum_y / [llength $items]) }]]
+}
+
 proc rebuild_gated_branches { root } {
   global branch_index
   set branch_index 0
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr { $::env(CLOCK_GATE_SPAN) * $dbu }]
   set gates 0
+  set copies 0
   set removed 0
   set clock_gates {}
   foreach inst [$block getInsts] {
@@ -141,15 +187,59 @@ proc rebuild_gated_branches { root } {
       incr removed
     }
 
-    # Build the branch and hang it on the gate
-    set levels 0
-    while { [llength $items] > $::env(CLOCK_BRANCH_LEAF_PINS) * (4 ** $levels) } {
-      incr levels
+    # The part nearest the gate keeps it, and every other part gets a copy of the gate. Each gate then
+    # stands at its part's centre, so it drives its branch over a few microns. One gate for registers
+    # spread along the band drove 120 um of wire from an ICGx1 (329 ps of slew), and its branch 235 um
+    # more to a far leaf (run 023).
+    set parts [gate_parts $items $span]
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest 0
+    set nearest_distance ""
+    set index 0
+    foreach part $parts {
+      lassign [part_centre $part] x y
+      set distance [expr { abs($x - $gate_x) + abs($y - $gate_y) }]
+      if { $nearest_distance eq "" || $distance < $nearest_distance } {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
     }
-    [lindex [branch_build $items $levels] 0] connect $gated_net
+    set copy 0
+    set index 0
+    foreach part $parts {
+      if { $index == $nearest } {
+        set driver $gate
+        set driver_net $gated_net
+      } else {
+        incr copy
+        set driver [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$copy"]
+        foreach term [$gate getITerms] {
+          set input_net [$term getNet]
+          if { $input_net != "NULL" && ![$term isOutputSignal] && [[$term getMTerm] getSigType] ni {POWER GROUND} } {
+            [$driver findITerm [[$term getMTerm] getName]] connect $input_net
+          }
+        }
+        set driver_net [odb::dbNet_create $block "[$gated_net getName]_clone$copy"]
+        $driver_net setSigType CLOCK
+        [$driver findITerm GCLK] connect $driver_net
+        incr copies
+      }
+      lassign [part_centre $part] x y
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+
+      # Build the branch and hang it on the gate
+      set levels 0
+      while { [llength $part] > $::env(CLOCK_BRANCH_LEAF_PINS) * (4 ** $levels) } {
+        incr levels
+      }
+      [lindex [branch_build $part $levels] 0] connect $driver_net
+      incr index
+    }
     incr gates
   }
-  puts "Clock branches: $gates clock gates rebuilt with $branch_index buffers in place of $removed"
+  puts "Clock branches: $gates clock gates rebuilt with $copies copies and $branch_index buffers in place of $removed"
 }
 
 # Register instances below a clock net, through buffers and clock gates
@@ -221,42 +311,72 @@ proc clock_path { inst } {
   return $path
 }
 
+# A point beside the macros: one inside a macro moves just past its nearest edge
+proc clear_of_macros { x y } {
+  set block [ord::get_db_block]
+  set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { $x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax] } {
+      continue
+    }
+    set moves [list [list [expr { $x - [$box xMin] }] [expr { [$box xMin] - $margin }] $y] \
+      [list [expr { [$box xMax] - $x }] [expr { [$box xMax] + $margin }] $y] \
+      [list [expr { $y - [$box yMin] }] $x [expr { [$box yMin] - $margin }]] \
+      [list [expr { [$box yMax] - $y }] $x [expr { [$box yMax] + $margin }]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] step x y
+  }
+  return [list $x $y]
+}
+
 # Move a group's clock input to the tree net, with up to three buffers in series, whose arrival brings the
-# group's registers nearest the target. Nets within reach of the group's input are tried, and nets in the
-# group's own subtree never are.
-proc move_clock_input { iterm candidates mean target own reach label } {
+# group's registers nearest the target in the worse of the views. A view is a dict of each candidate net's
+# arrival and the arrival wanted at the input. Nets within reach of the group's input are tried with any
+# number of buffers, and nets up to 120 um away with a buffer at least every 40 um, spread along the way;
+# nets in the group's own subtree never are. Without the far nets, a gate copied into the band found no
+# net within 40 um early enough and came 118 ps late (run 023).
+proc move_clock_input { iterm candidates views own reach label } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer_delay 25.0
-  set pin [get_pins "[string map {\\ {}} [pin_name $iterm]]"]
-  set input_arrival [pin_arrival $pin]
-  set wanted [expr { $input_arrival + $target - $mean }]
+  set segment 40.0
+  set farthest [expr { max($reach, 120.0) }]
   lassign [$iterm getAvgXY] found x y
   set current [$iterm getNet]
 
   set best ""
   foreach candidate $candidates {
-    lassign $candidate net arrival net_x net_y
-    if { [dict exists $own [$net getName]] } {
+    lassign $candidate net net_x net_y
+    set name [$net getName]
+    if { [dict exists $own $name] } {
       continue
     }
     set distance [expr { double(abs($net_x - $x) + abs($net_y - $y)) / $dbu }]
-    if { $distance > $reach && $net != $current } {
+    if { $distance > $farthest } {
       continue
     }
-    for { set stages 0 } { $stages <= 3 } { incr stages } {
-      set cost [expr { abs($arrival + $stages * $buffer_delay - $wanted) + 0.25 * $distance }]
+    set fewest [expr { $distance > $reach ? max(0, int(ceil($distance / $segment)) - 1) : 0 }]
+    for { set stages $fewest } { $stages <= 3 } { incr stages } {
+      set miss 0.0
+      foreach view $views {
+        set miss [expr { max($miss, abs([dict get $view arrivals $name] + $stages * $buffer_delay - [dict get $view wanted])) }]
+      }
+      set cost [expr { $miss + 0.25 * $distance }]
       if { $best eq "" || $cost < $best_cost } {
-        lassign [list $net $stages $cost $arrival $distance] best best_stages best_cost best_arrival best_distance
+        lassign [list $net $stages $cost $miss $distance $net_x $net_y] best best_stages best_cost best_miss \
+          best_distance best_x best_y
       }
     }
   }
   if { $best eq "" || ($best == $current && $best_stages == 0) } {
-    puts [format "Clock balance: %s stays, registers at %.0f ps against %.0f ps" $label $mean $target]
+    puts "Clock balance: $label stays"
     return 0
   }
 
-  # Hang the input on the chosen net through its buffers
+  # Hang the input on the chosen net through its buffers, spread evenly from the net's driver to the input
   global clock_balance_index
   set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   if { [$current getFirstOutput] != "NULL" } {
@@ -271,15 +391,141 @@ proc move_clock_input { iterm candidates mean target own reach label } {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    set share 1.0
+    if { $best_distance > $reach } {
+      set share [expr { double($stage + 1) / ($best_stages + 1) }]
+    }
+    lassign [clear_of_macros [expr { int($best_x + $share * ($x - $best_x)) }] [expr { int($best_y + $share * ($y - $best_y)) }]] \
+      buffer_x buffer_y
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     set input $net
   }
   $iterm connect $input
-  puts [format "Clock balance: %s from %s to %s (%d in series, %.1f um), registers at %.0f ps against %.0f ps, shift %+.0f ps" \
-    $label [$current getName] [$best getName] $best_stages $best_distance $mean $target \
-    [expr { $best_arrival + $best_stages * $buffer_delay - $input_arrival }]]
+  puts [format "Clock balance: %s from %s to %s (%d in series, %.1f um), %.0f ps from the aim" \
+    $label [$current getName] [$best getName] $best_stages $best_distance $best_miss]
   return 1
+}
+
+# The views in which the groups are balanced: the flow's own estimate, with clock wires on M5's resistance,
+# and the platform's, whose 51 ohm/um weigh long wires 2.7 times as much. For each, the arrival of every
+# candidate net and the arrival wanted at each group's input, which moves the group's registers to the mean.
+proc balance_views { root candidates groups } {
+  set views {}
+  foreach estimate {platform M5} {
+    if { $estimate eq "platform" } {
+      source $::env(PLATFORM_DIR)/setRC.tcl
+    } else {
+      set_wire_rc -clock -layer M5
+    }
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    foreach candidate $candidates {
+      set net [lindex $candidate 0]
+      set driver [$net getFirstOutput]
+      set arrival 0.0
+      if { $driver != "NULL" } {
+        set arrival [pin_arrival [get_pins "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]]
+      }
+      dict set arrivals [$net getName] $arrival
+    }
+    set sum 0.0
+    set count 0
+    set means {}
+    foreach group $groups {
+      set group_sum 0.0
+      foreach inst [lindex $group 1] {
+        set group_sum [expr { $group_sum + [clock_arrival $inst] }]
+      }
+      set sum [expr { $sum + $group_sum }]
+      incr count [llength [lindex $group 1]]
+      lappend means [expr { $group_sum / [llength [lindex $group 1]] }]
+    }
+    set target [expr { $sum / $count }]
+    set wanted {}
+    set offsets {}
+    foreach group $groups mean $means {
+      set input [lindex $group 0]
+      lappend wanted [expr { [pin_arrival [get_pins "[string map {\\ {}} [pin_name $input]]"]] + $target - $mean }]
+      lappend offsets [expr { $mean - $target }]
+    }
+    lappend views [dict create arrivals $arrivals target $target wanted $wanted offsets $offsets]
+  }
+  return $views
+}
+
+# Distance in um from a clock pin to the buffer that drives it
+proc driver_distance { iterm } {
+  set driver [[$iterm getNet] getFirstOutput]
+  if { $driver == "NULL" } {
+    return 0.0
+  }
+  lassign [$iterm getAvgXY] found x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  return [expr { double(abs($driver_x - $x) + abs($driver_y - $y)) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+# Leaves of the ungated registers, each a buffer and the registers that it drives. Registers that the tree
+# builder left on a net among its buffers get leaf buffers of their own, one for each 20 um part: a lane's
+# credit register at the west edge hung on a buffer 75 um away, with 127 ps of slew (run 023).
+proc ungated_leaves { ungated } {
+  global clock_balance_index
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set by_net [dict create]
+  foreach inst $ungated {
+    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set leaves {}
+  set added 0
+  dict for {name insts} $by_net {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set own [dict create]
+    foreach inst $insts {
+      dict set own [$inst getName] 1
+    }
+    set alone [expr { $driver != "NULL" }]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && ![dict exists $own [[$iterm getInst] getName]] } {
+        set alone 0
+      }
+    }
+    if { $alone } {
+      lappend leaves [list [$driver getInst] $insts]
+      continue
+    }
+
+    # Cut the stray registers into parts, each behind a buffer at its centre
+    set items {}
+    foreach inst $insts {
+      set iterm [$inst findITerm CLK]
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $iterm [expr { int($x) }] [expr { int($y) }]]
+    }
+    foreach part [gate_parts $items [expr { 20 * $dbu }]] {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)] clock_leaf_buf_$clock_balance_index]
+      set leaf_net [odb::dbNet_create $block clock_leaf_net_$clock_balance_index]
+      incr clock_balance_index
+      incr added
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf_net
+      lassign [part_centre $part] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set registers {}
+      foreach item $part {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $leaf_net
+        lappend registers [$iterm getInst]
+      }
+      lappend leaves [list $buffer $registers]
+    }
+  }
+  puts "Clock balance: [llength $leaves] leaves of ungated registers, $added of them new"
+  return $leaves
 }
 
 # Take out the clock buffers that drive nothing, such as delay buffers bypassed above
@@ -304,6 +550,35 @@ proc remove_idle_clock_buffers { } {
     }
   }
   return $removed
+}
+
+# Tree nets of a clock with their drivers' places
+proc balance_candidates { root } {
+  return [lmap candidate [tree_nets $root] { list [lindex $candidate 0] [lindex $candidate 2] [lindex $candidate 3] }]
+}
+
+# Move each group that lies 12 ps or more from the mean in either view, or whose input is more than 40 um
+# from its driver. A leaf's own subtree is taken afresh, since other leaves may hang below it by then.
+proc balance_groups { candidates views groups reach } {
+  set moved 0
+  set index 0
+  foreach group $groups {
+    lassign $group input registers buffer label
+    set offsets [lmap view $views { lindex [dict get $view offsets] $index }]
+    set group_views [lmap view $views { dict create arrivals [dict get $view arrivals] wanted [lindex [dict get $view wanted] $index] }]
+    incr index
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr { abs($offset) } }]]
+    if { $worst < 12.0 && [driver_distance $input] <= 40 } {
+      continue
+    }
+    set own [dict create]
+    if { $buffer ne "" } {
+      set own [subtree_nets [[$buffer findITerm Y] getNet]]
+    }
+    incr moved [move_clock_input $input $candidates $group_views $own $reach \
+      [format "%s (%+.0f ps from the mean with the platform's clock wires, %+.0f ps on M5)" $label {*}$offsets]]
+  }
+  return $moved
 }
 
 # Balance the register groups of a clock to the mean arrival of all its registers: the ungated registers as
@@ -346,8 +621,12 @@ proc balance_register_groups { root } {
   puts [format "Clock balance: %d registers of %s, mean arrival %.0f ps, %d clock gates, %d ungated registers" \
     [llength $all] $root $target [dict size $gated] [llength $ungated]]
 
+  set gated_groups {}
+  dict for {name sinks} $gated {
+    lappend gated_groups [list [[[ord::get_db_block] findInst $name] findITerm CLK] $sinks "" $name]
+  }
+
   # Ungated registers, below their deepest common buffer
-  set candidates [tree_nets $root]
   set moved 0
   set common [lreverse [clock_path [lindex $ungated 0]]]
   foreach inst [lrange $ungated 1 end] {
@@ -360,7 +639,6 @@ proc balance_register_groups { root } {
   }
   if { [llength $common] } {
     set top [lindex $common end]
-    set own [subtree_nets [[$top findITerm Y] getNet]]
     set gated_below 0
     foreach sink [clock_sinks [[$top findITerm Y] getNet]] {
       if { [lsearch -exact $ungated $sink] < 0 } {
@@ -370,32 +648,44 @@ proc balance_register_groups { root } {
     if { $gated_below } {
       puts "Clock balance: [$top getName] also clocks $gated_below gated registers, so the ungated registers stay"
     } else {
-      incr moved [move_clock_input [$top findITerm A] $candidates [mean_arrival $ungated] $target $own 80 \
-        "ungated registers below [$top getName]"]
+      set candidates [balance_candidates $root]
+      set groups [concat [list [list [$top findITerm A] $ungated $top "ungated registers below [$top getName]"]] $gated_groups]
+      incr moved [balance_groups $candidates [balance_views $root $candidates $groups] [lrange $groups 0 0] 80]
     }
   }
 
-  # Each clock gate's registers, against the tree as it now stands
-  estimate_parasitics -placement
-  set candidates [tree_nets $root]
-  dict for {name sinks} $gated {
-    set gate [[ord::get_db_block] findInst $name]
-    set mean [mean_arrival $sinks]
-    if { abs($mean - $target) < 12.0 } {
-      continue
-    }
-    incr moved [move_clock_input [$gate findITerm CLK] $candidates $mean $target [dict create] 40 $name]
+  # Each leaf of the ungated registers, and each clock gate's registers. The tree builder's leaves lay
+  # from 75 ps before to 91 ps after the mean, with the port registers at the die edges the latest, and a
+  # gate copied from another still hangs on that gate's net, which can be far away (run 023).
+  set groups {}
+  foreach leaf [ungated_leaves $ungated] {
+    lassign $leaf buffer registers
+    lappend groups [list [$buffer findITerm A] $registers $buffer "ungated registers below [$buffer getName]"]
+  }
+  set groups [concat $groups $gated_groups]
+
+  # Balance twice, so that the second pass corrects the buffer delays that the first assumed
+  for { set pass 0 } { $pass < 2 } { incr pass } {
+    set candidates [balance_candidates $root]
+    incr moved [balance_groups $candidates [balance_views $root $candidates $groups] $groups 40]
   }
 
   set removed [remove_idle_clock_buffers]
-  estimate_parasitics -placement
-  set after [mean_arrival $all]
-  set spread 0.0
-  foreach inst $all {
-    set spread [expr { max($spread, abs([clock_arrival $inst] - $after)) }]
+  puts [format "Clock balance: %d groups moved, %d idle buffers removed, %d buffers added" $moved $removed $clock_balance_index]
+  foreach estimate {platform M5} {
+    if { $estimate eq "platform" } {
+      source $::env(PLATFORM_DIR)/setRC.tcl
+    } else {
+      set_wire_rc -clock -layer M5
+    }
+    estimate_parasitics -placement
+    set after [mean_arrival $all]
+    set spread 0.0
+    foreach inst $all {
+      set spread [expr { max($spread, abs([clock_arrival $inst] - $after)) }]
+    }
+    puts [format "Clock balance: %s estimate, mean %.0f ps, farthest register %.0f ps from it" $estimate $after $spread]
   }
-  puts [format "Clock balance: %d groups moved, %d idle buffers removed, %d buffers added; mean %.0f ps, farthest register %.0f ps from it" \
-    $moved $removed $clock_balance_index $after $spread]
 }
 
 # Keep timing repair off the clock buffers. Its threshold swap put the trunk's buffers on SLVT after the

@@ -91,9 +91,12 @@ export TILE_MASTERS = pfe_tile
 export TILE_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_cts.tcl
 # Each clock gate's branch is built again after the tree, cut four ways at a time down to leaves of at most
-# 12 registers, with a BUFx12f at the centre of each group.
+# 12 registers, with a BUFx12f at the centre of each group. A gate whose registers reach over more than
+# 60 um, the tree's buffer distance, is copied once for each 60 um part, and each copy stands at its part's
+# centre: a dispatch gate's registers spread 314 um along the band (run 023).
 export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_BRANCH_LEAF_PINS = 12
+export CLOCK_GATE_SPAN = 60
 # The scan enable tree ends in groups of at most 24 pins (17 at this size), whose slew stays under the
 # 320 ps limit before repair (261 ps, run 017); groups of up to 72 pins reached 674 ps.
 export SCAN_TREE_BUFFER = BUFx12f_ASAP7_75t_L
