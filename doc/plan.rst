@@ -1510,30 +1510,52 @@ throughout.
 It then balances the two with chains of delay buffers.
 
 Below each clock gate the flow builds the branch again after the tree.
-The gate's registers are cut four ways, each cut along the longer side of
-the group at the widest gap in its middle half, or at the median where no
-gap is wider than 10 um, until a leaf holds at most 12 registers.
+A gate whose registers reach over more than 60 um, the tree's buffer
+distance, is first copied: its registers are cut into parts no wider or
+taller than 60 um, at the widest gap of more than 10 um along the longer
+side or else at its middle.
+The part nearest the gate keeps it, and every other part gets a copy of the
+gate on the same enable and scan enable (``u_icg_clone1`` and so on).
+Each gate then stands at its part's centre, so it drives its branch over a
+few microns.
+In each part the registers are cut four ways, each cut along the longer
+side of the group at the widest gap in its middle half, or at the median
+where no gap is wider than 10 um, until a leaf holds at most 12 registers.
 Each group gets a ``BUFx12f`` at its centre of gravity, so every register of
 a gate sits the same number of buffers below it.
 The tree builder's own branches had placed leaf buffers up to 100 um from
 the scatter's entry registers that they drove, and 519 clock pins came out
 over 60 ps of slew at the typical corner (run 017, placement estimate).
+With one gate for each enable, the dispatch's and the gather's registers
+spread up to 314 um along the band, an ``ICGx1`` drove 120 um of wire to its
+branch (329 ps of slew), and a leaf hung 235 um from its parent (run 023).
 
 Balance to the mean
 -------------------
 
 Once the branches stand, the flow measures the mean arrival of all
-registers and moves every group that lies more than 12 ps from it: the
-ungated registers as one group below their deepest common buffer, and the
-registers of each clock gate.
-A group's input is hung on the tree net, within 40 um (80 um for the
-ungated tree), whose arrival, with up to three buffers in series, brings
-the group nearest the mean, and delay buffers left without a load are
-removed.
-The port registers need nothing of their own, because every group holds
-its registers near the mean: the lane queues' entries and pointers at the
-west edge, the export registers at the east edge and the scan chain ends
-wherever they lie.
+registers and moves the groups: first the ungated registers as one group
+below their deepest common buffer, then each leaf of the ungated tree and
+the registers of each clock gate and copy.
+Ungated registers that the tree builder left on a net among its buffers
+get a ``BUFx12f`` leaf of their own for each part of 20 um.
+A group's input is hung on the tree net whose arrival at its driver, with
+up to three buffers in series, brings the group nearest the mean.
+Nets within 40 um (80 um for the whole ungated tree) are tried with any
+number of buffers, and nets up to 120 um away with a buffer at least every
+40 um, spread along the way.
+Each arrival is taken twice, with clock wires on M5's resistance and on the
+platform's 51 ohm/um, and the net that leaves the group nearest the mean in
+the worse of the two is chosen, so the choice does not rest on one
+estimate of the wires.
+The balance runs twice, so that the second pass starts from the arrivals
+that the first one's buffers, counted at 25 ps each, really give, and delay
+buffers left without a load are removed.
+A group stays where it is only if it lies within 12 ps of the mean in both
+estimates and its input within 40 um of its driver.
+The port registers are balanced like any other leaf: the lane queues'
+credits, counts and write pointers at the west edge had hung on buffers up
+to 91 um away and came 91 ps after the mean (run 023).
 
 Tiles and SRAMs
 ---------------
@@ -1570,7 +1592,7 @@ and prints, for each corner, every group's sinks, least, mean and largest
 arrival, its distance from the mean of all registers, and the clock-pin
 slew.
 
-.. list-table:: Arrival after the tree, slow corner, placement estimate (run 017, build ``cons_t3``); the mean of all 17,319 registers is 644 ps
+.. list-table:: Arrival after the tree, slow corner, placement estimate with the platform's clock wires (run 023, build ``clock_t1``); the mean of all 17,319 registers is 735.3 ps
    :header-rows: 1
    :widths: 40 12 16 16 16
 
@@ -1581,69 +1603,89 @@ slew.
      - Over 46.9 ps
    * - Ungated registers
      - 1,031
-     - 599 to 673
-     - 46
-     - 0
+     - 712.7 to 796.0
+     - 60.7
+     - 4
+   * - Core reset synchronizer, among them (two are port registers of ``core_rst_n``)
+     - 4
+     - 795.8 to 796.0
+     - 60.7
+     - 4
    * - Lane queues (port registers of the eight lanes)
      - 6,184
-     - 616 to 670
-     - 28
+     - 712.3 to 768.4
+     - 33.1
      - 0
    * - Export (port registers)
      - 270
-     - 639 to 666
-     - 22
+     - 722.7 to 768.3
+     - 33.0
      - 0
    * - Scan chain ends (port registers)
      - 60
-     - 596 to 688
-     - 48
-     - 1
+     - 704.4 to 766.1
+     - 30.9
+     - 0
    * - Gated registers of the dispatch
      - 2,000
-     - 609 to 680
-     - 36
+     - 705.0 to 756.5
+     - 30.2
      - 0
    * - Gated registers of the gather
      - 1,056
-     - 623 to 770
-     - 126
-     - 153
+     - 704.3 to 757.2
+     - 30.9
+     - 0
    * - Gated registers of the scatter
      - 3,688
-     - 591 to 732
-     - 88
-     - 158
+     - 727.2 to 757.5
+     - 22.2
+     - 0
+   * - Gated registers of the export
+     - 384
+     - 722.7 to 772.4
+     - 37.2
+     - 0
+   * - Gated registers of the owner banks
+     - 3,064
+     - 705.4 to 774.4
+     - 39.1
+     - 0
    * - Owner-bank SRAM clock pins
      - 32
-     - 610 to 635
-     - 34
+     - 727.8 to 775.1
+     - 39.8
      - 0
    * - Coefficient-bank SRAM clock pins
      - 16
-     - 649 to 680
-     - 36
+     - 718.2 to 757.7
+     - 22.4
      - 0
-   * - Tiles, with their own 274 ps
+   * - Tiles, with their own 275 ps
      - 8
-     - 650 to 691
-     - 47
+     - 703.6 to 792.3
+     - 57.0
      - 1
 
-At the typical corner no clock pin of the top exceeds 60 ps of slew (57 ps at
-the scatter's entry registers).
-The registers over 46.9 ps lie on no port except one scan chain end: they
-are the gather lanes' bank-select registers, which lie apart from the
-lane's record registers, and scatter registers at the far ends of their
-gates' branches, and hold repair pays for them.
-A clock gate's enable is timed at the gate's clock pin, which comes 120 to
-220 ps ahead of its registers (the gate, the wire to its branch and three
-branch levels), so an enable that comes from a port has that much less
-time: after the tree the enables of lane 3's queue gates, from
-``lane_valid[3]`` through five repeaters, miss by up to 347 ps.
-These figures are estimates at placement, with clock wires on M5's
-resistance, as the flow balances them.
-The global-route estimate of the same build reads the ungated registers,
+The lane queues and the export are listed without the core reset
+synchronizer, which the report also lists under them.
+At the typical corner no clock pin of the top exceeds 60 ps of slew (29 ps at
+the scatter's entry registers), and the farthest register lies 57.7 ps from
+the mean.
+The registers over 46.9 ps are the four flops of the core reset
+synchronizer: their two leaves hang on a net 77 um away through one buffer,
+which the balance counts at 25 ps and which takes about 77 ps on the
+platform's wires.
+With clock wires on M5's resistance every register of the same build lies
+within 42.9 ps of the mean.
+A clock gate's enable is timed at the gate's clock pin, which comes 57 to
+131 ps ahead of its registers (the gate and its part's branch; up to 327 ps
+while one gate drove registers along the band), so an enable that comes from
+a port has that much less time.
+After the tree the worst setup path still ends at a dispatch gate's enable
+(-320.4 ps before routing).
+These figures are estimates at placement.
+On run 017's tree the global-route estimate read the ungated registers,
 whose tree has the longest wires, 63 ps after the mean, and 375 port
 registers beyond 46.9 ps at the slow corner (36 at the typical), much as it
 read the stock tree of run 014 (87 ps).

@@ -38,3 +38,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 020-top-integration-trial (integ_t2),5_1_grt,,,,148852,,
 017-scan-enable-and-clock-plan (cons_t3),4_1_cts,-345.7,,-64.5,,,
 017-scan-enable-and-clock-plan (cons_t3),5_1_grt,-162.6,,-164.3,34727,,
+023-top-clock-after-fences (clock_t1),4_1_cts,-320.4,,-37.7,,,
+023-top-clock-after-fences (clock_t2),4_1_cts,-330.7,,-51.6,,,

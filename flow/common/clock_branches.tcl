@@ -336,8 +336,8 @@ proc clear_of_macros { x y } {
 # group's registers nearest the target in the worse of the views. A view is a dict of each candidate net's
 # arrival and the arrival wanted at the input. Nets within reach of the group's input are tried with any
 # number of buffers, and nets up to 120 um away with a buffer at least every 40 um, spread along the way;
-# nets in the group's own subtree never are. Without the far nets, a gate copied into the band found no
-# net within 40 um early enough and came 118 ps late (run 023).
+# nets in the group's own subtree never are. Without the far nets, an export gate found no net within
+# 40 um early enough and was moved to one 118 ps late (run 023).
 proc move_clock_input { iterm candidates views own reach label } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
