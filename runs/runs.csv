@@ -44,3 +44,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 021-tile-final (tile sign-off),signoff,37.5,0,6.0,0,0,6447
 022-top-fences (fence_t3),5_1_grt,-866.8,-1240808,,17010,,108337
 022-top-fences (fence_t5),5_1_grt,-790.8,-1031495,,15192,,108279
+023-top-clock-after-fences (clock_t1),4_1_cts,-320.4,,-37.7,,,
+023-top-clock-after-fences (clock_t2),4_1_cts,-330.7,,-51.6,,,
