@@ -8,7 +8,7 @@ The design is **not signed off**. `make signoff` ran once from a clean checkout,
 
 ## Targets and results
 
-Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it. Runs 015 and 017 to 020 are trials of the closure changes on branches merged into this commit, each named with its build in its run record: run 015 the tile's stage balance, run 017 the scan-enable constraints and the clock plan (`cons_t3`, the previous outline and RTL), run 018 the band's demand, run 019 the top's grid, and run 020 all of them together at the new outline (`integ_t1`, to global route). Run 021 is the tile of this commit, built to GDS at commit 5c78f09's RTL and signed off at commit df8f069 (run record 021). Run 022 holds the top trials of the fences (`fence_t2` to `fence_t6`, from run 020's synthesis on run 016's tile views), whose floorplan is this commit's.
+Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it. Runs 015 and 017 to 020 are trials of the closure changes on branches merged into this commit, each named with its build in its run record: run 015 the tile's stage balance, run 017 the scan-enable constraints and the clock plan (`cons_t3`, the previous outline and RTL), run 018 the band's demand, run 019 the top's grid, and run 020 all of them together at the new outline (`integ_t1`, to global route). Run 021 is the tile of this commit, built to GDS at commit 5c78f09's RTL and signed off at commit df8f069 (run record 021). Run 022 holds the top trials of the fences (`fence_t2` to `fence_t6`, from run 020's synthesis on run 016's tile views), whose floorplan is this commit's. Run 023 is the top's tree stage rebuilt on `fence_t5`'s placement with this commit's clock hooks (`clock_t1`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | top routing | clean | 38,045 router violations after its first optimization iteration; sign-off's routing check fails on 38 of 42 rules, and LVS finds 691 shorts: **miss** | detailed route and sign-off, run 013 |
 | top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums) | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
 | top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss**; -164.3 ps at global route before that stage's repair in run 017 | sign-off, run 013; run 017 |
-| top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After run 017's clock plan, at the tree stage (placement estimate): 1 of 6,481 port registers at 48 ps, clock pins at most 57 ps at TT, not yet routed | sign-off, run 013; `scripts/reports/clock_groups.py`, run 017 |
+| top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After the fences, at the tree stage (placement estimate, slow corner): every register within 60.7 ps of the mean, 4 beyond 46.9 ps (the core reset synchronizer, two of them `core_rst_n` port registers at +60.5 ps), clock pins at most 39.3 ps slow and 29.1 ps typical, with clock gates copied for each 60 um part of their registers; not yet routed | sign-off, run 013; `scripts/reports/clock_groups.py`, runs 017 and 023 |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
 | top equivalence and gate-level simulation | sign-off | equiv, rtl and gatesim pass | sign-off, run 013 |
 | top IR drop, power, DRC | sign-off | static drop 8.28% on VDD and 12.58% on VSS against the top's 2.5% share (run 013): **miss**; with the grid of run 019 swapped into run 013's layout, sign-off's drop check reads 1.46% and 1.60%; power 558.7 mW on the workload (passes); DRC fails 18 of 21 rule items, most of them M4 to M6 spacing in the band: **miss** | sign-off, run 013; run 019 |
@@ -57,7 +57,7 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * The top overflows global routing: 15,192 after the tree and 3,709 on the placed top in run 022, against 77,743 in run 020. The floorplan now fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs a channel apart and gives tile column 3's box lengths a repeater in the band. What is left lies mostly in the owner block's logic columns, where the scatter's record selects share the fence with the banks, and at the north strip's east end, which carries the outputs of three tiles (review finding Q3). Neither global route of run 022 ran the stage's repair.
-* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them, because no top has been routed since. Run 017's settings repair every failing endpoint at global route and let the detailed router converge, but with the band overflowed that repair did not finish in 87 minutes. At global route without the stage's repair, run 022 reads -790.8 ps of setup, from the dispatch's clock-gate enables and the owner banks' sums; the dispatch's gated head registers come up to 168 ps after the mean of all registers, and the lane queues' port registers up to 128 ps after it.
+* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them, because no top has been routed since. Run 017's settings repair every failing endpoint at global route and let the detailed router converge, but with the band overflowed that repair did not finish in 87 minutes. At global route without the stage's repair, run 022 reads -790.8 ps of setup, from the dispatch's clock-gate enables and the owner banks' sums; the dispatch's gated head registers came up to 168 ps after the mean of all registers and the lane queues' port registers up to 128 ps after it, which run 023's gate copies and leaves bring within 47 ps but for the core reset synchronizer (+60.7 ps), at the cost of 8,501 hold buffers at the tree stage against 5,830.
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
 * Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
@@ -122,4 +122,4 @@ Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been 
 | `scripts/checks/channels.py quena_pfe` | top channels at most 12 um wide |
 | `scripts/checks/clock_slew.py LEVEL` | clock-pin slew against the SDC's limit, which the SDC does not set (N/A) |
 
-Figures in this file come from runs 012 to 022 on the commits named above; the README itself is of the commit that holds it.
+Figures in this file come from runs 012 to 023 on the commits named above; the README itself is of the commit that holds it.
