@@ -468,8 +468,12 @@ Each names the run where it was seen and the run that covers its fix.
      - A written clock plan: root and trunk, port registers balanced to the
        mean per interface, tiles and SRAM clock pins on their own buffers,
        sink clusters and buffer sizes for 60 ps; latency and skew reported
-       per group after the tree.
-     - run 017 (open until a routed top)
+       per group after the tree. After the fences, clock gates are copied
+       for each 60 um part of their registers and stray ungated registers
+       get leaves of their own.
+     - runs 017 and 023: at the tree stage every register within 60.7 ps of
+       the mean (the core reset synchronizer over 47 ps), clock pins at most
+       39.3 ps; open until a routed top
    * - P5
      - The top's global-route stage skipped repair, ``TNS_END_PERCENT`` 5 left
        95% of failing endpoints unrepaired, and detailed route stopped after
