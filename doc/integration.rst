@@ -190,14 +190,19 @@ The engine's Liberty views carry the delay from the pin in their arcs.
    * - Port registers, routed
      - 477 of 6,478 beyond 46.9 ps, worst 102.9 ps
      - Sign-off, run 013, before run 017's clock plan
+   * - All 17,319 registers, after the fences
+     - Mean 735 ps, at most 60.7 ps from it; port registers at most 33.2 ps
+       from it but for two of the core reset synchronizer (+60.5 ps)
+     - Run 023, placement estimate with the platform's clock wires
    * - Tile, from its own ``core_clk`` pin
-     - 283 ps latency, 45.1 ps skew
-     - Sign-off of the routed tile, run 016
+     - 281 ps latency, 33.0 ps skew
+     - Sign-off of the routed tile, run 021
 
 Sign-off allows the port registers 5% of the period (46.9 ps) from the
 mean.
-The figures of run 017 are estimates at placement, from the build
-``cons_t3`` after its clock tree.
+The figures of runs 017 and 023 are estimates at placement after the clock
+tree, from the builds ``cons_t3`` and ``clock_t1``; run 023 reads the longer
+wire delays of the platform's estimate.
 The final run gives the routed arrival of both clocks.
 
 
