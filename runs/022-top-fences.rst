@@ -42,6 +42,10 @@ tree with the same layer adjustment and congestion iterations (called
   owner banks and export in the owner block, the scatter and ring node in
   the column west of it and in the corners above and below it. Placement
   only.
+* ``fence_t7``: as ``fence_t5``, with the scatter and ring node in a fence of
+  their own, the column west of the owner block widened to 26.14 um, and the
+  owner banks and export in a fence from there to the east edge. Through
+  the tree to global route.
 
 Findings
 --------
@@ -109,8 +113,16 @@ the banks' macros. Fencing the scatter apart did not keep it out: in
 ``fence_t6`` global placement put 4,532 of the scatter's cells (2,879 of
 them the banks' record selects) inside the owner block, outside every box of
 the scatter's fence but inside their bounding box, and the placed top
-overflowed by 16,207, against 3,709 in ``fence_t5``. The floorplan keeps the
-one east fence of ``fence_t5``.
+overflowed by 16,207, against 3,709 in ``fence_t5``. With one rectangle for
+each (``fence_t7``) the scatter kept out of the block and the logic columns
+cleared, but the placed top overflowed by 4,330, most of it on M3 in the
+scatter's column. Its tree stage inserted only 17 hold buffers against 5,830
+(``RSZ-0064``: unable to repair all hold checks within margin, 11,395
+endpoints), and its global route after the tree read 7,434, so that figure
+does not compare with ``fence_t5``'s. It does show where the overflow after
+the tree comes from: with almost no hold buffers the tree stage added about
+3,100 to the placed figure, with 5,830 of them ``fence_t5``'s added 11,500.
+The floorplan keeps the one east fence of ``fence_t5``.
 
 Worst setup at global route, slow corner, without the stage's repair:
 
@@ -143,5 +155,9 @@ M2, M4 and M6, and of M3, M5 and M7, by
 Not checked
 -----------
 
-No trial went on to detailed route. The repair at global route, the tile of
-run 021 and the early sign-off of the fenced top were not run.
+No trial went on to detailed route. A global route with the stage's repair
+(``SKIP_INCREMENTAL_REPAIR=0``) ran on ``fence_t5``'s tree: the design
+repair inserted 972 buffers on 466 slew and 2 capacitance violations, and the
+incremental route after it had not finished after 45 minutes on four
+threads, so its timing repair was not reached. The tile of run 021 and the
+early sign-off of the fenced top were not run.
