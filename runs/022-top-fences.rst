@@ -157,7 +157,8 @@ Not checked
 
 No trial went on to detailed route. A global route with the stage's repair
 (``SKIP_INCREMENTAL_REPAIR=0``) ran on ``fence_t5``'s tree: the design
-repair inserted 972 buffers on 466 slew and 2 capacitance violations, and the
+repair took 24 minutes and inserted 972 buffers on 466 slew and 2
+capacitance violations, and the
 incremental route after it had not finished after 45 minutes on four
 threads, so its timing repair was not reached. The tile of run 021 and the
 early sign-off of the fenced top were not run.
