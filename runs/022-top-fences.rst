@@ -124,6 +124,13 @@ the tree comes from: with almost no hold buffers the tree stage added about
 3,100 to the placed figure, with 5,830 of them ``fence_t5``'s added 11,500.
 The floorplan keeps the one east fence of ``fence_t5``.
 
+Of ``fence_t5``'s hold buffers, 6,624 drive flop D pins, 1,764 scan inputs
+and 1,397 other logic (some buffers drive several loads), and about 850 sit
+in each lane queue: the lane inputs have a minimum input delay of 0 at the
+mean clock arrival, and each bit reaches six entry registers behind their
+own clock gates, which the repair buffers one load at a time. The same count
+on run 023's tree is 5,206 D pins and 1,825 scan inputs.
+
 Worst setup at global route, slow corner, without the stage's repair:
 
 ============== ================ ================ ==========================
