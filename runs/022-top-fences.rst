@@ -128,8 +128,20 @@ Of ``fence_t5``'s hold buffers, 6,624 drive flop D pins, 1,764 scan inputs
 and 1,397 other logic (some buffers drive several loads), and about 850 sit
 in each lane queue: the lane inputs have a minimum input delay of 0 at the
 mean clock arrival, and each bit reaches six entry registers behind their
-own clock gates, which the repair buffers one load at a time. The same count
-on run 023's tree is 5,206 D pins and 1,825 scan inputs.
+own clock gates. On run 023's tree (5,206 D pins and 1,825 scan inputs)
+a lane bit's path at the fast corner, placement estimate, reads::
+
+    487.5   clock network delay (propagated), the input's reference
+    545.7   data arrival at g_lane[2].u_lane_queue/g_entry[1].entry[32]/D,
+            through two hold buffers (one before the port buffer, one after it
+            for all six entries)
+    556.7   clock network delay at that register
+    -22.1   slack (VIOLATED)
+
+so the entry registers' gated clocks come about 69 ps after the inputs'
+reference at the fast corner. Clocking the lane queues' entry registers
+early within the port-skew bar, where their short input paths leave setup
+to spare, would take most of these buffers out; that is not yet tried.
 
 Worst setup at global route, slow corner, without the stage's repair:
 
