@@ -139,9 +139,12 @@ a lane bit's path at the fast corner, placement estimate, reads::
     -22.1   slack (VIOLATED)
 
 so the entry registers' gated clocks come about 69 ps after the inputs'
-reference at the fast corner. Clocking the lane queues' entry registers
-early within the port-skew bar, where their short input paths leave setup
-to spare, would take most of these buffers out; that is not yet tried.
+reference at the fast corner. A trial of the tree stage on the same
+placement aimed the lane queues' entry gates 30 ps before the mean in the
+balance (``CLOCK_EARLY_GROUPS``, not kept): the gates still ended about
+40 ps from that aim, because no tree net near the west edge arrives earlier,
+and the stage inserted 8,485 hold buffers against 8,501. The west region
+needs an earlier tap of its own from the trunk.
 
 Worst setup at global route, slow corner, without the stage's repair:
 

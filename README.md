@@ -56,7 +56,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top overflows global routing: 15,192 after the tree and 3,709 on the placed top in run 022, against 77,743 in run 020. The floorplan now fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs a channel apart and gives tile column 3's box lengths a repeater in the band. What is left lies mostly in the owner block's logic columns, where the scatter's record selects share the fence with the banks, and at the north strip's east end, which carries the outputs of three tiles (review finding Q3). Most of what the tree stage adds to the placed figure comes with its hold buffers (5,830 in `fence_t5`, 11,500 more overflow; a trial whose hold repair stopped after 17 buffers added 3,100), about 850 of them in each lane queue, whose entry registers are clocked about 69 ps after the lane inputs' reference at the fast corner; the next step is to clock them early within the port-skew bar. No global route of run 022 finished the stage's repair: on `fence_t5` its design repair took 24 minutes and the incremental route after it had not ended after 45.
+* The top overflows global routing: 15,192 after the tree and 3,709 on the placed top in run 022, against 77,743 in run 020. The floorplan now fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs a channel apart and gives tile column 3's box lengths a repeater in the band. What is left lies mostly in the owner block's logic columns, where the scatter's record selects share the fence with the banks, and at the north strip's east end, which carries the outputs of three tiles (review finding Q3). Most of what the tree stage adds to the placed figure comes with its hold buffers (5,830 in `fence_t5`, 11,500 more overflow; a trial whose hold repair stopped after 17 buffers added 3,100), about 850 of them in each lane queue, whose entry registers are clocked about 69 ps after the lane inputs' reference at the fast corner; aiming them 30 ps early in the tree's balance left them about 40 ps from that aim and the hold buffers unchanged, so the west region needs an earlier tap from the trunk. No global route of run 022 finished the stage's repair: on `fence_t5` its design repair took 24 minutes and the incremental route after it had not ended after 45.
 * The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them, because no top has been routed since. Run 017's settings repair every failing endpoint at global route and let the detailed router converge, but with the band overflowed that repair did not finish in 87 minutes. At global route without the stage's repair, run 022 reads -790.8 ps of setup, from the dispatch's clock-gate enables and the owner banks' sums; the dispatch's gated head registers came up to 168 ps after the mean of all registers and the lane queues' port registers up to 128 ps after it, which run 023's gate copies and leaves bring within 47 ps but for the core reset synchronizer (+60.7 ps), at the cost of 8,501 hold buffers at the tree stage against 5,830.
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
