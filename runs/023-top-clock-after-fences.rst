@@ -159,3 +159,19 @@ Not checked
 Global and detailed routing were not run on ``clock_t1``, so the tree's
 routed arrival and slew and sign-off's port skew are not known. The gate
 copies were not run through sign-off's equivalence or scan checks.
+
+Global route of the new tree
+----------------------------
+
+``clock_t1``'s tree stage was then routed globally with this commit's
+hooks, without the stage's repair, as run 022 routed ``fence_t5``
+(build ``main_t1``)::
+
+    GRT-0096 total overflow 16,229 (M3 5,527, M5 3,454, M6 2,583, M4 2,061, M7 1,521, M2 1,083)
+
+against 15,192 on ``fence_t5``'s own tree, with 8,501 hold buffers against
+5,830. The stage's report reads a worst setup of -1,236.4 ps on the
+global-route estimate (total -1,099.9 ns), whose path was not read; on the
+placement estimate of the same database the worst is -355.4 ps (total
+-623.7 ns), at a copy of ``u_dispatch/g_issue[3]``'s gate enable, an owner
+bank's sum and tile 4's ``in_coeff``, against -461.5 ps on ``fence_t5``.

@@ -46,3 +46,4 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 022-top-fences (fence_t5),5_1_grt,-790.8,-1031495,,15192,,108279
 023-top-clock-after-fences (clock_t1),4_1_cts,-320.4,,-37.7,,,
 023-top-clock-after-fences (clock_t2),4_1_cts,-330.7,,-51.6,,,
+023-top-clock-after-fences (main_t1),5_1_grt,-1236.4,-1099925,,16229,,

@@ -32,7 +32,7 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | top channels | at most 12 um | 11.95 um widest; 11.88 um at the new outline | `scripts/checks/channels.py`, run 013; floorplan check, run 020 |
 | top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2 (not yet judged by sign-off) | floorplan, runs 020 and 022 |
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
-| top global routing | no overflow | total overflow 15,192 after the tree (M3 5,271, M5 3,011, M6 2,331, M4 2,123), most of it vertical in the owner block's logic columns; 3,709 on the placed top before the tree: **miss** | global route without its repair, run 022's `fence_t5` (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
+| top global routing | no overflow | total overflow 15,192 after the tree (M3 5,271, M5 3,011, M6 2,331, M4 2,123), most of it vertical in the owner block's logic columns; 3,709 on the placed top before the tree: **miss** | global route without its repair, run 022's `fence_t5`; 16,229 with run 023's tree and its 8,501 hold buffers on the same placement (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
 | top routing | clean | 38,045 router violations after its first optimization iteration; sign-off's routing check fails on 38 of 42 rules, and LVS finds 691 shorts: **miss** | detailed route and sign-off, run 013 |
 | top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums) | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
 | top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss**; -164.3 ps at global route before that stage's repair in run 017 | sign-off, run 013; run 017 |
