@@ -4,7 +4,7 @@ Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It take
 
 ![Placed top, run 022: lane queues (west), dispatch and gather in the band, scatter and owner banks (east)](runs/quena_pfe_placed_022.png)
 
-The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016), its stages rebalanced in the RTL and the T9 array given its own digit copies, which meets the stage balance at 119.0 ps routed against 150 ps with the tile signed off OPEN on its one `tool:` row (run 021), and the top at 533.79 by 292.68 um with its west and east regions fenced for global placement (run 022). The top still overflows global routing (15,192 after the tree in run 022, against 77,743 in run 020), so it has not been routed since run 013 and no whole run of this commit exists.
+The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016), its stages rebalanced in the RTL and the T9 array given its own digit copies, which meets the stage balance at 119.0 ps routed against 150 ps with the tile signed off OPEN on its one `tool:` row (run 021), and the top at 533.79 by 292.68 um with its west and east regions fenced for global placement (run 022) and a tree whose clock gates are copied for each 60 um part of their registers, which brings every register within 60.7 ps of the mean at the tree stage (run 023). The top still overflows global routing (15,192 after the tree in run 022, against 77,743 in run 020), so it has not been routed since run 013 and no whole run of this commit exists.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
 | top global routing | no overflow | total overflow 15,192 after the tree (M3 5,271, M5 3,011, M6 2,331, M4 2,123), most of it vertical in the owner block's logic columns; 3,709 on the placed top before the tree: **miss** | global route without its repair, run 022's `fence_t5`; 16,229 with run 023's tree and its 8,501 hold buffers on the same placement (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
 | top routing | clean | 38,045 router violations after its first optimization iteration; sign-off's routing check fails on 38 of 42 rules, and LVS finds 691 shorts: **miss** | detailed route and sign-off, run 013 |
-| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums) | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
+| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums); with run 023's tree -1,236.4 ps on the global-route estimate (path not read) and -355.4 ps on the placement estimate | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
 | top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss**; -164.3 ps at global route before that stage's repair in run 017 | sign-off, run 013; run 017 |
 | top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After the fences, at the tree stage (placement estimate, slow corner): every register within 60.7 ps of the mean, 4 beyond 46.9 ps (the core reset synchronizer, two of them `core_rst_n` port registers at +60.5 ps), clock pins at most 39.3 ps slow and 29.1 ps typical, with clock gates copied for each 60 um part of their registers; not yet routed | sign-off, run 013; `scripts/reports/clock_groups.py`, runs 017 and 023 |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
