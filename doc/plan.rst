@@ -1022,13 +1022,16 @@ pairs, one pair per owner bank, macro 0 mirrored (MY) on the west side of the
 pair and macro 1 upright on the east side, with the bank's sum logic in the
 11.94 um logic column between them.
 The pairs stand in two columns of four, banks 0 to 3 in the west column and
-4 to 7 in the east column from south to north, 11.88 um apart vertically and
+4 to 7 in the east column from south to north, 32 um apart vertically and
 2.01 um apart between the columns.
-The block is 59.34 by 170.04 um, from x = 464.40 to 523.74 and y = 61.30 to
-231.34, centred on the die's height.
-With the pairs 4.32 um apart, the banks' adders and their SRAMs' hold
-buffers filled the logic columns, and the gaps between the pairs overflowed
-global routing on M4 (run 022).
+The block is 59.34 by 230.40 um, from x = 464.40 to 523.74 and y = 31.15 to
+261.55, centred on the die's height.
+The gaps between the pairs hold the banks' adders, the scatter's record
+selects and the SRAMs' hold buffers.
+With the pairs 4.32 um apart those filled the logic columns, and the gaps
+overflowed global routing on M4 (run 022).
+At 11.88 um the logic columns and the gaps still carried most of the 16,229
+overflowed edges after the tree, and at 32 um the block is clear (run 024).
 The scatter, the owner banks, the export and the ring node share one fence,
 the whole east region.
 With the owner banks and the export fenced into the block and the scatter
@@ -1043,8 +1046,10 @@ Channels
 A channel is the gap between facing edges of two hard blocks, or between a
 tile row and the north or south edge of the core.
 Every channel is at most 12 um wide.
-The west and east regions and the band's west end are logic regions, sized
+The west and east regions and the band's two ends are logic regions, sized
 from their cells, and are not channels.
+The owner pairs stand inside the east region, so the gaps between them and
+their logic columns are part of that region.
 
 .. list-table:: Channels
    :header-rows: 1
@@ -1062,12 +1067,6 @@ from their cells, and are not channels.
      - 1.87
    * - Neighbouring tile columns
      - 4.54
-   * - Pin edges of an owner pair (logic column)
-     - 11.94
-   * - Owner pairs, vertically
-     - 11.88
-   * - Owner pair columns
-     - 2.01
 
 Tracks across vertical cuts
 ---------------------------

@@ -41,9 +41,11 @@ set pin_column 10.0
 set owner_column 12.0
 set pair_gap 1.9
 set east_gap 20.0
-# Owner pairs stand a full channel apart, so that each bank's adders and its SRAMs' hold buffers can spread out of
-# the logic column: 4.32 um apart, the columns overflowed M3 after the tree (run 022).
-set owner_row_gap 11.88
+# Owner pairs stand 32 um apart, so that each bank's adders, the scatter's record selects and the SRAMs' hold
+# buffers spread out of the logic column. At 4.32 um the columns overflowed M3 after the tree (run 022), and at
+# 11.88 um the logic columns and the gaps still carried most of the 16,229 overflow after the tree (run 024).
+# The gaps lie inside the east region, which is a logic region and not a channel.
+set owner_row_gap 32.0
 set x_grid 0.432
 set y_grid 0.048
 
