@@ -27,6 +27,12 @@ if { [info commands global_route_stock] eq "" } {
       puts "Global route: incremental route skipped, since nothing changed"
       return
     }
+
+    # Give the incremental route the first route's limits. Without them, after the design repair at global
+    # route it had not ended after 45 minutes (run 022) and 47 minutes (run 024) while overflow was left.
+    if { [lsearch -exact $args -end_incremental] >= 0 } {
+      lappend args -allow_congestion -congestion_iterations 10 -verbose
+    }
     global_route_stock {*}$args
   }
 }
