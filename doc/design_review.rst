@@ -436,9 +436,11 @@ Each names the run where it was seen and the run that covers its fix.
        strips through fixed repeaters, the top's scan ports sit beside their
        chains' end flops, and the per-cut table counts what global routing
        offers.
-     - runs 018, 020 and 022; with the west and east regions fenced for
-       global placement the overflow fell from 77,743 to 15,192 after the
-       tree (3,709 placed); open
+     - runs 018, 020, 022 and 024; with the west and east regions fenced
+       for global placement the overflow fell from 77,743 to 15,192 after
+       the tree (3,709 placed), and with the owner pairs 32 um apart to
+       7,086 (run 024), most of it in the band's channels beside the
+       coefficient banks; open
    * - P2
      - ``scan_en`` was bounded in ``func`` by one core period like a reset,
        so about 17,000 scan enables needed a 937.5 ps tree (``top16``:
