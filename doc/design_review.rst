@@ -485,8 +485,11 @@ Each names the run where it was seen and the run that covers its fix.
      - Repair over every failing endpoint with global-route parasitics,
        detailed route to zero violations, an ECO stage on the routed
        database, and the port registers placed at their edges.
-     - run 017 gives the settings; open, since with the band overflowed the
-       repair at global route did not finish in 87 minutes
+     - run 017 gives the settings; the stage's incremental routes carry the
+       first route's congestion limits, so the route after the design
+       repair ends in 52 s (run 024; not ended after 45 minutes in run 022);
+       six detailed-route iterations leave 1,102 violations on an unrepaired
+       global route (run 024); open
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
        ps (runs 012 and 013).

@@ -47,3 +47,9 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 023-top-clock-after-fences (clock_t1),4_1_cts,-320.4,,-37.7,,,
 023-top-clock-after-fences (clock_t2),4_1_cts,-330.7,,-51.6,,,
 023-top-clock-after-fences (main_t1),5_1_grt,-1236.4,-1099925,,16229,,
+024-top-owner-gaps (hold1),5_1_grt,-885.0,-1196340,-141.5,19815,,
+024-top-owner-gaps (og24),3_place,,,,4626,,
+024-top-owner-gaps (og32),5_1_grt,-740.5,-681061,-64.9,7086,,
+024-top-owner-gaps (og32hb),4_1_cts,-269.0,,-55.7,,,
+024-top-owner-gaps (og32r),5_1_grt repair unfinished,-380.3,-425191,,7164,,
+024-top-owner-gaps (og32d),5_2_route,,,,,1102,108469

@@ -2,13 +2,13 @@
 
 Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It takes bead pairs on eight 128-bit lanes from the neighbour-list unit, reads the Lennard-Jones and Coulomb coefficients of each pair from 16 coefficient banks, computes the pair force in one of eight hardened force tiles (`pfe_tile`) and adds it into eight owner banks, which you read out through the export port at the end of a step. The top level is `quena_pfe`, with 16 `fakeram7_256x34` and 16 `fakeregfile_128x64` macros, on ASAP7 at 1.0667 GHz (937.5 ps) at the slow corner (SS, 0.63 V, 100 C).
 
-![Placed top, run 022: lane queues (west), dispatch and gather in the band, scatter and owner banks (east)](runs/quena_pfe_placed_022.png)
+![Top after six detailed-route iterations, run 024 (not a sign-off database): lane queues (west), dispatch and gather in the band, scatter and owner banks (east)](runs/quena_pfe_routed_024.png)
 
-The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016), its stages rebalanced in the RTL and the T9 array given its own digit copies, which meets the stage balance at 119.0 ps routed against 150 ps with the tile signed off OPEN on its one `tool:` row (run 021), and the top at 533.79 by 292.68 um with its west and east regions fenced for global placement (run 022) and a tree whose clock gates are copied for each 60 um part of their registers, which brings every register within 60.7 ps of the mean at the tree stage (run 023). The top still overflows global routing (15,192 after the tree in run 022, against 77,743 in run 020), so it has not been routed since run 013 and no whole run of this commit exists.
+The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016), its stages rebalanced in the RTL and the T9 array given its own digit copies, which meets the stage balance at 119.0 ps routed against 150 ps with the tile signed off OPEN on its one `tool:` row (run 021), and the top at 533.79 by 292.68 um with its west and east regions fenced for global placement (run 022) and a tree whose clock gates are copied for each 60 um part of their registers, which brings every register within 60.7 ps of the mean at the tree stage (run 023). With the owner pairs 32 um apart inside the east region, global routing after the tree overflows by 7,086 (15,192 in run 022, 77,743 in run 020), and six iterations of detailed route on that global route leave 1,102 violations, the first detailed route of the top since run 013 (run 024). The global-route stage's timing repair had not finished in that trial, so no routed top of this commit has been repaired or signed off and no whole run of this commit exists.
 
 ## Targets and results
 
-Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it. Runs 015 and 017 to 020 are trials of the closure changes on branches merged into this commit, each named with its build in its run record: run 015 the tile's stage balance, run 017 the scan-enable constraints and the clock plan (`cons_t3`, the previous outline and RTL), run 018 the band's demand, run 019 the top's grid, and run 020 all of them together at the new outline (`integ_t1`, to global route). Run 021 is the tile of this commit, built to GDS at commit 5c78f09's RTL and signed off at commit df8f069 (run record 021). Run 022 holds the top trials of the fences (`fence_t2` to `fence_t6`, from run 020's synthesis on run 016's tile views), whose floorplan is this commit's. Run 023 is the top's tree stage rebuilt on `fence_t5`'s placement with this commit's clock hooks (`clock_t1`).
+Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it. Runs 015 and 017 to 020 are trials of the closure changes on branches merged into this commit, each named with its build in its run record: run 015 the tile's stage balance, run 017 the scan-enable constraints and the clock plan (`cons_t3`, the previous outline and RTL), run 018 the band's demand, run 019 the top's grid, and run 020 all of them together at the new outline (`integ_t1`, to global route). Run 021 is the tile of this commit, built to GDS at commit 5c78f09's RTL and signed off at commit df8f069 (run record 021). Run 022 holds the top trials of the fences (`fence_t2` to `fence_t6`, from run 020's synthesis on run 016's tile views), whose fences are this commit's. Run 023 is the top's tree stage rebuilt on `fence_t5`'s placement with the clock hooks of this commit (`clock_t1`). Run 024 holds the top trials of the owner pairs' spacing from run 022's synthesis on run 021's tile views (`og32` to global route, `og32r` with the stage's repair, unfinished, `og32d` to six detailed-route iterations), whose floorplan and global-route hook are this commit's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,12 +29,12 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains shift on the routed netlist of run 021 (at most 380 flops and 4,555 scan flops in run 016); top 124 chains (96 through the tiles) shift on the routed netlists of run 013; the frozen RTL's top has 127 scan ports, its 30 `core_clk` chains of at most 577 flops stitched in run 014 but not yet routed | scan shift check, runs 012 and 013; floorplan check; stitching log of run 014 |
 | tile power, stream workload | none | 36.5 mW | sign-off, run 021 |
 | top size of its own | locked 120,000 | 60,829 cells in run 013 (judged then against the old 40,000); about 72,500 at synthesis with the gather chain, not yet judged by sign-off | sign-off size check, run 013; synthesis of run 020 |
-| top channels | at most 12 um | 11.95 um widest; 11.88 um at the new outline | `scripts/checks/channels.py`, run 013; floorplan check, run 020 |
+| top channels | at most 12 um | 11.95 um widest; 11.88 um at the new outline; the owner pairs' 32 um gaps lie inside the east region, a logic region (plan, Channels) | `scripts/checks/channels.py`, run 013; floorplan check, runs 020 and 024 |
 | top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2 (not yet judged by sign-off) | floorplan, runs 020 and 022 |
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
-| top global routing | no overflow | total overflow 15,192 after the tree (M3 5,271, M5 3,011, M6 2,331, M4 2,123), most of it vertical in the owner block's logic columns; 3,709 on the placed top before the tree: **miss** | global route without its repair, run 022's `fence_t5`; 16,229 with run 023's tree and its 8,501 hold buffers on the same placement (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
-| top routing | clean | 38,045 router violations after its first optimization iteration; sign-off's routing check fails on 38 of 42 rules, and LVS finds 691 shorts: **miss** | detailed route and sign-off, run 013 |
-| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums); with run 023's tree -1,236.4 ps on the global-route estimate (path not read) and -355.4 ps on the placement estimate | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
+| top global routing | no overflow | total overflow 7,086 after the tree (M3 3,544, M2 1,137, M5 1,124, M4 732), most of it in the band's channels beside the coefficient banks and where the tile-column gaps meet the band; 7,164 after the stage's design repair; 3,203 on the placed top before the tree: **miss** | global route, run 024's `og32` and `og32r`; 15,192 in run 022 with the owner pairs 11.88 um apart (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
+| top routing | clean | 1,102 router violations after six detailed-route iterations (645 of them M6 shorts at the tile-column gaps), on a global route without the stage's repair, not signed off: **miss**. Run 013: 38,045 after one iteration; sign-off's routing check failed on 38 of 42 rules, and LVS found 691 shorts | detailed route, run 024's `og32d`; sign-off, run 013 |
+| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums); with run 023's tree -1,236.4 ps on the global-route estimate (path not read) and -355.4 ps on the placement estimate; in run 024 -740.5 ps at global route before the stage's repair (tile 0's `out_valid` through a repeater chain to a scatter clock-gate enable) and -380.3 ps 25 minutes into that repair, which was left unfinished | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
 | top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss**; -164.3 ps at global route before that stage's repair in run 017 | sign-off, run 013; run 017 |
 | top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After the fences, at the tree stage (placement estimate, slow corner): every register within 60.7 ps of the mean, 4 beyond 46.9 ps (the core reset synchronizer, two of them `core_rst_n` port registers at +60.5 ps), clock pins at most 39.3 ps slow and 29.1 ps typical, with clock gates copied for each 60 um part of their registers; not yet routed | sign-off, run 013; `scripts/reports/clock_groups.py`, runs 017 and 023 |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
@@ -56,8 +56,8 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top overflows global routing: 15,192 after the tree and 3,709 on the placed top in run 022, against 77,743 in run 020. The floorplan now fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs a channel apart and gives tile column 3's box lengths a repeater in the band. What is left lies mostly in the owner block's logic columns, where the scatter's record selects share the fence with the banks, and at the north strip's east end, which carries the outputs of three tiles (review finding Q3). Most of what the tree stage adds to the placed figure comes with its hold buffers (5,830 in `fence_t5`, 11,500 more overflow; a trial whose hold repair stopped after 17 buffers added 3,100), about 850 of them in each lane queue, whose entry registers are clocked about 69 ps after the lane inputs' reference at the fast corner; aiming them 30 ps early in the tree's balance left them about 40 ps from that aim and the hold buffers unchanged, so the west region needs an earlier tap from the trunk. No global route of run 022 finished the stage's repair: on `fence_t5` its design repair took 24 minutes and the incremental route after it had not ended after 45.
-* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them, because no top has been routed since. Run 017's settings repair every failing endpoint at global route and let the detailed router converge, but with the band overflowed that repair did not finish in 87 minutes. At global route without the stage's repair, run 022 reads -790.8 ps of setup, from the dispatch's clock-gate enables and the owner banks' sums; the dispatch's gated head registers came up to 168 ps after the mean of all registers and the lane queues' port registers up to 128 ps after it, which run 023's gate copies and leaves bring within 47 ps but for the core reset synchronizer (+60.7 ps), at the cost of 8,501 hold buffers at the tree stage against 5,830.
+* The top overflows global routing: 7,086 after the tree in run 024, against 15,192 in run 022 and 77,743 in run 020. The floorplan fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs 32 um apart inside the east region and gives tile column 3's box lengths a repeater in the band. What is left lies in the band's 12 um channels above and below the coefficient banks, where each lane's record runs east to its tile, in the narrow gaps between tile columns where they meet the band (212 lane-to-dispatch nets drop through the gap between columns 0 and 1 from the north strip), and at the south strip's east end. Six detailed-route iterations on that global route leave 1,102 violations, 645 of them M6 shorts in those gaps (run 024). The tree stage's hold repair inserts 4,451 buffers, most of them at the lane queues' entry registers, whose inputs have a minimum delay of 0 at the mean clock arrival, so that 5% of derate on a 600 to 750 ps tree at both ends costs each such path about a tenth of the latency. The kit's delay cells cut the count but left more endpoints failing, and were not kept (run 024).
+* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them: run 024's detailed route was of a global route without the stage's repair and was not signed off. Run 017's settings repair every failing endpoint at global route and let the detailed router converge. The incremental routes of that stage now carry the first route's congestion limits: after the design repair the route ended in 52 s where it had not ended in 45 minutes (run 024), and the timing repair then took the worst setup from -515.8 ps to -380.3 ps in its first 25 minutes, when the trial was left. At global route without the stage's repair, run 022 reads -790.8 ps of setup, from the dispatch's clock-gate enables and the owner banks' sums; the dispatch's gated head registers came up to 168 ps after the mean of all registers and the lane queues' port registers up to 128 ps after it, which run 023's gate copies and leaves bring within 47 ps but for the core reset synchronizer (+60.7 ps), at the cost of 8,501 hold buffers at the tree stage against 5,830.
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
 * Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
