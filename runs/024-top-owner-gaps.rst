@@ -93,6 +93,23 @@ iterations (about 25 minutes) when this record was written; its end was
 not waited for, so hold repair, the last incremental route and the
 stage's figures are not known.
 
+The worst endpoint of that repair, read on ``og32``'s tree-stage database
+at the slow corner with placement parasitics (-206.0 ps there), starts at
+gather lane 0's bank register, whose one bit reaches the select masks of
+all eight coefficient pairs along the band::
+
+    759.9   u_gather/g_lane[0].u_read/bank[0]/QN     (137.7 ps, 203.6 ps slew)
+    842.6   _135_ INVx11, fanout 36
+   1041.6   three BUFx16f repeaters, fanouts 52, 53 and 62
+   1171.5   g_pair[6] mask INVx2, fanout 34, 172.2 ps slew
+   1288.5   g_pair[6] select
+   1493.7   OR stages of pairs 5 to 0 (about 34 ps each)
+   1503.0   u_tile0/in_coeff[23]             required 1297.0
+
+The broadcast of the lane's bank number takes about 410 ps before the chain
+of OR stages starts. A copy of that register at each pair, or a decoded
+select carried along the chain, would take most of it out.
+
 Detailed route
 --------------
 
