@@ -32,7 +32,10 @@ the banks' adders, the scatter's record selects and the SRAMs' hold buffers
 share the space with the macros' pins. The gaps lie inside the east region,
 which the plan treats as a logic region sized from its cells, not as a
 channel. With the pairs 32 um apart the block spans y = 31.15 to 261.55 um,
-and the export pins still fit on the east edge above and below it.
+and the export pins still fit on the east edge above and below it. The
+project's floorplan check passes on ``og32``'s placed top (77 channels,
+widest 11.88 um, the south strip; worst cut 79% of the band's offered
+tracks at x = 184.1 um, 76% with the strips).
 
 ============================== ========== ========== ==========
 global route                   11.88 um   24 um      32 um
