@@ -576,7 +576,11 @@ Track counts take 0.75 of the free tracks and hold each cut to 80% of that.
        and the vertical overflow beside them. Run 022 fences the scatter
        into the east region: each strip then carries about 400 nets at the
        cut in tile column 3, 350 of them the outputs of three tiles, while
-       the band there carries 359; column 3's box lengths moved to the band
+       the band there carries 359; column 3's box lengths moved to the band.
+       With the owner pairs 32 um apart (run 024) the north strip's east end
+       no longer overflows after the tree, while the south strip's east end
+       over tile columns 2 and 3 still does, and 152 of the detailed route's
+       M6 shorts lie at x = 325 to 350 um near it
    * - Q4
      - The per-cut table has no numbers, and its M2 share and local demand
        come from a global-route report that CI never produces.
