@@ -90,11 +90,12 @@ calls carry none of the first route's limits and the route kept working on
 the overflow it could not remove. With the project's global-route hook
 giving them ``-allow_congestion -congestion_iterations 10``, it ended in
 52 s at 7,164. Timing repair over all 6,739 failing endpoints then started
-at -515.8 ps (tile 0's ``in_coeff[23]``, then a dispatch clock-gate enable)
-and had reached -380.3 ps with 425.2 ns of endpoint TNS after 966
-iterations (about 25 minutes) when this record was written; its end was
-not waited for, so hold repair, the last incremental route and the
-stage's figures are not known.
+at -515.8 ps with 656.6 ns of endpoint TNS (tile 0's ``in_coeff[23]``,
+then a dispatch clock-gate enable). After 966 iterations (about 25
+minutes) it read -380.3 ps and 425.2 ns, and after 2,815 iterations (about
+70 minutes) -385.8 ps and 289.6 ns, with 708 buffers inserted, 1,890 cells
+resized and 95 cloned. It was stopped there unfinished, so hold repair,
+the last incremental route and the stage's figures are not known.
 
 The worst endpoint of that repair, read on ``og32``'s tree-stage database
 at the slow corner with placement parasitics (-206.0 ps there), starts at

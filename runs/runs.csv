@@ -51,5 +51,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 024-top-owner-gaps (og24),3_place,,,,4626,,
 024-top-owner-gaps (og32),5_1_grt,-740.5,-681061,-64.9,7086,,
 024-top-owner-gaps (og32hb),4_1_cts,-269.0,,-55.7,,,
-024-top-owner-gaps (og32r),5_1_grt repair unfinished,-380.3,-425191,,7164,,
+024-top-owner-gaps (og32r),5_1_grt repair unfinished,-385.8,-289591,,7164,,
 024-top-owner-gaps (og32d),5_2_route,,,,,1102,108469

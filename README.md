@@ -34,7 +34,7 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
 | top global routing | no overflow | total overflow 7,086 after the tree (M3 3,544, M2 1,137, M5 1,124, M4 732), most of it in the band's channels beside the coefficient banks and where the tile-column gaps meet the band; 7,164 after the stage's design repair; 3,203 on the placed top before the tree: **miss** | global route, run 024's `og32` and `og32r`; 15,192 in run 022 with the owner pairs 11.88 um apart (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
 | top routing | clean | 1,102 router violations after six detailed-route iterations (645 of them M6 shorts at the tile-column gaps), on a global route without the stage's repair, not signed off: **miss**. Run 013: 38,045 after one iteration; sign-off's routing check failed on 38 of 42 rules, and LVS found 691 shorts | detailed route, run 024's `og32d`; sign-off, run 013 |
-| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums); with run 023's tree -1,236.4 ps on the global-route estimate (path not read) and -355.4 ps on the placement estimate; in run 024 -740.5 ps at global route before the stage's repair (tile 0's `out_valid` through a repeater chain to a scatter clock-gate enable) and -380.3 ps 25 minutes into that repair, which was left unfinished | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
+| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums); with run 023's tree -1,236.4 ps on the global-route estimate (path not read) and -355.4 ps on the placement estimate; in run 024 -740.5 ps at global route before the stage's repair (tile 0's `out_valid` through a repeater chain to a scatter clock-gate enable) and -385.8 ps 70 minutes into that repair, which was stopped unfinished | sign-off, run 013; flat timing -800.9 ps; runs 017 and 020 |
 | top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss**; -164.3 ps at global route before that stage's repair in run 017 | sign-off, run 013; run 017 |
 | top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After the fences, at the tree stage (placement estimate, slow corner): every register within 60.7 ps of the mean, 4 beyond 46.9 ps (the core reset synchronizer, two of them `core_rst_n` port registers at +60.5 ps), clock pins at most 39.3 ps slow and 29.1 ps typical, with clock gates copied for each 60 um part of their registers; not yet routed | sign-off, run 013; `scripts/reports/clock_groups.py`, runs 017 and 023 |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
@@ -57,7 +57,7 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * The top overflows global routing: 7,086 after the tree in run 024, against 15,192 in run 022 and 77,743 in run 020. The floorplan fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs 32 um apart inside the east region and gives tile column 3's box lengths a repeater in the band. What is left lies in the band's 12 um channels above and below the coefficient banks, where each lane's record runs east to its tile, in the narrow gaps between tile columns where they meet the band (212 lane-to-dispatch nets drop through the gap between columns 0 and 1 from the north strip), and at the south strip's east end. Six detailed-route iterations on that global route leave 1,102 violations, 645 of them M6 shorts in those gaps (run 024). The tree stage's hold repair inserts 4,451 buffers, most of them at the lane queues' entry registers, whose inputs have a minimum delay of 0 at the mean clock arrival, so that 5% of derate on a 600 to 750 ps tree at both ends costs each such path about a tenth of the latency. The kit's delay cells cut the count but left more endpoints failing, and were not kept (run 024).
-* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them: run 024's detailed route was of a global route without the stage's repair and was not signed off. Run 017's settings repair every failing endpoint at global route and let the detailed router converge. The incremental routes of that stage now carry the first route's congestion limits: after the design repair the route ended in 52 s where it had not ended in 45 minutes (run 024), and the timing repair then took the worst setup from -515.8 ps to -380.3 ps in its first 25 minutes, when the trial was left. At global route without the stage's repair, run 022 reads -790.8 ps of setup, from the dispatch's clock-gate enables and the owner banks' sums; the dispatch's gated head registers came up to 168 ps after the mean of all registers and the lane queues' port registers up to 128 ps after it, which run 023's gate copies and leaves bring within 47 ps but for the core reset synchronizer (+60.7 ps), at the cost of 8,501 hold buffers at the tree stage against 5,830.
+* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them: run 024's detailed route was of a global route without the stage's repair and was not signed off. Run 017's settings repair every failing endpoint at global route and let the detailed router converge. The incremental routes of that stage now carry the first route's congestion limits: after the design repair the route ended in 52 s where it had not ended in 45 minutes (run 024), and the timing repair then took the worst setup from -515.8 ps to -385.8 ps and the endpoints' total from -656.6 ns to -289.6 ns in 70 minutes, when the trial was stopped unfinished. At global route without the stage's repair, run 022 reads -790.8 ps of setup, from the dispatch's clock-gate enables and the owner banks' sums; the dispatch's gated head registers came up to 168 ps after the mean of all registers and the lane queues' port registers up to 128 ps after it, which run 023's gate copies and leaves bring within 47 ps but for the core reset synchronizer (+60.7 ps), at the cost of 8,501 hold buffers at the tree stage against 5,830.
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
 * Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
