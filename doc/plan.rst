@@ -959,8 +959,12 @@ A lane's word leaves the row at its tap, the pair nearest its tile's
 ``in_coeff`` pins.
 West of the tap the word moves east from pair 0, and east of the tap it
 moves west from pair 7.
-Each stage masks its two banks' words with the lane's 4-bit bank number and
-ORs the result into the word that comes from the pair before it.
+Each stage masks its two banks' words with two select bits, which say
+whether the lane reads the pair's low or high bank, and ORs the result into
+the word that comes from the pair before it.
+Each pair decodes the lane's 4-bit bank number into those two bits and
+holds them in registers of its own, loaded at the edge that loads the
+lane's read-stage registers, on the same gated clock.
 That word is zero unless the lane's bank lies behind it, so the chain needs
 no select of its own, and a word passes one OR gate per pair.
 The tap's stage ORs in the words from both sides.
@@ -1002,17 +1006,21 @@ The pins lie 82.1 to 94.6 um from a tile's west edge in the tile's
 abstract, and pair p's logic column is centred at x = 129.7 + 29.81p.
 If you move the tile's pins, derive the taps in ``rtl/pfe_gather.sv`` again.
 
-The chain adds no register, so edge 5 still captures the word at the tile
-input.
-Two kinds of path bound that cycle: the read of an SRAM at the far end of
-the row, whose word passes eight stages, and the lane's bank number, which
-must reach the mask of the pair farthest from the tap before that pair's
-word starts back along the chain.
+The chain adds no pipeline stage, so edge 5 still captures the word at the
+tile input.
+The read of an SRAM at the far end of the row, whose word passes eight
+stages, bounds that cycle.
+The select registers sit in the pairs, so the lane's bank number crosses
+the row in the cycle before, from the dispatch's issue register to the
+pairs' decoders, with nothing else on that path.
+With one bank register per lane driving the masks of all eight pairs, that
+register's net and its repeaters took about 410 ps before the first OR
+stage, and tile 0's ``in_coeff`` missed by 206 ps at placement and
+385.8 ps during the global-route stage's repair (run 024).
 Each lane's read-stage registers form a module too,
-``u_gather/g_lane[k].u_read``, which holds the record and the bank number
-during the read, so that the floorplan can keep them together beside the
-tile.
-The bank number's four bits reach every pair.
+``u_gather/g_lane[k].u_read``, which holds the record during the read and
+gates the clock of the lane's select registers, so that the floorplan can
+keep them together beside the tile.
 
 East region
 -----------

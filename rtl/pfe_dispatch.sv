@@ -61,7 +61,13 @@ module pfe_dispatch
   logic [LANES-1:0][LANES-1:0]           upper_of;
   logic [LANES-1:0][LANES-1:0]           ahead;
 
+  logic                                  go;
   logic [LANES-1:0]                      active;
+  logic [LANES-1:0]                      finish_if;
+  logic [LANES-1:0]                      drop_if;
+  logic [LANES-1:0]                      flush_if;
+  logic [LANES-1:0]                      grant_if;
+  logic [LANES-1:0]                      depart_if;
   logic [LANES-1:0]                      finish;
   logic [LANES-1:0]                      drop;
   logic [LANES-1:0]                      flush;
@@ -121,9 +127,10 @@ module pfe_dispatch
 
   // Take a queue head only while dispatch runs and the lane has not ended
   // its step, so that a stopped or finished lane keeps its records, and
-  // their credits, in the queue.
-  assign head_free = ~head_valid | depart;
-  assign queue_take = queue_valid & head_free & ~step_done & ~finish & {LANES{run && !hold}};
+  // their credits, in the queue. The run state comes from across the die,
+  // so it enters at the last gate before the head's clock gate.
+  assign head_free = ~head_valid | depart_if;
+  assign queue_take = {LANES{go}} & (queue_valid & head_free & ~step_done & ~finish_if);
 
   for (genvar k = 0; k < LANES; k++) begin : g_head
     pfe_clock_gate u_gate (
@@ -192,13 +199,16 @@ module pfe_dispatch
     end
   end
 
-  // decide what each head does this cycle
-  assign active = head_valid & ~step_done & {LANES{run && !hold}};
+  // Decide what each head would do if the dispatch runs this cycle, and let
+  // the run state through only at the end: it comes from the registers at
+  // the east end of the die and would otherwise start every choice.
+  assign go = run && !hold;
+  assign active = head_valid & ~step_done;
 
   for (genvar k = 0; k < LANES; k++) begin : g_decide
-    assign finish[k] = active[k] && head_class[k][FINISH];
-    assign drop[k] = active[k] && head_class[k][DROP];
-    assign flush[k] = active[k] && head_class[k][FLUSH] && tile_ready[k];
+    assign finish_if[k] = active[k] && head_class[k][FINISH];
+    assign drop_if[k] = active[k] && head_class[k][DROP];
+    assign flush_if[k] = active[k] && head_class[k][FLUSH] && tile_ready[k];
     assign request[k] = active[k] && head_class[k][PAIR];
   end
 
@@ -210,10 +220,15 @@ module pfe_dispatch
     assign blocked[k] = ((request & ahead[k]) != '0);
     assign win[k] = request[k] && !blocked[k];
     assign chosen[k] = request[k] && ((win & same_entry[k]) != '0);
-    assign grant[k] = chosen[k] && tile_ready[k];
+    assign grant_if[k] = chosen[k] && tile_ready[k];
   end
 
-  assign conflict = request & tile_ready & ~chosen;
+  assign depart_if = grant_if | flush_if | drop_if | finish_if;
+  assign finish = finish_if & {LANES{go}};
+  assign drop = drop_if & {LANES{go}};
+  assign flush = flush_if & {LANES{go}};
+  assign grant = grant_if & {LANES{go}};
+  assign conflict = request & tile_ready & ~chosen & {LANES{go}};
   assign issue = grant | flush;
   assign depart = issue | drop | finish;
 
@@ -224,7 +239,7 @@ module pfe_dispatch
     logic [7:0]       address;
 
     for (genvar k = 0; k < LANES; k++) begin : g_lane
-      assign bank_win[k] = win[k] && head_bank_select[k][b];
+      assign bank_win[k] = go && win[k] && head_bank_select[k][b];
     end
 
     always_comb begin

@@ -34,7 +34,7 @@ module pfe_gather
   localparam logic [3*LANES-1:0] TAP = {3'd7, 3'd7, 3'd3, 3'd0, 3'd7, 3'd7, 3'd3, 3'd0};
 
   logic [COEFF_BANKS-1:0][COEFF_BITS-1:0]     bank_data;
-  logic [LANES-1:0][3:0]                      read_bank;
+  logic [LANES-1:0]                           read_clk;
   logic [PAIRS+1:0][LANES-1:0][COEFF_BITS-1:0] chain_word;
 
   // Ring writes reach a bank only while the engine is idle, so they never
@@ -64,9 +64,8 @@ module pfe_gather
       .scan_en      (scan_en),
       .issue_valid  (issue_valid[k]),
       .issue_record (issue_record[k]),
-      .issue_bank   (issue_bank[k]),
       .record       (tile_record[k]),
-      .bank         (read_bank[k])
+      .read_clk     (read_clk[k])
     );
 
     assign tile_coeff[k] = chain_word[TAP[3*k +: 3] + 1][k];
@@ -83,12 +82,13 @@ module pfe_gather
       .PAIR (p),
       .TAP  (TAP)
     ) u_select (
-      .low_word  (bank_data[2*p]),
-      .high_word (bank_data[2*p+1]),
-      .read_bank (read_bank),
-      .west_word (chain_word[p]),
-      .east_word (chain_word[p+2]),
-      .word      (chain_word[p+1])
+      .low_word   (bank_data[2*p]),
+      .high_word  (bank_data[2*p+1]),
+      .read_clk   (read_clk),
+      .issue_bank (issue_bank),
+      .west_word  (chain_word[p]),
+      .east_word  (chain_word[p+2]),
+      .word       (chain_word[p+1])
     );
   end
 

@@ -7,12 +7,9 @@ module pfe_gather_lane
   input  logic                   scan_en,
   input  logic                   issue_valid,
   input  logic [RECORD_BITS-1:0] issue_record,
-  input  logic [3:0]             issue_bank,
   output logic [RECORD_BITS-1:0] record,
-  output logic [3:0]             bank
+  output logic                   read_clk
 );
-
-  logic read_clk;
 
   pfe_clock_gate u_gate (
     .clk         (clk),
@@ -24,7 +21,6 @@ module pfe_gather_lane
   // hold the record while its bank reads
   always_ff @(posedge read_clk) begin
     record <= issue_record;
-    bank <= issue_bank;
   end
 
 endmodule

@@ -9,7 +9,8 @@ module pfe_gather_pair
 (
   input  logic [COEFF_BITS-1:0]             low_word,
   input  logic [COEFF_BITS-1:0]             high_word,
-  input  logic [LANES-1:0][3:0]             read_bank,
+  input  logic [LANES-1:0]                  read_clk,
+  input  logic [LANES-1:0][3:0]             issue_bank,
 
   // The pairs at the ends of the row read only one neighbour, and every
   // pair reads only one for a lane whose tap is elsewhere.
@@ -32,7 +33,8 @@ module pfe_gather_pair
   ) u_mask (
     .low_word  (low_word),
     .high_word (high_word),
-    .read_bank (read_bank),
+    .read_clk   (read_clk),
+    .issue_bank (issue_bank),
     .own_word  (own_word)
   );
 

@@ -124,9 +124,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair design and timing again on global-route parasitics, over every failing endpoint: the repair after the
 # tree works on placement estimates, and a scatter path lost about 700 ps between placement and global route
-# that the stage left unrepaired (run 014). With the band still overflowed (total overflow 34,511), the
-# incremental route after the design repair alone had not finished after 87 minutes (run 017), so until the
-# band routes this stage does not end in useful time.
+# that the stage left unrepaired (run 014). The incremental routes of this stage get the first route's
+# congestion limits from the global-route hook (run 024).
 export SKIP_INCREMENTAL_REPAIR = 0
 # Antenna repair is skipped: the kit has no antenna rules (it found 0 violations), and with overflow left
 # it took the routes away from the parasitics estimate that follows (EST-0005, run 010).
