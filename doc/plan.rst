@@ -1187,6 +1187,13 @@ when the lane reads there, so at most one 34-bit word per lane crosses a cut,
 
 The box lengths and coefficient writes change only while the engine is
 stopped, so they can take the long way through a strip.
+Each coefficient pair registers the write beside its banks (strobe per
+bank, address and data, on a clock gated by the strobe), so the bank decode
+that chooses the address in front of each SRAM starts from a register next
+to it, and the strip carries a register-to-register path of a whole cycle.
+A write reaches its bank two cycles after the ring's request is performed,
+one more than before; the ring's next request needs a four-phase handshake
+through two synchronizers each way, so no run can start before it lands.
 After global placement the flow cuts each of these nets at a repeater per
 tile column (box lengths) or per coefficient pair (writes) in its strip, and
 each repeater drives its column's pins by a vertical drop on M7 across the

@@ -36,6 +36,39 @@ module pfe_gather
   logic [COEFF_BANKS-1:0][COEFF_BITS-1:0]     bank_data;
   logic [LANES-1:0]                           read_clk;
   logic [PAIRS+1:0][LANES-1:0][COEFF_BITS-1:0] chain_word;
+  logic [PAIRS-1:0][1:0]                      pair_write;
+  logic [PAIRS-1:0][7:0]                      pair_address;
+  logic [PAIRS-1:0][COEFF_BITS-1:0]           pair_data;
+
+  // Register each ring write beside its pair
+  // The write's bank decode chooses the address in front of each SRAM, and
+  // from the registers at the east end it missed by 314 ps after the tree
+  // (run 025). The write lands one cycle later, which no one sees: the ring's
+  // next request takes a four-phase handshake through synchronizers.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_write
+    logic write_clk;
+
+    pfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (coeff_write),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      pair_address[p] <= coeff_write_address;
+      pair_data[p] <= coeff_write_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_write[p] <= 2'b00;
+      end else begin
+        pair_write[p][0] <= coeff_write && (coeff_write_bank == 4'(2 * p));
+        pair_write[p][1] <= coeff_write && (coeff_write_bank == 4'(2 * p + 1));
+      end
+    end
+  end
 
   // Ring writes reach a bank only while the engine is idle, so they never
   // meet a dispatch read and need no arbitration.
@@ -43,15 +76,15 @@ module pfe_gather
     logic       write_here;
     logic [7:0] address;
 
-    assign write_here = coeff_write && (coeff_write_bank == 4'(b));
-    assign address = write_here ? coeff_write_address : bank_address[b];
+    assign write_here = pair_write[b / 2][b % 2];
+    assign address = write_here ? pair_address[b / 2] : bank_address[b];
 
     pfe_coeff_ram u_ram (
       .clk          (clk),
       .enable       (bank_read[b] || write_here),
       .write_enable (write_here),
       .address      (address),
-      .write_data   (coeff_write_data),
+      .write_data   (pair_data[b / 2]),
       .read_data    (bank_data[b])
     );
   end
