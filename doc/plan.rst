@@ -75,7 +75,9 @@ edge at which the lane port is registered.
      - Issue register
      - Each bank grants one requesting head by round robin, heads that want
        the winner's entry share its read, and the issue register takes the
-       record and its bank. Each bank's address register is loaded.
+       record and its bank. It loads at every edge without a clock gate,
+       since the read stage takes it only at the edge after an issue. Each
+       bank's address register is loaded.
    * - 4
      - Bank and read stage
      - Each coefficient macro captures its address. The record and its bank

@@ -79,7 +79,6 @@ module pfe_dispatch
   logic [LANES-1:0]                      conflict;
   logic [LANES-1:0]                      issue;
   logic [LANES-1:0]                      depart;
-  logic [LANES-1:0]                      issue_clk;
 
   // count set bits of a lane mask
   function automatic logic [3:0] population(input logic [LANES-1:0] mask);
@@ -271,19 +270,17 @@ module pfe_dispatch
     end
   end
 
-  // load the issue register
+  // Load the issue register at every edge
+  // The gather's read stage takes it only at the edge after an issue, so it
+  // needs no enable. With a clock gate enabled by the issue, which the whole
+  // choice decides, the gate's copies stood up to 300 um east along the band
+  // with the records, and the enable missed by up to 250 ps after the tree
+  // (run 025).
   for (genvar k = 0; k < LANES; k++) begin : g_issue
-    pfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (issue[k]),
-      .test_enable (scan_en),
-      .gated_clk   (issue_clk[k])
-    );
-
     logic [RECORD_BITS-1:0] record;
     logic [3:0]             bank;
 
-    always_ff @(posedge issue_clk[k]) begin
+    always_ff @(posedge clk) begin
       record <= head_record[k];
       bank <= head_bank[k];
     end
