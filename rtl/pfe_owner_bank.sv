@@ -33,7 +33,8 @@ module pfe_owner_bank
   logic [6:0]              sum_row;
   logic [EXPORT_BITS-1:0]  sum_word;
   logic                    written_valid;
-  logic [6:0]              written_row;
+  logic                    take_sum;
+  logic                    take_written;
   logic [EXPORT_BITS-1:0]  written_word;
   logic [EXPORT_BITS-1:0]  stored_word;
   logic [EXPORT_BITS-1:0]  base_word;
@@ -122,12 +123,28 @@ module pfe_owner_bank
     input_count <= in_count;
   end
 
+  // Compare the arriving row with the two older updates a cycle ahead
+  // The sum uses the choice only in the cycle after a record arrives, when
+  // the registered row is the arriving one and the older rows have moved on
+  // by one. Compared in that cycle, the rows and the choice's fan-out to 128
+  // bits came before the adder, and the sums missed by up to 283 ps after the
+  // tree (run 024's og32, slow corner, placement parasitics).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_sum <= 1'b0;
+      take_written <= 1'b0;
+    end else begin
+      take_sum <= input_valid && (input_row == in_row);
+      take_written <= sum_valid && (sum_row == in_row);
+    end
+  end
+
   // Forward from the two older updates still on their way into the macro,
   // newest first, since the row read missed both of their writes.
   always_comb begin
-    if (sum_valid && (sum_row == input_row)) begin
+    if (take_sum) begin
       base_word = sum_word;
-    end else if (written_valid && (written_row == input_row)) begin
+    end else if (take_written) begin
       base_word = written_word;
     end else begin
       base_word = stored_word;
@@ -147,7 +164,6 @@ module pfe_owner_bank
 
   // keep the written sum one more cycle
   always_ff @(posedge written_clk) begin
-    written_row <= sum_row;
     written_word <= sum_word;
   end
 
