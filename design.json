@@ -32,6 +32,7 @@
   "rtl/pfe_owner_bank.sv",
   "rtl/pfe_export.sv",
   "rtl/pfe_registers.sv",
+  "rtl/pfe_box_stage.sv",
   "rtl/pfe_ring_node.sv",
   "rtl/quena_pfe.sv"
  ],

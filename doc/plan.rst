@@ -1169,7 +1169,7 @@ edges or the coefficient macros every cycle.
    * - Box lengths
      - 60
      - North strip, with a repeater above each of tile columns 0 to 2, and
-       in the band for column 3
+       in the band for column 3, to the column's copies
    * - Coefficient write data, address, bank and strobe
      - 47
      - South strip, with a repeater below each coefficient pair
@@ -1189,6 +1189,10 @@ when the lane reads there, so at most one 34-bit word per lane crosses a cut,
 
 The box lengths and coefficient writes change only while the engine is
 stopped, so they can take the long way through a strip.
+The box lengths are copied at every edge into registers of each tile
+column (``g_column[c].u_box``), which drive both tiles of the column; from
+the register block they reached the tiles' pins 303 ps late after the tree
+(run 025).
 Each coefficient pair registers the write beside its banks (strobe per
 bank, address and data, on a clock gated by the strobe), so the bank decode
 that chooses the address in front of each SRAM starts from a register next

@@ -207,6 +207,26 @@ module quena_pfe
     .empty               (gather_empty)
   );
 
+  // Copy the box lengths beside each tile column
+  // From the register block they reached the tiles' pins 303 ps late after the
+  // tree (run 025), through the north strip. A box write lands in the copies
+  // one cycle later, while the engine is stopped; a run needs another ring request.
+  logic [3:0][BOX_BITS-1:0]               column_box_x;
+  logic [3:0][BOX_BITS-1:0]               column_box_y;
+  logic [3:0][BOX_BITS-1:0]               column_box_z;
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    pfe_box_stage u_box (
+      .clk      (core_clk),
+      .box_x_in (box_x),
+      .box_y_in (box_y),
+      .box_z_in (box_z),
+      .box_x    (column_box_x[c]),
+      .box_y    (column_box_y[c]),
+      .box_z    (column_box_z[c])
+    );
+  end
+
   // force tiles, north row 0 to 3, south row 4 to 7
   pfe_tile u_tile0 (
     .core_clk    (core_clk),
@@ -214,9 +234,9 @@ module quena_pfe
     .scan_en     (scan_en),
     .scan_in     (scan_in[0*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[0]),
-    .box_x       (box_x),
-    .box_y       (box_y),
-    .box_z       (box_z),
+    .box_x       (column_box_x[0]),
+    .box_y       (column_box_y[0]),
+    .box_z       (column_box_z[0]),
     .in_valid    (tile_in_valid[0]),
     .in_record   (tile_in_record[0]),
     .in_coeff    (tile_in_coeff[0]),
@@ -237,9 +257,9 @@ module quena_pfe
     .scan_en     (scan_en),
     .scan_in     (scan_in[1*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[1]),
-    .box_x       (box_x),
-    .box_y       (box_y),
-    .box_z       (box_z),
+    .box_x       (column_box_x[1]),
+    .box_y       (column_box_y[1]),
+    .box_z       (column_box_z[1]),
     .in_valid    (tile_in_valid[1]),
     .in_record   (tile_in_record[1]),
     .in_coeff    (tile_in_coeff[1]),
@@ -260,9 +280,9 @@ module quena_pfe
     .scan_en     (scan_en),
     .scan_in     (scan_in[2*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[2]),
-    .box_x       (box_x),
-    .box_y       (box_y),
-    .box_z       (box_z),
+    .box_x       (column_box_x[2]),
+    .box_y       (column_box_y[2]),
+    .box_z       (column_box_z[2]),
     .in_valid    (tile_in_valid[2]),
     .in_record   (tile_in_record[2]),
     .in_coeff    (tile_in_coeff[2]),
@@ -283,9 +303,9 @@ module quena_pfe
     .scan_en     (scan_en),
     .scan_in     (scan_in[3*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[3]),
-    .box_x       (box_x),
-    .box_y       (box_y),
-    .box_z       (box_z),
+    .box_x       (column_box_x[3]),
+    .box_y       (column_box_y[3]),
+    .box_z       (column_box_z[3]),
     .in_valid    (tile_in_valid[3]),
     .in_record   (tile_in_record[3]),
     .in_coeff    (tile_in_coeff[3]),
@@ -306,9 +326,9 @@ module quena_pfe
     .scan_en     (scan_en),
     .scan_in     (scan_in[4*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[4]),
-    .box_x       (box_x),
-    .box_y       (box_y),
-    .box_z       (box_z),
+    .box_x       (column_box_x[0]),
+    .box_y       (column_box_y[0]),
+    .box_z       (column_box_z[0]),
     .in_valid    (tile_in_valid[4]),
     .in_record   (tile_in_record[4]),
     .in_coeff    (tile_in_coeff[4]),
@@ -329,9 +349,9 @@ module quena_pfe
     .scan_en     (scan_en),
     .scan_in     (scan_in[5*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[5]),
-    .box_x       (box_x),
-    .box_y       (box_y),
-    .box_z       (box_z),
+    .box_x       (column_box_x[1]),
+    .box_y       (column_box_y[1]),
+    .box_z       (column_box_z[1]),
     .in_valid    (tile_in_valid[5]),
     .in_record   (tile_in_record[5]),
     .in_coeff    (tile_in_coeff[5]),
@@ -352,9 +372,9 @@ module quena_pfe
     .scan_en     (scan_en),
     .scan_in     (scan_in[6*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[6]),
-    .box_x       (box_x),
-    .box_y       (box_y),
-    .box_z       (box_z),
+    .box_x       (column_box_x[2]),
+    .box_y       (column_box_y[2]),
+    .box_z       (column_box_z[2]),
     .in_valid    (tile_in_valid[6]),
     .in_record   (tile_in_record[6]),
     .in_coeff    (tile_in_coeff[6]),
@@ -375,9 +395,9 @@ module quena_pfe
     .scan_en     (scan_en),
     .scan_in     (scan_in[7*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[7]),
-    .box_x       (box_x),
-    .box_y       (box_y),
-    .box_z       (box_z),
+    .box_x       (column_box_x[3]),
+    .box_y       (column_box_y[3]),
+    .box_z       (column_box_z[3]),
     .in_valid    (tile_in_valid[7]),
     .in_record   (tile_in_record[7]),
     .in_coeff    (tile_in_coeff[7]),

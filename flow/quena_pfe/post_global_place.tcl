@@ -223,12 +223,12 @@ proc repeat_registers { pattern spans strip_y load_pattern } {
   return $registers
 }
 
-# Send the box lengths along the north strip, one repeater above each tile column
-# A column whose pins lie east of the coefficient row gets its repeater in the band, which is nearly empty
+# Send the box lengths along the north strip to each column's copies, one repeater above each tile column
+# A column whose copies lie east of the coefficient row gets its repeater in the band, which is nearly empty
 # there, while the north strip carries the outputs of three tile columns (run 022).
 set ::open_band_x [expr { [lindex $pairs end 1] + [dbu_of 1.08] }]
 set ::band_middle_y [um_of [expr { ($band_y0 + $band_y1) / 2 }]]
-set count [repeat_registers {u_registers/box_*} $columns $north_strip_y u_tile*]
+set count [repeat_registers {u_registers/box_*} $columns $north_strip_y g_column*]
 puts "Strip repeaters: $count box-length registers, $::strip_repeaters repeaters in the north strip or the open band"
 
 # Send the coefficient writes along the south strip, one repeater below each coefficient pair
