@@ -440,7 +440,10 @@ Each names the run where it was seen and the run that covers its fix.
        for global placement the overflow fell from 77,743 to 15,192 after
        the tree (3,709 placed), and with the owner pairs 32 um apart to
        7,086 (run 024), most of it in the band's channels beside the
-       coefficient banks; open
+       coefficient banks; with the RTL changes of run 025 (select registers
+       in each pair, issue registers without a clock gate, coefficient
+       writes and box lengths registered beside their loads) 655 placed and
+       1,605 after the tree (run 025, ``tE``); open
    * - P2
      - ``scan_en`` was bounded in ``func`` by one core period like a reset,
        so about 17,000 scan enables needed a 937.5 ps tree (``top16``:
@@ -475,7 +478,10 @@ Each names the run where it was seen and the run that covers its fix.
        get leaves of their own.
      - runs 017 and 023: at the tree stage every register within 60.7 ps of
        the mean (the core reset synchronizer over 47 ps), clock pins at most
-       39.3 ps; open until a routed top
+       39.3 ps; with run 025's RTL the ungated tree holds 2,247 registers and
+       351 lie beyond 46.9 ps (up to +82.2 ps, the register block), and the
+       tiles' registers come up to 250 ps before the coefficient SRAMs that
+       feed them; open
    * - P5
      - The top's global-route stage skipped repair, ``TNS_END_PERCENT`` 5 left
        95% of failing endpoints unrepaired, and detailed route stopped after
@@ -489,7 +495,10 @@ Each names the run where it was seen and the run that covers its fix.
        first route's congestion limits, so the route after the design
        repair ends in 52 s (run 024; not ended after 45 minutes in run 022);
        six detailed-route iterations leave 1,102 violations on an unrepaired
-       global route (run 024); open
+       global route (run 024); the stage's setup repair ran to its end on
+       run 025's ``tA`` (-455.2 ps to -345.3 ps, held at a coefficient path
+       that the clock skews by about 250 ps) and its hold repair held at
+       -133.3 ps on a scan input; open
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
        ps (runs 012 and 013).

@@ -363,6 +363,11 @@ written at n + 1, and the update written at edge n itself, because a read and
 a write of one row at the same edge return the old word.
 The sum stage therefore forwards from those two updates, newest first, and a
 register keeps the written sum for the one extra cycle.
+The choice between them is registered at edge 25, as the record's row is:
+the arriving row is compared with the row in the input register and with
+the row in the sum register, which are the rows of the sum and written
+registers at the next edge. The sum stage then starts from two registers
+and not from two 7-bit comparisons with a fan-out to 128 bits.
 
 Drain and export
 ----------------

@@ -53,3 +53,14 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 024-top-owner-gaps (og32hb),4_1_cts,-269.0,,-55.7,,,
 024-top-owner-gaps (og32r),5_1_grt repair unfinished,-385.8,-289591,,7164,,
 024-top-owner-gaps (og32d),5_2_route,,,,,1102,108469
+025-top-paths-after-the-tree (tA),3_place,,,,2955,,
+025-top-paths-after-the-tree (tA),4_1_cts,-252.9,-250656,-59.3,,,
+025-top-paths-after-the-tree (tA),5_1_grt setup repair ended; hold repair stopped,-345.3,-263251,-133.3,7689,,
+025-top-paths-after-the-tree (tB),3_place,,,,7585,,
+025-top-paths-after-the-tree (tC),4_1_cts,-215.6,-204340,-35.5,,,
+025-top-paths-after-the-tree (tD),3_place,,,,48341,,
+025-top-paths-after-the-tree (tE),3_place,,,,655,,
+025-top-paths-after-the-tree (tE),4_1_cts,-241.5,-184183,-62.7,,,
+025-top-paths-after-the-tree (tEd),5_1_grt without the stage's repair,,,,1605,,
+025-top-paths-after-the-tree (tF),3_place,,,,972,,
+025-top-paths-after-the-tree (tF),4_1_cts,-228.2,-216826,-54.6,,,
