@@ -137,7 +137,12 @@ proc repick_clock_net { first far_pin target extra candidates weight label } {
   set arrival [expr { [pin_arrival $far_pin] + $extra }]
   set delay [expr { $arrival - $start }]
   lassign [$first getLocation] x y
-  set best ""
+
+  # Staying costs only the gap between the measured arrival and the target, so a move must come nearer
+  # Without it, a tile moved from 59 ps after its target to 99 ps before it (run 025).
+  set best $head
+  set best_cost [expr { abs($arrival - $target) }]
+  set best_arrival $start
   foreach candidate $candidates {
     lassign $candidate net net_arrival net_x net_y
     set distance [expr { double(abs($net_x - $x) + abs($net_y - $y)) / $dbu }]
@@ -145,11 +150,11 @@ proc repick_clock_net { first far_pin target extra candidates weight label } {
       continue
     }
     set cost [expr { abs($net_arrival + $delay - $target) + $weight * $distance }]
-    if { $best eq "" || $cost < $best_cost } {
+    if { $cost < $best_cost } {
       lassign [list $net $cost $net_arrival] best best_cost best_arrival
     }
   }
-  if { $best eq "" || $best == $head } {
+  if { $best == $head } {
     puts [format "%s at %.0f ps against %.0f ps, stays" $label $arrival $target]
     return
   }
@@ -314,7 +319,11 @@ proc attach_sram_clocks { } {
         set leaf_arrival [pin_arrival [get_pins "[string map {\\ {}} [[[$leaf getFirstOutput] getInst] getName]]/Y"]]
       }
       set fixed [expr { $arrival - $leaf_arrival - [llength $buffers] * $buffer_delay }]
-      set best ""
+      # Staying costs only the gap between the measured arrival and the target, as for the tiles
+      set best $leaf
+      set best_stages [llength $buffers]
+      set best_cost [expr { abs($arrival - $target) }]
+      set best_arrival $leaf_arrival
       foreach candidate [dict get $candidates $root] {
         lassign $candidate net net_arrival net_x net_y
         set distance [expr { double(abs($net_x - $x) + abs($net_y - $y)) / $dbu }]
@@ -323,7 +332,7 @@ proc attach_sram_clocks { } {
         }
         for { set stages 1 } { $stages <= 3 } { incr stages } {
           set cost [expr { abs($net_arrival + $fixed + $stages * $buffer_delay - $target) + $distance }]
-          if { $best eq "" || $cost < $best_cost } {
+          if { $cost < $best_cost } {
             lassign [list $net $stages $cost $net_arrival] best best_stages best_cost best_arrival
           }
         }
