@@ -479,9 +479,10 @@ Each names the run where it was seen and the run that covers its fix.
      - runs 017 and 023: at the tree stage every register within 60.7 ps of
        the mean (the core reset synchronizer over 47 ps), clock pins at most
        39.3 ps; with run 025's RTL the ungated tree holds 2,247 registers and
-       351 lie beyond 46.9 ps (up to +82.2 ps, the register block), and the
-       tiles' registers come up to 250 ps before the coefficient SRAMs that
-       feed them; open
+       315 lie beyond 46.9 ps (up to +82.7 ps, the register block), and the
+       tree stage's hooks no longer move a tile or SRAM clock away from its
+       target (``tG``; before, a tile moved to 99 ps before its target);
+       open
    * - P5
      - The top's global-route stage skipped repair, ``TNS_END_PERCENT`` 5 left
        95% of failing endpoints unrepaired, and detailed route stopped after

@@ -27,6 +27,8 @@ orfs call for quena_pfe:
   iterations, to see how the router meets what is left.
 * ``tF``: commit 3f5952d (the box lengths copied beside each tile column).
   Placed, tree stage, global route with the stage's repair.
+* ``tG``: ``tF``'s placement, tree stage with the clock hooks of commit
+  cd85dee.
 
 The paths below were read at the slow corner on the tree stage's database
 with placement parasitics and the propagated clock (``report_checks`` in
@@ -74,7 +76,7 @@ the same cause (-250.5 ps).
   3acfe25): the gather's read stage takes them only at the edge after an
   issue, so they need no enable.
 * Fencing the whole dispatch into the band's west end (``tB``) kept the
-  heads together (every lane's head registers within 40 um), and the tree
+  heads in the band's west end (x = 29 to 117 um), and the tree
   stage's repair then worked on the scatter, not the dispatch; but every
   record then left the west end at one cut, and global routing of the
   placed top overflowed by 7,585 against ``tA``'s 2,955 (black at the west
@@ -204,6 +206,25 @@ estimated the SRAM at 702 ps and moved the tile to a net about 555 ps
 against a target of 654 ps. The coefficient chain needs the tiles'
 registers later than the SRAMs, not 250 ps earlier.
 
+The tile hook's choice was wrong in itself: after the tree, the flow picks
+each tile's and each SRAM's clock net again from the measured arrivals,
+and it moved a chain even when staying was nearer the target, since the
+tile's present net was not among the candidates and the SRAM's paid its
+own distance again. In ``tA`` tile 2 moved from 59 ps after its target to
+99 ps before it and tile 6 from 45 ps to 127 ps after; in ``tE`` and ``tF``
+two tiles each moved away from their targets, and in ``tE`` two SRAMs. A
+move must now come nearer (commit cd85dee). ``tG``, ``tF``'s placement
+with that hook, leaves no tile and no SRAM farther from its target than
+before (tiles: 5 stay and 3 come nearer, all within 22 ps of their targets; SRAMs: 42
+stay and 22 come nearer). Its tiles' registers lie at 714.1 to 801.3 ps
+against ``tF``'s 714.1 to 890.0 ps, 315 registers lie beyond 46.9 ps of the
+mean (351 in ``tF``), and the tree stage's repair ends at -211.5 ps (-228.2
+ps in ``tF``), at a scatter first place. Among its worst 400 endpoints no
+``in_coeff`` appears; the coefficient write strobes at the pairs lead at
+-275.4 ps, from the register block clocked late, then the lane queues'
+entry gates (-230.2 ps), the dispatch's ``step_done`` (-228.3 ps) and the
+scatter's first places (-225.8 ps).
+
 ``tE`` and ``tF`` ran the global-route stage with its repair; their
 figures follow below as far as they got.
 
@@ -217,9 +238,8 @@ What is left
 ------------
 
 * The clock: the register block and the new ungated registers come up to
-  120 ps after the mean, and the tiles' registers up to 250 ps before the
-  coefficient SRAMs that feed them. The tree stage's balance of the ungated
-  tree and the tile and SRAM hooks' choice of nets are the next changes.
+  83 ps after the mean (``tG``). The tree stage's balance of the ungated
+  tree is the next change.
 * The scatter's first places and sent records: each choice reaches about
   120 registers through a chain of a dozen repeaters that placement's
   design repair built along the registers.

@@ -64,3 +64,4 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 025-top-paths-after-the-tree (tEd),5_1_grt without the stage's repair,,,,1605,,
 025-top-paths-after-the-tree (tF),3_place,,,,972,,
 025-top-paths-after-the-tree (tF),4_1_cts,-228.2,-216826,-54.6,,,
+025-top-paths-after-the-tree (tG),4_1_cts,-211.5,-198709,-61.4,,,

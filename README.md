@@ -34,9 +34,9 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
 | top global routing | no overflow | total overflow 1,605 after the tree (M4 405, M3 384, M6 345), a third of it in the south strip below tile column 1; 655 on the placed top before the tree, 972 with the box copies (`tF`): **miss** | global route, run 025's `tE`; 7,086 after the tree in run 024 (3,203 placed); 15,192 in run 022 with the owner pairs 11.88 um apart (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
 | top routing | clean | 1,102 router violations after six detailed-route iterations (645 of them M6 shorts at the tile-column gaps), on a global route without the stage's repair, not signed off: **miss**. Run 013: 38,045 after one iteration; sign-off's routing check failed on 38 of 42 rules, and LVS found 691 shorts | detailed route, run 024's `og32d`; sign-off, run 013 |
-| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums); with run 023's tree -1,236.4 ps on the global-route estimate (path not read) and -355.4 ps on the placement estimate; in run 024 -740.5 ps at global route before the stage's repair (tile 0's `out_valid` through a repeater chain to a scatter clock-gate enable) and -385.8 ps 70 minutes into that repair, which was stopped unfinished; in run 025 -228.2 ps at the tree stage on the placement estimate (`tF`: coefficient write strobes and dispatch paths from the register block, which is clocked about 190 ps late, the scatter's first places, the lane queues' entry gates, the owner sums), and -345.3 ps at the end of the global-route stage's setup repair on `tA` (tile 2's `in_coeff`, whose SRAM is clocked about 250 ps after the tile's registers) | sign-off, run 013; flat timing -800.9 ps; runs 017, 020, 024 and 025 |
+| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums); with run 023's tree -1,236.4 ps on the global-route estimate (path not read) and -355.4 ps on the placement estimate; in run 024 -740.5 ps at global route before the stage's repair (tile 0's `out_valid` through a repeater chain to a scatter clock-gate enable) and -385.8 ps 70 minutes into that repair, which was stopped unfinished; in run 025 -211.5 ps at the tree stage on the placement estimate with this commit's flow (`tG`; the worst 400 endpoints: coefficient write strobes and dispatch paths from the register block, which is clocked late, the lane queues' entry gates, the scatter's first places), and -345.3 ps at the end of the global-route stage's setup repair on `tA` (tile 2's `in_coeff`, whose SRAM is clocked about 250 ps after the tile's registers) | sign-off, run 013; flat timing -800.9 ps; runs 017, 020, 024 and 025 |
 | top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss**; -164.3 ps at global route before that stage's repair in run 017 | sign-off, run 013; run 017 |
-| top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After the fences, at the tree stage (placement estimate, slow corner): every register within 60.7 ps of the mean, 4 beyond 46.9 ps (the core reset synchronizer, two of them `core_rst_n` port registers at +60.5 ps), clock pins at most 39.3 ps slow and 29.1 ps typical, with clock gates copied for each 60 um part of their registers; not yet routed. With this commit's RTL the ungated tree holds 2,247 registers (1,031 before) and 351 registers lie beyond 46.9 ps of the mean, up to +82.2 ps (the register block), at the tree stage: **miss** | sign-off, run 013; `scripts/reports/clock_groups.py`, runs 017, 023 and 025 (`tF`) |
+| top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After the fences, at the tree stage (placement estimate, slow corner): every register within 60.7 ps of the mean, 4 beyond 46.9 ps (the core reset synchronizer, two of them `core_rst_n` port registers at +60.5 ps), clock pins at most 39.3 ps slow and 29.1 ps typical, with clock gates copied for each 60 um part of their registers; not yet routed. With this commit's RTL and tree hooks the ungated tree holds 2,247 registers (1,031 before) and 315 registers lie beyond 46.9 ps of the mean, up to +82.7 ps (the register block), at the tree stage; the tiles' registers lie within 79 ps of it: **miss** | sign-off, run 013; `scripts/reports/clock_groups.py`, runs 017, 023 and 025 (`tG`) |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
 | top equivalence and gate-level simulation | sign-off | equiv, rtl and gatesim pass | sign-off, run 013 |
 | top IR drop, power, DRC | sign-off | static drop 8.28% on VDD and 12.58% on VSS against the top's 2.5% share (run 013): **miss**; with the grid of run 019 swapped into run 013's layout, sign-off's drop check reads 1.46% and 1.60%; power 558.7 mW on the workload (passes); DRC fails 18 of 21 rule items, most of them M4 to M6 spacing in the band: **miss** | sign-off, run 013; run 019 |
@@ -57,7 +57,7 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * The top overflows global routing: 1,605 after the tree in run 025 (`tE`), against 7,086 in run 024, 15,192 in run 022 and 77,743 in run 020. The floorplan fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs 32 um apart inside the east region and gives tile column 3's box lengths a repeater in the band. What is left lies in the south strip below tile column 1, at the east region's west edge beside the owner banks, and in the band where the records leave the dispatch. Fencing the dispatch into the band's west end kept its head registers together but sent every record out of it at one cut (7,585 and 48,341 on the placed top against 2,955), and was not kept (run 025). The project's floorplan check fails on the placed top of this commit at the band's cut at x = 184.1 um, 81% of the tracks the band offers against its limit of 80% (run 025's `tF`; 79% in run 024), so `make top-place` stops there: six lanes' records, about 120 bits each, pass that cut in whichever pipeline stage carries them. The tree stage's hold repair inserts thousands of buffers, most of them at the lane queues' entry registers, whose inputs have a minimum delay of 0 at the mean clock arrival, so that 5% of derate on a 600 to 750 ps tree at both ends costs each such path about a tenth of the latency. The kit's delay cells cut the count but left more endpoints failing, and were not kept (run 024).
-* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them; the detailed routes of runs 024 and 025 were of global routes without the stage's repair and were not signed off. The global-route stage's repair now runs to its end: on run 025's `tA` the setup repair ended at -345.3 ps after 2,300 iterations, and the hold repair then held at -133.3 ps on a scan input. The classes left after the tree (run 025) are the clock's (the register block and the new ungated registers up to 120 ps after the mean, the tiles' registers up to 250 ps before the coefficient SRAMs that feed them), the scatter's first places and sent records (their choice reaches about 120 registers each through chains of a dozen repeaters), the lane queues' entry gates (a lane input has 35% of the period and the gate's clock comes early), the dispatch heads' gate enables, the tiles' `out_ready` from the scatter across the die, and the owner sums.
+* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them; the detailed routes of runs 024 and 025 were of global routes without the stage's repair and were not signed off. The global-route stage's repair now runs to its end: on run 025's `tA` the setup repair ended at -345.3 ps after 2,300 iterations, and the hold repair then held at -133.3 ps on a scan input. The classes left after the tree (run 025) are the clock's (the register block and the new ungated registers up to 83 ps after the mean; the tree stage's hooks also moved tiles and SRAMs away from their targets, by up to 250 ps against the coefficient SRAMs, which this commit's hooks no longer do), the scatter's first places and sent records (their choice reaches about 120 registers each through chains of a dozen repeaters), the lane queues' entry gates (a lane input has 35% of the period and the gate's clock comes early), the dispatch heads' gate enables, the tiles' `out_ready` from the scatter across the die, and the owner sums.
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
 * Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
