@@ -499,7 +499,10 @@ Each names the run where it was seen and the run that covers its fix.
        global route (run 024); the stage's setup repair ran to its end on
        run 025's ``tA`` (-455.2 ps to -345.3 ps, held at a coefficient path
        that the clock skews by about 250 ps) and its hold repair held at
-       -133.3 ps on a scan input; open
+       -133.3 ps on a scan input; on ``tE`` and ``tF`` the setup repair
+       held at -307.2 ps and -339.0 ps and was stopped; seven detailed-route
+       iterations on ``tE``'s unrepaired global route leave 418 violations
+       (run 025); open
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
        ps (runs 012 and 013).

@@ -23,8 +23,8 @@ orfs call for quena_pfe:
 * ``tE``: commit f462c7c (the owner banks' forwarding choice registered).
   Placed, tree stage, global route with the stage's repair.
 * ``tEd``: a copy of ``tE``'s tree stage, globally routed without the
-  stage's repair and then routed in detail on 8 threads, bounded at six
-  iterations, to see how the router meets what is left.
+  stage's repair and then routed in detail on 8 threads, bounded at seven
+  iterations (0 to 6), to see how the router meets what is left.
 * ``tF``: commit 3f5952d (the box lengths copied beside each tile column).
   Placed, tree stage, global route with the stage's repair.
 * ``tG``: ``tF``'s placement, tree stage with the clock hooks of commit
@@ -225,14 +225,52 @@ ps in ``tF``), at a scatter first place. Among its worst 400 endpoints no
 entry gates (-230.2 ps), the dispatch's ``step_done`` (-228.3 ps) and the
 scatter's first places (-225.8 ps).
 
-``tE`` and ``tF`` ran the global-route stage with its repair; their
-figures follow below as far as they got.
+``tE`` and ``tF`` ran the global-route stage with its repair (4 threads),
+beside the detailed route of ``tEd``; both were stopped during timing
+repair, after about 75 minutes of it::
+
+    trial   after the tree   after design repair   repair start        after ~1,630 iterations
+    tE      1,605            1,721 (776 buffers)   -455.5 ps, 9,920    -307.2 ps, 644.5 ns
+    tF      3,807            4,052 (717 buffers)   -471.6 ps, 3,809    -339.0 ps, 190.6 ns
+
+(overflowed edges; worst setup and failing endpoints at the start; worst
+setup and endpoint TNS when stopped.) ``tE``'s repair held from its 394th
+iteration at a lane queue's entry gate (lane 5, entry 5): ``lane_valid``
+arrives 609.4 ps after the mean clock edge by the port budget, and the
+gate's clock comes 235.6 ps before that edge, so with the gate's 81.3 ps
+of setup and 28 ps of uncertainty the path is 16.8 ps short before any
+gate (-208.5 ps on ``tF``'s tree stage with placement parasitics). ``tF``'s held at a dispatch head's record
+register, whose lane queue read pointer drives the queue's output select
+through seven repeaters and reaches the head through eight more (+14.4 ps
+at the tree stage, -339.0 ps with global-route parasitics). ``tF``
+overflows more than ``tE`` after the tree (3,807 against 1,605, placed 972
+against 655); the box copies' strip repeaters are the only change between
+them, and the two overflows were not compared region by region.
 
 Detailed route
 --------------
 
 ``tEd`` routed ``tE``'s global route (without the stage's repair) in
-detail; its figures follow below as far as it got.
+detail on 8 threads, bounded at seven iterations (1 h 37 min, 27.0 GB;
+``quena_pfe_routed_025.png``)::
+
+    iteration     0       1       2       3      4     5     6
+    violations    50,628  11,854  10,763  1,941  843   557   418
+    run 024       64,323  13,047  9,993   1,948  1,174 1,102 --
+
+    Viol/Layer      M1  M2  V2  M3  V3  M4  V4  M5  M6  V6  M7
+    CutSpcTbl        0   0   0   0   8   0  15   0   0   3   0
+    EOL              0   5   0  10   0  10   0   1   1   0   0
+    Metal Spacing   22  12   0  28   0   7   0   2   2   0   5
+    Short            0  33   2  27   0  16   2   8  50   0   3
+    eolKeepOut       0  39   0  33   0  58   0  16   0   0   0
+
+334 of the 418 lie within x = 400 to 500 um, y = 100 to 125 um, where the
+band's east end meets the east region and the scatter's entry takes the
+outputs of the south tiles, and 51 in the south strip below tile column 1;
+50 involve a supply net (645 M6 shorts against the supply straps in run
+024). It is not a sign-off database: the global-route stage's repair did
+not run on it.
 
 What is left
 ------------
@@ -244,7 +282,15 @@ What is left
   120 registers through a chain of a dozen repeaters that placement's
   design repair built along the registers.
 * The lane queues' entry gates: a lane input has 35% of the period, and the
-  gate's clock comes about 220 ps before its registers'.
+  gate's clock comes about 235 ps before the mean clock edge, so the global-route
+  stage's repair cannot mend them (-307.2 ps on ``tE``); registering the
+  lane's valid before the gates, or gating with registered signals only,
+  changes the lane interface's timing or the queue, and is a design
+  decision still to be made.
+* The dispatch heads' record paths from the lane queues' output selects
+  (-339.0 ps at global route on ``tF``).
 * The dispatch heads' gate enables, the tiles' ``out_ready`` from the
   scatter across the die, and the owner sums.
 * The band's use at x = 184.1 um in the floorplan check.
+* The detailed route's last violations at the band's east end, where the
+  south tiles' outputs enter the scatter.

@@ -2,9 +2,9 @@
 
 Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It takes bead pairs on eight 128-bit lanes from the neighbour-list unit, reads the Lennard-Jones and Coulomb coefficients of each pair from 16 coefficient banks, computes the pair force in one of eight hardened force tiles (`pfe_tile`) and adds it into eight owner banks, which you read out through the export port at the end of a step. The top level is `quena_pfe`, with 16 `fakeram7_256x34` and 16 `fakeregfile_128x64` macros, on ASAP7 at 1.0667 GHz (937.5 ps) at the slow corner (SS, 0.63 V, 100 C).
 
-![Top after six detailed-route iterations, run 024 (not a sign-off database): lane queues (west), dispatch and gather in the band, scatter and owner banks (east)](runs/quena_pfe_routed_024.png)
+![Top after seven detailed-route iterations, run 025's tEd (not a sign-off database): lane queues (west), dispatch and gather in the band, scatter and owner banks (east)](runs/quena_pfe_routed_025.png)
 
-The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016), its stages rebalanced in the RTL and the T9 array given its own digit copies, which meets the stage balance at 119.0 ps routed against 150 ps with the tile signed off OPEN on its one `tool:` row (run 021), and the top at 533.79 by 292.68 um with its west and east regions fenced for global placement (run 022) and a tree whose clock gates are copied for each 60 um part of their registers, which brings every register within 60.7 ps of the mean at the tree stage (run 023). With the owner pairs 32 um apart inside the east region, global routing after the tree overflows by 7,086 (15,192 in run 022, 77,743 in run 020), and six iterations of detailed route on that global route leave 1,102 violations, the first detailed route of the top since run 013 (run 024). Run 025 then took the worst classes after the tree at their causes in the RTL: each coefficient pair holds its own select registers (the gather's bank broadcast), the dispatch's run state enters at its last gate and its issue registers load without a clock gate, each pair registers the coefficient writes, the owner banks choose their forwarded sum a cycle ahead, and each tile column has a copy of the box lengths. With them global routing of the placed top overflows by 655 and, after the tree, by 1,605 (run 025's `tE`). No routed top of this commit has been repaired, signed off or built in one run.
+The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016), its stages rebalanced in the RTL and the T9 array given its own digit copies, which meets the stage balance at 119.0 ps routed against 150 ps with the tile signed off OPEN on its one `tool:` row (run 021), and the top at 533.79 by 292.68 um with its west and east regions fenced for global placement (run 022) and a tree whose clock gates are copied for each 60 um part of their registers, which brings every register within 60.7 ps of the mean at the tree stage (run 023). With the owner pairs 32 um apart inside the east region, global routing after the tree overflows by 7,086 (15,192 in run 022, 77,743 in run 020), and six iterations of detailed route on that global route leave 1,102 violations, the first detailed route of the top since run 013 (run 024). Run 025 then took the worst classes after the tree at their causes in the RTL: each coefficient pair holds its own select registers (the gather's bank broadcast), the dispatch's run state enters at its last gate and its issue registers load without a clock gate, each pair registers the coefficient writes, the owner banks choose their forwarded sum a cycle ahead, and each tile column has a copy of the box lengths. With them global routing of the placed top overflows by 655 and, after the tree, by 1,605, and seven detailed-route iterations on that global route leave 418 violations (run 025's `tE` and `tEd`). No routed top of this commit has been repaired, signed off or built in one run.
 
 ## Targets and results
 
@@ -32,8 +32,8 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | top channels | at most 12 um | 11.95 um widest; 11.88 um at the new outline; the owner pairs' 32 um gaps lie inside the east region, a logic region (plan, Channels) | `scripts/checks/channels.py`, run 013; floorplan check, runs 020 and 024 (with this commit's RTL the same check fails on the band's use at x = 184.1 um, 81% against 80%, run 025) |
 | top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2 (not yet judged by sign-off) | floorplan, runs 020 and 022 |
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
-| top global routing | no overflow | total overflow 1,605 after the tree (M4 405, M3 384, M6 345), a third of it in the south strip below tile column 1; 655 on the placed top before the tree, 972 with the box copies (`tF`): **miss** | global route, run 025's `tE`; 7,086 after the tree in run 024 (3,203 placed); 15,192 in run 022 with the owner pairs 11.88 um apart (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
-| top routing | clean | 1,102 router violations after six detailed-route iterations (645 of them M6 shorts at the tile-column gaps), on a global route without the stage's repair, not signed off: **miss**. Run 013: 38,045 after one iteration; sign-off's routing check failed on 38 of 42 rules, and LVS found 691 shorts | detailed route, run 024's `og32d`; sign-off, run 013 |
+| top global routing | no overflow | total overflow 1,605 after the tree (M4 405, M3 384, M6 345), a third of it in the south strip below tile column 1; 655 on the placed top before the tree; with the box copies of this commit 972 placed and 3,807 after the tree (`tF`): **miss** | global route, run 025's `tE`; 7,086 after the tree in run 024 (3,203 placed); 15,192 in run 022 with the owner pairs 11.88 um apart (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
+| top routing | clean | 418 router violations after seven detailed-route iterations (334 of them where the band's east end meets the east region), on a global route without the stage's repair, not signed off: **miss**; 1,102 after six in run 024. Run 013: 38,045 after one iteration; sign-off's routing check failed on 38 of 42 rules, and LVS found 691 shorts | detailed route, run 025's `tEd`; run 024's `og32d`; sign-off, run 013 |
 | top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums); with run 023's tree -1,236.4 ps on the global-route estimate (path not read) and -355.4 ps on the placement estimate; in run 024 -740.5 ps at global route before the stage's repair (tile 0's `out_valid` through a repeater chain to a scatter clock-gate enable) and -385.8 ps 70 minutes into that repair, which was stopped unfinished; in run 025 -211.5 ps at the tree stage on the placement estimate with this commit's flow (`tG`; the worst 400 endpoints: coefficient write strobes and dispatch paths from the register block, which is clocked late, the lane queues' entry gates, the scatter's first places), and -345.3 ps at the end of the global-route stage's setup repair on `tA` (tile 2's `in_coeff`, whose SRAM is clocked about 250 ps after the tile's registers) | sign-off, run 013; flat timing -800.9 ps; runs 017, 020, 024 and 025 |
 | top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss**; -164.3 ps at global route before that stage's repair in run 017 | sign-off, run 013; run 017 |
 | top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After the fences, at the tree stage (placement estimate, slow corner): every register within 60.7 ps of the mean, 4 beyond 46.9 ps (the core reset synchronizer, two of them `core_rst_n` port registers at +60.5 ps), clock pins at most 39.3 ps slow and 29.1 ps typical, with clock gates copied for each 60 um part of their registers; not yet routed. With this commit's RTL and tree hooks the ungated tree holds 2,247 registers (1,031 before) and 315 registers lie beyond 46.9 ps of the mean, up to +82.7 ps (the register block), at the tree stage; the tiles' registers lie within 79 ps of it: **miss** | sign-off, run 013; `scripts/reports/clock_groups.py`, runs 017, 023 and 025 (`tG`) |
@@ -57,7 +57,7 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * The top overflows global routing: 1,605 after the tree in run 025 (`tE`), against 7,086 in run 024, 15,192 in run 022 and 77,743 in run 020. The floorplan fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs 32 um apart inside the east region and gives tile column 3's box lengths a repeater in the band. What is left lies in the south strip below tile column 1, at the east region's west edge beside the owner banks, and in the band where the records leave the dispatch. Fencing the dispatch into the band's west end kept its head registers together but sent every record out of it at one cut (7,585 and 48,341 on the placed top against 2,955), and was not kept (run 025). The project's floorplan check fails on the placed top of this commit at the band's cut at x = 184.1 um, 81% of the tracks the band offers against its limit of 80% (run 025's `tF`; 79% in run 024), so `make top-place` stops there: six lanes' records, about 120 bits each, pass that cut in whichever pipeline stage carries them. The tree stage's hold repair inserts thousands of buffers, most of them at the lane queues' entry registers, whose inputs have a minimum delay of 0 at the mean clock arrival, so that 5% of derate on a 600 to 750 ps tree at both ends costs each such path about a tenth of the latency. The kit's delay cells cut the count but left more endpoints failing, and were not kept (run 024).
-* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them; the detailed routes of runs 024 and 025 were of global routes without the stage's repair and were not signed off. The global-route stage's repair now runs to its end: on run 025's `tA` the setup repair ended at -345.3 ps after 2,300 iterations, and the hold repair then held at -133.3 ps on a scan input. The classes left after the tree (run 025) are the clock's (the register block and the new ungated registers up to 83 ps after the mean; the tree stage's hooks also moved tiles and SRAMs away from their targets, by up to 250 ps against the coefficient SRAMs, which this commit's hooks no longer do), the scatter's first places and sent records (their choice reaches about 120 registers each through chains of a dozen repeaters), the lane queues' entry gates (a lane input has 35% of the period and the gate's clock comes early), the dispatch heads' gate enables, the tiles' `out_ready` from the scatter across the die, and the owner sums.
+* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them; the detailed routes of runs 024 and 025 were of global routes without the stage's repair and were not signed off. The global-route stage's repair now runs to its end: on run 025's `tA` the setup repair ended at -345.3 ps after 2,300 iterations, and the hold repair then held at -133.3 ps on a scan input. On `tE` and `tF` the setup repair held at -307.2 ps (a lane queue's entry gate) and -339.0 ps (a dispatch head's record path from the lane queue's output select) and was stopped after about 75 minutes. The classes left after the tree (run 025) are the clock's (the register block and the new ungated registers up to 83 ps after the mean; the tree stage's hooks also moved tiles and SRAMs away from their targets, by up to 250 ps against the coefficient SRAMs, which this commit's hooks no longer do), the scatter's first places and sent records (their choice reaches about 120 registers each through chains of a dozen repeaters), the lane queues' entry gates (a lane input has 35% of the period and the gate's clock comes early), the dispatch heads' gate enables, the tiles' `out_ready` from the scatter across the die, and the owner sums.
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
 * Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
