@@ -227,14 +227,14 @@ scatter's first places (-225.8 ps).
 
 ``tE`` and ``tF`` ran the global-route stage with its repair (4 threads),
 beside the detailed route of ``tEd``; both were stopped during timing
-repair, after about 75 minutes of it::
+repair, after about 1,660 of its iterations::
 
-    trial   after the tree   after design repair   repair start        after ~1,630 iterations
-    tE      1,605            1,721 (776 buffers)   -455.5 ps, 9,920    -307.2 ps, 644.5 ns
-    tF      3,807            4,052 (717 buffers)   -471.6 ps, 3,809    -339.0 ps, 190.6 ns
+    trial   after the tree   after design repair   repair start        when stopped
+    tE      1,605            1,721 (776 buffers)   -455.5 ps, 9,920    -307.2 ps, 641.3 ns (1,666)
+    tF      3,807            4,052 (717 buffers)   -471.6 ps, 3,809    -339.0 ps, 188.8 ns (1,661)
 
 (overflowed edges; worst setup and failing endpoints at the start; worst
-setup and endpoint TNS when stopped.) ``tE``'s repair held from its 394th
+setup, endpoint TNS and iterations when stopped.) ``tE``'s repair held from its 394th
 iteration at a lane queue's entry gate (lane 5, entry 5): ``lane_valid``
 arrives 609.4 ps after the mean clock edge by the port budget, and the
 gate's clock comes 235.6 ps before that edge, so with the gate's 81.3 ps

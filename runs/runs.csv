@@ -66,5 +66,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 025-top-paths-after-the-tree (tF),4_1_cts,-228.2,-216826,-54.6,,,
 025-top-paths-after-the-tree (tG),4_1_cts,-211.5,-198709,-61.4,,,
 025-top-paths-after-the-tree (tEd),5_2_route 7 iterations,,,,,418,
-025-top-paths-after-the-tree (tE),5_1_grt repair stopped,-307.2,-644453,,1721,,
-025-top-paths-after-the-tree (tF),5_1_grt repair stopped,-339.0,-190572,,4052,,
+025-top-paths-after-the-tree (tE),5_1_grt repair stopped,-307.2,-641262,,1721,,
+025-top-paths-after-the-tree (tF),5_1_grt repair stopped,-339.0,-188793,,4052,,

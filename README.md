@@ -57,7 +57,7 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * The top overflows global routing: 1,605 after the tree in run 025 (`tE`), against 7,086 in run 024, 15,192 in run 022 and 77,743 in run 020. The floorplan fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs 32 um apart inside the east region and gives tile column 3's box lengths a repeater in the band. What is left lies in the south strip below tile column 1, at the east region's west edge beside the owner banks, and in the band where the records leave the dispatch. Fencing the dispatch into the band's west end kept its head registers together but sent every record out of it at one cut (7,585 and 48,341 on the placed top against 2,955), and was not kept (run 025). The project's floorplan check fails on the placed top of this commit at the band's cut at x = 184.1 um, 81% of the tracks the band offers against its limit of 80% (run 025's `tF`; 79% in run 024), so `make top-place` stops there: six lanes' records, about 120 bits each, pass that cut in whichever pipeline stage carries them. The tree stage's hold repair inserts thousands of buffers, most of them at the lane queues' entry registers, whose inputs have a minimum delay of 0 at the mean clock arrival, so that 5% of derate on a 600 to 750 ps tree at both ends costs each such path about a tenth of the latency. The kit's delay cells cut the count but left more endpoints failing, and were not kept (run 024).
-* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them; the detailed routes of runs 024 and 025 were of global routes without the stage's repair and were not signed off. The global-route stage's repair now runs to its end: on run 025's `tA` the setup repair ended at -345.3 ps after 2,300 iterations, and the hold repair then held at -133.3 ps on a scan input. On `tE` and `tF` the setup repair held at -307.2 ps (a lane queue's entry gate) and -339.0 ps (a dispatch head's record path from the lane queue's output select) and was stopped after about 75 minutes. The classes left after the tree (run 025) are the clock's (the register block and the new ungated registers up to 83 ps after the mean; the tree stage's hooks also moved tiles and SRAMs away from their targets, by up to 250 ps against the coefficient SRAMs, which this commit's hooks no longer do), the scatter's first places and sent records (their choice reaches about 120 registers each through chains of a dozen repeaters), the lane queues' entry gates (a lane input has 35% of the period and the gate's clock comes early), the dispatch heads' gate enables, the tiles' `out_ready` from the scatter across the die, and the owner sums.
+* The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them; the detailed routes of runs 024 and 025 were of global routes without the stage's repair and were not signed off. The global-route stage's repair now runs to its end: on run 025's `tA` the setup repair ended at -345.3 ps after 2,300 iterations, and the hold repair then held at -133.3 ps on a scan input. On `tE` and `tF` the setup repair held at -307.2 ps (a lane queue's entry gate) and -339.0 ps (a dispatch head's record path from the lane queue's output select) and was stopped after about 1,660 iterations. The classes left after the tree (run 025) are the clock's (the register block and the new ungated registers up to 83 ps after the mean; the tree stage's hooks also moved tiles and SRAMs away from their targets, by up to 250 ps against the coefficient SRAMs, which this commit's hooks no longer do), the scatter's first places and sent records (their choice reaches about 120 registers each through chains of a dozen repeaters), the lane queues' entry gates (a lane input has 35% of the period and the gate's clock comes early), the dispatch heads' gate enables, the tiles' `out_ready` from the scatter across the die, and the owner sums.
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
 * Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
