@@ -58,8 +58,15 @@ module pfe_lane_queue
     end
   end
 
-  // store records, one gated group per entry
-  assign entry_load = push ? write_pointer : '0;
+  // Store records, one gated group per entry. The entry under the write
+  // pointer takes the lane's data at every edge while the lane is open and
+  // not full, whether or not a record is offered, so that the gate's enable
+  // comes from registers only; the pointer and the count move only on a
+  // push, so an entry taken without one is never read as a record. With
+  // lane_valid in the enable, its port budget left the gate 16.8 ps short
+  // before any logic, since the gate's clock comes before the mean edge
+  // (run 025).
+  assign entry_load = (open && (count != 3'(DEPTH))) ? write_pointer : '0;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     pfe_clock_gate u_gate (
