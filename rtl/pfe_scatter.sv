@@ -241,8 +241,13 @@ module pfe_scatter
     logic [WIDTH-1:0] first;
     logic [WIDTH-1:0] second;
 
+    // Place 0 loads from place 1 exactly when place 1 holds a record: then
+    // place 0 holds one too, and it loads only when place 0's record is
+    // sent, never from the entry. So the held valid register chooses, not
+    // the grant, whose select reached the 100 multiplexers through chains of
+    // up to a dozen repeaters (run 025).
     always_ff @(posedge load_clk[t][0]) begin
-      first <= first_from_second ? second : entry[t];
+      first <= held_valid[t][1] ? second : entry[t];
     end
 
     always_ff @(posedge load_clk[t][1]) begin
@@ -267,7 +272,16 @@ module pfe_scatter
     end
   end
 
-  assign stall = ((tile_valid & ~tile_ready) != '0);
+  // Register the stall and count it a cycle later: the tiles' valid lines
+  // cross the die, and their OR then reached the register block's counter
+  // after the whole cycle (-178.5 ps after the tree, run 026).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= ((tile_valid & ~tile_ready) != '0);
+    end
+  end
 
   always_comb begin
     empty = 1'b1;
