@@ -231,14 +231,18 @@ module pfe_dispatch
   assign issue = grant | flush;
   assign depart = issue | drop | finish;
 
-  // move each bank's pointer past its winner and load its address
+  // Move each bank's pointer past its winner and load its address. The
+  // winner and its address are chosen as if the dispatch ran, and the run
+  // state enters only the read strobe and the pointer's enable: in the
+  // address's select it reached 128 registers through its whole fanout
+  // (-187.2 ps after the tree, run 026).
   for (genvar b = 0; b < COEFF_BANKS; b++) begin : g_bank
     logic [LANES-1:0] bank_win;
     logic [LANES-1:0] next_upper;
     logic [7:0]       address;
 
     for (genvar k = 0; k < LANES; k++) begin : g_lane
-      assign bank_win[k] = go && win[k] && head_bank_select[k][b];
+      assign bank_win[k] = win[k] && head_bank_select[k][b];
     end
 
     always_comb begin
@@ -257,10 +261,10 @@ module pfe_dispatch
         bank_upper[b] <= '1;
         bank_read[b] <= 1'b0;
       end else begin
-        if (bank_win != '0) begin
+        if (go && (bank_win != '0)) begin
           bank_upper[b] <= next_upper;
         end
-        bank_read[b] <= (bank_win != '0);
+        bank_read[b] <= go && (bank_win != '0);
       end
     end
 
