@@ -1,9 +1,11 @@
-// Box lengths beside one tile column
+// Box lengths and reset beside one tile column
 
 module pfe_box_stage
   import pfe_pkg::*;
 (
   input  logic                clk,
+  input  logic                rst_n_in,
+  output logic                rst_n,
   input  logic [BOX_BITS-1:0] box_x_in,
   input  logic [BOX_BITS-1:0] box_y_in,
   input  logic [BOX_BITS-1:0] box_z_in,
@@ -18,6 +20,15 @@ module pfe_box_stage
     box_x <= box_x_in;
     box_y <= box_y_in;
     box_z <= box_z_in;
+  end
+
+  // Copy the reset for the column's two tiles, so that they leave reset a
+  // cycle after the top. From the synchronizer at the middle of the die, the
+  // reset reached tile 7 after the whole cycle on the net that also resets
+  // every top register (-139.1 ps after the tree, run 026); no record reaches
+  // a tile before the owner clear has ended.
+  always_ff @(posedge clk) begin
+    rst_n <= rst_n_in;
   end
 
 endmodule

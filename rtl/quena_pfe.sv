@@ -30,7 +30,6 @@ module quena_pfe
 
   logic                                   core_reset_n;
   logic                                   ring_reset_n;
-  logic                                   core_port_enable;
   logic                                   ring_port_enable;
   logic [LANES-1:0]                       lane_credit_pulse;
   logic                                   export_offer;
@@ -120,7 +119,7 @@ module quena_pfe
     .clk         (core_clk),
     .rst_n_in    (core_rst_n),
     .rst_n_out   (core_reset_n),
-    .port_enable (core_port_enable)
+    .port_enable ()
   );
 
   pfe_reset_sync u_ring_reset (
@@ -130,9 +129,34 @@ module quena_pfe
     .port_enable (ring_port_enable)
   );
 
-  // hold every outgoing transfer low from the start of a reset
-  assign lane_credit = lane_credit_pulse & {LANES{core_port_enable}};
-  assign export_valid = export_offer && core_port_enable;
+  // Hold every outgoing transfer low from the start of a reset. Each lane's
+  // credit port and the export port have asynchronous stages of their own
+  // beside the pin: from the synchronizer at the middle of the die, the
+  // enable took about 400 ps to the west edge against the 300 ps that the
+  // lane's output budget leaves (run 026). Copies may release a cycle apart,
+  // which no port shows, since no credit or export word leaves before the
+  // owner clear has ended.
+  logic [LANES-1:0] lane_port_enable;
+  logic             export_port_enable;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_port
+    pfe_reset_sync u_port_reset (
+      .clk         (core_clk),
+      .rst_n_in    (core_rst_n),
+      .rst_n_out   (),
+      .port_enable (lane_port_enable[k])
+    );
+  end
+
+  pfe_reset_sync u_export_port_reset (
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .rst_n_out   (),
+    .port_enable (export_port_enable)
+  );
+
+  assign lane_credit = lane_credit_pulse & lane_port_enable;
+  assign export_valid = export_offer && export_port_enable;
   assign ring_out_valid = ring_out_offer && ring_port_enable;
 
   // lane queues on the west edge
@@ -162,12 +186,25 @@ module quena_pfe
     end
   end
 
+  // Register the run bit for the dispatch as well. It comes from the register
+  // block at the east end and reached the dispatch's choice after about 400 ps
+  // of wire (run 026); the dispatch starts and stops a cycle after the bit.
+  logic dispatch_run;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      dispatch_run <= 1'b0;
+    end else begin
+      dispatch_run <= run;
+    end
+  end
+
   // dispatch at the west end of the coefficient band
   pfe_dispatch u_dispatch (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .run             (run),
+    .run             (dispatch_run),
     .hold            (dispatch_hold),
     .drain_done      (drain_done),
     .queue_valid     (head_valid),
@@ -207,10 +244,11 @@ module quena_pfe
     .empty               (gather_empty)
   );
 
-  // Copy the box lengths beside each tile column
+  // Copy the box lengths and the reset beside each tile column
   // From the register block they reached the tiles' pins 303 ps late after the
   // tree (run 025), through the north strip. A box write lands in the copies
   // one cycle later, while the engine is stopped; a run needs another ring request.
+  logic [3:0]                             column_reset_n;
   logic [3:0][BOX_BITS-1:0]               column_box_x;
   logic [3:0][BOX_BITS-1:0]               column_box_y;
   logic [3:0][BOX_BITS-1:0]               column_box_z;
@@ -218,6 +256,8 @@ module quena_pfe
   for (genvar c = 0; c < 4; c++) begin : g_column
     pfe_box_stage u_box (
       .clk      (core_clk),
+      .rst_n_in (core_reset_n),
+      .rst_n    (column_reset_n[c]),
       .box_x_in (box_x),
       .box_y_in (box_y),
       .box_z_in (box_z),
@@ -230,7 +270,7 @@ module quena_pfe
   // force tiles, north row 0 to 3, south row 4 to 7
   pfe_tile u_tile0 (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (column_reset_n[0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[0*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[0]),
@@ -253,7 +293,7 @@ module quena_pfe
 
   pfe_tile u_tile1 (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (column_reset_n[1]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[1*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[1]),
@@ -276,7 +316,7 @@ module quena_pfe
 
   pfe_tile u_tile2 (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (column_reset_n[2]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[2*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[2]),
@@ -299,7 +339,7 @@ module quena_pfe
 
   pfe_tile u_tile3 (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (column_reset_n[3]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[3*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[3]),
@@ -322,7 +362,7 @@ module quena_pfe
 
   pfe_tile u_tile4 (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (column_reset_n[0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[4]),
@@ -345,7 +385,7 @@ module quena_pfe
 
   pfe_tile u_tile5 (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (column_reset_n[1]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[5*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[5]),
@@ -368,7 +408,7 @@ module quena_pfe
 
   pfe_tile u_tile6 (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (column_reset_n[2]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[6*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[6]),
@@ -391,7 +431,7 @@ module quena_pfe
 
   pfe_tile u_tile7 (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (column_reset_n[3]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[7*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out    (tile_scan_out[7]),

@@ -99,8 +99,8 @@ reason = "bit 127 of each lane record is reserved and ignored"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-to = ["u_core_reset/*", "u_ring_reset/*"]
-reason = "each reset is asserted asynchronously and released through the two asynchronous stages of its own reset synchronizer"
+to = ["u_core_reset/*", "u_ring_reset/*", "g_lane_port*u_port_reset/*", "u_export_port_reset/*"]
+reason = "each reset is asserted asynchronously and released through the two asynchronous stages of its own reset synchronizer; the lane credit and export ports' enables have synchronizers of their own beside their pins"
 
 # Register ring handshake
 [[crossing]]
