@@ -13,6 +13,7 @@ module pfe_dispatch
 
   input  logic [LANES-1:0]                      queue_valid,
   input  logic [LANES-1:0][RECORD_BITS-1:0]     queue_record,
+  input  logic [LANES-1:0][RECORD_BITS-1:0]     queue_body,
   output logic [LANES-1:0]                      queue_take,
   input  logic [LANES-1:0]                      tile_ready,
 
@@ -29,12 +30,6 @@ module pfe_dispatch
   output logic [3:0]                            drop_events,
   output logic [3:0]                            conflict_events
 );
-
-  // The types and the reserved bit stay behind, since the head already
-  // holds their bank and address and the tile does not use them.
-  localparam logic [RECORD_BITS-1:0] TILE_FIELDS = ~((RECORD_BITS'(6'h3F) << REC_TYPE_I)
-                                                   | (RECORD_BITS'(6'h3F) << REC_TYPE_J)
-                                                   | (RECORD_BITS'(1) << 127));
 
   // head record classes
   localparam int PAIR = 0;
@@ -139,19 +134,19 @@ module pfe_dispatch
       .gated_clk   (head_clk[k])
     );
 
-    logic [RECORD_BITS-1:0] record;
     logic [3:0]             class_bits;
     logic [3:0]             bank;
     logic [7:0]             address;
 
+    // The head's record itself is held in the lane queue, which takes it at
+    // the same edge (queue_body).
     always_ff @(posedge head_clk[k]) begin
-      record <= queue_record[k] & TILE_FIELDS;
       class_bits <= arriving_class[k];
       bank <= arriving_bank[k];
       address <= arriving_address[k];
     end
 
-    assign head_record[k] = record;
+    assign head_record[k] = queue_body[k];
     assign head_class[k] = class_bits;
     assign head_bank[k] = bank;
     assign head_address[k] = address;
@@ -284,8 +279,10 @@ module pfe_dispatch
     logic [RECORD_BITS-1:0] record;
     logic [3:0]             bank;
 
+    // The mask keeps the fields that the lane queue has already cleared
+    // constant here too, so that synthesis drops their registers.
     always_ff @(posedge clk) begin
-      record <= head_record[k];
+      record <= head_record[k] & TILE_FIELDS;
       bank <= head_bank[k];
     end
 

@@ -14,6 +14,7 @@ module pfe_lane_queue
 
   output logic                   head_valid,
   output logic [RECORD_BITS-1:0] head_record,
+  output logic [RECORD_BITS-1:0] head_body,
   input  logic                   head_leave
 );
 
@@ -94,6 +95,25 @@ module pfe_lane_queue
   end
 
   assign head_valid = (count != 3'd0);
+
+  // Hold the dispatch head's record here, loaded as the head leaves the
+  // queue. In the dispatch, global placement drew the head registers of the
+  // far lanes up to 400 um east along the band toward their tiles, away
+  // from the choice that enables them (run 026); here they stay in the lane
+  // queues' region at the west edge. The dispatch keeps the head's class,
+  // bank and address.
+  logic body_clk;
+
+  pfe_clock_gate u_body_gate (
+    .clk         (clk),
+    .enable      (head_leave),
+    .test_enable (scan_en),
+    .gated_clk   (body_clk)
+  );
+
+  always_ff @(posedge body_clk) begin
+    head_body <= head_record & TILE_FIELDS;
+  end
 
   // return credits, six after the clear and one per departure
   assign credit_pulse = (credits_owed != 3'd0) || head_leave;

@@ -52,6 +52,13 @@ package pfe_pkg;
   localparam int REC_SLOT = 121;
   localparam int REC_OP = 125;
 
+  // The fields that a record carries past the head: the types and the
+  // reserved bit stay behind, since the head holds their bank and address
+  // and the tile does not use them.
+  localparam logic [RECORD_BITS-1:0] TILE_FIELDS = ~((RECORD_BITS'(6'h3F) << REC_TYPE_I)
+                                                   | (RECORD_BITS'(6'h3F) << REC_TYPE_J)
+                                                   | (RECORD_BITS'(1) << 127));
+
   // ring registers
   localparam logic [15:0] REG_CONTROL = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0001;

@@ -37,6 +37,7 @@ module quena_pfe
 
   logic [LANES-1:0]                       head_valid;
   logic [LANES-1:0][RECORD_BITS-1:0]      head_record;
+  logic [LANES-1:0][RECORD_BITS-1:0]      head_body;
   logic [LANES-1:0]                       head_leave;
 
   logic [LANES-1:0]                       issue_valid;
@@ -171,6 +172,7 @@ module quena_pfe
       .lane_credit  (lane_credit_pulse[k]),
       .head_valid   (head_valid[k]),
       .head_record  (head_record[k]),
+      .head_body    (head_body[k]),
       .head_leave   (head_leave[k])
     );
   end
@@ -209,6 +211,7 @@ module quena_pfe
     .drain_done      (drain_done),
     .queue_valid     (head_valid),
     .queue_record    (head_record),
+    .queue_body      (head_body),
     .queue_take      (head_leave),
     .tile_ready      (tile_in_ready),
     .issue_valid     (issue_valid),
