@@ -48,7 +48,6 @@ module pfe_scatter
   logic [TILES-1:0][2:0]                  sent_bank;
   logic [OWNER_BANKS-1:0][TILES-1:0]      accept;
   logic [TILES-1:0][WIDTH-1:0]            sent_record;
-  logic [TILES-1:0]                       sent_clk;
   logic [OWNER_BANKS-1:0][TILES-1:0]      delivered;
   logic [OWNER_BANKS-1:0][2:0]            bank_pointer;
   logic [OWNER_BANKS-1:0][2:0]            next_pointer;
@@ -152,15 +151,12 @@ module pfe_scatter
   // Register each tile's accepted record and each bank's choice, and route
   // them to the banks in the next cycle. The choice crosses the die twice and
   // the record once more, which one cycle could not hold (run 014).
+  // The accepted record loads at every edge without a clock gate: a bank
+  // takes it only at the edge after its acceptance (delivered), and with a
+  // gate enabled by the whole choice, the enable missed by up to 204 ps after
+  // the tree (run 026).
   for (genvar t = 0; t < TILES; t++) begin : g_sent
-    pfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (send[t] != 3'b000),
-      .test_enable (scan_en),
-      .gated_clk   (sent_clk[t])
-    );
-
-    always_ff @(posedge sent_clk[t]) begin
+    always_ff @(posedge clk) begin
       sent_record[t] <= sent[t];
     end
   end
