@@ -311,22 +311,30 @@ proc clock_path { inst } {
   return $path
 }
 
-# A point beside the macros: one inside a macro moves just past its nearest edge
+# A point beside the macros: one inside a macro moves just past its nearest edge. The macros' boxes are read
+# once a session, since the fanout trees ask for thousands of points.
 proc clear_of_macros { x y } {
+  global macro_boxes
   set block [ord::get_db_block]
+  if { ![info exists macro_boxes] } {
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
       continue
     }
-    set box [$inst getBBox]
-    if { $x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax] } {
-      continue
-    }
-    set moves [list [list [expr { $x - [$box xMin] }] [expr { [$box xMin] - $margin }] $y] \
-      [list [expr { [$box xMax] - $x }] [expr { [$box xMax] + $margin }] $y] \
-      [list [expr { $y - [$box yMin] }] $x [expr { [$box yMin] - $margin }]] \
-      [list [expr { [$box yMax] - $y }] $x [expr { [$box yMax] + $margin }]]]
+    set moves [list [list [expr { $x - $x0 }] [expr { $x0 - $margin }] $y] \
+      [list [expr { $x1 - $x }] [expr { $x1 + $margin }] $y] \
+      [list [expr { $y - $y0 }] $x [expr { $y0 - $margin }]] \
+      [list [expr { $y1 - $y }] $x [expr { $y1 + $margin }]]]
     lassign [lindex [lsort -integer -index 0 $moves] 0] step x y
   }
   return [list $x $y]

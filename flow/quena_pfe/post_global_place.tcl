@@ -231,6 +231,36 @@ set ::band_middle_y [um_of [expr { ($band_y0 + $band_y1) / 2 }]]
 set count [repeat_registers {u_registers/box_*} $columns $north_strip_y g_column*]
 puts "Strip repeaters: $count box-length registers, $::strip_repeaters repeaters in the north strip or the open band"
 
+# Put the register block's coefficient-write registers in the south strip below the middle of the pairs
+# From the register block at the east end, the bank number took the whole cycle in wire and repeaters to the
+# west pairs (-225.5 ps after the tree, run 026); from the middle, the registers' inputs and outputs each take
+# half the way.
+set write_x [um_of [expr { ([lindex $pairs 0 0] + [lindex $pairs end 1]) / 2 }]]
+# The inverters on their outputs go with them, since the scan flop has only QN: left behind, they sent each
+# bit back east and west again (-254.4 ps at a pair's address after the tree, run 026).
+set moved 0
+set inverters 0
+foreach inst [$block getInsts] {
+  if { [string match u_registers/coeff_write* [$inst getName]] && [is_register $inst] } {
+    move_to $inst $write_x $south_strip_y
+    incr moved
+    set net [output_net $inst]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if { [$term isInputSignal] && [regexp {^INVx} [[[$term getInst] getMaster] getName]] } {
+        move_to [$term getInst] $write_x $south_strip_y
+        incr inverters
+      }
+    }
+  }
+}
+if { $moved == 0 } {
+  utl::error FLW 864 "no coefficient-write register found"
+}
+puts "Coefficient writes: $moved registers and $inverters output inverters placed at x $write_x um in the south strip"
+
 # Send the coefficient writes along the south strip, one repeater below each coefficient pair
 set before $::strip_repeaters
 set count [repeat_registers {u_registers/coeff_write*} $pairs $south_strip_y u_gather/*]
@@ -281,12 +311,32 @@ proc place_at_port { port_name register_pattern inset } {
   puts "Port $port_name: [join $names {, }] placed beside the pin"
 }
 
-# Put the lane credit and export valid registers and their port gates beside their pins
+# Put the lane credit and export valid registers, their port gates and their ports' enable stages beside their pins
 # These outputs leave with about 300 ps after their 65% and 45% output budgets.
+proc place_beside_port { port_name pattern inset } {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set y [um_of [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set x [um_of [expr { [$box xMin] <= [$core xMin] ? [$core xMin] + [dbu_of $inset] : [$core xMax] - [dbu_of $inset] - [dbu_of 1.5] }]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      move_to $inst $x $y
+      incr moved
+    }
+  }
+  if { $moved == 0 } {
+    utl::error FLW 865 "no cell matches $pattern"
+  }
+}
+
 for { set lane 0 } { $lane < 8 } { incr lane } {
   place_at_port lane_credit\[$lane\] [string map [list LANE $lane] {g_lane\\\[LANE\\\].u_lane_queue/lane_credit*}] 0.5
+  place_beside_port lane_credit\[$lane\] [string map [list LANE $lane] {g_lane_port\\\[LANE\\\].u_port_reset/*}] 2.0
 }
 place_at_port export_valid {u_export/held_valid\\\[0\\\]*} 0.5
+place_beside_port export_valid {u_export_port_reset/*} 2.0
 
 # Put the core reset synchronizer at the middle of the die, in the band's north channel
 # Its port-enable register gates both lane_credit on the west edge and export_valid on the east edge.
