@@ -68,10 +68,12 @@ export ASYNC_INPUTS = core_rst_n ring_rst_n
 # strips, and the port registers and the core reset synchronizer are moved, before repair and legalization.
 # Cells that placement and repair add get their supplies at once, so each stage's database is complete.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/quena_pfe/post_global_place.tcl
-# Nets of more than 64 loads get a tree by position before placement's design repair, which buffered the
-# 128-bit selects of the export, the owner banks and the scatter as chains of up to 14 buffers (run 026).
+# Nets of more than 32 loads get a tree by position before placement's design repair, which buffered the
+# 128-bit selects of the export, the owner banks and the scatter as chains of up to 14 buffers, and the
+# dispatch heads' bank numbers through six (run 026). From 33 loads instead of 65, the tree stage read
+# 1,141 failing endpoints and -75.3 ns against 1,284 and -84.3 ns (run 026, tM against tL2).
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/fanout_trees.tcl
-export FANOUT_TREE_MIN_PINS = 64
+export FANOUT_TREE_MIN_PINS = 32
 export FANOUT_TREE_LEAF_PINS = 12
 export FANOUT_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 export FANOUT_TREE_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
