@@ -64,13 +64,17 @@ edge at which the lane port is registered.
    * - 1
      - Lane queue entry
      - The port is written into one of the six entries of lane k's queue at
-       the west edge.
+       the west edge. The entry under the write pointer takes the lane's
+       data at every edge while the lane is open and not full, so its clock
+       gate's enable comes from registers; the pointer and the count move
+       only when a record is offered.
    * - 2
      - Head register
      - The oldest record of the queue moves into the lane's head register,
        which also takes its class (pair, flush, end of step or drop), its
-       coefficient bank and its address. The lane's credit is sent from
-       this edge.
+       coefficient bank and its address. The record is held in the lane
+       queue's own region at the west edge and the class, bank and address
+       in the dispatch. The lane's credit is sent from this edge.
    * - 3
      - Issue register
      - Each bank grants one requesting head by round robin, heads that want
@@ -140,6 +144,12 @@ register.
 A chosen head whose tile is not ready loses its turn, which cost the
 membrane workload 0.03 pairs a cycle in the top bench's workload run (6.78
 to 6.75).
+The dispatch chooses as if it ran, and the run state (the register block's
+run bit, through a register of its own beside the dispatch, and the
+registered hold of a clear or drain) enters only at the last gate before the
+heads' take, the banks' read strobes and their pointers' enables; each
+bank's address register takes the winner's address at every edge, since the
+bank ignores it unless read.
 
 No stage can be added to the tile, so its stages are balanced instead.
 A multiply forms its Booth-recoded partial products and reduces them by
@@ -345,6 +355,12 @@ Each tile's accepted record and each bank's choice are registered, and the
 record moves to its bank's input register in the next cycle.
 A record leaves its place when it is accepted, so this register adds one
 cycle of latency and no stall.
+The accepted record's register loads at every edge, since a bank takes it
+only at the edge after its acceptance; with a clock gate enabled by the
+whole choice, the enable missed by up to 204 ps after the tree (run 026).
+Place 0 takes place 1's record exactly when place 1 holds one, and the
+entry's otherwise, so the held valid register chooses its input and the
+grant only enables its clock.
 The ready line is registered, and is 1 while the records kept after the
 choice of the cycle and the record entering at its edge number at most two.
 The scatter therefore promises to take the next record before it knows
@@ -1202,6 +1218,12 @@ Each coefficient pair registers the write beside its banks (strobe per
 bank, address and data, on a clock gated by the strobe), so the bank decode
 that chooses the address in front of each SRAM starts from a register next
 to it, and the strip carries a register-to-register path of a whole cycle.
+The register block's write registers themselves are placed after global
+placement in the south strip below the middle of the coefficient row, with
+the inverters on their outputs, so that their inputs from the register block
+and their outputs to the farthest pair each take about half the way: from
+the east end, the bank number took the whole cycle to the west pairs
+(-225.5 ps after the tree, run 026).
 A write reaches its bank two cycles after the ring's request is performed,
 one more than before; the ring's next request needs a four-phase handshake
 through two synchronizers each way, so no run can start before it lands.
@@ -1231,14 +1253,26 @@ The cells of the band are otherwise spread at the top's placement density of
 0.45, and their own wiring is the nets with pins on both sides of a cut that
 the table already counts.
 
+Placement's design repair buffers a net of many loads as a chain, each
+buffer taking the loads nearest the end of the net's Steiner tree: the
+export's 128-bit bank select ran through 14 buffers in series (380 ps) and
+the dispatch heads' bank numbers through six before the choice (run 026).
+Before that repair the flow therefore gives every signal net of more than 32
+loads, other than clocks, the scan enable and nets into a macro, a tree by
+position: its loads are split at the median four ways until a group holds at
+most 12, and each group but the whole gets a buffer at its centre of gravity
+(``BUFx6f`` at the leaves, ``BUFx12f`` above), so the net's own driver
+drives the first four.
+
 ``lane_credit`` and ``export_valid`` leave the top with about 300 ps after
 their output budgets.
-Each lane's credit register and its port gate are placed beside the lane's
-pins on the west edge, and the export valid register and its gate beside
-``export_valid`` on the east edge.
-The core reset synchronizer, whose port-enable register gates both, is
-placed at the middle of the die's width in the band's north channel, so
-neither edge is more than about 300 um of wire away.
+Each lane's credit register, its port gate and the port's own enable
+synchronizer are placed beside the lane's pins on the west edge, and the
+export valid register, its gate and its synchronizer beside ``export_valid``
+on the east edge (see Resets).
+The core reset synchronizer, whose distributed reset reaches every register
+of the top, is placed at the middle of the die's width in the band's north
+channel.
 
 Top-level pins
 --------------
@@ -1799,7 +1833,20 @@ Its first two flops are asserted asynchronously and released on the clock.
 Two plain flops follow them, and their output is distributed as the
 synchronous reset of the domain, so both edges of the distributed reset leave
 a clocked flop and are timed as ordinary paths.
-The tile receives the core domain's distributed reset on its port ``rst_n``.
+The tile receives the core domain's distributed reset through the one
+register stage that the table below allows, in each tile column's box stage
+(``g_column[c].u_box``), so the column's two tiles leave reset a cycle after
+the top: from the synchronizer at the middle of the die, the reset reached
+tile 7 after the whole cycle (run 026).
+The outgoing valid and credit ports are held low from the moment a reset
+input falls by the synchronizer's asynchronous stages.
+Each lane's ``lane_credit`` and the export's ``export_valid`` have
+synchronizers of their own beside their pins (``g_lane_port[k].u_port_reset``
+and ``u_export_port_reset``), whose released stages are left unused: from the
+middle of the die, the enable reached the west edge after about 400 ps against
+the 300 ps that the lane's output budget leaves (run 026).
+The copies may release a cycle apart, which no port shows, since no credit or
+export word leaves before the owner clear has ended.
 Valid bits and other control state run on the free-running clock.
 No flop with a reset sits behind a clock gate, so a reset acts while the
 gates are closed.
