@@ -285,9 +285,10 @@ must run while its reset is low.
      - After it rises
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - The core domain leaves reset at the fourth rising edge. The owner
-       banks are then cleared for 128 cycles, and each lane receives its six
-       credits.
+     - The core domain leaves reset at the fourth rising edge and the
+       tiles at the fifth. The owner banks are then cleared for 128 cycles,
+       and each lane receives its six credits. ``lane_credit`` and
+       ``export_valid`` are held low from the moment the pin falls.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - The node takes its first word at the fifth rising edge.

@@ -247,11 +247,11 @@ Dispatch
 
 Each lane has a head register after its queue.
 A lane's oldest record moves from the queue into the head register while
-``CONTROL.run`` is 1, neither the owner clear nor the drain was running in
-the previous cycle, the lane has not ended its step, and the head register
-is empty or its record leaves in the same cycle.
-The clear and drain flags reach dispatch one cycle late through a register,
-because they come from the east end of the die.
+``CONTROL.run`` was 1 in the previous cycle, neither the owner clear nor the
+drain was running in the previous cycle, the lane has not ended its step,
+and the head register is empty or its record leaves in the same cycle.
+The run bit and the clear and drain flags reach dispatch one cycle late
+through registers, because they come from the east end of the die.
 Under the same conditions dispatch acts on the record in the head register
 as the table below gives.
 Records of one lane leave in order.
@@ -607,8 +607,8 @@ Registers
      - ``CONTROL``
      - rw
      - 0
-     - Bit 0 ``run``. Dispatch takes lane heads only while ``run`` is 1.
-       A write is always performed.
+     - Bit 0 ``run``. Dispatch takes lane heads only while ``run`` is 1,
+       from the cycle after the write. A write is always performed.
    * - 0x0001
      - ``STATUS``
      - ro
@@ -660,7 +660,8 @@ Registers
      - ``SCATTER_STALLS``
      - ro, clear
      - 0
-     - Cycles in which some tile output was held by ``out_ready`` at 0
+     - Cycles in which some tile output was held by ``out_ready`` at 0,
+       counted one cycle later
    * - 0x0015
      - ``CYCLES``
      - ro, clear
