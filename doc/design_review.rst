@@ -443,7 +443,13 @@ Each names the run where it was seen and the run that covers its fix.
        coefficient banks; with the RTL changes of run 025 (select registers
        in each pair, issue registers without a clock gate, coefficient
        writes and box lengths registered beside their loads) 655 placed and
-       1,605 after the tree (run 025, ``tE``); open
+       1,605 after the tree (run 025, ``tE``); with run 026's changes the
+       dispatch stays in the band's west end and the floorplan check passes
+       again on the placed top (77% at the cut at 184.1 um, ``tM``; 81% to
+       89% in ``tF``, ``tH`` and ``tK``), but global routing overflows by
+       2,193 placed and 6,283 after the tree (``tL2``), at the dispatch's
+       east edge in the band and in the south strip below tile columns 2
+       and 3; open
    * - P2
      - ``scan_en`` was bounded in ``func`` by one core period like a reset,
        so about 17,000 scan enables needed a 937.5 ps tree (``top16``:
@@ -482,7 +488,12 @@ Each names the run where it was seen and the run that covers its fix.
        315 lie beyond 46.9 ps (up to +82.7 ps, the register block), and the
        tree stage's hooks no longer move a tile or SRAM clock away from its
        target (``tG``; before, a tile moved to 99 ps before its target);
-       open
+       in run 026's ``tL2`` 57 registers lie beyond 46.9 ps (the
+       coefficient-write registers in the south strip, up to +95.8 ps),
+       every port register within 33.6 ps and clock pins at most 36.8 ps;
+       cutting the gates' registers into smaller parts or letting each gate
+       drive its branch's first buffers did not bring a gate's clock nearer
+       its registers' (run 026); open
    * - P5
      - The top's global-route stage skipped repair, ``TNS_END_PERCENT`` 5 left
        95% of failing endpoints unrepaired, and detailed route stopped after
@@ -502,7 +513,11 @@ Each names the run where it was seen and the run that covers its fix.
        -133.3 ps on a scan input; on ``tE`` and ``tF`` the setup repair
        held at -307.2 ps and -339.0 ps and was stopped; seven detailed-route
        iterations on ``tE``'s unrepaired global route leave 418 violations
-       (run 025); open
+       (run 025); run 026 takes out the classes of repair chains (fanout
+       trees before placement's repair), lane-port gate enables, port
+       enables and the dispatch's spread: after the tree 1,141 failing
+       endpoints and -75.3 ns against 2,502 and -201.7 ns (``tM`` against
+       ``tG``), worst -324.3 ps at a scatter place gate; the global-route stage's setup repair ends at -283.3 ps with 3,471 failing endpoints and -71.5 ns (``tM``; -310.0 ps on ``tL2``), and its hold repair was stopped unfinished; open
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
        ps (runs 012 and 013).

@@ -68,3 +68,16 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 025-top-paths-after-the-tree (tEd),5_2_route 7 iterations,,,,,418,
 025-top-paths-after-the-tree (tE),5_1_grt repair stopped,-307.2,-641262,,1721,,
 025-top-paths-after-the-tree (tF),5_1_grt repair stopped,-339.0,-188793,,4052,,
+026-top-repair-chains-port-enables-and-the-dispatch (tH),3_place quick global route,,,,9080,,
+026-top-repair-chains-port-enables-and-the-dispatch (tH),4_1_cts,-271.4,-75358,-55.7,,,
+026-top-repair-chains-port-enables-and-the-dispatch (tH2),4_1_cts,-294.8,-78727,-54.4,,,
+026-top-repair-chains-port-enables-and-the-dispatch (tK),3_place quick global route,,,,5046,,
+026-top-repair-chains-port-enables-and-the-dispatch (tK),4_1_cts,-239.4,-56861,-61.4,,,
+026-top-repair-chains-port-enables-and-the-dispatch (tL),3_place quick global route,,,,2201,,
+026-top-repair-chains-port-enables-and-the-dispatch (tL),4_1_cts,-407.0,-78130,-82.1,,,
+026-top-repair-chains-port-enables-and-the-dispatch (tL2),4_1_cts,-330.5,-66934,-67.0,,,
+026-top-repair-chains-port-enables-and-the-dispatch (tM),3_place quick global route,,,,2193,,
+026-top-repair-chains-port-enables-and-the-dispatch (tM),4_1_cts,-321.8,-73575,-37.9,,,
+026-top-repair-chains-port-enables-and-the-dispatch (tL2),5_1_grt setup repair ended; hold repair stopped,-310.0,-81379,-110.9,6719,,
+026-top-repair-chains-port-enables-and-the-dispatch (tM),5_1_grt setup repair ended; hold repair stopped,-283.3,-71463,-129.3,7068,,
+026-top-repair-chains-port-enables-and-the-dispatch (tN),4_1_cts,-356.7,-100724,,,,
