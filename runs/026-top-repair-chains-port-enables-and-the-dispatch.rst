@@ -15,7 +15,8 @@ with run 021's tile views, in build folders of their own:
   and fanout trees from 17, 33 and 65 loads before the repair.
 * ``tH``: commits cccfc9b, 98e7a64, 8ecd5e1 and 66fd620 (below), fanout trees
   from 65 loads, the coefficient-write registers in the south strip. Placed,
-  tree stage, then global route with the stage's repair.
+  tree stage; its global route (18,129 overflowed edges after the tree) was
+  stopped.
 * ``tH2``: ``tH``'s placement, tree stage with each clock gate's registers cut
   into parts of at most 48 (a first try with 12 is described below).
 * ``tJ``: ``tH``'s synthesis, with the dispatch but its issue registers fenced
@@ -92,8 +93,9 @@ whole net, and from 17 loads on a path through four such nets (the scatter's
 grant) took three levels in each and got 250 ps worse; without the top
 buffer and from 65 loads, the owner sums and the export words leave the
 worst classes, and the worst path left is the scatter's place-0 select,
-which commit 98e7a64 takes out of the grant. The flow keeps trees from 65
-loads (``FANOUT_TREE_MIN_PINS``), in a hook before placement's repair.
+which commit 98e7a64 takes out of the grant. Commit 59bbf74 builds trees
+from 65 loads (``FANOUT_TREE_MIN_PINS``) in a hook before placement's
+repair, and commit 91a94ac from 33 (``tM`` against ``tL2``, below).
 
 RTL changes
 -----------
@@ -130,7 +132,8 @@ The clock gates
 A clock gate's enable is timed at the gate's clock pin, which comes before
 its registers' by the gate's delay and its branch: three ``BUFx12f`` levels
 for a gate of 49 to 192 registers, about 230 ps (``tH``: the scatter's
-place gate at 421.9 ps against its registers' mean of 586 ps).
+place gate's clock pin at 421.9 ps on the capture path, with the early
+derate, against a mean register arrival of 586 ps).
 
 * Cutting every gate's registers into parts of at most 12, each part with a
   copy of the gate driving one buffer, gave 1,936 copies; the balance then
@@ -158,20 +161,18 @@ their gates.
   multiplexer) instead of a clock gate, on ``tM``'s flow (bench, coverage,
   mutants and four-state pass; not committed). The ungated tree grew from
   3,175 to 6,463 registers, the tree stage's balance left a register 204 ps
-  from the mean (M5 estimate; 91 ps in ``tL``), and the stage's repair read
-  -416.9 ps at a scatter place-0 register's input after 190 iterations
-  (4,862 failing endpoints) against ``tM``'s -321.8 ps at its end. The
-  floorplan check passed at 80% at 184.1 um. Not kept this run: the tree
-  stage's balance of a large ungated tree has to come first. The stage's
-  repair ended at -356.7 ps (a scatter place-1 register's input), with
-  4,518 failing endpoints and -100.7 ns, and the trial was stopped during
-  the hold repair.
+  from the mean (M5 estimate; 91 ps in ``tL``), and the stage's repair
+  ended at -356.7 ps at a scatter place-1 register's input, with 4,518
+  failing endpoints and -100.7 ns, against ``tM``'s -321.8 ps and -73.6 ns.
+  The floorplan check passed at 80% at 184.1 um. The trial was stopped
+  during the hold repair and not kept: the tree stage's balance of a large
+  ungated tree has to come first.
 
 The band and the dispatch
 -------------------------
 
-The project's floorplan check still fails on the placed top at the band's
-cut at 184.1 um (middle of tile column 1)::
+The project's floorplan check failed on run 025's placed tops at the band's
+cut at 184.1 um (middle of tile column 1), and on this run's first trials::
 
     trial   131.7 um   184.1 um
     tF      73%        81%        (run 025)
@@ -181,8 +182,9 @@ cut at 184.1 um (middle of tile column 1)::
     tL      72%        76%        PASS (every change of this run)
     tM      72%        77%        PASS (fanout trees from 33 loads)
 
-In ``tH`` the band nets at 184.1 um come from (source register or unit,
-``bandnets``-style count of nets with every pin in the band)::
+In ``tH`` the band nets at 184.1 um (nets with every pin in the band, as
+the check counts them, grouped by the register or unit that drives them,
+with an analysis script that is not part of the repository) come from::
 
     gather pair chain                   229
     lane queue outputs (to heads)       189
@@ -207,7 +209,7 @@ reach them (-269.2 ps at a head gate's copy in ``tH``).
 * ``tK`` moves the head's record register into the lane queue (commit
   96eba6e), which the floorplan fences into the west region: every head
   register now lies west of x = 100 um, and the dispatch's logic east of
-  150 um fell from about 900 cells to about 530. The records then cross the
+  150 um fell from about 1,100 cells to about 530. The records then cross the
   cut as read-stage records (311), head records from the queue (183) and
   issue records (130), 624 in all against ``tH``'s 528, and the band reads
   89%.
@@ -282,7 +284,10 @@ After the tree, global routing overflows by 6,283 (``tL2``) and 6,519
 run 025's 1,605 (``tE``). Of ``tM``'s overflowed edges about 2,000 lie at
 x = 100 to 150 um and y = 150 to 200 um, 1,487 of them vertical and most at
 y = 180 to 200 um, where the band meets the bottom edges of tiles 0 and 1
-beside the compact dispatch: their ``in_record``, ``in_coeff`` and
+beside the compact dispatch (``runs/quena_pfe_grt_026_horizontal.png`` and
+``runs/quena_pfe_grt_026_vertical.png`` show ``tM``'s placed top globally
+routed without the tree, on M2, M4 and M6 and on M3, M5 and M7): their
+``in_record``, ``in_coeff`` and
 box-length pins, the dispatch's own nets and the records leaving it
 (``issue_record``, the banks' addresses). About 2,100 lie in the south strip
 below tile columns 2 and 3 (x = 300 to 450 um) and about 770 in the north
@@ -311,10 +316,11 @@ Both hold repairs were slow and held at scan inputs: after about 300
 ``g_column[0].u_box/box_y[19]``'s scan input (-226.7 ns) and -129.3 ps at a
 gather mask register's scan input (-187.3 ns), and both were stopped there,
 before the stage's last incremental route, so neither wrote a global-route
-database. A scan input that misses hold by over 100 ps has its chain
-neighbour on a clock more than 100 ps earlier: chains are stitched by place
-at global placement, before the gates' branches and the balance decide
-which registers share a clock leaf.
+database. The chains are stitched by place at global placement, before the gates'
+branches and the balance decide which registers share a clock leaf: on
+``tM``'s tree stage, at the slow corner, the scan input of pair 5's mask
+register for lane 3 is driven by the same register of pair 6, which is
+clocked 88 ps earlier (537.8 against 626.0 ps), through one hold buffer.
 
 Where the setup repair ends::
 
@@ -338,7 +344,7 @@ Next
   beside tiles 0 and 1, and in the south strip below tile columns 2 and 3;
   the floorplan check's model passes both.
 * Hold at scan inputs: the chains are stitched by place before the clock's
-  branches exist, so neighbours in a chain can hang on leaves 100 ps apart;
+  branches exist, so neighbours in a chain can hang on leaves 90 ps apart;
   stitching again after the tree by clock leaf, or hold margin at the
   tree stage, is the next thing to try. The global-route stage's hold
   repair has not been run to its end on any top; detailed route, an ECO
