@@ -329,6 +329,15 @@ Where the setup repair ends::
     tL2     2,489     -81.4     -310.0     scatter place gate
     tM      3,471     -71.5     -283.3     scatter place gate
 
+The tile's ``tool:`` row
+------------------------
+
+``signoff run signoff/pfe_tile.toml --only rtl`` on run 021's tile (the
+tile's RTL has not changed since) reads as before under signoff 1.6d: OPEN,
+5 of 6 items, the random runs showing 79 differences from the RTL in 64
+runs, all at ``u_table.t8_c0`` in cycle 0, with 97 of 15,960 compare points
+left to the random runs. The ``tool:`` row stays.
+
 Next
 ----
 

@@ -63,7 +63,7 @@ Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
 * Flat timing across both levels (`checks:flat_sta`) waits for a routed top.
-* The random part of the tile's RTL comparison (a `tool:` row), tried again with signoff 1.6d in run 021: the random runs start the flow's 33 register copies (all of them `u_table/t7_segment`) from values of their own, which gives 79 cycle-0 differences at `u_table.t8_c0`; with the copies merged into their originals the same layout gives 0. The proof now leaves 97 points to the random runs (2 in run 016). Declaring the copies in the RTL would take them out of the flow's hands.
+* The random part of the tile's RTL comparison (a `tool:` row), tried again with signoff 1.6d in runs 021 and 026: the random runs start the flow's 33 register copies (all of them `u_table/t7_segment`) from values of their own, which gives 79 cycle-0 differences at `u_table.t8_c0`; with the copies merged into their originals the same layout gives 0. The proof now leaves 97 points to the random runs (2 in run 016). Declaring the copies in the RTL would take them out of the flow's hands.
 * Mutants survive within the bars: in the tile (run 021: 30 of 30 and 19 of 20 caught, the three interpolation survivors of run 015 now caught by model-derived Coulomb-only and C6-only pairs), `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0 (the term matters only when a record arrives while both skid places are full, which the `in_ready` rule never allows); at the top, the reset of tile 5's stage-enable register. It is not proved equivalent, since the proof takes the tile's reset as a free input. The reset of tile 3's output skid valid register, a survivor until run 025, is proved equivalent since each tile column's reset is registered at the top (run 026).
 
 ## Documents
