@@ -311,10 +311,10 @@ and ended after 1,542 iterations at -283.3 ps, 3,471 failing endpoints and
 -71.5 ns, held at the same scatter place gate; its hold repair started at
 -129.3 ps on a scan input with -262.5 ns.
 
-Both hold repairs were slow and held at scan inputs: after about 300
-(``tL2``) and 190 (``tM``) of their iterations they read -110.9 ps at
-``g_column[0].u_box/box_y[19]``'s scan input (-226.7 ns) and -129.3 ps at a
-gather mask register's scan input (-187.3 ns), and both were stopped there,
+Both hold repairs were slow and held at scan inputs: after 730 (``tL2``)
+and 300 (``tM``) of their iterations they read -110.9 ps at
+``g_column[0].u_box/box_y[19]``'s scan input (-223.6 ns) and -129.3 ps at a
+gather mask register's scan input (-184.8 ns), and both were stopped there,
 before the stage's last incremental route, so neither wrote a global-route
 database. The chains are stitched by place at global placement, before the gates'
 branches and the balance decide which registers share a clock leaf: on
