@@ -36,7 +36,7 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
 | top global routing | no overflow | this commit's flow: 2,193 on the placed top and 6,519 after the tree (M3 2,882), most of it in the band at x = 100 to 150 um where the records leave the compact dispatch and in the south strip below tile columns 2 and 3 (run 026's `tM`): **miss**. Run 025: total overflow 1,605 after the tree (M4 405, M3 384, M6 345), a third of it in the south strip below tile column 1; 655 on the placed top before the tree; with the box copies of this commit 972 placed and 3,807 after the tree (`tF`): **miss** | global route, run 025's `tE`; 7,086 after the tree in run 024 (3,203 placed); 15,192 in run 022 with the owner pairs 11.88 um apart (77,743 in run 020, 68,609 in run 013, 41,212 in run 014's `top16`, 34,727 in run 017's `cons_t3`) |
 | top routing | clean | 418 router violations after seven detailed-route iterations (334 of them where the band's east end meets the east region), on a global route without the stage's repair, not signed off: **miss**; 1,102 after six in run 024. Run 013: 38,045 after one iteration; sign-off's routing check failed on 38 of 42 rules, and LVS found 691 shorts | detailed route, run 025's `tEd`; run 024's `og32d`; sign-off, run 013 |
-| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums); with run 023's tree -1,236.4 ps on the global-route estimate (path not read) and -355.4 ps on the placement estimate; in run 024 -740.5 ps at global route before the stage's repair (tile 0's `out_valid` through a repeater chain to a scatter clock-gate enable) and -385.8 ps 70 minutes into that repair, which was stopped unfinished; in run 026, with this commit's RTL and flow, -324.3 ps at the tree stage (1,141 failing endpoints, -75.3 ns, placement estimate with clock wires on M5, `tM`: a scatter place gate's enable, whose gate clock comes about 200 ps before its registers'), -283.3 ps at the end of the global-route stage's setup repair (3,471 failing endpoints, -71.5 ns, the same gate); in run 025 -211.5 ps at the tree stage on the placement estimate (`tG`; the worst 400 endpoints: coefficient write strobes and dispatch paths from the register block, which is clocked late, the lane queues' entry gates, the scatter's first places), and -345.3 ps at the end of the global-route stage's setup repair on `tA` (tile 2's `in_coeff`, whose SRAM is clocked about 250 ps after the tile's registers) | sign-off, run 013; flat timing -800.9 ps; runs 017, 020, 024 and 025 |
+| top setup, routed, SS | not negative | -807.5 ps, tile 0 through the scatter's choice to owner bank 2's SRAM row address: **miss**. At global route: -162.6 ps with run 017's constraints and clock plan on the previous outline, -1,439.4 ps in run 020 (scatter entry to sent record, across the spread entry registers), -790.8 ps in run 022 without the stage's repair (dispatch gate enables and owner sums); with run 023's tree -1,236.4 ps on the global-route estimate (path not read) and -355.4 ps on the placement estimate; in run 024 -740.5 ps at global route before the stage's repair (tile 0's `out_valid` through a repeater chain to a scatter clock-gate enable) and -385.8 ps 70 minutes into that repair, which was stopped unfinished; in run 026, with this commit's RTL and flow, -324.3 ps at the tree stage (1,141 failing endpoints, -75.3 ns, placement estimate with clock wires on M5, `tM`: a scatter place gate's enable, whose gate clock comes about 200 ps before its registers'), -283.3 ps at the end of the global-route stage's setup repair (3,471 failing endpoints, -71.5 ns, the same gate); in run 025 -211.5 ps at the tree stage on the placement estimate (`tG`; the worst 400 endpoints: coefficient write strobes and dispatch paths from the register block, which is clocked late, the lane queues' entry gates, the scatter's first places), and -345.3 ps at the end of the global-route stage's setup repair on `tA` (tile 2's `in_coeff`, whose SRAM is clocked about 250 ps after the tile's registers) | sign-off, run 013; flat timing -800.9 ps; runs 017, 020, 024, 025 and 026 |
 | top hold, routed | not negative | -214.6 ps at SS on owner bank 1's SRAM write data, -193.8 ps at FF: **miss**; -164.3 ps at global route before that stage's repair in run 017 | sign-off, run 013; run 017 |
 | top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 155 clock pins over 60 ps of slew at TT; 987 pins over the 320 ps slew limit and 4 over capacitance: **miss**. After the fences, at the tree stage (placement estimate, slow corner): every register within 60.7 ps of the mean, 4 beyond 46.9 ps (the core reset synchronizer, two of them `core_rst_n` port registers at +60.5 ps), clock pins at most 39.3 ps slow and 29.1 ps typical, with clock gates copied for each 60 um part of their registers; not yet routed. With this commit's RTL and tree hooks the ungated tree holds 2,247 registers (1,031 before) and 315 registers lie beyond 46.9 ps of the mean, up to +82.7 ps (the register block), at the tree stage; the tiles' registers lie within 79 ps of it; in run 026 (`tL2`, this commit's RTL) 57 registers lie beyond 46.9 ps (the coefficient-write registers placed in the south strip, up to +95.8 ps), every port register within 33.6 ps, the tiles' registers within 65 ps and every clock pin at most 36.8 ps at the slow corner, at the tree stage: **miss** | sign-off, run 013; `scripts/reports/clock_groups.py`, runs 017, 023, 025 (`tG`) and 026 (`tL2`) |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
