@@ -545,7 +545,8 @@ Each names the run where it was seen and the run that covers its fix.
      - minor
      - The top's placed, global-routed and routed pictures of each decisive
        run are committed under ``runs/``.
-     - runs 018 and 020
+     - runs 018, 020, 024, 025 and 026 (placed and global-routed pictures
+       of the top; routed pictures of runs 024 and 025)
    * - P9
      - Flat timing failed in ``shift`` (-33.9 ps setup, -60.2 ps hold at SS,
        -93.3 ps hold at FF, run 013).
