@@ -266,11 +266,11 @@ At the slow corner, placement parasitics, clock wires on M5::
 own repair, which reads its timing the same way: ``tM`` -321.8 ps and
 -73.6 ns.)
 
-Gone from the failing list against ``tG``: the lane queues' entry gates,
-the scatter's first places, the register block's counters, the gather's
-write strobes, the owner sums (-72.5 ps in ``tL2``), the export words, the
-tiles' ``rst_n``; the dispatch head gates fell from -200.4 to -131.4 ps
-(``tL2``). The clock groups of ``tL2`` (``scripts/reports/clock_groups.py``,
+Gone from ``tM``'s failing list against ``tG``: the lane queues' entry
+gates, the scatter's first places, the register block's counters and the
+tiles' ``rst_n``. Smaller: the gather's write strobes (-225.5 to -82.8 ps),
+the owner sums (-171.3 to -79.6 ps), the export words (-143.5 to -7.4 ps)
+and the dispatch head gates (-200.4 to -118.3 ps). The clock groups of ``tL2`` (``scripts/reports/clock_groups.py``,
 M5 estimate): 57 registers beyond 46.9 ps of the mean at the slow corner
 (315 in ``tG``), the farthest the coefficient-write registers in the south
 strip at +95.8 ps, every port register within 33.6 ps, the tiles' registers
