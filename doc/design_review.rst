@@ -513,7 +513,7 @@ Each names the run where it was seen and the run that covers its fix.
        -133.3 ps on a scan input; on ``tE`` and ``tF`` the setup repair
        held at -307.2 ps and -339.0 ps and was stopped; seven detailed-route
        iterations on ``tE``'s unrepaired global route leave 418 violations
-       (run 025); run 026 takes out the classes of repair chains (fanout
+       (run 025); run 026 works on the classes of repair chains (fanout
        trees before placement's repair), lane-port gate enables, port
        enables and the dispatch's spread: after the tree 1,141 failing
        endpoints and -75.3 ns against 2,502 and -201.7 ns (``tM`` against
