@@ -517,7 +517,10 @@ Each names the run where it was seen and the run that covers its fix.
        trees before placement's repair), lane-port gate enables, port
        enables and the dispatch's spread: after the tree 1,141 failing
        endpoints and -75.3 ns against 2,502 and -201.7 ns (``tM`` against
-       ``tG``), worst -324.3 ps at a scatter place gate; the global-route stage's setup repair ends at -283.3 ps with 3,471 failing endpoints and -71.5 ns (``tM``; -310.0 ps on ``tL2``), and its hold repair was stopped unfinished; open
+       ``tG``), worst -324.3 ps at a scatter place gate; the global-route
+       stage's setup repair ends at -283.3 ps with 3,471 failing endpoints and
+       -71.5 ns (``tM``; -310.0 ps on ``tL2``), and its hold repair was stopped
+       unfinished; open
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
        ps (runs 012 and 013).
