@@ -1821,6 +1821,18 @@ and ``BUFx12f`` above.
 Its slew stays under the 320 ps limit before repair (261 ps), and groups of
 up to 72 pins reached 674 ps (run 017).
 
+The chains are stitched after global placement, by clock gate and position,
+before the tree exists.
+Once the tree is built, each chain keeps its flops and its first and last
+flop, whose ports stand beside them, and its flops are put in order again
+leaf by leaf: the nearest leaf next, and in each leaf the nearest flop next.
+Two neighbours on different leaves see the leaves' skew in their shift
+path, and the global-route stage's hold repair had stopped at such a scan
+input, whose flop was clocked 88 ps after its neighbour (run 026).
+On run 026's placement the new order cuts the neighbours on different
+leaves from 7,014 to 2,752 and the tree stage's hold buffers from 11,408 to
+10,629 (run 027, ``tR``).
+
 Cell flavours are RVT and LVT, with SLVT only where timing needs it, at most
 32% of the cells at each level.
 

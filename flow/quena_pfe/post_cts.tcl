@@ -11,6 +11,10 @@ attach_tile_clocks
 attach_sram_clocks
 protect_clock_buffers
 
+# Order the scan chains by the tree's leaves
+source $::env(PROJECT_DIR)/flow/common/scan_reorder.tcl
+reorder_scan_chains
+
 # The scan enable tree's buffers stand at their groups' centres, and its wires between levels took up to
 # 420 ps with 1.26 ns of slew at global route (run 010), which timing repair of the worst endpoints did not
 # reach. Repair slew, capacitance and fanout on every signal net before timing repair, and break every wire
