@@ -34,12 +34,19 @@ module pfe_scatter
   logic [TILES-1:0]                       entry_valid;
   logic [TILES-1:0]                       entry_kept;
   logic [TILES-1:0][WIDTH-1:0]            entry;
+  logic [TILES-1:0][2:0]                  entry_bank;
   logic [TILES-1:0]                       entry_clk;
   logic [TILES-1:0][1:0]                  held_valid;
+  logic [TILES-1:0][1:0][2:0]             held_bank;
   logic [TILES-1:0][1:0][WIDTH-1:0]       held;
   logic [TILES-1:0][2:0]                  offer_valid;
-  logic [TILES-1:0][2:0][WIDTH-1:0]       offer;
   logic [TILES-1:0][2:0][2:0]             offer_bank;
+  logic [TILES-1:0]                       payload_fire;
+  logic [TILES-1:0][1:0]                  payload_load;
+  logic [TILES-1:0]                       payload_select;
+  logic [TILES-1:0][2:0]                  payload_send;
+  logic [TILES-1:0][WIDTH-1:0]            payload_entry;
+  logic [TILES-1:0]                       payload_entry_clk;
   logic [OWNER_BANKS-1:0][TILES-1:0]      request;
   logic [OWNER_BANKS-1:0][TILES-1:0]      grant;
   logic [TILES-1:0][OWNER_BANKS-1:0]      granted;
@@ -49,6 +56,7 @@ module pfe_scatter
   logic [OWNER_BANKS-1:0][TILES-1:0]      accept;
   logic [TILES-1:0][WIDTH-1:0]            sent_record;
   logic [OWNER_BANKS-1:0][TILES-1:0]      delivered;
+  logic [OWNER_BANKS-1:0][TILES-1:0]      bank_source;
   logic [OWNER_BANKS-1:0][2:0]            bank_pointer;
   logic [OWNER_BANKS-1:0][2:0]            next_pointer;
   logic [OWNER_BANKS-1:0][WIDTH-1:0]      bank_record;
@@ -71,6 +79,10 @@ module pfe_scatter
   // output and the wire to the scatter take a cycle of their own. The entry
   // is the newest of three places: a record that loses its bank stays there
   // until the next record enters, and then moves to the buffer.
+  // The choice reads only each place's valid bit and owner bank. The records
+  // follow a cycle behind in payload registers, whose clock gates and selects
+  // are registered copies of the choice's controls: with the whole choice in
+  // a place gate's enable, the enable missed by 324 ps after the tree (run 026).
   for (genvar t = 0; t < TILES; t++) begin : g_entry
     assign arrival[t] = {tile_count[t], tile_force_z[t], tile_force_y[t], tile_force_x[t], tile_owner[t]};
     assign fire[t] = tile_valid[t] && tile_ready[t];
@@ -84,27 +96,36 @@ module pfe_scatter
 
     always_ff @(posedge entry_clk[t]) begin
       entry[t] <= arrival[t];
+      entry_bank[t] <= tile_owner[t][2:0];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_valid[t] <= 1'b0;
+        payload_fire[t] <= 1'b0;
       end else begin
         entry_valid[t] <= fire[t] || entry_kept[t];
+        payload_fire[t] <= fire[t];
       end
+    end
+
+    // copy the entry a cycle later
+    pfe_clock_gate u_payload_gate (
+      .clk         (clk),
+      .enable      (payload_fire[t]),
+      .test_enable (scan_en),
+      .gated_clk   (payload_entry_clk[t])
+    );
+
+    always_ff @(posedge payload_entry_clk[t]) begin
+      payload_entry[t] <= entry[t];
     end
   end
 
   // offer the held records and the entry, oldest first
   for (genvar t = 0; t < TILES; t++) begin : g_offer
     assign offer_valid[t] = {entry_valid[t], held_valid[t]};
-    assign offer[t][0] = held[t][0];
-    assign offer[t][1] = held[t][1];
-    assign offer[t][2] = entry[t];
-
-    for (genvar j = 0; j < 3; j++) begin : g_bank_of
-      assign offer_bank[t][j] = offer[t][j][2:0];
-    end
+    assign offer_bank[t] = {entry_bank[t], held_bank[t]};
 
     for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_request
       assign request[b][t] = (offer_valid[t][0] && (offer_bank[t][0] == 3'(b)))
@@ -134,14 +155,9 @@ module pfe_scatter
     assign send[t][1] = wins[1] && !wins[0];
     assign send[t][2] = wins[2] && !wins[1] && !wins[0];
 
-    always_comb begin
-      sent[t] = '0;
-      for (int j = 0; j < 3; j++) begin
-        sent[t] = sent[t] | (offer[t][j] & {WIDTH{send[t][j]}});
-      end
-    end
-
-    assign sent_bank[t] = sent[t][2:0];
+    assign sent_bank[t] = (offer_bank[t][0] & {3{send[t][0]}})
+                        | (offer_bank[t][1] & {3{send[t][1]}})
+                        | (offer_bank[t][2] & {3{send[t][2]}});
 
     for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_confirm
       assign accept[b][t] = grant[b][t] && (send[t] != 3'b000) && (sent_bank[t] == 3'(b));
@@ -151,21 +167,36 @@ module pfe_scatter
   // Register each tile's accepted record and each bank's choice, and route
   // them to the banks in the next cycle. The choice crosses the die twice and
   // the record once more, which one cycle could not hold (run 014).
-  // The accepted record loads at every edge without a clock gate: a bank
-  // takes it only at the edge after its acceptance (delivered), and with a
-  // gate enabled by the whole choice, the enable missed by up to 204 ps after
-  // the tree (run 026).
+  // The record is taken from the payloads a cycle after its choice, with the
+  // choice's send registered, since the same-cycle select missed by 167 ps
+  // after the tree (run 026). It loads at every edge without a clock gate,
+  // because a bank takes it only together with its delivered bit.
   for (genvar t = 0; t < TILES; t++) begin : g_sent
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        payload_send[t] <= 3'b000;
+      end else begin
+        payload_send[t] <= send[t];
+      end
+    end
+
+    assign sent[t] = (held[t][0] & {WIDTH{payload_send[t][0]}})
+                   | (held[t][1] & {WIDTH{payload_send[t][1]}})
+                   | (payload_entry[t] & {WIDTH{payload_send[t][2]}});
+
     always_ff @(posedge clk) begin
       sent_record[t] <= sent[t];
     end
   end
 
+  // delay each bank's choice to meet its record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delivered <= '0;
+      bank_source <= '0;
     end else begin
       delivered <= accept;
+      bank_source <= delivered;
     end
   end
 
@@ -175,14 +206,14 @@ module pfe_scatter
       bank_record[b] = '0;
       next_pointer[b] = bank_pointer[b];
       for (int t = 0; t < TILES; t++) begin
-        bank_record[b] = bank_record[b] | (sent_record[t] & {WIDTH{delivered[b][t]}});
+        bank_record[b] = bank_record[b] | (sent_record[t] & {WIDTH{bank_source[b][t]}});
         if (accept[b][t]) begin
           next_pointer[b] = 3'(t + 1);
         end
       end
     end
 
-    assign bank_valid[b] = (delivered[b] != '0);
+    assign bank_valid[b] = (bank_source[b] != '0);
     assign bank_row[b] = bank_record[b][OWNER_BITS-1:3];
     assign bank_force_x[b] = bank_record[b][OWNER_BITS +: FORCE_BITS];
     assign bank_force_y[b] = bank_record[b][OWNER_BITS + FORCE_BITS +: FORCE_BITS];
@@ -225,10 +256,33 @@ module pfe_scatter
     assign load[t][0] = first_from_second || first_from_entry;
     assign load[t][1] = second_from_entry;
 
+    // load each place's owner bank
+    always_ff @(posedge clk) begin
+      if (load[t][0]) begin
+        held_bank[t][0] <= held_valid[t][1] ? held_bank[t][1] : entry_bank[t];
+      end
+      if (load[t][1]) begin
+        held_bank[t][1] <= entry_bank[t];
+      end
+    end
+
+    // register the payload's enables and select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        payload_load[t] <= 2'b00;
+      end else begin
+        payload_load[t] <= load[t];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      payload_select[t] <= held_valid[t][1];
+    end
+
     for (genvar j = 0; j < 2; j++) begin : g_place
       pfe_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load[t][j]),
+        .enable      (payload_load[t][j]),
         .test_enable (scan_en),
         .gated_clk   (load_clk[t][j])
       );
@@ -237,17 +291,17 @@ module pfe_scatter
     logic [WIDTH-1:0] first;
     logic [WIDTH-1:0] second;
 
-    // Place 0 loads from place 1 exactly when place 1 holds a record: then
-    // place 0 holds one too, and it loads only when place 0's record is
-    // sent, never from the entry. So the held valid register chooses, not
-    // the grant, whose select reached the 100 multiplexers through chains of
-    // up to a dozen repeaters (run 025).
+    // Each payload holds at cycle c + 1 what its place held at cycle c. Its
+    // enable and select are those of cycle c - 1, and its sources hold place
+    // 1 and the entry of cycle c - 1, so at each edge it takes what its place
+    // took at the edge before. Place 0 loads from place 1 exactly when place
+    // 1 holds a record, so a valid bit chooses and not the grant.
     always_ff @(posedge load_clk[t][0]) begin
-      first <= held_valid[t][1] ? second : entry[t];
+      first <= payload_select[t] ? second : payload_entry[t];
     end
 
     always_ff @(posedge load_clk[t][1]) begin
-      second <= entry[t];
+      second <= payload_entry[t];
     end
 
     assign held[t][0] = first;
@@ -279,12 +333,13 @@ module pfe_scatter
     end
   end
 
+  // empty once no record is held or on its way to a bank
   always_comb begin
     empty = 1'b1;
     for (int t = 0; t < TILES; t++) begin
       empty = empty && (held_valid[t] == 2'b00) && !entry_valid[t];
     end
-    empty = empty && (delivered == '0);
+    empty = empty && (delivered == '0) && (bank_source == '0);
   end
 
 endmodule
