@@ -18,6 +18,7 @@ CREDIT_DELAY = 2
 TILE_STAGES = 18
 SCATTER_DEPTH = 2
 SCATTER_PLACES = 3
+SCATTER_DELAY = 2
 OWNER_PIPELINE = 3
 NO_OUTPUT = "none"
 
@@ -158,7 +159,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
     out_ready = [True] * lanes
     coeff_pointer = [0] * COEFF_BANKS
     bank_pointer = [0] * BANKS
-    accepted = []
+    in_flight = collections.deque([] for _ in range(SCATTER_DELAY))
     owner_pipeline = collections.deque([0] * OWNER_PIPELINE)
     words = [[0, 0, 0, 0] for _ in range(arith.HOME_BEADS)]
     counters = collections.Counter()
@@ -252,7 +253,8 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
         for lane in left:
             credit_pending[lane].append(cycle + 1 + credit_delay)
 
-        # Move the records accepted last cycle into their owner banks
+        # Move the records accepted two cycles ago into their owner banks
+        accepted = in_flight.popleft()
         written = len(accepted)
         for record in accepted:
             word = words[record[0]]
@@ -315,7 +317,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
         counters["scatter_writes"] += written
 
         # Clock the tiles and registers
-        accepted = chosen
+        in_flight.append(chosen)
         for lane in range(lanes):
             incoming = bank_stage[lane]
             if incoming is not None:
@@ -336,7 +338,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
                      and all(head is None for head in heads)
                      and all(tile.idle() for tile in tiles)
                      and not any(buffers) and all(entry is None for entry in entries)
-                     and not accepted and not any(owner_pipeline))
+                     and not any(in_flight) and not any(owner_pipeline))
             if empty:
                 drain_start = cycle
                 break
@@ -392,7 +394,7 @@ def check_latency(tile_stages=TILE_STAGES):
     result = simulate(prepared, tile_stages=tile_stages)
     edge = result.first_write - result.first_record + 1
     print(f"latency: a lone pair reaches the owner-bank input at edge {edge}", flush=True)
-    return edge == 25
+    return edge == 26
 
 
 def check_dispatch(stopped_ask=True):
