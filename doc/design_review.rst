@@ -230,15 +230,18 @@ Their review follows in the next section.
      - tile placement, floorplan check in run 009
    * - Each tile's output record is registered at a scatter entry, and
        each tile's accepted record and each bank's choice are registered
-       before the record crosses to its bank, so a pair reaches its
-       owner-bank write at edge 27 (limit 28). The entry is the newest of
+       before the record crosses to its bank. The records follow the
+       choice a cycle behind in payload registers, so a pair reaches its
+       owner-bank write at edge 28 of 28. The entry is the newest of
        three places a tile, and ``out_ready`` is 1 while at most two records
        are kept.
      - Run 011's worst setup path ran in one cycle from a tile's output
        register through the scatter's choice into an owner-bank input
        (-1,048 ps at the slow corner). With the entry alone, the placed top
        of run 014 still missed by 366 ps from an entry register to an
-       owner-bank SRAM's row address.
+       owner-bank SRAM's row address. After the tree of run 026 the choice
+       still missed by 324.3 ps at the places' gate enables and by 167.0 ps
+       at the sent records.
      - top bench runs, reference model latency check, top placement of run
        014
    * - Each bank chooses among the pair heads that want it whether or not

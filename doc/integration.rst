@@ -357,7 +357,7 @@ engine exports the 1,024 owner-bank words in home-index order and clears
 them.
 Keep ``export_ready`` high where you can, because the drain delays the next
 step.
-With ``export_ready`` held high the drain took 1,050 cycles in the bench's
+With ``export_ready`` held high the drain took 1,051 cycles in the bench's
 workload run, against a pair phase of 5,632 cycles at 6.75 pairs a cycle.
 The lanes can already queue records of the next step during the drain.
 

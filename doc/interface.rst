@@ -472,8 +472,8 @@ Drain and export
 
 The drain starts when every lane has consumed its end-of-step record and
 everything after dispatch is empty: the issue register, the bank read stage,
-the tiles, the scatter's entry, buffer and choice registers, and the
-owner-bank pipelines.
+the tiles, the scatter's entry and buffer, its two registers of the banks'
+choices, and the owner-bank pipelines.
 It sends the words of home index 0 to 1023 in order, index i coming from
 bank i mod 8, row i / 8, and writes zero to each row as it reads it.
 The drain runs whether ``CONTROL.run`` is 1 or 0.

@@ -97,28 +97,35 @@ edge at which the lane port is registered.
    * - 23
      - Scatter entry
      - The tile's output record is registered at the scatter's entry for
-       that tile.
+       that tile, and its owner bank in a control register of its own.
    * - 24
      - Scatter choice
      - Each bank chooses one tile and each tile its oldest chosen record,
-       passing its buffer when nothing ahead of it can go. The accepted
-       record of each tile and the choice of each bank are registered.
+       passing its buffer when nothing ahead of it can go. The choice reads
+       only the places' valid bits and owner banks. The choice of each bank
+       and the send, load and select controls of each tile are registered.
    * - 25
+     - Scatter record
+     - The payload registers follow the places one cycle behind, and the
+       registered send selects each tile's accepted record from them into
+       its sent record. The bank's choice passes one more register.
+   * - 26
      - Owner-bank input
      - The record crosses to its owner bank and is registered there. Both
        macros of the bank capture the row address at the same edge.
-   * - 26
+   * - 27
      - Sum register
      - Old sum plus force, with forwarding from the two older updates of the
        same row that are still in flight. The newest match wins.
-   * - 27
+   * - 28
      - Macro write
      - The macros write the row. A register keeps the written sum one more
        cycle for forwarding.
 
-A pair therefore reaches its owner-bank write 27 cycles after the lane port,
-within the 28 allowed, and spends exactly 18 cycles in the tile, which is the
-tile's limit.
+A pair therefore reaches its owner-bank write 28 cycles after the lane port,
+which is the limit of 28, and spends exactly 18 cycles in the tile, which is
+the tile's limit.
+No register can be added on this path without a cycle taken elsewhere.
 The scatter entry was added after run 011, whose worst setup path ran in one
 cycle from a tile's output register through the scatter's choice to an
 owner-bank input register across the die (-1,048 ps at the slow corner).
@@ -128,6 +135,11 @@ With the entry alone, the placed top of run 014 still missed by 366 ps from
 an entry register to an owner-bank SRAM's row address, because the choice
 crosses the die twice and the record once more, so the choice is registered
 too.
+The scatter record stage was added after run 026, in which the whole choice
+still reached the places' clock-gate enables and the select of the sent
+records in one cycle.
+After the clock tree of run 026's trial tM, 35 place-gate enables missed by
+up to 324.3 ps and 617 sent-record inputs by up to 167.0 ps.
 Dispatch takes two edges because hashing, bank arbitration, the shared-read
 compare and the queue pointers in one cycle measured about 2.0 ns at the slow
 corner.
@@ -351,16 +363,41 @@ Each bank takes at most one record a cycle by round robin over the tiles, and
 each tile sends at most one record a cycle, oldest first.
 This is one round of request, grant and accept, in which each bank grants
 one tile and each tile accepts its oldest granted record.
-Each tile's accepted record and each bank's choice are registered, and the
-record moves to its bank's input register in the next cycle.
-A record leaves its place when it is accepted, so this register adds one
-cycle of latency and no stall.
-The accepted record's register loads at every edge, since a bank takes it
-only at the edge after its acceptance; with a clock gate enabled by the
-whole choice, the enable missed by up to 204 ps after the tree (run 026).
+The choice reads control registers only: the valid bit of every place and
+the owner bank of its record, three bits that load under the same
+conditions as the place.
+The records are held in payload registers that follow the control one cycle
+behind.
+Each cycle the scatter registers every tile's fire, the load enables of
+places 0 and 1, place 0's select and the send, and the payloads load with
+these registered controls, so every payload clock gate is enabled by a
+register.
+The entry still takes the tile's record at the edge at which it arrives,
+since the tile offers it in that cycle only, and a payload copy of the entry
+takes it at the next edge.
+Each payload then holds at cycle c + 1 what its place held at cycle c, which
+follows from the reset by induction.
+For place 0, whose controls at cycle c are those of cycle c - 1:
+
+``P0(c + 1) = load0(c - 1) ? (held_valid1(c - 1) ? P1(c) : Pentry(c)) : P0(c)``
+
+With ``P1(c)``, ``Pentry(c)`` and ``P0(c)`` equal to place 1, the entry and
+place 0 of cycle c - 1, the right side is place 0 of cycle c.
 Place 0 takes place 1's record exactly when place 1 holds one, and the
-entry's otherwise, so the held valid register chooses its input and the
-grant only enables its clock.
+entry's otherwise, so a registered valid bit chooses its input.
+The payloads carry the whole record, and synthesis removes their bank bits,
+which nothing reads.
+
+A record leaves its place when it is accepted.
+At the next edge the registered send selects it from the payloads into the
+tile's sent record, and each bank's choice passes two registers to meet it at
+the bank's input, so the scatter adds two cycles of latency and no stall.
+The sent record loads at every edge without a clock gate, since a bank takes
+it only together with the delayed choice.
+The scatter reports itself empty only when no place is valid and both
+registers of the banks' choices are clear, so a drain never starts with a
+record on its way to a bank.
+
 The ready line is registered, and is 1 while the records kept after the
 choice of the cycle and the record entering at its edge number at most two.
 The scatter therefore promises to take the next record before it knows
@@ -370,16 +407,52 @@ With the entry as a bare pipeline register in front of a two-record buffer,
 the ready line could promise a place only while the buffer was empty, and a
 tile would stop after every lost bank.
 
+.. list-table:: Scatter registers
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Register
+     - Bits
+     - Content
+   * - ``entry_valid``, ``held_valid``
+     - 3 a tile
+     - The entry and places 0 and 1 hold a record
+   * - ``entry_bank``, ``held_bank``
+     - 9 a tile
+     - Owner bank of each place's record
+   * - ``entry``
+     - 116 a tile
+     - The record that the tile sent last, loaded as it arrives
+   * - ``payload_fire``, ``payload_load``, ``payload_select``,
+       ``payload_send``
+     - 7 a tile
+     - Fire, place loads, place 0's select and send of the cycle before
+   * - ``payload_entry``, ``first``, ``second``
+     - 348 a tile
+     - The entry, place 0 and place 1 of the cycle before
+   * - ``sent_record``
+     - 116 a tile
+     - The record accepted two cycles before
+   * - ``tile_ready``
+     - 1 a tile
+     - The ready line
+   * - ``delivered``, ``bank_source``
+     - 16 a bank
+     - The tile whose record the bank accepted one and two cycles before
+   * - ``bank_pointer``
+     - 3 a bank
+     - Round-robin pointer, moved past each accepted tile
+
 Owner-bank forwarding
 ---------------------
 
-The macros of an owner bank are read at edge 25 and written at edge 27.
+The macros of an owner bank are read at edge 26 and written at edge 28.
 A record read at edge n misses the update registered at edge n, which is
 written at n + 1, and the update written at edge n itself, because a read and
 a write of one row at the same edge return the old word.
 The sum stage therefore forwards from those two updates, newest first, and a
 register keeps the written sum for the one extra cycle.
-The choice between them is registered at edge 25, as the record's row is:
+The choice between them is registered at edge 26, as the record's row is:
 the arriving row is compared with the row in the input register and with
 the row in the sum register, which are the rows of the sum and written
 registers at the next edge. The sum stage then starts from two registers
@@ -714,25 +787,25 @@ beyond the cutoff and send nothing to the scatter.
      - reference model
      - 6.75
      - 5,632
-     - 1,048
+     - 1,049
      - 5.69
    * - Random owners
      - reference model
      - 6.68
      - 5,688
-     - 1,048
+     - 1,049
      - 5.64
    * - Random types
      - reference model
      - 5.99
      - 6,346
-     - 1,048
+     - 1,049
      - 5.14
    * - Membrane
      - top bench run workload
      - 6.75
      - 5,632
-     - 1,050
+     - 1,051
      - 5.69
 
 The model rows come from ``python3 model/pfe_cycle.py --report`` (seed 1,
@@ -746,10 +819,10 @@ The membrane workload is a box of 3.58 by 3.58 by 9.26 nm with 40 lipids of
 a third of its pairs lie beyond the cutoff.
 Random owners gives the beads their owner indices in a random permutation,
 and random types draws every bead's type uniformly from the 48 pair types.
-The model has the same 27 edges from the lane port to the macro write as the
-RTL, with the scatter entry at edge 23, the scatter choice at edge 24 and the
-owner-bank input at edge 25, and the bench's figures on the RTL differ from it
-only by 2 cycles of drain.
+The model has the same 28 edges from the lane port to the macro write as the
+RTL, with the scatter entry at edge 23, the scatter choice at edge 24, the
+scatter record at edge 25 and the owner-bank input at edge 26, and the bench's
+figures on the RTL differ from it only by 2 cycles of drain.
 
 The model also measured the margins of the membrane rate.
 Without the drop of pairs beyond the cutoff it falls to 5.26.
