@@ -14,9 +14,9 @@ Figures come from the runs named in each row. Run 013 is `make signoff` from a c
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.75 pairs a cycle (drain 1,050 cycles, whole step 5.69) | top bench run workload, CI of this commit |
+| sustained rate, membrane workload | at least 6.0 pairs a cycle | 6.75 pairs a cycle (drain 1,051 cycles, whole step 5.69) | top bench run workload, CI of this commit |
 | tile input port to output port | at most 18 cycles | 18 cycles | tile bench run stream |
-| lane port to owner-bank write | at most 28 cycles | 27 edges | top pipeline as built (plan, Pipeline) |
+| lane port to owner-bank write | at most 28 cycles | 28 edges | top pipeline as built (plan, Pipeline) |
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; rtl's random runs open as a `tool:` row | `signoff run signoff/pfe_tile.toml --record`, run 021 (runs 012, 013 and 016: the same row open) |
 | tile setup slack, routed, SS, 5% OCV | not negative | +37.5 ps (func) | sign-off, run 021 (+22.5 ps in run 016) |
 | tile hold slack, routed, FF | not negative | +6.0 ps | sign-off, run 021 (+7.5 ps in run 016) |
@@ -50,7 +50,7 @@ Closed:
 
 * The specification, interface, integration notes and review table (`doc/`).
 * The reference model, the table generator, the workloads and the cycle model, which gives the bench's sustained rate and conflict count exactly.
-* The full-size RTL of both levels, frozen at commit 261a9e6 after the changes that runs 011 and 013 called for (run record 014): the scatter's entry and choice registers and a dispatch choice that the tiles' `in_ready` lines no longer enter, each tried in a top placement. Changed after the freeze only with a reason from a report: the tile's stages (run 021), and at the top the gather's select registers in each pair, the dispatch's run state at its last gate and its issue registers without a clock gate, the coefficient writes registered beside each pair, the owner banks' forwarding choice a cycle ahead and the box lengths copied beside each tile column (run 025); the lane queues' entry gates enabled by registers only, the scatter's place-0 select from its valid register and its accepted records without a clock gate, the dispatch's run state only at its last gates and through a register of its own, the head's record held in the lane queue, each lane's credit port and the export port with enable synchronizers of their own, the stall count and each tile column's reset registered (run 026). A pair still reaches its owner-bank write at edge 27 of 28; a coefficient or box write lands one cycle later, while the engine is stopped; the run bit and the stall count act a cycle later, and the tiles leave reset a cycle after the top.
+* The full-size RTL of both levels, frozen at commit 261a9e6 after the changes that runs 011 and 013 called for (run record 014): the scatter's entry and choice registers and a dispatch choice that the tiles' `in_ready` lines no longer enter, each tried in a top placement. Changed after the freeze only with a reason from a report: the tile's stages (run 021), and at the top the gather's select registers in each pair, the dispatch's run state at its last gate and its issue registers without a clock gate, the coefficient writes registered beside each pair, the owner banks' forwarding choice a cycle ahead and the box lengths copied beside each tile column (run 025); the lane queues' entry gates enabled by registers only, the scatter's place-0 select from its valid register and its accepted records without a clock gate, the dispatch's run state only at its last gates and through a register of its own, the head's record held in the lane queue, each lane's credit port and the export port with enable synchronizers of their own, the stall count and each tile column's reset registered (run 026). A pair now reaches its owner-bank write at edge 28 of 28, because the scatter's records follow its choice a cycle behind; a coefficient or box write lands one cycle later, while the engine is stopped; the run bit and the stall count act a cycle later, and the tiles leave reset a cycle after the top.
 * The testbenches: twelve top runs and five tile runs, all passing; coverage and mutants pass at both levels; the four-state check passes. The top's workload run checks the conflict count exactly.
 * Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and the routed top (run 013).
 * The tile from RTL to GDS with every own check met, stage balance included (119.0 ps routed against 150 ps, run 021), and its sign-off open on one `tool:` row: setup, hold, clocks, static drop, slew, DRC, LVS, routing, equivalence, gate-level simulation and power pass (run 021, as in runs 012, 013 and 016 before the stage rebalance).
