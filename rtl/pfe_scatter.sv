@@ -83,6 +83,8 @@ module pfe_scatter
   // follow a cycle behind in payload registers, whose clock gates and selects
   // are registered copies of the choice's controls: with the whole choice in
   // a place gate's enable, the enable missed by 324 ps after the tree (run 026).
+  // The payloads keep the whole record, and synthesis removes their bank bits,
+  // which nothing reads.
   for (genvar t = 0; t < TILES; t++) begin : g_entry
     assign arrival[t] = {tile_count[t], tile_force_z[t], tile_force_y[t], tile_force_x[t], tile_owner[t]};
     assign fire[t] = tile_valid[t] && tile_ready[t];
@@ -164,13 +166,13 @@ module pfe_scatter
     end
   end
 
-  // Register each tile's accepted record and each bank's choice, and route
-  // them to the banks in the next cycle. The choice crosses the die twice and
-  // the record once more, which one cycle could not hold (run 014).
-  // The record is taken from the payloads a cycle after its choice, with the
-  // choice's send registered, since the same-cycle select missed by 167 ps
-  // after the tree (run 026). It loads at every edge without a clock gate,
-  // because a bank takes it only together with its delivered bit.
+  // Register each bank's choice, and each tile's accepted record a cycle
+  // later, before they cross to the banks. The choice crosses the die twice
+  // and the record once more, which one cycle could not hold (run 014).
+  // The record is selected from the payloads by the registered send, since
+  // the same-cycle select missed by 167 ps after the tree (run 026). It loads
+  // at every edge without a clock gate, because a bank takes it only with
+  // its delayed choice (bank_source).
   for (genvar t = 0; t < TILES; t++) begin : g_sent
     always_ff @(posedge clk) begin
       if (!rst_n) begin
