@@ -14,7 +14,8 @@ module pfe_dispatch
   input  logic [LANES-1:0]                      queue_valid,
   input  logic [LANES-1:0][RECORD_BITS-1:0]     queue_record,
   input  logic [LANES-1:0][RECORD_BITS-1:0]     queue_body,
-  output logic [LANES-1:0]                      queue_take,
+  output logic [LANES-1:0]                      queue_ready,
+  output logic [LANES-1:0]                      queue_select,
   input  logic [LANES-1:0]                      tile_ready,
 
   output logic [LANES-1:0]                      issue_valid,
@@ -41,13 +42,19 @@ module pfe_dispatch
   logic [LANES-1:0][3:0]                 arriving_bank;
   logic [LANES-1:0][7:0]                 arriving_address;
 
+  logic [LANES-1:0]                      queue_take;
+  logic [LANES-1:0][1:0]                 occupancy;
+  logic [LANES-1:0]                      full;
+  logic [LANES-1:0]                      write_place;
+  logic [LANES-1:0]                      read_place;
+  logic [LANES-1:0][1:0]                 place_load;
+  logic [LANES-1:0]                      finish_taken;
+
   logic [LANES-1:0]                      head_valid;
   logic [LANES-1:0][RECORD_BITS-1:0]     head_record;
   logic [LANES-1:0][3:0]                 head_class;
   logic [LANES-1:0][3:0]                 head_bank;
   logic [LANES-1:0][7:0]                 head_address;
-  logic [LANES-1:0]                      head_clk;
-  logic [LANES-1:0]                      head_free;
 
   logic [LANES-1:0][COEFF_BANKS-1:0]     head_bank_select;
   logic [LANES-1:0][LANES-1:0]           same_bank;
@@ -57,12 +64,10 @@ module pfe_dispatch
   logic [LANES-1:0][LANES-1:0]           ahead;
 
   logic                                  go;
-  logic [LANES-1:0]                      active;
   logic [LANES-1:0]                      finish_if;
   logic [LANES-1:0]                      drop_if;
   logic [LANES-1:0]                      flush_if;
   logic [LANES-1:0]                      grant_if;
-  logic [LANES-1:0]                      depart_if;
   logic [LANES-1:0]                      finish;
   logic [LANES-1:0]                      drop;
   logic [LANES-1:0]                      flush;
@@ -119,50 +124,90 @@ module pfe_dispatch
     assign arriving_bank[k][3] = type_a[5] ^ type_b[2] ^ type_b[3] ^ type_b[5] ^ type_a[1];
   end
 
-  // Take a queue head only while dispatch runs and the lane has not ended
-  // its step, so that a stopped or finished lane keeps its records, and
-  // their credits, in the queue. The run state comes from across the die,
-  // so it enters at the last gate before the head's clock gate.
-  assign head_free = ~head_valid | depart_if;
-  assign queue_take = {LANES{go}} & (queue_valid & head_free & ~step_done & ~finish_if);
+  // Take a record into a free head place while dispatch runs, the lane has
+  // not ended its step and holds no end of step in a place. These are all
+  // registers: with the place that a departure frees in the take, the choice
+  // ran on to the lane queues' counts, credits and body gates at the west
+  // edge (-244.3 ps after the tree, run 026).
+  assign go = run && !hold;
+  assign queue_ready = {LANES{go}} & ~step_done & ~finish_taken & ~full;
+  assign queue_take = queue_ready & queue_valid;
 
+  // Keep the class, bank and address of each taken record in the place under
+  // the lane's write pointer. The record itself is kept in the lane queue,
+  // which loads the same place at the same edge (queue_body).
   for (genvar k = 0; k < LANES; k++) begin : g_head
-    pfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (queue_take[k]),
-      .test_enable (scan_en),
-      .gated_clk   (head_clk[k])
-    );
+    logic [1:0][3:0] place_class;
+    logic [1:0][3:0] place_bank;
+    logic [1:0][7:0] place_address;
 
-    logic [3:0]             class_bits;
-    logic [3:0]             bank;
-    logic [7:0]             address;
+    for (genvar p = 0; p < 2; p++) begin : g_place
+      logic       place_clk;
+      logic [3:0] class_bits;
+      logic [3:0] bank;
+      logic [7:0] address;
 
-    // The head's record itself is held in the lane queue, which takes it at
-    // the same edge (queue_body).
-    always_ff @(posedge head_clk[k]) begin
-      class_bits <= arriving_class[k];
-      bank <= arriving_bank[k];
-      address <= arriving_address[k];
+      assign place_load[k][p] = queue_take[k] && (write_place[k] == 1'(p));
+
+      pfe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (place_load[k][p]),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        class_bits <= arriving_class[k];
+        bank <= arriving_bank[k];
+        address <= arriving_address[k];
+      end
+
+      assign place_class[p] = class_bits;
+      assign place_bank[p] = bank;
+      assign place_address[p] = address;
     end
 
+    // show the choice the place under the read pointer
+    assign head_valid[k] = occupancy[k][0];
+    assign full[k] = occupancy[k][1];
     assign head_record[k] = queue_body[k];
-    assign head_class[k] = class_bits;
-    assign head_bank[k] = bank;
-    assign head_address[k] = address;
+    assign head_class[k] = place_class[read_place[k]];
+    assign head_bank[k] = place_bank[read_place[k]];
+    assign head_address[k] = place_address[read_place[k]];
 
     for (genvar b = 0; b < COEFF_BANKS; b++) begin : g_select
       assign head_bank_select[k][b] = (head_bank[k] == 4'(b));
     end
   end
 
+  // Count each lane's records in its places, one bit for each, and move the
+  // pointers. An end of step stops the takes from the edge that takes it
+  // until it departs, when step_done takes over.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= '0;
+      occupancy <= '0;
+      write_place <= '0;
+      read_place <= '0;
+      finish_taken <= '0;
     end else begin
-      head_valid <= queue_take | (head_valid & ~depart);
+      for (int k = 0; k < LANES; k++) begin
+        if (queue_take[k] && !depart[k]) begin
+          occupancy[k] <= {occupancy[k][0], 1'b1};
+        end else if (depart[k] && !queue_take[k]) begin
+          occupancy[k] <= {1'b0, occupancy[k][1]};
+        end
+        if (queue_take[k] && arriving_class[k][FINISH]) begin
+          finish_taken[k] <= 1'b1;
+        end else if (finish[k]) begin
+          finish_taken[k] <= 1'b0;
+        end
+      end
+      write_place <= write_place ^ queue_take;
+      read_place <= read_place ^ depart;
     end
   end
+
+  assign queue_select = read_place;
 
   // Compare heads pairwise and look up each head's bank priority. These
   // come from registers only, so they settle while the run state is still on
@@ -195,15 +240,13 @@ module pfe_dispatch
 
   // Decide what each head would do if the dispatch runs this cycle, and let
   // the run state through only at the end: it comes from the registers at
-  // the east end of the die and would otherwise start every choice.
-  assign go = run && !hold;
-  assign active = head_valid & ~step_done;
-
+  // the east end of the die and would otherwise start every choice. A lane
+  // that has ended its step has empty places, so step_done is not needed.
   for (genvar k = 0; k < LANES; k++) begin : g_decide
-    assign finish_if[k] = active[k] && head_class[k][FINISH];
-    assign drop_if[k] = active[k] && head_class[k][DROP];
-    assign flush_if[k] = active[k] && head_class[k][FLUSH] && tile_ready[k];
-    assign request[k] = active[k] && head_class[k][PAIR];
+    assign finish_if[k] = head_valid[k] && head_class[k][FINISH];
+    assign drop_if[k] = head_valid[k] && head_class[k][DROP];
+    assign flush_if[k] = head_valid[k] && head_class[k][FLUSH] && tile_ready[k];
+    assign request[k] = head_valid[k] && head_class[k][PAIR];
   end
 
   // Choose each bank's first request, and every head that reads its entry.
@@ -217,7 +260,6 @@ module pfe_dispatch
     assign grant_if[k] = chosen[k] && tile_ready[k];
   end
 
-  assign depart_if = grant_if | flush_if | drop_if | finish_if;
   assign finish = finish_if & {LANES{go}};
   assign drop = drop_if & {LANES{go}};
   assign flush = flush_if & {LANES{go}};
@@ -298,7 +340,7 @@ module pfe_dispatch
     end
   end
 
-  // Records waiting in the head registers are not in flight.
+  // Records waiting in the head places are not in flight.
   assign empty = (issue_valid == '0);
 
   // mark lanes that delivered their end of step

@@ -14,8 +14,9 @@ module pfe_lane_queue
 
   output logic                   head_valid,
   output logic [RECORD_BITS-1:0] head_record,
-  output logic [RECORD_BITS-1:0] head_body,
-  input  logic                   head_leave
+  input  logic                   head_ready,
+  input  logic                   body_select,
+  output logic [RECORD_BITS-1:0] head_body
 );
 
   localparam int DEPTH = LANE_CREDITS;
@@ -28,6 +29,7 @@ module pfe_lane_queue
   logic [DEPTH-1:0]       entry_clk;
   logic [DEPTH-1:0][RECORD_BITS-1:0] selected;
   logic                   push;
+  logic                   head_leave;
   logic [2:0]             credits_owed;
   logic                   credit_pulse;
 
@@ -96,26 +98,47 @@ module pfe_lane_queue
 
   assign head_valid = (count != 3'd0);
 
-  // Hold the dispatch head's record here, loaded as the head leaves the
-  // queue. In the dispatch, global placement drew the head registers of the
-  // far lanes up to 400 um east along the band toward their tiles, away
-  // from the choice that enables them (run 026); here they stay in the lane
-  // queues' region at the west edge. The dispatch keeps the head's class,
-  // bank and address.
-  logic body_clk;
+  // leave for a free head place
+  assign head_leave = head_valid && head_ready;
 
-  pfe_clock_gate u_body_gate (
-    .clk         (clk),
-    .enable      (head_leave),
-    .test_enable (scan_en),
-    .gated_clk   (body_clk)
-  );
+  // Hold the records of the dispatch's two head places here, loaded as a
+  // record leaves the queue. In the dispatch, global placement drew the head
+  // registers of the far lanes up to 400 um east along the band toward their
+  // tiles, away from the logic that enables them (run 026); here they stay in
+  // the lane queues' region at the west edge. The place pointer follows the
+  // dispatch's write pointer, and the dispatch's read pointer selects the head.
+  logic                               body_place;
+  logic [1:0][RECORD_BITS-1:0]        body;
 
-  always_ff @(posedge body_clk) begin
-    head_body <= head_record & TILE_FIELDS;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      body_place <= 1'b0;
+    end else if (head_leave) begin
+      body_place <= !body_place;
+    end
   end
 
-  // return credits, six after the clear and one per departure
+  for (genvar p = 0; p < 2; p++) begin : g_body
+    logic                   body_clk;
+    logic [RECORD_BITS-1:0] record;
+
+    pfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_leave && (body_place == 1'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (body_clk)
+    );
+
+    always_ff @(posedge body_clk) begin
+      record <= head_record & TILE_FIELDS;
+    end
+
+    assign body[p] = record;
+  end
+
+  assign head_body = body[body_select];
+
+  // return credits, six after the clear and one per record that leaves
   assign credit_pulse = (credits_owed != 3'd0) || head_leave;
 
   always_ff @(posedge clk) begin

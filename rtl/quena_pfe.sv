@@ -38,7 +38,8 @@ module quena_pfe
   logic [LANES-1:0]                       head_valid;
   logic [LANES-1:0][RECORD_BITS-1:0]      head_record;
   logic [LANES-1:0][RECORD_BITS-1:0]      head_body;
-  logic [LANES-1:0]                       head_leave;
+  logic [LANES-1:0]                       head_ready;
+  logic [LANES-1:0]                       body_select;
 
   logic [LANES-1:0]                       issue_valid;
   logic [LANES-1:0][RECORD_BITS-1:0]      issue_record;
@@ -172,8 +173,9 @@ module quena_pfe
       .lane_credit  (lane_credit_pulse[k]),
       .head_valid   (head_valid[k]),
       .head_record  (head_record[k]),
-      .head_body    (head_body[k]),
-      .head_leave   (head_leave[k])
+      .head_ready   (head_ready[k]),
+      .body_select  (body_select[k]),
+      .head_body    (head_body[k])
     );
   end
 
@@ -212,7 +214,8 @@ module quena_pfe
     .queue_valid     (head_valid),
     .queue_record    (head_record),
     .queue_body      (head_body),
-    .queue_take      (head_leave),
+    .queue_ready     (head_ready),
+    .queue_select    (body_select),
     .tile_ready      (tile_in_ready),
     .issue_valid     (issue_valid),
     .issue_record    (issue_record),
