@@ -31,6 +31,7 @@ module pfe_export
   logic [9:0]                   drain_index;
   logic                         reading;
   logic                         all_read;
+  logic                         drain_end;
   logic                         read_pending;
   logic [2:0]                   pending_bank;
   logic [EXPORT_BITS-1:0]       arriving;
@@ -106,8 +107,20 @@ module pfe_export
     assign service_read[b] = reading && (drain_index[2:0] == 3'(b));
   end
 
-  // end the drain as the last word leaves
-  assign drain_done = draining && all_read && !read_pending && (held_valid[PLACES-1:1] == '0) && depart;
+  // End the drain at the edge after the last word leaves. The end comes
+  // from export_ready and went on across the die to every lane's step_done
+  // (-190.9 ps after the tree, run 026), so it is registered here. The drain
+  // itself also ends at the register: ended a cycle earlier, it would start
+  // again on the step_done bits that the register has not yet cleared.
+  assign drain_end = draining && all_read && !read_pending && (held_valid[PLACES-1:1] == '0) && depart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_done <= 1'b0;
+    end else begin
+      drain_done <= drain_end;
+    end
+  end
 
   // queue words, place 0 drives the port
   assign arriving = bank_word[pending_bank];
