@@ -15,6 +15,7 @@ BANKS = 8
 COEFF_BANKS = 16
 CREDITS = 6
 CREDIT_DELAY = 2
+HEAD_PLACES = 2
 TILE_STAGES = 18
 SCATTER_DEPTH = 2
 SCATTER_PLACES = 3
@@ -142,13 +143,14 @@ class Result:
 def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
              stop_lag=1, credits=CREDITS, credit_delay=CREDIT_DELAY, check=None,
              max_cycles=200000, tile_stages=TILE_STAGES, ready_limit=SCATTER_PLACES - 1,
-             stopped_ask=True):
+             stopped_ask=True, head_places=HEAD_PLACES):
     lanes = len(prepared)
     position = [0] * lanes
     credit_count = [0] * lanes
     credit_pending = [collections.deque() for _ in range(lanes)]
     queues = [collections.deque() for _ in range(lanes)]
-    heads = [None] * lanes
+    places = [collections.deque() for _ in range(lanes)]
+    end_taken = [False] * lanes
     eos_seen = [False] * lanes
     issue = [None] * lanes
     bank_stage = [None] * lanes
@@ -192,19 +194,20 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
                 if first_record is None:
                     first_record = cycle
 
-        # Dispatch heads, with per-bank round-robin and shared reads
+        # Dispatch the head of each lane's two places, with per-bank round-robin and shared reads.
+        # Whether a lane can take a record this cycle follows from its places before any departure.
         issued = [None] * lanes
         requests = collections.defaultdict(list)
         left = []
+        room = [len(held) < head_places for held in places]
         for lane in range(lanes):
-            if eos_seen[lane] or heads[lane] is None or drain_start is not None:
+            if eos_seen[lane] or not places[lane] or drain_start is not None:
                 continue
-            kind, code, output = heads[lane]
+            kind, code, output = places[lane][0]
             if kind in ("end", "drop"):
-                heads[lane] = None
+                places[lane].popleft()
                 if kind == "end":
                     eos_seen[lane] = True
-                    last_eos = cycle
                 else:
                     counters["dropped"] += 1
                 continue
@@ -212,8 +215,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
                 if not tiles[lane].in_ready:
                     counters["tile_wait"] += 1
                     continue
-                issued[lane] = heads[lane]
-                heads[lane] = None
+                issued[lane] = places[lane].popleft()
                 counters["flushes"] += 1
                 continue
             bank, address = arith.coeff_address(code, hash_function)
@@ -229,26 +231,28 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
                 continue
             coeff_pointer[bank] = (winner + 1) % lanes
             for lane in served:
-                issued[lane] = heads[lane]
-                heads[lane] = None
+                issued[lane] = places[lane].popleft()
                 counters["pairs"] += 1
                 if lane != winner:
                     counters["shared"] += 1
             counters["conflicts"] += len(waiting)
             counters["lost_turns"] += not ready[winner]
         for lane in range(lanes):
-            if heads[lane] is not None or queues[lane] or eos_seen[lane] or drain_start is not None:
+            if places[lane] or queues[lane] or eos_seen[lane] or drain_start is not None:
                 continue
             if position[lane] < len(prepared[lane]):
                 counters["starved"] += 1
 
-        # Refill the head registers; a lane's credit returns as its record moves up
+        # Take a record into a free place until an end of step is taken; a lane's credit returns as
+        # its record moves up, and the pair phase ends with the credit of the last end of step
         for lane in range(lanes):
-            if eos_seen[lane] or drain_start is not None:
+            if end_taken[lane] or not room[lane] or not queues[lane] or drain_start is not None:
                 continue
-            if heads[lane] is None and queues[lane]:
-                heads[lane] = queues[lane].popleft()
-                left.append(lane)
+            places[lane].append(queues[lane].popleft())
+            left.append(lane)
+            if places[lane][-1][0] == "end":
+                end_taken[lane] = True
+                last_eos = cycle + 1
         for lane in left:
             credit_pending[lane].append(cycle + 1 + credit_delay)
 
@@ -333,7 +337,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
         # Start the drain once everything after dispatch is empty
         if drain_start is None and all(eos_seen):
             empty = (all(entry is None for entry in issue + bank_stage)
-                     and all(head is None for head in heads)
+                     and not any(places)
                      and all(tile.idle() for tile in tiles)
                      and not any(buffers) and all(entry is None for entry in entries)
                      and not accepted and not any(owner_pipeline))
@@ -393,6 +397,18 @@ def check_latency(tile_stages=TILE_STAGES):
     edge = result.first_write - result.first_record + 1
     print(f"latency: a lone pair reaches the owner-bank input at edge {edge}", flush=True)
     return edge == 25
+
+
+def check_places(head_places=HEAD_PLACES):
+    # Send one lane's records back to back: each moves up in the cycle after the one before it
+    count = 200
+    output = (5, 1, 2, 3, 1)
+    prepared = [[("flush", None, output)] * count + [("end", None, None)]]
+    prepared += [[("end", None, None)] for _ in range(LANES - 1)]
+    result = simulate(prepared, head_places=head_places)
+    print(f"places: {count} flushes and an end of step on one lane take {result.pair_phase} cycles",
+          flush=True)
+    return result.pair_phase == count + 3
 
 
 def check_dispatch(stopped_ask=True):
@@ -504,18 +520,25 @@ def main():
     if not check_dispatch():
         print("dispatch check failed")
         return 1
+    if not check_places():
+        print("head place check failed")
+        return 1
     if arguments.report:
         print_report(*report(arguments.seed, arguments.slots, arguments.numberings))
         return 0
     prepared, expected = prepare(arguments.workload, arguments.seed, arguments.slots)
 
-    # Corrupt the tile depth, the bank choice, the scatter's ready rule and one tile output,
-    # which the checks must catch
+    # Corrupt the tile depth, the head places, the bank choice, the scatter's ready rule and one
+    # tile output, which the checks must catch
     if arguments.inject:
         if check_latency(TILE_STAGES + 1):
             print("latency check accepted a deeper tile")
             return 1
         print("latency check rejects a deeper tile")
+        if check_places(head_places=1):
+            print("head place check accepted one place that must empty before a take")
+            return 1
+        print("head place check rejects one place that must empty before a take")
         if check_dispatch(stopped_ask=False):
             print("dispatch check accepted a choice among ready heads only")
             return 1
