@@ -685,7 +685,10 @@ def case_load_stopped():
     case = Case("load_stopped", box_units((9.0, 10.0, 11.0)), 1111)
     rng = case.rng
 
-    # Give each lane its own coefficient bank and owner bank after a first record in a common bank
+    # Give each lane its own coefficient bank and owner bank after a first record in a common bank.
+    # An end of step follows the first record, so that it waits behind a record that loses the bank
+    # while the next step's records are queued behind it. The first two of those lie inside the cutoff,
+    # so that either one shows in the wrong step's export if it leaves before the drain.
     by_bank = {}
     for type_a in range(48):
         for type_b in range(type_a, 48):
@@ -696,6 +699,10 @@ def case_load_stopped():
         choices = rng.sample(by_bank[k], 2)
         lane = case.lanes[k]
         lane.append(case.pair(owner_index(rng.randrange(128), k), 0, *common[k], distance=0.8))
+        lane.append(case.end())
+        for _ in range(2):
+            lane.append(case.pair(owner_index(rng.randrange(128), k), rng.randrange(SLOTS), *rng.choice(choices),
+                                  distance=0.8))
         for _ in range(120):
             type_a, type_b = rng.choice(choices)
             if rng.random() < 0.5:
@@ -707,7 +714,7 @@ def case_load_stopped():
         for slot in range(SLOTS):
             lane.append(case.flush(owner_index(rng.randrange(128), k), slot))
         lane.append(case.end())
-    case.steps = 1
+    case.steps = 2
 
     # Expect the eight first records to meet in one bank: 7 + 6 + ... + 1 lost lane-cycles
     case.conflicts = EXPECT_EXACT
