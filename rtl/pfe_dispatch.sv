@@ -43,12 +43,12 @@ module pfe_dispatch
   logic [LANES-1:0][7:0]                 arriving_address;
 
   logic [LANES-1:0]                      queue_take;
-  logic [LANES-1:0][1:0]                 occupancy;
   logic [LANES-1:0]                      full;
   logic [LANES-1:0]                      write_place;
   logic [LANES-1:0]                      read_place;
   logic [LANES-1:0][1:0]                 place_load;
   logic [LANES-1:0]                      finish_taken;
+  logic [LANES-1:0]                      finish_arriving;
 
   logic [LANES-1:0]                      head_valid;
   logic [LANES-1:0][RECORD_BITS-1:0]     head_record;
@@ -167,9 +167,10 @@ module pfe_dispatch
       assign place_address[p] = address;
     end
 
+    // note an end of step as it is taken
+    assign finish_arriving[k] = queue_take[k] && arriving_class[k][FINISH];
+
     // show the choice the place under the read pointer
-    assign head_valid[k] = occupancy[k][0];
-    assign full[k] = occupancy[k][1];
     assign head_record[k] = queue_body[k];
     assign head_class[k] = place_class[read_place[k]];
     assign head_bank[k] = place_bank[read_place[k]];
@@ -180,23 +181,27 @@ module pfe_dispatch
     end
   end
 
-  // Count each lane's records in its places, one bit for each, and move the
-  // pointers. An end of step stops the takes from the edge that takes it
-  // until it departs, when step_done takes over.
+  // Count each lane's records in its places, head_valid for the first and
+  // full for the second, and move the pointers. An end of step stops the
+  // takes from the edge that takes it until it departs, when step_done takes
+  // over.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupancy <= '0;
+      head_valid <= '0;
+      full <= '0;
       write_place <= '0;
       read_place <= '0;
       finish_taken <= '0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
         if (queue_take[k] && !depart[k]) begin
-          occupancy[k] <= {occupancy[k][0], 1'b1};
+          head_valid[k] <= 1'b1;
+          full[k] <= head_valid[k];
         end else if (depart[k] && !queue_take[k]) begin
-          occupancy[k] <= {1'b0, occupancy[k][1]};
+          head_valid[k] <= full[k];
+          full[k] <= 1'b0;
         end
-        if (queue_take[k] && arriving_class[k][FINISH]) begin
+        if (finish_arriving[k]) begin
           finish_taken[k] <= 1'b1;
         end else if (finish[k]) begin
           finish_taken[k] <= 1'b0;
