@@ -330,7 +330,8 @@ Table and box-length writes are refused while the engine is busy, so every
 load follows the same sequence over the ring:
 
 1. Write 0 to ``CONTROL`` to stop the engine.
-2. Read ``STATUS`` until ``idle`` is 1. Records may stay in the lane queues.
+2. Read ``STATUS`` until ``idle`` is 1. Records may stay in the lane queues
+   and in the dispatch's head places, up to eight a lane.
 3. Write ``COEFF_HIGH`` with bits 33:32 of the next entries, then write the
    entries at 0x1000 to 0x1FFF. Write ``COEFF_HIGH`` again only when those
    bits change.
@@ -360,6 +361,11 @@ step.
 With ``export_ready`` held high the drain took 1,050 cycles in the bench's
 workload run, against a pair phase of 5,632 cycles at 6.75 pairs a cycle.
 The lanes can already queue records of the next step during the drain.
+No record leaves a lane's queue after its end-of-step record until the drain
+has ended, so the records that the lane queues for the next step get their
+credits back only then.
+The engine takes them from the third cycle after the last export word has
+moved.
 
 
 Scan

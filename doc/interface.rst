@@ -234,27 +234,39 @@ Counting the first rising edge of ``core_clk`` at which ``core_rst_n`` is
 high as edge 1, every ``lane_credit`` bit is 1 in the six cycles that follow
 edges 135 to 140.
 After that, lane k gets one credit back for each record that leaves its
-queue for the lane's head register, before dispatch has decided whether the
-record is issued, dropped or consumed as an end of step.
+queue for one of the lane's two head places, before dispatch has decided
+whether the record is issued, dropped or consumed as an end of step.
 Each pulse lasts one cycle and is high in the cycle after the edge at which
 the record leaves the queue, or later while the initial credits are still
 being sent or another credit of the lane is owed.
+A record that reaches an empty queue while dispatch runs and the lane's head
+places hold at most one record leaves at the next edge, so its credit is
+high in the second cycle after the one in which it was sent.
+A record can leave the queue while the record ahead of it still waits in
+the other head place, so its credit can return before the records ahead of
+it have been issued.
 
 A record sent without a credit is lost when the lane's queue is full.
 
 Dispatch
 --------
 
-Each lane has a head register after its queue.
-A lane's oldest record moves from the queue into the head register while
+Each lane has two head places after its queue, and the lane's head is the
+older record in them.
+A lane's oldest record moves from the queue into a head place while
 ``CONTROL.run`` was 1 in the previous cycle, neither the owner clear nor the
 drain was running in the previous cycle, the lane has not ended its step,
-and the head register is empty or its record leaves in the same cycle.
+no end-of-step record of the lane waits in a head place, and at most one
+head place held a record at the start of the cycle.
+A record that leaves the head places in the same cycle does not free its
+place for that cycle's move, so a lane whose head leaves every cycle keeps
+one record in its head places and moves one record a cycle.
 The run bit and the clear and drain flags reach dispatch one cycle late
 through registers, because they come from the east end of the die.
-Under the same conditions dispatch acts on the record in the head register
-as the table below gives.
-Records of one lane leave in order.
+While ``CONTROL.run`` was 1 and neither the clear nor the drain was running
+in the previous cycle, dispatch acts on the lane's head as the table below
+gives.
+Records of one lane leave the queue and the head places in order.
 Lanes are independent of each other, except where they meet at a coefficient
 bank.
 
@@ -477,9 +489,9 @@ owner-bank pipelines.
 It sends the words of home index 0 to 1023 in order, index i coming from
 bank i mod 8, row i / 8, and writes zero to each row as it reads it.
 The drain runs whether ``CONTROL.run`` is 1 or 0.
-It ends when the word of index 1023 has moved on the export port.
-Then every lane's end of step is cleared in the same cycle, and dispatch
-takes the lanes' heads again from the second cycle after it.
+It ends one cycle after the word of index 1023 has moved on the export port.
+Every lane's end of step is cleared as it ends, and dispatch takes records
+from the lane queues again from the third cycle after the word moved.
 
 .. list-table:: Export word
    :header-rows: 1
@@ -607,8 +619,9 @@ Registers
      - ``CONTROL``
      - rw
      - 0
-     - Bit 0 ``run``. Dispatch takes lane heads only while ``run`` is 1,
-       from the cycle after the write. A write is always performed.
+     - Bit 0 ``run``. Dispatch takes records into its head places and acts
+       on them only while ``run`` is 1, from the cycle after the write. A
+       write is always performed.
    * - 0x0001
      - ``STATUS``
      - ro
@@ -680,11 +693,11 @@ The counters are 32 bits wide and wrap.
 A write of any value to a counter clears it.
 
 ``STATUS.idle`` is 1 when ``run`` is 0, nothing is in flight after the head
-registers (issue register, bank read stage, tiles, scatter, owner-bank
+places (issue register, bank read stage, tiles, scatter, owner-bank
 pipelines), the owner clear and the drain are not running, and not every lane
 has consumed its end of step.
-The lane queues and head registers may still hold records while ``idle`` is
-1, so a stopped lane can hold seven records.
+The lane queues and head places may still hold records while ``idle`` is 1,
+so a stopped lane can hold eight records.
 
 
 Where requests meet
@@ -731,7 +744,7 @@ Where requests meet
    * - Stop (``run`` set to 0) with records in flight
      - Dispatch issues nothing more. Records already issued finish, and
        ``idle`` rises when they have left the owner-bank pipelines. Queued
-       records and the records in the head registers stay in the lanes.
+       records and the records in the head places stay in the lanes.
    * - Drain and the lanes
      - Lanes keep their queued records until the drain ends, whatever
        ``run`` is.
@@ -739,7 +752,7 @@ Where requests meet
      - The clear wins, and at most one cycle of events is not counted.
    * - Two headers for the node less than 8 ``ring_clk`` cycles apart
      - The second leaves with status 11 and is not performed.
-   * - A credit owed and a departure in one cycle
+   * - A credit owed and a record leaving the queue in one cycle
      - Both credits are given, one per cycle, in consecutive cycles.
 
 The counters are exact when you read them with ``STATUS.idle`` at 1.

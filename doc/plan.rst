@@ -69,15 +69,16 @@ edge at which the lane port is registered.
        gate's enable comes from registers; the pointer and the count move
        only when a record is offered.
    * - 2
-     - Head register
-     - The oldest record of the queue moves into the lane's head register,
-       which also takes its class (pair, flush, end of step or drop), its
-       coefficient bank and its address. The record is held in the lane
-       queue's own region at the west edge and the class, bank and address
-       in the dispatch. The lane's credit is sent from this edge.
+     - Head place
+     - The oldest record of the queue moves into the free one of the lane's
+       two head places, which also takes its class (pair, flush, end of step
+       or drop), its coefficient bank and its address. The record is held in
+       the lane queue's own region at the west edge and the class, bank and
+       address in the dispatch. The lane's credit is sent from this edge.
    * - 3
      - Issue register
-     - Each bank grants one requesting head by round robin, heads that want
+     - Each lane's head is its older place. Each bank grants one requesting
+       head by round robin, heads that want
        the winner's entry share its read, and the issue register takes the
        record and its bank. It loads at every edge without a clock gate,
        since the read stage takes it only at the edge after an issue. Each
@@ -131,12 +132,12 @@ too.
 Dispatch takes two edges because hashing, bank arbitration, the shared-read
 compare and the queue pointers in one cycle measured about 2.0 ns at the slow
 corner.
-The hash is done before the head register, so the issue cycle starts from
+The hash is done before the head places, so the issue cycle starts from
 registered banks and addresses.
 Each bank chooses among the pair heads that want it whether or not their
 tiles are ready, and a chosen head issues only if its tile's ``in_ready`` is
-1, so each ``in_ready`` line reaches only its own lane's issue and head
-registers.
+1, so each ``in_ready`` line reaches only its own lane's issue register,
+read pointer and occupancy.
 When ``in_ready`` also gated the requests, every tile's ready line ran
 through every bank's choice to every lane's head register, and the placed
 top of run 014 missed by 221 ps from tile 3's ``in_ready`` to lane 7's head
@@ -146,10 +147,59 @@ membrane workload 0.03 pairs a cycle in the top bench's workload run (6.78
 to 6.75).
 The dispatch chooses as if it ran, and the run state (the register block's
 run bit, through a register of its own beside the dispatch, and the
-registered hold of a clear or drain) enters only at the last gate before the
-heads' take, the banks' read strobes and their pointers' enables; each
-bank's address register takes the winner's address at every edge, since the
-bank ignores it unless read.
+registered hold of a clear or drain) enters only the take, the last gate
+before the departures, and the banks' read strobes and their pointers'
+enables; each bank's address register takes the winner's address at every
+edge, since the bank ignores it unless read.
+
+Each lane has two head places, so that a take never waits for the choice.
+A record is taken while the lane queue holds one, the dispatch runs, the
+lane has not ended its step, no end-of-step record of the lane has been
+taken and not yet left, and the lane's registered occupancy is below two.
+Every term is a register, or the lane queue's own count, so the take, the
+lane queue's count, pointer and credit, and the clock gates of both places
+never see the choice.
+With a single head register the take had to know whether the head would
+leave, and the whole choice ran from the head registers back to the lane
+queues at the west edge: after the tree of run 026 the body gates' enables
+missed by 244.3 ps, ``lane_credit`` by 237.8 ps and the queue counts by
+203.5 ps.
+The take fills the place under the lane's write pointer, and the choice sees
+the place under its read pointer through a 2:1 select.
+A departure moves the read pointer and lowers the occupancy.
+A lane whose head leaves every cycle holds one record and still takes one a
+cycle, so the places add no edge to the table above.
+An end-of-step record stops the takes from the edge that takes it, through a
+register set at its take, until it leaves and sets ``step_done``, so records
+of the next step stay in the lane queue with their credits.
+
+.. list-table:: Head place registers of lane k
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Register
+     - Module
+     - Content
+   * - ``place_class``, ``place_bank``, ``place_address`` of each place
+     - ``pfe_dispatch``
+     - Class, coefficient bank and address, loaded by the take through the
+       place's clock gate
+   * - ``write_place``, ``read_place``
+     - ``pfe_dispatch``
+     - The place that the next take fills, and the place that the choice
+       sees
+   * - ``head_valid``, ``full``
+     - ``pfe_dispatch``
+     - The occupancy: ``head_valid`` is 1 with one record or more, ``full``
+       with two
+   * - ``finish_taken``
+     - ``pfe_dispatch``
+     - An end-of-step record has been taken and has not yet left
+   * - ``record`` of each place, ``body_place``
+     - ``pfe_lane_queue``
+     - The record without its types, and the lane queue's own copy of the
+       write pointer. The dispatch's read pointer selects the place that
+       goes to the issue register.
 
 No stage can be added to the tile, so its stages are balanced instead.
 A multiply forms its Booth-recoded partial products and reduces them by
@@ -290,8 +340,9 @@ credit can leave it.
    * - Step
      - Cycles
    * - The credit register takes the pulse at the edge where the record
-       moves from the queue into the head register. The pulse crosses the die within its output
-       budget and is captured by the neighbour-list unit at the next edge.
+       moves from the queue into a head place. The pulse crosses the die
+       within its output budget and is captured by the neighbour-list unit
+       at the next edge.
      - 1
    * - Reaction time assumed for the neighbour-list unit, from the edge that
        captures the credit to the edge that launches the record
@@ -299,7 +350,7 @@ credit can leave it.
    * - The record crosses the die within its input budget into the lane
        queue entry.
      - 1
-   * - The head register can take the record at the next edge.
+   * - A head place can take the record at the next edge.
      - 1
    * - Round trip
      - 5
@@ -308,10 +359,15 @@ Six credits per lane cover this round trip with one to spare, so a lane
 sustains one record a cycle.
 The spare credit lets a neighbour-list unit that needs three cycles to react
 still sustain the full rate.
-More credits would buy nothing at this reaction time, because the head
-register takes at most one record of a lane per cycle.
-The head register is not counted as a queue entry, so a stopped lane can
-hold seven records, six in its queue and one in its head register.
+More credits would buy nothing at this reaction time, because a lane's head
+places take at most one record per cycle.
+A credit returns when its record enters a head place, without waiting for
+the record ahead of it to leave the dispatch.
+Without contention that is edge 2, one edge after the lane port, and a
+record can get its credit back while the record ahead of it still waits for
+its bank or its tile.
+The head places are not counted as queue entries, so a stopped lane can
+hold eight records, six in its queue and two in its head places.
 
 Tile input skid queue
 ---------------------
@@ -393,6 +449,18 @@ cycle, and clears each row as it reads it.
 It takes at least 1,024 cycles a step, and it cannot overlap the next step,
 whose positions depend on this step's forces.
 When the drain starts and ends is specified in the interface document.
+
+The end of the drain depends on ``export_ready`` at the east edge, and it
+clears ``step_done`` of every lane in the dispatch at the band's west end.
+In one cycle that path missed by 190.9 ps after the tree (run 026), so the
+export registers the end beside the port (``drain_done``), and the clear
+comes one cycle after the last word moves.
+The drain flag itself is cleared by the same register.
+Cleared a cycle earlier, it would let the drain start again on the
+``step_done`` bits that are still set.
+The dispatch's hold falls a cycle after the drain flag, through its own
+register, so no record of the next step is taken before ``step_done`` is
+clear.
 
 
 Coefficient address
@@ -690,9 +758,9 @@ Throughput
 
 The sustained rate is the number of pair records dispatched, restraints
 included, divided by the length of the pair phase of a step.
-The pair phase runs from the first lane record of the step to the consumption
-of the last end-of-step record, so flushes, conflicts and stalls count against
-it.
+The pair phase runs from the first lane record of the step to the credit of
+the last end-of-step record, which returns as that record enters a head
+place, so flushes, conflicts and stalls count against it.
 The target is 6 pairs a cycle on the membrane workload (6.4 G pairs/s), with a
 peak of 8.
 The drain follows the pair phase.
@@ -750,6 +818,10 @@ The model has the same 27 edges from the lane port to the macro write as the
 RTL, with the scatter entry at edge 23, the scatter choice at edge 24 and the
 owner-bank input at edge 25, and the bench's figures on the RTL differ from it
 only by 2 cycles of drain.
+The second head place of each lane left every figure of the table and the
+membrane workload's 1,938 conflicts unchanged, in the model and in the
+bench, because six credits already kept a lane's queue from running empty
+behind a waiting head.
 
 The model also measured the margins of the membrane rate.
 Without the drop of pairs beyond the cutoff it falls to 5.26.
@@ -846,11 +918,20 @@ The runs are recorded under the same titles in the run records.
 The largest units of the top are the scatter (15,500 cells), the dispatch
 (9,700) and the gather (9,000).
 Each owner bank has about 2,000 cells and each lane queue about 1,500.
-The lane queues hold 6,144 of the top's flops.
+The lane queues' entries hold 6,144 of the top's flops.
 The top's own ``core_clk`` flops need at least 29 chains of at most 600 (30
 are used), and the tiles' chains
 come out on ports of their own, because a tile chain and a top segment
 together would pass 600.
+The second head place of each lane adds 1,088 flops, 116 a lane in the lane
+queue (the record without its types, and the place pointer) and 20 in the
+dispatch (class, bank, address and the place state), and the registered
+drain end one more.
+A Yosys count of the top's own logic gives 17,624 flops before these
+changes and 18,713 after them.
+With the 17,959 scan flops of run 026 that makes about 19,050, more than 30
+chains of 600 can hold, so the top needs 32 chains of its own on
+``core_clk`` before its scan is stitched again.
 
 
 Floorplan
@@ -955,7 +1036,7 @@ The pins of each edge run west to east in the order of the data flow.
        ``out_force_x``, ``out_force_y``, ``out_force_z``
 
 The tile ignores the type and reserved bits of ``in_record``, and the top
-zeros them in the head register.
+drops them from the records in the head places.
 
 Coefficient band
 ----------------
@@ -970,8 +1051,8 @@ Pair p (0 to 7) holds banks 2p and 2p + 1 and starts at x = 118.368 +
 29.808p, so the back edges of neighbouring pairs are 1.87 um apart, less than
 two keep-outs, and the row is centred under the tile array.
 The macros sit at y = 125.33 to 167.33, about 11.94 um from each tile row.
-The band's west end, 89.4 um long, is left for the dispatch with its head and
-issue registers and for the core side of the register ring.
+The band's west end, 89.4 um long, is left for the dispatch with its head
+places and issue registers and for the core side of the register ring.
 
 The coefficient select is built as a chain along the row, so that a bank's
 word never leaves its pair and only one 34-bit word per lane crosses any
