@@ -240,13 +240,13 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
      - ``ring_clk``
      - 4 ns (40%)
      - 4 ns (40%)
-   * - Scan chains 0 to 125
+   * - Scan chains 0 to 130
      - ``scan_in``, ``scan_out``
      - ``core_clk``
      - 40%, 375 ps
      - 40%, 4 ns
-   * - Scan chain 126
-     - ``scan_in[126]``, ``scan_out[126]``
+   * - Scan chain 131
+     - ``scan_in[131]``, ``scan_out[131]``
      - ``ring_clk``
      - 4 ns (40%)
      - 4 ns (40%)
@@ -394,17 +394,17 @@ places each chain's flops, so the lengths follow from the final netlist.
      - The tile's ``SCAN_CHAINS = core_clk:0-11``, ``SCAN_MAX_FLOPS = 600``
      - At most 380 flops, 4,555 scan flops a tile (runs 013 and 016, on
        the tile RTL before run 015's rebalance)
-   * - 96 to 125
+   * - 96 to 130
      - The engine's own ``core_clk`` flops
      - ``core_clk``
-     - The engine's ``SCAN_CHAINS = core_clk:96-125``, ``SCAN_MAX_FLOPS =
+     - The engine's ``SCAN_CHAINS = core_clk:96-130``, ``SCAN_MAX_FLOPS =
        600``
-     - At most 577 flops, 17,281 scan flops in all (stitched in run 014,
-       not routed)
-   * - 126
+     - About 20,070 scan flops in all, at most 574 a chain (estimated
+       from the RTL changes of run 027; 17,959 in 30 chains in run 026)
+   * - 131
      - The engine's ``ring_clk`` flops
      - ``ring_clk``
-     - The engine's ``SCAN_CHAINS = ring_clk:126-126``
+     - The engine's ``SCAN_CHAINS = ring_clk:131-131``
      - From the final run
 
 A load therefore takes at most 600 shift cycles (6 us).
@@ -414,7 +414,7 @@ The scan flops have only an inverted output, so a chain of odd length
 delivers its pattern inverted.
 The SRAMs are not on the chains.
 The pins of ports 0 to 95 lie over each tile's own column, and those of
-ports 96 to 126 on the free track nearest their chain's end flop, so the
+ports 96 to 131 on the free track nearest their chain's end flop, so the
 final run's LEF gives their places.
 
 
@@ -514,9 +514,9 @@ Figures that the final run replaces
    * - Tile latency and skew
      - Clocks
      - Run 016
-   * - Lengths of chains 96 to 126
+   * - Lengths of chains 96 to 131
      - Scan
-     - Run 014 (stitched, not routed), none for chain 126
+     - Run 027 (stitched, not routed), none for chain 131
    * - Tile chain lengths
      - Scan
      - Runs 013 and 016, on the tile RTL before run 015

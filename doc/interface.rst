@@ -132,20 +132,20 @@ that no chain holds more than 600 flops:
      - ``core_clk``
      - North edge above tiles 0 to 3, south edge below tiles 4 to 7, over
        the tile's own column
-   * - 96 to 125
+   * - 96 to 130
      - The top's own ``core_clk`` flops, stitched by the flow
      - ``core_clk``
      - North or south edge, whichever is nearer, on the free track nearest
        the chain's first flop (``scan_in``) or last flop (``scan_out``)
-   * - 126
+   * - 131
      - The top's own ``ring_clk`` flops, stitched by the flow
      - ``ring_clk``
-     - As ports 96 to 125
+     - As ports 96 to 130
 
-In the RTL, ports 96 to 126 are tied to 0 and the flow drives them from
+In the RTL, ports 96 to 131 are tied to 0 and the flow drives them from
 the stitched chains.
 Because the chains are stitched by placement, the positions of ports 96 to
-126 follow the placed flops, and the flow prints them when it stitches the chains.
+131 follow the placed flops, and the flow prints them when it stitches the chains.
 ``scan_en`` is on the south edge below the east region, on M5.
 
 

@@ -981,18 +981,18 @@ flops divided by 600, rounded up, per clock domain.
      - Top first synthesis
    * - Top scan chains (``TOP_SCAN_CHAINS``)
      - 24 or 25 on ``core_clk`` and 1 on ``ring_clk``
-     - 30 on ``core_clk`` and 1 on ``ring_clk`` of the top's own, and the
-       tiles' 96 chains passed through, 127 ports in all. The scatter's
-       entry and choice registers brought the top's ``core_clk`` scan flops
-       to 17,281, more than 27 chains of 600.
-     - Top synthesis of run 014
+     - 35 on ``core_clk`` and 1 on ``ring_clk`` of the top's own, and the
+       tiles' 96 chains passed through, 132 ports in all. The scatter's
+       payload stage and the second head places brought the top's
+       ``core_clk`` scan flops to about 20,070, more than 33 chains of 600.
+     - RTL changes of run 027
 
 The runs are recorded under the same titles in the run records.
 The largest units of the top are the scatter (15,500 cells), the dispatch
 (9,700) and the gather (9,000).
 Each owner bank has about 2,000 cells and each lane queue about 1,500.
 The lane queues' entries hold 6,144 of the top's flops.
-The top's own ``core_clk`` flops need at least 29 chains of at most 600 (30
+The top's own ``core_clk`` flops need at least 34 chains of at most 600 (35
 are used), and the tiles' chains
 come out on ports of their own, because a tile chain and a top segment
 together would pass 600.
@@ -1002,9 +1002,10 @@ dispatch (class, bank, address and the place state), and the registered
 drain end one more.
 A Yosys count of the top's own logic gives 17,624 flops before these
 changes and 18,713 after them.
-With the 17,959 scan flops of run 026 that makes about 19,050, more than 30
-chains of 600 can hold, so the top needs 32 chains of its own on
-``core_clk`` before its scan is stitched again.
+The scatter's payload stage adds 1,024 more.
+With the 17,959 scan flops of run 026 that makes about 20,070, so the top's
+own ``core_clk`` flops take 35 chains (ports 96 to 130), and its
+``ring_clk`` chain moves to port 131.
 
 
 Floorplan
@@ -1351,7 +1352,7 @@ edges or the coefficient macros every cycle.
    * - Tile scan chains (ports 0 to 95)
      - none
      - Vertical on M7 over the tile's own column
-   * - Top scan chains (ports 96 to 126)
+   * - Top scan chains (ports 96 to 131)
      - none
      - Vertical on M7 from the die edge nearest each chain's end flop
 
@@ -1458,7 +1459,7 @@ Top-level pins
      - M7
    * - North and south
      - ``scan_in`` and ``scan_out`` of the top's own chains (ports 96 to
-       126), each on the free track nearest its chain's end flop, on the
+       131), each on the free track nearest its chain's end flop, on the
        nearer edge
      - M7
    * - South

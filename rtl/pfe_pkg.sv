@@ -12,7 +12,7 @@ package pfe_pkg;
   // tile parameters
   localparam int TILE_SLOTS = 4;
   localparam int TILE_SCAN_CHAINS = 12;
-  localparam int TOP_OWN_SCAN_CHAINS = 31;
+  localparam int TOP_OWN_SCAN_CHAINS = 36;
 
   // scan ports of the top: the tiles' chains first, then the top's own, the last on ring_clk
   localparam int TILE_SCAN_PORTS = TILES * TILE_SCAN_CHAINS;

@@ -74,11 +74,11 @@ input_pct = [0, 40]
 
 # Scan ports: the last chain is on ring_clk, the others on core_clk
 [[timing.port]]
-name = ["scan_in[126]"]
+name = ["scan_in[131]"]
 input_ns = [0, 4.0]
 
 [[timing.port]]
-name = ["scan_out[126]"]
+name = ["scan_out[131]"]
 output_ns = [0, 4.0]
 
 [[timing.port]]

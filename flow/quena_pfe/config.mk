@@ -56,7 +56,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_insert.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/quena_pfe/scan_ports.tcl
 export SCAN_EXCLUDE = u_core_reset/* u_ring_reset/* */u_request_sync/* */u_acknowledge_sync/* */u_core_ready_sync/*
-export SCAN_CHAINS = core_clk:96-125 ring_clk:126-126
+export SCAN_CHAINS = core_clk:96-130 ring_clk:131-131
 export SCAN_MAX_FLOPS = 600
 
 # Stage checks
