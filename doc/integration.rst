@@ -399,8 +399,8 @@ places each chain's flops, so the lengths follow from the final netlist.
      - ``core_clk``
      - The engine's ``SCAN_CHAINS = core_clk:96-130``, ``SCAN_MAX_FLOPS =
        600``
-     - About 20,070 scan flops in all, at most 574 a chain (estimated
-       from the RTL changes of run 027; 17,959 in 30 chains in run 026)
+     - At most 574 flops, 20,072 scan flops in all (stitched in run 027's
+       ``tS``, not routed)
    * - 131
      - The engine's ``ring_clk`` flops
      - ``ring_clk``

@@ -984,8 +984,8 @@ flops divided by 600, rounded up, per clock domain.
      - 35 on ``core_clk`` and 1 on ``ring_clk`` of the top's own, and the
        tiles' 96 chains passed through, 132 ports in all. The scatter's
        payload stage and the second head places brought the top's
-       ``core_clk`` scan flops to about 20,070, more than 33 chains of 600.
-     - RTL changes of run 027
+       ``core_clk`` scan flops to 20,072, more than 33 chains of 600.
+     - Stitching of run 027
 
 The runs are recorded under the same titles in the run records.
 The largest units of the top are the scatter (15,500 cells), the dispatch
@@ -1003,8 +1003,8 @@ drain end one more.
 A Yosys count of the top's own logic gives 17,624 flops before these
 changes and 18,713 after them.
 The scatter's payload stage adds 1,024 more.
-With the 17,959 scan flops of run 026 that makes about 20,070, so the top's
-own ``core_clk`` flops take 35 chains (ports 96 to 130), and its
+The top's own ``core_clk`` scan flops then number 20,072 (run 027's
+``tS``), stitched into 35 chains of at most 574 (ports 96 to 130), and its
 ``ring_clk`` chain moves to port 131.
 
 
