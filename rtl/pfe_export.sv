@@ -35,15 +35,16 @@ module pfe_export
   logic                         read_pending;
   logic [2:0]                   pending_bank;
   logic [EXPORT_BITS-1:0]       arriving;
-  logic [PLACES-1:0]             held_valid;
-  logic [PLACES-1:0][EXPORT_BITS-1:0] held;
+  logic [PLACES-1:0]            held_valid;
   logic [2:0]                   held_count;
   logic                         depart;
-  logic [PLACES-1:0]             shifted_valid;
-  logic [PLACES-1:0]             next_valid;
-  logic [PLACES-1:0]             load;
-  logic [PLACES-1:0]             load_clk;
-  logic [PLACES-1:0]             take_arrival;
+  logic [PLACES-1:0]            shifted_valid;
+  logic [PLACES-1:0]            next_valid;
+  logic [PLACES-1:0]            write_place;
+  logic [PLACES-1:0]            read_place;
+  logic [PLACES-1:0]            load;
+  logic [PLACES-1:0]            load_clk;
+  logic [PLACES-1:0][EXPORT_BITS-1:0] selected;
 
   // zero every owner row after reset, then open the lanes
   always_ff @(posedge clk) begin
@@ -122,15 +123,42 @@ module pfe_export
     end
   end
 
-  // queue words, place 0 drives the port
-  assign arriving = bank_word[pending_bank];
+  // Count the held words. held_valid is a thermometer code of the count,
+  // and its bit 0 drives export_valid. The flow finds that bit by name to
+  // place it beside the pin.
   assign depart = held_valid[0] && export_ready;
-
-  // shift on departure, then fill the first free place
   assign shifted_valid = depart ? {1'b0, held_valid[PLACES-1:1]} : held_valid;
-  assign take_arrival = read_pending ? (~shifted_valid & (shifted_valid + PLACES'(1))) : '0;
-  assign next_valid = shifted_valid | take_arrival;
-  assign load = (depart ? {1'b0, held_valid[PLACES-1:1]} : '0) | take_arrival;
+  assign next_valid = read_pending ? {shifted_valid[PLACES-2:0], 1'b1} : shifted_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= next_valid;
+    end
+  end
+
+  // move the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_place <= PLACES'(1);
+      read_place <= PLACES'(1);
+    end else begin
+      if (read_pending) begin
+        write_place <= {write_place[PLACES-2:0], write_place[PLACES-1]};
+      end
+      if (depart) begin
+        read_place <= {read_place[PLACES-2:0], read_place[PLACES-1]};
+      end
+    end
+  end
+
+  // Load a word into the place under the write pointer. The enables come
+  // from registers alone, because a gate's clock arrives 100 to 200 ps
+  // ahead of its registers' clock. Through export_ready and a shift, they
+  // missed by 187.4 ps after the tree (run 027).
+  assign arriving = bank_word[pending_bank];
+  assign load = read_pending ? write_place : '0;
 
   for (genvar i = 0; i < PLACES; i++) begin : g_place
     logic [EXPORT_BITS-1:0] word;
@@ -142,28 +170,15 @@ module pfe_export
       .gated_clk   (load_clk[i])
     );
 
-    if (i < PLACES - 1) begin : g_shift
-      always_ff @(posedge load_clk[i]) begin
-        word <= take_arrival[i] ? arriving : held[i+1];
-      end
-    end else begin : g_last
-      always_ff @(posedge load_clk[i]) begin
-        word <= arriving;
-      end
+    always_ff @(posedge load_clk[i]) begin
+      word <= arriving;
     end
 
-    assign held[i] = word;
+    assign selected[i] = word & {EXPORT_BITS{read_place[i]}};
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_valid <= '0;
-    end else begin
-      held_valid <= next_valid;
-    end
-  end
-
+  // select the place under the read pointer
+  assign export_data = selected[0] | selected[1] | selected[2];
   assign export_valid = held_valid[0];
-  assign export_data = held[0];
 
 endmodule
