@@ -267,6 +267,18 @@ Clock uncertainty is 28 ps for setup on ``core_clk``, 300 ps for setup on
 ``ring_clk`` and 8 ps for hold on both, with 5% on-chip variation.
 Hold is also checked at the fast corner.
 
+At the export port, ``export_valid`` comes from a register through the gate
+of the port's reset enable, and ``export_data`` from the export's three places
+through a 3:1 select that a register drives.
+Of the 515.6 ps that the 45% leaves inside the engine, the select's path
+takes at most about 332 ps, an estimate without wires that the Quena-PFE plan
+derives in its section Drain and export.
+``export_ready`` reaches the export's read pointer, occupancy and drain-end
+registers, and no clock gate.
+The export's port registers in the clock arrival table above were counted in
+run 017, before the places became a ring, and all 384 place registers now
+face ``export_data``.
+
 
 Resets
 ======

@@ -72,7 +72,7 @@ Top-level ports
      - out
      - 128
      - ``core_clk``
-     - Export word, registered
+     - Export word, from one of three registers through a 3:1 select
    * - ``export_ready``
      - in
      - 1

@@ -523,6 +523,60 @@ It takes at least 1,024 cycles a step, and it cannot overlap the next step,
 whose positions depend on this step's forces.
 When the drain starts and ends is specified in the interface document.
 
+Three places hold the words between the owner banks and the port.
+They form a ring with a write pointer and a read pointer, and a word stays
+in the place that took it until it leaves.
+A bank is read only while the places can take every word in flight, which
+are the held words, the word of the read before and the new one, so no read
+waits on ``export_ready``.
+The word arrives at the next edge, and the place under the write pointer
+takes it through its own clock gate, enabled by the registered read and the
+pointer.
+The port shows the place under the read pointer through a 3:1 select, and
+``export_valid`` is bit 0 of the registered occupancy.
+A departure moves the read pointer and the occupancy.
+In run 027 the places still formed a shift register with place 0 at the
+port, so ``export_ready`` reached every place's gate enable through the
+shift.
+After the clock tree those enables missed by 187.4 ps at the slow corner,
+because a gate's clock arrives 100 to 200 ps before its registers' clock
+and leaves no room for logic behind an input port.
+
+The 45% output budget leaves ``export_data`` 515.6 ps after the mean clock
+edge.
+An estimate from ``pfe_export`` synthesized alone (slow corner, RVT cells,
+ideal clock, no wires) puts the select's path at 332 ps at most, against
+118.5 ps for a register that drives the pin directly.
+Of the 332 ps, 208 ps are the read pointer's register driving its 130 loads
+without a buffer tree, and 124 ps the ``AO222x2`` that drives the pin.
+
+.. list-table:: Export registers
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Register
+     - Bits
+     - Content
+   * - ``word`` of each place (``g_place[i]``)
+     - 384
+     - The held word, loaded through the place's clock gate
+   * - ``write_place``, ``read_place``
+     - 6
+     - One-hot pointers to the place that the next word fills and the
+       place at the port
+   * - ``held_valid``
+     - 3
+     - Occupancy as a thermometer code, whose bit 0 drives ``export_valid``
+   * - ``drain_index``, ``all_read``
+     - 11
+     - The next home index to read, and whether all 1,024 have been read
+   * - ``read_pending``, ``pending_bank``
+     - 4
+     - A bank was read at the last edge, and which one
+   * - ``drain_done``
+     - 1
+     - The end of the drain
+
 The end of the drain depends on ``export_ready`` at the east edge, and it
 clears ``step_done`` of every lane in the dispatch at the band's west end.
 In one cycle that path missed by 190.9 ps after the tree (run 026), so the
