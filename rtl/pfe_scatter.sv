@@ -37,10 +37,10 @@ module pfe_scatter
   logic [TILES-1:0][2:0]                  entry_bank;
   logic [TILES-1:0]                       entry_clk;
   logic [TILES-1:0][1:0]                  held_valid;
-  logic [TILES-1:0][1:0][2:0]             held_bank;
+  logic [TILES-1:0][1:0][OWNER_BANKS-1:0] held_bank;
   logic [TILES-1:0][1:0][WIDTH-1:0]       held;
   logic [TILES-1:0][2:0]                  offer_valid;
-  logic [TILES-1:0][2:0][2:0]             offer_bank;
+  logic [TILES-1:0][2:0][OWNER_BANKS-1:0] offer_bank;
   logic [TILES-1:0]                       payload_fire;
   logic [TILES-1:0][1:0]                  payload_load;
   logic [TILES-1:0]                       payload_select;
@@ -49,31 +49,18 @@ module pfe_scatter
   logic [TILES-1:0]                       payload_entry_clk;
   logic [OWNER_BANKS-1:0][TILES-1:0]      request;
   logic [OWNER_BANKS-1:0][TILES-1:0]      grant;
-  logic [TILES-1:0][OWNER_BANKS-1:0]      granted;
+  logic [TILES-1:0][OWNER_BANKS-1:0]      leading;
   logic [TILES-1:0][2:0]                  send;
   logic [TILES-1:0][WIDTH-1:0]            sent;
-  logic [TILES-1:0][2:0]                  sent_bank;
   logic [OWNER_BANKS-1:0][TILES-1:0]      accept;
   logic [TILES-1:0][WIDTH-1:0]            sent_record;
   logic [OWNER_BANKS-1:0][TILES-1:0]      delivered;
   logic [OWNER_BANKS-1:0][TILES-1:0]      bank_source;
-  logic [OWNER_BANKS-1:0][2:0]            bank_pointer;
-  logic [OWNER_BANKS-1:0][2:0]            next_pointer;
+  logic [OWNER_BANKS-1:0][TILES-1:0]      bank_pointer;
+  logic [OWNER_BANKS-1:0][TILES-1:0]      next_pointer;
   logic [OWNER_BANKS-1:0][WIDTH-1:0]      bank_record;
   logic [TILES-1:0][1:0]                  load;
   logic [TILES-1:0][1:0]                  load_clk;
-
-  // Pick the first request at or after the pointer, wrapping around.
-  function automatic logic [TILES-1:0] round_robin(
-    input logic [TILES-1:0] request_mask,
-    input logic [2:0]       pointer
-  );
-    logic [TILES-1:0] upper;
-    logic [TILES-1:0] pool;
-    upper = request_mask & (TILES'('1) << pointer);
-    pool = (upper != '0) ? upper : request_mask;
-    return pool & (~pool + TILES'(1));
-  endfunction
 
   // Register each tile's record at the scatter's entry, so that the tile's
   // output and the wire to the scatter take a cycle of their own. The entry
@@ -124,45 +111,68 @@ module pfe_scatter
     end
   end
 
-  // offer the held records and the entry, oldest first
+  // Offer the held records and the entry, oldest first. The held places
+  // keep their owner banks one-hot, so that a request, a win and an accept
+  // are each an AND-OR. The entry keeps three bits, to leave the tile's
+  // wire into the entry register without a decoder.
   for (genvar t = 0; t < TILES; t++) begin : g_offer
     assign offer_valid[t] = {entry_valid[t], held_valid[t]};
-    assign offer_bank[t] = {entry_bank[t], held_bank[t]};
+    assign offer_bank[t] = {OWNER_BANKS'(1) << entry_bank[t], held_bank[t]};
 
     for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_request
-      assign request[b][t] = (offer_valid[t][0] && (offer_bank[t][0] == 3'(b)))
-                          || (offer_valid[t][1] && (offer_bank[t][1] == 3'(b)))
-                          || (offer_valid[t][2] && (offer_bank[t][2] == 3'(b)));
+      assign request[b][t] = (offer_valid[t][0] && offer_bank[t][0][b])
+                          || (offer_valid[t][1] && offer_bank[t][1][b])
+                          || (offer_valid[t][2] && offer_bank[t][2][b]);
     end
   end
 
-  // grant one tile per bank
+  // Grant one tile per bank by round robin. The pointer is held as a mask
+  // of the tiles at or after it, and a tile leads when no tile ahead of
+  // it requests: inside the mask, the masked tiles below it, and outside
+  // the mask, every masked tile and every tile below it.
   for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_grant
-    assign grant[b] = round_robin(request[b], bank_pointer[b]);
+    logic [TILES-1:0] upper;
 
-    for (genvar t = 0; t < TILES; t++) begin : g_transpose
-      assign granted[t][b] = grant[b][t];
+    assign upper = request[b] & bank_pointer[b];
+
+    for (genvar t = 0; t < TILES; t++) begin : g_tile
+      logic ahead_inside;
+      logic ahead_outside;
+
+      if (t == 0) begin : g_first
+        assign ahead_inside = 1'b0;
+        assign ahead_outside = (upper[TILES-1:1] != '0);
+      end else if (t == TILES - 1) begin : g_last
+        assign ahead_inside = (upper[t-1:0] != '0);
+        assign ahead_outside = (request[b][t-1:0] != '0);
+      end else begin : g_middle
+        assign ahead_inside = (upper[t-1:0] != '0);
+        assign ahead_outside = (request[b][t-1:0] != '0) || (upper[TILES-1:t+1] != '0);
+      end
+
+      assign leading[t][b] = !(bank_pointer[b][t] ? ahead_inside : ahead_outside);
+      assign grant[b][t] = request[b][t] && leading[t][b];
     end
   end
 
-  // accept the oldest granted record of each tile
+  // Accept the oldest granted record of each tile. A valid place requests
+  // its own bank, so it wins when its tile leads there.
   for (genvar t = 0; t < TILES; t++) begin : g_accept
     logic [2:0] wins;
 
     for (genvar j = 0; j < 3; j++) begin : g_win
-      assign wins[j] = offer_valid[t][j] && granted[t][offer_bank[t][j]];
+      assign wins[j] = offer_valid[t][j] && ((leading[t] & offer_bank[t][j]) != '0);
     end
 
     assign send[t][0] = wins[0];
     assign send[t][1] = wins[1] && !wins[0];
     assign send[t][2] = wins[2] && !wins[1] && !wins[0];
 
-    assign sent_bank[t] = (offer_bank[t][0] & {3{send[t][0]}})
-                        | (offer_bank[t][1] & {3{send[t][1]}})
-                        | (offer_bank[t][2] & {3{send[t][2]}});
-
+    // name the accept by the sent place's bank, which granted it
     for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_confirm
-      assign accept[b][t] = grant[b][t] && (send[t] != 3'b000) && (sent_bank[t] == 3'(b));
+      assign accept[b][t] = (send[t][0] && offer_bank[t][0][b])
+                         || (send[t][1] && offer_bank[t][1][b])
+                         || (send[t][2] && offer_bank[t][2][b]);
     end
   end
 
@@ -204,14 +214,12 @@ module pfe_scatter
 
   // route accepted records to the banks
   for (genvar b = 0; b < OWNER_BANKS; b++) begin : g_route
+    logic [TILES-1:0] after_grant;
+
     always_comb begin
       bank_record[b] = '0;
-      next_pointer[b] = bank_pointer[b];
       for (int t = 0; t < TILES; t++) begin
         bank_record[b] = bank_record[b] | (sent_record[t] & {WIDTH{bank_source[b][t]}});
-        if (accept[b][t]) begin
-          next_pointer[b] = 3'(t + 1);
-        end
       end
     end
 
@@ -222,9 +230,22 @@ module pfe_scatter
     assign bank_force_z[b] = bank_record[b][OWNER_BITS + 2 * FORCE_BITS +: FORCE_BITS];
     assign bank_count[b] = bank_record[b][OWNER_BITS + 3 * FORCE_BITS +: COUNT_BITS];
 
+    // Move the pointer past an accepted tile. The mask after the granted
+    // tile is formed beside the accept, which only chooses it, because an
+    // accepted tile is always the granted one.
+    for (genvar i = 0; i < TILES; i++) begin : g_after
+      if (i == 0) begin : g_first
+        assign after_grant[i] = grant[b][TILES-1];
+      end else begin : g_rest
+        assign after_grant[i] = grant[b][TILES-1] || (grant[b][i-1:0] != '0);
+      end
+    end
+
+    assign next_pointer[b] = (accept[b] != '0) ? after_grant : bank_pointer[b];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        bank_pointer[b] <= 3'd0;
+        bank_pointer[b] <= '1;
       end else begin
         bank_pointer[b] <= next_pointer[b];
       end
@@ -239,6 +260,9 @@ module pfe_scatter
     logic       first_from_second;
     logic       first_from_entry;
     logic       second_from_entry;
+    logic       sent_any;
+    logic       places_full;
+    logic       places_two;
 
     assign keep = offer_valid[t] & ~send[t];
     assign entry_kept[t] = keep[2];
@@ -261,10 +285,10 @@ module pfe_scatter
     // load each place's owner bank
     always_ff @(posedge clk) begin
       if (load[t][0]) begin
-        held_bank[t][0] <= held_valid[t][1] ? held_bank[t][1] : entry_bank[t];
+        held_bank[t][0] <= held_valid[t][1] ? held_bank[t][1] : offer_bank[t][2];
       end
       if (load[t][1]) begin
-        held_bank[t][1] <= entry_bank[t];
+        held_bank[t][1] <= offer_bank[t][2];
       end
     end
 
@@ -309,17 +333,23 @@ module pfe_scatter
     assign held[t][0] = first;
     assign held[t][1] = second;
 
-    // register ready from the records kept after this cycle's choice and
-    // the record entering at this edge: at most two of the three places
+    // Register ready from the records kept after this cycle's choice and
+    // the record entering at this edge: at most two of the three places.
+    // A tile sends at most one record, so the kept records are counted from
+    // the valid places before the choice and whether any was sent.
+    assign sent_any = (send[t] != 3'b000);
+    assign places_full = (offer_valid[t] == 3'b111);
+    assign places_two = (offer_valid[t] == 3'b011) || (offer_valid[t] == 3'b101)
+                     || (offer_valid[t] == 3'b110);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held_valid[t] <= 2'b00;
         tile_ready[t] <= 1'b1;
       end else begin
         held_valid[t] <= next_valid;
-        tile_ready[t] <= !((keep == 3'b111)
-                           || (((keep[0] && keep[1]) || (keep[0] && keep[2]) || (keep[1] && keep[2]))
-                               && fire[t]));
+        tile_ready[t] <= fire[t] ? !(places_full || (places_two && !sent_any))
+                                 : !(places_full && !sent_any);
       end
     end
   end
