@@ -420,8 +420,35 @@ each tile sends at most one record a cycle, oldest first.
 This is one round of request, grant and accept, in which each bank grants
 one tile and each tile accepts its oldest granted record.
 The choice reads control registers only: the valid bit of every place and
-the owner bank of its record, three bits that load under the same
-conditions as the place.
+the owner bank of its record, which loads under the same conditions as the
+place.
+Places 0 and 1 hold the bank one-hot.
+The entry holds its three bits, because its register takes them from the
+tile's port, whose wire crosses the die.
+Each bank holds its round-robin pointer as a mask of the tiles at or after
+the pointer, 1 in every bit after reset.
+
+The choice closes a loop in one cycle, from the places' valid bits and the
+pointers through the grant and the accept back to the valid bits, the
+pointers, the delivered choices and the ready registers.
+After the clock tree of run 027's trials this loop missed by up to 191.8 ps
+(``delivered``), 189.5 ps (``bank_pointer``), 170.6 ps (``tile_ready``),
+164.4 ps (``held_valid``) and 104.6 ps (``entry_valid``), so it is written
+for few logic levels:
+
+* A request, a win and an accept are each an AND-OR with a one-hot bank.
+* A tile leads a bank when no tile ahead of it in the round-robin order
+  requests the bank. Inside the mask these are the masked tiles below it,
+  and outside the mask every masked tile and every tile below it, so both
+  searches run in parallel and the tile's mask bit chooses between them.
+  No shift by the pointer is needed.
+* A valid place requests its own bank, so it wins when its tile leads
+  there.
+* The mask after the granted tile is formed beside the accept, which only
+  chooses it, because an accepted tile is always the granted one.
+* A tile sends at most one record, so the ready register counts the kept
+  records from the valid places before the choice and whether any was sent.
+
 The records are held in payload registers that follow the control one cycle
 behind.
 Each cycle the scatter registers every tile's fire, the load enables of
@@ -474,8 +501,8 @@ tile would stop after every lost bank.
      - 3 a tile
      - The entry and places 0 and 1 hold a record
    * - ``entry_bank``, ``held_bank``
-     - 9 a tile
-     - Owner bank of each place's record
+     - 19 a tile
+     - Owner bank of each place's record, one-hot in places 0 and 1
    * - ``entry``
      - 116 a tile
      - The record that the tile sent last, loaded as it arrives
@@ -496,8 +523,9 @@ tile would stop after every lost bank.
      - 16 a bank
      - The tile whose record the bank accepted one and two cycles before
    * - ``bank_pointer``
-     - 3 a bank
-     - Round-robin pointer, moved past each accepted tile
+     - 8 a bank
+     - Round-robin mask of the tiles at or after the pointer, moved past
+       each accepted tile
 
 Owner-bank forwarding
 ---------------------
@@ -1006,6 +1034,8 @@ The scatter's payload stage adds 1,024 more.
 With the 17,959 scan flops of run 026 that makes about 20,070, so the top's
 own ``core_clk`` flops take 35 chains (ports 96 to 130), and its
 ``ring_clk`` chain moves to port 131.
+The scatter's one-hot place banks and mask pointers add 120 more (80 and
+40), about 20,190 in all, which the 35 chains still hold.
 
 
 Floorplan
