@@ -40,6 +40,7 @@ module pfe_dispatch
 
   logic [LANES-1:0][3:0]                 arriving_class;
   logic [LANES-1:0][3:0]                 arriving_bank;
+  logic [LANES-1:0][COEFF_BANKS-1:0]     arriving_select;
   logic [LANES-1:0][7:0]                 arriving_address;
 
   logic [LANES-1:0]                      queue_take;
@@ -60,8 +61,8 @@ module pfe_dispatch
   logic [LANES-1:0][LANES-1:0]           same_bank;
   logic [LANES-1:0][LANES-1:0]           same_entry;
   logic [COEFF_BANKS-1:0][LANES-1:0]     bank_upper;
-  logic [LANES-1:0][LANES-1:0]           upper_of;
-  logic [LANES-1:0][LANES-1:0]           ahead;
+  logic [COEFF_BANKS-1:0][LANES-1:0]     bank_request;
+  logic [COEFF_BANKS-1:0][LANES-1:0]     bank_win;
 
   logic                                  go;
   logic [LANES-1:0]                      finish_if;
@@ -72,7 +73,6 @@ module pfe_dispatch
   logic [LANES-1:0]                      drop;
   logic [LANES-1:0]                      flush;
   logic [LANES-1:0]                      request;
-  logic [LANES-1:0]                      blocked;
   logic [LANES-1:0]                      win;
   logic [LANES-1:0]                      chosen;
   logic [LANES-1:0]                      grant;
@@ -122,6 +122,11 @@ module pfe_dispatch
     assign arriving_bank[k][1] = type_a[3] ^ type_b[0] ^ type_b[1] ^ type_b[3] ^ type_b[5] ^ type_a[0] ^ type_a[1];
     assign arriving_bank[k][2] = type_a[4] ^ type_b[1] ^ type_b[2] ^ type_b[4] ^ type_a[0] ^ type_a[1];
     assign arriving_bank[k][3] = type_a[5] ^ type_b[2] ^ type_b[3] ^ type_b[5] ^ type_a[1];
+
+    // decode the bank of a pair, none for other classes
+    for (genvar b = 0; b < COEFF_BANKS; b++) begin : g_decode
+      assign arriving_select[k][b] = arriving_class[k][PAIR] && (arriving_bank[k] == 4'(b));
+    end
   end
 
   // Take a record into a free head place while dispatch runs, the lane has
@@ -135,17 +140,21 @@ module pfe_dispatch
 
   // Keep the class, bank and address of each taken record in the place under
   // the lane's write pointer. The record itself is kept in the lane queue,
-  // which loads the same place at the same edge (queue_body).
+  // which loads the same place at the same edge (queue_body). A pair's bank is
+  // also kept one-hot (bank_select), so that the choice starts without a
+  // decoder.
   for (genvar k = 0; k < LANES; k++) begin : g_head
-    logic [1:0][3:0] place_class;
-    logic [1:0][3:0] place_bank;
-    logic [1:0][7:0] place_address;
+    logic [1:0][3:0]             place_class;
+    logic [1:0][3:0]             place_bank;
+    logic [1:0][7:0]             place_address;
+    logic [1:0][COEFF_BANKS-1:0] place_select;
 
     for (genvar p = 0; p < 2; p++) begin : g_place
-      logic       place_clk;
-      logic [3:0] class_bits;
-      logic [3:0] bank;
-      logic [7:0] address;
+      logic                   place_clk;
+      logic [3:0]             class_bits;
+      logic [3:0]             bank;
+      logic [7:0]             address;
+      logic [COEFF_BANKS-1:0] bank_select;
 
       assign place_load[k][p] = queue_take[k] && (write_place[k] == 1'(p));
 
@@ -160,11 +169,13 @@ module pfe_dispatch
         class_bits <= arriving_class[k];
         bank <= arriving_bank[k];
         address <= arriving_address[k];
+        bank_select <= arriving_select[k];
       end
 
       assign place_class[p] = class_bits;
       assign place_bank[p] = bank;
       assign place_address[p] = address;
+      assign place_select[p] = bank_select;
     end
 
     // note an end of step as it is taken
@@ -175,10 +186,7 @@ module pfe_dispatch
     assign head_class[k] = place_class[read_place[k]];
     assign head_bank[k] = place_bank[read_place[k]];
     assign head_address[k] = place_address[read_place[k]];
-
-    for (genvar b = 0; b < COEFF_BANKS; b++) begin : g_select
-      assign head_bank_select[k][b] = (head_bank[k] == 4'(b));
-    end
+    assign head_bank_select[k] = place_select[read_place[k]];
   end
 
   // Count each lane's records in its places, head_valid for the first and
@@ -214,32 +222,12 @@ module pfe_dispatch
 
   assign queue_select = read_place;
 
-  // Compare heads pairwise and look up each head's bank priority. These
-  // come from registers only, so they settle while the run state is still on
-  // its way.
+  // Compare heads pairwise. These come from registers only, so they settle
+  // while the bank choice is still on its way.
   for (genvar k = 0; k < LANES; k++) begin : g_compare
     for (genvar j = 0; j < LANES; j++) begin : g_other
       assign same_bank[k][j] = (head_bank[k] == head_bank[j]);
       assign same_entry[k][j] = same_bank[k][j] && (head_address[k] == head_address[j]);
-    end
-
-    always_comb begin
-      upper_of[k] = '0;
-      for (int b = 0; b < COEFF_BANKS; b++) begin
-        upper_of[k] = upper_of[k] | (bank_upper[b] & {LANES{head_bank_select[k][b]}});
-      end
-    end
-
-    // Lane j is ahead of lane k in k's bank when only j is at or after the
-    // bank's pointer, or when both are on the same side and j is lower.
-    for (genvar j = 0; j < LANES; j++) begin : g_ahead
-      if (j == k) begin : g_self
-        assign ahead[k][j] = 1'b0;
-      end else begin : g_pair
-        assign ahead[k][j] = same_bank[k][j]
-                          && ((upper_of[k][j] && !upper_of[k][k])
-                          || ((upper_of[k][j] == upper_of[k][k]) && (j < k)));
-      end
     end
   end
 
@@ -254,13 +242,45 @@ module pfe_dispatch
     assign request[k] = head_valid[k] && head_class[k][PAIR];
   end
 
-  // Choose each bank's first request, and every head that reads its entry.
+  // Choose each bank's first request in every bank at once. Each bank orders
+  // the lanes by its own pointer, and the heads enter as one-hot requests, so
+  // no head's bank number is decoded or compared, and no bank's pointer is
+  // looked up, on the way to the winner. Lane j is ahead of lane k when only
+  // j is at or after the pointer, or when both are on the same side and j is
+  // lower.
+  for (genvar b = 0; b < COEFF_BANKS; b++) begin : g_order
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      logic blocked;
+
+      assign bank_request[b][k] = head_valid[k] && head_bank_select[k][b];
+
+      always_comb begin
+        blocked = 1'b0;
+        for (int j = 0; j < LANES; j++) begin
+          if (j != k) begin
+            blocked = blocked || (bank_request[b][j]
+                   && ((bank_upper[b][j] && !bank_upper[b][k])
+                   || ((bank_upper[b][j] == bank_upper[b][k]) && (j < k))));
+          end
+        end
+      end
+
+      assign bank_win[b][k] = bank_request[b][k] && !blocked;
+    end
+  end
+
+  // Choose every head that reads a winner's entry.
   // Heads take part whether or not their tiles are ready, so that a tile's
   // in_ready reaches only its own lane's issue and not every bank's choice;
   // a chosen head whose tile is not ready loses its turn.
   for (genvar k = 0; k < LANES; k++) begin : g_grant
-    assign blocked[k] = ((request & ahead[k]) != '0);
-    assign win[k] = request[k] && !blocked[k];
+    logic [COEFF_BANKS-1:0] won;
+
+    for (genvar b = 0; b < COEFF_BANKS; b++) begin : g_bank
+      assign won[b] = bank_win[b][k];
+    end
+
+    assign win[k] = (won != '0);
     assign chosen[k] = request[k] && ((win & same_entry[k]) != '0);
     assign grant_if[k] = chosen[k] && tile_ready[k];
   end
@@ -278,23 +298,40 @@ module pfe_dispatch
   // state enters only the read strobe and the pointer's enable: in the
   // address's select it reached 128 registers through its whole fanout
   // (-187.2 ps after the tree, run 026).
+  // A bank with any request has exactly one winner, so the strobe and the
+  // pointer's enable are taken from the requests. The winner lies below lane
+  // j when a request at or after the pointer lies below j, or when there is
+  // none and any request lies below j, so the pointer is also taken from the
+  // requests and not from the winner (-125.7 ps after the tree, run 027).
   for (genvar b = 0; b < COEFF_BANKS; b++) begin : g_bank
-    logic [LANES-1:0] bank_win;
+    logic             wanted;
+    logic [LANES-1:0] upper_request;
+    logic [LANES-1:0] upper_below;
+    logic [LANES-1:0] any_below;
     logic [LANES-1:0] next_upper;
     logic [7:0]       address;
 
-    for (genvar k = 0; k < LANES; k++) begin : g_lane
-      assign bank_win[k] = win[k] && head_bank_select[k][b];
-    end
+    assign wanted = (bank_request[b] != '0);
+    assign upper_request = bank_request[b] & bank_upper[b];
 
     always_comb begin
-      next_upper = '0;
+      for (int j = 0; j < LANES; j++) begin
+        upper_below[j] = 1'b0;
+        any_below[j] = 1'b0;
+        for (int k = 0; k < j; k++) begin
+          upper_below[j] = upper_below[j] | upper_request[k];
+          any_below[j] = any_below[j] | bank_request[b][k];
+        end
+      end
+    end
+
+    assign next_upper = upper_below | (any_below & {LANES{upper_request == '0}});
+
+    // select the winner's address
+    always_comb begin
       address = '0;
       for (int k = 0; k < LANES; k++) begin
-        address = address | (head_address[k] & {8{bank_win[k]}});
-        for (int j = k + 1; j < LANES; j++) begin
-          next_upper[j] = next_upper[j] | bank_win[k];
-        end
+        address = address | (head_address[k] & {8{bank_win[b][k]}});
       end
     end
 
@@ -303,10 +340,10 @@ module pfe_dispatch
         bank_upper[b] <= '1;
         bank_read[b] <= 1'b0;
       end else begin
-        if (go && (bank_win != '0)) begin
+        if (go && wanted) begin
           bank_upper[b] <= next_upper;
         end
-        bank_read[b] <= go && (bank_win != '0);
+        bank_read[b] <= go && wanted;
       end
     end
 
