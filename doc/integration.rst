@@ -399,7 +399,7 @@ places each chain's flops, so the lengths follow from the final netlist.
      - ``core_clk``
      - The engine's ``SCAN_CHAINS = core_clk:96-130``, ``SCAN_MAX_FLOPS =
        600``
-     - About 20,070 scan flops in all, at most 574 a chain (estimated
+     - About 20,330 scan flops in all, at most 581 a chain (estimated
        from the RTL changes of run 027; 17,959 in 30 chains in run 026)
    * - 131
      - The engine's ``ring_clk`` flops

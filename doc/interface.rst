@@ -715,7 +715,8 @@ Where requests meet
    * - Lanes whose entries differ but lie in one bank, in one cycle
      - The bank grants the first requesting lane at or after its pointer,
        in lane order and wrapping, and the pointer moves to the lane after
-       the winner. Lanes that want the winner's entry are served with it.
+       the winner. A bank that no lane requests keeps its pointer. Lanes
+       that want the winner's entry are served with it.
        Every other requesting lane keeps its head, waits and, if its tile's
        ``in_ready`` is 1, adds 1 to ``CONFLICTS`` for each cycle lost.
    * - A pair whose tile has ``in_ready`` at 0

@@ -80,9 +80,11 @@ edge at which the lane port is registered.
      - Each lane's head is its older place. Each bank grants one requesting
        head by round robin, heads that want
        the winner's entry share its read, and the issue register takes the
-       record and its bank. It loads at every edge without a clock gate,
-       since the read stage takes it only at the edge after an issue. Each
-       bank's address register is loaded.
+       record and its bank. The 16 banks choose at once, each from the
+       heads' one-hot bank selects and its own pointer. The issue register
+       loads at every edge without a clock gate, since the read stage takes
+       it only at the edge after an issue. Each bank's address register is
+       loaded.
    * - 4
      - Bank and read stage
      - Each coefficient macro captures its address. The record and its bank
@@ -164,6 +166,54 @@ before the departures, and the banks' read strobes and their pointers'
 enables; each bank's address register takes the winner's address at every
 edge, since the bank ignores it unless read.
 
+Each head place keeps the bank of a pair as a one-hot select of 16 bits,
+decoded at the take, and 0 for the other classes.
+Each bank then chooses from the selects of the eight heads and its own
+pointer, and every bank does so at the same time.
+No bank number is decoded, compared or used to look up a pointer before the
+winner is known.
+A bank with any request has exactly one winner, so its read strobe and its
+pointer's enable follow from the requests alone.
+The winner lies below lane j when a request at or after the pointer lies
+below j, or when there is none and any request lies below j, so the next
+pointer also follows from the requests.
+The winner's address is chosen by an AND-OR select driven by the bank's
+winner.
+The heads' 4-bit banks remain for the issue register and for the compare
+that finds the heads that share the winner's entry.
+In run 027's trials, measured after the tree at the slow corner with
+placement parasitics, the choice that decoded each head's bank and looked up
+its bank's pointer missed at ``bank_read`` by 186.4 ps, at ``bank_address``
+by up to 178.2 ps and at ``bank_upper`` by 125.7 ps.
+The table gives the logic cells, buffers and inverters excluded, on the
+longest path into each group of registers, from a synthesis of the dispatch
+alone with the flow's mapping script at 937 ps (run 027).
+With ideal wires the dispatch's worst slack rose from 52.2 ps at
+``bank_upper`` to 183.1 ps at ``read_place``.
+
+.. list-table:: Logic depth of the dispatch's choice
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Registers
+     - Decoded banks
+     - One-hot banks
+   * - ``bank_read``
+     - 12
+     - 5
+   * - ``bank_address``
+     - 12
+     - 9
+   * - ``bank_upper``
+     - 13
+     - 7
+   * - ``issue_valid``
+     - 13
+     - 10
+   * - ``read_place``, ``head_valid``, ``full``
+     - 12
+     - 10 to 11
+
 Each lane has two head places, so that a take never waits for the choice.
 A record is taken while the lane queue holds one, the dispatch runs, the
 lane has not ended its step, no end-of-step record of the lane has been
@@ -192,10 +242,12 @@ of the next step stay in the lane queue with their credits.
    * - Register
      - Module
      - Content
-   * - ``place_class``, ``place_bank``, ``place_address`` of each place
+   * - ``place_class``, ``place_bank``, ``place_address``,
+       ``place_select`` of each place
      - ``pfe_dispatch``
-     - Class, coefficient bank and address, loaded by the take through the
-       place's clock gate
+     - Class, coefficient bank and address, and the bank of a pair as a
+       one-hot select (0 for the other classes), loaded by the take through
+       the place's clock gate
    * - ``write_place``, ``read_place``
      - ``pfe_dispatch``
      - The place that the next take fills, and the place that the choice
@@ -1006,6 +1058,11 @@ The scatter's payload stage adds 1,024 more.
 With the 17,959 scan flops of run 026 that makes about 20,070, so the top's
 own ``core_clk`` flops take 35 chains (ports 96 to 130), and its
 ``ring_clk`` chain moves to port 131.
+The one-hot bank selects of the head places add 256 flops, 16 in each of
+the 16 places.
+The top's synthesis counts 20,759 flops with them and 20,503 without them
+(run 027), so its own ``core_clk`` scan flops come to about 20,330, which
+still fit in 35 chains of 600.
 
 
 Floorplan
