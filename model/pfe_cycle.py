@@ -144,7 +144,7 @@ class Result:
 def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
              stop_lag=1, credits=CREDITS, credit_delay=CREDIT_DELAY, check=None,
              max_cycles=200000, tile_stages=TILE_STAGES, ready_limit=SCATTER_PLACES - 1,
-             stopped_ask=True, head_places=HEAD_PLACES):
+             stopped_ask=True, head_places=HEAD_PLACES, pointers=None):
     lanes = len(prepared)
     position = [0] * lanes
     credit_count = [0] * lanes
@@ -159,7 +159,7 @@ def simulate(prepared, hash_function=None, slots=arith.DEFAULT_SLOTS,
     buffers = [[] for _ in range(lanes)]
     entries = [None] * lanes
     out_ready = [True] * lanes
-    coeff_pointer = [0] * COEFF_BANKS
+    coeff_pointer = [0] * COEFF_BANKS if pointers is None else pointers
     bank_pointer = [0] * BANKS
     in_flight = collections.deque([] for _ in range(SCATTER_DELAY))
     owner_pipeline = collections.deque([0] * OWNER_PIPELINE)
