@@ -682,6 +682,7 @@ def case_reset_min():
 
 
 def case_load_stopped():
+    import pfe_cycle as cycle
     case = Case("load_stopped", box_units((9.0, 10.0, 11.0)), 1111)
     rng = case.rng
 
@@ -695,16 +696,37 @@ def case_load_stopped():
             bank, _ = arith.coeff_address(arith.coeff_code(type_a, type_b, 0))
             by_bank.setdefault(bank, []).append((type_a, type_b))
     common = rng.sample(by_bank[15], LANES)
+    choices = [rng.sample(by_bank[k], 2) for k in range(LANES)]
+    rows = [{k: common[k] for k in range(LANES)}, {}, {}]
     for k in range(LANES):
-        choices = rng.sample(by_bank[k], 2)
         lane = case.lanes[k]
         lane.append(case.pair(owner_index(rng.randrange(128), k), 0, *common[k], distance=0.8))
         lane.append(case.end())
-        for _ in range(2):
-            lane.append(case.pair(owner_index(rng.randrange(128), k), rng.randrange(SLOTS), *rng.choice(choices),
-                                  distance=0.8))
+        for row in rows[1:]:
+            row[k] = rng.choice(choices[k])
+            lane.append(case.pair(owner_index(rng.randrange(128), k), rng.randrange(SLOTS), *row[k], distance=0.8))
+
+    # Meet in every bank between idle cycles, then keep each lane to its own bank.
+    # A lane that leaves a row early flushes until the row's last lane leaves, so that every lane starts
+    # the next row in the same cycle.
+    pointers = [0] * 16
+    row_order(rows, pointers)
+    rows.extend(contention_rows(rng, by_bank, 4, pointers))
+    leave, conflicts = row_order(rows, [0] * 16)
+    for k in range(LANES):
+        lane = case.lanes[k]
+        for row, served in zip(rows[3:], leave[3:]):
+            length = max(served.values()) + 1
+            if k in row:
+                type_a, type_b = row[k]
+                if rng.random() < 0.5:
+                    type_a, type_b = type_b, type_a
+                lane.append(case.pair(owner_index(rng.randrange(128), k), rng.randrange(SLOTS), type_a, type_b))
+                length -= served[k] + 1
+            for _ in range(length):
+                lane.append(case.flush(owner_index(rng.randrange(128), k), rng.randrange(SLOTS)))
         for _ in range(120):
-            type_a, type_b = rng.choice(choices)
+            type_a, type_b = rng.choice(choices[k])
             if rng.random() < 0.5:
                 type_a, type_b = type_b, type_a
             if rng.random() < 0.1:
@@ -715,12 +737,125 @@ def case_load_stopped():
             lane.append(case.flush(owner_index(rng.randrange(128), k), slot))
         lane.append(case.end())
     case.steps = 2
+    check_order_matters(case, rows, conflicts)
 
-    # Expect the eight first records to meet in one bank: 7 + 6 + ... + 1 lost lane-cycles
+    # Expect the cycle model's conflicts, with the banks' pointers kept from one step to the next
+    prepared = cycle.tile_outputs(case.lanes, case.memory, case.box, SLOTS)
+    pointers = [0] * 16
+    case.conflict_count = 0
+    for _ in range(case.steps):
+        ends = [next(index for index, item in enumerate(lane) if item[0] == "end") + 1 for lane in prepared]
+        step = [lane[:end] for lane, end in zip(prepared, ends)]
+        prepared = [lane[end:] for lane, end in zip(prepared, ends)]
+        case.conflict_count += cycle.simulate(step, slots=SLOTS, pointers=pointers).counters["conflicts"]
+
+    # Refuse a model that lets the lanes drift apart in the rows
+    if case.conflict_count != sum(conflicts):
+        raise SystemExit(f"gen_cases: case {case.name} has {sum(conflicts)} conflicts in its rows, "
+                         f"{case.conflict_count} in the cycle model")
+    print(f"gen_cases: load_stopped expects {case.conflict_count} conflicts from the cycle model", flush=True)
     case.conflicts = EXPECT_EXACT
-    case.conflict_count = LANES * (LANES - 1) // 2
     case.stalls = EXPECT_ZERO
     return case
+
+
+def contention_rows(rng, by_bank, rounds, pointers):
+    # Visit every bank once a round, in a new order and never twice in a row.
+    # A row is kept only if the order from the bank's pointer loses fewer lanes than any other order, a
+    # pointer at lane 0 or left on the last winner gives another order, and the pointer ends off lane 0.
+    # The first row that a wrong pointer reaches then loses more lanes.
+    pools = [rng.sample(by_bank[bank], 3) for bank in range(16)]
+    rows = []
+    order = []
+    for _ in range(rounds):
+        last = order[-1] if order else None
+        order = list(range(16))
+        while order[0] == last:
+            rng.shuffle(order)
+        for bank in order:
+            pointer = pointers[bank]
+            for _ in range(1000):
+                row = contention_row(rng, pools[bank])
+                outcomes = [row_outcome(row, bank, start) for start in range(LANES)]
+                served, count, after = outcomes[pointer]
+                fewest = all(other[0] == served or other[1] > count for other in outcomes)
+                wrong = [outcomes[(pointer - 1) % LANES]] + ([outcomes[0]] if pointer else [])
+                if fewest and after and all(other[0] != served for other in wrong):
+                    break
+            else:
+                raise SystemExit(f"gen_cases: no row for bank {bank} with its pointer at lane {pointer}")
+            pointers[bank] = after
+            rows.append(row)
+    return rows
+
+
+def contention_row(rng, pool):
+    # Split three to eight lanes into two or three groups of different sizes, one entry each
+    count = rng.randrange(3, LANES + 1)
+    if count >= 6 and rng.random() < 0.5:
+        splits = [sizes for sizes in ((a, b, count - a - b) for a in range(1, count) for b in range(1, count - a))
+                  if len(set(sizes)) == 3]
+    else:
+        splits = [(a, count - a) for a in range(1, count) if 2 * a != count]
+    sizes = rng.choice(splits)
+    lanes = rng.sample(range(LANES), count)
+    row = {}
+    for entry, size in zip(rng.sample(pool, len(sizes)), sizes):
+        for _ in range(size):
+            row[lanes.pop()] = entry
+    return row
+
+
+def row_outcome(row, bank, pointer):
+    # Dispatch one row from a given pointer
+    pointers = [0] * 16
+    pointers[bank] = pointer
+    leave, conflicts = row_order([row], pointers)
+    return sorted(leave[0].items()), conflicts[bank], pointers[bank]
+
+
+def row_order(rows, pointers, idle_reset=False, stay=False):
+    # Dispatch rows that all lanes start together, giving each pair's cycle in its row and the conflicts
+    # of each bank. The options model a pointer that returns to lane 0 after a cycle without requests
+    # (idle_reset) and one that stays on its winner (stay).
+    import pfe_cycle as cycle
+    conflicts = [0] * 16
+    asked_last = [None] * 16
+    clock = 0
+    leave = []
+    for row in rows:
+        waiting = {k: arith.coeff_address(arith.coeff_code(*types, 0)) for k, types in row.items()}
+        served_in = {}
+        length = 0
+        while waiting:
+            requests = {}
+            for k, (bank, address) in sorted(waiting.items()):
+                requests.setdefault(bank, []).append((k, address))
+            for bank, requesters in requests.items():
+                if idle_reset and asked_last[bank] != clock - 1:
+                    pointers[bank] = 0
+                asked_last[bank] = clock
+                winner, served, lost = cycle.bank_choice(requesters, pointers[bank], [True] * LANES)
+                pointers[bank] = winner if stay else (winner + 1) % LANES
+                conflicts[bank] += len(lost)
+                for k in served:
+                    served_in[k] = length
+                    del waiting[k]
+            length += 1
+            clock += 1
+        leave.append(served_in)
+    return leave, conflicts
+
+
+def check_order_matters(case, rows, conflicts):
+    # Refuse a case in which a bank's pointer that returns to lane 0 after an idle cycle, or stays on its
+    # winner, would leave that bank's conflict count as it is
+    for fault, options in (("returns to lane 0 after an idle cycle", {"idle_reset": True}),
+                           ("stays on its winner", {"stay": True})):
+        _, changed = row_order(rows, [0] * 16, **options)
+        for bank in range(16):
+            if changed[bank] == conflicts[bank]:
+                raise SystemExit(f"gen_cases: case {case.name} does not show bank {bank}'s pointer that {fault}")
 
 
 # Tile cases
