@@ -51,7 +51,7 @@ Closed:
 * The specification, interface, integration notes and review table (`doc/`).
 * The reference model, the table generator, the workloads and the cycle model, which gives the bench's sustained rate and conflict count exactly.
 * The full-size RTL of both levels, frozen at commit 261a9e6 after the changes that runs 011 and 013 called for (run record 014): the scatter's entry and choice registers and a dispatch choice that the tiles' `in_ready` lines no longer enter, each tried in a top placement. Changed after the freeze only with a reason from a report: the tile's stages (run 021), and at the top the gather's select registers in each pair, the dispatch's run state at its last gate and its issue registers without a clock gate, the coefficient writes registered beside each pair, the owner banks' forwarding choice a cycle ahead and the box lengths copied beside each tile column (run 025); the lane queues' entry gates enabled by registers only, the scatter's place-0 select from its valid register and its accepted records without a clock gate, the dispatch's run state only at its last gates and through a register of its own, the head's record held in the lane queue, each lane's credit port and the export port with enable synchronizers of their own, the stall count and each tile column's reset registered (run 026). A pair now reaches its owner-bank write at edge 28 of 28, because the scatter's records follow its choice a cycle behind; a coefficient or box write lands one cycle later, while the engine is stopped; the run bit and the stall count act a cycle later, and the tiles leave reset a cycle after the top.
-* The testbenches: twelve top runs and five tile runs, all passing; coverage and mutants pass at both levels; the four-state check passes. The top's workload run checks the conflict count exactly.
+* The testbenches: twelve top runs and five tile runs, all passing; coverage and mutants pass at both levels; the four-state check passes. The top's workload and load_stopped runs check the conflict count exactly, the cycle model's figure in both. In load_stopped, groups of lanes of different sizes meet in every coefficient bank between idle cycles, so the 193 conflicts that the cycle model gives for it depend on each bank's round-robin pointer.
 * Scan: chains stitched by clock branch and location at both levels, the tiles' 96 chains on the top's first scan ports, and the scan shift simulation through every chain of the routed tile and the routed top (run 013).
 * The tile from RTL to GDS with every own check met, stage balance included (119.0 ps routed against 150 ps, run 021), and its sign-off open on one `tool:` row: setup, hold, clocks, static drop, slew, DRC, LVS, routing, equivalence, gate-level simulation and power pass (run 021, as in runs 012, 013 and 016 before the stage rebalance).
 * `make signoff` from a clean checkout in one run, through both levels' GDS, views, sign-off in both modes and the own checks (run 013).
