@@ -412,7 +412,8 @@ places each chain's flops, so the lengths follow from the final netlist.
      - The engine's ``SCAN_CHAINS = core_clk:96-130``, ``SCAN_MAX_FLOPS =
        600``
      - At most 574 flops, 20,072 scan flops in all (stitched in run 027's
-       ``tS``, not routed)
+       ``tS``, not routed); about 20,450 with the choice changes made after
+       ``tS``
    * - 131
      - The engine's ``ring_clk`` flops
      - ``ring_clk``
