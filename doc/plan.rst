@@ -1909,7 +1909,11 @@ the registers of each clock gate and copy.
 Ungated registers that the tree builder left on a net among its buffers
 get a ``BUFx12f`` leaf of their own for each part of 20 um.
 A group's input is hung on the tree net whose arrival at its driver, with
-up to three buffers in series, brings the group nearest the mean.
+up to eight buffers in series, brings the group nearest the mean.
+With at most three, leaves of the scatter's ungated registers whose nearest
+tree nets came about 130 ps too early stayed up to 124 ps after the mean
+(218 registers beyond 46.9 ps), and with eight 101 registers lie beyond it,
+up to 105.5 ps (run 027, ``tS`` and ``tS3``).
 Nets within 40 um (80 um for the whole ungated tree) are tried with any
 number of buffers, and nets up to 120 um away with a buffer at least every
 40 um, spread along the way.

@@ -340,12 +340,14 @@ proc clear_of_macros { x y } {
   return [list $x $y]
 }
 
-# Move a group's clock input to the tree net, with up to three buffers in series, whose arrival brings the
+# Move a group's clock input to the tree net, with up to eight buffers in series, whose arrival brings the
 # group's registers nearest the target in the worse of the views. A view is a dict of each candidate net's
 # arrival and the arrival wanted at the input. Nets within reach of the group's input are tried with any
 # number of buffers, and nets up to 120 um away with a buffer at least every 40 um, spread along the way;
 # nets in the group's own subtree never are. Without the far nets, an export gate found no net within
-# 40 um early enough and was moved to one 118 ps late (run 023).
+# 40 um early enough and was moved to one 118 ps late (run 023). With up to three buffers, scatter leaves
+# whose nearest tree nets came about 130 ps too early or 128 ps too late stayed 124 ps after the mean
+# (run 027).
 proc move_clock_input { iterm candidates views own reach label } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -367,7 +369,7 @@ proc move_clock_input { iterm candidates views own reach label } {
       continue
     }
     set fewest [expr { $distance > $reach ? max(0, int(ceil($distance / $segment)) - 1) : 0 }]
-    for { set stages $fewest } { $stages <= 3 } { incr stages } {
+    for { set stages $fewest } { $stages <= 8 } { incr stages } {
       set miss 0.0
       foreach view $views {
         set miss [expr { max($miss, abs([dict get $view arrivals $name] + $stages * $buffer_delay - [dict get $view wanted])) }]
