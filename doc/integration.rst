@@ -411,9 +411,8 @@ places each chain's flops, so the lengths follow from the final netlist.
      - ``core_clk``
      - The engine's ``SCAN_CHAINS = core_clk:96-130``, ``SCAN_MAX_FLOPS =
        600``
-     - At most 574 flops, 20,072 scan flops in all (stitched in run 027's
-       ``tS``, not routed); about 20,450 with the choice changes made after
-       ``tS``
+     - At most 585 flops, 20,454 scan flops in all (stitched in run 027's
+       ``tU``, not routed)
    * - 131
      - The engine's ``ring_clk`` flops
      - ``ring_clk``

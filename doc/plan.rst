@@ -1142,8 +1142,8 @@ The top's own ``core_clk`` scan flops then number 20,072 (run 027's
 ``ring_clk`` chain moves to port 131.
 The scatter's one-hot place banks and mask pointers add 120 more (80 and
 40), and the one-hot bank selects of the head places 256, 16 in each of the
-16 places, so the top's own ``core_clk`` scan flops come to about 20,450,
-which the 35 chains still hold.
+16 places, so the top's own ``core_clk`` scan flops come to 20,454, in 35
+chains of at most 585 (run 027, ``tU``).
 
 
 Floorplan
