@@ -1914,6 +1914,12 @@ With at most three, leaves of the scatter's ungated registers whose nearest
 tree nets came about 130 ps too early stayed up to 124 ps after the mean
 (218 registers beyond 46.9 ps), and with eight 101 registers lie beyond it,
 up to 105.5 ps (run 027, ``tS`` and ``tS3``).
+A group never hangs on a leaf's output or on another group's delay chain,
+since the balance moves the groups one after another: a scatter leaf hung on
+a neighbour leaf's output, the neighbour then moved a level later, and the
+first leaf's registers ended 151.6 ps after the mean (run 027, ``tU``).
+Without those nets the farthest register lies 67 ps from the mean on M5's
+wires, against 159 ps (``tU4``).
 Nets within 40 um (80 um for the whole ungated tree) are tried with any
 number of buffers, and nets up to 120 um away with a buffer at least every
 40 um, spread along the way.

@@ -674,9 +674,25 @@ proc balance_register_groups { root } {
   }
   set groups [concat $groups $gated_groups]
 
-  # Balance twice, so that the second pass corrects the buffer delays that the first assumed
+  # Balance twice, so that the second pass corrects the buffer delays that the first assumed. A group never
+  # hangs on a leaf's output or on another group's delay chain: a scatter leaf hung on a neighbour leaf's
+  # output, the neighbour then moved one level later, and the first leaf ended 151.6 ps after the mean
+  # (run 027).
+  set leaf_nets [dict create]
+  foreach group $groups {
+    set buffer [lindex $group 2]
+    if { $buffer ne "" && [[$buffer findITerm Y] getNet] != "NULL" } {
+      dict set leaf_nets [[[$buffer findITerm Y] getNet] getName] 1
+    }
+  }
   for { set pass 0 } { $pass < 2 } { incr pass } {
-    set candidates [balance_candidates $root]
+    set candidates {}
+    foreach candidate [balance_candidates $root] {
+      set name [[lindex $candidate 0] getName]
+      if { ![dict exists $leaf_nets $name] && ![string match clock_balance_net_* $name] } {
+        lappend candidates $candidate
+      }
+    }
     incr moved [balance_groups $candidates [balance_views $root $candidates $groups] $groups 40]
   }
 
