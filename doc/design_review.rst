@@ -452,7 +452,13 @@ Each names the run where it was seen and the run that covers its fix.
        89% in ``tF``, ``tH`` and ``tK``), but global routing overflows by
        2,193 placed and 6,283 after the tree (``tL2``), at the dispatch's
        east edge in the band and in the south strip below tile columns 2
-       and 3; open
+       and 3; with run 027's RTL the placed top overflows by 9,970
+       (``tU``; 27,784 and 28,479 in ``tS`` and ``tT``, where
+       timing-driven placement drew the scatter between the owner banks'
+       SRAMs), most of it vertical in the south strip, where the
+       coefficient writes come down a tile-column gap to their registers
+       and their strip repeaters go up across the tile row, while the
+       floorplan check passes (79%); open
    * - P2
      - ``scan_en`` was bounded in ``func`` by one core period like a reset,
        so about 17,000 scan enables needed a 937.5 ps tree (``top16``:
@@ -496,7 +502,16 @@ Each names the run where it was seen and the run that covers its fix.
        every port register within 33.6 ps and clock pins at most 36.8 ps;
        cutting the gates' registers into smaller parts or letting each gate
        drive its branch's first buffers did not bring a gate's clock nearer
-       its registers' (run 026); open
+       its registers' (run 026); copies of each gate at its branch's leaves
+       brought the gate's clock 100 ps nearer but gained only 61 ps on the
+       worst enable and doubled the TNS, and were not kept; the balance
+       takes up to eight delay buffers in series (218 -> 101 registers
+       beyond 46.9 ps on ``tS``'s placement), but with run 027's RTL 434
+       ungated registers of the scatter and the export lie beyond 46.9 ps,
+       up to +151.6 ps (run 027, ``tU``), because a leaf hung on a
+       neighbour leaf's output that the balance then moved; without those
+       nets 60 registers lie beyond 46.9 ps at the slow corner and none at
+       the typical, every port register within 44.3 ps (``tU4``); open
    * - P5
      - The top's global-route stage skipped repair, ``TNS_END_PERCENT`` 5 left
        95% of failing endpoints unrepaired, and detailed route stopped after
@@ -523,7 +538,14 @@ Each names the run where it was seen and the run that covers its fix.
        ``tG``), worst -324.3 ps at a scatter place gate; the global-route
        stage's setup repair ends at -283.3 ps with 3,471 failing endpoints and
        -71.5 ns (``tM``; -310.0 ps on ``tL2``), and its hold repair was stopped
-       unfinished; open
+       unfinished; run 027 takes the choices off the clock gates (the
+       scatter's payload stage, two head places per lane, the export's
+       ring, the drain end registered) and shortens the scatter's and the
+       dispatch's choices: after the tree 476 failing endpoints, -71.9 ps
+       and -6.3 ns (``tU``), the scan chains are ordered by clock leaf,
+       and the tree stage inserts 2,060 hold buffers (11,408 in ``tM``);
+       after the tree the global route overflows by 21,862, and the stage's
+       repair was not taken to its end (run 027); open
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
        ps (runs 012 and 013).
@@ -552,7 +574,9 @@ Each names the run where it was seen and the run that covers its fix.
      - The top's placed, global-routed and routed pictures of each decisive
        run are committed under ``runs/``.
      - runs 018, 020, 024, 025 and 026 (placed and global-routed pictures
-       of the top; routed pictures of runs 024 and 025)
+       of the top; routed pictures of runs 024 and 025); run 027's placed
+       top (``tU``); its global-route congestion stands as a table of
+       50 um bins in run record 027, since no picture of it was drawn
    * - P9
      - Flat timing failed in ``shift`` (-33.9 ps setup, -60.2 ps hold at SS,
        -93.3 ps hold at FF, run 013).

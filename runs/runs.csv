@@ -81,3 +81,17 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 026-top-repair-chains-port-enables-and-the-dispatch (tL2),5_1_grt setup repair ended; hold repair stopped,-310.0,-81379,-110.9,6719,,
 026-top-repair-chains-port-enables-and-the-dispatch (tM),5_1_grt setup repair ended; hold repair stopped,-283.3,-71463,-129.3,7068,,
 026-top-repair-chains-port-enables-and-the-dispatch (tN),4_1_cts,-356.7,-100724,,,,
+027-top-choices-off-the-clock-gates (tP),4_1_cts,-263.3,-143980,,,,
+027-top-choices-off-the-clock-gates (tR),4_1_cts,-314.0,-72605,-37.6,,,
+027-top-choices-off-the-clock-gates (tS),3_place quick global route,,,,27784,,
+027-top-choices-off-the-clock-gates (tS),4_1_cts,-158.6,-26078,-40.0,,,
+027-top-choices-off-the-clock-gates (tS2),3_place quick global route,,,,11621,,
+027-top-choices-off-the-clock-gates (tS2),4_1_cts,-65.4,-4945,-210.4,,,
+027-top-choices-off-the-clock-gates (tS3),4_1_cts,-135.1,-19194,-82.2,,,
+027-top-choices-off-the-clock-gates (tT),3_place quick global route,,,,28479,,
+027-top-choices-off-the-clock-gates (tT),4_1_cts,-94.8,-8877,-45.6,,,
+027-top-choices-off-the-clock-gates (tU),3_place quick global route,,,,9970,,
+027-top-choices-off-the-clock-gates (tU),4_1_cts,-71.9,-6317,-67.0,,,
+027-top-choices-off-the-clock-gates (tU2),3_place quick global route,,,,13907,,
+027-top-choices-off-the-clock-gates (tU2),4_1_cts,-120.6,-5655,-61.6,,,
+027-top-choices-off-the-clock-gates (tU4),4_1_cts,-79.3,-3894,-66.9,,,
