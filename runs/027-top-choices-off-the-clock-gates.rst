@@ -366,7 +366,22 @@ at the typical corner, every port register lies within 44.3 ps, and the tree
 stage reads 379 failing endpoints, -79.3 ps and -3.9 ns. The hold buffers rise
 from 2,060 to 12,081: in ``tU`` the late scatter leaves had pulled the mean
 later, and with it the lane inputs' budgets, whose minimum delay of 0 counts
-from the mean, so the lane entries' hold had looked easier than it is.
+from the mean, so the lane entries' hold had looked easier than it is. ``tU4``'s classes::
+
+    class                                            count   worst ps      TNS ps
+    u_tile#/out_ready                                   5      -79.3      -159.5
+    g_owner[*].u_owner_bank SRAM inputs                14      -48.1      -575.4
+    g_lane[*].u_lane_queue/write_pointer               40      -37.5      -734.2
+    g_lane[*].u_lane_queue/count                       20      -37.2      -399.0
+    u_dispatch/g_issue[*].record                        3      -27.8       -47.3
+    u_gather/g_bank[*].write_here                       4      -26.7       -70.6
+    g_owner[*].u_owner_bank/sum_word                    4      -23.7       -51.1
+    u_dispatch/g_head[*].g_place[*].bank_select        41      -22.8      -683.9
+    g_lane[*].u_lane_queue entries (lane_data)        233      -15.6     -1081.4
+    ...
+    u_scatter/bank_pointer                              7       -5.9       -30.5
+    u_dispatch/bank_address                             2       -2.2        -4.0
+    total 379 failing endpoints, wns -79.29 ps, tns -3.89 ns
 
 Congestion
 ----------
