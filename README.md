@@ -6,11 +6,11 @@ Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It take
 
 The placed top of this commit's RTL and flow (run 027's `tU`, not routed) is `runs/quena_pfe_placed_027.png`: lane queues (red, west), dispatch (grey) in the band's west end, gather (olive) along the band, scatter (pink), owner banks (purple) and export (cyan) in the east region.
 
-The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016), its stages rebalanced in the RTL and the T9 array given its own digit copies, which meets the stage balance at 119.0 ps routed against 150 ps with the tile signed off OPEN on its one `tool:` row (run 021), and the top at 533.79 by 292.68 um with its west and east regions fenced for global placement (run 022) and a tree whose clock gates are copied for each 60 um part of their registers, which brings every register within 60.7 ps of the mean at the tree stage (run 023). With the owner pairs 32 um apart inside the east region, global routing after the tree overflows by 7,086 (15,192 in run 022, 77,743 in run 020), and six iterations of detailed route on that global route leave 1,102 violations, the first detailed route of the top since run 013 (run 024). Run 025 then took the worst classes after the tree at their causes in the RTL: each coefficient pair holds its own select registers (the gather's bank broadcast), the dispatch's run state enters at its last gate and its issue registers load without a clock gate, each pair registers the coefficient writes, the owner banks choose their forwarded sum a cycle ahead, and each tile column has a copy of the box lengths. With them global routing of the placed top overflows by 655 and, after the tree, by 1,605, and seven detailed-route iterations on that global route leave 418 violations (run 025's `tE` and `tEd`). Run 026 took the classes left after the tree at their causes: placement's design repair built chains of up to 14 buffers on 128-bit selects, which the flow now replaces by trees before that repair; a lane queue's entry gate had a port in its enable; the lane credit ports' enable came from the die's middle; the dispatch's head registers spread 400 um east along the band away from the choice that enables them, and now stand in the lane queues. After the tree the top has 1,141 failing endpoints and -75.3 ns of TNS (2,502 and -201.7 ns in run 025), and the project's floorplan check passes again on the placed top (77% at the band's worst cut), but global routing overflows by 6,519 after the tree, most of it where the records leave the compact dispatch into the band's channels and in the south strip below tile columns 2 and 3. The global-route stage's setup repair then ends at -283.3 ps with 3,471 failing endpoints and -71.5 ns (run 026's `tM`; -345.3 ps in run 025), held at a scatter clock gate's enable; its hold repair was stopped unfinished. Run 027 took the choices off the clock gates: the scatter's records follow its choice a cycle behind (a pair now reaches its owner-bank write at edge 28 of 28), each lane has two head places so the lane queue's take waits on registers only, the export's places form a ring, and the scatter's and the dispatch's choices take fewer logic levels; the flow orders the scan chains by clock leaf after the tree and the balance takes up to eight delay buffers in series. After the tree the top then has 379 failing endpoints, -79.3 ps and -3.9 ns, with every port register within 44.3 ps of the mean clock (run 027's `tU4`; 1,141, -324.3 ps and -75.3 ns in run 026), but the placed top overflows global routing by 9,970 and by 21,862 after the tree (`tU`), in the south strip where the coefficient writes reach their registers, in the east region beside the owner banks and in the band's west end. No routed top of this commit has been repaired, signed off or built in one run.
+The design is **not signed off**. `make signoff` ran once from a clean checkout, without a stop, through GDS, the sign-off command in both modes and the own checks at both levels (run 013, commit 138c73b, 3 h 50 min): the tile ended SIGNOFF OPEN on one `tool:` row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. Runs 015 to 020 then worked the closure findings class by class, each in trials of its own: `scan_en` held at 0 in `func` and timed on the 10 ns test clocks in `shift` (run 017), a clock plan that balances every port register within 48 ps after the tree (run 017), a top grid derived from its current that reads 1.46% and 1.60% static drop in sign-off's check (run 019), the gather as a chain of OR stages along the coefficient pairs (run 018), the tile in its 100.44 um outline (run 016), its stages rebalanced in the RTL and the T9 array given its own digit copies, which meets the stage balance at 119.0 ps routed against 150 ps with the tile signed off OPEN on its one `tool:` row (run 021), and the top at 533.79 by 292.68 um with its west and east regions fenced for global placement (run 022) and a tree whose clock gates are copied for each 60 um part of their registers, which brings every register within 60.7 ps of the mean at the tree stage (run 023). With the owner pairs 32 um apart inside the east region, global routing after the tree overflows by 7,086 (15,192 in run 022, 77,743 in run 020), and six iterations of detailed route on that global route leave 1,102 violations, the first detailed route of the top since run 013 (run 024). Run 025 then took the worst classes after the tree at their causes in the RTL: each coefficient pair holds its own select registers (the gather's bank broadcast), the dispatch's run state enters at its last gate and its issue registers load without a clock gate, each pair registers the coefficient writes, the owner banks choose their forwarded sum a cycle ahead, and each tile column has a copy of the box lengths. With them global routing of the placed top overflows by 655 and, after the tree, by 1,605, and seven detailed-route iterations on that global route leave 418 violations (run 025's `tE` and `tEd`). Run 026 took the classes left after the tree at their causes: placement's design repair built chains of up to 14 buffers on 128-bit selects, which the flow now replaces by trees before that repair; a lane queue's entry gate had a port in its enable; the lane credit ports' enable came from the die's middle; the dispatch's head registers spread 400 um east along the band away from the choice that enables them, and now stand in the lane queues. After the tree the top has 1,141 failing endpoints and -75.3 ns of TNS (2,502 and -201.7 ns in run 025), and the project's floorplan check passes again on the placed top (77% at the band's worst cut), but global routing overflows by 6,519 after the tree, most of it where the records leave the compact dispatch into the band's channels and in the south strip below tile columns 2 and 3. The global-route stage's setup repair then ends at -283.3 ps with 3,471 failing endpoints and -71.5 ns (run 026's `tM`; -345.3 ps in run 025), held at a scatter clock gate's enable; its hold repair was stopped unfinished. Run 027 took the choices off the clock gates: the scatter's records follow its choice a cycle behind (a pair now reaches its owner-bank write at edge 28 of 28), each lane has two head places so the lane queue's take waits on registers only, the export's places form a ring, and the scatter's and the dispatch's choices take fewer logic levels; the flow orders the scan chains by clock leaf after the tree, and the balance takes up to eight delay buffers in series and hangs no group on a leaf's output. After the tree the top then has 379 failing endpoints, -79.3 ps and -3.9 ns, with every port register within 44.3 ps of the mean clock (run 027's `tU4`; 1,141, -324.3 ps and -75.3 ns in run 026), but the placed top overflows global routing by 9,970 and by 21,862 after the tree (`tU`), in the south strip where the coefficient writes reach their registers, in the east region beside the owner banks and in the band's west end. No routed top of this commit has been repaired, signed off or built in one run.
 
 ## Targets and results
 
-Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it. Runs 015 and 017 to 020 are trials of the closure changes on branches merged into this commit, each named with its build in its run record: run 015 the tile's stage balance, run 017 the scan-enable constraints and the clock plan (`cons_t3`, the previous outline and RTL), run 018 the band's demand, run 019 the top's grid, and run 020 all of them together at the new outline (`integ_t1`, to global route). Run 021 is the tile of this commit, built to GDS at commit 5c78f09's RTL and signed off at commit df8f069 (run record 021). Run 022 holds the top trials of the fences (`fence_t2` to `fence_t6`, from run 020's synthesis on run 016's tile views), whose fences are this commit's. Run 023 is the top's tree stage rebuilt on `fence_t5`'s placement with the clock hooks of this commit (`clock_t1`). Run 024 holds the top trials of the owner pairs' spacing from run 022's synthesis on run 021's tile views (`og32` to global route, `og32r` with the stage's repair, unfinished, `og32d` to six detailed-route iterations), whose floorplan and global-route hook are this commit's. Run 025 holds the top trials of the RTL changes of that pass, each synthesized again on run 024's floorplan and run 021's tile views (`tA` to `tG`, run record 025). Run 026 holds the trials of that pass's RTL and flow changes on the same floorplan and tile views (`tH` to `tM`, run record 026). Run 027 holds the trials of this commit's changes, each synthesized again on the same floorplan with run 021's tile views (`tP` to `tU2`, run record 027); `tU` is this commit's RTL and flow.
+Figures come from the runs named in each row. Run 013 is `make signoff` from a clean clone of commit 138c73b, in one run (run record 013). Run 012 is the development build of the tile at commit 127dd9d, signed off from a clean clone of commit 7772af1 (run record 012); run 013 repeats its tile with the same figures. Run 014 holds the top trials of the RTL changes made after run 013 (`top14` to `top17`, to placement and, for `top16`, to global routing), which are the RTL of this commit (run record 014). The top's figures from runs 011 and 013 are of the RTL before those changes, and main's SRAM clock choice (commit 4e566ad) came after run 013 too. Run 016 is the tile in the 100.44 um outline that the outline goal asks for, built at commit 31b39ca and signed off at commit 9841504 (run record 016); the top has not been run on it. Runs 015 and 017 to 020 are trials of the closure changes on branches merged into this commit, each named with its build in its run record: run 015 the tile's stage balance, run 017 the scan-enable constraints and the clock plan (`cons_t3`, the previous outline and RTL), run 018 the band's demand, run 019 the top's grid, and run 020 all of them together at the new outline (`integ_t1`, to global route). Run 021 is the tile of this commit, built to GDS at commit 5c78f09's RTL and signed off at commit df8f069 (run record 021). Run 022 holds the top trials of the fences (`fence_t2` to `fence_t6`, from run 020's synthesis on run 016's tile views), whose fences are this commit's. Run 023 is the top's tree stage rebuilt on `fence_t5`'s placement with the clock hooks of this commit (`clock_t1`). Run 024 holds the top trials of the owner pairs' spacing from run 022's synthesis on run 021's tile views (`og32` to global route, `og32r` with the stage's repair, unfinished, `og32d` to six detailed-route iterations), whose floorplan and global-route hook are this commit's. Run 025 holds the top trials of the RTL changes of that pass, each synthesized again on run 024's floorplan and run 021's tile views (`tA` to `tG`, run record 025). Run 026 holds the trials of that pass's RTL and flow changes on the same floorplan and tile views (`tH` to `tM`, run record 026). Run 027 holds the trials of this commit's changes, each synthesized again on the same floorplan with run 021's tile views (`tP` to `tU4`, run record 027); `tU` is this commit's RTL, placed with this commit's flow, and `tU4` is this commit's tree stage on `tU`'s placement.
 
 | target | limit | measured | run |
 |---|---|---|---|
