@@ -407,6 +407,24 @@ cells in the south strip at x = 200 to 350 um are the same in ``tM`` and
 and their inverters), yet that part of the strip overflows by about 750 in
 ``tM`` and 5,700 in ``tU``: at this demand the global router's result moves
 with small changes elsewhere, so the strip's demand itself has to come down.
+
+That demand is mostly the tiles' own. The south tiles stand mirrored, so their
+117 record outputs each (``out_valid``, ``out_owner``, ``out_count`` and the
+three 32-bit forces) leave on the strip's side (``u_tile4``'s
+``out_force_x[0]`` at y = 13.1 um), and the strip carries all four tiles'
+records east to the scatter: 468 nets at its east end, against about 450
+horizontal tracks that an 11.88 um strip offers at the layer adjustment of
+0.25 with half of M2. The north strip carries the north tiles' records the same
+way. Where the strip's horizontal tracks run out, the router climbs to M7 over
+the tiles, the only layer the tile leaves free, and the overflow over tile 6 at
+x = 290 to 350 um is vertical (3,092, against 441 in ``tM``); 36 of the 60
+nets there that overflow most come from ``u_tile4``. The coefficient writes,
+which run 026 put in the south strip (its ``tM`` overflowed by 2,193 placed
+and 6,519 after the tree, against 655 and 1,605 for run 025's ``tE``, whose
+writes ran in the band), and the box lengths in the north strip add their
+nets to strips that the tiles' records already fill. The floorplan check
+counts the band and the strips together at each cut and does not see a strip
+that is full on its own.
 On
 ``tS`` and ``tT`` the east region overflowed too (about 15,000 on its own,
 between the owner banks' SRAMs, where the grid is denser and a gcell offers
