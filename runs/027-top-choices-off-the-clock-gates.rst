@@ -419,10 +419,9 @@ way. Where the strip's horizontal tracks run out, the router climbs to M7 over
 the tiles, the only layer the tile leaves free, and the overflow over tile 6 at
 x = 290 to 350 um is vertical (3,092, against 441 in ``tM``); 36 of the 60
 nets there that overflow most come from ``u_tile4``. The coefficient writes,
-which run 026 put in the south strip (its ``tM`` overflowed by 2,193 placed
-and 6,519 after the tree, against 655 and 1,605 for run 025's ``tE``, whose
-writes ran in the band), and the box lengths in the north strip add their
-nets to strips that the tiles' records already fill. The floorplan check
+which run in the south strip through repeaters (since run 020) and whose
+registers run 026 moved there too, and the box lengths in the north strip add
+their nets to strips that the tiles' records already fill. The floorplan check
 counts the band and the strips together at each cut and does not see a strip
 that is full on its own.
 On
