@@ -458,7 +458,9 @@ Each names the run where it was seen and the run that covers its fix.
        SRAMs), most of it vertical in the south strip, where the
        coefficient writes come down a tile-column gap to their registers
        and their strip repeaters go up across the tile row, while the
-       floorplan check passes (79%); open
+       floorplan check passes (79%): each strip carries its tile row's
+       468 record outputs to the scatter against about 450 tracks, and the
+       check counts band and strips together (run 027); open
    * - P2
      - ``scan_en`` was bounded in ``func`` by one core period like a reset,
        so about 17,000 scan enables needed a 937.5 ps tree (``top16``:
