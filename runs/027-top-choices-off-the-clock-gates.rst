@@ -32,6 +32,9 @@ all with run 021's tile views, each in a build folder of its own:
   stage was started (below).
 * ``tU2``: ``tU``'s floorplan, global placement without timing-driven mode,
   placed and taken through the tree stage.
+* ``tV``: ``tU``'s floorplan, placed again with the coefficient writes left
+  where global placement puts them (no registers and no repeaters in the
+  south strip), to the placed top's global route only. Not kept.
 * ``tU4``: ``tU``'s placement, tree stage with the balance's candidates of
   commit c0c0946 (below); this commit's flow. (``tU3``, with nets up to
   200 um away in the balance, left the farthest register where it was and
@@ -424,6 +427,26 @@ registers run 026 moved there too, and the box lengths in the north strip add
 their nets to strips that the tiles' records already fill. The floorplan check
 counts the band and the strips together at each cut and does not see a strip
 that is full on its own.
+
+``tV`` takes the coefficient writes out of the south strip: their registers
+stay beside the register block in the band, and no strip repeater is built
+for them. The placed top then overflows by 3,428 instead of 9,970, and none of
+it is left in the south strip::
+
+    Total          9778529       3172332           32.44%             6 / 10 / 3428
+
+    y\x   100   150   200   250   400   450   500
+     250   705    51   733     0     0     0     0
+     200     0    88     0     0     0     0     0
+     150   425    93    38     1     3     1     0
+     100     5    48     0     0     8   766     1
+      50     0     0     0     0     0   462     0
+
+But the writes then cross the band, whose cut at 184.1 um fails the
+floorplan check at 83% of its offered tracks, so ``tV`` was not kept; the
+writes need a path that takes neither the south strip's tracks nor the
+band's (a chain along the coefficient pairs is one), and the north strip's
+west end (the box lengths) and the east region remain.
 On
 ``tS`` and ``tT`` the east region overflowed too (about 15,000 on its own,
 between the owner banks' SRAMs, where the grid is denser and a gcell offers

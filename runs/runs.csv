@@ -95,3 +95,4 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 027-top-choices-off-the-clock-gates (tU2),3_place quick global route,,,,13907,,
 027-top-choices-off-the-clock-gates (tU2),4_1_cts,-120.6,-5655,-61.6,,,
 027-top-choices-off-the-clock-gates (tU4),4_1_cts,-79.3,-3894,-66.9,,,
+027-top-choices-off-the-clock-gates (tV),3_place quick global route,,,,3428,,
