@@ -443,10 +443,10 @@ it is left in the south strip::
       50     0     0     0     0     0   462     0
 
 But the writes then cross the band, whose cut at 184.1 um fails the
-floorplan check at 83% of its offered tracks, so ``tV`` was not kept; the
-writes need a path that takes neither the south strip's tracks nor the
-band's (a chain along the coefficient pairs is one), and the north strip's
-west end (the box lengths) and the east region remain.
+floorplan check at 83% of its offered tracks, so ``tV`` was not kept. The
+47 write nets need fewer tracks wherever they run (they are written while the
+engine is stopped, so a narrower word over several cycles would serve), and
+the north strip's west end (the box lengths) and the east region remain.
 On
 ``tS`` and ``tT`` the east region overflowed too (about 15,000 on its own,
 between the owner banks' SRAMs, where the grid is denser and a gcell offers
