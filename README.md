@@ -58,7 +58,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top overflows global routing: 9,970 on the placed top with this commit's RTL and flow (run 027's `tU`). The south tiles stand mirrored, so each strip carries its four tiles' 117 record outputs each east to the scatter, 468 nets against about 450 horizontal tracks that an 11.88 um strip offers, and where those run out the router climbs over the tiles on M7 (run record 027). The overflow is mostly vertical in the south strip and over tile 6 at x = 200 to 350 um, where the coefficient-write registers stand together, their inputs come down the 4.5 um gap between tile columns 2 and 3 through long-wire repeaters, and 329 strip repeaters send their nets up across the tile row; on `tS` and `tT` timing-driven placement also drew the scatter between the owner banks' SRAMs, where the denser grid leaves six tracks a gcell (about 15,000 there alone), and without timing-driven mode that clears but the floorplan check fails at the band's cut (80% and 81%, `tS2` and `tU2`). With run 026's flow: 6,519 after the tree (run 026's `tM`), where the records leave the compact dispatch into the band's channels at x = 100 to 150 um and in the south strip below tile columns 2 and 3, where the coefficient writes' strip repeaters meet the outputs of tiles 6 and 7; the floorplan check passes again there (77% at the worst band cut), so the check and the router disagree at the dispatch's exit. Before: 1,605 after the tree in run 025 (`tE`), against 7,086 in run 024, 15,192 in run 022 and 77,743 in run 020. The floorplan fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs 32 um apart inside the east region and gives tile column 3's box lengths a repeater in the band. What is left lies in the south strip below tile column 1, at the east region's west edge beside the owner banks, and in the band where the records leave the dispatch. Fencing the dispatch into the band's west end kept its head registers together but sent every record out of it at one cut (7,585 and 48,341 on the placed top against 2,955), and was not kept (run 025). The project's floorplan check failed on run 025's placed tops at the band's cut at x = 184.1 um (81% of the tracks the band offers against its limit of 80%); with this commit it passes at 77% (run 026's `tM`), but the cut's unavoidable demand (the records of the lanes whose tiles lie east of it, the gather chain, the banks' addresses and the SRAM outputs of the pairs it passes) is about 80% of what it offers, so a small change in placement can fail it again (81% to 89% in run 026's `tH` and `tK`). The tree stage's hold repair inserts thousands of buffers, most of them at the lane queues' entry registers, whose inputs have a minimum delay of 0 at the mean clock arrival, so that 5% of derate on a 600 to 750 ps tree at both ends costs each such path about a tenth of the latency. The kit's delay cells cut the count but left more endpoints failing, and were not kept (run 024).
+* The top overflows global routing: 9,970 on the placed top with this commit's RTL and flow (run 027's `tU`). The south tiles stand mirrored, so each strip carries its four tiles' 117 record outputs each east to the scatter, 468 nets against about 450 horizontal tracks that an 11.88 um strip offers, and where those run out the router climbs over the tiles on M7 (run record 027). With the coefficient writes taken out of the south strip the placed top overflows by 3,428, none of it in that strip, but the writes then fill the band's cut at 184.1 um to 83%, which fails the floorplan check (run 027's `tV`, not kept). The overflow is mostly vertical in the south strip and over tile 6 at x = 200 to 350 um, where the coefficient-write registers stand together, their inputs come down the 4.5 um gap between tile columns 2 and 3 through long-wire repeaters, and 329 strip repeaters send their nets up across the tile row; on `tS` and `tT` timing-driven placement also drew the scatter between the owner banks' SRAMs, where the denser grid leaves six tracks a gcell (about 15,000 there alone), and without timing-driven mode that clears but the floorplan check fails at the band's cut (80% and 81%, `tS2` and `tU2`). With run 026's flow: 6,519 after the tree (run 026's `tM`), where the records leave the compact dispatch into the band's channels at x = 100 to 150 um and in the south strip below tile columns 2 and 3, where the coefficient writes' strip repeaters meet the outputs of tiles 6 and 7; the floorplan check passes again there (77% at the worst band cut), so the check and the router disagree at the dispatch's exit. Before: 1,605 after the tree in run 025 (`tE`), against 7,086 in run 024, 15,192 in run 022 and 77,743 in run 020. The floorplan fences the lane queues into the west region and the scatter, owner banks, export and ring node into the east region for global placement, keeps none of timing-driven placement's buffers, stands the owner pairs 32 um apart inside the east region and gives tile column 3's box lengths a repeater in the band. What is left lies in the south strip below tile column 1, at the east region's west edge beside the owner banks, and in the band where the records leave the dispatch. Fencing the dispatch into the band's west end kept its head registers together but sent every record out of it at one cut (7,585 and 48,341 on the placed top against 2,955), and was not kept (run 025). The project's floorplan check failed on run 025's placed tops at the band's cut at x = 184.1 um (81% of the tracks the band offers against its limit of 80%); with this commit it passes at 77% (run 026's `tM`), but the cut's unavoidable demand (the records of the lanes whose tiles lie east of it, the gather chain, the banks' addresses and the SRAM outputs of the pairs it passes) is about 80% of what it offers, so a small change in placement can fail it again (81% to 89% in run 026's `tH` and `tK`). The tree stage's hold repair inserts thousands of buffers, most of them at the lane queues' entry registers, whose inputs have a minimum delay of 0 at the mean clock arrival, so that 5% of derate on a 600 to 750 ps tree at both ends costs each such path about a tenth of the latency. The kit's delay cells cut the count but left more endpoints failing, and were not kept (run 024).
 * The top's routed timing, clocks, slew, DRC, LVS and routing: not measured since run 013, which fails all of them; the detailed routes of runs 024 and 025 were of global routes without the stage's repair and were not signed off. The global-route stage's repair now runs to its end: on run 025's `tA` the setup repair ended at -345.3 ps after 2,300 iterations, and the hold repair then held at -133.3 ps on a scan input. On `tE` and `tF` the setup repair held at -307.2 ps (a lane queue's entry gate) and -339.0 ps (a dispatch head's record path from the lane queue's output select) and was stopped after about 1,660 iterations. After the tree, with this commit's RTL and flow, 476 endpoints fail (-71.9 ps, -6.3 ns, run 027's `tU`), worst at the tiles' `out_ready` from the scatter, the dispatch's head places, the owner sums and the owner SRAMs' inputs, and the lane queues' counts; after the tree the global route of `tU` overflows by 21,862 (M3 9,990), in the east region beside the owner banks, the south strip and the band's west end, and the global-route stage's repair was not taken to its end. With this commit's balance (`tU4`) the tree stage reads 379 failing endpoints, -79.3 ps and -3.9 ns, every port register within 44.3 ps of the mean. With run 026's commit 1,141 endpoints failed (-75.3 ns, `tM`): the clock gates whose enables the choices decide (the scatter's places, -324.3 ps; the lane queues' head records; the export's places), because a gate's clock comes about 200 ps before its registers' and neither smaller gate parts nor gates driving their branches' first buffers brought it nearer (run 026); the dispatch's choice into the lane queues' counts, credits and pointers and the banks' addresses; the scatter's grant into its sent records, bank pointers and ready registers; `step_done` from `export_ready` across the die; the tiles' `out_ready`. At global route the stage's setup repair ends at -283.3 ps (run 026's `tM`, 3,471 failing endpoints, -71.5 ns) and -310.0 ps (`tL2`), both held at a scatter place gate's enable; the hold repair that follows starts at -129.3 ps and -146.3 ps with about 260 ns of hold TNS, held at scan inputs (-129.3 ps and -110.9 ps after 300 and 730 of its iterations: chains are stitched by place before the clock's branches exist, so chain neighbours can hang on clock leaves about 90 ps apart), and was stopped unfinished on both. The classes left after the tree in run 025 were the clock's (the register block and the new ungated registers up to 83 ps after the mean; the tree stage's hooks also moved tiles and SRAMs away from their targets, by up to 250 ps against the coefficient SRAMs, which this commit's hooks no longer do), the scatter's first places and sent records (their choice reaches about 120 registers each through chains of a dozen repeaters), the lane queues' entry gates (a lane input has 35% of the period and the gate's clock comes early), the dispatch heads' gate enables, the tiles' `out_ready` from the scatter across the die, and the owner sums.
 * The top's static drop: the grid of run 019 passes sign-off's check on run 013's layout, but no top built with it has been signed off.
 * The top's size check has not been run against the new limit of 120,000 cells.
