@@ -1530,6 +1530,16 @@ Tile column 3's box-length pins lie east of the coefficient row, where the
 band is nearly empty while each strip carries the outputs of three tiles, so
 its repeater stands in the band.
 
+Each tile output and each tile's ``out_ready`` is cut after global placement
+at a repeater at the east end of the tile's strip, 3 um inside the tile
+array, so that the net from the tile's pin runs straight along the strip.
+Without that repeater the net's Steiner tree bent down a gap between tile
+columns towards the scatter, placement's design repair put its wire
+repeaters in the 4.5 um gap (360 in the gap between columns 0 and 1), and
+their pin access overflowed the gap's vertical tracks beside the strip.
+Global routing of the placed top then overflowed by 9,970 edges, and by
+1,746 with the repeaters (run 028).
+
 Global placement holds an EXCLUSIVE region, but neither an INCLUSIVE region
 nor a partial blockage, so the floorplan fences two groups of units for it.
 The lane queues are fenced into the west region, and the scatter, owner

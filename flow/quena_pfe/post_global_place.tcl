@@ -266,6 +266,52 @@ set before $::strip_repeaters
 set count [repeat_registers {u_registers/coeff_write*} $pairs $south_strip_y u_gather/*]
 puts "Strip repeaters: $count coefficient-write registers, [expr { $::strip_repeaters - $before }] repeaters in the south strip"
 
+# Send each tile's outputs and out_ready along its strip, to a repeater at the strip's east end
+# Without it, the Steiner tree of an output bent down a gap between tile columns towards the scatter, and
+# placement's design repair put its wire repeaters in the gap: 360 in the gap between columns 0 and 1, whose
+# pin access overflowed the gap's vertical tracks beside each strip (run 028).
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set east_x [expr { [um_of [lindex $columns end 1]] - 3.0 }]
+set repeated 0
+foreach tile $tiles {
+  set y [expr { [[$tile getBBox] yMin] > [$core yMax] / 2 ? $north_strip_y : $south_strip_y }]
+  foreach term [$tile getITerms] {
+    set net [$term getNet]
+    if { $net == "NULL" || ![string match out_* [[$term getMTerm] getName]] } {
+      continue
+    }
+    set name "tile_output_repeater_$repeated"
+    incr repeated
+    set repeater [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    if { [$term isOutputSignal] } {
+      # The repeater takes every load of the tile's output
+      foreach load [$net getITerms] {
+        if { $load != $term } {
+          $load disconnect
+          $load connect $branch
+        }
+      }
+      foreach port [$net getBTerms] {
+        $port connect $branch
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $branch
+    } else {
+      # The repeater drives the tile's input alone
+      $term disconnect
+      $term connect $branch
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $branch
+    }
+    move_to $repeater $east_x $y
+  }
+}
+if { $repeated == 0 } {
+  utl::error FLW 866 "no tile output found"
+}
+puts "Tile outputs: $repeated repeaters at x $east_x um in the strips"
+
 # Path from a port back to a register whose name matches, through at most twelve cells
 proc port_path { port_name register_pattern } {
   set port [[ord::get_db_block] findBTerm $port_name]
