@@ -10,25 +10,25 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set core_period [expr {$mode eq "shift" ? 10000.0 : 937.5}]
 
-# Core clock
+# Define the core clock
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# On-chip variation
+# Derate for on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Port drivers and loads
+# Set port drivers and loads
 # The abstract's Liberty is written without drivers, because write_timing_model would fold the clock driver into every arc.
 if {![info exists ::env(ABSTRACT_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 
-# Port budgets
+# Budget the ports
 #
 # The tile's ports are timed against the top's registers around it, at the
 # top's period of 937.5 ps. Delays count from the mean clock arrival at the

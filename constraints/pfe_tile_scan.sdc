@@ -5,7 +5,7 @@ set core_clock [at_mean_arrival core_clk]
 set scan_period [get_property [get_clocks core_clk] period]
 set shift_period 10000.0
 
-# Scan enable
+# Time scan enable
 # The tester keeps scan_en low through functional operation and changes it only
 # between shift and capture cycles of the 10 ns test clock. It reaches every scan
 # flop and clock gate, so 70% of the shift period is left for its tree.
@@ -22,7 +22,7 @@ if {$mode eq "flow"} {
   set_max_delay $shift_period -from [get_ports scan_en]
 }
 
-# Scan chains
+# Time the scan chains
 # The chains' ends connect to the neighbouring chain segments at the top: 40% outside each way.
 set_input_delay {*}$core_clock -max [expr {0.40 * $scan_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]

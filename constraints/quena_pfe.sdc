@@ -12,31 +12,31 @@ set core_period [expr {$mode eq "shift" ? 10000.0 : 937.5}]
 set ring_period 10000.0
 set crossing_bound 937.5
 
-# Clocks
+# Define the clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 
-# On-chip variation
+# Derate for on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Derate the SRAM macros by 10%, since their Liberty has one typical view that serves both corners.
+# Derate the SRAM macros by 10%, since their Liberty has one typical view that serves both corners
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeregfile_128x64}]
 
-# Port drivers and loads
+# Set port drivers and loads
 # The abstract's Liberty is written without drivers, because write_timing_model would fold the clock driver into every arc.
 if {![info exists ::env(ABSTRACT_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 
-# Clock crossings
+# Bound the clock crossings
 # The ring node and the register block exchange a request and an acknowledge
 # toggle through two-flop synchronizers, with address and data held stable
 # until the toggle has crossed. Bound every path from the registers of one
@@ -53,7 +53,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $core_registers -to [g
 set_false_path -hold -from $ring_registers -to [get_clocks core_clk]
 set_false_path -hold -from $core_registers -to [get_clocks ring_clk]
 
-# Reset inputs
+# Bound the reset inputs
 # Both resets are asserted asynchronously and released through their reset
 # synchronizers, so bound them to one core period instead of timing them to a
 # clock, and drop their hold check for the same reason.
@@ -61,7 +61,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n
 # Drop hold on the asynchronous resets, which the bound above keeps on the setup side.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Port budgets
+# Budget the ports
 # Pair lanes and credits: 65% outside, because the neighbor-list unit is across the die.
 # Force export: 45% outside. Register ring: 4 ns outside against ring_clk.
 source /opt/signoff/sdc.tcl

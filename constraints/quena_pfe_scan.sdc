@@ -6,7 +6,7 @@ set ring_clock [at_mean_arrival ring_clk]
 set scan_period [get_property [get_clocks core_clk] period]
 set shift_period 10000.0
 
-# Scan enable
+# Time scan enable
 # The tester keeps scan_en low through functional operation and changes it only
 # between shift and capture cycles of the 10 ns test clocks, from a pin at the
 # die edge: 40% of the shift period outside, 60% for the tree to every scan flop
@@ -29,7 +29,7 @@ if {$mode eq "flow"} {
   set_max_delay $shift_period -from $scan_enable
 }
 
-# Scan chains
+# Time the scan chains
 # The last chain holds the ring_clk flops and the others the core_clk flops, so each chain's ports are timed to its own clock.
 # Chain ends connect to the tester's pins at the die edge: 40% outside each way.
 set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]

@@ -10,7 +10,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Floorplan targets of each level
+# Set the floorplan targets of each level
 TARGETS = {
     "pfe_tile": {
         "utilization": (0.54, 0.64),
@@ -103,7 +103,7 @@ def inner():
     instances = list(block.getInsts())
     macros = [inst for inst in instances if inst.getMaster().isBlock()]
 
-    # Utilization: cells, taps and macros over the core
+    # Measure the utilization of cells, taps and macros
     print("Utilization", flush=True)
     core_area = um(core.dx()) * um(core.dy())
     used = 0.0
@@ -117,7 +117,7 @@ def inner():
     print("  %.1f%% of %.0f um2 (target %.0f%% to %.0f%%)" % (100 * utilization, core_area, 100 * low, 100 * high))
     check.expect(low <= utilization <= high, "utilization %.1f%% is outside the target" % (100 * utilization))
 
-    # Routing layers
+    # Check the routing layers
     print("Routing layers", flush=True)
     top_layer = settings["limits"]["routing"]["top_layer"]
     supply_layer = settings["limits"]["routing"]["top_supply_layer"]
@@ -127,7 +127,7 @@ def inner():
     top_level = database.getTech().findLayer(top_layer).getRoutingLevel()
     supply_level = database.getTech().findLayer(supply_layer).getRoutingLevel()
 
-    # Pins: side and layer
+    # Check each pin's side and layer
     print("Pins", flush=True)
     sides_seen = {}
     for port in block.getBTerms():
@@ -163,7 +163,7 @@ def inner():
         print("  %-10s %s" % (pattern, ", ".join(sorted(sides_seen.get(pattern, {"none"})))))
         check.expect(pattern in sides_seen, "no pin matches %s" % pattern)
 
-    # Macros: orientation, fixed, and keep-outs free of cells
+    # Check macro orientation, fixing and keep-outs
     print("Macros", flush=True)
     rows_y = (um(die.yMin()) + um(die.yMax())) / 2
     for inst in macros:
@@ -193,7 +193,7 @@ def inner():
     print("  %d macros, %d cells inside a %.1f um keep-out" % (len(macros), blocked, KEEP_OUT_UM))
     check.expect(blocked == 0, "%d cells lie in macro keep-outs" % blocked)
 
-    # Scan chains: trace each from scan_in to scan_out
+    # Trace each scan chain from scan_in to scan_out
     print("Scan chains", flush=True)
     chain_limit = int(settings.get("SCAN_MAX_FLOPS", "600"))
     excluded = settings.get("SCAN_EXCLUDE", "").split()
@@ -391,7 +391,7 @@ def check_channels(block, macros, um, check):
     row_x0 = min(b.xMin() for b in banks)
     row_x1 = max(b.xMax() for b in banks)
 
-    # Logic regions: west of the array, east of it, and the band's ends
+    # Bound the logic regions west and east of the array and at the band's ends
     regions = [
         (core.xMin(), core.yMin(), array_x0, core.yMax()),
         (array_x1, core.yMin(), core.xMax(), core.yMax()),
@@ -447,7 +447,7 @@ def check_channels(block, macros, um, check):
     for width, name_a, name_b in widths:
         check.expect(width <= CHANNEL_LIMIT_UM, "channel %s to %s is %.2f um wide" % (name_a, name_b, width))
 
-    # Tile pins on the top's M5 tracks
+    # Check the tile pins against the top's M5 tracks
     grid = [g for g in block.getTrackGrids() if g.getTechLayer().getName() == "M5"]
     if not check.expect(grid, "no M5 tracks"):
         return

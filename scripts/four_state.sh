@@ -36,12 +36,12 @@ if grep -q 'specify\|(mem\[addr_in\])' "$out/fakeram7_256x34.v"; then
     fail "the RAM model still has a specify block or an ORed write"
 fi
 
-# Take the design's file list
+# Read the design's file list
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
     || fail "cannot read the file list from design.json"
 [ -n "$files" ] || fail "design.json lists no files"
 
-# Compile
+# Compile the design and testbench
 echo "four_state: compiling $(echo $files | wc -w) design files with iverilog -g2012"
 iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb rtl/models/fakeregfile_128x64.sv \
     "$out/fakeram7_256x34.v" $files "$driver" > "$out/compile.log" 2>&1
@@ -51,7 +51,7 @@ if [ $status -ne 0 ] || [ ! -s "$out/four_state.vvp" ]; then
     fail "the compile failed (see $out/compile.log)"
 fi
 
-# Run
+# Run the simulation
 echo "four_state: running${plusargs:+ with $plusargs}"
 rm -f "$out/run.status"
 { vvp -n "$out/four_state.vvp" $plusargs 2>&1; echo $? > "$out/run.status"; } | tee "$out/run.log" | sed 's/^/  /'

@@ -39,7 +39,7 @@ def lattice(low, high, centre, pitch, margin):
 
 
 def strap_centres(core_x0, core_x1, grid):
-    # Each pair starts at the offset, VSS first and VDD one width and spacing further
+    # Start each pair at the offset, VSS first and VDD one width and spacing further
     width, spacing, pitch, offset = (grid[f"m9_{key}"] for key in ("width", "spacing", "pitch", "offset"))
     straps = {"VSS": [], "VDD": []}
     position = core_x0 + offset + width / 2

@@ -1,8 +1,5 @@
 # Flow stage checks
 
-# Hold a stage's database to the constraints as committed, to its macros and
-# to its supplies. Any failure stops make: an unconstrained endpoint, a
-# constraint that matches nothing, an illegal macro or an unconnected supply.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set stage $::env(CHECK_STAGE)

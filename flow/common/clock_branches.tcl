@@ -1,16 +1,10 @@
 # Clock branches
 
-# Tools shared with the macro clocks: clock_root, clock_leaves, clock_arrival, pin_arrival, tree_nets, pin_name
+# Share the macro clocks' tree procs
 source $::env(PROJECT_DIR)/flow/common/macro_clocks.tcl
 
-# Build one clock gate's branch again: the registers are cut four ways, each
-# cut along the longer side of the group at the widest gap in its middle half
-# (anywhere, for the cuts into leaves), or at the median where no gap is wider
-# than 10 um. Every register of the gate is the same number of buffers below
-# it, with leaves of at most CLOCK_BRANCH_LEAF_PINS registers and each buffer
-# at its group's centre of gravity. The tree builder left leaf buffers up to
-# 100 um from the scatter's entry registers that they drove, with 174 ps of
-# slew at those pins at the typical corner (run 017).
+# Cut along the longer side at the widest gap in the middle half (anywhere, for the cuts into leaves),
+# or at the median where no gap is wider than 10 um
 proc branch_split { items { anywhere 0 } } {
   set count [llength $items]
   if { $count < 2 } {
@@ -122,6 +116,9 @@ proc part_centre { items } {
   return [list [expr { int($sum_x / [llength $items]) }] [expr { int($sum_y / [llength $items]) }]]
 }
 
+# Rebuild each clock gate's branch with every register the same number of buffers below the gate, each
+# buffer at its group's centre. The tree builder left leaf buffers up to 100 um from the scatter's entry
+# registers that they drove, with 174 ps of slew at those pins at the typical corner (run 017).
 proc rebuild_gated_branches { root } {
   global branch_index
   set branch_index 0
@@ -187,10 +184,9 @@ proc rebuild_gated_branches { root } {
       incr removed
     }
 
-    # The part nearest the gate keeps it, and every other part gets a copy of the gate. Each gate then
-    # stands at its part's centre, so it drives its branch over a few microns. One gate for registers
-    # spread along the band drove 120 um of wire from an ICGx1 (329 ps of slew), and its branch 235 um
-    # more to a far leaf (run 023).
+    # Give every part but the nearest a copy of the gate, and place each gate at its part's centre. One gate
+    # for registers spread along the band drove 120 um of wire from an ICGx1 (329 ps of slew), and its branch
+    # 235 um more to a far leaf (run 023).
     set parts [gate_parts $items $span]
     lassign [$gate getLocation] gate_x gate_y
     set nearest 0
@@ -242,7 +238,7 @@ proc rebuild_gated_branches { root } {
   puts "Clock branches: $gates clock gates rebuilt with $copies copies and $branch_index buffers in place of $removed"
 }
 
-# Register instances below a clock net, through buffers and clock gates
+# Find the registers below a clock net, through buffers and clock gates
 proc clock_sinks { net } {
   set sinks {}
   set nets [list $net]
@@ -267,7 +263,7 @@ proc clock_sinks { net } {
   return $sinks
 }
 
-# Nets of the tree below a net, through buffers only
+# Find the tree nets below a net, through buffers only
 proc subtree_nets { net } {
   set found [dict create [$net getName] 1]
   set nets [list $net]
@@ -296,7 +292,7 @@ proc mean_arrival { insts } {
   return [expr { $sum / [llength $insts] }]
 }
 
-# The buffers between a register and its clock port, nearest first
+# List the buffers between a register and its clock port, nearest first
 proc clock_path { inst } {
   set path {}
   set net [[$inst findITerm CLK] getNet]
@@ -311,8 +307,8 @@ proc clock_path { inst } {
   return $path
 }
 
-# A point beside the macros: one inside a macro moves just past its nearest edge. The macros' boxes are read
-# once a session, since the fanout trees ask for thousands of points.
+# Move a point inside a macro just past its nearest edge. The macros' boxes are read once a session,
+# since the fanout trees ask for thousands of points.
 proc clear_of_macros { x y } {
   global macro_boxes
   set block [ord::get_db_block]
@@ -417,9 +413,9 @@ proc move_clock_input { iterm candidates views own reach label } {
   return 1
 }
 
-# The views in which the groups are balanced: the flow's own estimate, with clock wires on M5's resistance,
-# and the platform's, whose 51 ohm/um weigh long wires 2.7 times as much. For each, the arrival of every
-# candidate net and the arrival wanted at each group's input, which moves the group's registers to the mean.
+# Estimate the arrivals at every candidate net and the arrival wanted at each group's input, in two views.
+# The flow's own estimate puts clock wires on M5's resistance, and the platform's 51 ohm/um weigh long wires
+# 2.7 times as much.
 proc balance_views { root candidates groups } {
   set views {}
   foreach estimate {platform M5} {
@@ -464,7 +460,7 @@ proc balance_views { root candidates groups } {
   return $views
 }
 
-# Distance in um from a clock pin to the buffer that drives it
+# Measure from a clock pin to its driver in um
 proc driver_distance { iterm } {
   set driver [[$iterm getNet] getFirstOutput]
   if { $driver == "NULL" } {
@@ -475,9 +471,9 @@ proc driver_distance { iterm } {
   return [expr { double(abs($driver_x - $x) + abs($driver_y - $y)) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
 
-# Leaves of the ungated registers, each a buffer and the registers that it drives. Registers that the tree
-# builder left on a net among its buffers get leaf buffers of their own, one for each 20 um part: a lane's
-# credit register at the west edge hung on a buffer 75 um away, with 127 ps of slew (run 023).
+# Collect the leaves of the ungated registers, each a buffer and the registers that it drives. Registers that
+# the tree builder left on a net among its buffers get leaf buffers of their own, one for each 20 um part,
+# because a lane's credit register at the west edge hung on a buffer 75 um away, with 127 ps of slew (run 023).
 proc ungated_leaves { ungated } {
   global clock_balance_index
   set block [ord::get_db_block]
@@ -562,13 +558,13 @@ proc remove_idle_clock_buffers { } {
   return $removed
 }
 
-# Tree nets of a clock with their drivers' places
+# List a clock's tree nets with their drivers' places
 proc balance_candidates { root } {
   return [lmap candidate [tree_nets $root] { list [lindex $candidate 0] [lindex $candidate 2] [lindex $candidate 3] }]
 }
 
 # Move each group that lies 12 ps or more from the mean in either view, or whose input is more than 40 um
-# from its driver. A leaf's own subtree is taken afresh, since other leaves may hang below it by then.
+# from its driver. A leaf's own subtree is read again, since other leaves may hang below it by then.
 proc balance_groups { candidates views groups reach } {
   set moved 0
   set index 0
@@ -591,10 +587,9 @@ proc balance_groups { candidates views groups reach } {
   return $moved
 }
 
-# Balance the register groups of a clock to the mean arrival of all its registers: the ungated registers as
-# one group below their deepest common buffer, and the registers of each clock gate. The tree builder
-# balances the clock gates' pins against the ungated registers and knows nothing of the branches built
-# again below them: after the rebuild the groups lay from 135 ps before to 86 ps after the mean (run 017).
+# Balance each register group of a clock to the mean arrival of all its registers. The tree builder balances
+# the clock gates' pins against the ungated registers and does not see the branches rebuilt below them, and
+# after the rebuild the groups lay from 135 ps before to 86 ps after the mean (run 017).
 proc balance_register_groups { root } {
   global clock_balance_index
   set clock_balance_index 0
@@ -636,7 +631,7 @@ proc balance_register_groups { root } {
     lappend gated_groups [list [[[ord::get_db_block] findInst $name] findITerm CLK] $sinks "" $name]
   }
 
-  # Ungated registers, below their deepest common buffer
+  # Balance the ungated registers below their deepest common buffer
   set moved 0
   set common [lreverse [clock_path [lindex $ungated 0]]]
   foreach inst [lrange $ungated 1 end] {
@@ -664,7 +659,7 @@ proc balance_register_groups { root } {
     }
   }
 
-  # Each leaf of the ungated registers, and each clock gate's registers. The tree builder's leaves lay
+  # Group each leaf of the ungated registers and each clock gate's registers. The tree builder's leaves lay
   # from 75 ps before to 91 ps after the mean, with the port registers at the die edges the latest, and a
   # gate copied from another still hangs on that gate's net, which can be far away (run 023).
   set groups {}
@@ -674,9 +669,9 @@ proc balance_register_groups { root } {
   }
   set groups [concat $groups $gated_groups]
 
-  # Balance twice, so that the second pass corrects the buffer delays that the first assumed. A group never
-  # hangs on a leaf's output or on another group's delay chain: a scatter leaf hung on a neighbour leaf's
-  # output, the neighbour then moved one level later, and the first leaf ended 151.6 ps after the mean
+  # Balance twice, so that the second pass corrects the buffer delays that the first assumed. Leaf outputs and
+  # other groups' delay chains are left out of the candidates, because a scatter leaf hung on a neighbour
+  # leaf's output, the neighbour then moved one level later, and the first leaf ended 151.6 ps after the mean
   # (run 027).
   set leaf_nets [dict create]
   foreach group $groups {
@@ -696,6 +691,7 @@ proc balance_register_groups { root } {
     incr moved [balance_groups $candidates [balance_views $root $candidates $groups] $groups 40]
   }
 
+  # Remove idle buffers and report the spread
   set removed [remove_idle_clock_buffers]
   puts [format "Clock balance: %d groups moved, %d idle buffers removed, %d buffers added" $moved $removed $clock_balance_index]
   foreach estimate {platform M5} {

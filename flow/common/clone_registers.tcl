@@ -1,19 +1,5 @@
 # Register cloning after global placement
 
-# A register whose value reaches more than CLONE_MAX_LOADS gate inputs,
-# directly or through the inverters and buffers that synthesis and placement
-# put after it, is cloned by placement. Its repeater tree is taken away, its
-# loads are split in two by the median of their positions along the wider
-# side of their box, again until no group is over the limit, and each group
-# after the first gets a copy of the register at the group's centre. A copy
-# has the register's master and every input net (data, clock, scan enable
-# and scan input), so it holds the same value in every mode and takes no place
-# in a scan chain; scan inputs that the register fed stay with the register.
-# A load that saw the value inverted gets it from one new inverter per group,
-# since ASAP7's scan flop has only an inverted output. The resizer that
-# follows buffers each group's net again. Only registers whose names match
-# CLONE_PATTERN are cloned; one whose tree reaches a port or a net that must
-# not be touched is left as it is and listed.
 proc clone_is_repeater { inst } {
   return [regexp {^(INV|BUF)x[0-9a-z]+_ASAP7} [[$inst getMaster] getName]]
 }
@@ -31,7 +17,7 @@ proc clone_output { inst } {
   return "NULL"
 }
 
-# Walk the repeater tree under a net: leaves as {iterm parity}, repeaters, and whether it can be rebuilt
+# Walk the repeater tree under a net, collecting leaves as {iterm parity} and repeaters
 proc clone_walk { net parity leaves_name repeaters_name } {
   upvar 1 $leaves_name leaves
   upvar 1 $repeaters_name repeaters
@@ -69,7 +55,7 @@ proc clone_position { iterm } {
   return [list [expr { int($x) }] [expr { int($y) }]]
 }
 
-# Split loads (each {iterm parity x y}) by the median until every group holds at most max
+# Split loads {iterm parity x y} at the median until no group holds more than max
 proc clone_split { loads max } {
   if { [llength $loads] <= $max } {
     return [list $loads]
@@ -164,7 +150,9 @@ proc clone_registers { pattern max inverter } {
       incr removed
     }
 
-    # Rebuild it, one register and at most one inverter a group
+    # Rebuild it, one register and at most one inverter a group. A copy takes every input net of the register
+    # (data, clock, scan enable and scan input), so it holds the same value in every mode and needs no place
+    # in a scan chain. Scan inputs that the register fed stay with the register.
     set groups [clone_split $loads $max]
     set index 0
     foreach group $groups {
@@ -188,6 +176,7 @@ proc clone_registers { pattern max inverter } {
         [clone_output $driver] connect $driver_net
         incr copies
       }
+      # Feed the inverted loads from a new inverter, since ASAP7's scan flop has only an inverted output
       set inverted {}
       foreach load $group {
         if { [lindex $load 1] } {
@@ -217,4 +206,5 @@ proc clone_registers { pattern max inverter } {
   }
 }
 
+# Clone the registers over CLONE_MAX_LOADS loads. A register whose tree reaches a port or a fixed net is only listed.
 clone_registers $::env(CLONE_PATTERN) $::env(CLONE_MAX_LOADS) $::env(CLONE_INVERTER)

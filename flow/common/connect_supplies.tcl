@@ -1,4 +1,4 @@
 # Supply connection
 
-# Connect the supply pins of the cells that placement and repair added, by the grid's own rules.
+# Connect the new cells' supply pins
 global_connect

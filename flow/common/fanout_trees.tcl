@@ -1,17 +1,10 @@
 # Fanout trees
 
-# The resizer's design repair buffers a net of many loads as a chain: each buffer takes the loads nearest the
-# end of the Steiner tree and drives the rest through the next. A 128-bit select in the export went through 14
-# buffers in series (380 ps) before its first gate, and the scatter's, the owner banks' and the dispatch's
-# selects the same way (run 026). Before that repair, give each signal net of more than FANOUT_TREE_MIN_PINS
-# loads a tree by position instead: the loads are split at the median, four ways, until a group has at most
-# FANOUT_TREE_LEAF_PINS, and each group but the whole gets a buffer at its centre of gravity, so the net's
-# driver drives the first four. A buffer for the whole and trees from 17 loads on made paths through several
-# such nets slower than the chains (run 026).
 source $::env(PROJECT_DIR)/flow/common/clock_branches.tcl
 source $::env(PROJECT_DIR)/flow/common/scan_common.tcl
 
-# The loads' quarters, each behind the tree of its own loads, for the net's own driver to drive
+# Build a tree for each quarter of the loads, for the net's own driver to drive. A buffer for the whole and
+# trees from 17 loads on made paths through several such nets slower than the chains (run 026).
 proc fanout_tree_quarters { items } {
   set inputs {}
   foreach half [branch_split $items] {
@@ -69,7 +62,7 @@ proc build_fanout_trees { } {
     }
   }
 
-  # Nets of many loads that are neither clocks, supplies, scan enable nor macro inputs
+  # Choose the nets of many loads, leaving out clocks, supplies, scan enable and macro inputs
   set chosen {}
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] ni {SIGNAL RESET} || $net eq $scan_net || [$net isDoNotTouch] } {
@@ -119,4 +112,7 @@ proc build_fanout_trees { } {
   puts "Fanout trees: [llength $chosen] nets of more than $::env(FANOUT_TREE_MIN_PINS) loads, $pins loads, $fanout_tree_index buffers"
 }
 
+# Give each net of more than FANOUT_TREE_MIN_PINS loads a tree by position before design repair, which
+# buffers such a net as a chain. A 128-bit select in the export went through 14 buffers in series (380 ps)
+# before its first gate, and the scatter's, the owner banks' and the dispatch's selects the same way (run 026).
 build_fanout_trees

@@ -1,13 +1,5 @@
 # Fold constant inverters and buffers into tie cells
 
-# With the hierarchy kept in synthesis, a constant that one module ties off
-# reaches the next module's inverters and buffers unsimplified: in the tile,
-# an INVx1 fed by a TIELO drove 24 XNOR inputs at 320.6 ps of slew against
-# the 320 ps limit (run 009), and the resizer leaves a net of constant value
-# alone. An inverter or buffer whose input is a tie cell is replaced by a tie
-# cell of its output's value, until none is left; the flow's tie fanout repair
-# that follows then gives each load its own tie cell. The function is
-# unchanged: every such output was a constant already.
 proc fold_constant_drivers { } {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -35,7 +27,7 @@ proc fold_constant_drivers { } {
       if { $in_net == "NULL" || $out_net == "NULL" || [$out_net isDoNotTouch] } {
         continue
       }
-      # The input's value, if a tie cell drives it
+      # Find the value of a tie cell on the input
       set value ""
       foreach term [$in_net getITerms] {
         if { ![$term isOutputSignal] } {
@@ -54,6 +46,8 @@ proc fold_constant_drivers { } {
       if { $kind == "INV" } {
         set value [expr { 1 - $value }]
       }
+
+      # Put a tie cell of the output's value in its place
       set name [$inst getName]
       set group [$inst getGroup]
       odb::dbInst_destroy $inst
@@ -69,4 +63,7 @@ proc fold_constant_drivers { } {
   puts "Constant folding: $folded inverters and buffers replaced by tie cells"
 }
 
+# Fold the constants before the tie fanout repair, which then gives each load its own tie cell. With the
+# hierarchy kept in synthesis, an INVx1 fed by a TIELO drove 24 XNOR inputs at 320.6 ps of slew against the
+# 320 ps limit (run 009), and the resizer leaves a net of constant value alone.
 fold_constant_drivers

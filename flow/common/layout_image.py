@@ -1,10 +1,5 @@
 """Placement picture."""
 
-# Run as: openroad -python -exit flow/common/layout_image.py ODB PNG [WIDTH]
-# Draws every placed cell in the colour of its top-level unit (cells that the
-# flow added are one unit, taps in light grey), the macros in grey with a dark outline, and the
-# signal pins in red, to a PNG of WIDTH pixels.
-
 import struct
 import sys
 import zlib
@@ -40,6 +35,7 @@ def unit_of(name):
 
 
 def main():
+    # Read ODB PNG [WIDTH], under openroad -python
     odb_path, png_path = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
     database = odb.dbDatabase.create()

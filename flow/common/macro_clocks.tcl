@@ -1,9 +1,5 @@
 # SRAM clock pins
 
-# The tree builder would put the SRAMs on the macro tree with the hardened
-# tiles, clocking them well before the registers around them. Take their clock
-# pins off the clock before the tree is built, and clock each through a
-# buffer on a nearby register leaf afterwards, so each SRAM is clocked with its neighbours.
 proc master_clock_pins { masters names } {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -57,6 +53,9 @@ proc pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Take the macro clock pins off the clock before the tree is built, and join them to the tree afterwards.
+# The tree builder would put the SRAMs on the macro tree with the hardened tiles, clocking them well before
+# the registers around them.
 proc detach_sram_clocks { } {
   detach_clock_pins [sram_clock_pins] SRAM
 }
@@ -82,8 +81,7 @@ proc detach_clock_pins { pins kind } {
   puts "$kind clocks: $count clock pins taken off the tree"
 }
 
-# Leaf nets: clock nets driven by a tree buffer that reach the clock pins of
-# registers or clock gates, each with one sink's clock pin and location
+# List the leaf nets, which a tree buffer drives to the clock pins of registers or clock gates
 proc clock_leaves { } {
   set leaves {}
   set roots [dict create]
@@ -164,7 +162,7 @@ proc repick_clock_net { first far_pin target extra candidates weight label } {
     [$head getName] [$best getName] [expr { $best_arrival + $delay }]]
 }
 
-# A chain of buffers from a tree net to an SRAM's clock pins
+# Build a chain of buffers from a tree net to an SRAM's clock pins
 proc sram_chain { master from stages x y tag iterms } {
   set block [ord::get_db_block]
   set input $from
@@ -187,16 +185,12 @@ proc sram_chain { master from stages x y tag iterms } {
   return $chain
 }
 
-# Give each SRAM a clock buffer of its own beside its clock pins, on the tree
-# net whose arrival, plus the buffer's delay, comes nearest the mean arrival of
-# the registers around the SRAM, with at most four such buffers a net. Joining
-# the pins to the nearest register leaf stretched one leaf over every SRAM
-# around it and clocked the owner banks' SRAMs 350 to 750 ps after their
-# registers, which are all behind clock gates. Nets within 40 um are tried
-# first, and the buffer is repeated up to three times in series where the net
-# is early, which the choice counts in.
-# With two buffers a leaf and an 80 um reach, one owner-bank SRAM took a leaf
-# 66 um away, and its routed clock came 480 ps after its registers' (run 011).
+# Give each SRAM a clock buffer of its own beside its clock pins, on the tree net whose arrival, plus the
+# buffer's delay, comes nearest the mean arrival of the registers around the SRAM, with at most four such
+# buffers a net. Joining the pins to the nearest register leaf stretched one leaf over every SRAM around it
+# and clocked the owner banks' SRAMs 350 to 750 ps after their registers, which are all behind clock gates.
+# With two buffers a leaf and an 80 um reach, one owner-bank SRAM took a leaf 66 um away, and its routed
+# clock came 480 ps after its registers' (run 011).
 proc attach_sram_clocks { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -358,7 +352,7 @@ proc attach_sram_clocks { } {
   }
 }
 
-# The tile's own clock latency: the rising max_clock_tree_path of its slow timing view
+# Read the tile's own clock latency, the rising max_clock_tree_path of its slow timing view
 proc tile_clock_latency { } {
   foreach lib $::env(SLOW_LIB_FILES) {
     if { [file tail $lib] ne "$::env(TILE_MASTERS)_slow.lib" } {
@@ -375,7 +369,7 @@ proc tile_clock_latency { } {
   utl::error FLW 862 "no slow view of $::env(TILE_MASTERS) among the slow libraries"
 }
 
-# Nets of the tree that a port drives through buffers only, with the arrival at their driver
+# List the tree nets that a port drives through buffers only, with the arrival at their driver
 proc tree_nets { root } {
   set nets {}
   set block [ord::get_db_block]
@@ -411,12 +405,11 @@ proc tree_nets { root } {
   return $nets
 }
 
-# Join each tile's clock pin to the tree through a buffer of its own beside the
-# tile, on the tree net whose arrival, plus the buffer and the tile's own
-# latency, comes nearest the mean arrival of the registers within 120 um of the
-# tile. With the tiles on the tree, the tree builder put them and the clock
-# gates on one tree and the plain registers on another behind delay buffers,
-# and clocked gated and plain registers hundreds of picoseconds apart.
+# Join each tile's clock pin to the tree through a buffer of its own beside the tile, on the tree net whose
+# arrival, plus the buffer and the tile's own latency, comes nearest the mean arrival of the registers within
+# 120 um of the tile. With the tiles on the tree, the tree builder put them and the clock gates on one tree
+# and the plain registers on another behind delay buffers, and clocked gated and plain registers hundreds of
+# picoseconds apart.
 proc attach_tile_clocks { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

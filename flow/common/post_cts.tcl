@@ -1,11 +1,11 @@
 # Timing repair after the clock tree
 
-# Read the constraints again now that the tree exists, so the port budgets
-# count from the registers' real mean clock arrival, then repair setup and hold.
-# SKIP_CTS_REPAIR_TIMING keeps the stock repair, which would use the ideal budgets, from running first.
 if { ![env_var_exists_and_non_empty PROJECT_SDC] } {
   utl::error FLW 841 "PROJECT_SDC names no constraints file"
 }
+
+# Read the constraints again, so the port budgets count from the registers' real mean clock arrival.
+# SKIP_CTS_REPAIR_TIMING keeps the stock repair, which would use the ideal budgets, from running first.
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]

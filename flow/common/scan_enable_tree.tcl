@@ -1,12 +1,5 @@
 # Scan enable tree
 
-# The resizer buffers scan_en for fanout only, and at the top its paths to the
-# 16,000 SE pins took about 1.2 ns with slews far over the limit (run 010). Take
-# its buffers out and build a tree by position instead: the sinks are split at
-# the median, four ways, until a group has at most SCAN_TREE_LEAF_PINS pins, and
-# each group gets a buffer at its centre of gravity. scan_en only has to settle
-# within the shift clock's budget, so the tree is sized for slew, not for speed,
-# and repair then breaks the long wires.
 source $::env(PROJECT_DIR)/flow/common/scan_common.tcl
 
 proc scan_tree_sinks { net sinks_name buffers_name } {
@@ -79,6 +72,10 @@ proc scan_tree_build { sinks depth } {
   return [list [$buffer findITerm A] $centre_x $centre_y]
 }
 
+# Replace the resizer's scan_en buffers by a tree by position. The resizer buffers scan_en for fanout only,
+# and at the top its paths to the 16,000 SE pins took about 1.2 ns with slews far over the limit (run 010).
+# The tree is sized for slew, not for speed, because scan_en only has to settle within the shift clock's
+# budget, and repair then breaks the long wires.
 proc rebuild_scan_enable_tree { } {
   global scan_tree_index scan_tree_block
   set scan_tree_block [ord::get_db_block]

@@ -1,10 +1,5 @@
 # Scan flop insertion
 
-# Swap every plain flop for the scan flop of the same size and threshold.
-# ASAP7's SDFH has the pins of DFFHQN plus SE and SI, and the same inverted
-# output, so the functional netlist is unchanged. Flops of the reset and
-# clock-crossing synchronizers stay plain (SCAN_EXCLUDE), as do flops with
-# an asynchronous reset, which have no scan twin.
 source [file join [file dirname [info script]] scan_common.tcl]
 
 proc insert_scan_flops { } {
@@ -60,4 +55,7 @@ proc insert_scan_flops { } {
   }
 }
 
+# Swap every plain flop for the SDFH of the same size and threshold, which has the pins of DFFHQN plus SE
+# and SI and the same inverted output. Synchronizer flops (SCAN_EXCLUDE) and flops with an asynchronous
+# reset, which have no scan twin, stay plain.
 insert_scan_flops

@@ -1,9 +1,5 @@
 # Scan chain order by clock leaf
 
-# Order each chain's flops again once the clock tree exists, leaf by leaf, and keep its first and last flop,
-# whose ports stand beside them. The chains were stitched by place before the tree's leaves existed, so
-# neighbours on a chain often hung on different leaves: the global-route stage's hold repair stayed at a
-# scan input whose flop was clocked 88 ps after its neighbour (run 026).
 proc reorder_scan_chains { } {
   set block [ord::get_db_block]
   set report_path $::env(REPORTS_DIR)/scan_chains.txt
@@ -38,7 +34,10 @@ proc reorder_scan_chains { } {
     set last [lindex $insts end]
     incr before [leaf_changes $insts]
 
-    # Group the flops between the ends by the net at their clock pin
+    # Group the flops between the ends by the net at their clock pin, and keep the ends beside their ports.
+    # Chains stitched by place before the tree existed hung neighbours on different leaves, and the
+    # global-route stage's hold repair stayed at a scan input whose flop was clocked 88 ps after its
+    # neighbour (run 026).
     set groups [dict create]
     foreach inst [lrange $insts 1 end-1] {
       dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst

@@ -1,13 +1,5 @@
 # Scan chain stitching
 
-# Stitch the scan flops into chains by location, after global placement
-# without pins. Each clock domain gets the chains that SCAN_CHAINS gives it
-# (clock:first-last). Its flops are grouped by clock branch, each group is
-# ordered along a serpentine of horizontal rows, and the whole order is cut
-# into chains of equal length, so every chain covers few branches and a
-# compact area. The chains invert at every stage, because SDFH's
-# QN follows the inverse of SI. scan_out[i] loses its RTL tie-off and is
-# driven by a buffer from the chain's last flop.
 source [file join [file dirname [info script]] scan_common.tcl]
 
 # Place the cells first when all pins were placed by the floorplan, which makes ORFS skip this placement
@@ -177,6 +169,7 @@ proc stitch_scan_chains { } {
         if { [[$inst findITerm SE] getNet] != $enable } {
           utl::error FLW 817 "[$inst getName] has SE off scan_en"
         }
+        # Take the next scan input from QN, so the chain inverts at every stage
         set previous [[$inst findITerm QN] getNet]
         if { $previous == "NULL" } {
           set previous [odb::dbNet_create $block [$inst getName]_scan_qn]
@@ -203,5 +196,6 @@ proc stitch_scan_chains { } {
   }
 }
 
+# Stitch the scan flops into chains by location, after global placement without pins
 place_without_pins
 stitch_scan_chains

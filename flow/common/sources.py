@@ -6,7 +6,7 @@ import json
 import os
 import sys
 
-# Modules that the flow must know only as macros or as the tile's hard block
+# Leave out the models of macros and of the tile's hard block
 MODEL_FOLDER = "rtl/models/"
 
 
@@ -29,7 +29,7 @@ def fallback(level):
 def main():
     level = sys.argv[1]
     root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-    # A second argument names a snapshot of the sources, such as an exported commit
+    # Take the sources from a snapshot, such as an exported commit, when a second argument names one
     if len(sys.argv) > 2 and sys.argv[2]:
         root = os.path.abspath(sys.argv[2])
     os.chdir(root)

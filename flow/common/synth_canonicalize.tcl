@@ -11,9 +11,8 @@ techmap -map $::env(PROJECT_DIR)/flow/common/pfe_clock_gate_map.v
 select -assert-none t:pfe_clock_gate*
 puts "Clock gates mapped to ICGx1_ASAP7_75t_R: [llength [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]]"
 
-# Black boxes
-# Drop the parameters of every instance of a black box, such as the hardened tile.
-# The block is built once with its defaults, and OpenROAD's netlist reader takes no parameters on an instance.
+# Drop black-box parameters
+# The hardened tile is built once with its defaults, and OpenROAD's netlist reader takes no parameters on an instance.
 foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
   foreach cell [tee -q -s result.string select -list t:$module] {
     foreach line [split [tee -q -s result.string dump $cell] "\n"] {

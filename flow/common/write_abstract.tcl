@@ -1,11 +1,5 @@
 # Block abstract
 
-# Write the block's Liberty view for the one corner loaded in this session,
-# and its LEF. The constraints are read with ABSTRACT_VIEW set, which leaves
-# out the port drivers, because write_timing_model would add the clock
-# driver's delay to every arc. From the routed block, the clock is propagated
-# through its tree with the extracted parasitics, so the view carries the
-# block's clock latency for the top's tree.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -25,6 +19,11 @@ if { $routed } {
   set ::clock_tree_built 1
   log_cmd read_spef $::env(RESULTS_DIR)/6_final.spef
 }
+
+# Read the constraints and propagate the clock
+# The session runs with ABSTRACT_VIEW set, which leaves out the port drivers, because write_timing_model
+# would add the clock driver's delay to every arc. On the routed block the clock is propagated through the
+# extracted tree, so the view carries the block's clock latency for the top's tree.
 read_sdc $::env(PROJECT_DIR)/constraints/$design.sdc
 read_sdc $::env(PROJECT_DIR)/constraints/${design}_scan.sdc
 if { $routed } {
@@ -33,7 +32,7 @@ if { $routed } {
   log_cmd estimate_parasitics -placement
 }
 
-# Write the views
+# Write the Liberty view and the LEF
 set_clock_latency -source 0 [all_clocks]
 log_cmd write_timing_model -scene $corner -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
 log_cmd write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef

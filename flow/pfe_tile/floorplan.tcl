@@ -1,14 +1,5 @@
 # Force tile floorplan
 
-# The inputs sit on the south edge, which faces the coefficient band, and the
-# outputs toward the scatter on the north edge, which faces the top's north or
-# south strip. The south row of tiles is a mirrored copy (MX), so there the
-# inputs face the band from the north and the outputs face the south strip.
-# With every pin on the band's side, the band had to carry the tiles' outputs
-# east beside the records and coefficients, and global routing overflowed it
-# while the strips stayed empty (run 010). Pins run west to east in the order
-# of the data flow: scan, box lengths, the record and its coefficient, clock,
-# reset and idle on the south edge; the output handshake and record on the north.
 source [file join [file dirname [info script]] grid.tcl]
 source [file join [file dirname [info script]] .. common pins.tcl]
 
@@ -18,7 +9,11 @@ set core [$block getCoreArea]
 set core_x0 [expr { [$core xMin] / double($dbu) }]
 set core_x1 [expr { [$core xMax] / double($dbu) }]
 
-# Order the pins
+# Order the pins west to east by the data flow
+# The inputs go on the south edge, which faces the coefficient band, and the outputs on the north edge, which
+# faces the top's strip (the south row is mirrored with MX). With every pin on the band's side, the band had
+# to carry the tiles' outputs east beside the records and coefficients, and global routing overflowed it
+# while the strips stayed empty (run 010).
 set south_pins [ordered_pins {
   scan_en scan_in* scan_out* box_x* box_y* box_z* in_valid in_record* in_coeff* in_ready
   core_clk rst_n idle
@@ -41,5 +36,5 @@ spread_pins $south_pins south $tracks M5
 spread_pins $north_pins north $north_tracks M5
 puts "Tile pins: [llength $south_pins] on the south edge over [llength $tracks] free M5 tracks and [llength $north_pins] on the north edge over [llength $north_tracks]"
 
-# Constants that cross a module boundary become tie cells, ahead of the flow's tie fanout repair
+# Fold constants that cross a module boundary into tie cells
 source [file join [file dirname [info script]] .. common fold_constants.tcl]

@@ -1,7 +1,5 @@
-# Trim the inner M5 straps
+# Inner M5 strap trim
 
-# Remove every shape of the inner M5 pairs below their start: strap ends, their via stacks and the
-# stacks' M3 pads. The outer pairs and the M6 pins are left as pdngen built them.
 source [file join [file dirname [info script]] grid.tcl]
 
 set block [ord::get_db_block]
@@ -13,7 +11,7 @@ set half [expr { $pitch / 2 }]
 set cut [expr { [$core yMin] + round($m5_inner_start * $dbu) }]
 set m5 [[$block getTech] findLayer M5]
 
-# Remove or shorten each inner shape
+# Remove or shorten each inner shape below the start, with its via stacks and M3 pads
 set removed 0
 set shortened 0
 foreach name {VDD VSS} {

@@ -69,7 +69,7 @@ def body():
         tiles = [tile[:4] + (tile[4] + 2.16, tile[5], tile[6] + 2.16) if tile[4] > bank_low else tile for tile in tiles]
         print("  self-test: north tile row moved 2.16 um north")
 
-    # Channel area between the array's west and east ends, less the band's two logic ends
+    # Take the channel area between the array's west and east ends, less the band's two logic ends
     array_x0 = min(tile[3] for tile in tiles)
     array_x1 = max(tile[5] for tile in tiles)
     south_top = max(tile[6] for tile in tiles if tile[6] <= bank_low)
@@ -83,7 +83,7 @@ def body():
     print("  area %.2f to %.2f um east, %.2f to %.2f um north; band %.2f to %.2f um north, banks %.2f to %.2f um east"
           % (area[0], area[2], area[1], area[3], south_top, north_bottom, row_x0, row_x1), flush=True)
 
-    # Widest channel: the largest empty square, from empty rectangles on the blocks' edges
+    # Find the widest channel as the largest empty square on the blocks' edges
     xs = sorted({area[0], area[2]} | {value for obstacle in obstacles for value in (obstacle[1], obstacle[3])
                                       if area[0] <= value <= area[2]})
     ys = sorted({area[1], area[3]} | {value for obstacle in obstacles for value in (obstacle[2], obstacle[4])

@@ -15,7 +15,7 @@ BUILD = os.path.join(ROOT, "build", "checks")
 LEVELS = ("pfe_tile", "quena_pfe")
 THREADS_LIMIT = 3
 
-# Corners and the kit's libraries for each, as the platform configuration lists them
+# Name the corners and the kit's libraries as the platform configuration lists them
 CORNER_TAGS = {"slow": "SS", "fast": "FF"}
 VT_TAGS = ("LVT", "RVT", "SLVT")
 MACROS = ("fakeram7_256x34", "fakeregfile_128x64")

@@ -10,7 +10,7 @@ import common
 
 LIMIT = 64
 
-# Registers held to the limit
+# Hold these registers to the limit
 GROUPS = {
     "enable": r"^u_control/.*(in_ready|stage_enable|input_enable|slot_enable)",
     "interpolation": r"^(u_interp/|u_table/|u_slots/.*select)",

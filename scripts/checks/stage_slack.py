@@ -27,7 +27,7 @@ parser.add_argument("--table", help="also write the per-stage table as reStructu
 parser.add_argument("--run", help="run name for the table's caption, required with --table")
 arguments = parser.parse_args()
 
-# Clock source of every register, through the buffers and inverters of the tree
+# Trace every register's clock source through the buffers and inverters of the tree
 SOURCE_TCL = r"""
 set sources [dict create]
 proc clock_source {net} {
@@ -174,7 +174,7 @@ def body():
     for name in disagree[:5]:
         print("    %s is clocked by %s" % (name, sources[name]))
 
-    # Worst slack per stage and start kind
+    # Find the worst slack per stage and start kind
     table = {}
     output_ports = None
     for fields in common.records(output, "END"):

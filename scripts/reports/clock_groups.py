@@ -217,7 +217,7 @@ def body():
             for unit in sorted(by_gate):
                 row("gated in " + unit, [value[1] for value in by_gate[unit]], mean, bar, [value[2] for value in by_gate[unit]])
 
-            # Macros: tiles count their own latency in
+            # Report the macros, adding the tiles' own latency
             macros = [fields for fields in common.records(output, "MACRO")]
             latency = tile_latency(os.path.join(tile_views, "pfe_tile_%s.lib" % corner))
             for master in sorted({fields[1] for fields in macros}):

@@ -26,7 +26,7 @@ def write_png(path, width, height, pixels):
         handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
-# White when empty, yellow at half, red at full and black over capacity
+# Shade white when empty, yellow at half, red at full and black over capacity
 def colour(ratio):
     if ratio > 1.0:
         return (0, 0, 0)

@@ -35,7 +35,7 @@ proc source_of { inst } {
   return [$inst getName]
 }
 
-# Each signal net's x span and source
+# Find each signal net's x span and source
 set spans {}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {

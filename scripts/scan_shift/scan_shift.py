@@ -434,7 +434,7 @@ def check_structure(level_name, level, tile_level, tiles, port_map, reports):
         if name not in level.module.ports:
             raise CheckError(f"{level_name} has no port {name}")
 
-    # Clock gates open on scan_en
+    # Check that the clock gates open on scan_en
     for checked in filter(None, (level, tile_level)):
         for name, master in checked.masters.items():
             if master.startswith("ICG"):
@@ -442,7 +442,7 @@ def check_structure(level_name, level, tile_level, tiles, port_map, reports):
                 if problem:
                     checked.problems.append(f"clock gate {problem}")
 
-    # Synchronizers stay plain
+    # Check that the synchronizers stay plain
     if level_name == "quena_pfe":
         for pattern in SYNCHRONIZERS:
             matched = [name for name, master in level.masters.items()
