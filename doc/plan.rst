@@ -1341,21 +1341,32 @@ keep them together beside the tile.
 East region
 -----------
 
-The 16 ``fakeregfile_128x64`` macros (8.36 by 33.6 um) form eight facing
-pairs, one pair per owner bank, macro 0 mirrored (MY) on the west side of the
-pair and macro 1 upright on the east side, with the bank's sum logic in the
-11.94 um logic column between them.
+The 16 ``fakeregfile_128x64`` macros (8.36 by 33.6 um) form eight pairs,
+one pair per owner bank, standing back to back 2.01 um apart with their pins
+facing out: macro 0 (xy) upright on the west side of the pair with its pins
+on its west edge, and macro 1 (zc) mirrored (MY) on the east side with its
+pins on its east edge.
 The pairs stand in two columns of four, banks 0 to 3 in the west column and
-4 to 7 in the east column from south to north, 32 um apart vertically and
-2.01 um apart between the columns.
-The block is 59.34 by 230.40 um, from x = 464.40 to 523.74 and y = 31.15 to
-261.55, centred on the die's height.
+4 to 7 in the east column from south to north, 32 um apart vertically.
+The west column's pairs span x = 465.26 to 483.99 um and the east column's
+x = 501.12 to 519.85 um, at y = 31.15 to 261.55 um, centred on the die's
+height.
+That leaves about 20 um of logic west of the west column, beside the
+scatter's inputs at the strips' east ends, 17.1 um between the columns and
+12.9 um east of the east column, so each SRAM faces a logic region of its
+own.
 The gaps between the pairs hold the banks' adders, the scatter's record
 selects and the SRAMs' hold buffers.
 With the pairs 4.32 um apart those filled the logic columns, and the gaps
 overflowed global routing on M4 (run 022).
 At 11.88 um the logic columns and the gaps still carried most of the 16,229
-overflowed edges after the tree, and at 32 um the block is clear (run 024).
+overflowed edges after the tree (run 024).
+With the pairs facing across 12 um logic columns and 20 um between the tile
+array and the block, the logic columns filled to 94% to 105% of their area
+beside the west macros' pins, the 19 um west of the block to 50% to 100%,
+while the 9 um east of it stayed empty, and the east region overflowed by
+about 10,000 edges after the tree; back to back with the pins facing out it
+overflows by about 3,400 (run 028).
 The scatter, the owner banks, the export and the ring node share one fence,
 the whole east region.
 With the owner banks and the export fenced into the block and the scatter
@@ -1373,7 +1384,7 @@ Every channel is at most 12 um wide.
 The west and east regions and the band's two ends are logic regions, sized
 from their cells, and are not channels.
 The owner pairs stand inside the east region, so the gaps between them and
-their logic columns are part of that region.
+the logic between their pin edges are part of that region.
 
 .. list-table:: Channels
    :header-rows: 1

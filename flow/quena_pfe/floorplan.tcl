@@ -1,23 +1,5 @@
 # Quena-PFE top floorplan
 
-# The tiles stand in two rows of four, tiles 0 to 3 in the north row and 4 to
-# 7 mirrored (MX) in the south row, so that every tile's pins face the band
-# between the rows. The band holds the 16 coefficient banks in one row of
-# eight facing pairs: the left macro of each pair is mirrored (MY), which
-# turns its pins, on the west edge in the LEF, to face the right one across
-# a logic column. The owner banks stand on the east side as eight facing
-# pairs (xy left, zc right) with the bank's adders in the column between.
-# Lane pins are on the west edge, export pins on the east edge beside the
-# owner banks, and the ring on the north edge above the east region.
-#
-# A strip of 11.88 um (44 rows) lies between each tile row and the core's
-# north or south edge, and carries east-west wiring beside the band: a tile's
-# outputs may climb over their own tile on M7 to reach it. Without the strips
-# the band alone overflowed in global routing (run 009: 13,000 overflowed
-# edges after five congestion iterations, over 44,000 after twenty). The
-# coefficient row is centred in the band, which leaves a logic region at each
-# end: the west end holds the dispatch and the east end the scatter's input
-# buffers, which every tile output passes on its way to the owner banks.
 source [file join [file dirname [info script]] grid.tcl]
 source [file join [file dirname [info script]] .. common pins.tcl]
 
@@ -38,9 +20,7 @@ set core_y1 [expr { [$core yMax] / double($dbu) }]
 # them whose rails no strap would reach.
 set column_gap 4.5
 set pin_column 10.0
-set owner_column 12.0
 set pair_gap 1.9
-set east_gap 20.0
 # Owner pairs stand 32 um apart, so that each bank's adders, the scatter's record selects and the SRAMs' hold
 # buffers spread out of the logic column. At 4.32 um the columns overflowed M3 after the tree (run 022), and at
 # 11.88 um the logic columns and the gaps still carried most of the 16,229 overflow after the tree (run 024).
@@ -91,6 +71,8 @@ lassign [master_size fakeregfile_128x64] owner_w owner_h
 set column_pitch [expr { ceil(($tile_w + $column_gap) / $x_grid) * $x_grid }]
 
 # Give the band's two channels what the core height leaves beside the strips, the rows and the macros
+# A strip lies between each tile row and the core's north or south edge, since the band alone overflowed
+# global routing without them (run 009: 13,000 overflowed edges after five congestion iterations)
 set strip 11.88
 set band_gap [expr { ($core_y1 - $core_y0 - 2 * $strip - 2 * $tile_h - $bank_h) / 2 }]
 if { $band_gap <= 2.0 || $band_gap > 12.0 } {
@@ -120,21 +102,25 @@ for { set pair 0 } { $pair < 8 } { incr pair } {
   place [lindex $banks [expr { 2 * $pair + 1 }]] [on_grid [expr { $x + $bank_w + $pin_column }] $x_grid] $band_y R0
 }
 
-# Place the owner banks at the east edge, two columns of four pairs, centred in height
-set owner_pair_w [expr { 2 * $owner_w + $owner_column }]
-set owner_pair_pitch [on_grid [expr { $owner_pair_w + $pair_gap }] $x_grid]
-set owners_w [expr { $owner_pair_pitch + $owner_pair_w }]
+# Place the owner banks at the east edge, two columns of four pairs back to back, pins facing out
+# Facing across a 12 um logic column, two SRAMs' pins, hold buffers and adders filled the column beside the
+# west macro's pins to 94% to 105% while the east edge stayed empty, and the east region overflowed by about
+# 10,000 edges after the tree (run 028). Back to back, each SRAM faces a logic region of its own.
+set owner_pair_w [expr { 2 * $owner_w + $pair_gap }]
+set owner_west 21.0
+set owner_middle 17.3
+set owners_w [expr { 2 * $owner_pair_w + $owner_middle }]
 set owners_h [expr { 4 * $owner_h + 3 * $owner_row_gap }]
-set owners_x0 [on_grid [expr { $array_x1 + $east_gap }] $x_grid]
+set owners_x0 [on_grid [expr { $array_x1 + $owner_west }] $x_grid]
 set owners_y0 [on_grid [expr { ($core_y0 + $core_y1 - $owners_h) / 2 }] $y_grid]
 if { $owners_x0 + $owners_w > $core_x1 } {
   utl::error FLW 843 "the owner banks end at [expr { $owners_x0 + $owners_w }] um, beyond the core"
 }
 for { set bank 0 } { $bank < 8 } { incr bank } {
-  set x [expr { $owners_x0 + ($bank / 4) * $owner_pair_pitch }]
+  set x [on_grid [expr { $owners_x0 + ($bank / 4) * ($owner_pair_w + $owner_middle) }] $x_grid]
   set y [on_grid [expr { $owners_y0 + ($bank % 4) * ($owner_h + $owner_row_gap) }] $y_grid]
-  place [lindex $owners [expr { 2 * $bank }]] $x $y MY
-  place [lindex $owners [expr { 2 * $bank + 1 }]] [on_grid [expr { $x + $owner_w + $owner_column }] $x_grid] $y R0
+  place [lindex $owners [expr { 2 * $bank }]] $x $y R0
+  place [lindex $owners [expr { 2 * $bank + 1 }]] [on_grid [expr { $x + $owner_w + $pair_gap }] $x_grid] $y MY
 }
 puts "Top blocks: tiles from x $array_x0 to $array_x1 um, banks from $pairs_x0 um, owner banks from $owners_x0 um"
 
