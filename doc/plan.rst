@@ -1550,6 +1550,15 @@ repeaters in the 4.5 um gap (360 in the gap between columns 0 and 1), and
 their pin access overflowed the gap's vertical tracks beside the strip.
 Global routing of the placed top then overflowed by 9,970 edges, and by
 1,746 with the repeaters (run 028).
+For the same reason the flow moves every placed cell that stands on a tile
+row, over a tile or in a gap, straight to the nearer edge of the row, in the
+band or a strip, after placement's design repair and again after the tree
+stage, ahead of legalization.
+Repair puts a long net's repeaters along its Steiner tree, which ignores the
+tiles, and legalization had pushed those that stood on a tile into the
+nearest gap: the nets from the west region's north and south ends to the
+band left theirs in the gap between tile columns 0 and 1 (run 028: 1,554
+overflowed edges there, 23 once the cells were moved).
 
 Global placement holds an EXCLUSIVE region, but neither an INCLUSIVE region
 nor a partial blockage, so the floorplan fences two groups of units for it.

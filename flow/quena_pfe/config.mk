@@ -77,7 +77,7 @@ export FANOUT_TREE_MIN_PINS = 32
 export FANOUT_TREE_LEAF_PINS = 12
 export FANOUT_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 export FANOUT_TREE_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
-export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/quena_pfe/post_resize.tcl
 # The top's cells fill about a fifth of the core left beside the macros, but at 0.65 they packed the band's
 # west and middle, whose own wiring then overflowed global routing (run 010: 12,100 edges over capacity in the
 # band after five congestion iterations, with the strips empty), so they are spread to 0.45.

@@ -27,3 +27,14 @@ source $::env(PROJECT_DIR)/flow/common/repair_limit.tcl
 # Repair only the worst endpoints here, on placement estimates. The repair at global route covers them all.
 set ::env(TNS_END_PERCENT) $::env(CTS_TNS_END_PERCENT)
 source $::env(PROJECT_DIR)/flow/common/post_cts.tcl
+
+# Take the tree stage's new cells off the tile rows, and legalize again
+source $::env(PROJECT_DIR)/flow/quena_pfe/clear_tile_rows.tcl
+if { [clear_tile_rows] > 0 } {
+  set result [catch { detailed_placement } message]
+  if { $result != 0 } {
+    utl::error FLW 872 "detailed placement after clearing the tile rows failed: $message"
+  }
+  check_placement -verbose
+  global_connect
+}
