@@ -460,7 +460,16 @@ Each names the run where it was seen and the run that covers its fix.
        and their strip repeaters go up across the tile row, while the
        floorplan check passes (79%): each strip carries its tile row's
        468 record outputs to the scatter against about 450 tracks, and the
-       check counts band and strips together (run 027); open
+       check counts band and strips together (run 027). Run 028 found the
+       cause elsewhere: the strips carry all 472 outputs without horizontal
+       overflow, and the overflow lay on the wire repeaters that repair put
+       over the tiles and legalization pushed into the 4.5 um gaps between
+       tile columns. With each tile output cut at its strip's east end,
+       every cell moved off the tile rows before legalization and the owner
+       pairs back to back, the placed top overflows by 640 and by 3,873
+       after the tree (``tZ4``), most of it beside owner banks 1 and 5,
+       while the floorplan check now fails at the band's cut at 184.1 um
+       (86%), where global routing overflows by about 20 edges; open
    * - P2
      - ``scan_en`` was bounded in ``func`` by one core period like a reset,
        so about 17,000 scan enables needed a 937.5 ps tree (``top16``:

@@ -96,3 +96,15 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 027-top-choices-off-the-clock-gates (tU2),4_1_cts,-120.6,-5655,-61.6,,,
 027-top-choices-off-the-clock-gates (tU4),4_1_cts,-79.3,-3894,-66.9,,,
 027-top-choices-off-the-clock-gates (tV),3_place quick global route,,,,3428,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tX),3_place quick global route,,,,1746,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tX),4_1_cts and its quick global route,-80.0,-5016,,11658,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tX2),3_place quick global route,,,,29590,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tY),3_place quick global route,,,,2166,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tY),4_1_cts quick global route,,,,9299,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tY2),3_place quick global route,,,,1951,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tY2),4_1_cts quick global route,,,,6965,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tZ),3_place quick global route,,,,1063,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tZ3),3_place quick global route,,,,803,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tZ3),4_1_cts and its quick global route,-83.3,-4043,,5337,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tZ4),3_place quick global route,,,,640,,
+028-top-repeaters-off-the-tiles-and-the-owner-banks (tZ4),4_1_cts and its quick global route,-93.5,-9487,,3873,,
