@@ -159,6 +159,12 @@ overflowed band, where the tree stage's placement estimate read -80.0 ps::
 It was stopped as well, since the route it repairs must first lose its
 overflow.
 
+The same stage without the design repair was then started on ``tZ4``, 6
+threads. Its first route overflows by 3,896, and its setup repair starts at
+-593.7 ps with 2,028 failing endpoints and -99.2 ns at ``scan_out[16]``, a
+tile chain's output port, and stood at -374.4 ps after 130 of its
+iterations when this record was written; the run was not taken to its end.
+
 In ``tZ4`` what is left after the tree lies beside owner banks 1 and 5
 (about 3,300 edges at x = 450 to 550 um, y = 50 to 150 um), where the
 logic between the two pair columns fills 93% to 100% of its area next to
