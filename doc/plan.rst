@@ -1420,8 +1420,12 @@ and multiplies them by 0.75, because the flow's global router derates every
 layer from M2 to M7 by 0.25.
 A track through the coefficient row counts at no cut inside the row, because
 a net on it cannot pass the macros, so over the row only M6 is left.
-M2 counts at half of its derated tracks, because in the band and the strips
-it also carries the cells' own pin access and short connections.
+M2 counts in full, as global routing gives it: on run 028's global route of
+the placed top (``tZ4``) M2 carried 400 nets across the band at the cut at
+131.7 um, against 530 free tracks times 0.75, and M4 359 of 373.
+An earlier count took M2 at half, for the cells' pin access, which no run had
+measured; with it the placed top of run 028 read 86% at the cut at 184.1 um,
+where its global route overflowed by about 20 edges.
 The demand at a cut is every net with pins on both sides of it.
 The band must also hold its own nets, those whose pins all lie in the band or
 on its edges, within its own tracks, because such a net can leave the band
@@ -1438,20 +1442,20 @@ Neither ratio may pass 80%.
      - M6
      - All
    * - Band
-     - 204
+     - 408
      - 373
      - 692
-     - 1,269
+     - 1,473
    * - Each strip
-     - 110
+     - 220
      - 202
      - 134 to 136
-     - 446 to 448
+     - 556 to 558
    * - Cut
-     - 424
+     - 848
      - 777
      - 962
-     - 2,164
+     - 2,588
 
 The CI floorplan check, ``scripts/check_floorplan.py``, prints this table with
 the demand at every cut of the placed top and fails at a cut above 80%.
@@ -1460,9 +1464,9 @@ through-tracks, and compared the whole cut only.
 It read 75% at the worst cut of run 013, whose global routing overflowed by
 68,609 edges.
 On the placed top of run 014 (frozen RTL) the present count gives the band
-98%, 106% and 108% at the cuts 130, 182 and 234 um, and global routing of
-that top overflowed by 41,212 edges, mostly in the band channels beside the
-coefficient macros.
+85%, 92% and 93% at the cuts 130, 182 and 234 um (98%, 106% and 108% with M2
+at half), and global routing of that top overflowed by 41,212 edges, mostly
+in the band channels beside the coefficient macros.
 The figures of run 018 are in its run record.
 
 Band demand

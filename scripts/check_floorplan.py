@@ -27,7 +27,9 @@ TARGETS = {
 CHANNEL_LIMIT_UM = 12.0
 CUT_LIMIT = 0.80
 CUT_LAYERS = ["M2", "M4", "M6"]
-M2_SHARE = 0.5
+# M2's share of its free tracks after the layer adjustment. The global route of run 028's tZ4 filled M2 across the
+# band to 400 nets at the cut at 131.7 um, against 530 free tracks times 0.75, so routing gives M2 in full.
+M2_SHARE = 1.0
 LOCAL_WINDOW_UM = 10.0
 KEEP_OUT_UM = 1.0
 LEGAL_ORIENTATIONS = ["R0", "MX", "MY", "R180"]
@@ -468,9 +470,7 @@ class CutModel:
     """Horizontal tracks that global routing offers across vertical cuts of the tile array, and the nets that need them.
 
     A track counts where no block obstructs its layer and no supply wire of that layer lies on it, times one less
-    the flow's layer adjustment. M2 counts only at the share that
-    routing leaves beside the placed cells. The cells placed in the band add their own wiring, in tracks per um2
-    of cell area per um of band length, measured on a globally routed top (run 018).
+    the flow's layer adjustment. M2 counts at the share that global routing gives it beside the placed cells.
     """
 
     def __init__(self, database, block):

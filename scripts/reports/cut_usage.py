@@ -37,8 +37,23 @@ def read_guides(path, cuts):
     return crossing
 
 
+def database_guides(block, cuts):
+    """The same, from the guides that the global route left in the database."""
+    crossing = {}
+    for net in block.getNets():
+        for guide in net.getGuides():
+            layer = guide.getLayer().getName()
+            if layer not in LAYERS:
+                continue
+            box = guide.getBox()
+            for cut in cuts:
+                if box.xMin() < cut < box.xMax():
+                    crossing.setdefault(net.getName(), []).append((cut, layer, (box.yMin() + box.yMax()) // 2))
+    return crossing
+
+
 def main():
-    # Read ODB GUIDES [CUT_UM ...], under openroad -python
+    # Read ODB GUIDES [CUT_UM ...], under openroad -python; GUIDES '-' takes the database's own guides
     odb_path, guide_path = sys.argv[1], sys.argv[2]
     database = odb.dbDatabase.create()
     odb.read_db(database, odb_path)
@@ -50,7 +65,7 @@ def main():
     wanted = [int(float(value) * unit) for value in sys.argv[3:]] or model.cuts
     cuts = [min(boundaries, key=lambda x: abs(x - cut)) for cut in wanted]
     print("Reading guides from %s" % guide_path, flush=True)
-    guides = read_guides(guide_path, cuts)
+    guides = database_guides(block, cuts) if guide_path == "-" else read_guides(guide_path, cuts)
     spans = model.net_spans()
     regions = model.regions()
 
