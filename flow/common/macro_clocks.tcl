@@ -185,6 +185,21 @@ proc sram_chain { master from stages x y tag iterms } {
   return $chain
 }
 
+# Read how far an SRAM's clock is to come before the registers around it, from SRAM_CLOCK_LEAD: pairs of
+# master and lead in ps. Both clock pins of a register file share the lead, so its read and write keep their order.
+proc sram_clock_lead { name } {
+  if { ![env_var_exists_and_non_empty SRAM_CLOCK_LEAD] } {
+    return 0.0
+  }
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  foreach { lead_master lead } $::env(SRAM_CLOCK_LEAD) {
+    if { $lead_master eq $master } {
+      return $lead
+    }
+  }
+  return 0.0
+}
+
 # Give each SRAM a clock buffer of its own beside its clock pins, on the tree net whose arrival, plus the
 # buffer's delay, comes nearest the mean arrival of the registers around the SRAM, with at most four such
 # buffers a net. Joining the pins to the nearest register leaf stretched one leaf over every SRAM around it
@@ -238,7 +253,7 @@ proc attach_sram_clocks { } {
       set sum [expr { $sum + [clock_arrival $inst] }]
       incr registers
     }
-    set target [expr { $registers > 0 ? $sum / $registers : "" }]
+    set target [expr { $registers > 0 ? $sum / $registers - [sram_clock_lead $name] : "" }]
 
     # Pick the tree net of the same clock that comes nearest the aim, within 40 um if any. A register leaf
     # arrives at the mean already, so an SRAM on it came a buffer late (run 017): nets higher up count too.

@@ -96,6 +96,12 @@ export CTS_BUF_DISTANCE = 60
 # The SRAMs and the tiles leave the clock before the tree and join it after, each through a buffer of its
 # own, at the arrival that matches the registers around them; a tile counts its own latency from its view.
 export SRAM_MASTERS = fakeram7_256x34 fakeregfile_128x64
+# The owner banks' register files are clocked 40 ps before the registers around them. Their write data comes
+# straight from the sum registers and needs 50 ps of hold at every corner, which took about 2,600 hold buffers
+# beside the owner banks, where global routing overflowed after the tree (run 028's tZ4). At the tree stage the
+# write data had 293.6 ps of setup slack, the write address 87.9 ps, the read address 77.9 ps and the read data
+# into the sum registers 11.3 ps, which the lead raises.
+export SRAM_CLOCK_LEAD = fakeregfile_128x64 40
 export TILE_MASTERS = pfe_tile
 export TILE_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_cts.tcl
