@@ -36,3 +36,11 @@ if { [info commands global_route_stock] eq "" } {
     global_route_stock {*}$args
   }
 }
+
+# Leave out the stage's design repair, which re-estimates every net on the global route: it reached 18,000
+# of 117,914 nets in 12 minutes and had repaired 101 (run 028), so about 80 minutes. The tree stage repairs
+# slew, capacitance, fanout and every wire over 100 um on every signal net; sign-off's electrical check judges
+# the routed top.
+proc repair_design_helper { } {
+  puts "Design repair at global route left out: the tree stage repaired design rules"
+}
