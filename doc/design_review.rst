@@ -468,8 +468,14 @@ Each names the run where it was seen and the run that covers its fix.
        every cell moved off the tile rows before legalization and the owner
        pairs back to back, the placed top overflows by 640 and by 3,873
        after the tree (``tZ4``), most of it beside owner banks 1 and 5,
-       while the floorplan check now fails at the band's cut at 184.1 um
-       (86%), where global routing overflows by about 20 edges; open
+       while the floorplan check failed at the band's cut at 184.1 um
+       (86%), where global routing overflows by about 20 edges. The
+       guides of that route show M2 filled to all of its free tracks times
+       0.75 across the band, so the check counts M2 in full: ``tZ4``'s
+       placed top passes at 74%, and run 014's still fails at 85% to 93%;
+       with the owner register files clocked 40 ps ahead the overflow after
+       the tree is 3,055 (run 029, ``tA``), about 2,500 of it between the
+       two owner columns; open
    * - P2
      - ``scan_en`` was bounded in ``func`` by one core period like a reset,
        so about 17,000 scan enables needed a 937.5 ps tree (``top16``:
@@ -556,7 +562,15 @@ Each names the run where it was seen and the run that covers its fix.
        and -6.3 ns (``tU``), the scan chains are ordered by clock leaf,
        and the tree stage inserts 2,060 hold buffers (11,408 in ``tM``);
        after the tree the global route overflows by 21,862, and the stage's
-       repair was not taken to its end (run 027); open
+       repair was not taken to its end (run 027); with its design repair
+       left out (about 80 minutes) the stage's setup repair on ``tZ4`` ends
+       at -374.4 ps with 824 failing endpoints, held at a tile chain's end,
+       and its hold repair finds 21,246 failing endpoints and does not
+       converge (-136.4 ps, -451 ns after 250 iterations): on global-route
+       parasitics the clock arrives about 200 ps later than the tree
+       stage's estimate, and the worst path's launch clock 221 ps after its
+       capture clock, since the route detours the tree's wires (run 029,
+       ``tA``); open
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
        ps (runs 012 and 013).

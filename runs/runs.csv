@@ -108,3 +108,6 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 028-top-repeaters-off-the-tiles-and-the-owner-banks (tZ3),4_1_cts and its quick global route,-83.3,-4043,,5337,,
 028-top-repeaters-off-the-tiles-and-the-owner-banks (tZ4),3_place quick global route,,,,640,,
 028-top-repeaters-off-the-tiles-and-the-owner-banks (tZ4),4_1_cts and its quick global route,-93.5,-9487,,3873,,
+029-top-floorplan-check-owner-clocks-and-global-route-timing (tZ4),5_1_grt setup repair end and hold when stopped (design repair left out),-374.4,-24008,-136.4,,,
+029-top-floorplan-check-owner-clocks-and-global-route-timing (tA),4_1_cts and its quick global route,-93.5,-9252,,3055,,
+029-top-floorplan-check-owner-clocks-and-global-route-timing (tA),4_1_cts on quick global-route parasitics (clock M4 to M7),-638.1,-116339,,3026,,

@@ -6,11 +6,13 @@ Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It take
 
 The design is **not signed off**. The tile is built to GDS and signed off OPEN on one `tool:` row (run 021). The top is placed and taken through its clock tree, but its global route still overflows after the tree, so it has not been routed and signed off since run 013, and no release run exists. `make signoff` ran once from a clean checkout through both levels (run 013, commit 138c73b): the tile ended OPEN on the same row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. The run records in `runs/` give the closure work since, class by class.
 
-Run 028 found the cause of the top's overflow where run 027 had read it as the strips' capacity: repair puts a long net's repeaters on its Steiner tree across the tiles, and legalization pushed them into the 4.5 um gaps between tile columns, hundreds to a gap. Each tile output is now cut at a repeater at its strip's east end, every cell on a tile row moves to the row's edge before legalization, and the owner pairs stand back to back with their pins facing out. The placed top overflows by 640 edges (9,970 in run 027) and by 3,873 after the tree (21,862), most of it beside owner banks 1 and 5 (run 028's `tZ4`). The project's floorplan check now fails on that placed top at the band's cut at 184.1 um (86%), where global routing overflows by about 20 edges, so `make top-place` stops there.
+Run 028 found the cause of the top's overflow where run 027 had read it as the strips' capacity: repair puts a long net's repeaters on its Steiner tree across the tiles, and legalization pushed them into the 4.5 um gaps between tile columns, hundreds to a gap. Each tile output is now cut at a repeater at its strip's east end, every cell on a tile row moves to the row's edge before legalization, and the owner pairs stand back to back with their pins facing out. The placed top overflows by 640 edges (9,970 in run 027) and by 3,873 after the tree (21,862), most of it beside owner banks 1 and 5 (run 028's `tZ4`); with the owner banks' register files clocked 40 ps ahead of their registers, 3,055 after the tree (run 029's `tA`). Run 029 measured what global routing gives M2 across the band, and the floorplan check, which counts M2 in full since, passes on that placed top (74%).
+
+Run 029 also read timing on the global route's own parasitics: there the clock reaches the registers about 200 ps later than the tree stage estimates, and on the worst path the launch clock comes 221 ps after the capture clock, because the route detours the tree's wires. The worst path reads -638.1 ps there against -93.5 ps on the tree stage's estimate, and the global-route stage's hold repair (21,246 failing endpoints) does not converge. Balancing the tree on the parasitics that global routing gives is the next step.
 
 ## Targets and results
 
-Each row names the run that gave its figure; `runs/` holds each run's record and commit. Runs 012 and 021 are the tile's builds and sign-off (run 021 is this commit's tile), run 013 is `make signoff` of commit 138c73b in one run, and runs 025 to 028 are trials of the top on run 024's floorplan and run 021's tile views. Run 028's `tZ4` is this commit's RTL, floorplan and flow, placed and taken through the tree stage.
+Each row names the run that gave its figure; `runs/` holds each run's record and commit. Runs 012 and 021 are the tile's builds and sign-off (run 021 is this commit's tile), run 013 is `make signoff` of commit 138c73b in one run, and runs 025 to 029 are trials of the top on run 024's floorplan and run 021's tile views. Run 029's `tA` is this commit's RTL, floorplan and flow through the tree stage, on run 028's placement (`tZ4`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,10 +36,10 @@ Each row names the run that gave its figure; `runs/` holds each run's record and
 | top channels | at most 12 um | 11.88 um widest (the strips); the east region, with the owner banks in it, is a logic region (plan, Channels) | floorplan check, run 028 |
 | top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2, not yet judged by sign-off | floorplan, run 022 |
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
-| floorplan check, placed top | every cut at most 80% of its offered tracks | band 86% at the cut at 184.1 um: **fails** (76% to 79% before the cells were moved off the tile rows) | `scripts/check_floorplan.py`, run 028's `tZ4` |
-| top global routing | no overflow | 640 on the placed top, 3,873 after the tree: **miss** (9,970 and 21,862 in run 027's `tU`) | quick global route, run 028's `tZ4` |
+| floorplan check, placed top | every cut at most 80% of its offered tracks | band 74% at the cut at 184.1 um, with M2 counted as global routing gives it (86% with M2 at half); run 014's placed top fails at 85% to 93% | `scripts/check_floorplan.py`, run 028's `tZ4`, run 029 |
+| top global routing | no overflow | 640 on the placed top (`tZ4`), 3,055 after the tree (`tA`): **miss** (9,970 and 21,862 in run 027's `tU`) | quick global route, runs 028 and 029 |
 | top routing | clean | 418 router violations after seven detailed-route iterations on an unrepaired global route: **miss**; run 013: 38,045, 38 of 42 rules and 691 LVS shorts | detailed route, run 025's `tEd`; sign-off, run 013 |
-| top setup, SS | not negative | -93.5 ps at the tree stage (641 failing endpoints, -9.5 ns, placement estimate, the scatter's bank pointers); routed -807.5 ps in run 013: **miss** | run 028's `tZ4`; sign-off, run 013 |
+| top setup, SS | not negative | -93.5 ps at the tree stage (635 failing endpoints, -9.3 ns, placement estimate, the scatter's bank pointers); -638.1 ps on the same database's global-route parasitics (1,821 failing endpoints, -116.3 ns); routed -807.5 ps in run 013: **miss** | run 029's `tA`; sign-off, run 013 |
 | top hold, routed | not negative | -214.6 ps at SS and -193.8 ps at FF on owner SRAM write data and a gather scan input: **miss** | sign-off, run 013 |
 | top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 987 pins over the slew limit: **miss**; at the tree stage of run 027 every port register lies within 44.3 ps of the mean and 60 registers lie beyond 46.9 ps | sign-off, run 013; `scripts/reports/clock_groups.py`, run 027's `tU4` |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
@@ -58,11 +60,10 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top's global routing: 3,873 overflowed edges after the tree (run 028's `tZ4`), about 3,300 of them beside owner banks 1 and 5, where the logic between the two pair columns fills 93% to 100% of its area next to both SRAMs' pins (the SRAMs need 50 ps of hold at every input, and the tree stage inserts about 13,000 hold buffers in all), about 340 in the band's west end and 141 in the south strip below tile column 2.
-* The floorplan check on the placed top: 86% at the band's cut at 184.1 um, against the 80% that the plan allows, while global routing overflows there by about 20 edges. Its M2 share of 0.5 is an estimate that no run has measured; measuring what the band offers from the global route is open, and until then `make top-place` stops at the check.
-* The top's timing: -93.5 ps and -9.5 ns at the tree stage (run 028), worst at the scatter's bank pointers, the tiles' `out_ready`, the lane queues' write pointers and the dispatch's issue records. The global-route stage's repair has not run on a route without overflow; on run 028's `tX` it read -810.8 ps on a route that overflowed by 11,845, and its design repair takes about 80 minutes.
+* The top's global routing: 3,055 overflowed edges after the tree (run 029's `tA`), about 2,500 of them in the 17.3 um between the two owner columns, where the west pair's and the east pair's pins face each other and the logic beside them fills 92% to 98% of its area (the SRAMs need 50 ps of hold at every input, and the tree stage inserts about 12,000 hold buffers in all), the rest in the band's west end and the south strip.
+* The top's timing: -93.5 ps and -9.3 ns at the tree stage (run 029), worst at the scatter's bank pointers and the tiles' `out_ready`, but -638.1 ps and -116.3 ns on the global route's parasitics, where the tree's wires detour and the clock spreads. The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -374.4 ps on `tZ4`, and its hold repair finds 21,246 failing endpoints and does not converge (run 029).
 * The top's routed timing, clocks, slew, drop, DRC, LVS and routing, flat timing (`checks:flat_sta`) and its size check: not measured since run 013.
-* The random part of the tile's RTL comparison (a `tool:` row): the random runs start the flow's 33 register copies from values of their own, which gives 79 cycle-0 differences at `u_table.t8_c0`; with the copies merged into their originals the same layout gives 0 (run 021).
+* The random part of the tile's RTL comparison (a `tool:` row): the random runs start the flow's 33 register copies from values of their own, which gives 79 cycle-0 differences at `u_table.t8_c0`; with the copies merged into their originals the same layout gives 0 (run 021); run 029 tried it again under signoff 1.6d, with the same 79.
 * Mutants survive within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0; at the top, the reset of tile 5's stage-enable register.
 * The floorplan freeze, `make views` on a real build and the release run.
 
