@@ -123,6 +123,27 @@ in the overflow (3,055). The tree stage balances a tree that global routing
 then detours, so the global-route stage has to repair skew it cannot see
 coming.
 
+Where along the tree the difference grows, at each clock buffer's output,
+global-route arrival less the tree stage's estimate (SS, clock on M4 to M7):
+
+====================================  =======  ============  ===============
+buffers                               count    mean          min - max
+====================================  =======  ============  ===============
+root delay buffers                    24       144.5         57.7 - 190.1
+tree levels below the root            32       176.0         120.5 - 249.1
+register leaves                       380      190.4         119.1 - 292.2
+gated branches                        3,065    194.5         117.2 - 265.4
+tile clock buffers                    8        141.8         118.3 - 167.4
+owner and coefficient SRAM buffers    58       180 to 197    125.5 - 251.3
+ring_clk leaves                       35       -0.7          -1.6 - 1.4
+====================================  =======  ============  ===============
+
+So the core clock loses 58 to 190 ps already in the chain of delay buffers
+at its root, and the spread grows down the tree, while the ring clock's short tree
+in the north-east corner matches its estimate within 4 ps. On the same route
+the clock nets' guides run 2.12 times their pins' half-perimeter, the signal
+nets' 1.51 times. The tiles lose about 50 ps less than the registers.
+
 The tile's ``tool:`` row
 ------------------------
 
