@@ -144,6 +144,37 @@ in the north-east corner matches its estimate within 4 ps. On the same route
 the clock nets' guides run 2.12 times their pins' half-perimeter, the signal
 nets' 1.51 times. The tiles lose about 50 ps less than the registers.
 
+Two attempts at the clock's departure
+-------------------------------------
+
+Clock nets on higher layers, on ``tA``'s tree-stage database (quick global
+route as above, timing at the slow corner on its parasitics):
+
+==================  =========  ==========  ==========  =====================
+clock layers        overflow   worst       total       leaves, route less
+                               slack       negative    estimate
+==================  =========  ==========  ==========  =====================
+M4 to M7 (flow)     3,026      -638.1 ps   -116.3 ns   +119.1 to +292.2 ps
+M5 to M7            3,719      -617.7 ps   -88.7 ns    +74.1 to +262.1 ps
+M6 to M7            4,909      -608.4 ps   -68.9 ns    +22.7 to +163.7 ps
+==================  =========  ==========  ==========  =====================
+
+The departure shrinks but its spread stays about 140 to 190 ps, and the
+overflow grows, so the flow keeps M4 to M7.
+
+Balancing the register groups on the global route itself (``tC``): with
+``CLOCK_BALANCE_ROUTE`` set, the tree stage routes the design globally once
+after the tree is built (17 minutes), balances each register group to the
+mean arrival on that route's parasitics, and routes again incrementally
+after each pass. On ``tA``'s placement the route then reads, after the
+tree stage: worst slack -532.2 ps (-638.1 in ``tA``), -91.2 ns (-116.3),
+1,518 failing endpoints (1,821), overflow 3,325 (3,026). The balance still
+leaves a register 207 ps from the mean on the route after its last pass,
+and the tiles', SRAMs' and repair's changes come after it; the tree stage's
+own repair, on placement estimates, then inserts 13,544 hold buffers
+(12,005) and reads -122.6 ps. The option stays off in the flow: the tree
+stage's hold repair and timing repair would have to read the same route.
+
 The tile's ``tool:`` row
 ------------------------
 

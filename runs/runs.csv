@@ -111,3 +111,6 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 029-top-floorplan-check-owner-clocks-and-global-route-timing (tZ4),5_1_grt setup repair end and hold when stopped (design repair left out),-374.4,-24008,-136.4,,,
 029-top-floorplan-check-owner-clocks-and-global-route-timing (tA),4_1_cts and its quick global route,-93.5,-9252,,3055,,
 029-top-floorplan-check-owner-clocks-and-global-route-timing (tA),4_1_cts on quick global-route parasitics (clock M4 to M7),-638.1,-116339,,3026,,
+029-top-floorplan-check-owner-clocks-and-global-route-timing (tA),4_1_cts on quick global-route parasitics (clock M5 to M7),-617.7,-88712,,3719,,
+029-top-floorplan-check-owner-clocks-and-global-route-timing (tA),4_1_cts on quick global-route parasitics (clock M6 to M7),-608.4,-68935,,4909,,
+029-top-floorplan-check-owner-clocks-and-global-route-timing (tC),4_1_cts balanced on the route; its quick global-route parasitics (clock M4 to M7),-532.2,-91190,,3325,,

@@ -416,15 +416,25 @@ proc move_clock_input { iterm candidates views own reach label } {
 # Estimate the arrivals at every candidate net and the arrival wanted at each group's input, in two views.
 # The flow's own estimate puts clock wires on M5's resistance, and the platform's 51 ohm/um weigh long wires
 # 2.7 times as much.
+# With CLOCK_BALANCE_ROUTE set, the one view is the global route's own parasitics instead: on run 028's
+# placement the route brought the clock to the leaves 117 to 292 ps after the M5 estimate (run 029).
 proc balance_views { root candidates groups } {
   set views {}
-  foreach estimate {platform M5} {
-    if { $estimate eq "platform" } {
-      source $::env(PLATFORM_DIR)/setRC.tcl
+  set estimates {platform M5}
+  if { [env_var_equals CLOCK_BALANCE_ROUTE 1] } {
+    set estimates {route}
+  }
+  foreach estimate $estimates {
+    if { $estimate eq "route" } {
+      clock_route_parasitics
     } else {
-      set_wire_rc -clock -layer M5
+      if { $estimate eq "platform" } {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+      } else {
+        set_wire_rc -clock -layer M5
+      }
+      estimate_parasitics -placement
     }
-    estimate_parasitics -placement
     set arrivals [dict create]
     foreach candidate $candidates {
       set net [lindex $candidate 0]
@@ -458,6 +468,31 @@ proc balance_views { root candidates groups } {
     lappend views [dict create arrivals $arrivals target $target wanted $wanted offsets $offsets]
   }
   return $views
+}
+
+# Route the design globally once, then again only the nets changed since, and estimate parasitics on the route.
+# The clock nets route without their wider-spacing rule, as at the global-route stage.
+proc clock_route_parasitics { } {
+  if { ![info exists ::clock_route_open] } {
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net getNonDefaultRule] != "NULL" } {
+        $net setNonDefaultRule NULL
+      }
+    }
+    log_cmd global_route -allow_congestion -congestion_iterations 10
+    set ::clock_route_open 1
+  } else {
+    log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 10
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+proc close_clock_route { } {
+  if { [info exists ::clock_route_open] } {
+    global_route -end_incremental -allow_congestion -congestion_iterations 10
+    unset ::clock_route_open
+  }
 }
 
 # Measure from a clock pin to its driver in um
@@ -581,8 +616,12 @@ proc balance_groups { candidates views groups reach } {
     if { $buffer ne "" } {
       set own [subtree_nets [[$buffer findITerm Y] getNet]]
     }
-    incr moved [move_clock_input $input $candidates $group_views $own $reach \
-      [format "%s (%+.0f ps from the mean with the platform's clock wires, %+.0f ps on M5)" $label {*}$offsets]]
+    if { [llength $offsets] == 1 } {
+      set text [format "%s (%+.0f ps from the mean on the global route)" $label {*}$offsets]
+    } else {
+      set text [format "%s (%+.0f ps from the mean with the platform's clock wires, %+.0f ps on M5)" $label {*}$offsets]
+    }
+    incr moved [move_clock_input $input $candidates $group_views $own $reach $text]
   }
   return $moved
 }
@@ -694,13 +733,21 @@ proc balance_register_groups { root } {
   # Remove idle buffers and report the spread
   set removed [remove_idle_clock_buffers]
   puts [format "Clock balance: %d groups moved, %d idle buffers removed, %d buffers added" $moved $removed $clock_balance_index]
-  foreach estimate {platform M5} {
-    if { $estimate eq "platform" } {
+  set estimates {platform M5}
+  if { [env_var_equals CLOCK_BALANCE_ROUTE 1] } {
+    set estimates {route platform M5}
+  }
+  foreach estimate $estimates {
+    if { $estimate eq "route" } {
+      clock_route_parasitics
+      close_clock_route
+    } elseif { $estimate eq "platform" } {
       source $::env(PLATFORM_DIR)/setRC.tcl
+      estimate_parasitics -placement
     } else {
       set_wire_rc -clock -layer M5
+      estimate_parasitics -placement
     }
-    estimate_parasitics -placement
     set after [mean_arrival $all]
     set spread 0.0
     foreach inst $all {

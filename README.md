@@ -8,7 +8,7 @@ The design is **not signed off**. The tile is built to GDS and signed off OPEN o
 
 Run 028 found the cause of the top's overflow where run 027 had read it as the strips' capacity: repair puts a long net's repeaters on its Steiner tree across the tiles, and legalization pushed them into the 4.5 um gaps between tile columns, hundreds to a gap. Each tile output is now cut at a repeater at its strip's east end, every cell on a tile row moves to the row's edge before legalization, and the owner pairs stand back to back with their pins facing out. The placed top overflows by 640 edges (9,970 in run 027) and by 3,873 after the tree (21,862), most of it beside owner banks 1 and 5 (run 028's `tZ4`); with the owner banks' register files clocked 40 ps ahead of their registers, 3,055 after the tree (run 029's `tA`). Run 029 measured what global routing gives M2 across the band, and the floorplan check, which counts M2 in full since, passes on that placed top (74%).
 
-Run 029 also read timing on the global route's own parasitics: there the clock reaches the registers about 200 ps later than the tree stage estimates, and on the worst path the launch clock comes 221 ps after the capture clock, because the route detours the tree's wires. The worst path reads -638.1 ps there against -93.5 ps on the tree stage's estimate, and the global-route stage's hold repair (21,246 failing endpoints) does not converge. Balancing the tree on the parasitics that global routing gives is the next step.
+Run 029 also read timing on the global route's own parasitics: there the clock reaches the registers about 200 ps later than the tree stage estimates, and on the worst path the launch clock comes 221 ps after the capture clock, because the route detours the tree's wires. The worst path reads -638.1 ps there against -93.5 ps on the tree stage's estimate, and the global-route stage's hold repair (21,246 failing endpoints) does not converge. Clock nets on M5 to M7 or M6 to M7 narrowed that departure but raised the overflow, and balancing the register groups on the route itself (`CLOCK_BALANCE_ROUTE`, off in the flow) took the route's worst slack to -532.2 ps and -91.2 ns while still leaving a register 207 ps from the mean (run 029's `tC`). Balancing and repairing the tree stage on the parasitics that global routing gives is the next step.
 
 ## Targets and results
 
