@@ -107,7 +107,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It passed 10 of 10 steps in about 24 minutes (1,456 s) on a clean clone of commit a04d474 with an empty HOME, beside trials of the top on the same machine; the commits after a04d474 change the README, the review table, the pending list, the run table and the run record only.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It passed 10 of 10 steps in about 24 minutes (1,456 s) on a clean clone of commit a04d474 with an empty HOME, beside trials of the top on the same machine; the commits after a04d474 change the README, the review table, the pending list, the run table and the run record, and add to the top's tree stage an option that is off (712c38c), which no CI step runs.
 
 ### The project's own checks
 
