@@ -475,7 +475,11 @@ Each names the run where it was seen and the run that covers its fix.
        placed top passes at 74%, and run 014's still fails at 85% to 93%;
        with the owner register files clocked 40 ps ahead the overflow after
        the tree is 3,055 (run 029, ``tA``), about 2,500 of it between the
-       two owner columns; open
+       two owner columns; with the east owner column 28.08 um lower, so
+       that each SRAM's pins face a gap of the other column, 708 with the
+       clock on M4 to M7 (3,026 for ``tA``), 2 between the columns, about
+       360 in the band's west end and 230 in the south strip (run 030,
+       ``F2``); open
    * - P2
      - ``scan_en`` was bounded in ``func`` by one core period like a reset,
        so about 17,000 scan enables needed a 937.5 ps tree (``top16``:

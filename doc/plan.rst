@@ -1348,13 +1348,18 @@ on its west edge, and macro 1 (zc) mirrored (MY) on the east side with its
 pins on its east edge.
 The pairs stand in two columns of four, banks 0 to 3 in the west column and
 4 to 7 in the east column from south to north, 32 um apart vertically.
-The west column's pairs span x = 465.26 to 483.99 um and the east column's
-x = 501.12 to 519.85 um, at y = 31.15 to 261.55 um, centred on the die's
-height.
+The west column's pairs span x = 465.26 to 483.99 um at y = 31.15 to
+261.55 um, centred on the die's height, and the east column's
+x = 501.12 to 519.85 um at y = 3.07 to 233.47 um: the east column stands
+28.08 um lower, as far as the core allows towards half a pair's pitch
+(32.8 um), so that each SRAM's pins face the gap between two pairs of the
+other column.
 That leaves about 20 um of logic west of the west column, beside the
 scatter's inputs at the strips' east ends, 17.1 um between the columns and
 12.9 um east of the east column, so each SRAM faces a logic region of its
 own.
+The export pins stand on the east edge above the banks (y = 263.6 to
+289.6 um).
 The gaps between the pairs hold the banks' adders, the scatter's record
 selects and the SRAMs' hold buffers.
 With the pairs 4.32 um apart those filled the logic columns, and the gaps
@@ -1367,6 +1372,14 @@ beside the west macros' pins, the 19 um west of the block to 50% to 100%,
 while the 9 um east of it stayed empty, and the east region overflowed by
 about 10,000 edges after the tree; back to back with the pins facing out it
 overflows by about 3,400 (run 028).
+With both columns level, the two columns' pins, adders and hold buffers
+filled the 17.1 um between them to 90% to 100% of its area, and about 2,400
+of the 3,026 edges that global routing overflowed after the tree lay there
+(run 029); with the east column lower, about 10 (run 030).
+With the stagger centred, the west column moved 16.4 um south and its lowest
+SRAM stood in the way of the south strip's records into the scatter, whose
+exit then overflowed by about 540 edges (run 030), so the west column keeps
+its place.
 The scatter, the owner banks, the export and the ring node share one fence,
 the whole east region.
 With the owner banks and the export fenced into the block and the scatter
@@ -1621,9 +1634,9 @@ Top-level pins
        ``ring_out_valid``, ``ring_out_data`` above the east region
      - M5
    * - East
-     - ``export_data[63:0]`` below the owner-bank block, then
-       ``export_valid`` and ``export_ready`` beside its ends, then
-       ``export_data[127:64]`` above it
+     - ``export_data[63:0]``, ``export_valid``, ``export_ready`` and
+       ``export_data[127:64]`` from south to north, above the owner-bank
+       block (y = 263.6 to 289.6 um)
      - M4
    * - North and south
      - ``scan_in`` and ``scan_out`` of the tiles' chains (ports 0 to 95)

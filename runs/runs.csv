@@ -114,3 +114,10 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 029-top-floorplan-check-owner-clocks-and-global-route-timing (tA),4_1_cts on quick global-route parasitics (clock M5 to M7),-617.7,-88712,,3719,,
 029-top-floorplan-check-owner-clocks-and-global-route-timing (tA),4_1_cts on quick global-route parasitics (clock M6 to M7),-608.4,-68935,,4909,,
 029-top-floorplan-check-owner-clocks-and-global-route-timing (tC),4_1_cts balanced on the route; its quick global-route parasitics (clock M4 to M7),-532.2,-91190,,3325,,
+030-top-owner-columns-staggered-and-clock-on-the-route (F1),3_place quick global route,,,,1461,,
+030-top-owner-columns-staggered-and-clock-on-the-route (F1),4_1_cts placement estimate,-88.3,-6153,,,,
+030-top-owner-columns-staggered-and-clock-on-the-route (F1),4_1_cts on quick global-route parasitics (clock M4 to M7),-478.9,-131829,,1240,,
+030-top-owner-columns-staggered-and-clock-on-the-route (F2),3_place quick global route,,,,573,,
+030-top-owner-columns-staggered-and-clock-on-the-route (F2),4_1_cts placement estimate,-88.6,-5067,,,,
+030-top-owner-columns-staggered-and-clock-on-the-route (F2),4_1_cts on quick global-route parasitics (clock M4 to M7),-603.2,-87046,,708,,
+030-top-owner-columns-staggered-and-clock-on-the-route (tA),4_1_cts signals routed after the clock-only routes (clock tracks not counted),-493.2,-47410,,2328,,

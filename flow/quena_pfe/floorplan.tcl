@@ -113,12 +113,19 @@ set owners_w [expr { 2 * $owner_pair_w + $owner_middle }]
 set owners_h [expr { 4 * $owner_h + 3 * $owner_row_gap }]
 set owners_x0 [on_grid [expr { $array_x1 + $owner_west }] $x_grid]
 set owners_y0 [on_grid [expr { ($core_y0 + $core_y1 - $owners_h) / 2 }] $y_grid]
+# The east column stands lower than the west one by up to half a pair's pitch, as far as the core allows, so that
+# each SRAM's pins face the gap between two pairs of the other column. Level with each other, both columns' pins,
+# adders and hold buffers filled the 17.3 um between them to 90% to 100%, which held about 2,400 of the 3,026
+# edges that global routing overflowed after the tree (run 029's tA). The west column keeps its place: with the
+# stagger centred, its lowest SRAM stood in the way of the south strip's records into the scatter, and the
+# strip's east end overflowed by about 540 edges (run 030's F1).
+set owner_stagger [on_grid [expr { min(($owner_h + $owner_row_gap) / 2, $owners_y0 - $core_y0 - 2.0) }] $y_grid]
 if { $owners_x0 + $owners_w > $core_x1 } {
   utl::error FLW 843 "the owner banks end at [expr { $owners_x0 + $owners_w }] um, beyond the core"
 }
 for { set bank 0 } { $bank < 8 } { incr bank } {
   set x [on_grid [expr { $owners_x0 + ($bank / 4) * ($owner_pair_w + $owner_middle) }] $x_grid]
-  set y [on_grid [expr { $owners_y0 + ($bank % 4) * ($owner_h + $owner_row_gap) }] $y_grid]
+  set y [on_grid [expr { $owners_y0 - ($bank / 4) * $owner_stagger + ($bank % 4) * ($owner_h + $owner_row_gap) }] $y_grid]
   place [lindex $owners [expr { 2 * $bank }]] $x $y R0
   place [lindex $owners [expr { 2 * $bank + 1 }]] [on_grid [expr { $x + $owner_w + $pair_gap }] $x_grid] $y MY
 }
@@ -171,14 +178,13 @@ for { set lane 0 } { $lane < 8 } { incr lane } {
 set band_middle [expr { ($core_y0 + $core_y1) / 2 }]
 spread_pins $lane_pins west [free_tracks [expr { $band_middle - 75.0 }] [expr { $band_middle + 75.0 }] 0.012 0.048 {}] M4
 
-# Export pins on the east edge, above and below the owner banks
-# The handshake sits in the middle of the order, next to the owner banks, so that export_valid is close to
-# its register in the column east of them.
+# Export pins on the east edge, clear of the owner banks' span, which leaves them the part above the banks
+# The handshake sits in the middle of the order, so that export_valid is close to its register east of the banks.
 set export_data_pins [ordered_pins {export_data*}]
 set half [expr { [llength $export_data_pins] / 2 }]
 set export_pins [concat [lrange $export_data_pins 0 [expr { $half - 1 }]] export_valid export_ready \
   [lrange $export_data_pins $half end]]
-set owner_span [list [list [expr { $owners_y0 - 2.0 }] [expr { $owners_y0 + $owners_h + 2.0 }]]]
+set owner_span [list [list [expr { $owners_y0 - $owner_stagger - 2.0 }] [expr { $owners_y0 + $owners_h + 2.0 }]]]
 spread_pins $export_pins east [free_tracks [expr { $core_y0 + 2.0 }] [expr { $core_y1 - 2.0 }] 0.012 0.048 $owner_span] M4
 
 # Ring pins on the north edge, over the east region
