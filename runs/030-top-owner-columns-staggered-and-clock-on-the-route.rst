@@ -28,7 +28,7 @@ route comes from: ``tA``'s clock nets routed alone; ``tA`` routed with
 ``-critical_nets_percentage 10``; and ``tA``'s signals routed after the
 clock-only routes were read back (``read_global_route_segments``). A fourth
 route of ``F1`` routed its clock nets first and its signals after them by
-incremental routes.
+incremental routes. The flow's global-route stage ran on ``F2``.
 
 
 The owner columns
@@ -121,6 +121,23 @@ the band's west end and the strips force, and the tree stage cannot
 anticipate them. What remains is the congestion there; a clock routed ahead
 of the signals would need the global router to keep it, which none of the
 commands tried does.
+
+The global-route stage on ``F2``
+--------------------------------
+
+The flow's global-route stage ran on ``F2``'s tree-stage database (design
+repair left out, as in the flow since commit a04d474; 8 threads). Its first
+route overflowed by 702 edges. Its setup repair started at -593.7 ps with
+1,271 failing endpoints (-21.5 ns at the worst startpoints, -71.5 ns at the
+endpoints) and ended its 200 iterations at -327.7 ps with 352 (-13.0 ns and
+-10.7 ns), held from the 100th iteration on at ``u_tile4/out_ready``: the
+scatter's ready to the tile at the south row's west end, about 400 um along
+the south strip, which the repair could not buffer any further (on ``tZ4``
+in run 029: -593.7 to -374.4 ps, 2,028 to 824 endpoints, held at
+``scan_out[16]``). Its hold repair then found 10,911 endpoints failing hold
+(21,246 on ``tZ4``) at -118.7 ps and -313.5 ns; after about 2,330
+iterations it stood at -89.5 ps and -299.7 ns, held at
+``g_lane[0].u_lane_queue/count[2]``, and was stopped as not converging.
 
 Not done
 --------

@@ -121,3 +121,4 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 030-top-owner-columns-staggered-and-clock-on-the-route (F2),4_1_cts placement estimate,-88.6,-5067,,,,
 030-top-owner-columns-staggered-and-clock-on-the-route (F2),4_1_cts on quick global-route parasitics (clock M4 to M7),-603.2,-87046,,708,,
 030-top-owner-columns-staggered-and-clock-on-the-route (tA),4_1_cts signals routed after the clock-only routes (clock tracks not counted),-493.2,-47410,,2328,,
+030-top-owner-columns-staggered-and-clock-on-the-route (F2),5_1_grt setup repair end (design repair left out; hold repair stopped unconverged at -89.5 ps),-327.7,-10702,-89.5,702,,

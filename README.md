@@ -61,7 +61,7 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * The top's global routing: 708 overflowed edges after the tree (run 030's `F2`), about 360 of them in the band's west end (the gather's and the dispatch's nets) and 230 in the south strip (the tiles' records); the east region holds 26 since the east owner column stands lower.
-* The top's timing: -88.6 ps and -5.1 ns at the tree stage (run 030's `F2`), but -603.2 ps and -87.0 ns on the global route's parasitics, where the tree's wires and the signals detour around the band's west end: the clock arrives about 190 ps later than estimated at its leaves (+131 to +403 ps), though routed alone it keeps its estimate. The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -374.4 ps on `tZ4`, and its hold repair finds 21,246 failing endpoints and does not converge (run 029).
+* The top's timing: -88.6 ps and -5.1 ns at the tree stage (run 030's `F2`), but -603.2 ps and -87.0 ns on the global route's parasitics, where the tree's wires and the signals detour around the band's west end: the clock arrives about 190 ps later than estimated at its leaves (+131 to +403 ps), though routed alone it keeps its estimate. The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -327.7 ps with 352 failing endpoints on `F2`, held at the scatter's ready to tile 4 across the south strip, and its hold repair finds 10,911 failing endpoints and does not converge (run 030; 21,246 on run 029's `tZ4`).
 * The top's routed timing, clocks, slew, drop, DRC, LVS and routing, flat timing (`checks:flat_sta`) and its size check: not measured since run 013.
 * The random part of the tile's RTL comparison (a `tool:` row): the random runs start the flow's 33 register copies from values of their own, which gives 79 cycle-0 differences at `u_table.t8_c0`; with the copies merged into their originals the same layout gives 0 (run 021); run 029 tried it again under signoff 1.6d, with the same 79.
 * Mutants survive within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0; at the top, the reset of tile 5's stage-enable register.
@@ -107,7 +107,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It passed 10 of 10 steps in about 24 minutes (1,456 s) on a clean clone of commit a04d474 with an empty HOME, beside trials of the top on the same machine; the commits after a04d474 change the README, the review table, the pending list, the run table and the run record, and add to the top's tree stage an option that is off (712c38c), which no CI step runs.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It passed 10 of 10 steps in about 17 minutes (1,034 s) on a clean clone of commit bdc1e25 with an empty HOME, beside a trial of the top on the same machine; the commits after bdc1e25 change the README, the run table and the run record only.
 
 ### The project's own checks
 
