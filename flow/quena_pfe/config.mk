@@ -137,6 +137,10 @@ export REPAIR_TIMING_MAX_ITERATIONS = 200
 # record and in the detailed router's violations, so the top still reaches GDS while the band overflows.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/quena_pfe/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Route the critical nets with each layer's resistance in mind, so long ones climb to the thick layers.
+# Without it the route put them on M2 and M3, whose resistance is two to four times M6's and M7's, and the worst
+# path read -603.2 ps after the tree against -262.7 ps with it, on the same overflow (run 031).
+export ENABLE_RESISTANCE_AWARE = 1
 # Repair design and timing again on global-route parasitics, over every failing endpoint: the repair after the
 # tree works on placement estimates, and a scatter path lost about 700 ps between placement and global route
 # that the stage left unrepaired (run 014). The incremental routes of this stage get the first route's

@@ -41,6 +41,12 @@ if { [info commands global_route_stock] eq "" } {
 # of 117,914 nets in 12 minutes and had repaired 101 (run 028), so about 80 minutes. The tree stage repairs
 # slew, capacitance, fanout and every wire over 100 um on every signal net; sign-off's electrical check judges
 # the routed top.
+# Read the constraints again on the global route's parasitics, so that the port budgets count from this route's
+# mean clock arrival, as sign-off counts them on the routed top. With the tree stage's reference register the
+# route left 5,255 endpoints failing hold, most of them lane entries, against 1,763 (run 031).
 proc repair_design_helper { } {
   puts "Design repair at global route left out: the tree stage repaired design rules"
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(PROJECT_SDC)
+  set_propagated_clock [all_clocks]
 }
