@@ -574,7 +574,12 @@ Each names the run where it was seen and the run that covers its fix.
        parasitics the clock arrives about 200 ps later than the tree
        stage's estimate, and the worst path's launch clock 221 ps after its
        capture clock, since the route detours the tree's wires (run 029,
-       ``tA``); open
+       ``tA``); the route put the longest nets on M2 and M3, and with the
+       critical nets routed by layer resistance and the constraints read
+       again on the route, the setup repair on run 030's ``F2`` ends at
+       -74.4 ps with 222 endpoints inside its margin, while the hold repair
+       (8,550 endpoints, 6,219 of them lane entries at the fast corner) was
+       stopped unconverged (run 031); open
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
        ps (runs 012 and 013).

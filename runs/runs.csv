@@ -122,3 +122,7 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 030-top-owner-columns-staggered-and-clock-on-the-route (F2),4_1_cts on quick global-route parasitics (clock M4 to M7),-603.2,-87046,,708,,
 030-top-owner-columns-staggered-and-clock-on-the-route (tA),4_1_cts signals routed after the clock-only routes (clock tracks not counted),-493.2,-47410,,2328,,
 030-top-owner-columns-staggered-and-clock-on-the-route (F2),5_1_grt setup repair end (design repair left out; hold repair stopped unconverged at -89.5 ps),-327.7,-10702,-89.5,702,,
+031-top-global-route-by-resistance-and-port-budgets-on-the-route (refgr),4_1_cts on quick global-route parasitics with the constraints read again,-603.2,-89365,-127.6,708,,
+031-top-global-route-by-resistance-and-port-budgets-on-the-route (ra),4_1_cts on quick global-route parasitics routed by layer resistance,-262.7,-53852,-91.8,662,,
+031-top-global-route-by-resistance-and-port-budgets-on-the-route (cugr),4_1_cts on quick CUGR route parasitics,-1372.3,-635445,-817.1,192822,,
+031-top-global-route-by-resistance-and-port-budgets-on-the-route (G),5_1_grt setup repair end (design repair left out; hold repair stopped unconverged),-74.4,-2589,-64.9,658,,

@@ -2,7 +2,7 @@
 
 Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It takes bead pairs on eight 128-bit lanes from the neighbour-list unit, reads the Lennard-Jones and Coulomb coefficients of each pair from 16 coefficient banks, computes the pair force in one of eight hardened force tiles (`pfe_tile`) and adds it into eight owner banks, which you read out through the export port at the end of a step. The top level is `quena_pfe`, with 16 `fakeram7_256x34` and 16 `fakeregfile_128x64` macros, on ASAP7 at 1.0667 GHz (937.5 ps) at the slow corner (SS, 0.63 V, 100 C).
 
-![Placed top of run 030's `F2`, this commit's floorplan and flow (not routed): lane queues (red, west), dispatch (grey) in the band's west end, gather (olive) along the band, scatter (pink), owner banks (purple, the east column lower than the west one) and export (cyan) in the east region](runs/quena_pfe_placed_030.png)
+![Placed top of run 030's `F2`, this commit's floorplan (not routed): lane queues (red, west), dispatch (grey) in the band's west end, gather (olive) along the band, scatter (pink), owner banks (purple, the east column lower than the west one) and export (cyan) in the east region](runs/quena_pfe_placed_030.png)
 
 The design is **not signed off**. The tile is built to GDS and signed off OPEN on one `tool:` row (run 021). The top is placed and taken through its clock tree, but its global route still overflows after the tree, so it has not been routed and signed off since run 013, and no release run exists. `make signoff` ran once from a clean checkout through both levels (run 013, commit 138c73b): the tile ended OPEN on the same row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. The run records in `runs/` give the closure work since, class by class.
 
@@ -10,9 +10,11 @@ Run 028 found the cause of the top's overflow where run 027 had read it as the s
 
 Run 029 also read timing on the global route's own parasitics: there the clock reaches the registers about 200 ps later than the tree stage estimates, and on the worst path the launch clock comes 221 ps after the capture clock, because the route detours the tree's wires. The worst path reads -638.1 ps there against -93.5 ps on the tree stage's estimate, and the global-route stage's hold repair (21,246 failing endpoints) does not converge. Clock nets on M5 to M7 or M6 to M7 narrowed that departure but raised the overflow, and balancing the register groups on the route itself (`CLOCK_BALANCE_ROUTE`, off in the flow) took the route's worst slack to -532.2 ps and -91.2 ns while still leaving a register 207 ps from the mean (run 029's `tC`). Run 030 found the cause of that departure: routed alone, the clock nets arrive within -57.8 to +18.9 ps of the tree stage's estimate, so the estimate is right and the full route's detours are not; the tree's root chain stands in the band's west end, whose horizontal tracks are full, and one of its nets takes 225 um of guides for pins 90 um apart. None of the global router's commands tried keeps a clock routed ahead of the signals, so the congestion itself is what remains. Run 030 also moved the east owner column 28.08 um lower than the west one, so that each SRAM's pins face a gap of the other column: after the tree the quick global route overflows by 708 edges (3,026 in run 029's `tA` with the clock on M4 to M7, as the flow routes it), 2 of them between the owner columns (1,292), and the route's parasitics read -603.2 ps and -87.0 ns (-638.1 ps and -116.3 ns).
 
+Run 031 found that the route, not only its detours, costs the time: it put the longest nets on M2 and M3, whose resistance is three to four times M6's, so single wires of about 120 um took 300 to 400 ps. The global-route stage now routes its critical nets by layer resistance, and reads the constraints again on the route, so that the port budgets count from the route's own mean clock arrival, as sign-off counts them. After the tree the quick route of `F2` then reads -262.7 ps and -53.9 ns with 231 endpoints failing hold at the slow corner (-603.2 ps, -89.4 ns and 1,763), on the same overflow (662 edges). In the flow's global-route stage on `F2` the setup repair ends at -74.4 ps with 222 endpoints inside its 15 ps margin (-327.7 ps and 352 in run 030), held at tile 7's coefficient input; its hold repair starts with 8,550 endpoints, most of them lane entries at the fast corner, and was stopped unconverged.
+
 ## Targets and results
 
-Each row names the run that gave its figure; `runs/` holds each run's record and commit. Runs 012 and 021 are the tile's builds and sign-off (run 021 is this commit's tile), run 013 is `make signoff` of commit 138c73b in one run, and runs 025 to 030 are trials of the top on run 024's floorplan, as changed since, and run 021's tile views. Run 030's `F2` is this commit's RTL, floorplan and flow from the floorplan through the tree stage.
+Each row names the run that gave its figure; `runs/` holds each run's record and commit. Runs 012 and 021 are the tile's builds and sign-off (run 021 is this commit's tile), run 013 is `make signoff` of commit 138c73b in one run, and runs 025 to 031 are trials of the top on run 024's floorplan, as changed since, and run 021's tile views. Run 030's `F2` is this commit's RTL, floorplan and flow from the floorplan through the tree stage, and run 031's `G` is this commit's global-route stage on it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,7 +41,7 @@ Each row names the run that gave its figure; `runs/` holds each run's record and
 | floorplan check, placed top | every cut at most 80% of its offered tracks | band 74% at the cut at 184.1 um, with M2 counted as global routing gives it (86% with M2 at half); run 014's placed top fails at 85% to 93% | `scripts/check_floorplan.py`, run 030's `F2`, run 029 |
 | top global routing | no overflow | 573 on the placed top, 708 after the tree (`F2`): **miss**, about 360 of it in the band's west end and 230 in the south strip (3,026 after the tree in run 029's `tA`; 21,862 in run 027's `tU`) | quick global route, run 030 |
 | top routing | clean | 418 router violations after seven detailed-route iterations on an unrepaired global route: **miss**; run 013: 38,045, 38 of 42 rules and 691 LVS shorts | detailed route, run 025's `tEd`; sign-off, run 013 |
-| top setup, SS | not negative | -88.6 ps at the tree stage (237 failing endpoints, -5.1 ns, placement estimate, the dispatch's issue records); -603.2 ps on the same database's global-route parasitics (1,140 failing endpoints, -87.0 ns, the gather's write strobes and the dispatch's issue records); routed -807.5 ps in run 013: **miss** | run 030's `F2`; sign-off, run 013 |
+| top setup, SS | not negative | -88.6 ps at the tree stage (237 failing endpoints, -5.1 ns, placement estimate, the dispatch's issue records); -603.2 ps on the same database's global-route parasitics (1,140 failing endpoints, -87.0 ns, the gather's write strobes and the dispatch's issue records); -262.7 ps on that route's parasitics with the critical nets routed by layer resistance (1,041 failing endpoints, -53.9 ns); -74.4 ps at the end of the global-route stage's setup repair (222 endpoints inside its 15 ps margin); routed -807.5 ps in run 013: **miss** | run 030's `F2`, run 031's `ra` and `G`; sign-off, run 013 |
 | top hold, routed | not negative | -214.6 ps at SS and -193.8 ps at FF on owner SRAM write data and a gather scan input: **miss** | sign-off, run 013 |
 | top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 987 pins over the slew limit: **miss**; at the tree stage of run 027 every port register lies within 44.3 ps of the mean and 60 registers lie beyond 46.9 ps | sign-off, run 013; `scripts/reports/clock_groups.py`, run 027's `tU4` |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
@@ -61,7 +63,7 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * The top's global routing: 708 overflowed edges after the tree (run 030's `F2`), about 360 of them in the band's west end (the gather's and the dispatch's nets) and 230 in the south strip (the tiles' records); the east region holds 26 since the east owner column stands lower.
-* The top's timing: -88.6 ps and -5.1 ns at the tree stage (run 030's `F2`), but -603.2 ps and -87.0 ns on the global route's parasitics, where the tree's wires and the signals detour around the band's west end: the clock arrives about 190 ps later than estimated at its leaves (+131 to +403 ps), though routed alone it keeps its estimate. The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -327.7 ps with 352 failing endpoints on `F2`, held at the scatter's ready to tile 4 across the south strip, and its hold repair finds 10,911 failing endpoints and does not converge (run 030; 21,246 on run 029's `tZ4`).
+* The top's timing: -88.6 ps and -5.1 ns at the tree stage (run 030's `F2`). On the global route's parasitics it read -603.2 ps and -87.0 ns, since the route put the longest nets on M2 and M3 and detoured the tree's wires around the band's west end; with the critical nets routed by layer resistance, -262.7 ps and -53.9 ns (run 031's `ra`). The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -74.4 ps with 222 endpoints inside its margin, held at tile 7's coefficient input, and its hold repair starts with 8,550 endpoints (6,219 of them lane entries at the fast corner) and does not converge at its pace (run 031's `G`).
 * The top's routed timing, clocks, slew, drop, DRC, LVS and routing, flat timing (`checks:flat_sta`) and its size check: not measured since run 013.
 * The random part of the tile's RTL comparison (a `tool:` row): the random runs start the flow's 33 register copies from values of their own, which gives 79 cycle-0 differences at `u_table.t8_c0`; with the copies merged into their originals the same layout gives 0 (run 021); run 029 tried it again under signoff 1.6d, with the same 79.
 * Mutants survive within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0; at the top, the reset of tile 5's stage-enable register.
@@ -107,7 +109,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It passed 10 of 10 steps in about 17 minutes (1,034 s) on a clean clone of commit bdc1e25 with an empty HOME, beside a trial of the top on the same machine; the commits after bdc1e25 change the README, the run table and the run record only.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It passed 10 of 10 steps in about 15 minutes (928 s) on a clean clone of commit 23ad4d0 with an empty HOME, beside a trial of the top on the same machine; the commit after 23ad4d0 changes the README, the review table, the pending list, the run table and the run record only.
 
 ### The project's own checks
 
