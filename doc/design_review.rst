@@ -579,7 +579,10 @@ Each names the run where it was seen and the run that covers its fix.
        again on the route, the setup repair on run 030's ``F2`` ends at
        -74.4 ps with 222 endpoints inside its margin, while the hold repair
        (8,550 endpoints, 6,219 of them lane entries at the fast corner) was
-       stopped unconverged (run 031); open
+       stopped unconverged (run 031); the groups balanced again on the
+       route lay up to 402 ps from their mean, and a detailed route after a
+       repair routes the whole design again, so the flow has no ECO stage
+       (run 032); open
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2
        ps (runs 012 and 013).

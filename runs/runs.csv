@@ -126,3 +126,6 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 031-top-global-route-by-resistance-and-port-budgets-on-the-route (ra),4_1_cts on quick global-route parasitics routed by layer resistance,-262.7,-53852,-91.8,662,,
 031-top-global-route-by-resistance-and-port-budgets-on-the-route (cugr),4_1_cts on quick CUGR route parasitics,-1372.3,-635445,-817.1,192822,,
 031-top-global-route-by-resistance-and-port-budgets-on-the-route (G),5_1_grt setup repair end (design repair left out; hold repair stopped unconverged),-74.4,-2589,-64.9,658,,
+032-top-balance-on-the-route-and-setup-only-global-route (bor),4_1_cts on quick global-route parasitics before the balance on the route,-262.7,-53493,-92.4,,,
+032-top-balance-on-the-route-and-setup-only-global-route (bor),4_1_cts on quick global-route parasitics after the balance on the route,-395.0,-135637,-333.5,,,
+032-top-balance-on-the-route-and-setup-only-global-route (H),5_1_grt with setup repair only,-74.4,-2625,-96.4,671,,

@@ -626,16 +626,9 @@ proc balance_groups { candidates views groups reach } {
   return $moved
 }
 
-# Balance each register group of a clock to the mean arrival of all its registers. The tree builder balances
-# the clock gates' pins against the ungated registers and does not see the branches rebuilt below them, and
-# after the rebuild the groups lay from 135 ps before to 86 ps after the mean (run 017).
-proc balance_register_groups { root } {
-  global clock_balance_index
-  set clock_balance_index 0
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-
-  # Sort the registers by group
+# Sort a clock's registers into the clock gates' groups and the ungated registers. Return all registers, the
+# ungated ones, and a group for each gate: its clock pin, its registers, no buffer, and its name.
+proc register_groups { root } {
   set gated [dict create]
   set ungated {}
   set all {}
@@ -661,14 +654,26 @@ proc balance_register_groups { root } {
     }
   }
   lappend all {*}$ungated
-  set target [mean_arrival $all]
-  puts [format "Clock balance: %d registers of %s, mean arrival %.0f ps, %d clock gates, %d ungated registers" \
-    [llength $all] $root $target [dict size $gated] [llength $ungated]]
-
   set gated_groups {}
   dict for {name sinks} $gated {
     lappend gated_groups [list [[[ord::get_db_block] findInst $name] findITerm CLK] $sinks "" $name]
   }
+  return [list $all $ungated $gated_groups]
+}
+
+# Balance each register group of a clock to the mean arrival of all its registers. The tree builder balances
+# the clock gates' pins against the ungated registers and does not see the branches rebuilt below them, and
+# after the rebuild the groups lay from 135 ps before to 86 ps after the mean (run 017).
+proc balance_register_groups { root } {
+  global clock_balance_index
+  set clock_balance_index 0
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  lassign [register_groups $root] all ungated gated_groups
+  set target [mean_arrival $all]
+  puts [format "Clock balance: %d registers of %s, mean arrival %.0f ps, %d clock gates, %d ungated registers" \
+    [llength $all] $root $target [llength $gated_groups] [llength $ungated]]
 
   # Balance the ungated registers below their deepest common buffer
   set moved 0
@@ -708,10 +713,18 @@ proc balance_register_groups { root } {
   }
   set groups [concat $groups $gated_groups]
 
-  # Balance twice, so that the second pass corrects the buffer delays that the first assumed. Leaf outputs and
-  # other groups' delay chains are left out of the candidates, because a scatter leaf hung on a neighbour
-  # leaf's output, the neighbour then moved one level later, and the first leaf ended 151.6 ps after the mean
-  # (run 027).
+  balance_passes $root $groups $all 0 $moved 0
+}
+
+# Balance the groups twice, so that the second pass corrects the buffer delays that the first assumed, then
+# report the spread of all registers about their mean. With route_only set, the spread is read on the global
+# route alone, whose parasitics stay in place. The counts start from the groups already moved and the first
+# buffer index of this balance.
+proc balance_passes { root groups all route_only moved first_index } {
+  global clock_balance_index
+  # Leaf outputs and other groups' delay chains are left out of the candidates, because a scatter leaf hung on
+  # a neighbour leaf's output, the neighbour then moved one level later, and the first leaf ended 151.6 ps
+  # after the mean (run 027).
   set leaf_nets [dict create]
   foreach group $groups {
     set buffer [lindex $group 2]
@@ -732,10 +745,11 @@ proc balance_register_groups { root } {
 
   # Remove idle buffers and report the spread
   set removed [remove_idle_clock_buffers]
-  puts [format "Clock balance: %d groups moved, %d idle buffers removed, %d buffers added" $moved $removed $clock_balance_index]
+  puts [format "Clock balance: %d groups moved, %d idle buffers removed, %d buffers added" $moved $removed \
+    [expr { $clock_balance_index - $first_index }]]
   set estimates {platform M5}
   if { [env_var_equals CLOCK_BALANCE_ROUTE 1] } {
-    set estimates {route platform M5}
+    set estimates [expr { $route_only ? {route} : {route platform M5} }]
   }
   foreach estimate $estimates {
     if { $estimate eq "route" } {
@@ -755,6 +769,48 @@ proc balance_register_groups { root } {
     }
     puts [format "Clock balance: %s estimate, mean %.0f ps, farthest register %.0f ps from it" $estimate $after $spread]
   }
+}
+
+# Balance the register groups again on the global route, before the global-route stage repairs timing. The tree
+# stage balances on placement estimates, and on run 030's F2 the route then brought a lane queue's gated branch
+# 76 ps after the mean at the fast corner and a gather gate 148 ps after its scan neighbour's, with 8,550
+# endpoints inside the hold margin at global route (run 031). The route must exist; it is extended
+# incrementally after each pass and its parasitics stay in place.
+proc balance_register_groups_on_route { root } {
+  global clock_balance_index
+  set clock_balance_index [next_clock_balance_index]
+  set ::env(CLOCK_BALANCE_ROUTE) 1
+  set_propagated_clock [all_clocks]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm Y]
+    if { [$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]] && $output != "NULL"
+      && [$output getNet] != "NULL" && [[$output getNet] getSigType] eq "CLOCK" } {
+      $inst setDoNotTouch 0
+    }
+  }
+  lassign [register_groups $root] all ungated gated_groups
+  puts [format "Clock balance on the route: %d registers of %s, %d clock gates, %d ungated registers" \
+    [llength $all] $root [llength $gated_groups] [llength $ungated]]
+  set groups {}
+  foreach leaf [ungated_leaves $ungated] {
+    lassign $leaf buffer registers
+    lappend groups [list [$buffer findITerm A] $registers $buffer "ungated registers below [$buffer getName]"]
+  }
+  log_cmd global_route -start_incremental
+  set ::clock_route_open 1
+  balance_passes $root [concat $groups $gated_groups] $all 1 0 $clock_balance_index
+  protect_clock_buffers
+}
+
+# Number new balance buffers after those of the tree stage
+proc next_clock_balance_index { } {
+  set next 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^clock_(?:balance|leaf)_buf_([0-9]+)$} [$inst getName] -> index] } {
+      set next [expr { max($next, $index + 1) }]
+    }
+  }
+  return $next
 }
 
 # Keep timing repair off the clock buffers. Its threshold swap put the trunk's buffers on SLVT after the

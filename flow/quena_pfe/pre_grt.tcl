@@ -44,9 +44,31 @@ if { [info commands global_route_stock] eq "" } {
 # Read the constraints again on the global route's parasitics, so that the port budgets count from this route's
 # mean clock arrival, as sign-off counts them on the routed top. With the tree stage's reference register the
 # route left 5,255 endpoints failing hold, most of them lane entries, against 1,763 (run 031).
+# With CLOCK_BALANCE_GLOBAL_ROUTE set, the register groups are first balanced again on this route. It is off:
+# on run 030's F2 that balance moved 787 groups with 2,427 buffers and left the registers up to 402 ps from
+# their mean, and the route then read -395.0 ps with 2,663 endpoints failing setup, against -262.7 ps and
+# 1,023 before it (run 032).
 proc repair_design_helper { } {
   puts "Design repair at global route left out: the tree stage repaired design rules"
+  if { [env_var_equals CLOCK_BALANCE_GLOBAL_ROUTE 1] } {
+    source $::env(PROJECT_DIR)/flow/common/clock_branches.tcl
+    balance_register_groups_on_route core_clk
+  }
   set ::clock_tree_built 1
   log_cmd read_sdc $::env(PROJECT_SDC)
   set_propagated_clock [all_clocks]
+}
+
+# With GLOBAL_ROUTE_HOLD_REPAIR set to 0, the stage repairs setup only, so that a trial reaches detailed
+# route within the hour. After the setup repair on run 030's F2, the stage's hold repair found 8,550 endpoints
+# inside its margin and had not ended after 7,250 iterations (about an hour): the total fell from -78.1 to
+# -47.9 ns, flat after 6,550, and the worst endpoint stayed at -64.9 ps from iteration 10 (run 031).
+if { [env_var_equals GLOBAL_ROUTE_HOLD_REPAIR 0] && [info commands repair_timing_both] eq "" } {
+  rename repair_timing_helper repair_timing_both
+  proc repair_timing_helper { args } {
+    if { [lsearch -exact $args -setup] < 0 && [lsearch -exact $args -hold] < 0 } {
+      lappend args -setup
+    }
+    repair_timing_both {*}$args
+  }
 }

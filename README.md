@@ -10,11 +10,11 @@ Run 028 found the cause of the top's overflow where run 027 had read it as the s
 
 Run 029 also read timing on the global route's own parasitics: there the clock reaches the registers about 200 ps later than the tree stage estimates, and on the worst path the launch clock comes 221 ps after the capture clock, because the route detours the tree's wires. The worst path reads -638.1 ps there against -93.5 ps on the tree stage's estimate, and the global-route stage's hold repair (21,246 failing endpoints) does not converge. Clock nets on M5 to M7 or M6 to M7 narrowed that departure but raised the overflow, and balancing the register groups on the route itself (`CLOCK_BALANCE_ROUTE`, off in the flow) took the route's worst slack to -532.2 ps and -91.2 ns while still leaving a register 207 ps from the mean (run 029's `tC`). Run 030 found the cause of that departure: routed alone, the clock nets arrive within -57.8 to +18.9 ps of the tree stage's estimate, so the estimate is right and the full route's detours are not; the tree's root chain stands in the band's west end, whose horizontal tracks are full, and one of its nets takes 225 um of guides for pins 90 um apart. None of the global router's commands tried keeps a clock routed ahead of the signals, so the congestion itself is what remains. Run 030 also moved the east owner column 28.08 um lower than the west one, so that each SRAM's pins face a gap of the other column: after the tree the quick global route overflows by 708 edges (3,026 in run 029's `tA` with the clock on M4 to M7, as the flow routes it), 2 of them between the owner columns (1,292), and the route's parasitics read -603.2 ps and -87.0 ns (-638.1 ps and -116.3 ns).
 
-Run 031 found that the route, not only its detours, costs the time: it put the longest nets on M2 and M3, whose resistance is three to four times M6's, so single wires of about 120 um took 300 to 400 ps. The global-route stage now routes its critical nets by layer resistance, and reads the constraints again on the route, so that the port budgets count from the route's own mean clock arrival, as sign-off counts them. After the tree the quick route of `F2` then reads -262.7 ps and -53.9 ns with 231 endpoints failing hold at the slow corner (-603.2 ps, -89.4 ns and 1,763), on the same overflow (662 edges). In the flow's global-route stage on `F2` the setup repair ends at -74.4 ps with 222 endpoints inside its 15 ps margin (-327.7 ps and 352 in run 030), held at tile 7's coefficient input; its hold repair starts with 8,550 endpoints, most of them lane entries at the fast corner, and was stopped unconverged.
+Run 031 found that the route, not only its detours, costs the time: it put the longest nets on M2 and M3, whose resistance is three to four times M6's, so single wires of about 120 um took 300 to 400 ps. The global-route stage now routes its critical nets by layer resistance, and reads the constraints again on the route, so that the port budgets count from the route's own mean clock arrival, as sign-off counts them. After the tree the quick route of `F2` then reads -262.7 ps and -53.9 ns with 231 endpoints failing hold at the slow corner (-603.2 ps, -89.4 ns and 1,763), on the same overflow (662 edges). In the flow's global-route stage on `F2` the setup repair ends at -74.4 ps with 222 endpoints inside its 15 ps margin (-327.7 ps and 352 in run 030), held at tile 7's coefficient input; its hold repair starts with 8,550 endpoints, most of them lane entries at the fast corner, and was stopped unconverged. Run 032 balanced the register groups again on that route's own parasitics, which left the registers up to 402 ps from their mean and the route at -395.0 ps with 2,663 failing endpoints, so the option stays off; the global-route stage with its setup repair only ends in 22 minutes at -74.4 ps with 122 endpoints failing setup and 6,354 failing hold, and in this OpenROAD a detailed route after a repair routes the whole design again, so no ECO stage was added.
 
 ## Targets and results
 
-Each row names the run that gave its figure; `runs/` holds each run's record and commit. Runs 012 and 021 are the tile's builds and sign-off (run 021 is this commit's tile), run 013 is `make signoff` of commit 138c73b in one run, and runs 025 to 031 are trials of the top on run 024's floorplan, as changed since, and run 021's tile views. Run 030's `F2` is this commit's RTL, floorplan and flow from the floorplan through the tree stage, and run 031's `G` is this commit's global-route stage on it.
+Each row names the run that gave its figure; `runs/` holds each run's record and commit. Runs 012 and 021 are the tile's builds and sign-off (run 021 is this commit's tile), run 013 is `make signoff` of commit 138c73b in one run, and runs 025 to 032 are trials of the top on run 024's floorplan, as changed since, and run 021's tile views. Run 030's `F2` is this commit's RTL, floorplan and flow from the floorplan through the tree stage, and run 031's `G` is this commit's global-route stage on it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -63,7 +63,7 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * The top's global routing: 708 overflowed edges after the tree (run 030's `F2`), about 360 of them in the band's west end (the gather's and the dispatch's nets) and 230 in the south strip (the tiles' records); the east region holds 26 since the east owner column stands lower.
-* The top's timing: -88.6 ps and -5.1 ns at the tree stage (run 030's `F2`). On the global route's parasitics it read -603.2 ps and -87.0 ns, since the route put the longest nets on M2 and M3 and detoured the tree's wires around the band's west end; with the critical nets routed by layer resistance, -262.7 ps and -53.9 ns (run 031's `ra`). The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -74.4 ps with 222 endpoints inside its margin, held at tile 7's coefficient input, and its hold repair starts with 8,550 endpoints (6,219 of them lane entries at the fast corner) and does not converge at its pace (run 031's `G`).
+* The top's timing: -88.6 ps and -5.1 ns at the tree stage (run 030's `F2`). On the global route's parasitics it read -603.2 ps and -87.0 ns, since the route put the longest nets on M2 and M3 and detoured the tree's wires around the band's west end; with the critical nets routed by layer resistance, -262.7 ps and -53.9 ns (run 031's `ra`). The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -74.4 ps with 222 endpoints inside its margin, held at tile 7's coefficient input, and its hold repair starts with 8,550 endpoints (6,219 of them lane entries at the fast corner) and does not converge at its pace (run 031's `G`). Balanced again on the route, the registers lay up to 402 ps from their mean (run 032's `bor`); with setup repair only, the stage ends at -74.4 ps, -2.62 ns and 122 failing endpoints, with 6,354 endpoints failing hold and 641 pins over their slew limit (run 032's `H`).
 * The top's routed timing, clocks, slew, drop, DRC, LVS and routing, flat timing (`checks:flat_sta`) and its size check: not measured since run 013.
 * The random part of the tile's RTL comparison (a `tool:` row): the random runs start the flow's 33 register copies from values of their own, which gives 79 cycle-0 differences at `u_table.t8_c0`; with the copies merged into their originals the same layout gives 0 (run 021); run 029 tried it again under signoff 1.6d, with the same 79.
 * Mutants survive within the bars: in the tile, `tail_valid & in_valid` of the input skid queue with `in_valid` stuck at 0; at the top, the reset of tile 5's stage-enable register.
