@@ -581,7 +581,10 @@ Each names the run where it was seen and the run that covers its fix.
        (8,550 endpoints, 6,219 of them lane entries at the fast corner) was
        stopped unconverged (run 031); the groups balanced again on the
        route lay up to 402 ps from their mean, and a detailed route after a
-       repair routes the whole design again, so the flow has no ECO stage
+       repair routes the whole design again, so the flow has no ECO stage;
+       after a global-route stage that repaired setup only, the detailed
+       route converged to one violation in 1 h 31 min and the routed top
+       reads -144.8 ps at SS with 6,816 endpoints failing hold at FF
        (run 032); open
    * - P6
      - Tile stage balance 247.2 ps against 150 ps, T12 107.1 ps to T17 354.2

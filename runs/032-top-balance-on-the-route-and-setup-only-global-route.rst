@@ -94,9 +94,72 @@ The 641 slew violations are on nets that the design repair, left out at this
 stage since run 029, would have buffered; sign-off's electrical check judges
 them on the routed top.
 
-The detailed route of ``H``'s database was started from this stage's
-``5_1_grt.odb`` with the flow's stock 64 iterations on 8 threads; its result
-is not in this record.
+Detailed route of ``H``
+-----------------------
+
+The flow's detailed route of ``H``'s ``5_1_grt.odb`` (stock iterations, 8
+threads) ran 1 h 30 min 52 s with a peak of 28.8 GB and converged, the
+first detailed route of the top that did (``quena_pfe_routed_032.png``)::
+
+    iteration     0       1       2       3    4    5   6   8 to 52   53 to 60
+    violations    56,143  12,778  11,068  974  199  35  17  2         1
+    run 025 tEd   50,628  11,854  10,763  1,941  843  557  418  (stopped)
+
+The one violation left is an M6 short between tile 7's obstruction and
+``net42988`` at (443.13, 106.94) um, the net of ``u_tile4/out_ready`` that
+run 031 found with 367 um of guides for a span of 122 um. The antenna check
+after the route finds 0 net and 0 pin violations. The route has 1,993,305 um
+of wire (M2 400,165, M3 543,615, M4 387,985, M5 291,958, M6 256,678, M7
+112,901) and 1,561,258 vias.
+
+Timed on the routed top (``extract_parasitics`` with the platform's
+``rcx_patterns.rules``, written and read back as SPEF, the project's
+constraints read again; 1,605 drivers stay unannotated):
+
+======================================  ==============  ==============
+routed ``H``                            slow corner     fast corner
+======================================  ==============  ==============
+setup, worst slack                      -144.8 ps       met
+setup, total negative slack             -9.53 ns        0
+endpoints failing setup                 343             0
+hold, worst slack                       -119.4 ps       -106.3 ps
+endpoints failing hold                  223             6,816
+======================================  ==============  ==============
+
+The worst setup path ends at ``u_gather/g_bank[10].write_here``, as on
+run 031's quick route; the failing setup endpoints are mostly the dispatch's
+issue records (111), the scatter's bank pointers (44) and the tiles'
+coefficient inputs (81 in tiles 0, 3 and 7). Both worst hold endpoints are
+the gather's scan input of run 031.
+
+The lane entries' window on ``H``
+---------------------------------
+
+Timed on ``H``'s database (the project's constraints read again, global-route
+parasitics), 5,412 of the 6,096 lane-entry inputs fail hold at the fast
+corner (worst -30.0 ps, median -10.5 ps), while their setup slack at the
+slow corner is 10.7 ps at least and 41.3 ps at the median. The hold repair
+has little room there, and on this database it inserted and took out
+buffers by turns: from 52,495 endpoints inside a 40 ps margin on placement
+estimates it had 1,007 buffers after 35,000 iterations and 64 after 39,330,
+with the worst at a lane entry, and was stopped.
+
+The window is lost to the clock, and differently at each corner. The port
+budgets count from the reference register that the constraints pick on the
+route (``u_scatter/delivered[62]``), which hangs on the ungated registers'
+tree, 17 buffers deep with long wires; a lane entry hangs on the gated
+tree through its lane's clock gate and three branch buffers::
+
+    clock arrival                                   fast      slow
+    u_scatter/delivered[62] (reference)             402.2 ps  678.9 ps
+    g_lane[4].u_lane_queue/g_entry[1].entry[5]      477.2 ps  611.0 ps
+    lane entry from the reference                   +75.0 ps  -67.9 ps
+
+So the same register is 75 ps late for hold at the fast corner and 68 ps
+early for setup at the slow one, against the 609.4 ps and 0 ps input delays
+of ``lane_data``. The tree stage balances at the slow corner only. A balance
+of the groups at both corners, or port registers and reference on trees of
+the same build, is what the lane entries need; neither was tried here.
 
 The detailed route after a repair (``eco``)
 -------------------------------------------
@@ -116,7 +179,9 @@ run 025). No ECO stage was added to the flow.
 Not done
 --------
 
-No top of this commit was signed off, and no routed top of it was timed.
-The fast-corner hold of the lane entries, which run 031 traced to their
-clock, stays open; the balance on the route was not kept. The tile was not
+No top of this commit was signed off.
+The fast-corner hold of the lane entries stays open, with its cause above;
+the balance on the route was not kept. ``H``'s routed top keeps the hold
+that its global-route stage left, since that stage repaired setup only, so
+it is not a sign-off database, and its short at tile 7 was not mended. The tile was not
 touched.
