@@ -5,6 +5,7 @@ module pfe_registers
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   enable,
 
   input  logic                   request,
   input  logic                   request_write,
@@ -38,7 +39,18 @@ module pfe_registers
 
   localparam int COUNTERS = 6;
 
+  // A core reset clears the acknowledge, and the node's synchronizer can
+  // show the cleared acknowledge for two ring_clk periods, 20 ns, after
+  // that. The acknowledge is cleared at the third core_clk edge after the
+  // pin falls and the reset ends at the fourth edge after the pin rises, at
+  // least 9 core_clk periods later. Waiting 24 more periods (22.5 ns) before
+  // the first performance keeps the response steady until the node can no
+  // longer capture it.
+  localparam int SETTLE_CYCLES = 24;
+
   logic                        request_seen;
+  logic [4:0]                  settle_count;
+  logic                        settled;
   logic                        perform;
   logic                        table_access;
   logic                        guarded;
@@ -56,10 +68,24 @@ module pfe_registers
     .data_out (request_seen)
   );
 
+  // count the cycles since the reset ended
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 5'd1;
+    end
+  end
+
+  assign settled = (settle_count == 5'(SETTLE_CYCLES));
+
   // The address and data come from the ring clock without synchronizers.
-  // They change only at the edge that raises the request and hold until the
-  // acknowledge returns, so the two flops of the request cover their settling.
-  assign perform = request_seen && !acknowledge;
+  // They change only while the request is low, or at the edge that raises
+  // it, and hold until the acknowledge returns, so the two flops of the
+  // request cover their settling. Nothing is performed while the core
+  // domain is in reset: the enable comes from the asynchronous stages of
+  // the core reset synchronizer and falls with the pin.
+  assign perform = request_seen && !acknowledge && settled && enable;
 
   assign table_access = (request_address[15:12] == 4'h1);
   assign guarded = table_access
@@ -79,8 +105,9 @@ module pfe_registers
     end
   end
 
-  // The response has no reset, so a core reset cannot change a word that
-  // the ring side is sampling.
+  // The response has no reset and is written only as the acknowledge rises:
+  // after a core reset, only once the node can no longer see the
+  // acknowledge that the reset cleared.
   always_ff @(posedge clk) begin
     if (perform) begin
       response_status <= refuse ? RING_REFUSED : RING_DONE;

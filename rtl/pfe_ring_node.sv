@@ -5,6 +5,7 @@ module pfe_ring_node
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        enable,
 
   input  logic        ring_in_valid,
   input  logic [31:0] ring_in_data,
@@ -32,6 +33,7 @@ module pfe_ring_node
   logic                    core_ready_seen;
   logic                    expect_payload;
   logic                    payload_live;
+  logic                    word_valid;
   logic                    is_header;
   logic                    is_payload;
   logic [4:0]              hop;
@@ -70,9 +72,14 @@ module pfe_ring_node
     .data_out (core_ready_seen)
   );
 
+  // Take no word from the fall of the reset pin on. The enable comes from the
+  // asynchronous stages of the ring reset synchronizer, so it falls with the
+  // pin, before the distributed reset reaches the node.
+  assign word_valid = ring_in_valid && enable;
+
   // classify the arriving word
-  assign is_header = ring_in_valid && !expect_payload && ring_in_data[31];
-  assign is_payload = ring_in_valid && expect_payload;
+  assign is_header = word_valid && !expect_payload && ring_in_data[31];
+  assign is_payload = word_valid && expect_payload;
   assign hop = ring_in_data[28:24];
   assign header_op = ring_in_data[30:29];
   assign acted = is_header && (hop == 5'd0);
@@ -138,7 +145,7 @@ module pfe_ring_node
       line_live_header <= '0;
       line_live_payload <= '0;
     end else begin
-      line_valid <= {line_valid[LAST-1:0], ring_in_valid};
+      line_valid <= {line_valid[LAST-1:0], word_valid};
       line_live_header <= {line_live_header[LAST-1:0], acted && live};
       line_live_payload <= {line_live_payload[LAST-1:0], is_payload && payload_live};
     end
@@ -156,26 +163,29 @@ module pfe_ring_node
   assign launch_read = acted && live && header_op[0];
   assign launch_write = is_payload && payload_live && active && active_write;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // The request falls with the reset pin, so the core domain performs no
+  // request raised before the node's reset that it has not yet seen. The
+  // address and data have no reset: they keep their values while the core
+  // domain may still see the request, and change only while it is low.
+  always_ff @(posedge clk or negedge enable) begin
+    if (!enable) begin
       request <= 1'b0;
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_data <= '0;
-    end else begin
-      if (launch_read) begin
-        request <= 1'b1;
-        request_write <= 1'b0;
-        request_address <= ring_in_data[15:0];
-      end else if (acted && live) begin
-        request_write <= 1'b1;
-        request_address <= ring_in_data[15:0];
-      end else if (launch_write) begin
-        request <= 1'b1;
-        request_data <= ring_in_data;
-      end else if (request && acknowledge_seen) begin
-        request <= 1'b0;
-      end
+    end else if (!rst_n) begin
+      request <= 1'b0;
+    end else if (launch_read || launch_write) begin
+      request <= 1'b1;
+    end else if (request && acknowledge_seen) begin
+      request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && acted && live) begin
+      request_write <= !header_op[0];
+      request_address <= ring_in_data[15:0];
+    end
+    if (rst_n && launch_write) begin
+      request_data <= ring_in_data;
     end
   end
 

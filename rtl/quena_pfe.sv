@@ -31,6 +31,7 @@ module quena_pfe
   logic                                   core_reset_n;
   logic                                   ring_reset_n;
   logic                                   ring_port_enable;
+  logic                                   core_port_enable;
   logic [LANES-1:0]                       lane_credit_pulse;
   logic                                   export_offer;
   logic                                   ring_out_offer;
@@ -121,7 +122,7 @@ module quena_pfe
     .clk         (core_clk),
     .rst_n_in    (core_rst_n),
     .rst_n_out   (core_reset_n),
-    .port_enable ()
+    .port_enable (core_port_enable)
   );
 
   pfe_reset_sync u_ring_reset (
@@ -532,6 +533,7 @@ module quena_pfe
   pfe_ring_node u_ring_node (
     .clk             (ring_clk),
     .rst_n           (ring_reset_n),
+    .enable          (ring_port_enable),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_offer),
@@ -549,6 +551,7 @@ module quena_pfe
   pfe_registers u_registers (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .enable              (core_port_enable),
     .request             (request),
     .request_write       (request_write),
     .request_address     (request_address),
