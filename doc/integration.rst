@@ -115,12 +115,12 @@ and scan ports.
      - 2.50 mm²
      - ``flow/quena_pfe/config.mk``
    * - Signal pins
-     - 1,495 (1,198 in, 297 out)
-     - 23,920
+     - 1,505 (1,203 in, 302 out)
+     - 24,080
      - Interface document
    * - Scan chains
-     - 127
-     - 2,032
+     - 132
+     - 2,112
      - ``pfe_pkg``
    * - Power on the membrane workload (estimate)
      - 558.7 mW
@@ -334,8 +334,8 @@ Loading the tables
 The coefficient banks have no reset.
 They hold undefined data after power-up, and scan shift overwrites them, so
 you load them after power-up and again after every scan test.
-A scan test must also be followed by a core reset, which clears the owner
-banks and the resident slots.
+A scan test must also be followed by a reset of both domains, which clears
+the owner banks, the resident slots and the ring node.
 A core reset alone keeps the coefficient banks.
 
 Table and box-length writes are refused while the engine is busy, so every

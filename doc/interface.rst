@@ -360,7 +360,8 @@ Every tile port is synchronous to ``core_clk``.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, already synchronized by the top
+     - Synchronous reset, active low, already synchronized by the top.
+       One edge with ``rst_n`` at 0 resets the tile.
    * - ``scan_en``
      - in
      - 1
@@ -393,8 +394,8 @@ Every tile port is synchronous to ``core_clk``.
    * - ``in_ready``
      - out
      - 1
-     - Pipeline enable, registered. 0 from the first edge of reset and in
-       the first cycle after it, then ``out_ready`` of the cycle before.
+     - Pipeline enable, registered. 0 in every cycle that follows an edge
+       with ``rst_n`` at 0, otherwise ``out_ready`` of the cycle before.
    * - ``out_valid``
      - out
      - 1
@@ -600,8 +601,11 @@ The node hands each request to the core domain through a four-phase
 handshake of single-bit signals, each through a two-flop ``pfe_sync``.
 Address and data are held steady from before the request until the
 acknowledge returns.
+The node takes no word and drops its request from the moment
+``ring_rst_n`` falls, and the core domain performs nothing while it is in
+reset.
 The node learns that the core domain is in reset from a synchronized
-core-ready flag and then refuses every header at once.
+core-ready flag and then refuses every header.
 
 Registers
 ---------
@@ -715,7 +719,8 @@ Where requests meet
    * - Lanes whose entries differ but lie in one bank, in one cycle
      - The bank grants the first requesting lane at or after its pointer,
        in lane order and wrapping, and the pointer moves to the lane after
-       the winner. A bank that no lane requests keeps its pointer. Lanes
+       the winner. A bank that no lane requests keeps its pointer. After a
+       core reset every bank's pointer is at lane 0. Lanes
        that want the winner's entry are served with it.
        Every other requesting lane keeps its head, waits and, if its tile's
        ``in_ready`` is 1, adds 1 to ``CONFLICTS`` for each cycle lost.
@@ -788,6 +793,10 @@ No port takes a transfer while the logic behind it is in reset.
        flight when the core reset starts can be performed once more after
        the reset, so a counter clear or a register write can take effect
        again. It leaves with the status of its last attempt or with 11.
+       A table write met by a core reset can leave with 10 although it was
+       written before the reset. A header that the node takes within 3
+       ``ring_clk`` cycles after ``core_rst_n`` falls is treated like a
+       transaction in flight when the reset starts.
    * - ``ring_rst_n`` alone
      - Only the ring node is reset. ``ring_out_valid`` is low, and the words
        inside the node are lost. The node forgets its open transaction. A

@@ -899,7 +899,7 @@ Steps
 12. Compute ``F_c = SAT(RHE(g × ds_c, 12), -(2^21 - 1), 2^21 - 1)`` for
     c = x, y, z. F is the force on bead i, and bead j receives -F.
 
-The LSB of F follows from the LSB of g times u divided by 2^12, which is
+The LSB of F follows from the LSB of g times u times 2^12, which is
 2^-8 kJ mol^-1 nm^-1.
 The clamp of step 12 keeps a slot sum exact in two's complement, because a
 slot takes fewer than 1,024 contributions between flushes and
@@ -947,8 +947,9 @@ The LSB of a basis is ``G_lsb × 2^(a - 17) / C_lsb``, with C_lsb the LSB of
 its coefficient, so that step 10 scales every term to the same LSB.
 The accuracy column was computed by evaluating the generated tables through
 steps 7 to 9 at every 31st value of r² above the given distance.
-Below the saturation distance a basis is held at 2^24 - 1, which lies inside
-the excluded volume of the beads.
+Below the saturation distance the sampled basis is held at 2^24 - 1, which
+lies inside the excluded volume of the beads. In the segment where
+saturation ends the table can lie up to 4% below it.
 
 Each table has 128 segments over r² in [0, rc²).
 Segment s covers r² from s × 2^17 to (s + 1) × 2^17 u², and ``x = t / 4096``

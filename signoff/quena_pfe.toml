@@ -124,12 +124,12 @@ reason = "the core-ready flag, low while the core domain is in reset, through tw
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node/request_write$*", "u_ring_node/request_address*", "u_ring_node/request_data*"]
-reason = "set no later than the edge that raises the request and held until the acknowledge returns, and used only while the synchronized request is up"
+reason = "set while the request is low or at the edge that raises it, with no reset, so that they hold while the core can still see the request, and used only while the synchronized request is up"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers/response_status*", "u_registers/response_data*"]
-reason = "written once as the acknowledge rises and held until the next request, and taken only once the synchronized acknowledge is up"
+reason = "written only at the edge that raises the acknowledge, which needs the synchronized request up and the acknowledge low, never while the core domain is in reset and not before 24 core cycles after a core reset, when the node can no longer see the acknowledge that the reset cleared; taken only once the synchronized acknowledge is up"
 
 # Power on the sustained workload
 # Take the window from the first lane record to the last end-of-step record
