@@ -146,9 +146,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 # that the stage left unrepaired (run 014). The incremental routes of this stage get the first route's
 # congestion limits from the global-route hook (run 024).
 export SKIP_INCREMENTAL_REPAIR = 0
-# The stage repairs hold as well as setup. Set to 0, it repairs setup only, as run 032's trial H did to reach
-# detailed route sooner; the hold repair on that route is then left open.
-export GLOBAL_ROUTE_HOLD_REPAIR ?= 1
+# The stage repairs setup only, so hold is repaired after the tree alone. Its hold repair on the route,
+# GLOBAL_ROUTE_HOLD_REPAIR=1, took one endpoint an iteration and did not converge (runs 031 and 032).
+export GLOBAL_ROUTE_HOLD_REPAIR ?= 0
 # Antenna repair is skipped: the kit has no antenna rules (it found 0 violations), and with overflow left
 # it took the routes away from the parasitics estimate that follows (EST-0005, run 010).
 export SKIP_ANTENNA_REPAIR = 1

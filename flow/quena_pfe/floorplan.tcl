@@ -24,7 +24,7 @@ set pair_gap 1.9
 # Owner pairs stand 32 um apart, so that each bank's adders, the scatter's record selects and the SRAMs' hold
 # buffers spread out of the logic column. At 4.32 um the columns overflowed M3 after the tree (run 022), and at
 # 11.88 um the logic columns and the gaps still carried most of the 16,229 overflow after the tree (run 024).
-# The gaps lie inside the east region, which is a logic region and not a channel.
+# The gaps are channels over the 12 um limit, a miss kept for the routing of the east region.
 set owner_row_gap 32.0
 set x_grid 0.432
 set y_grid 0.048

@@ -13,13 +13,14 @@ LIMIT_UM = 12.0
 
 parser = argparse.ArgumentParser(
     usage="channels.py [quena_pfe] [--odb F] [--limit UM] [--self-test]",
-    description="Measure the top's channels between the tile rows, the coefficient banks and the core's north and "
-                "south edges, and fail when one is wider than the limit.")
+    description="Measure every gap between facing edges of two hard blocks of the top, and between a tile row and "
+                "the core's north or south edge, and fail when one is wider than the limit.")
 parser.add_argument("level", nargs="?", default="quena_pfe", choices=["quena_pfe"])
 parser.add_argument("--odb", help="default 6_final.odb")
 parser.add_argument("--limit", type=float, default=LIMIT_UM, help="widest channel in um (%.0f)" % LIMIT_UM)
 parser.add_argument("--self-test", action="store_true",
-                    help="move the north tile row 2.16 um north in memory, which widens the band and must fail")
+                    help="measure two drawn floorplans instead, one within the limit and one with a gap 0.5 um over "
+                         "it, and fail unless the first passes and the second fails")
 arguments = parser.parse_args()
 
 INNER = r"""
@@ -39,12 +40,98 @@ print("progress: done", flush=True)
 """
 
 
-def empty(box, obstacles):
+def clear(box, obstacles):
     x0, y0, x1, y1 = box
     return not any(a < x1 and x0 < c and b < y1 and y0 < d for _, a, b, c, d in obstacles)
 
 
+def facing(first, second, obstacles, vertical):
+    """The gap from first's east (or north) edge to second's west (or south) edge, where some part of it is clear."""
+    _, ax0, ay0, ax1, ay1 = first
+    _, bx0, by0, bx1, by1 = second
+    if vertical:
+        near, far, low, high = ay1, by0, max(ax0, bx0), min(ax1, bx1)
+    else:
+        near, far, low, high = ax1, bx0, max(ay0, by0), min(ay1, by1)
+    if far <= near or high <= low:
+        return None
+    others = [obstacle for obstacle in obstacles if obstacle is not first and obstacle is not second]
+    cuts = sorted({low, high} | {value for obstacle in others
+                                 for value in ((obstacle[1], obstacle[3]) if vertical else (obstacle[2], obstacle[4]))
+                                 if low < value < high})
+    for start, stop in zip(cuts, cuts[1:]):
+        box = (start, near, stop, far) if vertical else (near, start, far, stop)
+        if clear(box, others):
+            return (far - near, box)
+    return None
+
+
+def channels(blocks, fillers, edges):
+    """Every clear facing gap between two blocks, and between a block in edges and the core's north or south edge.
+
+    Fillers are logic regions that a gap may not cross and that are not blocks themselves.
+    """
+    obstacles = blocks + fillers
+    found = []
+    for first, second in itertools.permutations(blocks, 2):
+        for vertical in (False, True):
+            gap = facing(first, second, obstacles, vertical)
+            if gap:
+                found.append((gap[0], first[0], second[0]) + gap[1])
+    south, north = edges["core"][1], edges["core"][3]
+    for block in edges["rows"]:
+        name, x0, y0, x1, y1 = block
+        for edge, box in ((south, (name + " south", x0, south - 1.0, x1, south)),
+                          (north, (name + " north", x0, north, x1, north + 1.0))):
+            pair = (box, block) if edge == south else (block, box)
+            gap = facing(pair[0], pair[1], obstacles, True)
+            if gap:
+                found.append((gap[0], pair[0][0], pair[1][0]) + gap[1])
+    return found
+
+
+def judge(found, limit):
+    if not found:
+        raise common.CannotRun("no channel found")
+    found.sort(reverse=True)
+    seen = set()
+    for width, first, second, x0, y0, x1, y1 in found:
+        if len(seen) >= 8:
+            break
+        if (first, second) not in seen:
+            seen.add((first, second))
+            print("  channel %.2f um: %s to %s, (%.2f, %.2f) to (%.2f, %.2f)" % (width, first, second, x0, y0, x1, y1))
+    widest = found[0]
+    return widest[0] <= limit, "widest channel %.2f um, %s to %s at (%.2f, %.2f) to (%.2f, %.2f), limit %.0f um" % (
+        widest + (limit,))
+
+
+def drawn(widen):
+    """Two tile rows with a macro row and a block beside them, all gaps 11.5 um unless widened."""
+    gap = 11.5 + widen
+    tiles = [("tile%d" % k, 20.0 + k * 104.5, 11.5, 120.0 + k * 104.5, 111.5) for k in range(2)]
+    tiles += [("tile%d" % (k + 2), 20.0 + k * 104.5, 134.0, 120.0 + k * 104.5, 234.0) for k in range(2)]
+    banks = [("bank0", 60.0, 123.0, 80.0, 134.0 - 11.5)]
+    owner = [("owner0", 224.5 + gap, 11.5, 260.0, 60.0), ("owner1", 224.5 + 11.5, 60.0 + 11.5, 260.0, 110.0)]
+    fillers = [("band west end", 20.0, 111.5, 60.0, 134.0), ("band east end", 80.0, 111.5, 224.5, 134.0)]
+    core = (0.0, 0.0, 300.0, 245.5)
+    return tiles + banks + owner, fillers, {"core": core, "rows": tiles}
+
+
+def self_test(limit):
+    print("  self-test: drawn floorplan with every gap at 11.5 um", flush=True)
+    passed, figure = judge(channels(*drawn(0.0)), limit)
+    print("  %s: %s" % ("pass" if passed else "FAIL", figure))
+    print("  self-test: the same with one owner bank 0.5 um over the limit", flush=True)
+    widened, figure_wide = judge(channels(*drawn(1.0)), limit)
+    print("  %s: %s" % ("pass" if widened else "FAIL", figure_wide))
+    return common.summary("channels", "quena_pfe", passed and not widened,
+                          "self-test: %.0f um limit held by the first floorplan and missed by the second" % limit)
+
+
 def body():
+    if arguments.self_test:
+        return self_test(arguments.limit)
     odb = common.require(arguments.odb or common.final("quena_pfe", "odb"), "database")
     print("channels: quena_pfe from %s" % os.path.relpath(odb, common.ROOT), flush=True)
     output = common.openroad_python(INNER % {"odb": odb}, os.path.join(common.work("channels", "quena_pfe"), "macros.log"),
@@ -57,58 +144,32 @@ def body():
         macros.append((fields[0], fields[1], fields[2]) + tuple(common.number(value, "macro edge") for value in fields[3:]))
     tiles = [macro for macro in macros if macro[1] == "pfe_tile"]
     banks = [macro for macro in macros if macro[1] == "fakeram7_256x34"]
-    if len(tiles) != 8 or len(banks) != 16:
-        raise common.CannotRun("found %d tiles and %d coefficient banks, not 8 and 16" % (len(tiles), len(banks)))
+    owners = [macro for macro in macros if macro[1] == "fakeregfile_128x64"]
+    if len(tiles) != 8 or len(banks) != 16 or len(owners) != 16 or len(macros) != 40:
+        raise common.CannotRun("found %d tiles, %d coefficient banks, %d owner banks and %d hard blocks, not 8, 16, 16 "
+                               "and 40" % (len(tiles), len(banks), len(owners), len(macros)))
     unplaced = [macro[0] for macro in macros if macro[2] not in ("FIRM", "LOCKED", "PLACED", "COVER")]
     if unplaced:
         raise common.CannotRun("unplaced macros: %s" % ", ".join(unplaced[:5]))
 
-    # Move the north tile row for the self-test
+    # Bound the band's two logic ends, which are not channels
     bank_low = min(bank[4] for bank in banks)
-    if arguments.self_test:
-        tiles = [tile[:4] + (tile[4] + 2.16, tile[5], tile[6] + 2.16) if tile[4] > bank_low else tile for tile in tiles]
-        print("  self-test: north tile row moved 2.16 um north")
-
-    # Take the channel area between the array's west and east ends, less the band's two logic ends
     array_x0 = min(tile[3] for tile in tiles)
     array_x1 = max(tile[5] for tile in tiles)
     south_top = max(tile[6] for tile in tiles if tile[6] <= bank_low)
     north_bottom = min(tile[4] for tile in tiles if tile[4] >= max(bank[6] for bank in banks))
     row_x0 = min(bank[3] for bank in banks)
     row_x1 = max(bank[5] for bank in banks)
-    area = (array_x0, core[1], array_x1, core[3])
-    obstacles = [(name, x0, y0, x1, y1) for name, _, _, x0, y0, x1, y1 in tiles + banks]
-    obstacles += [("band west end", array_x0, south_top, row_x0, north_bottom),
-                  ("band east end", row_x1, south_top, array_x1, north_bottom)]
-    print("  area %.2f to %.2f um east, %.2f to %.2f um north; band %.2f to %.2f um north, banks %.2f to %.2f um east"
-          % (area[0], area[2], area[1], area[3], south_top, north_bottom, row_x0, row_x1), flush=True)
+    fillers = [("band west end", array_x0, south_top, row_x0, north_bottom),
+               ("band east end", row_x1, south_top, array_x1, north_bottom)]
+    blocks = [(name, x0, y0, x1, y1) for name, _, _, x0, y0, x1, y1 in macros]
+    rows = [block for block in blocks if block[0] in {tile[0] for tile in tiles}]
+    print("  core %.2f to %.2f um east, %.2f to %.2f um north; band %.2f to %.2f um north, banks %.2f to %.2f um east"
+          % (core[0], core[2], core[1], core[3], south_top, north_bottom, row_x0, row_x1), flush=True)
 
-    # Find the widest channel as the largest empty square on the blocks' edges
-    xs = sorted({area[0], area[2]} | {value for obstacle in obstacles for value in (obstacle[1], obstacle[3])
-                                      if area[0] <= value <= area[2]})
-    ys = sorted({area[1], area[3]} | {value for obstacle in obstacles for value in (obstacle[2], obstacle[4])
-                                      if area[1] <= value <= area[3]})
-    widths = []
-    for y0, y1 in itertools.combinations(ys, 2):
-        row = [obstacle for obstacle in obstacles if obstacle[2] < y1 and y0 < obstacle[4]]
-        for x0, x1 in itertools.combinations(xs, 2):
-            if empty((x0, y0, x1, y1), row):
-                widths.append((min(x1 - x0, y1 - y0), x0, y0, x1, y1))
-    if not widths:
-        raise common.CannotRun("no channel found")
-    widths.sort(reverse=True)
-    maximal = []
-    for width, x0, y0, x1, y1 in sorted(widths, key=lambda entry: -(entry[3] - entry[1]) * (entry[4] - entry[2])):
-        if width < 0.5 * widths[0][0]:
-            continue
-        if not any(x0 >= other[1] and x1 <= other[3] and y0 >= other[2] and y1 <= other[4] for other in maximal):
-            maximal.append((width, x0, y0, x1, y1))
-    for width, x0, y0, x1, y1 in sorted(maximal, reverse=True)[:6]:
-        print("  channel %.2f um wide: (%.2f, %.2f) to (%.2f, %.2f)" % (width, x0, y0, x1, y1))
-    widest = max(maximal)
-    limit = arguments.limit
-    return common.summary("channels", "quena_pfe", widest[0] <= limit,
-                          "widest channel %.2f um at (%.2f, %.2f) to (%.2f, %.2f), limit %.0f um" % (widest + (limit,)))
+    # Measure every clear gap between facing edges
+    passed, figure = judge(channels(blocks, fillers, {"core": core, "rows": rows}), arguments.limit)
+    return common.summary("channels", "quena_pfe", passed, figure)
 
 
 common.main("channels", lambda: "quena_pfe", body)
