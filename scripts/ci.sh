@@ -51,8 +51,9 @@ step tile_gpl make tile-gpl NUM_CORES=8
 step tile_early signoff run signoff/pfe_tile.toml --early build/pfe_tile/results/asap7/pfe_tile/base/3_3_place_gp.odb -j 8 --out build/ci/signoff_tile_early
 step tile_floorplan_check python3 scripts/check_floorplan.py pfe_tile --odb build/pfe_tile/results/asap7/pfe_tile/base/3_3_place_gp.odb
 
-# Synthesize the top and judge its constraints
+# Synthesize the top, watch its netlist for unknowns and judge its constraints
 step top_synth make top-synth NUM_CORES=8
+step four_state_netlist bash scripts/four_state.sh --netlist build/quena_pfe/results/asap7/quena_pfe/base/1_2_yosys.v
 step top_early signoff run signoff/quena_pfe.toml --early build/quena_pfe/results/asap7/quena_pfe/base/1_2_yosys.v -j 8 --out build/ci/signoff_top_early
 
 echo "ci: $passed passed, $failed failed"

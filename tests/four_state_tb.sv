@@ -53,6 +53,7 @@ module four_state_tb;
   int count_sum = 0;
   int credits [LANES];
   bit judging = 1'b0;
+  bit core_first = 1'b0;
   logic [31:0] ring_words [$];
 
   // Run the clocks
@@ -63,9 +64,30 @@ module four_state_tb;
   task automatic fail(string message);
     failures = failures + 1;
     if (printed < 30) begin
-      $display("FAIL [%0t] %s", $time, message);
+      $display("FAIL [%0t] %s", $realtime, message);
       printed = printed + 1;
     end
+  endtask
+
+  // Count the samples of each output found unknown, and keep the first
+  localparam int OUTPUTS = 6;
+  localparam int OUT_LANE_CREDIT = 0;
+  localparam int OUT_EXPORT_VALID = 1;
+  localparam int OUT_EXPORT_DATA = 2;
+  localparam int OUT_SCAN_OUT = 3;
+  localparam int OUT_RING_OUT_VALID = 4;
+  localparam int OUT_RING_OUT_DATA = 5;
+  string output_names [OUTPUTS] = '{"lane_credit", "export_valid", "export_data", "scan_out", "ring_out_valid",
+                                    "ring_out_data"};
+  int unknown_samples [OUTPUTS];
+  realtime first_unknown [OUTPUTS];
+
+  task automatic unknown(int index, string message);
+    if (unknown_samples[index] == 0) begin
+      first_unknown[index] = $realtime;
+    end
+    unknown_samples[index] = unknown_samples[index] + 1;
+    fail(message);
   endtask
 
   // Watch the core-side control outputs
@@ -73,16 +95,16 @@ module four_state_tb;
     if (judging) begin
       watched = watched + 1;
       if ($isunknown(lane_credit)) begin
-        fail($sformatf("lane_credit is unknown (%b)", lane_credit));
+        unknown(OUT_LANE_CREDIT, $sformatf("lane_credit is unknown (%b)", lane_credit));
       end
       if ($isunknown(export_valid)) begin
-        fail("export_valid is unknown");
+        unknown(OUT_EXPORT_VALID, "export_valid is unknown");
       end
       if ($isunknown(scan_out)) begin
-        fail($sformatf("scan_out is unknown (%b)", scan_out));
+        unknown(OUT_SCAN_OUT, $sformatf("scan_out is unknown (%b)", scan_out));
       end
       if (export_valid === 1'b1 && $isunknown(export_data)) begin
-        fail($sformatf("export_data is unknown while export_valid is 1 (%h)", export_data));
+        unknown(OUT_EXPORT_DATA, $sformatf("export_data is unknown while export_valid is 1 (%h)", export_data));
       end
       for (int k = 0; k < LANES; k++) begin
         if (lane_credit[k] === 1'b1) begin
@@ -103,11 +125,12 @@ module four_state_tb;
   always @(negedge ring_clk) begin
     if (judging) begin
       if ($isunknown(ring_out_valid)) begin
-        fail("ring_out_valid is unknown");
+        unknown(OUT_RING_OUT_VALID, "ring_out_valid is unknown");
       end
       if (ring_out_valid === 1'b1) begin
         if ($isunknown(ring_out_data)) begin
-          fail($sformatf("ring_out_data is unknown while ring_out_valid is 1 (%h)", ring_out_data));
+          unknown(OUT_RING_OUT_DATA, $sformatf("ring_out_data is unknown while ring_out_valid is 1 (%h)",
+                                               ring_out_data));
         end
         ring_words.push_back(ring_out_data);
       end
@@ -148,6 +171,16 @@ module four_state_tb;
     end
   endtask
 
+  // Read one register and compare it with the value that it must hold
+  task automatic ring_read_expect(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [1:0] status;
+    logic [31:0] value;
+    ring_access(1'b1, address, 32'd0, status, value);
+    if (status !== RING_DONE || value !== expected) begin
+      fail($sformatf("%s read ended with status %b and value %h, not %h", name, status, value, expected));
+    end
+  endtask
+
   // Build the lane records, with unknown values in the fields that a record ignores
   function automatic logic [RECORD_BITS-1:0] pair_record(int k);
     logic [RECORD_BITS-1:0] record;
@@ -183,11 +216,27 @@ module four_state_tb;
     return record;
   endfunction
 
+  // Give the verdict, with the first unknown sample of each output
+  task automatic report();
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (unknown_samples[index] != 0) begin
+        $display("unknown output: %s first at %0.3f ns, in %0d samples", output_names[index], first_unknown[index],
+                 unknown_samples[index]);
+      end
+    end
+    $display("four-state checks: %0d core cycles watched, %0d failures", watched, failures);
+    if (failures == 0) begin
+      $display("FOUR-STATE PASS");
+    end else begin
+      $display("FOUR-STATE FAIL: %0d failures", failures);
+    end
+  endtask
+
   // Stop a run that never ends
   initial begin
     #(100000.0);
     fail("watchdog: the run took more than 100 us");
-    $display("FOUR-STATE FAIL: %0d failures", failures);
+    report();
     $finish;
   end
 
@@ -205,13 +254,50 @@ module four_state_tb;
     end
 
     // Apply both resets to the unknown start state
-    $display("[%0t] both resets asserted, every register unknown", $time);
+    core_first = $test$plusargs("core_first");
+    $display("[%0t] both resets asserted, every register unknown; %s released first", $time,
+             core_first ? "core_rst_n" : "ring_rst_n");
+
+    // Check that registers of the top and of a tile start unknown
+    // A start value given by a model, an option or a deposit would hide the unknowns that this run looks for.
     #0.1;
-    judging = 1'b1;
-    repeat (24) @(negedge core_clk);
-    ring_rst_n = 1'b1;
-    repeat (3) @(negedge core_clk);
-    core_rst_n = 1'b1;
+    if (!$isunknown(dut.u_registers.run) || !$isunknown(dut.u_registers.box_x)
+        || !$isunknown(dut.u_tile0.out_valid)) begin
+      fail($sformatf("the start state is known: run %b, box_x %h, tile 0 out_valid %b", dut.u_registers.run,
+                     dut.u_registers.box_x, dut.u_tile0.out_valid));
+    end
+    if (core_first) begin
+
+      // Hold each reset for its minimum length, which releases core_rst_n first
+      fork
+        begin
+          repeat (8) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+          $display("[%0t] core_rst_n released after 8 core_clk cycles", $time);
+        end
+        begin
+          repeat (4) @(posedge ring_clk);
+          @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+          $display("[%0t] ring_rst_n released after 4 ring_clk cycles", $time);
+        end
+      join
+
+      // Judge from the end of the ring reset, at the fourth ring_clk edge
+      repeat (4) @(posedge ring_clk);
+      #0.1;
+      judging = 1'b1;
+      $display("[%0t] both resets ended, outputs judged from here", $time);
+    end else begin
+
+      // Release ring_rst_n three cycles before core_rst_n
+      judging = 1'b1;
+      repeat (24) @(negedge core_clk);
+      ring_rst_n = 1'b1;
+      repeat (3) @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
     repeat (200) @(negedge core_clk);
     for (int k = 0; k < LANES; k++) begin
       if (credits[k] != LANE_CREDITS) begin
@@ -220,19 +306,30 @@ module four_state_tb;
     end
     $display("[%0t] resets released, owner banks cleared, initial credits counted", $time);
 
-    // Load the box, one coefficient entry and run
+    // Read the ID
     repeat (4) @(negedge ring_clk);
     ring_access(1'b1, REG_ID, 32'd0, status, value);
     if (status !== RING_DONE || value !== ENGINE_ID) begin
       fail($sformatf("ID read ended with status %b and value %h", status, value));
     end
+
+    // Read back the reset values before anything is written
+    ring_read_expect(REG_CONTROL, 32'd0, "CONTROL");
+    ring_read_expect(REG_STATUS, 32'd1, "STATUS");
+    ring_read_expect(REG_BOX_X, 32'd0, "BOX_X");
+    ring_read_expect(REG_BOX_Y, 32'd0, "BOX_Y");
+    ring_read_expect(REG_BOX_Z, 32'd0, "BOX_Z");
+    ring_read_expect(REG_COEFF_HIGH, 32'd0, "COEFF_HIGH");
+    $display("[%0t] ring: ID, CONTROL, STATUS, box lengths and COEFF_HIGH read back after reset", $time);
+
+    // Load the box, one coefficient entry and run
     ring_write(REG_BOX_X, 32'h9174);
     ring_write(REG_BOX_Y, 32'hA000);
     ring_write(REG_BOX_Z, 32'hAE8C);
     ring_write(REG_COEFF_HIGH, 32'd3);
     ring_write(16'h11C7, 32'h084D_68F3);
     ring_write(REG_CONTROL, 32'd1);
-    $display("[%0t] ring: ID read, box, COEFF_HIGH, the entry of types 7 and 7, and run written", $time);
+    $display("[%0t] ring: box, COEFF_HIGH, the entry of types 7 and 7, and run written", $time);
 
     // Send a pair, a flush and an end-of-step record on every lane
     for (int n = 0; n < 3; n++) begin
@@ -286,12 +383,7 @@ module four_state_tb;
     repeat (200) @(negedge core_clk);
     $display("[%0t] core reset alone: outputs watched through the owner clear", $time);
 
-    $display("four-state checks: %0d core cycles watched, %0d failures", watched, failures);
-    if (failures == 0) begin
-      $display("FOUR-STATE PASS");
-    end else begin
-      $display("FOUR-STATE FAIL: %0d failures", failures);
-    end
+    report();
     $finish;
   end
 
