@@ -1395,10 +1395,13 @@ Channels
 A channel is the gap between facing edges of two hard blocks, or between a
 tile row and the north or south edge of the core.
 Every channel is at most 12 um wide.
-The west and east regions and the band's two ends are logic regions, sized
-from their cells, and are not channels.
-The owner pairs stand inside the east region, so the gaps between them and
-the logic between their pin edges are part of that region.
+The west region and the band's two ends are logic regions, sized from their
+cells, and are not channels.
+The owner banks stand in the east region, and the gaps between them and
+between them and the tile array are channels.
+Three of those are wider than 12 um, which misses the limit: the owner pairs
+stand 32 um apart for the routing of their adders, selects and hold buffers,
+as section East region derives.
 
 .. list-table:: Channels
    :header-rows: 1
@@ -1416,6 +1419,14 @@ the logic between their pin edges are part of that region.
      - 1.87
    * - Neighbouring tile columns
      - 4.54
+   * - Back edges within an owner pair
+     - 2.01
+   * - Owner pairs, one above the other (over the limit)
+     - 31.97 and 32.02
+   * - Tile array to the west owner column (over the limit)
+     - 20.95
+   * - West owner column to the east one (over the limit)
+     - 17.13
 
 Tracks across vertical cuts
 ---------------------------

@@ -46,7 +46,11 @@ def clear(box, obstacles):
 
 
 def facing(first, second, obstacles, vertical):
-    """The gap from first's east (or north) edge to second's west (or south) edge, where some part of it is clear."""
+    """The gap from first's east (or north) edge to second's west (or south) edge, clear over their whole overlap.
+
+    A gap that another block or a logic region cuts over part of the overlap is not a channel between these two:
+    it lies between one of them and the block that cuts it.
+    """
     _, ax0, ay0, ax1, ay1 = first
     _, bx0, by0, bx1, by1 = second
     if vertical:
@@ -56,13 +60,9 @@ def facing(first, second, obstacles, vertical):
     if far <= near or high <= low:
         return None
     others = [obstacle for obstacle in obstacles if obstacle is not first and obstacle is not second]
-    cuts = sorted({low, high} | {value for obstacle in others
-                                 for value in ((obstacle[1], obstacle[3]) if vertical else (obstacle[2], obstacle[4]))
-                                 if low < value < high})
-    for start, stop in zip(cuts, cuts[1:]):
-        box = (start, near, stop, far) if vertical else (near, start, far, stop)
-        if clear(box, others):
-            return (far - near, box)
+    box = (low, near, high, far) if vertical else (near, low, far, high)
+    if clear(box, others):
+        return (far - near, box)
     return None
 
 
@@ -98,8 +98,8 @@ def judge(found, limit):
     for width, first, second, x0, y0, x1, y1 in found:
         if len(seen) >= 8:
             break
-        if (first, second) not in seen:
-            seen.add((first, second))
+        if round(width, 2) not in seen:
+            seen.add(round(width, 2))
             print("  channel %.2f um: %s to %s, (%.2f, %.2f) to (%.2f, %.2f)" % (width, first, second, x0, y0, x1, y1))
     widest = found[0]
     return widest[0] <= limit, "widest channel %.2f um, %s to %s at (%.2f, %.2f) to (%.2f, %.2f), limit %.0f um" % (

@@ -35,7 +35,7 @@ Each row names the run that gave its figure; `runs/` holds each run's record and
 | scan chains | at most 600 flops, domains apart, every chain shifts | tile 12 chains shift on the routed netlist (run 021); top 124 chains shift on the routed netlists of run 013; this commit's top has 132 scan ports and 20,454 `core_clk` scan flops in 35 chains of at most 585, ordered by clock leaf after the tree (not routed) | scan shift check, runs 021 and 013; stitching log of run 027 |
 | tile power, stream workload | none | 36.5 mW | sign-off, run 021 |
 | top size of its own | locked 120,000 | 60,829 cells in run 013; about 72,500 at synthesis with the gather chain, not yet judged by sign-off | sign-off, run 013; synthesis of run 020 |
-| top channels | at most 12 um | 11.88 um widest (the strips); the east region, with the owner banks in it, is a logic region (plan, Channels) | floorplan check, run 028 |
+| top channels | at most 12 um | 32.02 um between owner pairs, one above the other (20.95 um from the tile array to the west owner column, 17.13 um between the owner columns; 11.95 um at most elsewhere): **miss** | `scripts/checks/channels.py`, run 033 |
 | top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2, not yet judged by sign-off | floorplan, run 022 |
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
 | floorplan check, placed top | every cut at most 80% of its offered tracks | band 74% at the cut at 184.1 um, with M2 counted as global routing gives it (86% with M2 at half); run 014's placed top fails at 85% to 93% | `scripts/check_floorplan.py`, run 030's `F2`, run 029 |
