@@ -130,3 +130,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 032-top-balance-on-the-route-and-setup-only-global-route (bor),4_1_cts on quick global-route parasitics after the balance on the route,-395.0,-135637,-333.5,,,
 032-top-balance-on-the-route-and-setup-only-global-route (H),5_1_grt with setup repair only,-74.4,-2625,-96.4,671,,
 032-top-balance-on-the-route-and-setup-only-global-route (H),5_2_route on extracted parasitics (global-route stage with setup repair only),-144.8,-9528,-119.4,,1,
+033-register-ring-mend-layout,4_1_cts repair (placement estimate),-49.0,-12555,-60.5,,,
+033-register-ring-mend-layout,5_1_grt global route (stage crashed at its setup repair),,,,504,,

@@ -4,7 +4,7 @@ Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It take
 
 ![Routed top of run 032's `H` (cells by unit, macros grey; its global-route stage repaired setup only and it is not signed off): lane queues (red, west), the band with the gather and the coefficient banks between the tile rows, scatter (pink), owner banks (purple) and export (cyan) in the east region](runs/quena_pfe_routed_032.png)
 
-The design is **not signed off**. The tile is built to GDS and signed off OPEN on one `tool:` row (run 021). The top is placed and taken through its clock tree, and its global route still overflows by about 670 edges after the tree. Run 032 routed it in detail to one violation with its global-route stage's setup repair only, so its hold is not repaired; no top has been signed off since run 013, and no release run exists. `make signoff` ran once from a clean checkout through both levels (run 013, commit 138c73b): the tile ended OPEN on the same row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. The run records in `runs/` give the closure work since, class by class.
+The design is **not signed off**. The tile is built to GDS and signed off OPEN on one `tool:` row (run 021, and again with the same figures in run 033). The top is placed and taken through its clock tree, and its global route still overflows by about 670 edges after the tree. Run 032 routed it in detail to one violation with its global-route stage's setup repair only, so its hold is not repaired; no top has been signed off since run 013, and no release run exists. `make signoff` ran once from a clean checkout through both levels (run 013, commit 138c73b): the tile ended OPEN on the same row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. The run records in `runs/` give the closure work since, class by class.
 
 Run 028 found the cause of the top's overflow where run 027 had read it as the strips' capacity: repair puts a long net's repeaters on its Steiner tree across the tiles, and legalization pushed them into the 4.5 um gaps between tile columns, hundreds to a gap. Each tile output is now cut at a repeater at its strip's east end, every cell on a tile row moves to the row's edge before legalization, and the owner pairs stand back to back with their pins facing out. The placed top overflows by 640 edges (9,970 in run 027) and by 3,873 after the tree (21,862), most of it beside owner banks 1 and 5 (run 028's `tZ4`); with the owner banks' register files clocked 40 ps ahead of their registers, 3,055 after the tree (run 029's `tA`). Run 029 measured what global routing gives M2 across the band, and the floorplan check, which counts M2 in full since, passes on that placed top (74%).
 
@@ -12,9 +12,11 @@ Run 029 also read timing on the global route's own parasitics: there the clock r
 
 Run 031 found that the route, not only its detours, costs the time: it put the longest nets on M2 and M3, whose resistance is three to four times M6's, so single wires of about 120 um took 300 to 400 ps. The global-route stage now routes its critical nets by layer resistance, and reads the constraints again on the route, so that the port budgets count from the route's own mean clock arrival, as sign-off counts them. After the tree the quick route of `F2` then reads -262.7 ps and -53.9 ns with 231 endpoints failing hold at the slow corner (-603.2 ps, -89.4 ns and 1,763), on the same overflow (662 edges). In the flow's global-route stage on `F2` the setup repair ends at -74.4 ps with 222 endpoints inside its 15 ps margin (-327.7 ps and 352 in run 030), held at tile 7's coefficient input; its hold repair starts with 8,550 endpoints, most of them lane entries at the fast corner, and was stopped unconverged. Run 032 balanced the register groups again on that route's own parasitics, which left the registers up to 402 ps from their mean and the route at -395.0 ps with 2,663 failing endpoints, so the option stays off; the global-route stage with its setup repair only ends in 22 minutes at -74.4 ps with 122 endpoints failing setup and 6,354 failing hold, and in this OpenROAD a detailed route after a repair routes the whole design again, so no ECO stage was added.
 
+Run 033 mended the register ring under resets: the ring node takes no word and drops its request from the fall of `ring_rst_n`, the request's fields have no reset, and the register block performs nothing from the fall of `core_rst_n` until 24 core cycles after its reset ends, so that a response never changes while the node can still capture it. Both levels were then built again from a clean build folder. The top went through its clock tree (-49.0 ps after the tree stage's setup repair, hold -60.5 ps left after 795 hold buffers, on placement estimates) and its global route (504 overflowed edges); the global-route stage then crashed in OpenSTA's arrival search as its setup repair started, so this RTL has no routed top yet.
+
 ## Targets and results
 
-Each row names the run that gave its figure; `runs/` holds each run's record and commit. Runs 012 and 021 are the tile's builds and sign-off (run 021 is this commit's tile), run 013 is `make signoff` of commit 138c73b in one run, and runs 025 to 032 are trials of the top on run 024's floorplan, as changed since, and run 021's tile views. Run 030's `F2` is this commit's RTL, floorplan and flow from the floorplan through the tree stage, run 031's `G` is this commit's global-route stage on it, and run 032's `H` the same stage with its setup repair only (`GLOBAL_ROUTE_HOLD_REPAIR = 0`).
+Each row names the run that gave its figure; `runs/` holds each run's record and commit. Runs 012 and 021 are the tile's builds and sign-off (run 021 is this commit's tile), run 013 is `make signoff` of commit 138c73b in one run, and runs 025 to 032 are trials of the top on run 024's floorplan, as changed since, and run 021's tile views. Run 030's `F2` is the RTL before the register ring's mend, with this commit's floorplan and flow through the tree stage, run 031's `G` the global-route stage on it, and run 032's `H` the same stage with its setup repair only (`GLOBAL_ROUTE_HOLD_REPAIR = 0`, now the default). Run 033 is this commit's RTL, floorplan and flow through the tree stage and global routing.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,7 +41,7 @@ Each row names the run that gave its figure; `runs/` holds each run's record and
 | top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2, not yet judged by sign-off | floorplan, run 022 |
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
 | floorplan check, placed top | every cut at most 80% of its offered tracks | band 74% at the cut at 184.1 um, with M2 counted as global routing gives it (86% with M2 at half); run 014's placed top fails at 85% to 93% | `scripts/check_floorplan.py`, run 030's `F2`, run 029 |
-| top global routing | no overflow | 573 on the placed top, 708 after the tree (`F2`): **miss**, about 360 of it in the band's west end and 230 in the south strip (3,026 after the tree in run 029's `tA`; 21,862 in run 027's `tU`) | quick global route, run 030 |
+| top global routing | no overflow | 504 in the global-route stage of run 033 (this commit's RTL); 573 on the placed top, 708 after the tree (`F2`): **miss**, about 360 of it in the band's west end and 230 in the south strip (3,026 after the tree in run 029's `tA`; 21,862 in run 027's `tU`) | quick global route, run 030 |
 | top routing | clean | 1 router violation (an M6 short at tile 7) after the detailed route converged in 1 h 31 min, on a global route whose stage repaired setup only: **miss**; run 013: 38,045, 38 of 42 rules and 691 LVS shorts | detailed route, run 032's `H`; sign-off, run 013 |
 | top setup, SS | not negative | -88.6 ps at the tree stage (237 failing endpoints, -5.1 ns, placement estimate, the dispatch's issue records); -603.2 ps on the same database's global-route parasitics (1,140 failing endpoints, -87.0 ns, the gather's write strobes and the dispatch's issue records); -262.7 ps on that route's parasitics with the critical nets routed by layer resistance (1,041 failing endpoints, -53.9 ns); -74.4 ps at the end of the global-route stage's setup repair (222 endpoints inside its 15 ps margin); -144.8 ps routed, on extracted parasitics, with the stage's setup repair only (343 failing endpoints, -9.53 ns; hold -119.4 ps, 6,816 endpoints failing at the fast corner); routed -807.5 ps in run 013: **miss** | run 030's `F2`, run 031's `ra` and `G`, run 032's `H`; sign-off, run 013 |
 | top hold, routed | not negative | -214.6 ps at SS and -193.8 ps at FF on owner SRAM write data and a gather scan input: **miss** | sign-off, run 013 |
@@ -58,10 +60,13 @@ Closed:
 * The full-size RTL of both levels, frozen at commit 261a9e6 and changed since only with a reason from a report (run records 021 and 025 to 027). A pair reaches its owner-bank write at edge 28 of 28.
 * The testbenches: twelve top runs and five tile runs pass; coverage and mutants pass at both levels; the four-state check passes.
 * Scan at both levels, with the scan shift simulation through every chain of the routed tile and the routed top of run 013.
-* The tile from RTL to GDS with every own check met, and its sign-off open on one `tool:` row (run 021).
+* The tile from RTL to GDS with every own check met, and its sign-off open on one `tool:` row (run 021, the same in run 033).
+* The register ring under resets in the RTL (run 033): no word taken and no request raised or performed while either side's reset is asserted, and no request field or response changed while the other side can still see its qualifier. The four-state check runs on the synthesized top as well and fails on the netlist before that change (5,494 unknown samples after a power-up that releases `core_rst_n` first).
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
+* The top with this commit's RTL has no routed database: its global-route stage crashed in OpenSTA's arrival search as the setup repair started (run 033), and no sign-off run has judged it.
+* Top channels: the owner pairs stand 32.02 um apart one above the other, the tile array 20.95 um from the west owner column and the owner columns 17.13 um apart, against 12 um (`checks:channels`).
 * The top's global routing: 708 overflowed edges after the tree (run 030's `F2`), about 360 of them in the band's west end (the gather's and the dispatch's nets) and 230 in the south strip (the tiles' records); the east region holds 26 since the east owner column stands lower.
 * The top's timing: -88.6 ps and -5.1 ns at the tree stage (run 030's `F2`). On the global route's parasitics it read -603.2 ps and -87.0 ns, since the route put the longest nets on M2 and M3 and detoured the tree's wires around the band's west end; with the critical nets routed by layer resistance, -262.7 ps and -53.9 ns (run 031's `ra`). The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -74.4 ps with 222 endpoints inside its margin, held at tile 7's coefficient input, and its hold repair starts with 8,550 endpoints (6,219 of them lane entries at the fast corner) and does not converge at its pace (run 031's `G`). Balanced again on the route, the registers lay up to 402 ps from their mean (run 032's `bor`); with setup repair only, the stage ends at -74.4 ps, -2.62 ns and 122 failing endpoints, with 6,354 endpoints failing hold and 641 pins over their slew limit (run 032's `H`). Most of that hold is the lane entries at the fast corner: their clock comes 75 ps after the port budgets' reference register at the fast corner and 68 ps before it at the slow one, since the two hang on trees of different build and the tree stage balances at the slow corner only, so the hold repair has about 41 ps of setup slack to work in and trades buffers in and out (run 032).
 * The top's routing: run 032's `H` routes in detail to one violation, an M6 short at tile 7, on a global route whose stage repaired setup only; routed it reads -144.8 ps at the slow corner and fails hold at 6,816 endpoints at the fast one.
@@ -110,7 +115,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, and the floorplan check on the placed tile. It passed 10 of 10 steps in about 16 minutes (961 s) on a clean clone of commit e215f0e with an empty HOME, beside a detailed route of the top on the same machine; the commits after e215f0e change the README, the review table, the pending list, the run table, the run record and a picture only.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 11 of 11 steps in about 25 minutes (1,523 s) on a clean clone of commit ef74c09 with an empty HOME, beside a testbench run on the same machine; the commits after ef74c09 change the README, the run table, a run record and a picture only.
 
 ### The project's own checks
 
@@ -119,13 +124,13 @@ Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been 
 | check | what it judges |
 |---|---|
 | `scripts/scan_shift/scan_shift.py LEVEL` | shifts a pattern through every chain of the gate-level netlist in Verilator, and holds the chains to 600 flops, one clock and no synchronizer |
-| `scripts/four_state.sh` | no control output of the top is unknown after reset, in Icarus |
+| `scripts/four_state.sh [--netlist F]` | no control output of the top is unknown after reset, in Icarus, on the RTL or on the synthesized top (with the tile's RTL), after power-ups that release either reset first |
 | `scripts/checks/flat_sta.py quena_pfe` | flat timing of both levels' final netlists and SPEF in OpenSTA, each tile copy by its path, both modes at the slow and fast corners |
 | `scripts/checks/stage_slack.py pfe_tile` | the per-stage worst setup slack of the routed tile, within 150 ps across the internal stages |
 | `scripts/checks/fanout.py pfe_tile` | at most 64 loads, through buffers, on each pipeline-enable and interpolation register |
 | `scripts/checks/slvt_share.py LEVEL` | SLVT cells at most 32% of the cells |
 | `scripts/checks/utilization.py pfe_tile` | logic cells over core area of the tile |
-| `scripts/checks/channels.py quena_pfe` | top channels at most 12 um wide |
+| `scripts/checks/channels.py quena_pfe` | every gap between facing edges of two hard blocks, and between a tile row and the core's north or south edge, at most 12 um wide |
 | `scripts/checks/clock_slew.py LEVEL` | clock-pin slew against the SDC's limit, which the SDC does not set (N/A) |
 
 Figures in this file come from the runs named in each row, on the commits that their records name; run 028's figures are of this commit's RTL, floorplan and flow.
