@@ -66,6 +66,7 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * The top with this commit's RTL has no routed database: its global-route stage crashed in OpenSTA's arrival search as the setup repair started (run 033), and no sign-off run has judged it.
+* The testbench has no run yet for the register ring under resets (a write whose words reach the node after `ring_rst_n` falls, a power-up with the node holding an open request, assertions on the handshake), and the run `reset_min` starts its transactions under resets without checking their status, their read values or the registers written: it can pass on a lost, repeated or misplaced write.
 * Top channels: the owner pairs stand 32.02 um apart one above the other, the tile array 20.95 um from the west owner column and the owner columns 17.13 um apart, against 12 um (`checks:channels`).
 * The top's global routing: 708 overflowed edges after the tree (run 030's `F2`), about 360 of them in the band's west end (the gather's and the dispatch's nets) and 230 in the south strip (the tiles' records); the east region holds 26 since the east owner column stands lower.
 * The top's timing: -88.6 ps and -5.1 ns at the tree stage (run 030's `F2`). On the global route's parasitics it read -603.2 ps and -87.0 ns, since the route put the longest nets on M2 and M3 and detoured the tree's wires around the band's west end; with the critical nets routed by layer resistance, -262.7 ps and -53.9 ns (run 031's `ra`). The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -74.4 ps with 222 endpoints inside its margin, held at tile 7's coefficient input, and its hold repair starts with 8,550 endpoints (6,219 of them lane entries at the fast corner) and does not converge at its pace (run 031's `G`). Balanced again on the route, the registers lay up to 402 ps from their mean (run 032's `bor`); with setup repair only, the stage ends at -74.4 ps, -2.62 ns and 122 failing endpoints, with 6,354 endpoints failing hold and 641 pins over their slew limit (run 032's `H`). Most of that hold is the lane entries at the fast corner: their clock comes 75 ps after the port budgets' reference register at the fast corner and 68 ps before it at the slow one, since the two hang on trees of different build and the tree stage balances at the slow corner only, so the hold repair has about 41 ps of setup slack to work in and trades buffers in and out (run 032).
