@@ -201,6 +201,36 @@ module quena_pfe_tb;
   logic [31:0] ring_last_data;
   longint ring_header_core_cycle;
   longint ring_status_core_cycle;
+  int ring_acted_outputs;
+  int ring_read_outputs;
+  realtime ring_status_time;
+
+  // reset times of the last resets
+  realtime core_fall_time;
+  realtime core_rise_time;
+  realtime ring_fall_time;
+  realtime ring_rise_time;
+  bit ring_clock_stopped;
+
+  // sweep transactions
+  localparam int SWEEP_WRITE_HIGH = 0;
+  localparam int SWEEP_READ_HIGH = 1;
+  localparam int SWEEP_READ_ID = 2;
+  localparam int SWEEP_CLEAR_CYCLES = 3;
+  localparam int SWEEP_WRITE_BOX = 4;
+  localparam int SWEEP_WRITE_CONTROL = 5;
+
+  // sweep reset kinds
+  localparam int SWEEP_RING = 0;
+  localparam int SWEEP_CORE = 1;
+  localparam int SWEEP_BOTH = 2;
+  localparam int SWEEP_CORE_CYCLES = 96;
+
+  // sweep model of the core registers
+  logic [1:0] model_high;
+  logic model_run;
+  logic [19:0] model_box;
+  int sweep_points;
 
   // random numbers
   logic [31:0] random_state;
@@ -276,6 +306,7 @@ module quena_pfe_tb;
 
   initial begin
     ring_clk = 1'b0;
+    ring_clock_stopped = 1'b0;
     ring_period_ns = 10.0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -284,7 +315,9 @@ module quena_pfe_tb;
     #(ring_phase_ns);
     forever begin
       #(ring_period_ns / 2.0);
-      ring_clk = ~ring_clk;
+      if (!ring_clock_stopped) begin
+        ring_clk = ~ring_clk;
+      end
     end
   end
 
@@ -363,6 +396,17 @@ module quena_pfe_tb;
     ring_last_data = 32'd0;
     ring_header_core_cycle = 0;
     ring_status_core_cycle = 0;
+    ring_acted_outputs = 0;
+    ring_read_outputs = 0;
+    ring_status_time = 0.0;
+    core_fall_time = 0.0;
+    core_rise_time = 0.0;
+    ring_fall_time = 0.0;
+    ring_rise_time = 0.0;
+    model_high = 2'd0;
+    model_run = 1'b0;
+    model_box = '0;
+    sweep_points = 0;
     for (int s = 0; s < 8; s++) begin
       step_done_cycle[s] = -1;
     end
@@ -637,9 +681,12 @@ module quena_pfe_tb;
               ring_last_status = word[23:22];
               ring_status_log.push_back(word[23:22]);
               ring_status_core_cycle = cycle;
+              ring_status_time = $realtime;
+              ring_acted_outputs = ring_acted_outputs + 1;
             end
             default: begin
               ring_last_data = word;
+              ring_read_outputs = ring_read_outputs + 1;
             end
           endcase
         end
@@ -695,6 +742,123 @@ module quena_pfe_tb;
       status = 2'b00;
     end
   endtask
+
+  // Run one ring transaction and note which of its words came back
+  // A ring reset that starts while the words are inside the node loses them, so the wait ends with it.
+  task automatic watched_access(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
+                                output realtime header_edge, output bit header_back, output logic [1:0] status,
+                                output realtime status_time, output bit value_back, output logic [31:0] value);
+    logic [31:0] header;
+    int outputs;
+    int headers;
+    int reads;
+    int resets;
+    int waited;
+    bit read;
+    read = (op == 2'b01);
+    header = {1'b1, op, 5'd0, 2'b00, 6'(random_word()), address};
+    outputs = ring_outputs;
+    headers = ring_acted_outputs;
+    reads = ring_read_outputs;
+    resets = ring_resets;
+    ring_header_core_cycle = cycle;
+    ring_send(header, WORD_ACTED);
+    header_edge = $realtime + ring_period_ns / 2.0;
+    ring_send(data, read ? WORD_READ : WORD_PLAIN);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = random_word();
+    waited = 0;
+    while (ring_outputs < outputs + 2 && waited < 3 * RING_DELAY && resets == ring_resets) begin
+      @(posedge ring_clk);
+      waited = waited + 1;
+    end
+    header_back = (ring_acted_outputs > headers);
+    status = header_back ? ring_last_status : 2'b00;
+    status_time = ring_status_time;
+    value_back = read && (ring_read_outputs > reads);
+    value = ring_last_data;
+    if (resets == ring_resets && ring_outputs < outputs + 2) begin
+      fail($sformatf("ring transaction %h did not come back within %0d ring cycles", header, 3 * RING_DELAY));
+    end
+  endtask
+
+  // Read a register after resets, repeating only the refusals that the rules allow
+  // A refusal (10) is allowed up to 4 ring_clk cycles after core_rst_n rose, and a busy node (11) only while
+  // a transaction that a core reset met may still be open.
+  task automatic checked_read(input logic [15:0] address, input bit after_core_reset, input bit busy_allowed,
+                              output logic [31:0] value, output realtime header_edge);
+    logic [1:0] status;
+    realtime status_time;
+    bit header_back;
+    bit value_back;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      watched_access(2'b01, address, random_word(), header_edge, header_back, status, status_time, value_back,
+                     value);
+      if (status == RING_DONE && value_back) begin
+        return;
+      end
+      if (status == RING_REFUSED && !(after_core_reset && header_edge <= core_rise_time + 4.0 * ring_period_ns)) begin
+        fail($sformatf("read of %h refused (10) %0.1f ns after core_rst_n rose, later than 4 ring_clk cycles",
+                       address, header_edge - core_rise_time));
+        return;
+      end
+      if (status == RING_NO_RESPONSE && !busy_allowed) begin
+        fail($sformatf("read of %h ended with status 11 with no transaction open", address));
+        return;
+      end
+      if (status != RING_REFUSED && status != RING_NO_RESPONSE) begin
+        fail($sformatf("read of %h ended with status %b and no value", address, status));
+        return;
+      end
+    end
+    fail($sformatf("read of %h not done in 4 tries after the resets", address));
+  endtask
+
+  // Write COEFF_HIGH while the ring reset falls before the node takes the header or the data word
+  // The header is driven at a negedge and taken at the posedge half a cycle later; the data word follows
+  // one cycle later, so a fall 0 to 5 ns after the drive comes before the header's edge and a fall 5 to 15 ns
+  // after it comes before the data word's edge.
+  task automatic ring_write_under_reset(real fall_ns, int low_cycles);
+    logic [1:0] held;
+    logic [1:0] sent;
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [1:0] status;
+    realtime header_edge;
+    realtime status_time;
+    bit header_back;
+    bit value_back;
+    held = 2'(random_word());
+    sent = held + 2'(1 + random_below(3));
+    word = random_word();
+    reg_write(REG_COEFF_HIGH, {word[31:2], held}, RING_DONE);
+    reg_read(REG_COEFF_HIGH, value);
+    check(value == {30'd0, held}, $sformatf("COEFF_HIGH holds %0d before the write under reset", held));
+    word = random_word();
+    @(negedge ring_clk);
+    fork
+      watched_access(2'b00, REG_COEFF_HIGH, {word[31:2], sent}, header_edge, header_back, status, status_time,
+                     value_back, value);
+      begin
+        @(negedge ring_clk);
+        #(fall_ns);
+        $display("[%0t] ring reset of %0d cycles falls %0.2f ns before the edge that takes the %0s", $time,
+                 low_cycles, header_edge_after(fall_ns), fall_ns < ring_period_ns / 2.0 ? "header" : "data word");
+        ring_reset_for(low_cycles);
+      end
+    join
+    ring_after_reset();
+    reg_read(REG_COEFF_HIGH, value);
+    check(value == {30'd0, held} && !header_back,
+          $sformatf("COEFF_HIGH reads %0d, the %0d it held, after a write of %0d whose %0s came after ring_rst_n fell",
+                    value, held, sent, fall_ns < ring_period_ns / 2.0 ? "header" : "data word"));
+  endtask
+
+  // Time from a point in the header's cycle to the next edge that takes a word
+  function automatic real header_edge_after(real fall_ns);
+    return (fall_ns < ring_period_ns / 2.0) ? ring_period_ns / 2.0 - fall_ns : 1.5 * ring_period_ns - fall_ns;
+  endfunction
 
   // Send two transactions whose headers are a number of cycles apart
   task automatic ring_two_headers(int gap, logic [15:0] second_address, logic [31:0] second_data,
@@ -791,9 +955,11 @@ module quena_pfe_tb;
   // Assert the core reset for a number of core cycles
   task automatic core_reset(int length);
     core_rst_n = 1'b0;
+    core_fall_time = $realtime;
     lanes_enabled = lanes_enabled;
     core_cycles(length);
     core_rst_n = 1'b1;
+    core_rise_time = $realtime;
     core_release_cycle = cycle;
     junk_until_cycle = cycle + CLEAR_CYCLES;
     for (int k = 0; k < LANES; k++) begin
@@ -805,9 +971,38 @@ module quena_pfe_tb;
   // Assert the ring reset for a number of ring cycles
   task automatic ring_reset(int length);
     ring_rst_n = 1'b0;
+    ring_fall_time = $realtime;
     ring_resets = ring_resets + 1;
     ring_cycles(length);
     ring_rst_n = 1'b1;
+    ring_rise_time = $realtime;
+    ring_release_cycle = ring_cycle;
+    ring_in_valid = 1'b0;
+  endtask
+
+  // Hold the core reset for a time of whole cycles from wherever it falls
+  task automatic core_reset_for(int length);
+    core_rst_n = 1'b0;
+    core_fall_time = $realtime;
+    #(real'(length) * period_ns);
+    core_rst_n = 1'b1;
+    core_rise_time = $realtime;
+    core_release_cycle = cycle;
+    junk_until_cycle = cycle + CLEAR_CYCLES;
+    for (int k = 0; k < LANES; k++) begin
+      first_pulse_cycle[k] = -1;
+      lane_first_send[k] = -1;
+    end
+  endtask
+
+  // Hold the ring reset for a time of whole cycles from wherever it falls
+  task automatic ring_reset_for(int length);
+    ring_rst_n = 1'b0;
+    ring_fall_time = $realtime;
+    ring_resets = ring_resets + 1;
+    #(real'(length) * ring_period_ns);
+    ring_rst_n = 1'b1;
+    ring_rise_time = $realtime;
     ring_release_cycle = ring_cycle;
     ring_in_valid = 1'b0;
   endtask
@@ -1498,11 +1693,12 @@ module quena_pfe_tb;
     check_idle();
   endtask
 
-  // Ring reset alone in mid-transaction while traffic runs
+  // Ring resets across a write while idle, then in mid-transaction while traffic runs
   task automatic test_ring_reset();
     logic [1:0] status;
     logic [31:0] value;
     bit lost;
+    real fall_ns;
     set_reaction(1);
     for (int k = 0; k < LANES; k++) begin
       lane_gap_percent[k] = 65;
@@ -1510,6 +1706,16 @@ module quena_pfe_tb;
     load_case("ring_reset");
     power_up();
     configure();
+
+    // Write COEFF_HIGH across ring resets that fall before the header or the data word is taken
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      if (attempt < 3) begin
+        fall_ns = 0.5 + 1.9 * real'(attempt) + real'(random_below(50)) / 100.0;
+      end else begin
+        fall_ns = 5.3 + 4.4 * real'(attempt - 3) + real'(random_below(50)) / 100.0;
+      end
+      ring_write_under_reset(fall_ns, 4 + attempt % 3);
+    end
     set_run(1'b1);
     lanes_enabled = 1'b1;
     core_cycles(100);
@@ -1540,13 +1746,253 @@ module quena_pfe_tb;
     check_idle();
   endtask
 
+  // Name a sweep transaction
+  function automatic string sweep_name(int kind);
+    case (kind)
+      SWEEP_WRITE_HIGH: return "write COEFF_HIGH";
+      SWEEP_READ_HIGH: return "read COEFF_HIGH";
+      SWEEP_READ_ID: return "read ID";
+      SWEEP_CLEAR_CYCLES: return "clear CYCLES";
+      SWEEP_WRITE_BOX: return "write BOX_X";
+      default: return "write CONTROL";
+    endcase
+  endfunction
+
+  // Run one transaction with resets placed around it and judge every outcome
+  // The resets start from the ring negedge one cycle before the header is driven: a core reset after a
+  // number of core cycles, a ring reset after a number of ring cycles and a phase.
+  task automatic sweep_point(int mode, int kind, int place, real phase_ns);
+    logic [1:0] op;
+    logic [15:0] address;
+    logic [15:0] target;
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] readback;
+    logic [31:0] control;
+    logic [1:0] status;
+    realtime header_edge;
+    realtime data_edge;
+    realtime status_time;
+    realtime readback_edge;
+    realtime fall;
+    bit header_back;
+    bit value_back;
+    bit core_hit;
+    bit ring_hit;
+    bit launched;
+    bit answered_before;
+    bit in_flight;
+    bit refusable;
+    bit old_allowed;
+    bit new_allowed;
+    bit status_ok;
+    real cycles_apart;
+    string where;
+    string allowed;
+
+    // Give the register a value that differs from its reset value and from the one written
+    core_hit = (mode != SWEEP_RING);
+    ring_hit = (mode != SWEEP_CORE);
+    if (core_hit && model_high == 2'd0 && kind != SWEEP_WRITE_CONTROL) begin
+      written = random_word();
+      model_high = 2'(1 + random_below(3));
+      reg_write(REG_COEFF_HIGH, {written[31:2], model_high}, RING_DONE);
+    end
+
+    // Pick the transaction
+    data = random_word();
+    target = REG_COEFF_HIGH;
+    previous = {30'd0, model_high};
+    written = previous;
+    case (kind)
+      SWEEP_WRITE_HIGH: begin
+        op = 2'b00;
+        address = REG_COEFF_HIGH;
+        written = {30'd0, model_high + 2'(1 + random_below(3))};
+        while (core_hit && written == 32'd0) begin
+          written = {30'd0, model_high + 2'(1 + random_below(3))};
+        end
+        data = {data[31:2], written[1:0]};
+      end
+      SWEEP_READ_HIGH: begin
+        op = 2'b01;
+        address = REG_COEFF_HIGH;
+      end
+      SWEEP_READ_ID: begin
+        op = 2'b01;
+        address = REG_ID;
+      end
+      SWEEP_CLEAR_CYCLES: begin
+        op = 2'b00;
+        address = REG_CYCLES;
+        target = REG_CYCLES;
+      end
+      SWEEP_WRITE_BOX: begin
+        op = 2'b00;
+        address = REG_BOX_X;
+        target = REG_BOX_X;
+        previous = {12'd0, model_box};
+        written = {12'd0, model_box ^ 20'(1 + random_below(1000))};
+        data = {data[31:20], written[19:0]};
+      end
+      default: begin
+        op = 2'b00;
+        address = REG_CONTROL;
+        target = REG_CONTROL;
+        previous = {31'd0, model_run};
+        written = {31'd0, !model_run};
+        data = {data[31:1], written[0]};
+      end
+    endcase
+
+    // Run it with the resets placed around it
+    @(negedge ring_clk);
+    fork
+      watched_access(op, address, data, header_edge, header_back, status, status_time, value_back, value);
+      begin
+        if (mode == SWEEP_CORE) begin
+          core_cycles(place);
+          core_reset_for(8);
+        end else begin
+          #(real'(place) * ring_period_ns + phase_ns);
+          if (mode == SWEEP_BOTH) begin
+            fork
+              core_reset_for(8);
+              ring_reset_for(4);
+            join
+          end else begin
+            ring_reset_for(4);
+          end
+        end
+      end
+    join
+    data_edge = header_edge + ring_period_ns;
+    fall = core_hit ? core_fall_time : ring_fall_time;
+    sweep_points = sweep_points + 1;
+    where = $sformatf("%0s falls %0.2f ns after the header's edge", mode == SWEEP_RING ? "ring reset"
+                      : mode == SWEEP_CORE ? "core reset" : "both resets", fall - header_edge);
+    $display("[%0t] point %0d: %0s (%h), %0s: %0s", $time, sweep_points, sweep_name(kind), data, where,
+             header_back ? $sformatf("status %b", status) : "no status back");
+
+    // Work out what the rules allow
+    // The node takes no word from the fall of ring_rst_n on. A header taken up to 3 ring_clk cycles after
+    // core_rst_n falls counts as a transaction in flight at the core reset, which can be performed again
+    // after it; a header whose status was set before the core reset fell was not met by it. The monitor sees
+    // a word half a cycle after the edge that put it out.
+    launched = !ring_hit || ((op == 2'b00 ? data_edge : header_edge) < ring_fall_time);
+    answered_before = header_back && status_time - ring_period_ns / 2.0 < core_fall_time;
+    in_flight = core_hit && launched && header_edge < core_fall_time + 3.0 * ring_period_ns && !answered_before;
+    refusable = core_hit && header_edge >= core_fall_time && header_edge <= core_rise_time + 4.0 * ring_period_ns;
+
+    // Judge the status
+    if (header_back) begin
+      if (kind == SWEEP_WRITE_BOX) begin
+        status_ok = (status == RING_REFUSED) || (in_flight && status == RING_NO_RESPONSE);
+      end else begin
+        status_ok = (status == RING_DONE) || (refusable && status == RING_REFUSED)
+                 || (in_flight && status == RING_NO_RESPONSE);
+      end
+      check(status_ok, $sformatf("point %0d: status %b allowed (refusal %0s, in flight %0s)", sweep_points,
+                                 status, refusable ? "allowed" : "not allowed", in_flight ? "yes" : "no"));
+    end
+
+    // Judge the value read
+    if (value_back && status == RING_DONE) begin
+      if (kind == SWEEP_READ_ID) begin
+        check(value == ENGINE_ID, $sformatf("point %0d: ID read as %h", sweep_points, value));
+      end else if (kind == SWEEP_READ_HIGH) begin
+        old_allowed = !core_hit || header_edge < core_fall_time;
+        new_allowed = core_hit && !answered_before;
+        check((old_allowed && value == previous) || (new_allowed && value == 32'd0),
+              $sformatf("point %0d: COEFF_HIGH read as %0d, from %0d before the reset (%0s) or 0 after it (%0s)",
+                        sweep_points, value, previous, old_allowed ? "allowed" : "not allowed",
+                        new_allowed ? "allowed" : "not allowed"));
+      end
+    end
+
+    // Read back the register after the resets
+    if (ring_hit) begin
+      ring_after_reset();
+    end
+    if (mode == SWEEP_RING && sweep_points % 3 == 1) begin
+      checked_read(REG_CONTROL, 1'b0, 1'b0, control, readback_edge);
+      check(control == {31'd0, model_run}, $sformatf("point %0d: CONTROL reads %h after a ring reset alone",
+                                                    sweep_points, control));
+    end
+    checked_read(target, core_hit, in_flight && mode == SWEEP_CORE, readback, readback_edge);
+
+    // Judge the register against the rules
+    // Without a core reset the register keeps its value unless the write was taken, and a write that came
+    // back done was performed. A core reset returns it to 0, and a write in flight may take effect again.
+    if (kind == SWEEP_CLEAR_CYCLES) begin
+      cycles_apart = (readback_edge - data_edge) / period_ns;
+      if (header_back && status == RING_DONE) begin
+        check(real'(readback) >= cycles_apart - 4.0 && real'(readback) <= cycles_apart + 3.0,
+              $sformatf("point %0d: CYCLES %0d, cleared once %0.1f core cycles before the read", sweep_points,
+                        readback, cycles_apart));
+      end else begin
+        check(real'(readback) >= cycles_apart - 4.0,
+              $sformatf("point %0d: CYCLES %0d, cleared at most once, no later than %0.1f cycles before the read",
+                        sweep_points, readback, cycles_apart));
+      end
+    end else begin
+      if (!core_hit) begin
+        new_allowed = launched && op == 2'b00 && kind != SWEEP_WRITE_BOX;
+        old_allowed = !new_allowed || !(header_back && status == RING_DONE);
+        allowed = old_allowed ? $sformatf("the %h it held", previous) : "";
+        if (old_allowed && new_allowed) begin
+          allowed = {allowed, " or "};
+        end
+        if (new_allowed) begin
+          allowed = {allowed, $sformatf("the %h written", written)};
+        end
+        check((old_allowed && readback == previous) || (new_allowed && readback == written),
+              $sformatf("point %0d: %h reads %h after a ring reset alone, which allows %0s", sweep_points, target,
+                        readback, allowed));
+      end else begin
+        new_allowed = op == 2'b00 && launched && !answered_before && !(header_back && status == RING_REFUSED);
+        check(readback == 32'd0 || (new_allowed && readback == written),
+              $sformatf("point %0d: %h reads %h after the core reset, which allows 0%0s (it held %h)", sweep_points,
+                        target, readback, new_allowed ? $sformatf(" or the %h written", written) : "", previous));
+      end
+    end
+
+    // Follow the register
+    if (target == REG_COEFF_HIGH) begin
+      model_high = readback[1:0];
+    end else if (target == REG_CONTROL) begin
+      model_run = readback[0];
+    end
+    if (core_hit) begin
+      model_box = '0;
+      if (target != REG_CONTROL) begin
+        model_run = 1'b0;
+      end
+      if (target != REG_COEFF_HIGH) begin
+        model_high = 2'd0;
+      end
+      wait_credits();
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_next[k] >= lane_stop[k]) begin
+        lane_next[k] = int'(meta[META_LANE_START + k]);
+      end
+    end
+  endtask
+
   // Resets at their minimum lengths at every phase of a transfer
   task automatic test_reset_min();
-    logic [1:0] status;
     logic [31:0] value;
-    bit lost;
+    logic [1:0] status;
+    realtime header_edge;
+    realtime status_time;
+    realtime readback_edge;
+    bit header_back;
+    bit value_back;
+    real cycles_apart;
     int kind;
-    int offset;
     set_reaction(0);
     load_case("reset_min");
     power_up();
@@ -1554,69 +2000,72 @@ module quena_pfe_tb;
     for (int k = 0; k < LANES; k++) begin
       lane_stop[k] = int'(meta[META_LANE_START + k] + meta[META_LANE_BEFORE + k]);
     end
-    set_run(1'b1);
+
+    // Time a read of CYCLES from the write that starts dispatch
+    // The write is performed whether the register block performs it once or more, so the count read back
+    // shows how late the read's value was taken, which the sweep's bounds on CYCLES rely on.
+    watched_access(2'b00, REG_CONTROL, 32'd1, header_edge, header_back, status, status_time, value_back, value);
+    checked_read(REG_CYCLES, 1'b0, 1'b0, value, readback_edge);
+    cycles_apart = (readback_edge - header_edge - ring_period_ns) / period_ns;
+    check(status == RING_DONE && real'(value) >= cycles_apart - 4.0 && real'(value) <= cycles_apart + 3.0,
+          $sformatf("CYCLES reads %0d, %0.1f core cycles after the write that set run (status %b)", value,
+                    cycles_apart, status));
     lanes_enabled = 1'b1;
     core_cycles(100);
+    reg_read(REG_COEFF_HIGH, value);
+    model_high = value[1:0];
+    model_run = 1'b1;
+    model_box = meta[META_BOX][19:0];
 
-    // Sweep core resets in core cycles and ring resets in ring cycles across one transaction
-    for (int round = 0; round < 20; round++) begin
-      if (round < 10) begin
-        kind = 0;
-        offset = round * 6 + random_below(6);
+    // Sweep ring resets alone in ring cycles, before and after the edge of each cycle
+    $display("[%0t] ring resets of 4 cycles alone, from the cycle before the header on", $time);
+    for (int place = 0; place < 20; place++) begin
+      if (place < 6) begin
+        sweep_point(SWEEP_RING, SWEEP_WRITE_HIGH, place / 2, place % 2 == 0 ? 2.0 : 7.0);
+        sweep_point(SWEEP_RING, SWEEP_CLEAR_CYCLES, place / 2, place % 2 == 0 ? 2.0 : 7.0);
       end else begin
-        kind = (round < 15) ? 1 : 2;
-        offset = ((round - 10) % 5) * 13 + random_below(11);
-      end
-      fork
-        begin
-          if (round % 2 == 0) begin
-            ring_access(2'b01, REG_ID, 32'd0, 0, status, value, lost);
-          end else begin
-            ring_access(2'b00, REG_COEFF_HIGH, 32'd0, 0, status, value, lost);
-          end
-        end
-        begin
-          core_cycles(offset);
-          case (kind)
-            0: begin
-              $display("[%0t] core reset of 8 cycles, %0d core cycles into a transaction", $time, offset);
-              core_reset(8);
-            end
-            1: begin
-              $display("[%0t] ring reset of 4 cycles, %0d core cycles into a transaction", $time, offset);
-              ring_reset(4);
-            end
-            default: begin
-              $display("[%0t] both resets at their minimum, %0d core cycles into a transaction", $time, offset);
-              fork
-                core_reset(8);
-                ring_reset(4);
-              join
-            end
-          endcase
-        end
-      join
-
-      // Expect the ring at once after a ring reset and credits after a core reset
-      if (kind == 1) begin
-        ring_after_reset();
-        reg_read(REG_CONTROL, value);
-        check(value == 32'd1, "CONTROL read in the first ring cycle after the ring reset kept run 1");
-      end else if (kind == 2) begin
-        ring_after_reset();
-        read_after_both_resets();
-      end
-      if (kind != 1) begin
-        wait_credits();
-        set_run(1'b1);
-      end
-      core_cycles(10 + random_below(30));
-      for (int k = 0; k < LANES; k++) begin
-        if (lane_next[k] >= lane_stop[k]) begin
-          lane_next[k] = int'(meta[META_LANE_START + k]);
-        end
+        case (place % 5)
+          0: kind = SWEEP_WRITE_HIGH;
+          1: kind = SWEEP_READ_HIGH;
+          2: kind = SWEEP_CLEAR_CYCLES;
+          3: kind = SWEEP_WRITE_BOX;
+          default: kind = SWEEP_READ_ID;
+        endcase
+        sweep_point(SWEEP_RING, kind, place / 2, place % 2 == 0 ? 2.0 : 7.0);
       end
     end
+
+    // Sweep core resets alone in core cycles
+    $display("[%0t] core resets of 8 cycles alone, from the cycle before the header on", $time);
+    for (int place = 0; place < SWEEP_CORE_CYCLES; place++) begin
+      if (place % 2 == 0) begin
+        kind = SWEEP_WRITE_HIGH;
+      end else begin
+        case ((place / 2) % 3)
+          0: kind = SWEEP_READ_HIGH;
+          1: kind = SWEEP_WRITE_CONTROL;
+          default: kind = SWEEP_READ_ID;
+        endcase
+      end
+      sweep_point(SWEEP_CORE, kind, place, 0.0);
+    end
+
+    // Sweep both resets together in ring cycles
+    $display("[%0t] both resets together at their minimum lengths", $time);
+    for (int place = 0; place < 20; place++) begin
+      if (place < 6) begin
+        kind = SWEEP_WRITE_HIGH;
+      end else begin
+        case (place % 4)
+          0: kind = SWEEP_WRITE_CONTROL;
+          1: kind = SWEEP_READ_HIGH;
+          2: kind = SWEEP_WRITE_HIGH;
+          default: kind = SWEEP_READ_ID;
+        endcase
+      end
+      sweep_point(SWEEP_BOTH, kind, place / 2, place % 2 == 0 ? 2.0 : 7.0);
+    end
+    $display("[%0t] %0d sweep points judged", $time, sweep_points);
 
     // Finish with both resets and one full step
     lanes_enabled = 1'b0;
@@ -1690,6 +2139,179 @@ module quena_pfe_tb;
     check_idle();
   endtask
 
+  // Hold both resets from power-up at their minimum lengths and release the core first
+  task automatic power_up_minimum();
+    $display("[%0t] both resets held at their minimum lengths, core_rst_n released first", $time);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    junk_in_reset = 1'b1;
+    fork
+      begin
+        core_cycles(8);
+        core_rst_n = 1'b1;
+        core_rise_time = $realtime;
+        core_release_cycle = cycle;
+        junk_until_cycle = cycle + CLEAR_CYCLES;
+        for (int k = 0; k < LANES; k++) begin
+          first_pulse_cycle[k] = -1;
+          lane_first_send[k] = -1;
+        end
+      end
+      begin
+        ring_cycles(4);
+        ring_rst_n = 1'b1;
+        ring_rise_time = $realtime;
+        ring_release_cycle = ring_cycle;
+      end
+    join
+    ring_after_reset();
+    read_after_both_resets();
+  endtask
+
+  // Check that power-up left CONTROL and COEFF_HIGH at their reset values
+  task automatic check_reset_values(string after);
+    logic [31:0] value;
+    reg_read(REG_CONTROL, value);
+    check(value == 32'd0, $sformatf("CONTROL reads %h after %s", value, after));
+    reg_read(REG_COEFF_HIGH, value);
+    check(value == 32'd0, $sformatf("COEFF_HIGH reads %h after %s", value, after));
+  endtask
+
+`ifdef RTL_PROBES
+  // Internal assertions on the register handshake
+  // They name RTL signals, which a netlist does not keep, so only a build with RTL_PROBES has them.
+  localparam bit PROBES = 1'b1;
+  int core_edges_since_rise = 0;
+  bit perform_reported = 1'b0;
+  bit response_holding = 1'b0;
+  logic [33:0] response_held;
+  realtime acknowledge_low_since = -1.0;
+  logic acknowledge_before = 1'b1;
+
+  // Perform nothing from the fall of core_rst_n to the fourth edge after it rises
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      core_edges_since_rise = 0;
+    end else if (core_edges_since_rise < 1000) begin
+      core_edges_since_rise = core_edges_since_rise + 1;
+    end
+    if (core_edges_since_rise > 4) begin
+      perform_reported = 1'b0;
+    end else if (dut.u_registers.perform === 1'b1 && !perform_reported) begin
+      perform_reported = 1'b1;
+      fail($sformatf("the register block performed a request %0s (address %h)",
+                     core_edges_since_rise == 0 ? "while core_rst_n was low"
+                     : $sformatf("at edge %0d after core_rst_n rose, before the reset ended", core_edges_since_rise),
+                     dut.u_ring_node.request_address));
+    end
+  end
+
+  // Hold the response from the acknowledge's rise until the core has seen the request low
+  // After a core reset clears the acknowledge, the node's synchronizer can still show it for two ring_clk
+  // periods, so the hold also ends once the acknowledge has been low that long.
+  always @(negedge core_clk) begin
+    logic acknowledge_now;
+    logic [33:0] response_now;
+    acknowledge_now = dut.u_registers.acknowledge;
+    response_now = {dut.u_registers.response_status, dut.u_registers.response_data};
+    if (response_holding) begin
+      if (response_now !== response_held) begin
+        fail($sformatf("response changed from %h to %h before the core saw the request low", response_held,
+                       response_now));
+        response_holding = 1'b0;
+      end else if (dut.u_registers.request_seen !== 1'b1) begin
+        response_holding = 1'b0;
+      end else if (acknowledge_now !== 1'b1) begin
+        if (acknowledge_low_since < 0.0) begin
+          acknowledge_low_since = $realtime;
+        end else if ($realtime - acknowledge_low_since >= 2.0 * ring_period_ns) begin
+          response_holding = 1'b0;
+        end
+      end else begin
+        acknowledge_low_since = -1.0;
+      end
+    end
+    if (!response_holding && acknowledge_now === 1'b1 && acknowledge_before === 1'b0) begin
+      response_holding = 1'b1;
+      response_held = response_now;
+      acknowledge_low_since = -1.0;
+    end
+    acknowledge_before = acknowledge_now;
+  end
+
+  // Keep the request fields while the core's synchronizer holds the request
+  // A field may change only at the edge that raises the request.
+  always @(posedge ring_clk) begin
+    logic request_before;
+    logic [48:0] fields_before;
+    logic [48:0] fields_after;
+    logic seen;
+    request_before = dut.u_ring_node.request;
+    fields_before = {dut.u_ring_node.request_write, dut.u_ring_node.request_address, dut.u_ring_node.request_data};
+    seen = dut.u_registers.u_request_sync.first_stage[0] | dut.u_registers.request_seen;
+    #0.001;
+    fields_after = {dut.u_ring_node.request_write, dut.u_ring_node.request_address, dut.u_ring_node.request_data};
+    if (seen === 1'b1 && fields_after !== fields_before && !(dut.u_ring_node.request === 1'b1 && request_before === 1'b0)) begin
+      fail($sformatf("request fields changed from %h to %h while the core could see the request", fields_before,
+                     fields_after));
+    end
+  end
+
+  // Leave an open write in the node as power-up might
+  task automatic open_write(logic [15:0] address, logic [31:0] data);
+    $display("[%0t] the node holds an open write of %h to %h", $time, data, address);
+    force dut.u_ring_node.request = 1'b1;
+    force dut.u_ring_node.request_write = 1'b1;
+    force dut.u_ring_node.request_address = address;
+    force dut.u_ring_node.request_data = data;
+    #0.001;
+    release dut.u_ring_node.request;
+    release dut.u_ring_node.request_write;
+    release dut.u_ring_node.request_address;
+    release dut.u_ring_node.request_data;
+  endtask
+`else
+  localparam bit PROBES = 1'b0;
+
+  task automatic open_write(logic [15:0] address, logic [31:0] data);
+    fail("this run sets the node's request at power-up, which needs a build with RTL_PROBES");
+    finish_run();
+  endtask
+`endif
+
+  // Power-up with the node holding an open write
+  // Run it with seed 7: its ring_clk phase puts the first ring edge after the end of the minimum core reset,
+  // so the core domain can take a request that the node has not yet cleared. The second power-up shows it at
+  // any phase, since the released synchronizer takes three ring edges to reset the node.
+  task automatic test_power_up_request();
+    logic [31:0] value;
+    set_reaction(1);
+    $display("first ring_clk edge at %0.3f ns", ring_phase_ns + ring_period_ns / 2.0);
+    open_write(REG_CONTROL, 32'd1);
+    power_up_minimum();
+    check_reset_values("power-up with an open write of 1 to CONTROL");
+
+    // Power up again with an open write to COEFF_HIGH
+    // Stopping both clocks leaves the reset synchronizers released, as power-up may.
+    reg_write(REG_COEFF_HIGH, 32'd1, RING_DONE);
+    ring_cycles(2);
+    core_clock_stopped = 1'b1;
+    ring_clock_stopped = 1'b1;
+    #(20.0);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(1.0);
+    open_write(REG_COEFF_HIGH, 32'h0000_0003);
+    #(1.0);
+    core_clock_stopped = 1'b0;
+    ring_clock_stopped = 1'b0;
+    power_up_minimum();
+    check_reset_values("a second power-up with an open write of 3 to COEFF_HIGH");
+    wait_credits();
+    reg_read(REG_ID, value);
+    check(value == ENGINE_ID, "the ring works after both power-ups");
+  endtask
+
   // Stop a run that never ends
   initial begin
     int limit_us;
@@ -1716,6 +2338,7 @@ module quena_pfe_tb;
     #(0.01);
     $display("test %s, seed %0d, core_clk period %0.4f ns, ring_clk period %0.1f ns, ring phase %0.3f ns",
              test_name, seed, period_ns, ring_period_ns, ring_phase_ns);
+    $display("internal handshake assertions: %0s", PROBES ? "evaluated (RTL_PROBES)" : "not evaluated in this build");
     // Compare strings with == because Icarus cannot run a case on a string
     if (test_name == "workload") begin
       test_workload();
@@ -1739,6 +2362,8 @@ module quena_pfe_tb;
       test_reset_min();
     end else if (test_name == "load_stopped") begin
       test_load_stopped();
+    end else if (test_name == "power_up_request") begin
+      test_power_up_request();
     end else begin
       fail({"unknown test ", test_name});
     end
