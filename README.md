@@ -116,7 +116,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 11 of 11 steps in about 25 minutes (1,523 s) on a clean clone of commit ef74c09 with an empty HOME, beside a testbench run on the same machine; the commits after ef74c09 change the README, the run table, a run record and a picture only.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 11 of 11 steps in about 25 minutes (1,523 s) on a clean clone of commit ef74c09 with an empty HOME, beside a testbench run on the same machine; of the commits after ef74c09, acc3f7d changes the top bench, whose `signoff run --only lock,design,bench,coverage,mutants` passed on its own (about 12 minutes on 4 threads), and the others change the README, the run table, a run record and a picture only.
 
 ### The project's own checks
 
