@@ -42,6 +42,9 @@ step case_files bash -c 'python3 tests/gen_cases.py && git diff --exit-code --st
 # Watch the control outputs for unknowns after reset
 step four_state bash scripts/four_state.sh
 
+# Run the top bench with its internal handshake assertions, which sign-off's bench may not read
+step probes bash scripts/probes.sh
+
 # Sign off the function of both levels
 step tile_function signoff run signoff/pfe_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_tile_function
 step top_function signoff run signoff/quena_pfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function

@@ -59,6 +59,7 @@ Closed:
 * The reference model, the table generator, the workloads and the cycle model, which gives the bench's sustained rate and conflict count exactly.
 * The full-size RTL of both levels, frozen at commit 261a9e6 and changed since only with a reason from a report (run records 021 and 025 to 027). A pair reaches its owner-bank write at edge 28 of 28.
 * The testbenches: twelve top runs and five tile runs pass, among them `ring_reset` with the write whose header or data word reaches the node after `ring_rst_n` falls, and `reset_min`, which puts core, ring and both resets at their minimum lengths into every core cycle and ring cycle of a transaction (142 points) and checks each transaction's status, read value and the registers written against the interface's section Resets; coverage and mutants pass at both levels; the four-state check passes.
+* The top bench's handshake assertions (nothing performed while the core domain is in reset, the response steady from the acknowledge's rise until the request has been seen low, the request's fields steady while the core can see the request) and its run `power_up_request` (the node powers up holding an open write; `CONTROL` and `COEFF_HIGH` are read after both resets). They read internal signals, which sign-off's bench may not do and its mutant builds do not keep (a sign-off extra bench with `RTL_PROBES` failed to build in the mutants check: `dut.u_registers` not found), so they stand behind the define `RTL_PROBES` and the CI step `probes` runs them (`scripts/probes.sh`, runs `reset_min`, `ring_reset` and `power_up_request`). They pass on this commit and fail on the RTL of commit ebb9486, before the register ring's mend (all three runs: a performance in reset, request fields changed while the core could see the request, `CONTROL` and `COEFF_HIGH` holding the open write). A minimum-length core reset may end before the node sees it, so `reset_min` allows status 10 there and never requires it.
 * Scan at both levels, with the scan shift simulation through every chain of the routed tile and the routed top of run 013.
 * The tile from RTL to GDS with every own check met, and its sign-off open on one `tool:` row (run 021, the same in run 033).
 * The register ring under resets in the RTL (run 033): no word taken and no request raised or performed while either side's reset is asserted, and no request field or response changed while the other side can still see its qualifier. The four-state check runs on the synthesized top as well and fails on the netlist before that change (5,494 unknown samples after a power-up that releases `core_rst_n` first).
@@ -66,7 +67,6 @@ Closed:
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
 * The top with this commit's RTL has no routed database: its global-route stage crashed in OpenSTA's arrival search as the setup repair started (run 033), and no sign-off run has judged it.
-* The handshake assertions of the top bench (no performance while the core domain is in reset, the response steady while the node can see the acknowledge, the request's fields steady while the core can see the request) and its run `power_up_request` need internal signals, so they stand behind the define `RTL_PROBES`, which no sign-off build sets; they pass on this commit and fail on the RTL before the register ring's mend in builds of their own, but no CI step runs them. A minimum-length core reset may end before the node sees it, so `reset_min` allows status 10 there and never requires it.
 * Top channels: the owner pairs stand 32.02 um apart one above the other, the tile array 20.95 um from the west owner column and the owner columns 17.13 um apart, against 12 um (`checks:channels`).
 * The top's global routing: 708 overflowed edges after the tree (run 030's `F2`), about 360 of them in the band's west end (the gather's and the dispatch's nets) and 230 in the south strip (the tiles' records); the east region holds 26 since the east owner column stands lower.
 * The top's timing: -88.6 ps and -5.1 ns at the tree stage (run 030's `F2`). On the global route's parasitics it read -603.2 ps and -87.0 ns, since the route put the longest nets on M2 and M3 and detoured the tree's wires around the band's west end; with the critical nets routed by layer resistance, -262.7 ps and -53.9 ns (run 031's `ra`). The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -74.4 ps with 222 endpoints inside its margin, held at tile 7's coefficient input, and its hold repair starts with 8,550 endpoints (6,219 of them lane entries at the fast corner) and does not converge at its pace (run 031's `G`). Balanced again on the route, the registers lay up to 402 ps from their mean (run 032's `bor`); with setup repair only, the stage ends at -74.4 ps, -2.62 ns and 122 failing endpoints, with 6,354 endpoints failing hold and 641 pins over their slew limit (run 032's `H`). Most of that hold is the lane entries at the fast corner: their clock comes 75 ps after the port budgets' reference register at the fast corner and 68 ps before it at the slow one, since the two hang on trees of different build and the tree stage balances at the slow corner only, so the hold repair has about 41 ps of setup slack to work in and trades buffers in and out (run 032).
@@ -116,15 +116,16 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 11 of 11 steps in about 25 minutes (1,523 s) on a clean clone of commit ef74c09 with an empty HOME, beside a testbench run on the same machine; of the commits after ef74c09, acc3f7d changes the top bench, whose `signoff run --only lock,design,bench,coverage,mutants` passed on its own (about 12 minutes on 4 threads), and the others change the README, the run table, a run record and a picture only.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, the top bench with `RTL_PROBES` (`scripts/probes.sh`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 11 of 11 steps in about 25 minutes (1,523 s) on a clean clone of commit ef74c09 with an empty HOME, beside a testbench run on the same machine; of the commits after ef74c09, acc3f7d changes the top bench, whose `signoff run --only lock,design,bench,coverage,mutants` passed on its own (about 12 minutes on 4 threads), and the others change the README, the run table, a run record and a picture only.
 
 ### The project's own checks
 
-Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been seen to fail on a bad input (`--self-test`, or `--break-chain` for the scan check).
+Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been seen to fail on a bad input (`--self-test`, `--break-chain` for the scan check, `--inject` or an old netlist for the four-state check, `--rtl` with an old RTL for the probes).
 
 | check | what it judges |
 |---|---|
 | `scripts/scan_shift/scan_shift.py LEVEL` | shifts a pattern through every chain of the gate-level netlist in Verilator, and holds the chains to 600 flops, one clock and no synchronizer |
+| `scripts/probes.sh [--rtl DIR]` | the top bench built with `RTL_PROBES` in Verilator: runs `reset_min`, `ring_reset` and `power_up_request` with the register handshake's internal assertions; fails on the RTL of commit ebb9486 (`--rtl`) |
 | `scripts/four_state.sh [--netlist F]` | no control output of the top is unknown after reset, in Icarus, on the RTL or on the synthesized top (with the tile's RTL), after power-ups that release either reset first |
 | `scripts/checks/flat_sta.py quena_pfe` | flat timing of both levels' final netlists and SPEF in OpenSTA, each tile copy by its path, both modes at the slow and fast corners |
 | `scripts/checks/stage_slack.py pfe_tile` | the per-stage worst setup slack of the routed tile, within 150 ps across the internal stages |
