@@ -120,7 +120,7 @@ CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases 
 
 ### The project's own checks
 
-Each prints a `CHECK` line, fails on a miss or when it cannot run, and has been seen to fail on a bad input (`--self-test`, `--break-chain` for the scan check, `--inject` or an old netlist for the four-state check, `--rtl` with an old RTL for the probes).
+Each prints a verdict line (`CHECK`, or `FOUR-STATE` and `PROBES` for those two scripts), fails on a miss or when it cannot run, and has been seen to fail on a bad input (`--self-test`, `--break-chain` for the scan check, `--inject` or an old netlist for the four-state check, `--rtl` with an old RTL for the probes).
 
 | check | what it judges |
 |---|---|
