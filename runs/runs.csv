@@ -132,3 +132,4 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 032-top-balance-on-the-route-and-setup-only-global-route (H),5_2_route on extracted parasitics (global-route stage with setup repair only),-144.8,-9528,-119.4,,1,
 033-register-ring-mend-layout,4_1_cts repair (placement estimate),-49.0,-12555,-60.5,,,
 033-register-ring-mend-layout,5_1_grt global route (stage crashed at its setup repair),,,,504,,
+034-top-global-route-with-one-reference-read,5_1_grt setup repair (global-route parasitics),-196.9,-9920,-172.3,699,,

@@ -41,7 +41,7 @@ Each row names the run that gave its figure; `runs/` holds each run's record and
 | top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2, not yet judged by sign-off | floorplan, run 022 |
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
 | floorplan check, placed top | every cut at most 80% of its offered tracks | band 74% at the cut at 184.1 um, with M2 counted as global routing gives it (86% with M2 at half); run 014's placed top fails at 85% to 93% | `scripts/check_floorplan.py`, run 030's `F2`, run 029 |
-| top global routing | no overflow | 504 in the global-route stage of run 033 (this commit's RTL); 573 on the placed top, 708 after the tree (`F2`): **miss**, about 360 of it in the band's west end and 230 in the south strip (3,026 after the tree in run 029's `tA`; 21,862 in run 027's `tU`) | quick global route, run 030 |
+| top global routing | no overflow | 514 in the first route and 699 after the setup repair in the global-route stage of run 034 (504 in run 033, this commit's RTL); 573 on the placed top, 708 after the tree (`F2`): **miss**, about 360 of it in the band's west end and 230 in the south strip (3,026 after the tree in run 029's `tA`; 21,862 in run 027's `tU`) | quick global route, run 030 |
 | top routing | clean | 1 router violation (an M6 short at tile 7) after the detailed route converged in 1 h 31 min, on a global route whose stage repaired setup only: **miss**; run 013: 38,045, 38 of 42 rules and 691 LVS shorts | detailed route, run 032's `H`; sign-off, run 013 |
 | top setup, SS | not negative | -88.6 ps at the tree stage (237 failing endpoints, -5.1 ns, placement estimate, the dispatch's issue records); -603.2 ps on the same database's global-route parasitics (1,140 failing endpoints, -87.0 ns, the gather's write strobes and the dispatch's issue records); -262.7 ps on that route's parasitics with the critical nets routed by layer resistance (1,041 failing endpoints, -53.9 ns); -74.4 ps at the end of the global-route stage's setup repair (222 endpoints inside its 15 ps margin); -144.8 ps routed, on extracted parasitics, with the stage's setup repair only (343 failing endpoints, -9.53 ns; hold -119.4 ps, 6,816 endpoints failing at the fast corner); routed -807.5 ps in run 013: **miss** | run 030's `F2`, run 031's `ra` and `G`, run 032's `H`; sign-off, run 013 |
 | top hold, routed | not negative | -214.6 ps at SS and -193.8 ps at FF on owner SRAM write data and a gather scan input: **miss** | sign-off, run 013 |
@@ -66,7 +66,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top with this commit's RTL has no routed database: its global-route stage crashed in OpenSTA's arrival search as the setup repair started (run 033), and no sign-off run has judged it.
+* The top with this commit's RTL has no routed database and no sign-off run has judged it. Its global-route stage crashed in OpenSTA's arrival search as the setup repair started, after reading the port budgets a second time with other reference registers (run 033); with `4_cts.sdc` written without reference pins the stage ran through on run 033's tree-stage database (run 034: setup -196.9 ps, -9.92 ns, 237 failing endpoints, worst into a scan input of the register block's cycle counter; hold not repaired there, -172.3 ps at 7,357 endpoints; 699 overflowed edges after its incremental route). The crash was not reproduced outside the stage, so its cause is not proved. No detailed route has run on it.
 * Top channels: the owner pairs stand 32.02 um apart one above the other, the tile array 20.95 um from the west owner column and the owner columns 17.13 um apart, against 12 um (`checks:channels`).
 * The top's global routing: 708 overflowed edges after the tree (run 030's `F2`), about 360 of them in the band's west end (the gather's and the dispatch's nets) and 230 in the south strip (the tiles' records); the east region holds 26 since the east owner column stands lower.
 * The top's timing: -88.6 ps and -5.1 ns at the tree stage (run 030's `F2`). On the global route's parasitics it read -603.2 ps and -87.0 ns, since the route put the longest nets on M2 and M3 and detoured the tree's wires around the band's west end; with the critical nets routed by layer resistance, -262.7 ps and -53.9 ns (run 031's `ra`). The global-route stage (its design repair left out, since it took about 80 minutes) ends its setup repair at -74.4 ps with 222 endpoints inside its margin, held at tile 7's coefficient input, and its hold repair starts with 8,550 endpoints (6,219 of them lane entries at the fast corner) and does not converge at its pace (run 031's `G`). Balanced again on the route, the registers lay up to 402 ps from their mean (run 032's `bor`); with setup repair only, the stage ends at -74.4 ps, -2.62 ns and 122 failing endpoints, with 6,354 endpoints failing hold and 641 pins over their slew limit (run 032's `H`). Most of that hold is the lane entries at the fast corner: their clock comes 75 ps after the port budgets' reference register at the fast corner and 68 ps before it at the slow one, since the two hang on trees of different build and the tree stage balances at the slow corner only, so the hold repair has about 41 ps of setup slack to work in and trades buffers in and out (run 032).
@@ -116,7 +116,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, the top bench with `RTL_PROBES` (`scripts/probes.sh`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 11 of 11 steps in about 25 minutes (1,523 s) on a clean clone of commit ef74c09 with an empty HOME, beside a testbench run on the same machine; of the commits after ef74c09, acc3f7d changes the top bench, whose `signoff run --only lock,design,bench,coverage,mutants` passed on its own (about 12 minutes on 4 threads), and the others change the README, the run table, a run record and a picture only.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, the top bench with `RTL_PROBES` (`scripts/probes.sh`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 12 of 12 steps in about 25 minutes (1,497 s) on a clean clone of commit 9a15821 with an empty HOME, beside a run of the top's global-route stage on the same machine; the commit after it changes the tree stage's SDC output (no CI step runs that stage), a run record, the run table and the README.
 
 ### The project's own checks
 
