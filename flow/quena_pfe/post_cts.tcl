@@ -42,12 +42,4 @@ if { [clear_tile_rows] > 0 } {
 # Write 4_cts.sdc without its reference pins, since the global-route stage reads the project's constraints
 # again on its route (flow/quena_pfe/pre_grt.tcl)
 source $::env(PROJECT_DIR)/flow/common/strip_reference.tcl
-if { [info commands orfs_write_sdc_stock] eq "" } {
-  rename orfs_write_sdc orfs_write_sdc_stock
-  proc orfs_write_sdc { output_file } {
-    orfs_write_sdc_stock $output_file
-    if { [file tail $output_file] eq "4_cts.sdc" && [file exists $output_file] } {
-      puts "4_cts.sdc: [strip_reference_pins $output_file] reference pins taken out"
-    }
-  }
-}
+strip_reference_on_write 4_cts.sdc

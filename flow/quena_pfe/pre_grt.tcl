@@ -72,3 +72,8 @@ if { [env_var_equals GLOBAL_ROUTE_HOLD_REPAIR 0] && [info commands repair_timing
     repair_timing_both {*}$args
   }
 }
+
+# Write 5_1_grt.sdc without its reference pins: the detailed route and the final report load it, and the
+# final report reads the project's constraints again (flow/quena_pfe/pre_final_report.tcl)
+source $::env(PROJECT_DIR)/flow/common/strip_reference.tcl
+strip_reference_on_write 5_1_grt.sdc
