@@ -133,3 +133,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 033-register-ring-mend-layout,4_1_cts repair (placement estimate),-49.0,-12555,-60.5,,,
 033-register-ring-mend-layout,5_1_grt global route (stage crashed at its setup repair),,,,504,,
 034-top-global-route-with-one-reference-read,5_1_grt setup repair (global-route parasitics),-196.9,-9920,-172.3,699,,
+035-top-detailed-route-and-constraints-written-without-reference-pins,5_1_grt fresh route of run 034's database (global-route parasitics),-221.7,-14327,-176.2,491,,
+035-top-detailed-route-and-constraints-written-without-reference-pins,5_2_route detailed route stopped after iteration 12,,,,,1946,
