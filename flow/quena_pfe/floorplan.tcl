@@ -154,7 +154,26 @@ proc fence { name x0 y0 x1 y1 pattern } {
   if { $members == 0 } {
     utl::error FLW 845 "fence $name matches no cell"
   }
-  puts "Fence $name: $members cells in x $x0 to $x1 um, y $y0 to $y1 um"
+  # The macros that stand inside the fence join its group as well. Global placement spreads a fenced region's
+  # cells over its whole box and counts only its own group's fixed instances as taken: without them it read
+  # the east region's free area as 25,368 um2 with its 16 register files standing in it, left 8,079 cells
+  # over the macros, and legalization piled them against the macros' edges, where cells covered 79 to 80% of
+  # the area beside owner bank 1's register files and the detailed router's violations gathered (run 035).
+  # With the macros in the group it read 20,848 um2 and left 581 cells over macros; the 8 um bins east of the
+  # tiles that cells cover to over 70% after legalization went from 37 to 3 (run 036).
+  set macros 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMin] >= round($x0 * $dbu) && [$box xMax] <= round($x1 * $dbu)
+         && [$box yMin] >= round($y0 * $dbu) && [$box yMax] <= round($y1 * $dbu) } {
+      $group addInst $inst
+      incr macros
+    }
+  }
+  puts "Fence $name: $members cells and $macros macros in x $x0 to $x1 um, y $y0 to $y1 um"
 }
 
 set keep_out 1.08
