@@ -135,3 +135,5 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 034-top-global-route-with-one-reference-read,5_1_grt setup repair (global-route parasitics),-196.9,-9920,-172.3,699,,
 035-top-detailed-route-and-constraints-written-without-reference-pins,5_1_grt fresh route of run 034's database (global-route parasitics),-221.7,-14327,-176.2,491,,
 035-top-detailed-route-and-constraints-written-without-reference-pins,5_2_route detailed route stopped after iteration 12,,,,,1946,
+036-top-macros-in-the-east-fence,4_1_cts repair (placement estimate),-63.5,-11785,-54.6,,,
+036-top-macros-in-the-east-fence,5_1_grt setup repair (global-route parasitics),-121.4,-7531,-137.2,456,,

@@ -12,11 +12,11 @@ Run 029 also read timing on the global route's own parasitics: there the clock r
 
 Run 031 found that the route, not only its detours, costs the time: it put the longest nets on M2 and M3, whose resistance is three to four times M6's, so single wires of about 120 um took 300 to 400 ps. The global-route stage now routes its critical nets by layer resistance, and reads the constraints again on the route, so that the port budgets count from the route's own mean clock arrival, as sign-off counts them. After the tree the quick route of `F2` then reads -262.7 ps and -53.9 ns with 231 endpoints failing hold at the slow corner (-603.2 ps, -89.4 ns and 1,763), on the same overflow (662 edges). In the flow's global-route stage on `F2` the setup repair ends at -74.4 ps with 222 endpoints inside its 15 ps margin (-327.7 ps and 352 in run 030), held at tile 7's coefficient input; its hold repair starts with 8,550 endpoints, most of them lane entries at the fast corner, and was stopped unconverged. Run 032 balanced the register groups again on that route's own parasitics, which left the registers up to 402 ps from their mean and the route at -395.0 ps with 2,663 failing endpoints, so the option stays off; the global-route stage with its setup repair only ends in 22 minutes at -74.4 ps with 122 endpoints failing setup and 6,354 failing hold, and in this OpenROAD a detailed route after a repair routes the whole design again, so no ECO stage was added.
 
-Run 033 mended the register ring under resets: the ring node takes no word and drops its request from the fall of `ring_rst_n`, the request's fields have no reset, and the register block performs nothing from the fall of `core_rst_n` until 24 core cycles after its reset ends, so that a response never changes while the node can still capture it. Both levels were then built again from a clean build folder. The top went through its clock tree (-49.0 ps after the tree stage's setup repair, hold -60.5 ps left after 795 hold buffers, on placement estimates) and its global route (504 overflowed edges); the global-route stage then crashed in OpenSTA's arrival search as its setup repair started. Run 034 took that stage through with the tree stage's SDC written without the port budgets' reference pins, and run 035 found that a session which loads any SDC written with those pins stops in the same search, so the global-route stage writes its SDC without them too and the final report reads the project's constraints again. The detailed route of run 034's global route did not converge within this session's time: 1,946 violations after its iteration 12, when it was stopped, nearly all of them in two spots beside owner bank 1's register file where cells cover about 80% of the area (2,207 of 2,452 after iteration 10). This RTL has no routed top yet.
+Run 033 mended the register ring under resets: the ring node takes no word and drops its request from the fall of `ring_rst_n`, the request's fields have no reset, and the register block performs nothing from the fall of `core_rst_n` until 24 core cycles after its reset ends, so that a response never changes while the node can still capture it. Both levels were then built again from a clean build folder. The top went through its clock tree (-49.0 ps after the tree stage's setup repair, hold -60.5 ps left after 795 hold buffers, on placement estimates) and its global route (504 overflowed edges); the global-route stage then crashed in OpenSTA's arrival search as its setup repair started. Run 034 took that stage through with the tree stage's SDC written without the port budgets' reference pins, and run 035 found that a session which loads any SDC written with those pins stops in the same search, so the global-route stage writes its SDC without them too and the final report reads the project's constraints again. The detailed route of run 034's global route did not converge within this session's time: 1,946 violations after its iteration 12, when it was stopped, nearly all of them in two spots beside owner bank 1's register file where cells cover about 80% of the area (2,207 of 2,452 after iteration 10). Run 036 found why: global placement counts a fenced region's macros as taken only when they belong to its group, so it spread 8,079 cells over the east region's register files and legalization piled them against their edges. The fence now holds its macros too; after the tree 19 of the east region's 8 um bins are covered over 70% (66 in run 034), and the global-route stage ends at setup -121.4 ps, -7.53 ns and 222 failing endpoints, hold unrepaired at -137.2 ps and 7,098 endpoints, with 456 overflowed edges. This RTL has no routed top yet.
 
 ## Targets and results
 
-Each row names the run that gave its figure; `runs/` holds each run's record and commit. Runs 012 and 021 are the tile's builds and sign-off (run 021 is this commit's tile), run 013 is `make signoff` of commit 138c73b in one run, and runs 025 to 032 are trials of the top on run 024's floorplan, as changed since, and run 021's tile views. Run 030's `F2` is the RTL before the register ring's mend, with this commit's floorplan and flow through the tree stage, run 031's `G` the global-route stage on it, and run 032's `H` the same stage with its setup repair only (`GLOBAL_ROUTE_HOLD_REPAIR = 0`, now the default). Run 033 is this commit's RTL and floorplan through the tree stage and global routing, run 034 the global-route stage on its tree-stage database, and run 035 the detailed route of that stage's database.
+Each row names the run that gave its figure; `runs/` holds each run's record and commit. Runs 012 and 021 are the tile's builds and sign-off (run 021 is this commit's tile), run 013 is `make signoff` of commit 138c73b in one run, and runs 025 to 032 are trials of the top on run 024's floorplan, as changed since, and run 021's tile views. Run 030's `F2` is the RTL before the register ring's mend, with this commit's floorplan and flow through the tree stage, run 031's `G` the global-route stage on it, and run 032's `H` the same stage with its setup repair only (`GLOBAL_ROUTE_HOLD_REPAIR = 0`, now the default). Run 033 is this commit's RTL and floorplan through the tree stage and global routing, run 034 the global-route stage on its tree-stage database, run 035 the detailed route of that stage's database, and run 036 this commit's floorplan and flow through the global-route stage on run 033's synthesis.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,9 +41,9 @@ Each row names the run that gave its figure; `runs/` holds each run's record and
 | top outline | at most 159,350 um2 | 533.79 by 292.68 um, 156,230 um2, not yet judged by sign-off | floorplan, run 022 |
 | tile outline | 9,886 to 10,290 um2 | 100.44 by 100.44 um, 10,088 um2: passes | sign-off, run 016 |
 | floorplan check, placed top | every cut at most 80% of its offered tracks | band 74% at the cut at 184.1 um, with M2 counted as global routing gives it (86% with M2 at half); run 014's placed top fails at 85% to 93% | `scripts/check_floorplan.py`, run 030's `F2`, run 029 |
-| top global routing | no overflow | 514 in the first route and 699 after the setup repair in the global-route stage of run 034 (504 in run 033, this commit's RTL); 573 on the placed top, 708 after the tree (`F2`): **miss**, about 360 of it in the band's west end and 230 in the south strip (3,026 after the tree in run 029's `tA`; 21,862 in run 027's `tU`) | quick global route, run 030 |
+| top global routing | no overflow | 433 in the first route and 456 after the setup repair in the global-route stage of run 036 (514 and 699 in run 034; 504 in run 033); 573 on the placed top, 708 after the tree (`F2`): **miss**, about 360 of it in the band's west end and 230 in the south strip (3,026 after the tree in run 029's `tA`; 21,862 in run 027's `tU`) | global-route stage, run 036; quick global route, run 030 |
 | top routing | clean | this commit's RTL: 1,946 router violations after iteration 12 of the detailed route of run 034's global route, stopped unconverged, nearly all of them beside owner bank 1's register file (run 035); before the register ring's mend, 1 router violation (an M6 short at tile 7) after the detailed route converged in 1 h 31 min, on a global route whose stage repaired setup only: **miss**; run 013: 38,045, 38 of 42 rules and 691 LVS shorts | detailed route, runs 035 and 032's `H`; sign-off, run 013 |
-| top setup, SS | not negative | -88.6 ps at the tree stage (237 failing endpoints, -5.1 ns, placement estimate, the dispatch's issue records); -603.2 ps on the same database's global-route parasitics (1,140 failing endpoints, -87.0 ns, the gather's write strobes and the dispatch's issue records); -262.7 ps on that route's parasitics with the critical nets routed by layer resistance (1,041 failing endpoints, -53.9 ns); -74.4 ps at the end of the global-route stage's setup repair (222 endpoints inside its 15 ps margin); -144.8 ps routed, on extracted parasitics, with the stage's setup repair only (343 failing endpoints, -9.53 ns; hold -119.4 ps, 6,816 endpoints failing at the fast corner); routed -807.5 ps in run 013: **miss** | run 030's `F2`, run 031's `ra` and `G`, run 032's `H`; sign-off, run 013 |
+| top setup, SS | not negative | this commit: -121.4 ps at the end of the global-route stage's setup repair (222 failing endpoints, -7.53 ns; hold unrepaired, 7,098 failing endpoints, -137.2 ps), run 036; before the register ring's mend: -88.6 ps at the tree stage (237 failing endpoints, -5.1 ns, placement estimate, the dispatch's issue records); -603.2 ps on the same database's global-route parasitics (1,140 failing endpoints, -87.0 ns, the gather's write strobes and the dispatch's issue records); -262.7 ps on that route's parasitics with the critical nets routed by layer resistance (1,041 failing endpoints, -53.9 ns); -74.4 ps at the end of the global-route stage's setup repair (222 endpoints inside its 15 ps margin); -144.8 ps routed, on extracted parasitics, with the stage's setup repair only (343 failing endpoints, -9.53 ns; hold -119.4 ps, 6,816 endpoints failing at the fast corner); routed -807.5 ps in run 013: **miss** | run 030's `F2`, run 031's `ra` and `G`, run 032's `H`; sign-off, run 013 |
 | top hold, routed | not negative | -214.6 ps at SS and -193.8 ps at FF on owner SRAM write data and a gather scan input: **miss** | sign-off, run 013 |
 | top clocks and electrical | sign-off | port skew 103 ps against 47 ps, 987 pins over the slew limit: **miss**; at the tree stage of run 027 every port register lies within 44.3 ps of the mean and 60 registers lie beyond 46.9 ps | sign-off, run 013; `scripts/reports/clock_groups.py`, run 027's `tU4` |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
@@ -66,7 +66,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top with this commit's RTL has no routed database and no sign-off run has judged it. Its global-route stage crashed in OpenSTA's arrival search as the setup repair started (run 033). A session that loads an SDC written with the port budgets' reference pins stops in that search (run 035: `ORD-2018` after a route of `5_1_grt.odb` with its own `5_1_grt.sdc`, and no stop with the same file stripped of them); whether the written pin names or the second read of the constraints triggers it was not separated. The tree and global-route stages now write their SDC without reference pins, and each stage that loads one reads the project's constraints again before it times anything. On run 033's tree-stage database the global-route stage ends at setup -196.9 ps, -9.92 ns and 237 failing endpoints, hold unrepaired at -172.3 ps and 7,357 endpoints, with 699 overflowed edges (run 034). Its detailed route did not converge: 67,056 violations after iteration 0 and 1,946 after iteration 12 (run 032's `H` had 35 after iteration 5), 2,207 of the 2,452 after iteration 10 in two spots on either side of owner bank 1's register file, where the scatter's, the owner bank's and the export's cells cover 79% and 80% of the area; it was stopped in iteration 13, after 3 h 47 min, and wrote no database (run 035, `runs/quena_pfe_grt_035.png`).
+* The top with this commit's RTL has no routed database and no sign-off run has judged it. Its global-route stage crashed in OpenSTA's arrival search as the setup repair started (run 033). A session that loads an SDC written with the port budgets' reference pins stops in that search (run 035: `ORD-2018` after a route of `5_1_grt.odb` with its own `5_1_grt.sdc`, and no stop with the same file stripped of them); whether the written pin names or the second read of the constraints triggers it was not separated. The tree and global-route stages now write their SDC without reference pins, and each stage that loads one reads the project's constraints again before it times anything. On run 033's tree-stage database the global-route stage ends at setup -196.9 ps, -9.92 ns and 237 failing endpoints, hold unrepaired at -172.3 ps and 7,357 endpoints, with 699 overflowed edges (run 034). Its detailed route did not converge: 67,056 violations after iteration 0 and 1,946 after iteration 12 (run 032's `H` had 35 after iteration 5), 2,207 of the 2,452 after iteration 10 in two spots on either side of owner bank 1's register file, where the scatter's, the owner bank's and the export's cells cover 79% and 80% of the area; it was stopped in iteration 13, after 3 h 47 min, and wrote no database (run 035, `runs/quena_pfe_grt_035.png`). Those spots came from global placement, which counted none of the east region's register files as taken, so legalization piled the cells over them against their edges; with the macros in the fence's group the spots are covered 60% and 70% after the tree, and the global-route stage ends at setup -121.4 ps, -7.53 ns and 222 failing endpoints, hold unrepaired at -137.2 ps and 7,098, with 456 overflowed edges (run 036, `runs/quena_pfe_grt_036.png`). Its detailed route is not yet recorded.
 * The lane entries' window at the top's ports: on a fresh global route of run 034's database, 5,895 lane-entry endpoints fail hold at the fast corner (worst -71.1 ps), 1,598 at the slow one, and 242 fail setup at the slow corner (worst -37.5 ps), so the window that the ports' budgets leave (65% of the period outside, none at hold) is missed at both ends; the cause was not read (run 035).
 * Top channels: the owner pairs stand 32.02 um apart one above the other, the tile array 20.95 um from the west owner column and the owner columns 17.13 um apart, against 12 um (`checks:channels`).
 * The top's global routing: 708 overflowed edges after the tree (run 030's `F2`), about 360 of them in the band's west end (the gather's and the dispatch's nets) and 230 in the south strip (the tiles' records); the east region holds 26 since the east owner column stands lower.
@@ -117,7 +117,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, the top bench with `RTL_PROBES` (`scripts/probes.sh`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 12 of 12 steps in about 27 minutes (1,622 s) on a clean clone of commit 5a9ab47 with an empty HOME, beside a detailed route of the top on the same machine; the commit after it changes the README, the pending list, a run record, a layout picture and the run table only.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, the top bench with `RTL_PROBES` (`scripts/probes.sh`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 12 of 12 steps in about 23 minutes (1,398 s) on a clean clone of commit 6755f37 with an empty HOME, beside the top's tree stage on the same machine; the commit after it changes the README, the pending list, a run record, a layout picture and the run table only.
 
 ### The project's own checks
 
@@ -136,4 +136,4 @@ Each prints a verdict line (`CHECK`, or `FOUR-STATE` and `PROBES` for those two 
 | `scripts/checks/channels.py quena_pfe` | every gap between facing edges of two hard blocks, and between a tile row and the core's north or south edge, at most 12 um wide |
 | `scripts/checks/clock_slew.py LEVEL` | clock-pin slew against the SDC's limit, which the SDC does not set (N/A) |
 
-Figures in this file come from the runs named in each row, on the commits that their records name; run 028's figures are of this commit's RTL, floorplan and flow.
+Figures in this file come from the runs named in each row, on the commits that their records name; run 036's figures are of this commit's RTL, floorplan and flow (commit 6755f37).
