@@ -815,7 +815,11 @@ proc next_clock_balance_index { } {
 
 # Keep timing repair off the clock buffers. Its threshold swap put the trunk's buffers on SLVT after the
 # balance above and brought the gated registers 40 ps ahead of the ungated ones (run 017).
+# global_connect skips a do-not-touch instance, so the supplies are connected first: run 037's routed top had
+# 10,046 supply pins on no net, every one on a clock buffer kept here, and global_connect connected them all
+# once the flag was cleared on that database.
 proc protect_clock_buffers { } {
+  global_connect
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match BUF* [[$inst getMaster] getName]] } {
