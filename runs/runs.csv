@@ -137,3 +137,6 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 035-top-detailed-route-and-constraints-written-without-reference-pins,5_2_route detailed route stopped after iteration 12,,,,,1946,
 036-top-macros-in-the-east-fence,4_1_cts repair (placement estimate),-63.5,-11785,-54.6,,,
 036-top-macros-in-the-east-fence,5_1_grt setup repair (global-route parasitics),-121.4,-7531,-137.2,456,,
+037-top-detailed-route-on-run-036,5_2_route detailed route converged,,,,,1,
+037-top-detailed-route-on-run-036,6_report final report (extracted),-158.1,-17044,-169.0,,1,
+037-top-detailed-route-on-run-036,signoff partial (slack func SS),-158.1,,-169.0,,,
