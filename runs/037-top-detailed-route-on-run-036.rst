@@ -42,7 +42,8 @@ drop, equivalence and the function checks left out for time):
 
 ::
 
-    PASS  lock, placement, structure, crossings, parasitics, macros, corners
+    PASS  lock, placement, structure, crossings, parasitics, macros, corners,
+          exceptions, constrained, sdc
     N/A   antenna (the kit has no antenna rules)
     FAIL  grid: 10046 supply pins are on no net of their kind
     OPEN  electrical: 1 of 13 items; slew 1,220 pins over at SS (worst
@@ -52,6 +53,13 @@ drop, equivalence and the function checks left out for time):
           endpoints), hold func SS -169.0 ps (1,935), TT -160.6 ps (5,475),
           FF -153.0 ps (7,307), the same in shift; lane_credit[7] output
           setup -8.2 ps
+    OPEN  routing: 5 of 6 items; the one M6 short at tile 2 (the router's own)
+    OPEN  clocks: 13 of 16 items; port skew 121.4 ps at SS against 46.9
+          (u_dispatch/g_issue[2].record[31] at 801.7 ps, mean 680.3 ps; 719 of
+          6,623 port registers over), 110.6 ps at TT, 102.7 ps at FF
+
+The run ended ``SIGNOFF FAIL quena_pfe (not signed off): 10 passed;
+failed: grid; open: routing, slack, clocks, electrical`` after 63 minutes.
 
 The grid's 10,046 pins all lie on clock buffers that the tree stage marks
 do-not-touch, which ``global_connect`` skips: on this database

@@ -4,7 +4,7 @@ Quena-PFE is the pair-force engine of a membrane-simulation accelerator. It take
 
 ![Routed top of run 037, this commit's RTL (cells by unit, macros grey; its global-route stage repaired setup only, hold is unrepaired and it is not signed off): lane queues (red, west), the band with the gather and the coefficient banks between the tile rows, scatter (pink), owner banks (purple) and export (cyan) in the east region](runs/quena_pfe_routed_037.png)
 
-The design is **not signed off**. The tile is built to GDS and signed off OPEN on one `tool:` row (run 021, and again with the same figures in run 033). The top of this commit's RTL is routed to GDS with one router violation (run 037; 456 overflowed edges in its global route), with its global-route stage's setup repair only, so its hold is not repaired; a partial sign-off run on it failed the grid check (10,046 supply pins of clock buffers on no net, a tree-stage fault mended since in the flow but not yet rebuilt) and left slack and electrical open. No top has been signed off in full since run 013, and no release run exists. `make signoff` ran once from a clean checkout through both levels (run 013, commit 138c73b): the tile ended OPEN on the same row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. The run records in `runs/` give the closure work since, class by class.
+The design is **not signed off**. The tile is built to GDS and signed off OPEN on one `tool:` row (run 021, and again with the same figures in run 033). The top of this commit's RTL is routed to GDS with one router violation (run 037; 456 overflowed edges in its global route), with its global-route stage's setup repair only, so its hold is not repaired; a partial sign-off run on it (`SIGNOFF FAIL`: 10 checks pass) failed the grid check (10,046 supply pins of clock buffers on no net, a tree-stage fault mended since in the flow but not yet rebuilt) and left slack and electrical open. No top has been signed off in full since run 013, and no release run exists. `make signoff` ran once from a clean checkout through both levels (run 013, commit 138c73b): the tile ended OPEN on the same row and the top failed on routing, timing, clocks, slew, drop, DRC and LVS. The run records in `runs/` give the closure work since, class by class.
 
 Run 028 found the cause of the top's overflow where run 027 had read it as the strips' capacity: repair puts a long net's repeaters on its Steiner tree across the tiles, and legalization pushed them into the 4.5 um gaps between tile columns, hundreds to a gap. Each tile output is now cut at a repeater at its strip's east end, every cell on a tile row moves to the row's edge before legalization, and the owner pairs stand back to back with their pins facing out. The placed top overflows by 640 edges (9,970 in run 027) and by 3,873 after the tree (21,862), most of it beside owner banks 1 and 5 (run 028's `tZ4`); with the owner banks' register files clocked 40 ps ahead of their registers, 3,055 after the tree (run 029's `tA`). Run 029 measured what global routing gives M2 across the band, and the floorplan check, which counts M2 in full since, passes on that placed top (74%).
 
@@ -45,7 +45,7 @@ Each row names the run that gave its figure; `runs/` holds each run's record and
 | top routing | clean | this commit's RTL: 1 router violation, an M6 short at tile 2's `scan_out[2]` pin, after the detailed route of run 036's global route converged (run 037); 1,946 router violations after iteration 12 of the detailed route of run 034's global route, stopped unconverged, nearly all of them beside owner bank 1's register file (run 035); before the register ring's mend, 1 router violation (an M6 short at tile 7) after the detailed route converged in 1 h 31 min, on a global route whose stage repaired setup only: **miss**; run 013: 38,045, 38 of 42 rules and 691 LVS shorts | detailed route, runs 037, 035 and 032's `H`; sign-off, run 013 |
 | top setup, SS | not negative | this commit, routed: -158.1 ps and 425 failing endpoints at sign-off, `u_registers/coeff_write_bank[1]` to the gather's bank 13 write strobe, and `lane_credit[7]` -8.2 ps (run 037); -121.4 ps at the end of the global-route stage's setup repair (222 failing endpoints, -7.53 ns; hold unrepaired, 7,098 failing endpoints, -137.2 ps), run 036; before the register ring's mend: -88.6 ps at the tree stage (237 failing endpoints, -5.1 ns, placement estimate, the dispatch's issue records); -603.2 ps on the same database's global-route parasitics (1,140 failing endpoints, -87.0 ns, the gather's write strobes and the dispatch's issue records); -262.7 ps on that route's parasitics with the critical nets routed by layer resistance (1,041 failing endpoints, -53.9 ns); -74.4 ps at the end of the global-route stage's setup repair (222 endpoints inside its 15 ps margin); -144.8 ps routed, on extracted parasitics, with the stage's setup repair only (343 failing endpoints, -9.53 ns; hold -119.4 ps, 6,816 endpoints failing at the fast corner); routed -807.5 ps in run 013: **miss** | sign-off, run 037; run 030's `F2`, run 031's `ra` and `G`, run 032's `H`; sign-off, run 013 |
 | top hold, routed | not negative | this commit, hold unrepaired at global route: -169.0 ps at SS (1,935 failing endpoints), -153.0 ps at FF (7,307) at sign-off (run 037); run 013: -214.6 ps at SS and -193.8 ps at FF on owner SRAM write data and a gather scan input: **miss** | sign-off, runs 037 and 013 |
-| top clocks and electrical | sign-off | this commit: 1,220 pins over the slew limit at SS (worst 0.697 ns on a gather repair wire), 1 over its capacitance limit (run 037); grid check: 10,046 clock buffers' supply pins on no net, mended in the flow at commit 8a49d2f and not yet rebuilt: **miss**; run 013: port skew 103 ps against 47 ps, 987 pins over the slew limit: **miss**; at the tree stage of run 027 every port register lies within 44.3 ps of the mean and 60 registers lie beyond 46.9 ps | sign-off, runs 037 and 013; `scripts/reports/clock_groups.py`, run 027's `tU4` |
+| top clocks and electrical | sign-off | this commit: port skew 121.4 ps at SS against 46.9 ps, 719 of 6,623 port registers over (the dispatch's issue records latest); 1,220 pins over the slew limit at SS (worst 0.697 ns on a gather repair wire), 1 over its capacitance limit (run 037); grid check: 10,046 clock buffers' supply pins on no net, mended in the flow at commit 8a49d2f and not yet rebuilt: **miss**; run 013: port skew 103 ps against 47 ps, 987 pins over the slew limit: **miss**; at the tree stage of run 027 every port register lies within 44.3 ps of the mean and 60 registers lie beyond 46.9 ps | sign-off, runs 037 and 013; `scripts/reports/clock_groups.py`, run 027's `tU4` |
 | top constraints | sign-off | lock, sdc, constrained, exceptions, crossings and corners pass | sign-off, run 013 |
 | top equivalence and gate-level simulation | sign-off | equiv, rtl and gatesim pass | sign-off, run 013 |
 | top IR drop, power, DRC | sign-off | static drop 8.28% on VDD and 12.58% on VSS (run 013): **miss**; with run 019's grid in run 013's layout 1.46% and 1.60%; power 558.7 mW on the workload; DRC 18 of 21 rule items fail: **miss** | sign-off, run 013; run 019 |
@@ -66,7 +66,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a sign-off run judged it:
 
-* The top with this commit's RTL is routed (run 037: one M6 short at tile 2's `scan_out[2]` pin) but not signed off: hold is unrepaired (-169.0 ps at SS, -153.0 ps at FF, 7,307 failing endpoints at FF), setup misses by 158.1 ps, 1,220 pins exceed the slew limit, and its grid check fails on 10,046 supply pins of do-not-touch clock buffers that `global_connect` skipped; the tree stage now connects them before marking the buffers (commit 8a49d2f), which needs the tree stage and everything after it built again. DRC, LVS, drop, power, equivalence and gate-level simulation were not run on it. There is no ECO stage yet. Before run 036, the global-route stage crashed in OpenSTA's arrival search as the setup repair started (run 033). A session that loads an SDC written with the port budgets' reference pins stops in that search (run 035: `ORD-2018` after a route of `5_1_grt.odb` with its own `5_1_grt.sdc`, and no stop with the same file stripped of them); whether the written pin names or the second read of the constraints triggers it was not separated. The tree and global-route stages now write their SDC without reference pins, and each stage that loads one reads the project's constraints again before it times anything. On run 033's tree-stage database the global-route stage ends at setup -196.9 ps, -9.92 ns and 237 failing endpoints, hold unrepaired at -172.3 ps and 7,357 endpoints, with 699 overflowed edges (run 034). Its detailed route did not converge: 67,056 violations after iteration 0 and 1,946 after iteration 12 (run 032's `H` had 35 after iteration 5), 2,207 of the 2,452 after iteration 10 in two spots on either side of owner bank 1's register file, where the scatter's, the owner bank's and the export's cells cover 79% and 80% of the area; it was stopped in iteration 13, after 3 h 47 min, and wrote no database (run 035, `runs/quena_pfe_grt_035.png`). Those spots came from global placement, which counted none of the east region's register files as taken, so legalization piled the cells over them against their edges; with the macros in the fence's group the spots are covered 60% and 70% after the tree, and the global-route stage ends at setup -121.4 ps, -7.53 ns and 222 failing endpoints, hold unrepaired at -137.2 ps and 7,098, with 456 overflowed edges (run 036, `runs/quena_pfe_grt_036.png`). Its detailed route is not yet recorded.
+* The top with this commit's RTL is routed (run 037: one M6 short at tile 2's `scan_out[2]` pin) but not signed off: hold is unrepaired (-169.0 ps at SS, -153.0 ps at FF, 7,307 failing endpoints at FF), setup misses by 158.1 ps, port skew reaches 121.4 ps against 46.9 ps, 1,220 pins exceed the slew limit, and its grid check fails on 10,046 supply pins of do-not-touch clock buffers that `global_connect` skipped; the tree stage now connects them before marking the buffers (commit 8a49d2f), which needs the tree stage and everything after it built again. DRC, LVS, drop, power, equivalence and gate-level simulation were not run on it. There is no ECO stage yet. Before run 036, the global-route stage crashed in OpenSTA's arrival search as the setup repair started (run 033). A session that loads an SDC written with the port budgets' reference pins stops in that search (run 035: `ORD-2018` after a route of `5_1_grt.odb` with its own `5_1_grt.sdc`, and no stop with the same file stripped of them); whether the written pin names or the second read of the constraints triggers it was not separated. The tree and global-route stages now write their SDC without reference pins, and each stage that loads one reads the project's constraints again before it times anything. On run 033's tree-stage database the global-route stage ends at setup -196.9 ps, -9.92 ns and 237 failing endpoints, hold unrepaired at -172.3 ps and 7,357 endpoints, with 699 overflowed edges (run 034). Its detailed route did not converge: 67,056 violations after iteration 0 and 1,946 after iteration 12 (run 032's `H` had 35 after iteration 5), 2,207 of the 2,452 after iteration 10 in two spots on either side of owner bank 1's register file, where the scatter's, the owner bank's and the export's cells cover 79% and 80% of the area; it was stopped in iteration 13, after 3 h 47 min, and wrote no database (run 035, `runs/quena_pfe_grt_035.png`). Those spots came from global placement, which counted none of the east region's register files as taken, so legalization piled the cells over them against their edges; with the macros in the fence's group the spots are covered 60% and 70% after the tree, and the global-route stage ends at setup -121.4 ps, -7.53 ns and 222 failing endpoints, hold unrepaired at -137.2 ps and 7,098, with 456 overflowed edges (run 036, `runs/quena_pfe_grt_036.png`). Its detailed route is not yet recorded.
 * The lane entries' window at the top's ports: on a fresh global route of run 034's database, 5,895 lane-entry endpoints fail hold at the fast corner (worst -71.1 ps), 1,598 at the slow one, and 242 fail setup at the slow corner (worst -37.5 ps), so the window that the ports' budgets leave (65% of the period outside, none at hold) is missed at both ends; the cause was not read (run 035).
 * Top channels: the owner pairs stand 32.02 um apart one above the other, the tile array 20.95 um from the west owner column and the owner columns 17.13 um apart, against 12 um (`checks:channels`).
 * The top's global routing: 708 overflowed edges after the tree (run 030's `F2`), about 360 of them in the band's west end (the gather's and the dispatch's nets) and 230 in the south strip (the tiles' records); the east region holds 26 since the east owner column stands lower.
@@ -117,7 +117,7 @@ The tools are those installed on the machine: OpenROAD-flow-scripts in `$FLOW_HO
 | `make signoff` | everything above from a clean checkout, then `signoff run --record` on the tile and the top, then `make checks` |
 | `make checks` | the project's own checks on the final views (below) |
 
-CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, the top bench with `RTL_PROBES` (`scripts/probes.sh`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 12 of 12 steps in about 23 minutes (1,398 s) on a clean clone of commit 6755f37 with an empty HOME, beside the top's tree stage on the same machine; the commit after it changes the README, the pending list, a run record, a layout picture and the run table only.
+CI (`.ci/run`) runs `scripts/ci.sh`: the model's self-test, the generated cases against their generator, the four-state check on the RTL, the top bench with `RTL_PROBES` (`scripts/probes.sh`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global placement, `signoff run --early` on the tile's placed database and on the top's synthesized netlist, the floorplan check on the placed tile, and the four-state check on the top's synthesized netlist. It passed 12 of 12 steps in about 24 minutes (23 min 54 s) on a clean clone of commit f0dc8ad with an empty HOME, beside a sign-off run of the top on the same machine; the commit after it changes the README and a run record only.
 
 ### The project's own checks
 
